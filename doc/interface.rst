@@ -1,0 +1,630 @@
+.. ===========================================================================
+.. interface.rst    Ports, formats, registers and reset behaviour
+.. ===========================================================================
+
+======================================
+harmonium-tsb interface specification
+======================================
+
+1 Overview
+==========
+
+harmonium-tsb bridges a switch pipeline to a die-to-die PHY at one 512-bit
+segment per clk_core cycle in each direction. Frames from the switch wait in
+per-class queues until their egress gate opens and leave as flits with a fixed
+latency. Flits from the PHY are filtered per stream and passed to the switch
+with a fixed latency. Both dies keep a common nanosecond time, so both follow
+one gate schedule.
+
+This document gives everything that can be seen at the ports and registers.
+A testbench written from it alone must be able to check every output. Names
+in ``code`` are port, register or field names.
+
+The build parameter ``NUM_QUEUES`` (NQ below) sets the number of gated
+queues, between 4 and 8. The parameters derived from it are listed below.
+
+=================  ==========================  ==============================
+Parameter          Value                       Meaning
+=================  ==========================  ==============================
+``QUEUE_ROWS``     floor(256 / NQ)             hold-buffer rows of one queue
+``QUEUE_SEGMENTS`` 2 x ``QUEUE_ROWS``          segments of one queue
+``CLASS_BASE``     8 - NQ                      lowest class with its own queue
+=================  ==========================  ==============================
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The three clocks are asynchronous to each other. Each reset is active low,
+asserted asynchronously and released through the bridge's own synchronizer.
+
+==============  =====  =====================================================
+Port            Dir    Description
+==============  =====  =====================================================
+``clk_core``    in     1.0 GHz, datapaths, SRAMs and time counter
+``clk_reg``     in     100 MHz, register port
+``clk_tod``     in     156.25 MHz, time-of-day port
+``rst_core_n``  in     reset of the clk_core domain
+``rst_reg_n``   in     reset of the clk_reg domain
+``rst_tod_n``   in     reset of the clk_tod domain
+==============  =====  =====================================================
+
+2.2 Switch pipeline (north edge, clk_core)
+------------------------------------------
+
+The transmit direction carries frames from the switch into the bridge. A
+segment is transferred at a rising edge of clk_core where ``sw_tx_valid`` and
+``sw_tx_ready`` are both high.
+
+========================  =====  ===========================================
+Port                      Dir    Description
+========================  =====  ===========================================
+``sw_tx_valid``           in     segment valid
+``sw_tx_ready``           out    high whenever the clk_core domain is out of
+                                 reset
+``sw_tx_data[511:0]``     in     segment data, byte 0 in bits 7:0
+``sw_tx_sop``             in     first segment of a frame
+``sw_tx_eop``             in     last segment of a frame
+``sw_tx_empty[5:0]``      in     unused bytes of the last segment (0 to 63),
+                                 taken only with ``sw_tx_eop``
+``sw_tx_credit_valid``    out    one credit returned in this cycle
+``sw_tx_credit_queue[2:0]`` out  queue of the returned credit
+========================  =====  ===========================================
+
+The receive direction carries frames from the bridge to the switch. The
+switch accepts every segment, so there is no ready signal. While
+``sw_rx_valid`` is low, every other ``sw_rx_*`` output is 0.
+
+========================  =====  ===========================================
+Port                      Dir    Description
+========================  =====  ===========================================
+``sw_rx_valid``           out    segment valid
+``sw_rx_data[511:0]``     out    segment data
+``sw_rx_sop``             out    first segment of a frame
+``sw_rx_eop``             out    last segment of a frame
+``sw_rx_empty[5:0]``      out    unused bytes of the last segment
+``sw_rx_error``           out    with ``sw_rx_eop``: the frame is damaged
+========================  =====  ===========================================
+
+2.3 PHY (south edge, clk_core)
+------------------------------
+
+One flit passes in each direction in every clk_core cycle. The bridge drives
+a new transmit flit after every rising edge and captures a receive flit at
+every rising edge.
+
+========================  =====  ===========================================
+Port                      Dir    Description
+========================  =====  ===========================================
+``phy_tx_kind[1:0]``      out    flit kind (section 3.3)
+``phy_tx_data[511:0]``    out    flit payload
+``phy_tx_sop``            out    data flit: first segment of a frame
+``phy_tx_eop``            out    data flit: last segment of a frame
+``phy_tx_empty[5:0]``     out    data flit with eop: unused bytes
+``phy_rx_kind[1:0]``      in     flit kind
+``phy_rx_data[511:0]``    in     flit payload
+``phy_rx_sop``            in     data flit: first segment of a frame
+``phy_rx_eop``            in     data flit: last segment of a frame
+``phy_rx_empty[5:0]``     in     data flit with eop: unused bytes
+========================  =====  ===========================================
+
+2.4 Register port (west edge, clk_reg)
+--------------------------------------
+
+The register port is a four-phase request and acknowledge handshake. The
+requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, the bridge raises ``reg_ack`` with ``reg_rdata`` and
+``reg_err`` valid, the requester lowers ``reg_req`` and the bridge then lowers
+``reg_ack``. Inputs must stay stable while ``reg_req`` is high.
+
+==================  =====  =================================================
+Port                Dir    Description
+==================  =====  =================================================
+``reg_req``         in     request
+``reg_write``       in     1 for a write, 0 for a read
+``reg_addr[15:0]``  in     byte address, a multiple of 4
+``reg_wdata[31:0]`` in     write data
+``reg_ack``         out    acknowledge
+``reg_err``         out    with ``reg_ack``: the access failed and did nothing
+``reg_rdata[31:0]`` out    with ``reg_ack``: read data (0 for a write or an
+                           error)
+==================  =====  =================================================
+
+2.5 Time-of-day port (west edge, clk_tod)
+-----------------------------------------
+
+The time-of-day unit offers the time that its next pulse per second marks by
+a four-phase handshake on ``tod_req`` and ``tod_ack`` (``tod_time`` stable
+while ``tod_req`` is high), then raises ``tod_pps`` for at least one clk_tod
+cycle at that instant.
+
+==================  =====  =================================================
+Port                Dir    Description
+==================  =====  =================================================
+``tod_req``         in     snapshot offered
+``tod_time[79:0]``  in     time of the next pulse, ns in 79:16, fraction in
+                           15:0
+``tod_ack``         out    snapshot taken
+``tod_pps``         in     pulse per second, rising edge marks ``tod_time``
+==================  =====  =================================================
+
+2.6 Scan (west edge)
+--------------------
+
+==================  =====  =================================================
+Port                Dir    Description
+==================  =====  =================================================
+``scan_en``         in     shift enable, 0 in functional mode
+``scan_mode``       in     test mode, 0 in functional mode
+``scan_in[19:0]``   in     chain inputs
+``scan_out[19:0]``  out    chain outputs, 0 in the RTL
+==================  =====  =================================================
+
+Chains 0 to 17 hold clk_core flops, chain 18 clk_reg flops and chain 19
+clk_tod flops. In functional mode ``scan_en`` and ``scan_mode`` are held at 0.
+
+3 Formats
+=========
+
+3.1 Frames and segments
+-----------------------
+
+A frame is carried as 2 to 25 segments of 64 bytes. It begins with a 16-byte
+internal header whose fields are given below. All other header bits are
+carried but not interpreted.
+
+============  =========  ====================================================
+Field         Bits       Meaning
+============  =========  ====================================================
+``LENGTH``    15:0       frame length in bytes, header included (80 to 1538)
+``CLASS``     18:16      traffic class, 7 is the highest priority
+``HANDLE``    25:19      stream handle, index into the stream table
+============  =========  ====================================================
+
+A frame of length L has n = ceil(L / 64) segments, and its last segment has
+``empty`` = 64 n - L. A frame is *well formed* when 80 <= L <= 1538, it has
+exactly n segments, and the empty field of its last segment is 64 n - L.
+
+3.2 Queues and classes
+----------------------
+
+Class c goes to queue max(0, c - ``CLASS_BASE``), so the lowest classes share
+queue 0 when NQ < 8. Queue q follows egress gate bit q + ``CLASS_BASE``.
+Among eligible queues the highest queue number is sent first.
+
+3.3 Flits
+---------
+
+Every cycle carries one flit, selected by ``kind``.
+
+=======  =======  ==========================================================
+kind     Name     Payload
+=======  =======  ==========================================================
+0        idle     all fields 0
+1        data     one segment, with sop, eop and empty
+2        sync     timestamps below; sop, eop and empty are 0
+3        (none)   never sent; received as idle
+=======  =======  ==========================================================
+
+A sync flit carries three 80-bit times (ns in the upper 64 bits, a 16-bit
+fraction in the lower). All payload bits not listed are 0.
+
+============  =========  ====================================================
+Field         Bits       Meaning
+============  =========  ====================================================
+``TX_TIME``   79:0       this flit's transmit time
+``PEER_TX``   159:80     ``TX_TIME`` of the last sync flit received
+``PEER_RX``   239:160    receive time of that flit
+``PEER_OK``   240        a sync flit has been received since reset
+============  =========  ====================================================
+
+4 Time
+======
+
+4.1 Time counter
+----------------
+
+The time counter holds nanoseconds in 64 bits and fractions of a nanosecond
+in 32 bits. The upper 80 bits (ns and a 16-bit fraction) are the *time*. In
+every clk_core cycle the counter advances by 1 ns plus ``RATE_TRIM`` x 2^-32
+ns. It is 0 while the clk_core domain is in reset.
+
+Let R be the first clk_core edge after which ``sw_tx_ready`` is high. The time
+is 0 from edge R and, while ``RATE_TRIM`` is 0 and no load or step occurs,
+k ns from edge R + k. *The time at edge E* below means the value that the
+counter holds from edge E.
+
+4.2 Timestamps
+--------------
+
+A sync flit driven on ``phy_tx`` from edge E carries the time at E as
+``TX_TIME``. A flit captured from ``phy_rx`` at edge E is stamped with the
+time at E.
+
+4.3 Time-of-day load (master role)
+----------------------------------
+
+The bridge keeps the last snapshot taken on the time-of-day port. The rising
+edge of ``tod_pps`` is synchronized into clk_core and detected at an edge D,
+two or three clk_core cycles after the clk_tod edge that first samples it
+high. At D, if a snapshot has arrived since the previous pulse, the
+*measurement* e = (time at D) - (``tod_time`` + 3 ns) is taken and the
+snapshot is used up. A pulse without a new snapshot is ignored.
+
+4.4 Sync exchange (slave role)
+------------------------------
+
+When a sync flit with ``PEER_OK`` = 1 is captured at time t2, with t1 =
+``TX_TIME``, t3 = ``PEER_TX`` and t4 = ``PEER_RX``, the bridge computes the
+offset e = ((t2 - t1) - (t4 - t3)) / 2 and the path delay
+d = ((t2 - t1) + (t4 - t3)) / 2. Differences are taken modulo 2^80 and read
+as signed, and the division is an arithmetic right shift by one. e is the
+measurement. ``OFFSET`` and ``PATH_DELAY`` show the last e and d in whole ns
+(shifted right by 16 bits and saturated to 32-bit signed).
+
+In master role the same values are computed and shown but not applied.
+
+4.5 Servo
+---------
+
+With ``SERVO_EN`` = 1, each measurement e of the role's source (section 4.3
+in master role, 4.4 in slave role) is applied as follows, with e in units of
+2^-16 ns.
+
+- If ``TIME_VALID`` is 0, or |e| > ``STEP_THRESHOLD`` x 2^16, the time is
+  stepped: the counter is reduced by e (a load in master role gives exactly
+  ``tod_time`` + 3 ns at D plus the cycles since D), the integral I is
+  cleared, ``RATE_TRIM`` is unchanged, ``TIME_VALID`` is set and
+  ``TIME_STEPS`` is incremented.
+- Otherwise I = sat48(I + e), and
+  ``RATE_TRIM`` = sat32(-((e >>> ``KP_SHIFT``) + (I >>> ``KI_SHIFT``))),
+  where >>> is an arithmetic right shift and satN saturates to N-bit signed.
+
+A measurement is applied within 16 clk_core cycles of its edge. With
+``SERVO_EN`` = 0 no measurement is applied and the time runs at the rate that
+``RATE_TRIM`` gives.
+
+5 Gate schedules
+================
+
+5.1 Lists and cycles
+--------------------
+
+Two gate schedules run on the time: the egress schedule with 8 gates, which
+drives the transmit queues, and the stream schedule with 32 gates, which the
+receive filter reads. Each has an operational list that runs and an admin
+list that software writes, each of up to 256 entries. An entry holds one bit
+per gate (1 is open) and an interval in ns.
+
+=================  ==========  ==========  ==================================
+Field              Egress      Stream      Meaning
+=================  ==========  ==========  ==================================
+``GATES``          7:0         31:0        gate states, 1 is open
+``INTERVAL``       31:8        55:32       entry length in ns, 0 counts as 1
+=================  ==========  ==========  ==================================
+
+A cycle starts at every time B + m C (m a whole number), where B is the
+operational base time and C the operational cycle time. At each cycle start
+entry 0 begins. Each entry lasts its interval and is followed by the next.
+After the last entry (``LENGTH`` - 1) its gate states hold until the next
+cycle start, and a cycle start cuts short whatever entry is running.
+
+The gate state in the cycle after edge E is the list's state for the time at
+E. Entries change at most once per cycle, on their absolute end times, so an
+entry that ends within one cycle still lasts one cycle and later entries keep
+their times.
+
+5.2 Enable, restart and swap
+----------------------------
+
+While a schedule's enable bit (``TX_SCHED_EN`` or ``RX_SCHED_EN``) is 0 all
+its gates are open. When the bit is set, and after every load or step of the
+time while it is set, all its gates close and the schedule restarts at the
+first cycle start at or after T + 256 ns, where T is the time at the edge that
+set the bit or changed the time. The gates stay closed until that start.
+
+A swap request (writing 1 to ``TX_SWAP`` or ``RX_SWAP``) makes the admin list
+and its ``ADMIN_CYCLE`` and ``ADMIN_LENGTH`` operational.
+
+- With the schedule disabled, the swap takes effect within 16 clk_core cycles
+  and the operational base time becomes ``ADMIN_BASE``.
+- With the schedule running, the swap takes effect at the first operational
+  cycle start T_b at or after ``SWAP_TIME``. Entry 0 of the new list begins
+  at T_b, its cycles start at T_b + m C_new, and the operational base time
+  becomes T_b. Two dies given the same ``SWAP_TIME`` and the same running
+  schedule therefore swap at the same time.
+
+From the request until the swap, ``*_SWAP_PENDING`` is 1, and writes to that
+schedule's admin list, ``ADMIN_BASE``, ``ADMIN_CYCLE``, ``ADMIN_LENGTH`` and
+``SWAP_TIME`` complete with ``reg_err`` and do nothing. The former operational
+list becomes the admin list.
+
+6 Transmit path
+===============
+
+6.1 Acceptance and credits
+--------------------------
+
+A segment with ``sw_tx_sop`` opens a frame, whose class is read from its
+header. Later segments belong to the open frame until ``sw_tx_eop``. Each
+accepted segment of queue q uses one credit of q.
+
+The bridge counts for each queue the credits that the switch holds. After
+reset it returns ``QUEUE_SEGMENTS`` credits for every queue, one credit per
+cycle on ``sw_tx_credit_valid`` and ``sw_tx_credit_queue``. Afterwards it
+returns one credit for every segment that leaves a queue, sent or skipped.
+The order of returns across queues is free, and a return may lag its segment.
+The switch restarts its credit counts from 0 when it sees ``sw_tx_ready``
+fall.
+
+The following segments are dropped and do not enter the queue.
+
+=========================================  ==================================
+Case                                       Outcome
+=========================================  ==================================
+segment of queue q while the switch holds  this and the rest of its frame are
+no credit of q                             dropped, ``TX_DROPS`` + 1, the
+                                           stored part is skipped
+26th and later segment of one frame        dropped, the frame is skipped as
+                                           malformed
+segment without sop while no frame is      dropped, ``TX_DROPS`` + 1, no
+open                                       credit used
+sop while a frame is open                  the open frame ends and is skipped
+                                           as malformed, the new one opens
+=========================================  ==================================
+
+A frame that is not well formed (section 3.1) is skipped when it reaches the
+head of its queue: its segments leave without being sent, its credits are
+returned and ``TX_LENGTH_ERRORS`` is incremented. Frames of one queue leave
+in the order they arrived.
+
+6.2 Selection
+-------------
+
+A queue is eligible when its head frame is whole (its end of frame has been
+accepted), its gate is open and the frame fits. A frame of n segments that
+will start k flit slots after the earliest free slot fits when its gate is
+open for every time from the time at which it will start through n slots
+later (n + 1 slots, one for a possible sync flit). The eligible queue with
+the highest number is selected. A selected frame is sent in consecutive
+slots, apart from sync flits.
+
+6.3 Sync flits
+--------------
+
+With ``SYNC_EN`` = 1, a sync flit is driven from every edge R + m
+``SYNC_INTERVAL`` (m >= 1), whatever else is being sent. A frame in progress
+continues in the next slot.
+
+6.4 Latency
+-----------
+
+A frame is uncontended at edge E when, at E, its gate state (section 5.1)
+shows it open and it fits, it is whole at the head of its queue, no higher
+queue is eligible, every flit of earlier frames has been driven by edge E + 7
+and no sync flit falls at E + 8. Its first flit is then driven from edge
+E + 8. A frame is whole from the fourth edge after the edge that accepts its
+end of frame.
+
+The transmit latency is 8 cycles for every uncontended frame. A data segment
+of a frame that is passed on the receive side and captured from ``phy_rx`` at
+edge E is driven on ``sw_rx`` from edge E + 7. The receive latency is 7
+cycles.
+
+7 Receive path
+==============
+
+7.1 Stream filter
+-----------------
+
+The header segment's ``HANDLE`` selects an entry of the 128-entry stream
+table.
+
+==============  =========  ==================================================
+Field           Bits       Meaning
+==============  =========  ==================================================
+``MAX_LEN``     11:0       largest ``LENGTH`` that passes
+``MIN_LEN``     23:12      smallest ``LENGTH`` that passes
+``GATE``        28:24      stream gate number (0 to 31)
+``VALID``       29         entry in use
+``DISCARDS``    63:32      frames of this handle discarded
+==============  =========  ==================================================
+
+A frame passes when its entry is valid, 80 <= ``LENGTH`` <= 1538,
+``MIN_LEN`` <= ``LENGTH`` <= ``MAX_LEN`` and its stream gate is open for the
+time at the edge that captures its first segment. Otherwise none of its
+segments reach ``sw_rx``, the entry's ``DISCARDS`` and ``RX_DISCARDS`` are
+incremented. A passed frame that ends well formed increments ``RX_FRAMES``.
+
+7.2 Frame ends
+--------------
+
+The filter counts each frame's segments against its header and ends the
+frame on ``sw_rx`` as listed below. Sync flits inside a frame are removed and
+do not end it. A frame ended with ``sw_rx_error`` increments ``RX_ERRORS``
+instead of ``RX_FRAMES``. A discarded frame ends by the same rules without
+output.
+
+=========================================  ==================================
+Case                                       Outcome on sw_rx
+=========================================  ==================================
+eop on segment n with the right empty      eop, error 0
+eop before segment n, or a wrong empty     eop, error 1
+segment n without eop                      eop and error 1 on segment n, the
+                                           rest up to its eop is dropped
+idle flit or sop while a frame is open     eop, error 1 and empty 0 on the
+                                           last segment already received
+segment without sop, no frame open         dropped, ``RX_ERRORS`` + 1
+=========================================  ==================================
+
+Here n = ceil(``LENGTH`` / 64) when 80 <= ``LENGTH`` <= 1538 and 25
+otherwise.
+
+8 Register map
+==============
+
+8.1 Access rules
+----------------
+
+Registers are 32 bits at byte addresses. An access to an unmapped or
+unaligned address, a write to a read-only register and a write that section 5
+refuses complete with ``reg_err`` and do nothing. Registers at 0x0000 to
+0x00FC are in the clk_reg domain and always answer. Every other address is in
+the clk_core domain: while that domain is in reset, or when it enters reset
+during the access, the access completes within four clk_reg cycles with
+``reg_err`` and does nothing. Counters are 32 bits, wrap, and are cleared by
+a write of any value.
+
+8.2 Registers
+-------------
+
+The registers are listed below with their reset values.
+
+==========  ===================  ====  ============  ===========================
+Address     Name                 Acc   Reset         Fields
+==========  ===================  ====  ============  ===========================
+0x0000      ``ID``               RO    0x48545342    constant
+0x0004      ``RESET_STATUS``     RO    \-            0 core in reset, 1 time of
+                                                     day in reset
+0x0100      ``CTRL``             RW    0x00000010    0 ``TX_SCHED_EN``,
+                                                     1 ``RX_SCHED_EN``,
+                                                     2 ``SERVO_EN``,
+                                                     3 ``ROLE_SLAVE``,
+                                                     4 ``SYNC_EN``
+0x0104      ``STATUS``           RO    \-            0 ``TX_SWAP_PENDING``,
+                                                     1 ``RX_SWAP_PENDING``,
+                                                     2 ``TX_SCHED_RUNNING``,
+                                                     3 ``RX_SCHED_RUNNING``,
+                                                     4 ``TIME_VALID``,
+                                                     11:8 NQ
+0x0108      ``SYNC_INTERVAL``    RW    1024          15:0 slots, 64 to 65535
+0x0110      ``TX_ADMIN_BASE_LO`` RW    0             base time ns 31:0
+0x0114      ``TX_ADMIN_BASE_HI`` RW    0             base time ns 63:32
+0x0118      ``TX_ADMIN_CYCLE``   RW    0             cycle time ns, 64 or more
+0x011C      ``TX_ADMIN_LENGTH``  RW    0             entries, 1 to 256
+0x0120      ``TX_SWAP_TIME_LO``  RW    0             ns 31:0
+0x0124      ``TX_SWAP_TIME_HI``  RW    0             ns 63:32
+0x0128      ``TX_SWAP``          WO    \-            write 1 to request a swap
+0x0130      ``TX_OPER_BASE_LO``  RO    0             operational base 31:0
+0x0134      ``TX_OPER_BASE_HI``  RO    0             operational base 63:32
+0x0138      ``TX_OPER_CYCLE``    RO    0             operational cycle time
+0x013C      ``TX_OPER_LENGTH``   RO    0             operational entries
+0x0140-16C  ``RX_*``             \     \             as 0x0110 to 0x013C, for
+                                                     the stream schedule
+0x0180      ``TIME_NS_LO``       RO    \-            reading captures the time,
+                                                     returns ns 31:0
+0x0184      ``TIME_NS_HI``       RO    \-            captured ns 63:32
+0x0188      ``TIME_FRAC``        RO    \-            captured fraction 15:0
+0x018C      ``RATE_TRIM``        RW    0             signed, 2^-32 ns per cycle
+0x0190      ``SERVO_GAINS``      RW    0x00000804    4:0 ``KP_SHIFT``,
+                                                     12:8 ``KI_SHIFT``
+0x0194      ``STEP_THRESHOLD``   RW    1000          ns
+0x0198      ``OFFSET``           RO    0             last offset, signed ns
+0x019C      ``PATH_DELAY``       RO    0             last path delay, signed ns
+0x01C0      ``TX_FRAMES``        CNT   0             frames sent
+0x01C4      ``TX_DROPS``         CNT   0             frames and stray segments
+                                                     dropped
+0x01C8      ``TX_LENGTH_ERRORS`` CNT   0             malformed frames skipped
+0x01D0      ``RX_FRAMES``        CNT   0             frames passed well formed
+0x01D4      ``RX_DISCARDS``      CNT   0             frames discarded by the
+                                                     filter
+0x01D8      ``RX_ERRORS``        CNT   0             frames ended with error,
+                                                     stray segments
+0x01DC      ``SYNC_TX``          CNT   0             sync flits sent
+0x01E0      ``SYNC_RX``          CNT   0             sync flits received
+0x01E4      ``TIME_STEPS``       CNT   0             loads and steps applied
+==========  ===================  ====  ============  ===========================
+
+8.3 Memory windows
+------------------
+
+Only the admin lists and the stream table are visible. The operational lists
+are read by their walkers alone.
+
+==============  ================================  ===========================
+Address         Contents                          Access
+==============  ================================  ===========================
+0x1000-0x13FC   egress admin list, entry i at     RW, one word per entry
+                0x1000 + 4 i
+0x2000-0x27FC   stream admin list, entry i at     RW, two words per entry
+                0x2000 + 8 i (bits 31:0) and +4
+                (bits 63:32)
+0x3000-0x33FC   stream table, handle h at         RW, two words per entry
+                0x3000 + 8 h (bits 31:0) and +4
+                (bits 63:32)
+==============  ================================  ===========================
+
+A stream admin entry is written as a pair: a write of the low word is held,
+and the write of the high word stores the whole entry. A read of the low word
+returns it and holds the high word, which the next read of the high word
+returns. A stream table word is written alone, through the table's bit mask,
+so a register write never changes the other word, and a count update never
+changes the low word.
+
+9 Resets
+========
+
+Each reset clears its own domain alone. SRAM contents survive every reset.
+
+==============  ===========================================================
+Reset           Outcome
+==============  ===========================================================
+``rst_core_n``  ``sw_tx_ready`` low, no credit returned, idle flits on
+                ``phy_tx``, ``sw_rx_valid`` low, received flits ignored.
+                Queues are emptied and frames in them are lost. Every
+                clk_core register returns to its reset value, so both
+                schedules are disabled with zero operational parameters and
+                the time is 0 and not valid. The stream table, including
+                its counts, stays valid. Software must rewrite both admin
+                lists and swap them in before enabling the schedules. After
+                the reset each queue's credits are returned again (6.1).
+``rst_reg_n``   ``reg_ack`` low and no request taken until the reset ends.
+                An access in progress is abandoned; a write that has already
+                passed into the clk_core domain may still take effect.
+``rst_tod_n``   ``tod_ack`` low, no snapshot taken, the held snapshot is
+                cleared and pulses are ignored. The time keeps running.
+==============  ===========================================================
+
+An access on any port in the first cycle after its reset ends is handled
+normally.
+
+10 Concurrent requests
+======================
+
+Where two requests meet on one resource, the outcome is given below.
+
+=============================================  ==============================
+Requests                                       Outcome
+=============================================  ==============================
+register write and count update on one stream  both apply: the low and high
+entry                                          words are written through the
+                                               mask and never overwrite each
+                                               other
+register write of ``DISCARDS`` and a count     applied in the order they
+update of the same entry                       reach the table, each update
+                                               adding one to the value that
+                                               the previous write left
+count update in flight and a lookup of the     the lookup takes the updated
+same handle                                    count
+table read by register and a lookup            the lookup goes first, the
+                                               register read waits at most one
+                                               cycle
+register write of a stream entry's low word    frames captured before the
+and frames of that handle                      request see the old entry,
+                                               frames captured after
+                                               ``reg_ack`` the new one, frames
+                                               in between either
+admin list or parameter write and a pending    the write completes with
+swap                                           ``reg_err``
+swap request and a cycle start in the same     the swap takes either that
+cycle                                          start, if at or after
+                                               ``SWAP_TIME``, or the next
+time-of-day load and servo step                never meet: the role selects
+                                               one source
+``RATE_TRIM`` write and a servo update         the later wins, order free
+                                               within one cycle
+``TIME_NS_LO`` read and a load or step         the captured time is from
+                                               before or after, never mixed
+=============================================  ==============================
