@@ -23,13 +23,13 @@ in ``code`` are port, register or field names.
 The build parameter ``NUM_QUEUES`` (NQ below) sets the number of gated
 queues, between 4 and 8. The parameters derived from it are listed below.
 
-=================  ==========================  ==============================
-Parameter          Value                       Meaning
-=================  ==========================  ==============================
-``QUEUE_ROWS``     floor(256 / NQ)             hold-buffer rows of one queue
-``QUEUE_SEGMENTS`` 2 x ``QUEUE_ROWS``          segments of one queue
-``CLASS_BASE``     8 - NQ                      lowest class with its own queue
-=================  ==========================  ==============================
+==================  ==========================  ===============================
+Parameter           Value                       Meaning
+==================  ==========================  ===============================
+``QUEUE_ROWS``      floor(256 / NQ)             hold-buffer rows of one queue
+``QUEUE_SEGMENTS``  2 x ``QUEUE_ROWS``          segments of one queue
+``CLASS_BASE``      8 - NQ                      lowest class with its own queue
+==================  ==========================  ===============================
 
 2 Ports
 =======
@@ -58,20 +58,20 @@ The transmit direction carries frames from the switch into the bridge. A
 segment is transferred at a rising edge of clk_core where ``sw_tx_valid`` and
 ``sw_tx_ready`` are both high.
 
-========================  =====  ===========================================
-Port                      Dir    Description
-========================  =====  ===========================================
-``sw_tx_valid``           in     segment valid
-``sw_tx_ready``           out    high whenever the clk_core domain is out of
-                                 reset
-``sw_tx_data[511:0]``     in     segment data, byte 0 in bits 7:0
-``sw_tx_sop``             in     first segment of a frame
-``sw_tx_eop``             in     last segment of a frame
-``sw_tx_empty[5:0]``      in     unused bytes of the last segment (0 to 63),
-                                 taken only with ``sw_tx_eop``
-``sw_tx_credit_valid``    out    one credit returned in this cycle
-``sw_tx_credit_queue[2:0]`` out  queue of the returned credit
-========================  =====  ===========================================
+===========================  =====  ===========================================
+Port                         Dir    Description
+===========================  =====  ===========================================
+``sw_tx_valid``              in     segment valid
+``sw_tx_ready``              out    high whenever the clk_core domain is out of
+                                    reset
+``sw_tx_data[511:0]``        in     segment data, byte 0 in bits 7:0
+``sw_tx_sop``                in     first segment of a frame
+``sw_tx_eop``                in     last segment of a frame
+``sw_tx_empty[5:0]``         in     unused bytes of the last segment (0 to 63),
+                                    taken only with ``sw_tx_eop``
+``sw_tx_credit_valid``       out    one credit returned in this cycle
+``sw_tx_credit_queue[2:0]``  out    queue of the returned credit
+===========================  =====  ===========================================
 
 The receive direction carries frames from the bridge to the switch. The
 switch accepts every segment, so there is no ready signal. While
@@ -119,18 +119,18 @@ requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_err`` valid, the requester lowers ``reg_req`` and the bridge then lowers
 ``reg_ack``. Inputs must stay stable while ``reg_req`` is high.
 
-==================  =====  =================================================
-Port                Dir    Description
-==================  =====  =================================================
-``reg_req``         in     request
-``reg_write``       in     1 for a write, 0 for a read
-``reg_addr[15:0]``  in     byte address, a multiple of 4
-``reg_wdata[31:0]`` in     write data
-``reg_ack``         out    acknowledge
-``reg_err``         out    with ``reg_ack``: the access failed and did nothing
-``reg_rdata[31:0]`` out    with ``reg_ack``: read data (0 for a write or an
-                           error)
-==================  =====  =================================================
+===================  =====  ===================================================
+Port                 Dir    Description
+===================  =====  ===================================================
+``reg_req``          in     request
+``reg_write``        in     1 for a write, 0 for a read
+``reg_addr[15:0]``   in     byte address, a multiple of 4
+``reg_wdata[31:0]``  in     write data
+``reg_ack``          out    acknowledge
+``reg_err``          out    with ``reg_ack``: the access failed and did nothing
+``reg_rdata[31:0]``  out    with ``reg_ack``: read data (0 for a write or an
+                            error)
+===================  =====  ===================================================
 
 2.5 Time-of-day port (west edge, clk_tod)
 -----------------------------------------
@@ -273,7 +273,7 @@ With ``SERVO_EN`` = 1, each measurement e of the role's source (section 4.3
 in master role, 4.4 in slave role) is applied as follows, with e in units of
 2^-16 ns.
 
-- If ``TIME_VALID`` is 0, or |e| > ``STEP_THRESHOLD`` x 2^16, the time is
+- If ``TIME_VALID`` is 0, or the magnitude of e exceeds ``STEP_THRESHOLD`` x 2^16, the time is
   stepped: the counter is reduced by e (a load in master role gives exactly
   ``tod_time`` + 3 ns at D plus the cycles since D), the integral I is
   cleared, ``RATE_TRIM`` is unchanged, ``TIME_VALID`` is set and
@@ -336,6 +336,12 @@ and its ``ADMIN_CYCLE`` and ``ADMIN_LENGTH`` operational.
   becomes T_b. Two dies given the same ``SWAP_TIME`` and the same running
   schedule therefore swap at the same time.
 
+``ADMIN_BASE`` is used only by a swap while the schedule is disabled. A swap
+requested while the schedule waits for a restart takes effect at the first
+cycle start at or after both the restart's start and ``SWAP_TIME``.
+``*_SCHED_RUNNING`` is 1 while the schedule is enabled and its gates follow
+the operational list, and 0 while it is disabled or waits for a restart.
+
 From the request until the swap, ``*_SWAP_PENDING`` is 1, and writes to that
 schedule's admin list, ``ADMIN_BASE``, ``ADMIN_CYCLE``, ``ADMIN_LENGTH`` and
 ``SWAP_TIME`` complete with ``reg_err`` and do nothing. The former operational
@@ -394,9 +400,13 @@ slots, apart from sync flits.
 6.3 Sync flits
 --------------
 
-With ``SYNC_EN`` = 1, a sync flit is driven from every edge R + m
-``SYNC_INTERVAL`` (m >= 1), whatever else is being sent. A frame in progress
-continues in the next slot.
+A slot counter starts at R and restarts at every sync slot. A sync slot
+comes when the counter reaches ``SYNC_INTERVAL``, so while the interval is
+unchanged the sync slots are the edges R + m ``SYNC_INTERVAL`` (m >= 1).
+With ``SYNC_EN`` = 1 a sync flit is driven in every sync slot, whatever else
+is being sent, and a frame in progress continues in the next slot. With
+``SYNC_EN`` = 0 the slot carries data as usual. An interval below 512 slots
+brings the data rate under 511 Gb/s.
 
 6.4 Latency
 -----------
@@ -482,60 +492,60 @@ a write of any value.
 
 The registers are listed below with their reset values.
 
-==========  ===================  ====  ============  ===========================
-Address     Name                 Acc   Reset         Fields
-==========  ===================  ====  ============  ===========================
-0x0000      ``ID``               RO    0x48545342    constant
-0x0004      ``RESET_STATUS``     RO    \-            0 core in reset, 1 time of
-                                                     day in reset
-0x0100      ``CTRL``             RW    0x00000010    0 ``TX_SCHED_EN``,
-                                                     1 ``RX_SCHED_EN``,
-                                                     2 ``SERVO_EN``,
-                                                     3 ``ROLE_SLAVE``,
-                                                     4 ``SYNC_EN``
-0x0104      ``STATUS``           RO    \-            0 ``TX_SWAP_PENDING``,
-                                                     1 ``RX_SWAP_PENDING``,
-                                                     2 ``TX_SCHED_RUNNING``,
-                                                     3 ``RX_SCHED_RUNNING``,
-                                                     4 ``TIME_VALID``,
-                                                     11:8 NQ
-0x0108      ``SYNC_INTERVAL``    RW    1024          15:0 slots, 64 to 65535
-0x0110      ``TX_ADMIN_BASE_LO`` RW    0             base time ns 31:0
-0x0114      ``TX_ADMIN_BASE_HI`` RW    0             base time ns 63:32
-0x0118      ``TX_ADMIN_CYCLE``   RW    0             cycle time ns, 64 or more
-0x011C      ``TX_ADMIN_LENGTH``  RW    0             entries, 1 to 256
-0x0120      ``TX_SWAP_TIME_LO``  RW    0             ns 31:0
-0x0124      ``TX_SWAP_TIME_HI``  RW    0             ns 63:32
-0x0128      ``TX_SWAP``          WO    \-            write 1 to request a swap
-0x0130      ``TX_OPER_BASE_LO``  RO    0             operational base 31:0
-0x0134      ``TX_OPER_BASE_HI``  RO    0             operational base 63:32
-0x0138      ``TX_OPER_CYCLE``    RO    0             operational cycle time
-0x013C      ``TX_OPER_LENGTH``   RO    0             operational entries
-0x0140-16C  ``RX_*``             \     \             as 0x0110 to 0x013C, for
-                                                     the stream schedule
-0x0180      ``TIME_NS_LO``       RO    \-            reading captures the time,
-                                                     returns ns 31:0
-0x0184      ``TIME_NS_HI``       RO    \-            captured ns 63:32
-0x0188      ``TIME_FRAC``        RO    \-            captured fraction 15:0
-0x018C      ``RATE_TRIM``        RW    0             signed, 2^-32 ns per cycle
-0x0190      ``SERVO_GAINS``      RW    0x00000804    4:0 ``KP_SHIFT``,
-                                                     12:8 ``KI_SHIFT``
-0x0194      ``STEP_THRESHOLD``   RW    1000          ns
-0x0198      ``OFFSET``           RO    0             last offset, signed ns
-0x019C      ``PATH_DELAY``       RO    0             last path delay, signed ns
-0x01C0      ``TX_FRAMES``        CNT   0             frames sent
-0x01C4      ``TX_DROPS``         CNT   0             frames and stray segments
-                                                     dropped
-0x01C8      ``TX_LENGTH_ERRORS`` CNT   0             malformed frames skipped
-0x01D0      ``RX_FRAMES``        CNT   0             frames passed well formed
-0x01D4      ``RX_DISCARDS``      CNT   0             frames discarded by the
-                                                     filter
-0x01D8      ``RX_ERRORS``        CNT   0             frames ended with error,
-                                                     stray segments
-0x01DC      ``SYNC_TX``          CNT   0             sync flits sent
-0x01E0      ``SYNC_RX``          CNT   0             sync flits received
-0x01E4      ``TIME_STEPS``       CNT   0             loads and steps applied
-==========  ===================  ====  ============  ===========================
+==========  ====================  ====  ============  ===========================
+Address     Name                  Acc   Reset         Fields
+==========  ====================  ====  ============  ===========================
+0x0000      ``ID``                RO    0x48545342    constant
+0x0004      ``RESET_STATUS``      RO    \-            0 core in reset, 1 time of
+                                                      day in reset
+0x0100      ``CTRL``              RW    0x00000010    0 ``TX_SCHED_EN``,
+                                                      1 ``RX_SCHED_EN``,
+                                                      2 ``SERVO_EN``,
+                                                      3 ``ROLE_SLAVE``,
+                                                      4 ``SYNC_EN``
+0x0104      ``STATUS``            RO    \-            0 ``TX_SWAP_PENDING``,
+                                                      1 ``RX_SWAP_PENDING``,
+                                                      2 ``TX_SCHED_RUNNING``,
+                                                      3 ``RX_SCHED_RUNNING``,
+                                                      4 ``TIME_VALID``,
+                                                      11:8 NQ
+0x0108      ``SYNC_INTERVAL``     RW    1024          15:0 slots, 64 to 65535
+0x0110      ``TX_ADMIN_BASE_LO``  RW    0             base time ns 31:0
+0x0114      ``TX_ADMIN_BASE_HI``  RW    0             base time ns 63:32
+0x0118      ``TX_ADMIN_CYCLE``    RW    0             cycle time ns, 64 or more
+0x011C      ``TX_ADMIN_LENGTH``   RW    0             entries, 1 to 256
+0x0120      ``TX_SWAP_TIME_LO``   RW    0             ns 31:0
+0x0124      ``TX_SWAP_TIME_HI``   RW    0             ns 63:32
+0x0128      ``TX_SWAP``           WO    \-            write 1 to request a swap
+0x0130      ``TX_OPER_BASE_LO``   RO    0             operational base 31:0
+0x0134      ``TX_OPER_BASE_HI``   RO    0             operational base 63:32
+0x0138      ``TX_OPER_CYCLE``     RO    0             operational cycle time
+0x013C      ``TX_OPER_LENGTH``    RO    0             operational entries
+0x0140-16C  ``RX_*``              \     \             as 0x0110 to 0x013C, for
+                                                      the stream schedule
+0x0180      ``TIME_NS_LO``        RO    \-            reading captures the time,
+                                                      returns ns 31:0
+0x0184      ``TIME_NS_HI``        RO    \-            captured ns 63:32
+0x0188      ``TIME_FRAC``         RO    \-            captured fraction 15:0
+0x018C      ``RATE_TRIM``         RW    0             signed, 2^-32 ns per cycle
+0x0190      ``SERVO_GAINS``       RW    0x00000804    4:0 ``KP_SHIFT``,
+                                                      12:8 ``KI_SHIFT``
+0x0194      ``STEP_THRESHOLD``    RW    1000          ns
+0x0198      ``OFFSET``            RO    0             last offset, signed ns
+0x019C      ``PATH_DELAY``        RO    0             last path delay, signed ns
+0x01C0      ``TX_FRAMES``         CNT   0             frames sent
+0x01C4      ``TX_DROPS``          CNT   0             frames and stray segments
+                                                      dropped
+0x01C8      ``TX_LENGTH_ERRORS``  CNT   0             malformed frames skipped
+0x01D0      ``RX_FRAMES``         CNT   0             frames passed well formed
+0x01D4      ``RX_DISCARDS``       CNT   0             frames discarded by the
+                                                      filter
+0x01D8      ``RX_ERRORS``         CNT   0             frames ended with error,
+                                                      stray segments
+0x01DC      ``SYNC_TX``           CNT   0             sync flits sent
+0x01E0      ``SYNC_RX``           CNT   0             sync flits received
+0x01E4      ``TIME_STEPS``        CNT   0             loads and steps applied
+==========  ====================  ====  ============  ===========================
 
 8.3 Memory windows
 ------------------
@@ -568,9 +578,9 @@ changes the low word.
 
 Each reset clears its own domain alone. SRAM contents survive every reset.
 
-==============  ===========================================================
+==============  ============================================================
 Reset           Outcome
-==============  ===========================================================
+==============  ============================================================
 ``rst_core_n``  ``sw_tx_ready`` low, no credit returned, idle flits on
                 ``phy_tx``, ``sw_rx_valid`` low, received flits ignored.
                 Queues are emptied and frames in them are lost. Every
@@ -585,7 +595,7 @@ Reset           Outcome
                 passed into the clk_core domain may still take effect.
 ``rst_tod_n``   ``tod_ack`` low, no snapshot taken, the held snapshot is
                 cleared and pulses are ignored. The time keeps running.
-==============  ===========================================================
+==============  ============================================================
 
 An access on any port in the first cycle after its reset ends is handled
 normally.
@@ -595,9 +605,9 @@ normally.
 
 Where two requests meet on one resource, the outcome is given below.
 
-=============================================  ==============================
+=============================================  ===============================
 Requests                                       Outcome
-=============================================  ==============================
+=============================================  ===============================
 register write and count update on one stream  both apply: the low and high
 entry                                          words are written through the
                                                mask and never overwrite each
@@ -627,4 +637,4 @@ time-of-day load and servo step                never meet: the role selects
                                                within one cycle
 ``TIME_NS_LO`` read and a load or step         the captured time is from
                                                before or after, never mixed
-=============================================  ==============================
+=============================================  ===============================

@@ -1,0 +1,196 @@
+.. ===========================================================================
+.. design_review.rst    Review findings, fixes and covering tests
+.. ===========================================================================
+
+===========================
+harmonium-tsb design review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. They worked concrete
+cases through it and reported only faults that they could show. Findings R1
+to R14 come from that review. Findings S1 to S6 come from a second review of
+the revised plan, made the same way. The specification carries every fix.
+
+Tests are runs of the top-level testbench, named by their ``+test=NAME``
+argument. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lone 3-segment frame enters an empty queue. Its third segment waits
+       in write staging for a partner that comes only with the queue's next
+       frame. The frame does not become whole, or its last row is read
+       before it is written.
+     - serious
+     - A frame is whole at its end of frame, and segment select takes a
+       staged tail from the staging register.
+     - ``odd_frames``
+   * - R2
+     - With a tail staged in all eight queues, 3-segment frames sent to each
+       queue in turn complete 16 rows in 24 cycles against 12 write cycles.
+       Staging is overwritten while ``sw_tx_ready`` stays high.
+     - serious
+     - A shared row write queue of ceil(``NUM_QUEUES``/2) + 1 rows.
+     - ``odd_frames``, ``workload``
+   * - R3
+     - Minimum-length frames of one class arrive back to back. The next
+       frame's length is read from its own row, so the queue sends two flits
+       every five cycles, about 205 Gb/s.
+     - serious
+     - A per-queue FIFO of frame segment counts in flops, written by the
+       transmit port at each end of frame.
+     - ``odd_frames`` (minimum-length frames of one class), ``workload``
+   * - R4
+     - With 16 ns entries and one gate open in all of them, a maximum-length
+       frame never fits in the two entries the scheduler can see, and its
+       queue blocks. With 1 ns entries nothing fits.
+     - serious
+     - The egress walker runs ahead and its gate bits fill a look-ahead
+       shift register. A frame of n segments fits when its gate is open for
+       n + 1 slots.
+     - ``schedule``
+   * - R5
+     - Queues 7, 6 and 5 each hold a 3-segment frame followed by a long one
+       under one open entry. Nine flits need six row reads in a ten-cycle
+       window with five read cycles, so a slot goes idle.
+     - serious
+     - A four-segment flit FIFO after segment select, with reads and
+       selection one frame ahead and the fit check counting its contents.
+     - ``workload``, ``odd_frames``
+   * - R6
+     - One class of back-to-back 2,048-byte frames, each needing all its
+       credits before it starts, reaches only 86% of the rate within a
+       64-segment queue.
+     - serious
+     - One credit per segment, and frames of at most 1,538 bytes on the
+       interfaces (25 segments), so one class at full rate needs about 45
+       segments.
+     - ``odd_frames`` (maximum-length frames of one class)
+   * - R7
+     - A transmit header says 4 segments but the end of frame comes on
+       segment 6. The reader takes the two extra segments as the next header
+       and the queue stays misframed until reset.
+     - serious
+     - The true count goes to the length FIFO. The frame is skipped, its
+       credits returned and ``TX_LENGTH_ERRORS`` incremented.
+     - ``tx_errors``
+   * - R8
+     - A time-of-day load 1 s ahead makes every entry expire in its first
+       cycle. With 1 us entries the walker needs a million cycles to catch
+       up, toggling every gate each cycle.
+     - serious
+     - On a load or step all gates close, the walker finds the next cycle
+       start from the base and cycle time and restarts at entry 0.
+     - ``time``
+   * - R9
+     - A swap is pending and the last entry lasts one cycle. The walker must
+       read the new entry 0 on the same edge as a register write to it.
+       Either the loop misses or the first cycle differs.
+     - serious
+     - A swap request locks the admin list until the swap. Writes complete
+       with ``reg_err``, and the walker prefetches the new list's first
+       entries. The stream list follows the same rule.
+     - ``swap``
+   * - R10
+     - A stream that allows 80 to 128 bytes passes a frame whose header says
+       96 bytes while its end of frame comes on segment 40.
+     - serious
+     - The filter counts segments and ends a disagreeing frame, or one that
+       reaches a 26th segment, with ``sw_rx_error``, and counts it.
+     - ``rx_errors``
+   * - R11
+     - A core register read issued as the core enters reset waits for the
+       reset to end, forever if clk_core is stopped, and the status cannot
+       be read meanwhile.
+     - minor
+     - Such an access completes at once with ``reg_err`` and does nothing.
+       ``RESET_STATUS`` in the clk_reg domain always answers.
+     - ``reset_core``, ``reset_reg``, ``reset_tod``
+   * - R12
+     - The first plan's core of 415 x 104 um did not give the 52%
+       utilization that its own area figures called for, and the added
+       storage grows the estimate further.
+     - minor
+     - The figures were corrected, and the outline is derived from the
+       measured cell area at the first synthesis.
+     - the first synthesis and floorplan run, named in runs/
+   * - R13
+     - M6 and M8 both run horizontally. Without M7 straps the M8 and M9
+       supply pins reach the M5 and M6 grid only where straps overlap.
+     - minor
+     - Vertical M7 straps, with a V6 cut pitch that the rules accept.
+     - the sign-off grid and IR-drop checks after routing
+   * - R14
+     - About 1,480 SRAM inputs at about five hold-fix buffers each, with
+       about 5,000 for scan shift, bring the hold-fix buffers close to the
+       10% area limit.
+     - minor
+     - O1 clocks all SRAMs 70 ps early to cover its 50 ps input hold, and
+       the estimate is raised to 6,000 buffers.
+     - the hold-fix area at FF after clock tree and routing
+   * - S1
+     - In the master role the time is loaded at every pulse per second. Each
+       load is a time jump, after which both walkers close all gates and
+       restart once a second.
+     - serious
+     - The master loads only at start-up or above the step threshold, and
+       otherwise trims its rate against the time of day with the PI loop.
+     - ``time``
+   * - S2
+     - A completed row still waits in the row write queue when the reader
+       asks for it, so the read returns the row's old contents.
+     - serious
+     - Each row read is compared with the write queue and a write in
+       flight, and a matching row is taken from there.
+     - ``odd_frames``
+   * - S3
+     - The fit check assumes a frame starts in the next slot, but up to four
+       flits are already queued ahead of it. The frame then runs past its
+       gate's close.
+     - serious
+     - The fit is checked from the frame's real start slot, and the egress
+       look-ahead is lengthened to 40 ns.
+     - ``schedule``
+   * - S4
+     - The search for the next cycle start takes tens of cycles. With a
+       short cycle time the start it finds has already passed when the
+       search ends, and the walker starts out of schedule.
+     - serious
+     - The search looks for the first cycle start at or after T + 256 ns.
+     - ``time``
+   * - S5
+     - The peer die resets in the middle of a frame and sends idle flits.
+       The frame never gets its end, and the filter holds it open or joins
+       it to the next frame.
+     - serious
+     - An idle flit or a new start of frame ends the open frame on its last
+       received segment with ``sw_rx_error``.
+     - ``rx_errors``
+   * - S6
+     - A swap at the next cycle boundary happens at different times on the
+       two dies, since their requests arrive at different times. A new cycle
+       time taken without a new base misplaces the cycles.
+     - serious
+     - A running schedule swaps at the first cycle start at or after
+       ``SWAP_TIME``, and the admin list, cycle time and length become
+       operational together, with that start as the new base time.
+     - ``swap``
+
+2 Status
+========
+
+A row is closed when its test or run passes, and each pass is recorded in
+runs/. R13 and R14 have not been run yet, because both need a routed layout.
+The bench status of the other rows will be filled in from the first bench
+run.

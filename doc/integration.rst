@@ -1,0 +1,179 @@
+.. ===========================================================================
+.. integration.rst    Notes for chip integration
+.. ===========================================================================
+
+=================================
+harmonium-tsb integration notes
+=================================
+
+1 Block
+=======
+
+harmonium-tsb is a time-synchronized die-to-die bridge between a switch
+pipeline on its north edge and a die-to-die PHY on its south edge, with its
+register, time-of-day and scan ports on the west edge. It is one flat hard
+block in ASAP7 at 1.0 GHz, with a 4:1 outline and 13 SRAM macros inside. Its
+ports and registers are given in the interface specification
+(``interface.rst``) and its structure in the block specification
+(``specification.rst``).
+
+2 Views
+=======
+
+``make handoff`` builds the views from the routed block and writes them to
+``build/handoff/``. The views are listed below.
+
+===================  =================================  ===========================================
+View                 Files                              Contents
+===================  =================================  ===========================================
+Layout               ``harmonium_tsb.gds``              merged with the standard cells
+Abstract             ``harmonium_tsb.lef``              outline, pins, obstructions, supply pins
+Timing models        ``harmonium_tsb_ss.lib``,          one Liberty model per corner
+                     ``harmonium_tsb_tt.lib``,
+                     ``harmonium_tsb_ff.lib``
+Netlist              ``harmonium_tsb.v``                routed netlist with the scan chains
+Parasitics           ``harmonium_tsb.spef``             extracted from the routed layout
+Constraints          ``func.sdc``, ``scan_shift.sdc``   one file per mode
+===================  =================================  ===========================================
+
+The Liberty models are written one corner at a time, from constraints without
+driving cells. The chip level applies its drivers to the block's inputs. The
+SRAMs are the platform's abstract models and have no layout. The GDS holds
+empty cells in their place and cannot be manufactured as it stands.
+
+3 Clocks and resets
+===================
+
+The block has three clocks, asynchronous to each other. They are listed below.
+
+============  ========  ===========================================  ======
+Clock         Period    Source                                       Edge
+============  ========  ===========================================  ======
+``clk_core``  1.0 ns    PHY transmit PLL (32 GT/s lanes, 32:1)       south
+                                                                     centre
+``clk_reg``   10 ns     management clock                             west
+``clk_tod``   6.4 ns    time-of-day unit                             west
+============  ========  ===========================================  ======
+
+The switch pipeline and the PHY must both run on ``clk_core``, because both of
+their interfaces are timed against it at the boundary. The register and
+time-of-day ports are timed against their clocks, and the crossings into
+``clk_core`` are inside the block.
+
+Each clock has an active-low reset (``rst_core_n``, ``rst_reg_n``,
+``rst_tod_n``), asserted asynchronously. Release passes through a two-flop
+synchronizer inside the block, and a domain leaves reset only while its clock
+runs. The resets may be applied and released in any order, and each domain can
+be reset alone while the others keep working. While the core is in reset,
+``sw_tx_ready`` is low and the PHY sees idle flits. Register accesses to the
+core complete with ``reg_err`` within four clk_reg cycles, and
+``RESET_STATUS`` shows which domains are in reset.
+
+4 Chip-level constraints
+========================
+
+The port budgets are the input and output delays of ``func.sdc``, listed in
+the block specification, section 8.3. They give the share of the cycle that
+lies outside the block, counted from the mean clock arrival at the block's
+port registers. Paths at the chip level into and out of the block must stay
+within that share. No path runs combinationally from an input port to an
+output port.
+
+The intentional clock offsets O1 and O2 are inside the block. No port register
+carries one, and nothing of them needs to be carried to the chip constraints.
+The chip's clock tree drives ``clk_core`` to the block's pin. The insertion
+delay inside the block, at most 350 ps, is part of its timing models.
+
+The credit loop adds one condition on the switch pipeline. From the return of
+a credit on ``sw_tx_credit_valid`` to the arrival of the segment that uses it,
+the loop may take up to about 31 cycles at eight queues, or a single class at
+full rate loses throughput (block specification, section 13.2). The limit
+grows with fewer queues. The switch restarts its credit counts when it sees
+``sw_tx_ready`` fall.
+
+5 Software bring-up
+===================
+
+Bring-up after power-on follows the steps below. Addresses and fields are
+those of the interface specification, section 8.
+
+#. Read ``RESET_STATUS`` until the core is out of reset, and read the queue
+   count from ``STATUS`` bits 11:8.
+#. Write the stream table entries.
+#. Write the egress and stream admin lists and their ``ADMIN_BASE``,
+   ``ADMIN_CYCLE`` and ``ADMIN_LENGTH``.
+#. With both schedules still disabled, write 1 to ``TX_SWAP`` and
+   ``RX_SWAP``. Each swap takes effect within 16 cycles and makes
+   ``ADMIN_BASE`` the operational base time.
+#. Set ``SERVO_EN`` and ``ROLE_SLAVE`` (section 6), and wait until
+   ``TIME_VALID`` reads 1. ``SYNC_EN`` is set from reset, and sync flits
+   already run.
+#. Set ``TX_SCHED_EN`` and ``RX_SCHED_EN``. Each schedule keeps its gates
+   closed until its first cycle start at or after 256 ns from the enable.
+
+A later change of schedule is written to the admin list with a ``SWAP_TIME``
+in the future, followed by the swap request. Both dies must be given the same
+``SWAP_TIME``.
+
+A core reset returns every clk_core register to its reset value and leaves
+both schedules disabled with zero operational parameters. The stream table
+survives it. After a core reset, software rewrites both admin lists and
+repeats steps 3 to 6.
+
+6 Pairing two dies
+==================
+
+Each link joins the bridge of one die in the master role (``ROLE_SLAVE`` 0) to
+the bridge of the other die in the slave role (``ROLE_SLAVE`` 1). The master
+follows its die's time-of-day unit and the slave trims its time to the master
+through sync exchanges over the link. With four bridges on each die, making
+every bridge of one die a master keeps all four on that die's time of day.
+
+Both dies offset their schedules by the fixed latencies and the link delay.
+The transmit latency is 8 cycles and the receive latency 7, which is 8 ns and
+7 ns at the nominal rate. A frame is followed across the link as below, with t
+the time at which its egress gate state shows the gate open on the sending die
+and L the link delay, which ``PATH_DELAY`` shows.
+
+========================================  ===================
+Event                                     Time
+========================================  ===================
+first flit driven on ``phy_tx``           t + 8 ns
+first segment captured on ``phy_rx``      t + 8 ns + L
+stream gate judged on the receiving die   t + 8 ns + L
+first segment driven on ``sw_rx``         t + 15 ns + L
+========================================  ===================
+
+The stream schedule of the receiving die must have the frame's stream gate
+open at t + 8 ns + L.
+
+7 Scan
+======
+
+The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 17 hold clk_core flops, chain 18 clk_reg flops and chain 19 clk_tod flops,
+each under about 1,500 flops. Shift runs with ``scan_en`` and ``scan_mode`` at
+1 and all clock ports at 100 MHz. A full load takes about 15 us. In functional
+mode both are held at 0. In ``scan_mode`` the reset synchronizers pass the
+reset pins through, and the tester controls the resets from the pins. The
+chains are stitched after placement, and the RTL drives ``scan_out`` to 0.
+
+8 Power
+=======
+
+The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9, and signals use
+M1 to M7 only. The block's static IR drop is held within 3% of each rail from
+its supply pins, assuming 3 mW for each 256x128 macro and 1.5 mW for each
+other macro. The block is one flat level and uses the whole 3%. Drops of the
+levels add. The chip must therefore either deliver the supply to the block's
+pins with its grid's drop budgeted outside this 3%, or give the block a
+smaller share and have it checked again.
+
+9 Verification status
+=====================
+
+The block is not signed off. The run table and the record of each run are in
+runs/, the open items in signoff/pending, and the README gives the targets
+against the measured results. Figures that rest on the typical-only SRAM
+models or on the assumed macro power are estimates. The review findings and
+the tests that cover them are tabled in ``design_review.rst``.

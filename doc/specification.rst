@@ -1,0 +1,736 @@
+.. ===========================================================================
+.. specification.rst    Block specification, floorplan and clocking
+.. ===========================================================================
+
+==================================
+harmonium-tsb block specification
+==================================
+
+1 Design
+========
+
+harmonium-tsb is a time-synchronized die-to-die bridge in ASAP7 at 1.0 GHz. It
+is one of four bridges on each die of a two-die switch, and both dies forward
+scheduled frames on one shared gate schedule. In the transmit direction it
+takes frames from the switch pipeline on the north edge, holds them in
+per-class queues and sends them to the PHY on the south edge as 512-bit flits
+when their egress gates open. In the receive direction it takes flits from the
+PHY, filters each frame by stream and passes it to the switch pipeline. A time
+servo keeps 64-bit nanosecond time, loaded from the die's time-of-day unit and
+trimmed from sync exchanges over the link.
+
+Each direction moves one 512-bit segment per clk_core cycle, which is
+512 Gb/s raw and 511.5 Gb/s with the default sync flit rate. Both latencies
+are fixed, 8 cycles on transmit and 7 on receive, because both dies offset
+their schedules by them.
+
+The block is one flat level, ``harmonium_tsb``, of about 48,000 cells and
+13 SRAM macros. A partition boundary would cut through the one-cycle loops of
+section 8, and the size does not call for one. The number of gated queues is
+the parameter ``NUM_QUEUES`` (4 to 8), set from the first synthesis
+(section 12). Throughput does not depend on it.
+
+What is seen at the ports and registers is given in the interface
+specification (``interface.rst``), which is the reference for verification.
+This document gives the structure behind it, the physical plan and the
+derivations of the main sizes and margins.
+
+2 Units and modules
+===================
+
+The RTL has one module per file. The units and their modules are listed below.
+The transmit modules are grouped under ``transmit_path``.
+
+======================  ===========================  ====================================
+Unit                    Modules                      Contents
+======================  ===========================  ====================================
+Transmit port           ``tx_port``                  switch input registers, header
+                                                     parse, segment count, credits,
+                                                     half-row write staging, row write
+                                                     queue
+Hold buffer             ``hold_buffer``,             eight 256x128 SRAMs, write and read
+                        ``queue_ctrl``               phases, queue pointers, length
+                                                     FIFOs, read residue
+Gate scheduler          ``gate_scheduler``,          egress gate lists, look-ahead, fit
+                        ``gate_list_walker``         check, queue selection
+Flit framer             ``flit_framer``              flit FIFO, data, sync and idle
+                                                     flits, transmit timestamps, PHY
+                                                     output registers
+Receive filter          ``rx_filter``,               PHY input registers, sync flit
+                        ``gate_list_walker``         extraction, stream table, stream
+                                                     gate lists, delay line, switch
+                                                     output registers
+Time servo              ``time_servo``               time counter, rate word, load,
+                                                     offset and path delay, PI loop
+Register port           ``reg_port``, ``reg_bank``   clk_reg front end, handshake into
+                                                     clk_core, registers, memory windows
+Time-of-day port        ``tod_port``                 snapshot handshake, pulse per
+                                                     second
+Primitives              ``reset_sync``,              reset synchronizers, two-flop
+                        ``sync_cell``,               synchronizers, SRAM wrappers
+                        ``sram_256x128``,
+                        ``sram_256x32``,
+                        ``sram_256x64``,
+                        ``sram_128x64_2p``
+======================  ===========================  ====================================
+
+``gate_list_walker`` serves both gate lists. Parameters set its gate count (8
+or 32), its entry width (32 or 64 bits) and its look-ahead (40 ns for the
+egress list, 0 for the stream list). Clock gates are not instantiated.
+Synthesis infers them from register enables.
+
+3 Memories
+==========
+
+The 13 macros are the platform's fake SRAM models. Their Liberty views are
+typical only and are derated by 10% at each corner, and timing figures that
+rest on them are estimates. Because the platform's model of the two-port
+register file has the wrong ports, the project keeps a behavioural model
+written from the macro's LEF and Liberty pins. The macros are listed below.
+
+===========================  =====  ========================  ============  ===================================
+Use                          Count  Master                    Size (um)     Ports used
+===========================  =====  ========================  ============  ===================================
+Hold buffer row slices       8      ``fakeram_256x128``       16.72 x 84.0  one access a cycle, write and read
+                                                                            cycles alternate
+Egress gate lists            2      ``fakeram7_256x32``       8.36 x 42.0   walker reads the operational list,
+                                                                            registers write the admin list
+Stream table                 1      ``fakeregfile_128x64``    8.36 x 33.6   read port for lookups and register
+                                                                            reads, masked write port for counts
+                                                                            and register writes
+Stream gate lists            2      ``fakeram_256x64``        16.72 x 42.0  as the egress gate lists
+===========================  =====  ========================  ============  ===================================
+
+The macros occupy 13,623 um2 together. Their pins lie on M4 along one edge,
+and each input needs 50 ps of setup and of hold.
+
+4 Hold buffer and transmit path
+===============================
+
+4.1 Row layout
+--------------
+
+A hold-buffer row is 1,024 bits, two segments, at one address in all eight
+macros. Slice i holds bits 64i to 64i+63 of both segments and lines up with
+one 64-bit column of the 512-bit ports on both long edges. The row is written
+on even cycles and read on odd cycles.
+
+4.2 Queues and packing
+----------------------
+
+Queue q owns the ``QUEUE_ROWS`` rows from q x ``QUEUE_ROWS`` on, which is 32
+rows or 64 segments at eight queues. Rows left over when 256 is not a multiple
+of ``NUM_QUEUES`` are unused. Each queue keeps its write and read pointers in
+flops, with a FIFO of the segment counts of its queued frames. The head of
+that FIFO is the head-frame length, and selection does not wait for a header
+read from the SRAM.
+
+Frames are packed segment by segment. A row can end one frame and start the
+next frame of the same queue. An odd segment waits in the queue's 512-bit
+write staging register until its pair arrives. A frame counts as whole at its
+end of frame, and a tail that is still staged is taken straight from the
+staging register by segment select. A half row left over after a read waits in
+the queue's 512-bit read residue register.
+
+4.3 Row write queue
+-------------------
+
+When odd-length frames of several classes interleave, rows complete faster
+than the even cycles can write them for a while. Completed rows then wait in a
+shared row write queue of ceil(``NUM_QUEUES``/2) + 1 rows (section 13.3). Each
+row read is compared with the rows in the write queue and with a write in
+flight, and a matching row is read from there. A read cannot return a row that
+has not reached the SRAM yet.
+
+4.4 Credits and malformed frames
+--------------------------------
+
+The switch pipeline sends each segment against one credit of its queue, one
+credit being one segment of space. After reset each queue returns its full
+size in credits, and afterwards one credit for each segment that leaves it.
+``tx_port`` counts the segments of each frame and writes the true count to the
+length FIFO with a flag for a malformed frame. The reader skips a malformed
+frame at the head of its queue and returns its credits. The accepted and
+dropped cases are tabled in the interface specification, section 6.1.
+
+4.5 Selection and look-ahead
+----------------------------
+
+The egress walker runs 40 ns ahead of the time. Its gate bits enter a 40-stage
+look-ahead shift register in ``gate_scheduler``, which shows the scheduler the
+state of each gate over the next 40 ns. Whenever the gates change in a way the
+shift register cannot follow (enable, disable, a time jump or the start of a
+restart), the walker pulses a flush and all stages are loaded with the current
+gate state.
+
+The scheduler selects by strict priority among the queues that hold a whole
+frame, whose gate is open and whose head frame fits. A frame of n segments
+that will start k flit slots after the earliest free slot fits when its gate
+is open from its start through n further slots, the extra slot covering a sync
+flit. The count k covers flit slots already committed to the frame ahead. The
+next frame is chosen only when at most four slots are committed, as many as
+the four-segment flit FIFO holds, which bounds k at 4. This rule makes a frame
+start only if it ends before its gate closes, which takes the place of a fixed
+guard band (see *Time Aware Shaper Options*, sections "Timing analysis
+assumptions" and "Optimization 1, Frame Stuffing").
+
+A selected frame is sent in consecutive slots, apart from sync flits. The
+bridge does not cut through. A frame must be whole before it is selected,
+because the fit check and the skip of malformed frames need its true length
+(compare *Time Aware Shaper Options*, section "Time aware egress Entitlement
+(cut through)").
+
+4.6 Flit FIFO and framer
+------------------------
+
+A flit FIFO of four segments after segment select lets row reads and selection
+run one frame ahead. Back-to-back frames from different queues then leave
+without gaps. ``flit_framer`` drives one flit a cycle: data from the FIFO, a
+sync flit when due, or idle. A sync flit carries the time at the edge that
+drives it and the transmit and receive times of the last sync flit received
+from the peer (interface specification, section 3.3).
+
+5 Receive path
+==============
+
+The PHY input registers capture one flit a cycle and stamp it with the time.
+Sync flits are taken out of the stream and their times go to the servo and to
+the framer. The header segment of a frame gives the stream handle, which
+addresses the 128-entry stream table. An entry holds the maximum and minimum
+frame length, the stream gate number, a valid bit and the discard count. A
+frame passes when its entry is valid, its header length lies within both
+limits and its stream gate is open at the time of its first segment. This is
+the per-stream filtering of maximum and minimum frame size proposed in
+*Minimum Frame Size Filter for PSFP*, section "Proposal: MinSDUSize
+filtering", with the stream gate added.
+
+The 512-bit data waits in a delay line while the decision is made, and a
+discarded frame is removed before the switch output registers. The filter
+counts the segments of each frame against its header. A frame whose end
+disagrees with its header, which reaches a 26th segment or which is cut short
+by an idle flit or a new start of frame is ended on ``sw_rx`` with
+``sw_rx_error``. Because a truncation is seen only at the flit after the last
+segment, the decision runs one data segment behind the capture.
+
+Discard counts are written through the table's bit mask into the upper word,
+so a count update never overwrites a field that a register write has just
+changed. A lookup that follows a count update of the same handle still in
+flight takes the count from that update. Lookups have priority on the read
+port, and a register read waits at most one cycle.
+
+6 Time servo
+============
+
+The time counter ``time_count`` holds 96 bits, 64 of nanoseconds and 32 of
+fraction. Its upper 80 bits are the time. It advances every clk_core cycle by
+the rate word, 1 ns plus ``RATE_TRIM`` x 2^-32 ns.
+
+With ``SERVO_EN`` set, each measurement of the time error is applied the same
+way in both roles. At start-up (``TIME_VALID`` still 0) or when the error
+exceeds ``STEP_THRESHOLD``, the time is stepped. Otherwise a
+proportional-integral loop with power-of-two gains trims the rate word. The
+exact rules, widths and saturation are in the interface specification, section
+4.5.
+
+The roles differ in the source of the measurement. In the master role it comes
+from the time-of-day unit. The snapshot taken by handshake is compared with
+the time at the synchronized pulse per second, allowing 3 ns for the
+synchronizer. The master therefore loads the time only at start-up or after a
+large error, and otherwise trims its rate against the time of day. Its gates
+are not disturbed at each pulse. In the slave role the measurement is the
+offset from each completed two-way sync exchange over the link.
+
+A load or a step raises ``time_jump`` for one cycle, and both walkers restart
+(section 7.2). The 80-bit subtractions of a measurement are pipelined, and the
+measurement is applied within 16 cycles.
+
+7 Gate schedules
+================
+
+7.1 Lists and walker
+--------------------
+
+Two schedules run on the time. The egress schedule has 8 gates and drives the
+transmit queues. The stream schedule has 32 gates and is read by the receive
+filter. Each keeps an operational and an admin list of up to 256 entries in
+two macros, and a bank-select bit swaps their roles. An entry holds its gate
+bits and an interval in nanoseconds (see *Time Aware Shaper Options*, section
+"Functional Proposal", on gate lists that repeat each cycle).
+
+The walker computes the absolute end time of each entry, which keeps the
+entries from drifting, and advances at most one entry a cycle. It keeps the
+next entry prefetched, promotes it on expiry and bypasses the SRAM output into
+the current entry when the prefetch has not landed. Entry 0 is kept for the
+next cycle start, which cuts short whatever entry is running.
+
+7.2 Enable and restart
+----------------------
+
+While a schedule is disabled all its gates are open. When it is enabled, and
+after each load or step of the time, all gates close and the walker searches
+for the first cycle start at or after T + 256 ns, T being the time of the
+enable or jump. The search is sequential and takes up to about 70 cycles. The
+margin of 256 ns makes sure that the start found still lies ahead when the
+search, the prefetch of entry 0 and the look-ahead have finished (section
+13.5). The gates stay closed until that start. Frames meanwhile wait or are
+discarded and counted, and none leaves out of schedule.
+
+7.3 Swap
+--------
+
+A swap makes the admin list, ``ADMIN_CYCLE`` and ``ADMIN_LENGTH`` operational
+together. A running schedule swaps at the first operational cycle start at or
+after ``SWAP_TIME``, which becomes the new base time. Two dies given the same
+``SWAP_TIME`` and the same running schedule therefore swap at the same
+instant, and a new cycle time takes effect from a cycle start on both. A
+disabled schedule swaps within 16 cycles and takes ``ADMIN_BASE`` as its base
+time.
+
+From the request until the swap, the admin list and its parameters are locked
+and writes to them complete with ``reg_err``. The walker can then prefetch the
+new list's first entries before the boundary without meeting a register write.
+
+8 Timing plan
+=============
+
+8.1 One-cycle loops
+-------------------
+
+Two loops are fixed at one cycle and cannot be pipelined. The gate-list walker
+must read its next entry in the cycle after an expiry, because an interval may
+last a single cycle. The time counter's add with the rate word is a self-loop
+of 96 bits. Clock skew is therefore scheduled. Outside the offsets, insertion
+delay is at most 350 ps and skew at most 80 ps. Each offset stays within 150
+ps and lands within 20 ps of its plan. No port register carries an offset.
+
+8.2 Skew schedule
+-----------------
+
+The offsets are listed below. Placed timing models them with
+``set_clock_latency`` on the group's pins before the clock tree is built, and
+trial placement sets the final values.
+
+======  ================================  =========  ========  ==========  =============================================
+Offset  Endpoints                         Direction  Planned   Routed      Serves
+======  ================================  =========  ========  ==========  =============================================
+O1      clock pins of all 13 SRAMs        early      -70 ps    not routed  SRAM read data into the walkers, the read
+        (14 pins, the stream table has                                     registers and the filter compare, and the
+        a read and a write clock)                                          50 ps SRAM input hold at FF
+O2      ``time_count`` and ``rate_trim``  early      -50 ps    not routed  time into the walkers' expiry compares, the
+        registers in ``time_servo``                                        framer timestamp and the receive timestamp
+======  ================================  =========  ========  ==========  =============================================
+
+An early offset moves hold at FF onto the paths that its group launches. These
+are the SRAM outputs for O1, which have 218 ps of clock-to-output, and the
+wide time fan-out for O2. Paths into a group lose setup by its offset, which
+is why SRAM address and data come from registers placed beside the macros. The
+self-loop of the time counter sees the offset at both ends and is unchanged.
+
+8.3 Port budgets
+----------------
+
+The port budgets are given below as the input and output delay outside the
+block. They count from the mean clock arrival at the port registers. No path
+may run combinationally from an input port to an output port.
+
+====================  ==========  =====  =============  ====================
+Interface             Prefix      Edge   Clock          Input, output delay
+====================  ==========  =====  =============  ====================
+Switch pipeline       ``sw_``     north  clk_core       450 ps
+PHY                   ``phy_``    south  clk_core       350 ps
+Register port         ``reg_``    west   clk_reg        4.0 ns
+Time-of-day           ``tod_``    west   clk_tod        3.2 ns
+Scan                  ``scan_``   west   each clock in  set by the
+                                         scan shift     constraints
+====================  ==========  =====  =============  ====================
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF, with
+30 ps of uncertainty for setup and 10 ps for hold. At most 25% of the cells
+may be SLVT.
+
+9 Latency and throughput
+========================
+
+The interface specification (section 6.4) defines both latencies. The transmit
+latency counts from the edge E at which the scheduler's gate state shows the
+gate open to the edge that drives the first flit. Its stages are listed below.
+
+=====  ======================  ===============================================
+Edge   Stage                   Work
+=====  ======================  ===============================================
+E+1    select and fit          queue, head length and row registered
+E+2    read phase wait         always taken, so the latency does not depend
+                               on the phase of E
+E+3    row address fan-out     address registered beside each macro pair
+E+4    SRAM read               macros take the address
+E+5    SRAM data               row registered in the channels
+E+6    segment select          segment from the row, residue or staged tail
+E+7    flit FIFO and framer    flit assembled, sync flit inserted when due
+E+8    flit register           ``phy_tx`` drives the first flit
+=====  ======================  ===============================================
+
+The receive latency counts from the edge E that captures a flit from
+``phy_rx`` to the edge that drives the same segment on ``sw_rx``. Its stages
+are listed below.
+
+=====  ======================  ===============================================
+Edge   Stage                   Work
+=====  ======================  ===============================================
+E      input register          flit captured and stamped
+E+1    header                  handle and length taken, table address
+                               registered
+E+2    table read              stream table takes the handle
+E+3    table data              entry registered, length and gate compared
+E+4    decision                pass or discard registered
+E+5    decision fan-out        decision registered beside each slice
+E+6    slice select            delay-line data gated by the decision
+E+7    output register         ``sw_rx`` drives the segment
+=====  ======================  ===============================================
+
+The RTL may move work between neighbouring stages but keeps both counts. Each
+direction moves one segment per cycle at full load for any frame length from
+80 to 1,538 bytes and any mix of classes, less sync flits. With a sync flit
+every 1,024 slots the data rate is 511.5 Gb/s in each direction (section
+13.6).
+
+10 Clocks, resets and modes
+===========================
+
+10.1 Clocks
+-----------
+
+The three clocks are asynchronous to each other. They are listed below.
+
+============  ========  ==========================  ==================================
+Clock         Period    Source and port             Drives
+============  ========  ==========================  ==================================
+clk_core      1.0 ns    PHY transmit PLL (32 GT/s   datapaths, SRAMs, time counter
+                        lanes, 32:1), south centre
+clk_reg       10 ns     management clock, west      register port front end
+clk_tod       6.4 ns    time-of-day unit, west      snapshot capture, pulse per second
+============  ========  ==========================  ==================================
+
+In scan shift all three clock ports are driven at 10 ns.
+
+10.2 Resets
+-----------
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_reg_n``,
+``rst_tod_n``). It is asserted asynchronously and released through the
+domain's ``reset_sync``. The flops use the synchronized reset synchronously,
+because the ASAP7 scan flops have no asynchronous reset. A reset of one domain
+clears that domain alone, and its ports accept nothing until it ends. The
+register port does not wait on a domain in reset. SRAM contents survive all
+resets. The outcome of each reset is tabled in the interface specification,
+section 9.
+
+10.3 Crossings
+--------------
+
+The register port and the time-of-day snapshot cross into clk_core by
+four-phase request and acknowledge handshakes, with ``sync_cell`` two-flop
+synchronizers on the control and the data held stable meanwhile. The pulse per
+second is synchronized and its edge detected in clk_core. Each handshake
+returns to idle when either side resets. The constraints bound each crossing
+with a maximum delay.
+
+10.4 Scan
+---------
+
+The modes are ``func`` and ``scan_shift``, selected by ``scan_en`` and
+``scan_mode``. Flops are replaced by scan flops after the floorplan, and the
+20 chains are stitched by location after a first global placement. Each chain
+stays in one clock domain and under about 1,500 flops. The chains are listed
+below.
+
+=========  ==========  ==================================================
+Chains     Clock       Contents
+=========  ==========  ==================================================
+0 to 17    clk_core    datapaths, scheduler, filter, servo, register bank
+18         clk_reg     register port front end
+19         clk_tod     time-of-day capture
+=========  ==========  ==================================================
+
+In ``scan_mode`` each reset synchronizer passes its reset pin through, and the
+synchronizer flops stay on their chain behind a scan multiplexer. No chain
+ends on the first stage of a synchronizer.
+
+11 Floorplan
+============
+
+11.1 Outline and macros
+-----------------------
+
+The outline is 4:1, with the south long edge facing the PHY and the north long
+edge facing the switch pipeline. The core comes from a starting utilization of
+52%, counting standard cells after scan insertion and the macros, and is fixed
+at the first synthesis. With the estimate of section 12 it is about 452 x 113
+um (section 13.1).
+
+The transmit data flows north to south through the hold buffer and the receive
+data south to north through the filter. Both cross the short side, so the
+512-bit buses stay bit-sliced along the long side. The eight 256x128 macros
+stand as pillars in four pairs. Within a pair one macro is placed in R0 and
+the other mirrored (MY). Both rows of pins then open onto the shared channel
+between them. Each channel holds its two slices of write staging, write queue,
+read residue, read data, flit FIFO and receive delay line, below its north
+pins and above its south pins. Port registers fill the bands above and below
+the pillars.
+
+The centre of the strip, between pairs 1 and 2, holds the egress gate lists,
+the stream table and the stream gate lists. The scheduler, the walkers, the
+filter control and the time servo sit around them, with the clock entry below.
+The register and time-of-day logic sits in a narrow strip at the west edge
+beside its pins.
+
+11.2 Pins
+---------
+
+The pins are placed by interface as listed below. The port buses are
+bit-sliced so that bits 64i to 64i+63 sit over the channel of slice i.
+
+=====  ========================================  =======  =================
+Edge   Ports                                     Signals  Layers
+=====  ========================================  =======  =================
+North  ``sw_tx_*``, ``sw_rx_*``                  1,048    vertical
+South  ``phy_tx_*``, ``phy_rx_*``, ``clk_core``  1,045    vertical
+West   ``reg_*``, ``tod_*``, ``scan_*``,         214      horizontal
+       ``clk_reg``, ``clk_tod``, resets
+=====  ========================================  =======  =================
+
+The north edge needs one pin every 0.43 um on average, far above the track
+pitch of any vertical layer.
+
+11.3 Layers and power grid
+--------------------------
+
+The layers are used as below.
+
+=============  ============================================================
+Use            Layers
+=============  ============================================================
+Signals        M1 to M7
+Rails          M1 and M2
+Straps         M5, M6 and M7, with macro grids over the SRAMs' M4 pins
+Block supply   M8 and M9 straps, carrying the block's supply pins
+=============  ============================================================
+
+M6 and M8 both run horizontally. Vertical M7 straps are needed for the M8 and
+M9 straps to reach the M5 and M6 grid at more than their crossings. Static IR
+drop must stay within 3% of each rail (section 13.11).
+
+12 Size and NUM_QUEUES
+======================
+
+The estimate at eight queues is given below. The per-queue staging, residue
+and length FIFOs and the row write queue are what ``NUM_QUEUES`` scales.
+
+================================================  =======  ============
+Part (eight queues)                               Flops    Other cells
+================================================  =======  ============
+Per-queue staging, residue and length FIFOs       9,500    8,000
+Row write queue and flit FIFO                     7,200    2,000
+Receive delay line and filter                     3,500    2,500
+Transmit input, row and read registers, framer    3,700    2,500
+Scheduler, walkers, look-ahead, time servo        1,500    4,000
+Registers, crossings, resets                      1,300    2,000
+Clock tree and repair buffers                     \-       3,000
+Hold-fix buffers, mostly scan shift               \-       6,000
+Total                                             26,700   30,000
+================================================  =======  ============
+
+That is about 57,000 cells at eight queues, over the 48,000 of the target.
+Scaling the queue parts (about 2,200 cells a queue, and 1,440 a row of the
+write queue) gives the estimate below.
+
+==============  ======  ======  ======  ======  ======
+``NUM_QUEUES``  4       5       6       7       8
+==============  ======  ======  ======  ======  ======
+Cells           45,000  49,000  51,000  55,000  57,000
+==============  ======  ======  ======  ======  ======
+
+The estimate points to five queues. ``NUM_QUEUES`` is set to the value that
+comes nearest 48,000 cells as placed at the first synthesis.
+
+**Open: the chosen value of NUM_QUEUES and the measured cell count come from
+the first synthesis run recorded in runs/, and will be entered here when that
+run exists.**
+
+13 Derivations
+==============
+
+13.1 Core area
+--------------
+
+The macro area is the sum over section 3::
+
+    8 x 16.72 x 84.0   = 11,235.8 um2
+    2 x  8.36 x 42.0   =    702.2 um2
+    1 x  8.36 x 33.6   =    280.9 um2
+    2 x 16.72 x 42.0   =  1,404.5 um2
+    macros             = 13,623.4 um2
+
+With about 13,000 um2 of standard cells after scan insertion, the core at 52%
+utilization and 4:1 is::
+
+    core area = (13,000 + 13,623) / 0.52 = 51,198 um2
+    height    = sqrt(51,198 / 4)         = 113.1 um
+    width     = 4 x 113.1                = 452.5 um
+
+The pillars are 84.0 um tall, which leaves about 29 um for the port register
+bands above and below them. The eight pillars take 133.8 um of the width. The
+outline is recomputed from the measured cell area at the first synthesis.
+
+13.2 Queue size and credit loop
+-------------------------------
+
+A class sending maximum-length frames (25 segments) back to back at full rate
+keeps each segment in its queue from acceptance to its row read. The first
+segment of a frame waits for the rest of the frame (24 cycles), for the frame
+to become whole (4 cycles) and from selection to the row read (4 cycles). A
+credit is held for that time and for the credit loop outside the queue, which
+is assumed at about 12 cycles (the return path inside the block and the switch
+pipeline's turn)::
+
+    time in queue   = 24 + 4 + 4      = 32 cycles
+    segments stored = 32 + 1          = 33
+    credits needed  = 33 + 12         = 45 segments
+
+A queue holds 64 segments at eight queues. The credit loop outside the queue
+may then take up to about 31 cycles before one class loses rate. With fewer
+queues the margin is larger.
+
+13.3 Row write queue
+--------------------
+
+Each queue holds at most one staged half row. Every accepted segment either
+completes a row with the staged half of its queue or becomes the staged half.
+Over any window of w cycles that starts with the write queue empty, with S0
+halves staged at the start and S1 at the end::
+
+    rows completed  <= (w + S0 - S1) / 2 <= (w + NUM_QUEUES) / 2
+    rows written    >= floor(w / 2)
+    rows waiting    <= ceil(NUM_QUEUES / 2)
+
+One more entry holds the row that completes in the cycle whose write slot is
+taken. The queue has ceil(``NUM_QUEUES``/2) + 1 rows, which is
+``NUM_QUEUES``/2 + 1 for an even count (5 rows at eight queues). The bound is
+reached with a tail staged in each queue and 3-segment frames sent to each
+queue in turn, which at eight queues completes 16 rows in 24 cycles against 12
+write cycles.
+
+13.4 Look-ahead length
+----------------------
+
+The scheduler decides at edge E, and an uncontended frame's first flit is
+driven from E + 8. The fit check must see the gate from the frame's start
+through its last slot and a possible sync flit::
+
+    frame slots                          25
+    sync flit                             1
+    committed slots ahead, k              4
+    transmit latency from E               8
+    walker to look-ahead registers        2
+    look-ahead                           40 ns
+
+13.5 Restart margin
+-------------------
+
+After an enable or a jump at time T, the walker must find the next cycle
+start, prefetch entry 0 and fill the 40-stage look-ahead before that start
+arrives. A search of one quotient bit a cycle over a 64-bit time takes at most
+about 70 cycles, and the prefetch and look-ahead about 45 more. About 115 ns
+of the 256 ns margin are used. Searching from T instead could find a start
+that has already passed when the search ends, whatever the cycle time.
+
+13.6 Throughput with sync flits
+-------------------------------
+
+One slot in every ``SYNC_INTERVAL`` carries a sync flit::
+
+    512 Gb/s x 1023 / 1024 = 511.5 Gb/s
+
+The throughput limit of 511.0 Gb/s holds for ``SYNC_INTERVAL`` of 512 or more
+(512 x 511 / 512 = 511.0).
+
+13.7 Latency stage counts
+-------------------------
+
+The shortest transmit chain is selection, address fan-out, the two cycles of
+the SRAM, segment select and the output register, six cycles. The read phase
+wait makes the latency independent of the write and read phases, and the flit
+FIFO and framer stage inserts sync flits, which gives 8. The receive chain is
+the header, the two cycles of the table, the decision, its fan-out, the slice
+select and the output register after the input register, which gives 7.
+
+13.8 Fan-out distance
+---------------------
+
+The scheduler and the filter control sit at the centre of a core about 452 um
+wide, and the outermost slices lie within about 210 um of it. A repeated wire
+of that length and a buffer tree to 512 or 1,024 loads, about five levels,
+take an estimated 300 ps at SS. The row address and the receive decision each
+get a register stage of their own for this crossing (sections 9 and 13.7).
+
+13.9 SRAM timing at SS (estimate)
+---------------------------------
+
+The SRAM clock-to-output is 218 ps in the typical view, 240 ps with the 10%
+derate, and setup and hold are 50 ps. A register takes about 80 ps from clock
+to output and about 20 ps of setup at SS, and about 35 ps from clock to output
+at FF. The budgets with and without O1 are compared below (1,000 ps period, 30
+ps setup and 10 ps hold uncertainty).
+
+==================================  ======================  ====================
+Path                                Without O1              With O1 (-70 ps)
+==================================  ======================  ====================
+SRAM read data to a register, SS    710 ps for logic        780 ps for logic
+Register beside the macro to SRAM   840 ps for the wire     770 ps for the wire
+input, SS
+Register beside the macro to SRAM   27 ps short, several    43 ps to spare
+input hold, FF                      buffers a pin
+SRAM read data hold, FF             186 ps to spare         116 ps to spare
+==================================  ======================  ====================
+
+O1 gives the walker loop and the read registers 70 ps and removes the hold
+buffers from about 1,480 SRAM input pins. The cost lands on paths that have
+plenty of margin.
+
+13.10 Hold-fix buffers
+----------------------
+
+The hold-fix buffers must stay under 10% of the standard-cell area at FF. This
+target concerns repair buffers and has nothing to do with the hold buffer
+unit. With a buffer of 0.0729 um2 (BUFx2)::
+
+    scan shift and time fan-out   6,000 x 0.0729 =   437 um2   3.4%
+    SRAM inputs without O1        7,400 x 0.0729 =   539 um2   4.1%
+    total without O1                                 977 um2   7.5%
+
+The percentages are of 13,000 um2 of cells. O1 keeps the estimate at about
+3.4%, well inside the limit.
+
+13.11 IR-drop budget (estimate)
+-------------------------------
+
+The macro power is the figure assumed by the target, added by sign-off to each
+macro's clock power::
+
+    8 x 3.0 mW + 5 x 1.5 mW    = 31.5 mW
+    current at 0.7 V           = 45 mA
+    budget per rail, 3%        = 21 mV
+
+The macros alone allow an effective grid resistance of about 0.47 ohm from the
+supply pins, and the cells' share, taken from the workload's activity, comes
+on top. Because the block is one flat level, the whole 3% is its share. Drops
+of the levels add, and the chip-level grid must be budgeted outside it
+(integration notes, section 8).
+
+14 References
+=============
+
+- *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
+  time), "Optimization 1, Frame Stuffing", "Time aware egress Entitlement
+  (cut through)" and "Functional Proposal".
+- *Minimum Frame Size Filter for PSFP*, sections "Background: Per-stream
+  classification and metering" and "Proposal: MinSDUSize filtering".
