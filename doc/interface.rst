@@ -453,7 +453,9 @@ incremented. A passed frame that ends well formed increments ``RX_FRAMES``.
 
 The filter counts each frame's segments against its header and ends the
 frame on ``sw_rx`` as listed below. Sync flits inside a frame are removed and
-do not end it. A frame ended with ``sw_rx_error`` increments ``RX_ERRORS``
+do not end it, as long as no more than two come in a row (a peer sends them at
+least 64 slots apart). A third sync flit in a row ends the frame as an idle
+flit would. A frame ended with ``sw_rx_error`` increments ``RX_ERRORS``
 instead of ``RX_FRAMES``. A discarded frame ends by the same rules without
 output.
 
@@ -485,7 +487,10 @@ refuses complete with ``reg_err`` and do nothing. Registers at 0x0000 to
 the clk_core domain: while that domain is in reset, or when it enters reset
 during the access, the access completes within four clk_reg cycles with
 ``reg_err`` and does nothing. Counters are 32 bits, wrap, and are cleared by
-a write of any value.
+a write of any value. A clear in the same cycle as a counted event leaves the
+counter at 1. Range checks apply to the whole 32-bit word. ``TX_SWAP`` and
+``RX_SWAP`` read as 0, and a swap request while one is pending is ignored
+without an error.
 
 8.2 Registers
 -------------
