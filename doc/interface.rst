@@ -633,8 +633,8 @@ and frames of that handle                      request see the old entry,
                                                in between either
 admin list or parameter write and a pending    the write completes with
 swap                                           ``reg_err``
-swap request and a cycle start in the same     the swap takes either that
-cycle                                          start, if at or after
+swap request less than 64 ns before a cycle     the swap takes either that
+start                                          start, if at or after
                                                ``SWAP_TIME``, or the next
 time-of-day load and servo step                never meet: the role selects
                                                one source

@@ -1,0 +1,29 @@
+// ============================================================================
+// reset_sync.sv    Reset synchronizer, asynchronous assertion
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // In scan mode the reset comes straight from its pin, so the two flops can
+  // sit on a chain without resetting the domain while it shifts.
+  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+
+endmodule
