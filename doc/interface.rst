@@ -220,6 +220,9 @@ Field         Bits       Meaning
 ``PEER_OK``   240        a sync flit has been received since reset
 ============  =========  ====================================================
 
+A received sync flit's ``TX_TIME`` and receive time appear in the ``PEER``
+fields of every sync flit driven 32 or more cycles after its capture.
+
 4 Time
 ======
 
@@ -345,7 +348,7 @@ the operational list, and 0 while it is disabled or waits for a restart.
 From the request until the swap, ``*_SWAP_PENDING`` is 1, and writes to that
 schedule's admin list, ``ADMIN_BASE``, ``ADMIN_CYCLE``, ``ADMIN_LENGTH`` and
 ``SWAP_TIME`` complete with ``reg_err`` and do nothing. The former operational
-list becomes the admin list.
+list becomes the admin list, and the ``ADMIN_*`` registers keep their values.
 
 6 Transmit path
 ===============
@@ -373,8 +376,8 @@ Case                                       Outcome
 segment of queue q while the switch holds  this and the rest of its frame are
 no credit of q                             dropped, ``TX_DROPS`` + 1, the
                                            stored part is skipped
-26th and later segment of one frame        dropped, the frame is skipped as
-                                           malformed
+26th and later segment of one frame        dropped with its credit returned,
+                                           the frame is skipped as malformed
 segment without sop while no frame is      dropped, ``TX_DROPS`` + 1, no
 open                                       credit used
 sop while a frame is open                  the open frame ends and is skipped
@@ -383,7 +386,8 @@ sop while a frame is open                  the open frame ends and is skipped
 
 A frame that is not well formed (section 3.1) is skipped when it reaches the
 head of its queue: its segments leave without being sent, its credits are
-returned and ``TX_LENGTH_ERRORS`` is incremented. Frames of one queue leave
+returned and ``TX_LENGTH_ERRORS`` is incremented. A frame cut short for lack of
+credit counts once, in ``TX_DROPS`` alone. Frames of one queue leave
 in the order they arrived.
 
 6.2 Selection
@@ -457,7 +461,8 @@ do not end it, as long as no more than two come in a row (a peer sends them at
 least 64 slots apart). A third sync flit in a row ends the frame as an idle
 flit would. A frame ended with ``sw_rx_error`` increments ``RX_ERRORS``
 instead of ``RX_FRAMES``. A discarded frame ends by the same rules without
-output.
+output, and counts in ``DISCARDS`` and ``RX_DISCARDS`` alone. An early or
+wrong end of frame passes the received empty field on.
 
 =========================================  ==================================
 Case                                       Outcome on sw_rx
@@ -481,8 +486,9 @@ otherwise.
 ----------------
 
 Registers are 32 bits at byte addresses. An access to an unmapped or
-unaligned address, a write to a read-only register and a write that section 5
-refuses complete with ``reg_err`` and do nothing. Registers at 0x0000 to
+unaligned address, a write to a read-only register, a write outside a field's
+stated range and a write that section 5 refuses complete with ``reg_err`` and
+do nothing. Registers at 0x0000 to
 0x00FC are in the clk_reg domain and always answer. Every other address is in
 the clk_core domain: while that domain is in reset, or when it enters reset
 during the access, the access completes within four clk_reg cycles with

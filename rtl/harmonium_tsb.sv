@@ -3,7 +3,7 @@
 // ============================================================================
 
 module harmonium_tsb #(
-  parameter int NUM_QUEUES = 8
+  parameter int NUM_QUEUES = 4
 ) (
   // Clocks and resets
   input  logic                     clk_core,

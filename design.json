@@ -1,0 +1,111 @@
+{
+  "top": "harmonium_tsb",
+  "files": [
+    "rtl/reset_sync.sv",
+    "rtl/sram_128x64_2p.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sync_cell.sv",
+    "rtl/flit_framer.sv",
+    "rtl/gate_list_walker.sv",
+    "rtl/gate_scheduler.sv",
+    "rtl/hold_buffer.sv",
+    "rtl/queue_ctrl.sv",
+    "rtl/reg_bank.sv",
+    "rtl/reg_port.sv",
+    "rtl/rx_filter.sv",
+    "rtl/time_servo.sv",
+    "rtl/tod_port.sv",
+    "rtl/transmit_path.sv",
+    "rtl/tx_port.sv",
+    "rtl/harmonium_tsb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_tod",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_tod_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "harmonium_tsb_tb",
+    "files": [
+      "tb/harmonium_tsb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=odd_frames",
+      "+test=schedule",
+      "+test=swap",
+      "+test=filter",
+      "+test=tx_errors",
+      "+test=rx_errors",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_tod",
+      "+test=time",
+      "+test=sync"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tsb_model",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/scan_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# harmonium_tsb.toml    Sign-off configuration of the bridge
+# ----------------------------------------------------------------------------
+
+include = "signoff/harmonium_tsb.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/syn/harmonium_tsb.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros, with the project's behavioural models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted and stitched in the layout flow"

@@ -1,0 +1,535 @@
+// ============================================================================
+// tb_tests.svh    Test sequences and the end of a run
+// ============================================================================
+
+longint watchdog_ns = 60000;
+
+// ----------------------------------------------------------------------------
+// Start of every run
+// ----------------------------------------------------------------------------
+
+initial begin
+  void'($value$plusargs("test=%s", test));
+  void'($value$plusargs("seed=%d", seed));
+  void'($value$plusargs("period_ns=%f", period_ns));
+  lfsr = 32'h1234567 ^ 32'(seed);
+  clear_scripts();
+  if (scripted(test)) begin
+    load_scripts(test);
+  end
+  watchdog_ns = longint'(run_cycles(test) * period_ns) + 20000;
+
+  // Resets released apart, each off the others' edges
+  #(20.3);
+  rst_reg_n = 1'b1;
+  #(4.1);
+  rst_tod_n = 1'b1;
+  #(7.45);
+  rst_core_n = 1'b1;
+  in_core_reset = 1'b0;
+  release_cycle = cycle;
+
+  prelude();
+  case (test)
+    "workload":   test_workload();
+    "reset_core": test_reset_core();
+    "reset_reg":  test_reset_reg();
+    "reset_tod":  test_reset_tod();
+    default: begin
+      if (scripted(test)) begin
+        run_script();
+      end else begin
+        fail($sformatf("no test named %s", test));
+      end
+    end
+  endcase
+  finish_run();
+end
+
+initial begin
+  #1;
+  #(watchdog_ns * 1.0);
+  fail($sformatf("watchdog: %s still running after %0d ns", test, watchdog_ns));
+  finish_run();
+end
+
+longint release_cycle = 0;
+
+function automatic bit scripted(input string name);
+  return name inside {"odd_frames", "schedule", "swap", "filter", "tx_errors", "rx_errors",
+                      "time", "sync"};
+endfunction
+
+// Planned length of each run in clk_core cycles, for the watchdog
+function automatic longint run_cycles(input string name);
+  case (name)
+    "workload":   return 40000;
+    "reset_core": return 16000;
+    "reset_reg":  return 10000;
+    "reset_tod":  return 10000;
+    default:      return 40000;
+  endcase
+endfunction
+
+task automatic clear_scripts();
+  foreach (reg_ops[i]) reg_ops[i] = '0;
+  foreach (value_sets[i]) value_sets[i] = '0;
+  foreach (tx_ops[i]) tx_ops[i] = '0;
+  foreach (tx_expect[i]) tx_expect[i] = '0;
+  foreach (sync_table[i]) sync_table[i] = '0;
+  foreach (gate_runs[i]) gate_runs[i] = '0;
+  foreach (rx_ops[i]) rx_ops[i] = '0;
+  foreach (rx_expect_ops[i]) rx_expect_ops[i] = '0;
+  foreach (tod_ops[i]) tod_ops[i] = '0;
+  foreach (signals[i]) signals[i] = 0;
+  for (int q = 0; q < 8; q++) begin
+    credits[q] = 0;
+    credits_returned[q] = 0;
+  end
+endtask
+
+task automatic load_scripts(input string name);
+  string folder;
+  folder = {"tests/cases/", name, "/"};
+  $readmemh({folder, "reg.hex"}, reg_ops);
+  $readmemh({folder, "sets.hex"}, value_sets);
+  $readmemh({folder, "tx.hex"}, tx_ops);
+  $readmemh({folder, "tx_expect.hex"}, tx_expect);
+  $readmemh({folder, "sync.hex"}, sync_table);
+  $readmemh({folder, "gates.hex"}, gate_runs);
+  $readmemh({folder, "rx.hex"}, rx_ops);
+  $readmemh({folder, "rx_expect.hex"}, rx_expect_ops);
+  $readmemh({folder, "tod.hex"}, tod_ops);
+endtask
+
+// ----------------------------------------------------------------------------
+// Prelude: identity, queue count and the first credits
+// ----------------------------------------------------------------------------
+
+task automatic prelude();
+  logic [31:0] status;
+  longint      start;
+  while (!core_up) @(negedge clk_core);
+  reg_read_check(A_ID, ID_VALUE);
+  reg_read(A_STATUS, status);
+  nq = int'(status[11:8]);
+  if (nq < 4 || nq > 8) begin
+    fail($sformatf("STATUS gives %0d queues", nq));
+    nq = 8;
+  end
+  queue_segments = 2 * (256 / nq);
+  class_base = 8 - nq;
+  $display("NOTE %0d queues of %0d segments, R at clk_core edge %0d", nq, queue_segments,
+           r_edge);
+  start = k_now;
+  while (!(credits_full() || k_now > start + 8 * 64 * 2 + 200)) @(negedge clk_core);
+  if (!credits_full()) begin
+    fail("the first credits of every queue were not all returned");
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// Scripted runs
+// ----------------------------------------------------------------------------
+
+task automatic run_script();
+  longint last;
+  for (int i = 0; i < 4096; i++) begin
+    reg_queue.push_back(reg_ops[i]);
+    if (reg_ops[i][127:120] == R_END) break;
+  end
+  while (!(reg_script_done && tx_script_done && rx_script_done && tod_script_done
+        && tx_expect[tx_expect_ptr][127:120] == X_END
+        && rx_expect_ops[rx_expect_ptr][127:120] == Q_END)) @(negedge clk_reg);
+  last = k_now;
+  while (!(k_now > tx_window_end && k_now > tx_quiet_end && k_now > rx_window_end)) begin
+    @(negedge clk_core);
+  end
+  while (!((tx_drained() && credits_full()) || k_now > last + 3000)) @(negedge clk_core);
+  if (!tx_drained()) begin
+    fail("frames still expected at the end of the run");
+    report_outstanding();
+  end
+  if (!credits_full()) begin
+    for (int q = 0; q < nq; q++) begin
+      if (credits[q] != queue_segments) begin
+        fail($sformatf("queue %0d: the switch holds %0d of %0d credits at the end", q,
+                       credits[q], queue_segments));
+      end
+    end
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// Common set-up
+// ----------------------------------------------------------------------------
+
+// Handles 0 to 15 pass every well-formed frame on open stream gates.
+task automatic open_stream_table();
+  for (int h = 0; h < RX_HANDLES; h++) begin
+    reg_write_ok(A_TABLE + 16'(8 * h), {2'b0, 1'b1, 5'(h), 12'd80, 12'd1538});
+    reg_write_ok(A_TABLE + 16'(8 * h + 4), 32'd0);
+  end
+endtask
+
+task automatic wait_cycles(input int count);
+  repeat (count) @(posedge clk_core);
+endtask
+
+task automatic wait_k(input longint k);
+  while (!(core_up && k_now >= k)) @(negedge clk_core);
+endtask
+
+// Frames and segments sent in full, with the queues then drained.
+task automatic stop_traffic();
+  gen_remaining = gen_frame_active ? 1 : 0;
+  while (gen_frame_active) @(negedge clk_core);
+  gen_remaining = 0;
+  rx_gen_active = 0;
+  while (rx_gen_in_frame) @(negedge clk_core);
+endtask
+
+task automatic wait_drained(input int limit);
+  longint start;
+  start = k_now;
+  while (!(tx_drained() || k_now > start + limit)) @(negedge clk_core);
+  if (!tx_drained()) begin
+    fail("transmit queues did not drain");
+    report_outstanding();
+  end
+  while (!(rx_expect.size() == 0 || k_now > start + limit)) @(negedge clk_core);
+endtask
+
+task automatic start_traffic();
+  gen_class_mode = 8;
+  gen_length_low = 80;
+  gen_length_high = 1538;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  rx_gen_latency = 1;
+  rx_gen_active = 1;
+  rx_gen_active_check = 1;
+  peer_track = 1;
+endtask
+
+// One frame of a class on an idle bridge, placed so that no sync flit falls on
+// its first slot. Its latency is measured.
+task automatic isolated_frame(input int traffic_class, input int length);
+  while (!(core_up && (k_now % 1024) > 64 && (k_now % 1024) < 900 && tx_drained())) begin
+    @(negedge clk_core);
+  end
+  gen_class_mode = traffic_class;
+  gen_length_low = length;
+  gen_length_high = length;
+  gen_latency = 1;
+  gen_gap_max = 0;
+  gen_remaining = 1;
+  gen_active = 1;
+  while (gen_remaining != 0) @(negedge clk_core);
+  wait_drained(200);
+  gen_latency = 0;
+endtask
+
+// ----------------------------------------------------------------------------
+// workload
+// ----------------------------------------------------------------------------
+
+task automatic test_workload();
+  longint window_start;
+  int     lengths[8] = '{80, 1538, 150, 700, 1100, 215, 85, 1000};
+  open_stream_table();
+  window_start = k_now + 3000;
+  window_start = window_start - (window_start % 1024) + 1024;
+  tx_rate_start = window_start;
+  tx_rate_end = window_start + 8192;
+  tx_rate_name = "tx_gbps";
+  rx_rate_start = window_start;
+  rx_rate_end = window_start + 8192;
+  start_traffic();
+  wait_k(rx_rate_end + 10);
+  stop_traffic();
+  wait_drained(4000);
+  for (int c = 0; c < 8; c++) begin
+    isolated_frame(c, lengths[c]);
+  end
+  check_counter(A_SYNC_TX, tx_syncs_seen, 1);
+  check_counter(A_TX_FRAMES, tx_frames_seen, 0);
+  check_counter(A_RX_FRAMES, rx_frames_sent, 0);
+  check_counter(A_RX_ERRORS, 0, 0);
+  check_counter(A_RX_DISCARDS, 0, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_LENGTH_ERRORS, 0, 0);
+  while (!((credits_full() && tx_drained()) || k_now > rx_rate_end + 20000)) begin
+    @(negedge clk_core);
+  end
+  if (!credits_full()) begin
+    fail("credits not all returned after the workload");
+  end
+endtask
+
+// A counter read while it may still move by up to `slack`.
+task automatic check_counter(input logic [15:0] address, input int expected, input int slack);
+  logic [31:0] value;
+  reg_read(address, value);
+  if (reg_last_err || int'(value) < expected || int'(value) > expected + slack) begin
+    fail($sformatf("counter %h reads %0d, expected %0d", address, value, expected));
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_core
+// ----------------------------------------------------------------------------
+
+longint start         = 0;
+longint ready_latency = 0;
+longint predicted_r   = -1;
+
+// Every queue's full credit returned since the reset, with traffic going on
+function automatic bit credits_again();
+  for (int q = 0; q < nq; q++) begin
+    if (credits_returned[q] < queue_segments) return 0;
+  end
+  return 1;
+endfunction
+
+task automatic assert_core_reset();
+  @(posedge clk_core);
+  #(0.31 * period_ns);
+  in_core_reset = 1'b1;
+  tx_mute = 1'b1;
+  rx_mute = 1'b1;
+  rst_core_n = 1'b0;
+endtask
+
+task automatic release_core_reset();
+  @(posedge clk_core);
+  #(0.31 * period_ns);
+  rst_core_n = 1'b1;
+  in_core_reset = 1'b0;
+  predicted_r = cycle + ready_latency;
+endtask
+
+task automatic test_reset_core();
+  int frames_before;
+  ready_latency = r_edge - release_cycle;
+  open_stream_table();
+  reg_write_ok(A_STEP_THRESHOLD, 32'd2000);
+  start_traffic();
+  wait_k(k_now + 1500);
+  if (tx_frames_seen == 0 || rx_segments_seen == 0) begin
+    fail("no traffic before the core reset");
+  end
+
+  // Core reset alone, in mid-traffic
+  frames_before = tx_frames_seen;
+  assert_core_reset();
+  while (core_up) @(negedge clk_core);
+  wait_cycles(4);
+  if (sw_tx_ready !== 1'b0) fail("sw_tx_ready high during the core reset");
+  reg_run(reg_op(R_FAST_ERR, A_CTRL, '0, '0));
+  reg_run(reg_op(R_FAST_ERR, A_RX_FRAMES, '0, '0));
+  reg_run(reg_op(R_FAST_WRITE_ERR, A_STEP_THRESHOLD, 32'd5, '0));
+  reg_read_check(A_RESET_STATUS, 32'h1, 32'h3);
+  reg_read_check(A_ID, ID_VALUE);
+  rx_drive_in_reset = 1;
+  wait_cycles(200);
+  rx_drive_in_reset = 0;
+
+  // First cycles after the reset
+  release_core_reset();
+  while (!core_up) @(negedge clk_core);
+  tx_mute = 1'b0;
+  rx_mute = 1'b0;
+  if (r_edge != predicted_r) begin
+    $display("NOTE R after the core reset at edge %0d, predicted %0d", r_edge, predicted_r);
+  end
+  reg_read_check(A_CTRL, CTRL_RESET);
+  reg_read_check(A_STEP_THRESHOLD, 32'd1000);
+  reg_read_check(A_RESET_STATUS, 32'h0, 32'h3);
+  reg_read_check(A_STATUS, {20'b0, 4'(nq), 8'h00}, 32'h00000F1F);
+  reg_read_check(A_RATE_TRIM, 32'h0);
+  reg_read_check(A_TIME_STEPS, 32'h0);
+  reg_read_check(A_TABLE + 16'd8, {2'b0, 1'b1, 5'd1, 12'd80, 12'd1538});
+  start = k_now;
+  while (!(credits_again() || k_now > start + 8 * 64 * 2 + 200)) @(negedge clk_core);
+  if (!credits_again()) begin
+    fail("credits not returned again after the core reset");
+  end
+  wait_k(k_now + 1500);
+  if (tx_frames_seen == frames_before) fail("no frame sent after the core reset");
+  stop_traffic();
+  wait_drained(4000);
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_reg
+// ----------------------------------------------------------------------------
+
+task automatic test_reset_reg();
+  logic [31:0] value;
+  open_stream_table();
+  reg_write_ok(A_CTRL, CTRL_RESET | 32'h4);
+  start_traffic();
+  wait_k(k_now + 1000);
+
+  // A write abandoned by the reset
+  reg_queue.push_back(reg_op(R_WRITE_ANY, A_STEP_THRESHOLD, 32'd777, '0));
+  while (reg_req !== 1'b1) @(negedge clk_reg);
+  @(posedge clk_reg);
+  @(posedge clk_reg);
+  #(1.3);
+  rst_reg_n = 1'b0;
+  reg_engine_on = 0;
+  reg_next_req = 1'b0;
+  reg_queue.delete();
+  reg_state = REG_IDLE;
+  repeat (12) begin
+    @(posedge clk_reg);
+    if (reg_ack !== 1'b0) fail("reg_ack high during the register port reset");
+  end
+  #(2.2);
+  rst_reg_n = 1'b1;
+
+  // Access in the first clk_reg cycle after the reset
+  reg_engine_on = 1;
+  reg_read_check(A_ID, ID_VALUE);
+  reg_read_check(A_CTRL, CTRL_RESET | 32'h4);
+  reg_read(A_STEP_THRESHOLD, value);
+  if (value != 32'd1000 && value != 32'd777) begin
+    fail($sformatf("STEP_THRESHOLD reads %0d after an abandoned write", value));
+  end
+  reg_read_check(A_RESET_STATUS, 32'h0, 32'h3);
+  wait_k(k_now + 1000);
+  stop_traffic();
+  wait_drained(4000);
+  check_counter(A_RX_ERRORS, 0, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_tod
+// ----------------------------------------------------------------------------
+
+task automatic tod_offer(input logic [79:0] value);
+  @(negedge clk_tod);
+  tod_next_req = 1'b1;
+  tod_next_time = value;
+  wait_tod_ack(1'b1);
+  tod_next_req = 1'b0;
+  wait_tod_ack(1'b0);
+endtask
+
+task automatic wait_tod_ack(input logic level);
+  int count;
+  count = 0;
+  while (tod_ack !== level && count < 100) begin
+    @(negedge clk_tod);
+    count++;
+  end
+  if (tod_ack !== level) fail($sformatf("tod_ack did not go to %0d", level));
+endtask
+
+task automatic tod_pulse();
+  @(posedge clk_tod);
+  while (!pps_phase_ok()) @(posedge clk_tod);
+  raise_pps();
+  @(negedge clk_tod);
+endtask
+
+task automatic test_reset_tod();
+  logic [79:0] loaded;
+  tod_engine_on = 0;
+  open_stream_table();
+  reg_write_ok(A_CTRL, CTRL_RESET | 32'h4);
+  start_traffic();
+  wait_k(k_now + 1000);
+
+  // Snapshot taken, then lost in the reset
+  tod_offer({64'd5000000, 16'h8000});
+  @(posedge clk_tod);
+  #(0.7);
+  rst_tod_n = 1'b0;
+  reg_read_check(A_RESET_STATUS, 32'h2, 32'h3);
+  tod_pulse();
+  repeat (8) begin
+    @(posedge clk_tod);
+    if (tod_ack !== 1'b0) fail("tod_ack high during the time-of-day reset");
+  end
+  @(negedge clk_tod);
+  tod_next_req = 1'b1;
+  tod_next_time = {64'd7000000, 16'h8000};
+  repeat (4) @(negedge clk_tod);
+  if (tod_ack !== 1'b0) fail("snapshot taken during the time-of-day reset");
+  tod_next_req = 1'b0;
+  @(posedge clk_tod);
+  #(1.1);
+  rst_tod_n = 1'b1;
+  @(posedge clk_tod);
+
+  // Pulse without a snapshot since the reset, ignored
+  wait_cycles(100);
+  tod_pulse();
+  wait_cycles(1200);
+  reg_read_check(A_RESET_STATUS, 32'h0, 32'h3);
+  reg_read_check(A_TIME_STEPS, 32'h0);
+  stop_traffic();
+
+  // Snapshot offered in the first clk_tod cycle after the reset, then loaded
+  rst_tod_n = 1'b0;
+  @(posedge clk_tod);
+  #(0.9);
+  rst_tod_n = 1'b1;
+  loaded = {64'd9000000, 16'h8000};
+  @(negedge clk_tod);
+  tod_next_req = 1'b1;
+  tod_next_time = loaded;
+  wait_tod_ack(1'b1);
+  tod_next_req = 1'b0;
+  wait_tod_ack(1'b0);
+  while (!(core_up && (k_now % 1024) > 100 && (k_now % 1024) < 900)) @(negedge clk_core);
+  anchor = -1;
+  anchor_base = loaded + (80'd3 << 16);
+  anchor_wanted = 1;
+  anchor_near = 0;
+  time_linear = 0;
+  tod_pulse();
+  while (!(anchor >= 0 || k_now > anchor_high + 3000)) @(negedge clk_core);
+  if (anchor < 0) fail("no sync flit showed the loaded time");
+  wait_cycles(1100);
+  reg_read_check(A_TIME_STEPS, 32'h1);
+  reg_read_check(A_STATUS, 32'h10, 32'h10);
+  wait_drained(4000);
+endtask
+
+// ----------------------------------------------------------------------------
+// End of a run
+// ----------------------------------------------------------------------------
+
+bit finished = 0;
+
+task automatic finish_run();
+  if (finished) return;
+  finished = 1;
+  if (tx_latency_max >= 0) begin
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    if (tx_latency_min != tx_latency_max) begin
+      $display("NOTE transmit latency ranged from %0d to %0d", tx_latency_min, tx_latency_max);
+    end
+  end
+  if (rx_latency_max >= 0) begin
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    if (rx_latency_min != rx_latency_max) begin
+      $display("NOTE receive latency ranged from %0d to %0d", rx_latency_min, rx_latency_max);
+    end
+  end
+  $display("NOTE %s: %0d frames and %0d sync flits sent, %0d segments received, k=%0d", test,
+           tx_frames_seen, tx_syncs_seen, rx_segments_seen, k_now);
+  if (errors == 0) begin
+    $display("BENCH PASS");
+  end else begin
+    $display("BENCH FAIL: %0d errors", errors);
+  end
+  $finish;
+endtask
