@@ -1,0 +1,133 @@
+# ============================================================================
+# synth.tcl    Flat gatesyn synthesis at the ASAP7 slow corner
+# ============================================================================
+
+# Run from the project root by tools/tools.mk, which passes the inputs in
+# SYN_* environment variables.
+
+set out $::env(SYN_DIR)
+set_thread_count $::env(SYN_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The cell libraries come first, since the first file sets the units (ps, fF).
+read_liberty $::env(SYN_CELL_LIBS)
+read_liberty $::env(SYN_MACRO_LIBS)
+read_lef $::env(SYN_LEFS)
+flow_source $::env(SYN_RC)
+
+# Thin cells with poor pin access and scan flops are left to the layout flow,
+# as the platform does. DFFHQx4 and DFFLQx4 have no scan twin with a true
+# output, so scan insertion could not swap them.
+set_dont_use {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  SDF*
+  DFFHQx4_ASAP7*
+  DFFLQx4_ASAP7*
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set read_options {}
+foreach folder $::env(SYN_INCLUDE) {
+  lappend read_options -include $folder
+}
+foreach define $::env(SYN_DEFINES) {
+  lappend read_options -define $define
+}
+foreach parameter $::env(SYN_PARAMETERS) {
+  lappend read_options -parameter $parameter
+}
+read_rtl -top $::env(SYN_TOP) {*}$read_options $::env(SYN_RTL)
+
+# Registers keep the names and polarity of the RTL, and none is merged or
+# dropped as constant, so sign-off can pair every flop with its source.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+read_sdc -read_dir /opt/signoff $::env(SYN_SDC)
+
+# Clock gates are kept as instantiated, including any held open.
+set clock_gates {}
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell liberty_cell]
+  if {$master ne "" && [string match ICG* [get_name $master]]} {
+    lappend clock_gates $cell
+  }
+}
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# High effort also builds at the default effort and keeps the better result.
+synthesize -effort high -stages $out/stages
+
+write_netlist $out/$::env(SYN_TOP).v
+write_register_record $out/registers.tsv
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_results                 > $out/results.rpt
+report_estimate -path_count 4  > $out/estimate.rpt
+report_cell_usage -flat        > $out/cell_usage.rpt
+report_self_check              > $out/self_check.rpt
+
+# Cell count by kind and threshold voltage
+set kinds {standard flop clock_gate rvt lvt slvt macro}
+foreach kind $kinds {
+  dict set counts $kind 0
+  dict set areas $kind 0.0
+}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_macro]} {
+    set found {macro}
+  } else {
+    set found {standard}
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+      lappend found flop
+    }
+    if {[regexp {^ICG} $master]} {
+      lappend found clock_gate
+    }
+    switch -regexp -- $master {
+      {_SL$} { lappend found slvt }
+      {_L$}  { lappend found lvt }
+      {_R$}  { lappend found rvt }
+    }
+  }
+  foreach kind $found {
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + [get_property $cell area]}]
+  }
+}
+
+set standard [dict get $counts standard]
+set report [open $out/cell_count.rpt w]
+puts $report [format "%-12s %8s %8s %12s" kind cells share area_um2]
+foreach kind $kinds {
+  set count [dict get $counts $kind]
+  if {$kind eq "macro" || !$standard} {
+    set share -
+  } else {
+    set share [format "%.1f%%" [expr {100.0 * $count / $standard}]]
+  }
+  puts $report [format "%-12s %8d %8s %12.1f" $kind $count $share [dict get $areas $kind]]
+}
+close $report
