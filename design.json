@@ -96,8 +96,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/scan_shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -39,3 +39,30 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted and stitched in the layout flow"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads, and the scan shift budget
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]

@@ -1,0 +1,237 @@
+# ============================================================================
+# common.tcl    Procedures shared by the layout stages
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+proc stage_fail {message} {
+    puts "STAGE FAILED: $message"
+    exit 1
+}
+
+proc input_file {variable fallback} {
+    set path [expr {[info exists ::env($variable)] ? $::env($variable) : $fallback}]
+    if {![file readable $path]} { stage_fail "$variable: cannot read $path" }
+    return $path
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+proc read_libraries {{with_lef 1}} {
+    if {$with_lef} {
+        read_lef $::tech_lef
+        foreach lef $::cell_lefs { read_lef $lef }
+        foreach master $::macro_masters { read_lef $::platform_dir/lef/$master.lef }
+    }
+
+    # Cell libraries come first, because the first sets the time unit (ps).
+    foreach vt $::vt_library_names {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            set found [glob -nocomplain \
+                $::platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${::corner}_nldm_*.lib*]
+            if {[llength $found] != 1} { stage_fail "no single $family $vt $::corner library" }
+            read_liberty [lindex $found 0]
+        }
+    }
+    foreach master $::macro_masters { read_liberty $::platform_dir/lib/NLDM/$master.lib }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Every warning while the constraints are read counts as an error, so a
+# constraint that matches nothing stops the stage.
+proc read_constraints {} {
+    set sdc [input_file SDC_FILE constraints/func.sdc]
+    utl::teeStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} { stage_fail "constraints: $message" }
+    set warnings [regexp -all -line {^\[(WARNING|ERROR)} $log]
+    if {$warnings} { stage_fail "constraints: $warnings warnings while reading $sdc" }
+    source $::platform_dir/setRC.tcl
+    foreach {layer resistance} $::upper_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+    }
+}
+
+proc open_stage {previous} {
+    read_libraries 0
+    read_db $::results_dir/$previous.odb
+    read_constraints
+    set_dont_use $::dont_use_cells
+}
+
+# ----------------------------------------------------------------------------
+# Scan twins
+# ----------------------------------------------------------------------------
+
+# Scan flop with the same clock edge, drive and threshold flavour, or empty
+# for a flop that has none (the asynchronous-reset flops).
+proc scan_twin {master_name} {
+    if {![regsub {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name {SDF\1\2} twin]} {
+        return ""
+    }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Net of a port, made when synthesis left the port unread
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { stage_fail "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Each macro is fixed inside the core, on the manufacturing grid with its M4
+# pins on track, and overlaps no other macro.
+proc check_macros {} {
+    set block     [ord::get_db_block]
+    set core      [$block getCoreArea]
+    set grid      [[ord::get_db_tech] getManufacturingGrid]
+    set pin_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            stage_fail "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stage_fail "macro $name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid || [$box yMin] % $pin_pitch} {
+            stage_fail "macro $name is off the grid or its pins are off track"
+        }
+        lappend macros $inst
+    }
+    foreach first $macros {
+        foreach second $macros {
+            if {$first eq $second} continue
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+                [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                stage_fail "macros [$first getName] and [$second getName] overlap"
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# Every supply pin sits on a net of its own kind, and each supply net forms
+# one connected grid down to the rails.
+proc check_supplies {{floorplanning 0}} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [$iterm getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        stage_fail "[llength $open] supply pins off their net, such as [lrange $open 0 4]"
+    }
+
+    foreach net [list $::power_net $::ground_net] {
+        set options [list -net $net]
+        if {$floorplanning} { lappend options -floorplanning }
+        if {[catch {check_power_grid {*}$options} message]} {
+            stage_fail "power grid of $net: $message"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Saving
+# ----------------------------------------------------------------------------
+
+proc save_stage {name} {
+    file mkdir $::results_dir
+    write_db  $::results_dir/$name.odb
+    write_def $::results_dir/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_file {name} {
+    file mkdir $::results_dir/reports
+    return $::results_dir/reports/$name
+}
+
+# Worst setup slack of a clock's paths, their total negative slack and the
+# number of failing endpoints
+proc clock_slack {clock} {
+    set worst_path [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+    if {![llength $worst_path]} { return [list NaN 0.0 0] }
+    set worst [get_property [lindex $worst_path 0] slack]
+    set failing [find_timing_paths -path_group $clock -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach end $failing { set total [expr {$total + [get_property $end slack]}] }
+    list $worst $total [llength $failing]
+}
+
+proc report_stage {name} {
+    set report [report_file $name.rpt]
+    with_output_to_variable area { report_design_area }
+    set lines [list "Stage $name" [string trim $area]]
+    foreach clock [get_clocks *] {
+        set clock_name [get_name $clock]
+        lassign [clock_slack $clock_name] worst total count
+        lappend lines [format "%-10s WNS %9.1f ps  TNS %11.1f ps  failing endpoints %d" \
+            $clock_name $worst $total $count]
+    }
+    set flavours {}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+            dict incr flavours $flavour
+            incr cells
+        }
+    }
+    set shares [lmap flavour [lsort [dict keys $flavours]] {
+        format "%s %.1f%%" $flavour [expr {100.0 * [dict get $flavours $flavour] / $cells}]
+    }]
+    lappend lines "Cells $cells, by threshold: [join $shares {, }]"
+    with_output_to_variable paths {
+        report_checks -path_delay max -path_group clk_core -group_path_count 5 \
+            -fields {slew cap fanout} -digits 1
+    }
+    set handle [open $report w]
+    puts $handle [join $lines \n]
+    puts $handle $paths
+    close $handle
+    puts [join $lines \n]
+}

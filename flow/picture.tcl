@@ -1,0 +1,31 @@
+# ============================================================================
+# picture.tcl    Layout picture of one stage from its DEF
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage  $::env(PICTURE_STAGE)
+set image  $::env(PICTURE_FILE)
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
+read_def $results_dir/$stage.def
+
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    ord::dbu_to_microns $value
+}]
+
+# Cells and macros only, since the supply straps would cover the placement.
+# The display controls work only inside a headless view.
+proc draw_picture {} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -area $::area -width 2400 $::image
+}
+gui::show draw_picture false

@@ -1,0 +1,170 @@
+# ============================================================================
+# settings.tcl    Layout settings, by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and paths
+# ----------------------------------------------------------------------------
+
+set design_name     harmonium_tsb
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set results_dir     [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set thread_count    4
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Setup is placed against the slow corner only.
+set corner            SS
+set vt_library_names  {RVT LVT SLVT}
+
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# SRAM masters and their roles in the floorplan
+set hold_buffer_master   fakeram_256x128
+set egress_list_master   fakeram7_256x32
+set stream_table_master  fakeregfile_128x64
+set stream_list_master   fakeram_256x64
+set macro_masters        [list $hold_buffer_master $egress_list_master \
+                              $stream_table_master $stream_list_master]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name           asap7sc7p5t
+set row_height          0.270
+set site_width          0.054
+
+# Start utilization counts scan flops and macros over the core. With an empty
+# core_size the floorplan derives the core from the netlist. The size below
+# came so from the first synthesis of the full design at four queues, and
+# later netlists are held to it within the margin rather than resizing it.
+set start_utilization   0.52
+set utilization_margin  0.02
+set core_aspect         4.0
+set core_size           {482.760 117.450}
+
+# Margin between core and die. It is a multiple of the row height, of the
+# site width and of the M4 pitch, so that macros placed on that grid keep
+# their M4 pins on track.
+set die_margin          2.160
+set macro_grid          2.160
+
+# West strip for the register and time-of-day logic, mirrored as a free
+# strip on the east edge so that the centre cluster lands under clk_core.
+set edge_strip          20.0
+set west_strip_clocks   {clk_reg clk_tod}
+
+# Space between neighbouring groups of macros. Rows narrower than 14 um get
+# no tap, so every gap beside a macro is either zero or wider than that.
+set group_gap           18.0
+set min_row_piece       14.0
+
+# Channel between the macros of the centre cluster
+set centre_channel      20.0
+
+# Row keep-out around every macro
+set macro_halo          1.080
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set north_south_layers  {M5 M7}
+set west_layers         {M4 M6}
+set pin_corner_space    4.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net           VDD
+set ground_net          VSS
+
+# M5 straps run at half the platform's usual pitch. At 5.4 um the rows of
+# the crowded centre channel dropped 3% of the supply before any clock tree.
+#                       layer  width  spacing  pitch  offset
+set rail_straps {
+                        M1     0.018  {}       0.54   0
+                        M2     0.018  {}       0.54   0
+}
+set core_straps {
+                        M5     0.120  0.072    2.70   0.300
+                        M6     0.288  0.096    5.40   0.513
+                        M7     0.544  0.448    10.80  1.080
+                        M8     1.600  1.600    21.60  2.160
+                        M9     1.600  1.600    21.60  4.320
+}
+
+# Straps over each SRAM on its M4 supply bars
+set sram_straps {
+                        M5     0.120  0.072    2.16   0.540
+}
+
+# Via cut pitches that the deck accepts above M6
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+
+# M8 and M9 carry no resistance in the platform, which stops drop analysis.
+set upper_layer_rc {
+                        M8     8.4e-3
+                        M9     8.9e-3
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set supply_pin_layers   {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set place_seed          1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+
+#                       clock     chains
+set scan_domains {
+                        clk_core  {0 17}
+                        clk_reg   {18 18}
+                        clk_tod   {19 19}
+}
+set scan_chain_limit    1500
+
+# Scan mux for flops that have no scan twin (the reset synchronizers)
+set scan_mux_master     AO22x1_ASAP7_75t_R
+set scan_inverter       INVx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Detailed placement and repair
+# ----------------------------------------------------------------------------
+
+# Repairs keep off the narrow cells that crowd pin access, and never add flops
+# or clock gates of their own.
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+set max_displacement    {20 10}

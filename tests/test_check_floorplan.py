@@ -1,0 +1,82 @@
+# ============================================================================
+# test_check_floorplan.py    Floorplan check against broken layouts
+# ============================================================================
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+RESULTS = Path(os.environ.get("PNR_DIR", ROOT / "build/pnr"))
+PLACED = RESULTS / "detail_place.def"
+CASES = RESULTS / "check_cases"
+
+
+def run_check(placed):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "tests/check_floorplan.py"), "--def", str(placed),
+         "--start-def", str(RESULTS / "scan_swap.def")],
+        capture_output=True, text=True)
+
+
+@pytest.fixture(scope="module")
+def placed_text():
+    assert PLACED.exists(), f"{PLACED} is missing: run make place first"
+    return PLACED.read_text()
+
+
+# Each edit breaks exactly one target in a copy of the placed DEF.
+
+def turn_pillar(text):
+    pattern = r"^(    - \S+ fakeram_256x128 \+ \w+ \( -?\d+ -?\d+ \)) (FN|N) ;"
+    return re.sub(pattern, lambda match: f"{match.group(1)} {'N' if match.group(2) == 'FN' else 'FN'} ;",
+                  text, count=1, flags=re.M)
+
+
+def move_port_off_slice(text):
+    pattern = r"(- sw_tx_data\[0\] .*?\+ (?:FIXED|PLACED) \( )-?\d+ (-?\d+ \))"
+    return re.sub(pattern, lambda match: f"{match.group(1)}35 {match.group(2)}", text, count=1, flags=re.S)
+
+
+def cell_into_keepout(text):
+    macro = re.search(r"^    - \S+ fakeram_256x128 \+ \w+ \( (-?\d+) (-?\d+) \)", text, re.M)
+    x, y = int(macro.group(1)), int(macro.group(2))
+    pattern = r"^(    - \S+ \S+ \+ PLACED \( )-?\d+ -?\d+( \) \w+ ;)"
+    return re.sub(pattern, lambda match: f"{match.group(1)}{x - 540} {y + 5400}{match.group(2)}",
+                  text, count=1, flags=re.M)
+
+
+def open_chain(text):
+    return re.sub(r" \( \S+ SI \)", "", text, count=1)
+
+
+def supply_pin_low(text):
+    return re.sub(r"(USE POWER\n\s+\+ PORT\n\s+\+ LAYER )M9", r"\1M7", text, count=1)
+
+
+@pytest.mark.parametrize("edit, failure", [
+    (turn_pillar, "macros"),
+    (move_port_off_slice, "pins"),
+    (cell_into_keepout, "keep-outs"),
+    (open_chain, "chains"),
+    (supply_pin_low, "layers"),
+])
+def test_broken_layout_fails(placed_text, edit, failure):
+    broken = edit(placed_text)
+    assert broken != placed_text, f"{edit.__name__} changed nothing"
+    CASES.mkdir(parents=True, exist_ok=True)
+    path = CASES / f"{edit.__name__}.def"
+    path.write_text(broken)
+    result = run_check(path)
+    assert result.returncode == 1, result.stdout
+    failed = re.findall(r"^FAIL (\S+):", result.stdout, re.M)
+    assert failed == [failure], result.stdout
+
+
+def test_placed_layout_passes(placed_text):
+    result = run_check(PLACED)
+    assert result.returncode == 0, result.stdout
