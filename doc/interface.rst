@@ -242,8 +242,10 @@ counter holds from edge E.
 4.2 Timestamps
 --------------
 
-A sync flit driven on ``phy_tx`` from edge E carries the time at E as
-``TX_TIME``. A flit captured from ``phy_rx`` at edge E is stamped with the
+A sync flit driven on ``phy_tx`` from edge E carries the time at E - 1 plus
+1 ns as ``TX_TIME``. This equals the time at E while ``RATE_TRIM`` is 0 and no
+load or step falls on E, and otherwise differs from it by one cycle's trim or
+by the step. A flit captured from ``phy_rx`` at edge E is stamped with the
 time at E.
 
 4.3 Time-of-day load (master role)
@@ -363,7 +365,7 @@ accepted segment of queue q uses one credit of q.
 The bridge counts for each queue the credits that the switch holds. After
 reset it returns ``QUEUE_SEGMENTS`` credits for every queue, one credit per
 cycle on ``sw_tx_credit_valid`` and ``sw_tx_credit_queue``. Afterwards it
-returns one credit for every segment that leaves a queue, sent or skipped.
+returns one credit for every segment that leaves a queue, sent or removed.
 The order of returns across queues is free, and a return may lag its segment.
 The switch restarts its credit counts from 0 when it sees ``sw_tx_ready``
 fall.
@@ -375,18 +377,21 @@ Case                                       Outcome
 =========================================  ==================================
 segment of queue q while the switch holds  this and the rest of its frame are
 no credit of q                             dropped, ``TX_DROPS`` + 1, the
-                                           stored part is skipped
+                                           stored part is removed
 26th and later segment of one frame        dropped with its credit returned,
-                                           the frame is skipped as malformed
+                                           the frame is removed as malformed
 segment without sop while no frame is      dropped, ``TX_DROPS`` + 1, no
 open                                       credit used
-sop while a frame is open                  the open frame ends and is skipped
+sop while a frame is open                  the open frame ends and is removed
                                            as malformed, the new one opens
 =========================================  ==================================
 
-A frame that is not well formed (section 3.1) is skipped when it reaches the
-head of its queue: its segments leave without being sent, its credits are
-returned and ``TX_LENGTH_ERRORS`` is incremented. A frame cut short for lack of
+A frame that is not well formed (section 3.1) is removed when its end is
+detected: its segments are never sent, its credits are returned at once and
+``TX_LENGTH_ERRORS`` is incremented. A segment dropped inside a frame uses a
+credit if the switch holds one, and that credit is returned at once. A
+segment can use only the credits returned before the cycle in which it is
+driven. A frame cut short for lack of
 credit counts once, in ``TX_DROPS`` alone. Frames of one queue leave
 in the order they arrived.
 
@@ -398,13 +403,16 @@ accepted), its gate is open and the frame fits. A frame of n segments that
 will start k flit slots after the earliest free slot fits when its gate is
 open for every time from the time at which it will start through n slots
 later (n + 1 slots, one for a possible sync flit). The eligible queue with
-the highest number is selected. A selected frame is sent in consecutive
+the highest number is selected. While the link is busy, frames are selected
+up to four slots ahead of their start, so a higher-priority frame that
+becomes whole in those cycles follows the frame already selected. A selected frame is sent in consecutive
 slots, apart from sync flits.
 
 6.3 Sync flits
 --------------
 
-A slot counter starts at R and restarts at every sync slot. A sync slot
+A slot counter starts at R and restarts at every sync slot. Writes to
+``SYNC_EN`` and ``SYNC_INTERVAL`` take effect 48 cycles later. A sync slot
 comes when the counter reaches ``SYNC_INTERVAL``, so while the interval is
 unchanged the sync slots are the edges R + m ``SYNC_INTERVAL`` (m >= 1).
 With ``SYNC_EN`` = 1 a sync flit is driven in every sync slot, whatever else
@@ -547,7 +555,7 @@ Address     Name                  Acc   Reset         Fields
 0x01C0      ``TX_FRAMES``         CNT   0             frames sent
 0x01C4      ``TX_DROPS``          CNT   0             frames and stray segments
                                                       dropped
-0x01C8      ``TX_LENGTH_ERRORS``  CNT   0             malformed frames skipped
+0x01C8      ``TX_LENGTH_ERRORS``  CNT   0             malformed frames removed
 0x01D0      ``RX_FRAMES``         CNT   0             frames passed well formed
 0x01D4      ``RX_DISCARDS``       CNT   0             frames discarded by the
                                                       filter
