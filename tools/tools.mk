@@ -46,7 +46,7 @@ EQ_WALL  ?= 3600
 define equiv_recipe
 	rm -rf $(EQ_REAL)
 	mkdir -p $(EQ_REAL)/in
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(ALL_CELL_LIBS) $(MACRO_LIBS)) \
 	  $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -G ,$(SYN_PARAMETERS)) \
 	  $(if $(EQ_SCAN),--remove-port scan_out) --threads $(THREADS) \
 	  --findings $(EQ_REAL)/in/ref.found -o $(EQ_REAL)/in/ref.v $(RTL_FILES) \
@@ -56,7 +56,7 @@ define equiv_recipe
 	python3 tools/eqcheck_job.py --folder $(EQ_REAL) --top $(DESIGN) \
 	  --reference $(EQ_REAL)/in/ref.v --netlist $(EQ_REAL)/in/net.v \
 	  --findings $(EQ_REAL)/in/ref.found --hints $(EQ_REAL)/in/stages \
-	  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix --clock ,$(CLOCKS)) \
+	  $(addprefix --lib ,$(ALL_CELL_LIBS) $(MACRO_LIBS)) $(addprefix --clock ,$(CLOCKS)) \
 	  $(if $(EQ_SCAN),--constant scan_en=0) $(addprefix --ignore ,$(EQ_IGNORED_CELLS)) --wall $(EQ_WALL) --threads $(THREADS) \
 	  --output $(EQ_REAL)/job.yaml
 	cd $(EQ_REAL) && status=0 && \
