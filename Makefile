@@ -53,6 +53,8 @@ SYN_VT       ?= RVT LVT
 SRAM_MASTERS := fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_128x64
 
 CELL_LIBS    := $(foreach vt,$(SYN_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+# Layout repair may use every flavour, so equivalence reads them all
+ALL_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 MACRO_LIBS   := $(foreach master,$(SRAM_MASTERS),$(LIB_DIR)/$(master).lib)
 LEFS         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,$(SYN_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
@@ -94,6 +96,7 @@ EQ_IGNORED_CELLS ?=
 EARLY_INPUT      ?= $(SYN_NETLIST)
 
 -include flow/layout.mk
+-include tests/own.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -120,12 +123,12 @@ rtl-signoff:
 # Every landing: the source checks, the flow through placement with the
 # equivalence of its netlist, the early sign-off run and the floorplan targets
 .PHONY: ci
-ci: rtl-signoff equiv early check-floorplan model-tests
+ci: rtl-signoff model-tests equiv early check-floorplan own-scan own-fourstate
 
 # Reference model and own check scripts, after the placed design exists
 .PHONY: model-tests
-model-tests: check-floorplan
-	python3 -m pytest -q tests
+model-tests:
+	python3 -m pytest -q tests/test_model.py
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -48,8 +48,9 @@ set_load 5 [all_outputs]
 
 set sram_cells [dict create]
 foreach cell [get_cells -hierarchical *] {
+  # Taps and fill have no timing view, which reads as empty or NULL
   set view [get_property $cell liberty_cell]
-  if {$view eq ""} {
+  if {$view eq "" || $view eq "NULL"} {
     continue
   }
   set master [get_name $view]
@@ -190,6 +191,15 @@ set_false_path -hold                     -from [get_clocks clk_core] -to [get_cl
 # synchronizer of its domain, and the register port samples all three through
 # its own synchronizers. The release must reach every first stage within one
 # core period, the shortest of the three.
+
+# Each reset carries an input delay on its own clock, so that no input is
+# unclocked, and the bounds below take the place of the single-cycle check.
+set_input_delay  {*}$core -min 0   [get_ports rst_core_n]
+set_input_delay  {*}$core -max 350 [get_ports rst_core_n]
+set_input_delay  {*}$reg  -min 0   [get_ports rst_reg_n]
+set_input_delay  {*}$reg  -max 350 [get_ports rst_reg_n]
+set_input_delay  {*}$tod  -min 0   [get_ports rst_tod_n]
+set_input_delay  {*}$tod  -max 350 [get_ports rst_tod_n]
 
 # Core reset into its synchronizer and the register port status
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]

@@ -1,0 +1,141 @@
+# ============================================================================
+# test_targets.py    Target scripts against broken and unsuitable layouts
+# ============================================================================
+
+import os
+import re
+import shlex
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+RESULTS = Path(os.environ.get("PNR_DIR", ROOT / "build/pnr"))
+CASES = ROOT / "build/own/target_cases"
+RUNNER = shlex.split(os.environ.get("TARGET_RUN", "openroad -no_init -exit"))
+
+START_DEF = RESULTS / "scan_swap.def"
+FLOORPLAN_DEF = RESULTS / "floorplan.def"
+PLACED_DEF = RESULTS / "detail_place.def"
+CLOCK_DEF = Path(os.environ.get("OWN_CLOCK_DEF", RESULTS / "cts.def"))
+HOLD_DEF = Path(os.environ.get("OWN_HOLD_DEF", CLOCK_DEF))
+
+
+def run_target(script, layout, **settings):
+    environment = dict(os.environ, TARGET_INPUT=str(layout), **settings)
+    result = subprocess.run([*RUNNER, str(ROOT / "tests/targets" / f"{script}.tcl")],
+                            capture_output=True, text=True, env=environment, timeout=1800)
+    return result.returncode, result.stdout + result.stderr
+
+
+def verdicts(output):
+    return re.findall(r"^(PASS|FAIL) ([^:]+): (.*)$", output, re.M)
+
+
+def layout_text(path):
+    assert path.exists(), f"{path} is missing: build that stage first"
+    return path.read_text()
+
+
+def write_case(name, text):
+    CASES.mkdir(parents=True, exist_ok=True)
+    path = CASES / f"{name}.def"
+    path.write_text(text)
+    return path
+
+
+def section(text, name):
+    start = text.index(f"\n{name} ")
+    end = text.index(f"\nEND {name}", start)
+    return start, end
+
+
+# ----------------------------------------------------------------------------
+# Broken layouts
+# ----------------------------------------------------------------------------
+
+# Rows of half the length halve the core, so the start utilization doubles.
+def halve_rows(text):
+    return re.sub(r"^(ROW \S+ \S+ -?\d+ -?\d+ \w+ DO )(\d+)",
+                  lambda match: f"{match.group(1)}{int(match.group(2)) // 2}", text, flags=re.M)
+
+
+# One flop of the first clk_core leaf is moved onto the port net, ahead of
+# the whole tree, so its early arrival breaks the skew limit.
+def flop_on_clock_port(text):
+    start, end = section(text, "NETS")
+    nets = text[start:end]
+    port = re.search(r"^    - clk_core \( PIN clk_core \)", nets, re.M)
+    assert port, "no clk_core port net"
+    leaf = re.search(r"^    - clknet_leaf_\S+_clk_core .*?\( (\S+) CLK \)", nets, re.M | re.S)
+    assert leaf, "no clk_core leaf net with a flop"
+    token = f" ( {leaf.group(1)} CLK )"
+    nets = nets.replace(token, "", 1)
+    nets = nets.replace(port.group(0), port.group(0) + token, 1)
+    return text[:start] + nets + text[end:]
+
+
+# Every AND-OR cell takes a name that hold repair would give it.
+def rename_as_hold(text):
+    start, end = section(text, "COMPONENTS")
+    components = text[start:end]
+    names = re.findall(r"^    - (\S+) AO\w+_ASAP7_75t_\w+ ", components, re.M)
+    renamed = {name: f"hold{9000000 + index}" for index, name in enumerate(names)}
+    components = re.sub(r"^(    - )(\S+)( )", lambda match: match.group(1) + renamed.get(
+        match.group(2), match.group(2)) + match.group(3), components, flags=re.M)
+    net_start, net_end = section(text, "NETS")
+    nets = re.sub(r"\( (\S+) (\S+) \)", lambda match: f"( {renamed.get(match.group(1), match.group(1))} "
+                  f"{match.group(2)} )", text[net_start:net_end])
+    return text[:start] + components + text[end:net_start] + nets + text[net_end:]
+
+
+# Every RVT logic cell becomes its SLVT twin.
+def all_slvt(text):
+    start, end = section(text, "COMPONENTS")
+    components = re.sub(r"^(    - \S+ (?!TAPCELL|FILLER|DECAP)\w+_ASAP7_75t_)R ", r"\1SL ",
+                        text[start:end], flags=re.M)
+    return text[:start] + components + text[end:]
+
+
+# ----------------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("script, source, edit, failure", [
+    ("start_utilization", START_DEF, halve_rows, "utilization"),
+    ("clock_tree", CLOCK_DEF, flop_on_clock_port, "skew clk_core SS"),
+    ("hold_buffers", HOLD_DEF, rename_as_hold, "hold_buffers"),
+    ("slvt_share", PLACED_DEF, all_slvt, "slvt"),
+])
+def test_broken_layout_misses(script, source, edit, failure):
+    text = layout_text(source)
+    broken = edit(text)
+    assert broken != text, f"{edit.__name__} changed nothing"
+    status, output = run_target(script, write_case(edit.__name__, broken), TARGET_CORNER="SS")
+    assert status == 1, output
+    failed = [name for verdict, name, _ in verdicts(output) if verdict == "FAIL"]
+    assert failure in failed, output
+
+
+# ----------------------------------------------------------------------------
+# Inputs that cannot be judged
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("script, layout, reason", [
+    ("start_utilization", FLOORPLAN_DEF, "holds no scan flops"),
+    ("clock_tree", PLACED_DEF, "so its tree is not built"),
+    ("hold_buffers", PLACED_DEF, "so its tree is not built"),
+])
+def test_unsuitable_layout_cannot_be_judged(script, layout, reason):
+    assert layout.exists(), f"{layout} is missing: build that stage first"
+    status, output = run_target(script, layout)
+    assert status == 2, output
+    assert re.search(r"^FAIL \w+: cannot judge, .*" + re.escape(reason), output, re.M), output
+
+
+@pytest.mark.parametrize("script", ["start_utilization", "clock_tree", "hold_buffers", "slvt_share"])
+def test_missing_layout_cannot_be_judged(script, tmp_path):
+    status, output = run_target(script, tmp_path / "absent.odb")
+    assert status == 2, output
+    assert re.search(r"^FAIL \w+: cannot judge, cannot read ", output, re.M), output
