@@ -11,6 +11,18 @@ def   = "build/pnr/final.def"
 gds   = "build/pnr/final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Macros, with the project's behavioural models
 # ----------------------------------------------------------------------------
 
@@ -41,18 +53,6 @@ stage  = "layout"
 reason = "scan flops and chains are inserted and stitched in the layout flow"
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/scan_shift.sdc"]
-
-# ----------------------------------------------------------------------------
 # Port drivers and loads, and the scan shift budget
 # ----------------------------------------------------------------------------
 
@@ -60,6 +60,12 @@ sdc  = ["constraints/scan_shift.sdc"]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name      = "*"
