@@ -16,10 +16,8 @@ create_clock -name clk_tod  -period 6400  [get_ports clk_tod]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds the scan enable and test mode low
+# Functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode releases each reset through its synchronizer
-set_case_analysis 0 [get_ports scan_mode]
 
 # Scan ports are budgeted at 30% of their chain's clock period
 set scan_port_delay {

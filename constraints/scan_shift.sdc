@@ -19,8 +19,6 @@ create_clock -name clk_tod  -period 10000 [get_ports clk_tod]
 
 # Shift mode holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
-# Test mode takes each reset straight from its pin, past the synchronizer
-set_case_analysis 1 [get_ports scan_mode]
 
 # Scan ports are budgeted at 30% of the shift period
 set scan_port_delay {

@@ -154,9 +154,11 @@ The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
 to 17 hold clk_core flops, chain 18 clk_reg flops and chain 19 clk_tod flops,
 each under about 1,500 flops. Shift runs with ``scan_en`` and ``scan_mode`` at
 1 and all clock ports at 100 MHz. A full load takes about 15 us. In functional
-mode both are held at 0. In ``scan_mode`` the reset synchronizers pass the
-reset pins through, and the tester controls the resets from the pins. The
-chains are stitched after placement, and the RTL drives ``scan_out`` to 0.
+mode both are held at 0. The block's registers reset synchronously, so a
+scan flop ignores its reset while it shifts, and the reset synchronizers need
+no bypass. ``scan_mode`` is kept for test logic at the chip level and drives
+nothing inside the block. The chains are stitched after placement, and the RTL
+drives ``scan_out`` to 0.
 
 8 Power
 =======

@@ -157,7 +157,7 @@ Port                Dir    Description
 Port                Dir    Description
 ==================  =====  =================================================
 ``scan_en``         in     shift enable, 0 in functional mode
-``scan_mode``       in     test mode, 0 in functional mode
+``scan_mode``       in     test mode, 0 in functional mode, unused inside
 ``scan_in[19:0]``   in     chain inputs
 ``scan_out[19:0]``  out    chain outputs, 0 in the RTL
 ==================  =====  =================================================

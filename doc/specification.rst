@@ -437,8 +437,7 @@ with a maximum delay.
 10.4 Scan
 ---------
 
-The modes are ``func`` and ``scan_shift``, selected by ``scan_en`` and
-``scan_mode``. Flops are replaced by scan flops after the floorplan, and the
+The modes are ``func`` and ``scan_shift``, selected by ``scan_en``. Flops are replaced by scan flops after the floorplan, and the
 20 chains are stitched by location after a first global placement. Each chain
 stays in one clock domain and under about 1,500 flops. The chains are listed
 below.
@@ -451,8 +450,10 @@ Chains     Clock       Contents
 19         clk_tod     time-of-day capture
 =========  ==========  ==================================================
 
-In ``scan_mode`` each reset synchronizer passes its reset pin through, and the
-synchronizer flops stay on their chain behind a scan multiplexer. No chain
+The registers reset synchronously, so a scan flop ignores its reset while it
+shifts and the reset synchronizers need no bypass from the pin. The
+synchronizer flops, which have an asynchronous reset and no scan twin, stay
+on their chain behind a scan multiplexer. No chain
 ends on the first stage of a synchronizer.
 
 11 Floorplan

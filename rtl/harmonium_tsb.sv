@@ -81,21 +81,18 @@ module harmonium_tsb #(
   reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
     .rst_out_n (core_rst_n)
   );
 
   reset_sync u_reg_reset_sync (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
-    .scan_mode (scan_mode),
     .rst_out_n (reg_rst_n)
   );
 
   reset_sync u_tod_reset_sync (
     .clk       (clk_tod),
     .rst_in_n  (rst_tod_n),
-    .scan_mode (scan_mode),
     .rst_out_n (tod_rst_n)
   );
 

@@ -48,14 +48,12 @@ module reg_port (
   reset_sync u_core_status (
     .clk       (clk_reg),
     .rst_in_n  (rst_core_n),
-    .scan_mode (1'b0),
     .rst_out_n (core_up)
   );
 
   reset_sync u_tod_status (
     .clk       (clk_reg),
     .rst_in_n  (rst_tod_n),
-    .scan_mode (1'b0),
     .rst_out_n (tod_up)
   );
 

@@ -5,7 +5,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic scan_mode,
   output logic rst_out_n
 );
 
@@ -22,8 +21,8 @@ module reset_sync (
     end
   end
 
-  // In scan mode the reset comes straight from its pin, so the two flops can
-  // sit on a chain without resetting the domain while it shifts.
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // The domain's registers reset synchronously, so in shift their scan
+  // multiplexers ignore this output and no bypass from the pin is needed.
+  assign rst_out_n = stage2;
 
 endmodule
