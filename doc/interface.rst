@@ -388,7 +388,9 @@ sop while a frame is open                  the open frame ends and is removed
 
 A frame that is not well formed (section 3.1) is removed when its end is
 detected: its segments are never sent, its credits are returned at once and
-``TX_LENGTH_ERRORS`` is incremented. A segment dropped inside a frame uses a
+``TX_LENGTH_ERRORS`` is incremented. A removed frame whose first segment
+shares a hold-buffer row with the last segment of the frame before it leaves
+that slot as a pad, and the pad's credit returns when the row is read. A segment dropped inside a frame uses a
 credit if the switch holds one, and that credit is returned at once. A
 segment can use only the credits returned before the cycle in which it is
 driven. A frame cut short for lack of

@@ -135,6 +135,11 @@ int     rx_rate_count   = 0;
 longint peer_capture_k  = -1;
 logic [79:0] peer_sent_time = '0;
 
+// Constant rate trim from a capture on, in 2^-16 ns per cycle
+bit     trim_check      = 0;
+longint trim_from_k     = 0;
+longint trim_step       = 0;
+
 // ----------------------------------------------------------------------------
 // One clk_core edge
 // ----------------------------------------------------------------------------
@@ -200,6 +205,7 @@ task automatic core_reset_seen();
   end
   tx_in_frame = 0;
   tx_frame = -1;
+  bridge_frame_open = 0;
   gen_frame_active = 0;
   rx_expect.delete();
   rx_gen_in_frame = 0;
@@ -405,12 +411,21 @@ task automatic check_sync_flit(input longint k);
       fail($sformatf("sync flit at k=%0d: TX_TIME %h, expected %h", k, tx_time, expected));
     end
   end
+  // With a trim of whole 2^-16 ns the fraction below the time never moves, so
+  // TX_TIME, the time one edge earlier plus 1 ns, follows exactly from PEER_RX.
+  if (trim_check && peer_capture_k >= trim_from_k && peer_capture_k <= k - 32) begin
+    expected = peer_rx + 80'(k - peer_capture_k) * (80'h10000 + 80'(trim_step)) - 80'(trim_step);
+    if (tx_time !== expected) begin
+      fail($sformatf("sync flit at k=%0d: TX_TIME %h, expected %h from the capture at k=%0d",
+                     k, tx_time, expected, peer_capture_k));
+    end
+  end
   if (peer_track) begin
     if (peer_capture_k < 0) begin
       if (phy_tx_data[240] !== 1'b0 || peer_tx !== '0 || peer_rx !== '0) begin
         fail($sformatf("sync flit at k=%0d: PEER fields set before any sync was received", k));
       end
-    end else if (peer_capture_k < k - 32) begin
+    end else if (peer_capture_k <= k - 32) begin
       if (phy_tx_data[240] !== 1'b1 || peer_tx !== peer_sent_time
           || peer_rx !== (80'(peer_capture_k) << 16)) begin
         fail($sformatf("sync flit at k=%0d: PEER_TX %h PEER_RX %h, expected %h %h", k,
@@ -514,6 +529,11 @@ task automatic check_exact_tx(input longint k);
       X_TIME_OFF: begin
         time_linear = 0;
       end
+      X_TRIM: begin
+        trim_check  = 1;
+        trim_from_k = at;
+        trim_step   = longint'(op[71:40]);
+      end
       X_SYNC: begin
         sync_base  = at;
         sync_every = longint'(op[55:40]);
@@ -554,6 +574,11 @@ task automatic check_exact_tx(input longint k);
         || last_flit_tag != flit[86:55] || last_flit_index != int'(flit[54:50])) begin
       fail($sformatf("k=%0d: frame %h segment %0d where the model has frame %h segment %0d",
                      k, last_flit_tag, last_flit_index, flit[86:55], flit[54:50]));
+    end
+  end else if (flit[41:40] == 2'd2 && flit[103]) begin
+    if (phy_tx_data[79:0] !== sync_table[flit[102:87]][79:0]) begin
+      fail($sformatf("sync flit at k=%0d: TX_TIME %h, model %h", k, phy_tx_data[79:0],
+                     sync_table[flit[102:87]][79:0]));
     end
   end else if (flit[41:40] == 2'd2 && flit[102:87] != 16'hFFFF) begin
     if (phy_tx_data[240:0] !== sync_table[flit[102:87]][240:0]) begin
@@ -604,6 +629,7 @@ int           tx_drv_frame = -1;
 bit           tx_drv_from_gen = 0;
 int           script_frame = -1;
 int           script_queue = 0;
+bit           bridge_frame_open = 0;
 longint       drain_deadline = -1;
 
 // Generator of frames
@@ -680,6 +706,12 @@ endtask
 task automatic commit_tx();
   if (tx_drv_credit) begin
     credits[tx_drv_queue]--;
+  end
+  if (tx_drv_sop) begin
+    bridge_frame_open = 1;
+  end
+  if (tx_drv_eop) begin
+    bridge_frame_open = 0;
   end
   if (tx_drv_frame >= 0 && tx_drv_sop && frames[tx_drv_frame].expect_sent) begin
     expect_q[tx_drv_queue].push_back(tx_drv_frame);
@@ -782,6 +814,22 @@ task automatic next_tx();
           again = 1;
         end
       end
+      T_CREDIT_WAIT: begin
+        if (drain_deadline < 0) begin
+          drain_deadline = k_now + longint'(op[39:16]);
+        end
+        if (credits[op[2:0]] >= int'(op[15:8])) begin
+          drain_deadline = -1;
+          tx_ptr++;
+          again = 1;
+        end else if (k_now > drain_deadline) begin
+          fail($sformatf("queue %0d: %0d credits held, %0d expected by k=%0d", op[2:0],
+                         credits[op[2:0]], op[15:8], drain_deadline));
+          drain_deadline = -1;
+          tx_ptr++;
+          again = 1;
+        end
+      end
       T_RATE: begin
         tx_rate_start = k_now + longint'(op[39:0]);
         tx_rate_end   = tx_rate_start + longint'(op[79:40]);
@@ -854,21 +902,25 @@ function automatic string rate_name(input int id);
   endcase
 endfunction
 
-// Segment line: 0 sop, 1 eop, 7:2 empty, 12:8 index, 13 without credit, 14 frame is
-// sent, 15 latency measured, 47:16 tag, 63:48 length, 66:64 class, 73:67 handle,
-// 79:74 segments, 85:80 frame empty.
+// Segment line: 0 sop, 1 eop, 7:2 empty, 12:8 index, 13 forced, 14 frame is sent,
+// 15 latency measured, 47:16 tag, 63:48 length, 66:64 class, 73:67 handle, 79:74
+// segments, 85:80 frame empty.
+//
+// A forced segment goes without waiting for a credit. It still spends one that the
+// switch holds, unless no frame is open, because the bridge takes every segment but
+// a stray one against a credit whenever the switch has one.
 task automatic script_segment(input logic [127:0] op);
   int q;
   bit use_credit;
-  use_credit = !op[13];
   if (op[0]) begin
     q = queue_of(int'(op[66:64]));
   end else begin
     q = script_queue;
   end
-  if (use_credit && credits[q] == 0) begin
+  if (!op[13] && credits[q] == 0) begin
     return;
   end
+  use_credit = !op[13] || (credits[q] > 0 && (op[0] || bridge_frame_open));
   if (op[0]) begin
     script_frame = new_frame(op[47:16], int'(op[63:48]), int'(op[66:64]), int'(op[73:67]),
                              int'(op[79:74]), int'(op[85:80]), op[14], op[15]);

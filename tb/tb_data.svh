@@ -59,6 +59,7 @@ localparam logic [7:0] T_WAIT_REL       = 8'h06;
 localparam logic [7:0] T_GEN            = 8'h09;
 localparam logic [7:0] T_RATE           = 8'h0A;
 localparam logic [7:0] T_CREDITS        = 8'h0C;
+localparam logic [7:0] T_CREDIT_WAIT    = 8'h0D;
 
 // Expected transmit stream
 localparam logic [7:0] X_END            = 8'h00;
@@ -71,6 +72,7 @@ localparam logic [7:0] X_TIME           = 8'h06;
 localparam logic [7:0] X_TIME_OFF       = 8'h07;
 localparam logic [7:0] X_ANCHOR_NEAR    = 8'h08;
 localparam logic [7:0] X_SYNC           = 8'h09;
+localparam logic [7:0] X_TRIM           = 8'h0A;
 
 // Receive stimulus
 localparam logic [7:0] P_END            = 8'h00;

@@ -313,6 +313,7 @@ endtask
 
 task automatic test_reset_core();
   int frames_before;
+  int accesses;
   ready_latency = r_edge - release_cycle;
   open_stream_table();
   reg_write_ok(A_STEP_THRESHOLD, 32'd2000);
@@ -322,9 +323,13 @@ task automatic test_reset_core();
     fail("no traffic before the core reset");
   end
 
-  // Core reset alone, in mid-traffic
+  // Core reset alone, in mid-traffic, entered during a core access
   frames_before = tx_frames_seen;
+  accesses = reg_done + 1;
+  reg_queue.push_back(reg_op(R_FAST_ERR, A_RX_FRAMES, '0, '0));
+  while (reg_req !== 1'b1) @(negedge clk_reg);
   assert_core_reset();
+  while (reg_done < accesses) @(negedge clk_reg);
   while (core_up) @(negedge clk_core);
   wait_cycles(4);
   if (sw_tx_ready !== 1'b0) fail("sw_tx_ready high during the core reset");

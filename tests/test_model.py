@@ -13,11 +13,11 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from tsb_model import Bridge, Frame, GateList, RxFlit, Schedule, Segment  # noqa: E402
 from tsb_model import bridge as regs  # noqa: E402
 from tsb_model import cases  # noqa: E402
-from tsb_model.__main__ import BUILDERS  # noqa: E402
 from tsb_model.receive import DATA, IDLE, SYNC  # noqa: E402
 from tsb_model.schedule import steady_gates  # noqa: E402
 from tsb_model.script import Case  # noqa: E402
 from tsb_model.timebase import NS, Servo, TimeCounter, exchange, saturate, shown_ns  # noqa: E402
+from tsb_model.transmit import TX_LATENCY, WHOLE_DELAY  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -198,6 +198,38 @@ def test_fit_needs_n_plus_1_open_gate_times():
     assert starts(model)[2] == 110 + 8
 
 
+def closed_gates(model):
+    model.tx_schedule.oper = GateList([(0x00, 10)], 100000, 100, 1)
+    model.tx_schedule.set_enable(True, 0)
+
+
+def test_malformed_frame_leaves_at_once_with_its_credits():
+    model = Bridge()
+    closed_gates(model)
+    end = send(model, 100, Frame(1, 384, 3, segments=4, empty=0)) - 1
+    model.run(end)
+    assert model.tx.credits[3] == model.tx.queue_segments
+    assert model.tx.length_errors == 1
+    assert not model.tx.fifo[3]
+
+
+def test_cut_frame_returns_its_stored_part_at_once():
+    model = Bridge()
+    closed_gates(model)
+    full = model.tx.queue_segments
+    edge = 100
+    for tag in range(1, full // 25 + 1):
+        edge = send(model, edge, Frame(tag, 1538, 6))
+    rest = full - 25 * (full // 25)
+    edge = send(model, edge, Frame(50, 64 * (rest - 3), 6))
+    cut = Frame(51, 384, 6)
+    end = send(model, edge, cut) - 1
+    model.run(end)
+    assert model.tx.drops == 1
+    assert model.tx.credits[6] == 3
+    assert model.tx.length_errors == 0
+
+
 def test_malformed_frames_skipped_and_credits_returned():
     model = Bridge()
     tx = model.tx
@@ -224,6 +256,100 @@ def test_segment_without_credit_is_dropped():
     model.run(400)
     assert model.tx.drops == 1
     assert [entry.frame.tag for entry in model.tx.fifo[6]] == [1, 2, 3]
+
+
+def busy_link_order(whole, ahead):
+    """Start order after a long frame when a class 7 frame is whole at D + whole."""
+    model = Bridge(select_ahead=ahead)
+    send(model, 100, Frame(1, 1538, 0))
+    send(model, 125, Frame(2, 128, 5))
+    gate_time = 100 + 24 + WHOLE_DELAY + TX_LATENCY + 25 - TX_LATENCY
+    send(model, gate_time + whole - WHOLE_DELAY - 1, Frame(3, 128, 7))
+    model.run(300)
+    return [tag for tag, _ in sorted(starts(model).items(), key=lambda item: item[1])]
+
+
+def test_busy_link_selects_up_to_four_slots_ahead():
+    for ahead in range(5):
+        assert busy_link_order(-4, ahead) == [1, 3, 2]
+        assert busy_link_order(1, ahead) == [1, 2, 3]
+    assert busy_link_order(-1, 0) == [1, 3, 2]
+    assert busy_link_order(-1, 4) == [1, 2, 3]
+
+
+def test_tx_time_is_the_previous_time_plus_1_ns():
+    model = Bridge()
+    model.counter.rate_trim = 5 << 16
+    model.run(1030)
+    tx_time = model.phy_tx[1024][1] & ((1 << 80) - 1)
+    assert tx_time == model.time80[1023] + NS
+    assert tx_time == model.time80[1024] - 5
+
+
+def sync_flit(tag):
+    return RxFlit(SYNC, sync=regs.sync_payload(tag << 16))
+
+
+def test_peer_fields_show_captures_32_cycles_old():
+    model = Bridge()
+    model.rx_flit(1024 - 32, sync_flit(7))
+    model.rx_flit(2048 - 31, sync_flit(9))
+    model.run(2100)
+    _, payload, free = model.phy_tx[1024]
+    assert (payload >> 80) & ((1 << 80) - 1) == 7 << 16
+    assert (payload >> 160) & ((1 << 80) - 1) == model.time80[1024 - 32]
+    assert (payload >> 240) & 1 and not free
+    _, payload, free = model.phy_tx[2048]
+    assert (payload >> 80) & ((1 << 80) - 1) == 7 << 16
+    assert free
+
+
+def test_sync_writes_take_effect_48_cycles_later():
+    model = Bridge()
+    model.write(1024 - 47, regs.CTRL, 0x00)
+    model.write(3072 - 49, regs.CTRL, 0x10)
+    model.run(4100)
+    kinds = {edge: model.phy_tx.get(edge, ("idle",))[0] for edge in (1024, 2048, 3072, 4096)}
+    assert kinds == {1024: "sync", 2048: "idle", 3072: "sync", 4096: "sync"}
+
+
+def test_writes_outside_a_range_are_refused():
+    assert regs.out_of_range(regs.SYNC_INTERVAL, 63)
+    assert regs.out_of_range(regs.SYNC_INTERVAL, 0x10040)
+    assert not regs.out_of_range(regs.SYNC_INTERVAL, 0xFFFF)
+    assert regs.out_of_range(regs.TX_ADMIN_CYCLE + regs.RX_OFFSET, 63)
+    assert regs.out_of_range(regs.TX_ADMIN_LENGTH, 257)
+    assert regs.out_of_range(regs.TX_ADMIN_LENGTH, 0)
+    assert not regs.out_of_range(regs.TX_ADMIN_LENGTH, 256)
+    case = Case("range")
+    case.reg_wait(800)
+    case.write(regs.TX_ADMIN_LENGTH, 0x80000001)
+    with pytest.raises(ValueError, match="judged wrongly"):
+        case.run(1200)
+
+
+def test_swap_registers_read_0_and_a_second_request_is_ignored():
+    model = Bridge()
+    model.write(100, regs.CTRL, 0x11)
+    model.write(200, regs.TX_SWAP_TIME_LO, 5000)
+    model.write(300, regs.TX_SWAP, 1)
+    model.write(400, regs.TX_SWAP, 1)
+    model.run(500)
+    assert model.read(regs.TX_SWAP) == 0
+    assert model.tx_schedule.request_ns == 300
+
+
+def test_swap_request_near_a_cycle_start_is_refused():
+    case = Case("near")
+    case.reg_wait(800)
+    case.write(regs.TX_ADMIN_CYCLE, 1000)
+    case.write(regs.TX_ADMIN_LENGTH, 1)
+    case.write(regs.TX_SWAP, 1)
+    case.write(regs.CTRL, 0x11)
+    case.reg_wait(3950)
+    case.write(regs.TX_SWAP, 1)
+    with pytest.raises(ValueError, match="too near a cycle start"):
+        case.run(5200)
 
 
 def test_sync_flits_on_the_grid_with_their_time():
@@ -280,6 +406,30 @@ def test_frame_end_rules():
     assert rx.frames == 1 and [o.edge for o in rx.outputs] == [107, 108, 110, 111]
 
 
+def test_third_sync_flit_in_a_row_ends_the_frame():
+    frame = Frame(1, 320)
+    flits = frame_flits(frame)
+    flits[2:2] = [sync_flit(1), sync_flit(2)]
+    rx = receive(flits)
+    assert rx.frames == 1 and len(rx.outputs) == 5
+    flits = frame_flits(frame)
+    flits[2:2] = [sync_flit(1), sync_flit(2), sync_flit(3)]
+    rx = receive(flits)
+    assert rx.outputs[1].eop and rx.outputs[1].error
+    assert len(rx.outputs) == 2 and rx.errors == 1 + 3
+
+
+def test_discards_wrap_at_32_bits():
+    rx = receive(frame_flits(Frame(1, 100, 0, 3)), {3: 1538 | (80 << 12)})
+    model = Bridge()
+    model.rx.table[3].discards = 0xFFFFFFFF
+    for edge, flit in enumerate(frame_flits(Frame(1, 100, 0, 3)), 100):
+        model.rx_flit(edge, flit, edge)
+    model.run(200)
+    assert model.rx.table[3].discards == 0
+    assert rx.table[3].discards == 1
+
+
 def test_discards_count_back_to_back():
     flits = []
     for tag in range(10):
@@ -312,10 +462,10 @@ def test_read_of_a_moving_register_is_rejected():
         case.run(1300)
 
 
-@pytest.mark.parametrize("name", sorted(BUILDERS))
+@pytest.mark.parametrize("name", sorted(cases.BUILDERS))
 def test_committed_cases_are_current(name, tmp_path, monkeypatch):
     monkeypatch.setattr(cases, "QUEUES", cases.default_queues(ROOT))
-    case = BUILDERS[name]()
+    case = cases.build(name)
     case.write_files(str(tmp_path))
     folder = os.path.join(ROOT, "tests", "cases", name)
     for file_name in sorted(os.listdir(tmp_path / name)):

@@ -11,23 +11,14 @@ from .frames import Frame
 from .bridge import Bridge
 from .transmit import Segment
 
-BUILDERS = {
-    "filter": cases.filter_case,
-    "rx_errors": cases.rx_errors_case,
-    "odd_frames": cases.odd_frames_case,
-    "tx_errors": cases.tx_errors_case,
-    "schedule": cases.schedule_case,
-    "swap": cases.swap_case,
-    "time": cases.time_case,
-    "sync": cases.sync_case,
-}
+BUILDERS = cases.BUILDERS
 
 
 def write_cases(arguments):
     cases.QUEUES = arguments.queues or cases.default_queues(os.getcwd())
     names = arguments.names or list(BUILDERS)
     for name in names:
-        case = BUILDERS[name]()
+        case = cases.build(name)
         case.write_files(arguments.out)
         print(f"{name}: {len(case.reg)} register, {len(case.tx)} transmit, "
               f"{len(case.rx)} receive operations, {len(case.expect)} transmit and "

@@ -6,12 +6,15 @@ from collections import defaultdict
 
 from .receive import IDLE, SYNC, Receive, RxFlit
 from .schedule import Schedule
-from .timebase import TOD_DELAY, Servo, TimeCounter, exchange, shown_ns
+from .timebase import MOD80, NS, TOD_DELAY, Servo, TimeCounter, exchange, shown_ns
 from .transmit import Transmit, gate_bit_of_queue
 
 LOOKAHEAD = 40
 ID_VALUE = 0x48545342
 CTRL_RESET = 0x10
+SYNC_DEFAULT = 1024         # SYNC_INTERVAL after reset
+SYNC_WRITE_DELAY = 48       # cycles from a SYNC_EN or SYNC_INTERVAL write to its effect
+PEER_DELAY = 32             # cycles from a sync capture to the PEER fields
 
 # Register addresses
 ID = 0x0000
@@ -59,6 +62,18 @@ CTRL_ROLE_SLAVE = 1 << 3
 CTRL_SYNC_EN = 1 << 4
 
 
+def out_of_range(address, data):
+    """A write outside a field's stated range, judged on the whole word."""
+    for offset in (0, RX_OFFSET):
+        if address == TX_ADMIN_CYCLE + offset:
+            return data < 64
+        if address == TX_ADMIN_LENGTH + offset:
+            return not 1 <= data <= 256
+    if address == SYNC_INTERVAL:
+        return not 64 <= data <= 0xFFFF
+    return False
+
+
 def sync_payload(tx_time, peer_tx=0, peer_rx=0, peer_ok=False):
     return (tx_time | (peer_tx << 80) | (peer_rx << 160)
             | (int(peer_ok) << 240))
@@ -92,7 +107,7 @@ class Peer:
 class Bridge:
     """The bridge from edge R on (edge 0), one call of step() per edge."""
 
-    def __init__(self, queues=8, apply_latency=2, peer=None):
+    def __init__(self, queues=8, apply_latency=2, peer=None, select_ahead=0):
         self.queues = queues
         self.apply_latency = apply_latency
         self.peer = peer
@@ -101,9 +116,9 @@ class Bridge:
         self.tx_schedule = Schedule(8)
         self.rx_schedule = Schedule(32)
         self.rx = Receive()
-        self.tx = Transmit(queues)
+        self.tx = Transmit(queues, select_ahead)
         self.ctrl = CTRL_RESET
-        self.sync_interval = 1024
+        self.sync_interval = SYNC_DEFAULT
         self.offset = 0
         self.path_delay = 0
         self.sync_rx = 0
@@ -120,11 +135,12 @@ class Bridge:
         self.front = -1
         self.back = -1
         self.back_ctrl = CTRL_RESET
-        self.back_sync_interval = 1024
+        self.back_sync_interval = SYNC_DEFAULT
         self.slot_count = 0
         self.sync_slots = []
         self.conflicts = []
         self.peer_flits = []
+        self.sync_run = 0
 
     # Scheduling of inputs
     def at_front(self, edge, action):
@@ -134,17 +150,18 @@ class Bridge:
         self.back_events[edge].append(action)
 
     def write(self, edge, address, data, refused=False):
-        """Register write landing at `edge`, or refused there by a pending swap."""
+        """Register write landing at `edge`, or refused there by a pending swap or a range."""
         def check(bridge):
-            locked = bridge._locked(address)
-            if locked != refused:
-                bridge.conflicts.append((edge, address, locked))
+            judged = bridge._locked(address) or out_of_range(address, data)
+            if judged != refused:
+                bridge.conflicts.append((edge, address, judged))
         self.at_front(edge, check)
         if refused:
             return
         self.at_front(edge, lambda bridge: bridge._write_front(address, data))
         if address in (CTRL, SYNC_INTERVAL):
-            self.at_back(edge, lambda bridge: bridge._write_back(address, data))
+            self.at_back(edge + SYNC_WRITE_DELAY,
+                         lambda bridge: bridge._write_back(address, data))
         if address in (TX_FRAMES, TX_DROPS, TX_LENGTH_ERRORS, SYNC_TX):
             self.at_back(edge, lambda bridge: bridge._clear_tx(address))
 
@@ -186,7 +203,12 @@ class Bridge:
         kind = IDLE if flit.kind == 3 else flit.kind
         if kind == SYNC:
             self._sync_received(edge, flit.sync)
-            return
+            self.sync_run += 1
+            if self.sync_run < 3:
+                return
+            flit = RxFlit(IDLE)
+        else:
+            self.sync_run = 0
         # The stream gate is the walker's state for this edge, so the
         # capture is judged after the walker has stepped.
         self.pending_captures.append((edge, flit, source))
@@ -284,7 +306,7 @@ class Bridge:
         elif address == TX_SWAP_TIME_HI + offset:
             schedule.swap_time = (schedule.swap_time & 0xFFFFFFFF) | (data << 32)
         elif address == TX_SWAP + offset and data & 1:
-            schedule.request_swap()
+            schedule.request_swap(self.counter.ns)
 
     def _clear_rx(self, address):
         if address == RX_FRAMES:
@@ -341,12 +363,16 @@ class Bridge:
             action(self)
         flit = self.tx.slot(edge, self._sync_slot(edge), self._gate_window)
         if flit[0] == "sync":
-            peer = [p for p in self.peer_history if p[0] < edge]
-            peer_tx, peer_rx = (peer[-1][1], peer[-1][2]) if peer else (0, 0)
-            payload = sync_payload(self.time80[edge], peer_tx, peer_rx, bool(peer))
-            flit = ("sync", payload)
+            # TX_TIME is the time one edge earlier plus 1 ns, and the PEER
+            # fields are free for a capture less than PEER_DELAY cycles old.
+            tx_time = (self.time80[edge - 1] + NS) % MOD80
+            shown = [p for p in self.peer_history if p[0] <= edge - PEER_DELAY]
+            recent = [p for p in self.peer_history if edge - PEER_DELAY < p[0] < edge]
+            peer_tx, peer_rx = (shown[-1][1], shown[-1][2]) if shown else (0, 0)
+            payload = sync_payload(tx_time, peer_tx, peer_rx, bool(shown))
+            flit = ("sync", payload, bool(recent))
             if self.peer is not None:
-                arrival, answer = self.peer.answer(edge, self.time80[edge])
+                arrival, answer = self.peer.answer(edge, tx_time)
                 if arrival <= self.front:
                     raise RuntimeError("peer answer falls inside the look-ahead")
                 answer_flit = RxFlit(SYNC, sync=answer)
@@ -395,6 +421,8 @@ class Bridge:
         }
         if address in values:
             return values[address] & 0xFFFFFFFF
+        if address in (TX_SWAP, TX_SWAP + RX_OFFSET):
+            return 0
         if address == STATUS:
             return (int(self.tx_schedule.swap_pending)
                     | (int(self.rx_schedule.swap_pending) << 1)

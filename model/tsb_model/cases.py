@@ -9,13 +9,16 @@ from . import bridge as regs
 from .bridge import Peer
 from .frames import Frame, segment_count
 from .receive import DATA, SYNC
-from .script import Case
+from .script import ACCESS_CYCLES, Case
 from .timebase import NS
-from .transmit import Segment
+from .transmit import TX_LATENCY, WHOLE_DELAY, Segment, queue_of_class
 
 START = 800          # first register access of a script, after the prelude
 ALL_STREAM = 0xFFFFFFFF
 QUEUES = 8           # NUM_QUEUES of the build that the scripts are written for
+SELECT_AHEAD = 0     # slots by which a busy link selects its next frame early
+MAX_SELECT_AHEAD = 4
+CREDIT_SLACK = 16    # cycles allowed beyond one a credit for credits returned at once
 
 
 def default_queues(root):
@@ -28,7 +31,7 @@ def default_queues(root):
 
 def new_case(name, **settings):
     """A case whose first access checks the queue count of the build."""
-    case = Case(name, queues=QUEUES, **settings)
+    case = Case(name, queues=QUEUES, select_ahead=SELECT_AHEAD, **settings)
     case.reg_wait(START)
     case.read(regs.STATUS, 0xF00)
     return case
@@ -107,6 +110,10 @@ def filter_case():
     stream_entry(case, 8, valid=False, discards=0)
     case.deadline(200)
 
+    # A sync flit captured 32 cycles before a sync slot shows in that slot's flit
+    case.rx_wait(2 * regs.SYNC_DEFAULT - regs.PEER_DELAY)
+    case.rx_flit(SYNC, payload=regs.sync_payload(0x5A5A << 16))
+
     # Sizes at and around the limits, before the stream schedule runs
     case.rx_wait(2600)
     sizes = [(0, 80), (0, 81), (0, 127), (0, 128), (0, 129), (0, 1537), (0, 1538),
@@ -138,6 +145,8 @@ def filter_case():
         case.rx_frame(Frame(tag(), 100, 1, 3 if number % 2 else 2))
     for number in range(12):
         case.rx_frame(Frame(tag(), 100 + number, 2, 0 if number % 2 else 3))
+    for number in range(6):
+        case.rx_frame(Frame(tag(), 100, 3, 3, segments=1, empty=0))
 
     # Table reads and writes during traffic on handle 0
     case.rx_wait(8000)
@@ -155,6 +164,8 @@ def filter_case():
     case.read(regs.TABLE + 8 * 8 + 4)
     case.write(regs.TABLE + 8 * 1, table_low(150, 100, 1))
     case.read(regs.TABLE + 8 * 1)
+    case.read(regs.TABLE + 8 * 1 + 4)
+    case.write(regs.TABLE + 8 * 8 + 4, 0xFFFFFFFF)
     case.deadline(300)
 
     # New limits of handle 1
@@ -162,6 +173,7 @@ def filter_case():
     for length in (120, 200, 99, 100, 150, 151):
         case.rx_frame(Frame(tag(), length, 5, 1))
         case.rx_idle(2)
+    case.rx_frame(Frame(tag(), 200, 6, 8))
     case.rx_frame(Frame(tag(), 200, 6, 8))
 
     # Counters, then cleared by a write
@@ -183,20 +195,42 @@ def filter_case():
     case.refused(regs.TX_OPER_CYCLE, 7)
     case.refused(regs.ID, 0)
     case.read(regs.CTRL)
+
+    # Writes outside a field's range, judged on the whole word, and the limits
+    for offset in (0, regs.RX_OFFSET):
+        for address, data in ((regs.TX_ADMIN_CYCLE, 63), (regs.TX_ADMIN_CYCLE, 0),
+                              (regs.TX_ADMIN_LENGTH, 0), (regs.TX_ADMIN_LENGTH, 257),
+                              (regs.TX_ADMIN_LENGTH, 0x80000001)):
+            case.write(address + offset, data, refused=True)
+        case.read(regs.TX_ADMIN_CYCLE + offset)
+        case.read(regs.TX_ADMIN_LENGTH + offset)
+        for address, data in ((regs.TX_ADMIN_CYCLE, 64), (regs.TX_ADMIN_LENGTH, 256),
+                              (regs.TX_ADMIN_LENGTH, 1)):
+            case.write(address + offset, data)
+            case.read(address + offset)
+    for data in (63, 0x10000, 0x80000400):
+        case.write(regs.SYNC_INTERVAL, data, refused=True)
+    case.read(regs.SYNC_INTERVAL)
+    slot = (case.reg_k // 1024 + 1) * 1024
+    case.reg_wait(slot + 30)
+    case.write(regs.SYNC_INTERVAL, 0xFFFF)
+    case.read(regs.SYNC_INTERVAL)
+    case.write(regs.SYNC_INTERVAL, 1024)
     case.reg_wait(case.reg_k + 200)
     case.read_range(regs.TIME_NS_LO, case.reg_k, case.reg_k + 150)
     case.read(regs.TIME_NS_HI)
     case.read(regs.TIME_FRAC)
 
-    # Sync interval doubled just after a sync slot, then sync flits off and on
+    # Sync interval doubled, then sync flits off and on, each written less than
+    # 48 cycles before a sync slot, which still follows the former value
     case.read(regs.SYNC_INTERVAL)
-    slot = (case.reg_k // 1024 + 1) * 1024
-    case.reg_wait(slot + 30)
+    slot = ((case.reg_k + 100) // 1024 + 1) * 1024
+    case.reg_wait(slot - 30)
     case.write(regs.SYNC_INTERVAL, 2048)
     case.read(regs.SYNC_INTERVAL)
     for ctrl in (0x02, 0x12):
         slot += 2048
-        case.reg_wait(slot + 30)
+        case.reg_wait(slot - 30)
         case.write(regs.CTRL, ctrl)
     case.read(regs.SYNC_TX)
     end = slot + 4200
@@ -264,8 +298,12 @@ def rx_errors_case():
     case.rx_flit(DATA, stray, 1, False, False, 0)
     case.rx_idle(2)
 
-    # Sync flit inside a frame
+    # Sync flits inside a frame: two in a row are removed, a third ends it
     case.rx_frame(Frame(tag(), 256, 7, 0), sync_after=1)
+    case.rx_idle(2)
+    case.rx_frame(Frame(tag(), 320, 7, 0), sync_after=2, syncs=2)
+    case.rx_idle(2)
+    case.rx_frame(Frame(tag(), 320, 6, 0), sync_after=1, syncs=3)
     case.rx_idle(2)
 
     # A discarded frame ended by a new sop, then one segment with sop and eop
@@ -316,7 +354,41 @@ def odd_frames_case():
     case.send(Frame(tag(), 1538, 7, 1), at=at, latency=True)
     case.send(Frame(tag(), 1000, 0, 2), at=at + 60, latency=True)
     case.drain()
-    case.tx_wait(2150)
+
+    # A long class 4 frame keeps the link busy until its gate time D for the next
+    # frame. A class 7 frame whole at D - 4 goes ahead of a waiting class 5 frame,
+    # one whole at D + 1 follows it, and one whole at D alone starts at D + 8.
+    for start, whole, waiting in ((2200, -4, True), (2300, 1, True), (2400, 0, False)):
+        case.send(Frame(tag(), 1538, 4, 4), at=start)
+        if waiting:
+            case.send(Frame(tag(), 128, 5, 5))
+        first_flit = start + 24 + WHOLE_DELAY + TX_LATENCY
+        gate_time = first_flit + 25 - TX_LATENCY
+        end_of_frame = gate_time + whole - WHOLE_DELAY
+        case.send(Frame(tag(), 128, 7, 7), at=end_of_frame - 1, latency=not waiting)
+
+    # In each class, behind a long frame of another class: an odd frame, a
+    # malformed one that starts in the second half of its row, and two more
+    for number, traffic_class in enumerate((4, 5, 6, 7)):
+        other = 7 if traffic_class != 7 else 4
+        case.send(Frame(tag(), 1538, other, other), at=2500 + 100 * number)
+        case.send(Frame(tag(), 192 - 7 * number, traffic_class, traffic_class))
+        case.send(Frame(tag(), 256, traffic_class, traffic_class, segments=3, empty=0),
+                  sent=False)
+        case.send(Frame(tag(), 150 + number, traffic_class, traffic_class))
+        case.send(Frame(tag(), 128 - number, traffic_class, traffic_class))
+
+    # An odd frame of one class is sent before the next one arrives, while
+    # another class ends with a malformed frame that starts in the second half
+    # of its row, both ways round
+    for start, waiting, other in ((2920, 4, 5), (2990, 5, 4)):
+        case.send(Frame(tag(), 192, waiting, waiting), at=start)
+        case.send(Frame(tag(), 150, other, other), at=start + 10)
+        case.send(Frame(tag(), 256, other, other, segments=3, empty=0), sent=False)
+        case.send(Frame(tag(), 140, waiting, waiting), at=start + 45)
+        case.send(Frame(tag(), 100, waiting, waiting))
+    case.drain()
+    case.tx_wait(3200)
 
     # Full load: minimum frames, maximum frames, then 3-segment frames in turn
     case.generate(7, 80, 80, 1400, rate="short_frames_tx_gbps")
@@ -331,9 +403,9 @@ def odd_frames_case():
     case.drain()
     case.generate(9, 80, 400, 300, gap=3)
     case.drain()
-    case.run(2200)
-    case.expect_window(1000, 2100)
-    case.gate_runs(1000, 2100)
+    case.run(3200)
+    case.expect_window(1000, 3150)
+    case.gate_runs(1000, 3150)
     return case
 
 
@@ -341,49 +413,57 @@ def odd_frames_case():
 # tx_errors
 # ----------------------------------------------------------------------------
 
+def fill_queue(case, tag, traffic_class, handle, space):
+    """Good frames of one class that use `space` credits."""
+    while space > 0:
+        segments = min(25, space) if space - min(25, space) != 1 else 24
+        case.send(Frame(tag(), 1538 if segments == 25 else 64 * segments, traffic_class,
+                        handle))
+        space -= segments
+
+
 def tx_errors_case():
     case = new_case("tx_errors")
     tag = Tags(0x4000)
+    full = case.model.tx.queue_segments
 
-    # All gates closed until 4000, then gate 6 closed for the first 1000 ns
-    egress_list(case, [(0xBF, 1000), (0xFF, 1000)], 2000, 4000)
+    # All gates closed until 4000, then gates 5 and 6 closed for the first
+    # 1000 ns of every 2000 ns cycle
+    egress_list(case, [(0x9F, 1000), (0xFF, 1000)], 2000, 4000)
     case.write(regs.CTRL, 0x11)
     case.deadline(300)
     case.tx_credits()
 
-    # Queue of class 6 filled to its last credit, then a frame without credit
+    # A malformed frame leaves at once, with every gate closed
     case.tx_wait(2500)
-    space = case.model.tx.queue_segments
-    while space > 0:
-        segments = min(25, space) if space - min(25, space) != 1 else 24
-        case.send(Frame(tag(), 1538 if segments == 25 else 64 * segments, 6, 0))
-        space -= segments
+    case.send(Frame(tag(), 384, 5, 1, segments=4, empty=0), sent=False)
+    case.tx_credit_wait(queue_of_class(5, QUEUES), full, 4 + CREDIT_SLACK)
+
+    # Good frames of class 5, sent once its gate opens at 5000
+    for length in (100, 300, 150, 80, 200):
+        case.send(Frame(tag(), length, 5, 1))
+
+    # Queue of class 6 filled to its last credit, then a frame without credit
+    fill_queue(case, tag, 6, 0, full)
     frame = Frame(tag(), 200, 6, 0)
     case.send(frame, sent=False,
               segments=[Segment(frame, i, without_credit=True) for i in range(4)])
 
-    # The same on the queue of class 0
-    space = case.model.tx.queue_segments
-    while space > 0:
-        segments = min(25, space) if space - min(25, space) != 1 else 24
-        case.send(Frame(tag(), 1538 if segments == 25 else 64 * segments, 0, 3))
-        space -= segments
+    # Queue of class 0 four credits short, a frame cut after three segments whose
+    # stored part leaves at once, then the queue filled and a frame without credit
+    fill_queue(case, tag, 0, 3, full - 4)
+    frame = Frame(tag(), 384, 0, 3)
+    case.send(frame, sent=False,
+              segments=[Segment(frame, i, without_credit=i >= 3) for i in range(6)])
+    case.tx_credit_wait(queue_of_class(0, QUEUES), 4, 6 + CREDIT_SLACK)
+    fill_queue(case, tag, 0, 3, 4)
     frame = Frame(tag(), 80, 0, 3)
     case.send(frame, sent=False,
               segments=[Segment(frame, i, without_credit=True) for i in range(2)])
 
-    # Header against segments, in class 5 between good frames
-    case.send(Frame(tag(), 300, 5, 1))
-    case.send(Frame(tag(), 256, 5, 1, segments=6, empty=0), sent=False)
-    case.send(Frame(tag(), 150, 5, 1))
-    case.send(Frame(tag(), 384, 5, 1, segments=4, empty=0), sent=False)
-    case.send(Frame(tag(), 250, 5, 1, empty=3), sent=False)
-    case.send(Frame(tag(), 60, 5, 1, segments=1, empty=4), sent=False)
-    case.send(Frame(tag(), 1600, 5, 1, segments=25, empty=0), sent=False)
-    case.send(Frame(tag(), 90, 5, 1))
-
     # 26th segment, stray segment and sop inside a frame, in class 7
     case.send(Frame(tag(), 1538, 7, 2, segments=26, empty=0), sent=False)
+    case.tx_credit_wait(queue_of_class(7, QUEUES), full, 26 + CREDIT_SLACK)
     case.send(Frame(tag(), 500, 7, 2))
     stray = Frame(tag(), 200, 7, 2)
     case.send(stray, sent=False, segments=[Segment(stray, 1, sop=False, eop=False,
@@ -393,14 +473,45 @@ def tx_errors_case():
     case.send(cut, sent=False, segments=[Segment(cut, i) for i in range(4)])
     case.send(Frame(tag(), 640, 7, 2))
     case.send(Frame(tag(), 128, 7, 2))
-    case.drain(6000)
 
-    case.reg_wait(7000)
+    # Header against segments between good frames of class 7. The first
+    # malformed frame starts in the row that holds the tail of the frame before.
+    case.send(Frame(tag(), 300, 7, 1))
+    case.send(Frame(tag(), 256, 7, 1, segments=6, empty=0), sent=False)
+    case.send(Frame(tag(), 150, 7, 1))
+    case.send(Frame(tag(), 384, 7, 1, segments=4, empty=0), sent=False)
+    case.send(Frame(tag(), 250, 7, 1, empty=3), sent=False)
+    case.send(Frame(tag(), 60, 7, 1, segments=1, empty=4), sent=False)
+    case.send(Frame(tag(), 1600, 7, 1, segments=25, empty=0), sent=False)
+    case.send(Frame(tag(), 90, 7, 1))
+    # The 256-byte and 384-byte frames each start in the second half of a row
+    # whose first half holds the tail before them, so each leaves a pad whose
+    # credit returns only when the gate opens and that row is read.
+    case.tx_credit_wait(queue_of_class(7, QUEUES), full - 36 - 2, 25 + CREDIT_SLACK)
+    case.drain(3000)
+
+    # While gate 5 is closed again, its queue filled to its last credit with the
+    # most frames that it can hold, then a frame without credit and one of class 7
+    case.tx_wait(6000)
+    for _ in range(full // 2):
+        case.send(Frame(tag(), 128, 5, 1))
+    frame = Frame(tag(), 200, 5, 1)
+    case.send(frame, sent=False,
+              segments=[Segment(frame, i, without_credit=True) for i in range(4)])
+    case.send(Frame(tag(), 700, 7, 2))
+    case.drain(3000)
+
+    # Counters, then cleared by writes of any value
+    case.reg_wait(8300)
     for address in (regs.TX_FRAMES, regs.TX_DROPS, regs.TX_LENGTH_ERRORS, regs.SYNC_TX):
         case.read(address)
+    for address, data in ((regs.TX_DROPS, 0xFFFFFFFF), (regs.TX_LENGTH_ERRORS, 0),
+                          (regs.TX_FRAMES, 0x00010000)):
+        case.write(address, data)
+        case.read(address)
     case.run(case.reg_k + 100)
-    case.expect_window(3900, 6800)
-    case.gate_runs(3900, 6800)
+    case.expect_window(3900, 7700)
+    case.gate_runs(3900, 7700)
     return case
 
 
@@ -545,8 +656,36 @@ def swap_case():
                     regs.TX_OPER_BASE_LO + offset, regs.TX_OPER_CYCLE + offset,
                     regs.RX_LIST, regs.RX_LIST + 4, regs.RX_LIST + 8, regs.RX_LIST + 12):
         case.read(address)
+    for address in (regs.TX_ADMIN_CYCLE, regs.TX_ADMIN_LENGTH, regs.TX_SWAP_TIME_LO,
+                    regs.TX_OPER_BASE_HI):
+        case.read(address)
+        case.read(address + offset)
     case.write(regs.TX_LIST, 0x22 | (5 << 8))
     case.read(regs.TX_LIST)
+
+    # A request that reaches the core 130 ns before a cycle start at SWAP_TIME,
+    # more than the 64 ns that the swap may need, takes that start
+    start = 7400 + 300 * ((case.reg_k + 500 - 7400) // 300 + 1)
+    case.write(regs.TX_SWAP_TIME_HI, 0)
+    case.write(regs.TX_SWAP_TIME_LO, start)
+    case.reg_wait(start - 130 - ACCESS_CYCLES // 2)
+    case.write(regs.TX_SWAP, 1)
+    case.reg_wait(start + 100)
+    case.read(regs.STATUS, 0x0F)
+    case.read(regs.TX_OPER_BASE_LO)
+
+    # A second request while one is pending is ignored without an error, and
+    # the swap registers read 0
+    start += 300 * ((case.reg_k + 600 - start) // 300 + 1)
+    case.write(regs.TX_SWAP_TIME_LO, start)
+    case.reg_wait(start - 450)
+    case.write(regs.TX_SWAP, 1)
+    case.write(regs.TX_SWAP, 1)
+    case.read(regs.TX_SWAP)
+    case.read(regs.TX_SWAP + offset)
+    case.reg_wait(start + 100)
+    case.read(regs.STATUS, 0x0F)
+    case.read(regs.TX_OPER_BASE_LO)
     case.drain(3000)
     case.run(case.reg_k + 100)
     case.expect_window(6800, 8100)
@@ -676,6 +815,7 @@ def time_case():
 # ----------------------------------------------------------------------------
 
 EXCHANGES = 10
+TRIM_STEP = 3        # 2^-16 ns a cycle
 PEER_START = (3000 << 32) + (0x1234 << 16)
 PEER_RATE = 20000
 
@@ -694,7 +834,8 @@ class JumpingPeer(Peer):
 
 
 def build_sync(latency=2, replay=None):
-    jumps = [(1024 * 6, 5000), (1024 * 8, 900), (1024 * 9, 40000)]
+    jumps = [(1024 * 6, 5000), (1024 * 8, 900), (1024 * 9, 40000),
+             (1024 * (EXCHANGES + 3), 1 << 34), (1024 * (EXCHANGES + 4), -(1 << 35))]
     peer = None
     if replay is None:
         peer = JumpingPeer(jumps, start=PEER_START, rate=PEER_RATE, forward=4,
@@ -722,7 +863,19 @@ def build_sync(latency=2, replay=None):
         case.deadline(0)
     case.read(regs.SYNC_RX)
     case.read(regs.SYNC_TX)
-    case.run(1024 * (EXCHANGES + 1) + 100)
+
+    # Servo off and a trim of whole 2^-16 ns, under which TX_TIME follows PEER_RX
+    case.write(regs.CTRL, 0x18)
+    case.write(regs.RATE_TRIM, TRIM_STEP << 16)
+    case.read(regs.RATE_TRIM)
+    case.expect_trim(case.reg_k + 100, TRIM_STEP)
+    case.deadline(0)
+
+    # Offsets beyond 32-bit ns either way, shown saturated
+    for exchange in (EXCHANGES + 3, EXCHANGES + 4):
+        case.reg_wait(1024 * exchange + 150)
+        case.read(regs.OFFSET)
+    case.run(1024 * (EXCHANGES + 5) + 100)
     return case, reads
 
 
@@ -751,3 +904,49 @@ def sync_case():
         if len(payloads) == 1:
             replayed.expect_window(edge, edge)
     return replayed
+
+
+# ----------------------------------------------------------------------------
+# Every case, checked over the selection look-ahead
+# ----------------------------------------------------------------------------
+
+BUILDERS = {
+    "filter": (filter_case, None),
+    "rx_errors": (rx_errors_case, None),
+    "odd_frames": (odd_frames_case, odd_frames_case),
+    "tx_errors": (tx_errors_case, tx_errors_case),
+    "schedule": (schedule_case, schedule_case),
+    "swap": (swap_case, swap_case),
+    "time": (time_case, lambda: build_time()[0]),
+    "sync": (sync_case, None),
+}
+
+
+def expectations(case):
+    return [word for _, _, word in sorted(case.expect, key=lambda e: (e[0], e[1]))]
+
+
+def build(name):
+    """A case whose transmit expectations hold for every look-ahead from 0 to 4.
+
+    The specification lets a busy link select its next frame up to four slots
+    early, so a scenario whose flits depend on that is refused.
+    """
+    global SELECT_AHEAD
+    builder, nominal = BUILDERS[name]
+    case = builder()
+    if nominal is None:
+        return case
+    reference = expectations(nominal())
+    try:
+        for ahead in range(1, MAX_SELECT_AHEAD + 1):
+            SELECT_AHEAD = ahead
+            variant = expectations(nominal())
+            if variant != reference:
+                index = next(i for i, (a, b) in enumerate(zip(reference, variant)) if a != b)
+                raise ValueError(f"{name}: flits depend on the selection look-ahead "
+                                 f"({ahead} slots, expectation {index}: "
+                                 f"{reference[index]:032x} against {variant[index]:032x})")
+    finally:
+        SELECT_AHEAD = 0
+    return case

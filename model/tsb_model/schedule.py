@@ -3,6 +3,9 @@
 # ============================================================================
 
 RESTART_DELAY_NS = 256
+SWAP_MARGIN_NS = 64
+# A register write lands anywhere in a window of this many ns around its plan
+WRITE_SPREAD_NS = 60
 
 
 class GateList:
@@ -59,6 +62,8 @@ class Schedule:
         self.entry_index = 0
         self.entry_end = None
         self.swaps = []
+        self.request_ns = None
+        self.doubtful = []
 
     # Register side
     def write_admin_entry(self, index, gates, interval):
@@ -66,11 +71,15 @@ class Schedule:
             self.admin.entries.append((0, 0))
         self.admin.entries[index] = (gates, interval)
 
-    def request_swap(self):
+    def request_swap(self, now_ns=0):
         if not self.enabled:
             self._swap(self.admin.base)
-        else:
+        elif not self.swap_pending:
             self.swap_pending = True
+            self.request_ns = now_ns
+            if (self.cycle_start is not None and self.cycle_start >= self.swap_time
+                    and now_ns - self.cycle_start < WRITE_SPREAD_NS):
+                self.doubtful.append((now_ns, self.cycle_start))
 
     def set_enable(self, enable, now_ns):
         if enable and not self.enabled:
@@ -98,6 +107,10 @@ class Schedule:
 
     def _begin_cycle(self, start, now_ns):
         if self.swap_pending and start >= self.swap_time:
+            # A request less than SWAP_MARGIN_NS before a start may take it or
+            # the next, and a scenario must stay clear of that.
+            if start - self.request_ns < SWAP_MARGIN_NS + WRITE_SPREAD_NS:
+                self.doubtful.append((self.request_ns, start))
             self._swap(start)
             self.swaps.append(start)
         self.cycle_start = start

@@ -54,8 +54,10 @@ class Segment:
 class Transmit:
     """Transmit port, hold buffer queues, scheduler and framer."""
 
-    def __init__(self, queues=8):
+    def __init__(self, queues=8, select_ahead=0):
         self.queues = queues
+        self.select_ahead = select_ahead
+        self.link_busy = False
         self.queue_segments = 2 * (256 // queues)
         self.credits = [self.queue_segments] * queues
         self.fifo = [deque() for _ in range(queues)]
@@ -79,9 +81,7 @@ class Transmit:
             entry = QueuedFrame(frame, queue)
             self.open = entry
             if self.credits[queue] == 0:
-                entry.cut = True
-                self.drops += 1
-                self.open_dropping = True
+                self._cut(entry)
             else:
                 self.open_dropping = False
                 self.fifo[queue].append(entry)
@@ -93,6 +93,8 @@ class Transmit:
             self.drops += 1
             return
         entry = self.open
+        # A segment dropped inside a frame uses a credit that the switch holds and
+        # gets it back at once, so the count the model keeps does not move.
         if self.open_dropping:
             if segment.eop:
                 self.open = None
@@ -100,9 +102,7 @@ class Transmit:
         if entry.stored >= MAX_SEGMENTS:
             entry.malformed = True
         elif self.credits[entry.queue] == 0:
-            entry.cut = True
-            self.drops += 1
-            self.open_dropping = True
+            self._cut(entry)
         else:
             self._store(entry, segment)
         if segment.eop:
@@ -113,59 +113,80 @@ class Transmit:
         entry.last_empty = segment.empty if segment.eop else 0
         self.credits[entry.queue] -= 1
 
+    def _cut(self, entry):
+        """Frame cut short for lack of credit: its stored part leaves at once."""
+        entry.cut = True
+        self.drops += 1
+        self.open_dropping = True
+        self._remove(entry)
+
+    def _remove(self, entry):
+        fifo = self.fifo[entry.queue]
+        if entry in fifo:
+            fifo.remove(entry)
+            self.credits[entry.queue] += entry.stored
+
     def _close(self, edge, malformed=False):
         entry = self.open
         if malformed:
             entry.malformed = True
-        if entry.stored:
-            entry.whole_at = edge + WHOLE_DELAY
         self.open = None
-
-    # Skipping of malformed heads
-    def skip_heads(self, edge):
-        for queue in range(self.queues):
-            fifo = self.fifo[queue]
-            while fifo and fifo[0].whole_at is not None and fifo[0].whole_at <= edge \
-                    and not fifo[0].sendable:
-                entry = fifo.popleft()
-                self.credits[queue] += entry.stored
-                if not entry.cut:
-                    self.length_errors += 1
+        self.open_dropping = False
+        if entry.cut:
+            return
+        if not entry.sendable:
+            self._remove(entry)
+            self.length_errors += 1
+            return
+        entry.whole_at = edge + WHOLE_DELAY
 
     # Framer, one slot a call
+    def _pick(self, threshold, decision, gate_window):
+        for queue in reversed(range(self.queues)):
+            fifo = self.fifo[queue]
+            if not fifo:
+                continue
+            head = fifo[0]
+            if head.whole_at is None or head.whole_at > threshold:
+                continue
+            if gate_window(queue, decision, head.stored + 1):
+                return queue
+        return None
+
     def slot(self, edge, sync_now, gate_window):
         """Flit driven from `edge`.
 
         `gate_window(queue, first, count)` tells whether the queue's gate is
-        open at the gate times of edges first .. first + count - 1.
+        open at the gate times of edges first .. first + count - 1. While the
+        link is busy the next frame is chosen `select_ahead` slots before its
+        gate time, from the frames that were whole by then.
         """
-        self.skip_heads(edge)
+        busy = self.link_busy
         if sync_now:
             self.sync_sent += 1
             return ("sync",)
         if self.current is None:
             decision = edge - TX_LATENCY
-            for queue in reversed(range(self.queues)):
-                fifo = self.fifo[queue]
-                if not fifo:
-                    continue
-                head = fifo[0]
-                if head.whole_at is None or head.whole_at > decision:
-                    continue
-                count = head.stored + 1
-                if gate_window(queue, decision, count):
-                    self.current = fifo.popleft()
-                    self.current_index = 0
-                    self.frames_sent += 1
-                    self.sent.append((edge, self.current.frame))
+            queue = None
+            first = decision - self.select_ahead if busy else decision
+            for threshold in range(first, decision + 1):
+                queue = self._pick(threshold, decision, gate_window)
+                if queue is not None:
                     break
+            if queue is not None:
+                self.current = self.fifo[queue].popleft()
+                self.current_index = 0
+                self.frames_sent += 1
+                self.sent.append((edge, self.current.frame))
         if self.current is None:
+            self.link_busy = False
             return ("idle",)
         entry = self.current
         index = self.current_index
         self.current_index += 1
         last = self.current_index == entry.stored
         self.credits[entry.queue] += 1
+        self.link_busy = True
         if last:
             self.current = None
         return ("data", entry.frame, index, index == 0, last,
