@@ -96,6 +96,7 @@ EQ_IGNORED_CELLS ?=
 EARLY_INPUT      ?= $(SYN_NETLIST)
 
 -include flow/layout.mk
+-include flow/handoff.mk
 -include tests/own.mk
 
 # ----------------------------------------------------------------------------
@@ -114,7 +115,7 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 # Sign-off groups that need only the sources
-CI_SIGNOFF_GROUPS ?= lock,design,bench
+CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: rtl-signoff
 rtl-signoff:
