@@ -123,6 +123,11 @@ set_input_delay  {*}$core -max $core_scan [chain_ports scan_in  $core_chains]
 set_output_delay {*}$core -min 0          [chain_ports scan_out $core_chains]
 set_output_delay {*}$core -max $core_scan [chain_ports scan_out $core_chains]
 
+# scan_mode drives nothing inside the block, and takes the scan budget so
+# that no input is left without a clock
+set_input_delay  {*}$core -min 0          [get_ports scan_mode]
+set_input_delay  {*}$core -max $core_scan [get_ports scan_mode]
+
 # clk_reg: register port and chain 18 (west)
 set reg [at_mean_arrival clk_reg]
 set reg_scan [dict get $scan_port_delay clk_reg]
