@@ -59,6 +59,71 @@ proc read_constraints {} {
     }
 }
 
+# Every corner of the timing scenes, each with the macros' typical views
+proc read_scene_libraries {} {
+    foreach corner $::timing_corners {
+        foreach vt $::vt_library_names {
+            foreach family {AO INVBUF OA SEQ SIMPLE} {
+                set found [lsort [glob -nocomplain \
+                    $::platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
+                if {![llength $found]} { stage_fail "no $family $vt $corner library" }
+                read_liberty [lindex $found 0]
+            }
+        }
+    }
+    foreach master $::macro_masters { read_liberty $::platform_dir/lib/NLDM/$master.lib }
+}
+
+proc corner_libraries {corner} {
+    set names {}
+    foreach library [get_libs *] {
+        set name [get_name $library]
+        if {[string match "*_${corner}_*" $name] || $name in $::macro_masters} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Both modes at both corners. The scenes exist before any constraints are
+# read, because the port budgets behind a built tree are timed in them. The
+# slow corner of the functional mode comes first, so it is the scene that
+# single-scene reports show.
+proc read_scene_constraints {} {
+    foreach {mode variable fallback} $::timing_modes {
+        set_mode $mode
+        foreach corner $::timing_corners {
+            define_scene ${corner}_$mode -mode $mode -liberty [corner_libraries $corner]
+        }
+    }
+    foreach {mode variable fallback} $::timing_modes {
+        set sdc [input_file $variable $fallback]
+        utl::teeStringBegin
+        set failed [catch {read_sdc -mode $mode $sdc} message]
+        set log [utl::teeStringEnd]
+        if {$failed} { stage_fail "constraints of $mode: $message" }
+        set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR).*$} $log]
+        foreach message $::scene_messages {
+            set warnings [lsearch -all -inline -not $warnings "*$message*"]
+        }
+        if {[llength $warnings]} {
+            stage_fail "constraints of $mode: [join [lrange $warnings 0 4] "\n"]"
+        }
+    }
+    set_mode [lindex $::timing_modes 0]
+    source $::platform_dir/setRC.tcl
+    foreach {layer resistance} $::upper_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+    }
+}
+
+proc open_scenes {previous} {
+    read_scene_libraries
+    read_db $::results_dir/$previous.odb
+    read_scene_constraints
+    set_dont_use $::dont_use_cells
+}
+
 proc open_stage {previous} {
     read_libraries 0
     read_db $::results_dir/$previous.odb
@@ -234,4 +299,65 @@ proc report_stage {name} {
     puts $handle $paths
     close $handle
     puts [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Stage checks after the clock tree
+# ----------------------------------------------------------------------------
+
+proc check_legal {name} {
+    set violations [report_file ${name}_violations.rpt]
+    file delete $violations
+    utl::teeStringBegin
+    check_placement -verbose -report_file_name $violations
+    set placement_log [utl::teeStringEnd]
+    if {[regexp -line {^\[(WARNING|ERROR)} $placement_log] || [file exists $violations]} {
+        stage_fail "illegal placement, see $violations"
+    }
+}
+
+# Area of the logic cells, without taps, fill and macros
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
+            * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Worst setup and hold slack and their totals in every scene, one line each
+proc report_scene_slack {name {extra ""}} {
+    set lines [list [format "%-16s %10s %12s %10s %12s" scene "setup ps" "setup TNS" "hold ps" "hold TNS"]]
+    foreach scene [sta::scenes] {
+        set scene_name [$scene name]
+        lappend lines [format "%-16s %10.1f %12.1f %10.1f %12.1f" $scene_name \
+            [worst_slack -max -scene $scene_name] [total_negative_slack -max -scene $scene_name] \
+            [worst_slack -min -scene $scene_name] [total_negative_slack -min -scene $scene_name]]
+    }
+    if {$extra ne ""} { lappend lines $extra }
+    set handle [open [report_file $name.slack] w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts [join $lines \n]
+}
+
+# The test controls are constant in both modes, and the repair leaves nets
+# under case analysis alone, so the scan enable tree and the scan muxes'
+# inverted enable would keep slews over the limit. The cases come off for
+# the repair and are set again from the settings.
+proc repair_design_with_tests {} {
+    set test_ports [get_ports [dict keys [lindex $::test_cases 1]]]
+    foreach {mode cases} $::test_cases {
+        set_mode $mode
+        unset_case_analysis $test_ports
+    }
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    foreach {mode cases} $::test_cases {
+        set_mode $mode
+        dict for {port value} $cases { set_case_analysis $value [get_ports $port] }
+    }
+    set_mode [lindex $::timing_modes 0]
 }

@@ -181,12 +181,15 @@ set table_x  [expr {$egress_x + $egress_width + $centre_channel}]
 set stream_x [expr {$table_x + $table_width}]
 set table_y  [snap [expr {$pillar_y + ($pillar_height - $table_height) / 2}] $macro_grid]
 
+# Stacked macros stand one grid step apart, because the lowest pins of the
+# upper one sit right at its edge, where the router could not reach them past
+# the obstruction of an abutting one.
 foreach name $egress_lists index {0 1} {
-    put_macro $name $egress_x [expr {$pillar_y + $index * $egress_height}] MY
+    put_macro $name $egress_x [expr {$pillar_y + $index * ($egress_height + $stack_gap)}] MY
 }
 put_macro [lindex $stream_tables 0] $table_x $table_y R0
 foreach name $stream_lists index {0 1} {
-    put_macro $name $stream_x [expr {$pillar_y + $index * $stream_height}] MY
+    put_macro $name $stream_x [expr {$pillar_y + $index * ($stream_height + $stack_gap)}] MY
 }
 
 check_macros

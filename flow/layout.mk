@@ -1,11 +1,13 @@
 # ============================================================================
-# layout.mk    Floorplan, power grid, scan and placement stages
+# layout.mk    Layout stages from floorplan to GDS, and sign-off
 # ============================================================================
 
 PNR_DIR      := $(BUILD)/pnr
 PNR_TIMEOUT  ?= 3600
 PNR_NETLIST  ?= $(SYN_NETLIST)
 PNR_SDC      ?= $(FUNC_SDC)
+PNR_SHIFT_SDC ?= $(SHIFT_SDC)
+PNR_THREADS  ?= 8
 PNR_COMMON   := flow/settings.tcl flow/common.tcl
 OPENROAD     ?= openroad
 
@@ -18,7 +20,8 @@ PNR_RUN      ?= $(PNR) -exit
 
 # Each stage reads the database of the one before it, so its stamp covers
 # that database, its own script and the shared settings.
-PNR_STAGES := floorplan scan_swap taps pdn global_place scan_stitch detail_place
+PNR_STAGES := floorplan scan_swap taps pdn global_place scan_stitch detail_place \
+              cts cts_repair global_route detail_route
 
 floorplan_inputs    := $(PNR_NETLIST) $(PNR_SDC) $(SDC_FILES) $(LEFS)
 scan_swap_inputs    := $(PNR_DIR)/floorplan.odb
@@ -27,6 +30,11 @@ pdn_inputs          := $(PNR_DIR)/taps.odb
 global_place_inputs := $(PNR_DIR)/pdn.odb $(PNR_SDC) $(SDC_FILES)
 scan_stitch_inputs  := $(PNR_DIR)/global_place.odb
 detail_place_inputs := $(PNR_DIR)/scan_stitch.odb $(PNR_SDC) $(SDC_FILES)
+cts_inputs          := $(PNR_DIR)/detail_place.odb $(PNR_SDC) $(SDC_FILES)
+cts_repair_inputs   := $(PNR_DIR)/cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+global_route_inputs := $(PNR_DIR)/cts_repair.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+detail_route_inputs := $(PNR_DIR)/global_route.odb
+finish_inputs       := $(PNR_DIR)/detail_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: FORCE $$($(1)_inputs)
@@ -35,19 +43,55 @@ $(PNR_DIR)/$(1).sha256: FORCE $$($(1)_inputs)
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "layout stage $(1)"
-	@NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) PNR_DIR=$(PNR_DIR) \
+	@NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) \
+	  PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
 	  timeout $(PNR_TIMEOUT) $$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
+# Fill and the final views, written under the name final
+$(PNR_DIR)/finish.sha256: FORCE $(finish_inputs)
+	@$(call content_stamp,$@,flow/finish.tcl $(PNR_COMMON) $(finish_inputs))
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/finish.sha256
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "layout stage finish"
+	@SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+	  timeout $(PNR_TIMEOUT) $(PNR_RUN) flow/finish.tcl > $(PNR_DIR)/logs/finish.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/logs/finish.log; exit 1; }
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The cells stay instances of the libraries' own layouts. The fakeram
+# macros have no layout and stay empty.
+GDS_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py
+	timeout 1800 klayout -zz -r flow/merge_gds.py \
+	  -rd def=$(PNR_DIR)/final.def -rd gds=$@ -rd top=$(DESIGN) -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fake.*' \
+	  > $(PNR_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/merge_gds.log; exit 1; }
+	tail -n 1 $(PNR_DIR)/logs/merge_gds.log
+
 # Written beside the database of their stage
 $(PNR_DIR)/detail_place.def $(PNR_DIR)/detail_place.v: $(PNR_DIR)/detail_place.odb ;
 
-.PHONY: floorplan global_place place
+.PHONY: floorplan global_place place cts route gds
 floorplan:    $(PNR_DIR)/pdn.odb
 global_place: $(PNR_DIR)/global_place.odb
 place:        $(PNR_DIR)/detail_place.odb
+cts:          $(PNR_DIR)/cts_repair.odb
+route:        $(PNR_DIR)/detail_route.odb
+gds:          $(PNR_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -65,8 +109,32 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	  timeout 600 $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_$*.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/logs/picture_$*.log; exit 1; }
 
+# Routed wiring of the final layout
+$(PNR_DIR)/final_wiring.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_FILE=$@ PICTURE_WIRING=1 PNR_DIR=$(PNR_DIR) \
+	  timeout 600 $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_final_wiring.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/picture_final_wiring.log; exit 1; }
+
 .PHONY: pictures
-pictures: $(PNR_DIR)/floorplan.png $(PNR_DIR)/detail_place.png
+pictures: $(PNR_DIR)/floorplan.png $(PNR_DIR)/detail_place.png $(PNR_DIR)/cts_repair.png \
+          $(PNR_DIR)/final.png $(PNR_DIR)/final_wiring.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The full run goes on from a clean checkout to the GDS and then signs off
+# whatever the layout holds, so that every miss shows in the report.
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SLACK_OUT   ?= $(BUILD)/signoff/slack
+
+.PHONY: signoff signoff-slack
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+
+# Timing and electrical checks alone, between layouts
+signoff-slack: $(PNR_DIR)/final.def $(SYN_NETLIST)
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(SLACK_OUT)
 
 # ----------------------------------------------------------------------------
 # Hand-over to the checks of the top level

@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage  $::env(PICTURE_STAGE)
-set image  $::env(PICTURE_FILE)
+set stage   $::env(PICTURE_STAGE)
+set image   $::env(PICTURE_FILE)
+set wiring  [expr {[info exists ::env(PICTURE_WIRING)] && $::env(PICTURE_WIRING)}]
+set width   [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -17,15 +19,21 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
     ord::dbu_to_microns $value
 }]
 
-# Cells and macros only, since the supply straps would cover the placement.
-# The display controls work only inside a headless view.
+# Cells and macros by default, since the supply straps would cover the
+# placement. A routed stage can show its signal wiring instead. The display
+# controls work only inside a headless view.
 proc draw_picture {} {
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible $::wiring
+    foreach layer {M8 M9} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+    gui::set_display_controls "Nets/*" visible $::wiring
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -area $::area -width 2400 $::image
+    save_image -area $::area -width $::width $::image
 }
 gui::show draw_picture false

@@ -9,7 +9,7 @@
 set design_name     harmonium_tsb
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set results_dir     [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
-set thread_count    4
+set thread_count    [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -32,6 +32,27 @@ set stream_table_master  fakeregfile_128x64
 set stream_list_master   fakeram_256x64
 set macro_masters        [list $hold_buffer_master $egress_list_master \
                               $stream_table_master $stream_list_master]
+
+# Clock tree, repair and sign-off views time both modes at both corners.
+set timing_corners    {SS FF}
+#                     mode        SDC variable     default
+set timing_modes {
+                      func        SDC_FILE         constraints/func.sdc
+                      scan_shift  SHIFT_SDC_FILE   constraints/scan_shift.sdc
+}
+
+# Test controls as each mode's constraints hold them
+#                     mode        ports
+set test_cases {
+                      func        {scan_en 0}
+                      scan_shift  {scan_en 1}
+}
+
+# Warnings that reading constraints into scenes may give and that name no
+# fault of the constraints: the fast SIMPLE library lacks some arcs of the
+# slow one (STA-1122), and a command without a scene takes the first of its
+# mode (STA-1556).
+set scene_messages    {STA-1122 STA-1556}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -71,6 +92,9 @@ set centre_channel      20.0
 
 # Row keep-out around every macro
 set macro_halo          1.080
+
+# Space between the two macros of a stack in the centre cluster
+set stack_gap           2.160
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -168,3 +192,71 @@ set scan_inverter       INVx1_ASAP7_75t_R
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 set max_displacement    {20 10}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the tree is routed, rather than the
+# platform's average of all layers.
+set clock_wire_layer    M5
+set clock_buffers       {BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      40
+set clock_insertion     350
+set clock_skew          80
+
+# Intentional offsets, in ps against the mean arrival at the plain flops of
+# clk_core. Each group is left off the tree and hung on a tap of its own
+# afterwards.
+#                       group  planned  tolerance
+set clock_offsets {
+                        O1     -70      20
+                        O2     -50      20
+}
+set offset_limit        150
+set o2_registers        {u_time_servo.time_count* u_time_servo.rate_trim*}
+set offset_buffer       BUFx4_ASAP7_75t_L
+set offset_trunk_buffer BUFx8_ASAP7_75t_L
+set offset_cluster_size 16
+set offset_cluster_span 20.0
+set offset_tap_reach    100.0
+set offset_step         4.0
+set offset_rounds       3
+set offset_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                         BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                         BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Repair behind the clock tree
+# ----------------------------------------------------------------------------
+
+set slew_margin         10
+set cap_margin          10
+set setup_margin        10
+set hold_margin         15
+set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 10
+set hold_area_limit     10.0
+set slvt_share_limit    25.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment    0.25
+set congestion_rounds   100
+set route_iterations    64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill of every threshold flavour, since a gap takes the flavour of its
+# neighbours.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

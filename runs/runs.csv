@@ -1,3 +1,7 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 001,91f27e0,synthesis,2.0,0.0,,,,14295,94945,001_first_synthesis.rst
 002,b9696b1,detail_place,19.5,0.0,,,,17046,106719,002_placement.rst
+003,d43dde4,global_route,22.2,0.0,7.2,169,2,17089,112619,003_first_route.rst
+004,b9696b1,signoff_slack,-469.0,-750800.0,-6.4,80,0,17602,112873,004_full_flow.rst
+005,d86a048,signoff,-151.1,-167900.0,14.0,125,0,17820,115872,005_full_signoff.rst
+006,d90caba,signoff_slack,77.4,0.0,12.7,428,0,17693,115666,006_reset_fix_route.rst

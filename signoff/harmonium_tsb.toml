@@ -72,3 +72,54 @@ name      = "*"
 modes     = ["scan_shift"]
 input_ns  = [0.0, 0.35]
 output_ns = [0.0, 0.35]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.xfer_req", "u_reg_port.xfer_ack", "u_tod_port.xfer_req",
+            "u_tod_port.xfer_ack", "u_tod_port.pps_sample", "u_tod_port.tod_alive"]
+reason   = "four-phase handshake requests and acknowledges, the sampled pulse per second and the time-of-day alive flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.held_write"]
+to       = ["u_reg_port.core_addr", "u_reg_port.core_wdata", "u_reg_port.core_write"]
+reason   = "register request held in clk_reg until the acknowledge returns, taken in clk_core on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_reg_port.result_rdata", "u_reg_port.result_err"]
+to       = ["u_reg_port.reg_rdata", "u_reg_port.reg_err"]
+reason   = "read data and error held in clk_core until the request falls, taken in clk_reg on the synchronized acknowledge"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_tod_port.snapshot"]
+to       = ["u_tod_port.pps_time"]
+reason   = "time-of-day snapshot held in clk_tod until the acknowledge returns, taken in clk_core on the synchronized request"
+
+[[crossing]]
+scheme   = "reset"
+modes    = ["func"]
+from     = ["rst_core_n"]
+to       = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2",
+            "u_reg_port.u_core_status.stage1", "u_reg_port.u_core_status.stage2"]
+reason   = "core reset into its reset synchronizer and the register port's status synchronizer"
+
+[[crossing]]
+scheme   = "reset"
+modes    = ["func"]
+from     = ["rst_reg_n"]
+to       = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+reason   = "register port reset into its reset synchronizer"
+
+[[crossing]]
+scheme   = "reset"
+modes    = ["func"]
+from     = ["rst_tod_n"]
+to       = ["u_tod_reset_sync.stage1", "u_tod_reset_sync.stage2",
+            "u_reg_port.u_tod_status.stage1", "u_reg_port.u_tod_status.stage2"]
+reason   = "time-of-day reset into its reset synchronizer and the register port's status synchronizer"

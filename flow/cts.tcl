@@ -1,0 +1,477 @@
+# ============================================================================
+# cts.tcl    Clock trees with the O1 and O2 offsets built in
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# The tree and its taps are timed in the slow functional scene alone, which
+# keeps each timing update of the tap search short.
+open_stage detail_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Offset groups
+# ----------------------------------------------------------------------------
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc o1_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni $::macro_masters} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend pins $iterm }
+        }
+    }
+    return $pins
+}
+
+proc o2_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        foreach pattern $::o2_registers {
+            if {[string match $pattern $name] && [$inst findITerm CLK] ne "NULL"} {
+                lappend pins [$inst findITerm CLK]
+                break
+            }
+        }
+    }
+    return $pins
+}
+
+set group_pins [dict create O1 [o1_pins] O2 [o2_pins]]
+if {[llength [dict get $group_pins O1]] != 14} {
+    stage_fail "O1 has [llength [dict get $group_pins O1]] SRAM clock pins, expected 14"
+}
+if {![llength [dict get $group_pins O2]]} { stage_fail "O2 matches no register" }
+
+# Every offset pin must hang on the core clock, or its tap would join the
+# wrong tree.
+set core_net [[$block findBTerm clk_core] getNet]
+dict for {group pins} $group_pins {
+    foreach iterm $pins {
+        if {[$iterm getNet] ne $core_net} {
+            stage_fail "$group pin [$iterm getName] is not on the clk_core port net"
+        }
+    }
+    puts "$group: [llength $pins] clock pins"
+}
+
+# The tree builder ignores latencies on pins and balances macros on a tree
+# of their own, so the offset pins are taken off before the tree is built.
+dict for {group pins} $group_pins {
+    foreach iterm $pins { $iterm disconnect }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
+
+# Until the tree is built the constraints give the offset pins their planned
+# offsets as latencies, which would hide the taps from the timer.
+set offset_sta_pins {}
+dict for {group pins} $group_pins {
+    foreach iterm $pins {
+        lappend offset_sta_pins [sta::find_pin [pin_name $iterm]]
+    }
+}
+unset_clock_latency $offset_sta_pins
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Arrival of the rising clock edge at a pin, midway between early and late,
+# in ps
+proc clock_arrival {iterm clock} {
+    set pin [sta::find_pin [pin_name $iterm]]
+    if {$pin eq "NULL" || $pin eq ""} { stage_fail "no timing pin for [pin_name $iterm]" }
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    set tail [string range $text [expr {$at + [string length $head]}] end]
+    if {[scan $tail %f:%f early late] != 2} { return "" }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {iterms clock} {
+    set total 0.0
+    set count 0
+    foreach iterm $iterms {
+        set arrival [clock_arrival $iterm $clock]
+        if {$arrival eq ""} { stage_fail "no $clock arrival at [pin_name $iterm]" }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# Clock pins of the flops on a clock
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend pins $iterm
+    }
+    return $pins
+}
+
+# Nets of a clock's tree, each with the buffer output that drives it
+proc tree_nets {port} {
+    set found {}
+    set queue [list [[$::block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+                lappend found [list [$output getNet] $output]
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Nearest pin of a net to a point, with its distance
+proc nearest_pin {net x y} {
+    set best [list 1e9 $x $y]
+    foreach iterm [$net getITerms] {
+        lassign [iterm_location $iterm] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < [lindex $best 0]} { set best [list $distance $px $py] }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Offset taps
+# ----------------------------------------------------------------------------
+
+# Sinks within one span of the first free sink form a cluster, up to the
+# cluster size.
+proc clusters {iterms} {
+    set free $iterms
+    set found {}
+    while {[llength $free]} {
+        lassign [iterm_location [lindex $free 0]] x0 y0
+        set members {}
+        set rest {}
+        foreach iterm $free {
+            lassign [iterm_location $iterm] x y
+            if {[llength $members] < $::offset_cluster_size &&
+                abs($x - $x0) + abs($y - $y0) <= $::offset_cluster_span} {
+                lappend members $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        lappend found $members
+        set free $rest
+    }
+    return $found
+}
+
+proc place_near {inst x y} {
+    set master [$inst getMaster]
+    set x [expr {round($x * $::dbu) - [$master getWidth] / 2}]
+    set y [expr {round($y * $::dbu) - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# A buffer at the centroid of its sinks, driving them on a new clock net
+proc drive_sinks {name master_name sinks} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+    set net  [odb::dbNet_create $::block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach iterm $sinks { $iterm connect $net }
+    place_near $inst {*}[centroid $sinks]
+    return $inst
+}
+
+# Hangs a tap buffer on the tree net whose arrival, plus the buffer's own
+# delay, comes nearest the target at the measured sinks, and then sizes the
+# buffer to close the rest. The stage delay is first guessed and then taken
+# from each try. The buffer stands at the tap, so the long wire to its sinks
+# loads the buffer rather than the trunk that every other flop hangs on.
+proc choose_tap {inst measured target candidates} {
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set iterm
+    }]
+    lassign [centroid $loads] x y
+    set input [$inst findITerm A]
+    set stage_delay 40.0
+    set tried {}
+    set best {}
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
+        set pick {}
+        set pick_score 1e9
+        foreach candidate $candidates {
+            lassign $candidate net arrival
+            if {[dict exists $tried [$net getName]]} continue
+            set distance [lindex [nearest_pin $net $x $y] 0]
+            if {$distance > $::offset_tap_reach} continue
+            set score [expr {abs($arrival + $stage_delay - $target) + 0.5 * $distance}]
+            if {$score < $pick_score} {
+                set pick_score $score
+                set pick $candidate
+            }
+        }
+        if {$pick eq {}} break
+        lassign $pick net arrival
+        dict set tried [$net getName] 1
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        place_near $inst {*}[lrange [nearest_pin $net $x $y] 1 2]
+        estimate_parasitics -placement
+        set reached [mean_arrival $measured clk_core]
+        set miss [expr {$reached - $target}]
+        puts [format "  tap %-40s at %7.1f ps gives %7.1f ps, %+6.1f ps off" \
+            [$net getName] $arrival $reached $miss]
+        if {$best eq {} || abs($miss) < abs([lindex $best 1])} {
+            set best [list $net $miss]
+        }
+        if {abs($miss) <= $::offset_step} break
+        set stage_delay [expr {$reached - $arrival}]
+    }
+    if {$best eq {}} { stage_fail "no tree net near [$inst getName]" }
+    set net [lindex $best 0]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        place_near $inst {*}[lrange [nearest_pin $net $x $y] 1 2]
+    }
+
+    # Buffer size for the rest of the miss
+    set best_master [[$inst getMaster] getName]
+    set best_miss [lindex $best 1]
+    if {abs($best_miss) > $::offset_step} {
+        foreach master_name $::offset_buffer_sizes {
+            $inst swapMaster [$::db findMaster $master_name]
+            estimate_parasitics -placement
+            set miss [expr {[mean_arrival $measured clk_core] - $target}]
+            if {abs($miss) < abs($best_miss)} {
+                set best_miss $miss
+                set best_master $master_name
+            }
+        }
+        $inst swapMaster [$::db findMaster $best_master]
+        puts [format "  %s sized to %s, %+6.1f ps off" [$inst getName] $best_master $best_miss]
+    }
+    estimate_parasitics -placement
+    return $best_miss
+}
+
+# While the taps are tuned, the mean of the plain flops is taken on one flop
+# in eight, because it is measured again after every round.
+proc plain_mean {pins} {
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index 8} {
+        lappend sample [lindex $pins $index]
+    }
+    mean_arrival $sample clk_core
+}
+
+set offset_sinks {}
+dict for {group pins} $group_pins { lappend offset_sinks {*}$pins }
+set plain_pins [lmap iterm [register_clock_pins clk_core] {
+    if {$iterm in $offset_sinks} continue
+    set iterm
+}]
+puts [format "clk_core plain flops: %d, mean arrival %.1f ps" \
+    [llength $plain_pins] [plain_mean $plain_pins]]
+
+set candidates {}
+foreach entry [tree_nets clk_core] {
+    lassign $entry net driver
+    set arrival [clock_arrival $driver clk_core]
+    if {$arrival ne ""} { lappend candidates [list $net $arrival] }
+}
+puts "clk_core tree: [llength $candidates] nets"
+
+# Taps: each O1 cluster has its own, since the SRAMs stand far apart. The
+# servo registers sit together, so one trunk buffer feeds a leaf buffer for
+# each of their clusters.
+set taps {}
+foreach {group planned tolerance} $clock_offsets {
+    set index 0
+    set groups [clusters [dict get $group_pins $group]]
+    puts "$group: [llength $groups] clusters"
+    if {$group eq "O1"} {
+        foreach sinks $groups {
+            set tap [drive_sinks ${group}_tap_$index $offset_buffer $sinks]
+            lappend taps [list $group $tap $sinks]
+            incr index
+        }
+    } else {
+        set leaves {}
+        foreach sinks $groups {
+            set leaf [drive_sinks ${group}_leaf_$index $offset_buffer $sinks]
+            lappend leaves [$leaf findITerm A]
+            incr index
+        }
+        set trunk [drive_sinks ${group}_trunk $offset_trunk_buffer $leaves]
+        lappend taps [list $group $trunk [dict get $group_pins $group]]
+    }
+}
+
+# Every tap loads the tree, so the plain mean is measured again after each
+# round and the taps that drifted are tuned again.
+set planned_offset [dict create]
+foreach {group planned tolerance} $clock_offsets { dict set planned_offset $group $planned }
+
+proc tune_taps {first_round} {
+    global taps plain_pins planned_offset candidates offset_rounds offset_step
+    for {set round 0} {$round < $offset_rounds} {incr round} {
+        set reference [plain_mean $plain_pins]
+        set retuned 0
+        foreach entry $taps {
+            lassign $entry group inst sinks
+            set target [expr {$reference + [dict get $planned_offset $group]}]
+            if {$round > 0 || !$first_round} {
+                set miss [expr {[mean_arrival $sinks clk_core] - $target}]
+                if {abs($miss) <= $offset_step} continue
+            }
+            puts [format "round %d, %s: target %.1f ps" $round [$inst getName] $target]
+            choose_tap $inst $sinks $target $candidates
+            incr retuned
+        }
+        if {!$retuned} break
+    }
+}
+
+# Legalization moves the taps a little, so a tap that drifted is tuned and
+# legalized once more.
+tune_taps 1
+for {set pass 0} {$pass < 2} {incr pass} {
+    detailed_placement -max_displacement $max_displacement
+    estimate_parasitics -placement
+    set reference [plain_mean $plain_pins]
+    set drifted 0
+    foreach entry $taps {
+        lassign $entry group inst sinks
+        set miss [expr {[mean_arrival $sinks clk_core] - $reference - [dict get $planned_offset $group]}]
+        if {abs($miss) > 2 * $offset_step} { incr drifted }
+    }
+    if {!$drifted || $pass == 1} break
+    puts "$drifted taps drifted in legalization"
+    tune_taps 0
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+global_connect
+estimate_parasitics -placement
+
+set violations [report_file cts_violations.rpt]
+file delete $violations
+utl::teeStringBegin
+check_placement -verbose -report_file_name $violations
+set placement_log [utl::teeStringEnd]
+if {[regexp -line {^\[(WARNING|ERROR)} $placement_log] || [file exists $violations]} {
+    stage_fail "illegal placement, see $violations"
+}
+
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+
+proc arrival_spread {iterms clock} {
+    set low 1e9
+    set high -1e9
+    set total 0.0
+    foreach iterm $iterms {
+        set arrival [clock_arrival $iterm $clock]
+        if {$arrival eq ""} { stage_fail "no $clock arrival at [pin_name $iterm]" }
+        set low  [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        set total [expr {$total + $arrival}]
+    }
+    list [expr {$total / [llength $iterms]}] $low $high
+}
+
+set lines {}
+lappend lines [format "%-10s %7s %9s %9s %9s %9s" clock flops "mean ps" "min ps" "max ps" "skew ps"]
+set misses {}
+foreach clock {clk_core clk_reg clk_tod} {
+    set pins [lmap iterm [register_clock_pins $clock] {
+        if {$iterm in $offset_sinks} continue
+        set iterm
+    }]
+    lassign [arrival_spread $pins $clock] mean low high
+    set skew [expr {$high - $low}]
+    lappend lines [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock [llength $pins] $mean $low $high $skew]
+    if {$high > $clock_insertion} { lappend misses "$clock insertion [format %.0f $high] ps" }
+    if {$skew > $clock_skew} { lappend misses "$clock skew [format %.0f $skew] ps" }
+    if {$clock eq "clk_core"} { set plain_mean $mean }
+}
+
+lappend lines "" [format "%-6s %5s %9s %9s %9s %9s" group pins "plan ps" "built ps" "min ps" "max ps"]
+foreach {group planned tolerance} $clock_offsets {
+    lassign [arrival_spread [dict get $group_pins $group] clk_core] mean low high
+    set built [expr {$mean - $plain_mean}]
+    lappend lines [format "%-6s %5d %9.1f %9.1f %9.1f %9.1f" $group \
+        [llength [dict get $group_pins $group]] $planned $built \
+        [expr {$low - $plain_mean}] [expr {$high - $plain_mean}]]
+    if {abs($built - $planned) > $tolerance || abs($built) > $offset_limit} {
+        lappend misses [format "%s built at %.1f ps for %d planned" $group $built $planned]
+    }
+}
+
+set handle [open [report_file cts_tree.rpt] w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+
+report_stage cts
+save_stage cts
+
+if {[llength $misses]} { stage_fail "clock tree targets missed: [join $misses {, }]" }
