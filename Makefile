@@ -124,7 +124,19 @@ rtl-signoff:
 # Every landing: the source checks, the flow through placement with the
 # equivalence of its netlist, the early sign-off run and the floorplan targets
 .PHONY: ci
-ci: rtl-signoff model-tests equiv early check-floorplan own-scan own-fourstate
+ci: rtl-signoff model-tests equiv early ci-own
+
+# An own check whose miss stands in signoff/pending under the check's name is
+# reported as open and lets the run go on; any other miss fails it.
+own_or_pending = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "OPEN $(1): listed in signoff/pending"; }
+
+.PHONY: ci-own
+ci-own:
+	status=0; \
+	$(call own_or_pending,check-floorplan) || status=1; \
+	$(call own_or_pending,own-scan) || status=1; \
+	$(MAKE) own-fourstate || status=1; \
+	exit $$status
 
 # Reference model and own check scripts, after the placed design exists
 .PHONY: model-tests

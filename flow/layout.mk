@@ -130,7 +130,11 @@ SLACK_OUT   ?= $(BUILD)/signoff/slack
 
 .PHONY: signoff signoff-slack
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-scan own-fourstate || status=1; \
+	$(MAKE) own-targets OWN_LAST_DB=$(PNR_DIR)/final.odb || status=1; \
+	exit $$status
 
 # Timing and electrical checks alone, between layouts
 signoff-slack: $(PNR_DIR)/final.def $(SYN_NETLIST)

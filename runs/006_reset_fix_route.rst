@@ -96,6 +96,9 @@ path remains in the setup report.
 4 Unchecked
 ===========
 
-No full sign-off run was made on this layout. DRC, LVS, IR drop and
-equivalence passed on the layout of run 005, which came from the same scripts
-but for the repair of the test controls.
+The constrained and clocks checks of the same run were still auditing the
+exceptions at the slow corner when its 40-minute time-out ended it, so they
+gave no result. No full sign-off run was finished on this layout. DRC, LVS,
+IR drop and equivalence passed on the layout of run 005, which came from the
+same scripts but for the repair of the test controls. The global-route
+overflow named above is still open.
