@@ -191,6 +191,9 @@ argument. The findings are listed below.
 ========
 
 A row is closed when its test or run passes, and each pass is recorded in
-runs/. R13 and R14 have not been run yet, because both need a routed layout.
-The bench status of the other rows will be filled in from the first bench
-run.
+runs/. Every bench run named above passes at the RTL freeze (runs/007). R12
+is covered by runs 001 and 002, which derive the outline from the first
+synthesis at 52.1% starting utilization. R13 passed the sign-off grid and
+IR-drop checks on the routed layout of run 005. R14 measured 1.86% of
+standard-cell area in hold-fix buffers at FF on the routed layout of run 006,
+against the 10% limit.
