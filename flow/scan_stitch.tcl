@@ -42,6 +42,12 @@ proc clock_port {iterm} {
 # Scan cells
 # ----------------------------------------------------------------------------
 
+# Repair may resize a scan mux, so a mux is known by its name and its
+# function (the master's name up to the drive strength), not by its size.
+proc same_function {master reference} {
+    expr {[lindex [split $master x] 0] eq [lindex [split $reference x] 0]}
+}
+
 # Each entry: flop, pin that takes scan data, net of its functional data,
 # clock port, falling edge, behind a scan mux
 set cells {}
@@ -51,7 +57,8 @@ foreach inst [$block getInsts] {
         set flop $inst
         set scan_pin [$inst findITerm SI]
         set data_net [[$inst findITerm D] getNet]
-    } elseif {$master eq $scan_mux_master && [string match *_scan_mux [$inst getName]]} {
+    } elseif {[same_function $master $scan_mux_master]
+              && [string match *_scan_mux [$inst getName]]} {
         set flop [$block findInst [string range [$inst getName] 0 end-9]]
         set scan_pin [$inst findITerm A1]
         set data_net [[$inst findITerm B1] getNet]

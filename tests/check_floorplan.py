@@ -436,6 +436,11 @@ class Netlist:
         return False
 
 
+def is_scan_mux(name, master, mux_master):
+    """A scan mux by its name and function; repair may have resized it."""
+    return name.endswith("_scan_mux") and master.split("x")[0] == mux_master.split("x")[0]
+
+
 def scan_loads(netlist, net, mux_master):
     """Scan inputs and ports that a net reaches through buffers and inverters."""
     loads, ports, nets = [], set(), [net]
@@ -449,7 +454,7 @@ def scan_loads(netlist, net, mux_master):
             pins = netlist.master(component)["pins"]
             if master.startswith("SDF") and pin == "SI":
                 loads.append(component)
-            elif master == mux_master and pin == "A1" and component.endswith("_scan_mux"):
+            elif is_scan_mux(component, master, mux_master) and pin == "A1":
                 loads.append(component[: -len("_scan_mux")])
             elif pin == "A" and set(pins) == {"A", "Y", "VDD", "VSS"}:
                 nets.append(netlist.net_of.get((component, "Y")))
@@ -466,7 +471,7 @@ def check_chains(design, macros, settings):
     scan_flops = {name for name, entry in design["components"].items()
                   if entry["master"].startswith("SDF")}
     scan_flops |= {name[: -len("_scan_mux")] for name, entry in design["components"].items()
-                   if entry["master"] == mux_master and name.endswith("_scan_mux")}
+                   if is_scan_mux(name, entry["master"], mux_master)}
     domain = {flop: netlist.clock_port(flop) for flop in scan_flops}
     muxed = {name[: -len("_scan_mux")] for name in design["components"] if name.endswith("_scan_mux")}
 

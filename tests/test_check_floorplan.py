@@ -77,6 +77,22 @@ def test_broken_layout_fails(placed_text, edit, failure):
     assert failed == [failure], result.stdout
 
 
+def resize_scan_mux(text):
+    """Placement repair may give a scan mux a stronger drive."""
+    return re.sub(r"^(    - \S+_scan_mux) AO22x1_ASAP7_75t_R ", r"\1 AO22x2_ASAP7_75t_R ",
+                  text, count=1, flags=re.M)
+
+
+def test_resized_scan_mux_stays_on_chain(placed_text):
+    resized = resize_scan_mux(placed_text)
+    assert resized != placed_text, "no scan mux of the first size to resize"
+    CASES.mkdir(parents=True, exist_ok=True)
+    path = CASES / "resize_scan_mux.def"
+    path.write_text(resized)
+    result = run_check(path)
+    assert result.returncode == 0, result.stdout
+
+
 def test_placed_layout_passes(placed_text):
     result = run_check(PLACED)
     assert result.returncode == 0, result.stdout
