@@ -21,7 +21,7 @@ PNR_RUN      ?= $(PNR) -exit
 # Each stage reads the database of the one before it, so its stamp covers
 # that database, its own script and the shared settings.
 PNR_STAGES := floorplan scan_swap taps pdn global_place scan_stitch detail_place \
-              cts cts_repair global_route detail_route
+              cts cts_repair global_route detail_route eco
 
 floorplan_inputs    := $(PNR_NETLIST) $(PNR_SDC) $(SDC_FILES) $(LEFS)
 scan_swap_inputs    := $(PNR_DIR)/floorplan.odb
@@ -34,7 +34,8 @@ cts_inputs          := $(PNR_DIR)/detail_place.odb $(PNR_SDC) $(SDC_FILES)
 cts_repair_inputs   := $(PNR_DIR)/cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 global_route_inputs := $(PNR_DIR)/cts_repair.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 detail_route_inputs := $(PNR_DIR)/global_route.odb
-finish_inputs       := $(PNR_DIR)/detail_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+eco_inputs          := $(PNR_DIR)/detail_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+finish_inputs       := $(PNR_DIR)/eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: FORCE $$($(1)_inputs)
@@ -85,12 +86,13 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py
 # Written beside the database of their stage
 $(PNR_DIR)/detail_place.def $(PNR_DIR)/detail_place.v: $(PNR_DIR)/detail_place.odb ;
 
-.PHONY: floorplan global_place place cts route gds
+.PHONY: floorplan global_place place cts route eco gds
 floorplan:    $(PNR_DIR)/pdn.odb
 global_place: $(PNR_DIR)/global_place.odb
 place:        $(PNR_DIR)/detail_place.odb
 cts:          $(PNR_DIR)/cts_repair.odb
 route:        $(PNR_DIR)/detail_route.odb
+eco:          $(PNR_DIR)/eco.odb
 gds:          $(PNR_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
