@@ -5,6 +5,10 @@
 include = "signoff/harmonium_tsb.limits.toml"
 design  = "design.json"
 
+# At 115,000 cells the exception audits of one corner outlast the tools'
+# default time-outs (run 005 stopped there), so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/syn/harmonium_tsb.v"
 def   = "build/pnr/final.def"
