@@ -128,19 +128,22 @@ pictures: $(PNR_DIR)/floorplan.png $(PNR_DIR)/detail_place.png $(PNR_DIR)/cts_re
 # The full run goes on from a clean checkout to the GDS and then signs off
 # whatever the layout holds, so that every miss shows in the report.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+# At about 115,000 cells a run with more than four jobs outgrows 48 GB.
+SIGNOFF_JOBS ?= 4
 SLACK_OUT   ?= $(BUILD)/signoff/slack
 
 .PHONY: signoff signoff-slack
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-scan own-fourstate || status=1; \
-	$(MAKE) own-targets OWN_LAST_DB=$(PNR_DIR)/final.odb || status=1; \
+	$(MAKE) own-targets OWN_CLOCK_DB=$(PNR_DIR)/final.odb OWN_HOLD_DB=$(PNR_DIR)/final.odb \
+	  OWN_LAST_DB=$(PNR_DIR)/final.odb OWN_SPEF=$(PNR_DIR)/final.spef || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts
 signoff-slack: $(PNR_DIR)/final.def $(SYN_NETLIST)
-	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(SLACK_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SLACK_OUT)
 
 # ----------------------------------------------------------------------------
 # Hand-over to the checks of the top level

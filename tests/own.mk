@@ -19,11 +19,17 @@ OWN_CLOCK_DB     ?= $(PNR_DIR)/cts.odb
 OWN_HOLD_DB      ?= $(OWN_CLOCK_DB)
 OWN_LAST_DB      ?= $(PNR_DIR)/detail_place.odb
 OWN_SDC          ?= constraints/func.sdc
+# Extracted parasitics for the clock tree figures; empty times the tree on
+# placement estimates
+OWN_SPEF         ?=
 
-# The tests break copies of the DEF written beside each database.
+# The tests break copies of the DEF written beside each database. A broken
+# copy of a routed DEF can't be extracted, so the clock tree tests break the
+# unrouted tree whatever layout the figures come from.
+OWN_TEST_CLOCK_DB ?= $(PNR_DIR)/cts.odb
 OWN_TEST_ENV = PNR_DIR=$(PNR_DIR) OWN_NETLIST=$(OWN_NETLIST) OWN_CHAINS=$(OWN_CHAINS) \
                TARGET_RUN='$(OWN_TCL_RUN)' TARGET_SDC=$(OWN_SDC) \
-               OWN_CLOCK_DEF=$(OWN_CLOCK_DB:.odb=.def) OWN_HOLD_DEF=$(OWN_HOLD_DB:.odb=.def)
+               OWN_CLOCK_DEF=$(OWN_TEST_CLOCK_DB:.odb=.def) OWN_HOLD_DEF=$(OWN_HOLD_DB:.odb=.def)
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -71,8 +77,8 @@ own-targets: $(OWN_START_DB) $(OWN_CLOCK_DB) $(OWN_HOLD_DB) $(OWN_LAST_DB)
 	@mkdir -p $(OWN_DIR)/targets
 	@status=0; \
 	$(call own_target,start_utilization,$(OWN_START_DB)) \
-	$(call own_target,clock_tree,$(OWN_CLOCK_DB),TARGET_CORNER=SS TARGET_SDC=$(OWN_SDC),_SS) \
-	$(call own_target,clock_tree,$(OWN_CLOCK_DB),TARGET_CORNER=FF TARGET_SDC=$(OWN_SDC),_FF) \
+	$(call own_target,clock_tree,$(OWN_CLOCK_DB),TARGET_CORNER=SS TARGET_SDC=$(OWN_SDC) TARGET_SPEF=$(OWN_SPEF),_SS) \
+	$(call own_target,clock_tree,$(OWN_CLOCK_DB),TARGET_CORNER=FF TARGET_SDC=$(OWN_SDC) TARGET_SPEF=$(OWN_SPEF),_FF) \
 	$(call own_target,hold_buffers,$(OWN_HOLD_DB)) \
 	$(call own_target,slvt_share,$(OWN_LAST_DB)) \
 	$(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q tests/test_targets.py || status=1; \

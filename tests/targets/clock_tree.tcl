@@ -93,10 +93,11 @@ run_target clock_tree {
         set parasitics "read from $::env(TARGET_SPEF)"
     } elseif {$routed} {
         set rules $platform_dir/rcx_patterns.rules
-        if {[catch {extract_parasitics -for_timing -ext_model_file $rules}]} {
-            define_process_corner -ext_model_index 0 X
-            extract_parasitics -ext_model_file $rules
-        }
+        # The extraction reaches the timer through a SPEF read back.
+        set spef [file join [file dirname $input] clock_tree_[string tolower $corner].spef]
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+        read_spef $spef
         set parasitics "extracted from the routing"
     } else {
         # Clock wires are estimated on M5, where the tree is routed, since the
