@@ -335,45 +335,54 @@ foreach entry [tree_nets clk_core] {
 }
 puts "clk_core tree: [llength $candidates] nets"
 
-# Taps: each O1 cluster has its own, since the SRAMs stand far apart. The
-# servo registers sit together, so one trunk buffer feeds a leaf buffer for
-# each of their clusters.
+# Taps: each cluster of a group has its own, so that every tap can take the
+# tree net nearest its sinks. A trunk over the O2 clusters was tried in run
+# 006: its two buffer stages found no tree net early enough near the servo,
+# and it ended 20 ps late.
 set taps {}
 foreach {group planned tolerance} $clock_offsets {
     set index 0
     set groups [clusters [dict get $group_pins $group]]
     puts "$group: [llength $groups] clusters"
-    if {$group eq "O1"} {
-        foreach sinks $groups {
-            set tap [drive_sinks ${group}_tap_$index $offset_buffer $sinks]
-            lappend taps [list $group $tap $sinks]
-            incr index
-        }
-    } else {
-        set leaves {}
-        foreach sinks $groups {
-            set leaf [drive_sinks ${group}_leaf_$index $offset_buffer $sinks]
-            lappend leaves [$leaf findITerm A]
-            incr index
-        }
-        set trunk [drive_sinks ${group}_trunk $offset_trunk_buffer $leaves]
-        lappend taps [list $group $trunk [dict get $group_pins $group]]
+    foreach sinks $groups {
+        set tap [drive_sinks ${group}_tap_$index $offset_buffer $sinks]
+        lappend taps [list $group $tap $sinks]
+        incr index
     }
+}
+
+# Build target of each group at SS: the middle of the values whose SS and FF
+# offsets (the FF one smaller by the corner ratio) both lie within the
+# tolerance of plan.
+proc build_offset {planned tolerance ratio} {
+    set ss [list [expr {$planned - $tolerance}] [expr {$planned + $tolerance}]]
+    set ff [lsort -real [list [expr {($planned - $tolerance) / $ratio}] \
+                             [expr {($planned + $tolerance) / $ratio}]]]
+    set low  [expr {max([lindex $ss 0], [lindex $ff 0])}]
+    set high [expr {min([lindex $ss 1], [lindex $ff 1])}]
+    if {$low > $high} {
+        stage_fail "no offset meets $planned +- $tolerance ps at both corners with ratio $ratio"
+    }
+    expr {($low + $high) / 2.0}
+}
+
+set target_offset [dict create]
+foreach {group planned tolerance} $clock_offsets {
+    dict set target_offset  $group [build_offset $planned $tolerance $offset_corner_ratio]
+    puts [format "%s: planned %.1f ps, built at SS for %.1f ps" $group $planned \
+        [dict get $target_offset $group]]
 }
 
 # Every tap loads the tree, so the plain mean is measured again after each
 # round and the taps that drifted are tuned again.
-set planned_offset [dict create]
-foreach {group planned tolerance} $clock_offsets { dict set planned_offset $group $planned }
-
 proc tune_taps {first_round} {
-    global taps plain_pins planned_offset candidates offset_rounds offset_step
+    global taps plain_pins target_offset candidates offset_rounds offset_step
     for {set round 0} {$round < $offset_rounds} {incr round} {
         set reference [plain_mean $plain_pins]
         set retuned 0
         foreach entry $taps {
             lassign $entry group inst sinks
-            set target [expr {$reference + [dict get $planned_offset $group]}]
+            set target [expr {$reference + [dict get $target_offset $group]}]
             if {$round > 0 || !$first_round} {
                 set miss [expr {[mean_arrival $sinks clk_core] - $target}]
                 if {abs($miss) <= $offset_step} continue
@@ -386,21 +395,35 @@ proc tune_taps {first_round} {
     }
 }
 
-# Legalization moves the taps a little, so a tap that drifted is tuned and
-# legalized once more.
+# Mean miss of each group against its build target, in ps
+proc group_misses {} {
+    global taps plain_pins target_offset
+    set reference [plain_mean $plain_pins]
+    set misses [dict create]
+    foreach {group offset} $target_offset {
+        set sinks {}
+        foreach entry $taps {
+            if {[lindex $entry 0] eq $group} { lappend sinks {*}[lindex $entry 2] }
+        }
+        dict set misses $group [expr {[mean_arrival $sinks clk_core] - $reference - $offset}]
+    }
+    return $misses
+}
+
+# Legalization moves the taps a little, so the taps that drifted are tuned
+# and legalized again, until each group's mean lies within one step of its
+# target or the passes run out.
 tune_taps 1
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < $offset_passes} {incr pass} {
     detailed_placement -max_displacement $max_displacement
     estimate_parasitics -placement
-    set reference [plain_mean $plain_pins]
-    set drifted 0
-    foreach entry $taps {
-        lassign $entry group inst sinks
-        set miss [expr {[mean_arrival $sinks clk_core] - $reference - [dict get $planned_offset $group]}]
-        if {abs($miss) > 2 * $offset_step} { incr drifted }
+    set misses [group_misses]
+    puts "pass $pass after legalization: [dict map {group miss} $misses {format %+.1f $miss}]"
+    set off 0
+    dict for {group miss} $misses {
+        if {abs($miss) > $offset_step} { incr off }
     }
-    if {!$drifted || $pass == 1} break
-    puts "$drifted taps drifted in legalization"
+    if {!$off || $pass == $offset_passes - 1} break
     tune_taps 0
 }
 
@@ -454,13 +477,14 @@ foreach clock {clk_core clk_reg clk_tod} {
     if {$clock eq "clk_core"} { set plain_mean $mean }
 }
 
-lappend lines "" [format "%-6s %5s %9s %9s %9s %9s" group pins "plan ps" "built ps" "min ps" "max ps"]
+lappend lines "" [format "%-6s %5s %9s %9s %9s %9s %9s %9s" group pins "plan ps" "target ps" \
+    "built ps" "min ps" "max ps" "FF est ps"]
 foreach {group planned tolerance} $clock_offsets {
     lassign [arrival_spread [dict get $group_pins $group] clk_core] mean low high
     set built [expr {$mean - $plain_mean}]
-    lappend lines [format "%-6s %5d %9.1f %9.1f %9.1f %9.1f" $group \
-        [llength [dict get $group_pins $group]] $planned $built \
-        [expr {$low - $plain_mean}] [expr {$high - $plain_mean}]]
+    lappend lines [format "%-6s %5d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $group \
+        [llength [dict get $group_pins $group]] $planned [dict get $target_offset $group] $built \
+        [expr {$low - $plain_mean}] [expr {$high - $plain_mean}] [expr {$built * $offset_corner_ratio}]]
     if {abs($built - $planned) > $tolerance || abs($built) > $offset_limit} {
         lappend misses [format "%s built at %.1f ps for %d planned" $group $built $planned]
     }

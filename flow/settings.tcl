@@ -217,12 +217,17 @@ set clock_offsets {
 set offset_limit        150
 set o2_registers        {u_time_servo.time_count* u_time_servo.rate_trim*}
 set offset_buffer       BUFx4_ASAP7_75t_L
-set offset_trunk_buffer BUFx8_ASAP7_75t_L
 set offset_cluster_size 16
 set offset_cluster_span 20.0
 set offset_tap_reach    100.0
-set offset_step         4.0
+set offset_step         3.0
 set offset_rounds       3
+set offset_passes       4
+# A tap is a buffer delay, so an offset shrinks at FF by the ratio of the
+# tree's insertion delays (run 006: 180.4 ps at FF against 293.1 ps at SS,
+# and O1 -43.2 against -69.3 ps). Each group is built at SS in the middle of
+# the values that put both corners within its tolerance of plan.
+set offset_corner_ratio 0.62
 set offset_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                          BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                          BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
