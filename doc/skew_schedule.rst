@@ -45,31 +45,44 @@ Before the clock tree exists, the constraints give each group its planned
 offset as a clock latency on its pins (``constraints/common.sdc``). The tree
 stage (``flow/cts.tcl``) takes the offset pins off the net, builds the tree
 for the plain registers, then hangs each group on taps of its own: one tap
-for each cluster of SRAM clock pins, and a trunk with leaves for the servo
-registers. The taps are tuned in up to three rounds against the mean arrival
-at the plain flops, and legalization retunes a tap that drifted. After the
-tree the constraints are read again with propagated clocks.
+buffer for each cluster of offset pins (13 for O1, 12 for O2), each fed from
+the tree net whose arrival brings the cluster nearest its target, and then
+sized. After the tree the constraints are read again with propagated clocks.
+
+A tap is a buffer delay, so an offset shrinks at FF with the tree around it.
+Each group is therefore built at SS for the middle of the values that put
+both corners within its tolerance of plan, for a corner ratio set in
+``flow/settings.tcl`` (0.62, from run 006): O1 for -85.3 ps and O2 for
+-59.2 ps. The taps are tuned in up to three rounds against the mean arrival
+at the plain flops, and legalization and retuning alternate, up to four
+times, until each group's mean lies within 3 ps of its target.
 
 3 Planned and built values
 ==========================
 
-The planned values come from the timing plan. The built values below are the
+The planned values come from the timing plan. The built values are the
 mean arrival of each group against the mean arrival of the plain clk_core
-flops at SS, as the tree stage measures them after legalization, for the
-current layout (run 006, ``runs/006_reset_fix_route.rst``) and the layout
-before it (run 005). The target is within 20 ps of plan and no more than
-150 ps.
+flops. The tree stage measures them at SS on placement estimates; ``make
+own-targets`` measures them at SS and FF on the extracted final layout. The
+target is within 20 ps of plan at both corners and no more than 150 ps.
 
-======  =========  ================  ==================  ================
-Offset  Planned    Built, run 006    Spread, run 006     Built, run 005
-======  =========  ================  ==================  ================
-O1      -70 ps     -69.7 ps          -77.2 to -59.7 ps   -69.1 ps
-O2      -50 ps     -30.3 ps          -46.1 to -23.1 ps   -54.7 ps
-======  =========  ================  ==================  ================
+======  =======  =========  ============  ==========  ==========
+Offset  Planned  Built for  Tree stage    Final, SS   Final, FF
+======  =======  =========  ============  ==========  ==========
+O1      -70 ps   -85.3 ps   -84.3 ps      -81.5 ps    **-47.5 ps**
+O2      -50 ps   -59.2 ps   -58.1 ps      -56.8 ps    -33.4 ps
+======  =======  =========  ============  ==========  ==========
 
-O2 lies 19.7 ps from its plan in run 006, just inside the tolerance, because
-legalization moved its leaf buffers after the trunk was tuned. Outside the
-offsets, the clk_core tree of run 006 has a mean insertion delay of 291.5 ps
-and a skew of 26.3 ps at SS, within the 350 ps and 80 ps targets. Figures at
-FF and from extracted parasitics come from ``make own-targets`` and are given
-in the README.
+All figures are from run 008 (``runs/008_full_signoff.rst``). O1 misses its
+plan at FF by 2.5 ps and stands in ``signoff/pending``: on the extracted
+layout both offsets at FF came out 0.58 of their SS values rather than
+0.62, which leaves only SS values from -90 to -85.8 ps that meet both
+corners. A second build in the same run aimed O1 at -89.7 ps with a finer
+step and ended at -84.8 ps, since legalization moves the taps after they
+are tuned; it was stopped after the tree stage.
+
+The taps load the upper levels of the tree. The mean arrival at the plain
+clk_core flops at SS rose from 286.1 ps before the taps to 327.1 ps after
+them on the tree stage's estimates. On the extracted final layout the
+latest plain flop is clocked at 321.9 ps and the skew is 31.0 ps at SS
+(195.0 ps and 21.1 ps at FF), within the 350 ps and 80 ps targets.

@@ -9,10 +9,15 @@ design  = "design.json"
 # default time-outs (run 005 stopped there), so every time-out is tripled.
 patience = 3
 
+# The layout folder may be named on the command line (-D layout=DIR) to judge
+# a copy of an earlier layout while the flow writes a new one.
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/syn/harmonium_tsb.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,6 +60,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted and stitched in the layout flow"
+
+# The plan's test-mode port selects scan_shift with scan_en at the chip's
+# test controller. Inside the block it has nothing left to select: the reset
+# synchronizers join their chains through scan muxes on scan_en, without a
+# bypass, and the block has no clock gate (interface specification, section
+# 2.6).
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "test-mode port of the plan, kept for the chip's test controller; since the reset bypass was removed (run 006) no logic inside the block reads it"
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads, and the scan shift budget
