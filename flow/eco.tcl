@@ -3,22 +3,40 @@
 # ============================================================================
 
 # The routed layout is extracted and timed in every scene. Where a setup or
-# hold slack or a slew, capacitance or fanout limit is missed, the misses
-# are repaired in place: only new and resized cells move, only their nets
-# lose their wires, and the router takes up the rest. A clean layout passes
-# through unchanged, and the report says so.
+# hold slack, a slew, capacitance or fanout limit, or the slew limit at the
+# clock pins is missed, the misses are repaired in place: only new and
+# resized cells move, only their nets lose their wires, and the router takes
+# up the rest. A clean layout passes through unchanged, and the report says
+# so.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 
+# Slew at the clock pins of registers and macros, judged at the typical
+# corner (the specification's limit for ASAP7 is 60 ps). The flow's
+# extraction read 63.5 ps where sign-off read 60.4 ps at the same pin
+# (run 008), so the margin keeps a miss from hiding in that difference.
+# These settings serve this stage alone and stay here, so that changing
+# them redoes no earlier stage.
+set clock_pin_slew_corner TT
+set clock_pin_slew_limit  60.0
+set clock_pin_slew_margin 5.0
+set clock_pin_slew_rounds 4
+
+if {$clock_pin_slew_corner ni $timing_corners} {
+    set timing_corners [linsert $timing_corners 1 $clock_pin_slew_corner]
+}
 open_scenes detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Margins below which a slack counts as missed, in ps. The run may raise
-# them to try the repair on a layout that meets timing.
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0}]
+# Margins below which a slack counts as missed, in ps: by default those of
+# the repair after the tree, which routing erodes. In run 008 hold at FF
+# fell from 15.0 ps after that repair to 7.9 ps on the routed layout, and
+# sign-off read 1.3 ps on the same layout. The run may set others.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $setup_margin}]
+set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : $hold_margin}]
 
 # Extraction reaches the timer only through a SPEF that is read back.
 proc extract {} {
@@ -41,16 +59,83 @@ proc electrical_violations {} {
         + [sta::max_fanout_violation_count]}
 }
 
+# Worst rising or falling slew of each clock pin at the typical corner of
+# the functional mode, as a dict from pin to slew in ps. A line that cannot
+# be read stops the stage.
+proc clock_pin_slews {} {
+    set scene ${::clock_pin_slew_corner}_[lindex $::timing_modes 0]
+    set slews [dict create]
+    foreach pin [all_registers -clock_pins] {
+        sta::with_output_to_variable text { report_slews -scenes $scene -digits 2 $pin }
+        if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+            stage_fail "clock pin slew of [get_full_name $pin] not read: $text"
+        }
+        dict set slews [get_full_name $pin] [expr {max($rise, $fall)}]
+    }
+    if {![dict size $slews]} { stage_fail "no register clock pins found" }
+    return $slews
+}
+
+# Clock pins over the limit less the margin, each with its slew and the
+# instance that drives it
+proc clock_slew_misses {} {
+    set bound [expr {$::clock_pin_slew_limit - $::clock_pin_slew_margin}]
+    set misses {}
+    dict for {name slew} [clock_pin_slews] {
+        if {$slew <= $bound} continue
+        set pin [get_pins $name]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} { stage_fail "clock pin $name has [llength $driver] drivers" }
+        lappend misses [list $name $slew [get_full_name [get_cells -of_objects $driver]]]
+    }
+    return $misses
+}
+
+# The next larger buffer of the offset taps' sizes, or empty
+proc larger_buffer {master_name} {
+    set index [lsearch -exact $::offset_buffer_sizes $master_name]
+    if {$index < 0 || $index + 1 >= [llength $::offset_buffer_sizes]} { return "" }
+    return [lindex $::offset_buffer_sizes [expr {$index + 1}]]
+}
+
+# Drivers of clock pins over the bound grow one size a round until every
+# pin is within it. A driver that cannot grow stops the stage.
+proc repair_clock_pin_slew {misses} {
+    set resized [dict create]
+    for {set round 1} {[llength $misses] && $round <= $::clock_pin_slew_rounds} {incr round} {
+        set drivers [lsort -unique [lmap miss $misses { lindex $miss 2 }]]
+        foreach name $drivers {
+            set inst [$::block findInst $name]
+            set old [[$inst getMaster] getName]
+            set new [larger_buffer $old]
+            if {$new eq ""} { stage_fail "clock driver $name ($old) over the pin slew bound has no larger size" }
+            $inst swapMaster [$::db findMaster $new]
+            dict set resized $name $new
+            puts [format "  round %d: %s %s -> %s" $round $name $old $new]
+        }
+        set misses [clock_slew_misses]
+    }
+    if {[llength $misses]} {
+        stage_fail "[llength $misses] clock pins still over the slew bound after $::clock_pin_slew_rounds rounds"
+    }
+    return [dict size $resized]
+}
+
 extract
 report_scene_slack eco_before
 set setup_before [worst_of -max]
 set hold_before  [worst_of -min]
 set electrical_before [electrical_violations]
-puts [format "Before: setup %.1f ps, hold %.1f ps, %d electrical violations" \
-    $setup_before $hold_before $electrical_before]
+set clock_misses_before [clock_slew_misses]
+puts [format "Before: setup %.1f ps, hold %.1f ps, %d electrical violations, %d clock pins over %.1f ps at %s" \
+    $setup_before $hold_before $electrical_before [llength $clock_misses_before] \
+    [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}] $clock_pin_slew_corner]
+foreach miss $clock_misses_before {
+    puts [format "  clock pin %s %.1f ps, driven by %s" {*}$miss]
+}
 
 set needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
-                  || $electrical_before > 0}]
+                  || $electrical_before > 0 || [llength $clock_misses_before] > 0}]
 set summary {}
 if {!$needed} {
     lappend summary "ECO: no violation, the routed database passes through unchanged"
@@ -73,8 +158,13 @@ if {!$needed} {
     }
 
     global_route -start_incremental
+    # The clock edges first, since the repairs below time paths against them
+    set clock_resized 0
+    if {[llength $clock_misses_before]} {
+        set clock_resized [repair_clock_pin_slew $clock_misses_before]
+    }
     if {$electrical_before > 0} { repair_design_with_tests }
-    if {$setup_before < $eco_setup_margin} {
+    if {[worst_of -max] < $eco_setup_margin} {
         repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
     }
     if {[worst_of -min] < $eco_hold_margin} {
@@ -147,8 +237,8 @@ if {!$needed} {
         set markers [regexp -all -line {^violation type} [read $handle]]
         close $handle
     }
-    lappend summary [format "ECO: %d cells new or resized, %d removed, %d nets routed again, %d router markers" \
-        [llength $changed] $removed $rerouted $markers]
+    lappend summary [format "ECO: %d cells new or resized (%d clock drivers for pin slew), %d removed, %d nets routed again, %d router markers" \
+        [llength $changed] $clock_resized $removed $rerouted $markers]
 
     extract
 }
@@ -156,8 +246,13 @@ if {!$needed} {
 set setup_after [worst_of -max]
 set hold_after  [worst_of -min]
 set electrical_after [electrical_violations]
-lappend summary [format "After: setup %.1f ps, hold %.1f ps, %d electrical violations" \
-    $setup_after $hold_after $electrical_after]
+set clock_slews [clock_pin_slews]
+set worst_clock_slew [tcl::mathfunc::max {*}[dict values $clock_slews]]
+set clock_misses_after [clock_slew_misses]
+lappend summary [format "After: setup %.1f ps, hold %.1f ps, %d electrical violations, %d clock pins over %.1f ps at %s (worst %.1f ps of %d pins)" \
+    $setup_after $hold_after $electrical_after [llength $clock_misses_after] \
+    [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}] $clock_pin_slew_corner \
+    $worst_clock_slew [dict size $clock_slews]]
 report_scene_slack eco [join $summary \n]
 report_stage eco
 save_stage eco

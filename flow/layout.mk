@@ -130,12 +130,15 @@ pictures: $(PNR_DIR)/floorplan.png $(PNR_DIR)/detail_place.png $(PNR_DIR)/cts_re
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # At about 115,000 cells a run with more than four jobs outgrows 48 GB.
 SIGNOFF_JOBS ?= 4
+# Further options of the full run, such as --record to renew
+# runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 SLACK_OUT   ?= $(BUILD)/signoff/slack
 
 .PHONY: signoff signoff-slack
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-scan own-fourstate || status=1; \
 	$(MAKE) own-targets OWN_CLOCK_DB=$(PNR_DIR)/final.odb OWN_HOLD_DB=$(PNR_DIR)/final.odb \
 	  OWN_LAST_DB=$(PNR_DIR)/final.odb OWN_SPEF=$(PNR_DIR)/final.spef || status=1; \
