@@ -191,9 +191,10 @@ argument. The findings are listed below.
 ========
 
 A row is closed when its test or run passes, and each pass is recorded in
-runs/. Every bench run named above passes at the RTL freeze (runs/007). R12
-is covered by runs 001 and 002, which derive the outline from the first
-synthesis at 52.1% starting utilization. R13 passed the sign-off grid and
-IR-drop checks on the routed layout of run 005. R14 measured 1.86% of
-standard-cell area in hold-fix buffers at FF on the routed layout of run 006,
-against the 10% limit.
+runs/. Every bench run named above passes at the RTL freeze (runs/007) and
+in the full sign-off run of run 009. R12 is covered by runs 001 and 002,
+which derive the outline from the first synthesis at 52.1% starting
+utilization. R13 passed the sign-off grid and IR-drop checks on the routed
+layout of run 009 (drop 1.45% on VDD, 1.24% on VSS). R14 measured 2.82% of
+standard-cell area in hold-fix buffers at FF on the routed layout of
+run 009, after its ECO stage repaired hold to 15 ps, against the 10% limit.

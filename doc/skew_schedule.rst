@@ -69,20 +69,25 @@ target is within 20 ps of plan at both corners and no more than 150 ps.
 ======  =======  =========  ============  ==========  ==========
 Offset  Planned  Built for  Tree stage    Final, SS   Final, FF
 ======  =======  =========  ============  ==========  ==========
-O1      -70 ps   -85.3 ps   -84.3 ps      -81.5 ps    **-47.5 ps**
-O2      -50 ps   -59.2 ps   -58.1 ps      -56.8 ps    -33.4 ps
+O1      -70 ps   -85.3 ps   -84.3 ps      -82.6 ps    **-46.7 ps**
+O2      -50 ps   -59.2 ps   -58.1 ps      -57.3 ps    -33.3 ps
 ======  =======  =========  ============  ==========  ==========
 
-All figures are from run 008 (``runs/008_full_signoff.rst``). O1 misses its
-plan at FF by 2.5 ps and stands in ``signoff/pending``: on the extracted
-layout both offsets at FF came out 0.58 of their SS values rather than
+The build targets and tree-stage values are from run 008
+(``runs/008_full_signoff.rst``) and the final values from run 009
+(``runs/009_eco_signoff.rst``), whose ECO stage grew six taps whose clock
+pins were over the slew limit at TT (O1 taps 5, 6, 8, 9 and 12 and O2 tap
+9); that moved O1 by 1.1 ps at SS and 0.8 ps at FF. O1 misses its plan at
+FF by 3.3 ps and stands in ``signoff/pending``: on the extracted layout
+both offsets at FF came out about 0.58 of their SS values rather than
 0.62, which leaves only SS values from -90 to -85.8 ps that meet both
-corners. A second build in the same run aimed O1 at -89.7 ps with a finer
-step and ended at -84.8 ps, since legalization moves the taps after they
-are tuned; it was stopped after the tree stage.
+corners. A second build in run 008 aimed O1 at -89.7 ps with a finer step
+and ended at -84.8 ps, since legalization moves the taps after they are
+tuned; it was stopped after the tree stage.
 
 The taps load the upper levels of the tree. The mean arrival at the plain
 clk_core flops at SS rose from 286.1 ps before the taps to 327.1 ps after
-them on the tree stage's estimates. On the extracted final layout the
-latest plain flop is clocked at 321.9 ps and the skew is 31.0 ps at SS
-(195.0 ps and 21.1 ps at FF), within the 350 ps and 80 ps targets.
+them on the tree stage's estimates (run 008). On the extracted final layout
+of run 009 the latest plain flop is clocked at 323.6 ps and the skew is
+30.8 ps at SS (196.9 ps and 21.9 ps at FF), within the 350 ps and 80 ps
+targets.

@@ -5,3 +5,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 004,b9696b1,signoff_slack,-469.0,-750800.0,-6.4,80,0,17602,112873,004_full_flow.rst
 005,d86a048,signoff,-151.1,-167900.0,14.0,125,0,17820,115872,005_full_signoff.rst
 006,d90caba,signoff_slack,77.4,0.0,12.7,428,0,17693,115666,006_reset_fix_route.rst
+008,3527142,signoff,34.0,0.0,1.3,428,0,17624,115079,008_full_signoff.rst
+009,79bc20e,signoff,36.6,0.0,11.7,428,0,17813,118348,009_eco_signoff.rst

@@ -11,38 +11,44 @@ schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
 
 ![Routed layout](runs/pictures/final.png)
 
-The design is **not signed off**. A full sign-off run has been made on the
-layout before the last RTL change (run 005), and the timing, electrical and
-crossing checks have been repeated on the current layout (run 006). What is
-closed and what is open is listed below, with the run behind each figure.
+The routed layout of run 009 (flow of commit `79bc20e`) passed the full
+sign-off run in both modes: `SIGNOFF PASS harmonium_tsb: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`
+(`build/signoff/full_009`, recorded in `runs/signoff.csv`). Two targets
+that the sign-off command does not judge are still missed, offset O1 at FF
+and the cell count, so the block is not ready for release; both stand in
+`signoff/pending`. Every figure below comes from run 009 unless it names
+another run.
 
 ## Targets and results
 
 The table gives each target against the latest measured result. Each figure
-names its run: a record in `runs/`, which gives its commit, or the bench at
-commit `9a1af39`.
+names its run: a record in `runs/`, which gives its commit. "make signoff"
+means the run of `make signoff` on the layout of run 009
+(`build/signoff/full_009`), which also ran the own targets.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | clk_core period | 1.0 ns | 1.0 ns | all runs |
-| Transmit throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s | bench, workload |
-| Receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s | bench, workload |
-| Transmit latency, uncontended | <= 8 cycles, fixed | 8 in every run | bench |
-| Receive latency | <= 7 cycles, fixed | 7 in every run | bench |
-| Coverage of lines and branches | >= 90% | 99.4%, 98.5% | runs/007 |
+| Transmit throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s | runs/009, sign-off bench |
+| Receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s | runs/009, sign-off bench |
+| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | runs/009, sign-off bench |
+| Receive latency | <= 7 cycles, fixed | 7, spread 0 | runs/009, sign-off bench |
+| Coverage of lines and branches | >= 90% | 99.4%, 98.7% | runs/009, sign-off coverage |
 | Placed setup at SS, clk_core (ideal clocks) | WNS >= -50 ps | +19.5 ps | runs/002 |
-| Routed setup at SS, hold at SS and FF, both modes | no violation | sign-off slack passes (42 of 42); flow extraction +27.8 ps setup SS, +8.8 ps hold FF | runs/006 |
-| Slew, capacitance, fanout | Liberty and SDC limits | sign-off electrical passes | runs/006 |
-| Insertion delay outside offsets, clk_core | <= 350 ps | 293.1 ps SS, 180.4 ps FF | runs/006, make own-targets |
-| Skew outside offsets, clk_core | <= 80 ps | 34.2 ps SS, 34.3 ps FF | runs/006, make own-targets |
-| Offset O1 (all SRAM clock pins) | -70 ps +- 20, <= 150 ps | -69.3 ps SS, **-43.2 ps FF** | runs/006, make own-targets |
-| Offset O2 (time counter, rate word) | -50 ps +- 20, <= 150 ps | **-28.3 ps SS, -15.1 ps FF** | runs/006, make own-targets |
-| Hold-fix buffers at FF | < 10% of cell area | 1.86% | runs/006, make own-targets |
-| SLVT share | <= 25% of cells | 3.7% | runs/006, make own-targets |
-| Starting utilization | 52% | 52.9% | runs/006, make own-targets |
-| Static IR drop | <= 3% per rail | sign-off ir passes | runs/005 |
-| DRC, LVS, routing | no error | sign-off drc, lvs and routing pass | runs/005 |
-| Cells as placed | about 48,000 (locked limit 96,000) | **115,677 routed (98,405 synthesized)** | runs/006 |
+| Routed setup and hold, both modes, SS TT FF | no violation | sign-off slack passes (42 of 42): setup SS +36.6 ps, hold FF +11.7 ps | runs/009 |
+| Slew, capacitance, fanout | Liberty and SDC limits | sign-off electrical passes | runs/009 |
+| Clock-pin slew at TT | <= 60 ps | 43.0 ps worst of 24,542 register clock pins (sign-off clocks) | runs/009 |
+| Insertion delay outside offsets, clk_core | <= 350 ps | 323.6 ps SS, 196.9 ps FF | runs/009, make signoff |
+| Skew outside offsets, clk_core | <= 80 ps | 30.8 ps SS, 21.9 ps FF | runs/009, make signoff |
+| Offset O1 (all SRAM clock pins) | -70 ps +- 20, <= 150 ps | -82.6 ps SS, **-46.7 ps FF** | runs/009, make signoff |
+| Offset O2 (time counter, rate word) | -50 ps +- 20, <= 150 ps | -57.3 ps SS, -33.3 ps FF | runs/009, make signoff |
+| Hold-fix buffers at FF | < 10% of cell area | 2.82% | runs/009, make signoff |
+| SLVT share | <= 25% of cells | 3.9% of 118,359 | runs/009, make signoff |
+| Starting utilization | 52% | 52.9% | runs/009, make signoff |
+| Static IR drop | <= 3% per rail | 1.45% VDD, 1.24% VSS (sign-off ir) | runs/009 |
+| DRC, LVS, routing | no error | sign-off drc (0 markers on 128 of 637 windows), lvs and routing pass | runs/009 |
+| Cells as placed | about 48,000 (locked limit 96,000) | **118,348 routed (98,392 synthesized)** | runs/009 |
 
 ## Status
 
@@ -51,26 +57,41 @@ The RTL is frozen at commit `0dcaa44` (runs/007). The die outline is
 
 Closed:
 - Specification (`doc/`), reference model (`model/`), RTL (`rtl/`) and the
-  self-checking bench (`tb/`): all twelve bench runs pass, and coverage and
-  mutants meet their bars.
+  self-checking bench (`tb/`): all bench runs pass, and coverage and mutants
+  meet their bars.
 - Constraints for both modes, synthesis, the layout flow from floorplan to
-  GDS, equivalence of the placed netlist with the RTL, the early sign-off run,
-  the four-state reset simulation and the hand-off views (`make handoff`).
-- On the current layout: sign-off slack, electrical and crossings checks.
+  GDS with an ECO stage on the routed database, equivalence of the placed
+  netlist with the RTL, the early sign-off run, the floorplan and scan
+  targets, the scan shift simulation of all 20 chains, the four-state reset
+  simulation and the hand-off views (`make check-handoff`, run 009).
+- On the layout of run 009: every check of the full sign-off run (lock,
+  design, bench, coverage, mutants, size, structure, placement, grid,
+  crossings, equiv, rtl, lvs, parasitics, electrical, slack, corners,
+  routing, power, ir, macros, gatesim, drc, exceptions, clocks,
+  constrained, sdc, goals), and the own targets but O1 at FF.
 
 Open (each listed in `signoff/pending`):
-- No full sign-off run has been made on the current layout. The last full
-  run (run 005, layout before the reset synchronizer change) timed out in its
-  last timing checks after passing DRC, LVS, IR drop, routing, equivalence
-  and gate-level simulation.
-- Offsets: O2 misses its plan by 1.7 ps at SS, and both offsets shrink at FF,
-  because the taps are buffer delays.
-- The cell count is about twice the requirements' 48,000 (runs/001).
-- Scan: on the current flow the stitched layout leaves one reset
-  synchronizer flop (`u_core_reset_sync.stage2`) off its chain, which the
-  floorplan check and the scan shift simulation report. CI shows both as open
-  while they stand in `signoff/pending`.
+- Offset O1 at FF: -46.7 ps against -70 +- 20 ps (`offset-O1-FF`). A tap is
+  a buffer delay, which at FF shrinks to about 0.58 of its SS value, so only
+  SS values from -90 to -85.8 ps meet both corners; the tap tuning settles
+  within about 5 ps of its target, and O1 was built at -82.6 ps at SS.
+- The cell count, 118,348 routed and 98,392 synthesized, is about twice the
+  requirements' 48,000 (`limits-cells`, runs/001 and runs/009).
 
+Also open, and not in `signoff/pending` because no check of the project
+fails on them:
+- Global routing ends with 428 gcell edges over the capacity left after the
+  25% layer adjustment, all with free tracks, at x = 215 to 221 um and
+  y = 106 to 115 um (runs/008); detailed routing is clean.
+- The mutants check passes its bar with five survivors (9, 13, 20, 90 and
+  91, runs/008 and runs/009), each of which needs a better test.
+- The drc check runs the deck on 128 of the 637 windows of the die, and
+  104,300 markers in 16 rules that stock blocks also break are not judged.
+- In the ECO stage, whose session also holds the typical corner, hold at FF
+  reads about 6 ps better than with SS and FF alone (runs/009). The cause
+  is not established.
+
+## Tools
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
@@ -87,7 +108,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off groups that need only the sources
-(`signoff run signoff/harmonium_tsb.toml --only lock,design,bench`), the model
+(`signoff run signoff/harmonium_tsb.toml --only lock,design,bench,coverage,mutants`), the model
 tests, synthesis and the layout flow through detailed placement (which stops
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), equivalence of the placed netlist with the
@@ -95,11 +116,18 @@ RTL, `signoff run --early` on the placed DEF, the floorplan and scan target
 check, the scan shift simulation of every chain and the four-state reset
 simulation.
 
-Other targets: `make synth`, `make place`, `make pictures`, `make equiv`,
-`make early`, `make own-targets`, `make handoff` (GDS, LEF, Liberty, netlist,
-SPEF and SDC in `build/handoff/`) and `make signoff`, which rebuilds from a
-clean checkout to GDS and runs the full `signoff run`. Results go to `build/`, which may be a link
-to a folder elsewhere.
+Other targets: `make synth`, `make place`, `make cts`, `make route`,
+`make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
+`make own-targets`, `make handoff` and `make check-handoff` (GDS, LEF,
+Liberty, netlist, SPEF and SDC in `build/handoff/`, and their checks), and
+`make signoff`, which rebuilds from a clean checkout to GDS, runs the full
+`signoff run` with four jobs (`SIGNOFF_JOBS`; more outgrow 48 GB at this
+size), then the scan shift and four-state simulations and the own targets on
+the extracted layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+From an empty `build/` the flow takes about 40 minutes to GDS at eight
+threads (`PNR_THREADS=8 THREADS=8`) and the full sign-off run about an hour
+and a half. Results go to `build/`, which may be a link to a folder
+elsewhere.
 
 ## Layout of the repository
 
