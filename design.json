@@ -7,6 +7,7 @@
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
     "rtl/flit_framer.sv",
     "rtl/gate_list_walker.sv",
     "rtl/gate_scheduler.sv",

@@ -105,3 +105,12 @@ max    = 0
 figure = "rx_latency_spread_cycles"
 value  = "bench_max_rx_latency_cycles - bench_min_rx_latency_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 4:1 die at 52% starting utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 59312

@@ -16,7 +16,7 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --timescale 1ns/1ps -j 4 --top-module harmonium_tsb_tb -Itb \
   -Mdir "$out/obj" -o harmonium_tsb_tb \
-  macros/*.sv "${rtl[@]}" tb/harmonium_tsb_tb.sv > "$out/build.log" 2>&1 \
+  macros/*.sv tb/cells/icg_model.sv "${rtl[@]}" tb/harmonium_tsb_tb.sv > "$out/build.log" 2>&1 \
   || { tail -40 "$out/build.log"; exit 1; }
 
 # Named tests, or every run of design.json

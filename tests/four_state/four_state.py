@@ -91,10 +91,11 @@ def main():
             sources, options = [*write_cell_models(work / "cells"), arguments.netlist], []
             subject = str(arguments.netlist)
         elif arguments.rtl:
-            sources, options = list(arguments.rtl), []
+            sources, options = [ROOT / "tb/cells/icg_model.sv", *arguments.rtl], []
             subject = "the given RTL"
         else:
             sources, options = design_sources(arguments.design)
+            sources = [ROOT / "tb/cells/icg_model.sv", *sources]
             subject = f"the RTL of {arguments.design}"
         print(f"Four-state reset simulation of {subject}")
         files = [*macro_models(), *sources, HERE / "four_state_tb.sv"]
