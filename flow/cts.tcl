@@ -340,7 +340,7 @@ puts "clk_core tree: [llength $candidates] nets"
 # 006: its two buffer stages found no tree net early enough near the servo,
 # and it ended 20 ps late.
 set taps {}
-foreach {group planned tolerance} $clock_offsets {
+foreach {group planned planned_ff tolerance} $clock_offsets {
     set index 0
     set groups [clusters [dict get $group_pins $group]]
     puts "$group: [llength $groups] clusters"
@@ -351,26 +351,9 @@ foreach {group planned tolerance} $clock_offsets {
     }
 }
 
-# Build target of each group at SS: the middle of the values whose SS and FF
-# offsets (the FF one smaller by the corner ratio) both lie within the
-# tolerance of plan.
-proc build_offset {planned tolerance ratio} {
-    set ss [list [expr {$planned - $tolerance}] [expr {$planned + $tolerance}]]
-    set ff [lsort -real [list [expr {($planned - $tolerance) / $ratio}] \
-                             [expr {($planned + $tolerance) / $ratio}]]]
-    set low  [expr {max([lindex $ss 0], [lindex $ff 0])}]
-    set high [expr {min([lindex $ss 1], [lindex $ff 1])}]
-    if {$low > $high} {
-        stage_fail "no offset meets $planned +- $tolerance ps at both corners with ratio $ratio"
-    }
-    expr {($low + $high) / 2.0}
-}
-
 set target_offset [dict create]
-foreach {group planned tolerance} $clock_offsets {
-    dict set target_offset  $group [build_offset $planned $tolerance $offset_corner_ratio]
-    puts [format "%s: planned %.1f ps, built at SS for %.1f ps" $group $planned \
-        [dict get $target_offset $group]]
+foreach {group planned planned_ff tolerance} $clock_offsets {
+    dict set target_offset $group $planned
 }
 
 # Every tap loads the tree, so the plain mean is measured again after each
@@ -477,14 +460,14 @@ foreach clock {clk_core clk_reg clk_tod} {
     if {$clock eq "clk_core"} { set plain_mean $mean }
 }
 
-lappend lines "" [format "%-6s %5s %9s %9s %9s %9s %9s %9s" group pins "plan ps" "target ps" \
-    "built ps" "min ps" "max ps" "FF est ps"]
-foreach {group planned tolerance} $clock_offsets {
+lappend lines "" [format "%-6s %5s %9s %9s %9s %9s %9s" group pins "plan ps" "FF plan ps" \
+    "built ps" "min ps" "max ps"]
+foreach {group planned planned_ff tolerance} $clock_offsets {
     lassign [arrival_spread [dict get $group_pins $group] clk_core] mean low high
     set built [expr {$mean - $plain_mean}]
-    lappend lines [format "%-6s %5d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $group \
-        [llength [dict get $group_pins $group]] $planned [dict get $target_offset $group] $built \
-        [expr {$low - $plain_mean}] [expr {$high - $plain_mean}] [expr {$built * $offset_corner_ratio}]]
+    lappend lines [format "%-6s %5d %9.1f %9.1f %9.1f %9.1f %9.1f" $group \
+        [llength [dict get $group_pins $group]] $planned $planned_ff $built \
+        [expr {$low - $plain_mean}] [expr {$high - $plain_mean}]]
     if {abs($built - $planned) > $tolerance || abs($built) > $offset_limit} {
         lappend misses [format "%s built at %.1f ps for %d planned" $group $built $planned]
     }

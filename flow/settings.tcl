@@ -207,12 +207,13 @@ set clock_insertion     350
 set clock_skew          80
 
 # Intentional offsets, in ps against the mean arrival at the plain flops of
-# clk_core. Each group is left off the tree and hung on a tap of its own
-# afterwards.
-#                       group  planned  tolerance
+# clk_core, planned at both corners. Each group is left off the tree, hung on
+# taps of its own afterwards and built for its SS value. The FF values are
+# the SS ones times 0.58, the ratio that the first full pass measured.
+#                       group  SS     FF     tolerance
 set clock_offsets {
-                        O1     -70      20
-                        O2     -50      20
+                        O1     -70    -41    20
+                        O2     -50    -29    20
 }
 set offset_limit        150
 set o2_registers        {u_time_servo.time_count* u_time_servo.rate_trim*}
@@ -223,11 +224,6 @@ set offset_tap_reach    100.0
 set offset_step         3.0
 set offset_rounds       3
 set offset_passes       4
-# A tap is a buffer delay, so an offset shrinks at FF by the ratio of the
-# tree's insertion delays (run 006: 180.4 ps at FF against 293.1 ps at SS,
-# and O1 -43.2 against -69.3 ps). Each group is built at SS in the middle of
-# the values that put both corners within its tolerance of plan.
-set offset_corner_ratio 0.62
 set offset_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                          BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                          BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -76,6 +76,21 @@ def flop_on_clock_port(text):
     return text[:start] + nets + text[end:]
 
 
+# Every SRAM clock pin is moved from its tap onto a leaf net of the plain
+# tree, so O1 comes out near zero.
+def srams_on_plain_leaf(text):
+    start, end = section(text, "NETS")
+    nets = text[start:end]
+    leaf = re.search(r"^    - clknet_leaf_\S+_clk_core \( \S+ Y \)", nets, re.M)
+    assert leaf, "no clk_core leaf net"
+    tokens = sorted(set(re.findall(r" \( \S+u_macro (?:clk|rclk|wclk) \)", nets)))
+    assert len(tokens) == 14, f"{len(tokens)} SRAM clock pins found, expected 14"
+    for token in tokens:
+        nets = nets.replace(token, "", 1)
+    nets = nets.replace(leaf.group(0), leaf.group(0) + "".join(tokens), 1)
+    return text[:start] + nets + text[end:]
+
+
 # Every AND-OR cell takes a name that hold repair would give it.
 def rename_as_hold(text):
     start, end = section(text, "COMPONENTS")
@@ -105,6 +120,7 @@ def all_slvt(text):
 @pytest.mark.parametrize("script, source, edit, failure", [
     ("start_utilization", START_DEF, halve_rows, "utilization"),
     ("clock_tree", CLOCK_DEF, flop_on_clock_port, "skew clk_core SS"),
+    ("clock_tree", CLOCK_DEF, srams_on_plain_leaf, "offset O1 SS"),
     ("hold_buffers", HOLD_DEF, rename_as_hold, "hold_buffers"),
     ("slvt_share", PLACED_DEF, all_slvt, "slvt"),
 ])

@@ -10,10 +10,13 @@ set skew_limit      80.0
 set offset_window   20.0
 set offset_limit    150.0
 
-#                   group  planned
+# The plan fixes each offset at both corners before the build. A tap is cell
+# delay, and the first full pass measured the FF offsets at 0.58 of the SS
+# ones, so the FF values are the SS values times 0.58.
+#                   group  SS       FF
 set planned_offsets {
-                    O1     -70.0
-                    O2     -50.0
+                    O1     -70.0    -41.0
+                    O2     -50.0    -29.0
 }
 
 set clocks {clk_core clk_reg clk_tod}
@@ -157,7 +160,8 @@ run_target clock_tree {
     # ------------------------------------------------------------------------
 
     puts [format "%-6s %5s %9s %9s %9s %9s" group pins "plan ps" "built ps" "min ps" "max ps"]
-    foreach {group planned} $planned_offsets {
+    foreach {group planned_ss planned_ff} $planned_offsets {
+        set planned [expr {$corner eq "SS" ? $planned_ss : $planned_ff}]
         set pins [dict get $group_pins $group]
         lassign [spread $pins] mean low high
         set built [expr {$mean - $reference}]
