@@ -26,7 +26,15 @@ set clock_pin_slew_rounds 4
 if {$clock_pin_slew_corner ni $timing_corners} {
     set timing_corners [linsert $timing_corners 1 $clock_pin_slew_corner]
 }
-open_scenes detail_route
+# The stage runs twice, each time in a session of its own: eco from the
+# routed database and eco_check from the first round's result. The ECO
+# session of run 009 read hold at FF 6 ps better after its edits than a
+# new session did on the same database and SPEF (18.1 against 12.2 ps), so
+# only a session that starts from the saved database is trusted, and the
+# second round repairs what the first one's reading hid.
+if {![info exists eco_previous]} { set eco_previous detail_route }
+if {![info exists eco_name]} { set eco_name eco }
+open_scenes $eco_previous
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -41,7 +49,7 @@ set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_H
 # Extraction reaches the timer only through a SPEF that is read back.
 proc extract {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    set spef $::results_dir/eco_extracted.spef
+    set spef $::results_dir/${::eco_name}_extracted.spef
     write_spef $spef
     read_spef $spef
 }
@@ -122,7 +130,7 @@ proc repair_clock_pin_slew {misses} {
 }
 
 extract
-report_scene_slack eco_before
+report_scene_slack ${eco_name}_before
 set setup_before [worst_of -max]
 set hold_before  [worst_of -min]
 set electrical_before [electrical_violations]
@@ -221,10 +229,10 @@ if {!$needed} {
     }
     global_route -end_incremental
     global_connect
-    check_legal eco
+    check_legal $eco_name
 
     lassign [split $signal_layers -] bottom_layer top_layer
-    set route_violations [report_file eco_route_violations.rpt]
+    set route_violations [report_file ${eco_name}_route_violations.rpt]
     detailed_route \
         -output_drc $route_violations \
         -bottom_routing_layer $bottom_layer \
@@ -253,6 +261,6 @@ lappend summary [format "After: setup %.1f ps, hold %.1f ps, %d electrical viola
     $setup_after $hold_after $electrical_after [llength $clock_misses_after] \
     [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}] $clock_pin_slew_corner \
     $worst_clock_slew [dict size $clock_slews]]
-report_scene_slack eco [join $summary \n]
-report_stage eco
-save_stage eco
+report_scene_slack $eco_name [join $summary \n]
+report_stage $eco_name
+save_stage $eco_name

@@ -5,7 +5,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 
-open_scenes eco
+open_scenes eco_check
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -21,7 +21,7 @@ PNR_RUN      ?= $(PNR) -exit
 # Each stage reads the database of the one before it, so its stamp covers
 # that database, its own script and the shared settings.
 PNR_STAGES := floorplan scan_swap taps pdn global_place scan_stitch detail_place \
-              cts cts_repair global_route detail_route eco
+              cts cts_repair global_route detail_route eco eco_check
 
 floorplan_inputs    := $(PNR_NETLIST) $(PNR_SDC) $(SDC_FILES) $(LEFS)
 scan_swap_inputs    := $(PNR_DIR)/floorplan.odb
@@ -35,7 +35,8 @@ cts_repair_inputs   := $(PNR_DIR)/cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILE
 global_route_inputs := $(PNR_DIR)/cts_repair.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 detail_route_inputs := $(PNR_DIR)/global_route.odb
 eco_inputs          := $(PNR_DIR)/detail_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
-finish_inputs       := $(PNR_DIR)/eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+eco_check_inputs    := $(PNR_DIR)/eco.odb flow/eco.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+finish_inputs       := $(PNR_DIR)/eco_check.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: FORCE $$($(1)_inputs)
@@ -92,7 +93,7 @@ global_place: $(PNR_DIR)/global_place.odb
 place:        $(PNR_DIR)/detail_place.odb
 cts:          $(PNR_DIR)/cts_repair.odb
 route:        $(PNR_DIR)/detail_route.odb
-eco:          $(PNR_DIR)/eco.odb
+eco:          $(PNR_DIR)/eco_check.odb
 gds:          $(PNR_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
