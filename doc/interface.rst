@@ -156,7 +156,8 @@ Port                Dir    Description
 ==================  =====  =================================================
 Port                Dir    Description
 ==================  =====  =================================================
-``scan_en``         in     shift enable, 0 in functional mode
+``scan_en``         in     shift enable, 0 in functional mode, also the test
+                           enable of every clock gate
 ``scan_mode``       in     test mode, 0 in functional mode, unused inside
 ``scan_in[19:0]``   in     chain inputs
 ``scan_out[19:0]``  out    chain outputs, 0 in the RTL
@@ -164,6 +165,8 @@ Port                Dir    Description
 
 Chains 0 to 17 hold clk_core flops, chain 18 clk_reg flops and chain 19
 clk_tod flops. In functional mode ``scan_en`` and ``scan_mode`` are held at 0.
+While ``scan_en`` is high every clock gate is open, so every flop shifts on
+each edge of its clock whatever the gates' functional enables are.
 
 3 Formats
 =========

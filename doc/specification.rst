@@ -67,7 +67,8 @@ Register port           ``reg_port``, ``reg_bank``   clk_reg front end, handshak
 Time-of-day port        ``tod_port``                 snapshot handshake, pulse per
                                                      second
 Primitives              ``reset_sync``,              reset synchronizers, two-flop
-                        ``sync_cell``,               synchronizers, SRAM wrappers
+                        ``sync_cell``,               synchronizers, clock gate,
+                        ``clock_gate``,              SRAM wrappers
                         ``sram_256x128``,
                         ``sram_256x32``,
                         ``sram_256x64``,
@@ -76,8 +77,8 @@ Primitives              ``reset_sync``,              reset synchronizers, two-fl
 
 ``gate_list_walker`` serves both gate lists. Parameters set its gate count (8
 or 32), its entry width (32 or 64 bits) and its look-ahead (40 ns for the
-egress list, 0 for the stream list). Clock gates are not instantiated.
-Synthesis infers them from register enables.
+egress list, 0 for the stream list). Clock gates are instantiated through
+the ``clock_gate`` wrapper (section 10.5).
 
 3 Memories
 ==========
@@ -306,25 +307,33 @@ ps and lands within 20 ps of its plan. No port register carries an offset.
 8.2 Skew schedule
 -----------------
 
-The offsets are listed below. Placed timing models them with
-``set_clock_latency`` on the group's pins before the clock tree is built, and
-trial placement sets the final values.
+An offset is made of cell delay in the clock tree, so it scales with the
+corner. The first full pass (runs 008 and 009) measured each offset at FF at
+0.58 of its value at SS, which leaves a single value for both corners a window
+of about 4 ps at SS. Each offset is therefore planned at both corners before
+the build, with the FF value equal to the SS value times 0.58, rounded to the
+picosecond. The taps are built for the SS value, and the routed offset must
+land within 20 ps of its plan at each corner and stay within 150 ps. Hold at
+FF is closed with the offset that results. The offsets are listed below, and
+the routed values with their run are given in the skew schedule.
 
-======  ================================  =========  ========  ==========  =============================================
-Offset  Endpoints                         Direction  Planned   Routed      Serves
-======  ================================  =========  ========  ==========  =============================================
-O1      clock pins of all 13 SRAMs        early      -70 ps    not routed  SRAM read data into the walkers, the read
-        (14 pins, the stream table has                                     registers and the filter compare, and the
-        a read and a write clock)                                          50 ps SRAM input hold at FF
-O2      ``time_count`` and ``rate_trim``  early      -50 ps    not routed  time into the walkers' expiry compares, the
-        registers in ``time_servo``                                        framer timestamp and the receive timestamp
-======  ================================  =========  ========  ==========  =============================================
+======  ================================  =========  =======  =======  =============================================
+Offset  Endpoints                         Direction  SS plan  FF plan  Serves
+======  ================================  =========  =======  =======  =============================================
+O1      clock pins of all 13 SRAMs        early      -70 ps   -41 ps   SRAM read data into the walkers, the read
+        (14 pins, the stream table has                                 registers and the filter compare, and the
+        a read and a write clock)                                      50 ps SRAM input hold at FF
+O2      ``time_count`` and ``rate_trim``  early      -50 ps   -29 ps   time into the walkers' expiry compares, the
+        registers in ``time_servo``                                    framer timestamp and the receive timestamp
+======  ================================  =========  =======  =======  =============================================
 
-An early offset moves hold at FF onto the paths that its group launches. These
-are the SRAM outputs for O1, which have 218 ps of clock-to-output, and the
-wide time fan-out for O2. Paths into a group lose setup by its offset, which
-is why SRAM address and data come from registers placed beside the macros. The
-self-loop of the time counter sees the offset at both ends and is unchanged.
+Placed timing models the offsets with ``set_clock_latency`` on the group's
+pins before the clock tree is built. An early offset moves hold at FF onto the
+paths that its group launches. These are the SRAM outputs for O1, which have
+218 ps of clock-to-output, and the wide time fan-out for O2. Paths into a
+group lose setup by its offset, which is why SRAM address and data come from
+registers placed beside the macros. The self-loop of the time counter sees the
+offset at both ends and is unchanged.
 
 8.3 Port budgets
 ----------------

@@ -64,8 +64,8 @@ reason = "scan flops and chains are inserted and stitched in the layout flow"
 # The plan's test-mode port selects scan_shift with scan_en at the chip's
 # test controller. Inside the block it has nothing left to select: the reset
 # synchronizers join their chains through scan muxes on scan_en, without a
-# bypass, and the block has no clock gate (interface specification, section
-# 2.6).
+# bypass, and the clock gates take their test enable from scan_en (interface
+# specification, section 2.6).
 [[allow]]
 what   = "unread_input"
 names  = ["scan_mode"]
