@@ -110,10 +110,32 @@ proc read_scene_constraints {} {
             stage_fail "constraints of $mode: [join [lrange $warnings 0 4] "\n"]"
         }
     }
+    foreach {mode cases} $::test_cases {
+        set_mode $mode
+        unset_case_analysis [get_ports [dict keys $cases]]
+        set_test_cases $cases
+    }
     set_mode [lindex $::timing_modes 0]
     source $::platform_dir/setRC.tcl
     foreach {layer resistance} $::upper_layer_rc {
         set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+    }
+}
+
+# The timer passes no clock edge through an integrated clock gate whose test
+# enable is held at 1, so in shift every flop behind a gate would go untimed
+# and get no hold repair. Once the scan flops are in, a shift enable of 1 is
+# therefore set on their SE pins instead of the port, and the gates' test
+# enables stay free.
+proc set_test_cases {cases} {
+    dict for {port value} $cases {
+        set pins [get_ports $port]
+        if {$value == 1 && $port eq $::scan_enable_port} {
+            set scan_pins [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] \
+                               -filter "lib_pin_name == SE"]
+            if {[llength $scan_pins]} { set pins $scan_pins }
+        }
+        set_case_analysis $value $pins
     }
 }
 
@@ -353,11 +375,14 @@ proc repair_design_with_tests {} {
     foreach {mode cases} $::test_cases {
         set_mode $mode
         unset_case_analysis $test_ports
+        set scan_pins [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] \
+                           -filter "lib_pin_name == SE"]
+        if {[llength $scan_pins]} { unset_case_analysis $scan_pins }
     }
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
     foreach {mode cases} $::test_cases {
         set_mode $mode
-        dict for {port value} $cases { set_case_analysis $value [get_ports $port] }
+        set_test_cases $cases
     }
     set_mode [lindex $::timing_modes 0]
 }
