@@ -84,11 +84,20 @@ foreach register {time_count rate_trim} {
   lappend servo_clock_pins {*}$pins
 }
 
+# A clock gate takes its clock about one tree level (50 ps) ahead of the
+# registers behind it, so until the tree is built its enable is timed that
+# much early.
+set gate_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+                       -filter "lib_pin_name == CLK"]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
   set_clock_latency -70 $sram_clock_pins
   set_clock_latency -50 $servo_clock_pins
+  if {[llength $gate_clock_pins]} {
+    set_clock_latency -50 $gate_clock_pins
+  }
 }
 
 # ----------------------------------------------------------------------------

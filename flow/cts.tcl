@@ -82,7 +82,8 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew
 
 # Until the tree is built the constraints give the offset pins their planned
-# offsets as latencies, which would hide the taps from the timer.
+# offsets and the clock gates one tree level as latencies, which would hide
+# the taps and the tree from the timer.
 set offset_sta_pins {}
 dict for {group pins} $group_pins {
     foreach iterm $pins {
@@ -90,6 +91,9 @@ dict for {group pins} $group_pins {
     }
 }
 unset_clock_latency $offset_sta_pins
+set gate_sta_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+                       -filter "lib_pin_name == CLK"]
+if {[llength $gate_sta_pins]} { unset_clock_latency $gate_sta_pins }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
