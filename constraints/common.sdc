@@ -47,6 +47,7 @@ set_load 5 [all_outputs]
 # synthesis uses or the slash of a hierarchical netlist.
 
 set sram_cells [dict create]
+set gate_cells {}
 foreach cell [get_cells -hierarchical *] {
   # Taps and fill have no timing view, which reads as empty or NULL
   set view [get_property $cell liberty_cell]
@@ -56,6 +57,9 @@ foreach cell [get_cells -hierarchical *] {
   set master [get_name $view]
   if {[dict exists $sram_masters $master]} {
     dict lappend sram_cells $master $cell
+  }
+  if {[string match ICG* $master]} {
+    lappend gate_cells $cell
   }
 }
 set sram_clock_pins {}
@@ -87,8 +91,12 @@ foreach register {time_count rate_trim} {
 # A clock gate takes its clock about one tree level (50 ps) ahead of the
 # registers behind it, so until the tree is built its enable is timed that
 # much early.
-set gate_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
-                       -filter "lib_pin_name == CLK"]
+set gate_clock_pins {}
+foreach pin [get_pins -quiet -of_objects $gate_cells -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    lappend gate_clock_pins $pin
+  }
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -91,8 +91,12 @@ dict for {group pins} $group_pins {
     }
 }
 unset_clock_latency $offset_sta_pins
-set gate_sta_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
-                       -filter "lib_pin_name == CLK"]
+set gate_sta_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_sta_pins [sta::find_pin [pin_name [$inst findITerm CLK]]]
+    }
+}
 if {[llength $gate_sta_pins]} { unset_clock_latency $gate_sta_pins }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
