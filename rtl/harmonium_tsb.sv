@@ -454,6 +454,7 @@ module harmonium_tsb #(
   rx_filter u_rx_filter (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .phy_rx_kind    (phy_rx_kind),
     .phy_rx_data    (phy_rx_data),
     .phy_rx_sop     (phy_rx_sop),

@@ -5,6 +5,7 @@
 module rx_filter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [1:0]   phy_rx_kind,
   input  logic [511:0] phy_rx_data,
@@ -54,6 +55,8 @@ module rx_filter (
 
   localparam int          SLICES       = 16;
   localparam int          SLICE_BITS   = 512 / SLICES;
+  localparam int          GATE_SLICES  = 8;
+  localparam int          GATE_BITS    = 512 / GATE_SLICES;
 
   // Registers named sN_ hold the flit captured N edges earlier. A segment
   // captured at edge E leaves the output register from edge E + 7.
@@ -100,23 +103,55 @@ module rx_filter (
   // Sync flit capture
   // ==========================================================================
 
-  // time_now in the cycle after the capture edge shows the time at that
-  // edge, which is the receive stamp.
+  logic in_exchange;
+
+  assign in_exchange = in_flit_sync & in_payload[240];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sync_event   <= 1'b0;
-      cnt_sync_rx  <= 1'b0;
+      sync_event  <= 1'b0;
+      cnt_sync_rx <= 1'b0;
+    end else begin
+      sync_event  <= in_exchange;
+      cnt_sync_rx <= in_flit_sync;
+    end
+  end
+
+  // Peer times
+  logic peer_tx_gclk;
+  logic peer_rx_gclk;
+
+  clock_gate u_peer_tx_gate (
+    .clk     (clk),
+    .en      (in_flit_sync | !rst_n),
+    .test_en (scan_en),
+    .gclk    (peer_tx_gclk)
+  );
+
+  clock_gate u_peer_rx_gate (
+    .clk     (clk),
+    .en      (in_flit_sync | !rst_n),
+    .test_en (scan_en),
+    .gclk    (peer_rx_gclk)
+  );
+
+  always_ff @(posedge peer_tx_gclk) begin
+    if (!rst_n) begin
       peer_ok      <= 1'b0;
       peer_tx_time <= '0;
+    end else begin
+      peer_ok      <= 1'b1;
+      peer_tx_time <= in_payload[79:0];
+    end
+  end
+
+  // time_now in the cycle after the capture edge shows the time at that
+  // edge, which is the receive stamp.
+  always_ff @(posedge peer_rx_gclk) begin
+    if (!rst_n) begin
       peer_rx_time <= '0;
     end else begin
-      sync_event  <= in_flit_sync & in_payload[240];
-      cnt_sync_rx <= in_flit_sync;
-      if (in_flit_sync) begin
-        peer_ok      <= 1'b1;
-        peer_tx_time <= in_payload[79:0];
-        peer_rx_time <= time_now;
-      end
+      peer_rx_time <= time_now;
     end
   end
 
@@ -125,11 +160,30 @@ module rx_filter (
   assign sync_t1 = peer_tx_time;
   assign sync_t2 = peer_rx_time;
 
-  always_ff @(posedge clk) begin
-    if (in_flit_sync & in_payload[240]) begin
-      sync_t3 <= in_payload[159:80];
-      sync_t4 <= in_payload[239:160];
-    end
+  // Peer stamps of the exchange
+  logic sync_t3_gclk;
+  logic sync_t4_gclk;
+
+  clock_gate u_sync_t3_gate (
+    .clk     (clk),
+    .en      (in_exchange | !rst_n),
+    .test_en (scan_en),
+    .gclk    (sync_t3_gclk)
+  );
+
+  clock_gate u_sync_t4_gate (
+    .clk     (clk),
+    .en      (in_exchange | !rst_n),
+    .test_en (scan_en),
+    .gclk    (sync_t4_gclk)
+  );
+
+  always_ff @(posedge sync_t3_gclk) begin
+    sync_t3 <= in_payload[159:80];
+  end
+
+  always_ff @(posedge sync_t4_gclk) begin
+    sync_t4 <= in_payload[239:160];
   end
 
   // ==========================================================================
@@ -161,13 +215,20 @@ module rx_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stt_req) begin
-      access_write  <= stt_write;
-      access_handle <= stt_handle;
-      access_word   <= stt_word;
-      access_wdata  <= stt_wdata;
-    end
+  logic access_gclk;
+
+  clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (stt_req | !rst_n),
+    .test_en (scan_en),
+    .gclk    (access_gclk)
+  );
+
+  always_ff @(posedge access_gclk) begin
+    access_write  <= stt_write;
+    access_handle <= stt_handle;
+    access_word   <= stt_word;
+    access_wdata  <= stt_wdata;
   end
 
   // ==========================================================================
@@ -179,7 +240,6 @@ module rx_filter (
   logic         s1_sop;
   logic         s1_eop;
   logic [5:0]   s1_empty;
-  logic [511:0] s1_payload;
   logic [15:0]  s1_length;
   logic [31:0]  s1_gates;
 
@@ -199,15 +259,19 @@ module rx_filter (
     end
   end
 
+  logic s1_header_gclk;
+
+  clock_gate u_s1_header_gate (
+    .clk     (clk),
+    .en      (in_header | !rst_n),
+    .test_en (scan_en),
+    .gclk    (s1_header_gclk)
+  );
+
   // The gate state sampled here is the one for the time at the capture edge
-  always_ff @(posedge clk) begin
-    if (in_flit_data) begin
-      s1_payload <= in_payload;
-    end
-    if (in_header) begin
-      s1_length <= in_payload[15:0];
-      s1_gates  <= gates;
-    end
+  always_ff @(posedge s1_header_gclk) begin
+    s1_length <= in_payload[15:0];
+    s1_gates  <= gates;
   end
 
   logic s1_header;
@@ -260,7 +324,6 @@ module rx_filter (
   logic         s2_sop;
   logic         s2_eop;
   logic [5:0]   s2_empty;
-  logic [511:0] s2_payload;
   logic         s2_length_ok;
   logic [11:0]  s2_length;
   logic [4:0]   s2_segments;
@@ -284,20 +347,24 @@ module rx_filter (
     end
   end
 
+  logic s2_header_gclk;
+
+  clock_gate u_s2_header_gate (
+    .clk     (clk),
+    .en      (s1_header | !rst_n),
+    .test_en (scan_en),
+    .gclk    (s2_header_gclk)
+  );
+
   // A length outside 80 to 1538 fails the filter, so 12 bits suffice for the
   // table compare. The read address still holds the header's handle here.
-  always_ff @(posedge clk) begin
-    if (s1_flit_data) begin
-      s2_payload <= s1_payload;
-    end
-    if (s1_header) begin
-      s2_length_ok  <= s1_length_ok;
-      s2_length     <= s1_length[11:0];
-      s2_segments   <= s1_segments;
-      s2_tail_empty <= 6'd0 - s1_length[5:0];
-      s2_handle     <= table_raddr;
-      s2_gates      <= s1_gates;
-    end
+  always_ff @(posedge s2_header_gclk) begin
+    s2_length_ok  <= s1_length_ok;
+    s2_length     <= s1_length[11:0];
+    s2_segments   <= s1_segments;
+    s2_tail_empty <= 6'd0 - s1_length[5:0];
+    s2_handle     <= table_raddr;
+    s2_gates      <= s1_gates;
   end
 
   logic s2_header;
@@ -348,12 +415,20 @@ module rx_filter (
   assign next_update_count  = (access_write_grant & access_word) | stream_discard;
   assign next_update_handle = access_write_grant ? access_handle : s3_handle;
 
-  always_ff @(posedge clk) begin
-    if (s2_header) begin
-      s3_hit0 <= next_update_count & (next_update_handle == s2_handle);
-      s3_hit1 <= update0_enable & update0_high & (update0_handle == s2_handle);
-      s3_hit2 <= update1_count & (update1_handle == s2_handle);
-    end
+  // The header fields of stage 3 share this gate
+  logic s3_header_gclk;
+
+  clock_gate u_s3_header_gate (
+    .clk     (clk),
+    .en      (s2_header | !rst_n),
+    .test_en (scan_en),
+    .gclk    (s3_header_gclk)
+  );
+
+  always_ff @(posedge s3_header_gclk) begin
+    s3_hit0 <= next_update_count & (next_update_handle == s2_handle);
+    s3_hit1 <= update0_enable & update0_high & (update0_handle == s2_handle);
+    s3_hit2 <= update1_count & (update1_handle == s2_handle);
   end
 
   // ==========================================================================
@@ -365,7 +440,6 @@ module rx_filter (
   logic         s3_sop;
   logic         s3_eop;
   logic [5:0]   s3_empty;
-  logic [511:0] s3_payload;
   logic         s3_length_ok;
   logic [11:0]  s3_length;
   logic [4:0]   s3_segments;
@@ -389,21 +463,26 @@ module rx_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_flit_data) begin
-      s3_payload <= s2_payload;
-    end
-    if (s2_header) begin
-      s3_length_ok  <= s2_length_ok;
-      s3_length     <= s2_length;
-      s3_segments   <= s2_segments;
-      s3_tail_empty <= s2_tail_empty;
-      s3_handle     <= s2_handle;
-      s3_gates      <= s2_gates;
-    end
-    if (table_rdata_ready) begin
-      table_data <= table_rdata;
-    end
+  always_ff @(posedge s3_header_gclk) begin
+    s3_length_ok  <= s2_length_ok;
+    s3_length     <= s2_length;
+    s3_segments   <= s2_segments;
+    s3_tail_empty <= s2_tail_empty;
+    s3_handle     <= s2_handle;
+    s3_gates      <= s2_gates;
+  end
+
+  logic table_data_gclk;
+
+  clock_gate u_table_data_gate (
+    .clk     (clk),
+    .en      (table_rdata_ready | !rst_n),
+    .test_en (scan_en),
+    .gclk    (table_data_gclk)
+  );
+
+  always_ff @(posedge table_data_gclk) begin
+    table_data <= table_rdata;
   end
 
   assign s3_header = s3_flit_data & s3_sop;
@@ -451,14 +530,26 @@ module rx_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic update0_gclk;
+
+  clock_gate u_update0_gate (
+    .clk     (clk),
+    .en      (access_write_grant | stream_discard | !rst_n),
+    .test_en (scan_en),
+    .gclk    (update0_gclk)
+  );
+
+  always_ff @(posedge update0_gclk) begin
     if (access_write_grant) begin
       update0_handle <= access_handle;
       update0_value  <= access_wdata;
-    end else if (stream_discard) begin
+    end else begin
       update0_handle <= s3_handle;
       update0_value  <= count_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
     update1_handle <= update0_handle;
     update1_value  <= update0_value;
     update2_value  <= update1_value;
@@ -509,23 +600,38 @@ module rx_filter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_open       <= 1'b0;
-      frame_dropping   <= 1'b0;
-      frame_count      <= '0;
-      frame_segments   <= '0;
-      frame_tail_empty <= '0;
+      frame_open     <= 1'b0;
+      frame_dropping <= 1'b0;
     end else if (segment_in_frame) begin
-      frame_open       <= ~segment_end;
-      frame_dropping   <= segment_last & ~s3_eop;
-      frame_count      <= segment_number;
-      frame_segments   <= segments_expected;
-      frame_tail_empty <= tail_empty_expected;
+      frame_open     <= ~segment_end;
+      frame_dropping <= segment_last & ~s3_eop;
     end else if (s3_flit_data) begin
       if (s3_eop) begin
         frame_dropping <= 1'b0;
       end
     end else if (!s3_flit_sync) begin
       frame_open <= 1'b0;
+    end
+  end
+
+  logic frame_gclk;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .en      (segment_in_frame | !rst_n),
+    .test_en (scan_en),
+    .gclk    (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk) begin
+    if (!rst_n) begin
+      frame_count      <= '0;
+      frame_segments   <= '0;
+      frame_tail_empty <= '0;
+    end else begin
+      frame_count      <= segment_number;
+      frame_segments   <= segments_expected;
+      frame_tail_empty <= tail_empty_expected;
     end
   end
 
@@ -540,7 +646,6 @@ module rx_filter (
   logic [5:0]   s4_empty;
   logic         s4_stray;
   logic         s4_pass;
-  logic [511:0] s4_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -561,12 +666,6 @@ module rx_filter (
       s4_stray       <= segment_stray;
       s4_pass        <= stream_pass;
       cnt_rx_discard <= stream_discard;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s3_flit_data) begin
-      s4_payload <= s3_payload;
     end
   end
 
@@ -593,7 +692,6 @@ module rx_filter (
   logic         s5_eop;
   logic         s5_error;
   logic [5:0]   s5_empty;
-  logic [511:0] s5_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -615,12 +713,6 @@ module rx_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_segment) begin
-      s5_payload <= s4_payload;
-    end
-  end
-
   // ==========================================================================
   // Stage 6: decision fan-out to the slices
   // ==========================================================================
@@ -633,7 +725,6 @@ module rx_filter (
   logic               s6_error;
   logic [5:0]         s6_empty;
   logic [SLICES-1:0]  s6_slice_valid;
-  logic [511:0]       s6_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -653,9 +744,58 @@ module rx_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      s6_payload <= s5_payload;
+  // ==========================================================================
+  // Payload delay line
+  // ==========================================================================
+
+  // Each stage loads on the valid flit of the stage before it, through one
+  // gate per 64-bit slice
+  /* verilator lint_off MULTIDRIVEN */
+  logic [511:0] s1_payload;
+  logic [511:0] s2_payload;
+  logic [511:0] s3_payload;
+  logic [511:0] s4_payload;
+  logic [511:0] s5_payload;
+  logic [511:0] s6_payload;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [5:0]   payload_load;
+
+  assign payload_load = {s5_valid, s4_segment, s3_flit_data, s2_flit_data, s1_flit_data, in_flit_data};
+
+  for (genvar slice = 0; slice < GATE_SLICES; slice++) begin : g_payload_slice
+    logic [5:0] gclk;
+
+    for (genvar stage = 0; stage < 6; stage++) begin : g_stage
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (payload_load[stage] | !rst_n),
+        .test_en (scan_en),
+        .gclk    (gclk[stage])
+      );
+    end
+
+    always_ff @(posedge gclk[0]) begin
+      s1_payload[slice*GATE_BITS +: GATE_BITS] <= in_payload[slice*GATE_BITS +: GATE_BITS];
+    end
+
+    always_ff @(posedge gclk[1]) begin
+      s2_payload[slice*GATE_BITS +: GATE_BITS] <= s1_payload[slice*GATE_BITS +: GATE_BITS];
+    end
+
+    always_ff @(posedge gclk[2]) begin
+      s3_payload[slice*GATE_BITS +: GATE_BITS] <= s2_payload[slice*GATE_BITS +: GATE_BITS];
+    end
+
+    always_ff @(posedge gclk[3]) begin
+      s4_payload[slice*GATE_BITS +: GATE_BITS] <= s3_payload[slice*GATE_BITS +: GATE_BITS];
+    end
+
+    always_ff @(posedge gclk[4]) begin
+      s5_payload[slice*GATE_BITS +: GATE_BITS] <= s4_payload[slice*GATE_BITS +: GATE_BITS];
+    end
+
+    always_ff @(posedge gclk[5]) begin
+      s6_payload[slice*GATE_BITS +: GATE_BITS] <= s5_payload[slice*GATE_BITS +: GATE_BITS];
     end
   end
 
