@@ -115,6 +115,7 @@ module harmonium_tsb #(
     .core_rst_n   (core_rst_n),
     .rst_core_n   (rst_core_n),
     .rst_tod_n    (rst_tod_n),
+    .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -209,6 +210,7 @@ module harmonium_tsb #(
   ) u_reg_bank (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .req                 (core_req),
     .write               (core_write),
     .addr                (core_addr),
@@ -295,6 +297,7 @@ module harmonium_tsb #(
     .tod_rst_n      (tod_rst_n),
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .tod_req        (tod_req),
     .tod_time       (tod_time),
     .tod_ack        (tod_ack),

@@ -7,6 +7,7 @@ module reg_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic        write,
@@ -162,20 +163,27 @@ module reg_bank #(
 
   // Held until the next request, so the memory ports and the trim value
   // read them directly
-  always_ff @(posedge clk) begin
+  logic command_gclk;
+
+  clock_gate u_command_gate (
+    .clk     (clk),
+    .en      ((state == STATE_IDLE && req) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (command_gclk)
+  );
+
+  always_ff @(posedge command_gclk) begin
     if (!rst_n) begin
       cmd_write <= 1'b0;
       cmd_addr  <= '0;
-    end else if (state == STATE_IDLE && req) begin
+    end else begin
       cmd_write <= write;
       cmd_addr  <= addr;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && req) begin
-      cmd_wdata <= wdata;
-    end
+  always_ff @(posedge command_gclk) begin
+    cmd_wdata <= wdata;
   end
 
   // ==========================================================================
@@ -276,13 +284,20 @@ module reg_bank #(
   logic       target_schedule;
   logic       target_value_ok;
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_DECODE) begin
-      target          <= decode_target;
-      target_counter  <= decode_counter;
-      target_schedule <= cmd_addr[6];
-      target_value_ok <= decode_value_ok;
-    end
+  logic target_gclk;
+
+  clock_gate u_target_gate (
+    .clk     (clk),
+    .en      ((state == STATE_DECODE) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (target_gclk)
+  );
+
+  always_ff @(posedge target_gclk) begin
+    target          <= decode_target;
+    target_counter  <= decode_counter;
+    target_schedule <= cmd_addr[6];
+    target_value_ok <= decode_value_ok;
   end
 
   // ==========================================================================
@@ -351,10 +366,14 @@ module reg_bank #(
   // ==========================================================================
 
   logic [4:0]  ctrl;
+
+  // Every word of the schedule parameters has its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] admin_base [2];
   logic [31:0] admin_cycle [2];
   logic [8:0]  admin_length [2];
   logic [63:0] swap_time [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  swap_request;
 
   assign tx_sched_en = ctrl[0];
@@ -365,47 +384,79 @@ module reg_bank #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctrl           <= 5'b10000;
-      sync_interval  <= 16'd1024;
-      kp_shift       <= 5'd4;
-      ki_shift       <= 5'd8;
-      step_threshold <= 32'd1000;
-      trim_write     <= 1'b0;
+      ctrl       <= 5'b10000;
+      trim_write <= 1'b0;
     end else begin
       trim_write <= execute_write & (target == TARGET_RATE_TRIM);
-      if (execute_write) begin
-        case (target)
-          TARGET_CTRL: begin
-            ctrl <= cmd_wdata[4:0];
-          end
-          TARGET_SYNC_INTERVAL: begin
-            sync_interval <= cmd_wdata[15:0];
-          end
-          TARGET_SERVO_GAINS: begin
-            kp_shift <= cmd_wdata[4:0];
-            ki_shift <= cmd_wdata[12:8];
-          end
-          TARGET_STEP_THRESHOLD: begin
-            step_threshold <= cmd_wdata;
-          end
-          default: begin
-          end
-        endcase
+      if (execute_write & (target == TARGET_CTRL)) begin
+        ctrl <= cmd_wdata[4:0];
       end
     end
   end
 
   assign trim_wdata = cmd_wdata;
 
+  // Sync interval
+  logic sync_interval_gclk;
+
+  clock_gate u_sync_interval_gate (
+    .clk     (clk),
+    .en      ((execute_write & (target == TARGET_SYNC_INTERVAL)) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (sync_interval_gclk)
+  );
+
+  always_ff @(posedge sync_interval_gclk) begin
+    if (!rst_n) begin
+      sync_interval <= 16'd1024;
+    end else begin
+      sync_interval <= cmd_wdata[15:0];
+    end
+  end
+
+  // Servo gains
+  logic servo_gains_gclk;
+
+  clock_gate u_servo_gains_gate (
+    .clk     (clk),
+    .en      ((execute_write & (target == TARGET_SERVO_GAINS)) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (servo_gains_gclk)
+  );
+
+  always_ff @(posedge servo_gains_gclk) begin
+    if (!rst_n) begin
+      kp_shift <= 5'd4;
+      ki_shift <= 5'd8;
+    end else begin
+      kp_shift <= cmd_wdata[4:0];
+      ki_shift <= cmd_wdata[12:8];
+    end
+  end
+
+  // Step threshold
+  logic step_threshold_gclk;
+
+  clock_gate u_step_threshold_gate (
+    .clk     (clk),
+    .en      ((execute_write & (target == TARGET_STEP_THRESHOLD)) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (step_threshold_gclk)
+  );
+
+  always_ff @(posedge step_threshold_gclk) begin
+    if (!rst_n) begin
+      step_threshold <= 32'd1000;
+    end else begin
+      step_threshold <= cmd_wdata;
+    end
+  end
+
   // Schedule parameters, index 0 egress and 1 stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int schedule = 0; schedule < 2; schedule++) begin
-        admin_base[schedule]   <= '0;
-        admin_cycle[schedule]  <= '0;
-        admin_length[schedule] <= '0;
-        swap_time[schedule]    <= '0;
-        swap_wait[schedule]    <= '0;
+        swap_wait[schedule] <= '0;
       end
       swap_request <= '0;
     end else begin
@@ -415,35 +466,80 @@ module reg_bank #(
           swap_wait[schedule] <= swap_wait[schedule] - 2'd1;
         end
       end
-      if (execute_write) begin
-        case (target)
-          TARGET_ADMIN_BASE_LO: begin
-            admin_base[target_schedule][31:0] <= cmd_wdata;
-          end
-          TARGET_ADMIN_BASE_HI: begin
-            admin_base[target_schedule][63:32] <= cmd_wdata;
-          end
-          TARGET_ADMIN_CYCLE: begin
-            admin_cycle[target_schedule] <= cmd_wdata;
-          end
-          TARGET_ADMIN_LENGTH: begin
-            admin_length[target_schedule] <= cmd_wdata[8:0];
-          end
-          TARGET_SWAP_TIME_LO: begin
-            swap_time[target_schedule][31:0] <= cmd_wdata;
-          end
-          TARGET_SWAP_TIME_HI: begin
-            swap_time[target_schedule][63:32] <= cmd_wdata;
-          end
-          TARGET_SWAP: begin
-            if (cmd_wdata[0] & ~schedule_lock) begin
-              swap_request[target_schedule] <= 1'b1;
-              swap_wait[target_schedule]    <= 2'd3;
-            end
-          end
-          default: begin
-          end
-        endcase
+      if (execute_write & (target == TARGET_SWAP) & cmd_wdata[0] & ~schedule_lock) begin
+        swap_request[target_schedule] <= 1'b1;
+        swap_wait[target_schedule]    <= 2'd3;
+      end
+    end
+  end
+
+  for (genvar schedule = 0; schedule < 2; schedule++) begin : g_schedule_word
+    logic       word_write;
+    logic [5:0] word_load;
+    logic [5:0] gclk;
+
+    assign word_write = execute_write & (target_schedule == schedule[0]);
+    assign word_load  = {word_write & (target == TARGET_SWAP_TIME_HI),
+                         word_write & (target == TARGET_SWAP_TIME_LO),
+                         word_write & (target == TARGET_ADMIN_LENGTH),
+                         word_write & (target == TARGET_ADMIN_CYCLE),
+                         word_write & (target == TARGET_ADMIN_BASE_HI),
+                         word_write & (target == TARGET_ADMIN_BASE_LO)};
+
+    for (genvar word = 0; word < 6; word++) begin : g_word
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (word_load[word] | !rst_n),
+        .test_en (scan_en),
+        .gclk    (gclk[word])
+      );
+    end
+
+    always_ff @(posedge gclk[0]) begin
+      if (!rst_n) begin
+        admin_base[schedule][31:0] <= '0;
+      end else begin
+        admin_base[schedule][31:0] <= cmd_wdata;
+      end
+    end
+
+    always_ff @(posedge gclk[1]) begin
+      if (!rst_n) begin
+        admin_base[schedule][63:32] <= '0;
+      end else begin
+        admin_base[schedule][63:32] <= cmd_wdata;
+      end
+    end
+
+    always_ff @(posedge gclk[2]) begin
+      if (!rst_n) begin
+        admin_cycle[schedule] <= '0;
+      end else begin
+        admin_cycle[schedule] <= cmd_wdata;
+      end
+    end
+
+    always_ff @(posedge gclk[3]) begin
+      if (!rst_n) begin
+        admin_length[schedule] <= '0;
+      end else begin
+        admin_length[schedule] <= cmd_wdata[8:0];
+      end
+    end
+
+    always_ff @(posedge gclk[4]) begin
+      if (!rst_n) begin
+        swap_time[schedule][31:0] <= '0;
+      end else begin
+        swap_time[schedule][31:0] <= cmd_wdata;
+      end
+    end
+
+    always_ff @(posedge gclk[5]) begin
+      if (!rst_n) begin
+        swap_time[schedule][63:32] <= '0;
+      end else begin
+        swap_time[schedule][63:32] <= cmd_wdata;
       end
     end
   end
@@ -463,12 +559,20 @@ module reg_bank #(
   // same cycle, so the three words come from one edge.
   logic [31:0] time_capture_high;
   logic [15:0] time_capture_fraction;
+  logic        time_capture_gclk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_time_capture_gate (
+    .clk     (clk),
+    .en      ((execute & ~cmd_write & (target == TARGET_TIME_NS_LO)) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (time_capture_gclk)
+  );
+
+  always_ff @(posedge time_capture_gclk) begin
     if (!rst_n) begin
       time_capture_high     <= '0;
       time_capture_fraction <= '0;
-    end else if (execute & ~cmd_write & (target == TARGET_TIME_NS_LO)) begin
+    end else begin
       time_capture_high     <= time_now[79:48];
       time_capture_fraction <= time_now[15:0];
     end
@@ -480,7 +584,9 @@ module reg_bank #(
 
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0]         counter [COUNTERS];
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -503,18 +609,23 @@ module reg_bank #(
   end
 
   // An event in the cycle of a clear is kept
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int index = 0; index < COUNTERS; index++) begin
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (counter_clear[index] | counter_event[index] | !rst_n),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
         counter[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (counter_clear[index]) begin
-          counter[index] <= {31'd0, counter_event[index]};
-        end else if (counter_event[index]) begin
-          counter[index] <= counter[index] + 32'd1;
-        end
+      end else if (counter_clear[index]) begin
+        counter[index] <= {31'd0, counter_event[index]};
+      end else begin
+        counter[index] <= counter[index] + 32'd1;
       end
     end
   end
@@ -646,17 +757,36 @@ module reg_bank #(
   assign stt_word   = window_word;
   assign stt_wdata  = cmd_wdata;
 
-  always_ff @(posedge clk) begin
+  logic list_low_gclk;
+  logic list_high_gclk;
+
+  clock_gate u_list_low_gate (
+    .clk     (clk),
+    .en      ((execute_write & (target == TARGET_STREAM_LIST) & ~window_word) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (list_low_gclk)
+  );
+
+  clock_gate u_list_high_gate (
+    .clk     (clk),
+    .en      ((state == STATE_WAIT & rxl_done & ~cmd_write) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (list_high_gclk)
+  );
+
+  always_ff @(posedge list_low_gclk) begin
     if (!rst_n) begin
-      list_low  <= '0;
+      list_low <= '0;
+    end else begin
+      list_low <= cmd_wdata;
+    end
+  end
+
+  always_ff @(posedge list_high_gclk) begin
+    if (!rst_n) begin
       list_high <= '0;
     end else begin
-      if (execute_write & (target == TARGET_STREAM_LIST) & ~window_word) begin
-        list_low <= cmd_wdata;
-      end
-      if (state == STATE_WAIT & rxl_done & ~cmd_write) begin
-        list_high <= rxl_rdata[63:32];
-      end
+      list_high <= rxl_rdata[63:32];
     end
   end
 
@@ -664,28 +794,42 @@ module reg_bank #(
   // Answer
   // ==========================================================================
 
+  logic answer;
+  logic answer_gclk;
+
+  assign answer = (state == STATE_EXECUTE && !memory_access) || (state == STATE_WAIT && memory_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done  <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= answer;
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk     (clk),
+    .en      (answer | !rst_n),
+    .test_en (scan_en),
+    .gclk    (answer_gclk)
+  );
+
+  always_ff @(posedge answer_gclk) begin
+    if (!rst_n) begin
       err   <= 1'b0;
       rdata <= '0;
-    end else begin
-      done <= 1'b0;
-      if (state == STATE_EXECUTE && !memory_access) begin
-        done <= 1'b1;
-        err  <= execute_error;
-        if (execute_error | cmd_write) begin
-          rdata <= '0;
-        end else if (list_held_word) begin
-          rdata <= list_high;
-        end else begin
-          rdata <= read_value;
-        end
-      end else if (state == STATE_WAIT && memory_done) begin
-        done  <= 1'b1;
-        err   <= 1'b0;
-        rdata <= cmd_write ? 32'd0 : memory_rdata;
+    end else if (state == STATE_EXECUTE) begin
+      err <= execute_error;
+      if (execute_error | cmd_write) begin
+        rdata <= '0;
+      end else if (list_held_word) begin
+        rdata <= list_high;
+      end else begin
+        rdata <= read_value;
       end
+    end else begin
+      err   <= 1'b0;
+      rdata <= cmd_write ? 32'd0 : memory_rdata;
     end
   end
 

@@ -9,6 +9,7 @@ module reg_port (
   input  logic        core_rst_n,
   input  logic        rst_core_n,
   input  logic        rst_tod_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -109,20 +110,18 @@ module reg_port (
 
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_n) begin
-      state     <= PORT_IDLE;
-      grace     <= '0;
-      xfer_req  <= 1'b0;
-      reg_ack   <= 1'b0;
-      reg_err   <= 1'b0;
-      reg_rdata <= '0;
+      state    <= PORT_IDLE;
+      grace    <= '0;
+      xfer_req <= 1'b0;
+      reg_ack  <= 1'b0;
+      reg_err  <= 1'b0;
     end else begin
       case (state)
         PORT_IDLE: begin
           if (reg_req && local_access) begin
-            state     <= PORT_ACK;
-            reg_ack   <= 1'b1;
-            reg_err   <= local_err;
-            reg_rdata <= local_rdata;
+            state   <= PORT_ACK;
+            reg_ack <= 1'b1;
+            reg_err <= local_err;
           end else if (reg_req) begin
             state <= PORT_START;
             grace <= core_up ? 2'd0 : RESET_GRACE;
@@ -150,33 +149,65 @@ module reg_port (
             reg_ack  <= 1'b1;
             reg_err  <= 1'b1;
           end else if (xfer_ack_sync) begin
-            state     <= PORT_ACK;
-            xfer_req  <= 1'b0;
-            reg_ack   <= 1'b1;
-            reg_err   <= result_err;
-            reg_rdata <= (held_write || result_err) ? 32'd0 : result_rdata;
+            state    <= PORT_ACK;
+            xfer_req <= 1'b0;
+            reg_ack  <= 1'b1;
+            reg_err  <= result_err;
           end
         end
 
         default: begin
           if (!reg_req) begin
-            state     <= PORT_IDLE;
-            reg_ack   <= 1'b0;
-            reg_err   <= 1'b0;
-            reg_rdata <= '0;
+            state   <= PORT_IDLE;
+            reg_ack <= 1'b0;
+            reg_err <= 1'b0;
           end
         end
       endcase
     end
   end
 
-  // Held data of the crossing, stable while xfer_req is high
-  always_ff @(posedge clk_reg) begin
-    if (state == PORT_IDLE && reg_req) begin
-      held_write <= reg_write;
-      held_addr  <= reg_addr;
-      held_wdata <= reg_wdata;
+  // Read data, loaded where the sequence above answers or closes an access
+  logic read_load;
+  logic read_gclk;
+
+  assign read_load = (state == PORT_IDLE && reg_req && local_access)
+                   || (state == PORT_CORE && core_up && xfer_ack_sync)
+                   || (state == PORT_ACK && !reg_req);
+
+  clock_gate u_read_gate (
+    .clk     (clk_reg),
+    .en      (read_load | !reg_rst_n),
+    .test_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= '0;
+    end else if (state == PORT_IDLE) begin
+      reg_rdata <= local_rdata;
+    end else if (state == PORT_CORE) begin
+      reg_rdata <= (held_write || result_err) ? 32'd0 : result_rdata;
+    end else begin
+      reg_rdata <= '0;
     end
+  end
+
+  // Held data of the crossing, stable while xfer_req is high
+  logic held_gclk;
+
+  clock_gate u_held_gate (
+    .clk     (clk_reg),
+    .en      ((state == PORT_IDLE && reg_req) | !reg_rst_n),
+    .test_en (scan_en),
+    .gclk    (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    held_write <= reg_write;
+    held_addr  <= reg_addr;
+    held_wdata <= reg_wdata;
   end
 
   // --------------------------------------------------------------------------
@@ -230,20 +261,34 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (start) begin
-      core_write <= held_write;
-      core_addr  <= held_addr;
-      core_wdata <= held_wdata;
-    end
+  logic core_gclk;
+
+  clock_gate u_core_gate (
+    .clk     (clk_core),
+    .en      (start | !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (core_gclk)
+  );
+
+  always_ff @(posedge core_gclk) begin
+    core_write <= held_write;
+    core_addr  <= held_addr;
+    core_wdata <= held_wdata;
   end
 
   // Held data back to clk_reg, stable while xfer_ack is high
-  always_ff @(posedge clk_core) begin
-    if (busy && core_done) begin
-      result_err   <= core_err;
-      result_rdata <= core_rdata;
-    end
+  logic result_gclk;
+
+  clock_gate u_result_gate (
+    .clk     (clk_core),
+    .en      ((busy && core_done) | !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (result_gclk)
+  );
+
+  always_ff @(posedge result_gclk) begin
+    result_err   <= core_err;
+    result_rdata <= core_rdata;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module tod_port (
   input  logic        tod_rst_n,
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        tod_req,
   input  logic [79:0] tod_time,
@@ -64,10 +65,17 @@ module tod_port (
     end
   end
 
-  always_ff @(posedge clk_tod) begin
-    if (take) begin
-      snapshot <= tod_time;
-    end
+  logic snapshot_gclk;
+
+  clock_gate u_snapshot_gate (
+    .clk     (clk_tod),
+    .en      (take | !tod_rst_n),
+    .test_en (scan_en),
+    .gclk    (snapshot_gclk)
+  );
+
+  always_ff @(posedge snapshot_gclk) begin
+    snapshot <= tod_time;
   end
 
   // --------------------------------------------------------------------------
@@ -125,10 +133,17 @@ module tod_port (
   end
 
   // Held data, stable while xfer_req_sync is high
-  always_ff @(posedge clk_core) begin
-    if (capture) begin
-      pps_time <= snapshot;
-    end
+  logic pps_time_gclk;
+
+  clock_gate u_pps_time_gate (
+    .clk     (clk_core),
+    .en      (capture | !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (pps_time_gclk)
+  );
+
+  always_ff @(posedge pps_time_gclk) begin
+    pps_time <= snapshot;
   end
 
 endmodule
