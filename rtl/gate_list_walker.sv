@@ -9,6 +9,7 @@ module gate_list_walker #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // The fraction of the time plays no part in the gate timing
   /* verilator lint_off UNUSEDSIGNAL */
@@ -147,19 +148,57 @@ module gate_list_walker #(
     swap_limit <= {1'b0, swap_time} - {1'b0, FIRE_LEAD};
   end
 
-  // Operational parameters
-  always_ff @(posedge clk) begin
+  // Operational parameters, one gate per register
+  logic oper_load;
+  logic oper_base_gclk;
+  logic oper_cycle_gclk;
+  logic oper_length_gclk;
+
+  assign oper_load = swap_now || (start_in[3] && swap_at_start);
+
+  clock_gate u_oper_base_gate (
+    .clk     (clk),
+    .en      (oper_load | !rst_n),
+    .test_en (scan_en),
+    .gclk    (oper_base_gclk)
+  );
+
+  clock_gate u_oper_cycle_gate (
+    .clk     (clk),
+    .en      (oper_load | !rst_n),
+    .test_en (scan_en),
+    .gclk    (oper_cycle_gclk)
+  );
+
+  clock_gate u_oper_length_gate (
+    .clk     (clk),
+    .en      (oper_load | !rst_n),
+    .test_en (scan_en),
+    .gclk    (oper_length_gclk)
+  );
+
+  always_ff @(posedge oper_base_gclk) begin
     if (!rst_n) begin
-      oper_base   <= '0;
-      oper_cycle  <= '0;
-      oper_length <= '0;
+      oper_base <= '0;
     end else if (swap_now) begin
-      oper_base   <= admin_base;
-      oper_cycle  <= admin_cycle;
-      oper_length <= admin_length;
-    end else if (start_in[3] && swap_at_start) begin
-      oper_base   <= start_target + TARGET_LEAD;
-      oper_cycle  <= admin_cycle;
+      oper_base <= admin_base;
+    end else begin
+      oper_base <= start_target + TARGET_LEAD;
+    end
+  end
+
+  always_ff @(posedge oper_cycle_gclk) begin
+    if (!rst_n) begin
+      oper_cycle <= '0;
+    end else begin
+      oper_cycle <= admin_cycle;
+    end
+  end
+
+  always_ff @(posedge oper_length_gclk) begin
+    if (!rst_n) begin
+      oper_length <= '0;
+    end else begin
       oper_length <= admin_length;
     end
   end
@@ -223,38 +262,78 @@ module gate_list_walker #(
   end
 
   // fire_time holds T and then X during the search, then the fire time of
-  // the next start
-  always_ff @(posedge clk) begin
+  // the next start. The gate opens for the whole offset state and the sign
+  // of the offset only picks the data, so that the wide subtraction stays
+  // off the enable.
+  logic fire_time_load;
+  logic fire_time_add;
+  logic fire_time_gclk;
+
+  assign fire_time_add  = state == WALK_MARGIN || state == WALK_ALIGN || state == WALK_AHEAD || fire;
+  assign fire_time_load = restart || state == WALK_OFFSET || fire_time_add;
+
+  clock_gate u_fire_time_gate (
+    .clk     (clk),
+    .en      (fire_time_load | !rst_n),
+    .test_en (scan_en),
+    .gclk    (fire_time_gclk)
+  );
+
+  always_ff @(posedge fire_time_gclk) begin
     if (restart) begin
       fire_time <= now_ns;
     end else if (state == WALK_OFFSET && base_offset[64]) begin
       fire_time <= oper_base;
-    end else if (state == WALK_MARGIN || state == WALK_ALIGN || state == WALK_AHEAD || fire) begin
+    end else if (fire_time_add) begin
       fire_time <= fire_time + fire_addend;
     end
   end
 
   // start_target holds X - B during the search, then the target form of the
   // start that has fired
-  always_ff @(posedge clk) begin
+  logic start_target_gclk;
+
+  clock_gate u_start_target_gate (
+    .clk     (clk),
+    .en      (state == WALK_OFFSET || state == WALK_DIVIDE || fire || !rst_n),
+    .test_en (scan_en),
+    .gclk    (start_target_gclk)
+  );
+
+  always_ff @(posedge start_target_gclk) begin
     if (state == WALK_OFFSET) begin
       start_target <= base_offset[63:0];
     end else if (state == WALK_DIVIDE) begin
       start_target <= {start_target[62:0], 1'b0};
-    end else if (fire) begin
+    end else begin
       start_target <= fire_time + (FIRE_LEAD - TARGET_LEAD);
+    end
+  end
+
+  logic remainder_gclk;
+
+  clock_gate u_remainder_gate (
+    .clk     (clk),
+    .en      (state == WALK_OFFSET || state == WALK_DIVIDE || state == WALK_ROUND || !rst_n),
+    .test_en (scan_en),
+    .gclk    (remainder_gclk)
+  );
+
+  always_ff @(posedge remainder_gclk) begin
+    if (state == WALK_OFFSET) begin
+      remainder <= '0;
+    end else if (state == WALK_DIVIDE) begin
+      remainder <= remainder_over ? 32'(remainder_shifted - {1'b0, oper_cycle}) : remainder_shifted[31:0];
+    end else begin
+      remainder <= oper_cycle - remainder;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == WALK_OFFSET) begin
-      remainder    <= '0;
       divide_count <= '0;
     end else if (state == WALK_DIVIDE) begin
-      remainder    <= remainder_over ? 32'(remainder_shifted - {1'b0, oper_cycle}) : remainder_shifted[31:0];
       divide_count <= divide_count + 6'd1;
-    end else if (state == WALK_ROUND) begin
-      remainder <= oper_cycle - remainder;
     end
   end
 
@@ -341,11 +420,21 @@ module gate_list_walker #(
         ram_addr[m] <= mem_addr;
       end
     end
-    if (mem_req) begin
-      ram_wdata <= mem_wdata;
-      mem_bank  <= !bank_next;
-    end
     read_bank <= bank;
+  end
+
+  logic access_gclk;
+
+  clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (mem_req | !rst_n),
+    .test_en (scan_en),
+    .gclk    (access_gclk)
+  );
+
+  always_ff @(posedge access_gclk) begin
+    ram_wdata <= mem_wdata;
+    mem_bank  <= !bank_next;
   end
 
   // Register access answer, two cycles after the request

@@ -316,6 +316,7 @@ module harmonium_tsb #(
   time_servo u_time_servo (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .servo_en       (servo_en),
     .role_slave     (role_slave),
     .kp_shift       (kp_shift),
@@ -356,6 +357,7 @@ module harmonium_tsb #(
   ) u_tx_walker (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .time_now     (time_now),
     .time_jump    (time_jump),
     .sched_en     (tx_sched_en),
@@ -386,6 +388,7 @@ module harmonium_tsb #(
   ) u_rx_walker (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .time_now     (time_now),
     .time_jump    (time_jump),
     .sched_en     (rx_sched_en),

@@ -5,6 +5,7 @@
 module time_servo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        servo_en,
   input  logic        role_slave,
@@ -128,23 +129,84 @@ module time_servo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sync_event) begin
-      forward_delay  <= sync_t2 - sync_t1;
-      backward_delay <= sync_t4 - sync_t3;
-    end
-    if (forward_valid) begin
-      offset_half <= {offset_twice[79], offset_twice[79:1]};
-      delay_whole <= delay_twice[79:17];
+  // One gate per register
+  logic forward_gclk;
+  logic backward_gclk;
+  logic offset_half_gclk;
+  logic delay_whole_gclk;
+  logic offset_gclk;
+  logic path_delay_gclk;
+
+  clock_gate u_forward_gate (
+    .clk     (clk),
+    .en      (sync_event | !rst_n),
+    .test_en (scan_en),
+    .gclk    (forward_gclk)
+  );
+
+  clock_gate u_backward_gate (
+    .clk     (clk),
+    .en      (sync_event | !rst_n),
+    .test_en (scan_en),
+    .gclk    (backward_gclk)
+  );
+
+  clock_gate u_offset_half_gate (
+    .clk     (clk),
+    .en      (forward_valid | !rst_n),
+    .test_en (scan_en),
+    .gclk    (offset_half_gclk)
+  );
+
+  clock_gate u_delay_whole_gate (
+    .clk     (clk),
+    .en      (forward_valid | !rst_n),
+    .test_en (scan_en),
+    .gclk    (delay_whole_gclk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk     (clk),
+    .en      (sum_valid | !rst_n),
+    .test_en (scan_en),
+    .gclk    (offset_gclk)
+  );
+
+  clock_gate u_path_delay_gate (
+    .clk     (clk),
+    .en      (sum_valid | !rst_n),
+    .test_en (scan_en),
+    .gclk    (path_delay_gclk)
+  );
+
+  always_ff @(posedge forward_gclk) begin
+    forward_delay <= sync_t2 - sync_t1;
+  end
+
+  always_ff @(posedge backward_gclk) begin
+    backward_delay <= sync_t4 - sync_t3;
+  end
+
+  always_ff @(posedge offset_half_gclk) begin
+    offset_half <= {offset_twice[79], offset_twice[79:1]};
+  end
+
+  always_ff @(posedge delay_whole_gclk) begin
+    delay_whole <= delay_twice[79:17];
+  end
+
+  always_ff @(posedge offset_gclk) begin
+    if (!rst_n) begin
+      offset_ns <= '0;
+    end else begin
+      offset_ns <= saturate_ns(offset_half[78:16]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_delay_gclk) begin
     if (!rst_n) begin
-      offset_ns     <= '0;
       path_delay_ns <= '0;
-    end else if (sum_valid) begin
-      offset_ns     <= saturate_ns(offset_half[78:16]);
+    end else begin
       path_delay_ns <= saturate_ns(delay_whole);
     end
   end
@@ -164,11 +226,18 @@ module time_servo (
     end
   end
 
+  logic pps_error_gclk;
+
+  clock_gate u_pps_error_gate (
+    .clk     (clk),
+    .en      ((pps_event && pps_time_valid) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (pps_error_gclk)
+  );
+
   // time_now shows the time at edge D while pps_event is high
-  always_ff @(posedge clk) begin
-    if (pps_event && pps_time_valid) begin
-      pps_error <= time_now - pps_time - PPS_DELAY;
-    end
+  always_ff @(posedge pps_error_gclk) begin
+    pps_error <= time_now - pps_time - PPS_DELAY;
   end
 
   // --------------------------------------------------------------------------
@@ -202,10 +271,17 @@ module time_servo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (measure_valid) begin
-      error <= measure;
-    end
+  logic error_gclk;
+
+  clock_gate u_error_gate (
+    .clk     (clk),
+    .en      (measure_valid | !rst_n),
+    .test_en (scan_en),
+    .gclk    (error_gclk)
+  );
+
+  always_ff @(posedge error_gclk) begin
+    error <= measure;
   end
 
   // Step, or integral and proportional term. Below the threshold the error
@@ -234,33 +310,59 @@ module time_servo (
   // Two increments at this cycle's trim less the error, added to the counter
   // in the next cycle, give the value that the step loads. A trim written in
   // the next two cycles therefore takes effect up to two cycles late.
-  always_ff @(posedge clk) begin
-    if (error_valid && error_step) begin
-      step_word <= {62'd0, !rate_trim[31], rate_trim, 1'b0} - {error, 16'd0};
-    end
-    if (step_ready) begin
-      step_target <= time_count + step_word;
+  logic step_word_gclk;
+  logic step_target_gclk;
+  logic integral_gclk;
+  logic proportional_gclk;
+
+  clock_gate u_step_word_gate (
+    .clk     (clk),
+    .en      ((error_valid && error_step) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (step_word_gclk)
+  );
+
+  clock_gate u_step_target_gate (
+    .clk     (clk),
+    .en      (step_ready | !rst_n),
+    .test_en (scan_en),
+    .gclk    (step_target_gclk)
+  );
+
+  clock_gate u_integral_gate (
+    .clk     (clk),
+    .en      (error_valid | !rst_n),
+    .test_en (scan_en),
+    .gclk    (integral_gclk)
+  );
+
+  clock_gate u_proportional_gate (
+    .clk     (clk),
+    .en      ((error_valid && !error_step) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (proportional_gclk)
+  );
+
+  always_ff @(posedge step_word_gclk) begin
+    step_word <= {62'd0, !rate_trim[31], rate_trim, 1'b0} - {error, 16'd0};
+  end
+
+  always_ff @(posedge step_target_gclk) begin
+    step_target <= time_count + step_word;
+  end
+
+  always_ff @(posedge integral_gclk) begin
+    if (!rst_n || error_step) begin
+      integral <= '0;
+    end else if (integral_sum[49:47] == {3{integral_sum[49]}}) begin
+      integral <= integral_sum[47:0];
+    end else begin
+      integral <= integral_sum[49] ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      integral <= '0;
-    end else if (error_valid && error_step) begin
-      integral <= '0;
-    end else if (error_valid) begin
-      if (integral_sum[49:47] == {3{integral_sum[49]}}) begin
-        integral <= integral_sum[47:0];
-      end else begin
-        integral <= integral_sum[49] ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (error_valid && !error_step) begin
-      proportional <= error_small >>> kp_shift;
-    end
+  always_ff @(posedge proportional_gclk) begin
+    proportional <= error_small >>> kp_shift;
   end
 
   // Rate word, negated early so that only the saturation sits in front of
@@ -281,14 +383,41 @@ module time_servo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pi_go) begin
-      proportional_term <= -50'(proportional);
-      integral_term     <= integral >>> ki_shift;
-    end
-    if (shift_go) begin
-      rate_sum <= 51'(proportional_term) - 51'(integral_term);
-    end
+  logic proportional_term_gclk;
+  logic integral_term_gclk;
+  logic rate_sum_gclk;
+
+  clock_gate u_proportional_term_gate (
+    .clk     (clk),
+    .en      (pi_go | !rst_n),
+    .test_en (scan_en),
+    .gclk    (proportional_term_gclk)
+  );
+
+  clock_gate u_integral_term_gate (
+    .clk     (clk),
+    .en      (pi_go | !rst_n),
+    .test_en (scan_en),
+    .gclk    (integral_term_gclk)
+  );
+
+  clock_gate u_rate_sum_gate (
+    .clk     (clk),
+    .en      (shift_go | !rst_n),
+    .test_en (scan_en),
+    .gclk    (rate_sum_gclk)
+  );
+
+  always_ff @(posedge proportional_term_gclk) begin
+    proportional_term <= -50'(proportional);
+  end
+
+  always_ff @(posedge integral_term_gclk) begin
+    integral_term <= integral >>> ki_shift;
+  end
+
+  always_ff @(posedge rate_sum_gclk) begin
+    rate_sum <= 51'(proportional_term) - 51'(integral_term);
   end
 
   always_ff @(posedge clk) begin
