@@ -426,6 +426,7 @@ module harmonium_tsb #(
   ) u_transmit_path (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .sw_tx_valid         (sw_tx_valid),
     .sw_tx_ready         (sw_tx_ready),
     .sw_tx_data          (sw_tx_data),
