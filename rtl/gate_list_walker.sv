@@ -247,6 +247,21 @@ module gate_list_walker #(
     end
   end
 
+  // High while the state is WALK_OFFSET or WALK_DIVIDE, set from the state
+  // of the cycle before. The gate of start_target takes it in place of a
+  // decode of the state, whose nets also drive the wide data selects.
+  logic searching;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !sched_en || restart) begin
+      searching <= 1'b0;
+    end else begin
+      searching <= state == WALK_MARGIN
+                   || (state == WALK_OFFSET && !base_offset[64])
+                   || (state == WALK_DIVIDE && divide_count != 6'd63);
+    end
+  end
+
   assign next_cycle = swap_due ? admin_cycle : oper_cycle;
 
   always_comb begin
@@ -295,7 +310,7 @@ module gate_list_walker #(
 
   clock_gate u_start_target_gate (
     .clk     (clk),
-    .en      (state == WALK_OFFSET || state == WALK_DIVIDE || fire || !rst_n),
+    .en      (searching || fire || !rst_n),
     .test_en (scan_en),
     .gclk    (start_target_gclk)
   );
@@ -575,6 +590,10 @@ module gate_list_walker #(
 
   // At most one cycle start in flight
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(start_in));
+
+  // The registered search flag follows the state
+  assert property (@(posedge clk) disable iff (!rst_n)
+    searching == (state == WALK_OFFSET || state == WALK_DIVIDE));
 
   // One register access at a time
   assert property (@(posedge clk) disable iff (!rst_n) mem_req |-> !mem_issued);
