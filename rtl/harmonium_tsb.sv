@@ -115,6 +115,7 @@ module harmonium_tsb #(
     .core_rst_n   (core_rst_n),
     .rst_core_n   (rst_core_n),
     .rst_tod_n    (rst_tod_n),
+    .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -209,6 +210,7 @@ module harmonium_tsb #(
   ) u_reg_bank (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .req                 (core_req),
     .write               (core_write),
     .addr                (core_addr),
@@ -295,6 +297,7 @@ module harmonium_tsb #(
     .tod_rst_n      (tod_rst_n),
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .tod_req        (tod_req),
     .tod_time       (tod_time),
     .tod_ack        (tod_ack),
@@ -313,6 +316,7 @@ module harmonium_tsb #(
   time_servo u_time_servo (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .servo_en       (servo_en),
     .role_slave     (role_slave),
     .kp_shift       (kp_shift),
@@ -353,6 +357,7 @@ module harmonium_tsb #(
   ) u_tx_walker (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .time_now     (time_now),
     .time_jump    (time_jump),
     .sched_en     (tx_sched_en),
@@ -383,6 +388,7 @@ module harmonium_tsb #(
   ) u_rx_walker (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .time_now     (time_now),
     .time_jump    (time_jump),
     .sched_en     (rx_sched_en),
@@ -420,6 +426,7 @@ module harmonium_tsb #(
   ) u_transmit_path (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .sw_tx_valid         (sw_tx_valid),
     .sw_tx_ready         (sw_tx_ready),
     .sw_tx_data          (sw_tx_data),
@@ -454,6 +461,7 @@ module harmonium_tsb #(
   rx_filter u_rx_filter (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .phy_rx_kind    (phy_rx_kind),
     .phy_rx_data    (phy_rx_data),
     .phy_rx_sop     (phy_rx_sop),
