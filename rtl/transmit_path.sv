@@ -8,6 +8,7 @@ module transmit_path #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Switch pipeline
   input  logic          sw_tx_valid,
@@ -104,6 +105,7 @@ module transmit_path #(
   ) u_tx_port (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .write_next          (cycle[0]),
     .sw_tx_valid         (sw_tx_valid),
     .sw_tx_ready         (sw_tx_ready),

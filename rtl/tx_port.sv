@@ -8,6 +8,7 @@ module tx_port #(
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 write_next,
 
   // Switch pipeline
@@ -61,6 +62,7 @@ module tx_port #(
   localparam int CLASS_BASE     = 8 - NUM_QUEUES;
   localparam int MAX_SEGMENTS   = 25;
   localparam int QW             = $clog2(NUM_QUEUES);
+  localparam int SLICES         = 8;
 
   function automatic logic [7:0] next_row(input logic [7:0] row, input logic [2:0] queue);
     logic [7:0] last;
@@ -99,10 +101,27 @@ module tx_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sw_tx_valid) begin
-      in_data <= sw_tx_data;
+  // Input data, one gate per 64-bit slice
+  logic in_load;
+
+  assign in_load = sw_tx_valid || !rst_n;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_in_slice
+    logic        gclk;
+    logic [63:0] data;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (in_load),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= sw_tx_data[64*s +: 64];
     end
+
+    assign in_data[64*s +: 64] = data;
   end
 
   assign in_seg = in_data;
@@ -234,25 +253,13 @@ module tx_port #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open           <= 1'b0;
-      open_drop      <= 1'b0;
-      open_queue     <= '0;
-      open_count     <= '0;
-      open_length_ok <= 1'b0;
-      open_segments  <= '0;
-      open_empty     <= '0;
-      open_row       <= '0;
-      open_half      <= 1'b0;
+      open       <= 1'b0;
+      open_drop  <= 1'b0;
+      open_count <= '0;
     end else if (first) begin
-      open           <= !in_eop;
-      open_drop      <= !has_credit;
-      open_queue     <= hdr_queue;
-      open_count     <= 5'd1;
-      open_length_ok <= hdr_length_ok;
-      open_segments  <= hdr_segments;
-      open_empty     <= hdr_empty;
-      open_row       <= put_row;
-      open_half      <= put_half;
+      open       <= !in_eop;
+      open_drop  <= !has_credit;
+      open_count <= 5'd1;
     end else if (later && open) begin
       if (in_eop) begin
         open <= 1'b0;
@@ -266,6 +273,37 @@ module tx_port #(
     end
   end
 
+  // Header fields, loaded by a first segment
+  logic frame_load;
+  logic frame_gclk;
+
+  assign frame_load = first || !rst_n;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .en      (frame_load),
+    .test_en (scan_en),
+    .gclk    (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk) begin
+    if (!rst_n) begin
+      open_queue     <= '0;
+      open_length_ok <= 1'b0;
+      open_segments  <= '0;
+      open_empty     <= '0;
+      open_row       <= '0;
+      open_half      <= 1'b0;
+    end else begin
+      open_queue     <= hdr_queue;
+      open_length_ok <= hdr_length_ok;
+      open_segments  <= hdr_segments;
+      open_empty     <= hdr_empty;
+      open_row       <= put_row;
+      open_half      <= put_half;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Write positions and staging
   // --------------------------------------------------------------------------
@@ -273,37 +311,72 @@ module tx_port #(
   logic [NUM_QUEUES-1:0][511:0] staging;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-    logic mine_back;
-    logic mine_put;
+    logic       mine_back;
+    logic       mine_put;
+    logic       position_load;
+    logic       position_gclk;
+    logic [7:0] position_row;
+    logic       position_half;
+    logic       stage_load;
 
     assign mine_back = rollback && (open_queue == 3'(q));
     assign mine_put  = put && (put_queue == 3'(q)) && !end_bad;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        wr_row[q]      <= 8'(q * QUEUE_ROWS);
-        wr_half[q]     <= 1'b0;
         pad_pending[q] <= 1'b0;
-      end else begin
-        if (mine_put) begin
-          wr_half[q] <= !put_half;
-          wr_row[q]  <= put_half ? next_row(put_row, 3'(q)) : put_row;
-        end else if (mine_back) begin
-          wr_half[q] <= 1'b0;
-          wr_row[q]  <= back_row;
-        end
-        if (mine_back && open_half) begin
-          pad_pending[q] <= 1'b1;
-        end else if ((end_good && (open_queue == 3'(q))) || pad_skip[q]) begin
-          pad_pending[q] <= 1'b0;
-        end
+      end else if (mine_back && open_half) begin
+        pad_pending[q] <= 1'b1;
+      end else if ((end_good && (open_queue == 3'(q))) || pad_skip[q]) begin
+        pad_pending[q] <= 1'b0;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (put && (put_queue == 3'(q)) && !put_half) begin
-        staging[q] <= in_data;
+    // Write position
+    assign position_load = mine_put || mine_back || !rst_n;
+
+    clock_gate u_position_gate (
+      .clk     (clk),
+      .en      (position_load),
+      .test_en (scan_en),
+      .gclk    (position_gclk)
+    );
+
+    always_ff @(posedge position_gclk) begin
+      if (!rst_n) begin
+        position_row  <= 8'(q * QUEUE_ROWS);
+        position_half <= 1'b0;
+      end else if (mine_put) begin
+        position_row  <= put_half ? next_row(put_row, 3'(q)) : put_row;
+        position_half <= !put_half;
+      end else begin
+        position_row  <= back_row;
+        position_half <= 1'b0;
       end
+    end
+
+    assign wr_row[q]  = position_row;
+    assign wr_half[q] = position_half;
+
+    // First half of a row, one gate per 64-bit slice
+    assign stage_load = (put && (put_queue == 3'(q)) && !put_half) || !rst_n;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_stage_slice
+      logic        gclk;
+      logic [63:0] data;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (stage_load),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        data <= in_data[64*s +: 64];
+      end
+
+      assign staging[q][64*s +: 64] = data;
     end
   end
 
@@ -424,50 +497,81 @@ module tx_port #(
     logic       from_live;
     logic [7:0] from_row;
     logic       load;
+    logic       move;
+    logic       slot_load;
+    logic       row_gclk;
+    logic [7:0] row;
 
     if (i + 1 < WQ_DEPTH) begin : g_shift
+      assign move       = pop;
       assign from_valid = pop ? slot_valid[i+1] : slot_valid[i];
       assign from_live  = pop ? slot_live[i+1] : slot_live[i];
       assign from_row   = pop ? slot_row[i+1] : slot_row[i];
     end else begin : g_last
+      assign move       = 1'b0;
       assign from_valid = !pop && slot_valid[i];
       assign from_live  = slot_live[i];
       assign from_row   = slot_row[i];
     end
 
-    assign load = push && (push_index == $bits(push_index)'(i));
+    assign load      = push && (push_index == $bits(push_index)'(i));
+    assign slot_load = load || move || !rst_n;
 
     // A newer row at the same address hides an older one from the readers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid[i] <= 1'b0;
         slot_live[i]  <= 1'b0;
-        slot_row[i]   <= '0;
       end else if (load) begin
         slot_valid[i] <= 1'b1;
         slot_live[i]  <= 1'b1;
-        slot_row[i]   <= put_row;
       end else begin
         slot_valid[i] <= from_valid;
         slot_live[i]  <= from_valid && from_live && !(push && (from_row == put_row));
-        slot_row[i]   <= from_row;
       end
     end
 
-    if (i + 1 < WQ_DEPTH) begin : g_data_shift
-      always_ff @(posedge clk) begin
-        if (load) begin
-          slot_data[i] <= push_data;
-        end else if (pop) begin
-          slot_data[i] <= slot_data[i+1];
+    // Row address
+    clock_gate u_row_gate (
+      .clk     (clk),
+      .en      (slot_load),
+      .test_en (scan_en),
+      .gclk    (row_gclk)
+    );
+
+    always_ff @(posedge row_gclk) begin
+      if (!rst_n) begin
+        row <= '0;
+      end else begin
+        row <= load ? put_row : from_row;
+      end
+    end
+
+    assign slot_row[i] = row;
+
+    // Row data, one gate per 64-bit slice
+    for (genvar s = 0; s < 2 * SLICES; s++) begin : g_data_slice
+      logic        gclk;
+      logic [63:0] data;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (slot_load),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      if (i + 1 < WQ_DEPTH) begin : g_data_shift
+        always_ff @(posedge gclk) begin
+          data <= load ? push_data[64*s +: 64] : slot_data[i+1][64*s +: 64];
+        end
+      end else begin : g_data_last
+        always_ff @(posedge gclk) begin
+          data <= push_data[64*s +: 64];
         end
       end
-    end else begin : g_data_last
-      always_ff @(posedge clk) begin
-        if (load) begin
-          slot_data[i] <= push_data;
-        end
-      end
+
+      assign slot_data[i][64*s +: 64] = data;
     end
   end
 
