@@ -8,6 +8,7 @@ module hold_buffer #(
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 write_next,
 
   // Row write queue and staging
@@ -149,7 +150,6 @@ module hold_buffer #(
   logic [WQ_DEPTH-1:0] hit_queue;
   logic                hit_stage;
   logic                pair_seen;
-  logic                pair_now;
   logic                complete;
 
   for (genvar k = 0; k < WQ_DEPTH; k++) begin : g_hit
@@ -161,7 +161,6 @@ module hold_buffer #(
   assign complete  = !hit_stage;
   assign pair_seen = store_valid && store_half && (store_queue == s1_queue)
                      && (store_row == s1_row);
-  assign pair_now  = pair_seen && !s1_res_first;
 
   assign last_read       = s1_valid && s1_last;
   assign last_read_queue = s1_queue;
@@ -208,10 +207,18 @@ module hold_buffer #(
 
   logic [511:0] row_h0;
   logic [511:0] row_h1;
+  logic         row_take;
 
+  assign row_take = s2_valid || !rst_n;
+
+  // One gate per half of each slice
   for (genvar i = 0; i < SLICES; i++) begin : g_data
     logic [63:0] pick_h0;
     logic [63:0] pick_h1;
+    logic        h0_gclk;
+    logic        h1_gclk;
+    logic [63:0] h0;
+    logic [63:0] h1;
 
     always_comb begin
       pick_h0 = sel_sram[i] ? sram_h0[64*i +: 64] : 64'd0;
@@ -229,12 +236,30 @@ module hold_buffer #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (s2_valid) begin
-        row_h0[64*i +: 64] <= pick_h0;
-        row_h1[64*i +: 64] <= pick_h1;
-      end
+    clock_gate u_h0_gate (
+      .clk     (clk),
+      .en      (row_take),
+      .test_en (scan_en),
+      .gclk    (h0_gclk)
+    );
+
+    clock_gate u_h1_gate (
+      .clk     (clk),
+      .en      (row_take),
+      .test_en (scan_en),
+      .gclk    (h1_gclk)
+    );
+
+    always_ff @(posedge h0_gclk) begin
+      h0 <= pick_h0;
     end
+
+    always_ff @(posedge h1_gclk) begin
+      h1 <= pick_h1;
+    end
+
+    assign row_h0[64*i +: 64] = h0;
+    assign row_h1[64*i +: 64] = h1;
   end
 
   logic       s3_valid;
@@ -270,7 +295,10 @@ module hold_buffer #(
   // lost capture leaves the residue empty, and the next frame then reads its
   // row again. The first read of a frame that starts from the residue takes
   // no capture at its own edge, because the old residue leaves one edge
-  // later.
+  // later. A second half is always stored at its queue's write position, so
+  // a capture compares that register rather than the store row, and each
+  // queue repeats the staged-half match on its own registers. Both keep the
+  // residue gates' enable short.
   logic [NUM_QUEUES-1:0][511:0] residue;
   logic [NUM_QUEUES-1:0]        capture_wait;
   logic [NUM_QUEUES-1:0][7:0]   capture_row;
@@ -283,24 +311,30 @@ module hold_buffer #(
   assign residue_in = row_load ? row_h1 : in_seg;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_residue
-    logic settle;
-    logic start_wait;
-    logic decided;
-    logic loaded;
+    logic       settle;
+    logic       start_wait;
+    logic       decided;
+    logic       staged;
+    logic       wait_match;
+    logic       loaded;
+    logic       wait_load;
+    logic       wait_gclk;
+    logic [7:0] wait_row;
+    logic       residue_load;
 
     assign decided        = s1_valid && s1_keep_h1 && (s1_queue == 3'(q));
     assign settle         = decided && complete;
     assign start_wait     = decided && !complete && !pair_seen;
+    assign staged         = s1_push_h0 && wr_half[q] && (wr_row[q] == s1_row);
+    assign wait_match     = capture_wait[q] && (wr_row[q] == capture_row[q]);
     assign capture_hit[q] = store_valid && store_half && (store_queue == 3'(q))
-                            && ((capture_wait[q] && (store_row == capture_row[q]))
-                                || (decided && !complete && pair_now));
+                            && (wait_match || (decided && staged && !s1_res_first));
     assign loaded         = (row_load && (s3_queue == 3'(q))) || (capture_hit[q] && !row_load);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         residue_valid[q] <= 1'b0;
         capture_wait[q]  <= 1'b0;
-        capture_row[q]   <= '0;
       end else begin
         if (res_clear && (res_clear_queue == 3'(q))) begin
           residue_valid[q] <= 1'b0;
@@ -309,17 +343,51 @@ module hold_buffer #(
         end
         if (start_wait) begin
           capture_wait[q] <= 1'b1;
-          capture_row[q]  <= s1_row;
         end else if (capture_hit[q] || (res_clear && (res_clear_queue == 3'(q)))) begin
           capture_wait[q] <= 1'b0;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (loaded) begin
-        residue[q] <= residue_in;
+    // Row of a waiting capture
+    assign wait_load = start_wait || !rst_n;
+
+    clock_gate u_wait_gate (
+      .clk     (clk),
+      .en      (wait_load),
+      .test_en (scan_en),
+      .gclk    (wait_gclk)
+    );
+
+    always_ff @(posedge wait_gclk) begin
+      if (!rst_n) begin
+        wait_row <= '0;
+      end else begin
+        wait_row <= s1_row;
       end
+    end
+
+    assign capture_row[q] = wait_row;
+
+    // Residue data, one gate per 64-bit slice
+    assign residue_load = loaded || !rst_n;
+
+    for (genvar i = 0; i < SLICES; i++) begin : g_slice
+      logic        gclk;
+      logic [63:0] data;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (residue_load),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        data <= residue_in[64*i +: 64];
+      end
+
+      assign residue[q][64*i +: 64] = data;
     end
   end
 
@@ -355,6 +423,11 @@ module hold_buffer #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+
+  // Captures rely on the store position of a second half
+  a_store_position : assert property (@(posedge clk) disable iff (!rst_n)
+    store_valid && store_half |-> wr_half[store_queue[QW-1:0]]
+                                  && (wr_row[store_queue[QW-1:0]] == store_row));
 
   // A staged half only ever supplies a tail
   a_stage_tail : assert property (@(posedge clk) disable iff (!rst_n)

@@ -263,6 +263,7 @@ module transmit_path #(
   ) u_hold_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .write_next      (cycle[0]),
     .wq_head_data    (wq_head_data),
     .wq_next_valid   (wq_next_valid),
