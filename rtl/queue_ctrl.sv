@@ -8,6 +8,7 @@ module queue_ctrl #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [5:0]                    cycle,
 
   // Whole frames from the transmit port
@@ -66,6 +67,8 @@ module queue_ctrl #(
   localparam int KIND_NORMAL  = 0;
   localparam int KIND_RESIDUE = 1;
   localparam int QW           = $clog2(NUM_QUEUES);
+  localparam int GROUP        = 8;
+  localparam int GROUPS       = (LEN_STORE + GROUP - 1) / GROUP;
 
   function automatic logic [7:0] next_row(input logic [7:0] row, input logic [2:0] queue);
     logic [7:0] last;
@@ -84,6 +87,8 @@ module queue_ctrl #(
 
   // Only well-formed frames get an entry, each of two segments or more, so a
   // queue holds at most QUEUE_ROWS of them. The head sits in its own register.
+  // An entry has only six bits, so one gate serves a group of eight entries
+  // and the entries inside a group keep their own write select.
   logic [NUM_QUEUES-1:0] len_full;
   logic [NUM_QUEUES-1:0] pop_empty;
 
@@ -139,11 +144,33 @@ module queue_ctrl #(
       end
     end
 
-    for (genvar i = 0; i < LEN_STORE; i++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if (to_store && (write_ptr == LEN_WIDTH'(i))) begin
-          entry[i] <= incoming;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int FIRST = g * GROUP;
+      localparam int LAST  = (FIRST + GROUP < LEN_STORE) ? FIRST + GROUP : LEN_STORE;
+
+      logic group_load;
+      logic gclk;
+
+      assign group_load = (to_store && (int'(write_ptr) >= FIRST) && (int'(write_ptr) < LAST))
+                          || !rst_n;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (group_load),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      for (genvar i = FIRST; i < LAST; i++) begin : g_entry
+        logic [5:0] value;
+
+        always_ff @(posedge gclk) begin
+          if (to_store && (write_ptr == LEN_WIDTH'(i))) begin
+            value <= incoming;
+          end
         end
+
+        assign entry[i] = value;
       end
     end
 
@@ -194,6 +221,7 @@ module queue_ctrl #(
   localparam int JOB_BITS = 17;
 
   logic [JOB_BITS-1:0]  job_entry [JOB_DEPTH];
+  logic [JOB_DEPTH-1:0] job_first_due;
   logic [JOB_WIDTH-1:0] job_write;
   logic [JOB_WIDTH-1:0] job_read;
   logic [JOB_WIDTH:0]   job_stored;
@@ -204,12 +232,15 @@ module queue_ctrl #(
   logic       head_skip_pad;
   logic [1:0] head_kind;
   logic [5:0] head_first;
+  logic       head_due;
 
   always_comb begin
     {head_queue, head_segments, head_skip_pad, head_kind, head_first} = '0;
+    head_due = 1'b0;
     for (int i = 0; i < JOB_DEPTH; i++) begin
       if (job_read == JOB_WIDTH'(i)) begin
         {head_queue, head_segments, head_skip_pad, head_kind, head_first} = job_entry[i];
+        head_due = job_first_due[i];
       end
     end
   end
@@ -230,12 +261,40 @@ module queue_ctrl #(
     end
   end
 
+  // Each entry's first read edge is compared with the edge count one cycle
+  // ahead, so that a job start waits only for the select of one flag. The
+  // read positions are gated on that start.
   for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_job
+    logic                job_write_here;
+    logic                job_load;
+    logic                gclk;
+    logic [JOB_BITS-1:0] value;
+    logic [5:0]          first_next;
+
+    assign job_write_here = commit_fire && (job_write == JOB_WIDTH'(i));
+    assign job_load       = job_write_here || !rst_n;
+    assign first_next     = job_write_here ? commit_first : value[5:0];
+
     always_ff @(posedge clk) begin
-      if (commit_fire && (job_write == JOB_WIDTH'(i))) begin
-        job_entry[i] <= {commit_queue, commit_count, commit_pad, commit_kind, commit_first};
+      if (!rst_n) begin
+        job_first_due[i] <= 1'b0;
+      end else begin
+        job_first_due[i] <= first_next == cycle + 6'd4;
       end
     end
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (job_load),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= {commit_queue, commit_count, commit_pad, commit_kind, commit_first};
+    end
+
+    assign job_entry[i] = value;
   end
 
   // --------------------------------------------------------------------------
@@ -264,7 +323,7 @@ module queue_ctrl #(
   logic       last;
 
   assign issue_slot = !cycle[0];
-  assign job_due    = issue_slot && (job_stored != '0) && (head_first == cycle + 6'd3);
+  assign job_due    = issue_slot && (job_stored != '0) && head_due;
   assign job_take   = job_due && !active;
   assign issue      = job_take || (issue_slot && active);
   assign issue_queue = active ? active_queue : head_queue;
@@ -288,52 +347,87 @@ module queue_ctrl #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active           <= 1'b0;
-      active_queue     <= '0;
-      active_left      <= '0;
-      rd_valid         <= 1'b0;
-      rd_queue         <= '0;
-      rd_row           <= '0;
-      rd_push_h0       <= 1'b0;
-      rd_push_h1       <= 1'b0;
-      rd_keep_h1       <= 1'b0;
-      rd_last          <= 1'b0;
-      rd_res_first     <= 1'b0;
+      rd_valid <= 1'b0;
     end else begin
       rd_valid <= issue;
-      if (issue) begin
-        active           <= !last;
-        active_queue     <= issue_queue;
-        active_left      <= left - (both ? 5'd2 : 5'd1);
-        rd_queue         <= issue_queue;
-        rd_row           <= at_row;
-        rd_push_h0       <= !at_half;
-        rd_push_h1       <= at_half || both;
-        rd_keep_h1       <= !at_half && !both;
-        rd_last          <= last;
-        rd_res_first     <= job_take && (head_kind == 2'(KIND_RESIDUE));
-      end
     end
   end
 
+  // Read fields, loaded by an issue
+  logic issue_load;
+  logic issue_gclk;
+
+  assign issue_load = issue || !rst_n;
+
+  clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (issue_load),
+    .test_en (scan_en),
+    .gclk    (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk) begin
+    if (!rst_n) begin
+      active       <= 1'b0;
+      active_queue <= '0;
+      active_left  <= '0;
+      rd_queue     <= '0;
+      rd_row       <= '0;
+      rd_push_h0   <= 1'b0;
+      rd_push_h1   <= 1'b0;
+      rd_keep_h1   <= 1'b0;
+      rd_last      <= 1'b0;
+      rd_res_first <= 1'b0;
+    end else begin
+      active       <= !last;
+      active_queue <= issue_queue;
+      active_left  <= left - (both ? 5'd2 : 5'd1);
+      rd_queue     <= issue_queue;
+      rd_row       <= at_row;
+      rd_push_h0   <= !at_half;
+      rd_push_h1   <= at_half || both;
+      rd_keep_h1   <= !at_half && !both;
+      rd_last      <= last;
+      rd_res_first <= job_take && (head_kind == 2'(KIND_RESIDUE));
+    end
+  end
+
+  // Read positions
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_pointer
-    always_ff @(posedge clk) begin
+    logic       mine_issue;
+    logic       position_load;
+    logic       gclk;
+    logic [7:0] row;
+    logic       half;
+
+    assign mine_issue    = issue && (issue_queue == 3'(q));
+    assign position_load = lone[q] || mine_issue || !rst_n;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (position_load),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       if (!rst_n) begin
-        read_row[q]  <= 8'(q * QUEUE_ROWS);
-        read_half[q] <= 1'b0;
+        row  <= 8'(q * QUEUE_ROWS);
+        half <= 1'b0;
       end else if (lone[q]) begin
-        read_row[q]  <= next_row(read_row[q], 3'(q));
-        read_half[q] <= 1'b0;
-      end else if (issue && (issue_queue == 3'(q))) begin
-        if (at_half || both) begin
-          read_row[q]  <= next_row(at_row, 3'(q));
-          read_half[q] <= 1'b0;
-        end else begin
-          read_row[q]  <= at_row;
-          read_half[q] <= 1'b1;
-        end
+        row  <= next_row(row, 3'(q));
+        half <= 1'b0;
+      end else if (at_half || both) begin
+        row  <= next_row(at_row, 3'(q));
+        half <= 1'b0;
+      end else begin
+        row  <= at_row;
+        half <= 1'b1;
       end
     end
+
+    assign read_row[q]  = row;
+    assign read_half[q] = half;
   end
 
   // --------------------------------------------------------------------------
@@ -411,6 +505,9 @@ module queue_ctrl #(
 
   a_job_room : assert property (@(posedge clk) disable iff (!rst_n)
     commit_fire |-> job_stored < (JOB_WIDTH+1)'(JOB_DEPTH) || job_take);
+
+  a_job_due : assert property (@(posedge clk) disable iff (!rst_n)
+    job_stored != '0 |-> head_due == (head_first == cycle + 6'd3));
 
   // A job is never due while the previous one still reads
   a_reader_free : assert property (@(posedge clk) disable iff (!rst_n)

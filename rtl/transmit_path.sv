@@ -181,6 +181,7 @@ module transmit_path #(
   ) u_queue_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cycle           (cycle),
     .len_push        (len_push),
     .len_queue       (len_queue),
