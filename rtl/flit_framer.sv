@@ -8,6 +8,7 @@ module flit_framer #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic [5:0]    cycle,
 
   // Segments from segment select
@@ -44,6 +45,7 @@ module flit_framer #(
   localparam int SYNC_NONE  = 63;
   localparam int FIFO_WIDTH = $clog2(FIFO_DEPTH);
   localparam int JOB_WIDTH  = $clog2(JOB_DEPTH);
+  localparam int SLICES     = 8;
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_DATA = 2'd1;
   localparam logic [1:0] KIND_SYNC = 2'd2;
@@ -95,13 +97,32 @@ module flit_framer #(
 
   assign fifo_second = (int'(fifo_write) == FIFO_DEPTH - 1) ? '0 : fifo_write + 1'b1;
 
+  // One gate per 64-bit slice of an entry
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
-    always_ff @(posedge clk) begin
-      if ((push_count != 2'd0) && (fifo_write == FIFO_WIDTH'(i))) begin
-        fifo[i] <= push_first;
-      end else if ((push_count == 2'd2) && (fifo_second == FIFO_WIDTH'(i))) begin
-        fifo[i] <= push_second;
+    logic take_first;
+    logic take_second;
+    logic entry_load;
+
+    assign take_first  = (push_count != 2'd0) && (fifo_write == FIFO_WIDTH'(i));
+    assign take_second = (push_count == 2'd2) && (fifo_second == FIFO_WIDTH'(i));
+    assign entry_load  = take_first || take_second || !rst_n;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic        gclk;
+      logic [63:0] data;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (entry_load),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        data <= take_first ? push_first[64*s +: 64] : push_second[64*s +: 64];
       end
+
+      assign fifo[i][64*s +: 64] = data;
     end
   end
 
@@ -162,11 +183,24 @@ module flit_framer #(
   end
 
   for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_job
-    always_ff @(posedge clk) begin
-      if (commit_fire && (job_write == JOB_WIDTH'(i))) begin
-        job_entry[i] <= {commit_count, commit_start};
-      end
+    logic        job_load;
+    logic        gclk;
+    logic [10:0] value;
+
+    assign job_load = (commit_fire && (job_write == JOB_WIDTH'(i))) || !rst_n;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (job_load),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= {commit_count, commit_start};
     end
+
+    assign job_entry[i] = value;
   end
 
   // --------------------------------------------------------------------------
@@ -196,20 +230,31 @@ module flit_framer #(
   assign last_now = pop && active && (left == 5'd1);
   assign tx_time  = time_now + {64'd1, 16'd0};
 
-  always_ff @(posedge clk) begin
+  // Frame progress, loaded by a pop
+  logic pop_load;
+  logic pop_gclk;
+
+  assign pop_load = pop || !rst_n;
+
+  clock_gate u_pop_gate (
+    .clk     (clk),
+    .en      (pop_load),
+    .test_en (scan_en),
+    .gclk    (pop_gclk)
+  );
+
+  always_ff @(posedge pop_gclk) begin
     if (!rst_n) begin
       active     <= 1'b0;
       left       <= '0;
       empty_last <= '0;
-    end else if (pop) begin
-      if (start_now) begin
-        active     <= 1'b1;
-        left       <= job_count - 5'd1;
-        empty_last <= 6'd0 - head[5:0];
-      end else begin
-        active <= left != 5'd1;
-        left   <= left - 5'd1;
-      end
+    end else if (start_now) begin
+      active     <= 1'b1;
+      left       <= job_count - 5'd1;
+      empty_last <= 6'd0 - head[5:0];
+    end else begin
+      active <= left != 5'd1;
+      left   <= left - 5'd1;
     end
   end
 

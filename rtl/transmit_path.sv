@@ -311,6 +311,7 @@ module transmit_path #(
   ) u_flit_framer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cycle         (cycle),
     .push_count    (push_count),
     .push_first    (push_first),
