@@ -131,23 +131,34 @@ module tx_port #(
   // --------------------------------------------------------------------------
 
   logic [15:0] hdr_length;
-  logic [2:0]  hdr_class;
   logic [2:0]  hdr_queue;
   logic        hdr_length_ok;
   logic [4:0]  hdr_segments;
   logic [5:0]  hdr_empty;
+  logic [2:0]  sw_class;
+  logic [2:0]  sw_queue;
 
   assign hdr_length    = in_data[15:0];
-  assign hdr_class     = in_data[18:16];
   assign hdr_length_ok = (hdr_length >= 16'd80) && (hdr_length <= 16'd1538);
   assign hdr_segments  = hdr_length[10:6] + 5'(hdr_length[5:0] != 6'd0);
   assign hdr_empty     = 6'd0 - hdr_length[5:0];
 
   // The lowest classes share queue 0
+  assign sw_class = sw_tx_data[18:16];
+
   if (CLASS_BASE == 0) begin : g_all_classes
-    assign hdr_queue = hdr_class;
+    assign sw_queue = sw_class;
   end else begin : g_merged_classes
-    assign hdr_queue = (hdr_class < 3'(CLASS_BASE)) ? 3'd0 : hdr_class - 3'(CLASS_BASE);
+    assign sw_queue = (sw_class < 3'(CLASS_BASE)) ? 3'd0 : sw_class - 3'(CLASS_BASE);
+  end
+
+  // The queue is decoded ahead of the input register and loaded with the
+  // input data, because the store decision and every gate enable behind it
+  // start from the queue.
+  always_ff @(posedge clk) begin
+    if (in_load) begin
+      hdr_queue <= sw_queue;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -497,6 +508,7 @@ module tx_port #(
     logic       from_live;
     logic [7:0] from_row;
     logic       load;
+    logic       take_push;
     logic       move;
     logic       slot_load;
     logic       row_gclk;
@@ -514,7 +526,8 @@ module tx_port #(
       assign from_row   = slot_row[i];
     end
 
-    assign load      = push && (push_index == $bits(push_index)'(i));
+    assign take_push = push_index == $bits(push_index)'(i);
+    assign load      = push && take_push;
     assign slot_load = load || move || !rst_n;
 
     // A newer row at the same address hides an older one from the readers
@@ -549,7 +562,10 @@ module tx_port #(
 
     assign slot_row[i] = row;
 
-    // Row data, one gate per 64-bit slice
+    // Row data, one gate per 64-bit slice. The data select leaves out push,
+    // so that its 1024 pins hang on registers only and not on the late store
+    // decision. Without a push, the slot at push_index is empty after the
+    // edge, and what it takes then is never read.
     for (genvar s = 0; s < 2 * SLICES; s++) begin : g_data_slice
       logic        gclk;
       logic [63:0] data;
@@ -563,7 +579,7 @@ module tx_port #(
 
       if (i + 1 < WQ_DEPTH) begin : g_data_shift
         always_ff @(posedge gclk) begin
-          data <= load ? push_data[64*s +: 64] : slot_data[i+1][64*s +: 64];
+          data <= take_push ? push_data[64*s +: 64] : slot_data[i+1][64*s +: 64];
         end
       end else begin : g_data_last
         always_ff @(posedge gclk) begin
@@ -625,6 +641,10 @@ module tx_port #(
 
   a_write_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     push |-> push_index < $bits(push_index)'(WQ_DEPTH));
+
+  // Valid slots sit at the head, as many as slot_count
+  a_write_queue_order : assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, slot_valid} == (WQ_DEPTH+1)'((1 << slot_count) - 1));
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_check
     // Credits never negative
