@@ -8,6 +8,7 @@ module transmit_path #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Switch pipeline
   input  logic          sw_tx_valid,
@@ -104,6 +105,7 @@ module transmit_path #(
   ) u_tx_port (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .write_next          (cycle[0]),
     .sw_tx_valid         (sw_tx_valid),
     .sw_tx_ready         (sw_tx_ready),
@@ -179,6 +181,7 @@ module transmit_path #(
   ) u_queue_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cycle           (cycle),
     .len_push        (len_push),
     .len_queue       (len_queue),
@@ -261,6 +264,7 @@ module transmit_path #(
   ) u_hold_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .write_next      (cycle[0]),
     .wq_head_data    (wq_head_data),
     .wq_next_valid   (wq_next_valid),
@@ -307,6 +311,7 @@ module transmit_path #(
   ) u_flit_framer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cycle         (cycle),
     .push_count    (push_count),
     .push_first    (push_first),
