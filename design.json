@@ -82,7 +82,8 @@
       "+test=reset_reg",
       "+test=reset_tod",
       "+test=time",
-      "+test=sync"
+      "+test=sync",
+      "+test=step_gate"
     ]
   },
   "spec": "doc/interface.rst",

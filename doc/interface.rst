@@ -330,6 +330,12 @@ time while it is set, all its gates close and the schedule restarts at the
 first cycle start at or after T + 256 ns, where T is the time at the edge that
 set the bit or changed the time. The gates stay closed until that start.
 
+A load or a step closes the gates at the edge that changes the time. Every
+stage of the transmit look-ahead (section 6.2) is cleared with them, so no
+frame is selected afterwards on a gate state from before the change. A frame
+selected before that edge still starts, at most 12 cycles after it (sections
+6.2 and 6.4), and a frame that has started is sent to its end.
+
 A swap request (writing 1 to ``TX_SWAP`` or ``RX_SWAP``) makes the admin list
 and its ``ADMIN_CYCLE`` and ``ADMIN_LENGTH`` operational.
 

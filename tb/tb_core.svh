@@ -216,6 +216,7 @@ task automatic core_reset_seen();
   sync_base = 0;
   sync_every = SYNC_INTERVAL;
   sync_on = 1;
+  sync_learn = 0;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -230,6 +231,15 @@ bit     sync_on    = 1;
 function automatic bit sync_slot(input longint k);
   return sync_on && k > sync_base && ((k - sync_base) % sync_every) == 0;
 endfunction
+
+// After a change of SYNC_EN or SYNC_INTERVAL whose edge the bench cannot know,
+// the next sync flit sets the slot grid again.
+bit     sync_learn = 0;
+
+// Edges of the data flits that open and close frames, kept while tx_log_on
+bit     tx_log_on = 0;
+longint tx_sop_log[$];
+longint tx_eop_log[$];
 
 task automatic monitor_tx();
   longint k;
@@ -265,9 +275,19 @@ task automatic monitor_tx();
     2'd2: check_sync_flit(k);
     default: fail($sformatf("flit kind 3 sent at k=%0d", k));
   endcase
-  if ((phy_tx_kind == 2'd2) != sync_slot(k)) begin
+  if (sync_learn) begin
+    if (phy_tx_kind == 2'd2) begin
+      sync_learn = 0;
+      sync_on    = 1;
+      sync_base  = k;
+    end
+  end else if ((phy_tx_kind == 2'd2) != sync_slot(k)) begin
     fail($sformatf("sync flit expected %0d, seen kind %0d at k=%0d", sync_slot(k),
                    phy_tx_kind, k));
+  end
+  if (tx_log_on && phy_tx_kind == 2'd1) begin
+    if (phy_tx_sop) tx_sop_log.push_back(k);
+    if (phy_tx_eop) tx_eop_log.push_back(k);
   end
   if (phy_tx_kind == 2'd2) begin
     tx_syncs_seen++;

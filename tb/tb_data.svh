@@ -10,8 +10,23 @@ localparam logic [15:0] A_ID               = 16'h0000;
 localparam logic [15:0] A_RESET_STATUS     = 16'h0004;
 localparam logic [15:0] A_CTRL             = 16'h0100;
 localparam logic [15:0] A_STATUS           = 16'h0104;
+localparam logic [15:0] A_SYNC_INTERVAL    = 16'h0108;
+localparam logic [15:0] A_TX_ADMIN_BASE_LO = 16'h0110;
+localparam logic [15:0] A_TX_ADMIN_BASE_HI = 16'h0114;
+localparam logic [15:0] A_TX_ADMIN_CYCLE   = 16'h0118;
+localparam logic [15:0] A_TX_ADMIN_LENGTH  = 16'h011C;
+localparam logic [15:0] A_TX_SWAP_TIME_LO  = 16'h0120;
+localparam logic [15:0] A_TX_SWAP_TIME_HI  = 16'h0124;
+localparam logic [15:0] A_TX_SWAP          = 16'h0128;
+localparam logic [15:0] A_TX_OPER_BASE_LO  = 16'h0130;
+localparam logic [15:0] A_TX_OPER_BASE_HI  = 16'h0134;
+localparam logic [15:0] A_TX_OPER_CYCLE    = 16'h0138;
+localparam logic [15:0] A_TX_OPER_LENGTH   = 16'h013C;
 localparam logic [15:0] A_RATE_TRIM        = 16'h018C;
+localparam logic [15:0] A_SERVO_GAINS      = 16'h0190;
 localparam logic [15:0] A_STEP_THRESHOLD   = 16'h0194;
+localparam logic [15:0] A_OFFSET           = 16'h0198;
+localparam logic [15:0] A_PATH_DELAY       = 16'h019C;
 localparam logic [15:0] A_TX_FRAMES        = 16'h01C0;
 localparam logic [15:0] A_TX_DROPS         = 16'h01C4;
 localparam logic [15:0] A_TX_LENGTH_ERRORS = 16'h01C8;
@@ -19,11 +34,23 @@ localparam logic [15:0] A_RX_FRAMES        = 16'h01D0;
 localparam logic [15:0] A_RX_DISCARDS      = 16'h01D4;
 localparam logic [15:0] A_RX_ERRORS        = 16'h01D8;
 localparam logic [15:0] A_SYNC_TX          = 16'h01DC;
+localparam logic [15:0] A_SYNC_RX          = 16'h01E0;
 localparam logic [15:0] A_TIME_STEPS       = 16'h01E4;
+localparam logic [15:0] A_TX_LIST          = 16'h1000;
+localparam logic [15:0] A_RX_LIST          = 16'h2000;
 localparam logic [15:0] A_TABLE            = 16'h3000;
+
+// Stream schedule registers sit this far above the egress ones
+localparam logic [15:0] RX_SCHEDULE_SHIFT  = 16'h0030;
 
 localparam logic [31:0] ID_VALUE   = 32'h48545342;
 localparam logic [31:0] CTRL_RESET = 32'h00000010;
+
+localparam logic [31:0] CTRL_TX_SCHED_EN = 32'h00000001;
+localparam logic [31:0] CTRL_RX_SCHED_EN = 32'h00000002;
+localparam logic [31:0] CTRL_SERVO_EN    = 32'h00000004;
+localparam logic [31:0] CTRL_ROLE_SLAVE  = 32'h00000008;
+localparam logic [31:0] CTRL_SYNC_EN     = 32'h00000010;
 
 // ----------------------------------------------------------------------------
 // Script operations

@@ -35,6 +35,7 @@ initial begin
     "reset_core": test_reset_core();
     "reset_reg":  test_reset_reg();
     "reset_tod":  test_reset_tod();
+    "step_gate":  test_step_gate();
     default: begin
       if (scripted(test)) begin
         run_script();
@@ -67,6 +68,7 @@ function automatic longint run_cycles(input string name);
     "reset_core": return 16000;
     "reset_reg":  return 10000;
     "reset_tod":  return 10000;
+    "step_gate":  return 40000;
     default:      return 40000;
   endcase
 endfunction
@@ -506,6 +508,152 @@ task automatic test_reset_tod();
   reg_read_check(A_TIME_STEPS, 32'h1);
   reg_read_check(A_STATUS, 32'h10, 32'h10);
   wait_drained(4000);
+endtask
+
+// ----------------------------------------------------------------------------
+// step_gate
+// ----------------------------------------------------------------------------
+
+localparam longint GATE_CYCLE_NS = 8192;
+localparam longint GATE_OPEN_NS  = 1000;
+localparam longint JUMP_NS       = 3000;
+
+// Time in ns at edge k, from the last load or step on
+longint map_k  = 0;
+longint map_ns = 0;
+
+function automatic longint time_at(input longint k);
+  return map_ns + (k - map_k);
+endfunction
+
+function automatic longint cycle_offset(input longint k);
+  return time_at(k) % GATE_CYCLE_NS;
+endfunction
+
+// Every egress gate open for the first GATE_OPEN_NS of each cycle
+task automatic open_window_schedule();
+  reg_write_ok(A_TX_LIST, 32'((GATE_OPEN_NS << 8) | 255));
+  reg_write_ok(A_TX_LIST + 16'd4, 32'((GATE_CYCLE_NS - GATE_OPEN_NS) << 8));
+  reg_write_ok(A_TX_ADMIN_CYCLE, 32'(GATE_CYCLE_NS));
+  reg_write_ok(A_TX_ADMIN_LENGTH, 32'd2);
+  reg_write_ok(A_TX_SWAP, 32'd1);
+  reg_read_check(A_TX_OPER_LENGTH, 32'd2);
+  reg_write_ok(A_CTRL, CTRL_RESET | CTRL_TX_SCHED_EN | CTRL_SERVO_EN);
+  reg_run({R_POLL, A_STATUS, 32'h4, 32'h4, 40'd400});
+endtask
+
+// A time-of-day pulse at about 500 ns into a cycle moves the time JUMP_NS on,
+// into the closed part. The snapshot is planned for the edge the pulse aims
+// at, and the edge that detected it follows from the next sync flit.
+task automatic jump_into_closed(input string what, output longint detect_k,
+                                output longint restart_k);
+  longint      now_ns;
+  longint      planned_ns;
+  longint      restart_ns;
+  logic [79:0] offered;
+  while (!(core_up && cycle_offset(k_now) >= 100 && cycle_offset(k_now) < 300)) begin
+    @(negedge clk_core);
+  end
+  now_ns = time_at(k_now);
+  planned_ns = now_ns - (now_ns % GATE_CYCLE_NS) + 500;
+  offered = {64'(planned_ns + JUMP_NS - 3), 16'h0};
+  tod_offer(offered);
+  while (time_at(k_now) < planned_ns - 12) @(negedge clk_core);
+  anchor = -1;
+  anchor_base = offered + (80'd3 << 16);
+  anchor_wanted = 1;
+  anchor_near = 0;
+  time_linear = 0;
+  tod_pulse();
+  while (!(anchor >= 0 || k_now > anchor_high + 3000)) @(negedge clk_core);
+  detect_k = anchor;
+  restart_k = -1;
+  if (anchor < 0) begin
+    fail($sformatf("%s: no sync flit showed the new time", what));
+    return;
+  end
+  map_k = anchor;
+  map_ns = longint'(anchor_base >> 16);
+
+  // The servo applies the jump within 16 edges of D, and the restart start
+  // counts from that edge. Both ends of that range give the same start here.
+  restart_ns = (map_ns + 256 + GATE_CYCLE_NS - 1) / GATE_CYCLE_NS * GATE_CYCLE_NS;
+  if ((map_ns + 16 + 256 + GATE_CYCLE_NS - 1) / GATE_CYCLE_NS * GATE_CYCLE_NS != restart_ns) begin
+    fail($sformatf("%s: the restart start is not certain", what));
+  end
+  restart_k = map_k + (restart_ns - map_ns);
+  $display("NOTE %s: pulse detected at k=%0d, %0d ns into its cycle, restart at k=%0d", what,
+           detect_k, (planned_ns + (detect_k - anchor_low)) % GATE_CYCLE_NS, restart_k);
+endtask
+
+// Frames decided before the jump may still start up to 8 + 4 edges after the
+// servo applied it, which is at most 16 edges after D. Later starts must wait
+// for the restart and its transmit latency.
+task automatic check_jump(input string what, input longint detect_k, input longint restart_k);
+  longint last_sop;
+  longint end_k;
+  bit     resumed;
+  if (detect_k < 0 || restart_k < 0) return;
+  last_sop = -1;
+  foreach (tx_sop_log[i]) begin
+    if (tx_sop_log[i] <= detect_k) last_sop = tx_sop_log[i];
+  end
+  end_k = -1;
+  foreach (tx_eop_log[i]) begin
+    if (end_k < 0 && tx_eop_log[i] >= last_sop) end_k = tx_eop_log[i];
+  end
+  if (last_sop < 0 || end_k <= detect_k) begin
+    fail($sformatf("%s: no frame in flight at the pulse (last start k=%0d, its end k=%0d, D=%0d)",
+                   what, last_sop, end_k, detect_k));
+  end
+  resumed = 0;
+  foreach (tx_sop_log[i]) begin
+    if (tx_sop_log[i] >= detect_k + 28 && tx_sop_log[i] < restart_k + 8) begin
+      fail($sformatf("%s: frame started at k=%0d, %0d edges after D=%0d, before the restart at k=%0d",
+                     what, tx_sop_log[i], tx_sop_log[i] - detect_k, detect_k, restart_k));
+    end
+    if (tx_sop_log[i] >= restart_k + 8 && tx_sop_log[i] <= restart_k + 208) begin
+      resumed = 1;
+    end
+    if (tx_sop_log[i] >= restart_k && tx_sop_log[i] < restart_k + GATE_CYCLE_NS
+        && (tx_sop_log[i] - restart_k < 8 || tx_sop_log[i] - restart_k > GATE_OPEN_NS - 25)) begin
+      fail($sformatf("%s: frame started at k=%0d, %0d ns into the cycle after the restart", what,
+                     tx_sop_log[i], tx_sop_log[i] - restart_k));
+    end
+  end
+  if (!resumed) begin
+    fail($sformatf("%s: no frame started in the first 200 ns after the restart", what));
+  end
+endtask
+
+task automatic test_step_gate();
+  longint detect_k[2];
+  longint restart_k[2];
+  tod_engine_on = 0;
+  open_window_schedule();
+  tx_log_on = 1;
+  gen_class_mode = 8;
+  gen_length_low = 80;
+  gen_length_high = 1538;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+
+  // Load, with TIME_VALID still 0
+  jump_into_closed("load", detect_k[0], restart_k[0]);
+  wait_k(restart_k[0] + 300);
+  check_jump("load", detect_k[0], restart_k[0]);
+  reg_read_check(A_TIME_STEPS, 32'd1);
+  reg_read_check(A_STATUS, 32'h14, 32'h14);
+
+  // Step, an error of 3,000 ns against a threshold of 1,000
+  jump_into_closed("step", detect_k[1], restart_k[1]);
+  wait_k(restart_k[1] + 300);
+  check_jump("step", detect_k[1], restart_k[1]);
+  reg_read_check(A_TIME_STEPS, 32'd2);
+  stop_traffic();
+  wait_drained(20000);
 endtask
 
 // ----------------------------------------------------------------------------
