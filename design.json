@@ -78,12 +78,11 @@
       "+test=filter",
       "+test=tx_errors",
       "+test=rx_errors",
-      "+test=reset_core",
+      "+test=reset_core,step_gate",
       "+test=reset_reg",
       "+test=reset_tod",
       "+test=time",
-      "+test=sync",
-      "+test=step_gate"
+      "+test=sync"
     ]
   },
   "spec": "doc/interface.rst",

@@ -627,6 +627,10 @@ Reset           Outcome
 An access on any port in the first cycle after its reset ends is handled
 normally.
 
+A domain leaves reset at the second edge of its own clock after its reset
+input rises. ``RESET_STATUS`` shows a domain in reset from the assertion of
+its reset and never shows it out of reset before that edge.
+
 10 Concurrent requests
 ======================
 

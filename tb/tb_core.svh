@@ -217,6 +217,7 @@ task automatic core_reset_seen();
   sync_every = SYNC_INTERVAL;
   sync_on = 1;
   sync_learn = 0;
+  sync_ignore = 0;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -233,13 +234,18 @@ function automatic bit sync_slot(input longint k);
 endfunction
 
 // After a change of SYNC_EN or SYNC_INTERVAL whose edge the bench cannot know,
-// the next sync flit sets the slot grid again.
-bit     sync_learn = 0;
+// the next sync flit sets the slot grid again. While sync_ignore is set the
+// grid is not followed at all.
+bit     sync_learn  = 0;
+bit     sync_ignore = 0;
 
-// Edges of the data flits that open and close frames, kept while tx_log_on
+// Edges of the data flits that open and close frames, and of sync flits, kept
+// while tx_log_on
 bit     tx_log_on = 0;
 longint tx_sop_log[$];
+int     tx_sop_frame[$];
 longint tx_eop_log[$];
+bit     tx_sync_log[longint];
 
 task automatic monitor_tx();
   longint k;
@@ -275,7 +281,8 @@ task automatic monitor_tx();
     2'd2: check_sync_flit(k);
     default: fail($sformatf("flit kind 3 sent at k=%0d", k));
   endcase
-  if (sync_learn) begin
+  if (sync_ignore) begin
+  end else if (sync_learn) begin
     if (phy_tx_kind == 2'd2) begin
       sync_learn = 0;
       sync_on    = 1;
@@ -285,9 +292,8 @@ task automatic monitor_tx();
     fail($sformatf("sync flit expected %0d, seen kind %0d at k=%0d", sync_slot(k),
                    phy_tx_kind, k));
   end
-  if (tx_log_on && phy_tx_kind == 2'd1) begin
-    if (phy_tx_sop) tx_sop_log.push_back(k);
-    if (phy_tx_eop) tx_eop_log.push_back(k);
+  if (tx_log_on && phy_tx_kind == 2'd2) begin
+    tx_sync_log[k] = 1;
   end
   if (phy_tx_kind == 2'd2) begin
     tx_syncs_seen++;
@@ -342,6 +348,10 @@ task automatic check_data_flit(input longint k);
     expect_q[q].delete(found);
     tx_in_frame = 1;
     tx_index = 0;
+    if (tx_log_on) begin
+      tx_sop_log.push_back(k);
+      tx_sop_frame.push_back(tx_frame);
+    end
     if (frames[tx_frame].latency) begin
       measure_tx_latency(int'(k - frames[tx_frame].whole_k), frames[tx_frame].tag);
     end
@@ -364,6 +374,7 @@ task automatic check_data_flit(input longint k);
   if (tx_index == f.segments) begin
     tx_in_frame = 0;
     tx_frames_seen++;
+    if (tx_log_on) tx_eop_log.push_back(k);
   end
 endtask
 
@@ -890,6 +901,9 @@ task automatic new_generated_frame();
   end else if (gen_class_mode == 9) begin
     traffic_class = gen_next_class;
     gen_next_class = (gen_next_class + 1) % 8;
+  end else if (gen_class_mode == 10) begin
+    traffic_class = (gen_next_class % 2 == 0) ? 0 : 7 - (gen_next_class / 2) % 3;
+    gen_next_class = (gen_next_class + 1) % 6;
   end else begin
     traffic_class = int'(random32() % 8);
   end

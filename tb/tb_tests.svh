@@ -17,7 +17,9 @@ initial begin
   if (scripted(test)) begin
     load_scripts(test);
   end
-  watchdog_ns = longint'(run_cycles(test) * period_ns) + 20000;
+  split_names(test, names);
+  watchdog_ns = 20000;
+  foreach (names[i]) watchdog_ns += longint'(run_cycles(names[i]) * period_ns);
 
   // Resets released apart, each off the others' edges
   #(20.3);
@@ -30,20 +32,22 @@ initial begin
   release_cycle = cycle;
 
   prelude();
-  case (test)
-    "workload":   test_workload();
-    "reset_core": test_reset_core();
-    "reset_reg":  test_reset_reg();
-    "reset_tod":  test_reset_tod();
-    "step_gate":  test_step_gate();
-    default: begin
-      if (scripted(test)) begin
-        run_script();
-      end else begin
-        fail($sformatf("no test named %s", test));
+  foreach (names[i]) begin
+    case (names[i])
+      "workload":   test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg":  test_reset_reg();
+      "reset_tod":  test_reset_tod();
+      "step_gate":  test_step_gate();
+      default: begin
+        if (scripted(names[i]) && names.size() == 1) begin
+          run_script();
+        end else begin
+          fail($sformatf("no test named %s", names[i]));
+        end
       end
-    end
-  endcase
+    endcase
+  end
   finish_run();
 end
 
@@ -55,6 +59,22 @@ initial begin
 end
 
 longint release_cycle = 0;
+
+// A run may name several directed tests, separated by commas, which follow
+// each other after one prelude.
+string names[$];
+
+function automatic void split_names(input string list, ref string parts[$]);
+  int from;
+  parts.delete();
+  from = 0;
+  for (int i = 0; i <= list.len(); i++) begin
+    if (i == list.len() || list[i] == ",") begin
+      parts.push_back(list.substr(from, i - 1));
+      from = i + 1;
+    end
+  end
+endfunction
 
 function automatic bit scripted(input string name);
   return name inside {"odd_frames", "schedule", "swap", "filter", "tx_errors", "rx_errors",
@@ -249,6 +269,7 @@ task automatic test_workload();
   tx_rate_name = "tx_gbps";
   rx_rate_start = window_start;
   rx_rate_end = window_start + 8192;
+  tx_log_on = 1;
   start_traffic();
   wait_k(rx_rate_end + 10);
   stop_traffic();
@@ -256,6 +277,24 @@ task automatic test_workload();
   for (int c = 0; c < 8; c++) begin
     isolated_frame(c, lengths[c]);
   end
+
+  // Three-segment frames of the lowest queue in turn with frames of the top
+  // three, so that each lowest-queue frame waits for the next one's first
+  // segment while the other queues start frames from their residues
+  window_start = k_now + 600;
+  tx_rate_start = window_start;
+  tx_rate_end = window_start + 2048;
+  tx_rate_count = 0;
+  tx_rate_name = "alternating_tx_gbps";
+  gen_class_mode = 10;
+  gen_next_class = 0;
+  gen_length_low = 150;
+  gen_length_high = 150;
+  gen_remaining = 1000;
+  gen_active = 1;
+  while (gen_remaining != 0) @(negedge clk_core);
+  wait_drained(4000);
+  check_uncontended();
   check_counter(A_SYNC_TX, tx_syncs_seen, 1);
   check_counter(A_TX_FRAMES, tx_frames_seen, 0);
   check_counter(A_RX_FRAMES, rx_frames_sent, 0);
@@ -277,6 +316,137 @@ task automatic check_counter(input logic [15:0] address, input int expected, inp
   reg_read(address, value);
   if (reg_last_err || int'(value) < expected || int'(value) > expected + slack) begin
     fail($sformatf("counter %h reads %0d, expected %0d", address, value, expected));
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// Register state for the reset runs
+// ----------------------------------------------------------------------------
+
+// Values that differ from every reset value. The first set of schedule
+// parameters is swapped in while the schedules are disabled, the second waits
+// in the admin registers behind a swap that is due far in the future.
+localparam logic [31:0] SET_TX_OPER_BASE   = 32'h00000100;
+localparam logic [31:0] SET_TX_OPER_CYCLE  = 32'd1024;
+localparam logic [31:0] SET_RX_OPER_BASE   = 32'h00000200;
+localparam logic [31:0] SET_RX_OPER_CYCLE  = 32'd4096;
+localparam logic [31:0] SET_SYNC_INTERVAL  = 32'd512;
+localparam logic [31:0] SET_RATE_TRIM      = 32'h00010000;
+localparam logic [31:0] SET_SERVO_GAINS    = 32'h00000A03;
+localparam logic [31:0] SET_STEP_THRESHOLD = 32'd2000;
+
+// Admin registers of one schedule: base low and high, cycle, length, swap
+// time low and high
+logic [31:0] set_tx_admin[6] = '{32'h12345600, 32'h00000007, 32'd2048, 32'd3,
+                                 32'h9ABCDE00, 32'h00000001};
+logic [31:0] set_rx_admin[6] = '{32'h76543200, 32'h00000005, 32'd3000, 32'd2,
+                                 32'h13579B00, 32'h00000002};
+
+logic [31:0] set_ctrl   = '0;
+logic [31:0] set_status = '0;
+
+// Every egress and stream gate open, then both schedules running
+task automatic write_registers(input logic [31:0] ctrl_value);
+  reg_write_ok(A_TX_LIST, 32'((1000 << 8) | 255));
+  reg_write_ok(A_RX_LIST, 32'hFFFFFFFF);
+  reg_write_ok(A_RX_LIST + 16'd4, 32'd1000);
+  reg_write_ok(A_TX_ADMIN_BASE_LO, SET_TX_OPER_BASE);
+  reg_write_ok(A_TX_ADMIN_CYCLE, SET_TX_OPER_CYCLE);
+  reg_write_ok(A_TX_ADMIN_LENGTH, 32'd1);
+  reg_write_ok(A_TX_SWAP, 32'd1);
+  reg_write_ok(A_TX_ADMIN_BASE_LO + RX_SCHEDULE_SHIFT, SET_RX_OPER_BASE);
+  reg_write_ok(A_TX_ADMIN_CYCLE + RX_SCHEDULE_SHIFT, SET_RX_OPER_CYCLE);
+  reg_write_ok(A_TX_ADMIN_LENGTH + RX_SCHEDULE_SHIFT, 32'd1);
+  reg_write_ok(A_TX_SWAP + RX_SCHEDULE_SHIFT, 32'd1);
+  for (int i = 0; i < 6; i++) begin
+    reg_write_ok(A_TX_ADMIN_BASE_LO + 16'(4 * i), set_tx_admin[i]);
+    reg_write_ok(A_TX_ADMIN_BASE_LO + RX_SCHEDULE_SHIFT + 16'(4 * i), set_rx_admin[i]);
+  end
+
+  // The sync grid and the time are not followed from here until a reset or
+  // a restore.
+  sync_ignore = 1;
+  time_linear = 0;
+  set_ctrl = ctrl_value;
+  reg_write_ok(A_CTRL, ctrl_value);
+  reg_write_ok(A_SYNC_INTERVAL, SET_SYNC_INTERVAL);
+  reg_write_ok(A_RATE_TRIM, SET_RATE_TRIM);
+  reg_write_ok(A_SERVO_GAINS, SET_SERVO_GAINS);
+  reg_write_ok(A_STEP_THRESHOLD, SET_STEP_THRESHOLD);
+  reg_run({R_POLL, A_STATUS, 32'hC, 32'hC, 40'd400});
+  reg_write_ok(A_TX_SWAP, 32'd1);
+  reg_write_ok(A_TX_SWAP + RX_SCHEDULE_SHIFT, 32'd1);
+  set_status = {20'b0, 4'(nq), 8'h0F};
+endtask
+
+// Every register of the map, at its reset value or at the value written
+// above. `skip` names one register whose value the caller checks itself.
+task automatic check_registers(input bit at_reset, input logic [15:0] skip = 16'hFFFF);
+  logic [31:0] expected[logic [15:0]];
+  expected[A_CTRL]           = at_reset ? CTRL_RESET : set_ctrl;
+  expected[A_STATUS]         = at_reset ? {20'b0, 4'(nq), 8'h00} : set_status;
+  expected[A_SYNC_INTERVAL]  = at_reset ? 32'd1024 : SET_SYNC_INTERVAL;
+  for (int i = 0; i < 6; i++) begin
+    expected[A_TX_ADMIN_BASE_LO + 16'(4 * i)] = at_reset ? 32'd0 : set_tx_admin[i];
+    expected[A_TX_ADMIN_BASE_LO + RX_SCHEDULE_SHIFT + 16'(4 * i)] =
+      at_reset ? 32'd0 : set_rx_admin[i];
+  end
+  expected[A_TX_SWAP]                            = 32'd0;
+  expected[A_TX_SWAP + RX_SCHEDULE_SHIFT]        = 32'd0;
+  expected[A_TX_OPER_BASE_LO]                    = at_reset ? 32'd0 : SET_TX_OPER_BASE;
+  expected[A_TX_OPER_BASE_HI]                    = 32'd0;
+  expected[A_TX_OPER_CYCLE]                      = at_reset ? 32'd0 : SET_TX_OPER_CYCLE;
+  expected[A_TX_OPER_LENGTH]                     = at_reset ? 32'd0 : 32'd1;
+  expected[A_TX_OPER_BASE_LO + RX_SCHEDULE_SHIFT] = at_reset ? 32'd0 : SET_RX_OPER_BASE;
+  expected[A_TX_OPER_BASE_HI + RX_SCHEDULE_SHIFT] = 32'd0;
+  expected[A_TX_OPER_CYCLE + RX_SCHEDULE_SHIFT]  = at_reset ? 32'd0 : SET_RX_OPER_CYCLE;
+  expected[A_TX_OPER_LENGTH + RX_SCHEDULE_SHIFT] = at_reset ? 32'd0 : 32'd1;
+  expected[A_RATE_TRIM]      = at_reset ? 32'd0 : SET_RATE_TRIM;
+  expected[A_SERVO_GAINS]    = at_reset ? 32'h00000804 : SET_SERVO_GAINS;
+  expected[A_STEP_THRESHOLD] = at_reset ? 32'd1000 : SET_STEP_THRESHOLD;
+  expected[A_OFFSET]         = 32'd0;
+  expected[A_PATH_DELAY]     = 32'd0;
+  foreach (expected[address]) begin
+    if (address != skip) begin
+      reg_read_check(address, expected[address]);
+    end
+  end
+endtask
+
+// Schedules disabled, which carries out the pending swaps, and the sync grid
+// and the time followed again. The first sync flit after the restore sets
+// the grid.
+task automatic restore_registers(input logic [31:0] ctrl_value);
+  reg_write_ok(A_CTRL, ctrl_value & ~CTRL_SYNC_EN);
+  reg_write_ok(A_RATE_TRIM, 32'd0);
+  reg_write_ok(A_SYNC_INTERVAL, 32'd1024);
+  reg_write_ok(A_SERVO_GAINS, 32'h00000804);
+  reg_read_check(A_STATUS, {20'b0, 4'(nq), 8'h00}, 32'h0000000F);
+  wait_cycles(100);
+  sync_every = 1024;
+  sync_learn = 1;
+  sync_ignore = 0;
+  reg_write_ok(A_CTRL, ctrl_value);
+endtask
+
+// A time-of-day load with no check of the time it gives
+task automatic load_time_once();
+  reg_write_ok(A_CTRL, CTRL_RESET | CTRL_SERVO_EN);
+  time_linear = 0;
+  tod_offer({64'd4000000, 16'h0});
+  tod_pulse();
+  wait_cycles(100);
+  reg_read_check(A_TIME_STEPS, 32'd1);
+  reg_read_check(A_STATUS, 32'h10, 32'h10);
+endtask
+
+// A counter that must have moved before a reset
+task automatic check_counter_moved(input logic [15:0] address);
+  logic [31:0] value;
+  reg_read(address, value);
+  if (reg_last_err || value == 0) begin
+    fail($sformatf("counter %h reads %0d before the reset, expected it to have counted",
+                   address, value));
   end
 endtask
 
@@ -316,14 +486,24 @@ endtask
 task automatic test_reset_core();
   int frames_before;
   int accesses;
+  int syncs_at_release;
   ready_latency = r_edge - release_cycle;
+  tod_engine_on = 0;
   open_stream_table();
-  reg_write_ok(A_STEP_THRESHOLD, 32'd2000);
+  load_time_once();
+  write_registers(CTRL_TX_SCHED_EN | CTRL_RX_SCHED_EN | CTRL_SERVO_EN | CTRL_ROLE_SLAVE);
+  set_status[4] = 1'b1;
   start_traffic();
   wait_k(k_now + 1500);
   if (tx_frames_seen == 0 || rx_segments_seen == 0) begin
     fail("no traffic before the core reset");
   end
+  check_registers(0);
+  reg_read_check(A_TIME_STEPS, 32'd1);
+  check_counter_moved(A_TX_FRAMES);
+  check_counter_moved(A_RX_FRAMES);
+  check_counter_moved(A_SYNC_TX);
+  check_counter_moved(A_SYNC_RX);
 
   // Core reset alone, in mid-traffic, entered during a core access
   frames_before = tx_frames_seen;
@@ -340,25 +520,38 @@ task automatic test_reset_core();
   reg_run(reg_op(R_FAST_WRITE_ERR, A_STEP_THRESHOLD, 32'd5, '0));
   reg_read_check(A_RESET_STATUS, 32'h1, 32'h3);
   reg_read_check(A_ID, ID_VALUE);
+
+  // The switch sends nothing after the reset until the registers are read
+  gen_remaining = 0;
+  gen_active = 0;
   rx_drive_in_reset = 1;
   wait_cycles(200);
   rx_drive_in_reset = 0;
+  rx_gen_active = 0;
 
   // First cycles after the reset
   release_core_reset();
   while (!core_up) @(negedge clk_core);
   tx_mute = 1'b0;
   rx_mute = 1'b0;
+  syncs_at_release = tx_syncs_seen;
   if (r_edge != predicted_r) begin
     $display("NOTE R after the core reset at edge %0d, predicted %0d", r_edge, predicted_r);
   end
   reg_read_check(A_CTRL, CTRL_RESET);
-  reg_read_check(A_STEP_THRESHOLD, 32'd1000);
   reg_read_check(A_RESET_STATUS, 32'h0, 32'h3);
-  reg_read_check(A_STATUS, {20'b0, 4'(nq), 8'h00}, 32'h00000F1F);
-  reg_read_check(A_RATE_TRIM, 32'h0);
-  reg_read_check(A_TIME_STEPS, 32'h0);
+  check_registers(1);
+  foreach (counter_addresses[i]) begin
+    if (counter_addresses[i] == A_SYNC_TX) begin
+      check_counter(A_SYNC_TX, tx_syncs_seen - syncs_at_release, 1);
+    end else begin
+      check_counter(counter_addresses[i], 0, 0);
+    end
+  end
   reg_read_check(A_TABLE + 16'd8, {2'b0, 1'b1, 5'd1, 12'd80, 12'd1538});
+
+  // Traffic again, on the reset values
+  start_traffic();
   start = k_now;
   while (!(credits_again() || k_now > start + 8 * 64 * 2 + 200)) @(negedge clk_core);
   if (!credits_again()) begin
@@ -370,6 +563,10 @@ task automatic test_reset_core();
   wait_drained(4000);
 endtask
 
+logic [15:0] counter_addresses[9] = '{A_TX_FRAMES, A_TX_DROPS, A_TX_LENGTH_ERRORS, A_RX_FRAMES,
+                                      A_RX_DISCARDS, A_RX_ERRORS, A_SYNC_TX, A_SYNC_RX,
+                                      A_TIME_STEPS};
+
 // ----------------------------------------------------------------------------
 // reset_reg
 // ----------------------------------------------------------------------------
@@ -377,8 +574,10 @@ endtask
 task automatic test_reset_reg();
   logic [31:0] value;
   open_stream_table();
-  reg_write_ok(A_CTRL, CTRL_RESET | 32'h4);
+  write_registers(CTRL_TX_SCHED_EN | CTRL_RX_SCHED_EN | CTRL_SERVO_EN | CTRL_ROLE_SLAVE);
   start_traffic();
+  // The rate trim moves the time away from the edge count
+  peer_track = 0;
   wait_k(k_now + 1000);
 
   // A write abandoned by the reset
@@ -399,15 +598,20 @@ task automatic test_reset_reg();
   #(2.2);
   rst_reg_n = 1'b1;
 
-  // Access in the first clk_reg cycle after the reset
+  // Access in the first clk_reg cycle after the reset, then every clk_core
+  // register still at the value written before it
   reg_engine_on = 1;
   reg_read_check(A_ID, ID_VALUE);
-  reg_read_check(A_CTRL, CTRL_RESET | 32'h4);
+  reg_read_check(A_CTRL, set_ctrl);
   reg_read(A_STEP_THRESHOLD, value);
-  if (value != 32'd1000 && value != 32'd777) begin
+  if (value != SET_STEP_THRESHOLD && value != 32'd777) begin
     fail($sformatf("STEP_THRESHOLD reads %0d after an abandoned write", value));
   end
   reg_read_check(A_RESET_STATUS, 32'h0, 32'h3);
+  check_registers(0, A_STEP_THRESHOLD);
+  check_counter(A_TX_FRAMES, tx_frames_seen, 20);
+  check_counter_moved(A_RX_FRAMES);
+  restore_registers(CTRL_RESET);
   wait_k(k_now + 1000);
   stop_traffic();
   wait_drained(4000);
@@ -445,12 +649,52 @@ task automatic tod_pulse();
   @(negedge clk_tod);
 endtask
 
+// The release falls 0.3 ns before a clk_reg edge and more than 4.2 ns before
+// the next clk_tod edge, so the time-of-day domain leaves reset at the second
+// clk_tod edge, after the second clk_reg edge. A RESET_STATUS read sampled at
+// that clk_reg edge must still show the domain in reset.
+task automatic release_tod_reset();
+  real release_at;
+  real tod_next;
+  forever begin
+    @(posedge clk_reg);
+    release_at = $realtime + reg_period_ns - 0.3;
+    tod_next = 1.91 + tod_period_ns * $ceil((release_at - 1.91) / tod_period_ns);
+    if (tod_next - release_at > 4.2 && tod_next - release_at < tod_period_ns - 0.3) break;
+  end
+  reg_engine_on = 0;
+  #(reg_period_ns - 0.3);
+  rst_tod_n = 1'b1;
+  reg_next_write = 1'b0;
+  reg_next_addr  = A_RESET_STATUS;
+  reg_next_wdata = '0;
+  reg_next_req   = 1'b1;
+  @(posedge clk_reg);
+  @(posedge clk_reg);
+  repeat (4) begin
+    @(negedge clk_reg);
+    if (reg_ack === 1'b1) break;
+  end
+  if (reg_ack !== 1'b1 || reg_err !== 1'b0 || reg_rdata[1] !== 1'b1) begin
+    fail($sformatf("RESET_STATUS read at the second clk_reg edge after the release: ack %0d err %0d data %h, the time-of-day domain still in reset",
+                   reg_ack, reg_err, reg_rdata));
+  end
+  reg_next_req = 1'b0;
+  repeat (4) begin
+    @(negedge clk_reg);
+    if (reg_ack === 1'b0) break;
+  end
+  reg_engine_on = 1;
+endtask
+
 task automatic test_reset_tod();
   logic [79:0] loaded;
   tod_engine_on = 0;
   open_stream_table();
-  reg_write_ok(A_CTRL, CTRL_RESET | 32'h4);
+  write_registers(CTRL_TX_SCHED_EN | CTRL_RX_SCHED_EN | CTRL_SERVO_EN);
   start_traffic();
+  // The rate trim moves the time away from the edge count
+  peer_track = 0;
   wait_k(k_now + 1000);
 
   // Snapshot taken, then lost in the reset
@@ -470,18 +714,22 @@ task automatic test_reset_tod();
   repeat (4) @(negedge clk_tod);
   if (tod_ack !== 1'b0) fail("snapshot taken during the time-of-day reset");
   tod_next_req = 1'b0;
-  @(posedge clk_tod);
-  #(1.1);
-  rst_tod_n = 1'b1;
+  release_tod_reset();
   @(posedge clk_tod);
 
-  // Pulse without a snapshot since the reset, ignored
+  // Pulse without a snapshot since the reset, ignored, and every clk_core
+  // register still at the value written before the reset
   wait_cycles(100);
   tod_pulse();
   wait_cycles(1200);
   reg_read_check(A_RESET_STATUS, 32'h0, 32'h3);
   reg_read_check(A_TIME_STEPS, 32'h0);
+  check_registers(0);
+  check_counter(A_TX_FRAMES, tx_frames_seen, 20);
+  check_counter_moved(A_RX_FRAMES);
   stop_traffic();
+  restore_registers(CTRL_RESET | CTRL_SERVO_EN);
+  while (sync_learn) @(negedge clk_core);
 
   // Snapshot offered in the first clk_tod cycle after the reset, then loaded
   rst_tod_n = 1'b0;
@@ -495,7 +743,9 @@ task automatic test_reset_tod();
   wait_tod_ack(1'b1);
   tod_next_req = 1'b0;
   wait_tod_ack(1'b0);
-  while (!(core_up && (k_now % 1024) > 100 && (k_now % 1024) < 900)) @(negedge clk_core);
+  while (!(core_up && ((k_now - sync_base) % 1024) > 100 && ((k_now - sync_base) % 1024) < 900)) begin
+    @(negedge clk_core);
+  end
   anchor = -1;
   anchor_base = loaded + (80'd3 << 16);
   anchor_wanted = 1;
@@ -508,6 +758,36 @@ task automatic test_reset_tod();
   reg_read_check(A_TIME_STEPS, 32'h1);
   reg_read_check(A_STATUS, 32'h10, 32'h10);
   wait_drained(4000);
+endtask
+
+// ----------------------------------------------------------------------------
+// Transmit latency from the logs
+// ----------------------------------------------------------------------------
+
+// With every gate open, a frame whole from edge E starts no earlier than E + 8,
+// and exactly then when the frames before it have ended by E + 7 and no sync
+// flit falls at E + 8.
+task automatic check_uncontended();
+  longint whole;
+  longint first;
+  int     count;
+  count = 0;
+  foreach (tx_sop_log[i]) begin
+    whole = frames[tx_sop_frame[i]].whole_k;
+    first = tx_sop_log[i];
+    if (whole < 0) continue;
+    if (first < whole + 8) begin
+      fail($sformatf("frame %h started at k=%0d, %0d edges after it was whole",
+                     frames[tx_sop_frame[i]].tag, first, first - whole));
+    end else if ((i == 0 || tx_eop_log[i - 1] <= whole + 7) && !tx_sync_log.exists(whole + 8)) begin
+      count++;
+      if (first != whole + 8) begin
+        fail($sformatf("uncontended frame %h started at k=%0d, %0d edges after it was whole",
+                       frames[tx_sop_frame[i]].tag, first, first - whole));
+      end
+    end
+  end
+  $display("NOTE %0d uncontended frames checked", count);
 endtask
 
 // ----------------------------------------------------------------------------
