@@ -203,6 +203,29 @@ def closed_gates(model):
     model.tx_schedule.set_enable(True, 0)
 
 
+def test_step_closes_gates_and_a_started_frame_ends():
+    model = Bridge()
+    model.tx_schedule.oper = GateList([(0xFF, 1000), (0x00, 7192)], 0, 8192, 2)
+    model.tx_schedule.set_enable(True, -1000)
+    model.write(10, regs.CTRL, 0x14)
+    edge = 400
+    for tag in range(1, 9):
+        edge = send(model, edge, Frame(tag, 1538, 7))
+    # 3,000 ns forward from 500 ns, into the closed part of the cycle
+    model.pps(500, (500 + 3000 - 3) * NS)
+    model.run(6000)
+    applied = model.measurements[0][2]
+    restart = applied + (8192 - (3500 + applied - 500))
+    begun = sorted(starts(model).values())
+    running = [start for start in begun if start <= applied < start + 25]
+    assert len(running) == 1
+    flits = [model.phy_tx[running[0] + i] for i in range(25)]
+    assert all(flit[0] == "data" for flit in flits) and flits[-1][4]
+    # Later selections see the gates closed until the restart
+    assert not [start for start in begun if running[0] + 25 <= start < restart + 8]
+    assert min(start for start in begun if start > running[0]) == restart + 8
+
+
 def test_malformed_frame_leaves_at_once_with_its_credits():
     model = Bridge()
     closed_gates(model)

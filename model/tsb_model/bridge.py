@@ -2,6 +2,7 @@
 # bridge.py    Cycle model of the whole bridge at its ports
 # ============================================================================
 
+import copy
 from collections import defaultdict
 
 from .receive import IDLE, SYNC, Receive, RxFlit
@@ -128,6 +129,7 @@ class Bridge:
         self.back_events = defaultdict(list)
         self.time80 = {}
         self.tx_gates = {}
+        self.tx_gates_unmoved = {}
         self.rx_gates = {}
         self.pending_servo = defaultdict(list)
         self.measurements = []
@@ -242,11 +244,18 @@ class Bridge:
         index = len(self.measurements) - 1
 
         def apply():
+            unmoved = copy.deepcopy(self.tx_schedule)
+            unmoved_ns = self.counter.ns
             outcome = self.servo.apply(error, self.counter)
             self.measurements[index] = self.measurements[index] + (apply_edge, outcome)
             if outcome == "step":
                 self.tx_schedule.restart(self.counter.ns)
                 self.rx_schedule.restart(self.counter.ns)
+                # Frames selected before the load or step judged the gates on
+                # the time that it replaced
+                self.tx_gates_unmoved[apply_edge] = {
+                    apply_edge + offset: unmoved.edge(unmoved_ns + offset)
+                    for offset in range(LOOKAHEAD)}
         self.pending_servo[apply_edge].append(apply)
 
     def _write_front(self, address, data):
@@ -338,9 +347,15 @@ class Bridge:
 
     # Back: transmit path
     def _gate_window(self, queue, first, count):
+        """Gates as the selection at `first` sees them. A load or a step after
+        `first` clears the look-ahead only for later selections, and a frame
+        once started is sent to its end whatever the gates do."""
         bit = gate_bit_of_queue(queue, self.queues)
         for edge in range(first, first + count):
             gates = self.tx_gates.get(edge, 0xFF if edge < 0 else None)
+            for jump, unmoved in self.tx_gates_unmoved.items():
+                if first < jump <= edge and edge in unmoved:
+                    gates = unmoved[edge]
             if gates is None:
                 raise RuntimeError(f"gate state of edge {edge} not yet known")
             if not (gates >> bit) & 1:
