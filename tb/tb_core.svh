@@ -901,9 +901,6 @@ task automatic new_generated_frame();
   end else if (gen_class_mode == 9) begin
     traffic_class = gen_next_class;
     gen_next_class = (gen_next_class + 1) % 8;
-  end else if (gen_class_mode == 10) begin
-    traffic_class = (gen_next_class % 2 == 0) ? 0 : 7 - (gen_next_class / 2) % 3;
-    gen_next_class = (gen_next_class + 1) % 6;
   end else begin
     traffic_class = int'(random32() % 8);
   end

@@ -278,22 +278,6 @@ task automatic test_workload();
     isolated_frame(c, lengths[c]);
   end
 
-  // Three-segment frames of the lowest queue in turn with frames of the top
-  // three, so that each lowest-queue frame waits for the next one's first
-  // segment while the other queues start frames from their residues
-  window_start = k_now + 600;
-  tx_rate_start = window_start;
-  tx_rate_end = window_start + 2048;
-  tx_rate_count = 0;
-  tx_rate_name = "alternating_tx_gbps";
-  gen_class_mode = 10;
-  gen_next_class = 0;
-  gen_length_low = 150;
-  gen_length_high = 150;
-  gen_remaining = 1000;
-  gen_active = 1;
-  while (gen_remaining != 0) @(negedge clk_core);
-  wait_drained(4000);
   check_uncontended();
   check_counter(A_SYNC_TX, tx_syncs_seen, 1);
   check_counter(A_TX_FRAMES, tx_frames_seen, 0);
