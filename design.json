@@ -78,7 +78,7 @@
       "+test=filter",
       "+test=tx_errors",
       "+test=rx_errors",
-      "+test=reset_core",
+      "+test=reset_core,step_gate",
       "+test=reset_reg",
       "+test=reset_tod",
       "+test=time",

@@ -216,6 +216,8 @@ task automatic core_reset_seen();
   sync_base = 0;
   sync_every = SYNC_INTERVAL;
   sync_on = 1;
+  sync_learn = 0;
+  sync_ignore = 0;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -230,6 +232,20 @@ bit     sync_on    = 1;
 function automatic bit sync_slot(input longint k);
   return sync_on && k > sync_base && ((k - sync_base) % sync_every) == 0;
 endfunction
+
+// After a change of SYNC_EN or SYNC_INTERVAL whose edge the bench cannot know,
+// the next sync flit sets the slot grid again. While sync_ignore is set the
+// grid is not followed at all.
+bit     sync_learn  = 0;
+bit     sync_ignore = 0;
+
+// Edges of the data flits that open and close frames, and of sync flits, kept
+// while tx_log_on
+bit     tx_log_on = 0;
+longint tx_sop_log[$];
+int     tx_sop_frame[$];
+longint tx_eop_log[$];
+bit     tx_sync_log[longint];
 
 task automatic monitor_tx();
   longint k;
@@ -265,9 +281,19 @@ task automatic monitor_tx();
     2'd2: check_sync_flit(k);
     default: fail($sformatf("flit kind 3 sent at k=%0d", k));
   endcase
-  if ((phy_tx_kind == 2'd2) != sync_slot(k)) begin
+  if (sync_ignore) begin
+  end else if (sync_learn) begin
+    if (phy_tx_kind == 2'd2) begin
+      sync_learn = 0;
+      sync_on    = 1;
+      sync_base  = k;
+    end
+  end else if ((phy_tx_kind == 2'd2) != sync_slot(k)) begin
     fail($sformatf("sync flit expected %0d, seen kind %0d at k=%0d", sync_slot(k),
                    phy_tx_kind, k));
+  end
+  if (tx_log_on && phy_tx_kind == 2'd2) begin
+    tx_sync_log[k] = 1;
   end
   if (phy_tx_kind == 2'd2) begin
     tx_syncs_seen++;
@@ -322,6 +348,10 @@ task automatic check_data_flit(input longint k);
     expect_q[q].delete(found);
     tx_in_frame = 1;
     tx_index = 0;
+    if (tx_log_on) begin
+      tx_sop_log.push_back(k);
+      tx_sop_frame.push_back(tx_frame);
+    end
     if (frames[tx_frame].latency) begin
       measure_tx_latency(int'(k - frames[tx_frame].whole_k), frames[tx_frame].tag);
     end
@@ -344,6 +374,7 @@ task automatic check_data_flit(input longint k);
   if (tx_index == f.segments) begin
     tx_in_frame = 0;
     tx_frames_seen++;
+    if (tx_log_on) tx_eop_log.push_back(k);
   end
 endtask
 
