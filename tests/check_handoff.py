@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -18,8 +19,13 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Nominal conditions of the ASAP7 corner libraries: volts, degrees C
 CORNERS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
-MODES = ["func", "scan_shift"]
-CLOCKS = ["clk_core", "clk_reg", "clk_tod"]
+
+# Clock periods in ps and the scan enable of each mode
+MODES = {
+    "func":       ({"clk_core": 1000.0, "clk_reg": 10000.0, "clk_tod": 6400.0}, 0),
+    "scan_shift": ({"clk_core": 10000.0, "clk_reg": 10000.0, "clk_tod": 10000.0}, 1),
+}
+INTERFACES = ["sw_", "phy_", "reg_", "tod_", "scan_"]
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
@@ -43,8 +49,9 @@ def view_paths(folder, design):
         "netlist": folder / f"{design}.v",
         "spef": folder / f"{design}.spef",
     }
-    for corner in CORNERS:
-        paths[f"lib_{corner}"] = folder / f"{design}_{corner}.lib"
+    for mode in MODES:
+        for corner in CORNERS:
+            paths[f"lib_{mode}_{corner}"] = folder / f"{design}_{mode}_{corner}.lib"
     for mode in MODES:
         paths[f"sdc_{mode}"] = folder / f"{mode}.sdc"
     return paths
@@ -226,9 +233,9 @@ def read_back(path, sta):
     return cells, ports
 
 
-def check_liberty(path, corner, design, ports, sta):
+def check_liberty(path, mode, corner, design, ports, sta):
     cells, found = read_back(path, sta)
-    expected_library = f"{design}_{corner}"
+    expected_library = f"{design}_{mode}_{corner}"
     if cells != [(expected_library, design)]:
         raise CheckError(f"cells {cells}, expected one cell {design} in library {expected_library}")
     compare_ports("Liberty model", found, ports)
@@ -259,12 +266,197 @@ def mean_output_delay(path):
     return sum(values) / len(values)
 
 
-def check_corner_order(paths):
-    means = {corner: mean_output_delay(paths[f"lib_{corner}"]) for corner in CORNERS}
+def check_corner_order(paths, mode):
+    means = {corner: mean_output_delay(paths[f"lib_{mode}_{corner}"]) for corner in CORNERS}
     text = ", ".join(f"{corner} {mean:.1f}" for corner, mean in means.items())
     if not means["ss"] > means["tt"] > means["ff"]:
         raise CheckError(f"mean output delays not falling from ss to ff: {text}")
     return f"mean output delays {text}"
+
+
+# ----------------------------------------------------------------------------
+# Port timing of the models
+# ----------------------------------------------------------------------------
+
+# A model arc may differ from the routed block's own timing by this much, in
+# ps. The checks at zero slew sit on the first points of their tables and
+# agree to the 0.01 ps that the model is written in. A clock-to-output falls
+# between two load points of its table, which the timer joins by a straight
+# line over a curve, and came within 1 ps on run 009. 3 ps leaves room for
+# other layouts and is under a third of the 10 ps hold uncertainty of the
+# constraints, so a model that errs by enough to matter at the chip fails.
+TIMING_TOLERANCE = 3.0
+
+
+def read_reference(path):
+    rows = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 5 or words[0] not in ("setup", "hold", "late", "early"):
+            raise CheckError(f"{path.name}: cannot read '{line}'")
+        kind, port, clock, edge, value = words
+        rows.append((kind, port, clock, edge, float(value)))
+    if not rows:
+        raise CheckError(f"{path.name} holds no reference value")
+    return rows
+
+
+def port_loads(sdc_text):
+    loads = {}
+    pattern = r"^set_load\s+(?:-pin_load\s+)?(\S+)\s+\[get_ports\s+(?:\{([^}]*)\}|(\S+))\]"
+    for value, braced, bare in re.findall(pattern, sdc_text, re.M):
+        for name in (braced or bare).split():
+            loads[name] = float(value)
+    return loads
+
+
+# Cell delay derates of the whole design, by side
+def cell_derates(sdc_text):
+    derates = {"early": 1.0, "late": 1.0}
+    for line in re.findall(r"^set_timing_derate\b[^\[\n]*$", sdc_text, re.M):
+        words = line.split()
+        if "-cell_check" in words or ("-net_delay" in words and "-cell_delay" not in words):
+            continue
+        for side in derates:
+            if f"-{side}" in words:
+                derates[side] = float(words[-1])
+    return derates
+
+
+# Ports of the model's cell with their bus ranges, in the order written
+def model_ports(text):
+    ranges = {name: (int(high), int(low)) for name, high, low in re.findall(
+        r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;[^}]*?bit_to\s*:\s*(\d+)\s*;', text, re.S)}
+    ports = []
+    pattern = r'^\s*(bus|pin)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{\s*(?:bus_type\s*:\s*"?(\w+)"?\s*;\s*)?direction\s*:\s*(\w+)\s*;'
+    for kind, name, bus_type, direction in re.findall(pattern, text, re.M):
+        if kind == "pin" and "[" in name:
+            continue
+        if kind == "bus" and bus_type not in ranges:
+            raise CheckError(f"bus {name} of unknown type {bus_type}")
+        ports.append((DIRECTIONS.get(direction, direction), ranges[bus_type] if kind == "bus" else None, name))
+    return ports
+
+
+# A top that holds the model alone, every pin on a port of the same name
+def wrapper_netlist(design, ports):
+    lines = [f"module {design}_top ({', '.join(name for _, _, name in ports)});"]
+    for direction, bits, name in ports:
+        lines.append(f"  {direction} {f'[{bits[0]}:{bits[1]}] ' if bits else ''}{name};")
+    lines.append(f"  {design} block ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+# The sample ports timed through the model as the chip's timer does, with the
+# constraints' port loads and the same measures as the block's reference. The
+# model's delay arcs carry no derate, so the constraints' cell derates are
+# applied to them as to any cell, while its checks already hold the block's.
+# The clocks are propagated from the model's clock pins. With ideal clocks
+# OpenSTA places the edge at the block's registers and moves every arc by the
+# model's clock tree delay.
+TIME_MODEL = r"""
+read_liberty $model
+read_verilog $wrapper
+link_design $top
+foreach {clock period} $clocks { create_clock -name $clock -period $period [get_ports $clock] }
+set_propagated_clock [all_clocks]
+set_timing_derate -cell_delay -early $early
+set_timing_derate -cell_delay -late $late
+foreach {name load} $loads { set_load $load [get_ports $name] }
+foreach {kind name clock edge} $rows {
+    set port [get_ports $name]
+    if {$kind in {setup hold}} {
+        set_input_delay 0 -clock $clock $port
+        set delay [expr {$kind eq "setup" ? "max" : "min"}]
+        set end [lindex [find_timing_paths -${edge}_from $port -rise_to [get_clocks $clock] -path_delay $delay] 0]
+    } else {
+        set_output_delay 0 -clock $clock $port
+        set delay [expr {$kind eq "late" ? "max" : "min"}]
+        set end [lindex [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to $port -path_delay $delay] 0]
+    }
+    if {$end eq ""} { puts "NONE $kind $name $clock $edge"; continue }
+    set last [lindex [get_property $end points] end]
+    set arrival [get_property $last arrival]
+    set slack [get_property $end slack]
+    set required [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+    switch $kind {
+        setup   { set value [expr {$arrival - ($required - [get_property [get_clocks $clock] period])}] }
+        hold    { set value [expr {$required - $arrival}] }
+        default { set value $arrival }
+    }
+    puts [format "TIMED %s %s %s %s %.3f" $kind $name $clock $edge $value]
+}
+puts "TIMED ALL"
+"""
+
+
+def time_model(path, design, rows, sdc_text, periods, sta):
+    text = path.read_text()
+    ports = model_ports(text)
+    loads = port_loads(sdc_text)
+    derates = cell_derates(sdc_text)
+    outputs = {name for kind, name, _, _, _ in rows if kind in ("late", "early")}
+    missing = sorted(outputs - set(loads))
+    if missing:
+        raise CheckError(f"no port load for {missing[:3]}")
+    with tempfile.TemporaryDirectory() as folder:
+        wrapper = Path(folder) / "top.v"
+        wrapper.write_text(wrapper_netlist(design, ports))
+        settings = "\n".join([
+            f"set model {{{path.resolve()}}}",
+            f"set wrapper {{{wrapper}}}",
+            f"set top {design}_top",
+            f"set clocks {{{' '.join(f'{clock} {period}' for clock, period in periods.items())}}}",
+            f"set early {derates['early']}",
+            f"set late {derates['late']}",
+            f"set loads {{{' '.join(f'{{{name}}} {loads[name]}' for name in sorted(outputs))}}}",
+            f"set rows {{{' '.join(f'{kind} {{{name}}} {clock} {edge}' for kind, name, clock, edge, _ in rows)}}}",
+        ])
+        script = Path(folder) / "time.tcl"
+        script.write_text(settings + "\n" + TIME_MODEL)
+        try:
+            result = subprocess.run([sta, "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise CheckError(f"OpenSTA did not run: {error}")
+    output = result.stdout
+    if result.returncode or "TIMED ALL" not in output:
+        raise CheckError(f"OpenSTA exit {result.returncode}: {output.splitlines()[-3:]}")
+    timed = {}
+    for kind, name, clock, edge, value in re.findall(r"^TIMED (\S+) (\S+) (\S+) (\S+) (\S+)$", output, re.M):
+        timed[(kind, name, clock, edge)] = float(value)
+    return timed
+
+
+def check_port_timing(path, reference, sdc, mode, design, sta):
+    rows = read_reference(reference)
+    periods, _ = MODES[mode]
+    timed = time_model(path, design, rows, sdc.read_text(), periods, sta)
+    faults = []
+    covered = {}
+    worst = 0.0
+    for kind, port, clock, edge, expected in rows:
+        found = timed.get((kind, port, clock, edge))
+        if found is None:
+            faults.append(f"no {kind} {edge} arc of {port} to {clock}")
+            continue
+        difference = found - expected
+        worst = max(worst, abs(difference))
+        if abs(difference) > TIMING_TOLERANCE:
+            faults.append(f"{kind} {edge} {port}: model {found:.2f}, block {expected:.2f} ps")
+        interface = next((name for name in INTERFACES if port.startswith(name)), None)
+        covered.setdefault(interface, set()).add("input" if kind in ("setup", "hold") else "output")
+    missing = [f"{name} {side}s" for name in INTERFACES for side in ("input", "output")
+               if side not in covered.get(name, set())]
+    if missing:
+        faults.append(f"no reference for {', '.join(missing)}")
+    if faults:
+        raise CheckError(f"{len(faults)} of {len(rows)} arcs off, such as {faults[:3]}")
+    ports = len({port for _, port, _, _, _ in rows})
+    return f"{len(rows)} arcs of {ports} ports within {worst:.2f} ps of the block (limit {TIMING_TOLERANCE:g} ps)"
 
 
 # ----------------------------------------------------------------------------
@@ -318,20 +510,101 @@ def check_gds(path, design, lef):
 # Constraints
 # ----------------------------------------------------------------------------
 
-def check_sdc(path):
+# Commands that reach files, the environment or other programs
+FILE_COMMANDS = ["source", "file", "open", "exec", "glob", "load", "package", "cd", "read_sdc", "namespace"]
+
+
+def check_sdc_text(path, folder, mode):
     text = path.read_text()
     faults = []
-    for target in re.findall(r"^\s*source\s+(.+?)\s*$", text, re.M):
-        if not target.startswith("/") or not Path(target).is_file():
-            faults.append(f"sources {target}, not an existing absolute path")
-    for clock in CLOCKS:
-        if not re.search(rf"^create_clock -name {clock}\b", text, re.M):
+    code = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
+    for command in FILE_COMMANDS:
+        if re.search(rf"(?:^|[;\[])\s*{command}\b", code, re.M):
+            faults.append(f"uses {command}")
+    if re.search(r"\$(?:::)?env\b|\binfo\s+script\b", code):
+        faults.append("reads its own location or the environment")
+    for target in re.findall(r"""(?:^|[\s{"\[])(/[^\s}"\]]+)""", code, re.M):
+        if not Path(target).resolve().is_relative_to(folder.resolve()):
+            faults.append(f"names {target}")
+    periods, scan_enable = MODES[mode]
+    for clock, period in periods.items():
+        created = re.search(rf"^create_clock -name {clock} -period ([\d.]+)", code, re.M)
+        if not created:
             faults.append(f"no clock {clock}")
-    if not re.search(r"^set ::clock_tree_built 1$", text, re.M):
-        faults.append("clocks are not propagated")
+        elif abs(float(created.group(1)) - period) > TOLERANCE:
+            faults.append(f"{clock} at {created.group(1)} ps, not {period:g}")
+        if not re.search(rf"^set_propagated_clock \[get_clocks \{{?{clock}\}}?\]", code, re.M):
+            faults.append(f"{clock} is not propagated")
+    case = re.search(r"^set_case_analysis (\S+) \[get_ports \{?scan_en\}?\]", code, re.M)
+    if not case or case.group(1) != str(scan_enable):
+        faults.append(f"scan_en is not held at {scan_enable}")
     if faults:
-        raise CheckError("; ".join(faults))
-    return "stands alone, with every clock"
+        raise CheckError("; ".join(faults[:5]))
+    return "plain values only"
+
+
+# Each mode file read into its own mode of one fresh OpenSTA session, from the
+# hand-off netlist and the cell libraries alone
+LOAD = r"""
+foreach path $libraries { read_liberty $path }
+read_verilog $netlist
+link_design $design
+foreach {mode sdc} $files {
+    set_mode $mode
+    puts "BEGIN $mode"
+    if {[catch {read_sdc -mode $mode $sdc} message]} { puts "FAILED $mode $message" }
+    foreach clock [all_clocks] {
+        puts "CLOCK $mode [get_name $clock] [get_property $clock period] [get_property $clock is_propagated]"
+    }
+    puts "END $mode"
+}
+puts "LOADED"
+"""
+
+
+def load_constraints(paths, netlist, design, libraries, sta):
+    if not libraries:
+        raise CheckError("no cell libraries to load the constraints with")
+    files = " ".join(f"{mode} {{{paths[f'sdc_{mode}'].resolve()}}}" for mode in MODES)
+    settings = (f"set libraries {{{' '.join(f'{{{path}}}' for path in libraries)}}}\n"
+                f"set netlist {{{netlist.resolve()}}}\nset design {design}\nset files {{{files}}}\n")
+    with tempfile.TemporaryDirectory() as folder:
+        script = Path(folder) / "load.tcl"
+        script.write_text(settings + LOAD)
+        try:
+            result = subprocess.run([sta, "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise CheckError(f"OpenSTA did not run: {error}")
+    output = result.stdout
+    if result.returncode or "LOADED" not in output:
+        raise CheckError(f"OpenSTA exit {result.returncode}: {output.splitlines()[-3:]}")
+    loaded = {}
+    for mode in MODES:
+        section = re.search(rf"^BEGIN {mode}$(.*?)^END {mode}$", output, re.M | re.S)
+        if not section:
+            loaded[mode] = ([f"no report of {mode}"], {})
+            continue
+        faults = re.findall(r"^(?:FAILED .*|.*(?:Error|Warning).*)$", section.group(1), re.M)
+        clocks = {name: (float(period), propagated == "1")
+                  for name, period, propagated in re.findall(r"^CLOCK \S+ (\S+) (\S+) (\S+)$", section.group(1), re.M)}
+        loaded[mode] = (faults, clocks)
+    return loaded
+
+
+def check_sdc(path, folder, mode, loaded):
+    summary = check_sdc_text(path, folder, mode)
+    faults, clocks = loaded[mode]
+    faults = list(faults)
+    periods, _ = MODES[mode]
+    for clock, period in periods.items():
+        if clock not in clocks:
+            faults.append(f"{clock} missing after loading")
+        elif abs(clocks[clock][0] - period) > TOLERANCE or not clocks[clock][1]:
+            faults.append(f"{clock} loaded at {clocks[clock][0]:g} ps, propagated {clocks[clock][1]}")
+    if faults:
+        raise CheckError("; ".join(faults[:3]))
+    return f"{summary}, loads alone with {len(clocks)} propagated clocks"
 
 
 # ----------------------------------------------------------------------------
@@ -340,7 +613,10 @@ def check_sdc(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--dir", type=Path, default=ROOT / "build/handoff")
+    parser.add_argument("--dir", type=Path, default=Path(os.environ.get("HANDOFF_DIR", ROOT / "build/handoff")))
+    parser.add_argument("--reference", type=Path,
+                        default=Path(os.environ.get("HANDOFF_REFERENCE", ROOT / "build/handoff_work/reference")))
+    parser.add_argument("--liberty", nargs="*", default=os.environ.get("HANDOFF_LIBERTY", "").split())
     parser.add_argument("--design", default="harmonium_tsb")
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
@@ -377,17 +653,36 @@ def main():
     run("lef-pins", lambda: check_lef_pins(loaded["lef"], loaded["netlist"]), uses=["lef", "netlist"])
     run("lef-edges", lambda: check_lef_edges(loaded["lef"]), uses=["lef"])
     run("lef-supply", lambda: check_lef_supply(loaded["lef"]), uses=["lef"])
-    libraries = [paths[f"lib_{corner}"] for corner in CORNERS]
-    for corner, path in zip(CORNERS, libraries):
-        run(f"liberty-{corner}",
-            lambda path=path, corner=corner: check_liberty(path, corner, args.design, loaded["netlist"], args.sta),
-            [path], ["netlist"])
-    run("corners", lambda: check_corner_order(paths), libraries)
+    for mode in MODES:
+        libraries = [paths[f"lib_{mode}_{corner}"] for corner in CORNERS]
+        for corner, path in zip(CORNERS, libraries):
+            run(f"liberty-{mode}-{corner}",
+                lambda path=path, mode=mode, corner=corner:
+                    check_liberty(path, mode, corner, args.design, loaded["netlist"], args.sta),
+                [path], ["netlist"])
+        run(f"corners-{mode}", lambda mode=mode: check_corner_order(paths, mode), libraries)
     run("spef", lambda: check_spef(paths["spef"], args.design, loaded["netlist"]), [paths["spef"]], ["netlist"])
     run("gds", lambda: check_gds(paths["gds"], args.design, loaded["lef"]), [paths["gds"]], ["lef"])
+
+    def load_sdc():
+        loaded["sdc"] = load_constraints(paths, paths["netlist"], args.design, args.liberty, args.sta)
+        return f"{len(loaded['sdc'])} modes read in one fresh session"
+
+    sdc_files = [paths[f"sdc_{mode}"] for mode in MODES]
+    run("sdc-load", load_sdc, sdc_files + [paths["netlist"]])
+    for mode, path in zip(MODES, sdc_files):
+        run(f"sdc-{mode}", lambda path=path, mode=mode: check_sdc(path, args.dir, mode, loaded["sdc"]), [path], ["sdc"])
+
+    # Each model against the routed block's own port timing
     for mode in MODES:
-        path = paths[f"sdc_{mode}"]
-        run(f"sdc-{mode}", lambda path=path: check_sdc(path), [path])
+        for corner in CORNERS:
+            path = paths[f"lib_{mode}_{corner}"]
+            reference = args.reference / f"{mode}_{corner}.txt"
+            sdc = paths[f"sdc_{mode}"]
+            run(f"timing-{mode}-{corner}",
+                lambda path=path, reference=reference, sdc=sdc, mode=mode:
+                    check_port_timing(path, reference, sdc, mode, args.design, args.sta),
+                [path, reference, sdc])
 
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
