@@ -23,23 +23,53 @@ ports and registers are given in the interface specification
 ``make handoff`` builds the views from the routed block and writes them to
 ``build/handoff/``. The views are listed below.
 
-===================  =================================  ===========================================
-View                 Files                              Contents
-===================  =================================  ===========================================
-Layout               ``harmonium_tsb.gds``              merged with the standard cells
-Abstract             ``harmonium_tsb.lef``              outline, pins, obstructions, supply pins
-Timing models        ``harmonium_tsb_ss.lib``,          one Liberty model per corner
-                     ``harmonium_tsb_tt.lib``,
-                     ``harmonium_tsb_ff.lib``
-Netlist              ``harmonium_tsb.v``                routed netlist with the scan chains
-Parasitics           ``harmonium_tsb.spef``             extracted from the routed layout
-Constraints          ``func.sdc``, ``scan_shift.sdc``   one file per mode
-===================  =================================  ===========================================
+=====================  =========================================  ===========================================
+View                   Files                                      Contents
+=====================  =========================================  ===========================================
+Layout                 ``harmonium_tsb.gds``                      merged with the standard cells
+Abstract               ``harmonium_tsb.lef``                      outline, pins, obstructions, supply pins
+Timing models          ``harmonium_tsb_func_ss.lib``,             one Liberty model per mode and corner
+                       ``harmonium_tsb_func_tt.lib``,
+                       ``harmonium_tsb_func_ff.lib``,
+                       ``harmonium_tsb_scan_shift_ss.lib``,
+                       ``harmonium_tsb_scan_shift_tt.lib``,
+                       ``harmonium_tsb_scan_shift_ff.lib``
+Netlist                ``harmonium_tsb.v``                        routed netlist with the scan chains
+Parasitics             ``harmonium_tsb.spef``                     extracted from the routed layout
+Constraints            ``func.sdc``, ``scan_shift.sdc``           one file per mode, plain values only
+=====================  =========================================  ===========================================
 
-The Liberty models are written one corner at a time, from constraints without
-driving cells. The chip level applies its drivers to the block's inputs. The
-SRAMs are the platform's abstract models and have no layout. The GDS holds
-empty cells in their place and cannot be manufactured as it stands.
+Each constraint file is written by the timer from the routed block with the
+mode's constraints and the extracted parasitics loaded at SS, TT and FF. Every
+value in it is resolved, so it loads with the netlist alone and names no file.
+The port budgets keep their reference to the block's mean clock arrival as a
+``-reference_pin`` on the register clock pin nearest that mean at all three
+corners.
+
+The Liberty models are written one mode at one corner in each session, so
+that the fast models keep their own clock-to-output. They come from the
+hand-off constraints without driving cells, and the chip level applies its
+drivers to the block's inputs. The scan shift models hold ``scan_en`` at 1 with
+every clock at 10 ns. The models are used as follows:
+
+- The block's clocks must be propagated at the chip level. With an ideal
+  clock OpenSTA places the edge at the block's internal registers and shifts
+  every arc by the block's clock tree delay.
+- The clock-to-output arcs carry no derate, while the setup and hold arcs
+  already hold the block's. The chip's cell delay derate (0.95 early and 1.05
+  late in the block's constraints) applies to the clock-to-output arcs as to
+  any cell.
+- Each output pin's capacitance stands for the wire inside the block (up to
+  7.0 fF on the west edge), and the tables count it with the chip's load.
+
+The hand-off check times a sample of ports of each interface through each
+model in this way and compares the setup and hold arcs of the inputs and the
+clock-to-output of the outputs with the routed block's own timing in the same
+mode at the same corner. They must agree within 3 ps, and on run 009 they
+agree within 0.93 ps.
+
+The SRAMs are the platform's abstract models and have no layout. The GDS
+holds empty cells in their place and cannot be manufactured as it stands.
 
 3 Clocks and resets
 ===================
@@ -75,7 +105,7 @@ core complete with ``reg_err`` within four clk_reg cycles, and
 The port budgets are the input and output delays of ``func.sdc``, listed in
 the block specification, section 8.3. They give the share of the cycle that
 lies outside the block, counted from the mean clock arrival at the block's
-port registers. Paths at the chip level into and out of the block must stay
+port registers (the reference pin of each delay in the hand-off files). Paths at the chip level into and out of the block must stay
 within that share. No path runs combinationally from an input port to an
 output port.
 

@@ -119,11 +119,15 @@ simulation.
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
 `make own-targets`, `make handoff` and `make check-handoff` (GDS, LEF,
-Liberty, netlist, SPEF and SDC in `build/handoff/`, and their checks), and
+Liberty for both modes at three corners, netlist, SPEF and stand-alone SDC in
+`build/handoff/`, and their checks), and
 `make signoff`, which rebuilds from a clean checkout to GDS, runs the full
 `signoff run` with four jobs (`SIGNOFF_JOBS`; more outgrow 48 GB at this
 size), then the scan shift and four-state simulations and the own targets on
 the extracted layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+The hand-off targets also take a layout folder made elsewhere, which they
+only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
+-o DIR/final.v -o DIR/final.gds` keeps make from running any layout stage.
 From an empty `build/` the flow takes about 40 minutes to GDS at eight
 threads (`PNR_THREADS=8 THREADS=8`) and the full sign-off run about an hour
 and a half. Results go to `build/`, which may be a link to a folder
