@@ -543,52 +543,54 @@ def check_sdc_text(path, folder, mode):
     return "plain values only"
 
 
-# Each mode file read into its own mode of one fresh OpenSTA session, from the
-# hand-off netlist and the cell libraries alone
+# Each mode file read into a fresh OpenSTA session of its own, from the
+# hand-off netlist and the cell libraries alone. The two sessions run side by
+# side.
 LOAD = r"""
 foreach path $libraries { read_liberty $path }
 read_verilog $netlist
 link_design $design
-foreach {mode sdc} $files {
-    set_mode $mode
-    puts "BEGIN $mode"
-    if {[catch {read_sdc -mode $mode $sdc} message]} { puts "FAILED $mode $message" }
-    foreach clock [all_clocks] {
-        puts "CLOCK $mode [get_name $clock] [get_property $clock period] [get_property $clock is_propagated]"
-    }
-    puts "END $mode"
+puts "BEGIN"
+if {[catch {read_sdc $sdc} message]} { puts "FAILED $message" }
+foreach clock [all_clocks] {
+    puts "CLOCK [get_name $clock] [get_property $clock period] [get_property $clock is_propagated]"
 }
-puts "LOADED"
+puts "END"
 """
 
 
 def load_constraints(paths, netlist, design, libraries, sta):
     if not libraries:
         raise CheckError("no cell libraries to load the constraints with")
-    files = " ".join(f"{mode} {{{paths[f'sdc_{mode}'].resolve()}}}" for mode in MODES)
-    settings = (f"set libraries {{{' '.join(f'{{{path}}}' for path in libraries)}}}\n"
-                f"set netlist {{{netlist.resolve()}}}\nset design {design}\nset files {{{files}}}\n")
-    with tempfile.TemporaryDirectory() as folder:
-        script = Path(folder) / "load.tcl"
-        script.write_text(settings + LOAD)
-        try:
-            result = subprocess.run([sta, "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=900)
-        except (OSError, subprocess.TimeoutExpired) as error:
-            raise CheckError(f"OpenSTA did not run: {error}")
-    output = result.stdout
-    if result.returncode or "LOADED" not in output:
-        raise CheckError(f"OpenSTA exit {result.returncode}: {output.splitlines()[-3:]}")
     loaded = {}
-    for mode in MODES:
-        section = re.search(rf"^BEGIN {mode}$(.*?)^END {mode}$", output, re.M | re.S)
-        if not section:
-            loaded[mode] = ([f"no report of {mode}"], {})
-            continue
-        faults = re.findall(r"^(?:FAILED .*|.*(?:Error|Warning).*)$", section.group(1), re.M)
-        clocks = {name: (float(period), propagated == "1")
-                  for name, period, propagated in re.findall(r"^CLOCK \S+ (\S+) (\S+) (\S+)$", section.group(1), re.M)}
-        loaded[mode] = (faults, clocks)
+    with tempfile.TemporaryDirectory() as folder:
+        sessions = {}
+        for mode in MODES:
+            script = Path(folder) / f"{mode}.tcl"
+            script.write_text(f"set libraries {{{' '.join(f'{{{path}}}' for path in libraries)}}}\n"
+                              f"set netlist {{{netlist.resolve()}}}\nset design {design}\n"
+                              f"set sdc {{{paths[f'sdc_{mode}'].resolve()}}}\n" + LOAD)
+            try:
+                sessions[mode] = subprocess.Popen([sta, "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
+                                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            except OSError as error:
+                raise CheckError(f"OpenSTA did not run: {error}")
+        for mode, session in sessions.items():
+            try:
+                output, _ = session.communicate(timeout=900)
+            except subprocess.TimeoutExpired:
+                session.kill()
+                output, _ = session.communicate()
+                loaded[mode] = ([f"OpenSTA timed out on {mode}"], {})
+                continue
+            section = re.search(r"^BEGIN$(.*?)^END$", output, re.M | re.S)
+            if session.returncode or not section:
+                loaded[mode] = ([f"OpenSTA exit {session.returncode}: {output.splitlines()[-3:]}"], {})
+                continue
+            faults = re.findall(r"^(?:FAILED .*|.*(?:Error|Warning).*)$", section.group(1), re.M)
+            clocks = {name: (float(period), propagated == "1")
+                      for name, period, propagated in re.findall(r"^CLOCK (\S+) (\S+) (\S+)$", section.group(1), re.M)}
+            loaded[mode] = (faults, clocks)
     return loaded
 
 
@@ -666,7 +668,7 @@ def main():
 
     def load_sdc():
         loaded["sdc"] = load_constraints(paths, paths["netlist"], args.design, args.liberty, args.sta)
-        return f"{len(loaded['sdc'])} modes read in one fresh session"
+        return f"{len(loaded['sdc'])} modes, each read in a fresh session"
 
     sdc_files = [paths[f"sdc_{mode}"] for mode in MODES]
     run("sdc-load", load_sdc, sdc_files + [paths["netlist"]])
