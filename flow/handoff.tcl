@@ -110,6 +110,12 @@ read_db $results_dir/final.odb
 # the clock port's driver. The chip applies its own.
 read_spef $results_dir/final.spef
 read_constraints
+
+# In shift the enable's case moves from the port to the scan flops, or the
+# flops behind clock gates would drop out of the model.
+set cases [dict get $::test_cases $mode]
+unset_case_analysis [get_ports [dict keys $cases]]
+set_test_cases $cases
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
