@@ -465,6 +465,53 @@ synchronizer flops, which have an asynchronous reset and no scan twin, stay
 on their chain behind a scan multiplexer. No chain
 ends on the first stage of a synchronizer.
 
+10.5 Clock gating
+-----------------
+
+Every register group of 8 bits or more that holds its value under a common
+load enable is clocked through the ``clock_gate`` wrapper, which holds the
+library's integrated clock gate (ICGx1). Synthesis then maps no hold
+multiplexer for these registers, and their clock pins toggle only on the
+cycles that load them. The gated groups are listed below.
+
+==================  =====  ======================================================
+Unit                Gates  Register groups
+==================  =====  ======================================================
+``tx_port``         96     input data, open-frame header, write positions,
+                           staged half rows, row write queue
+``hold_buffer``     52     read row halves, residues, capture rows
+``queue_ctrl``      42     length FIFOs, read jobs, issued read, read positions
+``flit_framer``     72     flit FIFO, frame-start jobs, frame progress
+``rx_filter``       59     delay line (gated on the valid of the stage before),
+                           header stages, table data, sync capture times
+``reg_bank``        30     control and schedule registers, counters, read answer
+``reg_port``        4      held request, read result and their clk_core copies
+``tod_port``        2      time-of-day snapshot and its clk_core copy
+``time_servo``      15     servo arithmetic registers
+walkers (two)       14     operational list parameters, fire time, search target,
+                           remainder, list write data
+==================  =====  ======================================================
+
+The rules below hold for every gate.
+
+- The enable is the load condition or the domain's synchronized reset being
+  asserted. The flops take reset synchronously, so a gate that stayed shut
+  in reset would keep a register's old value through it.
+- The test enable is ``scan_en``, so every flop shifts in scan shift.
+- A gate drives one 64-bit slice, one FIFO entry or one small group, and is
+  placed beside it. Its clock comes one tree level before that of its
+  registers, so its enable is designed to settle early. Where the enable came
+  from deep logic it is registered or decoded a cycle ahead without changing
+  any latency.
+- The O2 registers, the registers loaded on a walker expiry (current entry,
+  end time and read address) and the SRAMs are not gated. The O2 registers
+  take their offset taps directly, and the expiry compare closes a one-cycle
+  loop that a gate's early clock would shorten.
+
+Registers loaded every cycle (the PHY and switch data registers among them)
+and groups under 8 bits have no gate. Insertion delay, skew and the offsets
+are measured at the register clock pins behind the gates.
+
 11 Floorplan
 ============
 
@@ -532,39 +579,53 @@ drop must stay within 3% of each rail (section 13.11).
 12 Size and NUM_QUEUES
 ======================
 
-The estimate at eight queues is given below. The per-queue staging, residue
-and length FIFOs and the row write queue are what ``NUM_QUEUES`` scales.
+The requirements estimate the block at about 48,000 cells as placed.
+``NUM_QUEUES`` is 4, the smallest value that they allow. The planned size is
+corrected to the count of the clock-gated synthesis of run 010, which is
+derived below, and the measured counts are given in the README against both.
 
-================================================  =======  ============
-Part (eight queues)                               Flops    Other cells
-================================================  =======  ============
-Per-queue staging, residue and length FIFOs       9,500    8,000
-Row write queue and flit FIFO                     7,200    2,000
-Receive delay line and filter                     3,500    2,500
-Transmit input, row and read registers, framer    3,700    2,500
-Scheduler, walkers, look-ahead, time servo        1,500    4,000
-Registers, crossings, resets                      1,300    2,000
-Clock tree and repair buffers                     \-       3,000
-Hold-fix buffers, mostly scan shift               \-       6,000
-Total                                             26,700   30,000
-================================================  =======  ============
+Nearly every cell follows from a register that a function needs. The flops of
+that synthesis are listed below by part.
 
-That is about 57,000 cells at eight queues, over the 48,000 of the target.
-Scaling the queue parts (about 2,200 cells a queue, and 1,440 a row of the
-write queue) gives the estimate below.
+=============================================================  ======  =====
+Part (four queues, run 010)                                    Flops   Share
+=============================================================  ======  =====
+Transmit port: input data, staged half rows, row write queue   5,827   24%
+Flit framer: flit FIFO, frame starts                           4,747   19%
+Receive filter, of which 4,096 in the 7-stage delay line        4,947   20%
+Hold buffer: read rows, residues                               3,287   13%
+Queue control: length FIFOs, read jobs                         1,810    7%
+Scheduler, walkers, time servo                                 2,655   11%
+Register bank, register and time-of-day ports, resets          1,279    5%
+Total                                                          24,552  100%
+=============================================================  ======  =====
 
-==============  ======  ======  ======  ======  ======
-``NUM_QUEUES``  4       5       6       7       8
-==============  ======  ======  ======  ======  ======
-Cells           45,000  49,000  51,000  55,000  57,000
-==============  ======  ======  ======  ======  ======
+The 512-bit paths hold 20,000 of these flops, each sized by a rule of the
+requirements. The staging, residue and row write queue keep one segment per
+queue and three rows in flight for a row of 1,024 bits across eight macros.
+The flit FIFO covers the eight cycles of read latency, and the delay line
+holds each segment for the seven cycles that the filter decision takes.
+Removing a queue, a FIFO entry or a delay stage would cut the classes, the
+throughput at full load or the fixed latency. The rest of the cells follow
+from the flops, as counted below.
 
-The estimate points to five queues. ``NUM_QUEUES`` is set to the value that
-comes nearest 48,000 cells as placed at the first synthesis.
+====================================================  ======
+Cells of the clock-gated synthesis (run 010)          Count
+====================================================  ======
+Flops (all scan-capable, QN output only)              24,552
+Inverters behind a flop's QN output                   13,171
+Other inverters                                        3,538
+Logic                                                 32,626
+Clock gates                                              386
+Buffers                                                  179
+Total                                                 74,452
+====================================================  ======
 
-**Open: the chosen value of NUM_QUEUES and the measured cell count come from
-the first synthesis run recorded in runs/, and will be entered here when that
-run exists.**
+ASAP7's scan flop has only an inverted output, so most flops bring an
+inverter. Clock gating removed the hold multiplexer in front of 21,198 flops
+(86%) and took the synthesis from 98,392 to 74,452 cells. Scan stitching, the
+clock tree and timing repair add about 15 to 25% in layout. The locked
+sign-off limit keeps the requirements' figure doubled (96,000 cells).
 
 13 Derivations
 ==============

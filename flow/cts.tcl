@@ -79,7 +79,9 @@ dict for {group pins} $group_pins {
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_span
 
 # Until the tree is built the constraints give the offset pins their planned
 # offsets and the clock gates one tree level as latencies, which would hide

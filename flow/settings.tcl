@@ -200,8 +200,14 @@ set max_displacement    {20 10}
 # Clock wires are estimated on M5, where the tree is routed, rather than the
 # platform's average of all layers.
 set clock_wire_layer    M5
-set clock_buffers       {BUFx12_ASAP7_75t_L}
+# Behind the clock gates every branch has one more level, so the tree gets
+# larger buffers and fuller leaf clusters. On the gated netlist of run 010
+# these took the latest clk_core flop at CTS from 369 to 338 ps; a tighter
+# skew bound or a larger gate cell made it later.
+set clock_buffers       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_cluster_size  30
+set clock_cluster_span  30
 set clock_max_skew      40
 set clock_insertion     350
 set clock_skew          80
