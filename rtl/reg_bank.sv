@@ -367,12 +367,14 @@ module reg_bank #(
 
   logic [4:0]  ctrl;
 
-  // Every word of the schedule parameters has its own gated clock
+  // Every word of the schedule parameters has its own gated clock. The
+  // arrays are packed, so that they stay registers rather than a memory
+  // with several write clocks.
   /* verilator lint_off MULTIDRIVEN */
-  logic [63:0] admin_base [2];
-  logic [31:0] admin_cycle [2];
-  logic [8:0]  admin_length [2];
-  logic [63:0] swap_time [2];
+  logic [1:0][63:0] admin_base;
+  logic [1:0][31:0] admin_cycle;
+  logic [1:0][8:0]  admin_length;
+  logic [1:0][63:0] swap_time;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  swap_request;
 
@@ -585,7 +587,7 @@ module reg_bank #(
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
   /* verilator lint_off MULTIDRIVEN */
-  logic [31:0]         counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
   /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk) begin
