@@ -38,6 +38,21 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Clock gate that a clock pin sits behind, or empty
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set input [passing_input $inst]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------------
 # Scan cells
 # ----------------------------------------------------------------------------
@@ -70,6 +85,7 @@ foreach inst [$block getInsts] {
         scan_pin $scan_pin \
         data_net $data_net \
         clock    [clock_port [$flop findITerm CLK]] \
+        gate     [clock_gate_of [$flop findITerm CLK]] \
         falling  [string match SDFL* [[$flop getMaster] getName]] \
         muxed    [expr {$flop ne $inst}]]
 }
@@ -150,7 +166,10 @@ foreach {clock range} $scan_domains {
     }
 
     # Vertical strips of equal count from west to east, each walked from the
-    # top row down, alternating direction from row to row.
+    # top row down, alternating direction from row to row. The flops behind
+    # one clock gate follow each other, with the group walked at its centre,
+    # because the gated branches of the tree arrive up to 40 ps apart and
+    # every shift path between two of them needs hold repair (run 010).
     set by_x [lsort -integer -index 1 [lmap name $members {
         list $name [lindex [location [dict get $cells $name]] 0]
     }]]
@@ -159,12 +178,33 @@ foreach {clock range} $scan_domains {
         set start [expr {$index * $total / $chain_count}]
         set end   [expr {($index + 1) * $total / $chain_count - 1}]
         set strip [lmap entry [lrange $by_x $start $end] { lindex $entry 0 }]
+        set centres [dict create]
+        foreach name $strip {
+            set group [dict get $cells $name gate]
+            if {$group eq ""} { set group $name }
+            lassign [location [dict get $cells $name]] x y
+            dict lappend centres $group [list $x $y]
+        }
+        set group_keys [dict create]
+        set group_index 0
+        dict for {group points} $centres {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+            set line [expr {$y / $row}]
+            dict set group_keys $group [list [expr {-$line}] [expr {$line % 2 ? -$x : $x}] [incr group_index]]
+        }
         set keyed [lmap name $strip {
+            set group [dict get $cells $name gate]
+            if {$group eq ""} { set group $name }
             lassign [location [dict get $cells $name]] x y
             set line [expr {$y / $row}]
             set along [expr {$line % 2 ? -$x : $x}]
-            list $name [expr {![dict get $cells $name falling]}] [expr {-$line}] $along
+            list $name [expr {![dict get $cells $name falling]}] {*}[dict get $group_keys $group] \
+                [expr {-$line}] $along
         }]
+        set keyed [lsort -integer -index 6 $keyed]
+        set keyed [lsort -integer -index 5 $keyed]
+        set keyed [lsort -integer -index 4 $keyed]
         set keyed [lsort -integer -index 3 $keyed]
         set keyed [lsort -integer -index 2 $keyed]
         set keyed [lsort -integer -index 1 $keyed]
