@@ -678,6 +678,7 @@ logic [31:0]  lfsr = 32'h1234567;
 bit           gen_latency = 0;
 int           gen_gap_max = 0;
 int           gen_gap_left = 0;
+int           gen_class_list[$];
 
 function automatic logic [31:0] random32();
   lfsr = lfsr ^ (lfsr << 13);
@@ -901,6 +902,9 @@ task automatic new_generated_frame();
   end else if (gen_class_mode == 9) begin
     traffic_class = gen_next_class;
     gen_next_class = (gen_next_class + 1) % 8;
+  end else if (gen_class_mode == 10) begin
+    traffic_class = gen_class_list[gen_next_class];
+    gen_next_class = (gen_next_class + 1) % gen_class_list.size();
   end else begin
     traffic_class = int'(random32() % 8);
   end

@@ -39,6 +39,7 @@ initial begin
       "reset_reg":  test_reset_reg();
       "reset_tod":  test_reset_tod();
       "step_gate":  test_step_gate();
+      "back_to_back": test_back_to_back();
       default: begin
         if (scripted(names[i]) && names.size() == 1) begin
           run_script();
@@ -89,6 +90,7 @@ function automatic longint run_cycles(input string name);
     "reset_reg":  return 10000;
     "reset_tod":  return 10000;
     "step_gate":  return 40000;
+    "back_to_back": return 4000;
     default:      return 40000;
   endcase
 endfunction
@@ -751,7 +753,7 @@ endtask
 // With every gate open, a frame whole from edge E starts no earlier than E + 8,
 // and exactly then when the frames before it have ended by E + 7 and no sync
 // flit falls at E + 8.
-task automatic check_uncontended();
+task automatic check_uncontended(input int least = 0);
   longint whole;
   longint first;
   int     count;
@@ -772,6 +774,43 @@ task automatic check_uncontended();
     end
   end
   $display("NOTE %0d uncontended frames checked", count);
+  if (count < least) begin
+    fail($sformatf("%0d uncontended frames seen, fewer than %0d", count, least));
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// back_to_back
+// ----------------------------------------------------------------------------
+
+// Three-segment frames without gaps, of classes 0, 7, 5, 7, 5 in turn, fill
+// the link between two sync flits, once from each phase of the read edges. The
+// queues then take turns, and each frame that becomes whole while the frame
+// ahead of it is sent can still start at the fixed latency.
+task automatic test_back_to_back();
+  for (int phase = 0; phase < 2; phase++) begin
+    while (!(core_up && tx_drained() && (k_now - sync_base) % sync_every == 16 + phase)) begin
+      @(negedge clk_core);
+    end
+    tx_sop_log.delete();
+    tx_sop_frame.delete();
+    tx_eop_log.delete();
+    tx_sync_log.delete();
+    tx_log_on = 1;
+    gen_class_list = '{0, 7, 5, 7, 5};
+    gen_class_mode = 10;
+    gen_next_class = 0;
+    gen_length_low = 182;
+    gen_length_high = 182;
+    gen_latency = 0;
+    gen_gap_max = 0;
+    gen_remaining = 300;
+    gen_active = 1;
+    while (gen_remaining != 0) @(negedge clk_core);
+    wait_drained(400);
+    tx_log_on = 0;
+    check_uncontended(290);
+  end
 endtask
 
 // ----------------------------------------------------------------------------
