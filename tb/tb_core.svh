@@ -55,6 +55,10 @@ int     expect_q[8][$];
 int credits[8];
 int credits_returned[8];
 
+// Half of a hold-buffer row that the next segment of each queue takes, as
+// long as no segment was dropped or removed
+bit row_half[8];
+
 task automatic monitor_credits();
   int q;
   if (sw_tx_credit_valid !== 1'b1) begin
@@ -201,6 +205,7 @@ task automatic core_reset_seen();
   for (int q = 0; q < 8; q++) begin
     credits[q] = 0;
     credits_returned[q] = 0;
+    row_half[q] = 0;
     expect_q[q].delete();
   end
   tx_in_frame = 0;
@@ -738,6 +743,7 @@ endtask
 task automatic commit_tx();
   if (tx_drv_credit) begin
     credits[tx_drv_queue]--;
+    row_half[tx_drv_queue] ^= 1'b1;
   end
   if (tx_drv_sop) begin
     bridge_frame_open = 1;

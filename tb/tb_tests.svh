@@ -90,7 +90,7 @@ function automatic longint run_cycles(input string name);
     "reset_reg":  return 10000;
     "reset_tod":  return 10000;
     "step_gate":  return 40000;
-    "back_to_back": return 4000;
+    "back_to_back": return 8000;
     default:      return 40000;
   endcase
 endfunction
@@ -784,11 +784,19 @@ endtask
 // ----------------------------------------------------------------------------
 
 // Three-segment frames without gaps, of classes 0, 7, 5, 7, 5 in turn, fill
-// the link between two sync flits, once from each phase of the read edges. The
-// queues then take turns, and each frame that becomes whole while the frame
-// ahead of it is sent can still start at the fixed latency.
+// the link between two sync flits, once from each phase of the read edges.
+// Every queue starts at the beginning of a row, so that the queues take turns
+// in ending frames within a row and each needs its residue. Each frame that
+// becomes whole while the frame ahead of it is sent can still start at the
+// fixed latency.
 task automatic test_back_to_back();
+  int classes[$] = '{0, 7, 5, 7, 5};
   for (int phase = 0; phase < 2; phase++) begin
+    foreach (classes[i]) begin
+      if (row_half[queue_of(classes[i])]) begin
+        isolated_frame(classes[i], 182);
+      end
+    end
     while (!(core_up && tx_drained() && (k_now - sync_base) % sync_every == 16 + phase)) begin
       @(negedge clk_core);
     end
@@ -797,7 +805,7 @@ task automatic test_back_to_back();
     tx_eop_log.delete();
     tx_sync_log.delete();
     tx_log_on = 1;
-    gen_class_list = '{0, 7, 5, 7, 5};
+    gen_class_list = classes;
     gen_class_mode = 10;
     gen_next_class = 0;
     gen_length_low = 182;
