@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,back_to_back",
       "+test=odd_frames",
       "+test=schedule",
       "+test=swap",

@@ -290,25 +290,25 @@ module hold_buffer #(
 
   // A residue is the second half of a frame's last row, which starts the
   // queue's next frame. When the last row was only a staged tail, the segment
-  // that completes the row is captured from the input as it is stored.
-  // Captures share the residue input with row data, which has priority. A
-  // lost capture leaves the residue empty, and the next frame then reads its
-  // row again. The first read of a frame that starts from the residue takes
-  // no capture at its own edge, because the old residue leaves one edge
-  // later. A second half is always stored at its queue's write position, so
-  // a capture compares that register rather than the store row, and each
-  // queue repeats the staged-half match on its own registers. Both keep the
-  // residue gates' enable short.
+  // that completes the row is captured from the input as it is stored. Each
+  // queue selects its own residue input, because a capture can fall at the
+  // edge that loads another queue's residue from a row. A lost capture would
+  // make the next frame read its row again, and a reader that is busy at line
+  // rate would then start a later frame one slot late. The first read of a
+  // frame that starts from the residue takes no capture at its own edge,
+  // because the old residue leaves one edge later. A second half is always
+  // stored at its queue's write position, so a capture compares that register
+  // rather than the store row, and each queue repeats the staged-half match on
+  // its own registers. Both keep the residue gates' enable short.
   logic [NUM_QUEUES-1:0][511:0] residue;
   logic [NUM_QUEUES-1:0]        capture_wait;
   logic [NUM_QUEUES-1:0][7:0]   capture_row;
   logic [NUM_QUEUES-1:0]        capture_hit;
   logic                         row_load;
+  logic [NUM_QUEUES-1:0]        row_here;
   logic                         capture;
-  logic [511:0]                 residue_in;
 
-  assign row_load   = s3_keep;
-  assign residue_in = row_load ? row_h1 : in_seg;
+  assign row_load = s3_keep;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_residue
     logic       settle;
@@ -329,7 +329,8 @@ module hold_buffer #(
     assign wait_match     = capture_wait[q] && (wr_row[q] == capture_row[q]);
     assign capture_hit[q] = store_valid && store_half && (store_queue == 3'(q))
                             && (wait_match || (decided && staged && !s1_res_first));
-    assign loaded         = (row_load && (s3_queue == 3'(q))) || (capture_hit[q] && !row_load);
+    assign row_here[q]    = row_load && (s3_queue == 3'(q));
+    assign loaded         = row_here[q] || capture_hit[q];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -338,7 +339,7 @@ module hold_buffer #(
       end else begin
         if (res_clear && (res_clear_queue == 3'(q))) begin
           residue_valid[q] <= 1'b0;
-        end else if (settle || (capture_hit[q] && !row_load)) begin
+        end else if (settle || capture_hit[q]) begin
           residue_valid[q] <= 1'b1;
         end
         if (start_wait) begin
@@ -384,7 +385,7 @@ module hold_buffer #(
       );
 
       always_ff @(posedge gclk) begin
-        data <= residue_in[64*i +: 64];
+        data <= row_here[q] ? row_h1[64*i +: 64] : in_seg[64*i +: 64];
       end
 
       assign residue[q][64*i +: 64] = data;
@@ -447,5 +448,9 @@ module hold_buffer #(
   // A capture waits for exactly one row of its queue
   a_capture_single : assert property (@(posedge clk) disable iff (!rst_n)
     capture |-> $onehot(capture_hit));
+
+  // A residue has one source at a time
+  a_residue_source : assert property (@(posedge clk) disable iff (!rst_n)
+    (row_here & capture_hit) == '0);
 
 endmodule
