@@ -39,7 +39,14 @@ initial begin
       "reset_reg":  test_reset_reg();
       "reset_tod":  test_reset_tod();
       "step_gate":  test_step_gate();
-      "back_to_back": test_back_to_back();
+      "back_to_back": begin
+        gen_class_list = '{0, 7, 5, 7, 5};
+        test_back_to_back();
+      end
+      "back_to_back_four": begin
+        gen_class_list = '{7, 6, 5, 4};
+        test_back_to_back();
+      end
       default: begin
         if (scripted(names[i]) && names.size() == 1) begin
           run_script();
@@ -91,6 +98,7 @@ function automatic longint run_cycles(input string name);
     "reset_tod":  return 10000;
     "step_gate":  return 40000;
     "back_to_back": return 8000;
+    "back_to_back_four": return 8000;
     default:      return 40000;
   endcase
 endfunction
@@ -783,14 +791,16 @@ endtask
 // back_to_back
 // ----------------------------------------------------------------------------
 
-// Three-segment frames without gaps, of classes 0, 7, 5, 7, 5 in turn, fill
-// the link between two sync flits, once from each phase of the read edges.
-// Every queue starts at the beginning of a row, so that the queues take turns
-// in ending frames within a row and each needs its residue. Each frame that
-// becomes whole while the frame ahead of it is sent can still start at the
-// fixed latency.
+// Three-segment frames without gaps, of the classes in gen_class_list in
+// turn, fill the link between two sync flits, once from each phase of the
+// read edges. Every queue starts at the beginning of a row, so that the queues
+// take turns in ending frames within a row and each needs its residue. Each
+// frame that becomes whole while the frame ahead of it is sent can still
+// start at the fixed latency. With classes 0, 7, 5, 7, 5 the runs of frames
+// that start a row are at most three long, with 7, 6, 5, 4 they are four.
 task automatic test_back_to_back();
-  int classes[$] = '{0, 7, 5, 7, 5};
+  int classes[$];
+  classes = gen_class_list;
   for (int phase = 0; phase < 2; phase++) begin
     foreach (classes[i]) begin
       if (row_half[queue_of(classes[i])]) begin
