@@ -131,7 +131,12 @@ next frame of the same queue. An odd segment waits in the queue's 512-bit
 write staging register until its pair arrives. A frame counts as whole at its
 end of frame, and a tail that is still staged is taken straight from the
 staging register by segment select. A half row left over after a read waits in
-the queue's 512-bit read residue register.
+the queue's 512-bit read residue register. When that half was not yet written,
+the residue is captured from the input as the segment is stored. Each residue
+register selects its own input, so a capture and a row residue of another
+queue can be kept in the same cycle. A lost capture would make the next frame
+read its first row again, which costs a read slot that a reader busy at line
+rate cannot make up.
 
 4.3 Row write queue
 -------------------
