@@ -55,6 +55,10 @@ int     expect_q[8][$];
 int credits[8];
 int credits_returned[8];
 
+// Half of a hold-buffer row that the next segment of each queue takes, as
+// long as no segment was dropped or removed
+bit row_half[8];
+
 task automatic monitor_credits();
   int q;
   if (sw_tx_credit_valid !== 1'b1) begin
@@ -201,6 +205,7 @@ task automatic core_reset_seen();
   for (int q = 0; q < 8; q++) begin
     credits[q] = 0;
     credits_returned[q] = 0;
+    row_half[q] = 0;
     expect_q[q].delete();
   end
   tx_in_frame = 0;
@@ -678,6 +683,7 @@ logic [31:0]  lfsr = 32'h1234567;
 bit           gen_latency = 0;
 int           gen_gap_max = 0;
 int           gen_gap_left = 0;
+int           gen_class_list[$];
 
 function automatic logic [31:0] random32();
   lfsr = lfsr ^ (lfsr << 13);
@@ -737,6 +743,7 @@ endtask
 task automatic commit_tx();
   if (tx_drv_credit) begin
     credits[tx_drv_queue]--;
+    row_half[tx_drv_queue] ^= 1'b1;
   end
   if (tx_drv_sop) begin
     bridge_frame_open = 1;
@@ -901,6 +908,9 @@ task automatic new_generated_frame();
   end else if (gen_class_mode == 9) begin
     traffic_class = gen_next_class;
     gen_next_class = (gen_next_class + 1) % 8;
+  end else if (gen_class_mode == 10) begin
+    traffic_class = gen_class_list[gen_next_class];
+    gen_next_class = (gen_next_class + 1) % gen_class_list.size();
   end else begin
     traffic_class = int'(random32() % 8);
   end
