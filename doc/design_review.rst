@@ -13,7 +13,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. They worked concrete
 cases through it and reported only faults that they could show. Findings R1
 to R14 come from that review. Findings S1 to S6 come from a second review of
-the revised plan, made the same way. The specification carries every fix.
+the revised plan, made the same way. Findings R15 to R19 come from a review
+of the plan as revised after the first full pass (clock gating, offsets
+planned per corner, size and outline), also made from the requirements and
+the plan alone. The specification carries every fix.
 
 Tests are runs of the top-level testbench, named by their ``+test=NAME``
 argument. The findings are listed below.
@@ -186,6 +189,50 @@ argument. The findings are listed below.
        ``SWAP_TIME``, and the admin list, cycle time and length become
        operational together, with that start as the new base time.
      - ``swap``
+   * - R15
+     - The flops take reset synchronously, so a clock gate whose enable is
+       only the load enable passes no edge in reset. A core reset in
+       mid-traffic after software set the sync flit interval to 4,096 leaves
+       4,096 in the register, and at power-on gated registers stay unknown.
+     - serious
+     - Every gate's enable includes its domain's synchronized reset.
+     - ``reset_core``, ``reset_reg`` and ``reset_tod``, each starting from
+       non-default values in every writable register and checking every
+       register after release; the four-state reset simulation of the RTL
+       and of the gated netlist (``make own-fourstate``)
+   * - R16
+     - A gate on the walker's entry registers puts the 64-bit expiry compare
+       on its enable pin, clocked one tree level early, and entry k+1 of two
+       one-cycle entries misses the edge after entry k expires.
+     - serious
+     - Registers loaded on an expiry (current entry, end time, read address)
+       stay ungated.
+     - ``schedule`` (one-cycle entries) and setup at SS after the tree on the
+       walker loop (run 011)
+   * - R17
+     - A rule that scales the SS plan by the tree's own FF to SS ratio on the
+       layout it checks passes any offset that scales like its tree.
+     - serious
+     - Each offset is planned at SS and FF before the build (O1 -70 and
+       -41 ps, O2 -50 and -29 ps), and routed offsets are measured against
+       those numbers.
+     - own clock-tree target at SS and FF on the routed layout, and its
+       failing-input test ``srams_on_plain_leaf`` (run 011)
+   * - R18
+     - At four queues the block plans about 95,000 cells as placed against
+       the requirements' 48,000.
+     - minor
+     - The planned size is corrected to the clock-gated count with its
+       derivation (specification, section 12).
+     - clock-gated synthesis (run 010) and the sign-off size check (run 011)
+   * - R19
+     - At 500 ns into an open gate the servo steps the time 3 us forward,
+       where the gate is closed. The look-ahead still holds open states, so
+       a 2-segment frame can be selected for about 23 more cycles.
+     - serious
+     - A load or a step closes the gates and clears every look-ahead stage.
+       A frame already started is sent to its end.
+     - ``step_gate`` (run ``reset_core,step_gate``)
 
 2 Status
 ========
