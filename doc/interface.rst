@@ -117,7 +117,8 @@ The register port is a four-phase request and acknowledge handshake. The
 requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, the bridge raises ``reg_ack`` with ``reg_rdata`` and
 ``reg_err`` valid, the requester lowers ``reg_req`` and the bridge then lowers
-``reg_ack``. Inputs must stay stable while ``reg_req`` is high.
+``reg_ack``. Inputs must stay stable while ``reg_req`` is high. While
+``reg_ack`` is low, ``reg_rdata`` and ``reg_err`` are 0.
 
 ===================  =====  ===================================================
 Port                 Dir    Description

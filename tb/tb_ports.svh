@@ -46,6 +46,12 @@ task automatic reg_edge();
   if (!reg_engine_on) begin
     return;
   end
+
+  // Read data and error are 0 whenever reg_ack is low
+  if (reg_ack === 1'b0 && (reg_rdata !== '0 || reg_err !== 1'b0)) begin
+    fail($sformatf("reg_rdata %h and reg_err %b while reg_ack is low", reg_rdata, reg_err));
+  end
+
   case (reg_state)
     REG_IDLE: begin
       while (reg_queue.size() != 0) begin
