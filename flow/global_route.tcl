@@ -10,6 +10,47 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # ----------------------------------------------------------------------------
+# Overflow
+# ----------------------------------------------------------------------------
+
+# Gcells over their adjusted capacity on any routing layer and the tracks
+# they lack, with the capacity and usage of every gcell written to a file
+# for the congestion picture
+proc gcell_overflow {file_name} {
+    set tech [ord::get_db_tech]
+    set grid [[ord::get_db_block] getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    lassign [lmap name [split $::signal_layers -] {
+        [$tech findLayer $name] getRoutingLevel
+    }] lowest highest
+    set handle [open $file_name w]
+    puts $handle "X $grid_x"
+    puts $handle "Y $grid_y"
+    set gcells 0
+    set tracks 0
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $lowest || $level > $highest} continue
+        for {set column 0} {$column < [llength $grid_x]} {incr column} {
+            set values {}
+            for {set row 0} {$row < [llength $grid_y]} {incr row} {
+                set capacity [$grid getCapacity $layer $column $row]
+                set usage    [$grid getUsage $layer $column $row]
+                if {$usage > $capacity} {
+                    incr gcells
+                    set tracks [expr {$tracks + $usage - $capacity}]
+                }
+                lappend values $capacity $usage
+            }
+            puts $handle "[$layer getName] $column $values"
+        }
+    }
+    close $handle
+    list $gcells $tracks
+}
+
+# ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
 
@@ -20,6 +61,8 @@ global_route \
     -congestion_report_file $congestion \
     -congestion_iterations $congestion_rounds \
     -verbose
+
+set first_overflow [gcell_overflow [report_file congestion_grid.txt]]
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -41,6 +84,14 @@ if {$antenna_count ne "" && $antenna_count > 0} {
 estimate_parasitics -global_routing
 report_scene_slack global_route_before
 
+# The router ends with overflow as long as free tracks remain, so the gcells
+# over the adjusted capacity are counted here, after the slack of the first
+# routes is on record.
+lassign $first_overflow gcells tracks
+if {$gcells > 0} {
+    stage_fail "global route leaves $gcells gcell edges $tracks tracks over the adjusted capacity"
+}
+
 global_route -start_incremental
 repair_design_with_tests
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
@@ -49,6 +100,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_dont_use $dont_use_cells
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $congestion
+lassign [gcell_overflow [report_file congestion_grid.txt]] gcells tracks
+if {$gcells > 0} {
+    stage_fail "repaired routes leave $gcells gcell edges $tracks tracks over the adjusted capacity"
+}
 global_connect
 check_legal global_route
 
