@@ -184,12 +184,19 @@ set table_y  [snap [expr {$pillar_y + ($pillar_height - $table_height) / 2}] $ma
 # Stacked macros stand one grid step apart, because the lowest pins of the
 # upper one sit right at its edge, where the router could not reach them past
 # the obstruction of an abutting one.
+#
+# The stacks end level with the pillar tops and take their extra height from
+# the south band. Most wires past the egress stack run through the band
+# above it, which overflowed when the stack stood higher than the pillars.
+set pillar_top [expr {$pillar_y + $pillar_height}]
+set egress_y [snap_down [expr {$pillar_top - 2 * $egress_height - $stack_gap}] $macro_grid]
+set stream_y [snap_down [expr {$pillar_top - 2 * $stream_height - $stack_gap}] $macro_grid]
 foreach name $egress_lists index {0 1} {
-    put_macro $name $egress_x [expr {$pillar_y + $index * ($egress_height + $stack_gap)}] MY
+    put_macro $name $egress_x [expr {$egress_y + $index * ($egress_height + $stack_gap)}] MY
 }
 put_macro [lindex $stream_tables 0] $table_x $table_y R0
 foreach name $stream_lists index {0 1} {
-    put_macro $name $stream_x [expr {$pillar_y + $index * ($stream_height + $stack_gap)}] MY
+    put_macro $name $stream_x [expr {$stream_y + $index * ($stream_height + $stack_gap)}] MY
 }
 
 check_macros

@@ -87,8 +87,11 @@ set west_strip_clocks   {clk_reg clk_tod}
 set group_gap           18.0
 set min_row_piece       14.0
 
-# Channel between the macros of the centre cluster
-set centre_channel      20.0
+# Channel between the macros of the centre cluster. At 20 um the logic at
+# the egress gate list pins spilled over the stack into the group gap, and
+# its wires overflowed M6, the only east-west layer over the stack. The wider
+# channel takes 2.16 um from each pair channel.
+set centre_channel      28.64
 
 # Row keep-out around every macro
 set macro_halo          1.080
