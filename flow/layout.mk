@@ -117,6 +117,13 @@ $(PNR_DIR)/final_wiring.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	  timeout 600 $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_final_wiring.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/logs/picture_final_wiring.log; exit 1; }
 
+# Global-route congestion over the placed macros, from the gcell usage that
+# the global route stage writes
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/global_route.odb flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=global_route PICTURE_FILE=$@ PNR_DIR=$(PNR_DIR) \
+	  timeout 600 $(OPENROAD) -threads 1 -exit flow/congestion_picture.tcl > $(PNR_DIR)/logs/picture_congestion.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/picture_congestion.log; exit 1; }
+
 .PHONY: pictures
 pictures: $(PNR_DIR)/floorplan.png $(PNR_DIR)/detail_place.png $(PNR_DIR)/cts_repair.png \
           $(PNR_DIR)/final.png $(PNR_DIR)/final_wiring.png
