@@ -7,4 +7,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 006,d90caba,signoff_slack,77.4,0.0,12.7,428,0,17693,115666,006_reset_fix_route.rst
 008,3527142,signoff,34.0,0.0,1.3,428,0,17624,115079,008_full_signoff.rst
 009,79bc20e,signoff,36.6,0.0,11.7,428,0,17813,118348,009_eco_signoff.rst
-010,31ea8b3,global_route,-5.7,-5.7,-4.7,50,,17498,112554,010_centre_congestion.rst
+011,31ea8b3,global_route,-5.7,-5.7,-4.7,50,,17498,112554,011_centre_congestion.rst

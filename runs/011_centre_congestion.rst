@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 010_centre_congestion.rst    Global-route overflow at the egress stack
+.. 011_centre_congestion.rst    Global-route overflow at the egress stack
 .. ===========================================================================
 
 ==================================================
-Run 010: global-route overflow at the egress stack
+Run 011: global-route overflow at the egress stack
 ==================================================
 
 1 Purpose
@@ -141,7 +141,7 @@ against 433 in run 009. The figures of both runs are given below (setup and
 hold in ps at SS in func, hold also at FF).
 
 ===============================  ===================  ===================
-Figure                           Run 009              Run 010
+Figure                           Run 009              Run 011
 ===============================  ===================  ===================
 First routes, edges (tracks)     428 (455)            50 (51)
 M2, M4, M6 edges                 67, 128, 233         6, 12, 32
