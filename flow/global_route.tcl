@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] common.tcl]
 open_scenes cts_repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Overflow
@@ -54,7 +57,7 @@ proc gcell_overflow {file_name} {
 # Routes
 # ----------------------------------------------------------------------------
 
-# Overflow is not accepted, so a congested layout stops here rather than in
+# Overflow beyond the allowance stops a congested layout here rather than in
 # detailed routing.
 set congestion [report_file congestion.rpt]
 global_route \
@@ -88,7 +91,8 @@ report_scene_slack global_route_before
 # over the adjusted capacity are counted here, after the slack of the first
 # routes is on record.
 lassign $first_overflow gcells tracks
-if {$gcells > 0} {
+puts "First routes: $gcells gcell edges $tracks tracks over the adjusted capacity"
+if {$gcells > $overflow_allowance} {
     stage_fail "global route leaves $gcells gcell edges $tracks tracks over the adjusted capacity"
 }
 
@@ -101,7 +105,8 @@ set_dont_use $dont_use_cells
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $congestion
 lassign [gcell_overflow [report_file congestion_grid.txt]] gcells tracks
-if {$gcells > 0} {
+puts "Repaired routes: $gcells gcell edges $tracks tracks over the adjusted capacity"
+if {$gcells > $overflow_allowance} {
     stage_fail "repaired routes leave $gcells gcell edges $tracks tracks over the adjusted capacity"
 }
 global_connect

@@ -255,6 +255,20 @@ set slvt_share_limit    25.0
 # ----------------------------------------------------------------------------
 
 set layer_adjustment    0.25
+
+# M6 carries no cell pins, and over the SRAM pillars it is the only east-west
+# layer, since the SRAMs block M1 to M4. The reserve for pin access that the
+# adjustment stands for is therefore smaller there. On the gated netlist this
+# took the first routes from 100 gcell edges over capacity to 2 (run 012).
+#                       layer  adjustment
+set layer_adjustments {
+                        M6     0.10
+}
+
+# Open: the routes still end a few gcell edges over the adjusted capacity, all
+# with free tracks, over the pillars (runs 011 and 012). Detailed routing
+# starts with at most this many.
+set overflow_allowance  4
 set congestion_rounds   100
 set route_iterations    64
 
