@@ -17,6 +17,23 @@ ports and registers are given in the interface specification
 (``interface.rst``) and its structure in the block specification
 (``specification.rst``).
 
+1.1 Pins
+--------
+
+The pins stand on the edges below, on the layers that the flow assigns by
+edge. North and south pins alternate between the two vertical layers, and
+west pins between the two horizontal ones. The supply pins ``VDD`` and
+``VSS`` are straps on M8 and M9 over the whole block.
+
+=====  ===================================================  =========  =====
+Edge   Pins                                                 Layers     Count
+=====  ===================================================  =========  =====
+North  ``sw_`` (switch pipeline)                            M5, M7     1,048
+South  ``phy_`` (PHY) and ``clk_core`` at the centre        M5, M7     1,045
+West   ``reg_``, ``tod_``, ``scan_``, ``clk_reg``,          M4, M6     213
+       ``clk_tod`` and the three resets
+=====  ===================================================  =========  =====
+
 2 Views
 =======
 
@@ -177,18 +194,43 @@ first segment driven on ``sw_rx``         t + 15 ns + L
 The stream schedule of the receiving die must have the frame's stream gate
 open at t + 8 ns + L.
 
-7 Scan
-======
+7 Modes, scan and clock gates
+=============================
 
-The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
-to 17 hold clk_core flops, chain 18 clk_reg flops and chain 19 clk_tod flops,
-each under about 1,500 flops. Shift runs with ``scan_en`` and ``scan_mode`` at
-1 and all clock ports at 100 MHz. A full load takes about 15 us. In functional
-mode both are held at 0. The block's registers reset synchronously, so a
-scan flop ignores its reset while it shifts, and the reset synchronizers need
-no bypass. ``scan_mode`` is kept for test logic at the chip level and drives
-nothing inside the block. The chains are stitched after placement, and the RTL
-drives ``scan_out`` to 0.
+The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
+held at 0 and the clocks run at their periods. In ``scan_shift`` both are held
+at 1 and all clock ports run at 100 MHz. ``scan_en`` alone selects the mode
+inside the block: it switches every scan flop to its scan input and opens
+every clock gate. The hand-off constraints carry each mode's values.
+
+The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``, each in
+one clock domain. Their lengths in the release layout are listed below.
+
+=========  ==========  ==============================  ================
+Chains     Clock       Contents                        Flops per chain
+=========  ==========  ==============================  ================
+0 to 17    clk_core    datapaths, scheduler, filter,   1,353 or 1,354
+                       servo, register bank
+18         clk_reg     register port front end         96
+19         clk_tod     time-of-day capture             88
+=========  ==========  ==============================  ================
+
+A full load takes about 14 us. Within a chain the flops behind one clock gate
+follow each other.
+
+386 integrated clock gates (ICGx1) clock 21,198 of the 24,552 flops. Each
+gate's test enable is ``scan_en``, so in shift every flop receives every
+clock edge whatever its functional enable. A test controller needs no other
+control of the gates. OpenSTA passes no clock edge through a gate whose test
+enable is held at 1 by case analysis, and then leaves the flops behind it
+untimed in shift. The flow therefore holds the shift enable at the scan
+flops' SE pins in place of the port when it times shift, and a chip-level
+timer that shows the same behaviour needs the same treatment.
+
+The block's registers reset synchronously, so a scan flop ignores its reset
+while it shifts, and the reset synchronizers need no bypass. ``scan_mode`` is
+kept for test logic at the chip level and drives nothing inside the block.
+The chains are stitched after placement, and the RTL drives ``scan_out`` to 0.
 
 8 Power
 =======

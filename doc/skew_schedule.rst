@@ -50,12 +50,26 @@ the tree net whose arrival brings the cluster nearest its target, and then
 sized. After the tree the constraints are read again with propagated clocks.
 
 A tap is a buffer delay, so an offset shrinks at FF with the tree around it.
-Each group is therefore built at SS for the middle of the values that put
-both corners within its tolerance of plan, for a corner ratio set in
-``flow/settings.tcl`` (0.62, from run 006): O1 for -85.3 ps and O2 for
--59.2 ps. The taps are tuned in up to three rounds against the mean arrival
-at the plain flops, and legalization and retuning alternate, up to four
-times, until each group's mean lies within 3 ps of its target.
+The first full pass measured each offset at FF at 0.58 of its SS value (runs
+008 and 009), so one value for both corners would leave a window of about
+4 ps at SS. The plan therefore fixes each offset at both corners before the
+build, the FF value being the SS value times 0.58 and rounded:
+
+    O1   -70 ps x 0.58 = -40.6, planned -41 ps at FF
+    O2   -50 ps x 0.58 = -29.0, planned -29 ps at FF
+
+The taps are built for the SS plan. They are tuned in up to three rounds
+against the mean arrival at the plain flops, and legalization and retuning
+alternate, up to four times, until each group's mean lies within 3 ps of its
+target. The routed offset must lie within 20 ps of its plan at each corner and
+within 150 ps, and hold at FF is closed with the offset that results.
+
+The schedule is carried by three files. ``flow/settings.tcl`` holds the
+planned values (``clock_offsets``), which the tree stage builds.
+``constraints/common.sdc`` gives each group its SS plan as a clock latency on
+its pins until the tree exists, and propagated clocks after it. The hand-off
+constraints carry no latency of their own, since the taps are cells of the
+routed netlist and the SPEF.
 
 3 Planned and built values
 ==========================

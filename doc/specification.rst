@@ -646,16 +646,22 @@ The macro area is the sum over section 3::
     2 x 16.72 x 42.0   =  1,404.5 um2
     macros             = 13,623.4 um2
 
-With about 13,000 um2 of standard cells after scan insertion, the core at 52%
-utilization and 4:1 is::
+The core is derived at the RTL freeze from the synthesized cells, the growth
+that scan insertion brings and the macros, at 52% starting utilization and a
+4:1 die with a 2.16 um margin. The clock-gated synthesis of run 010 gave::
 
-    core area = (13,000 + 13,623) / 0.52 = 51,198 um2
-    height    = sqrt(51,198 / 4)         = 113.1 um
-    width     = 4 x 113.1                = 452.5 um
+    cells              = 12,082.5 um2
+    scan growth        =  1,790.4 um2 (24,552 flops)
+    macros             = 13,623.4 um2
+    placed area        = 27,496.3 um2
+    core area          = 27,496.3 / 0.52 = 52,877 um2
+    core, on the grid  = 466.56 x 113.40 um  (52,907.9 um2)
+    die                = 470.88 x 117.72 um  (55,432.0 um2)
 
-The pillars are 84.0 um tall, which leaves about 29 um for the port register
-bands above and below them. The eight pillars take 133.8 um of the width. The
-outline is recomputed from the measured cell area at the first synthesis.
+The residue fix that followed raised the cells to 12,319.8 um2, so the frozen
+RTL starts at 52.4% of that core. The pillars are 84.0 um tall, which leaves
+about 29 um for the port register bands above and below them. The eight
+pillars take 133.8 um of the width.
 
 13.2 Queue size and credit loop
 -------------------------------
@@ -777,14 +783,23 @@ plenty of margin.
 
 The hold-fix buffers must stay under 10% of the standard-cell area at FF. This
 target concerns repair buffers and has nothing to do with the hold buffer
-unit. With a buffer of 0.0729 um2 (BUFx2)::
+unit. A cell counts as a hold-fix buffer if hold repair inserted it (the
+repair names each such cell ``hold`` and a number), and every delay cell
+(the platform's HB cells) counts wherever it stands, since only hold repair
+places one. The area is divided by the area of all standard cells of the
+routed layout that carry logic, so taps, fill and decaps are left out. The
+own target ``tests/targets/hold_buffers.tcl`` applies this rule to the final
+database.
+
+The estimate of the plan is given below, with a buffer of 0.0729 um2 (BUFx2)
+and 13,000 um2 of cells::
 
     scan shift and time fan-out   6,000 x 0.0729 =   437 um2   3.4%
     SRAM inputs without O1        7,400 x 0.0729 =   539 um2   4.1%
     total without O1                                 977 um2   7.5%
 
-The percentages are of 13,000 um2 of cells. O1 keeps the estimate at about
-3.4%, well inside the limit.
+O1 keeps the estimate at about 3.4%. The measured share of the release
+layout is given in the README with its run.
 
 13.11 IR-drop budget (estimate)
 -------------------------------
