@@ -17,6 +17,7 @@ int           reg_timer = 0;
 int           reg_polls = 0;
 bit           reg_script_done = 0;
 bit           reg_engine_on = 1;
+bit           reg_reset_seen = 1'b0;
 
 localparam int REG_IDLE    = 0;
 localparam int REG_ACK     = 1;
@@ -47,8 +48,11 @@ task automatic reg_edge();
     return;
   end
 
-  // Read data and error are 0 whenever reg_ack is low
-  if (reg_ack === 1'b0 && (reg_rdata !== '0 || reg_err !== 1'b0)) begin
+  // Read data and error are 0 whenever reg_ack is low, judged only once a
+  // reset of the register domain has acted on them
+  if (rst_reg_n === 1'b0) begin
+    reg_reset_seen = 1'b1;
+  end else if (reg_reset_seen && reg_ack === 1'b0 && (reg_rdata !== '0 || reg_err !== 1'b0)) begin
     fail($sformatf("reg_rdata %h and reg_err %b while reg_ack is low", reg_rdata, reg_err));
   end
 
