@@ -238,7 +238,9 @@ The chains are stitched after placement, and the RTL drives ``scan_out`` to 0.
 The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9, and signals use
 M1 to M7 only. The block's static IR drop is held within 3% of each rail from
 its supply pins, assuming 3 mW for each 256x128 macro and 1.5 mW for each
-other macro. The block is one flat level and uses the whole 3%. Drops of the
+other macro. On the layout of run 012 the sign-off measured 1.48% on VDD
+and 1.37% on VSS at the workload's power of 104.9 mW at TT, both worst at the
+stream table. The block is one flat level and uses the whole 3%. Drops of the
 levels add. The chip must therefore either deliver the supply to the block's
 pins with its grid's drop budgeted outside this 3%, or give the block a
 smaller share and have it checked again.
@@ -246,8 +248,14 @@ smaller share and have it checked again.
 9 Verification status
 =====================
 
-The block is not signed off. The run table and the record of each run are in
-runs/, the open items in signoff/pending, and the README gives the targets
-against the measured results. Figures that rest on the typical-only SRAM
-models or on the assumed macro power are estimates. The review findings and
-the tests that cover them are tabled in ``design_review.rst``.
+The README gives the targets against the measured results with their runs,
+and the open items stand in ``signoff/pending``. The run table and the record
+of each run are in ``runs/``. The review findings and the tests that cover
+them are tabled in ``design_review.rst``.
+
+The SRAMs have typical timing views only, derated by 10% at each corner, and
+their power is the figure assumed above. The figures that rest on them are
+estimates: every timing path that starts or ends at an SRAM (O1's paths
+among them), the hold at the SRAM inputs, the power and the IR drop. The
+SRAMs have no layout, so DRC and LVS take them as their LEF pins and
+obstructions.

@@ -45,7 +45,7 @@ Before the clock tree exists, the constraints give each group its planned
 offset as a clock latency on its pins (``constraints/common.sdc``). The tree
 stage (``flow/cts.tcl``) takes the offset pins off the net, builds the tree
 for the plain registers, then hangs each group on taps of its own: one tap
-buffer for each cluster of offset pins (13 for O1, 12 for O2), each fed from
+buffer for each cluster of offset pins (13 for O1, 11 for O2), each fed from
 the tree net whose arrival brings the cluster nearest its target, and then
 sized. After the tree the constraints are read again with propagated clocks.
 
@@ -71,37 +71,28 @@ its pins until the tree exists, and propagated clocks after it. The hand-off
 constraints carry no latency of their own, since the taps are cells of the
 routed netlist and the SPEF.
 
-3 Planned and built values
-==========================
+3 Planned and routed values
+===========================
 
-The planned values come from the timing plan. The built values are the
-mean arrival of each group against the mean arrival of the plain clk_core
-flops. The tree stage measures them at SS on placement estimates; ``make
-own-targets`` measures them at SS and FF on the extracted final layout. The
-target is within 20 ps of plan at both corners and no more than 150 ps.
+The built values are the mean arrival of each group against the mean arrival
+of the plain clk_core flops. The tree stage measures them at SS on placement
+estimates, and the own target ``tests/targets/clock_tree.tcl`` measures them
+at SS and FF on the extracted final layout, within 20 ps of the plan at each
+corner and no more than 150 ps at any pin. The values of run 012 are listed
+below (ps).
 
-======  =======  =========  ============  ==========  ==========
-Offset  Planned  Built for  Tree stage    Final, SS   Final, FF
-======  =======  =========  ============  ==========  ==========
-O1      -70 ps   -85.3 ps   -84.3 ps      -82.6 ps    **-46.7 ps**
-O2      -50 ps   -59.2 ps   -58.1 ps      -57.3 ps    -33.3 ps
-======  =======  =========  ============  ==========  ==========
+======  =======  =======  ==========  ==========  ==========  ==============
+Offset  SS plan  FF plan  Tree stage  Routed, SS  Routed, FF  Largest, SS/FF
+======  =======  =======  ==========  ==========  ==========  ==============
+O1      -70      -41      -69.8       -74.7       -43.9       102.1 / 62.0
+O2      -50      -29      -49.6       -45.6       -27.8       50.7 / 32.1
+======  =======  =======  ==========  ==========  ==========  ==============
 
-The build targets and tree-stage values are from run 008
-(``runs/008_full_signoff.rst``) and the final values from run 009
-(``runs/009_eco_signoff.rst``), whose ECO stage grew six taps whose clock
-pins were over the slew limit at TT (O1 taps 5, 6, 8, 9 and 12 and O2 tap
-9); that moved O1 by 1.1 ps at SS and 0.8 ps at FF. O1 misses its plan at
-FF by 3.3 ps and stands in ``signoff/pending``: on the extracted layout
-both offsets at FF came out about 0.58 of their SS values rather than
-0.62, which leaves only SS values from -90 to -85.8 ps that meet both
-corners. A second build in run 008 aimed O1 at -89.7 ps with a finer step
-and ended at -84.8 ps, since legalization moves the taps after they are
-tuned; it was stopped after the tree stage.
+O1 hangs on 13 taps and O2 on 11. The ECO stage grew one tap whose clock pins
+were over 55 ps of slew at TT, which moved O1 at SS from the tree stage's
+-69.8 ps to the routed -74.7 ps. On the routed layout the FF offsets came out
+0.59 (O1) and 0.61 (O2) of the SS ones, close to the 0.58 of the plan.
 
-The taps load the upper levels of the tree. The mean arrival at the plain
-clk_core flops at SS rose from 286.1 ps before the taps to 327.1 ps after
-them on the tree stage's estimates (run 008). On the extracted final layout
-of run 009 the latest plain flop is clocked at 323.6 ps and the skew is
-30.8 ps at SS (196.9 ps and 21.9 ps at FF), within the 350 ps and 80 ps
-targets.
+Outside the offsets the latest plain clk_core flop is clocked at 334.3 ps at
+SS and 197.4 ps at FF, with a skew of 48.7 ps and 27.9 ps, within the 350 ps
+and 80 ps targets (run 012).

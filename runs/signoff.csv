@@ -7,18 +7,18 @@ harmonium_tsb,bench_short_entries_tx_gbps,511.5
 harmonium_tsb,bench_short_frames_tx_gbps,511.5
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,17813.5
-harmonium_tsb,core_area_um2,56700.2
-harmonium_tsb,die_area_um2,59311.7
+harmonium_tsb,cell_area_um2,15883.7
+harmonium_tsb,core_area_um2,52907.9
+harmonium_tsb,die_area_um2,55432
 harmonium_tsb,excepted_endpoints,720
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.011744
+harmonium_tsb,hold_slack_ns,0.014285
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,130.985
+harmonium_tsb,power_mw,104.892
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.036616
-harmonium_tsb,synth_cells,98392
-harmonium_tsb,timed_endpoints,103329
+harmonium_tsb,setup_slack_ns,0.055746
+harmonium_tsb,synth_cells,76445
+harmonium_tsb,timed_endpoints,104129
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,1.04082e+06
+harmonium_tsb,wire_length_um,878131
