@@ -84,8 +84,8 @@ Closed (run 012 unless named):
 - Review findings R15 to R19 with their tests (`doc/design_review.rst`).
 - Hand-off views for both modes at SS, TT and FF, stand-alone constraints,
   and `make check-handoff` on the layout of run 012.
-- CI rehearsal from a clean clone with an empty HOME passed on `a4647be`
-  (about 24 minutes).
+- CI rehearsal from a clean clone with an empty HOME passed on `0d1d804`
+  (about 21 minutes).
 
 Open (each in `signoff/pending` unless said otherwise):
 - Gatesim failed in run 012 on the bench's own check, since fixed
