@@ -47,6 +47,7 @@ initial begin
         gen_class_list = '{7, 6, 5, 4};
         test_back_to_back();
       end
+      "length_fifo": test_length_fifo();
       default: begin
         if (scripted(names[i]) && names.size() == 1) begin
           run_script();
@@ -99,6 +100,7 @@ function automatic longint run_cycles(input string name);
     "step_gate":  return 40000;
     "back_to_back": return 8000;
     "back_to_back_four": return 8000;
+    "length_fifo": return 20000;
     default:      return 40000;
   endcase
 endfunction
@@ -829,6 +831,112 @@ task automatic test_back_to_back();
     tx_log_on = 0;
     check_uncontended(290);
   end
+endtask
+
+// ----------------------------------------------------------------------------
+// length_fifo
+// ----------------------------------------------------------------------------
+
+// Every egress gate closed while the egress schedule is enabled, open while
+// it is disabled
+task automatic closed_schedule();
+  reg_write_ok(A_TX_LIST, 32'(1000 << 8));
+  reg_write_ok(A_TX_ADMIN_CYCLE, 32'd1000);
+  reg_write_ok(A_TX_ADMIN_LENGTH, 32'd1);
+  reg_write_ok(A_TX_SWAP, 32'd1);
+  reg_read_check(A_TX_OPER_LENGTH, 32'd1);
+endtask
+
+task automatic send_frame(input int traffic_class, input int length);
+  gen_class_mode = traffic_class;
+  gen_length_low = length;
+  gen_length_high = length;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = 1;
+  gen_active = 1;
+  while (gen_remaining != 0) @(negedge clk_core);
+endtask
+
+// Batches of 2- to 4-segment frames wait in every queue behind closed gates,
+// then drain. A batch holds up to a quarter of a queue's segments in frames,
+// about as many frames as the queue's length FIFO has entries, and six
+// batches of uneven size walk its pointers round at least twice from a
+// different place each time. Consecutive frames of a queue differ in length,
+// so a count written to the wrong entry changes the framing on phy_tx.
+task automatic test_length_fifo();
+  int shortfall[6] = '{0, 3, 1, 5, 0, 2};
+  int most;
+  int sizes[8];
+  int left[8];
+  int last_segments[8];
+  int total;
+  int q;
+  int segments;
+  int sent_before;
+  longint start;
+  most = queue_segments / 4;
+  for (int i = 0; i < 8; i++) last_segments[i] = 2;
+  closed_schedule();
+
+  for (int batch = 0; batch < 6; batch++) begin
+    start = k_now;
+    while (!((credits_full() && tx_drained()) || k_now > start + 4000)) @(negedge clk_core);
+    if (!credits_full() || !tx_drained()) begin
+      fail($sformatf("batch %0d: queues not empty with every credit back", batch));
+      report_outstanding();
+      return;
+    end
+
+    // Gates closed
+    reg_write_ok(A_CTRL, CTRL_RESET | CTRL_TX_SCHED_EN);
+    wait_cycles(64);
+    sent_before = tx_frames_seen;
+
+    // Frames of every queue in a random order
+    total = 0;
+    for (int i = 0; i < nq; i++) begin
+      sizes[i] = most - shortfall[(batch + i) % 6];
+      left[i] = sizes[i];
+      total += sizes[i];
+    end
+    for (int f = 0; f < total; f++) begin
+      q = int'(random32() % 32'(nq));
+      while (left[q] == 0) q = (q + 1) % nq;
+      left[q]--;
+      segments = 2 + (last_segments[q] - 2 + 1 + int'(random32() % 2)) % 3;
+      last_segments[q] = segments;
+      send_frame(q + class_base, random_range((segments == 2) ? 80 : 64 * segments - 63,
+                                              64 * segments));
+    end
+    wait_cycles(16);
+
+    // Backlog complete, nothing sent yet
+    if (tx_frames_seen != sent_before) begin
+      fail($sformatf("batch %0d: %0d frames sent while every gate was closed", batch,
+                     tx_frames_seen - sent_before));
+    end
+    for (int i = 0; i < nq; i++) begin
+      if (expect_q[i].size() != sizes[i]) begin
+        fail($sformatf("batch %0d: queue %0d holds %0d frames, %0d sent to it", batch, i,
+                       expect_q[i].size(), sizes[i]));
+      end
+    end
+
+    // Gates open
+    reg_write_ok(A_CTRL, CTRL_RESET);
+    wait_drained(4000);
+  end
+
+  start = k_now;
+  while (!(credits_full() || k_now > start + 4000)) @(negedge clk_core);
+  if (!credits_full()) begin
+    fail("credits not all returned after the last batch");
+  end
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_LENGTH_ERRORS, 0, 0);
+  check_counter(A_TX_FRAMES, tx_frames_seen, 0);
+  $display("NOTE length_fifo: %0d frames in six batches over %0d queues", tx_frames_seen, nq);
 endtask
 
 // ----------------------------------------------------------------------------
