@@ -82,7 +82,8 @@
       "+test=reset_reg",
       "+test=reset_tod",
       "+test=time",
-      "+test=sync"
+      "+test=sync",
+      "+test=length_fifo"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,7 +53,8 @@ argument. The findings are listed below.
      - serious
      - A per-queue FIFO of frame segment counts in flops, written by the
        transmit port at each end of frame.
-     - ``odd_frames`` (minimum-length frames of one class), ``workload``
+     - ``odd_frames`` (minimum-length frames of one class), ``workload``,
+       ``length_fifo`` (backlogs of mixed lengths that wrap every FIFO)
    * - R4
      - With 16 ns entries and one gate open in all of them, a maximum-length
        frame never fits in the two entries the scheduler can see, and its
