@@ -249,11 +249,13 @@ run 009, after its ECO stage repaired hold to 15 ps, against the 10% limit,
 and 3.60% on the clock-gated layout of run 012.
 
 R15 to R19 rest on the clock-gated RTL. The reset runs, ``schedule`` and
-``step_gate`` pass in the bench (run 010) and in the sign-off bench of run
-012, and the four-state simulation of the RTL and of the gated netlist
-passed there. R16's walker loop keeps +80.6 ps at SS after the
+``step_gate`` pass in the bench (run 010) and in the sign-off benches of
+runs 012 and 013, and the four-state simulation of the RTL and of the gated
+netlist passed in both. Run 013 is the first full sign-off pass on the gated
+layout. R16's walker loop keeps +80.6 ps at SS after the
 tree and +120.8 ps on the routed layout (run 012). R17's offsets landed at
--74.7 and -43.9 ps (O1) and -45.6 and -27.8 ps (O2) at SS and FF in run 012,
+-74.7 and -43.9 ps (O1) and -45.6 and -27.8 ps (O2) at SS and FF in runs 012
+and 013,
 and the target's failing-input test fails as it should. R18 rests on the
 gated synthesis of run 010 (76,445 cells) and the sign-off size check of
-run 012.
+runs 012 and 013.

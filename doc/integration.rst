@@ -238,7 +238,7 @@ The chains are stitched after placement, and the RTL drives ``scan_out`` to 0.
 The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9, and signals use
 M1 to M7 only. The block's static IR drop is held within 3% of each rail from
 its supply pins, assuming 3 mW for each 256x128 macro and 1.5 mW for each
-other macro. On the layout of run 012 the sign-off measured 1.48% on VDD
+other macro. On the layout of runs 012 and 013 the sign-off measured 1.48% on VDD
 and 1.37% on VSS at the workload's power of 104.9 mW at TT, both worst at the
 stream table. The block is one flat level and uses the whole 3%. Drops of the
 levels add. The chip must therefore either deliver the supply to the block's

@@ -78,8 +78,8 @@ The built values are the mean arrival of each group against the mean arrival
 of the plain clk_core flops. The tree stage measures them at SS on placement
 estimates, and the own target ``tests/targets/clock_tree.tcl`` measures them
 at SS and FF on the extracted final layout, within 20 ps of the plan at each
-corner and no more than 150 ps at any pin. The values of run 012 are listed
-below (ps).
+corner and no more than 150 ps at any pin. The values of run 013, whose
+layout and values are those of run 012, are listed below (ps).
 
 ======  =======  =======  ==========  ==========  ==========  ==============
 Offset  SS plan  FF plan  Tree stage  Routed, SS  Routed, FF  Largest, SS/FF
@@ -95,4 +95,4 @@ were over 55 ps of slew at TT, which moved O1 at SS from the tree stage's
 
 Outside the offsets the latest plain clk_core flop is clocked at 334.3 ps at
 SS and 197.4 ps at FF, with a skew of 48.7 ps and 27.9 ps, within the 350 ps
-and 80 ps targets (run 012).
+and 80 ps targets (runs 012 and 013).

@@ -798,7 +798,7 @@ and 13,000 um2 of cells::
     SRAM inputs without O1        7,400 x 0.0729 =   539 um2   4.1%
     total without O1                                 977 um2   7.5%
 
-O1 keeps the estimate at about 3.4%. On the routed layout of run 012 the
+O1 keeps the estimate at about 3.4%. On the routed layout of runs 012 and 013 the
 target measured 3.60% of the standard-cell area at FF, after hold was
 repaired to 15 ps at FF in both modes.
 

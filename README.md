@@ -11,22 +11,21 @@ schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
 
 ![Routed layout](runs/pictures/final.png)
 
-Every figure below comes from run 012 (`runs/012_gated_signoff.rst`): `make
-signoff` in a clean clone of commit `de6d0c6` with an empty `build/`, on the
+Every figure below comes from run 013 (`runs/013_signoff_pass.rst`): `make
+signoff` in a clean clone of commit `6275b94` with an empty `build/`, on the
 clock-gated RTL frozen at commit `0bbc8ca` (run 010). Its sign-off ended
-`SIGNOFF FAIL harmonium_tsb (not signed off): 27 passed; failed: gatesim`.
-Gatesim failed on a bench check that judged `reg_rdata` before the register
-domain's reset had acted; commit `98c1a1b` fixed the check, and the full run
-on that commit (run 013) had not finished when this was written. The block
-is therefore not signed off.
+`SIGNOFF PASS harmonium_tsb: 28 passed`, and every own check passed. The
+layout is the same as that of run 012, whose sign-off had failed only on a
+bench check, since fixed. Two items stay open (see Status), so release 1.0
+is not tagged.
 
 ## Targets and results
 
-The table gives each target against the result of run 012. "Own" marks a
+The table gives each target against the result of run 013. "Own" marks a
 figure of the project's own target scripts, which `make signoff` runs on the
 extracted final layout; the others are the sign-off command's.
 
-| Target | Limit | Result (run 012) |
+| Target | Limit | Result (run 013) |
 |---|---|---|
 | clk_core period | 1.0 ns | 1.0 ns |
 | Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each |
@@ -60,47 +59,53 @@ corrected to the clock-gated synthesis (specification, section 12).
 |---|---|
 | Requirements' estimate, as placed | about 48,000 |
 | Corrected plan: clock-gated synthesis, run 010 | 76,445 |
-| Measured, synthesized (run 012) | 76,445 (76,205 logic cells by the sign-off size check) |
-| Measured, routed (run 012) | 95,074 |
+| Measured, synthesized (run 013) | 76,445 (76,205 logic cells by the sign-off size check) |
+| Measured, routed (run 013) | 95,074 |
 
 ## Status
 
 The RTL is frozen at commit `0bbc8ca` (run 010) with 386 clock gates in front
 of 21,198 of the 24,552 flops. The die outline is 470.88 x 117.72 um
 (die_area_um2 55,432.0). From an empty `build/`, `make signoff PNR_THREADS=8
-THREADS=8` takes about 2 hours 17 minutes: 27 minutes to GDS at eight
-threads, 101 minutes of sign-off at four jobs and 9 minutes of own checks.
+THREADS=8` takes about 2 hours 15 minutes: 27 minutes to GDS at eight
+threads, 95 to 101 minutes of sign-off at four jobs and 9 minutes of own
+checks (runs 012 and 013).
 
-Closed (run 012 unless named):
+Closed (run 013 unless named):
 - Clock gating in the RTL, the second freeze and its outline (run 010).
 - The planned size corrected to the gated synthesis (specification,
   section 12); the sign-off size check passes.
 - Offsets planned at both corners and met at both (own target and its
   failing-input test `srams_on_plain_leaf`).
-- Every sign-off check but gatesim; every own target; the scan shift
+- Every sign-off check (SIGNOFF PASS); every own target; the scan shift
   simulation of all 20 chains; the four-state simulation of RTL and netlist.
 - The ECO stage's hold reading at FF, now taken again in a new session
   (section 4 of run 012).
 - Review findings R15 to R19 with their tests (`doc/design_review.rst`).
-- Hand-off views for both modes at SS, TT and FF, stand-alone constraints,
-  and `make check-handoff` on the layout of run 012.
-- CI rehearsal from a clean clone with an empty HOME passed on `0d1d804`
-  (about 21 minutes).
+- Hand-off views for both modes at SS, TT and FF, each model written with
+  one corner loaded, stand-alone constraints, and `make check-handoff` on
+  the layout of run 013 (24 checks, 13 broken-copy tests).
+- Mutant 102 (length FIFO entry compare) now has a catching bench test,
+  `length_fifo`, added after run 013 (commit `b0b3d77`); the full run on it
+  (run 014) had not finished when this was written.
 
 Open (each in `signoff/pending` unless said otherwise):
-- Gatesim failed in run 012 on the bench's own check, since fixed
-  (`98c1a1b`); the full run on the fix (run 013) had not finished.
 - Global routing ends 3 gcell edges over the adjusted capacity, all with free
-  tracks, over the SRAM pillars (`route-overflow`, runs 011 and 012), after
-  three attempts; detailed routing is clean.
-- Four row-starting three-segment frames in a row make the fourth start 9
-  cycles after it becomes whole (`latency-four-queues`, test
-  `back_to_back_four`, kept out of the sign-off bench as a listed miss).
-- Mutant survivors 4, 9, 21, 91 and 102 (run 012, section 6); 102 is not
-  analysed. Not in `signoff/pending`, since the mutants check passes.
+  tracks, over the SRAM pillars (`route-overflow`), after four attempts
+  (runs 011 to 013); detailed routing is clean.
+- Four row-starting three-segment frames in a row from different queues make
+  the fourth start 9 cycles after it becomes whole (`latency-four-queues`,
+  test `back_to_back_four`, kept out of the sign-off bench as a listed miss).
+  Eight row reads at one read every two cycles take 16 cycles for 12 flit
+  slots, so meeting it needs more read bandwidth in the hold buffer, which is
+  a change of its memory organisation. One attempt has been made (run 010).
+- Mutant survivors 4, 9, 21 and 91 (run 012, section 6, with the reasons why
+  no port shows them). Not in `signoff/pending`, since the mutants check
+  passes.
 - The drc check ran on 116 of 576 windows, and 97,229 markers in 15 rules
   that stock blocks also break are not judged.
-- Release 1.0 is not tagged, because the block is not signed off.
+- Release 1.0 is not tagged, because two pending rows remain and the
+  four-queue latency row has fewer than three attempts.
 
 ## Tools
 
