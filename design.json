@@ -79,11 +79,10 @@
       "+test=tx_errors",
       "+test=rx_errors",
       "+test=reset_core,step_gate",
-      "+test=reset_reg",
+      "+test=reset_reg,length_fifo",
       "+test=reset_tod",
       "+test=time",
-      "+test=sync",
-      "+test=length_fifo"
+      "+test=sync"
     ]
   },
   "spec": "doc/interface.rst",

@@ -148,7 +148,9 @@ b0b3d77), holds six batches of 2- to 4-segment frames of varied length behind
 closed gates in every queue, so that every length FIFO wraps at least twice.
 It passes on the RTL and fails on a hand-made copy of the mutant in both
 simulators (``BENCH FAIL at 1961.500 ns: frame 00100066 segment 1 sop 0
-eop 0 empty 0``).
+eop 0 empty 0``). The design check allows at most 12 bench runs, so the
+test runs after ``reset_reg`` in one entry (``+test=reset_reg,length_fifo``),
+where it still fails on the mutant copy.
 
 8 Not done or open
 ==================
