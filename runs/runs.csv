@@ -10,3 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 011,31ea8b3,global_route,-5.7,-5.7,-4.7,50,,17498,112554,011_centre_congestion.rst
 012,de6d0c6,signoff,55.7,0.0,14.3,3,0,15884,95074,012_gated_signoff.rst
 013,6275b94,signoff,55.7,0.0,14.3,3,0,15884,95074,013_signoff_pass.rst
+014,4dac374,signoff,55.7,0.0,14.3,3,0,15884,95074,014_length_fifo_signoff.rst

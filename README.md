@@ -11,28 +11,28 @@ schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
 
 ![Routed layout](runs/pictures/final.png)
 
-Every figure below comes from run 013 (`runs/013_signoff_pass.rst`): `make
-signoff` in a clean clone of commit `6275b94` with an empty `build/`, on the
-clock-gated RTL frozen at commit `0bbc8ca` (run 010). Its sign-off ended
-`SIGNOFF PASS harmonium_tsb: 28 passed`, and every own check passed. The
-layout is the same as that of run 012, whose sign-off had failed only on a
-bench check, since fixed. Two items stay open (see Status), so release 1.0
-is not tagged.
+Every figure below comes from run 014 (`runs/014_length_fifo_signoff.rst`):
+`make signoff` in a clean clone of commit `4dac374` with an empty `build/`,
+on the clock-gated RTL frozen at commit `0bbc8ca` (run 010). Its sign-off
+ended `SIGNOFF PASS harmonium_tsb: 28 passed`, and every own check passed.
+Run 013 (commit `6275b94`) passed on the same layout. Later commits change
+only documents and run records. Two items stay open (see Status), so
+release 1.0 is not tagged.
 
 ## Targets and results
 
-The table gives each target against the result of run 013. "Own" marks a
+The table gives each target against the result of run 014. "Own" marks a
 figure of the project's own target scripts, which `make signoff` runs on the
 extracted final layout; the others are the sign-off command's.
 
-| Target | Limit | Result (run 013) |
+| Target | Limit | Result (run 014) |
 |---|---|---|
 | clk_core period | 1.0 ns | 1.0 ns |
 | Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each |
 | Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 (listed miss: `back_to_back_four`) |
 | Receive latency | <= 7 cycles, fixed | 7, spread 0 |
 | Coverage of lines and branches | >= 90% | 99.4%, 98.6% |
-| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20) |
+| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) |
 | Setup, func, SS / TT / FF | >= 0 | +55.7 / +227.9 / +292.0 ps |
 | Setup, scan_shift, SS / TT / FF | >= 0 | +90.7 / +235.0 / +312.6 ps |
 | Hold, both modes, SS / TT / FF | >= 0 | +42.4 / +24.8 / +14.3 ps |
@@ -59,8 +59,8 @@ corrected to the clock-gated synthesis (specification, section 12).
 |---|---|
 | Requirements' estimate, as placed | about 48,000 |
 | Corrected plan: clock-gated synthesis, run 010 | 76,445 |
-| Measured, synthesized (run 013) | 76,445 (76,205 logic cells by the sign-off size check) |
-| Measured, routed (run 013) | 95,074 |
+| Measured, synthesized (run 014) | 76,445 (76,205 logic cells by the sign-off size check) |
+| Measured, routed (run 014) | 95,074 |
 
 ## Status
 
@@ -69,9 +69,9 @@ of 21,198 of the 24,552 flops. The die outline is 470.88 x 117.72 um
 (die_area_um2 55,432.0). From an empty `build/`, `make signoff PNR_THREADS=8
 THREADS=8` takes about 2 hours 15 minutes: 27 minutes to GDS at eight
 threads, 95 to 101 minutes of sign-off at four jobs and 9 minutes of own
-checks (runs 012 and 013).
+checks (runs 012 to 014).
 
-Closed (run 013 unless named):
+Closed (run 014 unless named):
 - Clock gating in the RTL, the second freeze and its outline (run 010).
 - The planned size corrected to the gated synthesis (specification,
   section 12); the sign-off size check passes.
@@ -84,10 +84,12 @@ Closed (run 013 unless named):
 - Review findings R15 to R19 with their tests (`doc/design_review.rst`).
 - Hand-off views for both modes at SS, TT and FF, each model written with
   one corner loaded, stand-alone constraints, and `make check-handoff` on
-  the layout of run 013 (24 checks, 13 broken-copy tests).
-- Mutant 102 (length FIFO entry compare) now has a catching bench test,
-  `length_fifo`, added after run 013 (commit `b0b3d77`); the full run on it
-  (run 014) had not finished when this was written.
+  the layout of run 013, which run 014 repeats (24 checks, 13 broken-copy
+  tests).
+- Mutant 102 (length FIFO entry compare) is caught by the bench test
+  `length_fifo`, in the sign-off entry `reset_reg,length_fifo`.
+- CI rehearsal from a clean clone with an empty HOME passed on `4dac374`
+  (about 13 minutes).
 
 Open (each in `signoff/pending` unless said otherwise):
 - Global routing ends 3 gcell edges over the adjusted capacity, all with free
