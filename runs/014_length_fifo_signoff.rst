@@ -45,11 +45,12 @@ section 6. The own checks of ``make signoff`` passed with the figures of run
 12 passed), and ``make signoff`` exited 0. The sign-off took 96 minutes at
 four jobs.
 
+``make check-handoff THREADS=4`` then ran in the same clone. The check passed
+(``Hand-off views in build/handoff: 24 checks, 0 failed``) and its 13
+broken-copy tests failed as they should (``13 passed in 416.53s``).
+
 3 Not done or open
 ==================
 
-- ``make check-handoff`` was started after the sign-off in the same clone
-  and had not finished when this record was written. The hand-off of run
-  013 ran on the same layout.
 - The open rows of run 013 stand (``route-overflow``,
   ``latency-four-queues``).

@@ -84,8 +84,7 @@ Closed (run 014 unless named):
 - Review findings R15 to R19 with their tests (`doc/design_review.rst`).
 - Hand-off views for both modes at SS, TT and FF, each model written with
   one corner loaded, stand-alone constraints, and `make check-handoff` on
-  the layout of run 013, which run 014 repeats (24 checks, 13 broken-copy
-  tests).
+  the layout of run 014 (24 checks, 13 broken-copy tests).
 - Mutant 102 (length FIFO entry compare) is caught by the bench test
   `length_fifo`, in the sign-off entry `reset_reg,length_fifo`.
 - CI rehearsal from a clean clone with an empty HOME passed on `4dac374`
