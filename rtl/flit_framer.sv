@@ -217,12 +217,22 @@ module flit_framer #(
   logic [511:0] head;
   logic [79:0]  tx_time;
 
+  // A segment pushed at the edge that sends it passes the empty FIFO, which
+  // lets a reader that runs one edge behind still meet the first flit
+  // (interface specification 6.4).
+  logic fifo_empty;
+
+  assign fifo_empty = fifo_stored == '0;
+
   always_comb begin
     head = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       if (fifo_read == FIFO_WIDTH'(i)) begin
         head = fifo[i];
       end
+    end
+    if (fifo_empty) begin
+      head = push_first;
     end
   end
 
@@ -295,7 +305,7 @@ module flit_framer #(
     int'(fifo_stored) + int'(push_count) - int'(pop) <= FIFO_DEPTH);
 
   a_fifo_data : assert property (@(posedge clk) disable iff (!rst_n)
-    pop |-> fifo_stored != '0);
+    pop |-> !fifo_empty || push_count != 2'd0);
 
   a_start_slot : assert property (@(posedge clk) disable iff (!rst_n)
     start_now |-> !sync_now && !active);

@@ -50,8 +50,9 @@ module gate_scheduler #(
   // For decision edge V the selection stage runs in the cycle before V-2 and
   // the commit is at edge V-1, so the first flit leaves from edge V+8+k. The
   // first row read is at an odd edge from V+2 on, and its data can leave
-  // delta edges later (2 from a residue, 3 from a row start, 4 when the first
-  // segment has to be read again).
+  // delta edges later (1 from a residue, 2 from a row start, 3 when the first
+  // segment has to be read again), since a segment pushed at the edge that
+  // sends it passes the empty flit FIFO.
 
   // --------------------------------------------------------------------------
   // Gate look-ahead
@@ -142,15 +143,15 @@ module gate_scheduler #(
     always_comb begin
       if (head_pad[q] || !head_half[q]) begin
         kind  = 2'(KIND_NORMAL);
-        delta = 3'd3;
+        delta = 3'd2;
         rows  = (count + 5'd1) >> 1;
       end else if (residue_ready[q]) begin
         kind  = 2'(KIND_RESIDUE);
-        delta = 3'd2;
+        delta = 3'd1;
         rows  = count >> 1;
       end else begin
         kind  = 2'(KIND_REREAD);
-        delta = 3'd4;
+        delta = 3'd3;
         rows  = (count >> 1) + 5'd1;
       end
     end
