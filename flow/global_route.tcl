@@ -92,7 +92,7 @@ report_scene_slack global_route_before
 # routes is on record.
 lassign $first_overflow gcells tracks
 puts "First routes: $gcells gcell edges $tracks tracks over the adjusted capacity"
-if {$gcells > $overflow_allowance} {
+if {$gcells > $first_route_allowance} {
     stage_fail "global route leaves $gcells gcell edges $tracks tracks over the adjusted capacity"
 }
 
@@ -105,6 +105,19 @@ set_dont_use $dont_use_cells
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $congestion
 lassign [gcell_overflow [report_file congestion_grid.txt]] gcells tracks
+
+# The incremental pass reroutes only the nets that the repair touched, in a
+# few passes, and left 4 to 8 edges over capacity where the first routes had
+# 0 or 1 (run 015). Every net is then routed again with the full congestion
+# rounds, which took the same placement to 0.
+if {$gcells > 0} {
+    puts "Incremental routes: $gcells gcell edges $tracks tracks over the adjusted capacity; every net is routed again"
+    global_route \
+        -congestion_report_file $congestion \
+        -congestion_iterations $congestion_rounds \
+        -verbose
+    lassign [gcell_overflow [report_file congestion_grid.txt]] gcells tracks
+}
 puts "Repaired routes: $gcells gcell edges $tracks tracks over the adjusted capacity"
 if {$gcells > $overflow_allowance} {
     stage_fail "repaired routes leave $gcells gcell edges $tracks tracks over the adjusted capacity"

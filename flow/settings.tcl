@@ -260,15 +260,20 @@ set layer_adjustment    0.25
 # layer, since the SRAMs block M1 to M4. The reserve for pin access that the
 # adjustment stands for is therefore smaller there. On the gated netlist this
 # took the first routes from 100 gcell edges over capacity to 2 (run 012).
+# M4 carries no cell pins either. After the latency change of run 015 the
+# repaired routes ended 8 edges over, on M2 and M4 in the north band above
+# the SRAMs (x 128 to 205 um); with M4 at 0.20 the first routes ended at 0.
 #                       layer  adjustment
 set layer_adjustments {
                         M6     0.10
+                        M4     0.20
 }
 
-# Open: the routes still end a few gcell edges over the adjusted capacity, all
-# with free tracks, over the pillars (runs 011 and 012). Detailed routing
-# starts with at most this many.
-set overflow_allowance  4
+# A congested placement stops at its first routes beyond a few edges over
+# capacity, and detailed routing starts only with every gcell edge within its
+# adjusted capacity.
+set first_route_allowance 4
+set overflow_allowance  0
 set congestion_rounds   100
 set route_iterations    64
 
