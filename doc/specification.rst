@@ -191,7 +191,13 @@ because the fit check and the skip of malformed frames need its true length
 
 A flit FIFO of four segments after segment select lets row reads and selection
 run one frame ahead. Back-to-back frames from different queues then leave
-without gaps. ``flit_framer`` drives one flit a cycle: data from the FIFO, a
+without gaps. A segment that segment select pushes at the edge that sends it
+passes the empty FIFO to the flit register. The reader can then fall one edge
+behind the fixed latency: a three-segment frame that starts a row needs two
+row reads (four edges) for three flit slots, and four such frames in a row,
+one per queue at four queues, leave the reader four edges behind, which the
+scheduler's first-read plan (``gate_scheduler``) covers only with that edge
+(bench test ``back_to_back_four``). ``flit_framer`` drives one flit a cycle: data from the FIFO, a
 sync flit when due, or idle. A sync flit carries the time at the edge that
 drives it and the transmit and receive times of the last sync flit received
 from the peer (interface specification, section 3.3).
@@ -379,7 +385,8 @@ E+3    row address fan-out     address registered beside each macro pair
 E+4    SRAM read               macros take the address
 E+5    SRAM data               row registered in the channels
 E+6    segment select          segment from the row, residue or staged tail
-E+7    flit FIFO and framer    flit assembled, sync flit inserted when due
+E+7    flit FIFO and framer    flit assembled, sync flit inserted when due;
+                               an empty FIFO is passed (section 4.6)
 E+8    flit register           ``phy_tx`` drives the first flit
 =====  ======================  ===============================================
 
