@@ -174,8 +174,8 @@ frame, whose gate is open and whose head frame fits. A frame of n segments
 that will start k flit slots after the earliest free slot fits when its gate
 is open from its start through n further slots, the extra slot covering a sync
 flit. The count k covers flit slots already committed to the frame ahead. The
-next frame is chosen only when at most four slots are committed, as many as
-the four-segment flit FIFO holds, which bounds k at 4. This rule makes a frame
+next frame is chosen only when at most ``K_MAX`` slots are committed, which
+bounds k at ``K_MAX``: 2 at four queues and 4 at more (``transmit_path``). This rule makes a frame
 start only if it ends before its gate closes, which takes the place of a fixed
 guard band (see *Time Aware Shaper Options*, sections "Timing analysis
 assumptions" and "Optimization 1, Frame Stuffing").
@@ -189,18 +189,24 @@ because the fit check and the skip of malformed frames need its true length
 4.6 Flit FIFO and framer
 ------------------------
 
-A flit FIFO of four segments after segment select lets row reads and selection
-run one frame ahead. Back-to-back frames from different queues then leave
-without gaps. A segment that segment select pushes at the edge that sends it
-passes the empty FIFO to the flit register. The reader can then fall one edge
-behind the fixed latency: a three-segment frame that starts a row needs two
-row reads (four edges) for three flit slots, and four such frames in a row,
-one per queue at four queues, leave the reader four edges behind, which the
-scheduler's first-read plan (``gate_scheduler``) covers only with that edge
-(bench test ``back_to_back_four``). ``flit_framer`` drives one flit a cycle: data from the FIFO, a
-sync flit when due, or idle. A sync flit carries the time at the edge that
-drives it and the transmit and receive times of the last sync flit received
-from the peer (interface specification, section 3.3).
+A flit FIFO after segment select lets row reads and selection run one frame
+ahead. It holds ``BANK`` + 4 segments, where ``BANK`` is the number of edges
+by which the reader may run ahead of need: 8 segments at four queues and 10
+at more (``transmit_path``). Back-to-back frames from different queues then
+leave without gaps. ``flit_framer`` drives one flit a cycle: data from the
+FIFO, a sync flit when due, or idle. A sync flit carries the time at the edge
+that drives it and the transmit and receive times of the last sync flit
+received from the peer (interface specification, section 3.3).
+
+A segment that segment select pushes at the edge that sends it passes the
+empty FIFO to the flit register, so the scheduler plans each first read one
+edge later than the FIFO alone would allow (``gate_scheduler``). That edge is
+needed when the reader falls behind. A three-segment frame that starts a row
+takes two row reads, four edges, for three flit slots, so each such frame in
+a run puts the reader one edge further behind. Each queue can add one edge
+before its next frame starts from a residue and gives the edge back, so at
+four queues a run puts the reader at most four edges behind, which the plan
+covers only with the pass (bench test ``back_to_back_four``).
 
 5 Receive path
 ==============
@@ -592,7 +598,18 @@ drop must stay within 3% of each rail (section 13.11).
 ======================
 
 The requirements estimate the block at about 48,000 cells as placed.
-``NUM_QUEUES`` is 4, the smallest value that they allow. The planned size is
+``NUM_QUEUES`` is 4, the smallest value that they allow.
+
+The fixed transmit latency is met at this value only. With the parameter at 5
+to 8, which this build does not use, the bench's back-to-back run was tried
+once on the RTL of run 015 with eight classes in turn: a run of five or six
+row-starting three-segment frames from different queues puts the reader five
+or six edges behind (section 4.6), and a frame then starts 9 cycles after it
+is whole. The scripted bench cases expect four queues and were not adapted.
+Meeting the latency there needs more read bandwidth than one row every two
+cycles.
+
+The planned size is
 corrected to the count of the clock-gated synthesis of run 010, which is
 derived below, and the measured counts are given in the README against both.
 
