@@ -245,17 +245,17 @@ which derive the outline from the first synthesis at 52.1% starting
 utilization. R13 passed the sign-off grid and IR-drop checks on the routed
 layout of run 009 (drop 1.45% on VDD, 1.24% on VSS). R14 measured 2.82% of
 standard-cell area in hold-fix buffers at FF on the routed layout of
-run 009, after its ECO stage repaired hold to 15 ps, against the 10% limit,
-and 3.60% on the clock-gated layout of run 012.
+run 009, after its ECO stage repaired hold to 15 ps, against the 10% limit, then
+3.60% on the clock-gated layout of run 012 and 3.23% on that of run 015.
 
 R15 to R19 rest on the clock-gated RTL. The reset runs, ``schedule`` and
 ``step_gate`` pass in the bench (run 010) and in the sign-off benches of
-runs 012 and 013, and the four-state simulation of the RTL and of the gated
-netlist passed in both. Run 013 is the first full sign-off pass on the gated
-layout. R16's walker loop keeps +80.6 ps at SS after the
-tree and +120.8 ps on the routed layout (run 012). R17's offsets landed at
--74.7 and -43.9 ps (O1) and -45.6 and -27.8 ps (O2) at SS and FF in runs 012
-and 013,
-and the target's failing-input test fails as it should. R18 rests on the
-gated synthesis of run 010 (76,445 cells) and the sign-off size check of
-runs 012 and 013.
+runs 012 to 015, and the four-state simulation of the RTL and of the gated
+netlist passed in each. Run 013 is the first full sign-off pass on the gated
+layout, and run 015 the release run on the RTL with the transmit latency
+change. R16's walker loop keeps +102.8 ps at SS after the tree and +105.3 ps
+on the routed layout (run 015; +80.6 and +120.8 ps in run 012). R17's
+offsets landed at -75.4 and -45.3 ps (O1) and -47.7 and -24.8 ps (O2) at SS
+and FF in run 015, and the target's failing-input test fails as it should.
+R18 rests on the gated synthesis of run 010 (76,445 cells) and the sign-off
+size check of runs 012 to 015 (76,719 cells synthesized in run 015).

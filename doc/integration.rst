@@ -238,9 +238,9 @@ The chains are stitched after placement, and the RTL drives ``scan_out`` to 0.
 The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9, and signals use
 M1 to M7 only. The block's static IR drop is held within 3% of each rail from
 its supply pins, assuming 3 mW for each 256x128 macro and 1.5 mW for each
-other macro. On the layout of runs 012 and 013 the sign-off measured 1.48% on VDD
-and 1.37% on VSS at the workload's power of 104.9 mW at TT, both worst at the
-stream table. The block is one flat level and uses the whole 3%. Drops of the
+other macro. On the layout of run 015, the release run, the sign-off
+measured 1.48% on VDD and 1.37% on VSS at the workload's power of 102.6 mW at
+TT, both worst at the stream table. The block is one flat level and uses the whole 3%. Drops of the
 levels add. The chip must therefore either deliver the supply to the block's
 pins with its grid's drop budgeted outside this 3%, or give the block a
 smaller share and have it checked again.

@@ -78,21 +78,23 @@ The built values are the mean arrival of each group against the mean arrival
 of the plain clk_core flops. The tree stage measures them at SS on placement
 estimates, and the own target ``tests/targets/clock_tree.tcl`` measures them
 at SS and FF on the extracted final layout, within 20 ps of the plan at each
-corner and no more than 150 ps at any pin. The values of run 013, whose
-layout and values are those of run 012, are listed below (ps).
+corner and no more than 150 ps at any pin. The values of run 015, the
+release run, are listed below (ps).
 
 ======  =======  =======  ==========  ==========  ==========  ==============
 Offset  SS plan  FF plan  Tree stage  Routed, SS  Routed, FF  Largest, SS/FF
 ======  =======  =======  ==========  ==========  ==========  ==============
-O1      -70      -41      -69.8       -74.7       -43.9       102.1 / 62.0
-O2      -50      -29      -49.6       -45.6       -27.8       50.7 / 32.1
+O1      -70      -41      -69.9       -75.4       -45.3       108.2 / 63.6
+O2      -50      -29      -48.9       -47.7       -24.8       60.0 / 36.0
 ======  =======  =======  ==========  ==========  ==========  ==============
 
-O1 hangs on 13 taps and O2 on 11. The ECO stage grew one tap whose clock pins
-were over 55 ps of slew at TT, which moved O1 at SS from the tree stage's
--69.8 ps to the routed -74.7 ps. On the routed layout the FF offsets came out
-0.59 (O1) and 0.61 (O2) of the SS ones, close to the 0.58 of the plan.
+O1 hangs on 13 taps and O2 on 9. O1 at SS moved from the tree stage's
+estimate of -69.9 ps to -75.4 ps on the extracted routed layout. The ECO
+stage resized 3 clock drivers for pin slew in this run; which change moved O1
+was not traced. On the routed
+layout the FF offsets came out 0.60 (O1) and 0.52 (O2) of the SS ones,
+against the 0.58 of the plan; both stay within 20 ps of their FF plans.
 
-Outside the offsets the latest plain clk_core flop is clocked at 334.3 ps at
-SS and 197.4 ps at FF, with a skew of 48.7 ps and 27.9 ps, within the 350 ps
-and 80 ps targets (runs 012 and 013).
+Outside the offsets the latest plain clk_core flop is clocked at 345.6 ps at
+SS and 209.2 ps at FF, with a skew of 61.1 ps and 44.2 ps, within the 350 ps
+and 80 ps targets (run 015).

@@ -602,16 +602,16 @@ The requirements estimate the block at about 48,000 cells as placed.
 
 The fixed transmit latency is met at this value only. With the parameter at 5
 to 8, which this build does not use, the bench's back-to-back run was tried
-once on the RTL of run 015 with eight classes in turn: a run of five or six
-row-starting three-segment frames from different queues puts the reader five
-or six edges behind (section 4.6), and a frame then starts 9 cycles after it
-is whole. The scripted bench cases expect four queues and were not adapted.
-Meeting the latency there needs more read bandwidth than one row every two
-cycles.
+once on the RTL of run 015 with eight classes in turn, and at each value a
+frame started 9 cycles after it was whole. With more than four queues a run of
+row-starting three-segment frames from different queues can put the reader
+more than four edges behind (section 4.6). The scripted bench cases expect
+four queues and were not adapted. Meeting the latency there needs more read
+bandwidth than one row every two cycles.
 
-The planned size is
-corrected to the count of the clock-gated synthesis of run 010, which is
-derived below, and the measured counts are given in the README against both.
+The planned size is corrected to the count of the clock-gated synthesis of run
+010, which is derived below, and the measured counts are given in the README
+against both.
 
 Nearly every cell follows from a register that a function needs. The flops of
 that synthesis are listed below by part.
@@ -822,9 +822,11 @@ and 13,000 um2 of cells::
     SRAM inputs without O1        7,400 x 0.0729 =   539 um2   4.1%
     total without O1                                 977 um2   7.5%
 
-O1 keeps the estimate at about 3.4%. On the routed layout of runs 012 and 013 the
-target measured 3.60% of the standard-cell area at FF, after hold was
-repaired to 15 ps at FF in both modes.
+O1 keeps the estimate at about 3.4%. On the routed layout of run 015, the
+release run, the target measured 3.23% of the standard-cell area at FF (7,462
+hold cells in the flow's count), after the flow repaired hold to 15 ps at FF
+in both modes; the sign-off read +5.6 ps at FF. Runs 012 to 014 measured
+3.60%.
 
 13.11 IR-drop budget (estimate)
 -------------------------------
