@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 012,de6d0c6,signoff,55.7,0.0,14.3,3,0,15884,95074,012_gated_signoff.rst
 013,6275b94,signoff,55.7,0.0,14.3,3,0,15884,95074,013_signoff_pass.rst
 014,4dac374,signoff,55.7,0.0,14.3,3,0,15884,95074,014_length_fifo_signoff.rst
+015,991c5f8,signoff,45.5,0.0,5.6,0,0,15913,95858,015_release.rst

@@ -7,18 +7,18 @@ harmonium_tsb,bench_short_entries_tx_gbps,511.5
 harmonium_tsb,bench_short_frames_tx_gbps,511.5
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,15883.7
+harmonium_tsb,cell_area_um2,15913
 harmonium_tsb,core_area_um2,52907.9
 harmonium_tsb,die_area_um2,55432
 harmonium_tsb,excepted_endpoints,720
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.014285
+harmonium_tsb,hold_slack_ns,0.0056
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,104.892
+harmonium_tsb,power_mw,102.584
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.055746
-harmonium_tsb,synth_cells,76445
-harmonium_tsb,timed_endpoints,104129
+harmonium_tsb,setup_slack_ns,0.045493
+harmonium_tsb,synth_cells,76719
+harmonium_tsb,timed_endpoints,104145
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,878131
+harmonium_tsb,wire_length_um,925383

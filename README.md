@@ -9,47 +9,48 @@ switch. A time servo keeps 64-bit nanosecond time, loaded from the die's
 time-of-day unit and trimmed from sync exchanges, so both dies follow one gate
 schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
 
-![Routed layout](runs/pictures/final.png)
+![Routed layout, run 015](runs/pictures/final_015.png)
 
-Every figure below comes from run 014 (`runs/014_length_fifo_signoff.rst`):
-`make signoff` in a clean clone of commit `4dac374` with an empty `build/`,
-on the clock-gated RTL frozen at commit `0bbc8ca` (run 010). Its sign-off
-ended `SIGNOFF PASS harmonium_tsb: 28 passed`, and every own check passed.
-Run 013 (commit `6275b94`) passed on the same layout. Later commits change
-only documents and run records. Two items stay open (see Status), so
-release 1.0 is not tagged.
+Release 1.0. Every figure below comes from run 015 (`runs/015_release.rst`),
+the release run: `make signoff` in a clean clone of commit `991c5f8` with an
+empty `build/`, then `make check-handoff` in the same clone. Its sign-off
+ended `SIGNOFF PASS harmonium_tsb: 28 passed`, every own check passed, and
+`signoff/pending` is empty. The commits after `991c5f8` change only this
+README, `doc/`, `runs/` and the counting script `scripts/drc_windows.py`; the
+RTL, constraints, flow, tools and sign-off configuration are those of the
+run.
 
 ## Targets and results
 
-The table gives each target against the result of run 014. "Own" marks a
+The table gives each target against the result of run 015. "Own" marks a
 figure of the project's own target scripts, which `make signoff` runs on the
 extracted final layout; the others are the sign-off command's.
 
-| Target | Limit | Result (run 014) |
+| Target | Limit | Result (run 015) |
 |---|---|---|
 | clk_core period | 1.0 ns | 1.0 ns |
 | Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each |
-| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 (listed miss: `back_to_back_four`) |
+| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 (`back_to_back_four` included) |
 | Receive latency | <= 7 cycles, fixed | 7, spread 0 |
 | Coverage of lines and branches | >= 90% | 99.4%, 98.6% |
 | Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) |
-| Setup, func, SS / TT / FF | >= 0 | +55.7 / +227.9 / +292.0 ps |
-| Setup, scan_shift, SS / TT / FF | >= 0 | +90.7 / +235.0 / +312.6 ps |
-| Hold, both modes, SS / TT / FF | >= 0 | +42.4 / +24.8 / +14.3 ps |
+| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps |
+| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps |
+| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps |
 | Slew, capacitance, fanout | Liberty and SDC limits | sign-off electrical passes |
-| Clock-pin slew at TT | <= 60 ps | 41.4 ps, 0 of 24,552 pins over |
-| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 334.3 ps SS, 197.4 ps FF |
-| Skew outside offsets, clk_core (own) | <= 80 ps | 48.7 ps SS, 27.9 ps FF |
-| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -74.7 / -43.9 ps |
-| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -45.6 / -27.8 ps |
-| Hold-fix buffers at FF (own) | < 10% of cell area | 3.60% |
-| SLVT share (own) | <= 25% of cells | 7.7% of 95,074 |
-| Starting utilization (own) | 52% | 52.4% |
+| Clock-pin slew at TT | <= 60 ps | 39.4 ps |
+| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF |
+| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF |
+| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps |
+| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps |
+| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% |
+| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 |
+| Starting utilization (own) | 52% | 52.5% |
 | Die area | <= 59,312 um2 (locked ceiling) | 470.88 x 117.72 um, 55,432.0 um2 |
 | Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS |
-| Power, workload at TT | none | 104.9 mW (run 009, ungated: 131 mW) |
-| DRC, LVS, routing | no error | pass; drc ran on 116 of 576 windows |
-| Global-route overflow (own rule) | 0 gcell edges | **3** (open) |
+| Power, workload at TT | none | 102.6 mW (run 009, ungated: 131 mW) |
+| DRC, LVS, routing | no error | pass; each drc draw judges 116 of 576 windows, six draws cover 328 |
+| Global-route overflow (own rule) | 0 gcell edges | 0 |
 | Cells | about 48,000 (requirements); locked limit 96,000 | see below |
 
 The cell count is given against the requirements' estimate and the plan
@@ -59,54 +60,64 @@ corrected to the clock-gated synthesis (specification, section 12).
 |---|---|
 | Requirements' estimate, as placed | about 48,000 |
 | Corrected plan: clock-gated synthesis, run 010 | 76,445 |
-| Measured, synthesized (run 014) | 76,445 (76,205 logic cells by the sign-off size check) |
-| Measured, routed (run 014) | 95,074 |
+| Measured, synthesized (run 015) | 76,719 (76,500 logic cells by the sign-off size check) |
+| Measured, routed (run 015) | 95,858 |
 
 ## Status
 
-The RTL is frozen at commit `0bbc8ca` (run 010) with 386 clock gates in front
-of 21,198 of the 24,552 flops. The die outline is 470.88 x 117.72 um
+The RTL is frozen at commit `aa5c18c` (run 015), the clock-gated RTL of run
+010 with the transmit latency change, with 386 clock gates in front of
+21,198 of the 24,556 flops. The die outline is 470.88 x 117.72 um
 (die_area_um2 55,432.0). From an empty `build/`, `make signoff PNR_THREADS=8
-THREADS=8` takes about 2 hours 15 minutes: 27 minutes to GDS at eight
-threads, 95 to 101 minutes of sign-off at four jobs and 9 minutes of own
-checks (runs 012 to 014).
+THREADS=8` took 2 hours 7 minutes in run 015: 25 minutes to GDS at eight
+threads, 100 minutes of sign-off at four jobs and 2 minutes of own checks.
+`make check-handoff THREADS=4` then took 14 minutes (24 checks, 13
+broken-copy tests).
 
-Closed (run 014 unless named):
-- Clock gating in the RTL, the second freeze and its outline (run 010).
+Closed (run 015 unless named):
+- Clock gating in the RTL and its outline (run 010).
 - The planned size corrected to the gated synthesis (specification,
   section 12); the sign-off size check passes.
 - Offsets planned at both corners and met at both (own target and its
   failing-input test `srams_on_plain_leaf`).
 - Every sign-off check (SIGNOFF PASS); every own target; the scan shift
   simulation of all 20 chains; the four-state simulation of RTL and netlist.
-- The ECO stage's hold reading at FF, now taken again in a new session
-  (section 4 of run 012).
+- The transmit latency of four row-starting three-segment frames in a row
+  from different queues (`back_to_back_four`, now in the sign-off bench): a
+  segment pushed at the edge that sends it passes the empty flit FIFO
+  (run 015, section 2).
+- Global routing ends with no gcell edge over the adjusted capacity, and
+  detailed routing starts only then (run 015, section 3).
 - Review findings R15 to R19 with their tests (`doc/design_review.rst`).
 - Hand-off views for both modes at SS, TT and FF, each model written with
   one corner loaded, stand-alone constraints, and `make check-handoff` on
-  the layout of run 014 (24 checks, 13 broken-copy tests).
-- Mutant 102 (length FIFO entry compare) is caught by the bench test
-  `length_fifo`, in the sign-off entry `reset_reg,length_fifo`.
-- CI rehearsal from a clean clone with an empty HOME passed on `4dac374`
-  (about 13 minutes).
+  the layout of run 015.
+- CI rehearsal from a clean clone with an empty HOME on `a6b27a4` (about 13
+  minutes).
 
-Open (each in `signoff/pending` unless said otherwise):
-- Global routing ends 3 gcell edges over the adjusted capacity, all with free
-  tracks, over the SRAM pillars (`route-overflow`), after four attempts
-  (runs 011 to 013); detailed routing is clean.
-- Four row-starting three-segment frames in a row from different queues make
-  the fourth start 9 cycles after it becomes whole (`latency-four-queues`,
-  test `back_to_back_four`, kept out of the sign-off bench as a listed miss).
-  Eight row reads at one read every two cycles take 16 cycles for 12 flit
-  slots, so meeting it needs more read bandwidth in the hold buffer, which is
-  a change of its memory organisation. One attempt has been made (run 010).
+Open:
 - Mutant survivors 4, 9, 21 and 91 (run 012, section 6, with the reasons why
-  no port shows them). Not in `signoff/pending`, since the mutants check
-  passes.
-- The drc check ran on 116 of 576 windows, and 97,229 markers in 15 rules
-  that stock blocks also break are not judged.
-- Release 1.0 is not tagged, because two pending rows remain and the
-  four-queue latency row has fewer than three attempts.
+  no port shows them). The mutants check passes.
+- The drc check judges a draw of 116 of 576 windows. Six draws on the
+  release layout (the sign-off's and `--seed 2` to `6`) found 0 markers and
+  cover 328 windows together; 248 were not checked (run 015, section 5).
+  About 99,000 markers in 14 to 16 rules that stock blocks also break are
+  not judged.
+- The fixed transmit latency holds at the built `NUM_QUEUES` of 4. A probe
+  at 5 to 8 queues started a frame 9 cycles after it was whole
+  (specification, section 12).
+- clk_core insertion at SS (345.6 ps) leaves 4.4 ps to its 350 ps limit, and
+  hold at FF leaves 5.6 ps.
+
+## Release 1.0
+
+Version 1.0 is tagged `v1.0`. Its figures come from run 015 on commit
+`991c5f8`; the tag stands on the commit that records that run, whose build
+inputs equal `991c5f8`. Nothing is pending in `signoff/pending`. What stays
+open is listed under Status: four mutant survivors with their reasons, the
+drc window draw, and the fixed latency at queue counts other than the built
+one. The hand-off views are built by `make handoff` into `build/handoff/`
+(see `doc/integration.rst`).
 
 ## Tools
 
@@ -144,9 +155,9 @@ the extracted layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The hand-off targets also take a layout folder made elsewhere, which they
 only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
 -o DIR/final.v -o DIR/final.gds` keeps make from running any layout stage.
-From an empty `build/` the flow takes about 27 minutes to GDS at eight
+From an empty `build/` the flow takes about 25 minutes to GDS at eight
 threads (`PNR_THREADS=8 THREADS=8`) and the full sign-off run about 100
-minutes at four jobs (run 012). Results go to `build/`, which may be a link to
+minutes at four jobs (run 015). Results go to `build/`, which may be a link to
 a folder elsewhere.
 
 ## Layout of the repository
