@@ -225,7 +225,14 @@ with one corner loaded. Its port timing matched the block's own within
 1.36 ps at SS, 1.01 ps at TT and 0.73 ps at FF in both modes (limit 3 ps, 112
 arcs of 28 ports).
 
-8 Not done or open
+8 CI rehearsal
+==============
+
+``.ci/run`` passed in a clean clone of 91d6690, the commit that first added this
+record, with an empty HOME, in about 13 minutes. Its mutants check listed the
+survivors 4, 9, 21 and 91.
+
+9 Not done or open
 ==================
 
 - Mutant survivors 4, 9, 21 and 91 (run 012, section 6).

@@ -92,8 +92,8 @@ Closed (run 015 unless named):
 - Hand-off views for both modes at SS, TT and FF, each model written with
   one corner loaded, stand-alone constraints, and `make check-handoff` on
   the layout of run 015.
-- CI rehearsal from a clean clone with an empty HOME on `a6b27a4` (about 13
-  minutes).
+- CI rehearsal (`.ci/run`) from a clean clone with an empty HOME passed on
+  `91d6690`, the commit before this README line, in about 13 minutes.
 
 Open:
 - Mutant survivors 4, 9, 21 and 91 (run 012, section 6, with the reasons why
