@@ -110,7 +110,8 @@ max    = 0
 # Outline
 # ----------------------------------------------------------------------------
 
-# 4:1 die at 52% starting utilization, from the frozen RTL
+# 4:1 die at 52% starting utilization, from the clock-gated RTL freeze
+# (470.88 x 117.72 um)
 [[goal]]
 figure = "die_area_um2"
-max    = 59312
+max    = 55432
