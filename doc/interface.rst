@@ -20,6 +20,11 @@ This document gives everything that can be seen at the ports and registers.
 A testbench written from it alone must be able to check every output. Names
 in ``code`` are port, register or field names.
 
+Two releases share this document. Release 1.1 adds the blocking of a stream
+after an oversize frame (section 7.3) and the whole-or-absent table write at a
+core reset (section 9), and changes nothing else that the ports show. Rows
+and paragraphs that only release 1.1 has are marked "(1.1)".
+
 The build parameter ``NUM_QUEUES`` (NQ below) sets the number of gated
 queues, between 4 and 8. The parameters derived from it are listed below.
 
@@ -456,21 +461,29 @@ cycles.
 The header segment's ``HANDLE`` selects an entry of the 128-entry stream
 table.
 
-==============  =========  ==================================================
-Field           Bits       Meaning
-==============  =========  ==================================================
-``MAX_LEN``     11:0       largest ``LENGTH`` that passes
-``MIN_LEN``     23:12      smallest ``LENGTH`` that passes
-``GATE``        28:24      stream gate number (0 to 31)
-``VALID``       29         entry in use
-``DISCARDS``    63:32      frames of this handle discarded
-==============  =========  ==================================================
+The table's fields are listed below. In release 1.0, bits 31:30 are stored
+and read back but have no effect.
 
-A frame passes when its entry is valid, 80 <= ``LENGTH`` <= 1538,
-``MIN_LEN`` <= ``LENGTH`` <= ``MAX_LEN`` and its stream gate is open for the
-time at the edge that captures its first segment. Otherwise none of its
-segments reach ``sw_rx``, the entry's ``DISCARDS`` and ``RX_DISCARDS`` are
-incremented. A passed frame that ends well formed increments ``RX_FRAMES``.
+==================  =========  ====  ==========================================
+Field               Bits       Acc   Meaning
+==================  =========  ====  ==========================================
+``MAX_LEN``         11:0       RW    largest ``LENGTH`` that passes
+``MIN_LEN``         23:12      RW    smallest ``LENGTH`` that passes
+``GATE``            28:24      RW    stream gate number (0 to 31)
+``VALID``           29         RW    entry in use
+``BLOCK_OVERSIZE``  30         RW    (1.1) a well-formed oversize frame of
+                                     this handle sets ``BLOCKED``
+``BLOCKED``         31         W1C   (1.1) every frame of this handle is
+                                     discarded; set by the filter alone
+``DISCARDS``        63:32      RW    frames of this handle discarded
+==================  =========  ====  ==========================================
+
+A frame passes when its entry is valid, ``BLOCKED`` is 0 (1.1),
+80 <= ``LENGTH`` <= 1538, ``MIN_LEN`` <= ``LENGTH`` <= ``MAX_LEN`` and its
+stream gate is open for the time at the edge that captures its first segment.
+Otherwise none of its segments reach ``sw_rx``, the entry's ``DISCARDS`` and
+``RX_DISCARDS`` are incremented. A passed frame that ends well formed
+increments ``RX_FRAMES``.
 
 7.2 Frame ends
 --------------
@@ -498,6 +511,41 @@ segment without sop, no frame open         dropped, ``RX_ERRORS`` + 1
 
 Here n = ceil(``LENGTH`` / 64) when 80 <= ``LENGTH`` <= 1538 and 25
 otherwise.
+
+7.3 Blocking after an oversize frame (1.1)
+------------------------------------------
+
+A frame is oversize when its ``LENGTH`` exceeds 1538, or when it lies in
+80 to 1538 and exceeds the entry's ``MAX_LEN``. An oversize frame is
+discarded and counted at its header as in section 7.1. It also sets its
+entry's ``BLOCKED`` when all of the following hold:
+
+- at its header, the entry has ``VALID`` and ``BLOCK_OVERSIZE`` at 1 and
+  ``BLOCKED`` at 0, taking into account a blocking write still in flight;
+- the frame then ends with eop on segment n and the right empty (the first
+  row of the table in section 7.2).
+
+A frame that ends early, late, with a wrong empty, at an idle flit or at a
+third sync flit in a row never blocks. The stream gate does not matter: an
+oversize frame blocks with its gate open or closed. Undersize frames
+(``LENGTH`` below 80 or below ``MIN_LEN``), frames of an invalid entry and
+frames refused by their gate alone never block. A frame of a handle whose
+``BLOCKED`` is already set is discarded and sets nothing.
+
+``BLOCKED`` is set by a table write of its own, which changes bit 31 alone and
+reaches the table at edge E + 5, where edge E captures the frame's last
+segment from ``phy_rx``. Every frame of that handle whose first segment is
+captured at E + 1 or later is discarded, including one whose header directly
+follows the end of frame.
+
+A register write of the low word with bit 31 at 1 clears ``BLOCKED``. With
+bit 31 at 0 it leaves ``BLOCKED`` as it is and writes bits 30:0. Software
+cannot set ``BLOCKED``. A read of the low word returns bits 31:30 as stored.
+
+Bits 31:30 are undefined after power-up and after scan shift, which writes
+the table at random. Software initializes every entry by a write of its low
+word with bit 31 at 1 and bit 30 as needed, before frames of that handle
+arrive.
 
 8 Register map
 ==============
@@ -618,9 +666,10 @@ Reset           Outcome
                 clk_core register returns to its reset value, so both
                 schedules are disabled with zero operational parameters and
                 the time is 0 and not valid. The stream table, including
-                its counts, stays valid. Software must rewrite both admin
-                lists and swap them in before enabling the schedules. After
-                the reset each queue's credits are returned again (6.1).
+                its counts and (1.1) ``BLOCKED``, stays valid. Software must
+                rewrite both admin lists and swap them in before enabling
+                the schedules. After the reset each queue's credits are
+                returned again (6.1).
 ``rst_reg_n``   ``reg_ack`` low and no request taken until the reset ends.
                 An access in progress is abandoned; a write that has already
                 passed into the clk_core domain may still take effect.
@@ -630,6 +679,12 @@ Reset           Outcome
 
 An access on any port in the first cycle after its reset ends is handled
 normally.
+
+(1.1) A stream table write that meets the first clk_core edge of a core reset
+is applied whole or not at all. A count update, blocking write or register
+write never lands in part, and never lands on the other word. Release 1.0
+does not meet this rule, since its write port's word select takes the reset
+while the write enable may not.
 
 A domain leaves reset at the second edge of its own clock after its reset
 input rises. ``RESET_STATUS`` shows a domain in reset from the assertion of
@@ -661,6 +716,31 @@ and frames of that handle                      request see the old entry,
                                                frames captured after
                                                ``reg_ack`` the new one, frames
                                                in between either
+(1.1) blocking write in flight and a lookup    the lookup sees ``BLOCKED`` at
+of the same handle                             1, taken from any write in
+                                               flight that sets it
+(1.1) register write of the low word with      ``BLOCKED`` stays 1: a stale
+bit 31 at 0 and a blocking write of that       read, change and write of the
+entry                                          other fields never clears it
+(1.1) register write of the low word with      applied in the order they reach
+bit 31 at 1 (clear) and a blocking write of    the table. The later one
+that entry                                     decides ``BLOCKED``. Frames
+                                               captured between the request
+                                               and ``reg_ack`` see either state
+(1.1) register write while a blocking write    the blocking write goes first,
+needs the table's write port                   and the register write takes
+                                               the next cycle with no count
+                                               update or blocking write
+(1.1) register read of the low word and a      the read returns the table as
+blocking write in flight                       stored and is not forwarded:
+                                               with ``reg_ack`` before edge
+                                               E + 5 (section 7.3) bit 31 is
+                                               the old value, with ``reg_req``
+                                               rising after E + 5 it is 1,
+                                               and in between either
+(1.1) blocking write pending and a core        the blocking write is dropped,
+reset                                          and that frame leaves
+                                               ``BLOCKED`` as it was
 admin list or parameter write and a pending    the write completes with
 swap                                           ``reg_err``
 swap request less than 64 ns before a cycle     the swap takes either that
