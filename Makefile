@@ -126,17 +126,15 @@ rtl-signoff:
 .PHONY: ci
 ci: rtl-signoff model-tests equiv early ci-own
 
-# An own check whose miss stands in signoff/pending under the check's name is
-# reported as open and lets the run go on; any other miss fails it.
-own_or_pending = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "OPEN $(1): listed in signoff/pending"; }
+# Each own check of a landing runs in a make call of its own. A check whose
+# miss stands in signoff/pending under its name is reported as open and lets
+# the run go on. Any other miss, or a check that cannot run, fails it.
+CI_OWN_CHECKS ?= check-floorplan check-floorplan-tests own-scan own-scan-tests \
+                 own-fourstate own-fourstate-tests
 
 .PHONY: ci-own
 ci-own:
-	status=0; \
-	$(call own_or_pending,check-floorplan) || status=1; \
-	$(call own_or_pending,own-scan) || status=1; \
-	$(MAKE) own-fourstate || status=1; \
-	exit $$status
+	$(own_checks) --pending signoff/pending $(CI_OWN_CHECKS)
 
 # Reference model and own check scripts, after the placed design exists
 .PHONY: model-tests

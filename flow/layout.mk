@@ -101,10 +101,13 @@ gds:          $(PNR_DIR)/final.gds
 # ----------------------------------------------------------------------------
 
 # The placed design against the floorplan and scan targets, then the same
-# check on broken copies of it, each of which must fail.
-.PHONY: check-floorplan
+# check on broken copies of it, each of which must fail
+.PHONY: check-floorplan check-floorplan-tests
 check-floorplan: $(PNR_DIR)/detail_place.def
 	PNR_DIR=$(PNR_DIR) python3 tests/check_floorplan.py
+
+check-floorplan-tests: $(PNR_DIR)/detail_place.def
+	@$(own_needs_pytest)
 	PNR_DIR=$(PNR_DIR) python3 -m pytest -q tests/test_check_floorplan.py
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
@@ -143,12 +146,13 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SLACK_OUT   ?= $(BUILD)/signoff/slack
 
+# The own checks follow, each in a make call of its own (own-checks), and the
+# target scripts and their tests read the final layout.
 .PHONY: signoff signoff-slack
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-scan own-fourstate || status=1; \
-	$(MAKE) own-targets OWN_CLOCK_DB=$(PNR_DIR)/final.odb OWN_HOLD_DB=$(PNR_DIR)/final.odb \
+	$(MAKE) own-checks OWN_CLOCK_DB=$(PNR_DIR)/final.odb OWN_HOLD_DB=$(PNR_DIR)/final.odb \
 	  OWN_LAST_DB=$(PNR_DIR)/final.odb OWN_SPEF=$(PNR_DIR)/final.spef || status=1; \
 	exit $$status
 

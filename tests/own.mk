@@ -1,10 +1,13 @@
 # ============================================================================
-# own.mk    Scan, four-state and target checks of the project
+# own.mk    Own checks of the project and their summary
 # ============================================================================
 
 # Included by the top-level Makefile after the layout stages, whose PNR_DIR,
-# PNR_RUN, SYN_NETLIST and THREADS it uses. Every check of a target runs even
-# when an earlier one fails, and any failure fails the target.
+# PNR_RUN, SYN_NETLIST and THREADS it uses. Each check has a target of its
+# own, and the failing-input tests of a check a second one (CHECK-tests).
+# Every part of a target runs even when an earlier one fails, and any failure
+# fails the target. own-checks runs each target in a make call of its own and
+# ends with a summary.
 
 OWN_DIR          := $(BUILD)/own
 OWN_TIMEOUT      ?= 2400
@@ -31,35 +34,59 @@ OWN_TEST_ENV = PNR_DIR=$(PNR_DIR) OWN_NETLIST=$(OWN_NETLIST) OWN_CHAINS=$(OWN_CH
                TARGET_RUN='$(OWN_TCL_RUN)' TARGET_SDC=$(OWN_SDC) \
                OWN_CLOCK_DEF=$(OWN_TEST_CLOCK_DB:.odb=.def) OWN_HOLD_DEF=$(OWN_HOLD_DB:.odb=.def)
 
+# A check that cannot start says so in a line "NOT RUN: reason", which the
+# summary reports instead of a failure of the check itself.
+own_needs_pytest  = python3 -c 'import pytest' 2> /dev/null || { echo "NOT RUN: python3 has no pytest module"; exit 1; }
+own_needs_command = command -v $(1) > /dev/null || { echo "NOT RUN: no command $(1)"; exit 1; }
+own_pytest        = $(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS ?= own-scan own-scan-tests own-fourstate own-fourstate-tests \
+              own-targets own-targets-tests
+own_checks  = python3 scripts/own_checks.py --make '$(MAKE)' --logs $(OWN_DIR)/logs
+
+# Settings given to this call reach every check through make's own flags.
+.PHONY: own-checks
+own-checks:
+	$(own_checks) $(OWN_CHECKS)
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# Every chain of the stitched netlist, then broken chains that must fail
-.PHONY: own-scan
+# Every chain of the stitched netlist
+.PHONY: own-scan own-scan-tests
 own-scan: $(OWN_NETLIST)
-	status=0; \
 	timeout $(OWN_TIMEOUT) python3 tests/scan_shift_sim/scan_shift.py \
 	  --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN_DIR)/scan_shift \
-	  --threads $(THREADS) || status=1; \
-	$(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q tests/test_scan_shift.py || status=1; \
-	exit $$status
+	  --threads $(THREADS)
+
+# Broken chains that must fail
+own-scan-tests: $(OWN_NETLIST)
+	@$(own_needs_pytest)
+	$(own_pytest) tests/test_scan_shift.py
 
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-# The RTL and the synthesized netlist from unknown state, then broken RTL
-# that must fail
-.PHONY: own-fourstate
+# The RTL and the synthesized netlist from unknown state
+.PHONY: own-fourstate own-fourstate-tests
 own-fourstate: $(OWN_GATE_NETLIST)
 	status=0; \
 	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py \
 	  --work $(OWN_DIR)/four_state_rtl --threads $(THREADS) || status=1; \
 	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --netlist $(OWN_GATE_NETLIST) \
 	  --work $(OWN_DIR)/four_state_netlist --threads $(THREADS) || status=1; \
-	timeout $(OWN_TIMEOUT) python3 -m pytest -q tests/test_four_state.py || status=1; \
 	exit $$status
+
+# Broken RTL that must fail
+own-fourstate-tests:
+	@$(own_needs_pytest)
+	$(own_pytest) tests/test_four_state.py
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -72,8 +99,11 @@ define own_target
 	grep -E '^(PASS|FAIL) |^Corner ' $(OWN_DIR)/targets/$(1)$(4).log || status=1;
 endef
 
-.PHONY: own-targets
-own-targets: $(OWN_START_DB) $(OWN_CLOCK_DB) $(OWN_HOLD_DB) $(OWN_LAST_DB)
+OWN_TARGET_DBS := $(OWN_START_DB) $(OWN_CLOCK_DB) $(OWN_HOLD_DB) $(OWN_LAST_DB)
+
+.PHONY: own-targets own-targets-tests
+own-targets: $(OWN_TARGET_DBS)
+	@$(call own_needs_command,$(firstword $(OWN_TCL_RUN)))
 	@mkdir -p $(OWN_DIR)/targets
 	@status=0; \
 	$(call own_target,start_utilization,$(OWN_START_DB)) \
@@ -81,5 +111,10 @@ own-targets: $(OWN_START_DB) $(OWN_CLOCK_DB) $(OWN_HOLD_DB) $(OWN_LAST_DB)
 	$(call own_target,clock_tree,$(OWN_CLOCK_DB),TARGET_CORNER=FF TARGET_SDC=$(OWN_SDC) TARGET_SPEF=$(OWN_SPEF),_FF) \
 	$(call own_target,hold_buffers,$(OWN_HOLD_DB)) \
 	$(call own_target,slvt_share,$(OWN_LAST_DB)) \
-	$(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q tests/test_targets.py || status=1; \
 	exit $$status
+
+# Broken and unsuitable layouts that must fail
+own-targets-tests: $(OWN_TARGET_DBS)
+	@$(own_needs_pytest)
+	@$(call own_needs_command,$(firstword $(OWN_TCL_RUN)))
+	$(own_pytest) tests/test_targets.py
