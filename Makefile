@@ -130,7 +130,7 @@ ci: rtl-signoff model-tests equiv early ci-own
 # miss stands in signoff/pending under its name is reported as open and lets
 # the run go on. Any other miss, or a check that cannot run, fails it.
 CI_OWN_CHECKS ?= check-floorplan check-floorplan-tests own-scan own-scan-tests \
-                 own-fourstate own-fourstate-tests
+                 own-fourstate own-fourstate-tests own-write-port-tests
 
 .PHONY: ci-own
 ci-own:

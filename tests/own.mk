@@ -25,6 +25,10 @@ OWN_SDC          ?= constraints/func.sdc
 # Extracted parasitics for the clock tree figures; empty times the tree on
 # placement estimates
 OWN_SPEF         ?=
+# The netlist that must keep the core reset off the stream table write
+# port, and the release 1.0 netlist on which that check must fail
+OWN_WRITE_PORT_NETLIST ?= $(BUILD)/eco/syn/$(DESIGN).v
+OWN_WRITE_PORT_FAILING ?= $(SYN_NETLIST)
 
 # The tests break copies of the DEF written beside each database. A broken
 # copy of a routed DEF can't be extracted, so the clock tree tests break the
@@ -32,7 +36,8 @@ OWN_SPEF         ?=
 OWN_TEST_CLOCK_DB ?= $(PNR_DIR)/cts.odb
 OWN_TEST_ENV = PNR_DIR=$(PNR_DIR) OWN_NETLIST=$(OWN_NETLIST) OWN_CHAINS=$(OWN_CHAINS) \
                TARGET_RUN='$(OWN_TCL_RUN)' TARGET_SDC=$(OWN_SDC) \
-               OWN_CLOCK_DEF=$(OWN_TEST_CLOCK_DB:.odb=.def) OWN_HOLD_DEF=$(OWN_HOLD_DB:.odb=.def)
+               OWN_CLOCK_DEF=$(OWN_TEST_CLOCK_DB:.odb=.def) OWN_HOLD_DEF=$(OWN_HOLD_DB:.odb=.def) \
+               WRITE_PORT_FAILING=$(OWN_WRITE_PORT_FAILING)
 
 # A check that cannot start says so in a line "NOT RUN: reason", which the
 # summary reports instead of a failure of the check itself.
@@ -45,7 +50,7 @@ own_pytest        = $(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS ?= own-scan own-scan-tests own-fourstate own-fourstate-tests \
-              own-targets own-targets-tests
+              own-targets own-targets-tests own-write-port own-write-port-tests
 own_checks  = python3 scripts/own_checks.py --make '$(MAKE)' --logs $(OWN_DIR)/logs
 
 # Settings given to this call reach every check through make's own flags.
@@ -118,3 +123,25 @@ own-targets-tests: $(OWN_TARGET_DBS)
 	@$(own_needs_pytest)
 	@$(call own_needs_command,$(firstword $(OWN_TCL_RUN)))
 	$(own_pytest) tests/test_targets.py
+
+# ----------------------------------------------------------------------------
+# Stream table write port
+# ----------------------------------------------------------------------------
+
+# Design review finding R21: no register of the write port but its enable
+# may take the core reset.
+.PHONY: own-write-port own-write-port-tests
+own-write-port: $(OWN_WRITE_PORT_NETLIST)
+	@$(call own_needs_command,$(firstword $(OWN_TCL_RUN)))
+	@mkdir -p $(OWN_DIR)/write_port
+	@status=0; \
+	WRITE_PORT_NETLIST=$(OWN_WRITE_PORT_NETLIST) timeout $(OWN_TIMEOUT) $(OWN_TCL_RUN) \
+	  tests/write_port_reset.tcl > $(OWN_DIR)/write_port/check.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) |^(Stream table|Core reset):' $(OWN_DIR)/write_port/check.log || status=1; \
+	exit $$status
+
+# The release 1.0 netlist, and copies of it with the reset cut
+own-write-port-tests: $(OWN_WRITE_PORT_FAILING)
+	@$(own_needs_pytest)
+	@$(call own_needs_command,$(firstword $(OWN_TCL_RUN)))
+	$(own_pytest) tests/test_write_port_reset.py
