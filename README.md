@@ -124,9 +124,20 @@ one. The hand-off views are built by `make handoff` into `build/handoff/`
 The project needs the installed `signoff` command (the project's sign-off),
 the synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, Python 3 with pytest, and the ASAP7 platform of
+Verilator, Python 3.11 or later, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. Everything that names one of the four
 tools lives in `tools/`.
+
+Beyond these tools, `make signoff` and `make ci` need pytest, which runs the
+failing-input tests of the own checks. Without it those tests are reported as
+not run, and the run fails. It is installed with:
+
+    python3 -m pip install pytest
+
+The other scripts in `tests/` and `scripts/` use the standard library alone,
+except the hand-off check (`make check-handoff`) and
+`scripts/drc_windows.py`, which also need KLayout's Python module
+(`python3 -m pip install klayout`).
 
 ## Use
 
@@ -139,9 +150,10 @@ It runs the sign-off groups that need only the sources
 tests, synthesis and the layout flow through detailed placement (which stops
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), equivalence of the placed netlist with the
-RTL, `signoff run --early` on the placed DEF, the floorplan and scan target
-check, the scan shift simulation of every chain and the four-state reset
-simulation.
+RTL, `signoff run --early` on the placed DEF, and the own checks of a
+landing (`ci-own`): the floorplan and scan target check, the scan shift
+simulation of every chain and the four-state reset simulation, each with its
+failing-input tests, and the tests of the write-port reset check.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
@@ -150,7 +162,7 @@ Liberty for both modes at three corners, netlist, SPEF and stand-alone SDC in
 `build/handoff/`, and their checks), and
 `make signoff`, which rebuilds from a clean checkout to GDS, runs the full
 `signoff run` with four jobs (`SIGNOFF_JOBS`; more outgrow 48 GB at this
-size), then the scan shift and four-state simulations and the own targets on
+size), then every own check (`make own-checks`), with the target scripts on
 the extracted layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The hand-off targets also take a layout folder made elsewhere, which they
 only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
@@ -159,6 +171,32 @@ From an empty `build/` the flow takes about 25 minutes to GDS at eight
 threads (`PNR_THREADS=8 THREADS=8`) and the full sign-off run about 100
 minutes at four jobs (run 015). Results go to `build/`, which may be a link to
 a folder elsewhere.
+
+### Own checks
+
+Each own check has a make target, and its failing-input tests have a second
+one with `-tests` added to the name. `make own-checks` runs each of them in a
+make call of its own, so that a check that fails or cannot run never keeps
+another from running, and ends with a summary that gives every check as
+PASS, FAIL or NOT RUN. A check is not run when an input is missing or cannot
+be built, or when its tool (such as pytest) is missing, and that fails the
+run like a failing check. The output of each call is kept in
+`build/own/logs/`. The checks are listed in the table below.
+
+| Target | Check |
+|---|---|
+| `own-scan` | scan shift simulation of every chain of the placed netlist |
+| `own-fourstate` | four-state reset simulation of the RTL and the synthesized netlist |
+| `own-targets` | starting utilization, clock tree, hold buffers and SLVT share |
+| `own-write-port` | the core reset reaches no register of the stream table write port but its write enable |
+
+The write-port check reads `OWN_WRITE_PORT_NETLIST`, the release 1.1
+synthesis (`build/eco/syn/harmonium_tsb.v`) by default, and passes only when
+no write-port register other than the write enable has the synchronized
+core reset in its input cone, clock-gate enables included (interface
+specification, section 9). Its tests run it on `OWN_WRITE_PORT_FAILING`, the
+release 1.0 synthesis by default, where it must fail on the word select
+`update0_high`, and on copies with the reset cut, where it must pass.
 
 ## Layout of the repository
 
