@@ -122,16 +122,17 @@ CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 rtl-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_GROUPS)
 
-# Every landing: the source checks, the flow through placement with the
-# equivalence of its netlist, the early sign-off run and the floorplan targets
+# Every landing: the source checks of both releases, the flow through
+# placement with the equivalence of its netlist, the early sign-off run, the
+# floorplan targets and the write-port check of the ECO's synthesis
 .PHONY: ci
-ci: rtl-signoff model-tests equiv early ci-own
+ci: rtl-signoff eco-rtl-signoff model-tests eco-model-tests equiv early ci-own
 
 # Each own check of a landing runs in a make call of its own. A check whose
 # miss stands in signoff/pending under its name is reported as open and lets
 # the run go on. Any other miss, or a check that cannot run, fails it.
 CI_OWN_CHECKS ?= check-floorplan check-floorplan-tests own-scan own-scan-tests \
-                 own-fourstate own-fourstate-tests own-write-port-tests
+                 own-fourstate own-fourstate-tests own-write-port own-write-port-tests
 
 .PHONY: ci-own
 ci-own:

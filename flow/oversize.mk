@@ -90,13 +90,13 @@ ECO_RUN_ENV = PNR_DIR=$(ECO_PNR_DIR) PNR_THREADS=$(PNR_THREADS) SDC_FILE=$(PNR_S
               SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) ECO_START_DB=$(ECO_START_DB) \
               ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt
 
-oversize_patch_inputs := $(ECO_PNR_DIR)/cones.tcl $(ECO_START_DB) $(PNR_DIR)/scan_chains.txt \
+eco_oversize_patch_inputs := $(ECO_PNR_DIR)/cones.tcl $(ECO_START_DB) $(PNR_DIR)/scan_chains.txt \
                          $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 
 define eco_stage
-$(ECO_PNR_DIR)/$(1).sha256: FORCE $$($(1)_inputs)
+$(ECO_PNR_DIR)/$(1).sha256: FORCE $$(eco_$(1)_inputs)
 	@mkdir -p $(ECO_PNR_DIR)/logs
-	@$$(call content_stamp,$$@,flow/$(2).tcl $(PNR_COMMON) $$($(1)_inputs))
+	@$$(call content_stamp,$$@,flow/$(2).tcl $(PNR_COMMON) $$(eco_$(1)_inputs))
 
 $(ECO_PNR_DIR)/$(1).odb: $(ECO_PNR_DIR)/$(1).sha256
 	@echo "ECO stage $(1)"
@@ -108,20 +108,20 @@ $(eval $(call eco_stage,oversize_patch,oversize_patch))
 .PHONY: eco-patch
 eco-patch: $(ECO_PNR_DIR)/oversize_patch.odb
 
-oversize_repair_inputs := $(ECO_PNR_DIR)/oversize_patch.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+eco_oversize_repair_inputs := $(ECO_PNR_DIR)/oversize_patch.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 $(eval $(call eco_stage,oversize_repair,oversize_repair))
 
 .PHONY: eco-repair
 eco-repair: $(ECO_PNR_DIR)/oversize_repair.odb
 
-oversize_route_inputs := $(ECO_PNR_DIR)/oversize_repair.odb
+eco_oversize_route_inputs := $(ECO_PNR_DIR)/oversize_repair.odb
 $(eval $(call eco_stage,oversize_route,oversize_route))
 
 # The extracted repair rounds and the finish are the 1.0 stages, run on the
 # ECO's folder.
-eco_inputs       := $(ECO_PNR_DIR)/oversize_route.odb flow/eco.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
-eco_check_inputs := $(ECO_PNR_DIR)/eco.odb flow/eco.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
-finish_inputs    := $(ECO_PNR_DIR)/eco_check.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+eco_eco_inputs       := $(ECO_PNR_DIR)/oversize_route.odb flow/eco.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+eco_eco_check_inputs := $(ECO_PNR_DIR)/eco.odb flow/eco.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+eco_final_inputs     := $(ECO_PNR_DIR)/eco_check.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 $(eval $(call eco_stage,eco,oversize_eco))
 $(eval $(call eco_stage,eco_check,eco_check))
 $(eval $(call eco_stage,final,finish))
@@ -131,3 +131,17 @@ $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.odb ;
 .PHONY: eco-route eco-final
 eco-route: $(ECO_PNR_DIR)/oversize_route.odb
 eco-final: $(ECO_PNR_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO
+# ----------------------------------------------------------------------------
+
+ECO_CONFIG := signoff/harmonium_tsb_oversize.toml
+
+# Sign-off groups of the patched copy that need only the sources
+.PHONY: eco-rtl-signoff eco-model-tests
+eco-rtl-signoff: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out $(BUILD)/signoff/oversize_sources
+
+eco-model-tests: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && python3 -m pytest -q tests/test_model.py
