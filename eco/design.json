@@ -77,10 +77,10 @@
       "+test=swap",
       "+test=filter",
       "+test=tx_errors",
-      "+test=rx_errors",
-      "+test=reset_core,step_gate",
-      "+test=reset_reg,length_fifo",
-      "+test=reset_tod",
+      "+test=rx_errors,blocking",
+      "+test=reset_core,step_gate,block_reset_core",
+      "+test=reset_reg,length_fifo,block_reset_reg",
+      "+test=reset_tod,block_reset_tod,block_timing",
       "+test=time",
       "+test=sync"
     ],
