@@ -510,7 +510,8 @@ segment without sop, no frame open         dropped, ``RX_ERRORS`` + 1
 =========================================  ==================================
 
 Here n = ceil(``LENGTH`` / 64) when 80 <= ``LENGTH`` <= 1538 and 25
-otherwise.
+otherwise. The right empty is 64 ceil(``LENGTH`` / 64) - ``LENGTH`` for every
+length.
 
 7.3 Blocking after an oversize frame (1.1)
 ------------------------------------------
@@ -526,11 +527,12 @@ entry's ``BLOCKED`` when all of the following hold:
   row of the table in section 7.2).
 
 A frame that ends early, late, with a wrong empty, at an idle flit or at a
-third sync flit in a row never blocks. The stream gate does not matter: an
-oversize frame blocks with its gate open or closed. Undersize frames
-(``LENGTH`` below 80 or below ``MIN_LEN``), frames of an invalid entry and
-frames refused by their gate alone never block. A frame of a handle whose
-``BLOCKED`` is already set is discarded and sets nothing.
+third sync flit in a row never blocks. The stream gate and ``MIN_LEN`` do
+not matter: an oversize frame blocks with its gate open or closed, even where
+its entry holds ``MIN_LEN`` above ``MAX_LEN``. Frames that are undersize and
+not oversize (``LENGTH`` below 80 or below ``MIN_LEN``), frames of an invalid
+entry and frames refused by their gate alone never block. A frame of a handle
+whose ``BLOCKED`` is already set is discarded and sets nothing.
 
 ``BLOCKED`` is set by a table write of its own, which changes bit 31 alone and
 reaches the table at edge E + 5, where edge E captures the frame's last

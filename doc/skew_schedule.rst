@@ -45,7 +45,7 @@ Before the clock tree exists, the constraints give each group its planned
 offset as a clock latency on its pins (``constraints/common.sdc``). The tree
 stage (``flow/cts.tcl``) takes the offset pins off the net, builds the tree
 for the plain registers, then hangs each group on taps of its own: one tap
-buffer for each cluster of offset pins (13 for O1, 11 for O2), each fed from
+buffer for each cluster of offset pins (section 3 gives the counts), each fed from
 the tree net whose arrival brings the cluster nearest its target, and then
 sized. After the tree the constraints are read again with propagated clocks.
 

@@ -844,7 +844,117 @@ on top. Because the block is one flat level, the whole 3% is its share. Drops
 of the levels add, and the chip-level grid must be budgeted outside it
 (integration notes, section 8).
 
-14 References
+14 Release 1.1, blocking after an oversize frame
+==============================================
+
+14.1 Function
+-------------
+
+Release 1.1 adds the blocking of a stream after an oversize frame, from the
+stream filter parameters of IEEE 802.1Q per-stream filtering and policing
+(the oversize-frame block enable and the blocked-due-to-oversize-frame
+state). A stream that sends one oversize frame is faulty and must not reach
+the switch again until software has looked at it. The interface
+specification, sections 7.3, 9 and 10, gives the rules as the ports see them.
+The port list, clocks, register addresses, modes, latency and throughput of
+release 1.0 stay as they are.
+
+The stream table's low word gains ``BLOCK_OVERSIZE`` (bit 30) and ``BLOCKED``
+(bit 31). The discard stays at the header, with ``BLOCKED`` as one more
+term. A frame only blocks its stream when it ends as its header says,
+because a bit error in ``LENGTH`` would otherwise cost the stream and not
+the frame (design review, R22).
+
+14.2 Filter changes
+-------------------
+
+The changes are confined to ``rx_filter``. The table below lists the new
+registers, all of them clk_core scan flops.
+
+===================  =====================  ==================================
+Register             Clock                  Content
+===================  =====================  ==================================
+``s2_long``          stage 2 header gate    ``LENGTH`` over 1,538
+``s3_long``          stage 3 header gate    the same, one stage later
+``s3_block_hit``     stage 3 header gate    a write in flight of the same
+                                            handle sets ``BLOCKED``
+``frame_block``      frame gate             the open frame blocks its stream
+                                            if it ends well formed
+``update0_block``    write-port gate        the write on the port is a
+                                            blocking write
+``update1_block``    clk_core               the write before it was one
+===================  =====================  ==================================
+
+At the header in stage 3 the entry's ``BLOCKED`` bit is OR-ed with
+``s3_block_hit``, which covers the three table writes that a lookup read
+cannot see (the writes landing at the read edge and the two edges after
+it), in the same way as the count forwarding of release 1.0. A frame whose
+entry is valid with ``BLOCK_OVERSIZE`` set, not blocked and oversize sets
+``frame_block``. At the frame's last segment in stage 3, a well-formed end
+with ``frame_block`` set issues the blocking write. Stage 3 never holds a
+header in that cycle, since an oversize frame has at least two segments, so
+the blocking write never meets a count update. It goes ahead of a waiting
+register write.
+
+The blocking write has a mask of bit 31 alone and data bit 31 at 1. A
+register write of the low word has bit 31 in its mask only when its data bit
+31 is 1, and then writes it as 0, which makes ``BLOCKED`` write-one-to-clear
+(R20). A frame of a handle that is already blocked sets nothing, so each
+stream takes the write port for blocking once until software clears it, and
+a register write waits a bounded number of cycles.
+
+The write port's word select (``update0_high``), handle, data and the new
+block flag carry no reset, and the write-port gate's enable no longer holds
+the gate open during reset. Only ``update0_enable`` is reset, so a table
+write that meets the first edge of a core reset is whole or absent (R21).
+Release 1.0 resets the word select, and a count update meeting that edge
+can land in the low word of a stream that then survives the reset.
+
+14.3 ECO structure
+------------------
+
+Release 1.0 is frozen, and its sources rebuild its database unchanged.
+Release 1.1 is an ECO on that database. Its RTL, reference model and
+testbench changes are one patch (``eco/oversize.patch``), which make applies
+to a copy under ``build/eco/src``. The copy is synthesized with the 1.0
+synthesis script and settings. The ECO stages then work on the last routed
+1.0 database before fill (``eco_check``), in the order below.
+
+1. The routed netlist and the new synthesis are compared root by root
+   (``scripts/eco_cones.py``). A root is a register's data input, a clock
+   gate's enable, a macro input or an output port, in the instances that the
+   patch touches (``u_rx_filter``). Each net gets a structural signature
+   that reaches back to register outputs, ports, macro outputs and clock
+   gates, which keep their names, and buffers, inverter pairs, sizes and
+   threshold flavours are ignored. A root whose signature differs, whose
+   cone reads other leaves and whose function differs under random
+   simulation is changed, and new registers are changed roots too. Synthesis
+   maps untouched logic differently from run to run, which the simulation
+   and leaf tests set aside.
+2. Each changed root's cone is copied from the new netlist, reusing any
+   database net of the same signature, the changed roots are connected to
+   their new cones, and the 1.0 gates that no longer drive anything are
+   swept (``flow/oversize_patch.tcl``). New flops take the clock leaf of
+   their nearest sibling behind the same clock gate and are placed beside
+   it, and each joins the nearest clk_core scan chain just ahead of the
+   nearest chain flop. New cells are legalized with every 1.0 cell locked,
+   and only the changed nets are routed again.
+3. Setup is repaired on global routes with every 1.0 cell held, so that
+   only the ECO's cells are sized and only buffers are added
+   (``flow/oversize_repair.tcl``), and the changed nets are routed in
+   detail (``flow/oversize_route.tcl``).
+4. The 1.0 extracted repair rounds run on the ECO folder, with the 1.0 cells
+   held while they repair (``flow/oversize_eco.tcl``), followed by the 1.0
+   fill and final views.
+
+The ECO's own sign-off configuration (``signoff/harmonium_tsb_oversize.toml``)
+includes the same locked limits and judges the patched copy's RTL, bench and
+netlist. Its ``[frozen]`` table, written from the ECO's cell list by
+``scripts/eco_frozen.py``, holds ports, pins, pin order, outline, clock tree
+and placement to the 1.0 database, except the new flops, the renamed word
+select and the swept 1.0 gates.
+
+15 References
 =============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
