@@ -117,13 +117,13 @@ eco-repair: $(ECO_PNR_DIR)/oversize_repair.odb
 eco_oversize_route_inputs := $(ECO_PNR_DIR)/oversize_repair.odb
 $(eval $(call eco_stage,oversize_route,oversize_route))
 
-# The extracted repair rounds and the finish are the 1.0 stages, run on the
-# ECO's folder.
-eco_eco_inputs       := $(ECO_PNR_DIR)/oversize_route.odb flow/eco.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
-eco_eco_check_inputs := $(ECO_PNR_DIR)/eco.odb flow/eco.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+# The extracted repair rounds time the layout as the sign-off does, and the
+# 1.0 finish writes the final views on the ECO folder.
+eco_eco_inputs       := $(ECO_PNR_DIR)/oversize_route.odb flow/oversize_eco.tcl flow/eco_timing.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
+eco_eco_check_inputs := $(ECO_PNR_DIR)/eco.odb flow/oversize_eco.tcl flow/eco_timing.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 eco_final_inputs     := $(ECO_PNR_DIR)/eco_check.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
 $(eval $(call eco_stage,eco,oversize_eco))
-$(eval $(call eco_stage,eco_check,eco_check))
+$(eval $(call eco_stage,eco_check,oversize_eco_check))
 $(eval $(call eco_stage,final,finish))
 
 $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.odb ;
@@ -145,3 +145,44 @@ eco-rtl-signoff: $(ECO_SRC)/patched
 
 eco-model-tests: $(ECO_SRC)/patched
 	cd $(ECO_SRC) && python3 -m pytest -q tests/test_model.py
+
+# ----------------------------------------------------------------------------
+# GDS of the ECO
+# ----------------------------------------------------------------------------
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/merge_gds.py
+	timeout 1800 klayout -zz -r flow/merge_gds.py \
+	  -rd def=$(ECO_PNR_DIR)/final.def -rd gds=$@ -rd top=$(DESIGN) -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fake.*' \
+	  > $(ECO_PNR_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/merge_gds.log; exit 1; }
+	tail -n 1 $(ECO_PNR_DIR)/logs/merge_gds.log
+
+.PHONY: eco-gds
+eco-gds: $(ECO_PNR_DIR)/final.gds
+
+# Netlist of the ECO layout before fill, for the scan shift simulation
+$(ECO_PNR_DIR)/eco_check.v: $(ECO_PNR_DIR)/eco_check.odb flow/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ timeout 600 $(PNR_RUN) flow/write_netlist.tcl \
+	  > $(ECO_PNR_DIR)/logs/eco_check_netlist.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/eco_check_netlist.log; exit 1; }
+
+# Full sign-off of the ECO and every own check on its layout. The frozen
+# table must be the one that the ECO's cell list gives.
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-oversize
+ECO_OWN_SETTINGS = OWN_DIR=$(BUILD)/own_eco OWN_NETLIST=$(ECO_PNR_DIR)/eco_check.v \
+                   OWN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt OWN_GATE_NETLIST=$(ECO_SYN_NETLIST) \
+                   OWN_DESIGN_JSON=eco/design.json OWN_CLOCK_DB=$(ECO_PNR_DIR)/final.odb \
+                   OWN_HOLD_DB=$(ECO_PNR_DIR)/final.odb OWN_LAST_DB=$(ECO_PNR_DIR)/final.odb \
+                   OWN_SPEF=$(ECO_PNR_DIR)/final.spef
+
+.PHONY: eco-signoff eco-frozen
+eco-frozen: $(ECO_PNR_DIR)/final.odb
+	python3 scripts/eco_frozen.py --cells $(ECO_PNR_DIR)/reports/oversize_patch_cells.txt \
+	  --start $(ECO_START_DB:.odb=.def) --output signoff/$(DESIGN)_oversize.frozen.toml --check
+
+eco-signoff: $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.def $(ECO_SYN_NETLIST) $(ECO_PNR_DIR)/eco_check.v \
+             $(ECO_SRC)/patched
+	status=0; \
+	$(MAKE) eco-frozen || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks $(ECO_OWN_SETTINGS) || status=1; \
+	exit $$status

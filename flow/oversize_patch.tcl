@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The later repair rounds keep these cells as they are
+set handle [open [report_file oversize_start_cells.txt] w]
+puts $handle [join [dict keys $before] \n]
+close $handle
+
 # ----------------------------------------------------------------------------
 # Lookups
 # ----------------------------------------------------------------------------
@@ -277,6 +282,9 @@ proc nearest {inst candidates} {
     return $best
 }
 
+# A new flop then moves next to that sibling, since a leaf net stretched to
+# the flop's data cone broke the clock-pin slew bound (73.7 ps at TT on the
+# first trial) while its data paths had slack to spare.
 foreach entry $moved_registers {
     lassign $entry inst source
     if {![dict exists $sinks $source]} { stage_fail "no register hangs on $source" }
@@ -284,6 +292,9 @@ foreach entry $moved_registers {
     set clock [pin_of $inst CLK]
     $clock disconnect
     $clock connect [[pin_of $sibling CLK] getNet]
+    if {$inst in $new_registers} {
+        $inst setLocation {*}[$sibling getLocation]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -411,7 +422,7 @@ set summary [list \
 set handle [open [report_file oversize_patch_cells.txt] w]
 puts $handle "added [join [lmap inst [concat $new_cells $new_registers] { $inst getName }] " "]"
 puts $handle "removed [join $swept " "]"
-puts $handle "renamed [join [lmap entry $eco_renamed { lrange $entry 0 1 }] " "]"
+puts $handle "renamed [join [concat {*}[lmap entry $eco_renamed { lrange $entry 0 1 }]] " "]"
 close $handle
 report_scene_slack oversize_patch [join $summary \n]
 report_stage oversize_patch

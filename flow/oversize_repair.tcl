@@ -47,17 +47,17 @@ foreach inst [$block getInsts] {
 # Repair may size the ECO's cells and buffer any net. Hold waits for the
 # extracted routes: on global-route estimates it found 19 misses across the
 # block that the routed 1.0 layout does not have.
-set start_cells [get_cells -quiet [lmap inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $eco_set $name] || [[$inst getMaster] getType] ne "CORE"} continue
-    set name
-}]]
-set_dont_touch $start_cells
+set start_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $eco_set [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+    $inst setDoNotTouch 1
+    lappend start_cells $inst
+}
 
 global_route -start_incremental
 repair_design_with_tests
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-unset_dont_touch $start_cells
+foreach inst $start_cells { $inst setDoNotTouch 0 }
 
 set locked {}
 foreach inst [$block getInsts] {

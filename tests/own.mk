@@ -17,6 +17,7 @@ OWN_TCL_RUN      ?= $(PNR_RUN)
 OWN_NETLIST      ?= $(PNR_DIR)/detail_place.v
 OWN_CHAINS       ?= $(PNR_DIR)/scan_chains.txt
 OWN_GATE_NETLIST ?= $(SYN_NETLIST)
+OWN_DESIGN_JSON  ?= design.json
 OWN_START_DB     ?= $(PNR_DIR)/scan_swap.odb
 OWN_CLOCK_DB     ?= $(PNR_DIR)/cts.odb
 OWN_HOLD_DB      ?= $(OWN_CLOCK_DB)
@@ -82,10 +83,10 @@ own-scan-tests: $(OWN_NETLIST)
 .PHONY: own-fourstate own-fourstate-tests
 own-fourstate: $(OWN_GATE_NETLIST)
 	status=0; \
-	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py \
+	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
 	  --work $(OWN_DIR)/four_state_rtl --threads $(THREADS) || status=1; \
-	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --netlist $(OWN_GATE_NETLIST) \
-	  --work $(OWN_DIR)/four_state_netlist --threads $(THREADS) || status=1; \
+	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
+	  --netlist $(OWN_GATE_NETLIST) --work $(OWN_DIR)/four_state_netlist --threads $(THREADS) || status=1; \
 	exit $$status
 
 # Broken RTL that must fail
