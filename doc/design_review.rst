@@ -16,7 +16,10 @@ to R14 come from that review. Findings S1 to S6 come from a second review of
 the revised plan, made the same way. Findings R15 to R19 come from a review
 of the plan as revised after the first full pass (clock gating, offsets
 planned per corner, size and outline), also made from the requirements and
-the plan alone. The specification carries every fix.
+the plan alone. Findings R20 to R27 come from a third review, of the
+release 1.1 plan for blocking after an oversize frame as an ECO on the
+release 1.0 database, made the same way. The specification carries every
+fix.
 
 Tests are runs of the top-level testbench, named by their ``+test=NAME``
 argument. The findings are listed below.
@@ -234,6 +237,69 @@ argument. The findings are listed below.
      - A load or a step closes the gates and clears every look-ahead stage.
        A frame already started is sent to its end.
      - ``step_gate`` (run ``reset_core,step_gate``)
+
+   * - R20
+     - Stream 9 blocks on oversize frames with ``BLOCKED`` at 0. Software
+       reads its low word to change the gate number, an oversize frame sets
+       ``BLOCKED`` before the write lands, and the write carries bit 31 at 0
+       from the stale read, so the faulty stream reaches the switch again.
+     - serious
+     - ``BLOCKED`` is write-one-to-clear. A register write has bit 31 in
+       the table's mask only when its data bit 31 is 1.
+     - ``blocking`` (run ``rx_errors,blocking``), ``block_timing``
+   * - R21
+     - A count update of stream 5 meets the first edge of a core reset. The
+       write enable is kept and the word select is reset, so the count is
+       written into the low word and the entry is wrong after the reset,
+       which the table survives.
+     - serious
+     - Only the write enable of the table's write port is reset. Release
+       1.0 keeps the fault and lists it as open.
+     - own check ``own-write-port`` on the synthesized netlist, which fails
+       on the 1.0 netlist
+   * - R22
+     - A 300-byte frame of stream 12 (400 bytes allowed) has its
+       ``LENGTH`` turned into 1,324 by a bit error. A block set at the
+       header would stop the stream, where 1.0 lost one frame.
+     - serious
+     - The discard stays at the header. ``BLOCKED`` is set by a write of its
+       own only when the frame ends as its header says, goes ahead of a
+       waiting register write and is forwarded like a count update.
+     - ``blocking`` (early, late and wrong ends, and a frame of the same
+       handle on the next flit)
+   * - R23
+     - Bits 31:30 are undefined after power-up and after scan shift.
+     - minor
+     - Software writes every entry's low word with bit 31 at 1, and the
+       interface specification says so.
+     - every bench run initializes all 128 entries so
+   * - R24
+     - With several writes of one handle in flight, ``BLOCKED`` must come
+       from any of them that sets it, and register reads are not forwarded.
+     - minor
+     - Stated in the interface specification, sections 7.3 and 10.
+     - ``block_timing`` (reads swept around edge E + 5)
+   * - R25
+     - A changed load condition is a clock-gate enable, so the copied cones
+       must include gate enables, and the swept gates must be listed in the
+       frozen table.
+     - minor
+     - Specification, section 14.3.
+     - the ECO's sign-off run (``frozen``, ``equiv``, ``rtl``)
+   * - R26
+     - A blocking write pending at a core reset, and the new table read
+       bits 30 and 31 as O1 paths.
+     - minor
+     - Both stated (interface specification, section 10, and the skew
+       schedule).
+     - ``block_reset_core``, the skew schedule of release 1.1
+   * - R27
+     - The locked ``cells`` of 96,000 read as a relaxed target.
+     - minor
+     - None. The requirements give about 48,000 cells as an estimate, the
+       size check bounds the synthesized logic cells, and the specification
+       derives the corrected size (R18).
+     - the sign-off size check of both configurations
 
 2 Status
 ========
