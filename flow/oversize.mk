@@ -186,3 +186,37 @@ eco-signoff: $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.def $(ECO_SYN_NETLIST
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks $(ECO_OWN_SETTINGS) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures of the ECO
+# ----------------------------------------------------------------------------
+
+$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_FILE=$@ PNR_DIR=$(ECO_PNR_DIR) \
+	  timeout 600 $(OPENROAD) -exit flow/picture.tcl > $(ECO_PNR_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR_DIR)/logs/picture_final.log; exit 1; }
+
+$(ECO_PNR_DIR)/eco_cells.png: $(ECO_PNR_DIR)/final.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_FILE=$@ PNR_DIR=$(ECO_PNR_DIR) \
+	  timeout 600 $(OPENROAD) -exit flow/eco_picture.tcl > $(ECO_PNR_DIR)/logs/picture_eco_cells.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR_DIR)/logs/picture_eco_cells.log; exit 1; }
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_PNR_DIR)/final.png $(ECO_PNR_DIR)/eco_cells.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+
+# The 1.0 hand-off rules on the ECO's layout, which they only read
+ECO_HANDOFF = $(MAKE) PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(BUILD)/handoff_1.1 \
+              HANDOFF_WORK=$(BUILD)/handoff_1.1_work \
+              -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.def \
+              -o $(ECO_PNR_DIR)/final.v -o $(ECO_PNR_DIR)/final.gds
+
+.PHONY: eco-handoff eco-check-handoff
+eco-handoff: $(ECO_PNR_DIR)/final.gds
+	$(ECO_HANDOFF) handoff
+
+eco-check-handoff: $(ECO_PNR_DIR)/final.gds
+	$(ECO_HANDOFF) check-handoff

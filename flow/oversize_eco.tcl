@@ -22,6 +22,15 @@ set clock_pin_slew_corner TT
 set clock_pin_slew_bound  55.0
 set timing_corners        {SS TT FF}
 
+# Hold is repaired to 5.5 ps and not to the 15 ps of the 1.0 rounds. Timed
+# as here, port paths came within 1.3 ps of the sign-off, and in-block paths
+# read at most 5.4 ps better than the sign-off, which the two extractions
+# account for (run 016). With the 1.0 margin this round added 1,468 hold
+# buffers, and with 8 ps still 919, for the one endpoint of the 1.0 layout
+# below it (reg_addr[11], which this session and the sign-off both read at
+# 5.6 ps at FF).
+set hold_margin           5.5
+
 read_scene_libraries
 read_db $results_dir/$eco_previous.odb
 source [file join [file dirname [info script]] eco_timing.tcl]

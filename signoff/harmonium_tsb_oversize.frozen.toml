@@ -420,8 +420,8 @@ except = [
     "u_rx_filter.s3_block_hit$_DFF_P_",
     "u_rx_filter.s3_long$_DFF_P_",
     "u_rx_filter.update0_block$_SDFF_PP0_",
+    "u_rx_filter.update0_high$_DFF_P_",
+    "u_rx_filter.update0_high$_SDFF_PP0_",
     "u_rx_filter.update1_block$_SDFF_PP0_",
-    "{u_rx_filter.update0_high$_DFF_P_}",
-    "{u_rx_filter.update0_high$_SDFF_PP0_}",
 ]
 reason = "the ECO adds the new flops and the cells of the copied cones, renames the word-select register whose reset it removes, hangs the new and renamed flops on the leaves of their clock gates, and its sweep removes the 1.0 gates that no longer drive anything"
