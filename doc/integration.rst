@@ -37,8 +37,11 @@ West   ``reg_``, ``tod_``, ``scan_``, ``clk_reg``,          M4, M6     213
 2 Views
 =======
 
-``make handoff`` builds the views from the routed block and writes them to
-``build/handoff/``. The views are listed below.
+``make handoff`` builds the views of release 1.0 from the routed block and
+writes them to ``build/handoff/``. ``make eco-handoff`` builds those of
+release 1.1 from the ECO's routed block into ``build/handoff_1.1/``, and
+``make eco-check-handoff`` checks them. Both releases have the same views,
+ports, pins and outline, which are listed below.
 
 =====================  =========================================  ===========================================
 View                   Files                                      Contents
@@ -146,7 +149,9 @@ those of the interface specification, section 8.
 
 #. Read ``RESET_STATUS`` until the core is out of reset, and read the queue
    count from ``STATUS`` bits 11:8.
-#. Write the stream table entries.
+#. Write the stream table entries. On release 1.1 every entry's low word is
+   written with bit 31 at 1, which clears ``BLOCKED``, since bits 31:30 are
+   undefined after power-up and after scan shift.
 #. Write the egress and stream admin lists and their ``ADMIN_BASE``,
    ``ADMIN_CYCLE`` and ``ADMIN_LENGTH``.
 #. With both schedules still disabled, write 1 to ``TX_SWAP`` and
@@ -204,7 +209,9 @@ inside the block: it switches every scan flop to its scan input and opens
 every clock gate. The hand-off constraints carry each mode's values.
 
 The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``, each in
-one clock domain. Their lengths in the release layout are listed below.
+one clock domain. Their lengths in the release 1.0 layout are listed below.
+Release 1.1 adds six flops of the filter to two clk_core chains, so that
+chain 6 holds 1,355 flops and chain 8 holds 1,359.
 
 =========  ==========  ==============================  ================
 Chains     Clock       Contents                        Flops per chain

@@ -98,3 +98,25 @@ against the 0.58 of the plan; both stay within 20 ps of their FF plans.
 Outside the offsets the latest plain clk_core flop is clocked at 345.6 ps at
 SS and 209.2 ps at FF, with a skew of 61.1 ps and 44.2 ps, within the 350 ps
 and 80 ps targets (run 015).
+
+4 Release 1.1
+=============
+
+The release 1.1 ECO keeps the clock tree of release 1.0. Its new flops hang
+on existing leaves of their clock gates beside a sibling flop, and the taps
+of both offsets are unchanged. O1 gains paths in release 1.1: the stream
+table's read bits 30 and 31 (``BLOCK_OVERSIZE`` and ``BLOCKED``) are read into
+``u_rx_filter.table_data`` as in release 1.0, and from there now feed the
+filter's pass and block decision and the blocking write's forwarding in
+stage 3. The offsets of the ECO layout are listed below (ps).
+
+======  =======  =======  ==========  ==========  ==============
+Offset  SS plan  FF plan  Routed, SS  Routed, FF  Largest, SS/FF
+======  =======  =======  ==========  ==========  ==============
+O1      -70      -41      -75.5       -45.3       108.3 / 63.7
+O2      -50      -29      -47.7       -24.7       59.9 / 36.0
+======  =======  =======  ==========  ==========  ==============
+
+Outside the offsets the latest plain clk_core flop is clocked at 345.6 ps at
+SS and 209.2 ps at FF, with a skew of 61.2 ps and 44.2 ps. These are the own
+target's figures on the ECO layout of run 017.
