@@ -111,13 +111,33 @@ Open:
 
 ## Release 1.0
 
-Version 1.0 is tagged `v1.0`. Its figures come from run 015 on commit
-`991c5f8`; the tag stands on the commit that records that run, whose build
-inputs equal `991c5f8`. Nothing is pending in `signoff/pending`. What stays
-open is listed under Status: four mutant survivors with their reasons, the
-drc window draw, and the fixed latency at queue counts other than the built
-one. The hand-off views are built by `make handoff` into `build/handoff/`
+Releases are identified by commit, since the repository carries no tag.
+Release 1.0 is commit `8f32b11`. Its figures come from run 015 on commit
+`991c5f8`, whose build inputs `8f32b11` keeps unchanged. Nothing is pending
+in `signoff/pending`. What stays open is listed under Status: four mutant
+survivors with their reasons, the drc window draw, the fixed latency at
+queue counts other than the built one, and the table write at a core reset
+below. The hand-off views are built by `make handoff` into `build/handoff/`
 (see `doc/integration.rst`).
+
+Release 1.0 resets the stream table's word select (`update0_high`) with its
+write enable. The core reset is asserted asynchronously, so a count update
+that meets its first edge can be written into the low word of an entry that
+survives the reset (design review, R21). The own check `own-write-port`
+fails on the 1.0 netlist for this reason. The fault stays open in release
+1.0 and is closed in release 1.1.
+
+## Release 1.1
+
+Release 1.1 adds the blocking of a stream after a well-formed oversize
+frame (interface specification, section 7.3) and closes R21, as a functional
+ECO on the routed database of release 1.0 (specification, section 14). The
+1.0 sources are unchanged, and the RTL, model and bench changes are the
+patch `eco/oversize.patch`. `make eco-gds` builds the ECO layout and
+`make eco-signoff` signs it off with `signoff/harmonium_tsb_oversize.toml`.
+Release 1.1 is not yet signed off: its release run (run 018) is the next
+result. Run 017 records the ECO stages on the release build, whose own
+checks all pass.
 
 ## Tools
 
