@@ -92,13 +92,20 @@ if {$needed} {
         dict set before [$inst getName] [cell_state $inst]
     }
 
+    # The 1.0 cells are locked before the repair too, since it legalizes
+    # around the cells that it adds.
     set handle [open [report_file oversize_start_cells.txt]]
     set held {}
+    set locked {}
     foreach name [split [string trim [read $handle]] \n] {
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
             $inst setDoNotTouch 1
             lappend held $inst
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
     }
     close $handle
@@ -114,17 +121,6 @@ if {$needed} {
         set_dont_use $dont_use_cells
     }
     foreach inst $held { $inst setDoNotTouch 0 }
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     detailed_placement -max_displacement $max_displacement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 

@@ -47,27 +47,25 @@ foreach inst [$block getInsts] {
 # Repair may size the ECO's cells and buffer any net. Hold waits for the
 # extracted routes: on global-route estimates it found 19 misses across the
 # block that the routed 1.0 layout does not have.
+# They are also locked before the repair, because the repair legalizes
+# around each cell that it sizes and moved seven 1.0 neighbours of the ECO's
+# cells by up to 0.16 um (run 017).
 set start_cells {}
+set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $eco_set [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
     $inst setDoNotTouch 1
     lappend start_cells $inst
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 
 global_route -start_incremental
 repair_design_with_tests
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 foreach inst $start_cells { $inst setDoNotTouch 0 }
-
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $eco_set $name] || ![dict exists $before $name]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 detailed_placement -max_displacement $max_displacement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
