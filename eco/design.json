@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload,back_to_back,back_to_back_four",
+      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
       "+test=odd_frames",
       "+test=schedule",
       "+test=swap",
