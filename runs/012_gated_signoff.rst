@@ -207,7 +207,10 @@ The mutant survivors and the reasons why no port shows them are listed below.
 - 91 (queue-0 residue clear compare inverted, control draw): a residue
   capture is dropped and the row is read again from the SRAM, with the same
   data and credits; only the contended start time could differ, which the
-  interface specification leaves open.
+  interface specification leaves open. Run 018 withdraws this reason: the
+  extra row read also delays an uncontended frame by one or two cycles once
+  the reader runs four edges behind, which the 1.1 bench test
+  ``residue_wait`` shows.
 - 102 (length FIFO write-pointer compare inverted for one entry, control
   draw): not analysed in this run.
 
