@@ -845,7 +845,7 @@ of the levels add, and the chip-level grid must be budgeted outside it
 (integration notes, section 8).
 
 14 Release 1.1, blocking after an oversize frame
-==============================================
+================================================
 
 14.1 Function
 -------------
@@ -953,6 +953,18 @@ netlist. Its ``[frozen]`` table, written from the ECO's cell list by
 ``scripts/eco_frozen.py``, holds ports, pins, pin order, outline, clock tree
 and placement to the 1.0 database, except the new flops, the renamed word
 select and the swept 1.0 gates.
+
+14.4 Size of the ECO
+--------------------
+
+The patched synthesis has 76,865 cells against 76,719 for release 1.0, but
+flat synthesis maps untouched logic differently, so the plan for the ECO is
+the changed cones alone: 473 logic cells and 6 flops (run 017). The routed
+ECO adds 509 cells, the 479 of the cones and 30 buffers and sized copies of
+the setup repair, and removes 408, the 407 swept gates and the renamed word
+select's old name. 1,535 nets are routed again (run 018). The sign-off
+configuration bounds both as goals (at most 1,000 cells added and 5,000
+nets routed again).
 
 15 References
 =============

@@ -12,3 +12,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 013,6275b94,signoff,55.7,0.0,14.3,3,0,15884,95074,013_signoff_pass.rst
 014,4dac374,signoff,55.7,0.0,14.3,3,0,15884,95074,014_length_fifo_signoff.rst
 015,991c5f8,signoff,45.5,0.0,5.6,0,0,15913,95858,015_release.rst
+016,71ca748,timing study,,,5.6,,,,,016_port_hold_correlation.rst
+017,f7e05f3,eco final,38.2,0.0,5.6,0,0,,95955,017_eco_trials.rst
+018,db14478,signoff (ECO),45.5,0.0,5.6,0,0,15925,95959,018_release_1_1.rst

@@ -22,3 +22,26 @@ harmonium_tsb,synth_cells,76719
 harmonium_tsb,timed_endpoints,104145
 harmonium_tsb,tx_latency_spread_cycles,0
 harmonium_tsb,wire_length_um,925383
+harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
+harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
+harmonium_tsb-oversize,bench_rx_gbps,511.5
+harmonium_tsb-oversize,bench_rx_latency_cycles,7
+harmonium_tsb-oversize,bench_short_entries_tx_gbps,511.5
+harmonium_tsb-oversize,bench_short_frames_tx_gbps,511.5
+harmonium_tsb-oversize,bench_tx_gbps,511.5
+harmonium_tsb-oversize,bench_tx_latency_cycles,8
+harmonium_tsb-oversize,cell_area_um2,15925.4
+harmonium_tsb-oversize,core_area_um2,52907.9
+harmonium_tsb-oversize,die_area_um2,55432
+harmonium_tsb-oversize,excepted_endpoints,720
+harmonium_tsb-oversize,exceptions,16
+harmonium_tsb-oversize,hold_slack_ns,0.005602
+harmonium_tsb-oversize,max_delays_ns,1
+harmonium_tsb-oversize,period_ns,1
+harmonium_tsb-oversize,power_mw,94.9958
+harmonium_tsb-oversize,rx_latency_spread_cycles,0
+harmonium_tsb-oversize,setup_slack_ns,0.045493
+harmonium_tsb-oversize,synth_cells,76865
+harmonium_tsb-oversize,timed_endpoints,104169
+harmonium_tsb-oversize,tx_latency_spread_cycles,0
+harmonium_tsb-oversize,wire_length_um,930294

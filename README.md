@@ -8,117 +8,129 @@ PHY pass a per-stream filter (size, stream gate) on their way back to the
 switch. A time servo keeps 64-bit nanosecond time, loaded from the die's
 time-of-day unit and trimmed from sync exchanges, so both dies follow one gate
 schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
+Release 1.1 adds the blocking of a stream after a well-formed oversize frame,
+as a functional ECO on the routed release 1.0 database.
 
-![Routed layout, run 015](runs/pictures/final_015.png)
+![Routed layout of release 1.1, run 018](runs/pictures/final_018.png)
 
-Release 1.0. Every figure below comes from run 015 (`runs/015_release.rst`),
-the release run: `make signoff` in a clean clone of commit `991c5f8` with an
-empty `build/`, then `make check-handoff` in the same clone. Its sign-off
-ended `SIGNOFF PASS harmonium_tsb: 28 passed`, every own check passed, and
-`signoff/pending` is empty. The commits after `991c5f8` change only this
-README, `doc/`, `runs/` and the counting script `scripts/drc_windows.py`; the
-RTL, constraints, flow, tools and sign-off configuration are those of the
-run.
+Releases are identified by commit, since the repository carries no tag.
+Release 1.0 is commit `8f32b11`, with the figures of run 015 (the release
+run on `991c5f8`, whose build inputs `8f32b11` keeps). Release 1.1 is built
+from commit `db14478` and its figures come from run 018
+(`runs/018_release_1_1.rst`), `make signoff` in a clean clone of `db14478`
+with an empty `build/`: the ECO configuration ended `SIGNOFF PASS
+harmonium_tsb-oversize: 28 passed` and every own check passed on the ECO
+layout. Release 1.1 is not signed off as a release yet, because the 1.0 part
+of that run had not ended when these figures were taken (see Status). The
+commits after `db14478` add two bench tests to the ECO patch (`3137d07`) and
+change only documents and run records.
 
 ## Targets and results
 
-The table gives each target against the result of run 015. "Own" marks a
-figure of the project's own target scripts, which `make signoff` runs on the
-extracted final layout; the others are the sign-off command's.
+The table gives each target against the result of each release. "Own" marks
+a figure of the project's own target scripts, which `make signoff` runs on
+the extracted final layout; the others are the sign-off command's.
 
-| Target | Limit | Result (run 015) |
-|---|---|---|
-| clk_core period | 1.0 ns | 1.0 ns |
-| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each |
-| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 (`back_to_back_four` included) |
-| Receive latency | <= 7 cycles, fixed | 7, spread 0 |
-| Coverage of lines and branches | >= 90% | 99.4%, 98.6% |
-| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) |
-| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps |
-| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps |
-| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | sign-off electrical passes |
-| Clock-pin slew at TT | <= 60 ps | 39.4 ps |
-| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF |
-| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF |
-| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps |
-| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps |
-| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% |
-| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 |
-| Starting utilization (own) | 52% | 52.5% |
-| Die area | <= 59,312 um2 (locked ceiling) | 470.88 x 117.72 um, 55,432.0 um2 |
-| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS |
-| Power, workload at TT | none | 102.6 mW (run 009, ungated: 131 mW) |
-| DRC, LVS, routing | no error | pass; each drc draw judges 116 of 576 windows, six draws cover 328 |
-| Global-route overflow (own rule) | 0 gcell edges | 0 |
-| Cells | about 48,000 (requirements); locked limit 96,000 | see below |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) |
+|---|---|---|---|
+| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns |
+| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each |
+| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 |
+| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 |
+| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.4% |
+| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 (20 of 20 with `3137d07`) |
+| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps |
+| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps |
+| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
+| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps |
+| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF |
+| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF |
+| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps |
+| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps |
+| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% |
+| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 |
+| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) |
+| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um |
+| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS |
+| Power, workload at TT | none | 102.6 mW | 95.0 mW |
+| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows |
+| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved |
+| Nets routed again (goal) | <= 5,000 | \- | 1,535 |
+| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers |
+| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed |
 
 The cell count is given against the requirements' estimate and the plan
-corrected to the clock-gated synthesis (specification, section 12).
+corrected to the clock-gated synthesis (specification, section 12). The ECO
+adds 509 cells against 479 in the changed cones of the patched synthesis
+(run 017).
 
 | Count | Cells |
 |---|---|
 | Requirements' estimate, as placed | about 48,000 |
 | Corrected plan: clock-gated synthesis, run 010 | 76,445 |
-| Measured, synthesized (run 015) | 76,719 (76,500 logic cells by the sign-off size check) |
-| Measured, routed (run 015) | 95,858 |
+| Measured, synthesized, release 1.0 (run 015) | 76,719 (76,500 logic cells by the sign-off size check) |
+| Measured, routed, release 1.0 (run 015) | 95,858 |
+| Measured, synthesized patched copy, release 1.1 (run 018) | 76,865 (76,588 logic cells) |
+| Measured, routed, release 1.1 (run 018) | 95,959 |
 
 ## Status
 
-The RTL is frozen at commit `aa5c18c` (run 015), the clock-gated RTL of run
-010 with the transmit latency change, with 386 clock gates in front of
-21,198 of the 24,556 flops. The die outline is 470.88 x 117.72 um
-(die_area_um2 55,432.0). From an empty `build/`, `make signoff PNR_THREADS=8
-THREADS=8` took 2 hours 7 minutes in run 015: 25 minutes to GDS at eight
-threads, 100 minutes of sign-off at four jobs and 2 minutes of own checks.
-`make check-handoff THREADS=4` then took 14 minutes (24 checks, 13
-broken-copy tests).
+The 1.0 RTL is locked at release 1.0, so make rebuilds its database
+unchanged. Release 1.1 is the patch `eco/oversize.patch` on a copy of the
+sources and the ECO stages on the routed 1.0 database (specification,
+section 14). From an empty `build/`, run 018 reached the 1.0 GDS in about 32
+minutes at eight threads, the ECO's GDS 20 minutes later, and the ECO's
+sign-off took 116 minutes at four jobs.
 
-Closed (run 015 unless named):
-- Clock gating in the RTL and its outline (run 010).
-- The planned size corrected to the gated synthesis (specification,
-  section 12); the sign-off size check passes.
-- Offsets planned at both corners and met at both (own target and its
-  failing-input test `srams_on_plain_leaf`).
-- Every sign-off check (SIGNOFF PASS); every own target; the scan shift
-  simulation of all 20 chains; the four-state simulation of RTL and netlist.
-- The transmit latency of four row-starting three-segment frames in a row
-  from different queues (`back_to_back_four`, now in the sign-off bench): a
-  segment pushed at the edge that sends it passes the empty flit FIFO
-  (run 015, section 2).
-- Global routing ends with no gcell edge over the adjusted capacity, and
-  detailed routing starts only then (run 015, section 3).
-- Review findings R15 to R19 with their tests (`doc/design_review.rst`).
-- Hand-off views for both modes at SS, TT and FF, each model written with
-  one corner loaded, stand-alone constraints, and `make check-handoff` on
-  the layout of run 015.
-- CI rehearsal (`.ci/run`) from a clean clone with an empty HOME passed on
-  `91d6690`, the commit before this README line, in about 13 minutes.
+Closed in release 1.1 (run 018 unless named):
+- Blocking after an oversize frame (`BLOCK_OVERSIZE`, `BLOCKED`
+  write-one-to-clear, forwarding from writes in flight), with the bench
+  tests `blocking`, `block_timing`, `block_reset_core`, `block_reset_reg`
+  and `block_reset_tod`, which fail on the 1.0 RTL.
+- R21: only the table write port's enable takes the core reset. The own
+  check `own-write-port` passes on the 1.1 synthesis and fails on the 1.0
+  one.
+- Review findings R20 to R27 with their tests (`doc/design_review.rst`).
+- The ECO's own sign-off configuration with its `[frozen]` table and goals:
+  SIGNOFF PASS, including `frozen`, `equiv` of the final ECO netlist against
+  the patched synthesis and `rtl` against the patched copy.
+- Every own check on the ECO layout, the scan shift simulation with the new
+  chain lengths included.
+- The ECO stage's timing agrees with the sign-off on port paths within
+  1.2 ps at every corner (`flow/eco_timing.tcl`, runs 016 and 018).
+- Own checks run each in a make call of their own and end with a summary
+  that names any check that did not run.
 
 Open:
-- Mutant survivors 4, 9, 21 and 91 (run 012, section 6, with the reasons why
-  no port shows them). The mutants check passes.
-- The drc check judges a draw of 116 of 576 windows. Six draws on the
-  release layout (the sign-off's and `--seed 2` to `6`) found 0 markers and
-  cover 328 windows together; 248 were not checked (run 015, section 5).
-  About 99,000 markers in 14 to 16 rules that stock blocks also break are
-  not judged.
-- The fixed transmit latency holds at the built `NUM_QUEUES` of 4. A probe
-  at 5 to 8 queues started a frame 9 cycles after it was whole
+- Release 1.1 needs one `make signoff` in which both configurations pass.
+  In run 018 the ECO configuration passed, and the 1.0 configuration's
+  sign-off had not ended when this README was written; it last passed in
+  run 015.
+- In run 018's ECO sign-off `lock` was not applicable, since the clone had
+  no locked files beside it when that sign-off started. The same check
+  passed in the working build.
+- The hand-off views of release 1.1 passed `make eco-check-handoff` on the
+  run 017 layout, which equals run 018's; the check in run 018's clone is
+  given in its record.
+- Mutant survivors 4, 9 and 21 in both configurations, and 91 in release
+  1.0, whose reason in run 012 no longer holds. The 1.1 bench catches it
+  as 92 (`residue_wait`).
+- The drc check judges a draw of 116 of 576 windows in each release.
+- The fixed transmit latency holds at the built `NUM_QUEUES` of 4
   (specification, section 12).
-- clk_core insertion at SS (345.6 ps) leaves 4.4 ps to its 350 ps limit, and
-  hold at FF leaves 5.6 ps.
+- The smallest margins stay those of 1.0: clk_core insertion at SS leaves
+  4.4 ps and hold at FF 5.6 ps.
+
+Open in release 1.0 only: the table write at a core reset (R21, below), and
+survivor 91.
 
 ## Release 1.0
 
-Releases are identified by commit, since the repository carries no tag.
 Release 1.0 is commit `8f32b11`. Its figures come from run 015 on commit
 `991c5f8`, whose build inputs `8f32b11` keeps unchanged. Nothing is pending
-in `signoff/pending`. What stays open is listed under Status: four mutant
-survivors with their reasons, the drc window draw, the fixed latency at
-queue counts other than the built one, and the table write at a core reset
-below. The hand-off views are built by `make handoff` into `build/handoff/`
-(see `doc/integration.rst`).
+in `signoff/pending`. The hand-off views are built by `make handoff` into
+`build/handoff/` (see `doc/integration.rst`).
 
 Release 1.0 resets the stream table's word select (`update0_high`) with its
 write enable. The core reset is asserted asynchronously, so a count update
@@ -133,11 +145,12 @@ Release 1.1 adds the blocking of a stream after a well-formed oversize
 frame (interface specification, section 7.3) and closes R21, as a functional
 ECO on the routed database of release 1.0 (specification, section 14). The
 1.0 sources are unchanged, and the RTL, model and bench changes are the
-patch `eco/oversize.patch`. `make eco-gds` builds the ECO layout and
-`make eco-signoff` signs it off with `signoff/harmonium_tsb_oversize.toml`.
-Release 1.1 is not yet signed off: its release run (run 018) is the next
-result. Run 017 records the ECO stages on the release build, whose own
-checks all pass.
+patch `eco/oversize.patch`, which make applies to a copy in `build/eco/src`.
+`make eco-gds` builds the ECO layout, `make eco-signoff` signs it off with
+`signoff/harmonium_tsb_oversize.toml` and runs the own checks on it, and
+`make eco-handoff` and `make eco-check-handoff` build and check its views in
+`build/handoff_1.1/`. The run records are runs 016 (timing of the ECO stage
+against the sign-off), 017 (the ECO trials) and 018 (the clean-clone run).
 
 ## Tools
 
@@ -165,25 +178,35 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off groups that need only the sources
-(`signoff run signoff/harmonium_tsb.toml --only lock,design,bench,coverage,mutants`), the model
-tests, synthesis and the layout flow through detailed placement (which stops
-on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), equivalence of the placed netlist with the
-RTL, `signoff run --early` on the placed DEF, and the own checks of a
-landing (`ci-own`): the floorplan and scan target check, the scan shift
-simulation of every chain and the four-state reset simulation, each with its
-failing-input tests, and the tests of the write-port reset check.
+It runs the sign-off groups that need only the sources, for release 1.0
+(`signoff run signoff/harmonium_tsb.toml --only lock,design,bench,coverage,mutants`)
+and for the patched copy of release 1.1 (`make eco-rtl-signoff`), the model
+tests of both, synthesis and the layout flow through detailed placement
+(which stops on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), equivalence of the
+placed netlist with the RTL, `signoff run --early` on the placed DEF, and
+the own checks of a landing (`ci-own`): the floorplan and scan target check,
+the scan shift simulation of every chain and the four-state reset
+simulation, each with its failing-input tests, and the write-port reset
+check on the 1.1 synthesis with its tests. A CI rehearsal from a clean clone
+of `f7e05f3` with an empty HOME passed in 25 minutes while run 018 shared
+the machine. The source groups of the second configuration moved the
+landing past the 20 minutes aimed at: they took about 7 minutes, most of it
+in mutants.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
 `make own-targets`, `make handoff` and `make check-handoff` (GDS, LEF,
 Liberty for both modes at three corners, netlist, SPEF and stand-alone SDC in
 `build/handoff/`, and their checks), and
-`make signoff`, which rebuilds from a clean checkout to GDS, runs the full
-`signoff run` with four jobs (`SIGNOFF_JOBS`; more outgrow 48 GB at this
-size), then every own check (`make own-checks`), with the target scripts on
-the extracted layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make signoff`, which rebuilds from a clean checkout to GDS, builds and
+signs off the release 1.1 ECO with its own checks (`make eco-signoff`),
+then runs the full `signoff run` of release 1.0 with four jobs
+(`SIGNOFF_JOBS`; more outgrow 48 GB at this size) and every own check
+(`make own-checks`), with the target scripts on the extracted layout. The
+ECO's targets are `make eco-source`, `eco-synth`, `eco-patch`, `eco-repair`,
+`eco-route`, `eco-final`, `eco-gds`, `eco-pictures`, `eco-handoff` and
+`eco-check-handoff`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The hand-off targets also take a layout folder made elsewhere, which they
 only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
 -o DIR/final.v -o DIR/final.gds` keeps make from running any layout stage.
@@ -223,6 +246,7 @@ release 1.0 synthesis by default, where it must fail on the word select
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/` | release 1.1 patch of RTL, model and bench, and its design description |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the SRAM macros |
 | `model/` | Python reference model |
