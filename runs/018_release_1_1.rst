@@ -131,9 +131,12 @@ rounds.
 5 Hand-off and pictures
 =======================
 
-``make eco-check-handoff`` ran in the same clone; its result is given in
-section 6. In the working build of run 017 it passed 24 checks and its 13
-broken-copy tests, with model timing within 1.37 ps of the block's own.
+``make eco-check-handoff THREADS=4 PNR_THREADS=4`` ran in the same clone in
+17 minutes, beside the 1.0 sign-off, and passed: ``Hand-off views in
+build/handoff_1.1: 24 checks, 0 failed`` and ``13 passed`` for the
+broken-copy tests. The Liberty models agree with the block's own timing
+within 1.37 ps at SS, 1.01 ps at TT and 0.72 ps at FF (limit 3 ps), in both
+modes.
 
 .. image:: pictures/final_018.png
 

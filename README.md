@@ -97,6 +97,9 @@ Closed in release 1.1 (run 018 unless named):
   the patched synthesis and `rtl` against the patched copy.
 - Every own check on the ECO layout, the scan shift simulation with the new
   chain lengths included.
+- Hand-off views of release 1.1 from the ECO database, checked by
+  `make eco-check-handoff` in run 018's clone (24 checks, 13 broken-copy
+  tests, model timing within 1.37 ps).
 - The ECO stage's timing agrees with the sign-off on port paths within
   1.2 ps at every corner (`flow/eco_timing.tcl`, runs 016 and 018).
 - Own checks run each in a make call of their own and end with a summary
@@ -110,9 +113,6 @@ Open:
 - In run 018's ECO sign-off `lock` was not applicable, since the clone had
   no locked files beside it when that sign-off started. The same check
   passed in the working build.
-- The hand-off views of release 1.1 passed `make eco-check-handoff` on the
-  run 017 layout, which equals run 018's; the check in run 018's clone is
-  given in its record.
 - Mutant survivors 4, 9 and 21 in both configurations, and 91 in release
   1.0, whose reason in run 012 no longer holds. The 1.1 bench catches it
   as 92 (`residue_wait`).
