@@ -189,7 +189,7 @@ the own checks of a landing (`ci-own`): the floorplan and scan target check,
 the scan shift simulation of every chain and the four-state reset
 simulation, each with its failing-input tests, and the write-port reset
 check on the 1.1 synthesis with its tests. A CI rehearsal from a clean clone
-of `f7e05f3` with an empty HOME passed in 25 minutes while run 018 shared
+of `181813f` with an empty HOME passed in 24 minutes while run 018 shared
 the machine. The source groups of the second configuration moved the
 landing past the 20 minutes aimed at: they took about 7 minutes, most of it
 in mutants.
