@@ -327,9 +327,10 @@ R18 rests on the gated synthesis of run 010 (76,445 cells) and the sign-off
 size check of runs 012 to 015 (76,719 cells synthesized in run 015).
 
 R20 to R27 rest on the release 1.1 patch. The bench tests named in their
-rows pass on the patched RTL in the ECO's sign-off of run 018, and the
-blocking tests fail on the 1.0 RTL. R21's own check passes on the patched
-synthesis and fails on the 1.0 one. R25 passed the ECO's ``frozen``,
-``equiv`` and ``rtl`` checks in run 018, and R27 its size check (76,588
-logic cells against the locked 96,000). R26's O1 paths are in the skew
+rows pass on the patched RTL in the ECO's sign-offs of run 018 and of
+run 019, the release 1.1 run, and the blocking tests fail on the 1.0 RTL.
+R21's own check passes on the patched synthesis and fails on the 1.0 one.
+R25 passed the ECO's ``frozen``, ``equiv`` and ``rtl`` checks in runs 018
+and 019, and R27 its size check (76,588 logic cells against the locked
+96,000). R26's O1 paths are in the skew
 schedule, section 4.

@@ -247,8 +247,9 @@ M1 to M7 only. The block's static IR drop is held within 3% of each rail from
 its supply pins, assuming 3 mW for each 256x128 macro and 1.5 mW for each
 other macro. On the layout of run 015, the release run, the sign-off
 measured 1.48% on VDD and 1.37% on VSS at the workload's power of 102.6 mW at
-TT, both worst at the stream table. On the release 1.1 layout of run 018 it
-measured 1.47% on VDD and 1.37% on VSS at 95.0 mW, at the same place. The
+TT, both worst at the stream table. On the release 1.1 layout of run 019, the
+release 1.1 run, it measured 1.47% on VDD and 1.37% on VSS at 89.0 mW (95.0
+mW on the shorter workload of run 018), at the same place. The
 block is one flat level and uses the whole 3%. Drops of the
 levels add. The chip must therefore either deliver the supply to the block's
 pins with its grid's drop budgeted outside this 3%, or give the block a

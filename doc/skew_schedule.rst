@@ -119,4 +119,5 @@ O2      -50      -29      -47.7       -24.7       59.9 / 36.0
 
 Outside the offsets the latest plain clk_core flop is clocked at 345.6 ps at
 SS and 209.2 ps at FF, with a skew of 61.2 ps and 44.2 ps. These are the own
-target's figures on the ECO layout of run 018, the same as on that of run 017.
+target's figures on the ECO layout of runs 018 and 019 (the release 1.1 run),
+the same as on that of run 017.

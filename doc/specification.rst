@@ -962,7 +962,7 @@ flat synthesis maps untouched logic differently, so the plan for the ECO is
 the changed cones alone: 473 logic cells and 6 flops (run 017). The routed
 ECO adds 509 cells, the 479 of the cones and 30 buffers and sized copies of
 the setup repair, and removes 408, the 407 swept gates and the renamed word
-select's old name. 1,535 nets are routed again (run 018). The sign-off
+select's old name. 1,535 nets are routed again (runs 018 and 019). The sign-off
 configuration bounds both as goals (at most 1,000 cells added and 5,000
 nets routed again).
 

@@ -152,3 +152,7 @@ when the record was written. Release 1.0's sign-off was last run in full in
 run 015 and again in the release check of 8f32b11, both passing on the same
 layout. Release 1.1 therefore has a passing ECO sign-off from a clean clone,
 but not yet the single ``make signoff`` that passes both configurations.
+
+The stop that ended the session also ended that 1.0 sign-off, so run 018
+has no result for it. Run 019 repeated the whole ``make signoff`` from a
+clean clone of c3b0b10 to its end.

@@ -15,3 +15,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 016,71ca748,timing study,,,5.6,,,,,016_port_hold_correlation.rst
 017,f7e05f3,eco final,38.2,0.0,5.6,0,0,,95955,017_eco_trials.rst
 018,db14478,signoff (ECO),45.5,0.0,5.6,0,0,15925,95959,018_release_1_1.rst
+019,c3b0b10,signoff (1.0),45.5,0.0,5.6,0,0,15913,95858,019_release_1_1.rst
+019,c3b0b10,signoff (ECO),45.5,0.0,5.6,0,0,15925,95959,019_release_1_1.rst

@@ -38,7 +38,7 @@ harmonium_tsb-oversize,exceptions,16
 harmonium_tsb-oversize,hold_slack_ns,0.005602
 harmonium_tsb-oversize,max_delays_ns,1
 harmonium_tsb-oversize,period_ns,1
-harmonium_tsb-oversize,power_mw,94.9958
+harmonium_tsb-oversize,power_mw,88.9529
 harmonium_tsb-oversize,rx_latency_spread_cycles,0
 harmonium_tsb-oversize,setup_slack_ns,0.045493
 harmonium_tsb-oversize,synth_cells,76865

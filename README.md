@@ -11,34 +11,33 @@ schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
 Release 1.1 adds the blocking of a stream after a well-formed oversize frame,
 as a functional ECO on the routed release 1.0 database.
 
-![Routed layout of release 1.1, run 018](runs/pictures/final_018.png)
+![Routed layout of release 1.1, run 019](runs/pictures/final_019.png)
 
 Releases are identified by commit, since the repository carries no tag.
 Release 1.0 is commit `8f32b11`, with the figures of run 015 (the release
-run on `991c5f8`, whose build inputs `8f32b11` keeps). Release 1.1 is built
-from commit `db14478` and its figures come from run 018
-(`runs/018_release_1_1.rst`), `make signoff` in a clean clone of `db14478`
-with an empty `build/`: the ECO configuration ended `SIGNOFF PASS
-harmonium_tsb-oversize: 28 passed` and every own check passed on the ECO
-layout. Release 1.1 is not signed off as a release yet, because the 1.0 part
-of that run had not ended when these figures were taken (see Status). The
-commits after `db14478` add two bench tests to the ECO patch (`3137d07`) and
-change only documents and run records.
+run on `991c5f8`, whose build inputs `8f32b11` keeps). Release 1.1 is commit
+`c3b0b10`, signed off in run 019 (`runs/019_release_1_1.rst`): one
+`make signoff` in a clean clone of `c3b0b10` with an empty `build/` and an
+empty HOME ended `SIGNOFF PASS harmonium_tsb-oversize: 29 passed` and
+`SIGNOFF PASS harmonium_tsb: 28 passed`, and every own check passed on both
+layouts. The hand-off views of both releases passed their checks in the same
+clone. The commits after `c3b0b10` change only documents and run records.
 
 ## Targets and results
 
 The table gives each target against the result of each release. "Own" marks
 a figure of the project's own target scripts, which `make signoff` runs on
-the extracted final layout; the others are the sign-off command's.
+the extracted final layout; the others are the sign-off command's. Run 019
+rebuilt release 1.0 and gave every figure of its column again.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) |
 |---|---|---|---|
 | clk_core period | 1.0 ns | 1.0 ns | 1.0 ns |
 | Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each |
 | Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 |
 | Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 |
-| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.4% |
-| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 (20 of 20 with `3137d07`) |
+| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% |
+| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 |
 | Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps |
 | Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps |
 | Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps |
@@ -53,7 +52,7 @@ the extracted final layout; the others are the sign-off command's.
 | Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) |
 | Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um |
 | Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS |
-| Power, workload at TT | none | 102.6 mW | 95.0 mW |
+| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) |
 | DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows |
 | Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved |
 | Nets routed again (goal) | <= 5,000 | \- | 1,535 |
@@ -71,19 +70,23 @@ adds 509 cells against 479 in the changed cones of the patched synthesis
 | Corrected plan: clock-gated synthesis, run 010 | 76,445 |
 | Measured, synthesized, release 1.0 (run 015) | 76,719 (76,500 logic cells by the sign-off size check) |
 | Measured, routed, release 1.0 (run 015) | 95,858 |
-| Measured, synthesized patched copy, release 1.1 (run 018) | 76,865 (76,588 logic cells) |
-| Measured, routed, release 1.1 (run 018) | 95,959 |
+| Measured, synthesized patched copy, release 1.1 (run 019) | 76,865 (76,588 logic cells) |
+| Measured, routed, release 1.1 (run 019) | 95,959 |
 
 ## Status
 
-The 1.0 RTL is locked at release 1.0, so make rebuilds its database
-unchanged. Release 1.1 is the patch `eco/oversize.patch` on a copy of the
-sources and the ECO stages on the routed 1.0 database (specification,
-section 14). From an empty `build/`, run 018 reached the 1.0 GDS in about 32
-minutes at eight threads, the ECO's GDS 20 minutes later, and the ECO's
-sign-off took 116 minutes at four jobs.
+Release 1.1 is signed off (run 019). The 1.0 RTL is locked at release 1.0,
+so make rebuilds its database unchanged. Release 1.1 is the patch
+`eco/oversize.patch` on a copy of the sources and the ECO stages on the
+routed 1.0 database (specification, section 14). From an empty `build/`,
+run 019 reached the 1.0 GDS in 25 minutes at eight threads and the ECO's
+GDS 13 minutes later; the ECO's sign-off took 105 minutes and the 1.0
+sign-off 86 minutes, each at four jobs, and the whole `make signoff` took
+3 hours 54 minutes. The layouts are those of run 018 (same DEF checksums).
 
-Closed in release 1.1 (run 018 unless named):
+Closed in release 1.1 (run 019 unless named):
+- One `make signoff` from a clean clone in which both configurations give
+  SIGNOFF PASS and every own check passes on both layouts.
 - Blocking after an oversize frame (`BLOCK_OVERSIZE`, `BLOCKED`
   write-one-to-clear, forwarding from writes in flight), with the bench
   tests `blocking`, `block_timing`, `block_reset_core`, `block_reset_reg`
@@ -93,29 +96,27 @@ Closed in release 1.1 (run 018 unless named):
   one.
 - Review findings R20 to R27 with their tests (`doc/design_review.rst`).
 - The ECO's own sign-off configuration with its `[frozen]` table and goals:
-  SIGNOFF PASS, including `frozen`, `equiv` of the final ECO netlist against
-  the patched synthesis and `rtl` against the patched copy.
+  SIGNOFF PASS, including `lock`, `frozen`, `equiv` of the final ECO netlist
+  against the patched synthesis and `rtl` against the patched copy.
 - Every own check on the ECO layout, the scan shift simulation with the new
   chain lengths included.
 - Hand-off views of release 1.1 from the ECO database, checked by
-  `make eco-check-handoff` in run 018's clone (24 checks, 13 broken-copy
-  tests, model timing within 1.37 ps).
+  `make eco-check-handoff` in run 019's clone (24 checks, 13 broken-copy
+  tests, model timing within 1.37 ps), and those of 1.0 by
+  `make check-handoff` in the same clone.
 - The ECO stage's timing agrees with the sign-off on port paths within
   1.2 ps at every corner (`flow/eco_timing.tcl`, runs 016 and 018).
 - Own checks run each in a make call of their own and end with a summary
   that names any check that did not run.
+- Mutants 90 and 92 of the 1.1 control draw, caught by `residue_wait` and
+  `read_again` (20 of 20 in run 019).
 
 Open:
-- Release 1.1 needs one `make signoff` in which both configurations pass.
-  In run 018 the ECO configuration passed, and the 1.0 configuration's
-  sign-off had not ended when this README was written; it last passed in
-  run 015.
-- In run 018's ECO sign-off `lock` was not applicable, since the clone had
-  no locked files beside it when that sign-off started. The same check
-  passed in the working build.
 - Mutant survivors 4, 9 and 21 in both configurations, and 91 in release
   1.0, whose reason in run 012 no longer holds. The 1.1 bench catches it
-  as 92 (`residue_wait`).
+  as 92 (`residue_wait`). Survivors 4, 9 and 21 change registers that a
+  reset or the interface protocol keeps from the ports (run 012, section
+  6), so no port shows them; they stay listed.
 - The drc check judges a draw of 116 of 576 windows in each release.
 - The fixed transmit latency holds at the built `NUM_QUEUES` of 4
   (specification, section 12).
@@ -150,7 +151,8 @@ patch `eco/oversize.patch`, which make applies to a copy in `build/eco/src`.
 `signoff/harmonium_tsb_oversize.toml` and runs the own checks on it, and
 `make eco-handoff` and `make eco-check-handoff` build and check its views in
 `build/handoff_1.1/`. The run records are runs 016 (timing of the ECO stage
-against the sign-off), 017 (the ECO trials) and 018 (the clean-clone run).
+against the sign-off), 017 (the ECO trials), 018 (the first clean-clone run,
+whose 1.0 part a stop ended) and 019 (the release run).
 
 ## Tools
 
@@ -190,9 +192,10 @@ the scan shift simulation of every chain and the four-state reset
 simulation, each with its failing-input tests, and the write-port reset
 check on the 1.1 synthesis with its tests. A CI rehearsal from a clean clone
 of `181813f` with an empty HOME passed in 24 minutes while run 018 shared
-the machine. The source groups of the second configuration moved the
-landing past the 20 minutes aimed at: they took about 7 minutes, most of it
-in mutants.
+the machine, and the landing CI of `c3b0b10` passed in 1,182 seconds
+(19.7 minutes) on its own. The source groups of the second configuration
+take about 7 minutes of that, most of it in mutants, so the aim of 20
+minutes is met with little to spare and missed when the machine is shared.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
@@ -211,8 +214,8 @@ The hand-off targets also take a layout folder made elsewhere, which they
 only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
 -o DIR/final.v -o DIR/final.gds` keeps make from running any layout stage.
 From an empty `build/` the flow takes about 25 minutes to GDS at eight
-threads (`PNR_THREADS=8 THREADS=8`) and the full sign-off run about 100
-minutes at four jobs (run 015). Results go to `build/`, which may be a link to
+threads (`PNR_THREADS=8 THREADS=8`), the ECO about 13 more, and the two
+sign-off runs 105 and 86 minutes at four jobs (run 019). Results go to `build/`, which may be a link to
 a folder elsewhere.
 
 ### Own checks
