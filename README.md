@@ -191,11 +191,12 @@ the own checks of a landing (`ci-own`): the floorplan and scan target check,
 the scan shift simulation of every chain and the four-state reset
 simulation, each with its failing-input tests, and the write-port reset
 check on the 1.1 synthesis with its tests. A CI rehearsal from a clean clone
-of `181813f` with an empty HOME passed in 24 minutes while run 018 shared
-the machine, and the landing CI of `c3b0b10` passed in 1,182 seconds
-(19.7 minutes) on its own. The source groups of the second configuration
-take about 7 minutes of that, most of it in mutants, so the aim of 20
-minutes is met with little to spare and missed when the machine is shared.
+of `923ba53` with an empty HOME passed in 17 minutes on an idle machine,
+and the landing CI of `c3b0b10` passed in 1,182 seconds (19.7 minutes); a
+rehearsal of `181813f` took 24 minutes while run 018 shared the machine.
+The source groups of the second configuration take about 7 minutes of
+that, most of it in mutants, so the aim of 20 minutes is met with little to
+spare and missed when the machine is shared.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
