@@ -71,16 +71,16 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload,back_to_back,back_to_back_four",
+      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
       "+test=odd_frames",
       "+test=schedule",
       "+test=swap",
       "+test=filter",
       "+test=tx_errors",
-      "+test=rx_errors",
-      "+test=reset_core,step_gate",
-      "+test=reset_reg,length_fifo",
-      "+test=reset_tod",
+      "+test=rx_errors,blocking",
+      "+test=reset_core,step_gate,block_reset_core",
+      "+test=reset_reg,length_fifo,block_reset_reg",
+      "+test=reset_tod,block_reset_tod,block_timing",
       "+test=time",
       "+test=sync"
     ]

@@ -136,6 +136,7 @@ module harmonium_tsb_tb;
   `include "tb_core.svh"
   `include "tb_ports.svh"
   `include "tb_tests.svh"
+  `include "tb_blocking.svh"
 
   // --------------------------------------------------------------------------
   // Clocks, not aligned with each other

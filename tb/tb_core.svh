@@ -214,6 +214,8 @@ task automatic core_reset_seen();
   gen_frame_active = 0;
   rx_expect.delete();
   rx_gen_in_frame = 0;
+  rx_gen_idle_left = 0;
+  rx_sync_run = 0;
   peer_capture_k = -1;
   time_linear = 1;
   time_k0 = 0;
@@ -684,6 +686,7 @@ bit           gen_latency = 0;
 int           gen_gap_max = 0;
 int           gen_gap_left = 0;
 int           gen_class_list[$];
+int           gen_length_list[$];
 
 function automatic logic [31:0] random32();
   lfsr = lfsr ^ (lfsr << 13);
@@ -902,7 +905,12 @@ endtask
 task automatic new_generated_frame();
   int length;
   int traffic_class;
-  length = random_length(gen_length_low, gen_length_high);
+  // Lengths in step with the class list
+  if (gen_class_mode == 10 && gen_length_list.size() != 0) begin
+    length = gen_length_list[gen_next_class];
+  end else begin
+    length = random_length(gen_length_low, gen_length_high);
+  end
   if (gen_class_mode < 8) begin
     traffic_class = gen_class_mode;
   end else if (gen_class_mode == 9) begin
@@ -1019,6 +1027,68 @@ bit           rx_gen_latency = 0;
 int           rx_frames_sent = 0;
 longint       rx_capture_of[logic [31:0]];
 
+// Stream table as the bench expects the filter to see it. BLOCKED is set
+// here when a blocking end of frame is driven, since every header captured
+// after it is discarded.
+int           tb_max_len[128];
+int           tb_min_len[128];
+bit           tb_valid[128];
+bit           tb_block_oversize[128];
+bit           tb_blocked[128];
+
+// Handles that the generator leaves alone, and one that it takes next
+bit           rx_hold[128];
+int           rx_force_handle = -1;
+
+// Frames discarded per handle and in all since the counts were cleared, with
+// the capture edge of the last discarded header
+int           rx_discards[128];
+int           rx_discards_all = 0;
+longint       rx_discard_k[128];
+
+// Frames queued by a test, sent between generated frames. A stretched frame
+// has two sync flits before every segment but its first.
+typedef struct {
+  int handle;
+  int length;
+  int segments;
+  int empty;
+  bit stretch;
+  int idle_after;
+  int id;
+} rx_item_t;
+
+rx_item_t     rx_direct[$];
+longint       rx_item_sop_k[int];
+longint       rx_item_eop_k[int];
+bit           rx_item_passed[int];
+bit           rx_item_blocks[int];
+int           rx_item_next = 0;
+
+int           rx_sync_run = 0;
+int           rx_gen_idle_left = 0;
+int           rx_gen_item = -1;
+bit           rx_gen_stretch = 0;
+bit           rx_gen_pass = 1;
+bit           rx_gen_blocks = 0;
+
+// Outcome of a header by sections 7.1 and 7.3, with the stream gate open
+function automatic bit rx_passes(input int handle, input int length, input int segments,
+                                 input int empty, output bit blocks);
+  bit in_range;
+  bit oversize;
+  bit well_formed;
+  in_range = length >= 80 && length <= 1538;
+  oversize = (length > 1538 || (in_range && length > tb_max_len[handle]))
+             && length >= tb_min_len[handle];
+  well_formed = segments == (in_range ? segment_count(length) : 25)
+                && empty == (64 * segment_count(length) - length) % 64;
+  blocks = tb_valid[handle] && tb_block_oversize[handle] && !tb_blocked[handle] && oversize
+           && well_formed;
+  return tb_valid[handle] && !tb_blocked[handle] && in_range
+         && length >= tb_min_len[handle] && length <= tb_max_len[handle];
+endfunction
+
 // Line of a receive script: 1:0 kind, 2 sop, 3 eop, 9:4 empty, 14:10 index, 46:15 tag,
 // 62:47 length, 65:63 class, 72:66 handle, 78:73 segments, 84:79 frame empty,
 // 100:85 sync table row.
@@ -1049,7 +1119,7 @@ task automatic drive_rx();
     put_rx(2'd0, '0, 0, 0, '0);
     return;
   end
-  if (rx_gen_active || rx_gen_in_frame) begin
+  if (rx_gen_active || rx_gen_in_frame || rx_direct.size() != 0 || rx_gen_idle_left > 0) begin
     drive_rx_generator();
     return;
   end
@@ -1106,6 +1176,7 @@ task automatic drive_rx_generator();
   logic [511:0] data;
   rx_out_t      out;
   logic [79:0]  peer_time;
+  rx_item_t     item;
   capture_k = k_now + 1;
   if (!core_up) begin
     if (in_core_reset) begin
@@ -1119,27 +1190,69 @@ task automatic drive_rx_generator();
     end
     capture_k = 1;
   end
-  if (capture_k % 1024 == 512) begin
+  // No third sync flit in a row, which would end a stretched frame
+  if ((capture_k % 1024 == 512 && rx_sync_run < 2)
+      || (rx_gen_in_frame && rx_gen_stretch && rx_gen_index > 0 && rx_sync_run < 2)) begin
     peer_time = 80'(capture_k + 64'd100000) << 16;
     put_rx(2'd2, {271'b0, 1'b0, 80'b0, 80'b0, peer_time}, 0, 0, '0);
     note_peer_sync(capture_k, peer_time);
+    rx_sync_run++;
     return;
   end
   if (!rx_gen_in_frame) begin
-    if (!rx_gen_active) begin
+    rx_sync_run = 0;
+    if (rx_gen_idle_left > 0) begin
+      rx_gen_idle_left--;
       put_rx(2'd0, '0, 0, 0, '0);
       return;
     end
-    length = random_length(80, 1538);
-    rx_gen_tag++;
-    rx_gen_frame = new_frame(rx_gen_tag, length, int'(random32() % 8),
-                             int'(random32() % 32'(RX_HANDLES)), segment_count(length),
-                             64 * segment_count(length) - length, 1, rx_gen_latency);
+    if (rx_direct.size() != 0) begin
+      item = rx_direct.pop_front();
+      rx_gen_tag++;
+      rx_gen_frame = new_frame(rx_gen_tag, item.length, 0, item.handle, item.segments,
+                               item.empty, 1, rx_gen_latency);
+      rx_gen_item = item.id;
+      rx_gen_stretch = item.stretch;
+      rx_gen_idle_left = item.idle_after;
+      rx_item_sop_k[item.id] = capture_k;
+    end else if (!rx_gen_active) begin
+      put_rx(2'd0, '0, 0, 0, '0);
+      return;
+    end else begin
+      length = random_length(80, 1538);
+      rx_gen_tag++;
+      rx_gen_frame = new_frame(rx_gen_tag, length, int'(random32() % 8),
+                               int'(random32() % 32'(RX_HANDLES)), segment_count(length),
+                               64 * segment_count(length) - length, 1, rx_gen_latency);
+      rx_gen_item = -1;
+      rx_gen_stretch = 0;
+      if (rx_force_handle >= 0) begin
+        frames[rx_gen_frame].handle = 7'(rx_force_handle);
+        rx_force_handle = -1;
+      end
+      for (int i = 0; i < RX_HANDLES && rx_hold[frames[rx_gen_frame].handle]; i++) begin
+        frames[rx_gen_frame].handle = 7'((frames[rx_gen_frame].handle + 1) % RX_HANDLES);
+      end
+    end
+    f = frames[rx_gen_frame];
     rx_gen_in_frame = 1;
     rx_gen_index = 0;
-    rx_capture_of[rx_gen_tag] = capture_k;
-    rx_frames_sent++;
+    rx_gen_pass = rx_passes(int'(f.handle), int'(f.length), f.segments, f.empty,
+                            rx_gen_blocks);
+    if (rx_gen_item >= 0) begin
+      rx_item_passed[rx_gen_item] = rx_gen_pass;
+      rx_item_blocks[rx_gen_item] = rx_gen_blocks;
+    end
+    if (rx_gen_pass) begin
+      rx_capture_of[rx_gen_tag] = capture_k;
+      rx_frames_sent++;
+    end else begin
+      rx_discards[f.handle]++;
+      rx_discards_all++;
+      rx_discard_k[f.handle] = capture_k;
+    end
   end
+  rx_sync_run = 0;
   f = frames[rx_gen_frame];
   data = segment_data(f.tag, rx_gen_index, f.length, f.traffic_class, f.handle, f.segments,
                       f.empty);
@@ -1150,11 +1263,19 @@ task automatic drive_rx_generator();
   out.empty = out.eop ? 6'(f.empty) : 6'd0;
   out.error = 0;
   out.tag = f.tag;
-  rx_expect.push_back(out);
+  if (rx_gen_pass) begin
+    rx_expect.push_back(out);
+  end
   put_rx(2'd1, data, out.sop, out.eop, out.empty);
   rx_gen_index++;
   if (out.eop) begin
     rx_gen_in_frame = 0;
+    if (rx_gen_item >= 0) begin
+      rx_item_eop_k[rx_gen_item] = capture_k;
+    end
+    if (rx_gen_blocks) begin
+      tb_blocked[f.handle] = 1;
+    end
   end
 endtask
 

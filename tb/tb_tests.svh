@@ -2,6 +2,10 @@
 // tb_tests.svh    Test sequences and the end of a run
 // ============================================================================
 
+`ifndef TB_CASES
+`define TB_CASES "tests/cases/"
+`endif
+
 longint watchdog_ns = 60000;
 
 // ----------------------------------------------------------------------------
@@ -14,11 +18,8 @@ initial begin
   void'($value$plusargs("period_ns=%f", period_ns));
   lfsr = 32'h1234567 ^ 32'(seed);
   clear_scripts();
-  if (scripted(test)) begin
-    load_scripts(test);
-  end
   split_names(test, names);
-  watchdog_ns = 20000;
+  watchdog_ns = 20000 + longint'(TABLE_INIT_CYCLES * period_ns);
   foreach (names[i]) watchdog_ns += longint'(run_cycles(names[i]) * period_ns);
 
   // Resets released apart, each off the others' edges
@@ -33,6 +34,8 @@ initial begin
 
   prelude();
   foreach (names[i]) begin
+    $display("NOTE test %s from k=%0d", names[i], k_now);
+    if (!scripted(names[i])) table_fresh = 0;
     case (names[i])
       "workload":   test_workload();
       "reset_core": test_reset_core();
@@ -48,8 +51,15 @@ initial begin
         test_back_to_back();
       end
       "length_fifo": test_length_fifo();
+      "residue_wait": test_residue_wait();
+      "read_again": test_read_again();
+      "block_reset_core": test_block_reset_core();
+      "block_reset_reg": test_block_reset_reg();
+      "block_reset_tod": test_block_reset_tod();
+      "block_timing": test_block_timing();
       default: begin
-        if (scripted(names[i]) && names.size() == 1) begin
+        if (scripted(names[i])) begin
+          start_script(names[i]);
           run_script();
         end else begin
           fail($sformatf("no test named %s", names[i]));
@@ -64,6 +74,8 @@ initial begin
   #1;
   #(watchdog_ns * 1.0);
   fail($sformatf("watchdog: %s still running after %0d ns", test, watchdog_ns));
+  $display("NOTE scripts at register %0d (%0d waiting), transmit %0d, receive %0d, expectations %0d and %0d, time of day %0d",
+           reg_done, reg_queue.size(), tx_ptr, rx_ptr, tx_expect_ptr, rx_expect_ptr, tod_ptr);
   finish_run();
 end
 
@@ -87,7 +99,7 @@ endfunction
 
 function automatic bit scripted(input string name);
   return name inside {"odd_frames", "schedule", "swap", "filter", "tx_errors", "rx_errors",
-                      "time", "sync"};
+                      "time", "sync", "blocking"};
 endfunction
 
 // Planned length of each run in clk_core cycles, for the watchdog
@@ -101,7 +113,13 @@ function automatic longint run_cycles(input string name);
     "back_to_back": return 8000;
     "back_to_back_four": return 8000;
     "length_fifo": return 20000;
-    default:      return 40000;
+    "residue_wait": return 20000;
+    "read_again": return 40000;
+    "block_reset_core": return 20000;
+    "block_reset_reg": return 16000;
+    "block_reset_tod": return 16000;
+    "block_timing": return 60000;
+    default:      return 40000 + TABLE_INIT_CYCLES;
   endcase
 endfunction
 
@@ -124,7 +142,7 @@ endtask
 
 task automatic load_scripts(input string name);
   string folder;
-  folder = {"tests/cases/", name, "/"};
+  folder = {`TB_CASES, name, "/"};
   $readmemh({folder, "reg.hex"}, reg_ops);
   $readmemh({folder, "sets.hex"}, value_sets);
   $readmemh({folder, "tx.hex"}, tx_ops);
@@ -160,11 +178,111 @@ task automatic prelude();
   if (!credits_full()) begin
     fail("the first credits of every queue were not all returned");
   end
+  init_stream_table();
+endtask
+
+// Bits 31:30 of the stream table are undefined after power-up and scan
+// shift, so every entry is written before any frame arrives: invalid, with
+// bit 31 at 1 to clear BLOCKED. That is the model's entry after reset.
+localparam int TABLE_INIT_CYCLES = 20000;
+bit table_fresh = 0;
+
+task automatic init_stream_table();
+  for (int h = 0; h < 128; h++) begin
+    table_write(h, 0, 0, 0, 0, 0);
+  end
+  table_fresh = 1;
+endtask
+
+// Low word of a stream entry, with the bench's view of it
+function automatic logic [31:0] table_low(input int max_len, input int min_len, input int gate,
+                                          input bit valid, input bit block_oversize,
+                                          input bit clear = 1);
+  return {clear, block_oversize, valid, 5'(gate), 12'(min_len), 12'(max_len)};
+endfunction
+
+task automatic table_write(input int handle, input int max_len, input int min_len,
+                           input int gate, input bit valid, input bit block_oversize,
+                           input bit clear = 1);
+  reg_write_ok(A_TABLE + 16'(8 * handle),
+               table_low(max_len, min_len, gate, valid, block_oversize, clear));
+  tb_max_len[handle] = max_len;
+  tb_min_len[handle] = min_len;
+  tb_valid[handle] = valid;
+  tb_block_oversize[handle] = block_oversize;
+  if (clear) tb_blocked[handle] = 0;
 endtask
 
 // ----------------------------------------------------------------------------
 // Scripted runs
 // ----------------------------------------------------------------------------
+
+// The scripts count edges from R, so each starts after a core reset, which
+// leaves the stream table as written. A run may hold several scripts.
+task automatic start_script(input string name);
+  if (!table_fresh) begin
+    init_stream_table();
+  end
+  table_fresh = 0;
+  assert_core_reset();
+  while (core_up) @(negedge clk_core);
+
+  // Script engines back at their start, loaded while k is undefined
+  gen_active = 0;
+  gen_remaining = 0;
+  rx_gen_active = 0;
+  rx_gen_active_check = 0;
+  peer_track = 0;
+  tx_log_on = 0;
+  reg_script_done = 0;
+  reg_polls = 0;
+  tx_ptr = 0;
+  tx_script_done = 0;
+  script_frame = -1;
+  script_queue = 0;
+  drain_deadline = -1;
+  tx_expect_ptr = 0;
+  tx_window_start = -1;
+  tx_window_end = -1;
+  tx_quiet_start = -1;
+  tx_quiet_end = -1;
+  first_flit_retry_k = -1;
+  trim_check = 0;
+  tx_rate_start = -1;
+  tx_rate_end = -1;
+  rx_rate_start = -1;
+  rx_rate_end = -1;
+  gate_ptr = 0;
+  anchor = -1;
+  anchor_low = -1;
+  anchor_high = -1;
+  anchor_wanted = 0;
+  anchor_near = 0;
+  anchor_count = 0;
+  foreach (anchor_list[i]) anchor_list[i] = -1;
+  rx_ptr = 0;
+  rx_idle_left = 0;
+  rx_script_done = 0;
+  rx_expect_ptr = 0;
+  rx_window_start = -1;
+  rx_window_end = -1;
+  tod_ptr = 0;
+  tod_state = TOD_IDLE;
+  tod_script_done = 0;
+  tod_pps_edge = -1;
+  tod_engine_on = 1;
+  clear_scripts();
+  load_scripts(name);
+  wait_cycles(16);
+  release_core_reset();
+  while (!core_up) @(negedge clk_core);
+  tx_mute = 1'b0;
+  rx_mute = 1'b0;
+  while (!(credits_full() || k_now > 8 * 64 * 2 + 200)) @(negedge clk_core);
+  if (!credits_full()) begin
+    fail($sformatf("%s: credits not all returned after the core reset", name));
+  end
+endtask
 
 task automatic run_script();
   longint last;
@@ -175,6 +293,9 @@ task automatic run_script();
   while (!(reg_script_done && tx_script_done && rx_script_done && tod_script_done
         && tx_expect[tx_expect_ptr][127:120] == X_END
         && rx_expect_ops[rx_expect_ptr][127:120] == Q_END)) @(negedge clk_reg);
+
+  // The end operation stays at the head of the queue until it is removed here
+  reg_queue.delete();
   last = k_now;
   while (!(k_now > tx_window_end && k_now > tx_quiet_end && k_now > rx_window_end)) begin
     @(negedge clk_core);
@@ -201,8 +322,9 @@ endtask
 // Handles 0 to 15 pass every well-formed frame on open stream gates.
 task automatic open_stream_table();
   for (int h = 0; h < RX_HANDLES; h++) begin
-    reg_write_ok(A_TABLE + 16'(8 * h), {2'b0, 1'b1, 5'(h), 12'd80, 12'd1538});
+    table_write(h, 1538, 80, h, 1, 0);
     reg_write_ok(A_TABLE + 16'(8 * h + 4), 32'd0);
+    rx_discards[h] = 0;
   end
 endtask
 
@@ -477,6 +599,7 @@ task automatic release_core_reset();
   rst_core_n = 1'b1;
   in_core_reset = 1'b0;
   predicted_r = cycle + ready_latency;
+  release_cycle = cycle;
 endtask
 
 task automatic test_reset_core();
@@ -830,6 +953,96 @@ task automatic test_back_to_back();
     wait_drained(400);
     tx_log_on = 0;
     check_uncontended(290);
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// residue_wait and read_again
+// ----------------------------------------------------------------------------
+
+// Frames of the given classes and lengths without gaps, from every queue at
+// the start of a row, at one phase of the read edges and clear of sync flits
+task automatic send_burst(input int classes[$], input int lengths[$], input int phase);
+  for (int q = 0; q < nq; q++) begin
+    if (row_half[q]) begin
+      isolated_frame(q + class_base, 182);
+    end
+  end
+  while (!(core_up && tx_drained() && (k_now - sync_base) % sync_every == 16 + phase)) begin
+    @(negedge clk_core);
+  end
+  tx_sop_log.delete();
+  tx_sop_frame.delete();
+  tx_eop_log.delete();
+  tx_sync_log.delete();
+  tx_log_on = 1;
+  gen_class_list = classes;
+  gen_length_list = lengths;
+  gen_class_mode = 10;
+  gen_next_class = 0;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = classes.size();
+  gen_active = 1;
+  while (gen_remaining != 0) @(negedge clk_core);
+  wait_drained(400);
+  tx_log_on = 0;
+  gen_length_list.delete();
+endtask
+
+// Classes of the queues other than `queue`
+function automatic void other_classes(input int queue, ref int classes[$]);
+  classes.delete();
+  for (int q = 0; q < nq; q++) begin
+    if (q != queue) classes.push_back(q + class_base);
+  end
+endfunction
+
+// A three-segment frame ends in the first half of a row whose second half,
+// the first segment of its queue's next frame, comes later. Frames of the
+// other queues start from their residues in between, and row-starting
+// three-segment frames put the reader four edges behind. The queue's next
+// frame keeps the fixed latency only if that segment was kept as the residue
+// when it was stored, instead of being read again with its row.
+task automatic test_residue_wait();
+  int others[$];
+  int classes[$];
+  int lengths[$];
+  int own;
+  for (int queue = 0; queue < nq; queue++) begin
+    other_classes(queue, others);
+    own = queue + class_base;
+    classes = '{others[0], others[1], own, others[0], others[2], others[1], others[0], others[2],
+                others[1], own};
+    lengths = '{182, 182, 182, 100, 182, 100, 100, 100, 100, 182};
+    for (int phase = 0; phase < 2; phase++) begin
+      send_burst(classes, lengths, phase);
+      check_uncontended(4);
+    end
+  end
+endtask
+
+// A two-segment frame that starts from its queue's residue ends in the first
+// half of the row it reads, and the next frame of the queue completes that
+// row. With six or seven segments of other queues between them, once for
+// each phase of the read edges, the second half is stored at the edge of
+// that read, and the next frame reads its first row again.
+task automatic test_read_again();
+  int others[$];
+  int classes[$];
+  int lengths[$];
+  int own;
+  for (int queue = 0; queue < nq; queue++) begin
+    other_classes(queue, others);
+    own = queue + class_base;
+    classes = '{own, own, others[0], others[1], others[2], own};
+    for (int between = 6; between <= 7; between++) begin
+      lengths = '{182, 100, (between == 7) ? 182 : 100, 100, 100, 182};
+      for (int phase = 0; phase < 2; phase++) begin
+        send_burst(classes, lengths, phase);
+        check_uncontended(1);
+      end
+    end
   end
 endtask
 

@@ -463,6 +463,148 @@ def test_discards_count_back_to_back():
 
 
 # ----------------------------------------------------------------------------
+# Blocking after an oversize frame
+# ----------------------------------------------------------------------------
+
+BLOCKING_ENTRY = cases.table_low(1000, 80, 0, block=True)
+
+
+def blocking_model(flits, table=None, writes=(), reads=()):
+    """Handle 3 blocks above 1000 bytes. Flits from edge 100, register writes
+    and reads of the table at the edges given."""
+    model = Bridge()
+    for handle, low in {0: cases.table_low(1538, 80, 0), 3: BLOCKING_ENTRY,
+                        **(table or {})}.items():
+        model.rx.table[handle].write_low(low)
+    for edge, address, data in writes:
+        model.write(edge, address, data)
+    seen = {}
+    for edge, address in reads:
+        model.at_front(edge, lambda bridge, e=edge, a=address: seen.__setitem__((e, a),
+                                                                              bridge.read(a)))
+    for edge, flit in enumerate(flits, 100):
+        model.rx_flit(edge, flit, edge)
+    model.run(200 + len(flits))
+    return model, seen
+
+
+def passed_tags(model):
+    return sorted({output.flit.frame.tag for output in model.rx.outputs})
+
+
+def test_table_low_clears_blocked_by_default():
+    assert cases.table_low(1538, 80, 0) >> 31 == 1
+    assert cases.table_low(1538, 80, 0, clear=False) >> 31 == 0
+    assert (cases.table_low(1538, 80, 0, block=True) >> 30) & 1 == 1
+
+
+def test_oversize_frame_blocks_from_the_next_header():
+    flits = (frame_flits(Frame(1, 1000, 0, 3)) + frame_flits(Frame(2, 1001, 0, 3))
+             + frame_flits(Frame(3, 200, 0, 3)) + frame_flits(Frame(4, 200, 0, 0))
+             + frame_flits(Frame(5, 80, 0, 3)))
+    model, _ = blocking_model(flits)
+    assert passed_tags(model) == [1, 4]
+    assert model.rx.table[3].blocked and model.rx.table[3].discards == 3
+    assert model.rx.table[3].low_word == BLOCKING_ENTRY
+
+
+def test_above_1538_blocks_with_sync_flits_inside():
+    flits = frame_flits(Frame(1, 1560, 0, 3))
+    flits[5:5] = [sync_flit(1), sync_flit(2)]
+    flits += frame_flits(Frame(2, 200, 0, 3))
+    model, _ = blocking_model(flits, {3: cases.table_low(1538, 80, 0, block=True)})
+    assert passed_tags(model) == [] and model.rx.table[3].blocked
+
+
+def test_oversize_frames_that_end_wrongly_never_block():
+    big = Frame(1, 1200, 0, 3)
+    probe = frame_flits(Frame(9, 200, 0, 3))
+    endings = [
+        frame_flits(big, count=10, eop_at=9),
+        frame_flits(Frame(1, 1200, 0, 3, segments=21, empty=0)),
+        frame_flits(Frame(1, 1200, 0, 3, empty=5)),
+        frame_flits(big, count=10, eop_at=99) + [RxFlit(IDLE)],
+        frame_flits(big, count=10, eop_at=99),
+        frame_flits(big)[:4] + [sync_flit(1), sync_flit(2), sync_flit(3)] + frame_flits(big)[4:],
+    ]
+    for flits in endings:
+        model, _ = blocking_model(flits + probe)
+        assert passed_tags(model) == [9]
+        assert not model.rx.table[3].blocked
+
+
+def test_undersize_invalid_and_unset_entries_never_block():
+    table = {3: cases.table_low(1000, 200, 0, block=True),
+             4: cases.table_low(1000, 80, 0, valid=False, block=True),
+             5: cases.table_low(1000, 80, 0)}
+    flits = (frame_flits(Frame(1, 150, 0, 3)) + frame_flits(Frame(2, 79, 0, 3, segments=2))
+             + frame_flits(Frame(3, 1200, 0, 4)) + frame_flits(Frame(4, 1200, 0, 5)))
+    model, _ = blocking_model(flits, table)
+    assert not any(model.rx.table[h].blocked for h in (3, 4, 5))
+    assert model.rx.discards == 4
+
+
+def test_above_max_len_blocks_whatever_min_len_says():
+    model, _ = blocking_model(frame_flits(Frame(1, 150, 0, 3)),
+                              {3: cases.table_low(100, 200, 0, block=True)})
+    assert model.rx.table[3].blocked
+
+
+def test_oversize_frame_blocks_with_its_gate_closed():
+    model = Bridge()
+    model.rx.table[3].write_low(cases.table_low(1000, 80, 2, block=True))
+    model.rx.capture(100, frame_flits(Frame(1, 1200, 0, 3))[0], 100, 0)
+    for index, flit in enumerate(frame_flits(Frame(1, 1200, 0, 3))[1:], 101):
+        model.rx.capture(index, flit, index, 0)
+    assert model.rx.blocked(3)
+
+
+def test_read_shows_blocked_from_e_plus_5():
+    end = 100 + Frame(1, 1001).segments - 1
+    address = regs.TABLE + 8 * 3
+    _, seen = blocking_model(frame_flits(Frame(1, 1001, 0, 3)),
+                             reads=[(end + 4, address), (end + 5, address)])
+    assert seen[(end + 4, address)] >> 31 == 0
+    assert seen[(end + 5, address)] >> 31 == 1
+
+
+def test_write_with_bit_31_at_0_never_clears():
+    end = 100 + Frame(1, 1001).segments - 1
+    stale = cases.table_low(1100, 80, 0, block=True, clear=False)
+    for edge in (end - 3, end + 2, end + 5, end + 30):
+        model, _ = blocking_model(frame_flits(Frame(1, 1001, 0, 3)),
+                                  writes=[(edge, regs.TABLE + 8 * 3, stale)])
+        assert model.rx.table[3].blocked and model.rx.table[3].max_length == 1100
+
+
+def test_clear_and_blocking_write_the_later_decides():
+    end = 100 + Frame(1, 1001).segments - 1
+    for edge, blocked in ((end + 2, True), (end + 4, True), (end + 5, False),
+                          (end + 6, False)):
+        flits = frame_flits(Frame(1, 1001, 0, 3))
+        model, _ = blocking_model(flits, writes=[(edge, regs.TABLE + 8 * 3, BLOCKING_ENTRY)])
+        assert model.rx.table[3].blocked == blocked, edge
+
+
+def test_cleared_stream_passes_and_blocks_again():
+    flits = frame_flits(Frame(1, 1001, 0, 3)) + [RxFlit(IDLE)] * 40
+    flits += frame_flits(Frame(2, 200, 0, 3)) + frame_flits(Frame(3, 1001, 0, 3))
+    flits += frame_flits(Frame(4, 200, 0, 3))
+    model, _ = blocking_model(flits, writes=[(130, regs.TABLE + 8 * 3, BLOCKING_ENTRY)])
+    assert passed_tags(model) == [2] and model.rx.table[3].blocked
+
+
+def test_frame_of_a_blocked_handle_sets_nothing():
+    first = frame_flits(Frame(1, 1001, 0, 3))
+    second = frame_flits(Frame(2, 1200, 0, 3))
+    end = 100 + len(first) - 1
+    model, _ = blocking_model(first + second,
+                              writes=[(end + 8, regs.TABLE + 8 * 3, BLOCKING_ENTRY)])
+    assert not model.rx.table[3].blocked and not model.rx.blocking
+    assert model.rx.table[3].discards == 2
+
+
+# ----------------------------------------------------------------------------
 # Scripts
 # ----------------------------------------------------------------------------
 

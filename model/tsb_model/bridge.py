@@ -195,6 +195,7 @@ class Bridge:
         for action in self.pending_servo.pop(edge, []):
             action()
         self.time80[edge] = self.counter.time
+        self.rx.land(edge)
         for action in self.front_events.pop(edge, []):
             action(self)
         ns = self.counter.ns

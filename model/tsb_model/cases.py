@@ -37,14 +37,17 @@ def new_case(name, **settings):
     return case
 
 
-def table_low(max_length, min_length, gate, valid=True):
+def table_low(max_length, min_length, gate, valid=True, block=False, clear=True):
+    """Low word of a stream entry. Bit 31 at 1 clears BLOCKED, which is
+    undefined until the first such write."""
     return ((max_length & 0xFFF) | ((min_length & 0xFFF) << 12) | ((gate & 0x1F) << 24)
-            | (int(valid) << 29))
+            | (int(valid) << 29) | (int(block) << 30) | (int(clear) << 31))
 
 
 def stream_entry(case, handle, max_length=1538, min_length=80, gate=0, valid=True,
-                 discards=0):
-    case.write(regs.TABLE + 8 * handle, table_low(max_length, min_length, gate, valid))
+                 discards=0, block=False):
+    case.write(regs.TABLE + 8 * handle,
+               table_low(max_length, min_length, gate, valid, block))
     case.write(regs.TABLE + 8 * handle + 4, discards)
 
 
@@ -331,6 +334,168 @@ def rx_errors_case():
     case.run(max(case.reg_k, 3100) + 200)
     case.expect_rx(1400, case.reg_k)
     case.expect_window(1000, 3100)
+    return case
+
+
+# ----------------------------------------------------------------------------
+# blocking
+# ----------------------------------------------------------------------------
+
+BLOCK_MAX = 1000     # MAX_LEN of the entries that block
+BIG = 1200           # well-formed and above BLOCK_MAX, 19 segments
+
+
+def blocking_case():
+    case = new_case("blocking")
+    tag = Tags(0x8000)
+
+    # Stream table
+    stream_entry(case, 0)
+    stream_entry(case, 127, max_length=BLOCK_MAX, block=True)
+    stream_entry(case, 2, max_length=BLOCK_MAX, block=True)
+    stream_entry(case, 3, block=True)
+    stream_entry(case, 4, max_length=BLOCK_MAX, gate=4, block=True)
+    stream_entry(case, 5, max_length=BLOCK_MAX, min_length=200, block=True)
+    stream_entry(case, 6, max_length=BLOCK_MAX, valid=False, block=True)
+    stream_entry(case, 7, max_length=BLOCK_MAX)
+    stream_entry(case, 8, max_length=BLOCK_MAX, gate=8, block=True)
+    stream_entry(case, 9, max_length=BLOCK_MAX, block=True)
+    stream_entry(case, 10, max_length=BLOCK_MAX, block=True)
+    case.deadline(200)
+
+    # A frame at MAX_LEN passes, one byte more blocks, and the frames of that
+    # handle from the next flit on are discarded
+    case.rx_wait(3400)
+    case.rx_frame(Frame(tag(), BLOCK_MAX, 1, 127))
+    case.rx_idle(2)
+    case.rx_frame(Frame(tag(), BLOCK_MAX + 1, 1, 127))
+    case.rx_frame(Frame(tag(), 200, 1, 127))
+    case.rx_frame(Frame(tag(), 300, 2, 0))
+    case.rx_frame(Frame(tag(), 80, 1, 127))
+    case.rx_idle(3)
+
+    # Oversize frames that end early, late, with a wrong empty, at an idle
+    # flit, at a sop and at a third sync flit never block
+    probe = lambda: case.rx_frame(Frame(tag(), 200, 3, 2))  # noqa: E731
+    case.rx_frame(Frame(tag(), BIG, 3, 2, segments=10, empty=0))
+    probe()
+    case.rx_frame(Frame(tag(), BIG, 3, 2, segments=21, empty=0))
+    probe()
+    case.rx_frame(Frame(tag(), BIG, 3, 2, empty=5))
+    probe()
+    frame = Frame(tag(), BIG, 3, 2)
+    for index in range(10):
+        case.rx_flit(DATA, frame, index, index == 0)
+    case.rx_idle(1)
+    probe()
+    frame = Frame(tag(), BIG, 3, 2)
+    for index in range(10):
+        case.rx_flit(DATA, frame, index, index == 0)
+    probe()
+    case.rx_frame(Frame(tag(), BIG, 3, 2), sync_after=16, syncs=3)
+    probe()
+    case.rx_idle(3)
+
+    # Above 1538 with two sync flits inside blocks
+    case.rx_frame(Frame(tag(), 1538, 4, 3))
+    case.rx_frame(Frame(tag(), 1560, 4, 3), sync_after=5, syncs=2)
+    case.rx_idle(4)
+    case.rx_frame(Frame(tag(), 100, 4, 3))
+    case.rx_idle(3)
+
+    # Undersize, invalid entry and BLOCK_OVERSIZE at 0 never block
+    case.rx_frame(Frame(tag(), 150, 5, 5))
+    case.rx_frame(Frame(tag(), 79, 5, 5, segments=2, empty=49))
+    case.rx_frame(Frame(tag(), 300, 5, 5))
+    case.rx_frame(Frame(tag(), BIG, 6, 6))
+    case.rx_frame(Frame(tag(), BIG, 7, 7))
+    case.rx_frame(Frame(tag(), 200, 7, 7))
+    case.rx_idle(3)
+
+    # Low words as stored, then handle 6 made valid by a write that leaves
+    # BLOCKED as it is
+    case.reg_wait(3900)
+    for handle in (127, 2, 3, 5, 6, 7):
+        case.read(regs.TABLE + 8 * handle)
+    case.write(regs.TABLE + 8 * 6, table_low(BLOCK_MAX, 80, 0, block=True, clear=False))
+    case.rx_wait(case.reg_k + 100)
+    case.rx_frame(Frame(tag(), 200, 6, 6))
+    case.rx_idle(3)
+
+    # Read, oversize frame, then the read value written back with a new
+    # MAX_LEN and bit 31 at 0: the stream stays blocked
+    start = case.reg_k + 200
+    case.reg_wait(start)
+    case.read(regs.TABLE + 8 * 9)
+    case.rx_frame(Frame(tag(), BIG, 0, 9), at=start + 130)
+    case.reg_wait(start + 250)
+    case.write(regs.TABLE + 8 * 9, table_low(1100, 80, 0, block=True, clear=False))
+    case.read(regs.TABLE + 8 * 9)
+    case.rx_frame(Frame(tag(), 200, 0, 9), at=start + 480)
+    case.rx_frame(Frame(tag(), 1050, 0, 9))
+    case.rx_idle(3)
+
+    # Cleared by bit 31 at 1: the new MAX_LEN holds, and blocking works again
+    case.reg_wait(start + 600)
+    case.write(regs.TABLE + 8 * 9, table_low(1100, 80, 0, block=True))
+    case.read(regs.TABLE + 8 * 9)
+    case.rx_frame(Frame(tag(), 1050, 0, 9), at=start + 850)
+    case.rx_frame(Frame(tag(), 200, 0, 9))
+    case.rx_frame(Frame(tag(), 1101, 0, 9))
+    case.rx_frame(Frame(tag(), 200, 0, 9))
+    case.rx_idle(3)
+
+    # A write with bit 31 at 0 while the oversize frame that it meets ends.
+    # Its header comes before the request, so both orders block.
+    start += 1200
+    case.rx_frame(Frame(tag(), BIG, 0, 10), at=start - 2)
+    case.reg_wait(start)
+    case.write(regs.TABLE + 8 * 10, table_low(900, 80, 0, block=True, clear=False))
+    case.read(regs.TABLE + 8 * 10)
+    case.rx_frame(Frame(tag(), 200, 0, 10), at=start + 250)
+    case.rx_idle(3)
+    case.deadline(100)
+
+    # Stream gates 4 and 8 closed for the first 300 ns of every 500 ns cycle.
+    # An oversize frame blocks with its gate closed, and a frame refused by
+    # its gate alone does not.
+    stream_list(case, [(ALL_STREAM & ~(1 << 4) & ~(1 << 8), 300), (ALL_STREAM, 200)],
+                500, 0)
+    case.write(regs.CTRL, 0x12)
+    case.deadline(400)
+    case.read(regs.STATUS, 0x0F)
+    cycle = (case.reg_k + 600) // 500 * 500
+    case.rx_frame(Frame(tag(), BIG, 2, 4), at=cycle + 50)
+    case.rx_frame(Frame(tag(), 200, 2, 8), at=cycle + 100)
+    case.rx_frame(Frame(tag(), 200, 2, 4), at=cycle + 350)
+    case.rx_frame(Frame(tag(), 200, 2, 8))
+    case.rx_frame(Frame(tag(), 200, 2, 0))
+    case.reg_wait(cycle + 500)
+    case.write(regs.CTRL, 0x10)
+    case.read(regs.TABLE + 8 * 4)
+    case.read(regs.TABLE + 8 * 8)
+
+    # Cleared, then frames of every handle pass but those of handle 9, blocked
+    # again
+    for handle, max_length, gate in ((3, 1538, 0), (4, BLOCK_MAX, 4), (127, BLOCK_MAX, 0),
+                                     (10, 900, 0)):
+        case.write(regs.TABLE + 8 * handle, table_low(max_length, 80, gate, block=True))
+        case.read(regs.TABLE + 8 * handle)
+    case.deadline(200)
+    end = case.reg_k + 100
+    for handle in (0, 127, 2, 3, 4, 5, 6, 7, 8, 9, 10):
+        case.rx_frame(Frame(tag(), 200 + handle, 5, handle), at=end if handle == 0 else None)
+    case.rx_idle(3)
+
+    # Counts
+    case.reg_wait(end + 300)
+    for handle in (0, 127, 2, 3, 4, 5, 6, 7, 8, 9, 10):
+        case.read(regs.TABLE + 8 * handle + 4)
+    for address in (regs.RX_FRAMES, regs.RX_DISCARDS, regs.RX_ERRORS, regs.SYNC_RX):
+        case.read(address)
+    case.run(case.reg_k + 200)
+    case.expect_rx(3300, case.reg_k)
+    case.expect_window(1000, case.reg_k)
     return case
 
 
@@ -913,6 +1078,7 @@ def sync_case():
 BUILDERS = {
     "filter": (filter_case, None),
     "rx_errors": (rx_errors_case, None),
+    "blocking": (blocking_case, None),
     "odd_frames": (odd_frames_case, odd_frames_case),
     "tx_errors": (tx_errors_case, tx_errors_case),
     "schedule": (schedule_case, schedule_case),

@@ -1,0 +1,466 @@
+// ============================================================================
+// tb_blocking.svh    Stream blocking after oversize frames
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Register port timing and directed frames
+// ----------------------------------------------------------------------------
+
+realtime reg_req_rise = 0;
+realtime reg_ack_rise = 0;
+
+always @(posedge reg_req) reg_req_rise = $realtime;
+always @(posedge reg_ack) reg_ack_rise = $realtime;
+
+// Time of clk_core edge k, which has passed
+function automatic realtime edge_time(input longint k);
+  return core_edge_time - real'(k_now - k) * period_ns;
+endfunction
+
+function automatic int rx_send(input int handle, input int length, input int segments = -1,
+                               input int empty = -1, input bit stretch = 0,
+                               input int idle_after = 0);
+  rx_item_t item;
+  item.handle = handle;
+  item.length = length;
+  item.segments = (segments < 0) ? segment_count(length) : segments;
+  item.empty = (empty < 0) ? 64 * segment_count(length) - length : empty;
+  item.stretch = stretch;
+  item.idle_after = idle_after;
+  item.id = rx_item_next++;
+  rx_direct.push_back(item);
+  return item.id;
+endfunction
+
+// Well formed above 1538: 25 segments, empty 40
+function automatic int rx_send_oversize(input int handle);
+  return rx_send(handle, 1560);
+endfunction
+
+task automatic wait_item(input int id, input int after = 0);
+  while (!(rx_item_eop_k.exists(id) && core_up && k_now >= rx_item_eop_k[id] + after)) begin
+    @(negedge clk_core);
+  end
+endtask
+
+// The generator leaves the handle alone from now on, and every count update
+// of its frames has landed
+task automatic hold_handle(input int handle);
+  rx_hold[handle] = 1;
+  while (rx_gen_in_frame && frames[rx_gen_frame].handle == 7'(handle)) @(negedge clk_core);
+  wait_cycles(40);
+endtask
+
+task automatic check_low(input int handle, input bit blocked, input string what);
+  logic [31:0] expected;
+  expected = table_low(tb_max_len[handle], tb_min_len[handle], gate_field[handle],
+                       tb_valid[handle], tb_block_oversize[handle], blocked);
+  reg_read_check(A_TABLE + 16'(8 * handle), expected);
+  if (reg_last_rdata[31] !== blocked) begin
+    fail($sformatf("%s: handle %0d reads BLOCKED %0d, expected %0d", what, handle,
+                   reg_last_rdata[31], blocked));
+  end
+endtask
+
+task automatic check_discards(input int handle, input int slack = 0);
+  logic [31:0] value;
+  reg_read(A_TABLE + 16'(8 * handle + 4), value);
+  if (reg_last_err || int'(value) > rx_discards[handle]
+      || int'(value) < rx_discards[handle] - slack) begin
+    fail($sformatf("DISCARDS of handle %0d reads %0d, expected %0d%s", handle, value,
+                   rx_discards[handle], slack ? $sformatf(" less up to %0d", slack) : ""));
+  end
+endtask
+
+// Gate field of each entry, which table_write leaves to the caller
+int gate_field[128];
+
+task automatic entry(input int handle, input int max_len, input bit block_oversize,
+                     input int gate = 0);
+  table_write(handle, max_len, 80, gate, 1, block_oversize);
+  gate_field[handle] = gate;
+  reg_write_ok(A_TABLE + 16'(8 * handle + 4), 32'd0);
+  rx_discards[handle] = 0;
+  rx_hold[handle] = 0;
+endtask
+
+// Handles 0 to 15 carry generated frames and block above 1538 where named,
+// handles 16 to 19 take MAX_LEN 100 and block on a 128-byte frame. Schedules
+// are disabled, so every gate is open.
+task automatic block_setup(input int blocking[$]);
+  reg_write_ok(A_CTRL, CTRL_RESET);
+  for (int h = 0; h < RX_HANDLES; h++) begin
+    entry(h, 1538, h inside {blocking}, h);
+  end
+  for (int h = 16; h < 20; h++) begin
+    entry(h, 100, 1);
+  end
+  reg_write_ok(A_RX_DISCARDS, 32'd0);
+  rx_discards_all = 0;
+  rx_gen_active_check = 1;
+endtask
+
+// Blocked by a well-formed oversize frame, while the generator goes on
+task automatic block_stream(input int handle);
+  int id;
+  id = (handle < 16) ? rx_send_oversize(handle) : rx_send(handle, 128);
+  wait_item(id, 8);
+  if (!rx_item_blocks[id] || !tb_blocked[handle]) begin
+    fail($sformatf("handle %0d: the oversize frame was not expected to block", handle));
+  end
+endtask
+
+task automatic clear_stream(input int handle);
+  hold_handle(handle);
+  table_write(handle, tb_max_len[handle], tb_min_len[handle], gate_field[handle],
+              tb_valid[handle], tb_block_oversize[handle]);
+  check_low(handle, 0, "after a clear");
+  rx_hold[handle] = 0;
+endtask
+
+task automatic final_counts(input string what, input int uncertain = -1);
+  stop_traffic();
+  wait_drained(4000);
+  wait_cycles(40);
+  for (int h = 0; h < 20; h++) begin
+    check_discards(h, h == uncertain);
+  end
+  check_counter(A_RX_DISCARDS, rx_discards_all, 0);
+  $display("NOTE %s: %0d frames discarded", what, rx_discards_all);
+endtask
+
+// ----------------------------------------------------------------------------
+// block_reset_core
+// ----------------------------------------------------------------------------
+
+// Handles 3 and 12 blocked in mid-traffic stay blocked through a core reset,
+// with their counts. Handle 16 blocks well before the reset. The blocking
+// write of handle 17 is still pending when the reset starts, so it is
+// dropped. The first frame after the reset, captured in the first cycle
+// after R, is of handle 3.
+task automatic test_block_reset_core();
+  int     id;
+  longint end_k;
+  ready_latency = r_edge - release_cycle;
+  tod_engine_on = 0;
+  block_setup('{3, 12});
+  start_traffic();
+  peer_track = 0;
+  wait_k(k_now + 300);
+  block_stream(3);
+  block_stream(12);
+  wait_k(k_now + 1500);
+  check_low(3, 1, "before the core reset");
+  block_stream(16);
+  wait_k(k_now + 200);
+
+  // No discarded header of a generated frame near the reset
+  rx_hold[3] = 1;
+  rx_hold[12] = 1;
+  hold_handle(3);
+  hold_handle(12);
+  id = rx_send(17, 128);
+  gen_remaining = 0;
+  gen_active = 0;
+  rx_drive_in_reset = 1;
+  while (!rx_item_eop_k.exists(id)) @(negedge clk_core);
+  end_k = rx_item_eop_k[id];
+  if (k_now != end_k - 1) fail("the end of frame before the core reset was missed");
+
+  // Edge end_k captures the end of frame, and end_k + 1 is the first edge in
+  // reset, four edges before the blocking write would land
+  assert_core_reset();
+  while (core_up) @(negedge clk_core);
+  tb_blocked[17] = 0;
+  rx_discards_all = 0;
+  rx_hold[3] = 0;
+  rx_hold[12] = 0;
+  rx_force_handle = 3;
+  wait_cycles(200);
+  release_core_reset();
+  while (!core_up) @(negedge clk_core);
+  tx_mute = 1'b0;
+  rx_mute = 1'b0;
+  if (r_edge != predicted_r) begin
+    fail($sformatf("R after the core reset at edge %0d, predicted %0d", r_edge, predicted_r));
+  end
+  rx_drive_in_reset = 0;
+  if (rx_discards_all != 1 || rx_discard_k[3] != 1) begin
+    fail($sformatf("no frame of blocked handle 3 captured in the first cycle after R: %0d discarded since, the last of handle 3 at k=%0d",
+                   rx_discards_all, rx_discard_k[3]));
+  end
+  check_low(3, 1, "in the first cycles after the core reset");
+  check_low(12, 1, "after the core reset");
+  check_low(16, 1, "after the core reset");
+  check_low(17, 0, "after a core reset that met a pending blocking write");
+  id = rx_send(17, 90);
+  id = rx_send(16, 90);
+  wait_item(id, 8);
+  rx_hold[3] = 1;
+  rx_hold[12] = 1;
+  hold_handle(3);
+  hold_handle(12);
+  check_discards(3);
+  check_discards(12);
+  check_discards(16);
+  check_discards(17, 1);
+  rx_hold[3] = 0;
+  rx_hold[12] = 0;
+
+  // Cleared in mid-traffic, each passes again
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  wait_k(k_now + 500);
+  clear_stream(3);
+  clear_stream(16);
+  wait_k(k_now + 1000);
+  final_counts("block_reset_core", 17);
+  check_low(12, 1, "at the end");
+endtask
+
+// ----------------------------------------------------------------------------
+// block_reset_reg
+// ----------------------------------------------------------------------------
+
+// A register port reset in mid-traffic leaves every block. A write of a
+// blocked entry with bit 31 at 0 is abandoned by the reset, and handle 18
+// blocks while the register domain is in reset. The first access after the
+// reset reads a blocked entry.
+task automatic test_block_reset_reg();
+  block_setup('{5, 9});
+  start_traffic();
+  peer_track = 0;
+  wait_k(k_now + 300);
+  block_stream(5);
+  block_stream(9);
+  wait_k(k_now + 1000);
+
+  hold_handle(5);
+  reg_queue.push_back(reg_op(R_WRITE_ANY, A_TABLE + 16'(8 * 5),
+                             table_low(1538, 80, 5, 1, 1, 0), '0));
+  while (reg_req !== 1'b1) @(negedge clk_reg);
+  @(posedge clk_reg);
+  @(posedge clk_reg);
+  #(1.3);
+  rst_reg_n = 1'b0;
+  reg_engine_on = 0;
+  reg_next_req = 1'b0;
+  reg_queue.delete();
+  reg_state = REG_IDLE;
+  rx_hold[5] = 0;
+  block_stream(18);
+  repeat (4) @(posedge clk_reg);
+  #(2.2);
+  rst_reg_n = 1'b1;
+  reg_engine_on = 1;
+  check_low(5, 1, "in the first cycle after the register port reset");
+  check_low(18, 1, "after the register port reset");
+  check_low(9, 1, "after the register port reset");
+  reg_read_check(A_RESET_STATUS, 32'h0, 32'h3);
+
+  wait_k(k_now + 500);
+  clear_stream(9);
+  wait_k(k_now + 1000);
+  final_counts("block_reset_reg");
+  check_low(5, 1, "at the end");
+endtask
+
+// ----------------------------------------------------------------------------
+// block_reset_tod
+// ----------------------------------------------------------------------------
+
+// A time-of-day reset in mid-traffic leaves every block, and handle 19
+// blocks while that domain is in reset. A snapshot is offered in the first
+// clk_tod cycle after it.
+task automatic test_block_reset_tod();
+  tod_engine_on = 0;
+  block_setup('{6, 10});
+  start_traffic();
+  peer_track = 0;
+  wait_k(k_now + 300);
+  block_stream(6);
+  block_stream(10);
+  wait_k(k_now + 1000);
+
+  @(posedge clk_tod);
+  #(0.7);
+  rst_tod_n = 1'b0;
+  reg_read_check(A_RESET_STATUS, 32'h2, 32'h3);
+  block_stream(19);
+  check_low(6, 1, "during the time-of-day reset");
+  @(posedge clk_tod);
+  #(0.9);
+  rst_tod_n = 1'b1;
+  @(negedge clk_tod);
+  tod_next_req = 1'b1;
+  tod_next_time = {64'd8000000, 16'h0};
+  wait_tod_ack(1'b1);
+  tod_next_req = 1'b0;
+  wait_tod_ack(1'b0);
+  check_low(19, 1, "after the time-of-day reset");
+  check_low(10, 1, "after the time-of-day reset");
+
+  wait_k(k_now + 500);
+  clear_stream(6);
+  clear_stream(19);
+  wait_k(k_now + 1000);
+  final_counts("block_reset_tod");
+  check_low(10, 1, "at the end");
+endtask
+
+// ----------------------------------------------------------------------------
+// block_timing
+// ----------------------------------------------------------------------------
+
+// Section 10 orders a low-word access by its own timing against edge E + 5,
+// where E captures the end of the blocking frame: with reg_ack before E + 5
+// the access comes first, with reg_req rising after E + 5 it comes after,
+// and in between either may hold. Each access is started a number of cycles
+// from the frame and judged by the edges seen.
+localparam int TIMING_READ  = 0;   // read returns BLOCKED as stored
+localparam int TIMING_CLEAR = 1;   // bit 31 at 1: the later one decides
+localparam int TIMING_KEEP  = 2;   // bit 31 at 0 never clears
+
+int timing_seen[3][3];
+
+task automatic race_once(input int mode, input int handle, input int offset);
+  int          id;
+  int          order;
+  bit          pushed;
+  bit          queued;
+  bit          blocked;
+  longint      start;
+  longint      end_k;
+  realtime     req_at;
+  realtime     ack_at;
+  realtime     block_at;
+  logic [31:0] value;
+  logic [31:0] data;
+  int          target;
+
+  // Not blocked, then the frame and the access
+  table_write(handle, 100, 80, 0, 1, 1);
+  wait_cycles(10);
+  start = k_now;
+  pushed = 0;
+  queued = 0;
+  target = 0;
+  while (!(pushed && queued)) begin
+    @(negedge clk_core);
+    if (!queued && k_now >= start + 100) begin
+      id = rx_send(handle, 128);
+      queued = 1;
+    end
+    if (!pushed && k_now >= start + 100 + offset) begin
+      data = (mode == TIMING_CLEAR) ? table_low(100, 80, 0, 1, 1, 1)
+                                    : table_low(110, 80, 0, 1, 1, 0);
+      reg_queue.push_back(reg_op((mode == TIMING_READ) ? R_READ_ANY : R_WRITE,
+                                 A_TABLE + 16'(8 * handle), data, '0));
+      target = reg_done + reg_queue.size();
+      pushed = 1;
+    end
+  end
+  while (reg_done < target) @(negedge clk_reg);
+  req_at = reg_req_rise;
+  ack_at = reg_ack_rise;
+  value = reg_last_rdata;
+  wait_item(id, 10);
+  end_k = rx_item_eop_k[id];
+  block_at = edge_time(end_k + 5);
+  order = (ack_at < block_at) ? 0 : (req_at > block_at) ? 2 : 1;
+  timing_seen[mode][order]++;
+
+  if (mode == TIMING_READ) begin
+    if (order != 1 && value[31] !== (order == 2)) begin
+      fail($sformatf("read of handle %0d, reg_req %0.1f ns and reg_ack %0.1f ns from edge E + 5 (E=%0d): BLOCKED %0d, expected %0d",
+                     handle, req_at - block_at, ack_at - block_at, end_k, value[31], order == 2));
+    end
+    if (value[30:0] !== table_low(100, 80, 0, 1, 1, 0)) begin
+      fail($sformatf("read of handle %0d: %h", handle, value));
+    end
+    blocked = 1;
+  end else begin
+    if (mode == TIMING_KEEP) begin
+      tb_max_len[handle] = 110;
+    end
+    reg_read(A_TABLE + 16'(8 * handle), value);
+    blocked = value[31];
+    if ((mode == TIMING_KEEP || order == 0) ? !blocked : (order == 2 && blocked)) begin
+      fail($sformatf("%s write of handle %0d, reg_req %0.1f ns and reg_ack %0.1f ns from edge E + 5 (E=%0d): BLOCKED %0d after it",
+                     mode == TIMING_KEEP ? "bit-31-at-0" : "clearing", handle, req_at - block_at,
+                     ack_at - block_at, end_k, blocked));
+    end
+  end
+
+  // Frames follow what the table holds
+  tb_blocked[handle] = blocked;
+  id = rx_send(handle, 90);
+  wait_item(id, 10);
+endtask
+
+// A frame of a blocked handle sets nothing: a stretched oversize frame
+// directly after the blocking one, and a clear between the two blocking
+// edges that it would have had
+task automatic sets_nothing(input int handle, input int delay);
+  int      first;
+  int      second;
+  int      target;
+  realtime req_at;
+  realtime ack_at;
+  table_write(handle, 100, 80, 0, 1, 1);
+  wait_cycles(10);
+  first = rx_send(handle, 128);
+  second = rx_send(handle, 1600, 25, 0, 1);
+  wait_item(first);
+  wait_k(rx_item_eop_k[first] + 5 + delay);
+  reg_queue.push_back(reg_op(R_WRITE, A_TABLE + 16'(8 * handle), table_low(100, 80, 0, 1, 1, 1),
+                             '0));
+  target = reg_done + reg_queue.size();
+  while (reg_done < target) @(negedge clk_reg);
+  req_at = reg_req_rise;
+  ack_at = reg_ack_rise;
+  wait_item(second, 10);
+  if (req_at <= edge_time(rx_item_eop_k[first] + 5)
+      || ack_at >= edge_time(rx_item_eop_k[second] + 5)) begin
+    fail($sformatf("handle %0d: clear not between E + 5 of both frames (E=%0d and %0d)", handle,
+                   rx_item_eop_k[first], rx_item_eop_k[second]));
+  end
+  if (rx_item_passed[second] || rx_item_blocks[second]) begin
+    fail("frame after a blocking one not judged blocked");
+  end
+  tb_blocked[handle] = 0;
+  check_low(handle, 0, "after a frame of a blocked handle");
+  first = rx_send(handle, 90);
+  wait_item(first, 10);
+endtask
+
+task automatic test_block_timing();
+  tod_engine_on = 0;
+  peer_track = 0;
+  block_setup('{-1});
+  for (int h = 40; h < 44; h++) begin
+    entry(h, 100, 1);
+  end
+  for (int offset = -80; offset <= 20; offset += 2) begin
+    race_once(TIMING_READ, 40, offset);
+  end
+  for (int offset = -80; offset <= 20; offset += 3) begin
+    race_once(TIMING_CLEAR, 41, offset);
+    race_once(TIMING_KEEP, 42, offset);
+  end
+  for (int delay = 1; delay <= 5; delay += 2) begin
+    sets_nothing(43, delay);
+  end
+  for (int mode = 0; mode < 3; mode++) begin
+    $display("NOTE block_timing mode %0d: %0d first, %0d either, %0d after", mode,
+             timing_seen[mode][0], timing_seen[mode][1], timing_seen[mode][2]);
+    if (timing_seen[mode][0] < 3 || timing_seen[mode][2] < 3) begin
+      fail($sformatf("block_timing mode %0d: too few accesses clear of E + 5", mode));
+    end
+  end
+  wait_cycles(40);
+  for (int h = 40; h < 44; h++) begin
+    check_discards(h);
+  end
+  check_counter(A_RX_DISCARDS, rx_discards_all, 0);
+endtask
