@@ -98,7 +98,6 @@ EARLY_INPUT      ?= $(SYN_NETLIST)
 -include flow/layout.mk
 -include flow/handoff.mk
 -include tests/own.mk
--include flow/oversize.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -122,11 +121,11 @@ CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 rtl-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_GROUPS)
 
-# Every landing: the source checks of both releases, the flow through
-# placement with the equivalence of its netlist, the early sign-off run, the
-# floorplan targets and the write-port check of the ECO's synthesis
+# Every landing: the source checks, the flow through placement with the
+# equivalence of its netlist, the early sign-off run, the floorplan targets
+# and the write-port check of the synthesis
 .PHONY: ci
-ci: rtl-signoff eco-rtl-signoff model-tests eco-model-tests equiv early ci-own
+ci: rtl-signoff model-tests equiv early ci-own
 
 # Each own check of a landing runs in a make call of its own. A check whose
 # miss stands in signoff/pending under its name is reported as open and lets

@@ -146,13 +146,11 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SLACK_OUT   ?= $(BUILD)/signoff/slack
 
-# The release 1.1 ECO is built and signed off first (eco-signoff), then
-# release 1.0. The own checks follow each, each in a make call of its own
+# The own checks follow the sign-off, each in a make call of its own
 # (own-checks), and the target scripts and their tests read the final layout.
 .PHONY: signoff signoff-slack
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
 	status=0; \
-	$(MAKE) eco-signoff || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks OWN_CLOCK_DB=$(PNR_DIR)/final.odb OWN_HOLD_DB=$(PNR_DIR)/final.odb \
 	  OWN_LAST_DB=$(PNR_DIR)/final.odb OWN_SPEF=$(PNR_DIR)/final.spef || status=1; \

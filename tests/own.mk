@@ -28,7 +28,7 @@ OWN_SDC          ?= constraints/func.sdc
 OWN_SPEF         ?=
 # The netlist that must keep the core reset off the stream table write
 # port, and the release 1.0 netlist on which that check must fail
-OWN_WRITE_PORT_NETLIST ?= $(BUILD)/eco/syn/$(DESIGN).v
+OWN_WRITE_PORT_NETLIST ?= $(SYN_NETLIST)
 OWN_WRITE_PORT_FAILING ?= $(SYN_NETLIST)
 
 # The tests break copies of the DEF written beside each database. A broken

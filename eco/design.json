@@ -1,114 +1,0 @@
-{
-  "top": "harmonium_tsb",
-  "files": [
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/sram_128x64_2p.sv",
-    "build/eco/src/rtl/sram_256x128.sv",
-    "build/eco/src/rtl/sram_256x32.sv",
-    "build/eco/src/rtl/sram_256x64.sv",
-    "build/eco/src/rtl/sync_cell.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/flit_framer.sv",
-    "build/eco/src/rtl/gate_list_walker.sv",
-    "build/eco/src/rtl/gate_scheduler.sv",
-    "build/eco/src/rtl/hold_buffer.sv",
-    "build/eco/src/rtl/queue_ctrl.sv",
-    "build/eco/src/rtl/reg_bank.sv",
-    "build/eco/src/rtl/reg_port.sv",
-    "build/eco/src/rtl/rx_filter.sv",
-    "build/eco/src/rtl/time_servo.sv",
-    "build/eco/src/rtl/tod_port.sv",
-    "build/eco/src/rtl/transmit_path.sv",
-    "build/eco/src/rtl/tx_port.sv",
-    "build/eco/src/rtl/harmonium_tsb.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "clk_reg",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    },
-    {
-      "port": "clk_tod",
-      "period_ns": 6.4,
-      "target_ns": 6.4
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_reg_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_tod_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "harmonium_tsb_tb",
-    "files": [
-      "build/eco/src/tb/harmonium_tsb_tb.sv"
-    ],
-    "inc": [
-      "build/eco/src/tb"
-    ],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "timescale": "1ns/1ps",
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
-      "+test=odd_frames",
-      "+test=schedule",
-      "+test=swap",
-      "+test=filter",
-      "+test=tx_errors",
-      "+test=rx_errors,blocking",
-      "+test=reset_core,step_gate,block_reset_core",
-      "+test=reset_reg,length_fifo,block_reset_reg",
-      "+test=reset_tod,block_reset_tod,block_timing",
-      "+test=time",
-      "+test=sync"
-    ],
-    "defines": {
-      "TB_CASES": "\"build/eco/src/tests/cases/\""
-    }
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/tsb_model",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram7_256x32",
-    "fakeram_256x64",
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_tx_gbps",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
