@@ -27,9 +27,10 @@ OWN_SDC          ?= constraints/func.sdc
 # placement estimates
 OWN_SPEF         ?=
 # The netlist that must keep the core reset off the stream table write
-# port, and the release 1.0 netlist on which that check must fail
+# port, and the netlist with the word select reset on which it must fail
 OWN_WRITE_PORT_NETLIST ?= $(SYN_NETLIST)
-OWN_WRITE_PORT_FAILING ?= $(SYN_NETLIST)
+OWN_WRITE_PORT_FAILING ?= $(WRITE_PORT_CASE_NETLIST)
+OWN_WRITE_PORT_FAILING_TOP ?= $(WRITE_PORT_CASE_TOP)
 
 # The tests break copies of the DEF written beside each database. A broken
 # copy of a routed DEF can't be extracted, so the clock tree tests break the
@@ -38,7 +39,7 @@ OWN_TEST_CLOCK_DB ?= $(PNR_DIR)/cts.odb
 OWN_TEST_ENV = PNR_DIR=$(PNR_DIR) OWN_NETLIST=$(OWN_NETLIST) OWN_CHAINS=$(OWN_CHAINS) \
                TARGET_RUN='$(OWN_TCL_RUN)' TARGET_SDC=$(OWN_SDC) \
                OWN_CLOCK_DEF=$(OWN_TEST_CLOCK_DB:.odb=.def) OWN_HOLD_DEF=$(OWN_HOLD_DB:.odb=.def) \
-               WRITE_PORT_FAILING=$(OWN_WRITE_PORT_FAILING)
+               WRITE_PORT_FAILING=$(OWN_WRITE_PORT_FAILING) WRITE_PORT_FAILING_TOP=$(OWN_WRITE_PORT_FAILING_TOP)
 
 # A check that cannot start says so in a line "NOT RUN: reason", which the
 # summary reports instead of a failure of the check itself.
@@ -126,6 +127,53 @@ own-targets-tests: $(OWN_TARGET_DBS)
 	$(own_pytest) tests/test_targets.py
 
 # ----------------------------------------------------------------------------
+# Write-port failing input
+# ----------------------------------------------------------------------------
+
+# The word select reset of release 1.0 is patched back into a copy of the
+# filter, which is synthesized with the core reset synchronizer alone. That
+# keeps the instance names of the full design at a tenth of its synthesis
+# time, which every landing pays.
+WRITE_PORT_CASE      := tests/cases/write_port_reset
+WRITE_PORT_CASE_DIR  := $(OWN_DIR)/write_port_case
+WRITE_PORT_CASE_SRC  := $(WRITE_PORT_CASE_DIR)/src
+WRITE_PORT_CASE_TOP  := rx_filter_top
+WRITE_PORT_CASE_RTL  := rtl/reset_sync.sv rtl/sram_128x64_2p.sv rtl/clock_gate.sv \
+                        $(WRITE_PORT_CASE_SRC)/rtl/rx_filter.sv $(WRITE_PORT_CASE)/$(WRITE_PORT_CASE_TOP).sv
+WRITE_PORT_CASE_SDC  := $(WRITE_PORT_CASE)/$(WRITE_PORT_CASE_TOP).sdc
+WRITE_PORT_CASE_SYN  := $(WRITE_PORT_CASE_DIR)/syn
+WRITE_PORT_CASE_NETLIST := $(WRITE_PORT_CASE_SYN)/$(WRITE_PORT_CASE_TOP).v
+
+$(WRITE_PORT_CASE_DIR)/src.sha256: FORCE
+	@mkdir -p $(WRITE_PORT_CASE_DIR)
+	@$(call content_stamp,$@,rtl/rx_filter.sv $(WRITE_PORT_CASE)/word_select_reset.patch)
+
+# No fuzz, so that a patch that no longer fits the filter stops the build
+$(WRITE_PORT_CASE_SRC)/rtl/rx_filter.sv: $(WRITE_PORT_CASE_DIR)/src.sha256
+	rm -rf $(WRITE_PORT_CASE_SRC)
+	mkdir -p $(WRITE_PORT_CASE_SRC)/rtl
+	cp rtl/rx_filter.sv $(WRITE_PORT_CASE_SRC)/rtl/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(WRITE_PORT_CASE_SRC) < $(WRITE_PORT_CASE)/word_select_reset.patch
+
+$(WRITE_PORT_CASE_SYN)/inputs.sha256: $(WRITE_PORT_CASE_SRC)/rtl/rx_filter.sv FORCE
+	@mkdir -p $(WRITE_PORT_CASE_SYN)
+	@$(call content_stamp,$@,$(WRITE_PORT_CASE_RTL) $(WRITE_PORT_CASE_SDC) $(filter-out $(RTL_FILES) $(SDC_FILES),$(SYN_INPUTS)),--value 'tool=$(SYNTH_VERSION)' --value 'top=$(WRITE_PORT_CASE_TOP)' --value 'files=$(WRITE_PORT_CASE_RTL)' --value 'defines=$(RTL_DEFINES)')
+
+# The main synthesis settings, with the case's top, files and constraints
+$(WRITE_PORT_CASE_NETLIST): DESIGN         := $(WRITE_PORT_CASE_TOP)
+$(WRITE_PORT_CASE_NETLIST): SYN_DIR        := $(WRITE_PORT_CASE_SYN)
+$(WRITE_PORT_CASE_NETLIST): SYN_NETLIST    := $(WRITE_PORT_CASE_NETLIST)
+$(WRITE_PORT_CASE_NETLIST): RTL_FILES      := $(WRITE_PORT_CASE_RTL)
+$(WRITE_PORT_CASE_NETLIST): RTL_INCLUDE    :=
+$(WRITE_PORT_CASE_NETLIST): SYN_PARAMETERS :=
+$(WRITE_PORT_CASE_NETLIST): FUNC_SDC       := $(WRITE_PORT_CASE_SDC)
+$(WRITE_PORT_CASE_NETLIST): $(WRITE_PORT_CASE_SYN)/inputs.sha256
+	$(synth_recipe)
+
+.PHONY: write-port-case
+write-port-case: $(WRITE_PORT_CASE_NETLIST)
+
+# ----------------------------------------------------------------------------
 # Stream table write port
 # ----------------------------------------------------------------------------
 
@@ -141,8 +189,9 @@ own-write-port: $(OWN_WRITE_PORT_NETLIST)
 	grep -E '^(PASS|FAIL) |^(Stream table|Core reset):' $(OWN_DIR)/write_port/check.log || status=1; \
 	exit $$status
 
-# The release 1.0 netlist, and copies of it with the reset cut
+# The word select reset netlist, and copies of it with the reset cut
 own-write-port-tests: $(OWN_WRITE_PORT_FAILING)
 	@$(own_needs_pytest)
 	@$(call own_needs_command,$(firstword $(OWN_TCL_RUN)))
+	@echo "Failing input: $(OWN_WRITE_PORT_FAILING) (top $(OWN_WRITE_PORT_FAILING_TOP))"
 	$(own_pytest) tests/test_write_port_reset.py

@@ -1,5 +1,5 @@
 # ============================================================================
-# test_write_port_reset.py    Write-port reset check on 1.0 and cut copies
+# test_write_port_reset.py    Write-port reset check on the word select case
 # ============================================================================
 
 import os
@@ -11,7 +11,12 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
-FAILING = Path(os.environ.get("WRITE_PORT_FAILING", ROOT / "build/syn/harmonium_tsb.v"))
+
+# Failing input: a copy of the filter with the word select reset of release
+# 1.0 (tests/cases/write_port_reset), synthesized behind the core reset
+# synchronizer by make write-port-case
+FAILING = Path(os.environ.get("WRITE_PORT_FAILING", ROOT / "build/own/write_port_case/syn/rx_filter_top.v"))
+FAILING_TOP = os.environ.get("WRITE_PORT_FAILING_TOP", "rx_filter_top")
 CASES = ROOT / "build/own/write_port_cases"
 RUNNER = shlex.split(os.environ.get("TARGET_RUN", "sta -no_init -exit"))
 SCRIPT = ROOT / "tests/write_port_reset.tcl"
@@ -20,7 +25,7 @@ VERDICT = re.compile(r"^(PASS|FAIL) (\S+) +((?:\w+_in,?)+) +(.*)$", re.M)
 
 
 def run_check(netlist):
-    environment = dict(os.environ, WRITE_PORT_NETLIST=str(netlist))
+    environment = dict(os.environ, WRITE_PORT_NETLIST=str(netlist), WRITE_PORT_TOP=FAILING_TOP)
     result = subprocess.run([*RUNNER, str(SCRIPT)], capture_output=True, text=True,
                             env=environment, timeout=1200)
     return result.returncode, result.stdout + result.stderr
@@ -36,7 +41,7 @@ def last_line(output):
 
 @pytest.fixture(scope="module")
 def failing_text():
-    assert FAILING.is_file(), f"{FAILING} is missing: run make synth first"
+    assert FAILING.is_file(), f"{FAILING} is missing: run make write-port-case first"
     return FAILING.read_text()
 
 
@@ -75,18 +80,27 @@ def cut_point(path):
     pytest.fail(f"the reset path '{path}' passes only buffers and inverters")
 
 
+# A netlist without a tie cell of the needed level gets one, declared after
+# the port list and placed before the end of the module.
 def tie_net(text, high):
     cell, pin = ("TIEHI", "H") if high else ("TIELO", "L")
     match = re.search(r"^  " + cell + r"x1_ASAP7_75t_\w+ \S+ \(\s*\." + pin + r"\(([^()]+)\)", text, re.M)
-    assert match, f"no {cell} cell in the netlist"
-    return match.group(1).strip()
+    if match:
+        return text, match.group(1).strip()
+    net = f"write_port_{cell.lower()}"
+    header = re.search(r"^module \w+\(.*?\);\n", text, re.M | re.S)
+    end = text.rfind("endmodule")
+    assert header and end > header.end(), "cannot find the module in the netlist"
+    instance = f"  {cell}x1_ASAP7_75t_R {net}_cell (\n    .{pin}({net})\n  );\n"
+    text = text[:header.end()] + f"  wire {net};\n" + text[header.end():end] + instance + text[end:]
+    return text, net
 
 
 def tie_pin(text, instance, pin, high):
+    text, net = tie_net(text, high)
     block = re.search(r"^  \w+ \\?" + re.escape(instance) + r" +\((.*?)\);", text, re.M | re.S)
     assert block, f"no instance {instance} in the netlist"
-    rewired, count = re.subn(r"(\." + pin + r"\()[^()]*(\))", rf"\g<1>{tie_net(text, high)}\g<2>",
-                             block.group(0), count=1)
+    rewired, count = re.subn(r"(\." + pin + r"\()[^()]*(\))", rf"\g<1>{net}\g<2>", block.group(0), count=1)
     assert count == 1, f"{instance} has no pin {pin}"
     return text[:block.start()] + rewired + text[block.end():]
 
@@ -94,28 +108,30 @@ def tie_pin(text, instance, pin, high):
 # The reset may reach one register by several paths, and the check names the
 # shortest, so the cut is repeated on its new findings until the selected
 # registers pass.
-def cut_resets(name, text, output, selected, rounds=4):
+def cut_resets(name, text, output, selected, rounds=6):
     points = set()
     status = None
-    for _ in range(rounds):
+    for round_number in range(rounds + 1):
         paths = [detail.removeprefix("reset at ") for register, detail in registers(output, "FAIL").items()
                  if selected(register)]
         if not paths:
             return status, output, points
+        if round_number == rounds:
+            break
         for instance, pin, high in sorted({cut_point(path) for path in paths} - points):
             text = tie_pin(text, instance, pin, high)
             points.add((instance, pin, high))
         status, output = run_check(write_case(name, text))
-    pytest.fail(f"the reset still reaches the selected registers after {rounds} cuts:\n{output}")
+    pytest.fail(f"the reset still reaches the selected registers after {rounds} rounds of cuts:\n{output}")
 
 
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 
-# Release 1.0 resets the word select, and opens the clock gate of address and
-# data during reset.
-def test_release_1_0_fails(failing_run):
+# The case resets the word select, and opens the clock gate of address and
+# data during reset, as release 1.0 did.
+def test_word_select_reset_fails(failing_run):
     status, output = failing_run
     assert status == 1, output
     failed = registers(output, "FAIL")
@@ -124,6 +140,7 @@ def test_release_1_0_fails(failing_run):
     assert failed[word_select[0]].startswith("reset at D < "), output
     assert any(re.search(r"^reset at CLK < ICG\w* \S+/ENA < ", detail) for detail in failed.values()), output
     assert any("write enable" in detail for detail in registers(output, "PASS").values()), output
+    assert f"Write-port reset check of {FAILING}" in output, output
     assert last_line(output).startswith("FAIL write-port reset: "), output
 
 

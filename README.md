@@ -237,13 +237,20 @@ run like a failing check. The output of each call is kept in
 | `own-targets` | starting utilization, clock tree, hold buffers and SLVT share |
 | `own-write-port` | the core reset reaches no register of the stream table write port but its write enable |
 
-The write-port check reads `OWN_WRITE_PORT_NETLIST`, the release 1.1
-synthesis (`build/eco/syn/harmonium_tsb.v`) by default, and passes only when
-no write-port register other than the write enable has the synchronized
-core reset in its input cone, clock-gate enables included (interface
-specification, section 9). Its tests run it on `OWN_WRITE_PORT_FAILING`, the
-release 1.0 synthesis by default, where it must fail on the word select
-`update0_high`, and on copies with the reset cut, where it must pass.
+The write-port check reads `OWN_WRITE_PORT_NETLIST`, the synthesis
+(`build/syn/harmonium_tsb.v`) by default, and passes only when no
+write-port register other than the write enable has the synchronized core
+reset in its input cone, clock-gate enables included (interface
+specification, section 9). Its tests run it on `OWN_WRITE_PORT_FAILING`,
+where it must fail on the word select `update0_high`, and on copies with the
+reset cut, where it must pass. By default that input is built from the
+current sources by `make write-port-case`. The patch
+`tests/cases/write_port_reset/word_select_reset.patch` puts the word select
+reset of release 1.0 back into a copy of `rtl/rx_filter.sv`, with the
+write-port gate held open during reset as in 1.0. The copy is synthesized
+with the core reset synchronizer alone (`rx_filter_top` in the same folder)
+into `build/own/write_port_case/syn/`, which takes about 6 seconds at four
+threads against about a minute for the whole design.
 
 ## Layout of the repository
 
