@@ -18,12 +18,18 @@ read_liberty $::env(SYN_MACRO_LIBS)
 read_lef $::env(SYN_LEFS)
 flow_source $::env(SYN_RC)
 
-# Thin cells with poor pin access and scan flops are left to the layout flow,
-# as the platform does. DFFHQx4 and DFFLQx4 have no scan twin with a true
-# output, so scan insertion could not swap them.
+# The thinnest logic cells (xp33, xp25, xp2 and x1p5) are barred: with them
+# the walker's one-cycle loop missed the clock by 262 ps in the estimate. The
+# xp5 and xp67 sizes take the synthesized cell area from 12,373 to 11,322 um2
+# at the same clock (run 021). Delay cells are left to hold repair, and scan
+# flops to the layout flow. DFFHQx4 and DFFLQx4 have no scan twin with a
+# true output, so scan insertion could not swap them.
 set_dont_use {
   *x1p*_ASAP7*
-  *xp*_ASAP7*
+  *xp33_ASAP7*
+  *xp25_ASAP7*
+  *xp2_ASAP7*
+  HB*_ASAP7*
   SDF*
   DFFHQx4_ASAP7*
   DFFLQx4_ASAP7*
