@@ -76,12 +76,16 @@ dict for {group pins} $group_pins {
 # Trees
 # ----------------------------------------------------------------------------
 
+set tree_options {}
+if {$clock_tree_buffer ne {}} { lappend tree_options -tree_buf $clock_tree_buffer }
+if {$clock_leaf_buffer ne {}} { lappend tree_options -sink_clustering_buffer $clock_leaf_buffer }
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_span
+    -sink_clustering_max_diameter $clock_cluster_span \
+    {*}$tree_options
 
 # Until the tree is built the constraints give the offset pins their planned
 # offsets and the clock gates one tree level as latencies, which would hide

@@ -37,6 +37,16 @@ repair_design_with_tests
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
 # ----------------------------------------------------------------------------
+# Area and power recovery
+# ----------------------------------------------------------------------------
+
+# Cells on paths with more slack than the setup margin are sized down or
+# moved to a slower threshold voltage. Hold is repaired after this, so that
+# no cell that hold repair sized is given back.
+repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+report_scene_slack cts_repair_recovered
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 

@@ -69,7 +69,7 @@ set site_width          0.054
 set start_utilization   0.52
 set utilization_margin  0.02
 set core_aspect         4.0
-set core_size           {466.560 113.400}
+set core_size           {}
 
 # Margin between core and die. It is a multiple of the row height, of the
 # site width and of the M4 pitch, so that macros placed on that grid keep
@@ -192,7 +192,7 @@ set scan_inverter       INVx1_ASAP7_75t_R
 
 # Repairs keep off the narrow cells that crowd pin access, and never add flops
 # or clock gates of their own.
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use_cells      {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 set max_displacement    {20 10}
 
@@ -208,7 +208,14 @@ set clock_wire_layer    M5
 # these took the latest clk_core flop at CTS from 369 to 338 ps; a tighter
 # skew bound or a larger gate cell made it later.
 set clock_buffers       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer   BUFx16f_ASAP7_75t_L
+# The trunk and the root of each gated net are SLVT, and the leaf clusters
+# are driven by BUFx8 in LVT. On the 1.1 placement this took the latest
+# clk_core flop at CTS from 344 to 306 ps with about as many clock cells of
+# the same area (run 021). SLVT leaves would add to the clock power, which
+# the leaves take most of.
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
+set clock_tree_buffer   BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer   BUFx8_ASAP7_75t_L
 set clock_cluster_size  30
 set clock_cluster_span  30
 set clock_max_skew      40
@@ -245,6 +252,7 @@ set slew_margin         10
 set cap_margin          10
 set setup_margin        10
 set hold_margin         15
+set recover_power_percent 100
 set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 10
 set hold_area_limit     10.0

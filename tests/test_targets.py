@@ -76,6 +76,23 @@ def flop_on_clock_port(text):
     return text[:start] + nets + text[end:]
 
 
+# One flop of a clk_core leaf is placed at the far end of the die from its
+# leaf buffer, so the long wire makes it the latest sink by far.
+def flop_far_from_leaf(text):
+    start, end = section(text, "NETS")
+    leaf = re.search(r"^    - clknet_leaf_\S+_clk_core \( (\S+) Y \)(.*?);", text[start:end], re.M | re.S)
+    assert leaf, "no clk_core leaf net"
+    flop = re.search(r"\( (\S+) CLK \)", leaf.group(2))
+    assert flop, "no flop on the first clk_core leaf net"
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    buffer = re.search(r"^    - " + re.escape(leaf.group(1)) + r" \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)
+    assert area and buffer, "no die area or leaf buffer location"
+    far_x = int(area.group(3)) - 2000 if int(buffer.group(1)) < int(area.group(3)) // 2 else int(area.group(1)) + 2000
+    placed = re.compile(r"^(    - " + re.escape(flop.group(1)) + r" \S+ .*?\+ PLACED \( )(-?\d+)( -?\d+ \))", re.M)
+    assert placed.search(text), "flop placement not found"
+    return placed.sub(lambda match: f"{match.group(1)}{far_x}{match.group(3)}", text, count=1)
+
+
 # Every SRAM clock pin is moved from its tap onto a leaf net of the plain
 # tree, so O1 comes out near zero.
 def srams_on_plain_leaf(text):
@@ -120,6 +137,7 @@ def all_slvt(text):
 @pytest.mark.parametrize("script, source, edit, failure", [
     ("start_utilization", START_DEF, halve_rows, "utilization"),
     ("clock_tree", CLOCK_DEF, flop_on_clock_port, "skew clk_core SS"),
+    ("clock_tree", CLOCK_DEF, flop_far_from_leaf, "goal insertion clk_core SS"),
     ("clock_tree", CLOCK_DEF, srams_on_plain_leaf, "offset O1 SS"),
     ("hold_buffers", HOLD_DEF, rename_as_hold, "hold_buffers"),
     ("slvt_share", PLACED_DEF, all_slvt, "slvt"),

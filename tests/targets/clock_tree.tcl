@@ -10,6 +10,10 @@ set skew_limit      80.0
 set offset_window   20.0
 set offset_limit    150.0
 
+# Release 1.2 builds clk_core for 15 ps less insertion at SS than the limit,
+# so that a die integrating four bridges keeps that margin for balancing.
+set insertion_goal  {clk_core SS 335.0}
+
 # The plan fixes each offset at both corners before the build. A tap is cell
 # delay, and the first full pass measured the FF offsets at 0.58 of the SS
 # ones, so the FF values are the SS values times 0.58.
@@ -151,6 +155,11 @@ run_target clock_tree {
         if {$clock eq "clk_core"} { set reference $mean }
         verdict "insertion $clock $corner" [expr {$high <= $insertion_limit}] \
             [format "%.1f ps, limit %.0f ps" $high $insertion_limit]
+        lassign $insertion_goal goal_clock goal_corner goal
+        if {$clock eq $goal_clock && $corner eq $goal_corner} {
+            verdict "goal insertion $clock $corner" [expr {$high <= $goal}] \
+                [format "%.1f ps, goal %.0f ps" $high $goal]
+        }
         verdict "skew $clock $corner" [expr {$high - $low <= $skew_limit}] \
             [format "%.1f ps, limit %.0f ps" [expr {$high - $low}] $skew_limit]
     }
