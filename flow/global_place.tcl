@@ -64,7 +64,8 @@ global_placement \
     -timing_driven \
     -routability_driven \
     -density     $place_density \
-    -random_seed $place_seed
+    -random_seed $place_seed \
+    -keep_resize_below_overflow $place_keep_repair
 
 foreach band $bands { odb::dbBlockage_destroy $band }
 

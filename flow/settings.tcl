@@ -166,6 +166,12 @@ set supply_pin_layers   {M8 M9}
 set place_density       0.60
 set place_seed          1
 
+# The timing-driven placer buffers and sizes as it spreads the cells. Kept,
+# its repairs took 605 um2 on the 1.2 netlist; left to the repair of the
+# legal placement, the placed cells came out 145 um2 smaller with 13 ps more
+# setup slack (run 021). 0 keeps none of them.
+set place_keep_repair   0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -210,10 +216,11 @@ set clock_wire_layer    M5
 set clock_buffers       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # The trunk and the root of each gated net are SLVT, and the leaf clusters
 # are driven by BUFx8 in LVT. On the 1.1 placement this took the latest
-# clk_core flop at CTS from 344 to 306 ps with about as many clock cells of
+# clk_core flop at CTS from 344 to 302 ps with about as many clock cells of
 # the same area (run 021). SLVT leaves would add to the clock power, which
-# the leaves take most of.
-set clock_root_buffer   BUFx16f_ASAP7_75t_SL
+# the leaves take most of. A BUFx12 root under each clock gate drives its
+# two to eight leaves as fast as a BUFx16f, with half its input load.
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
 set clock_tree_buffer   BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer   BUFx8_ASAP7_75t_L
 set clock_cluster_size  30
@@ -272,9 +279,12 @@ set layer_adjustment    0.25
 # repaired routes ended 8 edges over, on M2 and M4 in the north band above
 # the SRAMs (x 128 to 205 um); with M4 at 0.20 the first routes ended at 0.
 #                       layer  adjustment
+# On the 2.7% smaller die of release 1.2 the first routes ended 16 edges
+# over by one track each, all at x 200 to 210 um beside the egress stack on
+# M6 and M4 (run 021), so both give up half their reserve again.
 set layer_adjustments {
-                        M6     0.10
-                        M4     0.20
+                        M6     0.05
+                        M4     0.15
 }
 
 # A congested placement stops at its first routes beyond a few edges over
