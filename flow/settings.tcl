@@ -281,10 +281,11 @@ set layer_adjustment    0.25
 #                       layer  adjustment
 # On the 2.7% smaller die of release 1.2 the first routes ended 16 edges
 # over by one track each, all at x 200 to 210 um beside the egress stack on
-# M6 and M4 (run 021), so both give up half their reserve again.
+# M6 and M4, and at 0.15 on M4 the repaired routes kept one M4 edge over in
+# the south band (run 021). Both give up half their reserve again.
 set layer_adjustments {
                         M6     0.05
-                        M4     0.15
+                        M4     0.10
 }
 
 # A congested placement stops at its first routes beyond a few edges over
