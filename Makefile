@@ -98,6 +98,7 @@ EARLY_INPUT      ?= $(SYN_NETLIST)
 -include flow/layout.mk
 -include flow/handoff.mk
 -include tests/own.mk
+-include scripts/measure.mk
 
 # ----------------------------------------------------------------------------
 # Checks
