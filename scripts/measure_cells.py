@@ -439,7 +439,9 @@ def check_explained(result, limit=10):
     functions = sum(1 for entry in result.unexplained if "another function" in entry[2])
     if functions > 100:
         lines.append(f"{functions} cells have a namesake of another function in the netlist: the "
-                     "netlist is not the one that this layout was placed from")
+                     "netlist is not the one that this layout was placed from. A layout that a "
+                     "functional ECO patched keeps the names of the synthesis it was first placed "
+                     "from: give that netlist first and the ECO's synthesis second")
     raise InputError("\n".join(lines))
 
 

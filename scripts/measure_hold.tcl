@@ -350,6 +350,8 @@ proc path_class {pin_kind start_kind} {
 set tie_ps 0.01
 set classes {"scan link (SI)" "port input" "clock-gate enable" "SRAM input" "flop-to-flop (D)" "output port" "other"}
 set end_class [dict create]
+set class_slacks [dict create]
+set bus_cells [dict create]
 set end_setting [dict create]
 set out [open $out_dir/endpoints.tsv w]
 puts $out "endpoint\tpin_kind\tclass\tsetting\tworst_slack_ps\t[join [lmap s $scenes { set s }] \t]\tstartpoint\tstart_kind\treached_through\thold_cells\thold_area_um2"
@@ -389,8 +391,13 @@ dict for {end via} $endpoints {
     set class [path_class $pin_kind $kind]
     dict set end_class $end $class
     dict set end_setting $end $setting
+    if {$worst ne "inf"} { dict lappend class_slacks $class $worst }
     set cells [expr {[dict exists $share $end cells] ? [dict get $share $end cells] : 0}]
     set area [expr {[dict exists $share $end area] ? [dict get $share $end area] : 0}]
+    # Bus of the start, without its bit indices, for the list of the largest
+    set bus [regsub -all {\[[0-9]+\]} [expr {$start eq "" ? "(untimed)" : $start}] {}]
+    dict set bus_cells "$class <- $bus" [expr {([dict exists $bus_cells "$class <- $bus"] ?
+        [dict get $bus_cells "$class <- $bus"] : 0) + $cells}]
     puts $out [join [list $end $pin_kind $class $setting \
         [expr {$worst eq "inf" ? "inf" : [format %.3f $worst]}] \
         {*}[lmap v $values { expr {$v eq "inf" ? "inf" : [format %.3f $v]} }] \
@@ -451,7 +458,8 @@ proc setting_label {setting} {
 set settings [lsort $settings]
 puts ""
 puts "Hold cells by the path class of their endpoints (cells shared by several endpoints split evenly)"
-puts [format "%-20s %9s %8s %9s  %s" class endpoints cells "area um2" "cells by the mode and corner of the smallest hold slack"]
+puts [format "%-20s %9s %8s %9s %8s %8s  %s" class endpoints cells "area um2" "min ps" "med ps" \
+    "cells by the mode and corner of the smallest hold slack"]
 set total_cells 0
 set total_area 0
 foreach class [concat $classes {"no endpoint"}] {
@@ -466,14 +474,30 @@ foreach class [concat $classes {"no endpoint"}] {
             lappend parts [format "%s %.0f" [setting_label $setting] [dict get $table $class "by $setting"]]
         }
     }
-    puts [format "%-20s %9d %8.0f %9.1f  %s" $class \
-        [expr {[dict exists $end_count $class] ? [dict get $end_count $class] : 0}] $cells $area [join $parts ", "]]
+    set low "-"
+    set middle "-"
+    if {[dict exists $class_slacks $class]} {
+        set sorted [lsort -real [dict get $class_slacks $class]]
+        set low [format %.1f [lindex $sorted 0]]
+        set middle [format %.1f [lindex $sorted [expr {[llength $sorted] / 2}]]]
+    }
+    puts [format "%-20s %9d %8.0f %9.1f %8s %8s  %s" $class \
+        [expr {[dict exists $end_count $class] ? [dict get $end_count $class] : 0}] $cells $area \
+        $low $middle [join $parts ", "]]
 }
 puts [format "%-20s %9d %8.0f %9.1f" total [dict size $endpoints] $total_cells $total_area]
 puts "Hold cells serving endpoints of more than one class: $shared"
+puts ""
+puts "Largest starts of the served paths (bit indices dropped)"
+set ranked [lsort -real -decreasing -index 1 [lmap {key cells} $bus_cells { list $key $cells }]]
+foreach entry [lrange $ranked 0 11] {
+    puts [format "%8.0f  %s" [lindex $entry 1] [lindex $entry 0]]
+}
+puts ""
 set through 0
 dict for {end via} $endpoints { if {$via eq "logic"} { incr through } }
 puts "Endpoints reached only through logic: $through"
-puts "Setting: smallest hold slack of the endpoint; modes within $tie_ps ps of each other share it (joined by +)"
+puts "Setting: mode and corner of the endpoint's smallest hold slack; modes within $tie_ps ps of it share it."
+puts "min ps, med ps: smallest and median of the endpoints' hold slacks in their setting scene."
 puts "Wrote $out_dir/endpoints.tsv, in [expr {[clock seconds] - $began}] s"
 exit 0
