@@ -15,4 +15,5 @@ Document                Contents
 ``interface.rst``       ports, formats, registers and reset behaviour
 ``design_review.rst``   review findings, fixes and the tests that cover them
 ``integration.rst``     views, constraints and bring-up for chip integration
+``measurement.rst``     area, hold cells and power of a layout by class
 ======================  ======================================================

@@ -417,7 +417,8 @@ def classify(layout, lef, netlists):
         else:
             for pattern, cls in REPAIR_NAMES:
                 if pattern.match(name):
-                    put(cls, re.sub(r"\d+$", "<N>", name))
+                    kind_of = "inverters" if is_inverter(master) else "buffers" if is_buffer(master) else "cells"
+                    put(cls, f"{re.sub(r'[0-9]+$', '<N>', name)}, {kind_of}")
                     break
             else:
                 for pattern, detail in ADDED_NAMES:

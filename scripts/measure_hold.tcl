@@ -185,6 +185,12 @@ proc start_kind {pin} {
     return "other"
 }
 
+# A slack that the timer gives as a number, not as Inf, NaN or a huge value
+proc finite {value} {
+    expr {[string is double -strict $value] && ![string match -nocase *inf* $value] &&
+          ![string match -nocase *nan* $value] && abs($value) < 1e20}
+}
+
 proc scene_session {scene} {
     if {![regexp {^([A-Z]+)_(.+)$} $scene -> corner mode]} { measure_fail "scene $scene is not CORNER_MODE" }
     if {![dict exists $::mode_sdc $mode]} { measure_fail "no constraints for mode $mode" }
@@ -217,13 +223,14 @@ proc scene_session {scene} {
         set slack [get_property $pin slack_min]
         set start ""
         set kind ""
-        if {$slack ne "" && abs($slack) < 1e20} {
+        if {[finite $slack]} {
             set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
             if {$path ne ""} {
                 set begin [get_property $path startpoint]
                 set start [get_full_name $begin]
                 set kind [start_kind $begin]
                 set slack [get_property $path slack]
+                if {![finite $slack]} { set slack inf }
             }
             incr timed
         } else {
@@ -399,8 +406,8 @@ dict for {end via} $endpoints {
     dict set bus_cells "$class <- $bus" [expr {([dict exists $bus_cells "$class <- $bus"] ?
         [dict get $bus_cells "$class <- $bus"] : 0) + $cells}]
     puts $out [join [list $end $pin_kind $class $setting \
-        [expr {$worst eq "inf" ? "inf" : [format %.3f $worst]}] \
-        {*}[lmap v $values { expr {$v eq "inf" ? "inf" : [format %.3f $v]} }] \
+        [expr {$worst eq "inf" ? "untimed" : [format %.3f $worst]}] \
+        {*}[lmap v $values { expr {$v eq "inf" ? "untimed" : [format %.3f $v]} }] \
         $start $kind $via [format %.3f $cells] [format %.4f $area]] \t]
 }
 close $out

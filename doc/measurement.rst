@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. measurement.rst    Area, hold cells and power of a layout, by class
+.. ===========================================================================
+
+=====================================
+harmonium-tsb area and power by class
+=====================================
+
+Release 1.2 must cut the standard-cell area by 8% and the logic power by 10%
+against a rebuilt release 1.1. The scripts below measure where both go, with
+one set of scripts for the 1.1 baseline and the 1.2 build. Each only reads
+the layout folder that ``MEASURE_LAYOUT`` names (``final.def``,
+``final.odb``, ``final.spef``), and writes to ``MEASURE_DIR``
+(``build/measure`` by default).
+
+1 Targets
+=========
+
+==========================  =================================================
+Target                      Measurement
+==========================  =================================================
+``measure-area``            cells and LEF area by class
+                            (``scripts/measure_area.py``)
+``measure-hold``            hold cells by the path class of the endpoints
+                            they serve, with the mode and corner that sets
+                            each (``scripts/measure_hold.tcl``, in the
+                            place-and-route tool)
+``measure-power-idle``      sign-off power run on the idle workload, then
+                            power by group (``scripts/measure_power.py``)
+``measure-power-partial``   the same on the partial-load workload
+``measure-power-full``      power by group from the table of a sign-off run
+                            (``SIGNOFF_POWER=.../power/instances.tsv``)
+``measure-tests``           each script on small and broken inputs
+                            (``tests/test_measure.py``)
+==========================  =================================================
+
+The baseline of release 1.1 is the 1.0 database with the oversize ECO. Its
+cells keep the names of the 1.0 synthesis (``build/syn``), while the 1.1
+synthesis (``build/eco/syn``) numbered its cells anew: 35,581 cells of the
+layout have a namesake of another function there. The area script therefore
+takes the netlist the layout was placed from first and the ECO's synthesis
+second, and fails with that advice when the first is the wrong one::
+
+    B=/var/cache/harmonium-tsb/base11_build
+    make measure-area MEASURE_LAYOUT=$B/eco/pnr \
+      MEASURE_NETLIST="$B/syn/harmonium_tsb.v $B/eco/syn/harmonium_tsb.v" \
+      MEASURE_ECO_START=$B/pnr/detail_route.def MEASURE_ECO_END=$B/pnr/eco_check.def \
+      MEASURE_DIR=build/measure/base11
+    make measure-hold MEASURE_LAYOUT=$B/eco/pnr MEASURE_DIR=build/measure/base11
+    make measure-power-idle measure-power-partial MEASURE_LAYOUT=$B/eco/pnr \
+      MEASURE_NETLIST="$B/syn/harmonium_tsb.v $B/eco/syn/harmonium_tsb.v" MEASURE_DIR=build/measure/base11
+    make measure-power-full SIGNOFF_POWER=.../harmonium_tsb-oversize/power/instances.tsv \
+      MEASURE_LAYOUT=$B/eco/pnr MEASURE_NETLIST="..." MEASURE_DIR=build/measure/base11
+
+A build of the flow from its own synthesis needs no settings but
+``MEASURE_LAYOUT`` (``build/pnr`` by default, with ``build/syn`` as the
+netlist and the folder's ``detail_route.def`` and ``eco_check.def`` around
+the end-stage ECO).
+
+2 Classes
+=========
+
+Every instance falls in one class, first match wins:
+
+1. Macros, fill (``FILLER*``), decap (``DECAP*``) and taps (``TAPCELL``) by
+   their LEF class; these are listed, but not in the standard-cell total,
+   which is then the sign-off's ``cell_area_um2``.
+2. Flops: ``SDF*`` and every other flop (``DFF*``, ``ASYNC_DFF*``, latches).
+3. Clock gates: ``ICG*``.
+4. Hold cells: hold repair's ``hold<N>``, and every ``HB*`` delay cell
+   wherever it stands (hold repair also turns port buffers ``input<N>`` into
+   delay cells), as ``tests/targets/hold_buffers.tcl`` counts them.
+5. Clock tree: ``clkbuf_*`` of the tree builder and the offset taps
+   ``O<k>_tap_<N>`` of ``flow/cts.tcl``.
+6. Ties: ``TIEHI``/``TIELO``, of the synthesis or copied in layout.
+7. Cells of the synthesized netlist under the same name: with another
+   master they are resized (``repair: resized, drive`` or ``threshold
+   only``); with the same master they are inverters behind a flop's QN (the
+   inverter's input net carries a flop's QN), other inverters, or logic. A
+   namesake of another function is an error.
+8. Names of the layout repairs: ``rebuffer<N>`` (setup: buffers and inverter
+   pairs), ``load_slew<N>`` (and OpenROAD's ``split``, ``wire``, ``max_cap``,
+   ``fanout``: slew and capacitance), ``input<N>``/``output<N>`` (port
+   buffers of ``buffer_ports``), ``clone<N>``.
+9. Functional cells the layout adds: ``*_scan_mux`` and
+   ``scan_en_inverter`` of ``flow/scan_swap.tcl``, ``eco_*_cell_<N>`` of a
+   functional ECO, classed by function as in 7.
+
+Anything else fails the run with the names. The stage that adds each name
+was read from the stage DEFs of release 1.0 (``build/pnr``): global
+placement adds 6,847 ``rebuffer`` cells (its timing-driven repair) and
+removes 412 synthesized ones, detailed placement 350 ``load_slew``, 14 tie
+copies and 5 ``hold``, the tree 2,414 ``clkbuf``/offset taps, the
+repair after the tree 2,669 ``hold``, 1,443 ``rebuffer``, 1,173 ``input``
+and 1,104 ``output``, global routing 2,568 ``hold`` and 99 ``rebuffer``,
+and the end-stage ECO (``flow/eco.tcl``) 2,220 ``hold``, resizing 271 more.
+
+3 Hold cells
+============
+
+``measure_hold.tcl`` follows each hold cell's output through other hold and
+delay cells, buffers and inverters (and through logic, which 141 endpoints
+need) to the register, clock-gate, SRAM and port pins it serves. It then
+runs itself once per mode and corner, each in a session of its own as the
+sign-off times each corner: the corner's libraries, the database, the
+extracted ``final.spef`` read before the constraints (so that the port
+budgets count from arrivals with wires, run 016), the mode's SDC with the
+tree built, and the flow's test cases (``set_test_cases``: in shift the scan
+enable sits on the scan flops' SE pins). Each endpoint takes the class of its
+pin and of the start of its worst hold path, in this order: scan link (SI),
+output port, port input (path from an input port), clock-gate enable, SRAM
+input, flop-to-flop (D from a flop), other. Its setting is the mode and
+corner of its smallest hold slack, and modes within 0.01 ps of it share it.
+A hold cell that serves several endpoints is split evenly over them.
+``endpoints.tsv`` gives every endpoint with its slacks in each scene.
+
+4 Power
+=======
+
+The sign-off's power check runs a bench entry on the final netlist with the
+extracted parasitics at TT. ``signoff/harmonium_tsb_load.toml`` includes the
+main configuration and adds only the workload, ``-D workload=RUN``, and the
+run's name, ``-D load=NAME``; the layout folder comes by ``-D layout=DIR``
+as in the main configuration. ``--only power`` runs the layout export, the
+TT extraction, the workload's simulation on the exported netlist and the
+power session; it reads no ``files.synth`` (a run in a work tree without
+``build/syn`` passed). Every entry of the bench starts with the same prelude
+of about 12,000 clk_core cycles (register reads and the 128 stream table
+writes over clk_reg, no frame), which each load includes.
+
+The loads are entries of the locked bench (``design.json``):
+
+- idle, ``test=sync``: ``tb/tb_tests.svh`` runs ``sync`` as a scripted case
+  whose transmit script is empty and whose receive script holds only the
+  peer's sync flits, so the bridge moves no frame (the run prints "0 frames
+  and 26 sync flits sent, 0 segments received") while the time servo runs.
+- partial, ``test=schedule``: ``schedule`` is a scripted case whose transmit
+  frames wait for the windows of the egress gate lists it writes, and its
+  one full-rate burst is class 7 alone, so the transmit side is gated and
+  partly loaded and the receive side idle (152 frames sent, 0 received).
+
+The full load is the sign-off workload (``test=workload,back_to_back,...``,
+59,475 ns), whose table the sign-off run already wrote.
+
+``measure_power.py`` groups the table: macros, clock tree (tree buffers,
+offset taps and clock gates), flops, hold cells, combinational logic (all
+other standard cells), and logic = total less macros. The sign-off's
+``macro_power_mw`` is the table's Liberty power plus the 31.5 mW that
+``power.macro_mw`` adds for the IR drop; ``power_mw`` less
+``macro_power_mw`` equals the table's logic power.
