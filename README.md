@@ -219,6 +219,18 @@ threads (`PNR_THREADS=8 THREADS=8`), the ECO about 13 more, and the two
 sign-off runs 105 and 86 minutes at four jobs (run 019). Results go to `build/`, which may be a link to
 a folder elsewhere.
 
+### Measurements
+
+`make measure-area`, `measure-hold`, `measure-power-idle`,
+`measure-power-partial` and `measure-power-full` measure a layout folder
+(`MEASURE_LAYOUT`, which they only read) by class: cells and area, hold cells
+by the paths they serve with the mode and corner that needs them, and power
+by group at three loads, the idle and partial ones each a sign-off power
+run of about 15 minutes (`signoff/harmonium_tsb_load.toml`).
+`make measure-tests` runs the scripts on broken inputs.
+`doc/measurement.rst` gives the classes, the settings for the release 1.1
+baseline and the choice of workloads.
+
 ### Own checks
 
 Each own check has a make target, and its failing-input tests have a second
