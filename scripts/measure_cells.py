@@ -384,6 +384,11 @@ def classify(layout, lef, netlists):
             detail = "scan flops" if master.startswith("SDF") else "other flops"
             if synth is None and not name.startswith("eco_"):
                 detail += ", not in the netlist"
+            elif synth is not None:
+                # scan_swap gives each flop its scan twin of the same drive
+                twin = re.sub(r"^DFF([HL])QN(x\d+)$", r"SDF\1\2", base_of(synth))
+                if base_of(master) not in (twin, base_of(synth)):
+                    detail += ", resized in layout"
             put("flops", detail)
         elif master.startswith("ICG"):
             put("clock gates", "integrated clock gates")
