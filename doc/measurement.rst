@@ -148,3 +148,113 @@ other standard cells), and logic = total less macros. The sign-off's
 ``macro_power_mw`` is the table's Liberty power plus the 31.5 mW that
 ``power.macro_mw`` adds for the IR drop; ``power_mw`` less
 ``macro_power_mw`` equals the table's logic power.
+
+5 Release 1.1 baseline
+======================
+
+Measured on the rebuild of release 1.1 (``c3b0b10``) in
+``/var/cache/harmonium-tsb/base11_build``, whose ``eco/pnr`` final DEF,
+database, SPEF and netlist, stage DEFs and both syntheses have the same
+checksums as those of the run 019 layout (final DEF ``da283e63``). The
+full-load table is run 019's own (``harmonium_tsb-oversize/power``), since
+the layout is the same.
+
+5.1 Area
+--------
+
+==================================  ======  ========  =====
+Class                               Cells   um2       Share
+==================================  ======  ========  =====
+Flops (24,552 scan, 10 other)       24,562  8,954.0   56.2%
+Inverters behind a flop's QN        10,362    453.4    2.8%
+Other inverters                      2,717    119.1    0.7%
+Logic                               30,316  3,775.1   23.7%
+Clock gates                            386    101.3    0.6%
+Clock tree (2,392 clkbuf, 22 taps)   2,414    599.9    3.8%
+Hold cells (7,470 hold, 517 HB)      7,987    513.9    3.2%
+Setup repair, rebuffer               7,205    548.8    3.4%
+Slew and capacitance, load_slew        305     29.0    0.2%
+Port buffers, input/output           1,760    128.9    0.8%
+Resized, drive                       2,074    173.4    1.1%
+Resized, threshold flavour only      5,855    527.9    3.3%
+Ties                                    16      0.7    0.0%
+Standard cells                      95,959  15,925.4  100%
+Taps (not in the total)              9,014    262.8
+Fill, decap (not in the total)     146,402 20,730.4
+Macros (not in the total)               13 13,623.5
+==================================  ======  ========  =====
+
+The total is the sign-off's ``cell_area_um2`` (15,925.38 um2); the 1.0
+layout gives 15,913.0 um2 over 95,858 cells, as in run 015. The logic,
+inverter and resized rows hold 491 functional ECO cells. Counted by
+function with the resized cells, there are 12,402 inverters behind a QN
+(12,982 in the 1.0 synthesis), 4,303 other inverters and 34,619 logic
+cells; the sizing added 32.0 um2 against their synthesized masters. The
+end-stage ECO of the 1.0 layout (``detail_route`` to ``eco_check``) made
+2,491 cells new or resized (2,220 new, 271 resized), 2,479 of them hold
+cells; the oversize ECO's own repair rounds changed nothing.
+
+5.2 Hold cells
+--------------
+
+====================  =========  =====  =====  ========  ========
+Path class            Endpoints  Cells  um2    Min ps    Median ps
+====================  =========  =====  =====  ========  ========
+Scan link (SI)            1,407  1,724  103.8  17.7      32.2
+Port input                1,166  2,519  188.9   5.6      23.3
+Clock-gate enable             1      0    0.0  131.5     131.5
+SRAM input                   83     83    4.9  31.2      43.0
+Flop-to-flop (D)          2,710  3,523  208.2  21.9      33.4
+Output port                 126    138    8.2  50.2      61.8
+Total                     5,493  7,987  513.9
+====================  =========  =====  =====  ========  ========
+
+Every class is set at FF. Hold does not depend on the period, and the two
+modes share the hold uncertainty and the zero minimum port budgets, so
+func and scan_shift give the same hold slack at nearly every endpoint: of
+the 7,987 cells, 7,982 serve endpoints whose smallest slack is the same in
+both modes at FF, and 5 serve endpoints set by one mode (1 func, 4
+scan_shift, among them the reset synchronizers' scan muxes). The largest
+single sources are the input ports ``phy_rx_data`` (1,361 cells) and
+``sw_tx_data`` (955), and the receive filter's delay line
+(``s1`` to ``s6_payload``, 2,374 cells from flop to flop). The worst slacks
+(min) and the medians are those of each endpoint's setting scene in these
+sessions; they read the worst hold at FF 5.61 ps (sign-off 5.60 ps) and at
+SS 30.4 ps (sign-off 29.1 ps).
+
+5.3 Power at TT
+---------------
+
+Each load is the whole run of its bench entry, prelude included. Logic is
+the total less the macros, and equals the sign-off's ``power_mw`` less its
+``macro_power_mw``.
+
+=======================  =========  =========  =========
+Group, mW                Full       Partial    Idle
+=======================  =========  =========  =========
+Workload                 workload   schedule   sync
+Run length               59,475 ns  27,028 ns  27,518 ns
+Clock tree and gates     5.789      4.759      4.264
+Flops                    8.252      5.369      4.185
+Hold cells               0.285      0.056      0.006
+Combinational logic      3.544      1.530      0.413
+Logic                    17.870     11.714     8.868
+Macros (Liberty)         39.583     39.504     39.439
+Macros (sign-off)        71.083     71.004     70.939
+Sign-off ``power_mw``    88.953     82.719     79.807
+=======================  =========  =========  =========
+
+Of the clock tree group the clock gates take 0.203, 0.157 and 0.134 mW.
+Within combinational logic at full load, the setup repair's rebuffer cells
+take 1.078 mW, the synthesized logic 1.020 mW, the resized cells 0.613 mW,
+the inverters 0.456 mW and the port buffers 0.302 mW.
+
+5.4 Run times
+-------------
+
+``measure-area`` takes about 10 s, ``measure-power-full`` about 10 s, and
+``measure-hold`` about 30 s (four sessions of 7 to 9 s at four threads, 1.2
+GB). A sign-off power run with ``-j 4`` took 13 to 16 minutes on a shared
+machine: export 0.5, extraction 1.3, the workload's compile and simulation
+about 6 (the simulation itself 61 to 86 s), and the power session 5. The
+largest process took 2.1 GB and the whole run 5.6 to 6.6 GB at its peak.
