@@ -187,7 +187,7 @@ Macros (not in the total)               13 13,623.5
 The total is the sign-off's ``cell_area_um2`` (15,925.38 um2); the 1.0
 layout gives 15,913.0 um2 over 95,858 cells, as in run 015. The logic and
 inverter rows hold the 473 cells of the oversize ECO (``eco_oversize_cell_N``,
-46.8 um2) and the 10 scan muxes. Counted by
+48.8 um2) and the 10 scan muxes. Counted by
 function with the resized cells, there are 12,402 inverters behind a QN
 (12,982 in the 1.0 synthesis), 4,303 other inverters and 34,619 logic
 cells; the sizing added 32.0 um2 against their synthesized masters. The
