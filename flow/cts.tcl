@@ -73,6 +73,28 @@ dict for {group pins} $group_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Nine in ten flops sit behind a clock gate, whose delay is in their insertion
+# delay. The SLVT twin of the gate cell keeps its footprint and function and
+# is 14 ps faster at SS than the RVT cell that the wrapper instantiates, for
+# 386 cells. The tree is then balanced with the delay that the gates have.
+set clock_gate_from ICGx1_ASAP7_75t_R
+set clock_gate_to   ICGx1_ASAP7_75t_SL
+
+set gate_master [$db findMaster $clock_gate_to]
+if {$gate_master eq "NULL"} { stage_fail "no cell $clock_gate_to" }
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_from} continue
+    $inst swapMaster $gate_master
+    incr gates_swapped
+}
+puts "Clock gates: $gates_swapped from $clock_gate_from to $clock_gate_to"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
@@ -422,6 +444,81 @@ for {set pass 0} {$pass < $offset_passes} {incr pass} {
     }
     if {!$off || $pass == $offset_passes - 1} break
     tune_taps 0
+}
+
+# ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+
+# The latest clk_core sinks set the insertion delay, and on the 1.2 placement
+# one gated flit FIFO slice arrived 42 ps after the mean (run 021). The
+# driver of every register that arrives after the aim takes the SLVT twin of
+# its cell, which keeps its footprint, and where the driver is SLVT already
+# its own driver follows. Leaves that meet the aim keep their lower power.
+# The taps load the tree nets they hang on, so this follows their tuning,
+# and the taps that drifted with the mean are tuned again afterwards.
+set late_aim    320.0
+set late_rounds 4
+
+proc faster_twin {master_name} {
+    if {![regsub {_(L|R)$} $master_name _SL twin]} { return "" }
+    if {[$::db findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach candidate [$net getITerms] {
+        if {[$candidate getIoType] eq "OUTPUT"} { return [$candidate getInst] }
+    }
+    return ""
+}
+
+proc swap_faster {inst} {
+    set twin [faster_twin [[$inst getMaster] getName]]
+    if {$twin ne ""} {
+        $inst swapMaster [$::db findMaster $twin]
+        return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set parent [clock_driver $input]
+    if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} { return 0 }
+    set twin [faster_twin [[$parent getMaster] getName]]
+    if {$twin eq ""} { return 0 }
+    $parent swapMaster [$::db findMaster $twin]
+    return 1
+}
+
+for {set round 0} {$round < $late_rounds} {incr round} {
+    sta::find_timing 1
+    set late_drivers [dict create]
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+        # The offset pins hang on no clock until their taps are built.
+        if {[catch {expr {([$pin arrival rise max] + [$pin arrival rise min]) / 2.0}} arrival]
+            || abs($arrival) > 1e-6} continue
+        set arrival [expr {$arrival * 1e12}]
+        set latest [expr {max($latest, $arrival)}]
+        if {$arrival <= $late_aim} continue
+        set driver [clock_driver [sta::sta_to_db_pin $pin]]
+        if {$driver ne ""} { dict set late_drivers [$driver getName] $driver }
+    }
+    puts [format "late leaves, round %d: latest sink %.1f ps, %d drivers beyond %.0f ps" \
+        $round $latest [dict size $late_drivers] $late_aim]
+    set swapped 0
+    dict for {name inst} $late_drivers { incr swapped [swap_faster $inst] }
+    if {!$swapped} break
+    estimate_parasitics -placement
+}
+
+set misses [group_misses]
+if {[llength [dict filter $misses script {group miss} { expr {abs($miss) > $offset_step} }]]} {
+    tune_taps 0
+    detailed_placement -max_displacement $max_displacement
+    estimate_parasitics -placement
+    puts "after late leaves: [dict map {group miss} [group_misses] {format %+.1f $miss}]"
 }
 
 # ----------------------------------------------------------------------------

@@ -218,9 +218,9 @@ set clock_buffers       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t
 # are driven by BUFx8 in LVT. On the 1.1 placement this took the latest
 # clk_core flop at CTS from 344 to 302 ps with about as many clock cells of
 # the same area (run 021). SLVT leaves would add to the clock power, which
-# the leaves take most of. A BUFx12 root under each clock gate drives its
-# two to eight leaves as fast as a BUFx16f, with half its input load.
-set clock_root_buffer   BUFx12_ASAP7_75t_SL
+# the leaves take most of. A BUFx12 root under each clock gate was tried
+# for its half input load, and made the 1.2 tree 14 ps later (run 021).
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_tree_buffer   BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer   BUFx8_ASAP7_75t_L
 set clock_cluster_size  30
