@@ -32,6 +32,7 @@ proc gcell_overflow {file_name} {
     puts $handle "Y $grid_y"
     set gcells 0
     set tracks 0
+    set ::overflow_boxes {}
     foreach layer [$tech getLayers] {
         set level [$layer getRoutingLevel]
         if {$level < $lowest || $level > $highest} continue
@@ -43,6 +44,8 @@ proc gcell_overflow {file_name} {
                 if {$usage > $capacity} {
                     incr gcells
                     set tracks [expr {$tracks + $usage - $capacity}]
+                    lappend ::overflow_boxes [list [lindex $grid_x $column] [lindex $grid_y $row] \
+                        [lindex $grid_x [expr {$column + 1}]] [lindex $grid_y [expr {$row + 1}]]]
                 }
                 lappend values $capacity $usage
             }
@@ -118,6 +121,43 @@ if {$gcells > 0} {
         -verbose
     lassign [gcell_overflow [report_file congestion_grid.txt]] gcells tracks
 }
+
+# Where pins crowd M2 to M4 a gcell edge or two can stay one track over after
+# the full rounds (three trials of the 1.2 placement, run 021). The cells
+# within 5 um of such an edge get a site of room on each side, are legalized,
+# and every net is routed again. Within one gcell, 4 to 17 cells moved and
+# the overflow only moved with them.
+set spread_rounds 3
+set spread_reach  5.0
+for {set round 0} {$gcells > $overflow_allowance && $round < $spread_rounds} {incr round} {
+    set crowded [dict create]
+    foreach box $::overflow_boxes {
+        lassign $box x0 y0 x1 y1
+        set die [[ord::get_db_block] getDieArea]
+        if {$x1 eq ""} { set x1 [$die xMax] }
+        if {$y1 eq ""} { set y1 [$die yMax] }
+        set reach [ord::microns_to_dbu $spread_reach]
+        set x0 [expr {$x0 - $reach}]
+        set y0 [expr {$y0 - $reach}]
+        set x1 [expr {$x1 + $reach}]
+        set y1 [expr {$y1 + $reach}]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            set bbox [$inst getBBox]
+            if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} continue
+            dict set crowded [$inst getName] $inst
+        }
+    }
+    puts "Spread round $round: $gcells gcell edges over, [dict size $crowded] cells get a site of room on each side"
+    set_placement_padding -instances [dict values $crowded] -left 1 -right 1
+    detailed_placement -max_displacement $max_displacement
+    global_route \
+        -congestion_report_file $congestion \
+        -congestion_iterations $congestion_rounds \
+        -verbose
+    lassign [gcell_overflow [report_file congestion_grid.txt]] gcells tracks
+}
+
 puts "Repaired routes: $gcells gcell edges $tracks tracks over the adjusted capacity"
 if {$gcells > $overflow_allowance} {
     stage_fail "repaired routes leave $gcells gcell edges $tracks tracks over the adjusted capacity"

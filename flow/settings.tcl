@@ -64,12 +64,12 @@ set site_width          0.054
 
 # Start utilization counts scan flops and macros over the core. With an empty
 # core_size the floorplan derives the core from the netlist. The size below
-# came so from the clock-gated synthesis at the RTL freeze of run 010, and
-# later netlists are held to it within the margin rather than resizing it.
+# came so from the release 1.2 synthesis (run 021), and later netlists are
+# held to it within the margin rather than resizing it.
 set start_utilization   0.52
 set utilization_margin  0.02
 set core_aspect         4.0
-set core_size           {}
+set core_size           {460.080 111.780}
 
 # Margin between core and die. It is a multiple of the row height, of the
 # site width and of the M4 pitch, so that macros placed on that grid keep

@@ -142,3 +142,26 @@ from     = ["rst_tod_n"]
 to       = ["u_tod_reset_sync.stage1", "u_tod_reset_sync.stage2",
             "u_reg_port.u_tod_status.stage1", "u_reg_port.u_tod_status.stage2"]
 reason   = "time-of-day reset into its reset synchronizer and the register port's status synchronizer"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 goals
+# ----------------------------------------------------------------------------
+
+# Standard cells after routing, taps and fill aside, at least 8% below the
+# 15,925.4 um2 of the rebuilt release 1.1 layout (run 020)
+[[goal]]
+figure = "cell_area_um2"
+max    = 14651
+
+# Workload power less the macros' share, at least 10% below the 17.870 mW of
+# release 1.1 on the same workload (run 020)
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 16.08
+
+# The 1.2 outline, 464.40 x 116.10 um, derived from the 1.2 synthesis at 52%
+# starting utilization (specification, section 15.1)
+[[goal]]
+figure = "die_area_um2"
+max    = 53917
