@@ -17,3 +17,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 018,db14478,signoff (ECO),45.5,0.0,5.6,0,0,15925,95959,018_release_1_1.rst
 019,c3b0b10,signoff (1.0),45.5,0.0,5.6,0,0,15913,95858,019_release_1_1.rst
 019,c3b0b10,signoff (ECO),45.5,0.0,5.6,0,0,15925,95959,019_release_1_1.rst
+020,c3b0b10,baseline rebuild (ECO final),45.5,0.0,5.6,0,0,15925,95959,020_baseline_1_1.rst
