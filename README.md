@@ -8,8 +8,9 @@ PHY pass a per-stream filter (size, stream gate) on their way back to the
 switch. A time servo keeps 64-bit nanosecond time, loaded from the die's
 time-of-day unit and trimmed from sync exchanges, so both dies follow one gate
 schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
-Release 1.1 adds the blocking of a stream after a well-formed oversize frame,
-as a functional ECO on the routed release 1.0 database.
+Release 1.1 added the blocking of a stream after a well-formed oversize
+frame, as a functional ECO on the routed release 1.0 database. That change is
+now part of the sources.
 
 ![Routed layout of release 1.1, run 019](runs/pictures/final_019.png)
 
@@ -21,7 +22,7 @@ run on `991c5f8`, whose build inputs `8f32b11` keeps). Release 1.1 is commit
 empty HOME ended `SIGNOFF PASS harmonium_tsb-oversize: 29 passed` and
 `SIGNOFF PASS harmonium_tsb: 28 passed`, and every own check passed on both
 layouts. The hand-off views of both releases passed their checks in the same
-clone. The commits after `c3b0b10` change only documents and run records.
+clone.
 
 ## Targets and results
 
@@ -75,12 +76,13 @@ adds 509 cells against 479 in the changed cones of the patched synthesis
 
 ## Status
 
-Release 1.1 is signed off (run 019). The 1.0 RTL is locked at release 1.0,
-so make rebuilds its database unchanged. Release 1.1 is the patch
-`eco/oversize.patch` on a copy of the sources and the ECO stages on the
+Release 1.2 is in progress on main and is not yet signed off.
+
+Release 1.1 is signed off (run 019). At its commit, release 1.1 is the patch
+`eco/oversize.patch` on a copy of the 1.0 sources and the ECO stages on the
 routed 1.0 database (specification, section 14). From an empty `build/`,
 run 019 reached the 1.0 GDS in 25 minutes at eight threads and the ECO's
-GDS 13 minutes later; the ECO's sign-off took 105 minutes and the 1.0
+GDS 13 minutes later. The ECO's sign-off took 105 minutes and the 1.0
 sign-off 86 minutes, each at four jobs, and the whole `make signoff` took
 3 hours 54 minutes. The layouts are those of run 018 (same DEF checksums).
 
@@ -100,12 +102,11 @@ Closed in release 1.1 (run 019 unless named):
   against the patched synthesis and `rtl` against the patched copy.
 - Every own check on the ECO layout, the scan shift simulation with the new
   chain lengths included.
-- Hand-off views of release 1.1 from the ECO database, checked by
-  `make eco-check-handoff` in run 019's clone (24 checks, 13 broken-copy
-  tests, model timing within 1.37 ps), and those of 1.0 by
-  `make check-handoff` in the same clone.
+- Hand-off views of release 1.1 from the ECO database, checked in run
+  019's clone (24 checks, 13 broken-copy tests, model timing within
+  1.37 ps), and those of 1.0 in the same clone.
 - The ECO stage's timing agrees with the sign-off on port paths within
-  1.2 ps at every corner (`flow/eco_timing.tcl`, runs 016 and 018).
+  1.2 ps at every corner (runs 016 and 018).
 - Own checks run each in a make call of their own and end with a summary
   that names any check that did not run.
 - Mutants 90 and 92 of the 1.1 control draw, caught by `residue_wait` and
@@ -144,15 +145,37 @@ fails on the 1.0 netlist for this reason. The fault stays open in release
 
 Release 1.1 adds the blocking of a stream after a well-formed oversize
 frame (interface specification, section 7.3) and closes R21, as a functional
-ECO on the routed database of release 1.0 (specification, section 14). The
-1.0 sources are unchanged, and the RTL, model and bench changes are the
-patch `eco/oversize.patch`, which make applies to a copy in `build/eco/src`.
-`make eco-gds` builds the ECO layout, `make eco-signoff` signs it off with
-`signoff/harmonium_tsb_oversize.toml` and runs the own checks on it, and
-`make eco-handoff` and `make eco-check-handoff` build and check its views in
-`build/handoff_1.1/`. The run records are runs 016 (timing of the ECO stage
-against the sign-off), 017 (the ECO trials), 018 (the first clean-clone run,
-whose 1.0 part a stop ended) and 019 (the release run).
+ECO on the routed database of release 1.0 (specification, section 14). At
+`c3b0b10` the 1.0 sources are unchanged, and the RTL, model and bench
+changes are the patch `eco/oversize.patch`, which make applies to a copy of
+the sources. On main the patch is part of `rtl/`, the reference model, the
+model tests and the bench, whose cases the patched model writes. The run
+records are runs 016 (timing of the ECO stage against the sign-off), 017
+(the ECO trials), 018 (the first clean-clone run, whose 1.0 part a stop
+ended) and 019 (the release run).
+
+## Rebuilding releases 1.0 and 1.1
+
+Main no longer builds either release, so each is rebuilt from its commit in
+a git worktree of its own, with a build folder of its own (`build/` may be
+a link to a folder elsewhere):
+
+    git worktree add ../tsb-1.0 8f32b11
+    git worktree add ../tsb-1.1 c3b0b10
+
+The targets at each commit are listed below.
+
+| Release | Commit | Build | Sign-off and hand-off |
+|---|---|---|---|
+| 1.0 | `8f32b11` | `make gds` | `make signoff`, `make handoff`, `make check-handoff` |
+| 1.1 | `c3b0b10` | `make eco-gds` | `make eco-signoff`, `make eco-handoff`, `make eco-check-handoff` |
+
+At `c3b0b10`, `make eco-gds` builds the 1.0 database through its end-stage
+ECO and then the ECO layout on it, and `make signoff` signs off both
+releases, the ECO first, as in run 019. The sign-off's lock check compares
+an old commit with today's lock, which is why run 020 did not sign off its
+rebuild. Run 020 rebuilt release 1.1 this way, and its DEF checksums equal
+those of run 019 (`runs/020_baseline_1_1.rst`).
 
 ## Tools
 
@@ -180,44 +203,38 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off groups that need only the sources, for release 1.0
-(`signoff run signoff/harmonium_tsb.toml --only lock,design,bench,coverage,mutants`)
-and for the patched copy of release 1.1 (`make eco-rtl-signoff`), the model
-tests of both, synthesis and the layout flow through detailed placement
+It runs the sign-off groups that need only the sources
+(`signoff run signoff/harmonium_tsb.toml --only lock,design,bench,coverage,mutants`),
+the model tests, synthesis and the layout flow through detailed placement
 (which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF, and
-the own checks of a landing (`ci-own`): the floorplan and scan target check,
-the scan shift simulation of every chain and the four-state reset
-simulation, each with its failing-input tests, and the write-port reset
-check on the 1.1 synthesis with its tests. A CI rehearsal from a clean clone
-of `923ba53` with an empty HOME passed in 17 minutes on an idle machine,
-and the landing CI of `c3b0b10` passed in 1,182 seconds (19.7 minutes); a
-rehearsal of `181813f` took 24 minutes while run 018 shared the machine.
-The source groups of the second configuration take about 7 minutes of
-that, most of it in mutants, so the aim of 20 minutes is met with little to
-spare and missed when the machine is shared.
+the own checks of a landing (`ci-own`). These are the floorplan and scan
+target check, the scan shift simulation of every chain and the four-state
+reset simulation, each with its failing-input tests, and the write-port
+reset check on the synthesis, whose tests need the failing input that
+`make write-port-case` builds. The landing CI of `c3b0b10` took 19.7
+minutes, about 7 of them in the source groups of the patched copy, which
+`make ci` no longer runs. The current target has not been timed from a
+clean clone.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
 `make own-targets`, `make handoff` and `make check-handoff` (GDS, LEF,
 Liberty for both modes at three corners, netlist, SPEF and stand-alone SDC in
 `build/handoff/`, and their checks), and
-`make signoff`, which rebuilds from a clean checkout to GDS, builds and
-signs off the release 1.1 ECO with its own checks (`make eco-signoff`),
-then runs the full `signoff run` of release 1.0 with four jobs
-(`SIGNOFF_JOBS`; more outgrow 48 GB at this size) and every own check
-(`make own-checks`), with the target scripts on the extracted layout. The
-ECO's targets are `make eco-source`, `eco-synth`, `eco-patch`, `eco-repair`,
-`eco-route`, `eco-final`, `eco-gds`, `eco-pictures`, `eco-handoff` and
-`eco-check-handoff`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make signoff`, which rebuilds from a clean checkout to GDS, then runs the
+full `signoff run` with four jobs (`SIGNOFF_JOBS`, since more outgrow 48 GB
+at this size) and every own check (`make own-checks`), with the target
+scripts on the extracted layout. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`.
 The hand-off targets also take a layout folder made elsewhere, which they
 only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
 -o DIR/final.v -o DIR/final.gds` keeps make from running any layout stage.
-From an empty `build/` the flow takes about 25 minutes to GDS at eight
-threads (`PNR_THREADS=8 THREADS=8`), the ECO about 13 more, and the two
-sign-off runs 105 and 86 minutes at four jobs (run 019). Results go to `build/`, which may be a link to
-a folder elsewhere.
+From an empty `build/` the flow of release 1.0 took about 25 minutes to GDS
+at eight threads (`PNR_THREADS=8 THREADS=8`) and its sign-off 86 minutes at
+four jobs (run 019). Results go to `build/`, which may be a link to a folder
+elsewhere.
 
 ### Measurements
 
@@ -268,8 +285,7 @@ threads against about a minute for the whole design.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
-| `eco/` | release 1.1 patch of RTL, model and bench, and its design description |
+| `doc/` | specification, interface, design review, integration notes, measurement |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the SRAM macros |
 | `model/` | Python reference model |
