@@ -18,8 +18,9 @@ of the plan as revised after the first full pass (clock gating, offsets
 planned per corner, size and outline), also made from the requirements and
 the plan alone. Findings R20 to R27 come from a third review, of the
 release 1.1 plan for blocking after an oversize frame as an ECO on the
-release 1.0 database, made the same way. The specification carries every
-fix.
+release 1.0 database, made the same way. Findings R28 to R34 come from a
+fourth review, of the release 1.2 plan for area and power recovery, made by
+one reviewer the same way. The specification carries every fix.
 
 Tests are runs of the top-level testbench, named by their ``+test=NAME``
 argument. The findings are listed below.
@@ -300,6 +301,65 @@ argument. The findings are listed below.
        size check bounds the synthesized logic cells, and the specification
        derives the corrected size (R18).
      - the sign-off size check of both configurations
+   * - R28
+     - A register kept in the complement to drop the inverter behind its
+       inverted output turns a bare flop-to-flop link into the shape of a
+       scan link, which takes a hold cell at FF that is larger than the
+       inverter and toggles with the data.
+     - major
+     - No register is kept in the complement. The inversion folds into the
+       gate that reads it in synthesis (``OAI22xp5`` data multiplexers on
+       the inverted outputs), which leaves every link as it was.
+     - hold cells by path class on both layouts (``make measure-hold``,
+       runs 020 to 022)
+   * - R29
+     - Clock gates that the full-load workload keeps open look useless, and
+       removing them raises the power at idle and partial load.
+     - major
+     - No clock gate is removed. Power is judged at full, partial and idle
+       load with the same script on both releases.
+     - ``make measure-power-idle`` and ``measure-power-partial`` on both
+       layouts (runs 020 and 022)
+   * - R30
+     - An RTL change cannot get a better test from the locked bench, and
+       ``equiv`` proves nothing of 1.2 against 1.1.
+     - major
+     - The RTL is the folded 1.1 RTL, unchanged. The recovery is in
+       synthesis and layout only.
+     - the mutants check of the release run; no proof of 1.2 against 1.1
+       is needed while ``rtl/`` equals the folded 1.1 sources
+   * - R31
+     - A die that keeps the 1.1 models balances its four bridges wrongly,
+       since the clock pin, the port registers and the tree move.
+     - major
+     - Release 1.2 is handed off as a complete new view set, and the
+       integration notes give the change of insertion delay and port
+       timing against 1.1.
+     - ``make check-handoff`` on 1.2 and the table of changes in the
+       integration notes (run 022)
+   * - R32
+     - The baseline layout and the write-port check's failing input leave
+       main with the ECO flow, and a check that can't run fails.
+     - minor
+     - The 1.1 layout is rebuilt from its commit in a worktree of its own,
+       and the write-port failing input is a copy of the current filter
+       with the word-select reset put back (``make write-port-case``).
+     - run 020 (same DEF checksums as run 019), ``own-write-port-tests``
+       in CI
+   * - R33
+     - An 8% cut of cell area shrinks the core by under 2% a side, which
+       does not shorten the tree by much.
+     - minor
+     - The insertion goal of 335 ps comes from how the tree is built: SLVT
+       clock gates, an SLVT trunk and LVT ``BUFx8`` leaves
+       (specification, section 15.3).
+     - the insertion figures of the release run (``own-targets``)
+   * - R34
+     - Chains ordered by clock arrival can only be stitched after the tree.
+     - minor
+     - The chains are not reordered in release 1.2. They stay stitched by
+       location and clock gate after global placement.
+     - the scan shift simulation of every chain on the final layout
 
 2 Status
 ========

@@ -966,7 +966,76 @@ select's old name. 1,535 nets are routed again (runs 018 and 019). The sign-off
 configuration bounds both as goals (at most 1,000 cells added and 5,000
 nets routed again).
 
-15 References
+15 Release 1.2, area and power recovery
+=======================================
+
+Release 1.2 keeps the function, ports, clocks, modes, memories and targets
+of release 1.1 and is implemented again from its RTL, which is the release
+1.1 RTL folded into the sources and unchanged. Every figure of this section
+is compared with the 1.1 layout rebuilt from its commit (run 020).
+
+15.1 Outline
+------------
+
+The core is derived as in section 13.1 from the 1.2 synthesis and fixed
+in ``flow/settings.tcl``::
+
+    cells              = 11,339.4 um2
+    scan growth        =  1,791.2 um2 (24,562 flops)
+    macros             = 13,623.5 um2
+    placed area        = 26,754.1 um2
+    core area          = 26,754.1 / 0.52 = 51,450 um2
+    core, on the grid  = 460.08 x 111.78 um  (51,427.7 um2, 52.0%)
+    die                = 464.40 x 116.10 um  (53,916.8 um2)
+
+The die is 2.7% smaller than that of 1.1 (470.88 x 117.72 um). The
+floorplan of section 11 is kept and scales with it: the pair channels are
+36.72 um wide, and the port register bands above and below the 84.0 um
+pillars are 13.9 um tall. The sign-off configuration carries the die as a
+goal of at most 53,917 um2, inside the locked limit of 55,432 um2.
+
+15.2 Synthesis and layout
+-------------------------
+
+Synthesis maps to the ``xp5`` and ``xp67`` cells, which 1.1 barred with the
+thinner ones. The data multiplexers then read the flops' inverted outputs
+in ``OAI22xp5`` cells, so about 5,000 inverters behind them go. The thinner
+``xp33``, ``xp25``, ``xp2`` and ``x1p5`` cells stay barred, since with them
+the walker's one-cycle loop missed the clock. No register is kept in the
+complement and no clock gate is removed (design review, R28 and R29).
+
+The timing-driven placer keeps none of its own repairs, and the repair of
+the legal placement sizes and buffers what the placement needs. After the
+setup repair behind the tree, paths with slack are given to power and area
+(``repair_timing -recover_power``), and hold is repaired after that. The
+global route gives the cells near a gcell edge that stays over capacity a
+site of room on each side and routes again.
+
+15.3 Clock tree
+---------------
+
+Nine in ten flops sit behind a clock gate, whose delay is in their
+insertion delay. The tree stage swaps the 386 clock gates to the SLVT twin
+of the cell that the wrapper instantiates (24 ps against 38 ps at SS, same
+footprint and function) before the tree is built. The trunk and the root
+of each gated net are ``BUFx16f`` in SLVT, and the leaf clusters are driven
+by ``BUFx8`` in LVT, which carry most of the clock power. Leaves whose
+registers still arrive after 320 ps at SS take the SLVT twin of their
+buffer. The project's goal is at most 335 ps of clk_core insertion at SS
+outside the offsets, 15 ps inside the limit. O1 and O2 keep their plans of
+section 8.2, since the tree stage builds them against the mean of the new
+tree.
+
+15.4 Size and power
+-------------------
+
+The release 1.2 figures and their runs are given in the README and in run
+022. The goals of at least 8% less standard-cell area and 10% less logic
+power at full load than release 1.1 stand in ``signoff/pending`` with their
+best figures, since the 24,552 scan flops and the clock tree that the
+function clocks keep most of both.
+
+16 References
 =============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
