@@ -132,16 +132,31 @@ proc location {cell} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A chain may not end on a synchronizer stage or on a flop that already
-# drives a port, so the last usable cell is moved to the end.
+# The O2 registers are clocked early on purpose, and a chain that starts or
+# ends on one makes it a port register 56 ps from the mean arrival, beyond
+# the sign-off's 50 ps (run 022, chains 4 and 7).
+proc offset_register {name} {
+    foreach pattern $::o2_registers {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# A chain may not end on a synchronizer stage, on a flop that already drives
+# a port or on an offset register, so the last usable cell is moved to the
+# end. Nor may it start on an offset register.
 proc fix_chain_end {order} {
     global cells
+    set first [lsearch -exact -not [lmap name $order { offset_register $name }] 1]
+    if {$first < 0} { stage_fail "every cell of the chain of [lindex $order 0] is an offset register" }
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set cell [dict get $cells [lindex $order $index]]
+        set name [lindex $order $index]
+        set cell [dict get $cells $name]
         set out_net [[[dict get $cell flop] findITerm QN] getNet]
         set drives_port [expr {$out_net ne "NULL" && [llength [$out_net getBTerms]]}]
-        if {!$drives_port && ![synchronizer_stage [lindex $order $index]]} {
-            return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        if {!$drives_port && ![synchronizer_stage $name] && ![offset_register $name]} {
+            return [concat [lreplace $order $index $index] [list $name]]
         }
     }
     stage_fail "no cell can end the chain of [lindex $order 0]"
