@@ -108,11 +108,13 @@ def srams_on_plain_leaf(text):
     return text[:start] + nets + text[end:]
 
 
-# Every AND-OR cell takes a name that hold repair would give it.
+# Every AND-OR and OR-AND cell, inverting or not, takes a name that hold
+# repair would give it. Release 1.2 maps most of its multiplexers to OAI22
+# cells, so the AND-OR cells alone came to 6.9% of the area (run 022).
 def rename_as_hold(text):
     start, end = section(text, "COMPONENTS")
     components = text[start:end]
-    names = re.findall(r"^    - (\S+) AO\w+_ASAP7_75t_\w+ ", components, re.M)
+    names = re.findall(r"^    - (\S+) (?:AO|OA)I?\d\w*_ASAP7_75t_\w+ ", components, re.M)
     renamed = {name: f"hold{9000000 + index}" for index, name in enumerate(names)}
     components = re.sub(r"^(    - )(\S+)( )", lambda match: match.group(1) + renamed.get(
         match.group(2), match.group(2)) + match.group(3), components, flags=re.M)
