@@ -37,11 +37,11 @@ West   ``reg_``, ``tod_``, ``scan_``, ``clk_reg``,          M4, M6     213
 2 Views
 =======
 
-``make handoff`` builds the views of release 1.0 from the routed block and
-writes them to ``build/handoff/``. ``make eco-handoff`` builds those of
-release 1.1 from the ECO's routed block into ``build/handoff_1.1/``, and
-``make eco-check-handoff`` checks them. Both releases have the same views,
-ports, pins and outline, which are listed below.
+``make handoff`` builds the views of the release on main (1.2) from the
+routed block and writes them to ``build/handoff/``, and ``make
+check-handoff`` checks them. The views of releases 1.0 and 1.1 are built at
+their commits (README). Every release has the views listed below and the
+same ports and pin order; release 1.2 has its own outline (section 9).
 
 =====================  =========================================  ===========================================
 View                   Files                                      Contents
@@ -255,8 +255,65 @@ levels add. The chip must therefore either deliver the supply to the block's
 pins with its grid's drop budgeted outside this 3%, or give the block a
 smaller share and have it checked again.
 
-9 Verification status
-=====================
+9 Release 1.2
+=============
+
+Release 1.2 is a new layout of the same RTL on a smaller outline, and is
+handed off as a complete new view set built by ``make handoff`` from its
+own routed block (run 022). The clock pin, every port register and the
+clock tree have moved, so no view of release 1.1 may be used with it, and
+the die's balancing of its four bridges must take up the changes below.
+
+9.1 Outline and pins
+--------------------
+
+The die is 464.40 x 116.10 um, against 470.88 x 117.72 um for release 1.1.
+The pins keep their edges, layers and order (section 1.1) and are spread
+over the new edges by the same rules: the data bits of each slice stand
+over its slice, the north and south controls over the centre channel, and
+``clk_core`` at the centre of the south edge, now at x = 232.20 um on M5.
+The LEF (``harmonium_tsb.lef``) carries every pin's coordinates.
+
+9.2 Changes against release 1.1
+-------------------------------
+
+The figures below are those of the hand-off views and the extracted layouts
+of both releases: insertion from ``tests/targets/clock_tree.tcl``, port
+timing from the functional Liberty models by ``scripts/port_timing.py``
+(largest setup and hold of the inputs and the clock-to-output range of the
+outputs, at the first table entry, in ps), power and IR drop from the
+sign-off. Negative changes are earlier or smaller.
+
+==================================  ==================  ==================
+Figure                              Release 1.1         Release 1.2
+==================================  ==================  ==================
+clk_core insertion, SS / FF         345.6 / 209.2 ps    280.4 / 187.5 ps
+clk_core mean arrival, SS / FF      299.7 / 178.2 ps    252.6 / 164.9 ps
+``sw_`` inputs, setup / hold, SS    99.1 / 200.3        65.0 / 188.2
+``sw_`` inputs, setup / hold, FF    42.9 / 132.6        21.1 / 131.4
+``sw_`` outputs, SS                 387.6 to 569.4      361.4 to 561.0
+``sw_`` outputs, FF                 224.6 to 321.8      214.4 to 322.6
+``phy_`` inputs, setup / hold, SS   -0.2 / 195.5        25.1 / 182.7
+``phy_`` inputs, setup / hold, FF   -46.9 / 134.0       -44.5 / 131.3
+``phy_`` outputs, SS                380.1 to 676.1      360.7 to 698.8
+``phy_`` outputs, FF                225.6 to 365.1      216.1 to 399.8
+``reg_`` inputs, setup / hold, SS   335.7 / 75.0        439.1 / 12.4
+``reg_`` outputs, SS                226.4 to 306.9      213.4 to 263.3
+``tod_`` inputs, setup / hold, SS   240.1 / 54.5        247.8 / 30.7
+Power, full workload at TT          89.0 mW             88.5 mW
+Logic power (less the macros)       17.87 mW            17.35 mW
+Static IR drop, VDD / VSS           1.47% / 1.37%       1.29% / 1.15%
+==================================  ==================  ==================
+
+The clock reaches the registers about 47 ps earlier at SS and 13 ps
+earlier at FF, so a chip tree balanced to the 1.1 models clocks a 1.2
+bridge late by that much against its neighbours. The largest output delay
+of the PHY outputs grows by 22.7 ps at SS and 34.7 ps at FF, and the block
+still meets its output budgets of section 8.3 of the block specification. The IR drop is measured as in
+section 8 and still uses part of the 3% alone.
+
+10 Verification status
+======================
 
 The README gives the targets against the measured results with their runs,
 and the open items stand in ``signoff/pending``. The run table and the record

@@ -10,55 +10,64 @@ time-of-day unit and trimmed from sync exchanges, so both dies follow one gate
 schedule. The block is one flat level, `harmonium_tsb`, with 13 SRAM macros.
 Release 1.1 added the blocking of a stream after a well-formed oversize
 frame, as a functional ECO on the routed release 1.0 database. That change is
-now part of the sources.
+now part of the sources. Release 1.2 implements the same RTL again with less
+standard-cell area and logic power on a smaller outline.
 
-![Routed layout of release 1.1, run 019](runs/pictures/final_019.png)
+![Routed layout of release 1.2, run 022](runs/pictures/final_022.png)
 
 Releases are identified by commit, since the repository carries no tag.
 Release 1.0 is commit `8f32b11`, with the figures of run 015 (the release
 run on `991c5f8`, whose build inputs `8f32b11` keeps). Release 1.1 is commit
-`c3b0b10`, signed off in run 019 (`runs/019_release_1_1.rst`): one
-`make signoff` in a clean clone of `c3b0b10` with an empty `build/` and an
-empty HOME ended `SIGNOFF PASS harmonium_tsb-oversize: 29 passed` and
-`SIGNOFF PASS harmonium_tsb: 28 passed`, and every own check passed on both
-layouts. The hand-off views of both releases passed their checks in the same
-clone.
+`c3b0b10`, signed off in run 019 (`runs/019_release_1_1.rst`). Release 1.2
+is not signed off. Its figures come from run 022
+(`runs/022_release_1_2.rst`), one `make signoff` in a clean clone of
+`9df95d4` with an empty `build/` and an empty HOME, which ended
+`SIGNOFF FAIL harmonium_tsb: 26 passed; failed: clocks; open: goals`. The
+failed item is the port skew of two scan-out registers, which commit
+`a3aa8a6` mends (see Status). The commits after `9df95d4` change that, one
+test's broken input, a report script and documents.
 
 ## Targets and results
 
 The table gives each target against the result of each release. "Own" marks
 a figure of the project's own target scripts, which `make signoff` runs on
 the extracted final layout; the others are the sign-off command's. Run 019
-rebuilt release 1.0 and gave every figure of its column again.
+rebuilt release 1.0 and gave every figure of its column again, and run 020
+rebuilt release 1.1 with the same layout as run 019.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) |
-|---|---|---|---|
-| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns |
-| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each |
-| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 |
-| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 |
-| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% |
-| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 |
-| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps |
-| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps |
-| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
-| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps |
-| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF |
-| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF |
-| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps |
-| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps |
-| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% |
-| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 |
-| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) |
-| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um |
-| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS |
-| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) |
-| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows |
-| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved |
-| Nets routed again (goal) | <= 5,000 | \- | 1,535 |
-| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers |
-| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 022) |
+|---|---|---|---|---|
+| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
+| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each |
+| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 |
+| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 |
+| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% |
+| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +26.3 / +277.9 / +324.5 ps |
+| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +150.3 / +284.0 / +353.3 ps |
+| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +23.6 / +13.0 / +5.0 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass |
+| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 39.4 ps |
+| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 280.4 ps SS, 187.5 ps FF |
+| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 45.1 ps SS, 36.4 ps FF |
+| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -71.8 / -47.2 ps |
+| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -52.6 / -26.6 ps |
+| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 3.48% |
+| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 4.6% of 92,890 |
+| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 52.0% |
+| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um |
+| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.29% VDD, 1.15% VSS |
+| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 88.5 mW |
+| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass |
+| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- |
+| Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- |
+| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers |
+| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 74,534 synthesized, 92,890 placed |
+| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | 56.4 ps at SS on 2 scan-out registers, fails |
+| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,829 um2 (-6.9%), pending |
+| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 17.35 mW (-2.9%), pending |
+| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.44, 8.67 mW |
+| Insertion at SS (goal) | <= 335 ps | \- | \- | 280.4 ps |
 
 The cell count is given against the requirements' estimate and the plan
 corrected to the clock-gated synthesis (specification, section 12). The ECO
@@ -73,10 +82,57 @@ adds 509 cells against 479 in the changed cones of the patched synthesis
 | Measured, routed, release 1.0 (run 015) | 95,858 |
 | Measured, synthesized patched copy, release 1.1 (run 019) | 76,865 (76,588 logic cells) |
 | Measured, routed, release 1.1 (run 019) | 95,959 |
+| Measured, synthesized, release 1.2 (run 022) | 74,534 (74,266 logic cells) |
+| Measured, routed, release 1.2 (run 022) | 92,890 |
 
 ## Status
 
-Release 1.2 is in progress on main and is not yet signed off.
+Release 1.2 is built on main and is not signed off. Run 022 built it from
+a clean clone of `9df95d4` to GDS in about 27 minutes at eight threads, and
+its sign-off took 98 minutes at four jobs. The layout is that of trial C in
+run 021 (same DEF checksums). The baseline of every comparison is release
+1.1 rebuilt from its commit in run 020, measured by the same scripts
+(`doc/measurement.rst`).
+
+Closed in release 1.2 (run 022 unless named):
+- The 1.1 change folded into the sources; main builds and signs off one
+  design, and releases 1.0 and 1.1 are rebuilt from their commits (below).
+- The 1.1 baseline rebuilt with run 019's DEF checksums (run 020), measured
+  by class: area, hold cells by path class and power at three loads.
+- The outline derived again at 52% (464.40 x 116.10 um, specification,
+  section 15.1) and carried as a goal on die area.
+- clk_core insertion of 280.4 ps at SS against the goal of 335 ps, from
+  SLVT clock gates, an SLVT trunk and LVT `BUFx8` leaves (R33).
+- Every sign-off check but `clocks` and the two goals below: setup, hold,
+  electrical, equivalence, RTL match, gatesim, power, IR, DRC, LVS and
+  routing, bench, coverage and mutants (27 of 30, 20 of 20).
+- Logic power at idle and partial load no more than 1.1's (8.67 and 11.44
+  mW against 8.87 and 11.71 mW, R29).
+- The write-port check's failing input made from the current sources (R32).
+- Review findings R28 to R34 with their outcomes (`doc/design_review.rst`).
+
+Open:
+- Port skew: chains 4 and 7 ended on O2 registers (`time_count`), which
+  made them scan-out port registers 56.4 ps before the mean arrival at SS,
+  over the sign-off's 50 ps. Commit `a3aa8a6` keeps offset registers off
+  chain ends; its layout and `signoff run --only clocks` are in run 022,
+  section 7, and no whole sign-off of it has run.
+- Standard-cell area 14,829 um2, 6.9% below 1.1 where 8% is asked, and
+  logic power at full load 17.35 mW, 2.9% below where 10% is asked. Both
+  stand in `signoff/pending` with their cause: the 24,552 scan flops keep
+  60% of the area, and their clock pins and the tree 79% of the logic
+  power.
+- Hold at FF is 5.0 ps, 0.6 ps under the 5.6 ps of release 1.1 that the
+  review of 1.1 asked to keep.
+- `own-targets-tests` failed in run 022: its broken copy renamed only the
+  AND-OR cells as hold cells, which 1.2 has too few of to break the limit.
+  Commit `a69c661` renames the OR-AND cells too; the test passes on the
+  run 022 layout, and no whole run of the own checks has followed.
+- The hand-off views of 1.2 and their check (run 022, section 6).
+- Mutant survivors 4, 9 and 21, as in 1.1; the fixed transmit latency
+  holds at the built `NUM_QUEUES` of 4.
+
+### Release 1.1
 
 Release 1.1 is signed off (run 019). At its commit, release 1.1 is the patch
 `eco/oversize.patch` on a copy of the 1.0 sources and the ECO stages on the
@@ -166,7 +222,7 @@ a link to a folder elsewhere):
 The targets at each commit are listed below.
 
 | Release | Commit | Build | Sign-off and hand-off |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | `8f32b11` | `make gds` | `make signoff`, `make handoff`, `make check-handoff` |
 | 1.1 | `c3b0b10` | `make eco-gds` | `make eco-signoff`, `make eco-handoff`, `make eco-check-handoff` |
 
