@@ -18,3 +18,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 019,c3b0b10,signoff (1.0),45.5,0.0,5.6,0,0,15913,95858,019_release_1_1.rst
 019,c3b0b10,signoff (ECO),45.5,0.0,5.6,0,0,15925,95959,019_release_1_1.rst
 020,c3b0b10,baseline rebuild (ECO final),45.5,0.0,5.6,0,0,15925,95959,020_baseline_1_1.rst
+021,06af2e3,trial C (ECO final),17.7,0.0,15.6,0,0,14829,92874,021_recovery_trials.rst
+022,9df95d4,signoff,26.3,0.0,5.0,0,0,14829,92890,022_release_1_2.rst

@@ -58,7 +58,7 @@ rebuilt release 1.1 with the same layout as run 019.
 | Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um |
 | Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.29% VDD, 1.15% VSS |
 | Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 88.5 mW |
-| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass |
+| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows |
 | Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- |
 | Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- |
 | Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers |
@@ -110,13 +110,16 @@ Closed in release 1.2 (run 022 unless named):
   mW against 8.87 and 11.71 mW, R29).
 - The write-port check's failing input made from the current sources (R32).
 - Review findings R28 to R34 with their outcomes (`doc/design_review.rst`).
+- Hand-off views of 1.2 from its own database, checked in run 022's clone
+  (24 checks, 13 broken-copy tests, models within 0.65 ps), and the table
+  of changes against 1.1 in the integration notes, section 9 (R31).
 
 Open:
 - Port skew: chains 4 and 7 ended on O2 registers (`time_count`), which
   made them scan-out port registers 56.4 ps before the mean arrival at SS,
   over the sign-off's 50 ps. Commit `a3aa8a6` keeps offset registers off
   chain ends; its layout and `signoff run --only clocks` are in run 022,
-  section 7, and no whole sign-off of it has run.
+  section 6, and no whole sign-off of it has run.
 - Standard-cell area 14,829 um2, 6.9% below 1.1 where 8% is asked, and
   logic power at full load 17.35 mW, 2.9% below where 10% is asked. Both
   stand in `signoff/pending` with their cause: the 24,552 scan flops keep
@@ -128,7 +131,6 @@ Open:
   AND-OR cells as hold cells, which 1.2 has too few of to break the limit.
   Commit `a69c661` renames the OR-AND cells too; the test passes on the
   run 022 layout, and no whole run of the own checks has followed.
-- The hand-off views of 1.2 and their check (run 022, section 6).
 - Mutant survivors 4, 9 and 21, as in 1.1; the fixed transmit latency
   holds at the built `NUM_QUEUES` of 4.
 
