@@ -394,3 +394,17 @@ R25 passed the ECO's ``frozen``, ``equiv`` and ``rtl`` checks in runs 018
 and 019, and R27 its size check (76,588 logic cells against the locked
 96,000). R26's O1 paths are in the skew
 schedule, section 4.
+
+R28 to R34 rest on the release 1.2 layout of run 022, compared with release
+1.1 rebuilt in run 020. No register is kept in the complement and no clock
+gate is removed, and the hold cells by path class of both layouts are in
+run 022, section 4 (R28). Logic power at idle and partial load came out
+2.3% under release 1.1's on both (R29). The RTL is the folded 1.1 RTL, and
+the mutants check of run 022 caught 27 of 30 and 20 of 20 (R30). The 1.2
+hand-off views passed their check in run 022, and the integration notes
+give the changes against 1.1 (R31). The baseline rebuild matched run 019's
+checksums, and the write-port tests passed on the new failing input in the
+CI rehearsals (R32). Insertion at SS is 280.4 ps against the goal of
+335 ps (R33). The scan shift simulation passed on all 20 chains of the
+final layout; the chains were not reordered (R34).
+

@@ -271,10 +271,9 @@ the own checks of a landing (`ci-own`). These are the floorplan and scan
 target check, the scan shift simulation of every chain and the four-state
 reset simulation, each with its failing-input tests, and the write-port
 reset check on the synthesis, whose tests need the failing input that
-`make write-port-case` builds. The landing CI of `c3b0b10` took 19.7
-minutes, about 7 of them in the source groups of the patched copy, which
-`make ci` no longer runs. The current target has not been timed from a
-clean clone.
+`make write-port-case` builds. A rehearsal of `.ci/run` from a clean
+clone of `a69c661` with an empty HOME passed in 1,006 seconds (16.8
+minutes) while run 022's hand-off check shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
@@ -289,9 +288,9 @@ scripts on the extracted layout. `SIGNOFF_ARGS=--record` renews
 The hand-off targets also take a layout folder made elsewhere, which they
 only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
 -o DIR/final.v -o DIR/final.gds` keeps make from running any layout stage.
-From an empty `build/` the flow of release 1.0 took about 25 minutes to GDS
-at eight threads (`PNR_THREADS=8 THREADS=8`) and its sign-off 86 minutes at
-four jobs (run 019). Results go to `build/`, which may be a link to a folder
+From an empty `build/` the flow of release 1.2 took about 27 minutes to GDS
+at eight threads (`PNR_THREADS=8 THREADS=8`) and its sign-off 98 minutes at
+four jobs (run 022). Results go to `build/`, which may be a link to a folder
 elsewhere.
 
 ### Measurements
