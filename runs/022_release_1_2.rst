@@ -152,8 +152,8 @@ Commit a3aa8a6 was built at 17:13 to 17:45 in the working build from its
 own synthesis (unchanged). No chain starts or ends on an O2 register there.
 Its standard-cell area is 14,884.9 um2 and its end-stage ECO left +24.2 ps
 setup and +15.4 ps hold. ``signoff run --only clocks`` on that layout was
-started at 17:45; its result is in the closing section below when it ended
-before this record was committed, and otherwise the item stays open.
+started at 17:45 and had not ended at 18:30, when this record was
+committed, so the port skew item stays open in ``signoff/pending``.
 
 7 Not run
 =========
