@@ -96,7 +96,17 @@ proc read_scene_constraints {} {
             define_scene ${corner}_$mode -mode $mode -liberty [corner_libraries $corner]
         }
     }
+    read_mode_constraints
+    source $::platform_dir/setRC.tcl
+    foreach {layer resistance} $::upper_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+    }
+}
+
+# Each mode's constraints and test cases, in the scenes defined
+proc read_mode_constraints {} {
     foreach {mode variable fallback} $::timing_modes {
+        set_mode $mode
         set sdc [input_file $variable $fallback]
         utl::teeStringBegin
         set failed [catch {read_sdc -mode $mode $sdc} message]
@@ -116,10 +126,6 @@ proc read_scene_constraints {} {
         set_test_cases $cases
     }
     set_mode [lindex $::timing_modes 0]
-    source $::platform_dir/setRC.tcl
-    foreach {layer resistance} $::upper_layer_rc {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
-    }
 }
 
 # The timer passes no clock edge through an integrated clock gate whose test

@@ -130,6 +130,15 @@ proc repair_clock_pin_slew {misses} {
 }
 
 extract
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints measure as they are read. Read before the parasitics, they
+# took a reference register whose arrival with wires lay 14 to 15 ps from the
+# mean at each corner, and the flow read the hold of clk_core's inputs at FF
+# that much better than sign-off did (run 022). So the constraints are read
+# again with the parasitics in, and the parasitics loaded again after them,
+# since a load set later is timed wrongly until then.
+read_mode_constraints
+read_spef $::results_dir/${::eco_name}_extracted.spef
 report_scene_slack ${eco_name}_before
 set setup_before [worst_of -max]
 set hold_before  [worst_of -min]

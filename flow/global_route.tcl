@@ -88,6 +88,15 @@ if {$antenna_count ne "" && $antenna_count > 0} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints measure as they are read. Read before the parasitics, they
+# took a reference register whose arrival with wires lay 14 to 15 ps from the
+# mean at each corner, and the flow read the hold of clk_core's inputs at FF
+# that much better than sign-off did (run 022). So the constraints are read
+# again with the parasitics in, and the parasitics loaded again after them,
+# since a load set later is timed wrongly until then.
+read_mode_constraints
+estimate_parasitics -global_routing
 report_scene_slack global_route_before
 
 # The router ends with overflow as long as free tracks remain, so the gcells

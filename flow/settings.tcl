@@ -223,8 +223,13 @@ set clock_buffers       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t
 set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_tree_buffer   BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer   BUFx8_ASAP7_75t_L
-set clock_cluster_size  30
-set clock_cluster_span  30
+# Leaf clusters of up to 40 sinks within 50 um. From the 1.2 placement
+# (detail_place of commit a3aa8a6) they took the leaf buffers from 2,416 to
+# 1,878 and the tree at CTS from 311.8 to 286.3 ps of insertion and from
+# 58.2 to 37.1 ps of skew at SS (33.4 ps at FF); 60 within 60 um gave 1,825
+# leaves but 24 more trunk buffers and a later tree.
+set clock_cluster_size  40
+set clock_cluster_span  50
 set clock_max_skew      40
 set clock_insertion     350
 set clock_skew          80
@@ -258,7 +263,16 @@ set offset_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 set slew_margin         10
 set cap_margin          10
 set setup_margin        10
-set hold_margin         15
+# Hold margin of the repairs, in ps. On the layout of run 022 sign-off read
+# hold at FF on the register-to-register paths at 18.3 ps (D) and 15.5 ps
+# (SI) or more, where this flow read 13.5 ps before its last repair; that
+# repair (margin 15) added 2,406 delay cells for 1.9 ps, and the one after
+# global routing 1,912 more. The port inputs read 15 ps worse at sign-off
+# than here, because the port budgets took their reference register from
+# arrivals without wires; the repair stages now take it again once the
+# parasitics are in (reread_constraints), which brought the flow within
+# 3 ps of sign-off on those inputs.
+set hold_margin         10
 set recover_power_percent 100
 set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 10
