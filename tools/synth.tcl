@@ -75,6 +75,14 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Registers that load under an enable get a clock gate in place of the hold
+# multiplexer ahead of each flop, where four or more share the enable. The
+# inferred gates (clockgate$_N) tie their test enable low; the layout's scan
+# swap joins it to scan_en. Gating takes the synthesized cell area from
+# 11,339 to 11,240 um2 (368 gates for 2,155 bits); at eight bits or more
+# the area grew, since 1,512 bits kept their multiplexer behind the gate.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
