@@ -86,4 +86,42 @@ foreach inst $muxed {
     $data_pin connect $muxed_net
 }
 
+# ----------------------------------------------------------------------------
+# Test enable of inferred clock gates
+# ----------------------------------------------------------------------------
+
+# Gates that synthesis inferred tie SE low. In shift every flop must take the
+# clock, so their SE joins the scan enable, as the instantiated gates' does.
+# Tie cells left without a load go.
+set gates_joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net ne "NULL" && [$net getName] eq [$enable_net getName]} continue
+    if {$net ne "NULL"} { lappend tie_nets $net }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr gates_joined
+}
+set ties_removed 0
+foreach net [lsort -unique $tie_nets] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+    foreach driver $drivers {
+        if {![string match TIE* [[$driver getMaster] getName]]} {
+            stage_fail "clock-gate test enable net [$net getName] is driven by [$driver getName]"
+        }
+        odb::dbInst_destroy $driver
+        incr ties_removed
+    }
+    odb::dbNet_destroy $net
+}
+puts "Clock gates joined to $scan_enable_port: $gates_joined, tie cells removed: $ties_removed"
+
 save_stage scan_swap
