@@ -78,10 +78,14 @@ if {[llength $clock_gates]} {
 # Registers that load under an enable get a clock gate in place of the hold
 # multiplexer ahead of each flop, where four or more share the enable. The
 # inferred gates (clockgate$_N) tie their test enable low; the layout's scan
-# swap joins it to scan_en. Gating takes the synthesized cell area from
-# 11,339 to 11,240 um2 (368 gates for 2,155 bits); at eight bits or more
+# swap joins it to scan_en. Gating every such register took the synthesized
+# cell area from 11,339 to 11,240 um2 (368 gates for 2,155 bits), and the
+# placement after the tree from 14,602 to 14,435 um2, but its first global
+# routes left 8 gcell edges over capacity beside the centre column, among the
+# walkers' registers (against 0 without gates). The walkers keep their
+# multiplexers: 273 gates for 1,627 bits, 11,293 um2. At eight bits or more
 # the area grew, since 1,512 bits kept their multiplexer behind the gate.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except {u_rx_walker.* u_tx_walker.*}
 
 # ----------------------------------------------------------------------------
 # Synthesis
