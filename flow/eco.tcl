@@ -45,6 +45,11 @@ set block [ord::get_db_block]
 # sign-off read 1.3 ps on the same layout. The run may set others.
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $setup_margin}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : $hold_margin}]
+# The ECO mends only the ends that miss the hold margin (-hold_missed_only).
+# By default the repair also pads ends that meet it, for wires to come; on
+# the routed layout there are none to come, and in run 022 that padding
+# took 2,406 delay cells for 16 ends that missed by at most 1.5 ps. The
+# second round (eco_check) repairs what the first one's reading hid.
 
 # Extraction reaches the timer only through a SPEF that is read back.
 proc extract {} {
@@ -186,7 +191,7 @@ if {!$needed} {
     }
     if {[worst_of -min] < $eco_hold_margin} {
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
         set_dont_use $dont_use_cells
     }
 
