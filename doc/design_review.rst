@@ -311,15 +311,16 @@ argument. The findings are listed below.
        gate that reads it in synthesis (``OAI22xp5`` data multiplexers on
        the inverted outputs), which leaves every link as it was.
      - hold cells by path class on both layouts (``make measure-hold``,
-       runs 020 to 022)
+       runs 020, 022 and 025)
    * - R29
      - Clock gates that the full-load workload keeps open look useless, and
        removing them raises the power at idle and partial load.
      - major
      - No clock gate is removed. Power is judged at full, partial and idle
-       load with the same script on both releases.
+       load with the same script on both releases. Synthesis adds inferred
+       gates (run 023), and none of the 386 instantiated ones goes.
      - ``make measure-power-idle`` and ``measure-power-partial`` on both
-       layouts (runs 020 and 022)
+       layouts (runs 020, 022 and 025)
    * - R30
      - An RTL change cannot get a better test from the locked bench, and
        ``equiv`` proves nothing of 1.2 against 1.1.
@@ -336,7 +337,7 @@ argument. The findings are listed below.
        integration notes give the change of insertion delay and port
        timing against 1.1.
      - ``make check-handoff`` on 1.2 and the table of changes in the
-       integration notes (run 022)
+       integration notes (runs 022 and 025)
    * - R32
      - The baseline layout and the write-port check's failing input leave
        main with the ECO flow, and a check that can't run fails.
@@ -351,15 +352,19 @@ argument. The findings are listed below.
        does not shorten the tree by much.
      - minor
      - The insertion goal of 335 ps comes from how the tree is built: SLVT
-       clock gates, an SLVT trunk and LVT ``BUFx8`` leaves
-       (specification, section 15.3).
+       clock gates, an SLVT trunk and LVT ``BUFx8`` leaves in clusters of
+       up to 40 sinks (specification, section 15.3).
      - the insertion figures of the release run (``own-targets``)
    * - R34
      - Chains ordered by clock arrival can only be stitched after the tree.
      - minor
      - The chains are not reordered in release 1.2. They stay stitched by
-       location and clock gate after global placement.
-     - the scan shift simulation of every chain on the final layout
+       location and clock gate after global placement. On the tree stage's
+       database a reorder by clock arrival reaches at most the 350 delay
+       cells of the first hold repair; the larger share came from padding
+       by the later repairs, which the ECO no longer adds (run 023).
+     - the scan shift simulation of every chain on the final layout; the
+       model of run 023, section 2
 
 2 Status
 ========
@@ -395,16 +400,17 @@ and 019, and R27 its size check (76,588 logic cells against the locked
 96,000). R26's O1 paths are in the skew
 schedule, section 4.
 
-R28 to R34 rest on the release 1.2 layout of run 022, compared with release
+R28 to R34 rest on the release 1.2 layout of run 025, compared with release
 1.1 rebuilt in run 020. No register is kept in the complement and no clock
 gate is removed, and the hold cells by path class of both layouts are in
-run 022, section 4 (R28). Logic power at idle and partial load came out
-2.3% under release 1.1's on both (R29). The RTL is the folded 1.1 RTL, and
-the mutants check of run 022 caught 27 of 30 and 20 of 20 (R30). The 1.2
-hand-off views passed their check in run 022, and the integration notes
-give the changes against 1.1 (R31). The baseline rebuild matched run 019's
-checksums, and the write-port tests passed on the new failing input in the
-CI rehearsals (R32). Insertion at SS is 280.4 ps against the goal of
-335 ps (R33). The scan shift simulation passed on all 20 chains of the
-final layout; the chains were not reordered (R34).
-
+run 025, section 4: 5,603 cells against 7,987, with 874 on scan links,
+3,335 on port inputs and 1,393 on flop-to-flop links (R28). Logic power at
+idle and partial load is under release 1.1's (R29; run 025, section 4).
+The RTL is the folded 1.1 RTL, and the mutants check of run 025 gives the
+survivors of section 3 of that run (R30). The 1.2 hand-off views passed
+their check in run 025's clone, and the integration notes give the changes
+against 1.1 (R31). The baseline rebuild matched run 019's checksums, and
+the write-port tests passed on the new failing input in the CI rehearsals
+(R32). Insertion at SS is 281.8 ps against the goal of 335 ps (R33). The
+chains were not reordered, and the scan shift simulation of run 025 covers
+every chain of the final layout (R34).

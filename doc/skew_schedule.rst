@@ -127,21 +127,24 @@ the same as on that of run 017.
 
 Release 1.2 builds a new tree on the smaller die (specification, section
 15.3). The clock gates are SLVT, the trunk and the root under each gate are
-``BUFx16f`` in SLVT, and the leaf clusters are driven by ``BUFx8`` in LVT.
-O1 and O2 keep their endpoints, the paths they serve and their plans, since
-the tree stage builds them against the mean arrival of the new tree. O1
-hangs on 13 taps and O2 on 9, as before. The values on the extracted final
-layout of run 022, the release 1.2 run, are listed below (ps).
+``BUFx16f`` in SLVT, and the leaf clusters of up to 40 sinks within 50 um
+are driven by ``BUFx8`` in LVT. The synthesis adds 273 inferred clock gates
+to the 386 instantiated ones, each with its own gated net. O1 and O2 keep
+their endpoints, the paths they serve and their plans, since the tree stage
+builds them against the mean arrival of the new tree. O1 hangs on 13 taps
+and O2 on 8. The values on the extracted final layout of run 025, the
+release 1.2 run, are listed below (ps).
 
 ======  =======  =======  ==========  ==========  ==========  ==============
 Offset  SS plan  FF plan  Tree stage  Routed, SS  Routed, FF  Largest, SS/FF
 ======  =======  =======  ==========  ==========  ==========  ==============
-O1      -70      -41      -68.3       -71.8       -47.2       84.2 / 53.6
-O2      -50      -29      -48.3       -52.6       -26.6       56.5 / 32.8
+O1      -70      -41      -72.2       -73.8       -50.1       95.8 / 63.5
+O2      -50      -29      -48.0       -49.4       -32.9       61.6 / 42.6
 ======  =======  =======  ==========  ==========  ==========  ==============
 
-Outside the offsets the latest plain clk_core flop is clocked at 280.4 ps at
-SS and 187.5 ps at FF, with a skew of 45.1 ps and 36.4 ps, against 345.6 and
+Outside the offsets the latest plain clk_core flop is clocked at 281.8 ps at
+SS and 184.6 ps at FF, with a skew of 42.1 ps and 30.5 ps, against 345.6 and
 209.2 ps of insertion and 61.2 and 44.2 ps of skew in release 1.1. The
-insertion at SS is 54.6 ps inside the project's goal of 335 ps and 69.6 ps
-inside the limit of 350 ps.
+insertion at SS is 53.2 ps inside the project's goal of 335 ps and 68.2 ps
+inside the limit of 350 ps. O1 lands 9.1 ps beyond its FF plan, inside the
+20 ps tolerance.

@@ -988,6 +988,13 @@ in ``flow/settings.tcl``::
     core, on the grid  = 460.08 x 111.78 um  (51,427.7 um2, 52.0%)
     die                = 464.40 x 116.10 um  (53,916.8 um2)
 
+The outline was fixed from the synthesis of run 022. The final synthesis
+adds inferred clock gates (section 15.2) and comes to 11,293.4 um2; derived
+from it, the core would be 459.00 x 111.51 um (52.2%), one row and 20 sites
+smaller. The outline was kept, since the centre column of the fixed one
+already routes at its capacity (run 023, trial G), and the final synthesis
+starts it at 51.9%, inside the 2-point margin of the target.
+
 The die is 2.7% smaller than that of 1.1 (470.88 x 117.72 um). The
 floorplan of section 11 is kept and scales with it: the pair channels are
 36.72 um wide, and the port register bands above and below the 84.0 um
@@ -1003,13 +1010,24 @@ in ``OAI22xp5`` cells, so about 5,000 inverters behind them go. The thinner
 ``xp33``, ``xp25``, ``xp2`` and ``x1p5`` cells stay barred, since with them
 the walker's one-cycle loop missed the clock. No register is kept in the
 complement and no clock gate is removed (design review, R28 and R29).
+Synthesis also infers clock gates where four or more registers share a
+load enable, in place of each flop's hold multiplexer: 273 gates for 1,627
+bits, the walkers' registers aside, whose gates congested the centre column
+at the first global routes (run 023). The scan swap joins their test
+enables to scan_en.
 
 The timing-driven placer keeps none of its own repairs, and the repair of
 the legal placement sizes and buffers what the placement needs. After the
 setup repair behind the tree, paths with slack are given to power and area
-(``repair_timing -recover_power``), and hold is repaired after that. The
-global route gives the cells near a gcell edge that stays over capacity a
-site of room on each side and routes again.
+(``repair_timing -recover_power``), and hold is repaired after that, to a
+margin of 10 ps. The repair stages read the constraints again once their
+parasitics are in, so that the port budgets count from the mean arrival
+with wires; read before them, the flow timed clk_core's input hold at FF
+15 ps better than sign-off (run 023). The ECO on the routed layout mends
+only the ends that miss the margin, where the default repair also padded
+ends that met it (2,406 delay cells for 16 misses in run 022). The global
+route gives the cells near a gcell edge that stays over capacity a site of
+room on each side and routes again.
 
 15.3 Clock tree
 ---------------
@@ -1018,8 +1036,10 @@ Nine in ten flops sit behind a clock gate, whose delay is in their
 insertion delay. The tree stage swaps the 386 clock gates to the SLVT twin
 of the cell that the wrapper instantiates (24 ps against 38 ps at SS, same
 footprint and function) before the tree is built. The trunk and the root
-of each gated net are ``BUFx16f`` in SLVT, and the leaf clusters are driven
-by ``BUFx8`` in LVT, which carry most of the clock power. Leaves whose
+of each gated net are ``BUFx16f`` in SLVT, and the leaf clusters of up to
+40 sinks within 50 um are driven by ``BUFx8`` in LVT, which carry most of
+the clock power; against clusters of 30 within 30 um they took 538 leaves
+out and made the tree earlier and tighter (run 023). Leaves whose
 registers still arrive after 320 ps at SS take the SLVT twin of their
 buffer. The project's goal is at most 335 ps of clk_core insertion at SS
 outside the offsets, 15 ps inside the limit. O1 and O2 keep their plans of
@@ -1030,10 +1050,11 @@ tree.
 -------------------
 
 The release 1.2 figures and their runs are given in the README and in run
-022. The goals of at least 8% less standard-cell area and 10% less logic
-power at full load than release 1.1 stand in ``signoff/pending`` with their
-best figures, since the 24,552 scan flops and the clock tree that the
-function clocks keep most of both.
+025. Standard-cell area after routing is 14,570.5 um2, 8.5% under release
+1.1's 15,925.4 um2. The goal of at least 10% less logic power at full load
+stands in ``signoff/pending`` with its best figure, since the 24,552 scan
+flops that the function clocks every cycle at full load and the clock tree
+that drives them keep most of it.
 
 16 References
 =============

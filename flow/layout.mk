@@ -7,7 +7,10 @@ PNR_TIMEOUT  ?= 3600
 PNR_NETLIST  ?= $(SYN_NETLIST)
 PNR_SDC      ?= $(FUNC_SDC)
 PNR_SHIFT_SDC ?= $(SHIFT_SDC)
-PNR_THREADS  ?= 8
+# The layout stages run on four threads unless told otherwise. Their results
+# depend on the thread count, and the release 1.2 layout (run 025) is the one
+# that four threads give; trial runs at four threads gave it too.
+PNR_THREADS  ?= 4
 PNR_COMMON   := flow/settings.tcl flow/common.tcl
 OPENROAD     ?= openroad
 
