@@ -260,7 +260,7 @@ smaller share and have it checked again.
 
 Release 1.2 is a new layout of the same RTL on a smaller outline, and is
 handed off as a complete new view set built by ``make handoff`` from its
-own routed block (run 022). The clock pin, every port register and the
+own routed block (run 025). The clock pin, every port register and the
 clock tree have moved, so no view of release 1.1 may be used with it, and
 the die's balancing of its four bridges must take up the changes below.
 
@@ -287,29 +287,31 @@ sign-off. Negative changes are earlier or smaller.
 ==================================  ==================  ==================
 Figure                              Release 1.1         Release 1.2
 ==================================  ==================  ==================
-clk_core insertion, SS / FF         345.6 / 209.2 ps    280.4 / 187.5 ps
-clk_core mean arrival, SS / FF      299.7 / 178.2 ps    252.6 / 164.9 ps
-``sw_`` inputs, setup / hold, SS    99.1 / 200.3        65.0 / 188.2
-``sw_`` inputs, setup / hold, FF    42.9 / 132.6        21.1 / 131.4
-``sw_`` outputs, SS                 387.6 to 569.4      361.4 to 561.0
-``sw_`` outputs, FF                 224.6 to 321.8      214.4 to 322.6
-``phy_`` inputs, setup / hold, SS   -0.2 / 195.5        25.1 / 182.7
-``phy_`` inputs, setup / hold, FF   -46.9 / 134.0       -44.5 / 131.3
-``phy_`` outputs, SS                380.1 to 676.1      360.7 to 698.8
-``phy_`` outputs, FF                225.6 to 365.1      216.1 to 399.8
-``reg_`` inputs, setup / hold, SS   335.7 / 75.0        439.1 / 12.4
-``reg_`` outputs, SS                226.4 to 306.9      213.4 to 263.3
-``tod_`` inputs, setup / hold, SS   240.1 / 54.5        247.8 / 30.7
-Power, full workload at TT          89.0 mW             88.5 mW
-Logic power (less the macros)       17.87 mW            17.35 mW
-Static IR drop, VDD / VSS           1.47% / 1.37%       1.29% / 1.15%
+clk_core insertion, SS / FF         345.6 / 209.2 ps    281.8 / 184.6 ps
+clk_core mean arrival, SS / FF      299.7 / 178.2 ps    258.3 / 167.7 ps
+``sw_`` inputs, setup / hold, SS    99.1 / 200.3        83.9 / 144.9
+``sw_`` inputs, setup / hold, FF    42.9 / 132.6        29.6 / 118.5
+``sw_`` outputs, SS                 387.6 to 569.4      342.4 to 513.4
+``sw_`` outputs, FF                 224.6 to 321.8      210.1 to 300.0
+``phy_`` inputs, setup / hold, SS   -0.2 / 195.5        63.0 / 145.4
+``phy_`` inputs, setup / hold, FF   -46.9 / 134.0       -17.5 / 120.3
+``phy_`` outputs, SS                380.1 to 676.1      352.0 to 587.7
+``phy_`` outputs, FF                225.6 to 365.1      211.9 to 327.9
+``reg_`` inputs, setup / hold, SS   335.7 / 75.0        329.5 / 49.5
+``reg_`` outputs, SS                226.4 to 306.9      215.0 to 273.2
+``tod_`` inputs, setup / hold, SS   240.1 / 54.5        153.4 / 28.4
+Power, full workload at TT          89.0 mW             87.9 mW
+Logic power (less the macros)       17.87 mW            16.83 mW
+Static IR drop, VDD / VSS           1.47% / 1.37%       1.30% / 1.15%
 ==================================  ==================  ==================
 
-The clock reaches the registers about 47 ps earlier at SS and 13 ps
+The clock reaches the registers about 41 ps earlier at SS and 10 ps
 earlier at FF, so a chip tree balanced to the 1.1 models clocks a 1.2
-bridge late by that much against its neighbours. The largest output delay
-of the PHY outputs grows by 22.7 ps at SS and 34.7 ps at FF, and the block
-still meets its output budgets of section 8.3 of the block specification. The IR drop is measured as in
+bridge late by that much against its neighbours. Every output of 1.2 comes
+earlier than in 1.1 at both corners, and the hold that the inputs ask for
+is smaller, since the port inputs carry hold cells against the mean arrival
+that sign-off times (run 023). The block still meets its output budgets of
+section 8.3 of the block specification. The IR drop is measured as in
 section 8 and still uses part of the 3% alone.
 
 10 Verification status

@@ -20,3 +20,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 020,c3b0b10,baseline rebuild (ECO final),45.5,0.0,5.6,0,0,15925,95959,020_baseline_1_1.rst
 021,06af2e3,trial C (ECO final),17.7,0.0,15.6,0,0,14829,92874,021_recovery_trials.rst
 022,9df95d4,signoff,26.3,0.0,5.0,0,0,14829,92890,022_release_1_2.rst
+023,d1d0d25,trial H (sign-off slack),54.7,0.0,9.0,0,0,14571,87653,023_recovery_trials_2.rst
+024,4d2af65,signoff,34.3,0.0,15.6,0,0,14885,93270,024_chain_ends.rst
+025,e02936c,signoff,54.7,0.0,9.0,0,0,14571,87653,025_release_1_2.rst

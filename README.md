@@ -13,19 +13,19 @@ frame, as a functional ECO on the routed release 1.0 database. That change is
 now part of the sources. Release 1.2 implements the same RTL again with less
 standard-cell area and logic power on a smaller outline.
 
-![Routed layout of release 1.2, run 022](runs/pictures/final_022.png)
+![Routed layout of release 1.2, run 025](runs/pictures/final_025.png)
 
 Releases are identified by commit, since the repository carries no tag.
 Release 1.0 is commit `8f32b11`, with the figures of run 015 (the release
 run on `991c5f8`, whose build inputs `8f32b11` keeps). Release 1.1 is commit
 `c3b0b10`, signed off in run 019 (`runs/019_release_1_1.rst`). Release 1.2
-is not signed off. Its figures come from run 022
-(`runs/022_release_1_2.rst`), one `make signoff` in a clean clone of
-`9df95d4` with an empty `build/` and an empty HOME, which ended
-`SIGNOFF FAIL harmonium_tsb: 26 passed; failed: clocks; open: goals`. The
-failed item is the port skew of two scan-out registers, which commit
-`a3aa8a6` mends (see Status). The commits after `9df95d4` change that, one
-test's broken input, a report script and documents.
+is commit `e02936c`. Its figures come from run 025
+(`runs/025_release_1_2.rst`), one `make signoff PNR_THREADS=4 THREADS=4` in
+a clean clone of `e02936c` with an empty `build/`, which ended
+`SIGNOFF OPEN harmonium_tsb: 27 passed; open: goals`. The open item is the logic-power goal,
+listed in `signoff/pending` after three attempts (see Status). The commits
+after `e02936c` make four threads the layout's default, which the release
+run named, and change documents only.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ the extracted final layout; the others are the sign-off command's. Run 019
 rebuilt release 1.0 and gave every figure of its column again, and run 020
 rebuilt release 1.1 with the same layout as run 019.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 022) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 025) |
 |---|---|---|---|---|
 | clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
 | Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each |
@@ -43,31 +43,31 @@ rebuilt release 1.1 with the same layout as run 019.
 | Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 |
 | Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% |
 | Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +26.3 / +277.9 / +324.5 ps |
-| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +150.3 / +284.0 / +353.3 ps |
-| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +23.6 / +13.0 / +5.0 ps |
+| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps |
+| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps |
+| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass |
-| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 39.4 ps |
-| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 280.4 ps SS, 187.5 ps FF |
-| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 45.1 ps SS, 36.4 ps FF |
-| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -71.8 / -47.2 ps |
-| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -52.6 / -26.6 ps |
-| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 3.48% |
-| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 4.6% of 92,890 |
-| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 52.0% |
+| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 44.7 ps |
+| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 281.8 ps SS, 184.6 ps FF |
+| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 42.1 ps SS, 30.5 ps FF |
+| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -73.8 / -50.1 ps |
+| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -49.4 / -32.9 ps |
+| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 2.62% |
+| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 7.4% of 87,653 |
+| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 51.9% (outline of run 022) |
 | Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um |
-| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.29% VDD, 1.15% VSS |
-| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 88.5 mW |
+| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.30% VDD, 1.15% VSS |
+| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 87.9 mW |
 | DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows |
 | Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- |
 | Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- |
 | Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers |
-| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 74,534 synthesized, 92,890 placed |
-| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | 56.4 ps at SS on 2 scan-out registers, fails |
-| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,829 um2 (-6.9%), pending |
-| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 17.35 mW (-2.9%), pending |
-| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.44, 8.67 mW |
-| Insertion at SS (goal) | <= 335 ps | \- | \- | 280.4 ps |
+| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 73,214 synthesized, 87,653 placed |
+| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS |
+| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) |
+| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending |
+| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW |
+| Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps |
 
 The cell count is given against the requirements' estimate and the plan
 corrected to the clock-gated synthesis (specification, section 12). The ECO
@@ -84,53 +84,66 @@ adds 509 cells against 479 in the changed cones of the patched synthesis
 | Measured, routed, release 1.1 (run 019) | 95,959 |
 | Measured, synthesized, release 1.2 (run 022) | 74,534 (74,266 logic cells) |
 | Measured, routed, release 1.2 (run 022) | 92,890 |
+| Measured, synthesized, release 1.2 (run 025) | 73,214 (72,935 logic cells) |
+| Measured, routed, release 1.2 (run 025) | 87,653 |
 
 ## Status
 
-Release 1.2 is built on main and is not signed off. Run 022 built it from
-a clean clone of `9df95d4` to GDS in about 27 minutes at eight threads, and
-its sign-off took 98 minutes at four jobs. The layout is that of trial C in
-run 021 (same DEF checksums). The baseline of every comparison is release
-1.1 rebuilt from its commit in run 020, measured by the same scripts
+Release 1.2 is commit `e02936c`. Run 025 built it from a clean clone to GDS
+in 32 minutes at four threads, and its sign-off took 104 minutes at
+four jobs; the layout equals that of trial H in run 023 (same DEF
+checksums at every stage). The baseline of every comparison is release 1.1
+rebuilt from its commit in run 020, measured by the same scripts
 (`doc/measurement.rst`).
 
-Closed in release 1.2 (run 022 unless named):
+Closed in release 1.2 (run 025 unless named):
 - The 1.1 change folded into the sources; main builds and signs off one
   design, and releases 1.0 and 1.1 are rebuilt from their commits (below).
 - The 1.1 baseline rebuilt with run 019's DEF checksums (run 020), measured
   by class: area, hold cells by path class and power at three loads.
-- The outline derived again at 52% (464.40 x 116.10 um, specification,
-  section 15.1) and carried as a goal on die area.
-- clk_core insertion of 280.4 ps at SS against the goal of 335 ps, from
-  SLVT clock gates, an SLVT trunk and LVT `BUFx8` leaves (R33).
-- Every sign-off check but `clocks` and the two goals below: setup, hold,
-  electrical, equivalence, RTL match, gatesim, power, IR, DRC, LVS and
+- Standard-cell area 14,570.5 um2 after routing, 8.5% under 1.1's
+  15,925.4 um2 (goal 8%), from synthesis to the `xp5` and `xp67` cells, a
+  tree with fuller leaf clusters, clock gates inferred by synthesis, and
+  hold repair against port budgets timed as sign-off times them (runs 021
+  and 023).
+- Every sign-off check: setup, hold, electrical, clocks (port skew
+  18.3 ps at SS), equivalence, RTL match, gatesim, power, IR, DRC, LVS,
   routing, bench, coverage and mutants (27 of 30, 20 of 20).
-- Logic power at idle and partial load no more than 1.1's (8.67 and 11.44
-  mW against 8.87 and 11.71 mW, R29).
+- Hold at FF +9.0 ps, above the +5.6 ps of 1.1 that the review of 1.1 asked
+  to keep; the flow now reads the port budgets after its parasitics, which
+  had made it time clk_core's inputs 15 ps better than sign-off (run 023).
+- clk_core insertion of 281.8 ps at SS against the goal of 335 ps (R33),
+  O1 and O2 within 20 ps of their plans at SS and FF.
+- Logic power at idle and partial load under 1.1's (8.28 and 11.03 mW
+  against 8.87 and 11.71 mW, R29).
+- The outline derived at 52% (464.40 x 116.10 um, specification, section
+  15.1) and carried as a goal on die area.
 - The write-port check's failing input made from the current sources (R32).
 - Review findings R28 to R34 with their outcomes (`doc/design_review.rst`).
-- Hand-off views of 1.2 from its own database, checked in run 022's clone
-  (24 checks, 13 broken-copy tests, models within 0.65 ps), and the table
+- Hand-off views of 1.2 from its own database, checked in run 025's clone
+  (24 checks, 13 broken-copy tests, models within 0.85 ps), and the table
   of changes against 1.1 in the integration notes, section 9 (R31).
+- The port skew of run 022 (chains ending on O2 registers), mended by
+  `a3aa8a6` and passed in runs 024 and 025; `own-targets-tests` with the
+  stronger broken copy of `a69c661`, passed in both.
 
 Open:
-- Port skew: chains 4 and 7 ended on O2 registers (`time_count`), which
-  made them scan-out port registers 56.4 ps before the mean arrival at SS,
-  over the sign-off's 50 ps. Commit `a3aa8a6` keeps offset registers off
-  chain ends; its layout and `signoff run --only clocks` are in run 022,
-  section 6, and no whole sign-off of it has run.
-- Standard-cell area 14,829 um2, 6.9% below 1.1 where 8% is asked, and
-  logic power at full load 17.35 mW, 2.9% below where 10% is asked. Both
-  stand in `signoff/pending` with their cause: the 24,552 scan flops keep
-  60% of the area, and their clock pins and the tree 79% of the logic
-  power.
-- Hold at FF is 5.0 ps, 0.6 ps under the 5.6 ps of release 1.1 that the
-  review of 1.1 asked to keep.
-- `own-targets-tests` failed in run 022: its broken copy renamed only the
-  AND-OR cells as hold cells, which 1.2 has too few of to break the limit.
-  Commit `a69c661` renames the OR-AND cells too; the test passes on the
-  run 022 layout, and no whole run of the own checks has followed.
+- Logic power at full load 16.83 mW, 5.8% under 1.1's 17.87 mW where 10%
+  is asked (goal 16.08 mW), in `signoff/pending` after three attempts:
+  synthesis cells, a rebuilt tree, and inferred clock gates with fuller
+  leaf clusters. Flop clock pins (8.10 mW) and the tree with its gates
+  (5.15 mW) are 79% of it; at full load the function clocks nearly every
+  flop every cycle.
+- The outline was fixed from the synthesis of run 022. The final synthesis
+  (with inferred gates) would derive a core one row and 20 sites smaller
+  (459.00 x 111.51 um, 52.2%); it was kept, and starts at 51.9%
+  (specification, section 15.1).
+- Clock gates on the walkers' registers were left out: with them the first
+  global routes of trial D left 8 gcell edges over capacity in the centre
+  column.
+- The chains are not reordered by clock arrival (R34); run 023 gives the
+  model that found little to gain.
+- The drc check judges a draw of pass, 113 of 564 drc windowsW windows.
 - Mutant survivors 4, 9 and 21, as in 1.1; the fixed transmit latency
   holds at the built `NUM_QUEUES` of 4.
 
@@ -272,8 +285,8 @@ target check, the scan shift simulation of every chain and the four-state
 reset simulation, each with its failing-input tests, and the write-port
 reset check on the synthesis, whose tests need the failing input that
 `make write-port-case` builds. A rehearsal of `.ci/run` from a clean
-clone of `a69c661` with an empty HOME passed in 1,006 seconds (16.8
-minutes) while run 022's hand-off check shared the machine.
+clone of `599d420` with an empty HOME passed in 860 seconds (14.3
+minutes) while run 025's sign-off shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
@@ -288,9 +301,10 @@ scripts on the extracted layout. `SIGNOFF_ARGS=--record` renews
 The hand-off targets also take a layout folder made elsewhere, which they
 only read: `make check-handoff PNR_DIR=DIR -o DIR/final.odb -o DIR/final.def
 -o DIR/final.v -o DIR/final.gds` keeps make from running any layout stage.
-From an empty `build/` the flow of release 1.2 took about 27 minutes to GDS
-at eight threads (`PNR_THREADS=8 THREADS=8`) and its sign-off 98 minutes at
-four jobs (run 022). Results go to `build/`, which may be a link to a folder
+From an empty `build/` the flow of release 1.2 took about 32 minutes to
+GDS at four threads, the default of `PNR_THREADS` and `THREADS`, and its
+sign-off 104 minutes at four jobs (run 025). The layout depends on the
+thread count: four threads gave the release layout in runs 023 and 025. Results go to `build/`, which may be a link to a folder
 elsewhere.
 
 ### Measurements
