@@ -263,6 +263,50 @@ proc check_supplies {{floorplanning 0}} {
 }
 
 # ----------------------------------------------------------------------------
+# Global routing overflow
+# ----------------------------------------------------------------------------
+
+# Gcells over their adjusted capacity on any routing layer and the tracks
+# they lack, with the capacity and usage of every gcell written to a file
+# for the congestion picture
+proc gcell_overflow {file_name} {
+    set tech [ord::get_db_tech]
+    set grid [[ord::get_db_block] getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    lassign [lmap name [split $::signal_layers -] {
+        [$tech findLayer $name] getRoutingLevel
+    }] lowest highest
+    set handle [open $file_name w]
+    puts $handle "X $grid_x"
+    puts $handle "Y $grid_y"
+    set gcells 0
+    set tracks 0
+    set ::overflow_boxes {}
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $lowest || $level > $highest} continue
+        for {set column 0} {$column < [llength $grid_x]} {incr column} {
+            set values {}
+            for {set row 0} {$row < [llength $grid_y]} {incr row} {
+                set capacity [$grid getCapacity $layer $column $row]
+                set usage    [$grid getUsage $layer $column $row]
+                if {$usage > $capacity} {
+                    incr gcells
+                    set tracks [expr {$tracks + $usage - $capacity}]
+                    lappend ::overflow_boxes [list [lindex $grid_x $column] [lindex $grid_y $row] \
+                        [lindex $grid_x [expr {$column + 1}]] [lindex $grid_y [expr {$row + 1}]]]
+                }
+                lappend values $capacity $usage
+            }
+            puts $handle "[$layer getName] $column $values"
+        }
+    }
+    close $handle
+    list $gcells $tracks
+}
+
+# ----------------------------------------------------------------------------
 # Saving
 # ----------------------------------------------------------------------------
 

@@ -52,47 +52,42 @@ foreach cell [all_registers -cells -edge_triggered] {
     set scan_area [expr {$scan_area + $grown}]
 }
 
-set placed_area [expr {$cell_area + $scan_area + $macro_area}]
-puts [format "Cells %.1f um2, scan growth %.1f um2 over %d flops, macros %.1f um2" \
-    $cell_area $scan_area $scan_flops $macro_area]
+# Spare groups and their clock gates are placed after global placement, so
+# their planned area joins the placed area here.
+set spare_area 0.0
+foreach {kind master count} $spare_mix {
+    set spare_area [expr {$spare_area + $count * [master_area [$db findMaster $master]]}]
+}
+set spare_area [expr {$spare_area * $spare_groups_planned}]
+foreach {clock count} $spare_clock_gates {
+    set spare_area [expr {$spare_area + $count * [master_area [$db findMaster $spare_gate_master]]}]
+}
+
+set placed_area [expr {$cell_area + $scan_area + $macro_area + $spare_area}]
+puts [format "Cells %.1f um2, scan growth %.1f um2 over %d flops, spares %.1f um2, macros %.1f um2" \
+    $cell_area $scan_area $scan_flops $spare_area $macro_area]
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
 # The die is 4:1. The core is the die less the margin on every side, and its
-# area is the placed area over the start utilization.
+# area is the placed area over the start utilization. Its width is set again
+# below from the macro columns, once the pair channel is on the macro grid.
 if {$core_size eq {}} {
     set core_target [expr {$placed_area / $start_utilization}]
     set m $die_margin
     set die_height [expr {(10 * $m + sqrt(100 * $m * $m - 16 * (4 * $m * $m - $core_target))) / 8}]
     set core_height [snap [expr {$die_height - 2 * $m}] $row_height]
     set core_width  [snap [expr {$core_aspect * ($core_height + 2 * $m) - 2 * $m}] $site_width]
-    puts [format "Derived core %.3f x %.3f um for %.0f%% utilization" \
-        $core_width $core_height [expr {100 * $start_utilization}]]
+    set derived 1
 } else {
     lassign $core_size core_width core_height
+    set derived 0
 }
-
-set die_width  [expr {$core_width  + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-set utilization [expr {$placed_area / ($core_width * $core_height)}]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, start utilization %.1f%%" \
-    $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
-if {abs($utilization - $start_utilization) > $utilization_margin} {
-    stage_fail [format "start utilization %.1f%% is off the %.0f%% target" \
-        [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
-}
-
-initialize_floorplan \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $die_margin $die_margin \
-                    [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]] \
-    -site      $site_name
-source $platform_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
-# Macros by master
+# Macro sizes
 # ----------------------------------------------------------------------------
 
 proc macros_of {master_name} {
@@ -125,17 +120,35 @@ lassign [macro_size $stream_table_master] table_width  table_height
 lassign [macro_size $stream_list_master]  stream_width stream_height
 
 # ----------------------------------------------------------------------------
-# Macro positions
+# Columns
 # ----------------------------------------------------------------------------
 
-# Along x: west strip, pairs 0 and 1, centre cluster, pairs 2 and 3, east
-# strip, with one group gap between neighbours. The centre cluster holds the
-# egress gate lists (pins east), a channel, the stream table (pins west) and
-# the stream gate lists (pins east), so it lines up under clk_core.
+# Along x: west strip, pairs 0 and 1, centre cluster, pairs 2 and 3, with one
+# group gap between neighbours and the outer pillars on the strip and on the
+# east core edge. The centre cluster holds the egress gate lists (pins east),
+# a channel, the stream table (pins west) and the stream gate lists (pins
+# east). The pair channel takes the rest, rounded to the macro grid, and the
+# core ends at the east pillar, so no sliver without taps is left over.
 set centre_width [expr {$egress_width + $centre_channel + $table_width + $stream_width}]
-set pair_channel [snap_down [expr {($core_width - 2 * $edge_strip - $centre_width \
+set pair_channel [snap [expr {($core_width - $edge_strip - $centre_width \
     - 4 * $group_gap) / 4 - 2 * $pillar_width}] $macro_grid]
 set pair_width   [expr {2 * $pillar_width + $pair_channel}]
+
+set core_x $die_margin
+set core_y $die_margin
+set pair_x [list [snap [expr {$core_x + $edge_strip}] $macro_grid]]
+lappend pair_x [snap [expr {[lindex $pair_x 0] + $pair_width + $group_gap}] $macro_grid]
+set centre_x   [snap [expr {[lindex $pair_x 1] + $pair_width + $group_gap}] $macro_grid]
+lappend pair_x [snap [expr {$centre_x + $centre_width + $group_gap}] $macro_grid]
+lappend pair_x [snap [expr {[lindex $pair_x 2] + $pair_width + $group_gap}] $macro_grid]
+set east_edge  [expr {[lindex $pair_x 3] + $pair_width - $core_x}]
+if {$derived} {
+    set core_width [expr {ceil($east_edge / $site_width - 1e-9) * $site_width}]
+    puts [format "Derived core %.3f x %.3f um for %.0f%% utilization" \
+        $core_width $core_height [expr {100 * $start_utilization}]]
+} elseif {$core_width < $east_edge || $core_width - $east_edge >= $site_width} {
+    stage_fail [format "columns end at %.3f um in a core of %.3f um" $east_edge $core_width]
+}
 
 foreach {name value} [list "pair channel" $pair_channel "group gap" $group_gap \
                           "centre channel" $centre_channel "edge strip" $edge_strip] {
@@ -145,17 +158,30 @@ foreach {name value} [list "pair channel" $pair_channel "group gap" $group_gap \
 }
 puts [format "Pair channel %.3f um, pair width %.3f um" $pair_channel $pair_width]
 
-set core_x [expr {$die_margin}]
-set core_y [expr {$die_margin}]
-set centre_x [snap [expr {$core_x + ($core_width - $centre_width) / 2}] $macro_grid]
-set pillar_y [snap [expr {$core_y + ($core_height - $pillar_height) / 2}] $macro_grid]
+set die_width  [expr {$core_width  + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+set utilization [expr {$placed_area / ($core_width * $core_height)}]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, start utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {abs($utilization - $start_utilization) > $utilization_margin} {
+    stage_fail [format "start utilization %.1f%% is off the %.0f%% target" \
+        [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+}
 
-set pair_x {}
-lappend pair_x [expr {$centre_x - 2 * $group_gap - 2 * $pair_width}]
-lappend pair_x [expr {$centre_x - $group_gap - $pair_width}]
-lappend pair_x [expr {$centre_x + $centre_width + $group_gap}]
-lappend pair_x [expr {$centre_x + $centre_width + 2 * $group_gap + $pair_width}]
-set pair_x [lmap x $pair_x { snap $x $macro_grid }]
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $die_margin $die_margin \
+                    [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]] \
+    -site      $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macro positions
+# ----------------------------------------------------------------------------
+
+set pillar_y [snap [expr {$core_y + ($core_height - $pillar_height) / 2}] $macro_grid]
+puts [format "Centre cluster %.3f to %.3f um, die centre %.3f um" \
+    $centre_x [expr {$centre_x + $centre_width}] [expr {$die_width / 2}]]
 
 proc put_macro {name x y orientation} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -270,7 +296,10 @@ foreach {edge buses} {north {sw_tx_data sw_rx_data} south {phy_rx_data phy_tx_da
     }
 }
 
-# Controls over the centre channel, clk_core at the middle of the south edge
+# Controls over the centre channel on both edges. clk_core stays at the
+# middle of the south edge, which now lies west of the centre cluster, so
+# the south controls are placed against the cluster and step round the clock
+# pin where it falls inside their stretch.
 set control_from [expr {$egress_x + $egress_width}]
 set control_to   $table_x
 set north_controls [lmap port [ports_matching sw_*] {
@@ -282,12 +311,23 @@ set south_controls [lmap port [ports_matching phy_*] {
     set port
 }]
 spread_pins $north_controls north $control_from $control_to $north_south_layers
+
+set clock_x [expr {$die_width / 2}]
 place_pin -pin_name clk_core -layer [lindex $north_south_layers 0] \
-    -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+    -location [list $clock_x 0] -force_to_die_boundary
 dict set placed_ports clk_core south
-set south_from [expr {$die_width / 2 + 1.0}]
-spread_pins $south_controls south $south_from [expr {$south_from + $centre_channel}] \
-    $north_south_layers
+set clock_space 1.0
+if {$clock_x > $control_from - $clock_space && $clock_x < $control_to + $clock_space} {
+    set west_length [expr {max(0.0, $clock_x - $clock_space - $control_from)}]
+    set east_length [expr {max(0.0, $control_to - $clock_x - $clock_space)}]
+    set west_count  [expr {round([llength $south_controls] * $west_length / ($west_length + $east_length))}]
+    spread_pins [lrange $south_controls 0 [expr {$west_count - 1}]] south \
+        $control_from [expr {$clock_x - $clock_space}] $north_south_layers
+    spread_pins [lrange $south_controls $west_count end] south \
+        [expr {$clock_x + $clock_space}] $control_to $north_south_layers
+} else {
+    spread_pins $south_controls south $control_from $control_to $north_south_layers
+}
 
 # West, north to south: register port, time of day, resets, scan
 set west_ports {}

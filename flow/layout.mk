@@ -23,7 +23,7 @@ PNR_RUN      ?= $(PNR) -exit
 
 # Each stage reads the database of the one before it, so its stamp covers
 # that database, its own script and the shared settings.
-PNR_STAGES := floorplan scan_swap taps pdn global_place scan_stitch detail_place \
+PNR_STAGES := floorplan scan_swap taps pdn global_place spare_congestion spares scan_stitch detail_place \
               cts cts_repair global_route detail_route eco eco_check
 
 floorplan_inputs    := $(PNR_NETLIST) $(PNR_SDC) $(SDC_FILES) $(LEFS)
@@ -31,7 +31,10 @@ scan_swap_inputs    := $(PNR_DIR)/floorplan.odb
 taps_inputs         := $(PNR_DIR)/scan_swap.odb
 pdn_inputs          := $(PNR_DIR)/taps.odb
 global_place_inputs := $(PNR_DIR)/pdn.odb $(PNR_SDC) $(SDC_FILES)
-scan_stitch_inputs  := $(PNR_DIR)/global_place.odb
+spare_congestion_inputs := $(PNR_DIR)/global_place.odb
+spares_inputs       := $(PNR_DIR)/global_place.odb $(PNR_DIR)/reports/spare_congestion.txt \
+                       flow/spare_plan.py
+scan_stitch_inputs  := $(PNR_DIR)/spares.odb
 detail_place_inputs := $(PNR_DIR)/scan_stitch.odb $(PNR_SDC) $(SDC_FILES)
 cts_inputs          := $(PNR_DIR)/detail_place.odb $(PNR_SDC) $(SDC_FILES)
 cts_repair_inputs   := $(PNR_DIR)/cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SDC_FILES)
@@ -54,6 +57,9 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	  || { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# The usage map of the routes without spares comes with their database.
+$(PNR_DIR)/reports/spare_congestion.txt: $(PNR_DIR)/spare_congestion.odb ;
 
 # Fill and the final views, written under the name final
 $(PNR_DIR)/finish.sha256: FORCE $(finish_inputs)
@@ -90,9 +96,10 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py
 # Written beside the database of their stage
 $(PNR_DIR)/detail_place.def $(PNR_DIR)/detail_place.v: $(PNR_DIR)/detail_place.odb ;
 
-.PHONY: floorplan global_place place cts route eco gds
+.PHONY: floorplan global_place spares place cts route eco gds
 floorplan:    $(PNR_DIR)/pdn.odb
 global_place: $(PNR_DIR)/global_place.odb
+spares:       $(PNR_DIR)/spares.odb
 place:        $(PNR_DIR)/detail_place.odb
 cts:          $(PNR_DIR)/cts_repair.odb
 route:        $(PNR_DIR)/detail_route.odb
@@ -113,8 +120,9 @@ check-floorplan-tests: $(PNR_DIR)/detail_place.def
 	@$(own_needs_pytest)
 	PNR_DIR=$(PNR_DIR) python3 -m pytest -q tests/test_check_floorplan.py
 
+# Spare cells are highlighted wherever they stand.
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* PICTURE_FILE=$@ PNR_DIR=$(PNR_DIR) \
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* PICTURE_FILE=$@ PICTURE_MARK='spare_*' PNR_DIR=$(PNR_DIR) \
 	  timeout 600 $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_$*.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/logs/picture_$*.log; exit 1; }
 
@@ -151,12 +159,17 @@ SLACK_OUT   ?= $(BUILD)/signoff/slack
 
 # The own checks follow the sign-off, each in a make call of its own
 # (own-checks), and the target scripts and their tests read the final layout.
+# The spare power is judged at full load from the sign-off's power table and
+# at idle and partial load from two power runs of their own, one at a time.
 .PHONY: signoff signoff-slack
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks OWN_CLOCK_DB=$(PNR_DIR)/final.odb OWN_HOLD_DB=$(PNR_DIR)/final.odb \
 	  OWN_LAST_DB=$(PNR_DIR)/final.odb OWN_SPEF=$(PNR_DIR)/final.spef || status=1; \
+	$(MAKE) measure-power-idle || status=1; \
+	$(MAKE) measure-power-partial || status=1; \
+	$(MAKE) own-spare-power || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts

@@ -8,6 +8,7 @@ set stage   $::env(PICTURE_STAGE)
 set image   $::env(PICTURE_FILE)
 set wiring  [expr {[info exists ::env(PICTURE_WIRING)] && $::env(PICTURE_WIRING)}]
 set width   [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+set marked  [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : ""}]
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -34,6 +35,7 @@ proc draw_picture {} {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {$::marked ne ""} { select -type Inst -name $::marked -highlight 0 }
     save_image -area $::area -width $::width $::image
 }
 gui::show draw_picture false

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries 0
-read_db $results_dir/global_place.odb
+read_db $results_dir/spares.odb
 
 set block [ord::get_db_block]
 

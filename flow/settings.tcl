@@ -62,14 +62,16 @@ set site_name           asap7sc7p5t
 set row_height          0.270
 set site_width          0.054
 
-# Start utilization counts scan flops and macros over the core. With an empty
-# core_size the floorplan derives the core from the netlist. The size below
-# came so from the release 1.2 synthesis (run 021), and later netlists are
-# held to it within the margin rather than resizing it.
+# Start utilization counts scan flops, macros and the planned spare groups
+# over the core. With an empty core_size the floorplan derives the core from
+# the netlist, and a netlist that is final has its derived size fixed here,
+# so that later netlists are held to it within the margin. The size below
+# came so from the release 1.2 synthesis, which release 1.3 keeps, with 112
+# groups planned.
 set start_utilization   0.52
 set utilization_margin  0.02
 set core_aspect         4.0
-set core_size           {460.080 111.780}
+set core_size           {461.160 112.050}
 
 # Margin between core and die. It is a multiple of the row height, of the
 # site width and of the M4 pitch, so that macros placed on that grid keep
@@ -77,8 +79,9 @@ set core_size           {460.080 111.780}
 set die_margin          2.160
 set macro_grid          2.160
 
-# West strip for the register and time-of-day logic, mirrored as a free
-# strip on the east edge so that the centre cluster lands under clk_core.
+# West strip for the register and time-of-day logic. Release 1.2 mirrored it
+# as a free strip on the east edge, which held no cell; its width now goes
+# to the pair channels.
 set edge_strip          20.0
 set west_strip_clocks   {clk_reg clk_tod}
 
@@ -191,6 +194,71 @@ set scan_chain_limit    1500
 # Scan mux for flops that have no scan twin (the reset synchronizers)
 set scan_mux_master     AO22x1_ASAP7_75t_R
 set scan_inverter       INVx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group serves a metal fix of a few gates: a condition changed or added,
+# a select, an inversion or a drive, and two bits of state. The gates are
+# RVT, as nine in ten logic cells are. NOR2xp33 is barred from the design,
+# so the NOR2 is the xp67 cell.
+#                       kind   master                  count
+set spare_mix {
+                        inv    INVx2_ASAP7_75t_R       2
+                        buf    BUFx2_ASAP7_75t_R       1
+                        nand   NAND2xp5_ASAP7_75t_R    2
+                        nor    NOR2xp67_ASAP7_75t_R    2
+                        aoi    AOI22xp5_ASAP7_75t_R    1
+                        oai    OAI22xp5_ASAP7_75t_R    1
+                        xor    XOR2xp5_ASAP7_75t_R     1
+                        ao     AO22x1_ASAP7_75t_R      1
+                        flop   SDFHx1_ASAP7_75t_R      2
+                        tiehi  TIEHIx1_ASAP7_75t_R     1
+                        tielo  TIELOx1_ASAP7_75t_R     1
+}
+set spare_tie_high      TIEHIx1_ASAP7_75t_R
+set spare_tie_low       TIELOx1_ASAP7_75t_R
+
+# Inputs tied high keep a NOR or OAI output low; all others are tied low.
+set spare_high_kinds    {nor oai}
+
+# Groups planned in the outline, and the gates that hold the spare flops of
+# each clock
+set spare_groups_planned 112
+set spare_gate_master   ICGx1_ASAP7_75t_R
+#                       clock     enable: second reset stage, QN active high
+set spare_gate_enables {
+                        clk_core  u_core_reset_sync.stage2$_DFF_PN0_
+                        clk_reg   u_reg_reset_sync.stage2$_DFF_PN0_
+                        clk_tod   u_tod_reset_sync.stage2$_DFF_PN0_
+}
+set spare_clock_gates {
+                        clk_core  4
+                        clk_reg   1
+                        clk_tod   1
+}
+
+# Every standard cell lies within the reach of a group's centre, and every
+# cell of the control units within the closer control reach. The planner
+# works 2 um inside the targets of 30 um, for the cells' own width. The grid
+# is staggered, a point on every other crossing, so its pitch is its own
+# reach in open rows; at 22 um the snap to a free site keeps within 28.
+set spare_reach         28.0
+set spare_control_reach 18.0
+set spare_grid_pitch    22.0
+set spare_snap_reach    8.0
+set spare_candidate_step 1.08
+# Control units by their flops; the 512-bit slices and the 80-bit time
+# words of the filter are datapath and take the ordinary reach.
+set spare_control_flops {u_tx_walker.* u_rx_walker.* u_reg_bank.* u_reg_port.* u_tod_port.*
+                         u_time_servo.* u_transmit_path.u_gate_scheduler.* u_rx_filter.*}
+set spare_datapath_flops {*payload* *_data\[* *sync_t* *_time\[*}
+
+# Groups keep off gcells that the placement, routed without spares, uses
+# beyond this share, and off the pin side of the egress stack.
+set spare_congestion_limit 0.90
+set spare_pin_side_depth   12.0
 
 # ----------------------------------------------------------------------------
 # Detailed placement and repair
