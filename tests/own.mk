@@ -19,6 +19,7 @@ OWN_CHAINS       ?= $(PNR_DIR)/scan_chains.txt
 OWN_GATE_NETLIST ?= $(SYN_NETLIST)
 OWN_DESIGN_JSON  ?= design.json
 OWN_START_DB     ?= $(PNR_DIR)/scan_swap.odb
+OWN_SPARES_DB    ?= $(PNR_DIR)/spares.odb
 OWN_CLOCK_DB     ?= $(PNR_DIR)/cts.odb
 OWN_HOLD_DB      ?= $(OWN_CLOCK_DB)
 OWN_LAST_DB      ?= $(PNR_DIR)/detail_place.odb
@@ -52,7 +53,8 @@ own_pytest        = $(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS ?= own-scan own-scan-tests own-fourstate own-fourstate-tests \
-              own-targets own-targets-tests own-write-port own-write-port-tests
+              own-targets own-targets-tests own-write-port own-write-port-tests \
+              own-spares own-spares-tests
 own_checks  = python3 scripts/own_checks.py --make '$(MAKE)' --logs $(OWN_DIR)/logs
 
 # Settings given to this call reach every check through make's own flags.
@@ -106,7 +108,7 @@ define own_target
 	grep -E '^(PASS|FAIL) |^Corner ' $(OWN_DIR)/targets/$(1)$(4).log || status=1;
 endef
 
-OWN_TARGET_DBS := $(OWN_START_DB) $(OWN_CLOCK_DB) $(OWN_HOLD_DB) $(OWN_LAST_DB)
+OWN_TARGET_DBS := $(OWN_START_DB) $(OWN_SPARES_DB) $(OWN_CLOCK_DB) $(OWN_HOLD_DB) $(OWN_LAST_DB)
 
 .PHONY: own-targets own-targets-tests
 own-targets: $(OWN_TARGET_DBS)
@@ -114,6 +116,7 @@ own-targets: $(OWN_TARGET_DBS)
 	@mkdir -p $(OWN_DIR)/targets
 	@status=0; \
 	$(call own_target,start_utilization,$(OWN_START_DB)) \
+	$(call own_target,start_utilization,$(OWN_SPARES_DB),,_spares) \
 	$(call own_target,clock_tree,$(OWN_CLOCK_DB),TARGET_CORNER=SS TARGET_SDC=$(OWN_SDC) TARGET_SPEF=$(OWN_SPEF),_SS) \
 	$(call own_target,clock_tree,$(OWN_CLOCK_DB),TARGET_CORNER=FF TARGET_SDC=$(OWN_SDC) TARGET_SPEF=$(OWN_SPEF),_FF) \
 	$(call own_target,hold_buffers,$(OWN_HOLD_DB)) \
@@ -195,3 +198,34 @@ own-write-port-tests: $(OWN_WRITE_PORT_FAILING)
 	@$(call own_needs_command,$(firstword $(OWN_TCL_RUN)))
 	@echo "Failing input: $(OWN_WRITE_PORT_FAILING) (top $(OWN_WRITE_PORT_FAILING_TOP))"
 	$(own_pytest) tests/test_write_port_reset.py
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The cell-area limit is 1% above the 14,570.5 um2 of release 1.2.
+OWN_SPARE_DEF       ?= $(PNR_DIR)/final.def
+OWN_SPARE_AREA_MAX  ?= 14716.2
+OWN_SPARE_POWER_MAX ?= 40
+OWN_SPARE_POWER     ?= full=$(SIGNOFF_OUT)/power/instances.tsv \
+                       idle=$(MEASURE_DIR)/power_idle/groups.json \
+                       partial=$(MEASURE_DIR)/power_partial/groups.json
+
+# Groups, reach, ties, clocks and chains of the spares
+.PHONY: own-spares own-spares-tests own-spare-power
+own-spares: $(OWN_SPARE_DEF) $(OWN_CHAINS)
+	timeout $(OWN_TIMEOUT) python3 tests/check_spares.py --def $(OWN_SPARE_DEF) --chains $(OWN_CHAINS) \
+	  --cell-area-max $(OWN_SPARE_AREA_MAX)
+
+# Broken copies of a synthetic layout and of the real one, broken power figures
+own-spares-tests: $(OWN_SPARE_DEF) $(OWN_CHAINS)
+	@$(own_needs_pytest)
+	OWN_SPARE_DEF=$(OWN_SPARE_DEF) $(own_pytest) tests/test_check_spares.py tests/test_check_spare_power.py
+
+# Spare power of each load. The power runs are not started from here, because
+# each is a sign-off run of its own.
+own-spare-power:
+	@for load in $(OWN_SPARE_POWER); do \
+	  test -r "$${load#*=}" || { echo "NOT RUN: no $${load#*=}"; exit 1; }; \
+	done
+	timeout $(OWN_TIMEOUT) python3 tests/check_spare_power.py --max $(OWN_SPARE_POWER_MAX) $(OWN_SPARE_POWER)
