@@ -62,29 +62,30 @@ the end-stage ECO).
 
 Every instance falls in one class, first match wins:
 
-1. Macros, fill (``FILLER*``), decap (``DECAP*``) and taps (``TAPCELL``) by
+1. Spare cells: every ``spare_*`` instance, by its name (section 6).
+2. Macros, fill (``FILLER*``), decap (``DECAP*``) and taps (``TAPCELL``) by
    their LEF class; these are listed, but not in the standard-cell total,
    which is then the sign-off's ``cell_area_um2``.
-2. Flops: ``SDF*`` and every other flop (``DFF*``, ``ASYNC_DFF*``, latches).
-3. Clock gates: ``ICG*``.
-4. Hold cells: hold repair's ``hold<N>``, and every ``HB*`` delay cell
+3. Flops: ``SDF*`` and every other flop (``DFF*``, ``ASYNC_DFF*``, latches).
+4. Clock gates: ``ICG*``.
+5. Hold cells: hold repair's ``hold<N>``, and every ``HB*`` delay cell
    wherever it stands (hold repair also turns port buffers ``input<N>`` into
    delay cells), as ``tests/targets/hold_buffers.tcl`` counts them.
-5. Clock tree: ``clkbuf_*`` of the tree builder and the offset taps
+6. Clock tree: ``clkbuf_*`` of the tree builder and the offset taps
    ``O<k>_tap_<N>`` of ``flow/cts.tcl``.
-6. Ties: ``TIEHI``/``TIELO``, of the synthesis or copied in layout.
-7. Cells of the synthesized netlist under the same name: with another
+7. Ties: ``TIEHI``/``TIELO``, of the synthesis or copied in layout.
+8. Cells of the synthesized netlist under the same name: with another
    master they are resized (``repair: resized, drive`` or ``threshold
    only``); with the same master they are inverters behind a flop's QN (the
    inverter's input net carries a flop's QN), other inverters, or logic. A
    namesake of another function is an error.
-8. Names of the layout repairs: ``rebuffer<N>`` (setup: buffers and inverter
+9. Names of the layout repairs: ``rebuffer<N>`` (setup: buffers and inverter
    pairs), ``load_slew<N>`` (and OpenROAD's ``split``, ``wire``, ``max_cap``,
    ``fanout``: slew and capacitance), ``input<N>``/``output<N>`` (port
    buffers of ``buffer_ports``), ``clone<N>``.
-9. Functional cells the layout adds: ``*_scan_mux`` and
-   ``scan_en_inverter`` of ``flow/scan_swap.tcl``, ``eco_*_cell_<N>`` of a
-   functional ECO, classed by function as in 7.
+10. Functional cells the layout adds: ``*_scan_mux`` and
+    ``scan_en_inverter`` of ``flow/scan_swap.tcl``, ``eco_*_cell_<N>`` of a
+    functional ECO, classed by function as in 8.
 
 Anything else fails the run with the names. The stage that adds each name
 was read from the stage DEFs of release 1.0 (``build/pnr``): global
@@ -144,7 +145,7 @@ The full load is the sign-off workload (``test=workload,back_to_back,...``,
 
 ``measure_power.py`` groups the table: macros, clock tree (tree buffers,
 offset taps and clock gates), flops, hold cells, combinational logic (all
-other standard cells), and logic = total less macros. The sign-off's
+other standard cells), spare cells, and logic = total less macros. The sign-off's
 ``macro_power_mw`` is the table's Liberty power plus the 31.5 mW that
 ``power.macro_mw`` adds for the IR drop; ``power_mw`` less
 ``macro_power_mw`` equals the table's logic power.
@@ -259,3 +260,55 @@ GB). A sign-off power run with ``-j 4`` took 13 to 16 minutes on a shared
 machine: export 0.5, extraction 1.3, the workload's compile and simulation
 about 6 (the simulation itself 61 to 86 s), and the power session 5. The
 largest process took 2.1 GB and the whole run 5.6 to 6.6 GB at its peak.
+
+6 Spare cells
+=============
+
+Release 1.3 places spare cells for metal-only changes, and every spare
+instance is named ``spare_*``. The synthesized netlist does not contain them,
+so they form the class ``spares``, which is decided before every other rule
+once the master is found in the LEF. The kind of a spare is read from its
+name and never from its master, because later stages may swap a master's
+threshold flavour or drive. The kinds, their masters and their counts are
+those of ``spare_mix``, ``spare_gate_master`` and ``spare_tie_low`` in
+``flow/settings.tcl``, which the scripts read with ``tclsh``. Settings that
+cannot be read fail the run (exit 2).
+
+The source column of the area table gives the kind of each spare as
+follows.
+
+================================  ====================================
+Instance name                     Source
+================================  ====================================
+``spare_gNNN_flop<i>``            flops
+``spare_gNNN_tiehi``, ``_tielo``  tie cells
+``spare_gNNN_<kind><i>``          gates (every other kind of the mix)
+``spare_cg_<clock>_<n>``          clock gates
+``spare_cg_<clock>_<n>_tielo``    tie cells
+================================  ====================================
+
+A spare whose name matches no kind, whose index is not below its kind's
+count, or whose master has another function than the kind's master cannot
+be classified and fails the run (exit 1).
+
+The spares count in the standard-cell total of ``measure_area.py``. The
+script also prints the standard-cell area with the spares aside, and the spare area with its share of the standard-cell
+area (spares included). ``area.json`` gives them as ``spare_cells``,
+``spare_area_um2``, ``spare_share``, ``standard_cells_without_spares`` and
+``standard_cell_area_without_spares_um2``. The release 1.3 targets are
+listed in the following table.
+
+==========================================  ==========================
+Figure                                      Target
+==========================================  ==========================
+Spare share                                 0.8% to 2.0%
+Standard-cell area with the spares aside,   at most 14,716.2 um2
+after routing                               (release 1.2's 14,570.5 um2
+                                            plus 1%)
+==========================================  ==========================
+
+``measure_power.py`` puts the spares in a group of their own (``spares`` in
+``groups.json``), outside combinational logic. ``measure_hold.tcl`` gives
+the class ``spares`` to every endpoint on a spare cell, ahead of the path
+classes. A layout without spares shows the class with no cells, and the
+figures of every other class are the same as before.

@@ -6,6 +6,7 @@
 # Reads a final DEF, the cell and SRAM LEF and the synthesized netlist(s) of
 # that layout, and gives each class's cell count and LEF area. Taps, fill,
 # decap and macros are listed apart and left out of the standard-cell total.
+# Spare cells (spare_*) count in that total, and are also given apart.
 # Any instance without a class fails the run (exit 1), and so does a missing
 # or unparsable input (exit 2).
 #
@@ -22,6 +23,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import measure_cells as mc  # noqa: E402
+
+# Release 1.3 targets
+SPARE_SHARE_LOW = 0.008
+SPARE_SHARE_HIGH = 0.020
+RELEASE_12_CELL_AREA = 14570.5
+CELL_AREA_GROWTH = 0.01
 
 
 def parse_arguments(argv):
@@ -101,6 +108,19 @@ def main(argv=None):
         rows.append([f"({cls}, not in the total)", f"{count[cls]:,}", f"{area[cls]:,.1f}", ""])
     print(table(rows, ["class", "cells", "area um2", "share"]))
 
+    # The spare share has the spares in its denominator. The growth limit
+    # applies to the routed layout only.
+    spare_cells, spare_area = count["spares"], area["spares"]
+    spare_share = spare_area / total_area if total_area else 0.0
+    plain_area = total_area - spare_area
+    area_limit = RELEASE_12_CELL_AREA * (1 + CELL_AREA_GROWTH)
+    print()
+    print(f"Standard cells with the spares aside: {total_cells - spare_cells:,} cells, {plain_area:,.1f} um2 "
+          f"({100 * (plain_area / RELEASE_12_CELL_AREA - 1):+.2f}% on release 1.2's {RELEASE_12_CELL_AREA:,.1f} um2, "
+          f"limit {area_limit:,.1f} um2 after routing)")
+    print(f"Spare cells: {spare_cells:,} cells, {spare_area:,.1f} um2, {100 * spare_share:.2f}% of the "
+          f"standard-cell area (target {100 * SPARE_SHARE_LOW:.1f}% to {100 * SPARE_SHARE_HIGH:.1f}%)")
+
     print()
     print("Classes by source")
     rows = []
@@ -149,6 +169,10 @@ def main(argv=None):
             "def": str(arguments.def_path), "netlists": arguments.netlist,
             "classes": {cls: {"cells": count[cls], "area_um2": round(area[cls], 4)} for cls in mc.ALL_CLASSES},
             "standard_cells": total_cells, "standard_cell_area_um2": round(total_area, 4),
+            "standard_cells_without_spares": total_cells - spare_cells,
+            "standard_cell_area_without_spares_um2": round(plain_area, 4),
+            "spare_cells": spare_cells, "spare_area_um2": round(spare_area, 4),
+            "spare_share": round(spare_share, 6),
         }
         if eco is not None:
             summary["eco"] = {"added": eco[0], "resized": eco[1], "removed": eco[2], "by_class": dict(eco[3])}

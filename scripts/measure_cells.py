@@ -24,6 +24,8 @@
 #   oversize_patch   eco_oversize_cell_<N> (functional ECO cells of release
 #                    1.1; its registers keep the patched synthesis' names)
 #   finish           FILLER_* (FILLER and DECAP masters)
+#   spares           spare_gNNN_<kind><i>, spare_cg_<clock>_<n> (release
+#                    1.3)
 #
 # OpenROAD's other repair names (split<N>, wire<N>, clone<N>, max_cap<N>,
 # fanout<N>) are accepted too, for a build whose repair makes them.
@@ -31,6 +33,7 @@
 import gzip
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -292,6 +295,7 @@ CLASSES = [
     "repair: resized, drive",
     "repair: resized, threshold only",
     "ties",
+    "spares",
 ]
 SET_ASIDE = ["taps", "fill", "decap", "macros"]
 ALL_CLASSES = CLASSES + SET_ASIDE
@@ -303,6 +307,7 @@ POWER_GROUPS = {
     "clock tree": "clock tree",
     "flops": "flops",
     "hold cells": "hold cells",
+    "spares": "spares",
 }
 
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -323,6 +328,72 @@ ADDED_NAMES = [
 ]
 
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SETTINGS = Path(__file__).resolve().parent.parent / "flow/settings.tcl"
+SPARE_GROUP_NAME = re.compile(r"^spare_g\d{3}_([a-z]+)(\d*)$")
+SPARE_GATE_NAME = re.compile(r"^spare_cg_([a-z]\w*?)_\d+$")
+SPARE_TIE_KINDS = ("tiehi", "tielo")
+SPARE_FLOP_KIND = "flop"
+
+SPARE_DUMP = r"""
+source [lindex $argv 0]
+if {[llength $spare_mix] % 3} { error "spare_mix is not a table of kind, master and count" }
+foreach {kind master count} $spare_mix { puts "mix $kind $master $count" }
+puts "gate $spare_gate_master"
+"""
+
+
+def read_spare_mix(path=SETTINGS):
+    """Spare kinds {kind: (master, count)} and the master of the spare clock gates."""
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"flow settings {path} do not exist")
+    env = dict(os.environ)
+    env.setdefault("FLOW_HOME", FLOW_HOME)
+    try:
+        result = subprocess.run(["tclsh", "/dev/stdin", str(path)], input=SPARE_DUMP, capture_output=True,
+                                text=True, env=env, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise InputError(f"cannot read the spare mix of {path}: {error}") from None
+    if result.returncode:
+        message = (result.stderr.strip().splitlines() or ["tclsh failed"])[0]
+        raise InputError(f"cannot read the spare mix of {path}: {message}")
+    kinds, gate = {}, None
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if fields[:1] == ["mix"] and len(fields) == 4 and re.fullmatch(r"[a-z]+", fields[1]) \
+                and re.fullmatch(r"[1-9]\d*", fields[3]) and fields[1] not in kinds:
+            kinds[fields[1]] = (fields[2], int(fields[3]))
+        elif fields[:1] == ["gate"] and len(fields) == 2:
+            gate = fields[1]
+        else:
+            raise InputError(f"{path}: spare_mix line '{line.strip()}' cannot be read")
+    missing = [kind for kind in (SPARE_FLOP_KIND, *SPARE_TIE_KINDS) if kind not in kinds]
+    if missing or not gate:
+        raise InputError(f"{path}: the spare mix has no {', '.join(missing or ['clock gate master'])}")
+    return kinds, gate
+
+
+def spare_kind(name, mix):
+    """(detail, master of the mix) of a spare instance, None for a name of no kind."""
+    kinds, gate = mix
+    if SPARE_GATE_NAME.match(name):
+        return "clock gates", gate
+    group = SPARE_GROUP_NAME.match(name)
+    if not group or group.group(1) not in kinds:
+        return None
+    kind, index = group.group(1), group.group(2)
+    master, count = kinds[kind]
+    if index and int(index) >= count:
+        return None
+    if kind == SPARE_FLOP_KIND:
+        return "flops", master
+    return ("tie cells" if kind in SPARE_TIE_KINDS else "gates"), master
+
+
 class Classified:
     def __init__(self):
         self.cls = {}           # instance -> class
@@ -334,7 +405,7 @@ class Classified:
         self.unexplained = []   # (instance, master, reason)
 
 
-def classify(layout, lef, netlists):
+def classify(layout, lef, netlists, spare_mix=None):
     """Puts every component of the layout into one class."""
     result = Classified()
     components = layout.components
@@ -364,6 +435,21 @@ def classify(layout, lef, netlists):
         def put(cls, detail):
             result.cls[name] = cls
             result.detail[name] = detail
+
+        # Spare kinds come from the name, since later stages may swap a
+        # spare's master for another flavour or drive.
+        if name.startswith("spare_"):
+            if spare_mix is None:
+                spare_mix = read_spare_mix()
+            found = spare_kind(name, spare_mix)
+            if found is None:
+                result.unexplained.append((name, master, "a spare_ name of no spare kind"))
+            elif function_of(found[1]) != function_of(master):
+                result.unexplained.append(
+                    (name, master, f"named as a spare {function_of(found[1])}, but a {function_of(master)}"))
+            else:
+                put("spares", found[0])
+            continue
 
         synth = None
         for cells in netlists:

@@ -341,10 +341,12 @@ foreach scene $scenes {
 }
 
 # The class of an endpoint, from its pin and the start of its worst hold
-# path in the setting scene. Scan links come first, since a chain's first
-# flop starts at its scan_in port; then output ports and paths from input
-# ports, then by the endpoint's pin.
-proc path_class {pin_kind start_kind} {
+# path in the setting scene. Pins of spare cells come first, so that their
+# hold cells stay apart from the design's; then scan links, since a chain's
+# first flop starts at its scan_in port; then output ports and paths from
+# input ports, then by the endpoint's pin.
+proc path_class {end pin_kind start_kind} {
+    if {[string match spare_* $end]} { return "spares" }
     if {$pin_kind eq "flop SI"} { return "scan link (SI)" }
     if {$pin_kind eq "output port"} { return "output port" }
     if {$start_kind eq "input port"} { return "port input" }
@@ -355,7 +357,7 @@ proc path_class {pin_kind start_kind} {
 }
 
 set tie_ps 0.01
-set classes {"scan link (SI)" "port input" "clock-gate enable" "SRAM input" "flop-to-flop (D)" "output port" "other"}
+set classes {"scan link (SI)" "port input" "clock-gate enable" "SRAM input" "flop-to-flop (D)" "output port" "spares" "other"}
 set end_class [dict create]
 set class_slacks [dict create]
 set bus_cells [dict create]
@@ -395,7 +397,7 @@ dict for {end via} $endpoints {
     set setting [expr {[llength $setting] ? [join $setting +] : "untimed"}]
     set pin_kind [endpoint_pin_kind $end]
     if {$pin_kind eq "unknown"} { lappend unknown $end }
-    set class [path_class $pin_kind $kind]
+    set class [path_class $end $pin_kind $kind]
     dict set end_class $end $class
     dict set end_setting $end $setting
     if {$worst ne "inf"} { dict lappend class_slacks $class $worst }

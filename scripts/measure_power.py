@@ -8,10 +8,10 @@
 # DEF of the same layout, classes the instances as measure_area.py does, and
 # gives the power by group: macros, clock tree (tree buffers, offset taps and
 # clock gates), flops, hold cells, combinational logic (all other standard
-# cells), and the logic total (all but the macros). A second table gives the
-# power of every area class. An instance of the table that the layout does
-# not hold, or one that cannot be classified, fails the run (exit 1); a
-# missing or unparsable input exits 2.
+# cells), spare cells (spare_*) and the logic total (all but the macros). A
+# second table gives the power of every area class. An instance of the table
+# that the layout does not hold, or one that cannot be classified, fails the
+# run (exit 1); a missing or unparsable input exits 2.
 
 import argparse
 import json
@@ -24,7 +24,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import measure_cells as mc  # noqa: E402
 
-GROUPS = ["macros", "clock tree", "flops", "hold cells", "combinational logic"]
+GROUPS = ["macros", "clock tree", "flops", "hold cells", "combinational logic", "spares"]
 PARTS = ("internal", "switching", "leakage")
 
 

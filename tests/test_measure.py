@@ -8,6 +8,7 @@
 # with a message. The hold script runs in the place-and-route tool named by
 # MEASURE_TCL_RUN, by default the PNR tool of tools/tools.mk.
 
+import json
 import os
 import re
 import shlex
@@ -158,6 +159,84 @@ def test_area_fails_on_an_unclassified_instance(tiny):
     assert "could not be classified" in output and "mystery_cell" in output
 
 
+# Spare cells of every kind that the spare stage adds, under its names
+SPARE_CELLS = [("spare_g000_inv0", "INVx2_ASAP7_75t_R"), ("spare_g000_flop0", "SDFHx1_ASAP7_75t_R"),
+               ("spare_g000_tielo", "TIELOx1_ASAP7_75t_R"), ("spare_cg_clk_core_0", "ICGx1_ASAP7_75t_R")]
+SPARE_GATE = ("spare_cg_clk_tod_1", "ICGx1_ASAP7_75t_SL")
+
+
+def with_spares(folder, cells, def_name="spares.def"):
+    components = "".join(f"    - {name} {master} + PLACED ( {1080 * (index + 1)} 3240 ) N ;\n"
+                         for index, (name, master) in enumerate(cells))
+    text = TINY_DEF.replace("COMPONENTS 6 ;", f"COMPONENTS {6 + len(cells)} ;").replace(
+        "END COMPONENTS", components + "END COMPONENTS")
+    (folder / def_name).write_text(text)
+    return def_name
+
+
+def class_rows(output):
+    return dict(re.findall(r"^(\S.*?)\s{2,}(\d[\d,]*)\s+[\d,.]+\s+[\d.]+%$", output, re.M))
+
+
+def test_area_puts_spares_in_a_class_of_their_own(tiny):
+    status, plain = area(tiny)
+    assert status == 0, plain
+    def_name = with_spares(tiny, SPARE_CELLS + [SPARE_GATE])
+    status, output = run(sys.executable, AREA, "--def", tiny / def_name, "--netlist", tiny / "tiny.v",
+                         "--out", tiny / "area")
+    assert status == 0, output
+    before, after = class_rows(plain), class_rows(output)
+    assert before["spares"] == "0" and after["spares"] == "5"
+    assert after["standard cells"] == "10"
+    assert {cls: number for cls, number in after.items() if cls not in ("spares", "standard cells")} == \
+        {cls: number for cls, number in before.items() if cls not in ("spares", "standard cells")}
+    sources = dict(re.findall(r"^spares\s+(\S.*?)\s{2,}(\d+)\s", output, re.M))
+    assert sources == {"gates": "1", "flops": "1", "tie cells": "1", "clock gates": "2"}, output
+    assert re.search(r"^Spare cells: 5 cells, [\d.]+ um2, [\d.]+% of the standard-cell area", output, re.M), output
+    assert re.search(r"^Standard cells with the spares aside: 5 cells", output, re.M), output
+    summary = json.loads((tiny / "area/area.json").read_text())
+    assert summary["spare_cells"] == 5 and summary["classes"]["spares"]["cells"] == 5
+    assert abs(summary["standard_cell_area_without_spares_um2"] + summary["spare_area_um2"]
+               - summary["standard_cell_area_um2"]) < 1e-3
+    assert abs(summary["spare_share"] - summary["spare_area_um2"] / summary["standard_cell_area_um2"]) < 1e-4
+
+
+@pytest.mark.parametrize("name, master", [
+    ("spare_g000_latch0", "INVx2_ASAP7_75t_R"),
+    ("spare_g000_inv2", "INVx2_ASAP7_75t_R"),
+    ("spare_g00_inv0", "INVx2_ASAP7_75t_R"),
+    ("spare_cg_clk_core_a", "ICGx1_ASAP7_75t_R"),
+    ("spare_cg_clk_core_0_tielo", "TIELOx1_ASAP7_75t_R"),
+    ("spare_cg_clk_core_1", "TIELOx1_ASAP7_75t_R"),
+    ("spare_cell", "INVx2_ASAP7_75t_R"),
+    ("spare_g000_inv0", "NAND2xp5_ASAP7_75t_R"),
+])
+def test_area_fails_on_a_spare_of_no_kind(tiny, name, master):
+    def_name = with_spares(tiny, SPARE_CELLS[1:] + [(name, master)], def_name="odd_spare.def")
+    status, output = area(tiny, def_name=def_name)
+    assert status == 1, output
+    assert "could not be classified" in output and name in output
+
+
+# Broken copies of the flow settings: a row of two fields, a count that is
+# not a number, no tie-low kind, no spare table at all
+@pytest.mark.parametrize("pattern, replacement, message", [
+    (r"set spare_mix \{", "set spare_mix {\n    latch DHLx1_ASAP7_75t_R", "not a table"),
+    (r"(?m)^(\s*flop\s+\S+\s+)\d+", r"\1two", "cannot be read"),
+    (r"(?m)^\s*tielo\s.*\n", "", "has no tielo"),
+    (r"set spare_mix\b", "set spare_table", "spare_mix"),
+])
+def test_spare_mix_fails_on_broken_settings(tmp_path, pattern, replacement, message):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import measure_cells
+    text = (ROOT / "flow/settings.tcl").read_text()
+    broken = re.sub(pattern, replacement, text, count=1)
+    assert broken != text
+    (tmp_path / "settings.tcl").write_text(broken)
+    with pytest.raises(measure_cells.InputError, match=message):
+        measure_cells.read_spare_mix(tmp_path / "settings.tcl")
+
+
 def test_area_fails_on_a_netlist_of_another_layout(tiny):
     (tiny / "other.v").write_text(TINY_NETLIST.replace("AND2x2_ASAP7_75t_R _5_", "OR3x1_ASAP7_75t_R _5_"))
     status, output = area(tiny, netlist="other.v")
@@ -174,6 +253,30 @@ def test_power_groups_the_tiny_layout(tiny):
     assert status == 0, output
     assert re.search(r"^flops\s+1\s+0\.001\s+0\.002\s+0\.000\s+0\.003", output, re.M), output
     assert re.search(r"^logic \(total - macros\)\s+6\s", output, re.M), output
+
+
+def test_power_puts_spares_in_a_group_of_their_own(tiny):
+    with_spares(tiny, SPARE_CELLS)
+    (tiny / "spares.tsv").write_text(power_table(list(zip(NAMES, MASTERS)) + SPARE_CELLS))
+    status, output = run(sys.executable, POWER, "--instances", tiny / "spares.tsv", "--def", tiny / "spares.def",
+                         "--netlist", tiny / "tiny.v", "--out", tiny / "spares.json")
+    assert status == 0, output
+    assert re.search(r"^spares\s+4\s+0\.004\s+0\.008\s+0\.000\s+0\.012", output, re.M), output
+    assert re.search(r"^flops\s+1\s+0\.001\s+0\.002\s+0\.000\s+0\.003", output, re.M), output
+    assert re.search(r"^clock tree\s+1\s", output, re.M), output
+    assert re.search(r"^logic \(total - macros\)\s+10\s", output, re.M), output
+    groups = json.loads((tiny / "spares.json").read_text())["groups_mw"]
+    assert groups["spares"]["cells"] == 4
+    assert abs(groups["spares"]["total"] - 0.012004) < 1e-9
+
+
+def test_power_of_a_layout_without_spares_keeps_its_groups(tiny):
+    status, output = run(sys.executable, POWER, "--instances", tiny / "instances.tsv", "--def", tiny / "tiny.def",
+                         "--netlist", tiny / "tiny.v", "--out", tiny / "plain.json")
+    assert status == 0, output
+    groups = json.loads((tiny / "plain.json").read_text())["groups_mw"]
+    assert groups["spares"]["cells"] == 0
+    assert [groups[name]["cells"] for name in ("flops", "clock tree", "hold cells", "combinational logic")] == [1, 1, 1, 3]
 
 
 def test_power_fails_on_an_unknown_instance(tiny):
