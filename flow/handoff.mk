@@ -13,8 +13,9 @@ HANDOFF_MODELS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
                         $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_REFERENCES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                         $(HANDOFF_REFERENCE)/$(mode)_$(corner).txt))
+HANDOFF_SPARES     := $(HANDOFF_DIR)/$(DESIGN)_spares.tsv
 HANDOFF_VIEWS      := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef) $(HANDOFF_MODELS) \
-                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc) $(HANDOFF_SPARES)
 
 # Libraries of the check's own timing sessions, at the slow corner
 HANDOFF_LIBERTY := $(ALL_CELL_LIBS) $(MACRO_LIBS)
@@ -118,6 +119,17 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_mode_corner,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------------
+
+# The chain listing is written by scan stitching, a stage before the final
+# database, so the final DEF stands for both in the prerequisites.
+$(HANDOFF_SPARES): $(PNR_DIR)/final.def scripts/spare_map.py flow/settings.tcl
+	@mkdir -p $(@D)
+	timeout 600 python3 scripts/spare_map.py --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt \
+	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --design $(DESIGN) --out $@
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -127,10 +139,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 HANDOFF_SOURCES := $(DESIGN).gds:final.gds $(DESIGN).v:final.v $(DESIGN).spef:final.spef \
                    $(DESIGN).lef:final.odb \
                    $(foreach mode,$(HANDOFF_MODES),$(mode).sdc:final.odb $(mode).sdc:final.spef) \
-                   $(foreach model,$(notdir $(HANDOFF_MODELS)),$(model):final.odb $(model):final.spef)
+                   $(foreach model,$(notdir $(HANDOFF_MODELS)),$(model):final.odb $(model):final.spef) \
+                   $(notdir $(HANDOFF_SPARES)):final.def $(notdir $(HANDOFF_SPARES)):scan_chains.txt
 
 HANDOFF_CHECK_ENV := HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) \
-                     HANDOFF_LIBERTY='$(HANDOFF_LIBERTY)'
+                     HANDOFF_LIBERTY='$(HANDOFF_LIBERTY)' HANDOFF_DEF=$(PNR_DIR)/final.def \
+                     HANDOFF_CHAINS=$(PNR_DIR)/scan_chains.txt
 
 .PHONY: handoff check-handoff clean-handoff
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/constraints.ok $(HANDOFF_REFERENCES)

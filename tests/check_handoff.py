@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -54,6 +55,7 @@ def view_paths(folder, design):
             paths[f"lib_{mode}_{corner}"] = folder / f"{design}_{mode}_{corner}.lib"
     for mode in MODES:
         paths[f"sdc_{mode}"] = folder / f"{mode}.sdc"
+    paths["spares"] = folder / f"{design}_spares.tsv"
     return paths
 
 
@@ -610,6 +612,241 @@ def check_sdc(path, folder, mode, loaded):
 
 
 # ----------------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------------
+
+SPARE_COLUMNS = ["instance", "cell", "kind", "group", "x_um", "y_um", "orient",
+                 "ties", "output", "clock", "chain", "position"]
+SPARE_GATE = re.compile(r"^spare_cg_(\w+?)_\d+$")
+BUFFER = re.compile(r"^(?:BUF|HB\d)x")
+SETTINGS = ROOT / "flow/settings.tcl"
+
+ENABLES_DUMP = r"""
+source [lindex $argv 0]
+foreach {clock pattern} $spare_gate_enables { puts "ENABLE\t$clock\t$pattern" }
+puts "ENABLE END [llength $spare_gate_enables]"
+"""
+
+
+def gate_enables(path):
+    """{clock: pattern of its reset flop} from spare_gate_enables of the flow settings."""
+    if not Path(path).is_file():
+        raise CheckError(f"settings {path} do not exist")
+    env = dict(os.environ)
+    env.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    try:
+        result = subprocess.run(["tclsh", "/dev/stdin", str(path)], input=ENABLES_DUMP,
+                                capture_output=True, text=True, env=env, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError(f"cannot read {path}: {error}") from None
+    end = re.search(r"^ENABLE END (\d+)$", result.stdout, re.M)
+    if result.returncode or not end:
+        raise CheckError(f"no spare_gate_enables in {path}: {result.stderr.strip()[:200]}")
+    enables = dict(line.split("\t")[1:] for line in result.stdout.splitlines() if line.startswith("ENABLE\t"))
+    if not enables or 2 * len(enables) != int(end.group(1)):
+        raise CheckError(f"spare_gate_enables in {path} is not a table of clock and pattern")
+    return enables
+
+
+class Netlist:
+    """Spare placements, masters and net connections of a DEF."""
+
+    def __init__(self):
+        self.spares = {}     # instance: (master, x um, y um, orient)
+        self.masters = {}    # instance: master
+        self.members = {}    # net: [(instance, pin)]
+        self.net_of = {}     # (instance, pin): net
+
+
+def def_spares(path):
+    """Components and nets of a DEF, with the spare_* instances where they are placed."""
+    units = None
+    found = Netlist()
+    section = None
+    statement = []
+    ended = set()
+    routing = False
+    with path.open(errors="replace") as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(words[3])
+                elif words[0] in ("COMPONENTS", "NETS") and words[0] not in ended:
+                    section = words[0]
+                continue
+            if words == ["END", section]:
+                if statement:
+                    raise CheckError(f"{path.name}: the {section} section ends inside a statement")
+                ended.add(section)
+                section = None
+                continue
+
+            # Net connections up to the first '+'
+            if section == "NETS":
+                if routing:
+                    routing = not words[-1].endswith(";")
+                    continue
+                statement += words
+                if "+" in statement:
+                    statement = statement[:statement.index("+")]
+                    routing = not words[-1].endswith(";")
+                elif not statement[-1].endswith(";"):
+                    continue
+                else:
+                    statement[-1] = statement[-1][:-1]
+                add_net(found, [word for word in statement if word], path)
+                statement = []
+                continue
+
+            statement += words
+            if statement[-1] != ";":
+                continue
+            name = statement[1].replace("\\", "")
+            found.masters[name] = statement[2]
+            if name.startswith("spare_"):
+                placed = [index for index, word in enumerate(statement) if word in ("PLACED", "FIXED")]
+                if not placed or units is None:
+                    raise CheckError(f"{name} is not placed in {path.name}")
+                at = placed[0]
+                found.spares[name] = (statement[2], int(statement[at + 2]) / units,
+                                      int(statement[at + 3]) / units, statement[at + 5])
+            statement = []
+    for name in ("COMPONENTS", "NETS"):
+        if name not in ended:
+            raise CheckError(f"{path.name} has no complete {name} section")
+    if not found.spares:
+        raise CheckError(f"{path.name} holds no spare_* instance")
+    return found
+
+
+def add_net(found, words, path):
+    if len(words) < 2 or words[0] != "-" or (len(words) - 2) % 4:
+        raise CheckError(f"{path.name}: cannot read net '{' '.join(words)[:80]}'")
+    net = words[1].replace("\\", "")
+    pins = []
+    for index in range(2, len(words), 4):
+        opening, instance, pin, closing = words[index:index + 4]
+        if opening != "(" or closing != ")":
+            raise CheckError(f"{path.name}: cannot read net '{' '.join(words)[:80]}'")
+        pins.append((instance.replace("\\", ""), pin))
+    found.members[net] = pins
+    for member in pins:
+        found.net_of[member] = net
+
+
+def enable_fault(netlist, gate, pattern):
+    """Why a spare clock gate's ENA net is not the QN of its reset flop behind buffers, None when it is."""
+    net = netlist.net_of.get((gate, "ENA"))
+    for _ in range(256):
+        members = netlist.members.get(net, [])
+        if any(pin == "QN" and fnmatch.fnmatchcase(instance, pattern) for instance, pin in members):
+            return None
+        buffers = [instance for instance, pin in members
+                   if pin == "Y" and BUFFER.match(netlist.masters.get(instance, ""))]
+        if len(buffers) != 1:
+            break
+        net = netlist.net_of.get((buffers[0], "A"))
+    return f"{gate}/ENA on {netlist.net_of.get((gate, 'ENA'))}, which is not the QN of {pattern}"
+
+
+def chain_places(path):
+    """{flop: (chain, position from scan_in)} of a scan chain listing."""
+    places = {}
+    lines = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    index = 0
+    while index < len(lines):
+        words = lines[index]
+        if len(words) != 4 or words[0] != "chain" or not words[1].isdigit() or not words[3].isdigit():
+            raise CheckError(f"{path.name}: cannot read '{' '.join(words)}'")
+        count = int(words[3])
+        flops = lines[index + 1:index + 1 + count]
+        if len(flops) != count or any(len(flop) != 1 for flop in flops):
+            raise CheckError(f"{path.name}: chain {words[1]} does not list {count} flops")
+        for position, (flop,) in enumerate(flops):
+            places[flop] = (int(words[1]), position)
+        index += 1 + count
+    return places
+
+
+def check_spare_map(path, def_path, chains_path, settings_path=SETTINGS):
+    lines = path.read_text().splitlines()
+    if len(lines) < 2 or not lines[0].startswith("#") or "spare_map.py" not in lines[0]:
+        raise CheckError("no header line naming scripts/spare_map.py")
+    if lines[1].split("\t") != SPARE_COLUMNS:
+        raise CheckError(f"columns {lines[1].split()}, expected {SPARE_COLUMNS}")
+    rows = {}
+    faults = []
+    for number, line in enumerate(lines[2:], start=3):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_COLUMNS):
+            raise CheckError(f"line {number} has {len(fields)} fields: '{line[:80]}'")
+        row = dict(zip(SPARE_COLUMNS, fields))
+        try:
+            row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            raise CheckError(f"line {number}: no location in '{line[:80]}'") from None
+        if row["instance"] in rows:
+            faults.append(f"{row['instance']} listed twice")
+        rows[row["instance"]] = row
+
+    netlist = def_spares(def_path)
+    spares = netlist.spares
+    enables = gate_enables(settings_path)
+    places = chain_places(chains_path)
+    missing = sorted(set(spares) - set(rows))
+    if missing:
+        faults.append(f"spare instances missing from the map: {len(missing)}, such as {missing[:3]}")
+    extra = sorted(set(rows) - set(spares))
+    if extra:
+        faults.append(f"rows of no spare instance of the layout: {len(extra)}, such as {extra[:3]}")
+    flops = gates = 0
+    for name in sorted(set(rows) & set(spares)):
+        row = rows[name]
+        master, x, y, orient = spares[name]
+        if row["cell"] != master:
+            faults.append(f"{name} is {row['cell']} in the map, {master} in the layout")
+        if abs(row["x_um"] - x) > TOLERANCE or abs(row["y_um"] - y) > TOLERANCE or row["orient"] != orient:
+            faults.append(f"{name} at ({row['x_um']}, {row['y_um']}) {row['orient']} in the map, "
+                          f"({x:g}, {y:g}) {orient} in the layout")
+        listed = (row["chain"], row["position"])
+        if row["kind"] == "flop" or name in places:
+            flops += 1
+            if name not in places:
+                faults.append(f"flop {name} is on no chain of {chains_path.name}")
+            elif listed != tuple(str(value) for value in places[name]):
+                faults.append(f"{name} at chain {listed[0]} position {listed[1]} in the map, "
+                              f"chain {places[name][0]} position {places[name][1]} in the listing")
+        elif listed != ("-", "-"):
+            faults.append(f"{name} is no flop but has chain {listed[0]} position {listed[1]}")
+        gate = SPARE_GATE.match(name)
+        if gate:
+            gates += 1
+            ties = dict(tie.split("=", 1) for tie in row["ties"].split(";") if "=" in tie)
+            enable = netlist.net_of.get((name, "ENA"))
+            if ties.get("ENA") != enable:
+                faults.append(f"{name} has ENA on {ties.get('ENA')} in the map, on {enable} in the layout")
+            elif gate.group(1) not in enables:
+                faults.append(f"{name}: no line for {gate.group(1)} in spare_gate_enables")
+            else:
+                fault = enable_fault(netlist, name, enables[gate.group(1)])
+                if fault:
+                    faults.append(fault)
+    if faults:
+        raise CheckError(f"{len(faults)} faults, such as {faults[:3]}")
+    if not flops:
+        raise CheckError("no spare flop in the map")
+    if not gates:
+        raise CheckError("no spare clock gate in the map")
+    return (f"{len(rows)} spare instances where the layout places them, {flops} flops at their chain positions, "
+            f"{gates} clock gates enabled by their domain's reset")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -621,6 +858,11 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=os.environ.get("HANDOFF_LIBERTY", "").split())
     parser.add_argument("--design", default="harmonium_tsb")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--def", dest="def_path", type=Path,
+                        default=Path(os.environ.get("HANDOFF_DEF", ROOT / "build/pnr/final.def")))
+    parser.add_argument("--chains", type=Path,
+                        default=Path(os.environ.get("HANDOFF_CHAINS", ROOT / "build/pnr/scan_chains.txt")))
+    parser.add_argument("--settings", type=Path, default=SETTINGS)
     args = parser.parse_args()
 
     paths = view_paths(args.dir, args.design)
@@ -685,6 +927,9 @@ def main():
                 lambda path=path, reference=reference, sdc=sdc, mode=mode:
                     check_port_timing(path, reference, sdc, mode, args.design, args.sta),
                 [path, reference, sdc])
+
+    run("spares", lambda: check_spare_map(paths["spares"], args.def_path, args.chains, args.settings),
+        [paths["spares"], args.def_path, args.chains, args.settings])
 
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")

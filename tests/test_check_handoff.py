@@ -11,7 +11,7 @@ from pathlib import Path
 
 import pytest
 
-from check_handoff import TIMING_TOLERANCE
+from check_handoff import TIMING_TOLERANCE, CheckError, check_spare_map
 
 ROOT = Path(__file__).resolve().parent.parent
 VIEWS = Path(os.environ.get("HANDOFF_DIR", ROOT / "build/handoff"))
@@ -19,6 +19,7 @@ CASES = Path(os.environ.get("HANDOFF_CASES", ROOT / "build/handoff_work/cases"))
 REFERENCE = Path(os.environ.get("HANDOFF_REFERENCE", ROOT / "build/handoff_work/reference"))
 DESIGN = "harmonium_tsb"
 MODELS = [f"liberty-{mode}-{corner}" for mode in ("func", "scan_shift") for corner in ("ss", "tt", "ff")]
+SPARE_MAP = f"{DESIGN}_spares.tsv"
 
 
 def run_check(folder):
@@ -120,6 +121,43 @@ def model_output_shifted(folder):
     shift_arc(folder, "func_ss", "late", "rising_edge", "cell_rise", False)
 
 
+# Spare map edits, shared with the small layout below
+def spare_row_missing(text):
+    broken, count = re.subn(r"^spare_g\d+_inv0\t.*\n", "", text, count=1, flags=re.M)
+    assert count == 1, "no inverter row in the spare map"
+    return broken
+
+
+def spare_row_moved(text):
+    def move(match):
+        return f"{match.group(1)}{float(match.group(2)) + 1.08:.3f}"
+    broken, count = re.subn(r"^(spare_g\d+_nand0\t(?:[^\t]*\t){3})([\d.]+)", move, text, count=1, flags=re.M)
+    assert count == 1, "no NAND row in the spare map"
+    return broken
+
+
+def spare_flop_shifted(text):
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + 1}"
+    broken, count = re.subn(r"^(spare_g\d+_flop0\t.*\t)(\d+)$", shift, text, count=1, flags=re.M)
+    assert count == 1, "no flop row in the spare map"
+    return broken
+
+
+def spare_enable_moved(text):
+    broken, count = re.subn(r"^(spare_cg_\w+_0\t(?:[^\t]*\t){6})ENA=[^;\t]*", r"\1ENA=spare_g000_low", text,
+                            count=1, flags=re.M)
+    assert count == 1, "no clock gate row with ENA in the spare map"
+    return broken
+
+
+def spare_map_edit(change):
+    def edit(folder):
+        replace(folder, SPARE_MAP, change((VIEWS / SPARE_MAP).read_text()))
+    edit.__name__ = change.__name__
+    return edit
+
+
 def netlist_port_missing(folder):
     edit_text(folder, f"{DESIGN}.v", r"^\s*output sw_tx_ready;\n", "")
 
@@ -175,6 +213,10 @@ def sdc_sources_outside(folder):
     (gds_other_top, ["gds"]),
     (sdc_not_alone, ["sdc-func"]),
     (sdc_sources_outside, ["sdc-scan_shift"]),
+    (spare_map_edit(spare_row_missing), ["spares"]),
+    (spare_map_edit(spare_row_moved), ["spares"]),
+    (spare_map_edit(spare_flop_shifted), ["spares"]),
+    (spare_map_edit(spare_enable_moved), ["spares"]),
 ])
 def test_broken_view_fails(views, edit, failures):
     folder = case_folder(edit.__name__, views)
@@ -188,3 +230,234 @@ def test_views_pass(views):
     result = run_check(VIEWS)
     assert result.returncode == 0, result.stdout + result.stderr
     assert not failed_checks(result)
+
+
+# ----------------------------------------------------------------------------
+# Spare map of a small layout
+# ----------------------------------------------------------------------------
+
+SMALL_MIX = [("inv", "INVx2_ASAP7_75t_R", 2), ("nand", "NAND2xp5_ASAP7_75t_R", 1),
+             ("flop", "SDFHx1_ASAP7_75t_R", 2), ("tiehi", "TIEHIx1_ASAP7_75t_R", 1),
+             ("tielo", "TIELOx1_ASAP7_75t_R", 1)]
+
+
+SMALL_ENABLES = {"clk_core": "u_core_reset_sync.stage2*", "clk_reg": "u_reg_reset_sync.stage2*"}
+RESET_FLOP = "u_core_reset_sync.stage2$_DFF_PN0_"
+
+
+# Two spare groups and one spare clock gate behind a clock buffer, its enable
+# from the core reset flop through a repair buffer, with a functional flop of
+# an escaped name at the head of the chain, taps, fill and routed nets,
+# written as OpenROAD writes a DEF
+def small_layout(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    gate = "spare_cg_clk_core_0"
+    components = [("u_core.count\\[3\\]", "SDFHx1_ASAP7_75t_R", 2000, 5400),
+                  ("clkbuf_0_clk_core", "BUFx4_ASAP7_75t_R", 4000, 5400),
+                  (gate, "ICGx1_ASAP7_75t_R", 6000, 5670),
+                  (RESET_FLOP, "DFFASRHQNx1_ASAP7_75t_R", 9000, 5400),
+                  (f"{RESET_FLOP}_scan_mux", "AO22x1_ASAP7_75t_R", 11000, 5400),
+                  ("rebuffer7", "BUFx2_ASAP7_75t_R", 12000, 5400),
+                  ("TAP_TAPCELL_ROW_0", "TAPCELL_ASAP7_75t_R", 0, 5400),
+                  ("FILLER_0", "FILLER_ASAP7_75t_R", 8000, 5400)]
+    flops = ["u_core.count[3]"]
+    nets = {"clk_core": ["( PIN clk_core )", "( clkbuf_0_clk_core A )"],
+            "clknet_0_clk_core": ["( clkbuf_0_clk_core Y )", f"( {gate} CLK )", "( u_core.count\\[3\\] CLK )",
+                                  f"( {RESET_FLOP} CLK )"],
+            "_reset_": [f"( {RESET_FLOP} QN )", f"( {RESET_FLOP}_scan_mux A1 )", "( rebuffer7 A )"],
+            "net7": ["( rebuffer7 Y )", f"( {gate} ENA )"],
+            f"{gate}_gclk": [f"( {gate} GCLK )"],
+            "scan_en": ["( PIN scan_en )", f"( {gate} SE )", "( u_core.count\\[3\\] SE )"],
+            "u_core.count_next\\[3\\]": ["( u_core.count\\[3\\] D )"]}
+    scan = [("PIN", "scan_in[0]"), ("u_core.count\\[3\\]", None)]
+    for group in range(2):
+        prefix = f"spare_g{group:03d}"
+        x = 20000 + 20000 * group
+        for kind, master, count in SMALL_MIX:
+            for index in range(count):
+                name = f"{prefix}_{kind}" + (str(index) if kind not in ("tiehi", "tielo") else "")
+                components.append((name, master, x, 10800 + 270 * (group % 2)))
+                x += 1080
+        nets[f"{prefix}_high"] = [f"( {prefix}_tiehi H )", f"( {prefix}_nand0 B )"]
+        nets[f"{prefix}_low"] = [f"( {prefix}_tielo L )", f"( {prefix}_inv0 A )", f"( {prefix}_inv1 A )",
+                                 f"( {prefix}_nand0 A )", f"( {prefix}_flop0 D )", f"( {prefix}_flop1 D )"]
+        for index in range(2):
+            flop = f"{prefix}_flop{index}"
+            nets[f"{gate}_gclk"].append(f"( {flop} CLK )")
+            nets["scan_en"].append(f"( {flop} SE )")
+            scan.append((flop, None))
+            flops.append(flop)
+    scan.append(("PIN", "scan_out[0]"))
+    for link, ((source, port), (target, _)) in enumerate(zip(scan, scan[1:])):
+        start = f"( PIN {port} )" if source == "PIN" else f"( {source} QN )"
+        end = f"( PIN {scan[-1][1]} )" if target == "PIN" else f"( {target} SI )"
+        nets[port if source == "PIN" else f"scan_link_{link}"] = [start, end]
+
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {DESIGN} ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 60000 20000 ) ;",
+             "ROW ROW_0 asap7sc7p5t 0 5400 FS DO 1000 BY 1 STEP 54 0 ;",
+             "TRACKS X 0 DO 1000 STEP 54 LAYER M2 ;", "VIAS 1 ;",
+             "    - via1 + VIARULE M1_M2 + CUTSIZE 18 18 ;", "END VIAS",
+             f"COMPONENTS {len(components)} ;"]
+    lines += [f"    - {name} {master} + PLACED ( {x} {y} ) {'FS' if y % 540 else 'N'} ;"
+              for name, master, x, y in components]
+    lines += ["END COMPONENTS", "PINS 5 ;"]
+    for port, direction in [("clk_core", "INPUT"), ("scan_en", "INPUT"), ("scan_in[0]", "INPUT"),
+                            ("scan_out[0]", "OUTPUT"), ("VDD", "INOUT")]:
+        use = "POWER" if port == "VDD" else "SIGNAL"
+        lines += [f"    - {port} + NET {port} + DIRECTION {direction} + USE {use}",
+                  "      + PORT", "        + LAYER M4 ( -9 -9 ) ( 9 9 )", "        + PLACED ( 0 6000 ) N ;"]
+    lines += ["END PINS", "SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER",
+              "      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 5400 ) ( 60000 5400 ) ;",
+              "END SPECIALNETS", f"NETS {len(nets)} ;"]
+    for net, members in nets.items():
+        lines.append(f"    - {net} {' '.join(members[:3])}")
+        if members[3:]:
+            lines.append(f"      {' '.join(members[3:])}")
+        lines += ["      + USE SIGNAL", "      + ROUTED M2 ( 2000 5400 ) ( 4000 * )",
+                  "      NEW M3 ( 4000 5400 ) ( * 10800 ) ;"]
+    lines += ["END NETS", "END DESIGN"]
+
+    paths = {"def": folder / "small.def", "chains": folder / "scan_chains.txt",
+             "settings": folder / "settings.tcl", "map": folder / SPARE_MAP}
+    paths["def"].write_text("\n".join(lines) + "\n")
+    paths["chains"].write_text("\n".join([f"chain 0 clk_core {len(flops)}"] + flops) + "\n")
+    paths["settings"].write_text("set spare_mix {\n" + "".join(
+        f"    {kind:6} {master:22} {count}\n" for kind, master, count in SMALL_MIX) + "}\n"
+        "set spare_gate_enables {\n" + "".join(
+        f"    {clock:9} {pattern}\n" for clock, pattern in SMALL_ENABLES.items()) + "}\n")
+    return paths
+
+
+def write_spare_map(paths):
+    return subprocess.run([sys.executable, str(ROOT / "scripts/spare_map.py"), "--def", str(paths["def"]),
+                           "--chains", str(paths["chains"]), "--settings", str(paths["settings"]),
+                           "--out", str(paths["map"])], capture_output=True, text=True, timeout=120)
+
+
+@pytest.fixture(scope="module")
+def small(tmp_path_factory):
+    paths = small_layout(tmp_path_factory.mktemp("spares"))
+    result = write_spare_map(paths)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return paths
+
+
+def small_rows(paths):
+    lines = paths["map"].read_text().splitlines()
+    header = lines[1].split("\t")
+    return {fields[0]: dict(zip(header, fields)) for fields in
+            (line.split("\t") for line in lines[2:] if not line.startswith("#"))}
+
+
+def test_small_map(small):
+    rows = small_rows(small)
+    assert len(rows) == 2 * sum(count for _, _, count in SMALL_MIX) + 1
+    flop = rows["spare_g001_flop0"]
+    assert flop["ties"] == ("D=spare_g001_low;SE=scan_en;SI=scan_link_3;"
+                            "CLK=spare_cg_clk_core_0_gclk"), flop
+    assert (flop["output"], flop["clock"], flop["chain"], flop["position"]) == ("QN=scan_link_4", "clk_core", "0", "3")
+    assert (flop["x_um"], flop["y_um"], flop["orient"]) == ("43.240", "11.070", "FS")
+    nand = rows["spare_g000_nand0"]
+    assert (nand["ties"], nand["output"], nand["clock"], nand["chain"]) == \
+        ("A=spare_g000_low;B=spare_g000_high", "open", "-", "-")
+    gate = rows["spare_cg_clk_core_0"]
+    assert (gate["kind"], gate["group"], gate["clock"]) == ("cg", "spare_cg_clk_core_0", "clk_core")
+    assert gate["ties"] == "ENA=net7;SE=scan_en;CLK=clknet_0_clk_core", gate
+    assert rows["spare_g000_tiehi"]["output"] == "H=spare_g000_high"
+    assert "# groups          2 (2 complete)" in small["map"].read_text()
+    result = check_spare_map(small["map"], small["def"], small["chains"], small["settings"])
+    assert result.startswith("15 spare instances") and "1 clock gates enabled" in result, result
+
+
+@pytest.mark.parametrize("change", [spare_row_missing, spare_row_moved, spare_flop_shifted, spare_enable_moved])
+def test_small_map_broken(small, tmp_path, change):
+    text = small["map"].read_text()
+    broken = tmp_path / SPARE_MAP
+    broken.write_text(change(text))
+    with pytest.raises(CheckError):
+        check_spare_map(broken, small["def"], small["chains"], small["settings"])
+
+
+# A gate enable tied low in the layout and the map alike
+def enable_tied_low(text):
+    gate = "spare_cg_clk_core_0"
+    text = text.replace("( rebuffer7 Y ) ( spare_cg_clk_core_0 ENA )", "( rebuffer7 Y )", 1)
+    return text.replace("( spare_g000_tielo L )", f"( spare_g000_tielo L ) ( {gate} ENA )", 1)
+
+
+def test_small_map_of_a_tied_enable_fails(small, tmp_path):
+    broken = tmp_path / "tied.def"
+    broken.write_text(enable_tied_low(small["def"].read_text()))
+    spare_map = tmp_path / SPARE_MAP
+    spare_map.write_text(small["map"].read_text().replace("ENA=net7;", "ENA=spare_g000_low;", 1))
+    with pytest.raises(CheckError, match="ENA on spare_g000_low, which is not the QN of u_core_reset_sync.stage2"):
+        check_spare_map(spare_map, broken, small["chains"], small["settings"])
+
+
+def test_small_map_without_enables_fails(small, tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text(small["settings"].read_text().split("set spare_gate_enables")[0])
+    with pytest.raises(CheckError, match="spare_gate_enables"):
+        check_spare_map(small["map"], small["def"], small["chains"], settings)
+
+
+# Inputs that the map must refuse, each with no map left behind
+def def_missing(paths):
+    paths["def"].unlink()
+
+
+def def_truncated(paths):
+    text = paths["def"].read_text()
+    paths["def"].write_text(text[:text.index("END NETS")])
+
+
+def def_unreadable_net(paths):
+    text = paths["def"].read_text()
+    paths["def"].write_text(text.replace("( spare_g000_tiehi H )", "( spare_g000_tiehi H", 1))
+
+
+def flop_off_chain(paths):
+    text = paths["chains"].read_text()
+    paths["chains"].write_text(text.replace("spare_g001_flop1\n", "").replace("clk_core 5", "clk_core 4"))
+
+
+def mix_missing(paths):
+    paths["settings"].write_text("set spare_groups 2\n")
+
+
+def enables_missing(paths):
+    paths["settings"].write_text(paths["settings"].read_text().split("set spare_gate_enables")[0])
+
+
+def gate_enable_tied_low(paths):
+    paths["def"].write_text(enable_tied_low(paths["def"].read_text()))
+
+
+# A gate with a tie cell of its own on ENA
+def gate_enable_own_tie_cell(paths):
+    gate = "spare_cg_clk_core_0"
+    text = paths["def"].read_text().replace("( rebuffer7 Y ) ( spare_cg_clk_core_0 ENA )", "( rebuffer7 Y )", 1)
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", text, count=1, flags=re.M)
+    text = text.replace("END COMPONENTS", f"    - {gate}_tielo TIELOx1_ASAP7_75t_R + PLACED ( 7080 5670 ) FS ;\n"
+                        "END COMPONENTS", 1)
+    text = re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) + 1} ;", text, count=1, flags=re.M)
+    text = text.replace("END NETS", f"    - {gate}_low ( {gate}_tielo L ) ( {gate} ENA ) + USE SIGNAL ;\nEND NETS", 1)
+    paths["def"].write_text(text)
+
+
+def gate_enable_on_scan_enable(paths):
+    text = paths["def"].read_text().replace("( rebuffer7 Y ) ( spare_cg_clk_core_0 ENA )", "( rebuffer7 Y )", 1)
+    paths["def"].write_text(text.replace("( PIN scan_en )", "( PIN scan_en ) ( spare_cg_clk_core_0 ENA )", 1))
+
+
+@pytest.mark.parametrize("edit", [def_missing, def_truncated, def_unreadable_net, flop_off_chain, mix_missing,
+                                  enables_missing, gate_enable_tied_low, gate_enable_own_tie_cell,
+                                  gate_enable_on_scan_enable])
+def test_spare_map_refuses(tmp_path, edit):
+    paths = small_layout(tmp_path)
+    edit(paths)
+    result = write_spare_map(paths)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "ERROR" in result.stderr
+    assert not paths["map"].exists()
