@@ -144,24 +144,23 @@ to       = ["u_tod_reset_sync.stage1", "u_tod_reset_sync.stage2",
 reason   = "time-of-day reset into its reset synchronizer and the register port's status synchronizer"
 
 # ----------------------------------------------------------------------------
-# Release 1.2 goals
+# Release 1.3 goals
 # ----------------------------------------------------------------------------
 
-# Standard cells after routing, taps and fill aside, at least 8% below the
-# 15,925.4 um2 of the rebuilt release 1.1 layout (run 020)
-[[goal]]
-figure = "cell_area_um2"
-max    = 14651
-
-# Workload power less the macros' share, at least 10% below the 17.870 mW of
-# release 1.1 on the same workload (run 020)
+# Workload power less the macros' share, spares included, at most 1% above
+# the 16.83 mW of release 1.2 (run 025)
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 16.08
+max    = 16.99
 
-# The 1.2 outline, 464.40 x 116.10 um, derived from the 1.2 synthesis at 52%
-# starting utilization (specification, section 15.1)
+# Hold at least the +5.6 ps of release 1.1 at every corner
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0056
+
+# The 1.3 outline, 465.48 x 116.37 um, derived at 52% starting utilization
+# from the netlist and the planned spare area (specification, section 16)
 [[goal]]
 figure = "die_area_um2"
-max    = 53917
+max    = 54168
