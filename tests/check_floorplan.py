@@ -369,7 +369,24 @@ def check_pins(design, macros, layers, settings):
     middle = (die[0] + die[2]) / 2
     if clock is None or abs((clock["box"][0] + clock["box"][2]) / 2 - middle) > 1.0:
         raise CheckError("clk_core is not at the middle of the south edge")
-    return f"{checked} ports on their edges, data bits over their slices"
+
+    # Controls of both long edges over the centre channel, between the
+    # egress stack and the stream table
+    egress = [component_box(design, macros, name) for name in macros_of(design, settings["egress_list_master"])]
+    table = [component_box(design, macros, name) for name in macros_of(design, settings["stream_table_master"])]
+    if not egress or not table:
+        raise CheckError("no egress stack or stream table to place the controls against")
+    channel = (max(box[2] for box in egress), min(box[0] for box in table))
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or "_data" in name or name == "clk_core":
+            continue
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in ("sw_*", "phy_*")):
+            continue
+        centre = (pin["box"][0] + pin["box"][2]) / 2
+        if not channel[0] - 0.5 <= centre <= channel[1] + 0.5:
+            raise CheckError(f"control {name} at x {centre:.2f} lies off the centre channel "
+                             f"{channel[0]:.2f}..{channel[1]:.2f}")
+    return f"{checked} ports on their edges, data bits over their slices, controls over the centre channel"
 
 
 # ----------------------------------------------------------------------------

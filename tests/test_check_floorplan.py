@@ -54,6 +54,15 @@ def open_chain(text):
     return re.sub(r" \( \S+ SI \)", "", text, count=1)
 
 
+def move_control_to_die_centre(text):
+    """A south control beside clk_core, off the cluster's centre channel."""
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    middle = (int(die.group(1)) + int(die.group(3))) // 2
+    pattern = r"(- phy_tx_eop .*?\+ (?:FIXED|PLACED) \( )-?\d+ (-?\d+ \))"
+    return re.sub(pattern, lambda match: f"{match.group(1)}{middle - 30000} {match.group(2)}",
+                  text, count=1, flags=re.S)
+
+
 def supply_pin_low(text):
     return re.sub(r"(USE POWER\n\s+\+ PORT\n\s+\+ LAYER )M9", r"\1M7", text, count=1)
 
@@ -61,6 +70,7 @@ def supply_pin_low(text):
 @pytest.mark.parametrize("edit, failure", [
     (turn_pillar, "macros"),
     (move_port_off_slice, "pins"),
+    (move_control_to_die_centre, "pins"),
     (cell_into_keepout, "keep-outs"),
     (open_chain, "chains"),
     (supply_pin_low, "layers"),
