@@ -224,19 +224,19 @@ set spare_tie_low       TIELOx1_ASAP7_75t_R
 set spare_high_kinds    {nor oai}
 
 # Groups planned in the outline, and the gates that hold the spare flops of
-# each clock
+# each clock. The clk_core spare flops sit below gates that clock only in
+# reset and shift, since 224 of them on the free clock would take about
+# 0.1 mW at every load. The strip's spare flops stay on clk_reg and clk_tod
+# themselves: at 100 and 156 MHz their clock pins take about 1 uW together,
+# and a gate there left clk_tod at 89 ps of skew at the tree stage.
 set spare_groups_planned 112
 set spare_gate_master   ICGx1_ASAP7_75t_R
 #                       clock     enable: second reset stage, QN active high
 set spare_gate_enables {
                         clk_core  u_core_reset_sync.stage2$_DFF_PN0_
-                        clk_reg   u_reg_reset_sync.stage2$_DFF_PN0_
-                        clk_tod   u_tod_reset_sync.stage2$_DFF_PN0_
 }
 set spare_clock_gates {
                         clk_core  4
-                        clk_reg   1
-                        clk_tod   1
 }
 
 # Every standard cell lies within the reach of a group's centre, and every

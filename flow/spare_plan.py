@@ -291,17 +291,16 @@ def plan_gates(plan, sites, groups):
     core = plan["core"]
     middle = (core[1] + core[3]) / 2
     gates = []
+    # The gates serve the groups outside the west strip.
     for clock, count in plan["gates"]:
-        in_strip = clock != "clk_core"
-        members = [index for index, group in enumerate(groups) if inside(group["centre"], strip) == in_strip]
+        members = [index for index, group in enumerate(groups) if not inside(group["centre"], strip)]
         if len(members) < count:
             raise PlanError(f"{clock} has {count} spare gates for {len(members)} groups")
         members.sort(key=lambda index: groups[index]["centre"][0])
         for number in range(count):
             share = members[number * len(members) // count:(number + 1) * len(members) // count]
             xs = [groups[index]["centre"][0] for index in share]
-            ys = [groups[index]["centre"][1] for index in share]
-            target = (sum(xs) / len(xs), sum(ys) / len(ys) if in_strip else middle)
+            target = (sum(xs) / len(xs), middle)
             found = nearest_option(footprint, options, target, 40.0)
             if not found:
                 raise PlanError(f"no site for spare gate {number} of {clock} near {target}")

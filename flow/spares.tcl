@@ -268,9 +268,7 @@ foreach site $group_sites {
 # high, and the test enable is the scan enable. The spare flops thus take
 # their tied-low D during reset, shift in scan shift and hold still in
 # functional mode. An enable tied low would stop their clock for the timer
-# in every mode, and the chain links that they drive would go untimed. In
-# the west strip the first flop of each group takes clk_reg and the second
-# clk_tod, so that either domain has a spare flop in every strip group.
+# in every mode, and the chain links that they drive would go untimed.
 proc reset_net {clock} {
     set name [dict get $::spare_gate_enables $clock]
     set inst [$::block findInst $name]
@@ -280,7 +278,6 @@ proc reset_net {clock} {
     return [$output getNet]
 }
 
-set strip_flop_index [dict create clk_reg 0 clk_tod 1]
 set spare_flop_count [dict create]
 foreach site $gate_sites {
     set members [lassign $site clock number y x]
@@ -293,15 +290,24 @@ foreach site $gate_sites {
     set gated [new_net ${name}_clock]
     [$gate findITerm GCLK] connect $gated
     foreach index $members {
-        set flops_of_group [dict get $group_flops $index]
-        if {[dict exists $strip_flop_index $clock]} {
-            set flops_of_group [lrange $flops_of_group [dict get $strip_flop_index $clock] \
-                                    [dict get $strip_flop_index $clock]]
-        }
-        foreach flop $flops_of_group {
+        foreach flop [dict get $group_flops $index] {
             [$flop findITerm CLK] connect $gated
             dict incr spare_flop_count $clock
         }
+    }
+}
+
+# In the west strip the first flop of each group takes clk_reg and the
+# second clk_tod, so that either domain has a spare flop in every strip
+# group. Both hang on their clock's root net.
+lassign [lrange $west_strip_clocks 0 1] first_clock second_clock
+foreach site $group_sites {
+    lassign $site index y x
+    set flops_of_group [dict get $group_flops $index]
+    if {[[[lindex $flops_of_group 0] findITerm CLK] getNet] ne "NULL"} continue
+    foreach flop $flops_of_group clock [list $first_clock $second_clock] {
+        [$flop findITerm CLK] connect [port_net $clock]
+        dict incr spare_flop_count $clock
     }
 }
 
