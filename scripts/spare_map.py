@@ -23,6 +23,7 @@ SET_ASIDE = ("TAPCELL", "FILLER", "DECAP")
 
 GATE_NAME = re.compile(r"^spare_cg_(\w+?)_(\d+)$")
 BUFFER = re.compile(r"^(?:BUF|HB\d)x")
+INVERTER = re.compile(r"^INVx")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -365,8 +366,10 @@ class Tracer:
         raise InputError(f"clock of {start} runs in a loop")
 
     def check_enable(self, gate, pattern):
-        """A spare clock gate's ENA must come from the QN of its domain's reset flop, buffers aside."""
+        """A spare clock gate's ENA must come from the QN of its domain's reset flop, buffers and
+        pairs of inverters aside."""
         net = self.layout.net_of.get((gate, "ENA"))
+        inverted = False
         for _ in range(256):
             source = self.driver(net) if net else None
             if source is None:
@@ -376,10 +379,11 @@ class Tracer:
                 break
             master = self.layout.components[instance][0]
             inputs = [pin for pin, direction in self.pins(instance).items() if direction == "INPUT"]
-            if output == "Y" and inputs == ["A"] and BUFFER.match(master):
+            if output == "Y" and inputs == ["A"] and (BUFFER.match(master) or INVERTER.match(master)):
+                inverted ^= bool(INVERTER.match(master))
                 net = self.layout.net_of.get((instance, "A"))
                 continue
-            if output == "QN" and fnmatch.fnmatchcase(instance, pattern):
+            if output == "QN" and fnmatch.fnmatchcase(instance, pattern) and not inverted:
                 return
             break
         raise InputError(f"spare clock gate {gate}: ENA on {self.layout.net_of.get((gate, 'ENA'))}, "

@@ -619,6 +619,7 @@ SPARE_COLUMNS = ["instance", "cell", "kind", "group", "x_um", "y_um", "orient",
                  "ties", "output", "clock", "chain", "position"]
 SPARE_GATE = re.compile(r"^spare_cg_(\w+?)_\d+$")
 BUFFER = re.compile(r"^(?:BUF|HB\d)x")
+INVERTER = re.compile(r"^INVx")
 SETTINGS = ROOT / "flow/settings.tcl"
 
 ENABLES_DUMP = r"""
@@ -738,17 +739,21 @@ def add_net(found, words, path):
 
 
 def enable_fault(netlist, gate, pattern):
-    """Why a spare clock gate's ENA net is not the QN of its reset flop behind buffers, None when it is."""
+    """Why a spare clock gate's ENA net is not the QN of its reset flop behind buffers and pairs of
+    inverters, None when it is."""
     net = netlist.net_of.get((gate, "ENA"))
+    inverted = False
     for _ in range(256):
         members = netlist.members.get(net, [])
         if any(pin == "QN" and fnmatch.fnmatchcase(instance, pattern) for instance, pin in members):
-            return None
-        buffers = [instance for instance, pin in members
-                   if pin == "Y" and BUFFER.match(netlist.masters.get(instance, ""))]
-        if len(buffers) != 1:
+            return None if not inverted else f"{gate}/ENA behind an odd number of inverters"
+        drivers = [instance for instance, pin in members
+                   if pin == "Y" and (BUFFER.match(netlist.masters.get(instance, ""))
+                                      or INVERTER.match(netlist.masters.get(instance, "")))]
+        if len(drivers) != 1:
             break
-        net = netlist.net_of.get((buffers[0], "A"))
+        inverted ^= bool(INVERTER.match(netlist.masters[drivers[0]]))
+        net = netlist.net_of.get((drivers[0], "A"))
     return f"{gate}/ENA on {netlist.net_of.get((gate, 'ENA'))}, which is not the QN of {pattern}"
 
 

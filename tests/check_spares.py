@@ -60,6 +60,8 @@ puts "west_strip_clocks\t[join $west_strip_clocks ,]"
 foreach {kind master count} $spare_mix { puts "mix\t$kind\t$master\t$count" }
 if {[llength $spare_gate_enables] % 2} { error "spare_gate_enables is not a table of clock and pattern" }
 foreach {clock pattern} $spare_gate_enables { puts "enable\t$clock\t$pattern" }
+if {[llength $spare_clock_gates] % 2} { error "spare_clock_gates is not a table of clock and count" }
+foreach {clock count} $spare_clock_gates { puts "gated\t$clock\t$count" }
 """
 
 
@@ -72,10 +74,15 @@ def read_settings(path):
                             capture_output=True, text=True, env=env)
     if result.returncode:
         raise InputError(f"cannot read {path}: {result.stderr.strip().splitlines()[0]}")
-    settings = {"mix": {}, "enables": {}}
+    settings = {"mix": {}, "enables": {}, "gated": {}}
     for line in result.stdout.splitlines():
         fields = line.split("\t")
-        if fields[0] == "enable":
+        if fields[0] == "gated":
+            clock, count = fields[1:]
+            if not re.fullmatch(r"\w+", clock) or not re.fullmatch(r"\d+", count) or int(count) < 1:
+                raise InputError(f"{path}: spare_clock_gates line '{clock} {count}' cannot be read")
+            settings["gated"][clock] = int(count)
+        elif fields[0] == "enable":
             clock, pattern = fields[1:]
             if not re.fullmatch(r"\w+", clock) or not pattern.strip() or clock in settings["enables"]:
                 raise InputError(f"{path}: spare_gate_enables line '{clock} {pattern}' cannot be read")
@@ -94,6 +101,11 @@ def read_settings(path):
         raise InputError(f"{path}: spare_mix has no {', '.join(missing)}")
     if not settings["enables"]:
         raise InputError(f"{path}: spare_gate_enables is empty")
+    if not settings["gated"]:
+        raise InputError(f"{path}: spare_clock_gates is empty")
+    unlisted = [clock for clock in settings["gated"] if clock not in settings["enables"]]
+    if unlisted:
+        raise InputError(f"{path}: spare_clock_gates names {', '.join(unlisted)} without an enable")
     settings["edge_strip"] = float(settings["edge_strip"])
     settings["west_strip_clocks"] = settings["west_strip_clocks"].split(",")
     return settings
@@ -481,14 +493,20 @@ class Layout:
             if instance == "PIN":
                 return pin == self.settings["scan_enable_port"] and not inverted
             through = self.passes_buffer(instance, pin)
-            if through is None and pin == "Y" and self.pins(instance, "INPUT") == ["A"] and \
-                    function_of(self.design.components[instance][0]) == "INV":
-                through = "A"
-                inverted = not inverted
+            if through is None:
+                through = self.passes_inverter(instance, pin)
+                if through is not None:
+                    inverted = not inverted
             if through is None:
                 return False
             net = self.design.net_of.get((instance, through))
         return False
+
+    def passes_inverter(self, instance, pin):
+        if pin == "Y" and self.pins(instance, "INPUT") == ["A"] and \
+                function_of(self.design.components[instance][0]) == "INV":
+            return "A"
+        return None
 
     def source(self, net):
         """Driver (instance, pin) of a net behind its buffers, None when there is not exactly one."""
@@ -502,6 +520,27 @@ class Layout:
                 return drivers[0]
             net = self.design.net_of.get((instance, through))
         return None
+
+    def same_polarity_source(self, net):
+        """Driver of a net behind buffers and pairs of inverters, and whether an
+        odd number of inverters was passed; None when there is not exactly one."""
+        inverted = False
+        for _ in range(200):
+            drivers = self.drivers(net) if net else []
+            if len(drivers) != 1:
+                return None, inverted
+            instance, pin = drivers[0]
+            if instance == "PIN":
+                return drivers[0], inverted
+            through = self.passes_buffer(instance, pin)
+            if through is None:
+                through = self.passes_inverter(instance, pin)
+                if through is not None:
+                    inverted = not inverted
+            if through is None:
+                return drivers[0], inverted
+            net = self.design.net_of.get((instance, through))
+        return None, inverted
 
     def reset_flops(self, pattern):
         """Flops (cells with a QN output) whose names match a pattern of spare_gate_enables."""
@@ -782,22 +821,31 @@ def enable_fault(layout, gate):
     flops = layout.reset_flops(pattern)
     if len(flops) != 1:
         return f"{gate}: {pattern} matches {len(flops)} flops, not one"
+    # Repair may rebuild the reset net with pairs of inverters.
     enable = layout.design.net_of.get((gate, "ENA"))
-    source = layout.source(enable)
-    if source == (flops[0], "QN"):
+    source, inverted = layout.same_polarity_source(enable)
+    if source == (flops[0], "QN") and not inverted:
         return None
     if source is None:
         return f"{gate}/ENA on {enable}, which has no single driver"
+    if source == (flops[0], "QN"):
+        return f"{gate}/ENA on {enable}, an odd number of inverters behind {flops[0]}/QN"
     instance, pin = source
     master = "port" if instance == "PIN" else layout.design.components[instance][0]
     return f"{gate}/ENA on {enable} from {instance}/{pin} ({master}), not from {flops[0]}/QN"
 
 
 def check_clock_gates(layout):
+    """Spare flops of a gated clock hang below a spare gate, the others on their clock."""
     bad, used = [], set()
+    gated = layout.settings["gated"]
     for flop in spare_flops(layout):
         gate = spare_gate_of(layout, flop)
-        if gate is None or not GATE_NAME.match(gate):
+        clock = layout.clock(flop)
+        if clock not in gated:
+            if gate is not None:
+                bad.append(f"{flop} of {clock}, which has no spare gates, behind {gate}")
+        elif gate is None or not GATE_NAME.match(gate):
             bad.append(f"{flop} clocked by {gate or 'no clock gate'}")
         else:
             used.add(gate)
@@ -816,6 +864,10 @@ def check_clock_gates(layout):
         raise CheckError(f"{len(bad)} faults: {examples(bad)}")
     if not used:
         raise CheckError("no spare clock gate drives a spare flop")
+    counts = {clock: sum(1 for gate in gates if GATE_NAME.match(gate).group(1) == clock) for clock in gated}
+    short = [f"{clock} has {counts[clock]} of {count}" for clock, count in gated.items() if counts[clock] != count]
+    if short:
+        raise CheckError(f"spare gates against the settings: {', '.join(short)}")
     return (f"{len(gates)} spare clock gates with ENA on the QN of their domain's reset synchronizer, "
             f"CLK on their clock and SE on scan enable")
 

@@ -241,27 +241,34 @@ SMALL_MIX = [("inv", "INVx2_ASAP7_75t_R", 2), ("nand", "NAND2xp5_ASAP7_75t_R", 1
              ("tielo", "TIELOx1_ASAP7_75t_R", 1)]
 
 
-SMALL_ENABLES = {"clk_core": "u_core_reset_sync.stage2*", "clk_reg": "u_reg_reset_sync.stage2*"}
+SMALL_ENABLES = {"clk_core": "u_core_reset_sync.stage2*"}
 RESET_FLOP = "u_core_reset_sync.stage2$_DFF_PN0_"
+SMALL_CHAINS = {"clk_core": 0, "clk_reg": 1, "clk_tod": 2}
+STRIP_CLOCK_NETS = {"clk_reg": "clk_reg", "clk_tod": "clknet_0_clk_tod"}
 
 
-# Two spare groups and one spare clock gate behind a clock buffer, its enable
-# from the core reset flop through a repair buffer, with a functional flop of
-# an escaped name at the head of the chain, taps, fill and routed nets,
-# written as OpenROAD writes a DEF
+# A strip group, whose two spare flops hang on clk_reg and on the clk_tod
+# tree, and a group behind a clk_core spare gate. The gate sits behind a
+# clock buffer and takes its enable from the core reset flop through a repair
+# buffer. A functional flop of an escaped name heads the clk_core chain, and
+# taps, fill and routed nets are written as OpenROAD writes a DEF.
 def small_layout(folder):
     folder.mkdir(parents=True, exist_ok=True)
     gate = "spare_cg_clk_core_0"
     components = [("u_core.count\\[3\\]", "SDFHx1_ASAP7_75t_R", 2000, 5400),
                   ("clkbuf_0_clk_core", "BUFx4_ASAP7_75t_R", 4000, 5400),
+                  ("clkbuf_0_clk_tod", "BUFx4_ASAP7_75t_R", 14000, 5400),
                   (gate, "ICGx1_ASAP7_75t_R", 6000, 5670),
                   (RESET_FLOP, "DFFASRHQNx1_ASAP7_75t_R", 9000, 5400),
                   (f"{RESET_FLOP}_scan_mux", "AO22x1_ASAP7_75t_R", 11000, 5400),
                   ("rebuffer7", "BUFx2_ASAP7_75t_R", 12000, 5400),
                   ("TAP_TAPCELL_ROW_0", "TAPCELL_ASAP7_75t_R", 0, 5400),
                   ("FILLER_0", "FILLER_ASAP7_75t_R", 8000, 5400)]
-    flops = ["u_core.count[3]"]
+    flops = {"clk_core": ["u_core.count[3]"], "clk_reg": [], "clk_tod": []}
     nets = {"clk_core": ["( PIN clk_core )", "( clkbuf_0_clk_core A )"],
+            "clk_reg": ["( PIN clk_reg )"],
+            "clk_tod": ["( PIN clk_tod )", "( clkbuf_0_clk_tod A )"],
+            "clknet_0_clk_tod": ["( clkbuf_0_clk_tod Y )"],
             "clknet_0_clk_core": ["( clkbuf_0_clk_core Y )", f"( {gate} CLK )", "( u_core.count\\[3\\] CLK )",
                                   f"( {RESET_FLOP} CLK )"],
             "_reset_": [f"( {RESET_FLOP} QN )", f"( {RESET_FLOP}_scan_mux A1 )", "( rebuffer7 A )"],
@@ -269,7 +276,8 @@ def small_layout(folder):
             f"{gate}_gclk": [f"( {gate} GCLK )"],
             "scan_en": ["( PIN scan_en )", f"( {gate} SE )", "( u_core.count\\[3\\] SE )"],
             "u_core.count_next\\[3\\]": ["( u_core.count\\[3\\] D )"]}
-    scan = [("PIN", "scan_in[0]"), ("u_core.count\\[3\\]", None)]
+    scan = {"clk_core": [("PIN", "scan_in[0]"), ("u_core.count\\[3\\]", None)],
+            "clk_reg": [("PIN", "scan_in[1]")], "clk_tod": [("PIN", "scan_in[2]")]}
     for group in range(2):
         prefix = f"spare_g{group:03d}"
         x = 20000 + 20000 * group
@@ -281,17 +289,24 @@ def small_layout(folder):
         nets[f"{prefix}_high"] = [f"( {prefix}_tiehi H )", f"( {prefix}_nand0 B )"]
         nets[f"{prefix}_low"] = [f"( {prefix}_tielo L )", f"( {prefix}_inv0 A )", f"( {prefix}_inv1 A )",
                                  f"( {prefix}_nand0 A )", f"( {prefix}_flop0 D )", f"( {prefix}_flop1 D )"]
-        for index in range(2):
+        for index, strip_clock in enumerate(STRIP_CLOCK_NETS):
             flop = f"{prefix}_flop{index}"
-            nets[f"{gate}_gclk"].append(f"( {flop} CLK )")
+            if group == 0:
+                clock, clock_net = strip_clock, STRIP_CLOCK_NETS[strip_clock]
+            else:
+                clock, clock_net = "clk_core", f"{gate}_gclk"
+            nets[clock_net].append(f"( {flop} CLK )")
             nets["scan_en"].append(f"( {flop} SE )")
-            scan.append((flop, None))
-            flops.append(flop)
-    scan.append(("PIN", "scan_out[0]"))
-    for link, ((source, port), (target, _)) in enumerate(zip(scan, scan[1:])):
-        start = f"( PIN {port} )" if source == "PIN" else f"( {source} QN )"
-        end = f"( PIN {scan[-1][1]} )" if target == "PIN" else f"( {target} SI )"
-        nets[port if source == "PIN" else f"scan_link_{link}"] = [start, end]
+            scan[clock].append((flop, None))
+            flops[clock].append(flop)
+    link = 0
+    for clock, chain in SMALL_CHAINS.items():
+        scan[clock].append(("PIN", f"scan_out[{chain}]"))
+        for (source, port), (target, _) in zip(scan[clock], scan[clock][1:]):
+            start = f"( PIN {port} )" if source == "PIN" else f"( {source} QN )"
+            end = f"( PIN {scan[clock][-1][1]} )" if target == "PIN" else f"( {target} SI )"
+            nets[port if source == "PIN" else f"scan_link_{link}"] = [start, end]
+            link += 1
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {DESIGN} ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 60000 20000 ) ;",
@@ -301,9 +316,12 @@ def small_layout(folder):
              f"COMPONENTS {len(components)} ;"]
     lines += [f"    - {name} {master} + PLACED ( {x} {y} ) {'FS' if y % 540 else 'N'} ;"
               for name, master, x, y in components]
-    lines += ["END COMPONENTS", "PINS 5 ;"]
-    for port, direction in [("clk_core", "INPUT"), ("scan_en", "INPUT"), ("scan_in[0]", "INPUT"),
-                            ("scan_out[0]", "OUTPUT"), ("VDD", "INOUT")]:
+    ports = [(clock, "INPUT") for clock in SMALL_CHAINS] + [("scan_en", "INPUT")]
+    ports += [(f"scan_{way}[{chain}]", direction) for way, direction in (("in", "INPUT"), ("out", "OUTPUT"))
+              for chain in SMALL_CHAINS.values()]
+    ports.append(("VDD", "INOUT"))
+    lines += ["END COMPONENTS", f"PINS {len(ports)} ;"]
+    for port, direction in ports:
         use = "POWER" if port == "VDD" else "SIGNAL"
         lines += [f"    - {port} + NET {port} + DIRECTION {direction} + USE {use}",
                   "      + PORT", "        + LAYER M4 ( -9 -9 ) ( 9 9 )", "        + PLACED ( 0 6000 ) N ;"]
@@ -321,11 +339,14 @@ def small_layout(folder):
     paths = {"def": folder / "small.def", "chains": folder / "scan_chains.txt",
              "settings": folder / "settings.tcl", "map": folder / SPARE_MAP}
     paths["def"].write_text("\n".join(lines) + "\n")
-    paths["chains"].write_text("\n".join([f"chain 0 clk_core {len(flops)}"] + flops) + "\n")
+    paths["chains"].write_text("".join(f"chain {chain} {clock} {len(flops[clock])}\n" +
+                                       "".join(f"{flop}\n" for flop in flops[clock])
+                                       for clock, chain in SMALL_CHAINS.items()))
     paths["settings"].write_text("set spare_mix {\n" + "".join(
         f"    {kind:6} {master:22} {count}\n" for kind, master, count in SMALL_MIX) + "}\n"
         "set spare_gate_enables {\n" + "".join(
-        f"    {clock:9} {pattern}\n" for clock, pattern in SMALL_ENABLES.items()) + "}\n")
+        f"    {clock:9} {pattern}\n" for clock, pattern in SMALL_ENABLES.items()) + "}\n"
+        "set spare_clock_gates {\n    clk_core  1\n}\n")
     return paths
 
 
@@ -354,10 +375,14 @@ def test_small_map(small):
     rows = small_rows(small)
     assert len(rows) == 2 * sum(count for _, _, count in SMALL_MIX) + 1
     flop = rows["spare_g001_flop0"]
-    assert flop["ties"] == ("D=spare_g001_low;SE=scan_en;SI=scan_link_3;"
+    assert flop["ties"] == ("D=spare_g001_low;SE=scan_en;SI=scan_link_1;"
                             "CLK=spare_cg_clk_core_0_gclk"), flop
-    assert (flop["output"], flop["clock"], flop["chain"], flop["position"]) == ("QN=scan_link_4", "clk_core", "0", "3")
+    assert (flop["output"], flop["clock"], flop["chain"], flop["position"]) == ("QN=scan_link_2", "clk_core", "0", "1")
     assert (flop["x_um"], flop["y_um"], flop["orient"]) == ("43.240", "11.070", "FS")
+    for index, (clock, net) in enumerate(STRIP_CLOCK_NETS.items()):
+        strip = rows[f"spare_g000_flop{index}"]
+        assert strip["ties"].endswith(f";CLK={net}"), strip
+        assert (strip["clock"], strip["chain"], strip["position"]) == (clock, str(SMALL_CHAINS[clock]), "0"), strip
     nand = rows["spare_g000_nand0"]
     assert (nand["ties"], nand["output"], nand["clock"], nand["chain"]) == \
         ("A=spare_g000_low;B=spare_g000_high", "open", "-", "-")
@@ -419,7 +444,7 @@ def def_unreadable_net(paths):
 
 def flop_off_chain(paths):
     text = paths["chains"].read_text()
-    paths["chains"].write_text(text.replace("spare_g001_flop1\n", "").replace("clk_core 5", "clk_core 4"))
+    paths["chains"].write_text(text.replace("spare_g001_flop1\n", "").replace("clk_core 3", "clk_core 2"))
 
 
 def mix_missing(paths):

@@ -114,12 +114,14 @@ def edit_chains(text, drop=(), add=None):
 # ----------------------------------------------------------------------------
 
 # A core of 120 by 30 um with four spare groups 30 um apart and three more
-# beside them. The three extra groups lift the share from 0.7% to 1.2%, and
-# none of them is needed for reach. The west strip holds the clk_reg flops and
-# group g000; the clk_core flops stay west of x = 95 um so that group g003 is
-# needed only for the reach of other cells. The clk_core spare gate takes its
-# enable through a repair buffer, and the core reset flop shares its name
-# with its scan mux and the tie cell of its set pin, as in the layout.
+# beside them. The three extra groups lift the share from 0.6% to 1.0%, and
+# none of them is needed for reach. The west strip holds the clk_reg and
+# clk_tod flops and group g000, whose two spare flops hang on clk_reg and on
+# the clk_tod tree without a gate. The clk_core flops stay west of x = 95 um
+# so that group g003 is needed only for the reach of other cells. Two clk_core
+# spare gates share the other groups. One takes its enable through a repair
+# buffer, and the core reset flop shares its name with its scan mux and the
+# tie cell of its set pin, as in the layout.
 
 SPARE_MIX = [
     ("inv", "INVx2_ASAP7_75t_R", 2), ("buf", "BUFx2_ASAP7_75t_R", 1), ("nand", "NAND2xp5_ASAP7_75t_R", 2),
@@ -129,23 +131,26 @@ SPARE_MIX = [
 ]
 INPUTS = {"INV": ["A"], "BUF": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"], "AOI22": ["A1", "A2", "B1", "B2"],
           "OAI22": ["A1", "A2", "B1", "B2"], "XOR2": ["A", "B"], "AO22": ["A1", "A2", "B1", "B2"]}
-GROUPS = {"g000": (25, 25, "clk_reg"), "g001": (55, 25, "clk_core"), "g002": (85, 25, "clk_core"),
-          "g003": (115, 25, "clk_core"), "g004": (56, 21, "clk_core"), "g005": (86, 21, "clk_core"),
-          "g006": (70, 27, "clk_core")}
+# Location and spare gate of each group, None in the strip
+GROUPS = {"g000": (25, 25, None), "g001": (55, 25, 0), "g002": (85, 25, 1), "g003": (115, 25, 1),
+          "g004": (56, 21, 0), "g005": (86, 21, 1), "g006": (70, 27, 0)}
+STRIP_CLOCK_NETS = {"clk_reg": "clk_reg", "clk_tod": "clknet_0_clk_tod"}
 EXTRA_GROUPS = ["g004", "g005", "g006"]
 UNITS = 1000
 
 
 RESET_FLOPS = {"clk_core": "u_core_reset_sync.stage2$_DFF_PN0_", "clk_reg": "u_reg_reset_sync.stage2$_DFF_PN0_"}
-ENABLE_PATTERNS = {"clk_core": "u_core_reset_sync.stage2*", "clk_reg": "u_reg_reset_sync.stage2*",
-                   "clk_tod": "u_tod_reset_sync.stage2*"}
+ENABLE_PATTERNS = {"clk_core": "u_core_reset_sync.stage2*"}
+GATE_COUNTS = {"clk_core": 2}
 
 
-def synthetic_settings():
+def synthetic_settings(gate_counts=None):
     mix = "\n".join(f"    {kind:<6} {master:<22} {count}" for kind, master, count in SPARE_MIX)
     enables = "\n".join(f"    {clock:<9} {pattern}" for clock, pattern in ENABLE_PATTERNS.items())
+    counts = "\n".join(f"    {clock:<9} {count}" for clock, count in (gate_counts or GATE_COUNTS).items())
     return (f"set scan_enable_port scan_en\nset edge_strip 20.0\nset west_strip_clocks {{clk_reg clk_tod}}\n"
-            f"set spare_mix {{\n{mix}\n}}\nset spare_gate_enables {{\n{enables}\n}}\n")
+            f"set spare_mix {{\n{mix}\n}}\nset spare_gate_enables {{\n{enables}\n}}\n"
+            f"set spare_clock_gates {{\n{counts}\n}}\n")
 
 
 def synthetic_layout():
@@ -162,6 +167,9 @@ def synthetic_layout():
     place("clkbuf_0_clk_core", "BUFx4_ASAP7_75t_R", 70, 11)
     connect("clk_core", "clkbuf_0_clk_core", "A")
     connect("clknet_0_clk_core", "clkbuf_0_clk_core", "Y")
+    place("clkbuf_0_clk_tod", "BUFx4_ASAP7_75t_R", 12, 11)
+    connect("clk_tod", "clkbuf_0_clk_tod", "A")
+    connect("clknet_0_clk_tod", "clkbuf_0_clk_tod", "Y")
     place("scan_en_buffer", "BUFx4_ASAP7_75t_R", 60, 11)
     connect("scan_en", "scan_en_buffer", "A")
     connect("scan_en_buf", "scan_en_buffer", "Y")
@@ -187,18 +195,19 @@ def synthetic_layout():
     connect("clk_reg", register_flop, "CLK")
     connect("_reg_reset_", register_flop, "QN")
 
-    # Spare clock gates
-    for clock, x, enable in (("clk_core", 70, "net1"), ("clk_reg", 15, "_reg_reset_")):
-        gate = f"spare_cg_{clock}_0"
+    # Spare clock gates of clk_core
+    for number, (x, enable) in enumerate(((60, "net1"), (95, "_core_reset_"))):
+        gate = f"spare_cg_clk_core_{number}"
         place(gate, "ICGx1_ASAP7_75t_R", x, 30)
-        connect("clknet_0_clk_core" if clock == "clk_core" else "clk_reg", gate, "CLK")
+        connect("clknet_0_clk_core", gate, "CLK")
         connect("scan_en", gate, "SE")
         connect(enable, gate, "ENA")
         connect(f"{gate}_gclk", gate, "GCLK")
 
     # Spare groups in two rows of cells around their location
-    for group, (gx, gy, clock) in GROUPS.items():
+    for group, (gx, gy, gate) in GROUPS.items():
         slot = 0
+        flops = 0
         for kind, master, count in SPARE_MIX:
             for index in range(count):
                 name = f"spare_{group}_{kind}" + (str(index) if kind not in ("tiehi", "tielo") else "")
@@ -211,8 +220,14 @@ def synthetic_layout():
                 elif kind == "flop":
                     connect(f"spare_{group}_low", name, "D")
                     connect("scan_en_buf", name, "SE")
-                    connect(f"spare_cg_{clock}_0_gclk", name, "CLK")
-                    chains[clock].append(name)
+                    if gate is None:
+                        clock = list(STRIP_CLOCK_NETS)[flops]
+                        connect(STRIP_CLOCK_NETS[clock], name, "CLK")
+                        chains[clock].append(name)
+                    else:
+                        connect(f"spare_cg_clk_core_{gate}_gclk", name, "CLK")
+                        chains["clk_core"].append(name)
+                    flops += 1
                 else:
                     for number, pin in enumerate(INPUTS[cs.function_of(master)]):
                         connect(f"spare_{group}_{'high' if number % 2 else 'low'}", name, pin)
@@ -223,10 +238,11 @@ def synthetic_layout():
             x, y = 11 + 1.5 * column, 12 + 0.54 * row
             name = f"cell_{column}_{row}"
             if x < 28 and row % 2 == 0:
+                clock = "clk_reg" if row % 4 == 0 else "clk_tod"
                 place(name, "SDFHx1_ASAP7_75t_R", x, y)
-                connect("clk_reg", name, "CLK")
+                connect(STRIP_CLOCK_NETS[clock], name, "CLK")
                 connect("scan_en_buf", name, "SE")
-                chains["clk_reg"].append(name)
+                chains[clock].append(name)
             elif 40 <= x < 95 and row % 2 == 0:
                 place(name, "SDFHx1_ASAP7_75t_R", x, y)
                 connect("gated_clock" if row % 4 == 0 else "clknet_0_clk_core", name, "CLK")
@@ -307,9 +323,19 @@ SYNTHETIC_CASES = {
     "incomplete_group": ({"drop": ["spare_g004_xor0"]}, None, "groups"),
     "share_under_band": ({"drop": [name for group in EXTRA_GROUPS for name in group_names(group)]}, None, "share"),
     "group_moved_away": ({"move": {name: (1000 * UNITS, 0) for name in group_names("g003")}}, None, "reach"),
+    # The moved flop is the only clk_reg spare flop, so its reach goes too.
     "west_flop_on_clk_core": ({"unplug": [("spare_g000_flop0", "CLK")],
                                "plug": {"spare_cg_clk_core_0_gclk": [("spare_g000_flop0", "CLK")]}},
-                              {"drop": ["spare_g000_flop0"], "add": {0: ["spare_g000_flop0"]}}, "flop-clocks"),
+                              {"drop": ["spare_g000_flop0"], "add": {0: ["spare_g000_flop0"]}},
+                              ["flop-reach", "flop-clocks"]),
+    "strip_flop_behind_gate": ({"unplug": [("spare_g000_flop0", "CLK")],
+                                "add": [("spare_cg_clk_reg_0", "ICGx1_ASAP7_75t_R", 20000, 30000)],
+                                "plug": {"clk_reg": [("spare_cg_clk_reg_0", "CLK")],
+                                         "_reg_reset_": [("spare_cg_clk_reg_0", "ENA")],
+                                         "scan_en": [("spare_cg_clk_reg_0", "SE")]},
+                                "new_nets": [("spare_cg_clk_reg_0_gclk", [("spare_cg_clk_reg_0", "GCLK"),
+                                                                          ("spare_g000_flop0", "CLK")])]},
+                               None, "clock-gates"),
     "clk_reg_flop_out_of_reach": ({"unplug": [("cell_40_0", "CLK")], "plug": {"clk_reg": [("cell_40_0", "CLK")]}},
                                   None, "flop-reach"),
     "input_untied": ({"unplug": [("spare_g001_nand0", "A")]}, None, "inputs"),
@@ -319,21 +345,21 @@ SYNTHETIC_CASES = {
     "flop_off_chains": ({}, {"drop": ["spare_g002_flop1"]}, "chains"),
     "enable_on_group_tie": ({"unplug": [("spare_cg_clk_core_0", "ENA")],
                              "plug": {"spare_g001_low": [("spare_cg_clk_core_0", "ENA")]}}, None, "clock-gates"),
-    "enable_on_own_tie_cell": ({"unplug": [("spare_cg_clk_reg_0", "ENA")],
-                                "add": [("spare_cg_clk_reg_0_tielo", "TIELOx1_ASAP7_75t_R", 16200, 30000)],
-                                "new_nets": [("spare_cg_clk_reg_0_low", [("spare_cg_clk_reg_0_tielo", "L"),
-                                                                        ("spare_cg_clk_reg_0", "ENA")])]},
+    "enable_on_own_tie_cell": ({"unplug": [("spare_cg_clk_core_1", "ENA")],
+                                "add": [("spare_cg_clk_core_1_tielo", "TIELOx1_ASAP7_75t_R", 96200, 30000)],
+                                "new_nets": [("spare_cg_clk_core_1_low", [("spare_cg_clk_core_1_tielo", "L"),
+                                                                         ("spare_cg_clk_core_1", "ENA")])]},
                                None, ["groups", "clock-gates"]),
     "enable_on_scan_enable": ({"unplug": [("spare_cg_clk_core_0", "ENA")],
                                "plug": {"scan_en_buf": [("spare_cg_clk_core_0", "ENA")]}}, None, "clock-gates"),
-    "enable_of_other_domain": ({"unplug": [("spare_cg_clk_reg_0", "ENA")],
-                                "plug": {"_core_reset_": [("spare_cg_clk_reg_0", "ENA")]}}, None, "clock-gates"),
+    "enable_of_other_domain": ({"unplug": [("spare_cg_clk_core_1", "ENA")],
+                                "plug": {"_reg_reset_": [("spare_cg_clk_core_1", "ENA")]}}, None, "clock-gates"),
     "enable_inverted": ({"unplug": [("spare_cg_clk_core_0", "ENA")],
                          "add": [("reset_inverter", "INVx2_ASAP7_75t_R", 68500, 11000)],
                          "plug": {"_core_reset_": [("reset_inverter", "A")]},
                          "new_nets": [("reset_inverted", [("reset_inverter", "Y"), ("spare_cg_clk_core_0", "ENA")])]},
                         None, "clock-gates"),
-    "enable_open": ({"unplug": [("spare_cg_clk_reg_0", "ENA")]}, None, "clock-gates"),
+    "enable_open": ({"unplug": [("spare_cg_clk_core_1", "ENA")]}, None, "clock-gates"),
 }
 
 
@@ -405,11 +431,32 @@ def test_settings_without_enables_stop(synthetic):
 
 
 def test_enable_pattern_of_no_flop_fails(synthetic):
-    settings = synthetic_settings().replace("u_reg_reset_sync.stage2*", "u_reg_reset_sync.stage3*")
+    settings = synthetic_settings().replace("u_core_reset_sync.stage2*", "u_core_reset_sync.stage3*")
     (synthetic / "other_enables.tcl").write_text(settings)
     result = run_check(synthetic / "layout.def", synthetic / "scan_chains.txt", synthetic / "other_enables.tcl")
     assert result.returncode == 1 and failed_checks(result) == ["clock-gates"], result.stdout
     assert "matches 0 flops" in result.stdout, result.stdout
+
+
+def test_settings_without_gate_counts_stop(synthetic):
+    (synthetic / "no_counts.tcl").write_text(synthetic_settings().split("set spare_clock_gates")[0])
+    result = run_check(synthetic / "layout.def", synthetic / "scan_chains.txt", synthetic / "no_counts.tcl")
+    assert result.returncode == 2 and "spare_clock_gates" in result.stdout, result.stdout
+
+
+def test_strip_flop_behind_gate_named(synthetic):
+    def_edits, _, _ = SYNTHETIC_CASES["strip_flop_behind_gate"]
+    result = run_synthetic(synthetic, edit_def((synthetic / "layout.def").read_text(), **def_edits))
+    assert "spare_g000_flop0 of clk_reg, which has no spare gates, behind spare_cg_clk_reg_0" in result.stdout, \
+        result.stdout
+
+
+def test_gate_count_against_settings_fails(synthetic):
+    (synthetic / "more_gates.tcl").write_text(synthetic_settings({"clk_core": GATE_COUNTS["clk_core"] + 1}))
+    result = run_check(synthetic / "layout.def", synthetic / "scan_chains.txt", synthetic / "more_gates.tcl")
+    assert result.returncode == 1 and failed_checks(result) == ["clock-gates"], result.stdout
+    assert f"clk_core has {GATE_COUNTS['clk_core']} of {GATE_COUNTS['clk_core'] + 1}" in result.stdout, \
+        result.stdout
 
 
 # ----------------------------------------------------------------------------
@@ -538,8 +585,9 @@ def test_real_west_flop_on_clk_core_fails(real, cover, tmp_path):
     assert set(failed_checks(result)) <= {"flop-clocks", "flop-reach"}, result.stdout
 
 
+# Names that the DEF writes as they are: it escapes brackets, not dots or dollars
 def simple(name):
-    return re.fullmatch(r"[A-Za-z0-9_]+", name) is not None
+    return re.fullmatch(r"[A-Za-z0-9_.$]+", name) is not None
 
 
 def test_real_clk_reg_flop_out_of_reach_fails(real, tmp_path):

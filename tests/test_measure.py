@@ -162,7 +162,7 @@ def test_area_fails_on_an_unclassified_instance(tiny):
 # Spare cells of every kind that the spare stage adds, under its names
 SPARE_CELLS = [("spare_g000_inv0", "INVx2_ASAP7_75t_R"), ("spare_g000_flop0", "SDFHx1_ASAP7_75t_R"),
                ("spare_g000_tielo", "TIELOx1_ASAP7_75t_R"), ("spare_cg_clk_core_0", "ICGx1_ASAP7_75t_R")]
-SPARE_GATE = ("spare_cg_clk_tod_1", "ICGx1_ASAP7_75t_SL")
+SPARE_GATE = ("spare_cg_clk_core_1", "ICGx1_ASAP7_75t_SL")
 
 
 def with_spares(folder, cells, def_name="spares.def"):
