@@ -20,7 +20,10 @@ the plan alone. Findings R20 to R27 come from a third review, of the
 release 1.1 plan for blocking after an oversize frame as an ECO on the
 release 1.0 database, made the same way. Findings R28 to R34 come from a
 fourth review, of the release 1.2 plan for area and power recovery, made by
-one reviewer the same way. The specification carries every fix.
+one reviewer the same way. Findings R35 to R38 come from a fifth review, of
+the release 1.3 plan for spare cells, made by one reviewer from the
+requirements, the plan and the release 1.2 records. The specification
+carries every fix.
 
 Tests are runs of the top-level testbench, named by their ``+test=NAME``
 argument. The findings are listed below.
@@ -365,6 +368,55 @@ argument. The findings are listed below.
        by the later repairs, which the ECO no longer adds (run 023).
      - the scan shift simulation of every chain on the final layout; the
        model of run 023, section 2
+   * - R35
+     - An ungated spare flop costs about 0.5 uW at every load, so the 136
+       flops of the 0.8% area floor would take 0.86% of the 8.28 mW idle
+       figure, and a gate beside each group clocks every cycle itself.
+     - major
+     - The clk_core spare flops hang below four spare clock gates at the
+       middle height of the core, with the scan enable as test enable. The
+       plan tied the enable low, which stopped the clock for the timer in
+       every mode and left 22 chain links untimed in func and 24 in scan
+       shift (early sign-off run of the first 1.3 placement), so the enable
+       is the core reset, high during reset, and the flops hold still in
+       functional mode. The twelve strip spare flops stay on clk_reg and
+       clk_tod, about 1 uW together, since a strip gate left clk_tod at
+       89 ps of skew (specification, section 16.3).
+     - spare power at full load, partial load and idle in the release run
+       (``own-spare-power``, at most 40 uW each)
+   * - R36
+     - A clk_core spare flop in the west strip would land on a clk_reg
+       chain, which the floorplan check rejects and which races across
+       asynchronous clocks in shift.
+     - major
+     - Spare flops in the west strip take clk_reg or clk_tod, one of each
+       in every strip group, and the chain stitching puts each flop on a
+       chain of its own clock.
+     - the floorplan check and the scan shift simulation of every chain
+       with the spares in; ``own-spares`` (spare flop clocks and chains)
+   * - R37
+     - The 1.2 congestion map belongs to another floorplan: the east strip
+       moves to the pair channels and the centre cluster moves east, so
+       1.2's hot gcells beside the egress stack fall elsewhere.
+     - major
+     - The map comes from the 1.3 placement itself, legalized and routed
+       without spares (stage ``spare_congestion``). No group stands on a
+       gcell used beyond 90% or within 12 um of the egress stack's pin
+       edge, and global route with the spares must end with no edge over
+       capacity.
+     - the global-route overflow of the 1.3 placement without spares and
+       with them, in the release run
+   * - R38
+     - An outline derived from a netlist that holds spares is circular, and
+       equal pairs move the centre cluster about 10 um east of the clk_core
+       pin.
+     - minor
+     - The outline is derived from the netlist and a planned spare area,
+       the utilization is read again on the database with the spares in,
+       and the south control pins lie over the centre channel of the
+       cluster (specification, sections 16.1 and 16.2).
+     - ``own-targets`` (starting utilization before and after the spares)
+       and the floorplan check of the release run
 
 2 Status
 ========

@@ -37,11 +37,12 @@ West   ``reg_``, ``tod_``, ``scan_``, ``clk_reg``,          M4, M6     213
 2 Views
 =======
 
-``make handoff`` builds the views of the release on main (1.2) from the
+``make handoff`` builds the views of the release on main (1.3) from the
 routed block and writes them to ``build/handoff/``, and ``make
 check-handoff`` checks them. The views of releases 1.0 and 1.1 are built at
 their commits (README). Every release has the views listed below and the
-same ports and pin order; release 1.2 has its own outline (section 9).
+same ports and pin order; releases 1.2 and 1.3 have outlines of their own
+(sections 9 and 10), and release 1.3 adds the spare map (section 10.2).
 
 =====================  =========================================  ===========================================
 View                   Files                                      Contents
@@ -57,6 +58,7 @@ Timing models          ``harmonium_tsb_func_ss.lib``,             one Liberty mo
 Netlist                ``harmonium_tsb.v``                        routed netlist with the scan chains
 Parasitics             ``harmonium_tsb.spef``                     extracted from the routed layout
 Constraints            ``func.sdc``, ``scan_shift.sdc``           one file per mode, plain values only
+Spare map              ``harmonium_tsb_spares.tsv``               every spare cell, its ties and chain place
 =====================  =========================================  ===========================================
 
 Each constraint file is written by the timer from the routed block with the
@@ -314,7 +316,77 @@ that sign-off times (run 023). The block still meets its output budgets of
 section 8.3 of the block specification. The IR drop is measured as in
 section 8 and still uses part of the 3% alone.
 
-10 Verification status
+10 Release 1.3
+==============
+
+Release 1.3 is a new layout of the 1.2 RTL with spare cells for metal-only
+changes, handed off as a complete new view set from its own routed block.
+The clock pin, the port registers and the clock tree have moved again, so
+no view of release 1.2 may be used with it.
+
+10.1 Outline and pins
+---------------------
+
+The die is 465.48 x 116.37 um, against 464.40 x 116.10 um for release 1.2.
+Release 1.2 kept a free strip on the east edge. Its width now goes to the
+pair channels, so the slices and the data pins above and below them move
+east with their pillars, and the centre cluster lies 10 um east of the die
+centre. The pins keep their edges, layers and order (section 1.1).
+``clk_core`` stays at the centre of the south edge, at x = 232.74 um on M5,
+and the north and south controls lie over the centre channel between x =
+220.04 and 248.68 um, the south ones keeping 1 um clear of the clock pin.
+The LEF (``harmonium_tsb.lef``) carries every pin's coordinates.
+
+10.2 Spare cells
+----------------
+
+The block holds 112 spare groups, each with the cells below, spread so that
+every standard cell lies within 30 um (Manhattan) of a complete group and
+every flop within 30 um of a spare flop of its own clock. The grid is
+denser beside the control units. ``make handoff`` writes the spare map
+``harmonium_tsb_spares.tsv``, with one row per spare instance: cell, kind,
+group, location, the net of each input, the output, and for a flop its
+clock and its chain and position from ``scan_in``.
+
+===========================  =====  ==========================================
+Cells                        Count  Inputs
+===========================  =====  ==========================================
+``INVx2``, ``BUFx2``         2, 1   tied low
+``NAND2xp5``, ``NOR2xp67``   2, 2   NAND2 tied low, NOR2 tied high
+``AOI22xp5``, ``OAI22xp5``   1, 1   AOI22 tied low, OAI22 tied high
+``XOR2xp5``, ``AO22x1``      1, 1   tied low
+``SDFHx1``                   2      D low, SE on the scan enable, in a chain
+``TIEHIx1``, ``TIELOx1``     1, 1   the group's constants
+===========================  =====  ==========================================
+
+A metal fix uses them as follows.
+
+1. Pick the group nearest the logic to change from the map, and cut the
+   tie of each input that the fix needs, on M1 or M2 at the cell.
+2. Connect the inputs and the output to the design's nets. A gate output
+   is open, so it drives nothing until it is connected.
+3. A spare flop in the core sits below one of four spare clock gates
+   (``spare_cg_clk_core_0`` to ``_3``), whose enable is the core reset
+   stage's inverted output, so its flops clock only during reset and in
+   shift. A fix that uses such a flop moves that gate's enable to a tie
+   high cell of a nearby group; the other flops of the gate then clock
+   too, with D low, so their outputs stay constant. The tree, its
+   insertion and the skew schedule do not change, since every spare flop
+   is already a sink of the tree.
+4. A spare flop in the west strip is on clk_reg (the first flop of a
+   strip group) or clk_tod (the second) and clocks all the time.
+5. A used flop stays on its chain, so the chains keep their length and
+   order, and the test patterns are generated again for the changed logic.
+6. The block is timed, extracted and signed off again as a new release,
+   with the frozen check holding every base layer.
+
+10.3 Changes against release 1.2
+--------------------------------
+
+The figures below are those of the hand-off views and the extracted layouts
+of both releases, measured as in section 9.2.
+
+11 Verification status
 ======================
 
 The README gives the targets against the measured results with their runs,

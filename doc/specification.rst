@@ -1056,8 +1056,200 @@ stands in ``signoff/pending`` with its best figure, since the 24,552 scan
 flops that the function clocks every cycle at full load and the clock tree
 that drives them keep most of it.
 
-16 References
-=============
+16 Release 1.3, spare cells for metal-only changes
+=================================================
+
+Release 1.3 keeps the function, RTL, testbench, ports, clocks, modes,
+memories, constraints and synthesis of release 1.2 and is laid out again
+from the 1.2 RTL with spare cells, so that a later fix of a few gates and
+flops can be made in the metal layers alone. Every comparison is made
+against the release 1.2 layout of run 025, measured by the same scripts.
+
+16.1 Floorplan
+--------------
+
+The topology of section 11 is kept: the pillar pairs with their channels,
+the centre cluster, the west strip, the port bands and the pin edges and
+order. Release 1.2 mirrored the west strip as a free strip on the east edge
+so that the centre cluster lay under clk_core. That strip held no cell, so
+its width now goes to the four pair channels, which grow from 36.72 to
+43.20 um. The columns run from the west strip to the east core edge, with
+the east pillar of pair 3 on that edge, and the core ends where the columns
+end, so no row piece without taps is left over.
+
+With equal pairs and the west strip alone, the centre cluster spans 211.68
+to 273.76 um, and its middle lies 10.0 um east of the die centre at 232.74
+um. The clk_core pin stays at the die centre. The north and south control
+pins both lie over the centre channel, between the egress stack and the
+stream table. The clock pin falls inside that stretch, so the south
+controls keep 1 um clear of it on either side.
+
+16.2 Outline
+------------
+
+The core is derived as in section 13.1 from the final netlist, the 1.2
+synthesis, with the planned spare area added::
+
+    cells              = 11,293.4 um2
+    scan growth        =  1,791.2 um2 (24,562 flops)
+    spares, planned    =    195.4 um2 (112 groups and 4 spare gates)
+    macros             = 13,623.5 um2
+    placed area        = 26,903.5 um2
+    core area          = 26,903.5 / 0.52 = 51,738 um2
+    core, on the grid  = 461.16 x 112.05 um  (51,673.0 um2, 52.1%)
+    die                = 465.48 x 116.37 um  (54,167.9 um2)
+
+The height comes from the 4:1 die on the row grid, and the width from the
+columns, with the pair channel rounded to the 2.16 um macro grid. The size
+is fixed in ``flow/settings.tcl``. The sign-off configuration carries the
+die as a goal of at most 54,168 um2, inside the locked limit of 55,432 um2.
+The starting utilization is read again on the database with the spares in.
+
+16.3 Spare groups
+-----------------
+
+A spare group holds the cells that a metal fix of this block most often
+needs. Each cell is the smallest size that the design may use, in RVT, the
+flavour of nine in ten logic cells.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - Inverter
+     - ``INVx2``
+     - 2
+     - inversion, a drive
+   * - Buffer
+     - ``BUFx2``
+     - 1
+     - a drive, a delay
+   * - NAND2 and NOR2
+     - ``NAND2xp5``, ``NOR2xp67``
+     - 2 and 2
+     - a condition changed or added
+   * - AOI22 and OAI22
+     - ``AOI22xp5``, ``OAI22xp5``
+     - 1 and 1
+     - a compare term, a select with inversion
+   * - XOR2
+     - ``XOR2xp5``
+     - 1
+     - a compare bit, a parity
+   * - AND-OR select
+     - ``AO22x1``
+     - 1
+     - a two-way select
+   * - Scan flop
+     - ``SDFHx1``
+     - 2
+     - two bits of state
+   * - Tie high and tie low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 and 1
+     - the group's constants
+
+``NOR2xp33`` is barred from the design, so the NOR2 is the ``xp67`` cell.
+A group is 1.73 um2 in two rows, the flops and tie cells below and the
+gates above, and its cells are named ``spare_gNNN_<kind><index>``. The
+inputs of the NOR2 and OAI22 are tied high and all other gate inputs low,
+and every gate output is open. The gates and tie cells are fixed and kept
+from repair and sizing. The spare flops have D tied low and SE on the scan
+enable, and are stitched into the nearest chain of their own clock by the
+chain stitching of the flow.
+
+The clk_core spare flops hang below four spare clock gates
+(``spare_cg_clk_core_<n>``), each at the middle height of the core over a
+quarter of the groups from west to east. The test enable of a spare gate is
+the scan enable. Its enable is the QN of the second stage of the core reset
+synchronizer, high during reset. The spare flops thus load their tied-low D
+during reset, shift in scan shift and hold still in functional mode. A gate
+with its enable tied low stops the clock for the timer in every mode, so
+the chain links after its flops went untimed in the early sign-off run of
+the first 1.3 placement (22 endpoints in func, 24 in scan shift), and with
+the reset as enable that run passed. A fix that uses a spare flop ties its
+gate's enable high.
+
+In the west strip the first flop of each group is on clk_reg and the second
+on clk_tod, so that either domain has a spare flop in every strip group.
+These flops hang on their clocks directly. At 100 and 156.25 MHz their
+twelve clock pins take about 1 uW together, and a spare gate of each clock
+in the strip left clk_tod at 89 ps of skew at the tree stage, over the
+80 ps limit. Every spare flop is a sink of the tree as built and counts in
+its insertion and skew.
+
+16.4 Spare placement
+--------------------
+
+The spare stage runs after global placement and before chain stitching. It
+finds the rows, macros, taps, the west strip and the egress stack by query,
+and a planner (``flow/spare_plan.py``) chooses legal sites in four steps.
+
+1. A staggered grid of 22 um pitch, a point on every other crossing of a
+   square grid, covers open rows within 22 um Manhattan. Each point takes
+   the nearest free site of a group within 8 um, and points that fall on a
+   macro are dropped.
+2. Groups are added where row space is still more than 28 um from a group,
+   at the site that covers most of it.
+3. Groups are added where a flop is more than 28 um from a group of its own
+   clock region, the west strip or the rest.
+4. Groups are added where a flop of the control units (the walkers, the
+   scheduler, the filter's stage logic, the register port and bank, the
+   time-of-day port and the servo) is more than 18 um from a group, which
+   makes the grid denser beside the egress gate lists, the stream table and
+   the west strip.
+
+The planner works 2 um inside the 30 um targets, for the width of the
+cells that are measured. No group stands on a gcell that the placement,
+legalized and routed without spares, uses beyond 90% (the larger of its
+horizontal and vertical shares of the tracks), and none within 12 um of the
+pin edge of the egress stack, which faces the centre channel.
+
+16.5 Targets of release 1.3
+---------------------------
+
+The targets are those of section 15 and the plan, carried in this form:
+
+.. list-table:: Release 1.3 targets
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Judged by
+   * - Spare area
+     - 0.8% to 2% of standard-cell area after routing
+     - ``own-spares``
+   * - Spare reach
+     - every standard cell within 30 um of a complete group, every flop
+       within 30 um of a spare flop of its own clock
+     - ``own-spares``
+   * - Standard-cell area, spares aside
+     - at most 14,716.2 um2, 1% above release 1.2
+     - ``own-spares``
+   * - Logic power, full load
+     - at most 16.99 mW, spares included
+     - sign-off goal
+   * - Logic power, partial load and idle
+     - at most 11.14 and 8.36 mW
+     - ``make measure-power-partial``, ``measure-power-idle``
+   * - Spare power
+     - at most 40 uW at each load
+     - ``own-spare-power``
+   * - clk_core insertion at SS, offsets aside
+     - at most 335 ps
+     - ``own-targets``
+   * - Hold
+     - at least +5.6 ps at every corner
+     - sign-off goal
+   * - Die area
+     - at most 54,168 um2
+     - sign-off goal
+
+17 References
+==============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
   time), "Optimization 1, Frame Stuffing", "Time aware egress Entitlement

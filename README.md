@@ -225,28 +225,32 @@ records are runs 016 (timing of the ECO stage against the sign-off), 017
 (the ECO trials), 018 (the first clean-clone run, whose 1.0 part a stop
 ended) and 019 (the release run).
 
-## Rebuilding releases 1.0 and 1.1
+## Rebuilding releases 1.0, 1.1 and 1.2
 
-Main no longer builds either release, so each is rebuilt from its commit in
-a git worktree of its own, with a build folder of its own (`build/` may be
-a link to a folder elsewhere):
+Main builds only the current release, so each earlier one is rebuilt from
+its commit in a git worktree of its own, with a build folder of its own
+(`build/` may be a link to a folder elsewhere):
 
     git worktree add ../tsb-1.0 8f32b11
     git worktree add ../tsb-1.1 c3b0b10
+    git worktree add ../tsb-1.2 e02936c
 
 The targets at each commit are listed below.
 
 | Release | Commit | Build | Sign-off and hand-off |
-|---|---|---|---|---|
+|---|---|---|---|
 | 1.0 | `8f32b11` | `make gds` | `make signoff`, `make handoff`, `make check-handoff` |
 | 1.1 | `c3b0b10` | `make eco-gds` | `make eco-signoff`, `make eco-handoff`, `make eco-check-handoff` |
+| 1.2 | `e02936c` | `make gds PNR_THREADS=4` | `make signoff`, `make handoff`, `make check-handoff` |
 
 At `c3b0b10`, `make eco-gds` builds the 1.0 database through its end-stage
 ECO and then the ECO layout on it, and `make signoff` signs off both
 releases, the ECO first, as in run 019. The sign-off's lock check compares
-an old commit with today's lock, which is why run 020 did not sign off its
-rebuild. Run 020 rebuilt release 1.1 this way, and its DEF checksums equal
-those of run 019 (`runs/020_baseline_1_1.rst`).
+an old commit with today's lock, so a rebuilt release is judged by its
+figures rather than signed off again. Run 020 rebuilt release 1.1 this way,
+and its DEF checksums equal those of run 019 (`runs/020_baseline_1_1.rst`).
+Release 1.2 depends on the thread count of its layout stages, and four
+threads give the layout of run 025.
 
 ## Tools
 
