@@ -364,9 +364,13 @@ set layer_adjustment    0.25
 # On the 2.7% smaller die of release 1.2 the first routes ended 16 edges
 # over by one track each, all at x 200 to 210 um beside the egress stack on
 # M6 and M4, and at 0.15 on M4 the repaired routes kept one M4 edge over in
-# the south band (run 021). Both give up half their reserve again.
+# the south band (run 021). Both give up half their reserve again. On the
+# 1.3 floorplan the repaired routes ended 9 edges over by one track each,
+# all on M6 and M7 over the pillars' pin edges and the egress stack, where
+# the routes without spares already had 8 (run 026). M6 gives up the rest
+# of its reserve there, since it carries no pins.
 set layer_adjustments {
-                        M6     0.05
+                        M6     0.0
                         M4     0.10
 }
 
