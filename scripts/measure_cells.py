@@ -292,6 +292,7 @@ CLASSES = [
     "repair: slew/cap",
     "repair: port buffers",
     "repair: clones",
+    "repair: remapped logic",
     "repair: resized, drive",
     "repair: resized, threshold only",
     "ties",
@@ -318,6 +319,7 @@ REPAIR_NAMES = [
     (re.compile(r"^(load_slew|split|wire|max_cap|fanout)\d+$"), "repair: slew/cap"),
     (re.compile(r"^(input|output)\d+$"), "repair: port buffers"),
     (re.compile(r"^(clone|gate_clone)\d+$"), "repair: clones"),
+    (re.compile(r"^remap\d+$"), "repair: remapped logic"),
 ]
 # Functional cells that the layout adds: scan muxes and the scan enable
 # inverter of flow/scan_swap.tcl, the cone cells of a functional ECO
