@@ -88,7 +88,9 @@ def flop_far_from_leaf(text):
     buffer = re.search(r"^    - " + re.escape(leaf.group(1)) + r" \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)
     assert area and buffer, "no die area or leaf buffer location"
     far_x = int(area.group(3)) - 2000 if int(buffer.group(1)) < int(area.group(3)) // 2 else int(area.group(1)) + 2000
-    placed = re.compile(r"^(    - " + re.escape(flop.group(1)) + r" \S+ .*?\+ PLACED \( )(-?\d+)( -?\d+ \))", re.M)
+    # Spare flops stand FIXED, the others PLACED.
+    placed = re.compile(r"^(    - " + re.escape(flop.group(1)) + r" \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))",
+                        re.M)
     assert placed.search(text), "flop placement not found"
     return placed.sub(lambda match: f"{match.group(1)}{far_x}{match.group(3)}", text, count=1)
 
