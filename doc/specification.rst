@@ -1057,7 +1057,7 @@ flops that the function clocks every cycle at full load and the clock tree
 that drives them keep most of it.
 
 16 Release 1.3, spare cells for metal-only changes
-=================================================
+==================================================
 
 Release 1.3 keeps the function, RTL, testbench, ports, clocks, modes,
 memories, constraints and synthesis of release 1.2 and is laid out again

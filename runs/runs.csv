@@ -23,3 +23,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 023,d1d0d25,trial H (sign-off slack),54.7,0.0,9.0,0,0,14571,87653,023_recovery_trials_2.rst
 024,4d2af65,signoff,34.3,0.0,15.6,0,0,14885,93270,024_chain_ends.rst
 025,e02936c,signoff,54.7,0.0,9.0,0,0,14571,87653,025_release_1_2.rst
+026,d914897,trial (sign-off slack),61.7,0.0,8.6,0,0,14824,89978,026_spare_trials.rst
+027,d914897,signoff,61.7,0.0,8.6,0,0,14824,89978,027_release_1_3.rst
