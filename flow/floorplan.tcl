@@ -123,14 +123,15 @@ lassign [macro_size $stream_list_master]  stream_width stream_height
 # Columns
 # ----------------------------------------------------------------------------
 
-# Along x: west strip, pairs 0 and 1, centre cluster, pairs 2 and 3, with one
-# group gap between neighbours and the outer pillars on the strip and on the
-# east core edge. The centre cluster holds the egress gate lists (pins east),
-# a channel, the stream table (pins west) and the stream gate lists (pins
+# Along x: west strip, pairs 0 and 1, centre cluster, pairs 2 and 3, east
+# strip, with one group gap between neighbours and the outer pillars on the
+# strips. The centre cluster holds the egress gate lists (pins east), a
+# channel, the stream table (pins west) and the stream gate lists (pins
 # east). The pair channel takes the rest, rounded to the macro grid, and the
-# core ends at the east pillar, so no sliver without taps is left over.
+# core ends one east strip beyond the east pillar, so that the centre
+# cluster lands under clk_core.
 set centre_width [expr {$egress_width + $centre_channel + $table_width + $stream_width}]
-set pair_channel [snap [expr {($core_width - $edge_strip - $centre_width \
+set pair_channel [snap [expr {($core_width - $edge_strip - $east_strip - $centre_width \
     - 4 * $group_gap) / 4 - 2 * $pillar_width}] $macro_grid]
 set pair_width   [expr {2 * $pillar_width + $pair_channel}]
 
@@ -141,7 +142,7 @@ lappend pair_x [snap [expr {[lindex $pair_x 0] + $pair_width + $group_gap}] $mac
 set centre_x   [snap [expr {[lindex $pair_x 1] + $pair_width + $group_gap}] $macro_grid]
 lappend pair_x [snap [expr {$centre_x + $centre_width + $group_gap}] $macro_grid]
 lappend pair_x [snap [expr {[lindex $pair_x 2] + $pair_width + $group_gap}] $macro_grid]
-set east_edge  [expr {[lindex $pair_x 3] + $pair_width - $core_x}]
+set east_edge  [expr {[lindex $pair_x 3] + $pair_width - $core_x + $east_strip}]
 if {$derived} {
     set core_width [expr {ceil($east_edge / $site_width - 1e-9) * $site_width}]
     puts [format "Derived core %.3f x %.3f um for %.0f%% utilization" \

@@ -71,7 +71,7 @@ set site_width          0.054
 set start_utilization   0.52
 set utilization_margin  0.02
 set core_aspect         4.0
-set core_size           {461.160 112.050}
+set core_size           {}
 
 # Margin between core and die. It is a multiple of the row height, of the
 # site width and of the M4 pitch, so that macros placed on that grid keep
@@ -79,10 +79,14 @@ set core_size           {461.160 112.050}
 set die_margin          2.160
 set macro_grid          2.160
 
-# West strip for the register and time-of-day logic. Release 1.2 mirrored it
-# as a free strip on the east edge, which held no cell; its width now goes
-# to the pair channels.
+# West strip for the register and time-of-day logic, mirrored as a free
+# strip on the east edge so that the centre cluster lands under clk_core.
+# The east strip holds no cell, yet it keeps the clock root at the middle of
+# the tree: with its width given to the pair channels the centre cluster lay
+# 10 um east of clk_core and the tree drew 0.15 mW more at full load than
+# on the mirrored floorplan with the same spares (run 027).
 set edge_strip          20.0
+set east_strip          20.0
 set west_strip_clocks   {clk_reg clk_tod}
 
 # Space between neighbouring groups of macros. Rows narrower than 14 um get

@@ -159,8 +159,8 @@ max    = 16.99
 figure = "hold_slack_ns"
 min    = 0.0056
 
-# The 1.3 outline, 465.48 x 116.37 um, derived at 52% starting utilization
+# The 1.3 outline, 468.18 x 116.37 um, derived at 52% starting utilization
 # from the netlist and the planned spare area (specification, section 16)
 [[goal]]
 figure = "die_area_um2"
-max    = 54168
+max    = 54483
