@@ -1069,20 +1069,21 @@ against the release 1.2 layout of run 025, measured by the same scripts.
 --------------
 
 The topology of section 11 is kept: the pillar pairs with their channels,
-the centre cluster, the west strip, the port bands and the pin edges and
-order. Release 1.2 mirrored the west strip as a free strip on the east edge
-so that the centre cluster lay under clk_core. That strip held no cell, so
-its width now goes to the four pair channels, which grow from 36.72 to
-43.20 um. The columns run from the west strip to the east core edge, with
-the east pillar of pair 3 on that edge, and the core ends where the columns
-end, so no row piece without taps is left over.
+the centre cluster, the west strip, the port bands, the pin edges and order,
+and the free strip on the east edge, mirrored from the west strip so that
+the centre cluster lies under clk_core. The plan gave the east strip's width
+to the pair channels, and that layout was built and signed off (run 027).
+Its centre cluster lay 10 um east of clk_core, and its clock tree drew
+0.28 mW more than release 1.2's, 1.8% of the logic power at full load where
+1% is allowed. A placement trial of the 1.2 topology with the same spares
+drew 16.88 mW (run 027, section 5), so the east strip is kept. The columns
+run from the west strip to the east strip, the outer pillars on the strips,
+and the core ends one strip beyond the east pillar.
 
-With equal pairs and the west strip alone, the centre cluster spans 211.68
-to 273.76 um, and its middle lies 10.0 um east of the die centre at 232.74
-um. The clk_core pin stays at the die centre. The north and south control
-pins both lie over the centre channel, between the egress stack and the
-stream table. The clock pin falls inside that stretch, so the south
-controls keep 1 um clear of it on either side.
+The north and south control pins both lie over the centre channel, between
+the egress stack and the stream table. The clk_core pin stays at the die
+centre, which falls inside that stretch, so the south controls keep 1 um
+clear of it on either side.
 
 16.2 Outline
 ------------
@@ -1096,14 +1097,15 @@ synthesis, with the planned spare area added::
     macros             = 13,623.5 um2
     placed area        = 26,903.5 um2
     core area          = 26,903.5 / 0.52 = 51,738 um2
-    core, on the grid  = 461.16 x 112.05 um  (51,673.0 um2, 52.1%)
-    die                = 465.48 x 116.37 um  (54,167.9 um2)
+    core, on the grid  = 463.86 x 112.05 um  (51,975.5 um2, 51.8%)
+    die                = 468.18 x 116.37 um  (54,482.1 um2)
 
-The height comes from the 4:1 die on the row grid, and the width from the
-columns, with the pair channel rounded to the 2.16 um macro grid. The size
-is fixed in ``flow/settings.tcl``. The sign-off configuration carries the
-die as a goal of at most 54,168 um2, inside the locked limit of 55,432 um2.
-The starting utilization is read again on the database with the spares in.
+The height comes from the 4:1 die on the row grid. The pair channel is then
+rounded to the 2.16 um macro grid, 38.88 um, and the width is the sum of the
+columns and the two strips, which leaves the die 0.6% wider than 4:1. The
+sign-off configuration carries the die as a goal of at most 54,483 um2,
+inside the locked limit of 55,432 um2. The starting utilization is read
+again on the database with the spares in.
 
 16.3 Spare groups
 -----------------
@@ -1245,7 +1247,7 @@ The targets are those of section 15 and the plan, carried in this form:
      - at least +5.6 ps at every corner
      - sign-off goal
    * - Die area
-     - at most 54,168 um2
+     - at most 54,483 um2
      - sign-off goal
 
 17 References

@@ -160,8 +160,7 @@ tree of the new floorplan holds 460 SLVT ``BUFx16f`` trunk and root
 buffers against 427 (2.187 mW against 1.895) and 1,899 ``BUFx8`` leaves
 against 1,859. The subtrees below the four spare gates hold 52 buffers that
 draw 1.6 uW together, so the growth lies in the tree above them. All three
-logic power targets are missed; the full-load goal stands in
-``signoff/pending``. One attempt was made.
+logic power targets are missed by this layout.
 
 Other figures against 1.2: setup at SS +61.7 ps (+54.7), hold at FF
 +8.6 ps (+9.0), clk_core insertion at SS 275.0 ps (281.8) and at FF 181.7
@@ -170,11 +169,39 @@ ps (184.6), skew 33.3 and 30.5 ps (42.1 and 30.5), O1 -81.1 / -56.9 ps
 2.74% (2.62%), SLVT 7.3% (7.4%), IR 1.30% / 1.24% (1.30% / 1.15%), die
 54,167.9 um2 (53,916.8).
 
-5 Not run or open
+5 Placement trial with the east strip
+=====================================
+
+The plan keeps the east strip if a placement trial gives a reason. The 1.2
+topology (its floorplan script and outline, 460.08 x 111.78 um) was laid
+out with the spare stages of this run in a worktree at four threads, to GDS
+and a sign-off power run at full load. It routed with 0 gcell edges over
+capacity and 0 violations, and its logic power at full load is 16.876 mW,
+0.3% above release 1.2:
+
+===================  ======  ======  ======
+Group, mW            1.2     027     Trial
+===================  ======  ======  ======
+Clock tree           5.146   5.430   5.275
+Flops                8.098   8.110   8.098
+Hold cells           0.201   0.213   0.212
+Combinational logic  3.381   3.376   3.283
+Spares               0.000   0.005   0.006
+Logic total          16.826  17.135  16.876
+===================  ======  ======  ======
+
+Its tree held 447 SLVT ``BUFx16f`` against 460 in this run, with the
+centre cluster under the clk_core pin at the die centre. The release is
+therefore laid out again with the east strip kept (run 028). The trial's
+pins follow the 1.2 rules, which the floorplan check of this release
+rejects for the south controls, so the trial is evidence for the floorplan
+and not a release candidate.
+
+6 Not run or open
 =================
 
-- The logic power goal at full load and the partial and idle targets, with
-  one attempt.
+- The logic power goal at full load and the partial and idle targets of
+  this layout, which run 028 replaces.
 - The drc check judges a draw of 113 of 564 windows.
 - The spare power figures rest on the bench's own workloads, in which the
   spare gates open only during reset.
