@@ -327,14 +327,13 @@ no view of release 1.2 may be used with it.
 10.1 Outline and pins
 ---------------------
 
-The die is 465.48 x 116.37 um, against 464.40 x 116.10 um for release 1.2.
-Release 1.2 kept a free strip on the east edge. Its width now goes to the
-pair channels, so the slices and the data pins above and below them move
-east with their pillars, and the centre cluster lies 10 um east of the die
-centre. The pins keep their edges, layers and order (section 1.1).
-``clk_core`` stays at the centre of the south edge, at x = 232.74 um on M5,
+The die is 468.18 x 116.37 um, against 464.40 x 116.10 um for release 1.2.
+The floorplan of release 1.2 is kept, with pair channels of 38.88 um
+against 36.72 um and room for the spare groups. The pins keep their edges,
+layers and order (section 1.1) and are spread by the same rules.
+``clk_core`` stays at the centre of the south edge, at x = 234.09 um on M5,
 and the north and south controls lie over the centre channel between x =
-220.04 and 248.68 um, the south ones keeping 1 um clear of the clock pin.
+211.40 and 240.04 um, the south ones keeping 1 um clear of the clock pin.
 The LEF (``harmonium_tsb.lef``) carries every pin's coordinates.
 
 10.2 Spare cells

@@ -21,7 +21,11 @@ source [file join [file dirname [info script]] common.tcl]
 set clock_pin_slew_corner TT
 set clock_pin_slew_limit  60.0
 set clock_pin_slew_margin 5.0
-set clock_pin_slew_rounds 4
+# The stream table's clock pins hang on one tap 35 um above them, which
+# read 155.8 ps at TT on the 1.3 layout and was still over the bound at
+# BUFx6f after four rounds (run 028), so a driver may grow to the largest
+# tap size.
+set clock_pin_slew_rounds 8
 
 if {$clock_pin_slew_corner ni $timing_corners} {
     set timing_corners [linsert $timing_corners 1 $clock_pin_slew_corner]
