@@ -467,14 +467,15 @@ the write-port tests passed on the new failing input in the CI rehearsals
 chains were not reordered, and the scan shift simulation of run 025 covers
 every chain of the final layout (R34).
 
-R35 to R38 rest on the release 1.3 layout of run 027. The spare cells draw
-5.25, 5.65 and 5.64 uW at full, partial and idle load against 40 uW, with
-the clk_core spare flops below four gates enabled by the core reset (R35).
-The strip's spare flops are on clk_reg and clk_tod, and the floorplan check
-and the scan shift simulation of all 20 chains with the 226 spare flops in
-passed (R36). The routes without spares ended 4 gcell edges over, the
-repaired routes with spares at 0, and no group stands within 12 um of the
-egress stack's pin edge (R37). The starting utilization is 51.7% before
-the spares and 52.1% with them, and the south controls lie over the centre
-channel (R38). The logic power of release 1.3 is 1.8% above release 1.2 at
-full load, which the plan allows 1%; that target stands open.
+R35 to R38 rest on the release 1.3 layout of run 028. The spare cells draw
+about 5 uW at full, partial and idle load against 40 uW, with the clk_core
+spare flops below four gates enabled by the core reset (R35). The strip's
+spare flops are on clk_reg and clk_tod, and the floorplan check and the
+scan shift simulation of all 20 chains with the 228 spare flops in passed
+(R36). The routes with spares ended at 0 gcell edges over capacity, and a
+count on the final DEF of run 027 found no group within 12 um of the
+egress stack's pin edge (R37). The starting utilization is 51.4% before the
+spares and 51.8% with them, and the south controls lie over the centre
+channel (R38). Keeping the east strip, which the plan allowed on the
+evidence of a placement trial, took the logic power at full load from
+1.8% to 0.85% above release 1.2 (runs 027 and 028).

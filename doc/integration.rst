@@ -339,7 +339,7 @@ The LEF (``harmonium_tsb.lef``) carries every pin's coordinates.
 10.2 Spare cells
 ----------------
 
-The block holds 113 spare groups, each with the cells below, spread so that
+The block holds 114 spare groups, each with the cells below, spread so that
 every standard cell lies within 30 um (Manhattan) of a complete group and
 every flop within 30 um of a spare flop of its own clock. The grid is
 denser beside the control units. ``make handoff`` writes the spare map
@@ -390,31 +390,30 @@ of run 025.
 ==================================  ==================  ==================
 Figure                              Release 1.2         Release 1.3
 ==================================  ==================  ==================
-clk_core insertion, SS / FF         281.8 / 184.6 ps    275.0 / 181.7 ps
-``sw_`` inputs, setup / hold, SS    83.9 / 144.9        100.0 / 153.3
-``sw_`` inputs, setup / hold, FF    29.6 / 118.5        47.2 / 121.1
-``sw_`` outputs, SS                 342.4 to 513.4      343.9 to 563.0
-``sw_`` outputs, FF                 210.1 to 300.0      206.9 to 311.7
-``phy_`` inputs, setup / hold, SS   63.0 / 145.4        107.2 / 145.0
-``phy_`` inputs, setup / hold, FF   -17.5 / 120.3       -7.9 / 118.5
-``phy_`` outputs, SS                352.0 to 587.7      354.0 to 539.2
-``phy_`` outputs, FF                211.9 to 327.9      213.8 to 302.6
-``reg_`` inputs, setup / hold, SS   329.5 / 49.5        316.2 / 57.0
-``reg_`` outputs, SS                215.0 to 273.2      220.7 to 279.8
-``tod_`` inputs, setup / hold, SS   153.4 / 28.4        140.4 / 46.5
-Power, full workload at TT          87.9 mW             88.2 mW
-Logic power (less the macros)       16.83 mW            17.13 mW
-Static IR drop, VDD / VSS           1.30% / 1.15%       1.30% / 1.24%
+clk_core insertion, SS / FF         281.8 / 184.6 ps    281.4 / 186.2 ps
+``sw_`` inputs, setup / hold, SS    83.9 / 144.9        144.0 / 143.4
+``sw_`` inputs, setup / hold, FF    29.6 / 118.5        48.7 / 118.0
+``sw_`` outputs, SS                 342.4 to 513.4      338.6 to 541.0
+``sw_`` outputs, FF                 210.1 to 300.0      205.6 to 308.3
+``phy_`` inputs, setup / hold, SS   63.0 / 145.4        55.3 / 145.7
+``phy_`` inputs, setup / hold, FF   -17.5 / 120.3       -26.3 / 117.2
+``phy_`` outputs, SS                352.0 to 587.7      354.6 to 560.7
+``phy_`` outputs, FF                211.9 to 327.9      214.1 to 303.8
+``reg_`` inputs, setup / hold, SS   329.5 / 49.5        307.1 / 65.8
+``reg_`` outputs, SS                215.0 to 273.2      234.3 to 289.0
+``tod_`` inputs, setup / hold, SS   153.4 / 28.4        163.0 / 52.6
+Power, full workload at TT          87.9 mW             88.1 mW
+Logic power (less the macros)       16.83 mW            16.97 mW
+Static IR drop, VDD / VSS           1.30% / 1.15%       1.34% / 1.25%
 ==================================  ==================  ==================
 
-The clock reaches the registers 6.8 ps earlier at SS and 2.9 ps earlier at
-FF. The latest ``sw_`` output comes 49.6 ps later at SS and the latest
-``phy_`` output 48.5 ps earlier, since the port registers were placed
-again with the pillars and the cluster. Both still meet the output budgets
-of section 8.3 of the block specification in the sign-off of run 027. The inputs ask
-for up to 44.2 ps more setup at SS, which the chip's port timing must
-take up. The logic power is 0.31 mW above release 1.2, in the clock tree
-of the new floorplan (run 027); the spare cells draw about 5 uW.
+The clock reaches the latest register at about the same time as in 1.2 at
+both corners. The ``sw_`` inputs ask for up to 60.1 ps more setup at SS and
+the latest ``sw_`` output comes 27.5 ps later, while the latest ``phy_``
+output comes 27.0 ps earlier; both still meet the output budgets of section
+8.3 of the block specification in the sign-off of run 028. The chip's port
+timing must take up these changes. The spare cells draw about 5 uW of the
+logic power (run 028).
 
 11 Verification status
 ======================

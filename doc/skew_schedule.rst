@@ -158,21 +158,22 @@ tree below four spare clock gates, which the tree stage swaps to SLVT with
 the design's own gates, and the strip's spare flops are sinks of the
 clk_reg and clk_tod trees. Every spare flop counts in the mean arrival and
 in the figures below, so a fix that uses one changes neither. O1 and O2
-keep their endpoints, paths and plans. O1 hangs on 13 taps and O2 on 9.
-The values on the extracted final layout of run 027, the release 1.3 run,
+keep their endpoints, paths and plans. O1 hangs on 13 taps and O2 on 8.
+The values on the extracted final layout of run 028, the release 1.3 run,
 are listed below (ps).
 
 ======  =======  =======  ==========  ==========  ==========  ==============
 Offset  SS plan  FF plan  Tree stage  Routed, SS  Routed, FF  Largest, SS/FF
 ======  =======  =======  ==========  ==========  ==========  ==============
-O1      -70      -41      -72.9       -81.1       -56.9       132.0 / 96.1
-O2      -50      -29      -49.3       -48.3       -29.7       54.3 / 36.2
+O1      -70      -41      -67.0       -79.3       -55.2       133.7 / 98.1
+O2      -50      -29      -50.1       -46.7       -29.2       50.4 / 32.7
 ======  =======  =======  ==========  ==========  ==========  ==============
 
-Outside the offsets the latest plain clk_core flop is clocked at 275.0 ps at
-SS and 181.7 ps at FF, with a skew of 33.3 ps and 30.5 ps, against 281.8
+Outside the offsets the latest plain clk_core flop is clocked at 281.4 ps at
+SS and 186.2 ps at FF, with a skew of 46.7 ps and 33.5 ps, against 281.8
 and 184.6 ps of insertion and 42.1 and 30.5 ps of skew in release 1.2. The
-insertion at SS is 60.0 ps inside the project's goal of 335 ps. O1 lands
-11.1 ps beyond its SS plan and 15.9 ps beyond its FF plan, inside the 20 ps
+insertion at SS is 53.6 ps inside the project's goal of 335 ps. O1 lands
+9.3 ps beyond its SS plan and 14.2 ps beyond its FF plan, inside the 20 ps
 tolerance, with less room left than in release 1.2 (9.1 ps beyond its FF
-plan there).
+plan there). The ECO stage grew the stream table's O1 tap to ``BUFx8`` for
+its clock-pin slew (run 028).
