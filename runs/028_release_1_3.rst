@@ -76,7 +76,31 @@ and 98.6% of branches.
 3 Own checks
 ============
 
-OWN_EXCERPT
+Ten of ten own checks passed (``Own checks ended with 10 passed, 0 failed,
+0 not run and 0 open``), among them the scan shift simulation of all 20
+chains with the 228 spare flops in, and the spare checks:
+
+::
+
+    PASS share: spares 198.8 um2 of 14,731.6 um2 standard-cell area, 1.35%
+    PASS cell-area: 14,532.8 um2 of standard cells with the spares aside,
+         limit 14,716.2 um2
+    PASS groups: 114 groups, each complete with 15 cells
+    PASS reach: 88,045 cells within 30 um of 114 complete groups, farthest
+         at 28.1 um
+    PASS flop-reach: clk_core 24,378 flops, farthest 27.3 um; clk_reg 96
+         flops, farthest 19.2 um; clk_tod 88 flops, farthest 16.9 um
+    PASS clock-gates: 4 spare clock gates with ENA on the QN of their
+         domain's reset synchronizer
+    PASS full: 1714 spare cells draw 5.50 uW, limit 40 uW
+    PASS idle: 1714 spare cells draw 5.89 uW, limit 40 uW
+    PASS partial: 1714 spare cells draw 5.90 uW, limit 40 uW
+
+The targets gave clk_core insertion of 281.4 ps at SS (goal 335 ps) and
+186.2 ps at FF, skew 46.7 and 33.5 ps, O1 -79.3 / -55.2 ps and O2 -46.7 /
+-29.2 ps against plans of -70 / -41 and -50 / -29 ps, hold-fix buffers
+2.34% of cell area, SLVT 6.7% of cells, and a starting utilization of
+51.4% before the spares and 51.8% with them.
 
 The hand-off check passed 25 checks with 0 failures, the spare map check
 among them.
@@ -126,9 +150,21 @@ Spares               0.000   0.005
 Logic total          16.826  16.970
 ===================  ======  ======
 
-POWER_LOADS
+At partial load the logic power is 11.210 mW against 11.025 mW in 1.2, and
+at idle 8.479 mW against 8.280 mW, with the clock tree 0.21 and 0.22 mW
+above 1.2 in each (4.469 and 4.013 mW). Both miss the target of 1% above
+1.2 (11.14 and 8.36 mW), and stand in ``signoff/pending`` under the
+project's own keys after two attempts (runs 027 and 028). The full-load
+figure meets its goal by 0.02 mW.
 
 5 Not run or open
 =================
 
-OPEN_ITEMS
+- Logic power at partial load and idle, 1.7% and 2.4% above release 1.2,
+  after two attempts.
+- Three spare groups stand in the empty east strip, whose rows the planner
+  covers like any other.
+- The drc check judges a draw of 113 of 564 windows.
+- ``flow/settings.tcl`` still describes the fixed core size of run 027
+  while its ``core_size`` is empty, so every build derives the core; the
+  netlist is final, so the derived size does not change.

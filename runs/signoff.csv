@@ -7,22 +7,22 @@ harmonium_tsb,bench_short_entries_tx_gbps,511.5
 harmonium_tsb,bench_short_frames_tx_gbps,511.5
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,14824
-harmonium_tsb,core_area_um2,51673
-harmonium_tsb,die_area_um2,54167.9
+harmonium_tsb,cell_area_um2,14731.6
+harmonium_tsb,core_area_um2,51975.5
+harmonium_tsb,die_area_um2,54482.1
 harmonium_tsb,excepted_endpoints,720
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.008625
-harmonium_tsb,logic_power_mw,17.1349
+harmonium_tsb,hold_slack_ns,0.008441
+harmonium_tsb,logic_power_mw,16.9704
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,88.2435
+harmonium_tsb,power_mw,88.0787
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.061688
+harmonium_tsb,setup_slack_ns,0.046842
 harmonium_tsb,synth_cells,73214
-harmonium_tsb,timed_endpoints,105175
+harmonium_tsb,timed_endpoints,105179
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,892177
+harmonium_tsb,wire_length_um,875322
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5

@@ -71,13 +71,13 @@ rebuilt release 1.1 with the same layout as run 019.
 | Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS | pass, 23.7 ps at SS |
 | Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) | 14,732 um2 (14,533 spares aside) |
 | Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending | 16.97 mW |
-| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | PARTIAL, IDLE mW |
+| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | 11.21, 8.48 mW |
 | Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps | 281.4 ps |
 | Spare area (own) | 0.8% to 2% of cell area | \- | \- | \- | 198.8 um2, 1.35% |
 | Spare reach (own) | every cell within 30 um of a group, every flop of a spare flop of its clock | \- | \- | \- | pass, 28.1 and 27.3 um at most |
 | Cell area, spares aside (own) | <= 14,716.2 um2, 1% above 1.2 | \- | \- | \- | 14,532.8 um2 (-0.26%) |
-| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, PARTIAL, IDLE mW |
-| Spare power (own) | <= 40 uW at each load | \- | \- | \- | SPAREPOWER |
+| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, 11.21, 8.48 mW |
+| Spare power (own) | <= 40 uW at each load | \- | \- | \- | 5.50, 5.90, 5.89 uW |
 | Hold at FF (goal) | >= +5.6 ps | \- | \- | \- | +8.4 ps |
 | Die area (goal) | <= 54,483 um2 | \- | \- | \- | 54,482 um2 |
 
@@ -129,7 +129,7 @@ Closed in release 1.3 (run 028 unless named):
   named `spare_*`, tied, fixed and kept from repair (specification,
   section 16): 198.8 um2, 1.35% of cell area; every cell within 28.1 um of
   a group and every flop within 27.3 um of a spare flop of its clock.
-- Spare power SPAREPOWER_TEXT. The clk_core spare flops sit below gates
+- Spare power 5.50, 5.90 and 5.89 uW at full, partial and idle load. The clk_core spare flops sit below gates
   enabled by the core reset; the plan's gates with the enable tied low left
   22 chain links untimed in the early sign-off (run 026), and the strip's
   spare flops stay on clk_reg and clk_tod (R35, R36).
@@ -148,7 +148,11 @@ Closed in release 1.3 (run 028 unless named):
 - Review findings R35 to R38 with their outcomes (`doc/design_review.rst`).
 
 Open:
-LOADS_OPEN- O1 lands 14.2 ps beyond its FF plan, inside the 20 ps tolerance but with
+- Logic power at partial load and idle, 11.21 and 8.48 mW, 1.7% and 2.4%
+  above 1.2 where 1% is allowed, in `signoff/pending` after two attempts
+  (runs 027 and 028). The clock tree draws 0.21 and 0.22 mW more than in
+  1.2; the spares draw 6 uW.
+- O1 lands 14.2 ps beyond its FF plan, inside the 20 ps tolerance but with
   less room than in 1.2.
 - Three spare groups stand in the empty east strip, whose rows the planner
   covers like any other.
@@ -360,8 +364,8 @@ reset check on the synthesis, whose tests need the failing input that
 `make write-port-case` builds. The flow through detailed placement holds
 the spare stages, whose planner needs NumPy (`.ci/run` installs it where it
 is missing). A rehearsal of `.ci/run` from a clean clone of `9e0e91f` with
-no HOME passed in 456 seconds while run 027's sign-off shared the machine;
-the later commits do not change what CI runs but the floorplan.
+no HOME passed in 456 seconds, and one of `3b21cdc` (the release 1.3
+floorplan) in 520 seconds while run 028 shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
