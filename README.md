@@ -29,8 +29,10 @@ an empty `build/`, whose ECO stage stopped on a clock-pin slew, then moved
 forward to `d048aa6` (the ECO's sizing rounds) and started again in the
 same folder, which redid the ECO and later stages only. It ended
 `SIGNOFF PASS harmonium_tsb: 28 passed` with nothing pending, and every
-own check passed. The commits after `d048aa6` change documents and run
-records only.
+own check passed. The logic power at partial load and idle, which the
+project's own measurements judge, misses its 1.3 target and has stood in
+`signoff/pending` under the project's own keys since. The commits after
+`d048aa6` change documents, run records and the pending list only.
 
 ## Targets and results
 
