@@ -67,8 +67,9 @@ segment is transferred at a rising edge of clk_core where ``sw_tx_valid`` and
 Port                         Dir    Description
 ===========================  =====  ===========================================
 ``sw_tx_valid``              in     segment valid
-``sw_tx_ready``              out    high whenever the clk_core domain is out of
-                                    reset
+``sw_tx_ready``              out    low from the assertion of ``rst_core_n``,
+                                    high from the third clk_core edge after
+                                    it rises
 ``sw_tx_data[511:0]``        in     segment data, byte 0 in bits 7:0
 ``sw_tx_sop``                in     first segment of a frame
 ``sw_tx_eop``                in     last segment of a frame
@@ -89,8 +90,10 @@ Port                      Dir    Description
 ``sw_rx_data[511:0]``     out    segment data
 ``sw_rx_sop``             out    first segment of a frame
 ``sw_rx_eop``             out    last segment of a frame
-``sw_rx_empty[5:0]``      out    unused bytes of the last segment
-``sw_rx_error``           out    with ``sw_rx_eop``: the frame is damaged
+``sw_rx_empty[5:0]``      out    with ``sw_rx_eop``: unused bytes of the
+                                 last segment, else 0
+``sw_rx_error``           out    with ``sw_rx_eop``: the frame is damaged,
+                                 else 0
 ========================  =====  ===========================================
 
 2.3 PHY (south edge, clk_core)
@@ -107,7 +110,7 @@ Port                      Dir    Description
 ``phy_tx_data[511:0]``    out    flit payload
 ``phy_tx_sop``            out    data flit: first segment of a frame
 ``phy_tx_eop``            out    data flit: last segment of a frame
-``phy_tx_empty[5:0]``     out    data flit with eop: unused bytes
+``phy_tx_empty[5:0]``     out    data flit with eop: unused bytes, else 0
 ``phy_rx_kind[1:0]``      in     flit kind
 ``phy_rx_data[511:0]``    in     flit payload
 ``phy_rx_sop``            in     data flit: first segment of a frame
@@ -231,6 +234,7 @@ Field         Bits       Meaning
 
 A received sync flit's ``TX_TIME`` and receive time appear in the ``PEER``
 fields of every sync flit driven 32 or more cycles after its capture.
+``PEER_TX`` and ``PEER_RX`` are 0 while ``PEER_OK`` is 0.
 
 4 Time
 ======
@@ -263,7 +267,9 @@ time at E.
 The bridge keeps the last snapshot taken on the time-of-day port. The rising
 edge of ``tod_pps`` is synchronized into clk_core and detected at an edge D,
 two or three clk_core cycles after the clk_tod edge that first samples it
-high. At D, if a snapshot has arrived since the previous pulse, the
+high. A snapshot has arrived at D when ``tod_ack`` rose at a clk_tod edge
+before the one that first samples ``tod_pps`` high. At D, if a snapshot has
+arrived since the previous pulse, the
 *measurement* e = (time at D) - (``tod_time`` + 3 ns) is taken and the
 snapshot is used up. A pulse without a new snapshot is ignored.
 
@@ -273,8 +279,9 @@ snapshot is used up. A pulse without a new snapshot is ignored.
 When a sync flit with ``PEER_OK`` = 1 is captured at time t2, with t1 =
 ``TX_TIME``, t3 = ``PEER_TX`` and t4 = ``PEER_RX``, the bridge computes the
 offset e = ((t2 - t1) - (t4 - t3)) / 2 and the path delay
-d = ((t2 - t1) + (t4 - t3)) / 2. Differences are taken modulo 2^80 and read
-as signed, and the division is an arithmetic right shift by one. e is the
+d = ((t2 - t1) + (t4 - t3)) / 2. The two differences, and their sum and
+difference, are taken modulo 2^80 and read as signed, and the division is an
+arithmetic right shift by one. e is the
 measurement. ``OFFSET`` and ``PATH_DELAY`` show the last e and d in whole ns
 (shifted right by 16 bits and saturated to 32-bit signed).
 
@@ -319,8 +326,12 @@ Field              Egress      Stream      Meaning
 ``INTERVAL``       31:8        55:32       entry length in ns, 0 counts as 1
 =================  ==========  ==========  ==================================
 
-A cycle starts at every time B + m C (m a whole number), where B is the
-operational base time and C the operational cycle time. At each cycle start
+Bits 63:56 of a stream admin entry are stored and read back and have no
+effect.
+
+A cycle starts at every time B + m C (m = 0, 1, 2 and so on), where B is the
+operational base time and C the operational cycle time, so a base time in the
+future is the first cycle start. At each cycle start
 entry 0 begins. Each entry lasts its interval and is followed by the next.
 After the last entry (``LENGTH`` - 1) its gate states hold until the next
 cycle start, and a cycle start cuts short whatever entry is running.
@@ -357,6 +368,9 @@ and its ``ADMIN_CYCLE`` and ``ADMIN_LENGTH`` operational.
   schedule therefore swap at the same time.
 
 ``ADMIN_BASE`` is used only by a swap while the schedule is disabled. A swap
+that is pending when its schedule is disabled takes effect as for a disabled
+schedule, within 16 clk_core cycles of the disable and with ``ADMIN_BASE`` as
+the base time. A swap
 requested while the schedule waits for a restart takes effect at the first
 cycle start at or after both the restart's start and ``SWAP_TIME``.
 ``*_SCHED_RUNNING`` is 1 while the schedule is enabled and its gates follow
@@ -395,6 +409,8 @@ no credit of q                             dropped, ``TX_DROPS`` + 1, the
                                            stored part is removed
 26th and later segment of one frame        dropped with its credit returned,
                                            the frame is removed as malformed
+                                           and counts in
+                                           ``TX_LENGTH_ERRORS`` alone
 segment without sop while no frame is      dropped, ``TX_DROPS`` + 1, no
 open                                       credit used
 sop while a frame is open                  the open frame ends and is removed
@@ -420,7 +436,9 @@ accepted), its gate is open and the frame fits. A frame of n segments that
 will start k flit slots after the earliest free slot fits when its gate is
 open for every time from the time at which it will start through n slots
 later (n + 1 slots, one for a possible sync flit). The eligible queue with
-the highest number is selected. While the link is busy, frames are selected
+the highest number is selected. A head frame that fits no open window of its
+gate blocks its queue, and every frame and credit behind it, until the list
+changes or the core is reset. While the link is busy, frames are selected
 up to four slots ahead of their start, so a higher-priority frame that
 becomes whole in those cycles follows the frame already selected. A selected frame is sent in consecutive
 slots, apart from sync flits.
@@ -430,8 +448,9 @@ slots, apart from sync flits.
 
 A slot counter starts at R and restarts at every sync slot. Writes to
 ``SYNC_EN`` and ``SYNC_INTERVAL`` take effect 48 cycles later. A sync slot
-comes when the counter reaches ``SYNC_INTERVAL``, so while the interval is
-unchanged the sync slots are the edges R + m ``SYNC_INTERVAL`` (m >= 1).
+comes when the counter reaches or passes ``SYNC_INTERVAL``, so an interval
+that takes effect below the current count gives a sync slot at once. While the
+interval is unchanged the sync slots are the edges R + m ``SYNC_INTERVAL`` (m >= 1).
 With ``SYNC_EN`` = 1 a sync flit is driven in every sync slot, whatever else
 is being sent, and a frame in progress continues in the next slot. With
 ``SYNC_EN`` = 0 the slot carries data as usual. An interval below 512 slots
@@ -502,10 +521,13 @@ Case                                       Outcome on sw_rx
 =========================================  ==================================
 eop on segment n with the right empty      eop, error 0
 eop before segment n, or a wrong empty     eop, error 1
-segment n without eop                      eop and error 1 on segment n, the
-                                           rest up to its eop is dropped
+segment n without eop                      eop, error 1 and empty 0 on
+                                           segment n, the rest up to its eop
+                                           is dropped
 idle flit or sop while a frame is open     eop, error 1 and empty 0 on the
-                                           last segment already received
+                                           last segment already received; a
+                                           sop opens a new frame, which is
+                                           filtered as usual
 segment without sop, no frame open         dropped, ``RX_ERRORS`` + 1
 =========================================  ==================================
 
@@ -555,18 +577,22 @@ arrive.
 8.1 Access rules
 ----------------
 
-Registers are 32 bits at byte addresses. An access to an unmapped or
+Registers are 32 bits at byte addresses. Bits of a register outside every
+field are ignored on write and read as 0. An access to an unmapped or
 unaligned address, a write to a read-only register, a write outside a field's
 stated range and a write that section 5 refuses complete with ``reg_err`` and
 do nothing. Registers at 0x0000 to
 0x00FC are in the clk_reg domain and always answer. Every other address is in
 the clk_core domain: while that domain is in reset, or when it enters reset
 during the access, the access completes within four clk_reg cycles with
-``reg_err`` and does nothing. Counters are 32 bits, wrap, and are cleared by
+``reg_err`` and does nothing. A stream table write that has reached the
+table before the core reset stays written, although the access completes with
+``reg_err``. Counters are 32 bits, wrap, and are cleared by
 a write of any value. A clear in the same cycle as a counted event leaves the
-counter at 1. Range checks apply to the whole 32-bit word. ``TX_SWAP`` and
-``RX_SWAP`` read as 0, and a swap request while one is pending is ignored
-without an error.
+counter at 1. Range checks apply to the whole 32-bit word. A write to
+``TX_SWAP`` or ``RX_SWAP`` with bit 0 at 1 requests a swap, and its other
+bits are ignored. Both read as 0, and a swap request while one is pending is
+ignored without an error.
 
 8.2 Registers
 -------------
@@ -597,7 +623,8 @@ Address     Name                  Acc   Reset         Fields
 0x011C      ``TX_ADMIN_LENGTH``   RW    0             entries, 1 to 256
 0x0120      ``TX_SWAP_TIME_LO``   RW    0             ns 31:0
 0x0124      ``TX_SWAP_TIME_HI``   RW    0             ns 63:32
-0x0128      ``TX_SWAP``           WO    \-            write 1 to request a swap
+0x0128      ``TX_SWAP``           WO    \-            0 write 1 to request a
+                                                      swap
 0x0130      ``TX_OPER_BASE_LO``   RO    0             operational base 31:0
 0x0134      ``TX_OPER_BASE_HI``   RO    0             operational base 63:32
 0x0138      ``TX_OPER_CYCLE``     RO    0             operational cycle time
@@ -662,8 +689,10 @@ Each reset clears its own domain alone. SRAM contents survive every reset.
 ==============  ============================================================
 Reset           Outcome
 ==============  ============================================================
-``rst_core_n``  ``sw_tx_ready`` low, no credit returned, idle flits on
-                ``phy_tx``, ``sw_rx_valid`` low, received flits ignored.
+``rst_core_n``  ``sw_tx_ready`` low from the assertion, no credit
+                returned, idle flits on ``phy_tx`` with every field 0 from
+                the first clk_core edge, ``sw_rx_valid`` low, received
+                flits ignored.
                 Queues are emptied and frames in them are lost. Every
                 clk_core register returns to its reset value, so both
                 schedules are disabled with zero operational parameters and
@@ -689,8 +718,11 @@ does not meet this rule, since its write port's word select takes the reset
 while the write enable may not.
 
 A domain leaves reset at the second edge of its own clock after its reset
-input rises. ``RESET_STATUS`` shows a domain in reset from the assertion of
-its reset and never shows it out of reset before that edge.
+input rises. ``sw_tx_ready`` is registered from the clk_core domain's state
+and rises at the third clk_core edge, which is edge R of section 4.1.
+``RESET_STATUS`` shows a domain in reset from the assertion of its reset,
+never shows it out of reset before the second edge, and shows it out of reset
+within four clk_reg cycles after its reset input rises.
 
 10 Concurrent requests
 ======================
