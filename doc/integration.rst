@@ -119,7 +119,10 @@ runs. The resets may be applied and released in any order, and each domain can
 be reset alone while the others keep working. While the core is in reset,
 ``sw_tx_ready`` is low and the PHY sees idle flits. Register accesses to the
 core complete with ``reg_err`` within four clk_reg cycles, and
-``RESET_STATUS`` shows which domains are in reset.
+``RESET_STATUS`` shows which domains are in reset. The register port's state
+machine takes the core's reset state through a two-flop synchronizer at both
+edges, so a reset that asserts at any time against clk_reg ends a waiting
+access cleanly and the next access is handled.
 
 4 Chip-level constraints
 ========================

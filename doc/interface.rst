@@ -339,7 +339,11 @@ cycle start, and a cycle start cuts short whatever entry is running.
 The gate state in the cycle after edge E is the list's state for the time at
 E. Entries change at most once per cycle, on their absolute end times, so an
 entry that ends within one cycle still lasts one cycle and later entries keep
-their times.
+their times. The time at E is predicted from the ``RATE_TRIM`` in force D
+edges before E, where D is 46 for the egress schedule and 6 for the stream
+schedule. While the trim is unchanged over those edges the state is exact at
+every trim. A change of ``RATE_TRIM`` can move a gate change within the next
+D edges by up to D + 1 times the size of the change, in units of 2^-32 ns.
 
 5.2 Enable, restart and swap
 ----------------------------
@@ -375,6 +379,9 @@ requested while the schedule waits for a restart takes effect at the first
 cycle start at or after both the restart's start and ``SWAP_TIME``.
 ``*_SCHED_RUNNING`` is 1 while the schedule is enabled and its gates follow
 the operational list, and 0 while it is disabled or waits for a restart.
+``RX_SCHED_RUNNING`` rises at the start that ends a restart wait.
+``TX_SCHED_RUNNING`` rises 40 cycles before it, because the egress list is
+walked 40 cycles ahead of the gate state (section 6.2).
 
 From the request until the swap, ``*_SWAP_PENDING`` is 1, and writes to that
 schedule's admin list, ``ADMIN_BASE``, ``ADMIN_CYCLE``, ``ADMIN_LENGTH`` and
@@ -432,11 +439,14 @@ in the order they arrived.
 -------------
 
 A queue is eligible when its head frame is whole (its end of frame has been
-accepted), its gate is open and the frame fits. A frame of n segments that
-will start k flit slots after the earliest free slot fits when its gate is
-open for every time from the time at which it will start through n slots
-later (n + 1 slots, one for a possible sync flit). The eligible queue with
-the highest number is selected. A head frame that fits no open window of its
+accepted), its gate is open and the frame fits. The gate is judged in the
+time of the gate state (section 5.1). A frame of n segments selected at edge
+E to start k flit slots after the earliest free slot fits when its gate is
+open for every time from the time at E + k through n slots later (n + 1
+slots, one for a possible sync flit), and its flits are driven 8 cycles after
+those times. The eligible queue with the highest number is selected. While a
+higher queue's head frame is whole and its gate open but its start still
+lies too far out to be selected, no lower queue is selected. A head frame that fits no open window of its
 gate blocks its queue, and every frame and credit behind it, until the list
 changes or the core is reset. While the link is busy, frames are selected
 up to four slots ahead of their start, so a higher-priority frame that
@@ -501,7 +511,8 @@ A frame passes when its entry is valid, ``BLOCKED`` is 0 (1.1),
 80 <= ``LENGTH`` <= 1538, ``MIN_LEN`` <= ``LENGTH`` <= ``MAX_LEN`` and its
 stream gate is open for the time at the edge that captures its first segment.
 Otherwise none of its segments reach ``sw_rx``, the entry's ``DISCARDS`` and
-``RX_DISCARDS`` are incremented. A passed frame that ends well formed
+``RX_DISCARDS`` are incremented. A header that gives up its table access to a
+register access (section 7.2) is the exception. A passed frame that ends well formed
 increments ``RX_FRAMES``.
 
 7.2 Frame ends
@@ -534,6 +545,18 @@ segment without sop, no frame open         dropped, ``RX_ERRORS`` + 1
 Here n = ceil(``LENGTH`` / 64) when 80 <= ``LENGTH`` <= 1538 and 25
 otherwise. The right empty is 64 ceil(``LENGTH`` / 64) - ``LENGTH`` for every
 length.
+
+A header captured in the cycle directly after another header's capture gives
+up its table access to a register access of the stream table that has
+already waited one cycle. A well-formed frame has at least two segments, so
+such a header follows only a frame of one flit or a frame cut by a sop. When
+the waiting access is a read of another entry, the header gets no lookup. Its
+frame is discarded and counted in ``RX_DISCARDS`` alone, it never sets
+``BLOCKED`` (1.1), and none of its segments reach ``sw_rx``. A read of the
+header's own entry shares the lookup's read, and the header is filtered as
+usual. When the waiting access is a write, the header is filtered as usual
+but its entry's ``DISCARDS`` is not incremented, unless the write is of the
+low word of the same entry, which is applied together with the count update.
 
 7.3 Blocking after an oversize frame (1.1)
 ------------------------------------------
@@ -582,7 +605,9 @@ field are ignored on write and read as 0. An access to an unmapped or
 unaligned address, a write to a read-only register, a write outside a field's
 stated range and a write that section 5 refuses complete with ``reg_err`` and
 do nothing. Registers at 0x0000 to
-0x00FC are in the clk_reg domain and always answer. Every other address is in
+0x00FC are in the clk_reg domain and always answer. An access to the stream
+table waits at most one clk_core cycle at the table, and a register write
+also waits for a blocking write (section 10). Every other address is in
 the clk_core domain: while that domain is in reset, or when it enters reset
 during the access, the access completes within four clk_reg cycles with
 ``reg_err`` and does nothing. A stream table write that has reached the
@@ -744,7 +769,19 @@ count update in flight and a lookup of the     the lookup takes the updated
 same handle                                    count
 table read by register and a lookup            the lookup goes first, the
                                                register read waits at most one
-                                               cycle
+                                               cycle; a header directly after
+                                               a header gives up its lookup
+                                               to a read that has waited
+                                               (7.2); a read of the entry
+                                               being looked up shares its read
+register write of the stream table and count   the count update goes first,
+updates                                        the register write waits at
+                                               most one cycle; a header
+                                               directly after a header gives
+                                               up its count update to a write
+                                               that has waited, or shares it
+                                               with a low-word write of its
+                                               entry (7.2)
 register write of a stream entry's low word    frames captured before the
 and frames of that handle                      request see the old entry,
                                                frames captured after

@@ -76,7 +76,7 @@ Primitives              ``reset_sync``,              reset synchronizers, two-fl
 ======================  ===========================  ====================================
 
 ``gate_list_walker`` serves both gate lists. Parameters set its gate count (8
-or 32), its entry width (32 or 64 bits) and its look-ahead (40 ns for the
+or 32), its entry width (32 or 64 bits) and its look-ahead (40 cycles for the
 egress list, 0 for the stream list). Clock gates are instantiated through
 the ``clock_gate`` wrapper (section 10.5).
 
@@ -162,9 +162,12 @@ dropped cases are tabled in the interface specification, section 6.1.
 4.5 Selection and look-ahead
 ----------------------------
 
-The egress walker runs 40 ns ahead of the time. Its gate bits enter a 40-stage
-look-ahead shift register in ``gate_scheduler``, which shows the scheduler the
-state of each gate over the next 40 ns. Whenever the gates change in a way the
+The egress walker runs 40 cycles ahead of the gate state. It compares each
+end time with the time that the deciding edge will have at the present
+``RATE_TRIM``, kept in a look-ahead time register that advances with the time
+counter, so the gate state is exact at every trim. Its gate bits enter a
+40-stage look-ahead shift register in ``gate_scheduler``, which shows the
+scheduler the state of each gate over the next 40 cycles. Whenever the gates change in a way the
 shift register cannot follow (enable, disable, a time jump or the start of a
 restart), the walker pulses a flush and all stages are loaded with the current
 gate state.
@@ -506,8 +509,9 @@ Unit                Gates  Register groups
 ``reg_port``        4      held request, read result and their clk_core copies
 ``tod_port``        2      time-of-day snapshot and its clk_core copy
 ``time_servo``      15     servo arithmetic registers
-walkers (two)       14     operational list parameters, fire time, search target,
-                           remainder, list write data
+walkers (two)       22     operational list parameters, fire time, search target,
+                           remainder, list write data, look-ahead time steps
+                           and upper bits
 ==================  =====  ======================================================
 
 The rules below hold for every gate.
@@ -728,16 +732,21 @@ write cycles.
 13.4 Look-ahead length
 ----------------------
 
-The scheduler decides at edge E, and an uncontended frame's first flit is
-driven from E + 8. The fit check must see the gate from the frame's start
-through its last slot and a possible sync flit::
+The scheduler judges the gate in the time of the gate state. A frame
+selected at edge E with offset k fits when its gate is open for every time
+from the time at E + k through n slots later, and its flits are driven 8
+cycles after those times (interface specification, section 6.2). The
+look-ahead must therefore show the gate from E + k through the frame's last
+slot and a possible sync flit::
 
+    committed slots ahead, k              4
     frame slots                          25
     sync flit                             1
-    committed slots ahead, k              4
-    transmit latency from E               8
     walker to look-ahead registers        2
-    look-ahead                           40 ns
+    needed                               32 cycles
+    look-ahead                           40 cycles
+
+The other 8 stages are spare.
 
 13.5 Restart margin
 -------------------
