@@ -57,6 +57,8 @@ initial begin
       "block_reset_reg": test_block_reset_reg();
       "block_reset_tod": test_block_reset_tod();
       "block_timing": test_block_timing();
+      "ready_at_reset": test_ready_at_reset();
+      "idle_at_reset": test_idle_at_reset();
       default: begin
         if (scripted(names[i])) begin
           start_script(names[i]);
@@ -119,6 +121,8 @@ function automatic longint run_cycles(input string name);
     "block_reset_reg": return 16000;
     "block_reset_tod": return 16000;
     "block_timing": return 60000;
+    "ready_at_reset": return 4000;
+    "idle_at_reset": return 4000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase
 endfunction
@@ -685,6 +689,89 @@ endtask
 logic [15:0] counter_addresses[9] = '{A_TX_FRAMES, A_TX_DROPS, A_TX_LENGTH_ERRORS, A_RX_FRAMES,
                                       A_RX_DISCARDS, A_RX_ERRORS, A_SYNC_TX, A_SYNC_RX,
                                       A_TIME_STEPS};
+
+// ----------------------------------------------------------------------------
+// ready_at_reset and idle_at_reset
+// ----------------------------------------------------------------------------
+
+// Random frames from every class, without gaps
+task automatic steady_frames(input int length_low, input int length_high);
+  gen_class_mode = 8;
+  gen_length_low = length_low;
+  gen_length_high = length_high;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  wait_k(k_now + 300);
+endtask
+
+// Core reset asserted between two edges, like assert_core_reset
+task automatic core_reset_now();
+  in_core_reset = 1'b1;
+  tx_mute = 1'b1;
+  rx_mute = 1'b1;
+  rst_core_n = 1'b0;
+endtask
+
+task automatic recover_core_reset(input string what);
+  longint from;
+  gen_remaining = 0;
+  gen_active = 0;
+  while (core_up) @(negedge clk_core);
+  wait_cycles(16);
+  release_core_reset();
+  while (!core_up) @(negedge clk_core);
+  tx_mute = 1'b0;
+  rx_mute = 1'b0;
+  from = k_now;
+  while (!(credits_full() || k_now > from + 8 * 64 * 2 + 200)) @(negedge clk_core);
+  if (!credits_full()) begin
+    fail($sformatf("%s: credits not all returned after the core reset", what));
+  end
+endtask
+
+// The reset falls while the switch offers a segment. The edge after the
+// assertion must not transfer it.
+task automatic test_ready_at_reset();
+  steady_frames(80, 1538);
+  forever begin
+    @(posedge clk_core);
+    #(0.31 * period_ns);
+    if (sw_tx_valid === 1'b1 && sw_tx_ready === 1'b1) break;
+  end
+  core_reset_now();
+  @(posedge clk_core);
+  if (sw_tx_valid !== 1'b1) begin
+    fail("ready_at_reset: sw_tx_valid low at the first edge of the core reset");
+  end
+  if (sw_tx_ready !== 1'b0) begin
+    fail($sformatf("sw_tx_ready %b at the first clk_core edge after the core reset, with sw_tx_valid high",
+                   sw_tx_ready));
+  end
+  recover_core_reset("ready_at_reset");
+endtask
+
+// The reset falls inside a frame on phy_tx. The flit driven from the first
+// edge after it is idle with every field 0.
+task automatic test_idle_at_reset();
+  steady_frames(1024, 1538);
+  forever begin
+    @(posedge clk_core);
+    #(0.31 * period_ns);
+    if (phy_tx_kind === 2'd1 && phy_tx_sop === 1'b0 && phy_tx_eop === 1'b0) break;
+  end
+  core_reset_now();
+  @(posedge clk_core);
+  #(0.5 * period_ns);
+  if (phy_tx_kind !== 2'd0 || phy_tx_data !== '0 || phy_tx_sop !== 1'b0
+      || phy_tx_eop !== 1'b0 || phy_tx_empty !== '0) begin
+    fail($sformatf("flit from the first clk_core edge of the core reset: kind %0d sop %b eop %b empty %0d, data %s",
+                   phy_tx_kind, phy_tx_sop, phy_tx_eop, phy_tx_empty,
+                   (phy_tx_data === '0) ? "0" : "not 0"));
+  end
+  recover_core_reset("idle_at_reset");
+endtask
 
 // ----------------------------------------------------------------------------
 // reset_reg
