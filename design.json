@@ -79,7 +79,7 @@
       "+test=tx_errors",
       "+test=rx_errors,blocking",
       "+test=reset_core,step_gate,block_reset_core,ready_at_reset,idle_at_reset",
-      "+test=reset_reg,length_fifo,block_reset_reg",
+      "+test=reset_reg,length_fifo,block_reset_reg,table_flood",
       "+test=reset_tod,block_reset_tod,block_timing",
       "+test=time",
       "+test=sync"

@@ -464,3 +464,64 @@ task automatic test_block_timing();
   end
   check_counter(A_RX_DISCARDS, rx_discards_all, 0);
 endtask
+
+// ----------------------------------------------------------------------------
+// table_flood
+// ----------------------------------------------------------------------------
+
+// A header arrives in every cycle, each looked up and discarded on an invalid
+// entry, while software reads and writes that entry. A register read waits at
+// most one clk_core cycle at the table, so it may take one clk_reg cycle
+// longer than on an idle link, and no more.
+localparam int FLOOD_HANDLE = 60;
+
+task automatic flood_read(input logic [31:0] expected, input realtime limit,
+                          input string what);
+  reg_read_check(A_TABLE + 16'(8 * FLOOD_HANDLE), expected);
+  if (reg_ack_rise < reg_req_rise || reg_ack_rise - reg_req_rise > limit) begin
+    fail($sformatf("table_flood: %s of handle %0d not answered within %0.1f ns", what,
+                   FLOOD_HANDLE, limit));
+  end
+endtask
+
+task automatic test_table_flood();
+  realtime limit;
+  longint  from;
+  rx_gen_active = 0;
+  while (rx_gen_in_frame) @(negedge clk_core);
+  table_write(FLOOD_HANDLE, 0, 0, 0, 0, 0);
+  reg_write_ok(A_TABLE + 16'(8 * FLOOD_HANDLE + 4), 32'd0);
+  reg_read_check(A_TABLE + 16'(8 * FLOOD_HANDLE), table_low(0, 0, 0, 0, 0, 0));
+  limit = reg_ack_rise - reg_req_rise + reg_period_ns;
+
+  // Headers in every cycle
+  rx_flood_handle = FLOOD_HANDLE;
+  rx_flood_count = 0;
+  rx_flood = 1;
+  rx_gen_active_check = 1;
+  wait_cycles(20);
+  flood_read(table_low(0, 0, 0, 0, 0, 0), limit, "read");
+  from = k_now;
+  table_write(FLOOD_HANDLE, 1538, 81, 0, 1, 0);
+  if (k_now - from > 40 * reg_period_ns / period_ns) begin
+    fail($sformatf("table_flood: write of handle %0d took %0d clk_core cycles", FLOOD_HANDLE,
+                   k_now - from));
+  end
+  flood_read(table_low(1538, 81, 0, 1, 0, 0), limit, "read after the write");
+
+  // Every header counted
+  rx_flood = 0;
+  wait_cycles(40);
+  check_discards_flood();
+  table_write(FLOOD_HANDLE, 0, 0, 0, 0, 0);
+  $display("NOTE table_flood: %0d headers in a row", rx_flood_count);
+endtask
+
+task automatic check_discards_flood();
+  logic [31:0] value;
+  reg_read(A_TABLE + 16'(8 * FLOOD_HANDLE + 4), value);
+  if (reg_last_err || int'(value) != rx_flood_count) begin
+    fail($sformatf("DISCARDS of handle %0d reads %0d after %0d headers", FLOOD_HANDLE, value,
+                   rx_flood_count));
+  end
+endtask

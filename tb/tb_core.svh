@@ -1119,6 +1119,13 @@ task automatic drive_rx();
     put_rx(2'd0, '0, 0, 0, '0);
     return;
   end
+  if (rx_flood && core_up) begin
+    rx_flood_tag++;
+    put_rx(2'd1, segment_data(rx_flood_tag, 0, 16'd80, 3'd0, 7'(rx_flood_handle), 2, 48), 1, 1,
+           '0);
+    rx_flood_count++;
+    return;
+  end
   if (rx_gen_active || rx_gen_in_frame || rx_direct.size() != 0 || rx_gen_idle_left > 0) begin
     drive_rx_generator();
     return;
@@ -1280,6 +1287,12 @@ task automatic drive_rx_generator();
 endtask
 
 bit rx_drive_in_reset = 0;
+
+// A header of LENGTH 80 with sop and eop on the same flit in every cycle
+bit          rx_flood        = 0;
+int          rx_flood_handle = 0;
+int          rx_flood_count  = 0;
+logic [31:0] rx_flood_tag    = 32'h00300000;
 
 // ----------------------------------------------------------------------------
 // Receive side: sw_rx checker

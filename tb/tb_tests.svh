@@ -59,6 +59,7 @@ initial begin
       "block_timing": test_block_timing();
       "ready_at_reset": test_ready_at_reset();
       "idle_at_reset": test_idle_at_reset();
+      "table_flood": test_table_flood();
       default: begin
         if (scripted(names[i])) begin
           start_script(names[i]);
@@ -123,6 +124,7 @@ function automatic longint run_cycles(input string name);
     "block_timing": return 60000;
     "ready_at_reset": return 4000;
     "idle_at_reset": return 4000;
+    "table_flood": return 30000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase
 endfunction
