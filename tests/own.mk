@@ -89,6 +89,8 @@ own-fourstate: $(OWN_GATE_NETLIST)
 	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
 	  --work $(OWN_DIR)/four_state_rtl --threads $(THREADS) || status=1; \
 	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
+	  --core-fall --work $(OWN_DIR)/four_state_core_fall --threads $(THREADS) || status=1; \
+	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
 	  --netlist $(OWN_GATE_NETLIST) --work $(OWN_DIR)/four_state_netlist --threads $(THREADS) || status=1; \
 	exit $$status
 

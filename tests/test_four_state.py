@@ -75,3 +75,19 @@ def test_rtl_passes(rtl_files):
     result = run_four_state("rtl")
     assert result.returncode == 0, result.stdout
     assert re.search(r"^15 passed, 0 failed$", result.stdout, re.M), result.stdout
+
+
+# The core reset falls inside clk_reg capture windows while core accesses
+# wait, and every access must still be answered.
+def test_core_fall_passes():
+    result = run_four_state("core_fall", "--core-fall")
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"^15 passed, 0 failed$", result.stdout, re.M), result.stdout
+
+
+def test_core_fall_on_netlist_refused(tmp_path):
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text("module harmonium_tsb;\nendmodule\n")
+    result = run_four_state("core_fall_netlist", "--core-fall", "--netlist", str(netlist))
+    assert result.returncode == 1, result.stdout
+    assert "FAIL four-state: the core fall case runs on RTL only" in result.stdout

@@ -40,6 +40,29 @@ def design_sources(design_json):
     return files, options
 
 
+# The core fall case replaces the design's synchronizers by these models
+SYNC_MODELS = HERE / "sync_models.sv"
+SYNC_MODULES = {"sync_cell", "reset_sync"}
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+
+
+def with_sync_models(sources):
+    kept = []
+    replaced = set()
+    for path in sources:
+        modules = set(MODULE.findall(Path(path).read_text(errors="replace")))
+        if modules & SYNC_MODULES:
+            if modules - SYNC_MODULES:
+                raise FourStateError(f"{path} holds {', '.join(sorted(modules - SYNC_MODULES))} "
+                                     f"beside a synchronizer")
+            replaced |= modules
+            continue
+        kept.append(path)
+    if "sync_cell" not in replaced:
+        raise FourStateError("no source defines sync_cell")
+    return [*kept, SYNC_MODELS]
+
+
 def judge(status, log, log_path):
     results = {match[0]: (int(match[1]), int(match[2]), float(match[3])) for match in RESULT.findall(log)}
     if sorted(results) != sorted(CONTROL_OUTPUTS):
@@ -81,6 +104,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--core-fall", action="store_true",
+                        help="RTL only: the core reset falls inside clk_reg capture windows")
     arguments = parser.parse_args()
 
     work = arguments.work.resolve()
@@ -97,6 +122,12 @@ def main():
             sources, options = design_sources(arguments.design)
             sources = [ROOT / "tb/cells/icg_model.sv", *sources]
             subject = f"the RTL of {arguments.design}"
+        if arguments.core_fall:
+            if arguments.netlist:
+                raise FourStateError("the core fall case runs on RTL only")
+            sources = with_sync_models(sources)
+            options = [*options, "+core_fall"]
+            subject += ", core reset falling in clk_reg capture windows"
         print(f"Four-state reset simulation of {subject}")
         files = [*macro_models(), *sources, HERE / "four_state_tb.sv"]
         status, log = simulate(files, "four_state_tb", work, plusargs=options,

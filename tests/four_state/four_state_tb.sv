@@ -32,9 +32,11 @@ module four_state_tb;
     forever #0.5 clk_core = ~clk_core;
   end
 
+  localparam realtime REG_HALF_NS = 5.0;
+
   initial begin
     #1.7;
-    forever #5.0 clk_reg = ~clk_reg;
+    forever #(REG_HALF_NS) clk_reg = ~clk_reg;
   end
 
   initial begin
@@ -248,11 +250,117 @@ module four_state_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core reset falling inside the capture window of a clk_reg edge
+  // --------------------------------------------------------------------------
+
+  localparam logic [15:0] ID_ADDRESS             = 16'h0000;
+  localparam logic [15:0] RESET_STATUS_ADDRESS   = 16'h0004;
+  localparam logic [15:0] CTRL_ADDRESS           = 16'h0100;
+  localparam logic [15:0] STEP_THRESHOLD_ADDRESS = 16'h0194;
+
+  int          access_failures = 0;
+  bit          answered;
+  logic        answer_err;
+  logic [31:0] answer_rdata;
+
+  // One access, answered when reg_ack rises within `limit` clk_reg cycles
+  task automatic timed_access(input logic [15:0] address, input bit write, input int limit);
+    answered = 1'b0;
+    reg_addr  = address;
+    reg_write = write;
+    reg_wdata = write ? 32'd1234 : 'x;
+    reg_req   = 1'b1;
+    for (int cycle = 0; cycle < limit && !answered; cycle++) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0) begin
+        answered = 1'b1;
+        answer_err = reg_err;
+        answer_rdata = reg_rdata;
+      end
+    end
+    reg_req = 1'b0;
+    for (int cycle = 0; cycle < 40 && reg_ack !== 1'b0; cycle++) begin
+      @(negedge clk_reg);
+    end
+    reg_addr  = 'x;
+    reg_write = 1'bx;
+    reg_wdata = 'x;
+    @(negedge clk_reg);
+  endtask
+
+  task automatic expect_answer(input string what, input logic [15:0] address, input bit err,
+                               input logic [31:0] mask = '0, input logic [31:0] value = '0);
+    if (!answered) begin
+      $display("NOTE %s: 0x%04h not answered", what, address);
+    end else if ($isunknown({answer_err, answer_rdata})) begin
+      $display("NOTE %s: 0x%04h answered with reg_err %b, reg_rdata 0x%08h", what, address,
+               answer_err, answer_rdata);
+    end else if (answer_err !== err || (answer_rdata & mask) !== value) begin
+      $display("NOTE %s: 0x%04h answered with reg_err %b, reg_rdata 0x%08h, expected reg_err %b",
+               what, address, answer_err, answer_rdata, err);
+    end else begin
+      return;
+    end
+    access_failures++;
+  endtask
+
+  // The core reset falls while a core access waits, unknown for 0.2 ns either
+  // side of clk_reg edge `edge_index` counted from the request. The access
+  // must end within four clk_reg cycles of that edge with reg_err, and the
+  // port must answer every later access.
+  task automatic core_fall(input logic [15:0] address, input bit write, input int edge_index);
+    string what;
+    what = $sformatf("core reset at clk_reg edge %0d of a %s of 0x%04h", edge_index,
+                     write ? "write" : "read", address);
+    @(negedge clk_reg);
+    fork
+      begin
+        #(REG_HALF_NS * (2 * edge_index + 1) - 0.2);
+        // Outputs that follow the core reset at once are unknown with it, so
+        // they are not sampled in the window.
+        judging = 1'b0;
+        rst_core_n = 1'bx;
+        #0.4;
+        rst_core_n = 1'b0;
+        #0.05;
+        judging = 1'b1;
+      end
+    join_none
+    timed_access(address, write, edge_index + 5);
+    expect_answer(what, address, 1'b1);
+    if (answered) begin
+      $display("ACCESS %s: answered with reg_err %b", what, answer_err);
+    end
+
+    // In reset
+    timed_access(ID_ADDRESS, 1'b0, 4);
+    expect_answer({what, ", then"}, ID_ADDRESS, 1'b0, '1, 32'h48545342);
+    timed_access(RESET_STATUS_ADDRESS, 1'b0, 4);
+    expect_answer({what, ", then"}, RESET_STATUS_ADDRESS, 1'b0, 32'h1, 32'h1);
+    timed_access(CTRL_ADDRESS, 1'b0, 4);
+    expect_answer({what, ", then"}, CTRL_ADDRESS, 1'b1);
+
+    // Out of reset
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    #200;
+    timed_access(CTRL_ADDRESS, 1'b0, 20);
+    expect_answer({what, ", after the release"}, CTRL_ADDRESS, 1'b0, '1, 32'h10);
+  endtask
+
+  task automatic core_fall_sequence();
+    for (int round = 0; round < 3; round++) begin
+      for (int edge_index = 0; edge_index < 2; edge_index++) begin
+        core_fall(CTRL_ADDRESS, 1'b0, edge_index);
+        core_fall(STEP_THRESHOLD_ADDRESS, 1'b1, edge_index);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
-  localparam logic [15:0] ID_ADDRESS   = 16'h0000;
-  localparam logic [15:0] CTRL_ADDRESS = 16'h0100;
 
   initial begin
     int failed;
@@ -297,8 +405,12 @@ module four_state_tb;
     time_of_day_load();
     #500;
 
+    if ($test$plusargs("core_fall")) begin
+      core_fall_sequence();
+    end
+
     $display("ACCESS %0d credits returned after the core resets", credits);
-    failed = missing_acknowledges;
+    failed = missing_acknowledges + access_failures;
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("OUTPUT %s unknown %0d of %0d first %0.3f ns", names[index], unknown_samples[index],
                samples, unknown_samples[index] ? first_unknown[index] : -1.0);

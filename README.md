@@ -417,7 +417,7 @@ run like a failing check. The output of each call is kept in
 | Target | Check |
 |---|---|
 | `own-scan` | scan shift simulation of every chain of the placed netlist |
-| `own-fourstate` | four-state reset simulation of the RTL and the synthesized netlist |
+| `own-fourstate` | four-state reset simulation of the RTL and the synthesized netlist, and of the RTL with the core reset falling inside clk_reg capture windows during core accesses |
 | `own-targets` | starting utilization, clock tree, hold buffers and SLVT share |
 | `own-write-port` | the core reset reaches no register of the stream table write port but its write enable |
 | `own-spares` | spare share and cell area, complete groups, reach, ties, open outputs, spare gates and clocks, chains |
