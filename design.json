@@ -71,9 +71,9 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
+      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again,latency_list,latency_random,priority",
       "+test=odd_frames",
-      "+test=schedule",
+      "+test=schedule,trim_gates",
       "+test=swap",
       "+test=filter",
       "+test=tx_errors",

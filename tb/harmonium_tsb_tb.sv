@@ -65,7 +65,12 @@ module harmonium_tsb_tb;
   logic [19:0]  scan_in   = '0;
   logic [19:0]  scan_out;
 
-  harmonium_tsb dut (
+  // Empty in the sign-off build, which keeps the design's own parameters
+`ifndef TB_DUT_PARAMETERS
+`define TB_DUT_PARAMETERS
+`endif
+
+  harmonium_tsb `TB_DUT_PARAMETERS dut (
     .clk_core           (clk_core),
     .clk_reg            (clk_reg),
     .clk_tod            (clk_tod),
@@ -137,6 +142,7 @@ module harmonium_tsb_tb;
   `include "tb_ports.svh"
   `include "tb_tests.svh"
   `include "tb_blocking.svh"
+  `include "tb_transmit.svh"
 
   // --------------------------------------------------------------------------
   // Clocks, not aligned with each other

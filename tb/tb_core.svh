@@ -135,6 +135,13 @@ longint rx_rate_start   = -1;
 longint rx_rate_end     = -1;
 int     rx_rate_count   = 0;
 
+// Last sync flit driven on phy_tx
+longint last_sync_k     = -1;
+logic [79:0] last_sync_time = '0;
+
+// Stream gates of the trimmed time decide which received frames pass
+bit     stream_gate_check = 0;
+
 // Last sync flit sent to the bridge, for its PEER fields
 longint peer_capture_k  = -1;
 logic [79:0] peer_sent_time = '0;
@@ -440,6 +447,8 @@ task automatic check_sync_flit(input longint k);
   tx_time = phy_tx_data[79:0];
   peer_tx = phy_tx_data[159:80];
   peer_rx = phy_tx_data[239:160];
+  last_sync_k = k;
+  last_sync_time = tx_time;
   if (anchor_wanted && anchor < 0) begin
     find_anchor(k, tx_time);
   end
@@ -1239,6 +1248,9 @@ task automatic drive_rx_generator();
     rx_gen_index = 0;
     rx_gen_pass = rx_passes(int'(f.handle), int'(f.length), f.segments, f.empty,
                             rx_gen_blocks);
+    if (stream_gate_check) begin
+      rx_gen_pass = rx_gen_pass && stream_open(capture_k, int'(f.handle));
+    end
     if (rx_gen_item >= 0) begin
       rx_item_passed[rx_gen_item] = rx_gen_pass;
       rx_item_blocks[rx_gen_item] = rx_gen_blocks;

@@ -57,6 +57,11 @@ initial begin
       "block_reset_reg": test_block_reset_reg();
       "block_reset_tod": test_block_reset_tod();
       "block_timing": test_block_timing();
+      "latency_list": test_latency_list();
+      "latency_random": test_latency_random();
+      "priority": test_priority();
+      "rate_in_turn": test_rate_in_turn();
+      "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
           start_script(names[i]);
@@ -119,6 +124,11 @@ function automatic longint run_cycles(input string name);
     "block_reset_reg": return 16000;
     "block_reset_tod": return 16000;
     "block_timing": return 60000;
+    "latency_list": return 4000;
+    "latency_random": return 10000;
+    "priority": return 30000;
+    "rate_in_turn": return 30000;
+    "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase
 endfunction

@@ -1,0 +1,584 @@
+// ============================================================================
+// tb_transmit.svh    Transmit latency, priority, rate and trimmed gate tests
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Common steps
+// ----------------------------------------------------------------------------
+
+// Core reset with the switch and PHY models stopped, then the first credits
+task automatic fresh_core(input string name);
+  gen_active = 0;
+  gen_remaining = 0;
+  rx_gen_active = 0;
+  rx_gen_active_check = 0;
+  peer_track = 0;
+  tx_log_on = 0;
+  stream_gate_check = 0;
+  tx_rate_start = -1;
+  tx_rate_end = -1;
+  rx_rate_start = -1;
+  rx_rate_end = -1;
+
+  // Expectations of an earlier scripted run dropped
+  clear_scripts();
+  tx_ptr = 0;
+  rx_ptr = 0;
+  tx_expect_ptr = 0;
+  rx_expect_ptr = 0;
+  tx_window_start = -1;
+  tx_window_end = -1;
+  tx_quiet_start = -1;
+  tx_quiet_end = -1;
+  rx_window_start = -1;
+  rx_window_end = -1;
+  trim_check = 0;
+  gate_ptr = 0;
+  assert_core_reset();
+  while (core_up) @(negedge clk_core);
+  wait_cycles(16);
+  release_core_reset();
+  while (!core_up) @(negedge clk_core);
+  tx_mute = 1'b0;
+  rx_mute = 1'b0;
+  while (!(credits_full() || k_now > 8 * 64 * 2 + 200)) @(negedge clk_core);
+  if (!credits_full()) begin
+    fail($sformatf("%s: credits not all returned after the core reset", name));
+  end
+endtask
+
+task automatic start_logs();
+  tx_sop_log.delete();
+  tx_sop_frame.delete();
+  tx_eop_log.delete();
+  tx_sync_log.delete();
+  tx_log_on = 1;
+endtask
+
+// Sync flits off, so that any sync flit fails the run
+task automatic sync_off();
+  sync_ignore = 1;
+  reg_write_ok(A_CTRL, 32'd0);
+  wait_cycles(100);
+  sync_on = 0;
+  sync_ignore = 0;
+endtask
+
+// Edge at which a logged frame became uncontended by interface section 6.4,
+// with every gate open: whole, the frame ahead ended by E + 7, and no sync
+// flit at E + 8
+function automatic longint uncontended_edge(input int i);
+  longint decision;
+  decision = frames[tx_sop_frame[i]].whole_k;
+  if (i > 0 && i - 1 < tx_eop_log.size() && tx_eop_log[i - 1] - 7 > decision) begin
+    decision = tx_eop_log[i - 1] - 7;
+  end
+  if (tx_sync_log.exists(decision + 8)) decision++;
+  return decision;
+endfunction
+
+// Every logged frame starts exactly 8 edges after the edge at which it became
+// uncontended, also where that edge lies after it was whole
+task automatic check_first_flits(input string name, input int first_frame, input int least);
+  longint decision;
+  int     count;
+  int     worst;
+  count = 0;
+  worst = 0;
+  foreach (tx_sop_log[i]) begin
+    if (frames[tx_sop_frame[i]].whole_k < 0) continue;
+    decision = uncontended_edge(i);
+    count++;
+    if (tx_sop_log[i] - decision > worst) worst = int'(tx_sop_log[i] - decision);
+    if (tx_sop_log[i] != decision + 8) begin
+      fail($sformatf("%s: frame %0d (%h, queue %0d, %0d segments) uncontended at k=%0d, first flit at k=%0d, %0d edges later",
+                     name, tx_sop_frame[i] - first_frame + 1, frames[tx_sop_frame[i]].tag,
+                     queue_of(int'(frames[tx_sop_frame[i]].traffic_class)),
+                     frames[tx_sop_frame[i]].segments, decision, tx_sop_log[i],
+                     tx_sop_log[i] - decision));
+    end
+  end
+  $display("NOTE %s: %0d frames checked for the uncontended latency", name, count);
+  $display("FIGURE %s_latency_cycles %0d", name, worst);
+  if (count < least) begin
+    fail($sformatf("%s: %0d frames logged, fewer than %0d", name, count, least));
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// latency_list and latency_random
+// ----------------------------------------------------------------------------
+
+int latency_lengths[154] = '{
+  113, 88, 91, 176, 130, 187, 99, 91, 98, 107, 128, 170, 148, 143,
+  168, 186, 188, 105, 81, 121, 162, 168, 134, 190, 187, 154, 168, 177,
+  114, 160, 102, 169, 102, 133, 161, 127, 182, 153, 179, 184, 104, 116,
+  101, 175, 171, 165, 160, 184, 106, 105, 91, 190, 165, 187, 166, 86,
+  151, 99, 156, 170, 147, 130, 113, 84, 126, 143, 124, 164, 186, 90,
+  112, 188, 110, 167, 169, 101, 90, 189, 174, 187, 178, 109, 104, 93,
+  154, 166, 121, 88, 83, 122, 144, 192, 133, 147, 181, 116, 154, 129,
+  123, 98, 149, 80, 146, 99, 185, 95, 161, 94, 171, 153, 107, 149,
+  101, 155, 133, 101, 191, 139, 92, 191, 104, 125, 96, 175, 117, 130,
+  176, 80, 94, 97, 142, 144, 166, 143, 107, 162, 125, 107, 116, 114,
+  143, 143, 152, 98, 122, 129, 86, 182, 180, 178, 141, 187, 107, 101
+};
+
+// The frames back to back from an edge S an even number of edges after R,
+// classes 0 to 7 in turn, on a fresh core with sync flits off. The generator
+// drives the first segment at the edge after the one it starts at, so it
+// starts at an even edge.
+task automatic test_latency_list();
+  int     first_frame;
+  longint first_edge;
+  fresh_core("latency_list");
+  sync_off();
+  gen_class_list.delete();
+  gen_length_list.delete();
+  foreach (latency_lengths[i]) begin
+    gen_class_list.push_back(i % 8);
+    gen_length_list.push_back(latency_lengths[i]);
+  end
+  while (k_now % 2 != 0) @(negedge clk_core);
+  first_frame = frames.size();
+  first_edge = k_now + 2;
+  start_logs();
+  gen_class_mode = 10;
+  gen_next_class = 0;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = gen_class_list.size();
+  gen_active = 1;
+  while (gen_remaining != 0) @(negedge clk_core);
+  wait_drained(1000);
+  tx_log_on = 0;
+  $display("NOTE latency_list: first segment accepted at k=%0d", first_edge);
+  check_first_flits("latency_list", first_frame, 150);
+  gen_length_list.delete();
+  fresh_core("latency_list");
+endtask
+
+// Frames of 80 to 192 bytes, classes in turn, sync flits on
+task automatic run_short_in_turn(input string name, input int cycles, input int rate_from);
+  int     first_frame;
+  longint stop_k;
+  fresh_core(name);
+  first_frame = frames.size();
+  start_logs();
+  if (rate_from >= 0) begin
+    tx_rate_start = k_now + rate_from;
+    tx_rate_end = tx_rate_start + 20000;
+    tx_rate_count = 0;
+    tx_rate_name = {name, "_tx_gbps"};
+  end
+  stop_k = k_now + cycles;
+  gen_class_mode = 9;
+  gen_next_class = 0;
+  gen_length_low = 80;
+  gen_length_high = 192;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  wait_k(stop_k);
+  stop_traffic();
+  wait_drained(2000);
+  tx_log_on = 0;
+  check_first_flits(name, first_frame, 100);
+endtask
+
+task automatic test_latency_random();
+  run_short_in_turn("latency_random", 6000, -1);
+endtask
+
+// Throughput over 20,000 cycles after the first 3,000
+task automatic test_rate_in_turn();
+  run_short_in_turn("rate_in_turn", 23100, 3000);
+endtask
+
+// ----------------------------------------------------------------------------
+// priority
+// ----------------------------------------------------------------------------
+
+// A frame whose first flit is at slot s was selected at an edge from s - 12
+// to s - 8 (interface sections 6.2 and 6.4, at most four slots ahead). A
+// frame of a higher queue that was whole by s - 12, with the frame ahead of it
+// in its queue started before slot s, was then eligible at that edge and must
+// have been sent first.
+task automatic check_priority(input string name, input int least);
+  int     order[8][$];
+  int     next[8];
+  int     q;
+  int     other;
+  int     misses;
+  longint slot;
+  longint whole;
+  misses = 0;
+  foreach (tx_sop_frame[i]) begin
+    order[queue_of(int'(frames[tx_sop_frame[i]].traffic_class))].push_back(i);
+  end
+  foreach (next[i]) next[i] = 0;
+  foreach (tx_sop_log[i]) begin
+    q = queue_of(int'(frames[tx_sop_frame[i]].traffic_class));
+    slot = tx_sop_log[i];
+    for (int h = 0; h < nq; h++) begin
+      while (next[h] < order[h].size() && order[h][next[h]] <= i) next[h]++;
+      if (h <= q || next[h] >= order[h].size()) continue;
+      other = order[h][next[h]];
+      whole = frames[tx_sop_frame[other]].whole_k;
+      if (whole >= 0 && whole <= slot - 12) begin
+        misses++;
+        fail($sformatf("%s: frame %h of queue %0d sent from k=%0d while frame %h of queue %0d, whole from k=%0d and at the head of its queue, waited until k=%0d",
+                       name, frames[tx_sop_frame[i]].tag, q, slot,
+                       frames[tx_sop_frame[other]].tag, h, whole, tx_sop_log[other]));
+      end
+    end
+  end
+  $display("NOTE %s: %0d frames checked for strict priority", name, tx_sop_log.size());
+  $display("FIGURE %s_inversions %0d", name, misses);
+  if (tx_sop_log.size() < least) begin
+    fail($sformatf("%s: %0d frames logged, fewer than %0d", name, tx_sop_log.size(), least));
+  end
+endtask
+
+// Full load of random lengths and classes with every gate open
+task automatic test_priority();
+  fresh_core("priority");
+  start_logs();
+  gen_class_mode = 8;
+  gen_length_low = 80;
+  gen_length_high = 1538;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  wait_k(k_now + 20000);
+  stop_traffic();
+  wait_drained(4000);
+  tx_log_on = 0;
+  check_priority("priority", 500);
+endtask
+
+// ----------------------------------------------------------------------------
+// trim_gates
+// ----------------------------------------------------------------------------
+
+// Lists of both schedules: 0 egress, 1 stream
+int          list_length[2];
+longint      list_cycle[2];
+longint      list_interval[2][256];
+logic [31:0] list_gates[2][256];
+
+// Walker of each list on the bench's time, from a cycle start on which the
+// restart has certainly happened
+longint      walk_from_ns[2];
+bit          walk_on[2];
+int          walk_index[2];
+longint      walk_end[2];
+longint      walk_next[2];
+longint      walk_k = -1;
+logic [31:0] gates_at[2][longint];
+
+// Time reference: the time at edge trim_k and the step per cycle, in
+// 2^-32 ns
+logic [95:0] trim_time_k;
+longint      trim_k = -1;
+longint      trim_value = 0;
+
+function automatic logic [95:0] trimmed_time(input longint k);
+  longint      cycle_step;
+  logic [95:0] step;
+  cycle_step = (64'sd1 <<< 32) + trim_value;
+  step = 96'(cycle_step);
+  if (k >= trim_k) return trim_time_k + 96'(k - trim_k) * step;
+  return trim_time_k - 96'(trim_k - k) * step;
+endfunction
+
+// Gate state of list s shown at edge k, by interface section 5.1: at most
+// one change per cycle, on absolute end times
+function automatic void walk_edge(input int s, input longint k);
+  longint ns;
+  ns = longint'(trimmed_time(k) >> 32);
+  if (!walk_on[s]) begin
+    if (ns < walk_from_ns[s]) return;
+    walk_on[s] = 1;
+    walk_index[s] = 0;
+    walk_end[s] = walk_from_ns[s] + list_interval[s][0];
+    walk_next[s] = walk_from_ns[s] + list_cycle[s];
+  end else if (ns >= walk_next[s]) begin
+    walk_index[s] = 0;
+    walk_end[s] = walk_next[s] + list_interval[s][0];
+    walk_next[s] = walk_next[s] + list_cycle[s];
+  end else if (walk_index[s] < list_length[s] - 1 && ns >= walk_end[s]) begin
+    walk_index[s]++;
+    walk_end[s] = walk_end[s] + list_interval[s][walk_index[s]];
+  end
+  gates_at[s][k] = list_gates[s][walk_index[s]];
+endfunction
+
+task automatic walk_to(input longint k);
+  while (walk_k < k) begin
+    walk_k++;
+    walk_edge(0, walk_k);
+    walk_edge(1, walk_k);
+  end
+endtask
+
+// Handle h uses stream gate h (open_stream_table)
+function automatic bit stream_open(input longint k, input int handle);
+  if (!gates_at[1].exists(k)) begin
+    fail($sformatf("stream gate state of k=%0d unknown at a capture", k));
+    return 0;
+  end
+  return gates_at[1][k][handle];
+endfunction
+
+function automatic bit egress_open(input longint k, input int gate, output bit known);
+  known = gates_at[0].exists(k);
+  return known && gates_at[0][k][gate];
+endfunction
+
+// Random lists. The first egress entry opens every gate for 40 ns, so that
+// every queue has a window for its longest frame.
+task automatic write_trim_lists();
+  longint total;
+  list_length[0] = random_range(8, 40);
+  total = 0;
+  for (int i = 0; i < list_length[0]; i++) begin
+    list_interval[0][i] = (i == 0) ? 40 : random_range(8, 40);
+    list_gates[0][i] = (i == 0) ? 32'hFF : 32'(8'(random32() | random32()));
+    total += list_interval[0][i];
+    reg_write_ok(A_TX_LIST + 16'(4 * i), {list_interval[0][i][23:0], list_gates[0][i][7:0]});
+  end
+  list_cycle[0] = total + 8;
+  list_length[1] = 24;
+  total = 0;
+  for (int i = 0; i < list_length[1]; i++) begin
+    list_interval[1][i] = random_range(1, 4);
+    list_gates[1][i] = random32();
+    total += list_interval[1][i];
+    reg_write_ok(A_RX_LIST + 16'(8 * i), list_gates[1][i]);
+    reg_write_ok(A_RX_LIST + 16'(8 * i + 4), 32'(list_interval[1][i]));
+  end
+  list_cycle[1] = total + 16;
+  for (int s = 0; s < 2; s++) begin
+    reg_write_ok(A_TX_ADMIN_BASE_LO + RX_SCHEDULE_SHIFT * 16'(s), 32'd0);
+    reg_write_ok(A_TX_ADMIN_BASE_HI + RX_SCHEDULE_SHIFT * 16'(s), 32'd0);
+    reg_write_ok(A_TX_ADMIN_CYCLE + RX_SCHEDULE_SHIFT * 16'(s), 32'(list_cycle[s]));
+    reg_write_ok(A_TX_ADMIN_LENGTH + RX_SCHEDULE_SHIFT * 16'(s), 32'(list_length[s]));
+    reg_write_ok(A_TX_SWAP + RX_SCHEDULE_SHIFT * 16'(s), 32'd1);
+  end
+  reg_read_check(A_TX_OPER_LENGTH, 32'(list_length[0]));
+  reg_read_check(A_TX_OPER_LENGTH + RX_SCHEDULE_SHIFT, 32'(list_length[1]));
+  $display("NOTE trim_gates: egress list of %0d entries in %0d ns, stream list of %0d in %0d ns",
+           list_length[0], list_cycle[0], list_length[1], list_cycle[1]);
+endtask
+
+// The trim is taken from the first sync flit 64 cycles after the write. The
+// fraction below 2^-16 ns stays 0 at these trims, so that flit gives the whole
+// time one edge earlier.
+task automatic set_trim(input longint value);
+  longint after;
+  reg_write_ok(A_RATE_TRIM, 32'(value));
+  after = k_now + 64;
+  while (!(last_sync_k > after)) @(negedge clk_core);
+  trim_value = value;
+  trim_k = last_sync_k - 1;
+  trim_time_k = {last_sync_time - 80'h10000, 16'h0};
+endtask
+
+// Each later sync flit must carry the reference's time
+task automatic check_trim_sync(inout longint seen);
+  logic [79:0] expected;
+  if (last_sync_k == seen) return;
+  seen = last_sync_k;
+  expected = 80'(trimmed_time(seen - 1) >> 16) + 80'h10000;
+  if (last_sync_time !== expected) begin
+    fail($sformatf("trim_gates: sync flit at k=%0d carries %h, the reference %h", seen,
+                   last_sync_time, expected));
+  end
+endtask
+
+// Logged frames against the egress list: the frame fits at its decision edge
+// s - 8 (gate open from there through n more edges), and it starts 8 edges
+// after the first edge at which it was uncontended
+task automatic check_trim_frames(input string name, output int checked, output int misses,
+                                 output int worst);
+  frame_t f;
+  int     gate;
+  longint slot;
+  longint from;
+  longint decision;
+  bit     known;
+  bit     all_known;
+  bit     fits;
+  checked = 0;
+  misses = 0;
+  worst = 0;
+  foreach (tx_sop_log[i]) begin
+    f = frames[tx_sop_frame[i]];
+    if (f.whole_k < 0) continue;
+    gate = gate_of(int'(f.traffic_class));
+    slot = tx_sop_log[i];
+    from = f.whole_k;
+    if (i > 0 && i - 1 < tx_eop_log.size() && tx_eop_log[i - 1] - 7 > from) begin
+      from = tx_eop_log[i - 1] - 7;
+    end
+    all_known = 1;
+    for (longint k = from; k <= slot - 8 + f.segments; k++) begin
+      void'(egress_open(k, gate, known));
+      if (!known) all_known = 0;
+    end
+    if (!all_known) continue;
+    checked++;
+
+    // Fit at the decision edge
+    fits = 1;
+    for (longint k = slot - 8; k <= slot - 8 + f.segments; k++) begin
+      if (!egress_open(k, gate, known)) fits = 0;
+    end
+    if (!fits) begin
+      misses++;
+      fail($sformatf("%s: frame %h of queue %0d (%0d segments) starts at k=%0d, but gate %0d is not open for the time at every edge from k=%0d to k=%0d",
+                     name, f.tag, queue_of(int'(f.traffic_class)), f.segments, slot, gate,
+                     slot - 8, slot - 8 + f.segments));
+      continue;
+    end
+
+    // First uncontended edge
+    decision = -1;
+    for (longint e = from; e <= slot - 8 && decision < 0; e++) begin
+      if (tx_sync_log.exists(e + 8)) continue;
+      fits = 1;
+      for (longint k = e; k <= e + f.segments; k++) begin
+        if (!egress_open(k, gate, known)) fits = 0;
+      end
+      if (fits) decision = e;
+    end
+    if (slot < from + 8 || decision < 0) begin
+      misses++;
+      fail($sformatf("%s: frame %h of queue %0d starts at k=%0d, before the edge k=%0d + 8 at which it could first be uncontended",
+                     name, f.tag, queue_of(int'(f.traffic_class)), slot, from));
+    end else if (slot != decision + 8) begin
+      misses++;
+      if (slot - decision > worst) worst = int'(slot - decision);
+      fail($sformatf("%s: frame %h of queue %0d (%0d segments) uncontended at k=%0d, its gate open for the time at k=%0d to k=%0d, first flit at k=%0d, %0d edges later",
+                     name, f.tag, queue_of(int'(f.traffic_class)), f.segments, decision, decision,
+                     decision + f.segments, slot, slot - decision));
+    end else if (8 > worst) begin
+      worst = 8;
+    end
+  end
+endtask
+
+// One trim: lists walked on the trimmed time, traffic on both sides
+task automatic trim_run(input longint value, inout int frames_checked, inout int misses_all,
+                        inout int worst_all);
+  longint time_hi;
+  longint sync_seen;
+  longint stop_k;
+  longint rx_from_k;
+  int     checked;
+  int     misses;
+  int     worst;
+  int     errors_before;
+  errors_before = errors;
+  set_trim(value);
+  sync_seen = last_sync_k;
+
+  // Both schedules on. The restart falls on a cycle start at least 256 ns
+  // after the write, so the walk starts from a cycle start past any such.
+  reg_write_ok(A_CTRL, CTRL_RESET | CTRL_TX_SCHED_EN | CTRL_RX_SCHED_EN);
+  time_hi = longint'(trimmed_time(k_now) >> 32) + 64 + 257;
+  for (int s = 0; s < 2; s++) begin
+    walk_from_ns[s] = (time_hi + list_cycle[s] - 1) / list_cycle[s] * list_cycle[s];
+    walk_on[s] = 0;
+    gates_at[s].delete();
+  end
+  walk_k = k_now - 1;
+  walk_to(k_now + 8);
+
+  // Traffic: the transmit side from now, the receive side once the stream
+  // walk has started
+  start_logs();
+  gen_class_mode = 8;
+  gen_length_low = 80;
+  gen_length_high = 600;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  rx_from_k = -1;
+  stop_k = -1;
+  while (stop_k < 0 || k_now < stop_k) begin
+    @(negedge clk_core);
+    walk_to(k_now + 8);
+    check_trim_sync(sync_seen);
+    if (rx_from_k < 0 && gates_at[1].exists(k_now) && gates_at[0].exists(k_now)) begin
+      rx_from_k = k_now;
+      stop_k = k_now + 3000;
+      stream_gate_check = 1;
+      rx_gen_latency = 1;
+      rx_gen_active = 1;
+      rx_gen_active_check = 1;
+    end
+  end
+
+  // Both sides stopped before the gates open again
+  tx_log_on = 0;
+  gen_remaining = gen_frame_active ? 1 : 0;
+  rx_gen_active = 0;
+  while (gen_frame_active || rx_gen_in_frame) begin
+    @(negedge clk_core);
+    walk_to(k_now + 8);
+  end
+  repeat (16) begin
+    @(negedge clk_core);
+    walk_to(k_now + 8);
+  end
+  gen_remaining = 0;
+  stream_gate_check = 0;
+  rx_gen_active_check = 0;
+  reg_write_ok(A_CTRL, CTRL_RESET);
+  wait_drained(4000);
+
+  check_trim_frames($sformatf("trim_gates %0d", value), checked, misses, worst);
+  frames_checked += checked;
+  misses_all += misses;
+  if (worst > worst_all) worst_all = worst;
+  $display("NOTE trim_gates: RATE_TRIM %0d, %0d frames checked from k=%0d, %0d starts off the list, largest latency %0d, %0d failures in all",
+           value, checked, rx_from_k, misses, worst, errors - errors_before);
+  if (checked < 20) begin
+    fail($sformatf("trim_gates: RATE_TRIM %0d, only %0d frames checked", value, checked));
+  end
+endtask
+
+task automatic test_trim_gates();
+  longint trims[8] = '{64'sd1 <<< 22, -(64'sd1 <<< 22), 64'sd1 <<< 26, -(64'sd1 <<< 26),
+                       64'sd1 <<< 28, -(64'sd1 <<< 28), 64'sd1 <<< 30, -(64'sd1 <<< 30)};
+  int frames_checked;
+  int misses;
+  int worst;
+  longint trim_only;
+  // One trim alone with +trim=VALUE
+  trim_only = 0;
+  void'($value$plusargs("trim=%d", trim_only));
+  fresh_core("trim_gates");
+  open_stream_table();
+  write_trim_lists();
+
+  // The servo is off and the time follows the trim, not the edge count
+  time_linear = 0;
+  frames_checked = 0;
+  misses = 0;
+  worst = 0;
+  foreach (trims[i]) begin
+    if (trim_only == 0 || trim_only == trims[i]) begin
+      trim_run(trims[i], frames_checked, misses, worst);
+    end
+  end
+  $display("FIGURE trim_gates_frames %0d", frames_checked);
+  $display("FIGURE trim_gates_tx_misses %0d", misses);
+  $display("FIGURE trim_gates_tx_latency_cycles %0d", worst);
+  reg_write_ok(A_RATE_TRIM, 32'd0);
+  fresh_core("trim_gates");
+endtask
