@@ -229,3 +229,13 @@ own-spare-power:
 	  test -r "$${load#*=}" || { echo "NOT RUN: no $${load#*=}"; exit 1; }; \
 	done
 	timeout $(OWN_TIMEOUT) python3 tests/check_spare_power.py --max $(OWN_SPARE_POWER_MAX) $(OWN_SPARE_POWER)
+
+# ----------------------------------------------------------------------------
+# Testbench at eight queues
+# ----------------------------------------------------------------------------
+
+# The sign-off bench keeps the design's queue count, so the transmit tests
+# run at NUM_QUEUES 8 in a build of their own
+.PHONY: bench-queues8
+bench-queues8:
+	tests/queues8/run_queues8.sh

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_queues8.sh    Builds and runs the testbench at eight queues
+# ============================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/tb_queues8
+mkdir -p "$out"
+
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --timescale 1ns/1ps -j 4 --top-module harmonium_tsb_tb -Itb \
+  '-DTB_DUT_PARAMETERS=#(.NUM_QUEUES(8))' \
+  -Mdir "$out/obj" -o harmonium_tsb_tb \
+  macros/*.sv tb/cells/icg_model.sv "${rtl[@]}" tb/harmonium_tsb_tb.sv > "$out/build.log" 2>&1 \
+  || { tail -40 "$out/build.log"; exit 1; }
+
+# The scripted cases hold expectations for four queues, so only the tests
+# that read the queue count from STATUS run here
+runs=(rate_in_turn latency_random priority)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+status=0
+for name in "${runs[@]}"; do
+  start=$(date +%s.%N)
+  timeout 120 "$out/obj/harmonium_tsb_tb" "+test=$name" +period_ns=1 > "$out/$name.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -1 || true)
+  printf '%-16s %-24s %6.1f s\n' "$name" "${verdict:-no verdict}" "$seconds"
+  grep -E '^FIGURE' "$out/$name.log" | sed 's/^/                 /' || true
+  if ! grep -q '^NOTE 8 queues' "$out/$name.log"; then
+    echo "                 the bridge did not report eight queues"
+    status=1
+  fi
+  [ "$verdict" = "BENCH PASS" ] || status=1
+done
+exit $status
