@@ -60,6 +60,11 @@ initial begin
       "ready_at_reset": test_ready_at_reset();
       "idle_at_reset": test_idle_at_reset();
       "table_flood": test_table_flood();
+      "latency_list": test_latency_list();
+      "latency_random": test_latency_random();
+      "priority": test_priority();
+      "rate_in_turn": test_rate_in_turn();
+      "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
           start_script(names[i]);
@@ -125,6 +130,11 @@ function automatic longint run_cycles(input string name);
     "ready_at_reset": return 4000;
     "idle_at_reset": return 4000;
     "table_flood": return 30000;
+    "latency_list": return 4000;
+    "latency_random": return 10000;
+    "priority": return 30000;
+    "rate_in_turn": return 30000;
+    "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase
 endfunction
