@@ -11,10 +11,9 @@ module gate_list_walker #(
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // The fraction of the time plays no part in the gate timing
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [79:0]           time_now,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]           time_fine,
+  input  logic [31:0]           rate_trim,
   input  logic                  time_jump,
 
   input  logic                  sched_en,
@@ -43,18 +42,77 @@ module gate_list_walker #(
   // The interval field starts right above the gate bits in both formats
   localparam int INTERVAL_LSB = GATES;
 
-  // Every end time is kept as the time_now value of the cycle that decides
-  // it. The expiry is registered one cycle ahead and the state shows from the
-  // next edge, so an end time T becomes the target T - LEAD - 2. A cycle
-  // start fires four cycles ahead to fetch entries 0 and 1 in time, from a
-  // compare registered one cycle before, so a start at T is found at
-  // T - LEAD - 6.
-  localparam logic [63:0] TARGET_LEAD = 64'(LEAD + 2);
-  localparam logic [63:0] FIRE_LEAD   = 64'(LEAD + 6);
-  localparam logic [63:0] MARGIN      = 64'd256;
+  // An end time T is kept as the target T - LEAD - 2 and a cycle start S as
+  // S - LEAD - 6, and each is compared with a look-ahead time over as many
+  // edges. The expiry is registered one cycle ahead and shows from the next
+  // edge. A start fires four cycles ahead, to fetch entries 0 and 1 in time,
+  // from a compare registered one cycle before.
+  localparam int          EXPIRE_EDGES = LEAD + 2;
+  localparam int          FIRE_EDGES   = LEAD + 6;
+  localparam logic [63:0] TARGET_LEAD  = 64'(EXPIRE_EDGES);
+  localparam logic [63:0] FIRE_LEAD    = 64'(FIRE_EDGES);
+  localparam logic [63:0] MARGIN       = 64'd256;
 
   logic [63:0] now_ns;
   assign now_ns = time_now[79:16];
+
+  // --------------------------------------------------------------------------
+  // Look-ahead time
+  // --------------------------------------------------------------------------
+
+  // expire_ns is the time that the edge EXPIRE_EDGES ahead will have at the
+  // present trim, less EXPIRE_EDGES ns, and fire_ns the same over FIRE_EDGES.
+  // Both equal the time while the trim is 0. Each is registered from the
+  // count of the cycle before plus 1 ns and edges + 1 trims, so the fraction
+  // below the time enters the carry.
+  logic [95:0]      time_full;
+  logic [1:0][63:0] ahead_ns;
+  logic [63:0]      expire_ns;
+  logic [63:0]      fire_ns;
+
+  assign time_full = {time_now, time_fine};
+
+  for (genvar i = 0; i < 2; i++) begin : g_ahead
+    localparam int                 EDGES      = (i == 0) ? EXPIRE_EDGES : FIRE_EDGES;
+    localparam logic signed [39:0] TRIM_TIMES = 40'(EDGES + 1);
+
+    logic signed [39:0] step_sum;
+    // The fraction of the sum only carries into the ns
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [95:0]        sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]         low;
+    logic [55:0]        high;
+    logic               high_load;
+    logic               high_gclk;
+
+    assign step_sum = 40'sh1_0000_0000 + 40'(signed'(rate_trim)) * TRIM_TIMES;
+    assign sum      = time_full + {{56{step_sum[39]}}, step_sum};
+
+    always_ff @(posedge clk) begin
+      low <= sum[39:32];
+    end
+
+    // The upper bits change about once in 256 cycles, so they take an edge
+    // only when the sum differs from them
+    assign high_load = sum[95:40] != high;
+
+    clock_gate u_high_gate (
+      .clk     (clk),
+      .en      (high_load | !rst_n),
+      .test_en (scan_en),
+      .gclk    (high_gclk)
+    );
+
+    always_ff @(posedge high_gclk) begin
+      high <= sum[95:40];
+    end
+
+    assign ahead_ns[i] = {high, low};
+  end
+
+  assign expire_ns = ahead_ns[0];
+  assign fire_ns   = ahead_ns[1];
 
   // --------------------------------------------------------------------------
   // Control
@@ -361,7 +419,7 @@ module gate_list_walker #(
       start_in     <= '0;
       started      <= 1'b0;
     end else begin
-      fire_reached <= state == WALK_RUN && now_ns >= fire_time;
+      fire_reached <= state == WALK_RUN && fire_ns >= fire_time;
       start_in     <= {fire, start_in[3:1]};
       if (start_in[0]) begin
         started <= 1'b1;
@@ -516,8 +574,8 @@ module gate_list_walker #(
 
   // The one-cycle loop: compare against both registered targets and pick by
   // the registered advance, so an entry of 1 ns still lasts exactly one cycle
-  assign expire_next = advance ? (!next_last && now_ns >= next_target)
-                               : (!current_last && now_ns >= current_target);
+  assign expire_next = advance ? (!next_last && expire_ns >= next_target)
+                               : (!current_last && expire_ns >= current_target);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !sched_en) begin

@@ -171,6 +171,7 @@ module harmonium_tsb #(
   logic [31:0] path_delay_ns;
   logic        time_valid;
   logic [79:0] time_now;
+  logic [15:0] time_fine;
   logic        time_jump;
 
   logic        cnt_tx_frame;
@@ -333,6 +334,7 @@ module harmonium_tsb #(
     .sync_t3        (sync_t3),
     .sync_t4        (sync_t4),
     .time_now       (time_now),
+    .time_fine      (time_fine),
     .time_jump      (time_jump),
     .time_valid     (time_valid),
     .rate_trim      (rate_trim),
@@ -359,6 +361,8 @@ module harmonium_tsb #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .time_now     (time_now),
+    .time_fine    (time_fine),
+    .rate_trim    (rate_trim),
     .time_jump    (time_jump),
     .sched_en     (tx_sched_en),
     .admin_base   (tx_admin_base),
@@ -390,6 +394,8 @@ module harmonium_tsb #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .time_now     (time_now),
+    .time_fine    (time_fine),
+    .rate_trim    (rate_trim),
     .time_jump    (time_jump),
     .sched_en     (rx_sched_en),
     .admin_base   (rx_admin_base),

@@ -26,6 +26,7 @@ module time_servo (
   input  logic [79:0] sync_t4,
 
   output logic [79:0] time_now,
+  output logic [15:0] time_fine,
   output logic        time_jump,
   output logic        time_valid,
   output logic [31:0] rate_trim,
@@ -82,7 +83,8 @@ module time_servo (
     end
   end
 
-  assign time_now = time_count[95:16];
+  assign time_now  = time_count[95:16];
+  assign time_fine = time_count[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
