@@ -14,6 +14,7 @@ module gate_list_walker #(
   input  logic [79:0]           time_now,
   input  logic [15:0]           time_fine,
   input  logic [31:0]           rate_trim,
+  input  logic                  trim_update,
   input  logic                  time_jump,
 
   input  logic                  sched_en,
@@ -64,19 +65,30 @@ module gate_list_walker #(
   // present trim, less EXPIRE_EDGES ns, and fire_ns the same over FIRE_EDGES.
   // Both equal the time while the trim is 0. Each is registered from the
   // count of the cycle before plus 1 ns and edges + 1 trims, so the fraction
-  // below the time enters the carry.
+  // below the time enters the carry. A new trim reaches them from the second
+  // edge after it is written.
   logic [95:0]      time_full;
   logic [1:0][63:0] ahead_ns;
   logic [63:0]      expire_ns;
   logic [63:0]      fire_ns;
+  logic             trim_settle;
 
   assign time_full = {time_now, time_fine};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trim_settle <= 1'b0;
+    end else begin
+      trim_settle <= trim_update;
+    end
+  end
 
   for (genvar i = 0; i < 2; i++) begin : g_ahead
     localparam int                 EDGES      = (i == 0) ? EXPIRE_EDGES : FIRE_EDGES;
     localparam logic signed [39:0] TRIM_TIMES = 40'(EDGES + 1);
 
     logic signed [39:0] step_sum;
+    logic               step_gclk;
     // The fraction of the sum only carries into the ns
     /* verilator lint_off UNUSEDSIGNAL */
     logic [95:0]        sum;
@@ -86,16 +98,27 @@ module gate_list_walker #(
     logic               high_load;
     logic               high_gclk;
 
-    assign step_sum = 40'sh1_0000_0000 + 40'(signed'(rate_trim)) * TRIM_TIMES;
-    assign sum      = time_full + {{56{step_sum[39]}}, step_sum};
+    clock_gate u_step_gate (
+      .clk     (clk),
+      .en      (trim_update | !rst_n),
+      .test_en (scan_en),
+      .gclk    (step_gclk)
+    );
+
+    always_ff @(posedge step_gclk) begin
+      step_sum <= 40'sh1_0000_0000 + 40'(signed'(rate_trim)) * TRIM_TIMES;
+    end
+
+    assign sum = time_full + {{56{step_sum[39]}}, step_sum};
 
     always_ff @(posedge clk) begin
       low <= sum[39:32];
     end
 
-    // The upper bits change about once in 256 cycles, so they take an edge
-    // only when the sum differs from them
-    assign high_load = sum[95:40] != high;
+    // A steady trim moves the sum by at most 2 ns a cycle, so the upper bits
+    // can change only after a low byte of 254 or more. A step of the time or
+    // of step_sum can move them anywhere, and they are loaded then as well.
+    assign high_load = low[7:1] == 7'h7F || time_jump || trim_settle;
 
     clock_gate u_high_gate (
       .clk     (clk),

@@ -164,6 +164,7 @@ module harmonium_tsb #(
   logic        trim_write;
   logic [31:0] trim_wdata;
   logic [31:0] rate_trim;
+  logic        trim_update;
   logic [4:0]  kp_shift;
   logic [4:0]  ki_shift;
   logic [31:0] step_threshold;
@@ -338,6 +339,7 @@ module harmonium_tsb #(
     .time_jump      (time_jump),
     .time_valid     (time_valid),
     .rate_trim      (rate_trim),
+    .trim_update    (trim_update),
     .offset_ns      (offset_ns),
     .path_delay_ns  (path_delay_ns),
     .cnt_time_step  (cnt_time_step)
@@ -363,6 +365,7 @@ module harmonium_tsb #(
     .time_now     (time_now),
     .time_fine    (time_fine),
     .rate_trim    (rate_trim),
+    .trim_update  (trim_update),
     .time_jump    (time_jump),
     .sched_en     (tx_sched_en),
     .admin_base   (tx_admin_base),
@@ -396,6 +399,7 @@ module harmonium_tsb #(
     .time_now     (time_now),
     .time_fine    (time_fine),
     .rate_trim    (rate_trim),
+    .trim_update  (trim_update),
     .time_jump    (time_jump),
     .sched_en     (rx_sched_en),
     .admin_base   (rx_admin_base),

@@ -30,6 +30,7 @@ module time_servo (
   output logic        time_jump,
   output logic        time_valid,
   output logic [31:0] rate_trim,
+  output logic        trim_update,
   output logic [31:0] offset_ns,
   output logic [31:0] path_delay_ns,
   output logic        cnt_time_step
@@ -420,6 +421,14 @@ module time_servo (
 
   always_ff @(posedge rate_sum_gclk) begin
     rate_sum <= 51'(proportional_term) - 51'(integral_term);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trim_update <= 1'b0;
+    end else begin
+      trim_update <= trim_write || rate_go;
+    end
   end
 
   always_ff @(posedge clk) begin
