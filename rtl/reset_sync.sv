@@ -21,8 +21,9 @@ module reset_sync (
     end
   end
 
-  // The domain's registers reset synchronously, so in shift their scan
-  // multiplexers ignore this output and no bypass from the pin is needed.
+  // In shift this output carries chain data. A register that takes it as a
+  // synchronous reset needs no bypass, since its scan multiplexer ignores
+  // it, but an asynchronous clear from it must be held off with scan_en.
   assign rst_out_n = stage2;
 
 endmodule

@@ -85,19 +85,32 @@ module tx_port #(
   logic [5:0]   in_empty;
   logic [511:0] in_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Ready clears with the assertion of the core reset, so that the switch
+  // never counts a segment at the first edge of the reset. The clear is held
+  // off in shift, where the reset synchronizer's output carries chain data.
+  logic ready_clear_n;
+
+  assign ready_clear_n = rst_n || scan_en;
+
+  always_ff @(posedge clk or negedge ready_clear_n) begin
+    if (!ready_clear_n) begin
       sw_tx_ready <= 1'b0;
-      in_valid    <= 1'b0;
-      in_sop      <= 1'b0;
-      in_eop      <= 1'b0;
-      in_empty    <= '0;
     end else begin
       sw_tx_ready <= 1'b1;
-      in_valid    <= sw_tx_valid && sw_tx_ready;
-      in_sop      <= sw_tx_sop;
-      in_eop      <= sw_tx_eop;
-      in_empty    <= sw_tx_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_sop   <= 1'b0;
+      in_eop   <= 1'b0;
+      in_empty <= '0;
+    end else begin
+      in_valid <= sw_tx_valid && sw_tx_ready;
+      in_sop   <= sw_tx_sop;
+      in_eop   <= sw_tx_eop;
+      in_empty <= sw_tx_empty;
     end
   end
 
