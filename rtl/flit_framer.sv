@@ -286,11 +286,13 @@ module flit_framer #(
     end
   end
 
-  // The payload follows the kind: a sync flit's fields, a segment or zeros
+  // The payload follows the kind: a sync flit's fields, a segment or zeros.
+  // Both selects take the reset, because at the first edge of a core reset
+  // pop and sync_now still come from the state before it.
   always_ff @(posedge clk) begin
-    if (sync_now) begin
+    if (sync_now && rst_n) begin
       phy_tx_data <= {271'd0, peer_ok, peer_rx_time, peer_tx_time, tx_time};
-    end else if (pop) begin
+    end else if (pop && rst_n) begin
       phy_tx_data <= head;
     end else begin
       phy_tx_data <= '0;
