@@ -202,11 +202,10 @@ module rx_filter (
 
   // Lookups own the read port, and count updates and blocking writes the
   // write port. A register access takes the first cycle that none of them
-  // needs. A blocking write never meets a header in stage 3, and each stream
-  // blocks once until software clears it, so a register write waits only a
-  // bounded number of cycles.
+  // needs, so a header in stage 3 holds a register write off only when its
+  // frame is discarded.
   assign access_read_grant  = access_pending & ~access_write & ~in_header;
-  assign access_write_grant = access_pending & access_write & ~s3_header & ~block_issue;
+  assign access_write_grant = access_pending & access_write & ~stream_discard & ~block_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -423,18 +422,15 @@ module rx_filter (
   );
 
   // Matches against the writes that stage 3 will see as history, qualified
-  // here so that the count select in stage 3 comes straight from registers
-  logic       next_update_count;
-  logic [6:0] next_update_handle;
+  // here so that the count select in stage 3 comes straight from registers.
+  // The handle compares come from registers, and only the late grant and
+  // discard are combined behind them.
   logic [6:0] s3_handle;
   logic       s3_hit0;
   logic       s3_hit1;
   logic       s3_hit2;
   logic       s3_block_hit;
   logic       stream_discard;
-
-  assign next_update_count  = (access_write_grant & access_word) | stream_discard;
-  assign next_update_handle = access_write_grant ? access_handle : s3_handle;
 
   // The header fields of stage 3 share this gate
   logic s3_header_gclk;
@@ -447,7 +443,8 @@ module rx_filter (
   );
 
   always_ff @(posedge s3_header_gclk) begin
-    s3_hit0 <= next_update_count & (next_update_handle == s2_handle);
+    s3_hit0 <= (access_write_grant & access_word & (access_handle == s2_handle))
+             | (stream_discard & (s3_handle == s2_handle));
     s3_hit1 <= update0_enable & update0_high & (update0_handle == s2_handle);
     s3_hit2 <= update1_count & (update1_handle == s2_handle);
   end
