@@ -31,31 +31,44 @@ module reg_port (
   localparam logic [31:0] ID_VALUE = 32'h4854_5342;
 
   // Cycles that a core access raised during a core reset waits for the
-  // reset to end before it fails. The status synchronizer releases two
-  // clk_reg edges after the reset pin, so without this wait an access in the
-  // first cycle after a core reset would fail. An access that sees the core
-  // running when it starts gets no such wait.
-  localparam logic [1:0] RESET_GRACE = 2'd2;
+  // reset to end before it fails. core_up rises four clk_reg edges after the
+  // reset pin, so without this wait an access in the first cycle after a core
+  // reset would fail. An access that sees the core running when it starts
+  // gets no such wait.
+  localparam logic [1:0] RESET_GRACE = 2'd3;
 
   // --------------------------------------------------------------------------
   // Domain status in clk_reg
   // --------------------------------------------------------------------------
 
-  // Both raw resets assert these at once and release them after two clk_reg
-  // edges, so a core access never waits on a domain that is in reset.
-  logic core_up;
-  logic tod_up;
+  // The raw resets clear these flags at once and release them after two
+  // clk_reg edges. They feed RESET_STATUS alone, whose read data bits are
+  // the only clk_reg registers that sample them.
+  logic core_running;
+  logic tod_running;
 
-  reset_sync u_core_status (
+  reset_sync u_core_running (
     .clk       (clk_reg),
     .rst_in_n  (rst_core_n),
-    .rst_out_n (core_up)
+    .rst_out_n (core_running)
   );
 
-  reset_sync u_tod_status (
+  reset_sync u_tod_running (
     .clk       (clk_reg),
     .rst_in_n  (rst_tod_n),
-    .rst_out_n (tod_up)
+    .rst_out_n (tod_running)
+  );
+
+  // Core status of the state machine, synchronous at both edges. An
+  // asynchronous fall inside a capture window could otherwise resolve
+  // differently in each register that reads it.
+  logic core_up;
+
+  sync_cell u_core_status (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (core_running),
+    .q     (core_up)
   );
 
   // --------------------------------------------------------------------------
@@ -102,7 +115,7 @@ module reg_port (
     end else if (reg_addr[7:0] == 8'h00) begin
       local_rdata = ID_VALUE;
     end else if (reg_addr[7:0] == 8'h04) begin
-      local_rdata = {30'd0, !tod_up, !core_up};
+      local_rdata = {30'd0, !tod_running, !core_running};
     end else begin
       local_err = 1'b1;
     end
@@ -142,17 +155,18 @@ module reg_port (
           end
         end
 
+        // A result that came back before the core reset is still answered
         PORT_CORE: begin
-          if (!core_up) begin
-            state    <= PORT_ACK;
-            xfer_req <= 1'b0;
-            reg_ack  <= 1'b1;
-            reg_err  <= 1'b1;
-          end else if (xfer_ack_sync) begin
+          if (xfer_ack_sync) begin
             state    <= PORT_ACK;
             xfer_req <= 1'b0;
             reg_ack  <= 1'b1;
             reg_err  <= result_err;
+          end else if (!core_up) begin
+            state    <= PORT_ACK;
+            xfer_req <= 1'b0;
+            reg_ack  <= 1'b1;
+            reg_err  <= 1'b1;
           end
         end
 
@@ -172,7 +186,7 @@ module reg_port (
   logic read_gclk;
 
   assign read_load = (state == PORT_IDLE && reg_req && local_access)
-                   || (state == PORT_CORE && core_up && xfer_ack_sync)
+                   || (state == PORT_CORE && xfer_ack_sync)
                    || (state == PORT_ACK && !reg_req);
 
   clock_gate u_read_gate (
@@ -276,12 +290,14 @@ module reg_port (
     core_wdata <= held_wdata;
   end
 
-  // Held data back to clk_reg, stable while xfer_ack is high
+  // Held data back to clk_reg. The core reset clears xfer_ack two clk_reg
+  // edges before the port can see it, so these registers keep their value
+  // through the reset and change only with the next completed access.
   logic result_gclk;
 
   clock_gate u_result_gate (
     .clk     (clk_core),
-    .en      ((busy && core_done) | !core_rst_n),
+    .en      (busy && core_done),
     .test_en (scan_en),
     .gclk    (result_gclk)
   );

@@ -112,7 +112,7 @@ reason   = "register request held in clk_reg until the acknowledge returns, take
 scheme   = "qualified"
 from     = ["u_reg_port.result_rdata", "u_reg_port.result_err"]
 to       = ["u_reg_port.reg_rdata", "u_reg_port.reg_err"]
-reason   = "read data and error held in clk_core until the request falls, taken in clk_reg on the synchronized acknowledge"
+reason   = "read data and error held in clk_core until the next completed access, also through a core reset, taken in clk_reg on the synchronized acknowledge"
 
 [[crossing]]
 scheme   = "qualified"
@@ -125,8 +125,8 @@ scheme   = "reset"
 modes    = ["func"]
 from     = ["rst_core_n"]
 to       = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2",
-            "u_reg_port.u_core_status.stage1", "u_reg_port.u_core_status.stage2"]
-reason   = "core reset into its reset synchronizer and the register port's status synchronizer"
+            "u_reg_port.u_core_running.stage1", "u_reg_port.u_core_running.stage2"]
+reason   = "core reset into its reset synchronizer and the register port's running flag, which clears at once and releases after two clk_reg edges"
 
 [[crossing]]
 scheme   = "reset"
@@ -140,8 +140,20 @@ scheme   = "reset"
 modes    = ["func"]
 from     = ["rst_tod_n"]
 to       = ["u_tod_reset_sync.stage1", "u_tod_reset_sync.stage2",
-            "u_reg_port.u_tod_status.stage1", "u_reg_port.u_tod_status.stage2"]
-reason   = "time-of-day reset into its reset synchronizer and the register port's status synchronizer"
+            "u_reg_port.u_tod_running.stage1", "u_reg_port.u_tod_running.stage2"]
+reason   = "time-of-day reset into its reset synchronizer and the register port's running flag, which clears at once and releases after two clk_reg edges"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.u_core_running.stage2"]
+to       = ["u_reg_port.u_core_status.meta"]
+reason   = "core running flag into the register port's status synchronizer, whose output core_up is the only core status that the port's state machine reads, synchronous at both edges"
+
+[[crossing]]
+scheme   = "other"
+from     = ["u_reg_port.u_core_running.stage2", "u_reg_port.u_tod_running.stage2"]
+to       = ["u_reg_port.reg_rdata"]
+reason   = "RESET_STATUS bits 1:0, which show a domain in reset from the assertion of its reset; they drive the read data pins alone, which the requester samples a clk_reg cycle after reg_ack rises, and no state of the port depends on them"
 
 # ----------------------------------------------------------------------------
 # Release 1.3 goals
