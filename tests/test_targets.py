@@ -110,6 +110,31 @@ def srams_on_plain_leaf(text):
     return text[:start] + nets + text[end:]
 
 
+# One pin of an offset group is moved from its tap onto a leaf net of the
+# plain tree, which takes it far from its plan but moves the group mean by a
+# share only.
+OFFSET_PINS = {
+    "O1": r" \( \S+u_macro (?:clk|rclk|wclk) \)",
+    "O2": r" \( u_time_servo\.(?:time_count|rate_trim)\S* CLK \)",
+}
+
+
+def one_offset_pin_on_plain_leaf(group):
+    def edit(text):
+        start, end = section(text, "NETS")
+        nets = text[start:end]
+        leaf = re.search(r"^    - clknet_leaf_\S+_clk_core \( \S+ Y \)", nets, re.M)
+        assert leaf, "no clk_core leaf net"
+        taps = re.findall(r"^    - " + group + r"_tap_\S+ \( " + group + r"_tap_\S+ Y \)(.*?);", nets, re.M | re.S)
+        tokens = [found for body in taps for found in re.findall(OFFSET_PINS[group], body)]
+        assert tokens, f"no {group} pin on an {group} tap"
+        nets = nets.replace(tokens[0], "", 1)
+        nets = nets.replace(leaf.group(0), leaf.group(0) + tokens[0], 1)
+        return text[:start] + nets + text[end:]
+    edit.__name__ = f"one_{group.lower()}_pin_on_plain_leaf"
+    return edit
+
+
 # Every AND-OR and OR-AND cell, inverting or not, takes a name that hold
 # repair would give it. Release 1.2 maps most of its multiplexers to OAI22
 # cells, so the AND-OR cells alone came to 6.9% of the area (run 022).
@@ -154,6 +179,25 @@ def test_broken_layout_misses(script, source, edit, failure):
     assert status == 1, output
     failed = [name for verdict, name, _ in verdicts(output) if verdict == "FAIL"]
     assert failure in failed, output
+
+
+# A pin off plan fails its group even while the group mean stays within
+# the window.
+@pytest.mark.parametrize("group, plan", [("O1", -70.0), ("O2", -50.0)])
+def test_one_offset_pin_off_plan(group, plan):
+    text = layout_text(CLOCK_DEF)
+    edit = one_offset_pin_on_plain_leaf(group)
+    broken = edit(text)
+    assert broken != text, f"{edit.__name__} changed nothing"
+    status, output = run_target("clock_tree", write_case(edit.__name__, broken), TARGET_CORNER="SS")
+    assert status == 1, output
+    failed = [name for verdict, name, _ in verdicts(output) if verdict == "FAIL"]
+    assert f"offset {group} SS" in failed, output
+    mean = re.search(rf"^{group} +\d+ +{plan:.1f} +(-?[0-9.]+) ", output, re.M)
+    assert mean, output
+    assert abs(float(mean.group(1)) - plan) <= 20.0, output
+    within = re.search(rf"^FAIL offset {group} SS: (\d+) of (\d+) pins within ", output, re.M)
+    assert within and int(within.group(1)) < int(within.group(2)), output
 
 
 # ----------------------------------------------------------------------------

@@ -62,6 +62,17 @@ proc spread {pins} {
     list [expr {$total / [llength $pins]}] $low $high
 }
 
+# Instance that drives a clock pin's net, or the port that does
+proc pin_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { cannot_judge clock_tree "no net on [get_full_name $pin]" }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 1} { return [get_full_name [get_cells -of_objects $drivers]] }
+    set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $drivers] && [llength $ports] == 1} { return [get_full_name $ports] }
+    cannot_judge clock_tree "[get_full_name $pin] has [llength $drivers] drivers"
+}
+
 # ----------------------------------------------------------------------------
 # Design and parasitics
 # ----------------------------------------------------------------------------
@@ -168,23 +179,71 @@ run_target clock_tree {
     # Offsets against the plain clk_core registers
     # ------------------------------------------------------------------------
 
-    puts [format "%-6s %5s %9s %9s %9s %9s" group pins "plan ps" "built ps" "min ps" "max ps"]
+    # Every offset pin is judged against the window on its own, since a group
+    # mean within the window can hide a tap whose pins lie far from the plan.
     foreach {group planned_ss planned_ff} $planned_offsets {
         set planned [expr {$corner eq "SS" ? $planned_ss : $planned_ff}]
         set pins [dict get $group_pins $group]
-        lassign [spread $pins] mean low high
-        set built [expr {$mean - $reference}]
-        set least [expr {$low - $reference}]
-        set most  [expr {$high - $reference}]
-        puts [format "%-6s %5d %9.1f %9.1f %9.1f %9.1f" $group [llength $pins] $planned $built $least $most]
-        set worst [expr {max(abs($least), abs($most))}]
         if {$group eq "O1" && [llength $pins] != 14} {
             verdict "offset $group $corner" 0 "[llength $pins] SRAM clock pins, expected 14"
             continue
         }
+
+        # Pins by tap
+        set taps [dict create]
+        set offsets [dict create]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            dict set offsets $name [expr {[clock_arrival $pin] - $reference}]
+            dict lappend taps [pin_driver $pin] $name
+        }
+
+        set values [dict values $offsets]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts ""
+        puts [format "%-6s %5s %9s %9s %9s %9s" group pins "plan ps" "mean ps" "min ps" "max ps"]
+        puts [format "%-6s %5d %9.1f %9.1f %9.1f %9.1f" $group [llength $pins] $planned $mean \
+                  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+
+        puts [format "%-6s %-24s %-22s %4s %9s %9s %9s" group tap cell pins "mean ps" "worst ps" "off ps"]
+        set outside {}
+        set worst_name ""
+        set worst_off -1.0
+        set largest 0.0
+        foreach tap [lsort -dictionary [dict keys $taps]] {
+            set names [dict get $taps $tap]
+            set tap_total 0.0
+            set tap_worst ""
+            foreach name $names {
+                set offset [dict get $offsets $name]
+                set off [expr {abs($offset - $planned)}]
+                set tap_total [expr {$tap_total + $offset}]
+                if {$tap_worst eq "" || $off > abs($tap_worst - $planned)} { set tap_worst $offset }
+                if {$off > $offset_window} { lappend outside $name }
+                if {$off > $worst_off} {
+                    set worst_off $off
+                    set worst_name $name
+                }
+                set largest [expr {max($largest, abs($offset))}]
+            }
+            set cell [expr {[get_cells -quiet $tap] eq "" ? "-" : [get_property [get_cells $tap] ref_name]}]
+            puts [format "%-6s %-24s %-22s %4d %9.1f %9.1f %+9.1f" $group $tap $cell [llength $names] \
+                      [expr {$tap_total / [llength $names]}] $tap_worst [expr {$tap_worst - $planned}]]
+        }
+
+        puts [format "%-6s %-24s %-56s %9s %9s" group tap pin "offset ps" "off ps"]
+        foreach tap [lsort -dictionary [dict keys $taps]] {
+            foreach name [lsort -dictionary [dict get $taps $tap]] {
+                set offset [dict get $offsets $name]
+                puts [format "%-6s %-24s %-56s %9.1f %+9.1f" $group $tap $name $offset [expr {$offset - $planned}]]
+            }
+        }
+
+        set worst_offset [dict get $offsets $worst_name]
         verdict "offset $group $corner" \
-            [expr {abs($built - $planned) <= $offset_window && $worst <= $offset_limit}] \
-            [format "%.1f ps for %.0f ps planned (within %.0f), largest %.1f ps (limit %.0f)" \
-                 $built $planned $offset_window $worst $offset_limit]
+            [expr {![llength $outside] && $largest <= $offset_limit}] \
+            [format "%d of %d pins within %.0f ps of %.0f ps planned, worst %.1f ps at %s, largest %.1f ps (limit %.0f), mean %.1f ps" \
+                 [expr {[llength $pins] - [llength $outside]}] [llength $pins] $offset_window $planned \
+                 $worst_offset $worst_name $largest $offset_limit $mean]
     }
 }
