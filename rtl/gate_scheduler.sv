@@ -113,6 +113,7 @@ module gate_scheduler #(
   // --------------------------------------------------------------------------
 
   logic [NUM_QUEUES-1:0]      cand;
+  logic [NUM_QUEUES-1:0]      waiting;
   logic [NUM_QUEUES-1:0][1:0] cand_kind;
   logic [NUM_QUEUES-1:0][4:0] cand_count;
   logic [NUM_QUEUES-1:0]      cand_pad;
@@ -181,11 +182,18 @@ module gate_scheduler #(
     assign read_at  = (latest > signed'({2'b0, read_off})) ? latest : signed'({2'b0, read_off});
     assign read_end = 8'(read_at) + {2'b0, rows, 1'b0};
 
+    // A whole frame that is only too far out to commit yet holds back every
+    // lower queue. Its offset can exceed K_MAX through its own first read
+    // alone, and a lower queue that starts from a residue would otherwise
+    // overtake it. Its fit is checked at offset K_MAX, which errs towards
+    // waiting, and the wait ends as the horizons run down.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        cand[q] <= 1'b0;
+        cand[q]    <= 1'b0;
+        waiting[q] <= 1'b0;
       end else begin
-        cand[q] <= head_valid[q] && (slot <= 7'(K_MAX)) && fits;
+        cand[q]    <= head_valid[q] && (slot <= 7'(K_MAX)) && fits;
+        waiting[q] <= head_valid[q] && (slot > 7'(K_MAX)) && (open_run[q][DIST_TOP] > count);
       end
     end
 
@@ -210,19 +218,22 @@ module gate_scheduler #(
   logic       fired;
   logic [2:0] pick;
   logic       pick_found;
+  logic       pick_ready;
 
   always_comb begin
     pick_found = 1'b0;
+    pick_ready = 1'b0;
     pick       = '0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (!pick_found && cand[q]) begin
+      if (!pick_found && (cand[q] || waiting[q])) begin
         pick_found = 1'b1;
+        pick_ready = cand[q];
         pick       = 3'(q);
       end
     end
   end
 
-  assign commit_fire  = pick_found && !fired;
+  assign commit_fire  = pick_found && pick_ready && !fired;
   assign commit_queue = pick;
   assign commit_count = cand_count[pick[QW-1:0]];
   assign commit_pad   = cand_pad[pick[QW-1:0]];
@@ -245,6 +256,16 @@ module gate_scheduler #(
         read_rem <= (read_rem != 6'd0) ? read_rem - 6'd1 : 6'd0;
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // No queue is committed below a higher one that holds an eligible frame
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_check
+    a_strict_priority : assert property (@(posedge clk) disable iff (!rst_n)
+      commit_fire && commit_queue < 3'(q) |-> !cand[q] && !waiting[q]);
   end
 
 endmodule
