@@ -198,6 +198,7 @@ module rx_filter (
   logic        access_read_grant;
   logic        access_write_grant;
   logic        s3_header;
+  logic        stream_discard;
   logic        block_issue;
 
   // Lookups own the read port, and count updates and blocking writes the
@@ -430,7 +431,6 @@ module rx_filter (
   logic       s3_hit1;
   logic       s3_hit2;
   logic       s3_block_hit;
-  logic       stream_discard;
 
   // The header fields of stage 3 share this gate
   logic s3_header_gclk;
