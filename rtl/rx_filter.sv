@@ -195,26 +195,52 @@ module rx_filter (
   logic [6:0]  access_handle;
   logic        access_word;
   logic [31:0] access_wdata;
+  logic        access_waited;
+  logic        access_read_share;
   logic        access_read_grant;
   logic        access_write_grant;
+  logic        lookup_yield;
   logic        s3_header;
-  logic        stream_discard;
+  logic [6:0]  s3_handle;
+  logic        s4_first;
+  logic        count_due;
+  logic        count_yield;
+  logic        count_merge;
+  logic        count_write;
   logic        block_issue;
 
   // Lookups own the read port, and count updates and blocking writes the
   // write port. A register access takes the first cycle that none of them
-  // needs, so a header in stage 3 holds a register write off only when its
-  // frame is discarded.
-  assign access_read_grant  = access_pending & ~access_write & ~in_header;
-  assign access_write_grant = access_pending & access_write & ~stream_discard & ~block_issue;
+  // needs. Well-formed frames leave every other cycle free, so only a header
+  // directly after another header can find an access that has already waited
+  // a cycle, and that header then gives up its port to the access.
+
+  // A register read of the header's own entry shares the lookup's read
+  assign access_read_share = in_header & (in_payload[25:19] == access_handle);
+  assign lookup_yield      = access_pending & ~access_write & access_waited & in_header & ~access_read_share;
+  assign access_read_grant = access_pending & ~access_write & (~in_header | access_read_share | access_waited);
+
+  // A header in stage 3 that follows a header drops its count update for a
+  // register write that has waited. A write of the low word of its own entry
+  // goes into the same table write instead, so that count is kept.
+  assign count_yield = access_pending & access_write & access_waited & s4_first & count_due;
+  assign count_merge = count_yield & ~access_word & (access_handle == s3_handle);
+  assign count_write = count_due & (~count_yield | count_merge);
+
+  assign access_write_grant = access_pending & access_write & ~block_issue & (~count_due | count_yield);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
+      access_waited  <= 1'b0;
     end else if (stt_req) begin
       access_pending <= 1'b1;
+      access_waited  <= 1'b0;
     end else if (access_read_grant | access_write_grant) begin
       access_pending <= 1'b0;
+      access_waited  <= 1'b0;
+    end else begin
+      access_waited  <= access_pending;
     end
   end
 
@@ -289,6 +315,7 @@ module rx_filter (
   logic       table_rdata_ready;
   logic       access_read_issued;
   logic       access_read_landed;
+  logic       s1_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,16 +323,18 @@ module rx_filter (
       table_rdata_ready  <= 1'b0;
       access_read_issued <= 1'b0;
       access_read_landed <= 1'b0;
+      s1_skip            <= 1'b0;
     end else begin
       table_ren          <= in_header | access_read_grant;
       table_rdata_ready  <= table_ren;
       access_read_issued <= access_read_grant;
       access_read_landed <= access_read_issued;
+      s1_skip            <= lookup_yield;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_header) begin
+    if (in_header & ~lookup_yield) begin
       table_raddr <= in_payload[25:19];
     end else if (access_read_grant) begin
       table_raddr <= access_handle;
@@ -336,6 +365,7 @@ module rx_filter (
   logic [5:0]   s2_tail_empty;
   logic [6:0]   s2_handle;
   logic [31:0]  s2_gates;
+  logic         s2_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,12 +374,14 @@ module rx_filter (
       s2_sop       <= 1'b0;
       s2_eop       <= 1'b0;
       s2_empty     <= '0;
+      s2_skip      <= 1'b0;
     end else begin
       s2_flit_data <= s1_flit_data;
       s2_flit_sync <= s1_flit_sync;
       s2_sop       <= s1_sop;
       s2_eop       <= s1_eop;
       s2_empty     <= s1_empty;
+      s2_skip      <= s1_skip;
     end
   end
 
@@ -389,6 +421,7 @@ module rx_filter (
   // earlier takes its count from them instead of the table, and BLOCKED
   // from any of them that sets it.
   logic        update0_enable;
+  logic        update0_low;
   logic        update0_high;
   logic        update0_block;
   logic [6:0]  update0_handle;
@@ -407,9 +440,13 @@ module rx_filter (
   // BLOCKED is written as 1 by a blocking write alone, and as 0 by a register
   // write of the low word with bit 31 at 1. A register write with bit 31 at 0
   // leaves it out of the mask.
-  assign table_wmask_blocked = ~update0_high & (update0_block | update0_value[31]);
-  assign table_wdata         = {update0_value, update0_block, update0_value[30:0]};
-  assign table_wmask         = {{32{update0_high}}, table_wmask_blocked, {31{~update0_high & ~update0_block}}};
+  //
+  // The low word is written from access_wdata, which holds until the next
+  // request and so past the write, because a count update may share this
+  // write with a register write of the low word.
+  assign table_wmask_blocked = update0_block | (update0_low & access_wdata[31]);
+  assign table_wdata         = {update0_value, update0_block, access_wdata[30:0]};
+  assign table_wmask         = {{32{update0_high}}, table_wmask_blocked, {31{update0_low}}};
 
   sram_128x64_2p u_stream_table (
     .clk   (clk),
@@ -426,7 +463,6 @@ module rx_filter (
   // here so that the count select in stage 3 comes straight from registers.
   // The handle compares come from registers, and only the late grant and
   // discard are combined behind them.
-  logic [6:0] s3_handle;
   logic       s3_hit0;
   logic       s3_hit1;
   logic       s3_hit2;
@@ -444,7 +480,7 @@ module rx_filter (
 
   always_ff @(posedge s3_header_gclk) begin
     s3_hit0 <= (access_write_grant & access_word & (access_handle == s2_handle))
-             | (stream_discard & (s3_handle == s2_handle));
+             | (count_write & (s3_handle == s2_handle));
     s3_hit1 <= update0_enable & update0_high & (update0_handle == s2_handle);
     s3_hit2 <= update1_count & (update1_handle == s2_handle);
   end
@@ -470,6 +506,7 @@ module rx_filter (
   logic [4:0]   s3_segments;
   logic [5:0]   s3_tail_empty;
   logic [31:0]  s3_gates;
+  logic         s3_skip;
   logic [63:0]  table_data;
 
   always_ff @(posedge clk) begin
@@ -479,12 +516,14 @@ module rx_filter (
       s3_sop       <= 1'b0;
       s3_eop       <= 1'b0;
       s3_empty     <= '0;
+      s3_skip      <= 1'b0;
     end else begin
       s3_flit_data <= s2_flit_data;
       s3_flit_sync <= s2_flit_sync;
       s3_sop       <= s2_sop;
       s3_eop       <= s2_eop;
       s3_empty     <= s2_empty;
+      s3_skip      <= s2_skip;
     end
   end
 
@@ -519,15 +558,19 @@ module rx_filter (
   logic stream_oversize;
   logic stream_block;
   logic stream_pass;
+  logic stream_discard;
 
   assign stream_blocked  = table_data[31] | s3_block_hit;
   assign stream_oversize = s3_long | (s3_length_ok & (s3_length > table_data[11:0]));
 
   // A frame of a blocked stream sets no new block, so that each stream
-  // takes the write port for blocking once until software clears it.
-  assign stream_block = table_data[29] & table_data[30] & ~stream_blocked & stream_oversize;
+  // takes the write port for blocking once until software clears it. A
+  // header that gave its lookup to a register read has no table data and is
+  // discarded without a count update or block.
+  assign stream_block = ~s3_skip & table_data[29] & table_data[30] & ~stream_blocked & stream_oversize;
 
-  assign stream_pass = table_data[29]
+  assign stream_pass = ~s3_skip
+                     & table_data[29]
                      & ~stream_blocked
                      & s3_length_ok
                      & (s3_length >= table_data[23:12])
@@ -535,6 +578,7 @@ module rx_filter (
                      & s3_gates[table_data[28:24]];
 
   assign stream_discard = s3_header & ~stream_pass;
+  assign count_due      = stream_discard & ~s3_skip;
 
   // Discard count, one more than the latest write of the same handle. Each
   // candidate is incremented before the select to keep the adder off the
@@ -563,7 +607,7 @@ module rx_filter (
       update1_block  <= 1'b0;
       stt_done       <= 1'b0;
     end else begin
-      update0_enable <= access_write_grant | stream_discard | block_issue;
+      update0_enable <= access_write_grant | count_write | block_issue;
       update1_count  <= update0_enable & update0_high;
       update1_block  <= update0_enable & update0_block;
       stt_done       <= access_write_grant | access_read_landed;
@@ -574,23 +618,27 @@ module rx_filter (
 
   clock_gate u_update0_gate (
     .clk     (clk),
-    .en      (access_write_grant | stream_discard | block_issue),
+    .en      (access_write_grant | count_write | block_issue),
     .test_en (scan_en),
     .gclk    (update0_gclk)
   );
 
   always_ff @(posedge update0_gclk) begin
-    update0_high  <= access_write_grant ? access_word : ~block_issue;
+    update0_low   <= access_write_grant & ~access_word;
+    update0_high  <= (access_write_grant & access_word) | count_write;
     update0_block <= block_issue;
   end
 
   always_ff @(posedge update0_gclk) begin
     if (access_write_grant) begin
       update0_handle <= access_handle;
-      update0_value  <= access_wdata;
     end else begin
       update0_handle <= s3_handle;
-      update0_value  <= count_next;
+    end
+    if (access_write_grant & access_word) begin
+      update0_value <= access_wdata;
+    end else begin
+      update0_value <= count_next;
     end
   end
 
@@ -694,7 +742,6 @@ module rx_filter (
   // ==========================================================================
 
   logic         s4_segment;
-  logic         s4_first;
   logic         s4_end;
   logic         s4_error;
   logic [5:0]   s4_empty;
