@@ -31,11 +31,11 @@ module reg_port (
   localparam logic [31:0] ID_VALUE = 32'h4854_5342;
 
   // Cycles that a core access raised during a core reset waits for the
-  // reset to end before it fails. core_up rises four clk_reg edges after the
+  // reset to end before it fails. core_up rises two clk_reg edges after the
   // reset pin, so without this wait an access in the first cycle after a core
   // reset would fail. An access that sees the core running when it starts
   // gets no such wait.
-  localparam logic [1:0] RESET_GRACE = 2'd3;
+  localparam logic [1:0] RESET_GRACE = 2'd2;
 
   // --------------------------------------------------------------------------
   // Domain status in clk_reg
@@ -59,15 +59,15 @@ module reg_port (
     .rst_out_n (tod_running)
   );
 
-  // Core status of the state machine, synchronous at both edges. An
-  // asynchronous fall inside a capture window could otherwise resolve
-  // differently in each register that reads it.
+  // Core status of the state machine, the reset pin synchronized at both
+  // edges. An asynchronous fall inside a capture window could otherwise
+  // resolve differently in each register that reads it.
   logic core_up;
 
   sync_cell u_core_status (
     .clk   (clk_reg),
     .rst_n (reg_rst_n),
-    .d     (core_running),
+    .d     (rst_core_n),
     .q     (core_up)
   );
 

@@ -145,9 +145,9 @@ reason   = "time-of-day reset into its reset synchronizer and the register port'
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_reg_port.u_core_running.stage2"]
+from     = ["rst_core_n"]
 to       = ["u_reg_port.u_core_status.meta"]
-reason   = "core running flag into the register port's status synchronizer, whose output core_up is the only core status that the port's state machine reads, synchronous at both edges"
+reason   = "core reset pin into the register port's status synchronizer, whose output core_up is the only core status that the port's state machine reads, synchronous at both edges"
 
 [[crossing]]
 scheme   = "other"
