@@ -559,9 +559,11 @@ task automatic test_trim_gates();
   int misses;
   int worst;
   longint trim_only;
-  // One trim alone with +trim=VALUE
+  bit     one_trim;
+
+  // One trim alone with +trim=VALUE, which may be 0 and need not be listed
   trim_only = 0;
-  void'($value$plusargs("trim=%d", trim_only));
+  one_trim = $value$plusargs("trim=%d", trim_only);
   fresh_core("trim_gates");
   open_stream_table();
   write_trim_lists();
@@ -571,10 +573,10 @@ task automatic test_trim_gates();
   frames_checked = 0;
   misses = 0;
   worst = 0;
-  foreach (trims[i]) begin
-    if (trim_only == 0 || trim_only == trims[i]) begin
-      trim_run(trims[i], frames_checked, misses, worst);
-    end
+  if (one_trim) begin
+    trim_run(trim_only, frames_checked, misses, worst);
+  end else begin
+    foreach (trims[i]) trim_run(trims[i], frames_checked, misses, worst);
   end
   $display("FIGURE trim_gates_frames %0d", frames_checked);
   $display("FIGURE trim_gates_tx_misses %0d", misses);
