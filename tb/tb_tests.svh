@@ -59,7 +59,8 @@ initial begin
       "block_timing": test_block_timing();
       "latency_list": test_latency_list();
       "latency_random": test_latency_random();
-      "priority": test_priority();
+      "priority": test_priority("priority", 20000);
+      "priority_long": test_priority("priority_long", 50000);
       "rate_in_turn": test_rate_in_turn();
       "trim_gates": test_trim_gates();
       default: begin
@@ -127,6 +128,7 @@ function automatic longint run_cycles(input string name);
     "latency_list": return 4000;
     "latency_random": return 10000;
     "priority": return 30000;
+    "priority_long": return 70000;
     "rate_in_turn": return 30000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;

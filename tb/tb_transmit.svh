@@ -199,11 +199,14 @@ endtask
 // priority
 // ----------------------------------------------------------------------------
 
-// A frame whose first flit is at slot s was selected at an edge from s - 12
-// to s - 8 (interface sections 6.2 and 6.4, at most four slots ahead). A
-// frame of a higher queue that was whole by s - 12, with the frame ahead of it
-// in its queue started before slot s, was then eligible at that edge and must
-// have been sent first.
+// A frame whose first flit is at slot s was selected no earlier than edge
+// s - PRIORITY_LEAD: 8 cycles of latency (interface section 6.4), up to four
+// slots ahead of the start (section 6.2), and one more cycle that the
+// specification allows above four queues (section 12). A frame of a higher
+// queue that was whole by then, with the frame ahead of it in its queue
+// started before slot s, was eligible at that edge and must have gone first.
+localparam int PRIORITY_LEAD = 13;
+
 task automatic check_priority(input string name, input int least);
   int     order[8][$];
   int     next[8];
@@ -225,7 +228,7 @@ task automatic check_priority(input string name, input int least);
       if (h <= q || next[h] >= order[h].size()) continue;
       other = order[h][next[h]];
       whole = frames[tx_sop_frame[other]].whole_k;
-      if (whole >= 0 && whole <= slot - 12) begin
+      if (whole >= 0 && whole <= slot - PRIORITY_LEAD) begin
         misses++;
         fail($sformatf("%s: frame %h of queue %0d sent from k=%0d while frame %h of queue %0d, whole from k=%0d and at the head of its queue, waited until k=%0d",
                        name, frames[tx_sop_frame[i]].tag, q, slot,
@@ -241,8 +244,8 @@ task automatic check_priority(input string name, input int least);
 endtask
 
 // Full load of random lengths and classes with every gate open
-task automatic test_priority();
-  fresh_core("priority");
+task automatic test_priority(input string name, input int cycles);
+  fresh_core(name);
   start_logs();
   gen_class_mode = 8;
   gen_length_low = 80;
@@ -251,11 +254,11 @@ task automatic test_priority();
   gen_gap_max = 0;
   gen_remaining = 1 << 30;
   gen_active = 1;
-  wait_k(k_now + 20000);
+  wait_k(k_now + cycles);
   stop_traffic();
   wait_drained(4000);
   tx_log_on = 0;
-  check_priority("priority", 500);
+  check_priority(name, cycles / 40);
 endtask
 
 // ----------------------------------------------------------------------------
