@@ -21,6 +21,10 @@ module gate_scheduler #(
   input  logic [NUM_QUEUES-1:0]         head_pad,
   input  logic [NUM_QUEUES-1:0]         head_half,
   input  logic [NUM_QUEUES-1:0]         residue_ready,
+  input  logic [NUM_QUEUES-1:0]         head_last,
+  input  logic [NUM_QUEUES-1:0]         residue_free,
+  input  logic [NUM_QUEUES-1:0]         tail_open,
+  input  logic                          tail_room,
 
   // Edges from the next one to the next sync flit, 63 for none in sight
   input  logic [5:0]                    sync_dist,
@@ -32,7 +36,8 @@ module gate_scheduler #(
   output logic                          commit_pad,
   output logic [1:0]                    commit_kind,
   output logic [5:0]                    commit_first,
-  output logic [5:0]                    commit_start
+  output logic [5:0]                    commit_start,
+  output logic                          commit_tail
 );
 
   localparam int CLASS_BASE  = 8 - NUM_QUEUES;
@@ -121,11 +126,14 @@ module gate_scheduler #(
   logic [NUM_QUEUES-1:0][5:0] cand_read;
   logic [NUM_QUEUES-1:0][5:0] cand_first;
   logic [NUM_QUEUES-1:0][5:0] cand_start;
+  logic [NUM_QUEUES-1:0]      cand_tail;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_select
     logic [1:0]        kind;
     logic [2:0]        delta;
     logic [4:0]        rows;
+    logic              staged;
+    logic [4:0]        reads;
     logic [6:0]        need;
     logic [6:0]        slot0;
     logic              bump;
@@ -157,6 +165,15 @@ module gate_scheduler #(
       end
     end
 
+    // A tail that still waits in the write staging for its pair goes to the
+    // flit FIFO from a copy taken at the commit, without a row read. The
+    // tail's pair is captured as the next residue, so the queue's residue
+    // must be free of earlier frames. A residue still to be pushed is free
+    // by the commit once every earlier read of the queue has passed.
+    assign staged = tail_open[q] && head_last[q] && tail_room && residue_free[q]
+                    && (kind != 2'(KIND_RESIDUE));
+    assign reads  = rows - 5'(staged);
+
     // Slot offset k of the first flit beyond V+8, past a sync flit
     assign need   = ({1'b0, read_off} + 7'(delta) > 7'd6) ? {1'b0, read_off} + 7'(delta) - 7'd6 : 7'd0;
     assign slot0  = ({1'b0, out_rem} > need) ? {1'b0, out_rem} : need;
@@ -180,7 +197,7 @@ module gate_scheduler #(
     assign throttle = 8'sd6 + signed'({1'b0, slot}) - signed'({5'd0, delta}) - BANK_EDGES;
     assign latest   = (cycle[0] ^ throttle[0]) ? throttle - 8'sd1 : throttle;
     assign read_at  = (latest > signed'({2'b0, read_off})) ? latest : signed'({2'b0, read_off});
-    assign read_end = 8'(read_at) + {2'b0, rows, 1'b0};
+    assign read_end = 8'(read_at) + {2'b0, reads, 1'b0};
 
     // A whole frame that is only too far out to commit yet holds back every
     // lower queue. Its offset can exceed K_MAX through its own first read
@@ -206,6 +223,7 @@ module gate_scheduler #(
       cand_read[q]  <= (read_end > 8'd2) ? 6'(read_end - 8'd2) : 6'd0;
       cand_first[q] <= cycle + 6'd5 + 6'(read_at);
       cand_start[q] <= cycle + 6'd11 + 6'(slot);
+      cand_tail[q]  <= staged;
     end
   end
 
@@ -240,6 +258,7 @@ module gate_scheduler #(
   assign commit_kind  = cand_kind[pick[QW-1:0]];
   assign commit_first = cand_first[pick[QW-1:0]];
   assign commit_start = cand_start[pick[QW-1:0]];
+  assign commit_tail  = cand_tail[pick[QW-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

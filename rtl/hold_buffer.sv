@@ -4,7 +4,8 @@
 
 module hold_buffer #(
   parameter int NUM_QUEUES = 8,
-  parameter int WQ_DEPTH   = 5
+  parameter int WQ_DEPTH   = 5,
+  parameter int TAIL_DEPTH = 2
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -21,6 +22,7 @@ module hold_buffer #(
   input  logic [NUM_QUEUES-1:0][511:0]         stage_data,
   input  logic [NUM_QUEUES-1:0][7:0]           wr_row,
   input  logic [NUM_QUEUES-1:0]                wr_half,
+  input  logic [NUM_QUEUES-1:0]                tail_open,
 
   // Segment stored at the coming edge
   input  logic                                 store_valid,
@@ -38,6 +40,13 @@ module hold_buffer #(
   input  logic                                 rd_keep_h1,
   input  logic                                 rd_last,
   input  logic                                 rd_res_first,
+  input  logic                                 rd_tail,
+
+  // Selected frames with a staged tail
+  input  logic                                 commit_fire,
+  input  logic [2:0]                           commit_queue,
+  input  logic                                 commit_tail,
+  output logic                                 tail_room,
 
   // Residue use
   input  logic                                 res_clear,
@@ -119,6 +128,7 @@ module hold_buffer #(
   logic       s1_keep_h1;
   logic       s1_last;
   logic       s1_res_first;
+  logic       s1_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,6 +146,7 @@ module hold_buffer #(
     s1_keep_h1       <= rd_keep_h1;
     s1_last          <= rd_last;
     s1_res_first     <= rd_res_first;
+    s1_tail          <= rd_tail;
   end
 
   // --------------------------------------------------------------------------
@@ -185,6 +196,7 @@ module hold_buffer #(
   logic       s2_push_h0;
   logic       s2_push_h1;
   logic       s2_keep;
+  logic       s2_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,6 +211,7 @@ module hold_buffer #(
     s2_push_h0 <= s1_push_h0;
     s2_push_h1 <= s1_push_h1;
     s2_keep    <= s1_keep_h1 && complete;
+    s2_tail    <= s1_tail;
   end
 
   // --------------------------------------------------------------------------
@@ -267,6 +280,7 @@ module hold_buffer #(
   logic       s3_push_h0;
   logic       s3_push_h1;
   logic       s3_keep;
+  logic       s3_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,6 +296,7 @@ module hold_buffer #(
     s3_queue   <= s2_queue;
     s3_push_h0 <= s2_push_h0;
     s3_push_h1 <= s2_push_h1;
+    s3_tail    <= s2_tail;
   end
 
   // --------------------------------------------------------------------------
@@ -304,6 +319,8 @@ module hold_buffer #(
   logic [NUM_QUEUES-1:0]        capture_wait;
   logic [NUM_QUEUES-1:0][7:0]   capture_row;
   logic [NUM_QUEUES-1:0]        capture_hit;
+  logic [NUM_QUEUES-1:0]        tail_wait;
+  logic [NUM_QUEUES-1:0]        tail_hit;
   logic                         row_load;
   logic [NUM_QUEUES-1:0]        row_here;
   logic                         capture;
@@ -321,14 +338,24 @@ module hold_buffer #(
     logic       wait_gclk;
     logic [7:0] wait_row;
     logic       residue_load;
+    logic       pair;
+    logic       arm;
+
+    // The pair of a staged tail that is not read is captured as it is
+    // stored, from the commit on. A pair stored before the commit is lost,
+    // and the next frame then reads its row again.
+    assign pair        = store_valid && store_half && (store_queue == 3'(q)) && tail_open[q];
+    assign arm         = commit_fire && commit_tail && (commit_queue == 3'(q));
+    assign tail_hit[q] = pair && (tail_wait[q] || arm);
 
     assign decided        = s1_valid && s1_keep_h1 && (s1_queue == 3'(q));
     assign settle         = decided && complete;
     assign start_wait     = decided && !complete && !pair_seen;
     assign staged         = s1_push_h0 && wr_half[q] && (wr_row[q] == s1_row);
     assign wait_match     = capture_wait[q] && (wr_row[q] == capture_row[q]);
-    assign capture_hit[q] = store_valid && store_half && (store_queue == 3'(q))
-                            && (wait_match || (decided && staged && !s1_res_first));
+    assign capture_hit[q] = (store_valid && store_half && (store_queue == 3'(q))
+                             && (wait_match || (decided && staged && !s1_res_first)))
+                            || tail_hit[q];
     assign row_here[q]    = row_load && (s3_queue == 3'(q));
     assign loaded         = row_here[q] || capture_hit[q];
 
@@ -336,11 +363,17 @@ module hold_buffer #(
       if (!rst_n) begin
         residue_valid[q] <= 1'b0;
         capture_wait[q]  <= 1'b0;
+        tail_wait[q]     <= 1'b0;
       end else begin
         if (res_clear && (res_clear_queue == 3'(q))) begin
           residue_valid[q] <= 1'b0;
         end else if (settle || capture_hit[q]) begin
           residue_valid[q] <= 1'b1;
+        end
+        if (arm && tail_open[q] && !pair) begin
+          tail_wait[q] <= 1'b1;
+        end else if (pair || (res_clear && (res_clear_queue == 3'(q)))) begin
+          tail_wait[q] <= 1'b0;
         end
         if (start_wait) begin
           capture_wait[q] <= 1'b1;
@@ -395,10 +428,109 @@ module hold_buffer #(
   assign capture = |capture_hit;
 
   // --------------------------------------------------------------------------
+  // Staged tails
+  // --------------------------------------------------------------------------
+
+  // The staging register keeps a tail only until the next first half of its
+  // queue is stored, which can come one edge after the pair. A copy is
+  // therefore taken at the commit, at most two edges after the selection saw
+  // the tail staged, and it enters the flit FIFO at the even edge after the
+  // job's last row.
+  localparam int TW = (TAIL_DEPTH > 1) ? $clog2(TAIL_DEPTH) : 1;
+
+  logic [TAIL_DEPTH-1:0][511:0] tail_data;
+  logic [TW-1:0]                tail_write;
+  logic [TW-1:0]                tail_read;
+  logic [TW:0]                  tail_stored;
+  logic                         tail_take;
+  logic                         tail_push;
+  logic [2:0]                   tail_push_queue;
+  logic [511:0]                 tail_copy;
+  logic [511:0]                 tail_out;
+
+  assign tail_take = commit_fire && commit_tail;
+
+  always_comb begin
+    tail_copy = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (commit_queue == 3'(q)) begin
+        tail_copy = stage_data[q];
+      end
+    end
+  end
+
+  for (genvar e = 0; e < TAIL_DEPTH; e++) begin : g_tail
+    logic tail_load;
+
+    assign tail_load = (tail_take && (tail_write == TW'(e))) || !rst_n;
+
+    for (genvar i = 0; i < SLICES; i++) begin : g_slice
+      logic        gclk;
+      logic [63:0] data;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (tail_load),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        data <= tail_copy[64*i +: 64];
+      end
+
+      assign tail_data[e][64*i +: 64] = data;
+    end
+  end
+
+  always_comb begin
+    tail_out = tail_data[0];
+    for (int e = 0; e < TAIL_DEPTH; e++) begin
+      if (tail_read == TW'(e)) begin
+        tail_out = tail_data[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_write      <= '0;
+      tail_read       <= '0;
+      tail_stored     <= '0;
+      tail_push       <= 1'b0;
+      tail_push_queue <= '0;
+    end else begin
+      if (tail_take) begin
+        tail_write <= (int'(tail_write) == TAIL_DEPTH - 1) ? '0 : tail_write + 1'b1;
+      end
+      if (tail_push) begin
+        tail_read <= (int'(tail_read) == TAIL_DEPTH - 1) ? '0 : tail_read + 1'b1;
+      end
+      tail_stored     <= tail_stored + (TW+1)'(tail_take) - (TW+1)'(tail_push);
+      tail_push       <= s3_valid && s3_tail;
+      tail_push_queue <= s3_queue;
+    end
+  end
+
+  assign tail_room = tail_stored < (TW+1)'(TAIL_DEPTH);
+
+  // --------------------------------------------------------------------------
   // Segment select
   // --------------------------------------------------------------------------
 
-  // Row data enters the flit FIFO at odd edges and residues at even edges
+  // Row data enters the flit FIFO at odd edges. Tails and residues enter at
+  // even edges, a tail ahead of a residue, which starts a later frame.
+  logic [511:0] res_out;
+
+  always_comb begin
+    res_out = residue[0];
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (res_push_queue == 3'(q)) begin
+        res_out = residue[q];
+      end
+    end
+  end
+
   always_comb begin
     push_count  = 2'd0;
     push_first  = row_h1;
@@ -410,13 +542,17 @@ module hold_buffer #(
         push_first = row_h0;
       end
       free_count[s3_queue[QW-1:0]] = push_count;
-    end else if (res_push) begin
-      push_count = 2'd1;
+    end else begin
+      push_count = 2'(tail_push) + 2'(res_push);
+      if (tail_push) begin
+        push_first  = tail_out;
+        push_second = res_out;
+      end else begin
+        push_first  = res_out;
+      end
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (res_push_queue == 3'(q)) begin
-          push_first    = residue[q];
-          free_count[q] = 2'd1;
-        end
+        free_count[q] = 2'(tail_push && (tail_push_queue == 3'(q)))
+                        + 2'(res_push && (res_push_queue == 3'(q)));
       end
     end
   end
@@ -435,7 +571,17 @@ module hold_buffer #(
     s1_valid && hit_stage |-> !s1_push_h1);
 
   a_push_phase : assert property (@(posedge clk) disable iff (!rst_n)
-    !(s3_valid && res_push));
+    !(s3_valid && (res_push || tail_push)));
+
+  a_tail_room : assert property (@(posedge clk) disable iff (!rst_n)
+    tail_take |-> tail_room || tail_push);
+
+  a_tail_held : assert property (@(posedge clk) disable iff (!rst_n)
+    tail_push |-> tail_stored != '0);
+
+  // A tail's pair finds the residue free
+  a_tail_capture : assert property (@(posedge clk) disable iff (!rst_n)
+    (tail_hit & (residue_valid | capture_wait)) == '0);
 
   // A residue is set and cleared for one queue never at the same edge
   a_residue_order : assert property (@(posedge clk) disable iff (!rst_n)

@@ -23,6 +23,8 @@ module queue_ctrl #(
   output logic [NUM_QUEUES-1:0]         head_pad,
   output logic [NUM_QUEUES-1:0]         head_half,
   output logic [NUM_QUEUES-1:0]         residue_ready,
+  output logic [NUM_QUEUES-1:0]         head_last,
+  output logic [NUM_QUEUES-1:0]         residue_free,
 
   // Selected frame
   input  logic                          commit_fire,
@@ -31,6 +33,7 @@ module queue_ctrl #(
   input  logic                          commit_pad,
   input  logic [1:0]                    commit_kind,
   input  logic [5:0]                    commit_first,
+  input  logic                          commit_tail,
 
   // Residue state from the hold buffer
   input  logic [NUM_QUEUES-1:0]         residue_valid,
@@ -46,6 +49,7 @@ module queue_ctrl #(
   output logic                          rd_keep_h1,
   output logic                          rd_last,
   output logic                          rd_res_first,
+  output logic                          rd_tail,
 
   // Residue use
   output logic                          res_clear,
@@ -174,6 +178,7 @@ module queue_ctrl #(
       end
     end
 
+    assign head_last[q] = (stored == '0);
     assign len_full[q]  = to_store && !pop_here && (int'(stored) == LEN_STORE);
     assign pop_empty[q] = pop_here && !head_valid[q];
   end
@@ -185,8 +190,12 @@ module queue_ctrl #(
   // head_half is the half of the next segment once every selected frame has
   // been read. A queue's residue will be ready for its next frame if one of
   // its frames still waits for its last row read, because the next frame is
-  // whole and the row that holds its first segment is complete by then.
+  // whole and the row that holds its first segment is complete by then. That
+  // does not hold when the last frame selected has a staged tail, whose row
+  // is never read. Its residue comes only from a capture, which sets
+  // residue_valid.
   logic [NUM_QUEUES-1:0][2:0] outstanding;
+  logic [NUM_QUEUES-1:0]      last_tail;
   logic [NUM_QUEUES-1:0]      lone;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_state
@@ -200,9 +209,11 @@ module queue_ctrl #(
       if (!rst_n) begin
         head_half[q]   <= 1'b0;
         outstanding[q] <= '0;
+        last_tail[q]   <= 1'b0;
       end else begin
         if (selected) begin
           head_half[q] <= (head_half[q] && !commit_pad) ^ commit_count[0];
+          last_tail[q] <= commit_tail;
         end else if (lone[q]) begin
           head_half[q] <= 1'b0;
         end
@@ -210,15 +221,17 @@ module queue_ctrl #(
       end
     end
 
-    assign residue_ready[q] = (outstanding[q] != 3'd0) || residue_valid[q];
+    assign residue_ready[q] = ((outstanding[q] != 3'd0) && !last_tail[q]) || residue_valid[q];
+    assign residue_free[q]  = (outstanding[q] == 3'd0) && !residue_valid[q];
   end
 
   // --------------------------------------------------------------------------
   // Read jobs
   // --------------------------------------------------------------------------
 
-  // Job fields: queue, segment count, pad, kind and the edge of its first read
-  localparam int JOB_BITS = 17;
+  // Job fields: staged tail, queue, segment count, pad, kind and the edge of
+  // its first read
+  localparam int JOB_BITS = 18;
 
   logic [JOB_BITS-1:0]  job_entry [JOB_DEPTH];
   logic [JOB_DEPTH-1:0] job_first_due;
@@ -227,6 +240,7 @@ module queue_ctrl #(
   logic [JOB_WIDTH:0]   job_stored;
   logic                 job_take;
 
+  logic       head_tail;
   logic [2:0] head_queue;
   logic [4:0] head_segments;
   logic       head_skip_pad;
@@ -235,11 +249,11 @@ module queue_ctrl #(
   logic       head_due;
 
   always_comb begin
-    {head_queue, head_segments, head_skip_pad, head_kind, head_first} = '0;
+    {head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first} = '0;
     head_due = 1'b0;
     for (int i = 0; i < JOB_DEPTH; i++) begin
       if (job_read == JOB_WIDTH'(i)) begin
-        {head_queue, head_segments, head_skip_pad, head_kind, head_first} = job_entry[i];
+        {head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first} = job_entry[i];
         head_due = job_first_due[i];
       end
     end
@@ -291,7 +305,7 @@ module queue_ctrl #(
     );
 
     always_ff @(posedge gclk) begin
-      value <= {commit_queue, commit_count, commit_pad, commit_kind, commit_first};
+      value <= {commit_tail, commit_queue, commit_count, commit_pad, commit_kind, commit_first};
     end
 
     assign job_entry[i] = value;
@@ -303,11 +317,14 @@ module queue_ctrl #(
 
   // Reads are issued at odd edges, two edges before the macros take them. A
   // job starts at the edge its scheduled first read asks for, which the
-  // scheduler leaves free of the previous job's reads.
+  // scheduler leaves free of the previous job's reads. A staged tail is not
+  // read. The job ends with the row before it and leaves the read position
+  // behind the tail.
   logic [NUM_QUEUES-1:0][7:0] read_row;
   logic [NUM_QUEUES-1:0]      read_half;
 
   logic       active;
+  logic       active_tail;
   logic [2:0] active_queue;
   logic [4:0] active_left;
 
@@ -321,6 +338,7 @@ module queue_ctrl #(
   logic [4:0] left;
   logic       both;
   logic       last;
+  logic       tail;
 
   assign issue_slot = !cycle[0];
   assign job_due    = issue_slot && (job_stored != '0) && head_due;
@@ -332,7 +350,7 @@ module queue_ctrl #(
   always_comb begin
     at_row  = read_row[issue_queue[QW-1:0]];
     at_half = read_half[issue_queue[QW-1:0]];
-    left    = active ? active_left : head_segments;
+    left    = active ? active_left : head_segments - 5'(head_tail);
     if (skip) begin
       at_row  = next_row(at_row, issue_queue);
       at_half = 1'b0;
@@ -344,6 +362,7 @@ module queue_ctrl #(
 
   assign both = !at_half && (left >= 5'd2);
   assign last = (left == (both ? 5'd2 : 5'd1));
+  assign tail = last && (active ? active_tail : head_tail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,6 +388,7 @@ module queue_ctrl #(
   always_ff @(posedge issue_gclk) begin
     if (!rst_n) begin
       active       <= 1'b0;
+      active_tail  <= 1'b0;
       active_queue <= '0;
       active_left  <= '0;
       rd_queue     <= '0;
@@ -378,8 +398,10 @@ module queue_ctrl #(
       rd_keep_h1   <= 1'b0;
       rd_last      <= 1'b0;
       rd_res_first <= 1'b0;
+      rd_tail      <= 1'b0;
     end else begin
       active       <= !last;
+      active_tail  <= active ? active_tail : head_tail;
       active_queue <= issue_queue;
       active_left  <= left - (both ? 5'd2 : 5'd1);
       rd_queue     <= issue_queue;
@@ -389,6 +411,7 @@ module queue_ctrl #(
       rd_keep_h1   <= !at_half && !both;
       rd_last      <= last;
       rd_res_first <= job_take && (head_kind == 2'(KIND_RESIDUE));
+      rd_tail      <= tail;
     end
   end
 
@@ -419,7 +442,7 @@ module queue_ctrl #(
         half <= 1'b0;
       end else if (at_half || both) begin
         row  <= next_row(at_row, 3'(q));
-        half <= 1'b0;
+        half <= tail;
       end else begin
         row  <= at_row;
         half <= 1'b1;
@@ -509,6 +532,10 @@ module queue_ctrl #(
   a_job_due : assert property (@(posedge clk) disable iff (!rst_n)
     job_stored != '0 |-> head_due == (head_first == cycle + 6'd3));
 
+  // A staged tail follows a read that ends with its row
+  a_tail_row : assert property (@(posedge clk) disable iff (!rst_n)
+    issue && tail |-> at_half || both);
+
   // A job is never due while the previous one still reads
   a_reader_free : assert property (@(posedge clk) disable iff (!rst_n)
     job_due |-> !active);
@@ -519,10 +546,22 @@ module queue_ctrl #(
                  == (head_skip_pad || (head_kind != 2'(KIND_NORMAL))));
 
   // A residue job finds its residue, possibly set at this very edge by the
-  // last read of the previous frame, and a job that reads again finds none
+  // last read of the previous frame, and a job that reads again finds none.
+  // The last read before a staged tail sets no residue. A job with a staged
+  // tail can find the residue of the next frame, captured from its pair.
+  logic tail_read;
+
+  always_ff @(posedge clk) begin
+    tail_read <= rd_tail;
+  end
+
+  a_tail_kind : assert property (@(posedge clk) disable iff (!rst_n)
+    job_take && head_tail |-> head_kind != 2'(KIND_RESIDUE));
+
   a_residue_kind : assert property (@(posedge clk) disable iff (!rst_n)
-    job_take && !head_skip_pad && head_kind != 2'(KIND_NORMAL)
+    job_take && !head_skip_pad && !head_tail && head_kind != 2'(KIND_NORMAL)
       |-> (head_kind == 2'(KIND_RESIDUE))
-          == (residue_valid[head_queue[QW-1:0]] || (last_read && last_read_queue == head_queue)));
+          == (residue_valid[head_queue[QW-1:0]]
+              || (last_read && !tail_read && last_read_queue == head_queue)));
 
 endmodule

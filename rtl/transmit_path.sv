@@ -55,6 +55,7 @@ module transmit_path #(
   localparam int FIFO_DEPTH = BANK + 4;
   localparam int READ_JOBS  = 4 + K_MAX / 2;
   localparam int FLIT_JOBS  = (11 + K_MAX) / 2 + 1;
+  localparam int TAIL_DEPTH = 2;
 
   // --------------------------------------------------------------------------
   // Edge count
@@ -85,6 +86,7 @@ module transmit_path #(
   logic [NUM_QUEUES-1:0][511:0]   stage_data;
   logic [NUM_QUEUES-1:0][7:0]     wr_row;
   logic [NUM_QUEUES-1:0]          wr_half;
+  logic [NUM_QUEUES-1:0]          tail_open;
   logic                           store_valid;
   logic [2:0]                     store_queue;
   logic [7:0]                     store_row;
@@ -124,6 +126,7 @@ module transmit_path #(
     .stage_data          (stage_data),
     .wr_row              (wr_row),
     .wr_half             (wr_half),
+    .tail_open           (tail_open),
     .store_valid         (store_valid),
     .store_queue         (store_queue),
     .store_row           (store_row),
@@ -151,6 +154,9 @@ module transmit_path #(
   logic [NUM_QUEUES-1:0]          head_half;
   logic [NUM_QUEUES-1:0]          residue_ready;
   logic [NUM_QUEUES-1:0]          residue_valid;
+  logic [NUM_QUEUES-1:0]          head_last;
+  logic [NUM_QUEUES-1:0]          residue_free;
+  logic                           tail_room;
   logic                           last_read;
   logic [2:0]                     last_read_queue;
 
@@ -161,6 +167,7 @@ module transmit_path #(
   logic [1:0]                     commit_kind;
   logic [5:0]                     commit_first;
   logic [5:0]                     commit_start;
+  logic                           commit_tail;
 
   logic                           rd_valid;
   logic [2:0]                     rd_queue;
@@ -170,6 +177,7 @@ module transmit_path #(
   logic                           rd_keep_h1;
   logic                           rd_last;
   logic                           rd_res_first;
+  logic                           rd_tail;
   logic                           res_clear;
   logic [2:0]                     res_clear_queue;
   logic                           res_push;
@@ -192,12 +200,15 @@ module transmit_path #(
     .head_pad        (head_pad),
     .head_half       (head_half),
     .residue_ready   (residue_ready),
+    .head_last       (head_last),
+    .residue_free    (residue_free),
     .commit_fire     (commit_fire),
     .commit_queue    (commit_queue),
     .commit_count    (commit_count),
     .commit_pad      (commit_pad),
     .commit_kind     (commit_kind),
     .commit_first    (commit_first),
+    .commit_tail     (commit_tail),
     .residue_valid   (residue_valid),
     .last_read       (last_read),
     .last_read_queue (last_read_queue),
@@ -209,6 +220,7 @@ module transmit_path #(
     .rd_keep_h1      (rd_keep_h1),
     .rd_last         (rd_last),
     .rd_res_first    (rd_res_first),
+    .rd_tail         (rd_tail),
     .res_clear       (res_clear),
     .res_clear_queue (res_clear_queue),
     .res_push        (res_push),
@@ -240,6 +252,10 @@ module transmit_path #(
     .head_pad      (head_pad),
     .head_half     (head_half),
     .residue_ready (residue_ready),
+    .head_last     (head_last),
+    .residue_free  (residue_free),
+    .tail_open     (tail_open),
+    .tail_room     (tail_room),
     .sync_dist     (sync_dist),
     .commit_fire   (commit_fire),
     .commit_queue  (commit_queue),
@@ -247,7 +263,8 @@ module transmit_path #(
     .commit_pad    (commit_pad),
     .commit_kind   (commit_kind),
     .commit_first  (commit_first),
-    .commit_start  (commit_start)
+    .commit_start  (commit_start),
+    .commit_tail   (commit_tail)
   );
 
   // --------------------------------------------------------------------------
@@ -260,7 +277,8 @@ module transmit_path #(
 
   hold_buffer #(
     .NUM_QUEUES (NUM_QUEUES),
-    .WQ_DEPTH   (WQ_DEPTH)
+    .WQ_DEPTH   (WQ_DEPTH),
+    .TAIL_DEPTH (TAIL_DEPTH)
   ) u_hold_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -275,6 +293,7 @@ module transmit_path #(
     .stage_data      (stage_data),
     .wr_row          (wr_row),
     .wr_half         (wr_half),
+    .tail_open       (tail_open),
     .store_valid     (store_valid),
     .store_queue     (store_queue),
     .store_row       (store_row),
@@ -288,10 +307,15 @@ module transmit_path #(
     .rd_keep_h1      (rd_keep_h1),
     .rd_last         (rd_last),
     .rd_res_first    (rd_res_first),
+    .rd_tail         (rd_tail),
     .res_clear       (res_clear),
     .res_clear_queue (res_clear_queue),
     .res_push        (res_push),
     .res_push_queue  (res_push_queue),
+    .commit_fire     (commit_fire),
+    .commit_queue    (commit_queue),
+    .commit_tail     (commit_tail),
+    .tail_room       (tail_room),
     .residue_valid   (residue_valid),
     .last_read       (last_read),
     .last_read_queue (last_read_queue),

@@ -33,6 +33,7 @@ module tx_port #(
   output logic [NUM_QUEUES-1:0][511:0]         stage_data,
   output logic [NUM_QUEUES-1:0][7:0]           wr_row,
   output logic [NUM_QUEUES-1:0]                wr_half,
+  output logic [NUM_QUEUES-1:0]                tail_open,
 
   // Segment stored at the coming edge
   output logic                                 store_valid,
@@ -332,6 +333,17 @@ module tx_port #(
 
     assign mine_back = rollback && (open_queue == 3'(q));
     assign mine_put  = put && (put_queue == 3'(q)) && !end_bad;
+
+    // Last stored segment is the first-half tail of a whole frame
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_open[q] <= 1'b0;
+      end else if (mine_put) begin
+        tail_open[q] <= end_good && !put_half;
+      end else if (mine_back) begin
+        tail_open[q] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
