@@ -132,7 +132,8 @@ ci: rtl-signoff model-tests equiv early ci-own
 # miss stands in signoff/pending under its name is reported as open and lets
 # the run go on. Any other miss, or a check that cannot run, fails it.
 CI_OWN_CHECKS ?= check-floorplan check-floorplan-tests own-scan own-scan-tests \
-                 own-fourstate own-fourstate-tests own-write-port own-write-port-tests
+                 own-fourstate own-fourstate-tests own-write-port own-write-port-tests \
+                 bench-queues8
 
 .PHONY: ci-own
 ci-own:

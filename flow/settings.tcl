@@ -64,14 +64,15 @@ set site_width          0.054
 
 # Start utilization counts scan flops, macros and the planned spare groups
 # over the core. With an empty core_size the floorplan derives the core from
-# the netlist, and a netlist that is final has its derived size fixed here,
-# so that later netlists are held to it within the margin. The size below
-# came so from the release 1.2 synthesis, which release 1.3 keeps, with 112
-# groups planned.
+# the netlist, and a netlist that is final has its size fixed here, held to
+# the target within the margin. The repaired RTL of release 1.4 would need a
+# die of 476.82 x 118.53 um (56,517 um2) at 52%, over the locked limit of
+# 55,432 um2, so its core is fixed at the size derived at 52.5%, the lowest
+# value whose die fits the limit (52.8% start utilization).
 set start_utilization   0.52
 set utilization_margin  0.02
 set core_aspect         4.0
-set core_size           {}
+set core_size           {463.860 113.670}
 
 # Margin between core and die. It is a multiple of the row height, of the
 # site width and of the M4 pitch, so that macros placed on that grid keep

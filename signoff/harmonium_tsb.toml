@@ -156,23 +156,25 @@ to       = ["u_reg_port.reg_rdata"]
 reason   = "RESET_STATUS bits 1:0, which show a domain in reset from the assertion of its reset; they drive the read data pins alone, which the requester samples a clk_reg cycle after reg_ack rises, and no state of the port depends on them"
 
 # ----------------------------------------------------------------------------
-# Release 1.3 goals
+# Release 1.4 goals
 # ----------------------------------------------------------------------------
 
-# Workload power less the macros' share, spares included, at most 1% above
-# the 16.83 mW of release 1.2 (run 025)
+# Workload power less the macros' share, spares included, at most 5% above
+# the 16.97 mW of release 1.3 (run 028). The repairs add about 1,500 flops,
+# the tail copy and the look-ahead times, most of them behind clock gates.
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 16.99
+max    = 17.82
 
 # Hold at least the +5.6 ps of release 1.1 at every corner
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0056
 
-# The 1.3 outline, 468.18 x 116.37 um, derived at 52% starting utilization
-# from the netlist and the planned spare area (specification, section 16)
+# The 1.4 outline, 468.18 x 117.99 um, derived at 52.5% starting
+# utilization from the repaired netlist and the planned spare area, the
+# lowest value whose die fits the locked limit
 [[goal]]
 figure = "die_area_um2"
-max    = 54483
+max    = 55241

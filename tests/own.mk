@@ -54,7 +54,7 @@ own_pytest        = $(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q
 
 OWN_CHECKS ?= own-scan own-scan-tests own-fourstate own-fourstate-tests \
               own-targets own-targets-tests own-write-port own-write-port-tests \
-              own-spares own-spares-tests
+              own-spares own-spares-tests bench-queues8
 own_checks  = python3 scripts/own_checks.py --make '$(MAKE)' --logs $(OWN_DIR)/logs
 
 # Settings given to this call reach every check through make's own flags.
