@@ -71,15 +71,15 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
+      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again,latency_list,latency_random,priority",
       "+test=odd_frames",
-      "+test=schedule",
+      "+test=schedule,trim_gates",
       "+test=swap",
       "+test=filter",
       "+test=tx_errors",
       "+test=rx_errors,blocking",
-      "+test=reset_core,step_gate,block_reset_core",
-      "+test=reset_reg,length_fifo,block_reset_reg",
+      "+test=reset_core,step_gate,block_reset_core,ready_at_reset,idle_at_reset",
+      "+test=reset_reg,length_fifo,block_reset_reg,table_flood",
       "+test=reset_tod,block_reset_tod,block_timing",
       "+test=time",
       "+test=sync"

@@ -21,6 +21,10 @@ module gate_scheduler #(
   input  logic [NUM_QUEUES-1:0]         head_pad,
   input  logic [NUM_QUEUES-1:0]         head_half,
   input  logic [NUM_QUEUES-1:0]         residue_ready,
+  input  logic [NUM_QUEUES-1:0]         head_last,
+  input  logic [NUM_QUEUES-1:0]         residue_free,
+  input  logic [NUM_QUEUES-1:0]         tail_open,
+  input  logic                          tail_room,
 
   // Edges from the next one to the next sync flit, 63 for none in sight
   input  logic [5:0]                    sync_dist,
@@ -32,7 +36,8 @@ module gate_scheduler #(
   output logic                          commit_pad,
   output logic [1:0]                    commit_kind,
   output logic [5:0]                    commit_first,
-  output logic [5:0]                    commit_start
+  output logic [5:0]                    commit_start,
+  output logic                          commit_tail
 );
 
   localparam int CLASS_BASE  = 8 - NUM_QUEUES;
@@ -113,6 +118,7 @@ module gate_scheduler #(
   // --------------------------------------------------------------------------
 
   logic [NUM_QUEUES-1:0]      cand;
+  logic [NUM_QUEUES-1:0]      waiting;
   logic [NUM_QUEUES-1:0][1:0] cand_kind;
   logic [NUM_QUEUES-1:0][4:0] cand_count;
   logic [NUM_QUEUES-1:0]      cand_pad;
@@ -120,11 +126,14 @@ module gate_scheduler #(
   logic [NUM_QUEUES-1:0][5:0] cand_read;
   logic [NUM_QUEUES-1:0][5:0] cand_first;
   logic [NUM_QUEUES-1:0][5:0] cand_start;
+  logic [NUM_QUEUES-1:0]      cand_tail;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_select
     logic [1:0]        kind;
     logic [2:0]        delta;
     logic [4:0]        rows;
+    logic              staged;
+    logic [4:0]        reads;
     logic [6:0]        need;
     logic [6:0]        slot0;
     logic              bump;
@@ -156,6 +165,15 @@ module gate_scheduler #(
       end
     end
 
+    // A tail that still waits in the write staging for its pair goes to the
+    // flit FIFO from a copy taken at the commit, without a row read. The
+    // tail's pair is captured as the next residue, so the queue's residue
+    // must be free of earlier frames. A residue still to be pushed is free
+    // by the commit once every earlier read of the queue has passed.
+    assign staged = tail_open[q] && head_last[q] && tail_room && residue_free[q]
+                    && (kind != 2'(KIND_RESIDUE));
+    assign reads  = rows - 5'(staged);
+
     // Slot offset k of the first flit beyond V+8, past a sync flit
     assign need   = ({1'b0, read_off} + 7'(delta) > 7'd6) ? {1'b0, read_off} + 7'(delta) - 7'd6 : 7'd0;
     assign slot0  = ({1'b0, out_rem} > need) ? {1'b0, out_rem} : need;
@@ -179,13 +197,20 @@ module gate_scheduler #(
     assign throttle = 8'sd6 + signed'({1'b0, slot}) - signed'({5'd0, delta}) - BANK_EDGES;
     assign latest   = (cycle[0] ^ throttle[0]) ? throttle - 8'sd1 : throttle;
     assign read_at  = (latest > signed'({2'b0, read_off})) ? latest : signed'({2'b0, read_off});
-    assign read_end = 8'(read_at) + {2'b0, rows, 1'b0};
+    assign read_end = 8'(read_at) + {2'b0, reads, 1'b0};
 
+    // A whole frame that is only too far out to commit yet holds back every
+    // lower queue. Its offset can exceed K_MAX through its own first read
+    // alone, and a lower queue that starts from a residue would otherwise
+    // overtake it. Its fit is checked at offset K_MAX, which errs towards
+    // waiting, and the wait ends as the horizons run down.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        cand[q] <= 1'b0;
+        cand[q]    <= 1'b0;
+        waiting[q] <= 1'b0;
       end else begin
-        cand[q] <= head_valid[q] && (slot <= 7'(K_MAX)) && fits;
+        cand[q]    <= head_valid[q] && (slot <= 7'(K_MAX)) && fits;
+        waiting[q] <= head_valid[q] && (slot > 7'(K_MAX)) && (open_run[q][DIST_TOP] > count);
       end
     end
 
@@ -198,6 +223,7 @@ module gate_scheduler #(
       cand_read[q]  <= (read_end > 8'd2) ? 6'(read_end - 8'd2) : 6'd0;
       cand_first[q] <= cycle + 6'd5 + 6'(read_at);
       cand_start[q] <= cycle + 6'd11 + 6'(slot);
+      cand_tail[q]  <= staged;
     end
   end
 
@@ -210,25 +236,29 @@ module gate_scheduler #(
   logic       fired;
   logic [2:0] pick;
   logic       pick_found;
+  logic       pick_ready;
 
   always_comb begin
     pick_found = 1'b0;
+    pick_ready = 1'b0;
     pick       = '0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (!pick_found && cand[q]) begin
+      if (!pick_found && (cand[q] || waiting[q])) begin
         pick_found = 1'b1;
+        pick_ready = cand[q];
         pick       = 3'(q);
       end
     end
   end
 
-  assign commit_fire  = pick_found && !fired;
+  assign commit_fire  = pick_found && pick_ready && !fired;
   assign commit_queue = pick;
   assign commit_count = cand_count[pick[QW-1:0]];
   assign commit_pad   = cand_pad[pick[QW-1:0]];
   assign commit_kind  = cand_kind[pick[QW-1:0]];
   assign commit_first = cand_first[pick[QW-1:0]];
   assign commit_start = cand_start[pick[QW-1:0]];
+  assign commit_tail  = cand_tail[pick[QW-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,6 +275,16 @@ module gate_scheduler #(
         read_rem <= (read_rem != 6'd0) ? read_rem - 6'd1 : 6'd0;
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // No queue is committed below a higher one that holds an eligible frame
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_check
+    a_strict_priority : assert property (@(posedge clk) disable iff (!rst_n)
+      commit_fire && commit_queue < 3'(q) |-> !cand[q] && !waiting[q]);
   end
 
 endmodule

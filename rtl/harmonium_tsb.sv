@@ -164,6 +164,7 @@ module harmonium_tsb #(
   logic        trim_write;
   logic [31:0] trim_wdata;
   logic [31:0] rate_trim;
+  logic        trim_update;
   logic [4:0]  kp_shift;
   logic [4:0]  ki_shift;
   logic [31:0] step_threshold;
@@ -171,6 +172,7 @@ module harmonium_tsb #(
   logic [31:0] path_delay_ns;
   logic        time_valid;
   logic [79:0] time_now;
+  logic [15:0] time_fine;
   logic        time_jump;
 
   logic        cnt_tx_frame;
@@ -333,9 +335,11 @@ module harmonium_tsb #(
     .sync_t3        (sync_t3),
     .sync_t4        (sync_t4),
     .time_now       (time_now),
+    .time_fine      (time_fine),
     .time_jump      (time_jump),
     .time_valid     (time_valid),
     .rate_trim      (rate_trim),
+    .trim_update    (trim_update),
     .offset_ns      (offset_ns),
     .path_delay_ns  (path_delay_ns),
     .cnt_time_step  (cnt_time_step)
@@ -359,6 +363,9 @@ module harmonium_tsb #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .time_now     (time_now),
+    .time_fine    (time_fine),
+    .rate_trim    (rate_trim),
+    .trim_update  (trim_update),
     .time_jump    (time_jump),
     .sched_en     (tx_sched_en),
     .admin_base   (tx_admin_base),
@@ -390,6 +397,9 @@ module harmonium_tsb #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .time_now     (time_now),
+    .time_fine    (time_fine),
+    .rate_trim    (rate_trim),
+    .trim_update  (trim_update),
     .time_jump    (time_jump),
     .sched_en     (rx_sched_en),
     .admin_base   (rx_admin_base),

@@ -26,9 +26,11 @@ module time_servo (
   input  logic [79:0] sync_t4,
 
   output logic [79:0] time_now,
+  output logic [15:0] time_fine,
   output logic        time_jump,
   output logic        time_valid,
   output logic [31:0] rate_trim,
+  output logic        trim_update,
   output logic [31:0] offset_ns,
   output logic [31:0] path_delay_ns,
   output logic        cnt_time_step
@@ -82,7 +84,8 @@ module time_servo (
     end
   end
 
-  assign time_now = time_count[95:16];
+  assign time_now  = time_count[95:16];
+  assign time_fine = time_count[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -418,6 +421,14 @@ module time_servo (
 
   always_ff @(posedge rate_sum_gclk) begin
     rate_sum <= 51'(proportional_term) - 51'(integral_term);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trim_update <= 1'b0;
+    end else begin
+      trim_update <= trim_write || rate_go;
+    end
   end
 
   always_ff @(posedge clk) begin

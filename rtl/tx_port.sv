@@ -33,6 +33,7 @@ module tx_port #(
   output logic [NUM_QUEUES-1:0][511:0]         stage_data,
   output logic [NUM_QUEUES-1:0][7:0]           wr_row,
   output logic [NUM_QUEUES-1:0]                wr_half,
+  output logic [NUM_QUEUES-1:0]                tail_open,
 
   // Segment stored at the coming edge
   output logic                                 store_valid,
@@ -85,19 +86,32 @@ module tx_port #(
   logic [5:0]   in_empty;
   logic [511:0] in_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Ready clears with the assertion of the core reset, so that the switch
+  // never counts a segment at the first edge of the reset. The clear is held
+  // off in shift, where the reset synchronizer's output carries chain data.
+  logic ready_clear_n;
+
+  assign ready_clear_n = rst_n || scan_en;
+
+  always_ff @(posedge clk or negedge ready_clear_n) begin
+    if (!ready_clear_n) begin
       sw_tx_ready <= 1'b0;
-      in_valid    <= 1'b0;
-      in_sop      <= 1'b0;
-      in_eop      <= 1'b0;
-      in_empty    <= '0;
     end else begin
       sw_tx_ready <= 1'b1;
-      in_valid    <= sw_tx_valid && sw_tx_ready;
-      in_sop      <= sw_tx_sop;
-      in_eop      <= sw_tx_eop;
-      in_empty    <= sw_tx_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_sop   <= 1'b0;
+      in_eop   <= 1'b0;
+      in_empty <= '0;
+    end else begin
+      in_valid <= sw_tx_valid && sw_tx_ready;
+      in_sop   <= sw_tx_sop;
+      in_eop   <= sw_tx_eop;
+      in_empty <= sw_tx_empty;
     end
   end
 
@@ -332,6 +346,17 @@ module tx_port #(
 
     assign mine_back = rollback && (open_queue == 3'(q));
     assign mine_put  = put && (put_queue == 3'(q)) && !end_bad;
+
+    // Last stored segment is the first-half tail of a whole frame
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_open[q] <= 1'b0;
+      end else if (mine_put) begin
+        tail_open[q] <= end_good && !put_half;
+      end else if (mine_back) begin
+        tail_open[q] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -135,6 +135,13 @@ longint rx_rate_start   = -1;
 longint rx_rate_end     = -1;
 int     rx_rate_count   = 0;
 
+// Last sync flit driven on phy_tx
+longint last_sync_k     = -1;
+logic [79:0] last_sync_time = '0;
+
+// Stream gates of the trimmed time decide which received frames pass
+bit     stream_gate_check = 0;
+
 // Last sync flit sent to the bridge, for its PEER fields
 longint peer_capture_k  = -1;
 logic [79:0] peer_sent_time = '0;
@@ -440,6 +447,8 @@ task automatic check_sync_flit(input longint k);
   tx_time = phy_tx_data[79:0];
   peer_tx = phy_tx_data[159:80];
   peer_rx = phy_tx_data[239:160];
+  last_sync_k = k;
+  last_sync_time = tx_time;
   if (anchor_wanted && anchor < 0) begin
     find_anchor(k, tx_time);
   end
@@ -1119,6 +1128,13 @@ task automatic drive_rx();
     put_rx(2'd0, '0, 0, 0, '0);
     return;
   end
+  if (rx_flood && core_up) begin
+    rx_flood_tag++;
+    put_rx(2'd1, segment_data(rx_flood_tag, 0, 16'd80, 3'd0, 7'(rx_flood_handle), 2, 48), 1, 1,
+           '0);
+    rx_flood_count++;
+    return;
+  end
   if (rx_gen_active || rx_gen_in_frame || rx_direct.size() != 0 || rx_gen_idle_left > 0) begin
     drive_rx_generator();
     return;
@@ -1239,6 +1255,9 @@ task automatic drive_rx_generator();
     rx_gen_index = 0;
     rx_gen_pass = rx_passes(int'(f.handle), int'(f.length), f.segments, f.empty,
                             rx_gen_blocks);
+    if (stream_gate_check) begin
+      rx_gen_pass = rx_gen_pass && stream_open(capture_k, int'(f.handle));
+    end
     if (rx_gen_item >= 0) begin
       rx_item_passed[rx_gen_item] = rx_gen_pass;
       rx_item_blocks[rx_gen_item] = rx_gen_blocks;
@@ -1280,6 +1299,12 @@ task automatic drive_rx_generator();
 endtask
 
 bit rx_drive_in_reset = 0;
+
+// A header of LENGTH 80 with sop and eop on the same flit in every cycle
+bit          rx_flood        = 0;
+int          rx_flood_handle = 0;
+int          rx_flood_count  = 0;
+logic [31:0] rx_flood_tag    = 32'h00300000;
 
 // ----------------------------------------------------------------------------
 // Receive side: sw_rx checker

@@ -54,7 +54,7 @@ own_pytest        = $(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q
 
 OWN_CHECKS ?= own-scan own-scan-tests own-fourstate own-fourstate-tests \
               own-targets own-targets-tests own-write-port own-write-port-tests \
-              own-spares own-spares-tests
+              own-spares own-spares-tests bench-queues8
 own_checks  = python3 scripts/own_checks.py --make '$(MAKE)' --logs $(OWN_DIR)/logs
 
 # Settings given to this call reach every check through make's own flags.
@@ -88,6 +88,8 @@ own-fourstate: $(OWN_GATE_NETLIST)
 	status=0; \
 	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
 	  --work $(OWN_DIR)/four_state_rtl --threads $(THREADS) || status=1; \
+	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
+	  --core-fall --work $(OWN_DIR)/four_state_core_fall --threads $(THREADS) || status=1; \
 	timeout $(OWN_TIMEOUT) python3 tests/four_state/four_state.py --design $(OWN_DESIGN_JSON) \
 	  --netlist $(OWN_GATE_NETLIST) --work $(OWN_DIR)/four_state_netlist --threads $(THREADS) || status=1; \
 	exit $$status
@@ -229,3 +231,13 @@ own-spare-power:
 	  test -r "$${load#*=}" || { echo "NOT RUN: no $${load#*=}"; exit 1; }; \
 	done
 	timeout $(OWN_TIMEOUT) python3 tests/check_spare_power.py --max $(OWN_SPARE_POWER_MAX) $(OWN_SPARE_POWER)
+
+# ----------------------------------------------------------------------------
+# Testbench at eight queues
+# ----------------------------------------------------------------------------
+
+# The sign-off bench keeps the design's queue count, so the transmit tests
+# run at NUM_QUEUES 8 in a build of their own
+.PHONY: bench-queues8
+bench-queues8:
+	tests/queues8/run_queues8.sh
