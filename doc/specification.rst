@@ -129,8 +129,12 @@ read from the SRAM.
 Frames are packed segment by segment. A row can end one frame and start the
 next frame of the same queue. An odd segment waits in the queue's 512-bit
 write staging register until its pair arrives. A frame counts as whole at its
-end of frame, and a tail that is still staged is taken straight from the
-staging register by segment select. A half row left over after a read waits in
+end of frame. A tail that is still staged, because its pair is the next frame
+of the same queue and has not arrived, takes no row read: it is copied at the
+commit into a two-entry, 512-bit tail copy shared by all queues, and enters
+the flit FIFO at the even edge after the frame's last row. The frame must be
+its queue's last whole frame and must not start from a residue, and its pair
+is then captured as the next frame's residue. A half row left over after a read waits in
 the queue's 512-bit read residue register. When that half was not yet written,
 the residue is captured from the input as the segment is stored. Each residue
 register selects its own input, so a capture and a row residue of another
@@ -204,12 +208,17 @@ received from the peer (interface specification, section 3.3).
 A segment that segment select pushes at the edge that sends it passes the
 empty FIFO to the flit register, so the scheduler plans each first read one
 edge later than the FIFO alone would allow (``gate_scheduler``). That edge is
-needed when the reader falls behind. A three-segment frame that starts a row
-takes two row reads, four edges, for three flit slots, so each such frame in
-a run puts the reader one edge further behind. Each queue can add one edge
-before its next frame starts from a residue and gives the edge back, so at
-four queues a run puts the reader at most four edges behind, which the plan
-covers only with the pass (bench test ``back_to_back_four``).
+needed when the reader falls behind.
+
+A frame of n segments costs the reader n/2 row reads, rounded down when it
+starts from a residue or ends in a staged tail, and rounded up otherwise. A
+frame that starts a row and ends in a first half whose pair has not arrived
+therefore costs one read less than its slots, and frames of several queues in
+turn no longer put the reader behind. Only a queue whose next frame has
+already arrived when its frame is read pays the extra half row, and that next
+frame starts from the residue and gives the edge back. The bench runs that
+check the 8-cycle latency at four and at eight queues are listed in
+section 12.
 
 5 Receive path
 ==============
@@ -604,14 +613,12 @@ drop must stay within 3% of each rail (section 13.11).
 The requirements estimate the block at about 48,000 cells as placed.
 ``NUM_QUEUES`` is 4, the smallest value that they allow.
 
-The fixed transmit latency is met at this value only. With the parameter at 5
-to 8, which this build does not use, the bench's back-to-back run was tried
-once on the RTL of run 015 with eight classes in turn, and at each value a
-frame started 9 cycles after it was whole. With more than four queues a run of
-row-starting three-segment frames from different queues can put the reader
-more than four edges behind (section 4.6). The scripted bench cases expect
-four queues and were not adapted. Meeting the latency there needs more read
-bandwidth than one row every two cycles.
+The transmit latency is 8 cycles and the rate at full load one segment per
+cycle less sync flits. The bench checks both at four and at eight queues,
+and values 5 to 7 have not been run. It checks them at four queues in the sign-off runs (``latency_list``, ``latency_random``,
+``priority``) and at eight queues in a build of its own (``make
+bench-queues8``: ``rate_in_turn``, ``latency_random``, ``priority_long``).
+The scripted bench cases expect four queues and run at that value only.
 
 The planned size is corrected to the count of the clock-gated synthesis of run
 010, which is derived below, and the measured counts are given in the README
@@ -1259,7 +1266,78 @@ The targets are those of section 15 and the plan, carried in this form:
      - at most 54,483 um2
      - sign-off goal
 
-17 References
+17 Release 1.4, RTL repairs
+===========================
+
+Release 1.4 keeps the ports, clocks, modes, memories, constraints and
+floorplan topology of release 1.3, spare groups included, and is laid out
+again from repaired RTL. The repairs are listed below by unit.
+
+====================  ==========================================================
+Unit                  Repair
+====================  ==========================================================
+``gate_scheduler``    strict priority among eligible queues whatever their first
+                      read costs (section 4.5)
+``hold_buffer``,      a staged tail leaves through the tail copy without a row
+``queue_ctrl``,       read, so the 8-cycle latency and the full rate hold at
+``tx_port``           four and at eight queues (sections 4.2, 4.6 and 12)
+``gate_list_walker``  end times and cycle starts compared with the time of the
+                      deciding edge at the present ``RATE_TRIM`` (section 4.5)
+``rx_filter``         a register access to the stream table waits at most one
+                      cycle under a header in every cycle
+``tx_port``           ``sw_tx_ready`` cleared asynchronously by the core reset
+``flit_framer``       ``phy_tx_data`` is 0 from the first edge of a core reset
+``reg_port``          the core status read by the state machine is synchronized
+                      at both edges
+====================  ==========================================================
+
+17.1 Outline
+------------
+
+The repairs add about 1,500 flops (the tail copy, the look-ahead times and
+their steps). Derived as in section 16.2, the core would need a die of
+476.82 x 118.53 um (56,517 um2) at 52%, over the locked limit of
+55,432 um2. The core is therefore fixed at the size derived at 52.5%, the
+lowest value whose die fits the limit::
+
+    cells              = 12,142.3 um2
+    scan growth        =  1,899.6 um2 (26,049 flops)
+    spares, planned    =    195.4 um2 (112 groups and 4 spare gates)
+    macros             = 13,623.5 um2
+    placed area        = 27,860.8 um2
+    core, on the grid  = 463.86 x 113.67 um  (52,726.9 um2, 52.8%)
+    die                = 468.18 x 117.99 um  (55,240.6 um2)
+
+The width is that of release 1.3, set by the macro columns and the two
+strips. The starting utilization is 0.8 points above the 52% target, inside
+its 2-point margin. The sign-off configuration carries the die as a goal of
+at most 55,241 um2.
+
+17.2 Targets of release 1.4
+---------------------------
+
+The targets are those of section 16.5, with the changes below.
+
+.. list-table:: Release 1.4 targets
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Judged by
+   * - Transmit latency and rate at eight queues
+     - 8 cycles for every uncontended frame, at least 511.0 Gb/s
+     - ``make bench-queues8``
+   * - Clock offsets O1 and O2
+     - every endpoint within 20 ps of its plan at SS and FF
+     - ``own-targets``
+   * - Logic power, full load
+     - at most 17.82 mW, 5% above release 1.3
+     - sign-off goal
+   * - Die area
+     - at most 55,241 um2
+     - sign-off goal
+
+18 References
 ==============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
