@@ -422,10 +422,12 @@ module rx_filter (
   // from any of them that sets it.
   logic        update0_enable;
   logic        update0_low;
+  logic        update0_clear;
   logic        update0_high;
   logic        update0_block;
   logic [6:0]  update0_handle;
   logic [31:0] update0_value;
+  logic [30:0] update0_low_value;
   logic        update1_count;
   logic        update1_block;
   logic [6:0]  update1_handle;
@@ -441,11 +443,10 @@ module rx_filter (
   // write of the low word with bit 31 at 1. A register write with bit 31 at 0
   // leaves it out of the mask.
   //
-  // The low word is written from access_wdata, which holds until the next
-  // request and so past the write, because a count update may share this
-  // write with a register write of the low word.
-  assign table_wmask_blocked = update0_block | (update0_low & access_wdata[31]);
-  assign table_wdata         = {update0_value, update0_block, access_wdata[30:0]};
+  // The low word has a register of its own, because a count update may
+  // share this write with a register write of the low word.
+  assign table_wmask_blocked = update0_block | (update0_low & update0_clear);
+  assign table_wdata         = {update0_value, update0_block, update0_low_value};
   assign table_wmask         = {{32{update0_high}}, table_wmask_blocked, {31{update0_low}}};
 
   sram_128x64_2p u_stream_table (
@@ -635,6 +636,8 @@ module rx_filter (
     end else begin
       update0_handle <= s3_handle;
     end
+    update0_clear     <= access_wdata[31];
+    update0_low_value <= access_wdata[30:0];
     if (access_write_grant & access_word) begin
       update0_value <= access_wdata;
     end else begin

@@ -149,12 +149,6 @@ from     = ["rst_core_n"]
 to       = ["u_reg_port.u_core_status.meta"]
 reason   = "core reset pin into the register port's status synchronizer, whose output core_up is the only core status that the port's state machine reads, synchronous at both edges"
 
-[[crossing]]
-scheme   = "other"
-from     = ["u_reg_port.u_core_running.stage2", "u_reg_port.u_tod_running.stage2"]
-to       = ["u_reg_port.reg_rdata"]
-reason   = "RESET_STATUS bits 1:0, which show a domain in reset from the assertion of its reset; they drive the read data pins alone, which the requester samples a clk_reg cycle after reg_ack rises, and no state of the port depends on them"
-
 # ----------------------------------------------------------------------------
 # Release 1.4 goals
 # ----------------------------------------------------------------------------

@@ -418,9 +418,10 @@ run like a failing check. The output of each call is kept in
 |---|---|
 | `own-scan` | scan shift simulation of every chain of the placed netlist |
 | `own-fourstate` | four-state reset simulation of the RTL and the synthesized netlist, and of the RTL with the core reset falling inside clk_reg capture windows during core accesses |
-| `own-targets` | starting utilization, clock tree, hold buffers and SLVT share |
+| `own-targets` | starting utilization, clock tree (every O1 and O2 endpoint within 20 ps of its plan at SS and FF), hold buffers and SLVT share |
 | `own-write-port` | the core reset reaches no register of the stream table write port but its write enable |
 | `own-spares` | spare share and cell area, complete groups, reach, ties, open outputs, spare gates and clocks, chains |
+| `bench-queues8` | the transmit tests at `NUM_QUEUES` 8 in a bench build of their own: rate, latency and priority |
 | `own-spare-power` | spare power at full, partial and idle load, at most 40 uW each (after the power runs of `make signoff`) |
 
 The write-port check reads `OWN_WRITE_PORT_NETLIST`, the synthesis
