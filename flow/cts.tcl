@@ -228,8 +228,8 @@ proc nearest_pin {net x y} {
 # ----------------------------------------------------------------------------
 
 # Sinks within one span of the first free sink form a cluster, up to the
-# cluster size.
-proc clusters {iterms} {
+# group's cluster size.
+proc clusters {iterms size} {
     set free $iterms
     set found {}
     while {[llength $free]} {
@@ -238,7 +238,7 @@ proc clusters {iterms} {
         set rest {}
         foreach iterm $free {
             lassign [iterm_location $iterm] x y
-            if {[llength $members] < $::offset_cluster_size &&
+            if {[llength $members] < $size &&
                 abs($x - $x0) + abs($y - $y0) <= $::offset_cluster_span} {
                 lappend members $iterm
             } else {
@@ -378,7 +378,7 @@ puts "clk_core tree: [llength $candidates] nets"
 set taps {}
 foreach {group planned planned_ff tolerance} $clock_offsets {
     set index 0
-    set groups [clusters [dict get $group_pins $group]]
+    set groups [clusters [dict get $group_pins $group] [dict get $offset_cluster_size $group]]
     puts "$group: [llength $groups] clusters"
     foreach sinks $groups {
         set tap [drive_sinks ${group}_tap_$index $offset_buffer $sinks]

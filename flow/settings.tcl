@@ -319,7 +319,10 @@ set clock_offsets {
 set offset_limit        150
 set o2_registers        {u_time_servo.time_count* u_time_servo.rate_trim*}
 set offset_buffer       BUFx4_ASAP7_75t_L
-set offset_cluster_size 16
+# Sinks per tap, by group. O1 gives each SRAM clock pin a tap of its own:
+# with the stream table's read and write clocks on one tap, every driver that
+# met the clock pin slew bound took them past the O1 window (run 029).
+set offset_cluster_size {O1 1 O2 16}
 set offset_cluster_span 20.0
 set offset_tap_reach    100.0
 set offset_step         3.0
