@@ -418,7 +418,80 @@ output comes 27.0 ps earlier; both still meet the output budgets of section
 timing must take up these changes. The spare cells draw about 5 uW of the
 logic power (run 028).
 
-11 Verification status
+11 Release 1.4
+==============
+
+Release 1.4 is a new layout of repaired RTL, handed off as a complete new
+view set from its own routed block. It adds no port, clock, mode or register
+address, and keeps the floorplan topology, the pin edges, layers and order
+and the spare groups of release 1.3. No view of release 1.3 may be used with
+it.
+
+11.1 Behaviour at the ports
+---------------------------
+
+The repairs change what is seen at the ports in the cases below (interface
+specification, sections named).
+
+==============================  ===============================================
+Case                            Release 1.4
+==============================  ===============================================
+core reset asserted             ``sw_tx_ready`` low at once, and every
+                                ``phy_tx`` field 0 from the first clk_core
+                                edge (9)
+core access meeting a core      ends with ``reg_err`` at the third clk_reg edge
+reset at any time               after the assertion, or the fourth, and the
+                                next access is handled (8.1)
+register access to the stream   waits at most one clk_core cycle at the table,
+table under a header in every   also when every cycle carries a header (7.2,
+cycle                           10)
+``RATE_TRIM`` not 0             gate states for the time at each edge on both
+                                schedules (5.1)
+whole frames of several queues  strict priority, whatever the first read costs
+                                (6.2)
+uncontended frames              first flit 8 cycles after E, checked at four
+                                and at eight queues (6.4)
+==============================  ===============================================
+
+11.2 Outline, pins and chains
+-----------------------------
+
+The die is 468.18 x 117.99 um, against 468.18 x 116.37 um for release 1.3,
+because the repaired RTL has about 1,500 more flops (block specification,
+section 17.1). The pins keep their edges, layers and order and are spread by
+the same rules. ``clk_core`` stays at x = 234.10 um on M5 on the south edge.
+The LEF carries every pin's coordinates. The clk_core chains hold 1,449 or
+1,450 flops, chain 18 (clk_reg) 105 and chain 19 (clk_tod) 95, spare flops
+included.
+
+11.3 Changes against release 1.3
+--------------------------------
+
+The figures below are measured as in section 9.2 (ps unless named). The
+release 1.3 column repeats section 10.3.
+
+==================================  ==================  ==================
+Figure                              Release 1.3         Release 1.4
+==================================  ==================  ==================
+``sw_`` inputs, setup / hold, SS    144.0 / 143.4       102.6 / 162.0
+``sw_`` inputs, setup / hold, FF    48.7 / 118.0        26.2 / 130.2
+``sw_`` outputs, SS                 338.6 to 541.0      356.1 to 554.1
+``sw_`` outputs, FF                 205.6 to 308.3      218.0 to 325.6
+``phy_`` inputs, setup / hold, SS   55.3 / 145.7        90.5 / 158.3
+``phy_`` inputs, setup / hold, FF   -26.3 / 117.2       -13.5 / 130.7
+``phy_`` outputs, SS                354.6 to 560.7      363.0 to 600.5
+``phy_`` outputs, FF                214.1 to 303.8      221.2 to 350.8
+``reg_`` inputs, setup / hold, SS   307.1 / 65.8        375.3 / 56.7
+``reg_`` outputs, SS                234.3 to 289.0      234.1 to 285.1
+``tod_`` inputs, setup / hold, SS   163.0 / 52.6        160.9 / 41.8
+==================================  ==================  ==================
+
+The latest ``phy_`` output comes 39.8 ps later at SS and 47.0 ps later at FF
+than in release 1.3, and the ``phy_`` inputs ask for 35.2 ps more setup at
+SS. The chip's port timing must take up these
+changes. The views were built and checked in the clone of run 029.
+
+12 Verification status
 ======================
 
 The README gives the targets against the measured results with their runs,

@@ -61,8 +61,12 @@ build, the FF value being the SS value times 0.58 and rounded:
 The taps are built for the SS plan. They are tuned in up to three rounds
 against the mean arrival at the plain flops, and legalization and retuning
 alternate, up to four times, until each group's mean lies within 3 ps of its
-target. The routed offset must lie within 20 ps of its plan at each corner and
-within 150 ps, and hold at FF is closed with the offset that results.
+target. Every endpoint of a group must lie within 20 ps of its plan at each
+corner and within 150 ps, and hold at FF is closed with the offsets that
+result. Each O1 SRAM clock pin has a tap of its own, and O2 takes up to 16
+pins a tap. When the ECO stage repairs the slew at a tap's clock pins, it
+chooses the size and the tree net that keep the tap's pins inside the
+window, and it stops where none does.
 
 The schedule is carried by three files. ``flow/settings.tcl`` holds the
 planned values (``clock_offsets``), which the tree stage builds.
@@ -74,12 +78,12 @@ routed netlist and the SPEF.
 3 Planned and routed values
 ===========================
 
-The built values are the mean arrival of each group against the mean arrival
+The built values are the arrival of each offset pin against the mean arrival
 of the plain clk_core flops. The tree stage measures them at SS on placement
-estimates, and the own target ``tests/targets/clock_tree.tcl`` measures them
-at SS and FF on the extracted final layout, within 20 ps of the plan at each
-corner and no more than 150 ps at any pin. The values of run 015, the
-release run, are listed below (ps).
+estimates. The own target ``tests/targets/clock_tree.tcl`` measures every pin
+at SS and FF on the extracted final layout and judges each one against its
+plan within 20 ps, and no more than 150 ps. Up to release 1.3 it judged the
+group means. The values of run 015, the release run, are listed below (ps).
 
 ======  =======  =======  ==========  ==========  ==========  ==============
 Offset  SS plan  FF plan  Tree stage  Routed, SS  Routed, FF  Largest, SS/FF
@@ -172,8 +176,9 @@ O2      -50      -29      -50.1       -46.7       -29.2       50.4 / 32.7
 Outside the offsets the latest plain clk_core flop is clocked at 281.4 ps at
 SS and 186.2 ps at FF, with a skew of 46.7 ps and 33.5 ps, against 281.8
 and 184.6 ps of insertion and 42.1 and 30.5 ps of skew in release 1.2. The
-insertion at SS is 53.6 ps inside the project's goal of 335 ps. O1 lands
-9.3 ps beyond its SS plan and 14.2 ps beyond its FF plan, inside the 20 ps
-tolerance, with less room left than in release 1.2 (9.1 ps beyond its FF
-plan there). The ECO stage grew the stream table's O1 tap to ``BUFx8`` for
-its clock-pin slew (run 028).
+insertion at SS is 53.6 ps inside the project's goal of 335 ps. O1's mean
+lands 9.3 ps beyond its SS plan and 14.2 ps beyond its FF plan. Its pins
+were not judged one by one in that release: the ECO stage grew the stream
+table's O1 tap to ``BUFx8`` for its clock-pin slew, and the two clock pins
+behind it stood at -133.7 ps (SS) and -98.1 ps (FF), 63.7 and 57.1 ps beyond
+their plans (run 028).
