@@ -71,8 +71,8 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again,latency_list,latency_random,priority",
-      "+test=odd_frames",
+      "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
+      "+test=odd_frames,latency_list,latency_random,priority",
       "+test=schedule,trim_gates",
       "+test=swap",
       "+test=filter",
