@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
       "+test=odd_frames,latency_list,latency_random,priority",
-      "+test=schedule,trim_gates",
+      "+test=schedule",
       "+test=swap",
       "+test=filter",
       "+test=tx_errors",
@@ -81,7 +81,7 @@
       "+test=reset_core,step_gate,block_reset_core,ready_at_reset,idle_at_reset",
       "+test=reset_reg,length_fifo,block_reset_reg,table_flood",
       "+test=reset_tod,block_reset_tod,block_timing",
-      "+test=time",
+      "+test=time,trim_gates",
       "+test=sync"
     ]
   },
