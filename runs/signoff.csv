@@ -1,28 +1,34 @@
 name,figure,value
 harmonium_tsb,bench_interleaved_tx_gbps,511.5
+harmonium_tsb,bench_latency_list_latency_cycles,8
+harmonium_tsb,bench_latency_random_latency_cycles,8
 harmonium_tsb,bench_long_frames_tx_gbps,511.5
+harmonium_tsb,bench_priority_inversions,0
 harmonium_tsb,bench_rx_gbps,511.5
 harmonium_tsb,bench_rx_latency_cycles,7
 harmonium_tsb,bench_short_entries_tx_gbps,511.5
 harmonium_tsb,bench_short_frames_tx_gbps,511.5
+harmonium_tsb,bench_trim_gates_frames,4676
+harmonium_tsb,bench_trim_gates_tx_latency_cycles,8
+harmonium_tsb,bench_trim_gates_tx_misses,0
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,14731.6
-harmonium_tsb,core_area_um2,51975.5
-harmonium_tsb,die_area_um2,54482.1
-harmonium_tsb,excepted_endpoints,720
+harmonium_tsb,cell_area_um2,15926.1
+harmonium_tsb,core_area_um2,52727
+harmonium_tsb,die_area_um2,55240.6
+harmonium_tsb,excepted_endpoints,728
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.008441
-harmonium_tsb,logic_power_mw,16.9704
+harmonium_tsb,hold_slack_ns,0.008977
+harmonium_tsb,logic_power_mw,21.3474
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,88.0787
+harmonium_tsb,power_mw,92.5856
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.046842
-harmonium_tsb,synth_cells,73214
-harmonium_tsb,timed_endpoints,105179
+harmonium_tsb,setup_slack_ns,0.03799
+harmonium_tsb,synth_cells,80375
+harmonium_tsb,timed_endpoints,111253
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,875322
+harmonium_tsb,wire_length_um,959385
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5
