@@ -11,6 +11,9 @@ PNR_SHIFT_SDC ?= $(SHIFT_SDC)
 # depend on the thread count, and the release 1.2 layout (run 025) is the one
 # that four threads give; trial runs at four threads gave it too.
 PNR_THREADS  ?= 4
+# PNR_SPARES = 0 lays the design out without spare groups or spare clock
+# gates: the baseline against which own-spares judges what the spares cost.
+PNR_SPARES   ?= 1
 PNR_COMMON   := flow/settings.tcl flow/common.tcl
 OPENROAD     ?= openroad
 
@@ -34,6 +37,7 @@ global_place_inputs := $(PNR_DIR)/pdn.odb $(PNR_SDC) $(SDC_FILES)
 spare_congestion_inputs := $(PNR_DIR)/global_place.odb
 spares_inputs       := $(PNR_DIR)/global_place.odb $(PNR_DIR)/reports/spare_congestion.txt \
                        flow/spare_plan.py
+spares_values       := --value 'spares=$(PNR_SPARES)'
 scan_stitch_inputs  := $(PNR_DIR)/spares.odb
 detail_place_inputs := $(PNR_DIR)/scan_stitch.odb $(PNR_SDC) $(SDC_FILES)
 cts_inputs          := $(PNR_DIR)/detail_place.odb $(PNR_SDC) $(SDC_FILES)
@@ -46,13 +50,13 @@ finish_inputs       := $(PNR_DIR)/eco_check.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(SD
 
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: FORCE $$($(1)_inputs)
-	@$$(call content_stamp,$$@,flow/$(1).tcl $(PNR_COMMON) $$($(1)_inputs))
+	@$$(call content_stamp,$$@,flow/$(1).tcl $(PNR_COMMON) $$($(1)_inputs),$$($(1)_values))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "layout stage $(1)"
 	@NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) \
-	  PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+	  PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_SPARES=$(PNR_SPARES) \
 	  timeout $(PNR_TIMEOUT) $$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
 endef
@@ -175,6 +179,14 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYN_NETLIST)
 # Timing and electrical checks alone, between layouts
 signoff-slack: $(PNR_DIR)/final.def $(SYN_NETLIST)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SLACK_OUT)
+
+# The same netlist laid out without spares, and its cell area, from which
+# the cell-area limit of own-spares is derived (tests/check_spares.py)
+SPARE_BASELINE_DIR ?= $(BUILD)/pnr_bare
+.PHONY: spare-baseline
+spare-baseline:
+	$(MAKE) $(SPARE_BASELINE_DIR)/final.def PNR_DIR=$(SPARE_BASELINE_DIR) PNR_SPARES=0
+	$(MAKE) measure-area MEASURE_LAYOUT=$(SPARE_BASELINE_DIR) MEASURE_DIR=$(BUILD)/measure_bare
 
 # ----------------------------------------------------------------------------
 # Hand-over to the checks of the top level

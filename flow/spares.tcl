@@ -6,6 +6,16 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage global_place
 
+# The baseline layout without spares passes the placement on unchanged.
+if {[info exists ::env(PNR_SPARES)] && $::env(PNR_SPARES) eq "0"} {
+    set handle [open [report_file spares.rpt] w]
+    puts $handle "Spare groups 0, spare gates 0: a layout without spares"
+    close $handle
+    puts "Spare groups 0, spare gates 0: a layout without spares"
+    save_stage spares
+    exit 0
+}
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
