@@ -513,8 +513,22 @@ task automatic test_table_flood();
   rx_flood = 0;
   wait_cycles(40);
   check_discards_flood();
-  table_write(FLOOD_HANDLE, 0, 0, 0, 0, 0);
   $display("NOTE table_flood: %0d headers in a row", rx_flood_count);
+
+  // Headers of another entry in every cycle: a read that has waited a cycle
+  // takes the read port from the lookup and returns its own entry, not the
+  // entry that the header names
+  table_write(FLOOD_HANDLE + 1, 1000, 90, 3, 0, 0);
+  rx_flood_handle = FLOOD_HANDLE + 1;
+  rx_flood = 1;
+  wait_cycles(20);
+  for (int i = 0; i < 4; i++) begin
+    flood_read(table_low(1538, 81, 0, 1, 0, 0), limit, "read beside the headers of another entry");
+  end
+  rx_flood = 0;
+  wait_cycles(40);
+  table_write(FLOOD_HANDLE + 1, 0, 0, 0, 0, 0);
+  table_write(FLOOD_HANDLE, 0, 0, 0, 0, 0);
 endtask
 
 task automatic check_discards_flood();
