@@ -54,7 +54,7 @@ own_pytest        = $(OWN_TEST_ENV) timeout $(OWN_TIMEOUT) python3 -m pytest -q
 
 OWN_CHECKS ?= own-scan own-scan-tests own-fourstate own-fourstate-tests \
               own-targets own-targets-tests own-write-port own-write-port-tests \
-              own-spares own-spares-tests bench-queues8
+              own-spares own-spares-tests bench-queues8 bench-queue-counts
 own_checks  = python3 scripts/own_checks.py --make '$(MAKE)' --logs $(OWN_DIR)/logs
 
 # Settings given to this call reach every check through make's own flags.
@@ -233,11 +233,19 @@ own-spare-power:
 	timeout $(OWN_TIMEOUT) python3 tests/check_spare_power.py --max $(OWN_SPARE_POWER_MAX) $(OWN_SPARE_POWER)
 
 # ----------------------------------------------------------------------------
-# Testbench at eight queues
+# Testbench at five to eight queues
 # ----------------------------------------------------------------------------
 
 # The sign-off bench keeps the design's queue count, so the transmit tests
-# run at NUM_QUEUES 8 in a build of their own
-.PHONY: bench-queues8
+# run at the other counts in builds of their own
+.PHONY: bench-queues8 bench-queue-counts
 bench-queues8:
-	tests/queues8/run_queues8.sh
+	QUEUES=8 tests/queue_counts/run_queues.sh
+
+bench-queue-counts:
+	status=0; \
+	for queues in 5 6 7; do \
+	  echo "NUM_QUEUES $$queues"; \
+	  QUEUES=$$queues tests/queue_counts/run_queues.sh || status=1; \
+	done; \
+	exit $$status

@@ -1,19 +1,24 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_queues8.sh    Builds and runs the testbench at eight queues
+# run_queues.sh    Builds and runs the testbench at one queue count
 # ============================================================================
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/tb_queues8
+queues=${QUEUES:-8}
+case "$queues" in
+  4|5|6|7|8) ;;
+  *) echo "ERROR: QUEUES must be 4 to 8, not $queues"; exit 2 ;;
+esac
+out=build/tb_queues$queues
 mkdir -p "$out"
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --timescale 1ns/1ps -j 4 --top-module harmonium_tsb_tb -Itb \
-  '-DTB_DUT_PARAMETERS=#(.NUM_QUEUES(8))' \
+  "-DTB_DUT_PARAMETERS=#(.NUM_QUEUES($queues))" \
   -Mdir "$out/obj" -o harmonium_tsb_tb \
   macros/*.sv tb/cells/icg_model.sv "${rtl[@]}" tb/harmonium_tsb_tb.sv > "$out/build.log" 2>&1 \
   || { tail -40 "$out/build.log"; exit 1; }
@@ -33,8 +38,8 @@ for name in "${runs[@]}"; do
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -1 || true)
   printf '%-16s %-24s %6.1f s\n' "$name" "${verdict:-no verdict}" "$seconds"
   grep -E '^FIGURE' "$out/$name.log" | sed 's/^/                 /' || true
-  if ! grep -q '^NOTE 8 queues' "$out/$name.log"; then
-    echo "                 the bridge did not report eight queues"
+  if ! grep -q "^NOTE $queues queues" "$out/$name.log"; then
+    echo "                 the bridge did not report $queues queues"
     status=1
   fi
   [ "$verdict" = "BENCH PASS" ] || status=1
