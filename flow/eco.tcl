@@ -568,7 +568,13 @@ lappend summary [format "After: setup %.1f ps, hold %.1f ps, %d electrical viola
 set offsets_outside [report_offsets [offset_reference] ${eco_name}_offsets.rpt]
 report_scene_slack $eco_name [join $summary \n]
 report_stage $eco_name
-if {[llength $offsets_outside]} {
+# The layout without spares serves only as the area baseline of the spares,
+# so its offsets are reported and do not stop it.
+set area_baseline [expr {[info exists ::env(PNR_SPARES)] && $::env(PNR_SPARES) eq "0"}]
+if {[llength $offsets_outside] && !$area_baseline} {
     stage_fail "[llength $offsets_outside] offset pins outside their window: [join [lrange $offsets_outside 0 4] {, }]"
+}
+if {[llength $offsets_outside]} {
+    puts "Area baseline: [llength $offsets_outside] offset pins outside their window, kept"
 }
 save_stage $eco_name
