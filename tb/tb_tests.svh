@@ -53,6 +53,7 @@ initial begin
       "length_fifo": test_length_fifo();
       "residue_wait": test_residue_wait();
       "read_again": test_read_again();
+      "residue_clear": test_residue_clear();
       "block_reset_core": test_block_reset_core();
       "block_reset_reg": test_block_reset_reg();
       "block_reset_tod": test_block_reset_tod();
@@ -124,6 +125,7 @@ function automatic longint run_cycles(input string name);
     "length_fifo": return 20000;
     "residue_wait": return 20000;
     "read_again": return 40000;
+    "residue_clear": return 12000;
     "block_reset_core": return 20000;
     "block_reset_reg": return 16000;
     "block_reset_tod": return 16000;
@@ -1144,6 +1146,28 @@ task automatic test_read_again();
         check_uncontended(1);
       end
     end
+  end
+endtask
+
+// A frame ends in the first half of a row before the next frame of its queue
+// arrives, and a frame of a second queue starts from its residue while the
+// capture of that half waits. Row-starting frames of a third queue then keep
+// the reader busy. If the capture were lost, the queue's next two frames would
+// read their rows again, and the row-starting frame of a fourth queue right
+// behind them would miss the fixed latency.
+task automatic test_residue_clear();
+  int others[$];
+  int classes[$];
+  int lengths[$];
+  int own;
+  for (int queue = 0; queue < nq; queue++) begin
+    other_classes(queue, others);
+    own = queue + class_base;
+    classes = '{others[0], own, own, others[0], others[0], others[1], others[1], own, own,
+                others[2]};
+    lengths = '{182, 100, 182, 100, 100, 100, 182, 100, 100, 182};
+    send_burst(classes, lengths, 0);
+    check_uncontended(4);
   end
 endtask
 
