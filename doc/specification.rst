@@ -614,11 +614,13 @@ The requirements estimate the block at about 48,000 cells as placed.
 ``NUM_QUEUES`` is 4, the smallest value that they allow.
 
 The transmit latency is 8 cycles and the rate at full load one segment per
-cycle less sync flits. The bench checks both at four and at eight queues,
-and values 5 to 7 have not been run. It checks them at four queues in the sign-off runs (``latency_list``, ``latency_random``,
-``priority``) and at eight queues in a build of its own (``make
-bench-queues8``: ``rate_in_turn``, ``latency_random``, ``priority_long``).
-The scripted bench cases expect four queues and run at that value only.
+cycle less sync flits, at every queue count from 4 to 8. The bench checks
+them at four queues in the sign-off runs (``latency_list``,
+``latency_random``, ``priority``) and at five to eight queues in builds of
+their own (``rate_in_turn``, ``latency_random``, ``priority_long``; ``make
+bench-queues8`` at eight, ``make bench-queue-counts`` at five, six and
+seven). The scripted bench cases expect four queues and run at that value
+only.
 
 The planned size is corrected to the count of the clock-gated synthesis of run
 010, which is derived below, and the measured counts are given in the README
@@ -1324,18 +1326,29 @@ The targets are those of section 16.5, with the changes below.
    * - Target
      - Figure
      - Judged by
-   * - Transmit latency and rate at eight queues
+   * - Transmit latency and rate at five to eight queues
      - 8 cycles for every uncontended frame, at least 511.0 Gb/s
-     - ``make bench-queues8``
+     - ``make bench-queues8``, ``bench-queue-counts``
    * - Clock offsets O1 and O2
      - every endpoint within 20 ps of its plan at SS and FF
      - ``own-targets``
+   * - Standard-cell area, spares aside
+     - at most 15,837.3 um2, 1% above the same netlist laid out without
+       spares (15,680.5 um2, ``make spare-baseline``, run 030)
+     - ``own-spares``
    * - Logic power, full load
      - at most 17.82 mW, 5% above release 1.3
      - sign-off goal
    * - Die area
      - at most 55,241 um2
      - sign-off goal
+
+The release 1.3 cell-area target was 1% above release 1.2, which had no
+spares and the same RTL. The repairs add about 1,500 flops, so the 1.4
+target is taken against the repaired netlist laid out by the same flow
+without spare groups or spare gates. That layout only serves as the
+baseline, and its ECO stage goes on where an offset pin misses its window
+(one stream-table clock pin, 20.3 ps beyond at FF in run 030).
 
 18 References
 ==============

@@ -24,10 +24,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import measure_cells as mc  # noqa: E402
 
-# Release 1.3 targets
+# Spare targets, against the release 1.4 netlist laid out without spares
+# (make spare-baseline, run 030)
 SPARE_SHARE_LOW = 0.008
 SPARE_SHARE_HIGH = 0.020
-RELEASE_12_CELL_AREA = 14570.5
+BASELINE_CELL_AREA = 15680.5
 CELL_AREA_GROWTH = 0.01
 
 
@@ -113,10 +114,10 @@ def main(argv=None):
     spare_cells, spare_area = count["spares"], area["spares"]
     spare_share = spare_area / total_area if total_area else 0.0
     plain_area = total_area - spare_area
-    area_limit = RELEASE_12_CELL_AREA * (1 + CELL_AREA_GROWTH)
+    area_limit = BASELINE_CELL_AREA * (1 + CELL_AREA_GROWTH)
     print()
     print(f"Standard cells with the spares aside: {total_cells - spare_cells:,} cells, {plain_area:,.1f} um2 "
-          f"({100 * (plain_area / RELEASE_12_CELL_AREA - 1):+.2f}% on release 1.2's {RELEASE_12_CELL_AREA:,.1f} um2, "
+          f"({100 * (plain_area / BASELINE_CELL_AREA - 1):+.2f}% on the layout without spares, {BASELINE_CELL_AREA:,.1f} um2, "
           f"limit {area_limit:,.1f} um2 after routing)")
     print(f"Spare cells: {spare_cells:,} cells, {spare_area:,.1f} um2, {100 * spare_share:.2f}% of the "
           f"standard-cell area (target {100 * SPARE_SHARE_LOW:.1f}% to {100 * SPARE_SHARE_HIGH:.1f}%)")

@@ -467,6 +467,9 @@ by the paths they serve with the mode and corner that needs them, and power
 by group at three loads, the idle and partial ones each a sign-off power
 run of about 15 minutes (`signoff/harmonium_tsb_load.toml`).
 `make measure-tests` runs the scripts on broken inputs.
+`make spare-baseline` lays the same netlist out without spares in
+`build/pnr_bare` (`PNR_SPARES=0`) and measures its area, from which the
+cell-area limit of `own-spares` is derived.
 `doc/measurement.rst` gives the classes, the settings for the release 1.1
 baseline and the choice of workloads.
 
@@ -489,6 +492,7 @@ run like a failing check. The output of each call is kept in
 | `own-write-port` | the core reset reaches no register of the stream table write port but its write enable |
 | `own-spares` | spare share and cell area, complete groups, reach, ties, open outputs, spare gates and clocks, chains |
 | `bench-queues8` | the transmit tests at `NUM_QUEUES` 8 in a bench build of their own: rate, latency and priority |
+| `bench-queue-counts` | the same tests at `NUM_QUEUES` 5, 6 and 7, a build for each |
 | `own-spare-power` | spare power at full, partial and idle load, at most 40 uW each (after the power runs of `make signoff`) |
 
 The write-port check reads `OWN_WRITE_PORT_NETLIST`, the synthesis
