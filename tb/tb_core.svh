@@ -697,6 +697,10 @@ int           gen_gap_left = 0;
 int           gen_class_list[$];
 int           gen_length_list[$];
 
+// With classes in turn, pass over a class whose credits do not cover the
+// whole frame, as a switch with frames of every class waiting would
+bit           gen_pass_short = 0;
+
 function automatic logic [31:0] random32();
   lfsr = lfsr ^ (lfsr << 13);
   lfsr = lfsr ^ (lfsr >> 17);
@@ -939,8 +943,28 @@ task automatic new_generated_frame();
   gen_index = 0;
 endtask
 
+// The class of a frame not yet started moves to the next one in turn that
+// holds credits for all its segments
+function automatic bit take_class_with_credits();
+  int first;
+  int c;
+  first = int'(frames[gen_frame].traffic_class);
+  for (int step = 0; step < 8; step++) begin
+    c = (first + step) % 8;
+    if (credits[queue_of(c)] >= frames[gen_frame].segments) begin
+      frames[gen_frame].traffic_class = 3'(c);
+      gen_next_class = (c + 1) % 8;
+      return 1;
+    end
+  end
+  return 0;
+endfunction
+
 task automatic send_generated_segment();
   int q;
+  if (gen_pass_short && gen_class_mode == 9 && gen_index == 0 && !take_class_with_credits()) begin
+    return;
+  end
   q = queue_of(int'(frames[gen_frame].traffic_class));
   if (credits[q] > 0) begin
     tx_drv_from_gen = 1;

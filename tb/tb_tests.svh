@@ -65,6 +65,7 @@ initial begin
       "priority": test_priority("priority", 20000);
       "priority_long": test_priority("priority_long", 50000);
       "rate_in_turn": test_rate_in_turn();
+      "rate_from_reset": test_rate_from_reset();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -136,6 +137,7 @@ function automatic longint run_cycles(input string name);
     "priority": return 30000;
     "priority_long": return 70000;
     "rate_in_turn": return 30000;
+    "rate_from_reset": return 30000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

@@ -7,9 +7,11 @@
 // ----------------------------------------------------------------------------
 
 // Core reset with the switch and PHY models stopped, then the first credits
-task automatic fresh_core(input string name);
+// unless the test starts its traffic at R
+task automatic fresh_core(input string name, input bit wait_credits = 1);
   gen_active = 0;
   gen_remaining = 0;
+  gen_pass_short = 0;
   rx_gen_active = 0;
   rx_gen_active_check = 0;
   peer_track = 0;
@@ -41,6 +43,7 @@ task automatic fresh_core(input string name);
   while (!core_up) @(negedge clk_core);
   tx_mute = 1'b0;
   rx_mute = 1'b0;
+  if (!wait_credits) return;
   while (!(credits_full() || k_now > 8 * 64 * 2 + 200)) @(negedge clk_core);
   if (!credits_full()) begin
     fail($sformatf("%s: credits not all returned after the core reset", name));
@@ -193,6 +196,48 @@ endtask
 // Throughput over 20,000 cycles after the first 3,000
 task automatic test_rate_in_turn();
   run_short_in_turn("rate_in_turn", 23100, 3000);
+endtask
+
+// Full load from R with the reset values of CTRL (schedules disabled, sync
+// flits on) and SYNC_INTERVAL, rate over the slots after the first 3,000.
+// The switch starts before the first credits are all back, so while the link
+// is busy the bridge returns the rest late, and the switch keeps the bridge's
+// queues loaded by passing over a class that is short of credits.
+localparam longint RESET_RATE_FROM = 3001;
+
+task automatic test_rate_from_reset();
+  int first_frame;
+  fresh_core("rate_from_reset", 0);
+  if (k_now > 4) begin
+    fail($sformatf("rate_from_reset: traffic starts at k=%0d, not at R", k_now));
+  end
+  first_frame = frames.size();
+  start_logs();
+  tx_rate_start = RESET_RATE_FROM;
+  tx_rate_end = RESET_RATE_FROM + 20000;
+  tx_rate_count = 0;
+  tx_rate_name = "rate_from_reset_tx_gbps";
+  gen_class_mode = 9;
+  gen_next_class = 0;
+  gen_length_low = 80;
+  gen_length_high = 192;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_pass_short = 1;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  reg_read_check(A_CTRL, CTRL_SYNC_EN);
+  reg_read_check(A_SYNC_INTERVAL, 32'd1024);
+
+  wait_k(tx_rate_end + 16);
+  $display("NOTE rate_from_reset: credits held at k=%0d: %0d %0d %0d %0d %0d %0d %0d %0d", k_now,
+           credits[0], credits[1], credits[2], credits[3], credits[4], credits[5], credits[6],
+           credits[7]);
+  stop_traffic();
+  wait_drained(4000);
+  tx_log_on = 0;
+  gen_pass_short = 0;
+  check_first_flits("rate_from_reset", first_frame, 100);
 endtask
 
 // ----------------------------------------------------------------------------
