@@ -403,6 +403,9 @@ reset it returns ``QUEUE_SEGMENTS`` credits for every queue, one credit per
 cycle on ``sw_tx_credit_valid`` and ``sw_tx_credit_queue``. Afterwards it
 returns one credit for every segment that leaves a queue, sent or removed.
 The order of returns across queues is free, and a return may lag its segment.
+At most one credit returns per cycle, so initial credits still owed when
+the switch starts at full load return only in cycles in which no segment
+leaves (sync and idle slots).
 The switch restarts its credit counts from 0 when it sees ``sw_tx_ready``
 fall.
 

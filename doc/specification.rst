@@ -430,7 +430,15 @@ The RTL may move work between neighbouring stages but keeps both counts. Each
 direction moves one segment per cycle at full load for any frame length from
 80 to 1,538 bytes and any mix of classes, less sync flits. With a sync flit
 every 1,024 slots the data rate is 511.5 Gb/s in each direction (section
-13.6).
+13.6). Full load means that the switch drives a segment in every cycle in
+which it holds a credit for a frame it has to send. The bridge returns at
+most one credit per cycle, and at full load a leaving segment claims almost
+every cycle, so the initial credits that are still owed when traffic starts
+come back only in sync and idle slots. A switch that keeps strict class
+order and waits for credit of the class in turn can therefore stall for
+many cycles after a start at reset, and the rate falls by about 1% (run
+030, section 4). A switch that sends another class meanwhile keeps the
+rate.
 
 10 Clocks, resets and modes
 ===========================
