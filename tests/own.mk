@@ -234,7 +234,7 @@ own-spare-power:
 	timeout $(OWN_TIMEOUT) python3 tests/check_spare_power.py --max $(OWN_SPARE_POWER_MAX) $(OWN_SPARE_POWER)
 
 # ----------------------------------------------------------------------------
-# Testbench at five to eight queues
+# Testbench at other queue counts and seeds
 # ----------------------------------------------------------------------------
 
 # The sign-off bench keeps the design's queue count, so the transmit tests
@@ -243,10 +243,12 @@ own-spare-power:
 bench-queues8:
 	QUEUES=8 tests/queue_counts/run_queues.sh
 
+# Five seeds at every count from 4 to 8
+QUEUE_SEEDS ?= 1 2 3 4 5
 bench-queue-counts:
 	status=0; \
-	for queues in 5 6 7; do \
+	for queues in 4 5 6 7 8; do \
 	  echo "NUM_QUEUES $$queues"; \
-	  QUEUES=$$queues tests/queue_counts/run_queues.sh || status=1; \
+	  QUEUES=$$queues SEEDS='$(QUEUE_SEEDS)' tests/queue_counts/run_queues.sh || status=1; \
 	done; \
 	exit $$status

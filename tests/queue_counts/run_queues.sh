@@ -30,18 +30,24 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
+# SEEDS repeats each test with other random traffic
+seeds=(${SEEDS:-1})
+
 status=0
 for name in "${runs[@]}"; do
-  start=$(date +%s.%N)
-  timeout 120 "$out/obj/harmonium_tsb_tb" "+test=$name" +period_ns=1 > "$out/$name.log" 2>&1 || true
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -1 || true)
-  printf '%-16s %-24s %6.1f s\n' "$name" "${verdict:-no verdict}" "$seconds"
-  grep -E '^FIGURE' "$out/$name.log" | sed 's/^/                 /' || true
-  if ! grep -q "^NOTE $queues queues" "$out/$name.log"; then
-    echo "                 the bridge did not report $queues queues"
-    status=1
-  fi
-  [ "$verdict" = "BENCH PASS" ] || status=1
+  for seed in "${seeds[@]}"; do
+    log="$out/$name.seed$seed.log"
+    start=$(date +%s.%N)
+    timeout 120 "$out/obj/harmonium_tsb_tb" "+test=$name" "+seed=$seed" +period_ns=1 > "$log" 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
+    printf '%-16s seed %-3s %-24s %6.1f s\n' "$name" "$seed" "${verdict:-no verdict}" "$seconds"
+    grep -E '^FIGURE|^BENCH FAIL at' "$log" | head -n 6 | sed 's/^/                 /' || true
+    if ! grep -q "^NOTE $queues queues" "$log"; then
+      echo "                 the bridge did not report $queues queues"
+      status=1
+    fi
+    [ "$verdict" = "BENCH PASS" ] || status=1
+  done
 done
 exit $status
