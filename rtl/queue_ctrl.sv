@@ -194,22 +194,35 @@ module queue_ctrl #(
   // does not hold when the last frame selected has a staged tail, whose row
   // is never read. Its residue comes only from a capture, which sets
   // residue_valid.
+  //
+  // The residue is free for a staged tail's pair while every frame still to
+  // be read starts and ends a row and is not a pad, since such a frame never
+  // loads, pushes or clears the residue. Waiting for those reads to pass
+  // would charge the tail a row read and put a reader busy at line rate one
+  // edge behind.
   logic [NUM_QUEUES-1:0][2:0] outstanding;
   logic [NUM_QUEUES-1:0]      last_tail;
+  logic [NUM_QUEUES-1:0]      residue_busy;
   logic [NUM_QUEUES-1:0]      lone;
+  logic                       commit_whole_rows;
+
+  assign commit_whole_rows = (commit_kind == 2'(KIND_NORMAL)) && !commit_pad && !commit_count[0];
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_state
     logic selected;
     logic finished;
+    logic drained;
 
     assign selected = commit_fire && (commit_queue == 3'(q));
     assign finished = last_read && (last_read_queue == 3'(q));
+    assign drained  = finished && (outstanding[q] == 3'd1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_half[q]   <= 1'b0;
-        outstanding[q] <= '0;
-        last_tail[q]   <= 1'b0;
+        head_half[q]    <= 1'b0;
+        outstanding[q]  <= '0;
+        last_tail[q]    <= 1'b0;
+        residue_busy[q] <= 1'b0;
       end else begin
         if (selected) begin
           head_half[q] <= (head_half[q] && !commit_pad) ^ commit_count[0];
@@ -217,12 +230,17 @@ module queue_ctrl #(
         end else if (lone[q]) begin
           head_half[q] <= 1'b0;
         end
+        if (selected) begin
+          residue_busy[q] <= (residue_busy[q] && !drained) || !commit_whole_rows;
+        end else if (drained) begin
+          residue_busy[q] <= 1'b0;
+        end
         outstanding[q] <= outstanding[q] + 3'(selected) - 3'(finished);
       end
     end
 
     assign residue_ready[q] = ((outstanding[q] != 3'd0) && !last_tail[q]) || residue_valid[q];
-    assign residue_free[q]  = (outstanding[q] == 3'd0) && !residue_valid[q];
+    assign residue_free[q]  = !residue_busy[q] && !residue_valid[q];
   end
 
   // --------------------------------------------------------------------------
