@@ -19,6 +19,7 @@ module hold_buffer #(
   input  logic [WQ_DEPTH-1:0]                  wq_live,
   input  logic [WQ_DEPTH-1:0][7:0]             wq_row,
   input  logic [WQ_DEPTH-1:0][1023:0]          wq_data,
+  input  logic [WQ_DEPTH-1:0]                  wq_push_slot,
   input  logic [NUM_QUEUES-1:0][511:0]         stage_data,
   input  logic [NUM_QUEUES-1:0][7:0]           wr_row,
   input  logic [NUM_QUEUES-1:0]                wr_half,
@@ -158,10 +159,17 @@ module hold_buffer #(
   // not reached the macros at that edge, so a match takes its data from the
   // register instead. A staged half only stands in for a tail, when the read
   // needs the first half.
+  //
+  // The first read of a frame that starts from its residue cannot capture a
+  // pair stored in that cycle, because the old residue leaves one edge later.
+  // The second half is then taken from the write queue slot that the row
+  // enters at that edge and loaded like the residue of a complete row.
   logic [WQ_DEPTH-1:0] hit_queue;
   logic                hit_stage;
   logic                pair_seen;
   logic                complete;
+  logic                late_pair;
+  logic                keep_ready;
 
   for (genvar k = 0; k < WQ_DEPTH; k++) begin : g_hit
     assign hit_queue[k] = wq_live[k] && (wq_row[k] == s1_row);
@@ -169,9 +177,11 @@ module hold_buffer #(
 
   assign hit_stage = s1_push_h0 && wr_half[s1_queue[QW-1:0]]
                      && (wr_row[s1_queue[QW-1:0]] == s1_row);
-  assign complete  = !hit_stage;
-  assign pair_seen = store_valid && store_half && (store_queue == s1_queue)
-                     && (store_row == s1_row);
+  assign complete   = !hit_stage;
+  assign pair_seen  = store_valid && store_half && (store_queue == s1_queue)
+                      && (store_row == s1_row);
+  assign late_pair  = pair_seen && s1_res_first;
+  assign keep_ready = complete || late_pair;
 
   assign last_read       = s1_valid && s1_last;
   assign last_read_queue = s1_queue;
@@ -184,7 +194,7 @@ module hold_buffer #(
   for (genvar i = 0; i < SLICES; i++) begin : g_select
     always_ff @(posedge clk) begin
       sel_sram[i]  <= complete && (hit_queue == '0);
-      sel_queue[i] <= complete ? hit_queue : '0;
+      sel_queue[i] <= complete ? hit_queue : (late_pair ? wq_push_slot : '0);
       for (int q = 0; q < NUM_QUEUES; q++) begin
         sel_stage[i][q] <= hit_stage && (s1_queue == 3'(q));
       end
@@ -210,7 +220,7 @@ module hold_buffer #(
     s2_queue   <= s1_queue;
     s2_push_h0 <= s1_push_h0;
     s2_push_h1 <= s1_push_h1;
-    s2_keep    <= s1_keep_h1 && complete;
+    s2_keep    <= s1_keep_h1 && keep_ready;
     s2_tail    <= s1_tail;
   end
 
@@ -349,7 +359,7 @@ module hold_buffer #(
     assign tail_hit[q] = pair && (tail_wait[q] || arm);
 
     assign decided        = s1_valid && s1_keep_h1 && (s1_queue == 3'(q));
-    assign settle         = decided && complete;
+    assign settle         = decided && keep_ready;
     assign start_wait     = decided && !complete && !pair_seen;
     assign staged         = s1_push_h0 && wr_half[q] && (wr_row[q] == s1_row);
     assign wait_match     = capture_wait[q] && (wr_row[q] == capture_row[q]);

@@ -83,6 +83,7 @@ module transmit_path #(
   logic [WQ_DEPTH-1:0]            wq_live;
   logic [WQ_DEPTH-1:0][7:0]       wq_row;
   logic [WQ_DEPTH-1:0][1023:0]    wq_data;
+  logic [WQ_DEPTH-1:0]            wq_push_slot;
   logic [NUM_QUEUES-1:0][511:0]   stage_data;
   logic [NUM_QUEUES-1:0][7:0]     wr_row;
   logic [NUM_QUEUES-1:0]          wr_half;
@@ -123,6 +124,7 @@ module transmit_path #(
     .wq_live             (wq_live),
     .wq_row              (wq_row),
     .wq_data             (wq_data),
+    .wq_push_slot        (wq_push_slot),
     .stage_data          (stage_data),
     .wr_row              (wr_row),
     .wr_half             (wr_half),
@@ -290,6 +292,7 @@ module transmit_path #(
     .wq_live         (wq_live),
     .wq_row          (wq_row),
     .wq_data         (wq_data),
+    .wq_push_slot    (wq_push_slot),
     .stage_data      (stage_data),
     .wr_row          (wr_row),
     .wr_half         (wr_half),

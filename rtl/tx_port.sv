@@ -28,6 +28,7 @@ module tx_port #(
   output logic [WQ_DEPTH-1:0]                  wq_live,
   output logic [WQ_DEPTH-1:0][7:0]             wq_row,
   output logic [WQ_DEPTH-1:0][1023:0]          wq_data,
+  output logic [WQ_DEPTH-1:0]                  wq_push_slot,
 
   // Write staging
   output logic [NUM_QUEUES-1:0][511:0]         stage_data,
@@ -554,6 +555,8 @@ module tx_port #(
     assign take_push = push_index == $bits(push_index)'(i);
     assign load      = push && take_push;
     assign slot_load = load || move || !rst_n;
+
+    assign wq_push_slot[i] = take_push;
 
     // A newer row at the same address hides an older one from the readers
     always_ff @(posedge clk) begin
