@@ -243,8 +243,9 @@ own-spare-power:
 bench-queues8:
 	QUEUES=8 tests/queue_counts/run_queues.sh
 
-# Five seeds at every count from 4 to 8
-QUEUE_SEEDS ?= 1 2 3 4 5
+# Five seeds at every count from 4 to 8, and seed 18, whose traffic stores a
+# pair in the cycle of the first read of a frame that starts from its residue
+QUEUE_SEEDS ?= 1 2 3 4 5 18
 bench-queue-counts:
 	status=0; \
 	for queues in 4 5 6 7 8; do \
