@@ -134,13 +134,19 @@ of the same queue and has not arrived, takes no row read: it is copied at the
 commit into a two-entry, 512-bit tail copy shared by all queues, and enters
 the flit FIFO at the even edge after the frame's last row. The frame must be
 its queue's last whole frame and must not start from a residue, and its pair
-is then captured as the next frame's residue. A half row left over after a read waits in
+is then captured as the next frame's residue. Earlier frames of the queue
+that still wait for their reads do not hold the tail copy back when each of
+them starts and ends a row and is not a pad, because such a frame never
+loads or clears the residue. A half row left over after a read waits in
 the queue's 512-bit read residue register. When that half was not yet written,
 the residue is captured from the input as the segment is stored. Each residue
 register selects its own input, so a capture and a row residue of another
-queue can be kept in the same cycle. A lost capture would make the next frame
-read its first row again, which costs a read slot that a reader busy at line
-rate cannot make up.
+queue can be kept in the same cycle. A pair stored in the cycle of the first
+read of a frame that starts from its residue cannot be captured, because the
+old residue leaves one edge later, so that read takes the second half from
+the write queue slot that the row enters, as for a complete row. A lost
+capture would make the next frame read its first row again, which costs a
+read slot that a reader busy at line rate cannot make up.
 
 4.3 Row write queue
 -------------------
