@@ -1296,7 +1296,10 @@ Unit                  Repair
                       read costs (section 4.5)
 ``hold_buffer``,      a staged tail leaves through the tail copy without a row
 ``queue_ctrl``,       read, so the 8-cycle latency and the full rate hold at
-``tx_port``           four and at eight queues (sections 4.2, 4.6 and 12)
+``tx_port``           four and at eight queues (sections 4.2, 4.6 and 12);
+                      frames of whole rows still to be read do not hold a
+                      staged tail back, and a pair stored in the cycle of a
+                      residue frame's first read is kept (section 4.2)
 ``gate_list_walker``  end times and cycle starts compared with the time of the
                       deciding edge at the present ``RATE_TRIM`` (section 4.5)
 ``rx_filter``         a register access to the stream table waits at most one
