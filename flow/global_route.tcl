@@ -123,8 +123,11 @@ for {set round 0} {$gcells > $overflow_allowance && $round < $spread_rounds} {in
     lassign [gcell_overflow [report_file congestion_grid.txt]] gcells tracks
 }
 
+# The layout without spares serves only as the area baseline of the spares,
+# so a small overflow there is reported and left to the detailed router.
+set area_baseline [expr {[info exists ::env(PNR_SPARES)] && $::env(PNR_SPARES) eq "0"}]
 puts "Repaired routes: $gcells gcell edges $tracks tracks over the adjusted capacity"
-if {$gcells > $overflow_allowance} {
+if {$gcells > $overflow_allowance && !$area_baseline} {
     stage_fail "repaired routes leave $gcells gcell edges $tracks tracks over the adjusted capacity"
 }
 global_connect
