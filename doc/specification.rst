@@ -1319,18 +1319,18 @@ their steps). Derived as in section 16.2, the core would need a die of
 55,432 um2. The core is therefore fixed at the size derived at 52.5%, the
 lowest value whose die fits the limit::
 
-    cells              = 12,142.3 um2
-    scan growth        =  1,899.6 um2 (26,049 flops)
+    cells              = 12,183.1 um2
+    scan growth        =  1,902.2 um2 (26,085 flops)
     spares, planned    =    195.4 um2 (112 groups and 4 spare gates)
     macros             = 13,623.5 um2
-    placed area        = 27,860.8 um2
-    core, on the grid  = 463.86 x 113.67 um  (52,726.9 um2, 52.8%)
+    placed area        = 27,904.2 um2
+    core, on the grid  = 463.86 x 113.67 um  (52,726.9 um2, 52.9%)
     die                = 468.18 x 117.99 um  (55,240.6 um2)
 
 The width is that of release 1.3, set by the macro columns and the two
-strips. The starting utilization is 0.8 points above the 52% target, inside
-its 2-point margin. The sign-off configuration carries the die as a goal of
-at most 55,241 um2.
+strips. The starting utilization of the release netlist (run 030) is 0.9
+points above the 52% target, inside its 2-point margin. The sign-off
+configuration carries the die as a goal of at most 55,241 um2.
 
 17.2 Targets of release 1.4
 ---------------------------
