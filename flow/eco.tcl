@@ -386,6 +386,24 @@ proc report_offsets {reference file_name} {
     return $outside
 }
 
+# Offset taps with a pin outside its window on the routed database
+proc offset_taps_outside {reference} {
+    set taps {}
+    dict for {name group} $::offset_groups {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+        lappend taps [get_full_name [get_cells -of_objects $driver]]
+    }
+    set outside {}
+    foreach tap [lsort -unique $taps] {
+        lassign [tap_figures [tap_sinks $tap] $reference] slew worst
+        if {$worst > 0.0} {
+            puts [format "  offset tap %s: %+.1f ps beyond the offset window" $tap $worst]
+            lappend outside $tap
+        }
+    }
+    return $outside
+}
+
 # ----------------------------------------------------------------------------
 # Clock pin slew
 # ----------------------------------------------------------------------------
@@ -446,8 +464,16 @@ foreach miss $clock_misses_before {
     puts [format "  clock pin %s %.1f ps, driven by %s" {*}$miss]
 }
 
+# Routing moves the offset pins from where the tree stage left them, by up
+# to 15 ps at FF (run 030), so a tap that lands outside its window is sized
+# or moved again here.
+set tap_reference [offset_reference 8]
+set offset_misses_before [offset_taps_outside $tap_reference]
+puts "Before: [llength $offset_misses_before] offset taps with pins outside their window"
+
 set needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
-                  || $electrical_before > 0 || [llength $clock_misses_before] > 0}]
+                  || $electrical_before > 0 || [llength $clock_misses_before] > 0
+                  || [llength $offset_misses_before] > 0}]
 set summary {}
 if {!$needed} {
     lappend summary "ECO: no violation, the routed database passes through unchanged"
@@ -472,8 +498,11 @@ if {!$needed} {
     global_route -start_incremental
     # The clock edges first, since the repairs below time paths against them
     set clock_resized 0
+    foreach name $offset_misses_before {
+        incr clock_resized [llength [repair_offset_tap $name $tap_reference]]
+    }
     if {[llength $clock_misses_before]} {
-        set clock_resized [repair_clock_pin_slew $clock_misses_before]
+        incr clock_resized [repair_clock_pin_slew $clock_misses_before]
     }
     if {$electrical_before > 0} { repair_design_with_tests }
     if {[worst_of -max] < $eco_setup_margin} {
@@ -549,7 +578,7 @@ if {!$needed} {
         set markers [regexp -all -line {^violation type} [read $handle]]
         close $handle
     }
-    lappend summary [format "ECO: %d cells new or resized (%d clock drivers for pin slew), %d removed, %d nets routed again, %d router markers" \
+    lappend summary [format "ECO: %d cells new or resized (%d clock drivers for pin slew or offset), %d removed, %d nets routed again, %d router markers" \
         [llength $changed] $clock_resized $removed $rerouted $markers]
 
     extract
