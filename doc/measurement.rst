@@ -304,8 +304,8 @@ release 1.2's 14,570.5 um2 instead.
 Figure                                      Target
 ==========================================  ==========================
 Spare share                                 0.8% to 2.0%
-Standard-cell area with the spares aside,   at most 15,837.3 um2
-after routing                               (the baseline's 15,680.5 um2
+Standard-cell area with the spares aside,   at most 15,816.0 um2
+after routing                               (the baseline's 15,659.4 um2
                                             plus 1%)
 ==========================================  ==========================
 

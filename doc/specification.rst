@@ -1350,8 +1350,8 @@ The targets are those of section 16.5, with the changes below.
      - every endpoint within 20 ps of its plan at SS and FF
      - ``own-targets``
    * - Standard-cell area, spares aside
-     - at most 15,837.3 um2, 1% above the same netlist laid out without
-       spares (15,680.5 um2, ``make spare-baseline``, run 030)
+     - at most 15,816.0 um2, 1% above the same netlist laid out without
+       spares (15,659.4 um2, ``make spare-baseline``, run 030)
      - ``own-spares``
    * - Logic power, full load
      - at most 17.82 mW, 5% above release 1.3
@@ -1364,8 +1364,9 @@ The release 1.3 cell-area target was 1% above release 1.2, which had no
 spares and the same RTL. The repairs add about 1,500 flops, so the 1.4
 target is taken against the repaired netlist laid out by the same flow
 without spare groups or spare gates. That layout only serves as the
-baseline, and its ECO stage goes on where an offset pin misses its window
-(one stream-table clock pin, 20.3 ps beyond at FF in run 030).
+baseline, so its global route goes on past a small overflow (one gcell edge
+one track over in run 030) and its ECO stage past an offset pin outside its
+window.
 
 18 References
 ==============

@@ -28,7 +28,7 @@ import measure_cells as mc  # noqa: E402
 # (make spare-baseline, run 030)
 SPARE_SHARE_LOW = 0.008
 SPARE_SHARE_HIGH = 0.020
-BASELINE_CELL_AREA = 15680.5
+BASELINE_CELL_AREA = 15659.4
 CELL_AREA_GROWTH = 0.01
 
 
