@@ -442,9 +442,10 @@ most one credit per cycle, and at full load a leaving segment claims almost
 every cycle, so the initial credits that are still owed when traffic starts
 come back only in sync and idle slots. A switch that keeps strict class
 order and waits for credit of the class in turn can therefore stall for
-many cycles after a start at reset, and the rate falls by about 1% (run
-030, section 4). A switch that sends another class meanwhile keeps the
-rate.
+many cycles after a start at reset. At eight queues, with 64 credits a
+queue, the rate then falls to 506.3 to 506.9 Gb/s over the first 23,000
+cycles, while it holds at four queues (run 030, section 4). A switch that
+sends another class meanwhile keeps the rate at every queue count.
 
 10 Clocks, resets and modes
 ===========================
