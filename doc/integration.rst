@@ -460,9 +460,9 @@ The die is 468.18 x 117.99 um, against 468.18 x 116.37 um for release 1.3,
 because the repaired RTL has about 1,500 more flops (block specification,
 section 17.1). The pins keep their edges, layers and order and are spread by
 the same rules. ``clk_core`` stays at x = 234.10 um on M5 on the south edge.
-The LEF carries every pin's coordinates. The clk_core chains hold 1,449 or
-1,450 flops, chain 18 (clk_reg) 105 and chain 19 (clk_tod) 95, spare flops
-included.
+The LEF carries every pin's coordinates. The clk_core chains hold 1,450 or
+1,451 flops, chain 18 (clk_reg) 103 and chain 19 (clk_tod) 93, spare flops
+included (run 030).
 
 11.3 Changes against release 1.3
 --------------------------------
@@ -473,23 +473,24 @@ release 1.3 column repeats section 10.3.
 ==================================  ==================  ==================
 Figure                              Release 1.3         Release 1.4
 ==================================  ==================  ==================
-``sw_`` inputs, setup / hold, SS    144.0 / 143.4       102.6 / 162.0
-``sw_`` inputs, setup / hold, FF    48.7 / 118.0        26.2 / 130.2
-``sw_`` outputs, SS                 338.6 to 541.0      356.1 to 554.1
-``sw_`` outputs, FF                 205.6 to 308.3      218.0 to 325.6
-``phy_`` inputs, setup / hold, SS   55.3 / 145.7        90.5 / 158.3
-``phy_`` inputs, setup / hold, FF   -26.3 / 117.2       -13.5 / 130.7
-``phy_`` outputs, SS                354.6 to 560.7      363.0 to 600.5
-``phy_`` outputs, FF                214.1 to 303.8      221.2 to 350.8
-``reg_`` inputs, setup / hold, SS   307.1 / 65.8        375.3 / 56.7
-``reg_`` outputs, SS                234.3 to 289.0      234.1 to 285.1
-``tod_`` inputs, setup / hold, SS   163.0 / 52.6        160.9 / 41.8
+``sw_`` inputs, setup / hold, SS    144.0 / 143.4       101.6 / 154.9
+``sw_`` inputs, setup / hold, FF    48.7 / 118.0        24.5 / 121.6
+``sw_`` outputs, SS                 338.6 to 541.0      345.9 to 578.9
+``sw_`` outputs, FF                 205.6 to 308.3      212.6 to 342.4
+``phy_`` inputs, setup / hold, SS   55.3 / 145.7        58.1 / 174.6
+``phy_`` inputs, setup / hold, FF   -26.3 / 117.2       -23.4 / 135.5
+``phy_`` outputs, SS                354.6 to 560.7      350.7 to 583.3
+``phy_`` outputs, FF                214.1 to 303.8      211.9 to 323.9
+``reg_`` inputs, setup / hold, SS   307.1 / 65.8        326.1 / 36.7
+``reg_`` outputs, SS                234.3 to 289.0      200.8 to 295.2
+``tod_`` inputs, setup / hold, SS   163.0 / 52.6        216.2 / 44.6
 ==================================  ==================  ==================
 
-The latest ``phy_`` output comes 39.8 ps later at SS and 47.0 ps later at FF
-than in release 1.3, and the ``phy_`` inputs ask for 35.2 ps more setup at
-SS. The chip's port timing must take up these
-changes. The views were built and checked in the clone of run 029.
+The latest ``sw_`` output comes 37.9 ps later at SS and 34.1 ps later at FF
+than in release 1.3, the latest ``phy_`` output 22.6 and 20.1 ps later, and
+the ``tod_`` inputs ask for 53.2 ps more setup at SS. The chip's port timing
+must take up these changes. The views were built and checked in the clone
+of run 030 (25 checks, 0 failed).
 
 12 Verification status
 ======================
