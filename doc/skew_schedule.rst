@@ -190,43 +190,48 @@ Release 1.4 builds the tree again for the repaired RTL on its own outline
 (block specification, section 17). O1 hangs on 14 taps, one for each SRAM
 clock pin, since the stream table's read and write clocks on one tap found
 no driver that met both the clock pin slew bound and the O1 window in the
-ECO stage. O2 hangs on 10 taps of up to 16 pins. Every pin lies within
-20 ps of its plan at SS and at FF on the extracted final layout of run 029,
-the release 1.4 run. O1_tap_0 and O1_tap_1 drive the stream table's write
-and read clocks, O1_tap_2 and 3 the stream lists, O1_tap_4 to 11 the hold
-buffer slices and O1_tap_12 and 13 the egress lists. The taps are listed
-below with their pins' mean and worst offset (ps).
+ECO stage. O2 hangs on 10 taps of up to 16 pins. The ECO stage sizes or
+moves again any tap whose pins stand outside their window on the routed
+database. In run 030, the release 1.4 run, routing had left the pin of
+O1_tap_9 23.0 ps beyond its FF window, and the stage moved the tap to
+another tree net as a ``BUFx8``. Every pin lies within 20 ps of its plan at
+SS and at FF on the extracted final layout of that run. O1_tap_0 and
+O1_tap_1 drive the stream table's write and read clocks, O1_tap_2 and 3 the
+stream lists, O1_tap_4 to 11 the hold buffer slices and O1_tap_12 and 13
+the egress lists. The taps are listed below with their pins' mean and
+worst offset (ps).
 
 ===========  ===========  =====  ================  ================
 Tap          Cell         Pins   SS mean / worst   FF mean / worst
 ===========  ===========  =====  ================  ================
-O1_tap_0     BUFx3        1      -80.7 / -80.7     -56.1 / -56.1
-O1_tap_1     BUFx4        1      -77.4 / -77.4     -51.6 / -51.6
-O1_tap_2     BUFx3        1      -78.7 / -78.7     -54.3 / -54.3
-O1_tap_3     BUFx4 SLVT   1      -69.5 / -69.5     -43.2 / -43.2
-O1_tap_4     BUFx5        1      -74.8 / -74.8     -51.0 / -51.0
-O1_tap_5     BUFx3        1      -68.0 / -68.0     -51.2 / -51.2
-O1_tap_6     BUFx5        1      -73.2 / -73.2     -49.7 / -49.7
-O1_tap_7     BUFx8        1      -83.0 / -83.0     -52.2 / -52.2
-O1_tap_8     BUFx4 SLVT   1      -73.8 / -73.8     -47.3 / -47.3
-O1_tap_9     BUFx5        1      -69.7 / -69.7     -46.6 / -46.6
-O1_tap_10    BUFx5        1      -66.0 / -66.0     -43.3 / -43.3
-O1_tap_11    BUFx5        1      -65.9 / -65.9     -46.5 / -46.5
-O1_tap_12    BUFx6f       1      -69.7 / -69.7     -48.1 / -48.1
-O1_tap_13    BUFx6f       1      -77.5 / -77.5     -49.2 / -49.2
-O2_tap_0     BUFx4        16     -53.1 / -54.2     -34.8 / -36.0
-O2_tap_1     BUFx4        16     -50.8 / -51.9     -33.2 / -34.4
-O2_tap_2     BUFx12       16     -45.7 / -45.1     -24.9 / -24.2
-O2_tap_3     BUFx6f       16     -47.7 / -46.8     -26.2 / -25.3
-O2_tap_4     BUFx12       16     -48.8 / -48.4     -25.6 / -25.1
-O2_tap_5     BUFx2        6      -61.5 / -61.7     -41.4 / -41.6
-O2_tap_6     BUFx4        3      -49.6 / -49.6     -28.9 / -28.8
-O2_tap_7     BUFx6f       16     -52.1 / -52.9     -28.3 / -28.0
-O2_tap_8     BUFx2        16     -65.4 / -67.1     -45.5 / -47.4
-O2_tap_9     BUFx6f       7      -54.1 / -54.3     -29.8 / -30.0
+O1_tap_0     BUFx3        1      -68.4 / -68.4     -49.2 / -49.2
+O1_tap_1     BUFx3        1      -68.4 / -68.4     -49.2 / -49.2
+O1_tap_2     BUFx3        1      -66.8 / -66.8     -47.4 / -47.4
+O1_tap_3     BUFx4        1      -67.7 / -67.7     -47.3 / -47.3
+O1_tap_4     BUFx8        1      -68.6 / -68.6     -46.5 / -46.5
+O1_tap_5     BUFx8        1      -70.9 / -70.9     -48.5 / -48.5
+O1_tap_6     BUFx4        1      -79.8 / -79.8     -57.6 / -57.6
+O1_tap_7     BUFx4        1      -79.4 / -79.4     -57.1 / -57.1
+O1_tap_8     BUFx4        1      -74.6 / -74.6     -53.7 / -53.7
+O1_tap_9     BUFx8        1      -69.7 / -69.7     -47.4 / -47.4
+O1_tap_10    BUFx5        1      -64.0 / -64.0     -46.0 / -46.0
+O1_tap_11    BUFx8        1      -69.8 / -69.8     -47.4 / -47.4
+O1_tap_12    BUFx4        1      -66.6 / -66.6     -45.8 / -45.8
+O1_tap_13    BUFx8        1      -81.1 / -81.1     -51.1 / -51.1
+O2_tap_0     BUFx2        16     -52.6 / -53.3     -35.3 / -36.0
+O2_tap_1     BUFx2        16     -51.0 / -51.4     -34.4 / -35.0
+O2_tap_2     BUFx4        16     -51.5 / -52.5     -33.6 / -34.7
+O2_tap_3     BUFx4        3      -65.2 / -65.3     -40.5 / -40.6
+O2_tap_4     BUFx2        16     -58.4 / -59.0     -40.2 / -40.9
+O2_tap_5     BUFx5        16     -54.1 / -54.7     -31.6 / -32.2
+O2_tap_6     BUFx6f       16     -45.1 / -44.8     -28.5 / -28.2
+O2_tap_7     BUFx6f       16     -46.4 / -46.0     -29.3 / -30.4
+O2_tap_8     BUFx6f       11     -49.1 / -48.9     -30.9 / -31.2
+O2_tap_9     BUFx6f       2      -52.4 / -52.4     -30.8 / -30.8
 ===========  ===========  =====  ================  ================
 
-The worst pins are O1_tap_7 at SS (13.0 ps beyond the -70 ps plan) and
-O2_tap_8 at SS and FF (17.1 and 18.4 ps beyond the -50 and -29 ps plans).
-Outside the offsets the latest plain clk_core flop is clocked at 299.9 ps
-at SS and 201.8 ps at FF, with a skew of 45.9 ps and 37.6 ps.
+The worst pins are O1_tap_6 at FF (16.6 ps beyond the -41 ps plan),
+O1_tap_13 at SS (11.1 ps beyond the -70 ps plan) and O2_tap_3 at SS
+(15.3 ps beyond the -50 ps plan). Outside the offsets the latest plain
+clk_core flop is clocked at 292.9 ps at SS and 196.2 ps at FF, with a skew
+of 47.6 ps and 40.7 ps.
