@@ -8,27 +8,27 @@ harmonium_tsb,bench_rx_gbps,511.5
 harmonium_tsb,bench_rx_latency_cycles,7
 harmonium_tsb,bench_short_entries_tx_gbps,511.5
 harmonium_tsb,bench_short_frames_tx_gbps,511.5
-harmonium_tsb,bench_trim_gates_frames,4676
+harmonium_tsb,bench_trim_gates_frames,4688
 harmonium_tsb,bench_trim_gates_tx_latency_cycles,8
 harmonium_tsb,bench_trim_gates_tx_misses,0
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,15926.1
+harmonium_tsb,cell_area_um2,15842.4
 harmonium_tsb,core_area_um2,52727
 harmonium_tsb,die_area_um2,55240.6
 harmonium_tsb,excepted_endpoints,728
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.008977
-harmonium_tsb,logic_power_mw,21.3474
+harmonium_tsb,hold_slack_ns,0.01026
+harmonium_tsb,logic_power_mw,17.4792
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,92.5856
+harmonium_tsb,power_mw,88.5799
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.03799
-harmonium_tsb,synth_cells,80375
-harmonium_tsb,timed_endpoints,111253
+harmonium_tsb,setup_slack_ns,0.042117
+harmonium_tsb,synth_cells,79913
+harmonium_tsb,timed_endpoints,111301
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,959385
+harmonium_tsb,wire_length_um,937828
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5
