@@ -32,7 +32,8 @@ Survivor   Change                                       Outcome
                                                         which now also floods the
                                                         headers of another entry
 92         a residue clear of another queue ends the    caught by ``residue_clear``
-           wait for a capture (``hold_buffer``)         (new, second bench run)
+           wait for a capture (``hold_buffer``)         on the run 029 RTL, survives
+                                                        on the release RTL (section 5)
 104        ``waiting[0]`` stuck at 0                    cannot change an output
            (``gate_scheduler``)                         (below)
 =========  ===========================================  ===========================
