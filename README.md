@@ -455,9 +455,8 @@ reset check on the synthesis, whose tests need the failing input that
 the spare stages, whose planner needs NumPy (`.ci/run` installs it where it
 is missing). A rehearsal of `.ci/run` from a clean clone of `9e0e91f` with
 no HOME passed in 456 seconds, and one of `3b21cdc` (the release 1.3
-floorplan) in 520 seconds while run 028 shared the machine. A rehearsal of
-`082acf2` (release 1.4) passed in 694 seconds while run 030 shared the
-machine.
+floorplan) in 520 seconds while run 028 shared the machine. Rehearsals of
+`082acf2` (release 1.4) and `0237282` passed in 694 and 682 seconds.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
