@@ -118,8 +118,9 @@ synchronizer inside the block, and a domain leaves reset only while its clock
 runs. The resets may be applied and released in any order, and each domain can
 be reset alone while the others keep working. While the core is in reset,
 ``sw_tx_ready`` is low and the PHY sees idle flits. Register accesses to the
-core complete with ``reg_err`` within four clk_reg cycles, and
-``RESET_STATUS`` shows which domains are in reset. The register port's state
+core complete within four clk_reg cycles with ``reg_err``, unless the core
+answered the access before its reset, and ``RESET_STATUS`` shows which
+domains are in reset. The register port's state
 machine takes the core's reset state through a two-flop synchronizer at both
 edges, so a reset that asserts at any time against clk_reg ends a waiting
 access cleanly and the next access is handled.
@@ -439,9 +440,10 @@ Case                            Release 1.4
 core reset asserted             ``sw_tx_ready`` low at once, and every
                                 ``phy_tx`` field 0 from the first clk_core
                                 edge (9)
-core access meeting a core      ends with ``reg_err`` at the third clk_reg edge
-reset at any time               after the assertion, or the fourth, and the
-                                next access is handled (8.1)
+core access meeting a core      ends by the fourth clk_reg edge after the
+reset at any time               assertion, with ``reg_err`` unless the core
+                                answered it before the reset, and the next
+                                access is handled (8.1)
 register access to the stream   waits at most one clk_core cycle at the table,
 table under a header in every   also when every cycle carries a header (7.2,
 cycle                           10)

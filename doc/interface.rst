@@ -442,19 +442,20 @@ in the order they arrived.
 -------------
 
 A queue is eligible when its head frame is whole (its end of frame has been
-accepted), its gate is open and the frame fits. The gate is judged in the
-time of the gate state (section 5.1). A frame of n segments selected at edge
-E to start k flit slots after the earliest free slot fits when its gate is
-open for every time from the time at E + k through n slots later (n + 1
-slots, one for a possible sync flit), and its flits are driven 8 cycles after
-those times. The eligible queue with the highest number is selected. While a
-higher queue's head frame is whole and its gate open but its start still
-lies too far out to be selected, no lower queue is selected. A head frame that fits no open window of its
-gate blocks its queue, and every frame and credit behind it, until the list
-changes or the core is reset. While the link is busy, frames are selected
-up to four slots ahead of their start, so a higher-priority frame that
-becomes whole in those cycles follows the frame already selected. A selected frame is sent in consecutive
-slots, apart from sync flits.
+accepted) and the frame fits; its gate need not be open before the time at
+E + k. The gate is judged in the time of the gate state (section 5.1). A
+frame of n segments selected at edge E to start k flit slots after the
+earliest free slot fits when its gate is open for every time from the time
+at E + k through n slots later (n + 1 slots, one for a possible sync flit),
+and its flits are driven 8 cycles after those times. The eligible queue with
+the highest number is selected. While a higher queue's head frame is whole
+and it fits at an offset of four slots but its start still lies too far out
+to be selected, no lower queue is selected. A head frame that fits no open
+window of its gate blocks its queue, and every frame and credit behind it,
+until the list changes or the core is reset. While the link is busy, frames
+are selected up to four slots ahead of their start, so a higher-priority
+frame that becomes whole in those cycles follows the frame already selected.
+A selected frame is sent in consecutive slots, apart from sync flits.
 
 6.3 Sync flits
 --------------
@@ -613,9 +614,10 @@ table waits at most one clk_core cycle at the table, and a register write
 also waits for a blocking write (section 10). Every other address is in
 the clk_core domain: while that domain is in reset, or when it enters reset
 during the access, the access completes within four clk_reg cycles with
-``reg_err`` and does nothing. A stream table write that has reached the
-table before the core reset stays written, although the access completes with
-``reg_err``. Counters are 32 bits, wrap, and are cleared by
+``reg_err`` and does nothing, unless the core answered it before the reset,
+in which case it completes as usual. A stream table write that has reached
+the table before the core reset stays written, whether or not the access
+completes with ``reg_err``. Counters are 32 bits, wrap, and are cleared by
 a write of any value. A clear in the same cycle as a counted event leaves the
 counter at 1. Range checks apply to the whole 32-bit word. A write to
 ``TX_SWAP`` or ``RX_SWAP`` with bit 0 at 1 requests a swap, and its other
