@@ -195,11 +195,11 @@ module rx_filter (
   logic [6:0]  access_handle;
   logic        access_word;
   logic [31:0] access_wdata;
-  logic        access_waited;
   logic        access_read_share;
   logic        access_read_grant;
   logic        access_write_grant;
   logic        lookup_yield;
+  logic        s2_header;
   logic        s3_header;
   logic [6:0]  s3_handle;
   logic        s4_first;
@@ -211,19 +211,26 @@ module rx_filter (
 
   // Lookups own the read port, and count updates and blocking writes the
   // write port. A register access takes the first cycle that none of them
-  // needs. Well-formed frames leave every other cycle free, so only a header
-  // directly after another header can find an access that has already waited
-  // a cycle, and that header then gives up its port to the access.
+  // needs. Well-formed frames leave every other cycle free. Of two headers in
+  // consecutive cycles only the first is sure to be damaged, by one flit or by
+  // the second sop, so the first gives up its port to a pending access and
+  // the second keeps it.
+
+  // The next flit is taken from phy_rx ahead of the input register, because
+  // the first header's read is issued before the second header is captured.
+  logic rx_next_header;
+
+  assign rx_next_header = (phy_rx_kind == KIND_DATA) & phy_rx_sop;
 
   // A register read of the header's own entry shares the lookup's read
   assign access_read_share = in_header & (in_payload[25:19] == access_handle);
-  assign lookup_yield      = access_pending & ~access_write & access_waited & in_header & ~access_read_share;
-  assign access_read_grant = access_pending & ~access_write & (~in_header | access_read_share | access_waited);
+  assign access_read_grant = access_pending & ~access_write & (~in_header | access_read_share | rx_next_header);
+  assign lookup_yield      = access_read_grant & in_header & ~access_read_share;
 
-  // A header in stage 3 that follows a header drops its count update for a
-  // register write that has waited. A write of the low word of its own entry
-  // goes into the same table write instead, so that count is kept.
-  assign count_yield = access_pending & access_write & access_waited & s4_first & count_due;
+  // A header in stage 3 with a header behind it in stage 2 gives up its count
+  // update to a pending register write. A write of the low word of its own
+  // entry goes into the same table write instead, so that count is kept.
+  assign count_yield = access_pending & access_write & s2_header & count_due;
   assign count_merge = count_yield & ~access_word & (access_handle == s3_handle);
   assign count_write = count_due & (~count_yield | count_merge);
 
@@ -232,15 +239,10 @@ module rx_filter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
-      access_waited  <= 1'b0;
     end else if (stt_req) begin
       access_pending <= 1'b1;
-      access_waited  <= 1'b0;
     end else if (access_read_grant | access_write_grant) begin
       access_pending <= 1'b0;
-      access_waited  <= 1'b0;
-    end else begin
-      access_waited  <= access_pending;
     end
   end
 
@@ -406,7 +408,6 @@ module rx_filter (
     s2_gates      <= s1_gates;
   end
 
-  logic s2_header;
   logic s2_continues;
 
   assign s2_header    = s2_flit_data & s2_sop;
@@ -944,5 +945,8 @@ module rx_filter (
 
   a_one_access : assert property (@(posedge clk) disable iff (!rst_n)
     stt_req |-> !access_pending);
+
+  a_read_wait : assert property (@(posedge clk) disable iff (!rst_n)
+    access_pending & ~access_write & ~access_read_grant |=> access_read_grant);
 
 endmodule
