@@ -78,7 +78,7 @@
       "+test=filter",
       "+test=tx_errors",
       "+test=rx_errors,blocking",
-      "+test=reset_core,step_gate,block_reset_core,ready_at_reset,idle_at_reset",
+      "+test=reset_core,step_gate,block_reset_core,ready_at_reset,idle_at_reset,short_core_reset",
       "+test=reset_reg,length_fifo,block_reset_reg,table_flood",
       "+test=reset_tod,block_reset_tod,block_timing",
       "+test=time,trim_gates",

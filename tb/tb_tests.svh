@@ -60,6 +60,7 @@ initial begin
       "block_timing": test_block_timing();
       "ready_at_reset": test_ready_at_reset();
       "idle_at_reset": test_idle_at_reset();
+      "short_core_reset": test_short_core_reset();
       "table_flood": test_table_flood();
       "latency_list": test_latency_list();
       "latency_random": test_latency_random();
@@ -133,6 +134,7 @@ function automatic longint run_cycles(input string name);
     "block_timing": return 60000;
     "ready_at_reset": return 4000;
     "idle_at_reset": return 4000;
+    "short_core_reset": return 120000;
     "table_flood": return 30000;
     "latency_list": return 4000;
     "latency_random": return 10000;
@@ -789,6 +791,356 @@ task automatic test_idle_at_reset();
                    (phy_tx_data === '0) ? "0" : "not 0"));
   end
   recover_core_reset("idle_at_reset");
+endtask
+
+// ----------------------------------------------------------------------------
+// short_core_reset
+// ----------------------------------------------------------------------------
+
+// Core resets of 2 to 8 ns, each between two clk_reg edges, fall 5 to 45 ns
+// after the request of a clk_core access. The access must end by the fourth
+// clk_reg edge after the assertion, with reg_err or as usual, and the port
+// must answer the accesses after it.
+localparam int SHORT_RESETS  = 32;
+localparam int SHORT_HANDLE  = 100;
+localparam int HUNG_CYCLES   = 200;
+
+localparam logic [15:0] A_SHORT_DISCARDS = A_TABLE + 16'(8 * SHORT_HANDLE + 4);
+
+int short_met    = 0;
+int short_errors = 0;
+int short_usual  = 0;
+int short_hung   = 0;
+int short_late   = 0;
+bit port_answered = 0;
+
+function automatic string access_kind(input bit write);
+  if (write) return "write";
+  return "read";
+endfunction
+
+function automatic string register_name(input logic [15:0] address);
+  case (address)
+    A_STEP_THRESHOLD: return "STEP_THRESHOLD";
+    A_SHORT_DISCARDS: return $sformatf("DISCARDS of handle %0d", SHORT_HANDLE);
+    A_ID:             return "ID";
+    A_RESET_STATUS:   return "RESET_STATUS";
+    default:          return $sformatf("%h", address);
+  endcase
+endfunction
+
+// Register port reset of 12 clk_reg cycles, which abandons the access in
+// progress
+task automatic free_register_port();
+  @(posedge clk_reg);
+  #(1.3);
+  rst_reg_n = 1'b0;
+  reg_engine_on = 0;
+  reg_next_req = 1'b0;
+  reg_queue.delete();
+  reg_state = REG_IDLE;
+  repeat (12) @(posedge clk_reg);
+  #(2.2);
+  rst_reg_n = 1'b1;
+  reg_engine_on = 1;
+endtask
+
+// One access through the register model, given up after `limit` clk_reg
+// cycles without an answer
+task automatic port_access(input logic [127:0] op, input int limit, input string what);
+  int target;
+  int edges;
+  reg_queue.push_back(op);
+  target = reg_done + reg_queue.size();
+  edges = 0;
+  while (reg_done < target && edges < limit) begin
+    @(negedge clk_reg);
+    edges++;
+  end
+  port_answered = (reg_done >= target);
+  if (!port_answered) begin
+    fail($sformatf("short_core_reset: %s not answered within %0d clk_reg cycles", what,
+                   limit));
+    free_register_port();
+  end
+endtask
+
+// An instant within a tenth of a half period of a clk_core edge
+function automatic bit near_core_edge(input realtime at);
+  real phase;
+  phase = at / (0.5 * period_ns);
+  phase = phase - $floor(phase);
+  return phase < 0.1 || phase > 0.9;
+endfunction
+
+task automatic short_reset_once(input int index, input real delay, input real width);
+  bit          write;
+  bit          met;
+  bit          answered;
+  bit          refused;
+  logic [15:0] address;
+  logic [31:0] step_before;
+  logic [31:0] table_before;
+  logic [31:0] held;
+  logic [31:0] value;
+  string       what;
+  string       placed;
+  realtime     request_at;
+  realtime     fall_at;
+  realtime     rise_at;
+  longint      old_r;
+  longint      from;
+  int          target;
+  int          edges;
+
+  write = (index % 2 == 0);
+  address = (index % 4 < 2) ? A_STEP_THRESHOLD : A_SHORT_DISCARDS;
+  step_before = 32'(1100 + index);
+  table_before = 32'h5A000000 + 32'(index);
+  held = (address == A_STEP_THRESHOLD) ? step_before : table_before;
+  value = 32'(7000 + index);
+  what = $sformatf("access %0d, a %s of %s", index, access_kind(write),
+                   register_name(address));
+
+  // Known values, written on a running core
+  reg_write_ok(A_STEP_THRESHOLD, step_before);
+  reg_write_ok(A_SHORT_DISCARDS, table_before);
+
+  // Access, with the pulse placed after its request
+  old_r = r_edge;
+  reg_queue.push_back(reg_op(write ? R_WRITE_ANY : R_READ_ANY, address, value, '0));
+  target = reg_done + reg_queue.size();
+  wait (reg_req === 1'b1);
+  request_at = $realtime;
+  fall_at = request_at + delay;
+  if (near_core_edge(fall_at)) fall_at += 0.1;
+  rise_at = fall_at + width;
+  if (near_core_edge(rise_at)) rise_at -= 0.1;
+  #(fall_at - $realtime);
+  met = reg_done < target && reg_ack !== 1'b1;
+  core_reset_now();
+  #(rise_at - $realtime);
+  rst_core_n = 1'b1;
+  in_core_reset = 1'b0;
+  release_cycle = cycle;
+  placed = $sformatf("reg_req at %0.2f ns, rst_core_n low from %0.2f ns (+%0.2f) for %0.2f ns",
+                     request_at, fall_at, fall_at - request_at, rise_at - fall_at);
+  if (met) short_met++;
+
+  // clk_reg edges after the assertion until reg_ack
+  edges = 0;
+  while (!(reg_done >= target || reg_ack === 1'b1) && edges < HUNG_CYCLES) begin
+    @(posedge clk_reg);
+    #(0.1);
+    edges++;
+  end
+  if (!(reg_done >= target || reg_ack === 1'b1)) begin
+    fail($sformatf("short_core_reset: %s, %s: no reg_ack within %0d clk_reg cycles, expected it by the fourth clk_reg edge after the assertion",
+                   what, placed, HUNG_CYCLES));
+    short_hung++;
+    answered = 0;
+    refused = 0;
+    free_register_port();
+  end else begin
+    if (edges > 4) begin
+      fail($sformatf("short_core_reset: %s, %s: reg_ack at clk_reg edge %0d after the assertion, expected by the fourth",
+                     what, placed, edges));
+      short_late++;
+    end
+    while (reg_done < target) @(negedge clk_reg);
+    answered = 1;
+    refused = reg_last_err;
+    $display("NOTE short_core_reset: access %0d at +%0.2f ns for %0.2f ns, %s at clk_reg edge %0d",
+             index, fall_at - request_at, rise_at - fall_at, refused ? "reg_err" : "answered",
+             edges);
+
+    // Answer with reg_err, or as usual with a value that the register held
+    if (reg_last_err) begin
+      short_errors++;
+      if (reg_last_rdata !== '0) begin
+        fail($sformatf("short_core_reset: %s, %s: reg_err with reg_rdata %h", what, placed,
+                       reg_last_rdata));
+      end
+    end else begin
+      short_usual++;
+      if (!write && reg_last_rdata !== held
+          && !(address == A_STEP_THRESHOLD && reg_last_rdata == 32'd1000)) begin
+        fail($sformatf("short_core_reset: %s, %s: reads %h without reg_err, expected %h%s", what,
+                       placed, reg_last_rdata, held,
+                       (address == A_STEP_THRESHOLD) ? " or the reset value 1000" : ""));
+      end
+    end
+  end
+
+  // Accesses after it, then the core reset seen in STEP_THRESHOLD
+  port_access(reg_op(R_READ, A_ID, ID_VALUE, '1), 20, $sformatf("ID read after %s", what));
+  port_access(reg_op(R_READ, A_RESET_STATUS, 32'h0, 32'h2), 20,
+              $sformatf("RESET_STATUS read after %s", what));
+  port_access({R_POLL, A_RESET_STATUS, 32'h0, 32'h1, 40'd20}, 200,
+              $sformatf("RESET_STATUS poll after %s", what));
+  port_access(reg_op(R_READ_ANY, A_STEP_THRESHOLD, '0, '0), 20,
+              $sformatf("STEP_THRESHOLD read after %s", what));
+  if (port_answered && (reg_last_err || reg_last_rdata !== 32'd1000)) begin
+    fail($sformatf("short_core_reset: %s, %s: STEP_THRESHOLD reads %0d (err %0d) after the reset, expected its reset value 1000",
+                   what, placed, reg_last_rdata, reg_last_err));
+  end
+
+  // The stream table survives the reset. It holds a write answered as usual,
+  // and either value after a write answered with reg_err or abandoned.
+  port_access(reg_op(R_READ_ANY, A_SHORT_DISCARDS, '0, '0), 20,
+              $sformatf("read of %s after %s", register_name(A_SHORT_DISCARDS), what));
+  if (port_answered && address == A_SHORT_DISCARDS) begin
+    if (reg_last_err || (reg_last_rdata !== table_before && reg_last_rdata !== value)
+        || (!write && reg_last_rdata !== table_before)) begin
+      fail($sformatf("short_core_reset: %s, %s: %s reads %h (err %0d) after it, expected %h%s",
+                     what, placed, register_name(address), reg_last_rdata, reg_last_err,
+                     table_before, write ? $sformatf(" or %h", value) : ""));
+    end else if (write && answered && !refused && reg_last_rdata !== value) begin
+      fail($sformatf("short_core_reset: %s, %s: answered without reg_err, but %s reads %h after it, not %h",
+                     what, placed, register_name(address), reg_last_rdata, value));
+    end
+  end
+
+  // Core out of reset again, with its credits
+  from = cycle;
+  while (!(core_up && r_edge != old_r) && cycle < from + 400) @(negedge clk_core);
+  if (!(core_up && r_edge != old_r)) begin
+    fail($sformatf("short_core_reset: %s, %s: sw_tx_ready not low and high again after the pulse",
+                   what, placed));
+    return;
+  end
+  tx_mute = 1'b0;
+  rx_mute = 1'b0;
+  from = k_now;
+  while (!(credits_full() || k_now > from + 8 * 64 * 2 + 200)) @(negedge clk_core);
+  if (!credits_full()) begin
+    fail($sformatf("short_core_reset: credits not all returned after %s", what));
+  end
+endtask
+
+// An access whose clk_reg edges are counted from the rise of reg_req to
+// reg_ack
+task automatic timed_access(input logic [127:0] op, output int edges);
+  int target;
+  reg_queue.push_back(op);
+  target = reg_done + reg_queue.size();
+  wait (reg_req === 1'b1);
+  edges = 0;
+  while (!(reg_done >= target || reg_ack === 1'b1) && edges < HUNG_CYCLES) begin
+    @(posedge clk_reg);
+    #(0.1);
+    edges++;
+  end
+  if (reg_done >= target || reg_ack === 1'b1) begin
+    while (reg_done < target) @(negedge clk_reg);
+  end else begin
+    free_register_port();
+  end
+endtask
+
+// A long core reset falls while a read waits and holds across later
+// accesses, each of which ends with reg_err by the fourth clk_reg edge.
+task automatic long_core_reset();
+  realtime     request_at;
+  realtime     fall_at;
+  int          target;
+  int          edges;
+  logic [15:0] address;
+  logic [15:0] during[3] = '{A_STEP_THRESHOLD, A_CTRL, A_SHORT_DISCARDS};
+  reg_write_ok(A_STEP_THRESHOLD, 32'd1500);
+  reg_queue.push_back(reg_op(R_READ_ANY, A_STEP_THRESHOLD, '0, '0));
+  target = reg_done + reg_queue.size();
+  wait (reg_req === 1'b1);
+  request_at = $realtime;
+  fall_at = request_at + 25.3;
+  if (near_core_edge(fall_at)) fall_at += 0.1;
+  #(fall_at - $realtime);
+  core_reset_now();
+  edges = 0;
+  while (!(reg_done >= target || reg_ack === 1'b1) && edges < HUNG_CYCLES) begin
+    @(posedge clk_reg);
+    #(0.1);
+    edges++;
+  end
+  if (!(reg_done >= target || reg_ack === 1'b1)) begin
+    fail($sformatf("short_core_reset: read of STEP_THRESHOLD met by a long core reset %0.2f ns after reg_req: no reg_ack within %0d clk_reg cycles",
+                   fall_at - request_at, HUNG_CYCLES));
+    free_register_port();
+  end else begin
+    while (reg_done < target) @(negedge clk_reg);
+    if (edges > 4) begin
+      fail($sformatf("short_core_reset: read of STEP_THRESHOLD met by a long core reset %0.2f ns after reg_req: reg_ack at clk_reg edge %0d after the assertion, expected by the fourth",
+                     fall_at - request_at, edges));
+    end
+    if (reg_last_err ? reg_last_rdata !== '0 : reg_last_rdata !== 32'd1500) begin
+      fail($sformatf("short_core_reset: read of STEP_THRESHOLD met by a long core reset: %h (err %0d)",
+                     reg_last_rdata, reg_last_err));
+    end
+    $display("NOTE short_core_reset: long reset, read answered at clk_reg edge %0d, err %0d",
+             edges, reg_last_err);
+  end
+
+  // Accesses while the core stays in reset
+  foreach (during[i]) begin
+    for (int write = 0; write < 2; write++) begin
+      address = during[i];
+      timed_access(reg_op(write ? R_WRITE_ANY : R_READ_ANY, address, 32'd1234, '0), edges);
+      if (edges > 4 || !reg_last_err || reg_last_rdata !== '0) begin
+        fail($sformatf("short_core_reset: %s of %s in a core reset: reg_ack at clk_reg edge %0d after reg_req, err %0d, rdata %h; expected reg_err by the fourth",
+                       access_kind(write), register_name(address), edges, reg_last_err,
+                       reg_last_rdata));
+      end
+    end
+  end
+  port_access(reg_op(R_READ, A_ID, ID_VALUE, '1), 20, "ID read in a core reset");
+  port_access(reg_op(R_READ, A_RESET_STATUS, 32'h1, 32'h3), 20,
+              "RESET_STATUS read in a core reset");
+
+  recover_core_reset("short_core_reset");
+  reg_read_check(A_STEP_THRESHOLD, 32'd1000);
+endtask
+
+task automatic test_short_core_reset();
+  real delay;
+  real width;
+  real phase;
+  real last;
+  gen_remaining = 0;
+  gen_active = 0;
+  rx_gen_active = 0;
+  while (gen_frame_active || rx_gen_in_frame) @(negedge clk_core);
+  wait_drained(4000);
+  short_met = 0;
+  short_errors = 0;
+  short_usual = 0;
+  short_hung = 0;
+  short_late = 0;
+
+  // Evenly spread delays, widths in a scattered order, each pulse kept
+  // 0.3 ns clear of the clk_reg edges around it
+  last = reg_period_ns - 0.3;
+  for (int i = 0; i < SHORT_RESETS; i++) begin
+    width = 2.0 + 6.0 * ((i * 13) % SHORT_RESETS) / (SHORT_RESETS - 1);
+    delay = 5.0 + 40.0 * i / (SHORT_RESETS - 1);
+    phase = delay - reg_period_ns * $floor(delay / reg_period_ns);
+    if (phase < 0.3) begin
+      delay += 0.3 - phase;
+    end else if (phase + width > last) begin
+      if (delay - (phase + width - last) >= 5.0) begin
+        delay -= phase + width - last;
+      end else begin
+        delay += reg_period_ns - phase + 0.3;
+      end
+    end
+    short_reset_once(i, delay, width);
+  end
+  $display("NOTE short_core_reset: %0d pulses, %0d met an access in progress; %0d answered with reg_err, %0d as usual, %0d late, %0d hung",
+           SHORT_RESETS, short_met, short_errors, short_usual, short_late, short_hung);
+  if (short_met == 0) begin
+    fail("short_core_reset: no pulse met an access in progress");
+  end
+
+  long_core_reset();
 endtask
 
 // ----------------------------------------------------------------------------
