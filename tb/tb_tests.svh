@@ -822,6 +822,7 @@ endfunction
 function automatic string register_name(input logic [15:0] address);
   case (address)
     A_STEP_THRESHOLD: return "STEP_THRESHOLD";
+    A_CTRL:           return "CTRL";
     A_SHORT_DISCARDS: return $sformatf("DISCARDS of handle %0d", SHORT_HANDLE);
     A_ID:             return "ID";
     A_RESET_STATUS:   return "RESET_STATUS";
@@ -885,6 +886,7 @@ task automatic short_reset_once(input int index, input real delay, input real wi
   logic [31:0] value;
   string       what;
   string       placed;
+  string       answer;
   realtime     request_at;
   realtime     fall_at;
   realtime     rise_at;
@@ -940,6 +942,7 @@ task automatic short_reset_once(input int index, input real delay, input real wi
     short_hung++;
     answered = 0;
     refused = 0;
+    answer = "abandoned by a register port reset";
     free_register_port();
   end else begin
     if (edges > 4) begin
@@ -950,9 +953,10 @@ task automatic short_reset_once(input int index, input real delay, input real wi
     while (reg_done < target) @(negedge clk_reg);
     answered = 1;
     refused = reg_last_err;
-    $display("NOTE short_core_reset: access %0d at +%0.2f ns for %0.2f ns, %s at clk_reg edge %0d",
-             index, fall_at - request_at, rise_at - fall_at, refused ? "reg_err" : "answered",
-             edges);
+    answer = refused ? $sformatf("answered with reg_err at clk_reg edge %0d", edges)
+                     : $sformatf("answered as usual at clk_reg edge %0d", edges);
+    $display("NOTE short_core_reset: access %0d at +%0.2f ns for %0.2f ns, %s", index,
+             fall_at - request_at, rise_at - fall_at, answer);
 
     // Answer with reg_err, or as usual with a value that the register held
     if (reg_last_err) begin
@@ -981,8 +985,8 @@ task automatic short_reset_once(input int index, input real delay, input real wi
   port_access(reg_op(R_READ_ANY, A_STEP_THRESHOLD, '0, '0), 20,
               $sformatf("STEP_THRESHOLD read after %s", what));
   if (port_answered && (reg_last_err || reg_last_rdata !== 32'd1000)) begin
-    fail($sformatf("short_core_reset: %s, %s: STEP_THRESHOLD reads %0d (err %0d) after the reset, expected its reset value 1000",
-                   what, placed, reg_last_rdata, reg_last_err));
+    fail($sformatf("short_core_reset: %s, %s: STEP_THRESHOLD reads %0d (err %0d) after the reset, expected its reset value 1000; the access was %s",
+                   what, placed, reg_last_rdata, reg_last_err, answer));
   end
 
   // The stream table survives the reset. It holds a write answered as usual,
