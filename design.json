@@ -79,7 +79,7 @@
       "+test=tx_errors",
       "+test=rx_errors,blocking",
       "+test=reset_core,step_gate,block_reset_core,ready_at_reset,idle_at_reset,short_core_reset",
-      "+test=reset_reg,length_fifo,block_reset_reg,table_flood",
+      "+test=reset_reg,length_fifo,block_reset_reg,table_flood,table_share_read,table_share_write",
       "+test=reset_tod,block_reset_tod,block_timing",
       "+test=time,trim_gates",
       "+test=sync"

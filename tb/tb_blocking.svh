@@ -539,3 +539,279 @@ task automatic check_discards_flood();
                    rx_flood_count));
   end
 endtask
+
+// ----------------------------------------------------------------------------
+// table_share_read and table_share_write
+// ----------------------------------------------------------------------------
+
+// Each well-formed frame of two or three segments follows a one-flit frame
+// (sop and eop on one flit, LENGTH 80) without a gap, so its header is
+// captured in the cycle after another header. Meanwhile the register port
+// reads, or writes the DISCARDS word of, other stream entries one access
+// after the other. The one-flit frames are of invalid entries and are
+// discarded. Every well-formed frame must keep its lookup and its count
+// update: it reaches sw_rx 7 cycles after its capture when its entry passes
+// it, and counts once in DISCARDS and RX_DISCARDS when it is discarded.
+localparam int SHARE_ACCESSES = 300;
+localparam int SHARE_SHORT    = 56;   // handles 56 to 59, one-flit frames
+localparam int SHARE_READ     = 64;   // handles 64 to 67, valid
+localparam int SHARE_WRITE    = 68;   // handles 68 to 71, invalid
+localparam int SHARE_OTHER    = 80;   // handles 80 to 87, register accesses
+
+typedef struct {
+  int id;
+  int handle;
+  int length;
+  int segments;
+  int short_id;
+  int short_handle;
+} share_item_t;
+
+bit          share_on        = 0;
+bit          share_feed      = 0;
+bit          share_check_out = 0;
+int          share_base      = SHARE_READ;
+share_item_t share_pending[$];
+int          share_sent      = 0;
+int          share_shorts    = 0;
+int          share_adjacent  = 0;
+int          share_exposed   = 0;
+int          share_lost      = 0;
+realtime     share_slowest   = 0;
+
+// Register accesses in flight and done, for the messages
+logic [15:0] share_address   = '0;
+bit          share_writing   = 0;
+logic [15:0] share_log_address[$];
+bit          share_log_write[$];
+realtime     share_log_req[$];
+realtime     share_log_ack[$];
+
+always @(negedge clk_core) begin
+  if (share_on) share_edge();
+end
+
+task automatic share_pair();
+  share_item_t item;
+  item.short_handle = SHARE_SHORT + int'(random32() % 4);
+  item.short_id = rx_send(item.short_handle, 80, 1, 0);
+  item.handle = share_base + int'(random32() % 4);
+  item.length = random_range(81, 192);
+  item.segments = segment_count(item.length);
+  item.id = rx_send(item.handle, item.length);
+  share_pending.push_back(item);
+  share_shorts++;
+  share_sent++;
+endtask
+
+function automatic string word_name(input logic [15:0] address);
+  int handle;
+  handle = int'(address - A_TABLE) / 8;
+  if (address[2]) return $sformatf("DISCARDS of handle %0d", handle);
+  return $sformatf("the low word of handle %0d", handle);
+endfunction
+
+function automatic string access_name(input bit write, input logic [15:0] address);
+  if (write) return $sformatf("write of %s", word_name(address));
+  return $sformatf("read of %s", word_name(address));
+endfunction
+
+// The register access in flight at a given time, if any
+function automatic string access_at(input realtime at);
+  int last;
+  if (reg_req_rise <= at && (reg_ack_rise < reg_req_rise || reg_ack_rise >= at)) begin
+    return $sformatf("a %s in flight from reg_req at %0.1f ns",
+                     access_name(share_writing, share_address), reg_req_rise);
+  end
+  last = share_log_req.size() - 1;
+  for (int i = last; i >= 0 && i > last - 8; i--) begin
+    if (share_log_req[i] <= at && share_log_ack[i] >= at) begin
+      return $sformatf("a %s in flight from reg_req at %0.1f ns to reg_ack at %0.1f ns",
+                       access_name(share_log_write[i], share_log_address[i]), share_log_req[i],
+                       share_log_ack[i]);
+    end
+  end
+  return "";
+endfunction
+
+task automatic share_edge();
+  share_item_t item;
+  longint      header_k;
+  longint      short_k;
+  logic [31:0] tag;
+  string       access;
+  while (share_feed && core_up && rx_direct.size() < 4) share_pair();
+
+  // Frames whose first segment is due on sw_rx by now
+  while (share_pending.size() != 0 && rx_item_sop_k.exists(share_pending[0].id) && core_up
+         && k_now > rx_item_sop_k[share_pending[0].id] + 7) begin
+    item = share_pending.pop_front();
+    header_k = rx_item_sop_k[item.id];
+    short_k = rx_item_sop_k[item.short_id];
+    tag = rx_item_tag[item.id];
+    access = access_at(edge_time(short_k));
+    if (header_k == short_k + 1) begin
+      share_adjacent++;
+      if (access != "") share_exposed++;
+    end
+    if (share_check_out && rx_item_passed[item.id]
+        && !(rx_sop_k.exists(tag) && rx_sop_k[tag] == header_k + 7)) begin
+      share_lost++;
+      fail($sformatf("%s: frame %h of handle %0d (LENGTH %0d, %0d segments) captured from k=%0d (%0.1f ns) after the one-flit header of handle %0d at k=%0d is missing on sw_rx, due from k=%0d%s%s",
+                     share_name(), tag, item.handle, item.length, item.segments, header_k,
+                     edge_time(header_k), item.short_handle, short_k, header_k + 7,
+                     (access != "") ? "; " : "", access));
+    end
+  end
+endtask
+
+function automatic string share_name();
+  if (share_check_out) return "table_share_read";
+  return "table_share_write";
+endfunction
+
+// Register access with its time from reg_req to reg_ack against the bound
+task automatic share_access(input logic [127:0] op, input realtime limit);
+  share_address = op[119:104];
+  share_writing = op[127:120] inside {R_WRITE, R_WRITE_ANY};
+  reg_run(op);
+  if (reg_ack_rise - reg_req_rise > share_slowest) share_slowest = reg_ack_rise - reg_req_rise;
+  share_log_address.push_back(share_address);
+  share_log_write.push_back(share_writing);
+  share_log_req.push_back(reg_req_rise);
+  share_log_ack.push_back(reg_ack_rise);
+  if (reg_ack_rise < reg_req_rise || reg_ack_rise - reg_req_rise > limit) begin
+    fail($sformatf("%s: %s took %0.1f ns from reg_req at %0.1f ns to reg_ack, more than the %0.1f ns of one clk_core cycle's wait at the table",
+                   share_name(), access_name(share_writing, share_address),
+                   reg_ack_rise - reg_req_rise, reg_req_rise, limit));
+  end
+endtask
+
+task automatic table_share(input bit writes);
+  realtime     read_limit;
+  realtime     write_limit;
+  logic [31:0] written[8];
+  logic [15:0] address;
+  logic [31:0] value;
+  int          handle;
+  string       what;
+  what = writes ? "table_share_write" : "table_share_read";
+  tod_engine_on = 0;
+  peer_track = 0;
+  rx_gen_active = 0;
+  while (rx_gen_in_frame) @(negedge clk_core);
+
+  // Entries, counts cleared, schedules off so that every gate is open
+  reg_write_ok(A_CTRL, CTRL_RESET);
+  for (int h = 0; h < 4; h++) begin
+    entry(SHARE_SHORT + h, 1538, 0);
+    table_write(SHARE_SHORT + h, 1538, 80, 0, 0, 0);
+    entry(SHARE_READ + h, 1538, 0, h);
+    entry(SHARE_WRITE + h, 1538, 0, h);
+    table_write(SHARE_WRITE + h, 1538, 80, h, 0, 0);
+  end
+  for (int i = 0; i < 8; i++) begin
+    table_write(SHARE_OTHER + i, 1000 + i, 90, i, 0, 0);
+    written[i] = 32'h00010000 + 32'(i);
+    reg_write_ok(A_TABLE + 16'(8 * (SHARE_OTHER + i) + 4), written[i]);
+  end
+  reg_write_ok(A_RX_DISCARDS, 32'd0);
+  reg_write_ok(A_RX_FRAMES, 32'd0);
+  reg_write_ok(A_RX_ERRORS, 32'd0);
+  rx_discards_all = 0;
+  rx_frames_sent = 0;
+
+  // Bounds from the idle link, one clk_reg cycle above each time
+  read_limit = 0;
+  write_limit = 0;
+  for (int i = 0; i < 4; i++) begin
+    reg_read_check(A_TABLE + 16'(8 * SHARE_OTHER), table_low(1000, 90, 0, 0, 0, 0));
+    if (reg_ack_rise - reg_req_rise > read_limit) read_limit = reg_ack_rise - reg_req_rise;
+    reg_write_ok(A_TABLE + 16'(8 * SHARE_OTHER + 4), written[0]);
+    if (reg_ack_rise - reg_req_rise > write_limit) write_limit = reg_ack_rise - reg_req_rise;
+  end
+  read_limit += reg_period_ns;
+  write_limit += reg_period_ns;
+
+  // Traffic and accesses
+  share_base = writes ? SHARE_WRITE : SHARE_READ;
+  share_check_out = !writes;
+  share_pending.delete();
+  share_log_address.delete();
+  share_log_write.delete();
+  share_log_req.delete();
+  share_log_ack.delete();
+  share_sent = 0;
+  share_shorts = 0;
+  share_adjacent = 0;
+  share_exposed = 0;
+  share_lost = 0;
+  share_slowest = 0;
+  rx_sop_k.delete();
+  rx_sop_log_on = 1;
+  rx_gen_latency = 1;
+  rx_gen_active_check = 1;
+  share_feed = 1;
+  share_on = 1;
+  wait_cycles(20);
+  for (int i = 0; i < SHARE_ACCESSES; i++) begin
+    handle = SHARE_OTHER + i % 8;
+    if (writes) begin
+      written[i % 8] = 32'h00020000 + 32'(i);
+      share_access(reg_op(R_WRITE, A_TABLE + 16'(8 * handle + 4), written[i % 8], '0),
+                   write_limit);
+    end else if ((i / 8) % 2 == 0) begin
+      share_access(reg_op(R_READ, A_TABLE + 16'(8 * handle),
+                          table_low(1000 + i % 8, 90, i % 8, 0, 0, 0), '1), read_limit);
+    end else begin
+      share_access(reg_op(R_READ, A_TABLE + 16'(8 * handle + 4), written[i % 8], '1),
+                   read_limit);
+    end
+  end
+
+  // Traffic drained, every frame judged and every count landed
+  share_feed = 0;
+  while (rx_direct.size() != 0 || rx_gen_in_frame) @(negedge clk_core);
+  wait_cycles(40);
+  share_on = 0;
+  share_edge();
+  rx_sop_log_on = 0;
+
+  // Counts. A one-flit frame may give up its own count update, at most once
+  // for each access.
+  for (int h = 0; h < 4; h++) begin
+    reg_read(A_TABLE + 16'(8 * (share_base + h) + 4), value);
+    if (reg_last_err || int'(value) != rx_discards[share_base + h]) begin
+      fail($sformatf("%s: DISCARDS of handle %0d reads %0d after %0d of its well-formed frames were discarded",
+                     what, share_base + h, value, rx_discards[share_base + h]));
+    end
+    check_discards(SHARE_SHORT + h, SHARE_ACCESSES);
+  end
+  check_counter(A_RX_DISCARDS, rx_discards_all, 0);
+  check_counter(A_RX_FRAMES, rx_frames_sent, 0);
+  check_counter(A_RX_ERRORS, 0, 0);
+  for (int i = 0; i < 8; i++) begin
+    address = A_TABLE + 16'(8 * (SHARE_OTHER + i) + 4);
+    reg_read_check(address, written[i]);
+  end
+
+  $display("NOTE %s: %0d well-formed frames after %0d one-flit frames, %0d right behind a one-flit header, %0d of them with a register access in flight; %0d frames lost on sw_rx",
+           what, share_sent, share_shorts, share_adjacent, share_exposed, share_lost);
+  $display("NOTE %s: %0d accesses, the slowest %0.1f ns from reg_req to reg_ack, bound %0.1f ns",
+           what, SHARE_ACCESSES, share_slowest, writes ? write_limit : read_limit);
+  if (share_sent == 0 || share_adjacent == 0 || share_exposed == 0) begin
+    fail($sformatf("%s: no well-formed frame right behind a one-flit header with a register access in flight",
+                   what));
+  end
+  if (!writes && rx_frames_sent == 0) begin
+    fail($sformatf("%s: no frame passed", what));
+  end
+endtask
+
+task automatic test_table_share_read();
+  table_share(0);
+endtask
+
+task automatic test_table_share_write();
+  table_share(1);
+endtask

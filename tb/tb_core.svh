@@ -1094,6 +1094,7 @@ typedef struct {
 rx_item_t     rx_direct[$];
 longint       rx_item_sop_k[int];
 longint       rx_item_eop_k[int];
+logic [31:0]  rx_item_tag[int];
 bit           rx_item_passed[int];
 bit           rx_item_blocks[int];
 int           rx_item_next = 0;
@@ -1255,6 +1256,7 @@ task automatic drive_rx_generator();
       rx_gen_stretch = item.stretch;
       rx_gen_idle_left = item.idle_after;
       rx_item_sop_k[item.id] = capture_k;
+      rx_item_tag[item.id] = rx_gen_tag;
     end else if (!rx_gen_active) begin
       put_rx(2'd0, '0, 0, 0, '0);
       return;
@@ -1341,6 +1343,10 @@ longint       rx_window_end = -1;
 bit           rx_mute = 0;
 int           rx_segments_seen = 0;
 
+// Edge of each first segment on sw_rx by tag, kept while rx_sop_log_on
+bit           rx_sop_log_on = 0;
+longint       rx_sop_k[logic [31:0]];
+
 task automatic monitor_rx();
   longint k;
   if (!core_up) begin
@@ -1359,6 +1365,9 @@ task automatic monitor_rx();
     end
   end else begin
     rx_segments_seen++;
+    if (rx_sop_log_on && sw_rx_sop === 1'b1) begin
+      rx_sop_k[sw_rx_data[63:32]] = k;
+    end
     if (k >= rx_rate_start && k < rx_rate_end) begin
       rx_rate_count++;
     end

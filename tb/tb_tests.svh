@@ -62,6 +62,8 @@ initial begin
       "idle_at_reset": test_idle_at_reset();
       "short_core_reset": test_short_core_reset();
       "table_flood": test_table_flood();
+      "table_share_read": test_table_share_read();
+      "table_share_write": test_table_share_write();
       "latency_list": test_latency_list();
       "latency_random": test_latency_random();
       "priority": test_priority("priority", 20000);
@@ -136,6 +138,8 @@ function automatic longint run_cycles(input string name);
     "idle_at_reset": return 4000;
     "short_core_reset": return 120000;
     "table_flood": return 30000;
+    "table_share_read": return 60000;
+    "table_share_write": return 60000;
     "latency_list": return 4000;
     "latency_random": return 10000;
     "priority": return 30000;
