@@ -515,8 +515,9 @@ A frame passes when its entry is valid, ``BLOCKED`` is 0 (1.1),
 80 <= ``LENGTH`` <= 1538, ``MIN_LEN`` <= ``LENGTH`` <= ``MAX_LEN`` and its
 stream gate is open for the time at the edge that captures its first segment.
 Otherwise none of its segments reach ``sw_rx``, the entry's ``DISCARDS`` and
-``RX_DISCARDS`` are incremented. A header that gives up its table access to a
-register access (section 7.2) is the exception. A passed frame that ends well formed
+``RX_DISCARDS`` are incremented. A frame of one flit or cut by a sop whose
+header gives up its table access to a register access (section 7.2) is the
+exception. A passed frame that ends well formed
 increments ``RX_FRAMES``.
 
 7.2 Frame ends
@@ -550,17 +551,18 @@ Here n = ceil(``LENGTH`` / 64) when 80 <= ``LENGTH`` <= 1538 and 25
 otherwise. The right empty is 64 ceil(``LENGTH`` / 64) - ``LENGTH`` for every
 length.
 
-A header captured in the cycle directly after another header's capture gives
-up its table access to a register access of the stream table that has
-already waited one cycle. A well-formed frame has at least two segments, so
-such a header follows only a frame of one flit or a frame cut by a sop. When
-the waiting access is a read of another entry, the header gets no lookup. Its
-frame is discarded and counted in ``RX_DISCARDS`` alone, it never sets
-``BLOCKED`` (1.1), and none of its segments reach ``sw_rx``. A read of the
-header's own entry shares the lookup's read, and the header is filtered as
-usual. When the waiting access is a write, the header is filtered as usual
-but its entry's ``DISCARDS`` is not incremented, unless the write is of the
-low word of the same entry, which is applied together with the count update.
+A well-formed frame has at least two segments, so two headers are captured
+in consecutive cycles only when the first frame has one flit or is cut by
+the second sop. The first header of such a pair gives up its table access to
+a pending register access of the stream table, and the second is filtered
+and counted as usual. When the access is a read of another entry, the first
+header gets no lookup. Its frame is discarded and counted in
+``RX_DISCARDS`` alone, it never sets ``BLOCKED`` (1.1), and none of its
+segments reach ``sw_rx``. A read of the header's own entry shares the
+lookup's read, and the header is filtered as usual. When the access is a
+write, the first header is filtered as usual but its entry's ``DISCARDS`` is
+not incremented, unless the write is of the low word of the same entry,
+which is applied together with the count update.
 
 7.3 Blocking after an oversize frame (1.1)
 ------------------------------------------
@@ -774,17 +776,17 @@ count update in flight and a lookup of the     the lookup takes the updated
 same handle                                    count
 table read by register and a lookup            the lookup goes first, the
                                                register read waits at most one
-                                               cycle; a header directly after
-                                               a header gives up its lookup
-                                               to a read that has waited
+                                               cycle; a header directly
+                                               followed by a header gives up
+                                               its lookup to a pending read
                                                (7.2); a read of the entry
                                                being looked up shares its read
 register write of the stream table and count   the count update goes first,
 updates                                        the register write waits at
                                                most one cycle; a header
-                                               directly after a header gives
-                                               up its count update to a write
-                                               that has waited, or shares it
+                                               directly followed by a header
+                                               gives up its count update to a
+                                               pending write, or shares it
                                                with a low-word write of its
                                                entry (7.2)
 register write of a stream entry's low word    frames captured before the
