@@ -42,8 +42,9 @@ module reg_port (
   // --------------------------------------------------------------------------
 
   // The raw resets clear these flags at once and release them after two
-  // clk_reg edges. They feed RESET_STATUS alone, whose read data bits are
-  // the only clk_reg registers that sample them.
+  // clk_reg edges. They feed RESET_STATUS, whose read data bits and the
+  // first stage of u_core_alive are the only clk_reg registers that sample
+  // them.
   logic core_running;
   logic tod_running;
 
@@ -70,6 +71,23 @@ module reg_port (
     .d     (rst_core_n),
     .q     (core_up)
   );
+
+  // Running flag synchronized at both edges. Any core reset pulse clears the
+  // flag until the second clk_reg edge after its release, so a pulse between
+  // two edges that core_up misses still reaches the state machine. The flag
+  // rises two edges after core_up, so an access starts when both are high
+  // and ends with reg_err when either falls.
+  logic core_alive;
+  logic core_ready;
+
+  sync_cell u_core_alive (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (core_running),
+    .q     (core_alive)
+  );
+
+  assign core_ready = core_up && core_alive;
 
   // --------------------------------------------------------------------------
   // clk_reg side
@@ -143,7 +161,7 @@ module reg_port (
 
         // Wait for the previous hand-off to close and for the core to run
         PORT_START: begin
-          if (core_up && !xfer_ack_sync) begin
+          if (core_ready && !xfer_ack_sync) begin
             state    <= PORT_CORE;
             xfer_req <= 1'b1;
           end else if (!core_up && grace == 2'd0) begin
@@ -162,7 +180,7 @@ module reg_port (
             xfer_req <= 1'b0;
             reg_ack  <= 1'b1;
             reg_err  <= result_err;
-          end else if (!core_up) begin
+          end else if (!core_ready) begin
             state    <= PORT_ACK;
             xfer_req <= 1'b0;
             reg_ack  <= 1'b1;
@@ -228,10 +246,11 @@ module reg_port (
   // clk_core side
   // --------------------------------------------------------------------------
 
-  logic xfer_req_sync;
-  logic taken;
-  logic busy;
-  logic start;
+  logic       xfer_req_sync;
+  logic       taken;
+  logic       busy;
+  logic       start;
+  logic [4:0] reset_hold;
 
   // This synchronizer has no reset, so that it still shows a request left
   // over from before a core reset. taken comes out of reset set and clears
@@ -246,18 +265,28 @@ module reg_port (
 
   assign start = xfer_req_sync && !taken && !busy && !xfer_ack;
 
+  // A request raised up to two clk_reg edges after a short core reset was
+  // raised before core_alive showed the reset, and the port ends it with
+  // reg_err. taken stays set for the first 31 cycles after the reset, so such
+  // a request is not started and writes nothing. The port raises no request
+  // until 40 ns after the release, when the hold is over.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      taken    <= 1'b1;
-      busy     <= 1'b0;
-      xfer_ack <= 1'b0;
-      core_req <= 1'b0;
+      taken      <= 1'b1;
+      busy       <= 1'b0;
+      xfer_ack   <= 1'b0;
+      core_req   <= 1'b0;
+      reset_hold <= '1;
     end else begin
       core_req <= start;
 
+      if (reset_hold != '0) begin
+        reset_hold <= reset_hold - 5'd1;
+      end
+
       if (start) begin
         taken <= 1'b1;
-      end else if (!xfer_req_sync) begin
+      end else if (!xfer_req_sync && reset_hold == '0) begin
         taken <= 1'b0;
       end
 
