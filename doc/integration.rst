@@ -120,10 +120,13 @@ be reset alone while the others keep working. While the core is in reset,
 ``sw_tx_ready`` is low and the PHY sees idle flits. Register accesses to the
 core complete within four clk_reg cycles with ``reg_err``, unless the core
 answered the access before its reset, and ``RESET_STATUS`` shows which
-domains are in reset. The register port's state
-machine takes the core's reset state through a two-flop synchronizer at both
-edges, so a reset that asserts at any time against clk_reg ends a waiting
-access cleanly and the next access is handled.
+domains are in reset. The register port's state machine takes the core's
+reset state through two-flop synchronizers only, from the pin and from a
+flag that any pulse of ``rst_core_n`` clears, so a core reset of any width
+that asserts at any time against clk_reg ends a waiting access cleanly and
+the next access is handled. This relies on the clock periods of the block
+specification (section 10.1), since the core starts no access for 31
+clk_core cycles after its reset.
 
 4 Chip-level constraints
 ========================

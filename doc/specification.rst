@@ -488,6 +488,16 @@ second is synchronized and its edge detected in clk_core. Each handshake
 returns to idle when either side resets. The constraints bound each crossing
 with a maximum delay.
 
+The register port's state machine reads the core reset through two
+synchronizers, one on the ``rst_core_n`` pin and one on the running flag of
+``RESET_STATUS``, which any pulse clears until the second clk_reg edge after
+its release. A pulse between two clk_reg edges therefore still ends a
+waiting access with ``reg_err``. A request raised in the two clk_reg cycles
+before the port sees such a pulse can reach the core after its reset, so the
+clk_core side starts no request for 31 cycles after a core reset, and the
+port raises none until 40 ns after the release. The margins hold for clk_reg
+periods of about 8.3 to 14.5 ns at a clk_core period of 1 ns.
+
 10.4 Scan
 ---------
 
