@@ -191,7 +191,7 @@ module tx_port #(
   logic       open_half;
 
   logic [NUM_QUEUES-1:0][7:0] held;
-  logic [NUM_QUEUES-1:0][7:0] pending;
+  logic [NUM_QUEUES-1:0][7:0] freed;
   logic [NUM_QUEUES-1:0]      credit_ok;
   logic [NUM_QUEUES-1:0]      pad_pending;
 
@@ -434,25 +434,56 @@ module tx_port #(
   // --------------------------------------------------------------------------
 
   logic [2:0]            round;
+  logic                  freed_found;
+  logic [2:0]            freed_queue;
+  logic                  owed_any;
+  logic [2:0]            owed_queue;
+  logic [6:0]            owed_left;
+  logic                  owed_pick;
   logic                  pick_found;
   logic [2:0]            pick_queue;
   logic [NUM_QUEUES-1:0] pick;
   logic [NUM_QUEUES-1:0] consume;
 
-  // Round robin from the queue after the last one served
+  // Freed credits go back to their own queue, round robin from the queue
+  // after the last one served
   always_comb begin
-    pick_found = 1'b0;
-    pick_queue = '0;
+    freed_found = 1'b0;
+    freed_queue = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (!pick_found && (3'(q) >= round) && (pending[q] != 8'd0)) begin
-        pick_found = 1'b1;
-        pick_queue = 3'(q);
+      if (!freed_found && (3'(q) >= round) && (freed[q] != 8'd0)) begin
+        freed_found = 1'b1;
+        freed_queue = 3'(q);
       end
     end
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (!pick_found && (pending[q] != 8'd0)) begin
-        pick_found = 1'b1;
-        pick_queue = 3'(q);
+      if (!freed_found && (freed[q] != 8'd0)) begin
+        freed_found = 1'b1;
+        freed_queue = 3'(q);
+      end
+    end
+  end
+
+  // The initial credits take only the cycles without a freed credit. They
+  // fill one queue at a time, from queue 0 up, because credits spread over
+  // every queue leave the switch too few of any class to keep the link busy
+  // while they are still owed.
+  assign owed_pick  = !freed_found && owed_any;
+  assign pick_found = freed_found || owed_any;
+  assign pick_queue = freed_found ? freed_queue : owed_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_any   <= 1'b1;
+      owed_queue <= '0;
+      owed_left  <= 7'(QUEUE_SEGMENTS - 1);
+    end else if (owed_pick) begin
+      if (owed_left == 7'd0) begin
+        owed_any   <= int'(owed_queue) != NUM_QUEUES - 1;
+        owed_queue <= owed_queue + 3'd1;
+        owed_left  <= 7'(QUEUE_SEGMENTS - 1);
+      end else begin
+        owed_left  <= owed_left - 7'd1;
       end
     end
   end
@@ -474,11 +505,11 @@ module tx_port #(
       if (!rst_n) begin
         held[q]      <= '0;
         credit_ok[q] <= 1'b0;
-        pending[q]   <= 8'(QUEUE_SEGMENTS);
+        freed[q]     <= '0;
       end else begin
         held[q]      <= held_next;
         credit_ok[q] <= held_next > 8'(pick[q]) + 8'(sw_tx_credit_valid && (sw_tx_credit_queue == 3'(q)));
-        pending[q]   <= pending[q] - 8'(pick[q]) + back_add
+        freed[q]     <= freed[q] - 8'(freed_found && (freed_queue == 3'(q))) + back_add
                         + 8'((new_single || drop_paid) && (put_queue == 3'(q)))
                         + 8'(free_count[q]) + 8'(pad_free[q]);
       end
@@ -493,8 +524,8 @@ module tx_port #(
     end else begin
       sw_tx_credit_valid <= pick_found;
       sw_tx_credit_queue <= pick_queue;
-      if (pick_found) begin
-        round <= (int'(pick_queue) == NUM_QUEUES - 1) ? 3'd0 : pick_queue + 3'd1;
+      if (freed_found) begin
+        round <= (int'(freed_queue) == NUM_QUEUES - 1) ? 3'd0 : freed_queue + 3'd1;
       end
     end
   end
@@ -680,7 +711,7 @@ module tx_port #(
       consume[q] |-> held[q] != 8'd0);
 
     a_credit_range : assert property (@(posedge clk) disable iff (!rst_n)
-      held[q] <= 8'(QUEUE_SEGMENTS) && pending[q] <= 8'(QUEUE_SEGMENTS));
+      held[q] <= 8'(QUEUE_SEGMENTS) && freed[q] <= 8'(QUEUE_SEGMENTS));
   end
 
 endmodule
