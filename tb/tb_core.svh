@@ -118,6 +118,7 @@ bit     tx_in_frame     = 0;
 int     tx_frame        = -1;
 int     tx_index        = 0;
 int     tx_frames_seen  = 0;
+int     tx_segments_seen = 0;
 int     tx_syncs_seen   = 0;
 logic [31:0] last_flit_tag = '0;
 int     last_flit_index = 0;
@@ -384,6 +385,7 @@ task automatic check_data_flit(input longint k);
   check_gate(k, int'(f.traffic_class), f.tag);
   last_flit_tag = f.tag;
   last_flit_index = tx_index;
+  tx_segments_seen++;
   tx_index++;
   if (tx_index == f.segments) begin
     tx_in_frame = 0;
@@ -701,6 +703,17 @@ int           gen_length_list[$];
 // whole frame, as a switch with frames of every class waiting would
 bit           gen_pass_short = 0;
 
+// Frames of every class waiting, of classes in turn or at random. Each frame
+// boundary starts the oldest waiting frame of the class whose queue holds the
+// most credits, among the classes whose queue holds credits for the whole
+// frame.
+bit           gen_most_credits = 0;
+bit           waiting_in_turn = 0;
+int           waiting_class = 0;
+int           waiting_length[8][$];
+int           waiting_order[8][$];
+int           waiting_next = 0;
+
 function automatic logic [31:0] random32();
   lfsr = lfsr ^ (lfsr << 13);
   lfsr = lfsr ^ (lfsr >> 17);
@@ -960,9 +973,68 @@ function automatic bit take_class_with_credits();
   return 0;
 endfunction
 
+function automatic bit every_class_waiting();
+  for (int c = 0; c < 8; c++) begin
+    if (waiting_length[c].size() == 0) return 0;
+  end
+  return 1;
+endfunction
+
+task automatic clear_waiting();
+  for (int c = 0; c < 8; c++) begin
+    waiting_length[c].delete();
+    waiting_order[c].delete();
+  end
+  waiting_next = 0;
+  waiting_class = 0;
+endtask
+
+// The frame not yet started takes the length and class of the chosen
+// waiting frame
+function automatic bit take_most_credits();
+  int traffic_class;
+  int best;
+  int most;
+  int q;
+  int length;
+  while (!every_class_waiting()) begin
+    if (waiting_in_turn) begin
+      traffic_class = waiting_class;
+      waiting_class = (waiting_class + 1) % 8;
+    end else begin
+      traffic_class = int'(random32() % 8);
+    end
+    waiting_length[traffic_class].push_back(random_length(gen_length_low, gen_length_high));
+    waiting_order[traffic_class].push_back(waiting_next);
+    waiting_next++;
+  end
+  best = -1;
+  most = 0;
+  for (int c = 0; c < 8; c++) begin
+    q = queue_of(c);
+    if (credits[q] < segment_count(waiting_length[c][0])) continue;
+    if (best < 0 || credits[q] > most
+        || (credits[q] == most && waiting_order[c][0] < waiting_order[best][0])) begin
+      best = c;
+      most = credits[q];
+    end
+  end
+  if (best < 0) return 0;
+  length = waiting_length[best].pop_front();
+  void'(waiting_order[best].pop_front());
+  frames[gen_frame].traffic_class = 3'(best);
+  frames[gen_frame].length = 16'(length);
+  frames[gen_frame].segments = segment_count(length);
+  frames[gen_frame].empty = 64 * segment_count(length) - length;
+  return 1;
+endfunction
+
 task automatic send_generated_segment();
   int q;
   if (gen_pass_short && gen_class_mode == 9 && gen_index == 0 && !take_class_with_credits()) begin
+    return;
+  end
+  if (gen_most_credits && gen_index == 0 && !take_most_credits()) begin
     return;
   end
   q = queue_of(int'(frames[gen_frame].traffic_class));

@@ -67,6 +67,7 @@ initial begin
       "priority_long": test_priority("priority_long", 50000);
       "rate_in_turn": test_rate_in_turn();
       "rate_from_reset": test_rate_from_reset();
+      "rate_reset_most": test_rate_reset_most();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -140,6 +141,7 @@ function automatic longint run_cycles(input string name);
     "priority_long": return 70000;
     "rate_in_turn": return 30000;
     "rate_from_reset": return 30000;
+    "rate_reset_most": return 30000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase
