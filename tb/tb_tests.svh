@@ -68,6 +68,7 @@ initial begin
       "rate_in_turn": test_rate_in_turn();
       "rate_from_reset": test_rate_from_reset();
       "rate_reset_most": test_rate_reset_most();
+      "pad_tail": test_pad_tail();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -142,6 +143,7 @@ function automatic longint run_cycles(input string name);
     "rate_in_turn": return 30000;
     "rate_from_reset": return 30000;
     "rate_reset_most": return 30000;
+    "pad_tail": return 8000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

@@ -82,15 +82,18 @@ function automatic longint uncontended_edge(input int i);
 endfunction
 
 // Every logged frame starts exactly 8 edges after the edge at which it became
-// uncontended, also where that edge lies after it was whole
-task automatic check_first_flits(input string name, input int first_frame, input int least);
+// uncontended, also where that edge lies after it was whole. The first `skip`
+// frames are not judged, because the edge at which their gate opened is not
+// seen at the ports.
+task automatic check_first_flits(input string name, input int first_frame, input int least,
+                                 input int skip = 0);
   longint decision;
   int     count;
   int     worst;
   count = 0;
   worst = 0;
   foreach (tx_sop_log[i]) begin
-    if (frames[tx_sop_frame[i]].whole_k < 0) continue;
+    if (i < skip || frames[tx_sop_frame[i]].whole_k < 0) continue;
     decision = uncontended_edge(i);
     count++;
     if (tx_sop_log[i] - decision > worst) worst = int'(tx_sop_log[i] - decision);
@@ -706,4 +709,211 @@ task automatic test_trim_gates();
   $display("FIGURE trim_gates_tx_latency_cycles %0d", worst);
   reg_write_ok(A_RATE_TRIM, 32'd0);
   fresh_core("trim_gates");
+endtask
+
+// ----------------------------------------------------------------------------
+// pad_tail
+// ----------------------------------------------------------------------------
+
+// A frame of the transmit script. A cut frame has no eop and ends at the next
+// sop. Only a frame that is well formed is sent.
+typedef struct {
+  int queue;
+  int length;
+  int segments;
+  int empty;
+  bit sent;
+  bit cut;
+} script_frame_t;
+
+int          script_end = 0;
+logic [31:0] script_tag = 32'h00300000;
+int          script_sent = 0;
+int          script_removed = 0;
+logic [31:0] script_order[8][$];
+
+task automatic clear_script_lines();
+  for (int i = 0; i < script_end; i++) tx_ops[i] = '0;
+  script_end = 0;
+  for (int q = 0; q < 8; q++) script_order[q].delete();
+endtask
+
+// Segment lines of one frame, in the format that script_segment reads
+task automatic add_script_frame(input script_frame_t f);
+  logic [127:0] op;
+  script_tag++;
+  for (int i = 0; i < f.segments; i++) begin
+    op = '0;
+    op[127:120] = T_SEG;
+    op[0] = (i == 0);
+    op[1] = !f.cut && (i == f.segments - 1);
+    op[7:2] = op[1] ? 6'(f.empty) : 6'd0;
+    op[12:8] = 5'(i);
+    op[14] = f.sent;
+    op[47:16] = script_tag;
+    op[63:48] = 16'(f.length);
+    op[66:64] = 3'(f.queue + class_base);
+    op[73:67] = script_tag[6:0];
+    op[79:74] = 6'(f.segments);
+    op[85:80] = 6'(f.empty);
+    if (script_end >= $size(tx_ops) - 1) begin
+      fail("transmit script longer than its memory");
+      return;
+    end
+    tx_ops[script_end] = op;
+    script_end++;
+  end
+  if (f.sent) begin
+    script_sent++;
+    script_order[f.queue].push_back(script_tag);
+  end else begin
+    script_removed++;
+  end
+endtask
+
+task automatic add_frame(input int queue, input int length, input int segments, input int empty,
+                         input bit sent, input bit cut = 0);
+  script_frame_t f;
+  f.queue = queue;
+  f.length = length;
+  f.segments = segments;
+  f.empty = empty;
+  f.sent = sent;
+  f.cut = cut;
+  add_script_frame(f);
+endtask
+
+// The switch model drives the script from its first line, each segment
+// against a credit of its queue
+task automatic play_script(input string name, input int limit);
+  longint start;
+  tx_ptr = 0;
+  script_frame = -1;
+  tx_script_done = 0;
+  start = k_now;
+  while (!(tx_script_done || k_now > start + limit)) @(negedge clk_core);
+  if (!tx_script_done) begin
+    fail($sformatf("%s: transmit script stopped at line %0d of %0d", name, tx_ptr, script_end));
+  end
+endtask
+
+// Frames sent in the order given by their queues' priority, each queue in
+// arrival order, as when every frame is whole before the gates open
+task automatic check_drain_order(input string name, input int from);
+  logic [31:0] expected[$];
+  int          misses;
+  for (int q = nq - 1; q >= 0; q--) begin
+    foreach (script_order[q][i]) expected.push_back(script_order[q][i]);
+  end
+  if (tx_sop_frame.size() != from + expected.size()) begin
+    fail($sformatf("%s: %0d frames sent after the gates opened, %0d expected", name,
+                   tx_sop_frame.size() - from, expected.size()));
+  end
+  misses = 0;
+  foreach (expected[i]) begin
+    if (from + i >= tx_sop_frame.size()) break;
+    if (frames[tx_sop_frame[from + i]].tag == expected[i]) continue;
+    misses++;
+    if (misses <= 4) begin
+      fail($sformatf("%s: frame %0d after the gates opened is %h, expected %h", name, i + 1,
+                     frames[tx_sop_frame[from + i]].tag, expected[i]));
+    end
+  end
+endtask
+
+// Every gate closed by a one-entry egress list, with sync flits as `ctrl`
+task automatic close_gates(input logic [31:0] ctrl);
+  reg_write_ok(A_CTRL, ctrl | CTRL_TX_SCHED_EN);
+  wait_cycles(64);
+endtask
+
+task automatic check_credits_back(input string name, input int limit);
+  longint start;
+  start = k_now;
+  while (!(credits_full() || k_now > start + limit)) @(negedge clk_core);
+  for (int q = 0; q < nq; q++) begin
+    if (credits[q] != queue_segments) begin
+      fail($sformatf("%s: queue %0d holds %0d of %0d credits after the drain", name, q,
+                     credits[q], queue_segments));
+    end
+  end
+endtask
+
+// Frames of four queues behind closed gates, each sent frame but the last of
+// its queue followed by a removed one. The 3-segment frames and the
+// 23-segment frame of queue 2 end in the first half of a row whose second half
+// is the pad of the removed frame behind them. Sync flits are off, so that
+// every frame after the first is judged at the fixed latency from the end of
+// the frame ahead of it.
+task automatic test_pad_tail();
+  int     first_frame;
+  int     sent_before;
+  longint first_k;
+  fresh_core("pad_tail");
+  if (nq != 4) begin
+    fail($sformatf("pad_tail: scripted for 4 queues, the bridge has %0d", nq));
+    return;
+  end
+  sync_off();
+  closed_schedule();
+  close_gates(32'd0);
+
+  // Script
+  script_sent = 0;
+  script_removed = 0;
+  clear_script_lines();
+  add_frame(0, 1400, 22, 8, 1);
+  add_frame(0, 79, 2, 49, 0);
+  add_frame(0, 1460, 23, 12, 1);
+  add_frame(0, 1539, 25, 61, 0);
+  add_frame(1, 150, 3, 42, 1);
+  add_frame(1, 700, 12, 4, 0);
+  add_frame(3, 100, 2, 28, 1);
+  add_frame(3, 700, 10, 4, 0);
+  add_frame(2, 1460, 23, 12, 1);
+  add_frame(2, 900, 15, 0, 0);
+  add_frame(2, 150, 3, 42, 1);
+  add_frame(2, 80, 1, 48, 0);
+  add_frame(0, 560, 9, 16, 1);
+  add_frame(0, 1538, 27, 62, 0);
+  add_frame(3, 150, 3, 42, 1);
+  add_frame(3, 900, 5, 0, 0, 1);
+  add_frame(3, 1300, 21, 44, 1);
+  add_frame(0, 1200, 19, 16, 1);
+  add_frame(0, 0, 2, 0, 0);
+
+  first_frame = frames.size();
+  sent_before = tx_frames_seen;
+  play_script("pad_tail", 2000);
+  wait_cycles(16);
+  if (tx_frames_seen != sent_before) begin
+    fail($sformatf("pad_tail: %0d frames sent while every gate was closed",
+                   tx_frames_seen - sent_before));
+  end
+
+  // Gates open
+  start_logs();
+  reg_write_ok(A_CTRL, 32'd0);
+  wait_drained(2000);
+  tx_log_on = 0;
+  if (tx_sop_log.size() == 0) begin
+    fail("pad_tail: no frame sent after the gates opened");
+    return;
+  end
+  first_k = tx_sop_log[0];
+  foreach (tx_sop_log[i]) begin
+    $display("NOTE pad_tail: frame %h of queue %0d, %0d segments, from D + %0d to D + %0d",
+             frames[tx_sop_frame[i]].tag,
+             queue_of(int'(frames[tx_sop_frame[i]].traffic_class)),
+             frames[tx_sop_frame[i]].segments, tx_sop_log[i] - first_k,
+             (i < tx_eop_log.size()) ? tx_eop_log[i] - first_k : -1);
+  end
+  check_drain_order("pad_tail", 0);
+  check_first_flits("pad_tail", first_frame, script_sent - 1, 1);
+
+  // Counters and credits
+  check_credits_back("pad_tail", 2000);
+  check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_FRAMES, script_sent, 0);
 endtask
