@@ -69,6 +69,7 @@ initial begin
       "rate_from_reset": test_rate_from_reset();
       "rate_reset_most": test_rate_reset_most();
       "pad_tail": test_pad_tail();
+      "pad_tail_random": test_pad_tail_random();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -144,6 +145,7 @@ function automatic longint run_cycles(input string name);
     "rate_from_reset": return 30000;
     "rate_reset_most": return 30000;
     "pad_tail": return 8000;
+    "pad_tail_random": return 80000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

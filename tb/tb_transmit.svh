@@ -712,7 +712,7 @@ task automatic test_trim_gates();
 endtask
 
 // ----------------------------------------------------------------------------
-// pad_tail
+// pad_tail and pad_tail_random
 // ----------------------------------------------------------------------------
 
 // A frame of the transmit script. A cut frame has no eop and ends at the next
@@ -916,4 +916,153 @@ task automatic test_pad_tail();
   check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
   check_counter(A_TX_DROPS, 0, 0);
   check_counter(A_TX_FRAMES, script_sent, 0);
+endtask
+
+// A random frame of a queue: well formed, or removed as one of the cases of
+// interface sections 3.1 and 6.1
+function automatic script_frame_t random_script_frame(input int queue);
+  script_frame_t f;
+  int            kind;
+  int            n;
+  f.queue = queue;
+  f.sent = 0;
+  f.cut = 0;
+  f.length = random_length(80, 1538);
+  n = segment_count(f.length);
+  f.segments = n;
+  f.empty = 64 * n - f.length;
+  kind = int'(random32() % 24);
+  case (kind)
+    // LENGTH below 80, in two segments
+    10: begin
+      f.length = random_range(0, 79);
+      f.segments = 2;
+      f.empty = (128 - f.length) % 64;
+    end
+    // LENGTH above 1538
+    11: begin
+      f.length = random_range(1539, 1600);
+      f.segments = 25;
+      f.empty = 1600 - f.length;
+    end
+    // Segment count off by one
+    12: f.segments = (n == 2 || (n < 25 && random32() % 2 == 0)) ? n + 1 : n - 1;
+    // Wrong empty
+    13: f.empty = (f.empty + random_range(1, 63)) % 64;
+    // One flit with sop and eop
+    14: f.segments = 1;
+    // Cut by the next sop
+    15: begin
+      f.cut = 1;
+      f.segments = random_range(1, n);
+    end
+    // 26 to 28 segments
+    16: f.segments = random_range(26, 28);
+    default: f.sent = 1;
+  endcase
+  return f;
+endfunction
+
+// Random frames of every queue behind closed gates, each queue within its
+// credits and a quarter of its segments in frames, then the gates open.
+// Every frame after the first is judged at the fixed latency.
+task automatic pad_batch(input int batch, inout int judged);
+  script_frame_t f;
+  int            used[8];
+  int            count[8];
+  int            q;
+  int            sent_before;
+  int            first_frame;
+  int            errors_before;
+  bit            last_cut;
+  string         name;
+  name = $sformatf("pad_tail_random batch %0d", batch);
+  errors_before = errors;
+  check_credits_back(name, 4000);
+  close_gates(CTRL_RESET);
+  clear_script_lines();
+  for (int i = 0; i < 8; i++) begin
+    used[i] = 0;
+    count[i] = 0;
+  end
+
+  // Two segments and one frame of each queue kept for a frame after a cut
+  last_cut = 0;
+  for (int attempt = 0; attempt < 40 * nq; attempt++) begin
+    q = int'(random32() % 32'(nq));
+    f = random_script_frame(q);
+    if (used[q] + f.segments > queue_segments - 2 || count[q] + 1 > queue_segments / 4 - 1) begin
+      continue;
+    end
+    used[q] += f.segments;
+    count[q]++;
+    add_script_frame(f);
+    last_cut = f.cut;
+  end
+  if (last_cut) begin
+    q = int'(random32() % 32'(nq));
+    add_frame(q, 100, 2, 28, 1);
+  end
+
+  first_frame = frames.size();
+  sent_before = tx_frames_seen;
+  play_script(name, 8000);
+  wait_cycles(16);
+  if (tx_frames_seen != sent_before) begin
+    fail($sformatf("%s: %0d frames sent while every gate was closed", name,
+                   tx_frames_seen - sent_before));
+  end
+
+  // Gates open
+  start_logs();
+  reg_write_ok(A_CTRL, CTRL_RESET);
+  wait_drained(8000);
+  tx_log_on = 0;
+  check_drain_order(name, 0);
+  check_first_flits(name, first_frame, 1, 1);
+  judged += (tx_sop_log.size() > 0) ? tx_sop_log.size() - 1 : 0;
+  $display("NOTE %s: %0d segments in %0d frames sent, %0d errors", name, script_end,
+           tx_sop_log.size(), errors - errors_before);
+endtask
+
+// Random frames with removed ones among them while every gate is open, each
+// segment driven as soon as its queue has a credit
+task automatic pad_flow(input int chunk, inout int judged);
+  script_frame_t f;
+  int            first_frame;
+  string         name;
+  name = $sformatf("pad_tail_random flow %0d", chunk);
+  clear_script_lines();
+  while (script_end < 12000) begin
+    f = random_script_frame(int'(random32() % 32'(nq)));
+    add_script_frame(f);
+  end
+  if (f.cut) add_frame(0, 100, 2, 28, 1);
+  first_frame = frames.size();
+  start_logs();
+  play_script(name, 40000);
+  wait_drained(4000);
+  tx_log_on = 0;
+  check_first_flits(name, first_frame, 100);
+  judged += tx_sop_log.size();
+endtask
+
+task automatic test_pad_tail_random();
+  int judged;
+  judged = 0;
+  fresh_core("pad_tail_random");
+  closed_schedule();
+  script_sent = 0;
+  script_removed = 0;
+  for (int batch = 0; batch < 8; batch++) pad_batch(batch, judged);
+  wait_cycles(200);
+  for (int chunk = 0; chunk < 2; chunk++) pad_flow(chunk, judged);
+
+  check_credits_back("pad_tail_random", 4000);
+  check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_FRAMES, script_sent, 0);
+  $display("NOTE pad_tail_random: %0d frames sent, %0d removed, %0d judged", script_sent,
+           script_removed, judged);
+  if (judged == 0) fail("pad_tail_random: no frame judged");
 endtask

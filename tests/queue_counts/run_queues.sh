@@ -25,7 +25,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 
 # The scripted cases hold expectations for four queues, so only the tests
 # that read the queue count from STATUS run here
-runs=(rate_in_turn rate_from_reset latency_random priority_long rate_reset_most)
+runs=(rate_in_turn rate_from_reset latency_random priority_long rate_reset_most pad_tail_random)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
