@@ -398,16 +398,19 @@ A segment with ``sw_tx_sop`` opens a frame, whose class is read from its
 header. Later segments belong to the open frame until ``sw_tx_eop``. Each
 accepted segment of queue q uses one credit of q.
 
-The bridge counts for each queue the credits that the switch holds. After
-reset it returns ``QUEUE_SEGMENTS`` credits for every queue, one credit per
-cycle on ``sw_tx_credit_valid`` and ``sw_tx_credit_queue``. Afterwards it
-returns one credit for every segment that leaves a queue, sent or removed.
-The order of returns across queues is free, and a return may lag its segment.
-At most one credit returns per cycle, so initial credits still owed when
-the switch starts at full load return only in cycles in which no segment
-leaves (sync and idle slots).
-The switch restarts its credit counts from 0 when it sees ``sw_tx_ready``
-fall.
+The bridge counts for each queue the credits that the switch holds. At most
+one credit returns per cycle, on ``sw_tx_credit_valid`` and
+``sw_tx_credit_queue``. For every segment that leaves queue q, sent or
+removed, one credit of q returns. These freed credits return ahead of any
+initial credit, round robin over the queues that have one waiting, and a
+return may lag its segment. After reset the bridge also owes
+``QUEUE_SEGMENTS`` initial credits for every queue. They return in the
+cycles in which no freed credit waits, one queue at a time from queue 0
+up, so without traffic every initial credit is back within 512 cycles of
+reset, and the first credit of queue q comes q x ``QUEUE_SEGMENTS`` + 1
+cycles after reset at the earliest. At full load they return only in sync
+and idle slots. The switch restarts its credit counts from 0 when it sees
+``sw_tx_ready`` fall.
 
 The following segments are dropped and do not enter the queue.
 

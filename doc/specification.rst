@@ -438,14 +438,14 @@ direction moves one segment per cycle at full load for any frame length from
 every 1,024 slots the data rate is 511.5 Gb/s in each direction (section
 13.6). Full load means that the switch drives a segment in every cycle in
 which it holds a credit for a frame it has to send. The bridge returns at
-most one credit per cycle, and at full load a leaving segment claims almost
-every cycle, so the initial credits that are still owed when traffic starts
-come back only in sync and idle slots. A switch that keeps strict class
-order and waits for credit of the class in turn can therefore stall for
-many cycles after a start at reset. At eight queues, with 64 credits a
-queue, the rate then falls to 506.3 to 506.9 Gb/s over the first 23,000
-cycles, while it holds at four queues (run 030, section 4). A switch that
-sends another class meanwhile keeps the rate at every queue count.
+most one credit per cycle, and a freed credit returns to its own queue ahead
+of any initial credit, so the credits that a switch has in use stay with
+their class. At full load the initial credits still owed after a start at
+reset come back only in sync and idle slots, and they fill one queue at a
+time. A switch that passes over a class short of credit, one that starts
+the class holding the most credits and one that keeps strict class order
+and waits for the class in turn therefore all keep the rate from a start at
+reset at every queue count from 4 to 8 (section 18).
 
 10 Clocks, resets and modes
 ===========================
