@@ -706,10 +706,14 @@ bit           gen_pass_short = 0;
 // Frames of every class waiting, of classes in turn or at random. Each frame
 // boundary starts the oldest waiting frame of the class whose queue holds the
 // most credits, among the classes whose queue holds credits for the whole
-// frame.
+// frame. With waiting_strict the waiting frames are of the classes that own a
+// queue, and each boundary waits for credits for the whole next frame of the
+// class in turn.
 bit           gen_most_credits = 0;
 bit           waiting_in_turn = 0;
+bit           waiting_strict = 0;
 int           waiting_class = 0;
+int           strict_queue = 0;
 int           waiting_length[8][$];
 int           waiting_order[8][$];
 int           waiting_next = 0;
@@ -973,8 +977,12 @@ function automatic bit take_class_with_credits();
   return 0;
 endfunction
 
+function automatic int lowest_waiting_class();
+  return waiting_strict ? class_base : 0;
+endfunction
+
 function automatic bit every_class_waiting();
-  for (int c = 0; c < 8; c++) begin
+  for (int c = lowest_waiting_class(); c < 8; c++) begin
     if (waiting_length[c].size() == 0) return 0;
   end
   return 1;
@@ -986,40 +994,51 @@ task automatic clear_waiting();
     waiting_order[c].delete();
   end
   waiting_next = 0;
-  waiting_class = 0;
+  waiting_class = lowest_waiting_class();
+  strict_queue = 0;
 endtask
 
 // The frame not yet started takes the length and class of the chosen
 // waiting frame
-function automatic bit take_most_credits();
+function automatic bit take_waiting_frame();
+  int low;
   int traffic_class;
   int best;
   int most;
   int q;
   int length;
+  low = lowest_waiting_class();
   while (!every_class_waiting()) begin
     if (waiting_in_turn) begin
       traffic_class = waiting_class;
-      waiting_class = (waiting_class + 1) % 8;
+      waiting_class = (waiting_class + 1 < 8) ? waiting_class + 1 : low;
     end else begin
-      traffic_class = int'(random32() % 8);
+      traffic_class = low + int'(random32() % 32'(8 - low));
     end
     waiting_length[traffic_class].push_back(random_length(gen_length_low, gen_length_high));
     waiting_order[traffic_class].push_back(waiting_next);
     waiting_next++;
   end
-  best = -1;
-  most = 0;
-  for (int c = 0; c < 8; c++) begin
-    q = queue_of(c);
-    if (credits[q] < segment_count(waiting_length[c][0])) continue;
-    if (best < 0 || credits[q] > most
-        || (credits[q] == most && waiting_order[c][0] < waiting_order[best][0])) begin
-      best = c;
-      most = credits[q];
+
+  // Strict order
+  if (waiting_strict) begin
+    best = strict_queue + class_base;
+    if (credits[strict_queue] < segment_count(waiting_length[best][0])) return 0;
+    strict_queue = (strict_queue + 1) % nq;
+  end else begin
+    best = -1;
+    most = 0;
+    for (int c = 0; c < 8; c++) begin
+      q = queue_of(c);
+      if (credits[q] < segment_count(waiting_length[c][0])) continue;
+      if (best < 0 || credits[q] > most
+          || (credits[q] == most && waiting_order[c][0] < waiting_order[best][0])) begin
+        best = c;
+        most = credits[q];
+      end
     end
+    if (best < 0) return 0;
   end
-  if (best < 0) return 0;
   length = waiting_length[best].pop_front();
   void'(waiting_order[best].pop_front());
   frames[gen_frame].traffic_class = 3'(best);
@@ -1034,7 +1053,7 @@ task automatic send_generated_segment();
   if (gen_pass_short && gen_class_mode == 9 && gen_index == 0 && !take_class_with_credits()) begin
     return;
   end
-  if (gen_most_credits && gen_index == 0 && !take_most_credits()) begin
+  if (gen_most_credits && gen_index == 0 && !take_waiting_frame()) begin
     return;
   end
   q = queue_of(int'(frames[gen_frame].traffic_class));

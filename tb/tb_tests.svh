@@ -71,6 +71,7 @@ initial begin
       "rate_in_turn": test_rate_in_turn();
       "rate_from_reset": test_rate_from_reset();
       "rate_reset_most": test_rate_reset_most();
+      "rate_reset_strict": test_rate_reset_strict();
       "pad_tail": test_pad_tail();
       "pad_tail_random": test_pad_tail_random();
       "trim_gates": test_trim_gates();
@@ -150,6 +151,7 @@ function automatic longint run_cycles(input string name);
     "rate_in_turn": return 30000;
     "rate_from_reset": return 30000;
     "rate_reset_most": return 30000;
+    "rate_reset_strict": return 30000;
     "pad_tail": return 8000;
     "pad_tail_random": return 80000;
     "trim_gates": return 90000;

@@ -13,6 +13,7 @@ task automatic fresh_core(input string name, input bit wait_credits = 1);
   gen_remaining = 0;
   gen_pass_short = 0;
   gen_most_credits = 0;
+  waiting_strict = 0;
   rx_gen_active = 0;
   rx_gen_active_check = 0;
   peer_track = 0;
@@ -255,10 +256,12 @@ endfunction
 
 // Full load from R with every register at its reset value. At each frame
 // boundary the switch starts the oldest waiting frame of the class whose
-// queue holds the most credits, among those with credits for the whole frame.
-// Frames of 80 to 192 bytes with classes in turn (+traffic=short, odd seeds)
-// or of random lengths and classes (+traffic=random, even seeds).
-task automatic test_rate_reset_most();
+// queue holds the most credits, among those with credits for the whole frame,
+// or with `strict` the next frame of the class in turn, one class per queue,
+// once it holds credits for the whole frame. Frames of 80 to 192 bytes with
+// classes in turn (+traffic=short, odd seeds) or of random lengths and
+// classes (+traffic=random, even seeds).
+task automatic run_rate_reset_waiting(input string name, input bit strict);
   string  traffic;
   int     segments_from;
   int     owed_start;
@@ -267,19 +270,20 @@ task automatic test_rate_reset_most();
     traffic = (seed % 2 != 0) ? "short" : "random";
   end
   if (traffic != "short" && traffic != "random") begin
-    fail($sformatf("rate_reset_most: no traffic named %s", traffic));
+    fail($sformatf("%s: no traffic named %s", name, traffic));
     return;
   end
-  fresh_core("rate_reset_most", 0);
+  fresh_core(name, 0);
   if (k_now > 4) begin
-    fail($sformatf("rate_reset_most: traffic starts at k=%0d, not at R", k_now));
+    fail($sformatf("%s: traffic starts at k=%0d, not at R", name, k_now));
   end
   segments_from = tx_segments_seen;
   start_logs();
   tx_rate_start = RESET_RATE_FROM;
   tx_rate_end = RESET_RATE_FROM + 20000;
   tx_rate_count = 0;
-  tx_rate_name = "rate_reset_most_tx_gbps";
+  tx_rate_name = {name, "_tx_gbps"};
+  waiting_strict = strict;
   clear_waiting();
   waiting_in_turn = (traffic == "short");
   gen_class_mode = 8;
@@ -292,30 +296,39 @@ task automatic test_rate_reset_most();
   gen_active = 1;
   reg_read_check(A_CTRL, CTRL_RESET);
   reg_read_check(A_SYNC_INTERVAL, 32'd1024);
-  $display("NOTE rate_reset_most: %s frames, %0d queues", traffic, nq);
+  $display("NOTE %s: %s frames, %0d queues", name, traffic, nq);
 
   // Initial credits owed at the start and at the end of the window
   wait_k(RESET_RATE_FROM - 1);
   owed_start = credits_owed(segments_from);
-  $display("NOTE rate_reset_most: %0d of %0d initial credits owed at k=%0d", owed_start,
+  $display("NOTE %s: %0d of %0d initial credits owed at k=%0d", name, owed_start,
            nq * queue_segments, k_now);
   wait_k(tx_rate_end - 1);
   owed_end = credits_owed(segments_from);
-  $display("NOTE rate_reset_most: %0d of %0d initial credits owed at k=%0d", owed_end,
+  $display("NOTE %s: %0d of %0d initial credits owed at k=%0d", name, owed_end,
            nq * queue_segments, k_now);
 
   wait_k(tx_rate_end + 16);
   stop_traffic();
   gen_most_credits = 0;
+  waiting_strict = 0;
   wait_drained(4000);
   tx_log_on = 0;
   if (tx_rate_count == 0) begin
-    fail("rate_reset_most: no data flit in the rate window");
+    fail($sformatf("%s: no data flit in the rate window", name));
   end
 
   // A segment sent without a credit would be dropped
   check_counter(A_TX_DROPS, 0, 0);
   check_counter(A_TX_LENGTH_ERRORS, 0, 0);
+endtask
+
+task automatic test_rate_reset_most();
+  run_rate_reset_waiting("rate_reset_most", 0);
+endtask
+
+task automatic test_rate_reset_strict();
+  run_rate_reset_waiting("rate_reset_strict", 1);
 endtask
 
 // ----------------------------------------------------------------------------

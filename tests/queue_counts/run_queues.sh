@@ -25,7 +25,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 
 # The scripted cases hold expectations for four queues, so only the tests
 # that read the queue count from STATUS run here
-runs=(rate_in_turn rate_from_reset latency_random priority_long rate_reset_most pad_tail_random)
+runs=(rate_in_turn rate_from_reset latency_random priority_long rate_reset_most rate_reset_strict
+      pad_tail_random)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -41,10 +42,10 @@ for name in "${runs[@]}"; do
     timeout 120 "$out/obj/harmonium_tsb_tb" "+test=$name" "+seed=$seed" +period_ns=1 > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
-    printf '%-16s seed %-3s %-24s %6.1f s\n' "$name" "$seed" "${verdict:-no verdict}" "$seconds"
-    grep -E '^FIGURE|^BENCH FAIL at' "$log" | head -n 6 | sed 's/^/                 /' || true
+    printf '%-18s seed %-3s %-24s %6.1f s\n' "$name" "$seed" "${verdict:-no verdict}" "$seconds"
+    grep -E '^FIGURE|^BENCH FAIL at' "$log" | head -n 6 | sed 's/^/                   /' || true
     if ! grep -q "^NOTE $queues queues" "$log"; then
-      echo "                 the bridge did not report $queues queues"
+      echo "                   the bridge did not report $queues queues"
       status=1
     fi
     [ "$verdict" = "BENCH PASS" ] || status=1
