@@ -24,6 +24,7 @@ module gate_scheduler #(
   input  logic [NUM_QUEUES-1:0]         head_last,
   input  logic [NUM_QUEUES-1:0]         residue_free,
   input  logic [NUM_QUEUES-1:0]         tail_open,
+  input  logic [NUM_QUEUES-1:0]         tail_kept,
   input  logic                          tail_room,
 
   // Edges from the next one to the next sync flit, 63 for none in sight
@@ -37,7 +38,8 @@ module gate_scheduler #(
   output logic [1:0]                    commit_kind,
   output logic [5:0]                    commit_first,
   output logic [5:0]                    commit_start,
-  output logic                          commit_tail
+  output logic                          commit_tail,
+  output logic                          commit_kept
 );
 
   localparam int CLASS_BASE  = 8 - NUM_QUEUES;
@@ -127,6 +129,7 @@ module gate_scheduler #(
   logic [NUM_QUEUES-1:0][5:0] cand_first;
   logic [NUM_QUEUES-1:0][5:0] cand_start;
   logic [NUM_QUEUES-1:0]      cand_tail;
+  logic [NUM_QUEUES-1:0]      cand_kept;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_select
     logic [1:0]        kind;
@@ -169,9 +172,11 @@ module gate_scheduler #(
     // flit FIFO from a copy taken at the commit, without a row read. The
     // tail's pair is captured as the next residue, so the queue's residue
     // must be free of earlier frames. A residue still to be pushed is free
-    // by the commit once every earlier read of the queue has passed.
-    assign staged = tail_open[q] && head_last[q] && tail_room && residue_free[q]
-                    && (kind != 2'(KIND_RESIDUE));
+    // by the commit once every earlier read of the queue has passed. A tail
+    // kept in the residue for a pad row is copied the same way and has no
+    // pair to capture.
+    assign staged = ((tail_open[q] && head_last[q] && residue_free[q]) || tail_kept[q])
+                    && tail_room && (kind != 2'(KIND_RESIDUE));
     assign reads  = rows - 5'(staged);
 
     // Slot offset k of the first flit beyond V+8, past a sync flit
@@ -224,6 +229,7 @@ module gate_scheduler #(
       cand_first[q] <= cycle + 6'd5 + 6'(read_at);
       cand_start[q] <= cycle + 6'd11 + 6'(slot);
       cand_tail[q]  <= staged;
+      cand_kept[q]  <= tail_kept[q];
     end
   end
 
@@ -259,6 +265,7 @@ module gate_scheduler #(
   assign commit_first = cand_first[pick[QW-1:0]];
   assign commit_start = cand_start[pick[QW-1:0]];
   assign commit_tail  = cand_tail[pick[QW-1:0]];
+  assign commit_kept  = cand_tail[pick[QW-1:0]] && cand_kept[pick[QW-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

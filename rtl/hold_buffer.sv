@@ -31,6 +31,8 @@ module hold_buffer #(
   input  logic [7:0]                           store_row,
   input  logic                                 store_half,
   input  logic [511:0]                         in_seg,
+  input  logic                                 len_push,
+  input  logic [2:0]                           len_queue,
 
   // Row reads, two edges ahead of the macros
   input  logic                                 rd_valid,
@@ -47,6 +49,7 @@ module hold_buffer #(
   input  logic                                 commit_fire,
   input  logic [2:0]                           commit_queue,
   input  logic                                 commit_tail,
+  input  logic                                 commit_kept,
   output logic                                 tail_room,
 
   // Residue use
@@ -58,6 +61,13 @@ module hold_buffer #(
   output logic [NUM_QUEUES-1:0]                residue_valid,
   output logic                                 last_read,
   output logic [2:0]                           last_read_queue,
+
+  // Tails kept in the residue registers
+  input  logic [NUM_QUEUES-1:0]                tail_keep,
+  input  logic [NUM_QUEUES-1:0]                residue_quiet,
+  output logic [NUM_QUEUES-1:0]                tail_captured,
+  output logic [NUM_QUEUES-1:0]                residue_loaded,
+  output logic [NUM_QUEUES-1:0]                residue_coming,
 
   // Flit FIFO
   output logic [1:0]                           push_count,
@@ -325,12 +335,17 @@ module hold_buffer #(
   // stored at its queue's write position, so a capture compares that register
   // rather than the store row, and each queue repeats the staged-half match on
   // its own registers. Both keep the residue gates' enable short.
+  //
+  // A whole frame's tail stored in a first half is also taken into an idle
+  // residue, without marking it valid, in case a pad completes its row. Any
+  // later load replaces it.
   logic [NUM_QUEUES-1:0][511:0] residue;
   logic [NUM_QUEUES-1:0]        capture_wait;
   logic [NUM_QUEUES-1:0][7:0]   capture_row;
   logic [NUM_QUEUES-1:0]        capture_hit;
   logic [NUM_QUEUES-1:0]        tail_wait;
   logic [NUM_QUEUES-1:0]        tail_hit;
+  logic [NUM_QUEUES-1:0]        tail_capture;
   logic                         row_load;
   logic [NUM_QUEUES-1:0]        row_here;
   logic                         capture;
@@ -350,6 +365,7 @@ module hold_buffer #(
     logic       residue_load;
     logic       pair;
     logic       arm;
+    logic       idle;
 
     // The pair of a staged tail that is not read is captured as it is
     // stored, from the commit on. A pair stored before the commit is lost,
@@ -367,14 +383,31 @@ module hold_buffer #(
                              && (wait_match || (decided && staged && !s1_res_first)))
                             || tail_hit[q];
     assign row_here[q]    = row_load && (s3_queue == 3'(q));
-    assign loaded         = row_here[q] || capture_hit[q];
+    assign loaded         = row_here[q] || capture_hit[q] || tail_capture[q];
+
+    // Idle residue: nothing held, awaited or still to be pushed
+    assign idle              = !residue_valid[q] && !capture_wait[q] && !tail_wait[q]
+                               && !tail_captured[q] && !tail_keep[q] && !row_here[q]
+                               && residue_quiet[q];
+    assign tail_capture[q]   = len_push && (len_queue == 3'(q)) && !store_half && idle;
+    assign residue_loaded[q] = row_here[q] || capture_hit[q];
+
+    // A load within two edges, whose residue a frame can take at once
+    assign residue_coming[q] = (s2_valid && s2_keep && (s2_queue == 3'(q)))
+                               || (s3_keep && (s3_queue == 3'(q))) || capture_wait[q];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         residue_valid[q] <= 1'b0;
         capture_wait[q]  <= 1'b0;
         tail_wait[q]     <= 1'b0;
+        tail_captured[q] <= 1'b0;
       end else begin
+        if (residue_loaded[q]) begin
+          tail_captured[q] <= 1'b0;
+        end else if (len_push && (len_queue == 3'(q))) begin
+          tail_captured[q] <= tail_capture[q];
+        end
         if (res_clear && (res_clear_queue == 3'(q))) begin
           residue_valid[q] <= 1'b0;
         end else if (settle || capture_hit[q]) begin
@@ -446,6 +479,10 @@ module hold_buffer #(
   // therefore taken at the commit, at most two edges after the selection saw
   // the tail staged, and it enters the flit FIFO at the even edge after the
   // job's last row.
+  //
+  // A kept tail is copied from its residue through the residue select. A
+  // residue push owns that select in its cycle, so a commit in that cycle
+  // copies at the next edge, at which no commit falls and no push is due.
   localparam int TW = (TAIL_DEPTH > 1) ? $clog2(TAIL_DEPTH) : 1;
 
   logic [TAIL_DEPTH-1:0][511:0] tail_data;
@@ -457,8 +494,16 @@ module hold_buffer #(
   logic [2:0]                   tail_push_queue;
   logic [511:0]                 tail_copy;
   logic [511:0]                 tail_out;
+  logic                         kept_take;
+  logic                         fill_late;
+  logic [2:0]                   fill_queue;
+  logic [TW-1:0]                fill_entry;
+  logic [2:0]                   res_select;
+  logic [511:0]                 res_out;
+  logic [511:0]                 tail_in;
 
   assign tail_take = commit_fire && commit_tail;
+  assign kept_take = tail_take && commit_kept;
 
   always_comb begin
     tail_copy = '0;
@@ -469,10 +514,30 @@ module hold_buffer #(
     end
   end
 
+  // Residue select
+  always_comb begin
+    if (res_push) begin
+      res_select = res_push_queue;
+    end else if (fill_late) begin
+      res_select = fill_queue;
+    end else begin
+      res_select = commit_queue;
+    end
+    res_out = residue[0];
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (res_select == 3'(q)) begin
+        res_out = residue[q];
+      end
+    end
+  end
+
+  assign tail_in = (kept_take || fill_late) ? res_out : tail_copy;
+
   for (genvar e = 0; e < TAIL_DEPTH; e++) begin : g_tail
     logic tail_load;
 
-    assign tail_load = (tail_take && (tail_write == TW'(e))) || !rst_n;
+    assign tail_load = (tail_take && (tail_write == TW'(e))) || (fill_late && (fill_entry == TW'(e)))
+                       || !rst_n;
 
     for (genvar i = 0; i < SLICES; i++) begin : g_slice
       logic        gclk;
@@ -486,7 +551,7 @@ module hold_buffer #(
       );
 
       always_ff @(posedge gclk) begin
-        data <= tail_copy[64*i +: 64];
+        data <= tail_in[64*i +: 64];
       end
 
       assign tail_data[e][64*i +: 64] = data;
@@ -509,6 +574,9 @@ module hold_buffer #(
       tail_stored     <= '0;
       tail_push       <= 1'b0;
       tail_push_queue <= '0;
+      fill_late       <= 1'b0;
+      fill_queue      <= '0;
+      fill_entry      <= '0;
     end else begin
       if (tail_take) begin
         tail_write <= (int'(tail_write) == TAIL_DEPTH - 1) ? '0 : tail_write + 1'b1;
@@ -519,6 +587,9 @@ module hold_buffer #(
       tail_stored     <= tail_stored + (TW+1)'(tail_take) - (TW+1)'(tail_push);
       tail_push       <= s3_valid && s3_tail;
       tail_push_queue <= s3_queue;
+      fill_late       <= kept_take && res_push;
+      fill_queue      <= commit_queue;
+      fill_entry      <= tail_write;
     end
   end
 
@@ -530,17 +601,6 @@ module hold_buffer #(
 
   // Row data enters the flit FIFO at odd edges. Tails and residues enter at
   // even edges, a tail ahead of a residue, which starts a later frame.
-  logic [511:0] res_out;
-
-  always_comb begin
-    res_out = residue[0];
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (res_push_queue == 3'(q)) begin
-        res_out = residue[q];
-      end
-    end
-  end
-
   always_comb begin
     push_count  = 2'd0;
     push_first  = row_h1;
@@ -588,6 +648,17 @@ module hold_buffer #(
 
   a_tail_held : assert property (@(posedge clk) disable iff (!rst_n)
     tail_push |-> tail_stored != '0);
+
+  // A late copy of a kept tail has the residue select and the tail copy alone
+  a_fill_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    fill_late |-> !res_push && !tail_take);
+
+  // A kept tail is still in its residue when it is copied
+  a_kept_held : assert property (@(posedge clk) disable iff (!rst_n)
+    kept_take |-> tail_keep[commit_queue[QW-1:0]]);
+
+  a_fill_residue : assert property (@(posedge clk) disable iff (!rst_n)
+    kept_take && res_push |-> !residue_loaded[commit_queue[QW-1:0]]);
 
   // A tail's pair finds the residue free
   a_tail_capture : assert property (@(posedge clk) disable iff (!rst_n)

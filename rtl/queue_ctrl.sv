@@ -34,6 +34,7 @@ module queue_ctrl #(
   input  logic [1:0]                    commit_kind,
   input  logic [5:0]                    commit_first,
   input  logic                          commit_tail,
+  input  logic                          commit_kept,
 
   // Residue state from the hold buffer
   input  logic [NUM_QUEUES-1:0]         residue_valid,
@@ -60,7 +61,15 @@ module queue_ctrl #(
   // Pads left by malformed frames
   input  logic [NUM_QUEUES-1:0]         pad_wait,
   output logic [NUM_QUEUES-1:0]         pad_free,
-  output logic [NUM_QUEUES-1:0]         pad_skip
+  output logic [NUM_QUEUES-1:0]         pad_skip,
+
+  // Tails kept in the residue registers
+  input  logic [NUM_QUEUES-1:0]         tail_captured,
+  input  logic [NUM_QUEUES-1:0]         residue_loaded,
+  input  logic [NUM_QUEUES-1:0]         residue_coming,
+  output logic [NUM_QUEUES-1:0]         tail_keep,
+  output logic [NUM_QUEUES-1:0]         tail_kept,
+  output logic [NUM_QUEUES-1:0]         residue_quiet
 );
 
   localparam int QUEUE_ROWS  = 256 / NUM_QUEUES;
@@ -95,6 +104,7 @@ module queue_ctrl #(
   // and the entries inside a group keep their own write select.
   logic [NUM_QUEUES-1:0] len_full;
   logic [NUM_QUEUES-1:0] pop_empty;
+  logic [NUM_QUEUES-1:0][LEN_COUNT_W-1:0] behind_head;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_length
     logic [5:0]             entry [LEN_STORE];
@@ -178,9 +188,10 @@ module queue_ctrl #(
       end
     end
 
-    assign head_last[q] = (stored == '0);
-    assign len_full[q]  = to_store && !pop_here && (int'(stored) == LEN_STORE);
-    assign pop_empty[q] = pop_here && !head_valid[q];
+    assign head_last[q]   = (stored == '0);
+    assign behind_head[q] = stored;
+    assign len_full[q]    = to_store && !pop_here && (int'(stored) == LEN_STORE);
+    assign pop_empty[q]   = pop_here && !head_valid[q];
   end
 
   // --------------------------------------------------------------------------
@@ -199,14 +210,16 @@ module queue_ctrl #(
   // be read starts and ends a row and is not a pad, since such a frame never
   // loads, pushes or clears the residue. Waiting for those reads to pass
   // would charge the tail a row read and put a reader busy at line rate one
-  // edge behind.
+  // edge behind. A row-starting frame with a kept tail counts as such,
+  // because that tail leaves the residue by the edge after its commit.
   logic [NUM_QUEUES-1:0][2:0] outstanding;
   logic [NUM_QUEUES-1:0]      last_tail;
   logic [NUM_QUEUES-1:0]      residue_busy;
   logic [NUM_QUEUES-1:0]      lone;
   logic                       commit_whole_rows;
 
-  assign commit_whole_rows = (commit_kind == 2'(KIND_NORMAL)) && !commit_pad && !commit_count[0];
+  assign commit_whole_rows = (commit_kind == 2'(KIND_NORMAL)) && !commit_pad
+                             && (!commit_count[0] || commit_kept);
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_state
     logic selected;
@@ -244,12 +257,81 @@ module queue_ctrl #(
   end
 
   // --------------------------------------------------------------------------
+  // Tails kept for pad rows
+  // --------------------------------------------------------------------------
+
+  // A tail stored in a first half while its queue's residue was idle is also
+  // captured into the residue. When the next frame is removed and leaves the
+  // second half of that row as a pad, the tail is kept there for its frame,
+  // which takes it through the tail copy instead of reading the row. A row of
+  // one segment and a pad costs a read slot for one flit, which a reader busy
+  // at line rate never makes up. The count of whole frames ahead of the
+  // tail's frame tells its commit, and any other load of the residue drops
+  // the tail. Earlier frames may still be read, because the copy leaves
+  // before any load that is not already on its way.
+  logic [NUM_QUEUES-1:0]                  pad_seen;
+  logic [NUM_QUEUES-1:0]                  kept_head;
+  logic [NUM_QUEUES-1:0][LEN_COUNT_W-1:0] kept_ahead;
+  logic [NUM_QUEUES-1:0]                  kept_last;
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_kept
+    logic                   popped;
+    logic                   keep_set;
+    logic                   keep_next;
+    logic [LEN_COUNT_W-1:0] ahead_next;
+
+    assign popped   = commit_fire && (commit_queue == 3'(q));
+    assign keep_set = pad_wait[q] && !pad_seen[q] && tail_captured[q] && !residue_loaded[q]
+                      && head_valid[q] && !(popped && head_last[q]);
+
+    always_comb begin
+      keep_next  = tail_keep[q];
+      ahead_next = kept_ahead[q];
+      if (keep_set) begin
+        keep_next  = 1'b1;
+        ahead_next = behind_head[q] - LEN_COUNT_W'(popped);
+      end else if (popped && (kept_ahead[q] == '0)) begin
+        keep_next = 1'b0;
+      end else if (popped) begin
+        ahead_next = kept_ahead[q] - 1'b1;
+      end
+      if (residue_loaded[q]) begin
+        keep_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pad_seen[q]   <= 1'b0;
+        tail_keep[q]  <= 1'b0;
+        kept_head[q]  <= 1'b0;
+        kept_ahead[q] <= '0;
+        kept_last[q]  <= 1'b0;
+      end else begin
+        pad_seen[q]   <= pad_wait[q];
+        tail_keep[q]  <= keep_next;
+        kept_head[q]  <= keep_next && (ahead_next == '0);
+        kept_ahead[q] <= ahead_next;
+        if (popped) begin
+          kept_last[q] <= commit_kept;
+        end
+      end
+    end
+
+    assign tail_kept[q]     = kept_head[q] && !residue_valid[q] && !residue_coming[q];
+    assign residue_quiet[q] = !(res_stage[0] && (res_stage_queue[0] == 3'(q)))
+                              && !(res_stage[1] && (res_stage_queue[1] == 3'(q)));
+  end
+
+  // --------------------------------------------------------------------------
   // Read jobs
   // --------------------------------------------------------------------------
 
-  // Job fields: staged tail, queue, segment count, pad, kind and the edge of
-  // its first read
-  localparam int JOB_BITS = 18;
+  // Job fields: pad left behind a kept tail, staged tail, queue, segment
+  // count, pad, kind and the edge of its first read. A kept tail's row was
+  // never read, so its pad is not in the residue, and the skip of that pad
+  // leaves the residue alone.
+  localparam int JOB_BITS = 19;
 
   logic [JOB_BITS-1:0]  job_entry [JOB_DEPTH];
   logic [JOB_DEPTH-1:0] job_first_due;
@@ -258,6 +340,7 @@ module queue_ctrl #(
   logic [JOB_WIDTH:0]   job_stored;
   logic                 job_take;
 
+  logic       head_quiet;
   logic       head_tail;
   logic [2:0] head_queue;
   logic [4:0] head_segments;
@@ -267,11 +350,12 @@ module queue_ctrl #(
   logic       head_due;
 
   always_comb begin
-    {head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first} = '0;
+    {head_quiet, head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first} = '0;
     head_due = 1'b0;
     for (int i = 0; i < JOB_DEPTH; i++) begin
       if (job_read == JOB_WIDTH'(i)) begin
-        {head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first} = job_entry[i];
+        {head_quiet, head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first}
+          = job_entry[i];
         head_due = job_first_due[i];
       end
     end
@@ -323,7 +407,8 @@ module queue_ctrl #(
     );
 
     always_ff @(posedge gclk) begin
-      value <= {commit_tail, commit_queue, commit_count, commit_pad, commit_kind, commit_first};
+      value <= {kept_last[commit_queue[QW-1:0]], commit_tail, commit_queue, commit_count, commit_pad,
+                commit_kind, commit_first};
     end
 
     assign job_entry[i] = value;
@@ -519,7 +604,7 @@ module queue_ctrl #(
       res_push_queue  <= '0;
       pad_free        <= '0;
     end else begin
-      res_clear          <= skip || lone_found;
+      res_clear          <= (skip && !(head_skip_pad && head_quiet)) || lone_found;
       res_clear_queue    <= skip ? head_queue : lone_queue;
       res_stage[0]       <= job_take && (head_kind == 2'(KIND_RESIDUE));
       res_stage_queue[0] <= head_queue;

@@ -170,6 +170,13 @@ module transmit_path #(
   logic [5:0]                     commit_first;
   logic [5:0]                     commit_start;
   logic                           commit_tail;
+  logic                           commit_kept;
+  logic [NUM_QUEUES-1:0]          tail_keep;
+  logic [NUM_QUEUES-1:0]          tail_kept;
+  logic [NUM_QUEUES-1:0]          tail_captured;
+  logic [NUM_QUEUES-1:0]          residue_loaded;
+  logic [NUM_QUEUES-1:0]          residue_coming;
+  logic [NUM_QUEUES-1:0]          residue_quiet;
 
   logic                           rd_valid;
   logic [2:0]                     rd_queue;
@@ -211,6 +218,7 @@ module transmit_path #(
     .commit_kind     (commit_kind),
     .commit_first    (commit_first),
     .commit_tail     (commit_tail),
+    .commit_kept     (commit_kept),
     .residue_valid   (residue_valid),
     .last_read       (last_read),
     .last_read_queue (last_read_queue),
@@ -229,7 +237,13 @@ module transmit_path #(
     .res_push_queue  (res_push_queue),
     .pad_wait        (pad_wait),
     .pad_free        (pad_free),
-    .pad_skip        (pad_skip)
+    .pad_skip        (pad_skip),
+    .tail_captured   (tail_captured),
+    .residue_loaded  (residue_loaded),
+    .residue_coming  (residue_coming),
+    .tail_keep       (tail_keep),
+    .tail_kept       (tail_kept),
+    .residue_quiet   (residue_quiet)
   );
 
   // --------------------------------------------------------------------------
@@ -257,6 +271,7 @@ module transmit_path #(
     .head_last     (head_last),
     .residue_free  (residue_free),
     .tail_open     (tail_open),
+    .tail_kept     (tail_kept),
     .tail_room     (tail_room),
     .sync_dist     (sync_dist),
     .commit_fire   (commit_fire),
@@ -266,7 +281,8 @@ module transmit_path #(
     .commit_kind   (commit_kind),
     .commit_first  (commit_first),
     .commit_start  (commit_start),
-    .commit_tail   (commit_tail)
+    .commit_tail   (commit_tail),
+    .commit_kept   (commit_kept)
   );
 
   // --------------------------------------------------------------------------
@@ -302,6 +318,8 @@ module transmit_path #(
     .store_row       (store_row),
     .store_half      (store_half),
     .in_seg          (in_seg),
+    .len_push        (len_push),
+    .len_queue       (len_queue),
     .rd_valid        (rd_valid),
     .rd_queue        (rd_queue),
     .rd_row          (rd_row),
@@ -318,10 +336,16 @@ module transmit_path #(
     .commit_fire     (commit_fire),
     .commit_queue    (commit_queue),
     .commit_tail     (commit_tail),
+    .commit_kept     (commit_kept),
     .tail_room       (tail_room),
     .residue_valid   (residue_valid),
     .last_read       (last_read),
     .last_read_queue (last_read_queue),
+    .tail_keep       (tail_keep),
+    .residue_quiet   (residue_quiet),
+    .tail_captured   (tail_captured),
+    .residue_loaded  (residue_loaded),
+    .residue_coming  (residue_coming),
     .push_count      (push_count),
     .push_first      (push_first),
     .push_second     (push_second),
