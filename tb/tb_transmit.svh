@@ -12,6 +12,7 @@ task automatic fresh_core(input string name, input bit wait_credits = 1);
   gen_active = 0;
   gen_remaining = 0;
   gen_pass_short = 0;
+  gen_most_credits = 0;
   rx_gen_active = 0;
   rx_gen_active_check = 0;
   peer_track = 0;
@@ -81,15 +82,18 @@ function automatic longint uncontended_edge(input int i);
 endfunction
 
 // Every logged frame starts exactly 8 edges after the edge at which it became
-// uncontended, also where that edge lies after it was whole
-task automatic check_first_flits(input string name, input int first_frame, input int least);
+// uncontended, also where that edge lies after it was whole. The first `skip`
+// frames are not judged, because the edge at which their gate opened is not
+// seen at the ports.
+task automatic check_first_flits(input string name, input int first_frame, input int least,
+                                 input int skip = 0);
   longint decision;
   int     count;
   int     worst;
   count = 0;
   worst = 0;
   foreach (tx_sop_log[i]) begin
-    if (frames[tx_sop_frame[i]].whole_k < 0) continue;
+    if (i < skip || frames[tx_sop_frame[i]].whole_k < 0) continue;
     decision = uncontended_edge(i);
     count++;
     if (tx_sop_log[i] - decision > worst) worst = int'(tx_sop_log[i] - decision);
@@ -238,6 +242,80 @@ task automatic test_rate_from_reset();
   tx_log_on = 0;
   gen_pass_short = 0;
   check_first_flits("rate_from_reset", first_frame, 100);
+endtask
+
+// Initial credits not yet returned, counting every credit returned beyond
+// the segments sent as initial
+function automatic int credits_owed(input int segments_from);
+  int owed;
+  owed = nq * queue_segments + (tx_segments_seen - segments_from);
+  for (int q = 0; q < nq; q++) owed -= credits_returned[q];
+  return owed;
+endfunction
+
+// Full load from R with every register at its reset value. At each frame
+// boundary the switch starts the oldest waiting frame of the class whose
+// queue holds the most credits, among those with credits for the whole frame.
+// Frames of 80 to 192 bytes with classes in turn (+traffic=short, odd seeds)
+// or of random lengths and classes (+traffic=random, even seeds).
+task automatic test_rate_reset_most();
+  string  traffic;
+  int     segments_from;
+  int     owed_start;
+  int     owed_end;
+  if (!$value$plusargs("traffic=%s", traffic)) begin
+    traffic = (seed % 2 != 0) ? "short" : "random";
+  end
+  if (traffic != "short" && traffic != "random") begin
+    fail($sformatf("rate_reset_most: no traffic named %s", traffic));
+    return;
+  end
+  fresh_core("rate_reset_most", 0);
+  if (k_now > 4) begin
+    fail($sformatf("rate_reset_most: traffic starts at k=%0d, not at R", k_now));
+  end
+  segments_from = tx_segments_seen;
+  start_logs();
+  tx_rate_start = RESET_RATE_FROM;
+  tx_rate_end = RESET_RATE_FROM + 20000;
+  tx_rate_count = 0;
+  tx_rate_name = "rate_reset_most_tx_gbps";
+  clear_waiting();
+  waiting_in_turn = (traffic == "short");
+  gen_class_mode = 8;
+  gen_length_low = 80;
+  gen_length_high = (traffic == "short") ? 192 : 1538;
+  gen_latency = 0;
+  gen_gap_max = 0;
+  gen_most_credits = 1;
+  gen_remaining = 1 << 30;
+  gen_active = 1;
+  reg_read_check(A_CTRL, CTRL_RESET);
+  reg_read_check(A_SYNC_INTERVAL, 32'd1024);
+  $display("NOTE rate_reset_most: %s frames, %0d queues", traffic, nq);
+
+  // Initial credits owed at the start and at the end of the window
+  wait_k(RESET_RATE_FROM - 1);
+  owed_start = credits_owed(segments_from);
+  $display("NOTE rate_reset_most: %0d of %0d initial credits owed at k=%0d", owed_start,
+           nq * queue_segments, k_now);
+  wait_k(tx_rate_end - 1);
+  owed_end = credits_owed(segments_from);
+  $display("NOTE rate_reset_most: %0d of %0d initial credits owed at k=%0d", owed_end,
+           nq * queue_segments, k_now);
+
+  wait_k(tx_rate_end + 16);
+  stop_traffic();
+  gen_most_credits = 0;
+  wait_drained(4000);
+  tx_log_on = 0;
+  if (tx_rate_count == 0) begin
+    fail("rate_reset_most: no data flit in the rate window");
+  end
+
+  // A segment sent without a credit would be dropped
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_LENGTH_ERRORS, 0, 0);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -631,4 +709,360 @@ task automatic test_trim_gates();
   $display("FIGURE trim_gates_tx_latency_cycles %0d", worst);
   reg_write_ok(A_RATE_TRIM, 32'd0);
   fresh_core("trim_gates");
+endtask
+
+// ----------------------------------------------------------------------------
+// pad_tail and pad_tail_random
+// ----------------------------------------------------------------------------
+
+// A frame of the transmit script. A cut frame has no eop and ends at the next
+// sop. Only a frame that is well formed is sent.
+typedef struct {
+  int queue;
+  int length;
+  int segments;
+  int empty;
+  bit sent;
+  bit cut;
+} script_frame_t;
+
+int          script_end = 0;
+logic [31:0] script_tag = 32'h00300000;
+int          script_sent = 0;
+int          script_removed = 0;
+logic [31:0] script_order[8][$];
+
+task automatic clear_script_lines();
+  for (int i = 0; i < script_end; i++) tx_ops[i] = '0;
+  script_end = 0;
+  for (int q = 0; q < 8; q++) script_order[q].delete();
+endtask
+
+// Segment lines of one frame, in the format that script_segment reads
+task automatic add_script_frame(input script_frame_t f);
+  logic [127:0] op;
+  script_tag++;
+  for (int i = 0; i < f.segments; i++) begin
+    op = '0;
+    op[127:120] = T_SEG;
+    op[0] = (i == 0);
+    op[1] = !f.cut && (i == f.segments - 1);
+    op[7:2] = op[1] ? 6'(f.empty) : 6'd0;
+    op[12:8] = 5'(i);
+    op[14] = f.sent;
+    op[47:16] = script_tag;
+    op[63:48] = 16'(f.length);
+    op[66:64] = 3'(f.queue + class_base);
+    op[73:67] = script_tag[6:0];
+    op[79:74] = 6'(f.segments);
+    op[85:80] = 6'(f.empty);
+    if (script_end >= $size(tx_ops) - 1) begin
+      fail("transmit script longer than its memory");
+      return;
+    end
+    tx_ops[script_end] = op;
+    script_end++;
+  end
+  if (f.sent) begin
+    script_sent++;
+    script_order[f.queue].push_back(script_tag);
+  end else begin
+    script_removed++;
+  end
+endtask
+
+task automatic add_frame(input int queue, input int length, input int segments, input int empty,
+                         input bit sent, input bit cut = 0);
+  script_frame_t f;
+  f.queue = queue;
+  f.length = length;
+  f.segments = segments;
+  f.empty = empty;
+  f.sent = sent;
+  f.cut = cut;
+  add_script_frame(f);
+endtask
+
+// The switch model drives the script from its first line, each segment
+// against a credit of its queue
+task automatic play_script(input string name, input int limit);
+  longint start;
+  tx_ptr = 0;
+  script_frame = -1;
+  tx_script_done = 0;
+  start = k_now;
+  while (!(tx_script_done || k_now > start + limit)) @(negedge clk_core);
+  if (!tx_script_done) begin
+    fail($sformatf("%s: transmit script stopped at line %0d of %0d", name, tx_ptr, script_end));
+  end
+endtask
+
+// Frames sent in the order given by their queues' priority, each queue in
+// arrival order, as when every frame is whole before the gates open
+task automatic check_drain_order(input string name, input int from);
+  logic [31:0] expected[$];
+  int          misses;
+  for (int q = nq - 1; q >= 0; q--) begin
+    foreach (script_order[q][i]) expected.push_back(script_order[q][i]);
+  end
+  if (tx_sop_frame.size() != from + expected.size()) begin
+    fail($sformatf("%s: %0d frames sent after the gates opened, %0d expected", name,
+                   tx_sop_frame.size() - from, expected.size()));
+  end
+  misses = 0;
+  foreach (expected[i]) begin
+    if (from + i >= tx_sop_frame.size()) break;
+    if (frames[tx_sop_frame[from + i]].tag == expected[i]) continue;
+    misses++;
+    if (misses <= 4) begin
+      fail($sformatf("%s: frame %0d after the gates opened is %h, expected %h", name, i + 1,
+                     frames[tx_sop_frame[from + i]].tag, expected[i]));
+    end
+  end
+endtask
+
+// Every gate closed by a one-entry egress list, with sync flits as `ctrl`
+task automatic close_gates(input logic [31:0] ctrl);
+  reg_write_ok(A_CTRL, ctrl | CTRL_TX_SCHED_EN);
+  wait_cycles(64);
+endtask
+
+task automatic check_credits_back(input string name, input int limit);
+  longint start;
+  start = k_now;
+  while (!(credits_full() || k_now > start + limit)) @(negedge clk_core);
+  for (int q = 0; q < nq; q++) begin
+    if (credits[q] != queue_segments) begin
+      fail($sformatf("%s: queue %0d holds %0d of %0d credits after the drain", name, q,
+                     credits[q], queue_segments));
+    end
+  end
+endtask
+
+// Frames of four queues behind closed gates, each sent frame but the last of
+// its queue followed by a removed one. The 3-segment frames and the
+// 23-segment frame of queue 2 end in the first half of a row whose second half
+// is the pad of the removed frame behind them. Sync flits are off, so that
+// every frame after the first is judged at the fixed latency from the end of
+// the frame ahead of it.
+task automatic test_pad_tail();
+  int     first_frame;
+  int     sent_before;
+  longint first_k;
+  fresh_core("pad_tail");
+  if (nq != 4) begin
+    fail($sformatf("pad_tail: scripted for 4 queues, the bridge has %0d", nq));
+    return;
+  end
+  sync_off();
+  closed_schedule();
+  close_gates(32'd0);
+
+  // Script
+  script_sent = 0;
+  script_removed = 0;
+  clear_script_lines();
+  add_frame(0, 1400, 22, 8, 1);
+  add_frame(0, 79, 2, 49, 0);
+  add_frame(0, 1460, 23, 12, 1);
+  add_frame(0, 1539, 25, 61, 0);
+  add_frame(1, 150, 3, 42, 1);
+  add_frame(1, 700, 12, 4, 0);
+  add_frame(3, 100, 2, 28, 1);
+  add_frame(3, 700, 10, 4, 0);
+  add_frame(2, 1460, 23, 12, 1);
+  add_frame(2, 900, 15, 0, 0);
+  add_frame(2, 150, 3, 42, 1);
+  add_frame(2, 80, 1, 48, 0);
+  add_frame(0, 560, 9, 16, 1);
+  add_frame(0, 1538, 27, 62, 0);
+  add_frame(3, 150, 3, 42, 1);
+  add_frame(3, 900, 5, 0, 0, 1);
+  add_frame(3, 1300, 21, 44, 1);
+  add_frame(0, 1200, 19, 16, 1);
+  add_frame(0, 0, 2, 0, 0);
+
+  first_frame = frames.size();
+  sent_before = tx_frames_seen;
+  play_script("pad_tail", 2000);
+  wait_cycles(16);
+  if (tx_frames_seen != sent_before) begin
+    fail($sformatf("pad_tail: %0d frames sent while every gate was closed",
+                   tx_frames_seen - sent_before));
+  end
+
+  // Gates open
+  start_logs();
+  reg_write_ok(A_CTRL, 32'd0);
+  wait_drained(2000);
+  tx_log_on = 0;
+  if (tx_sop_log.size() == 0) begin
+    fail("pad_tail: no frame sent after the gates opened");
+    return;
+  end
+  first_k = tx_sop_log[0];
+  foreach (tx_sop_log[i]) begin
+    $display("NOTE pad_tail: frame %h of queue %0d, %0d segments, from D + %0d to D + %0d",
+             frames[tx_sop_frame[i]].tag,
+             queue_of(int'(frames[tx_sop_frame[i]].traffic_class)),
+             frames[tx_sop_frame[i]].segments, tx_sop_log[i] - first_k,
+             (i < tx_eop_log.size()) ? tx_eop_log[i] - first_k : -1);
+  end
+  check_drain_order("pad_tail", 0);
+  check_first_flits("pad_tail", first_frame, script_sent - 1, 1);
+
+  // Counters and credits
+  check_credits_back("pad_tail", 2000);
+  check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_FRAMES, script_sent, 0);
+endtask
+
+// A random frame of a queue: well formed, or removed as one of the cases of
+// interface sections 3.1 and 6.1
+function automatic script_frame_t random_script_frame(input int queue);
+  script_frame_t f;
+  int            kind;
+  int            n;
+  f.queue = queue;
+  f.sent = 0;
+  f.cut = 0;
+  f.length = random_length(80, 1538);
+  n = segment_count(f.length);
+  f.segments = n;
+  f.empty = 64 * n - f.length;
+  kind = int'(random32() % 24);
+  case (kind)
+    // LENGTH below 80, in two segments
+    10: begin
+      f.length = random_range(0, 79);
+      f.segments = 2;
+      f.empty = (128 - f.length) % 64;
+    end
+    // LENGTH above 1538
+    11: begin
+      f.length = random_range(1539, 1600);
+      f.segments = 25;
+      f.empty = 1600 - f.length;
+    end
+    // Segment count off by one
+    12: f.segments = (n == 2 || (n < 25 && random32() % 2 == 0)) ? n + 1 : n - 1;
+    // Wrong empty
+    13: f.empty = (f.empty + random_range(1, 63)) % 64;
+    // One flit with sop and eop
+    14: f.segments = 1;
+    // Cut by the next sop
+    15: begin
+      f.cut = 1;
+      f.segments = random_range(1, n);
+    end
+    // 26 to 28 segments
+    16: f.segments = random_range(26, 28);
+    default: f.sent = 1;
+  endcase
+  return f;
+endfunction
+
+// Random frames of every queue behind closed gates, each queue within its
+// credits and a quarter of its segments in frames, then the gates open.
+// Every frame after the first is judged at the fixed latency.
+task automatic pad_batch(input int batch, inout int judged);
+  script_frame_t f;
+  int            used[8];
+  int            count[8];
+  int            q;
+  int            sent_before;
+  int            first_frame;
+  int            errors_before;
+  bit            last_cut;
+  string         name;
+  name = $sformatf("pad_tail_random batch %0d", batch);
+  errors_before = errors;
+  check_credits_back(name, 4000);
+  close_gates(CTRL_RESET);
+  clear_script_lines();
+  for (int i = 0; i < 8; i++) begin
+    used[i] = 0;
+    count[i] = 0;
+  end
+
+  // Two segments and one frame of each queue kept for a frame after a cut
+  last_cut = 0;
+  for (int attempt = 0; attempt < 40 * nq; attempt++) begin
+    q = int'(random32() % 32'(nq));
+    f = random_script_frame(q);
+    if (used[q] + f.segments > queue_segments - 2 || count[q] + 1 > queue_segments / 4 - 1) begin
+      continue;
+    end
+    used[q] += f.segments;
+    count[q]++;
+    add_script_frame(f);
+    last_cut = f.cut;
+  end
+  if (last_cut) begin
+    q = int'(random32() % 32'(nq));
+    add_frame(q, 100, 2, 28, 1);
+  end
+
+  first_frame = frames.size();
+  sent_before = tx_frames_seen;
+  play_script(name, 8000);
+  wait_cycles(16);
+  if (tx_frames_seen != sent_before) begin
+    fail($sformatf("%s: %0d frames sent while every gate was closed", name,
+                   tx_frames_seen - sent_before));
+  end
+
+  // Gates open
+  start_logs();
+  reg_write_ok(A_CTRL, CTRL_RESET);
+  wait_drained(8000);
+  tx_log_on = 0;
+  check_drain_order(name, 0);
+  check_first_flits(name, first_frame, 1, 1);
+  judged += (tx_sop_log.size() > 0) ? tx_sop_log.size() - 1 : 0;
+  $display("NOTE %s: %0d segments in %0d frames sent, %0d errors", name, script_end,
+           tx_sop_log.size(), errors - errors_before);
+endtask
+
+// Random frames with removed ones among them while every gate is open, each
+// segment driven as soon as its queue has a credit
+task automatic pad_flow(input int chunk, inout int judged);
+  script_frame_t f;
+  int            first_frame;
+  string         name;
+  name = $sformatf("pad_tail_random flow %0d", chunk);
+  clear_script_lines();
+  while (script_end < 12000) begin
+    f = random_script_frame(int'(random32() % 32'(nq)));
+    add_script_frame(f);
+  end
+  if (f.cut) add_frame(0, 100, 2, 28, 1);
+  first_frame = frames.size();
+  start_logs();
+  play_script(name, 40000);
+  wait_drained(4000);
+  tx_log_on = 0;
+  check_first_flits(name, first_frame, 100);
+  judged += tx_sop_log.size();
+endtask
+
+task automatic test_pad_tail_random();
+  int judged;
+  judged = 0;
+  fresh_core("pad_tail_random");
+  closed_schedule();
+  script_sent = 0;
+  script_removed = 0;
+  for (int batch = 0; batch < 8; batch++) pad_batch(batch, judged);
+  wait_cycles(200);
+  for (int chunk = 0; chunk < 2; chunk++) pad_flow(chunk, judged);
+
+  check_credits_back("pad_tail_random", 4000);
+  check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_FRAMES, script_sent, 0);
+  $display("NOTE pad_tail_random: %0d frames sent, %0d removed, %0d judged", script_sent,
+           script_removed, judged);
+  if (judged == 0) fail("pad_tail_random: no frame judged");
 endtask
