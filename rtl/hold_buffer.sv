@@ -369,9 +369,10 @@ module hold_buffer #(
 
     // The pair of a staged tail that is not read is captured as it is
     // stored, from the commit on. A pair stored before the commit is lost,
-    // and the next frame then reads its row again.
+    // and the next frame then reads its row again. A kept tail's pair is a
+    // pad, and a tail open at its commit belongs to a later frame.
     assign pair        = store_valid && store_half && (store_queue == 3'(q)) && tail_open[q];
-    assign arm         = commit_fire && commit_tail && (commit_queue == 3'(q));
+    assign arm         = commit_fire && commit_tail && !commit_kept && (commit_queue == 3'(q));
     assign tail_hit[q] = pair && (tail_wait[q] || arm);
 
     assign decided        = s1_valid && s1_keep_h1 && (s1_queue == 3'(q));
