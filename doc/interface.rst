@@ -185,7 +185,8 @@ each edge of its clock whatever the gates' functional enables are.
 
 A frame is carried as 2 to 25 segments of 64 bytes. It begins with a 16-byte
 internal header whose fields are given below. All other header bits are
-carried but not interpreted.
+carried but not interpreted. The header is read from the first segment in
+full, whatever the segment's ``empty`` field says.
 
 ============  =========  ====================================================
 Field         Bits       Meaning

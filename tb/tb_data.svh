@@ -153,9 +153,11 @@ function automatic logic [511:0] segment_data(
     end
     data[32*w +: 32] = word;
   end
+  // A switch drives the whole header, also on a one-segment frame whose
+  // empty field would cover part of it
   if (index == segments - 1) begin
     for (int b = 0; b < 64; b++) begin
-      if (b >= 64 - frame_empty) begin
+      if (b >= 64 - frame_empty && (index > 0 || b >= 16)) begin
         data[8*b +: 8] = 8'h00;
       end
     end
