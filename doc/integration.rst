@@ -497,7 +497,43 @@ the ``tod_`` inputs ask for 53.2 ps more setup at SS. The chip's port timing
 must take up these changes. The views were built and checked in the clone
 of run 030 (25 checks, 0 failed).
 
-12 Verification status
+12 Release 1.5
+==============
+
+Release 1.5 is a new layout of repaired RTL on the outline, pins, chains
+and spare groups of release 1.4, handed off as a complete new view set. It
+adds no port, clock, mode or register address. No view of release 1.4 may
+be used with it.
+
+12.1 Behaviour at the ports
+---------------------------
+
+The repairs change what is seen at the ports in the cases below (interface
+specification, sections named).
+
+==============================  ===============================================
+Case                            Release 1.5
+==============================  ===============================================
+core reset pulse between two    the waiting core access ends by the fourth
+clk_reg edges                   clk_reg edge, and the next access is handled
+                                (8.1)
+two frame headers in            the first header gives up its table access to
+consecutive cycles on           a pending register access; the second frame
+``phy_rx``                      is filtered and counted as usual (7.2)
+credit returns                  freed credits first, to their own queue;
+                                initial credits one queue at a time from
+                                queue 0, the first credit of queue q after
+                                q x ``QUEUE_SEGMENTS`` + 1 cycles at the
+                                earliest (6.1)
+frame whose last row a removed  first flit 8 cycles after E when uncontended
+frame's pad completes           (6.4)
+==============================  ===============================================
+
+A switch that sends only the higher classes waits up to 449 cycles after reset at
+eight queues for their first credits, where release 1.4 returned a credit
+of every queue within eight cycles.
+
+13 Verification status
 ======================
 
 The README gives the targets against the measured results with their runs,

@@ -1379,7 +1379,56 @@ baseline, so its global route goes on past a small overflow (one gcell edge
 one track over in run 030) and its ECO stage past an offset pin outside its
 window.
 
-18 References
+18 Release 1.5, RTL repairs
+===========================
+
+Release 1.5 keeps the ports, clocks, modes, memories, constraints, outline
+and floorplan topology of release 1.4, spare groups included, and is laid
+out again from repaired RTL. The repairs are listed below by unit.
+
+====================  ==========================================================
+Unit                  Repair
+====================  ==========================================================
+``reg_port``          a core reset of any width ends a waiting clk_core access
+                      within four clk_reg cycles, and a request raised before
+                      the port saw the reset is never performed (section 10.3)
+``rx_filter``         of two headers in consecutive cycles, the first gives up
+                      its table access to a pending register access and the
+                      second keeps its lookup and count (interface
+                      specification, section 7.2)
+``queue_ctrl``,       a frame whose last row a removed frame's pad completes
+``hold_buffer``,      leaves its tail through the tail copy without a row read
+``gate_scheduler``,   (section 4.6)
+``transmit_path``
+``tx_port``           freed credits return to their own queue ahead of initial
+                      credits, which return one queue at a time (section 9)
+====================  ==========================================================
+
+18.1 Targets of release 1.5
+---------------------------
+
+The targets are those of section 17.2, with the changes below.
+
+.. list-table:: Release 1.5 targets
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Judged by
+   * - Rate from a start at reset, three switch kinds, four to eight queues
+     - at least 511.0 Gb/s over the 20,000 slots after the first 3,000
+     - ``make bench-queue-counts`` (``rate_from_reset``,
+       ``rate_reset_most``, ``rate_reset_strict``)
+   * - Transmit latency after removed frames
+     - 8 cycles for every uncontended frame
+     - bench ``pad_tail``, ``make bench-queue-counts``
+       (``pad_tail_random``)
+   * - Standard-cell area, spares aside
+     - at most 1% above the same netlist laid out without spares
+       (``make spare-baseline``)
+     - ``own-spares``
+
+19 References
 ==============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
