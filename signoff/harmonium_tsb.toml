@@ -150,7 +150,7 @@ to       = ["u_reg_port.u_core_status.meta"]
 reason   = "core reset pin into the register port's status synchronizer, whose output core_up is the only core status that the port's state machine reads, synchronous at both edges"
 
 # ----------------------------------------------------------------------------
-# Release 1.4 goals
+# Goals of releases 1.4 and 1.5
 # ----------------------------------------------------------------------------
 
 # Workload power less the macros' share, spares included, at most 5% above
