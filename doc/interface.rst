@@ -484,10 +484,14 @@ and no sync flit falls at E + 8. Its first flit is then driven from edge
 E + 8. A frame is whole from the fourth edge after the edge that accepts its
 end of frame.
 
-The transmit latency is 8 cycles for every uncontended frame. A data segment
-of a frame that is passed on the receive side and captured from ``phy_rx`` at
-edge E is driven on ``sw_rx`` from edge E + 7. The receive latency is 7
-cycles.
+The transmit latency is 8 cycles for every uncontended frame. Release 1.5
+misses this by one cycle after a backlog in which more rows are completed by
+the pads of removed frames than its tails can keep (block specification,
+section 4.6).
+
+A data segment of a frame that is passed on the receive side and captured
+from ``phy_rx`` at edge E is driven on ``sw_rx`` from edge E + 7. The
+receive latency is 7 cycles.
 
 7 Receive path
 ==============

@@ -217,13 +217,23 @@ edge later than the FIFO alone would allow (``gate_scheduler``). That edge is
 needed when the reader falls behind.
 
 A frame of n segments costs the reader n/2 row reads, rounded down when it
-starts from a residue or ends in a staged tail, and rounded up otherwise. A
-frame that starts a row and ends in a first half whose pair has not arrived
-therefore costs one read less than its slots, and frames of several queues in
-turn no longer put the reader behind. Only a queue whose next frame has
-already arrived when its frame is read pays the extra half row, and that next
-frame starts from the residue and gives the edge back. The bench runs that
-check the 8-cycle latency at four and at eight queues are listed in
+starts from a residue or ends in a staged or kept tail, and rounded up
+otherwise. A frame that starts a row and ends in a first half whose pair has
+not arrived therefore costs one read less than its slots. A queue whose next
+frame has already arrived when its frame is read pays the extra half row,
+and that next frame starts from the residue and gives the edge back.
+
+A row whose second half is the pad of a removed frame gives nothing back, so
+its read costs the reader one edge unless the tail in its first half is
+kept. A whole frame's tail stored in a first half is also written into its
+queue's idle residue. When the frame behind it is removed and leaves the
+pad, the tail is kept there and enters the tail copy at its frame's commit,
+so the row is never read. Each queue keeps one tail at a time, and a tail is
+not kept while the residue holds another half, when its frame starts from a
+residue, or when the pad is not yet known at its frame's selection. A
+drained backlog with more uncompensated pad rows than the reader's lead
+therefore still sends an uncontended frame at E + 9 (section 18). The bench
+runs that check the 8-cycle latency at four and at eight queues are listed in
 section 12.
 
 5 Receive path
