@@ -1434,8 +1434,8 @@ The targets are those of section 17.2, with the changes below.
      - bench ``pad_tail``, ``make bench-queue-counts``
        (``pad_tail_random``)
    * - Standard-cell area, spares aside
-     - at most 1% above the same netlist laid out without spares
-       (``make spare-baseline``)
+     - at most 16,003.5 um2, 1% above the same netlist laid out without
+       spares (15,845.1 um2, ``make spare-baseline``, run 031)
      - ``own-spares``
 
 19 References
