@@ -74,6 +74,7 @@ initial begin
       "rate_reset_strict": test_rate_reset_strict();
       "pad_tail": test_pad_tail();
       "pad_tail_random": test_pad_tail_random();
+      "pad_keep": test_pad_keep();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -154,6 +155,7 @@ function automatic longint run_cycles(input string name);
     "rate_reset_strict": return 30000;
     "pad_tail": return 8000;
     "pad_tail_random": return 80000;
+    "pad_keep": return 20000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

@@ -1079,3 +1079,55 @@ task automatic test_pad_tail_random();
            script_removed, judged);
   if (judged == 0) fail("pad_tail_random: no frame judged");
 endtask
+
+// One queue's backlog behind closed gates: a 22-segment frame, then six
+// 3-segment frames, each followed by a removed 3-segment frame whose first
+// segment is the pad of the row, and a last 2-segment frame. Six pad rows
+// keep the drain at the 8-cycle latency only when the first of them keeps its
+// tail, and a seventh would miss by a cycle on its own.
+task automatic pad_keep_queue(input int q);
+  int    first_frame;
+  int    sent_before;
+  int    seen_before;
+  string name;
+  name = $sformatf("pad_keep_q%0d", q);
+  close_gates(32'd0);
+  clear_script_lines();
+  sent_before = script_sent;
+  add_frame(q, 1400, 22, 8, 1);
+  for (int i = 0; i < 6; i++) begin
+    add_frame(q, 172, 3, 20, 1);
+    add_frame(q, 172, 3, 0, 0);
+  end
+  add_frame(q, 100, 2, 28, 1);
+
+  first_frame = frames.size();
+  seen_before = tx_frames_seen;
+  play_script(name, 2000);
+  wait_cycles(16);
+  if (tx_frames_seen != seen_before) begin
+    fail($sformatf("%s: %0d frames sent while every gate was closed", name,
+                   tx_frames_seen - seen_before));
+  end
+
+  // Gates open
+  start_logs();
+  reg_write_ok(A_CTRL, 32'd0);
+  wait_drained(2000);
+  tx_log_on = 0;
+  check_drain_order(name, 0);
+  check_first_flits(name, first_frame, script_sent - sent_before - 1, 1);
+  check_credits_back(name, 2000);
+endtask
+
+task automatic test_pad_keep();
+  fresh_core("pad_keep");
+  sync_off();
+  closed_schedule();
+  script_sent = 0;
+  script_removed = 0;
+  for (int q = 0; q < nq; q++) pad_keep_queue(q);
+  check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_FRAMES, script_sent, 0);
+endtask
