@@ -500,10 +500,12 @@ of run 030 (25 checks, 0 failed).
 12 Release 1.5
 ==============
 
-Release 1.5 is a new layout of repaired RTL on the outline, pins, chains
-and spare groups of release 1.4, handed off as a complete new view set. It
-adds no port, clock, mode or register address. No view of release 1.4 may
-be used with it.
+Release 1.5 is a new layout of repaired RTL on the outline, pins and
+floorplan of release 1.4, handed off as a complete new view set. It adds no
+port, clock, mode or register address. No view of release 1.4 may be used
+with it. The clk_core chains hold 1,454 flops each, chain 18 (clk_reg) 106
+and chain 19 (clk_tod) 94, spare flops included, in 106 spare groups
+(run 031).
 
 12.1 Behaviour at the ports
 ---------------------------
@@ -532,6 +534,35 @@ frame's pad completes           (6.4)
 A switch that sends only the higher classes waits up to 449 cycles after reset at
 eight queues for their first credits, where release 1.4 returned a credit
 of every queue within eight cycles.
+
+12.2 Changes against release 1.4
+--------------------------------
+
+The figures below are measured as in section 9.2 (ps unless named). The
+release 1.4 column repeats section 11.3.
+
+==================================  ==================  ==================
+Figure                              Release 1.4         Release 1.5
+==================================  ==================  ==================
+``sw_`` inputs, setup / hold, SS    101.6 / 154.9       140.3 / 150.8
+``sw_`` inputs, setup / hold, FF    24.5 / 121.6        48.4 / 129.4
+``sw_`` outputs, SS                 345.9 to 578.9      352.8 to 556.0
+``sw_`` outputs, FF                 212.6 to 342.4      217.5 to 329.5
+``phy_`` inputs, setup / hold, SS   58.1 / 174.6        132.4 / 178.3
+``phy_`` inputs, setup / hold, FF   -23.4 / 135.5       16.2 / 141.9
+``phy_`` outputs, SS                350.7 to 583.3      365.3 to 554.6
+``phy_`` outputs, FF                211.9 to 323.9      225.2 to 314.1
+``reg_`` inputs, setup / hold, SS   326.1 / 36.7        459.9 / 62.2
+``reg_`` outputs, SS                200.8 to 295.2      238.3 to 396.8
+``tod_`` inputs, setup / hold, SS   216.2 / 44.6        130.3 / 46.4
+==================================  ==================  ==================
+
+The ``phy_`` inputs ask for 74.3 ps more setup at SS, since the filter now
+reads the next flit's start of frame ahead of its input register, the
+``reg_`` inputs 133.8 ps more and the latest ``reg_`` output comes 101.6 ps
+later, inside their 10 ns cycle. The chip's port timing must take up these
+changes. The views were built and checked in the clone of run 031 (25
+checks, 0 failed).
 
 13 Verification status
 ======================

@@ -651,10 +651,11 @@ The requirements estimate the block at about 48,000 cells as placed.
 The transmit latency is 8 cycles and the rate at full load one segment per
 cycle less sync flits, at every queue count from 4 to 8. The bench checks
 them at four queues in the sign-off runs (``latency_list``,
-``latency_random``, ``priority``) and at five to eight queues in builds of
-their own (``rate_in_turn``, ``latency_random``, ``priority_long``; ``make
-bench-queues8`` at eight, ``make bench-queue-counts`` at five, six and
-seven). The scripted bench cases expect four queues and run at that value
+``latency_random``, ``priority``, ``pad_tail``, ``pad_keep``) and at four
+to eight queues in builds of their own (``rate_in_turn``,
+``rate_from_reset``, ``rate_reset_most``, ``rate_reset_strict``,
+``latency_random``, ``priority_long``, ``pad_tail_random``; ``make
+bench-queues8`` at eight, ``make bench-queue-counts`` at every count). The scripted bench cases expect four queues and run at that value
 only.
 
 The planned size is corrected to the count of the clock-gated synthesis of run
@@ -1393,7 +1394,7 @@ window.
 ===========================
 
 Release 1.5 keeps the ports, clocks, modes, memories, constraints, outline
-and floorplan topology of release 1.4, spare groups included, and is laid
+and floorplan topology of release 1.4 and its spare planning, and is laid
 out again from repaired RTL. The repairs are listed below by unit.
 
 ====================  ==========================================================
@@ -1431,12 +1432,17 @@ The targets are those of section 17.2, with the changes below.
        ``rate_reset_most``, ``rate_reset_strict``)
    * - Transmit latency after removed frames
      - 8 cycles for every uncontended frame
-     - bench ``pad_tail``, ``make bench-queue-counts``
+     - bench ``pad_tail`` and ``pad_keep``, ``make bench-queue-counts``
        (``pad_tail_random``)
    * - Standard-cell area, spares aside
      - at most 16,003.5 um2, 1% above the same netlist laid out without
        spares (15,845.1 um2, ``make spare-baseline``, run 031)
      - ``own-spares``
+
+The rate targets and the cell-area target are met in run 031. The latency
+target is met by ``pad_tail`` and ``pad_keep`` and missed in 11 of the 30
+runs of ``pad_tail_random``, after backlogs with more pad rows than kept
+tails (section 4.6), and stays open.
 
 19 References
 ==============

@@ -18,8 +18,12 @@ repairs the RTL (transmit selection and latency at four and eight queues,
 gate timing under a rate trim, stream-table register access, reset edges
 at the transmit ports and the register port's core status) and lays it out
 again with the spares, with every clock offset pin judged against its plan.
+Release 1.5 repairs the RTL again (the register port under a short core
+reset, the stream table's sharing between headers and register accesses,
+the transmit latency after removed frames and the order of credit returns)
+and lays it out on the 1.4 outline.
 
-![Routed layout of release 1.4, run 030, spare cells in green](runs/pictures/final_030.png)
+![Routed layout of release 1.5, run 031, spare cells in green](runs/pictures/final_031.png)
 
 Releases are identified by commit, since the repository carries no tag.
 Release 1.0 is commit `8f32b11`, with the figures of run 015 (the release
@@ -46,7 +50,13 @@ route and the later stages. It ended `SIGNOFF PASS harmonium_tsb: 28
 passed`. Run 029 (`runs/029_release_1_4.rst`) had laid out the RTL before
 the two residue repairs of run 030. The commits after `2e9aeca` change the
 spare check's cell-area limit, documents and run records only. The figures
-of the 1.4 column come from run 030.
+of the 1.4 column come from run 030. Release 1.5 is laid out and signed off
+from commit `b5c4dbd` in run 031 (`runs/031_release_1_5.rst`): `make signoff
+PNR_THREADS=4 THREADS=4 SIGNOFF_ARGS=--record` in a clean clone, which was
+moved forward to `6597fb1` (the spare check's cell-area limit from the
+release netlist laid out without spares) while its sign-off ran, before its
+own checks. It ended `SIGNOFF PASS harmonium_tsb: 28 passed`. The commits
+after `6597fb1` change documents and run records only.
 
 ## Targets and results
 
@@ -56,46 +66,46 @@ the extracted final layout; the others are the sign-off command's. Run 019
 rebuilt release 1.0 and gave every figure of its column again, and run 020
 rebuilt release 1.1 with the same layout as run 019.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 025) | Release 1.3 (run 028) | Release 1.4 (run 030) |
-|---|---|---|---|---|---|---|
-| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
-| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues |
-| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0; 8 at 4 to 8 queues, six seeds each |
-| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 |
-| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.8%, 98.8% |
-| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 |
-| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps | +46.8 / +232.2 / +296.6 ps | +42.1 / +268.2 / +314.7 ps |
-| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps | +169.0 / +281.9 / +339.7 ps | +248.3 / +349.0 / +396.9 ps |
-| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps | +19.8 / +18.6 / +8.4 ps | +31.5 / +20.1 / +10.3 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass |
-| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 44.7 ps | 36.5 ps | 49.1 ps |
-| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 281.8 ps SS, 184.6 ps FF | 281.4 ps SS, 186.2 ps FF | 292.9 ps SS, 196.2 ps FF |
-| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 42.1 ps SS, 30.5 ps FF | 46.7 ps SS, 33.5 ps FF | 47.6 ps SS, 40.7 ps FF |
-| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -73.8 / -50.1 ps | -79.3 / -55.2 ps (pins to -133.7 / -98.1) | every pin within 20 ps; mean -71.1 / -49.6 ps, worst pin -81.1 / -57.6 ps |
-| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -49.4 / -32.9 ps | -46.7 / -29.2 ps | every pin within 20 ps; mean -51.4 / -33.2 ps, worst pin -65.3 / -40.9 ps |
-| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 2.62% | 2.34% | 2.30% |
-| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 7.4% of 87,653 | 6.7% of 89,759 | 6.3% of 97,552 |
-| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 51.9% (outline of run 022) | 51.4%, 51.8% with the spares | 52.6%, 52.9% with the spares (outline fixed inside the die limit) |
-| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um | 468.18 x 116.37 um | 468.18 x 117.99 um |
-| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.30% VDD, 1.15% VSS | 1.34% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS |
-| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 87.9 mW | 88.1 mW | 88.6 mW |
-| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows |
-| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- | \- | \- |
-| Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- | \- | \- |
-| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers | pass, 41 registers | pass, 74 registers |
-| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 73,214 synthesized, 87,653 placed | 73,214 synthesized, 89,759 placed (1,714 spares) | 79,913 synthesized, 97,552 placed (1,654 spares) |
-| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS | pass, 23.7 ps at SS | pass, 17.7 ps at SS |
-| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) | 14,732 um2 (14,533 spares aside) | 15,842 um2 (15,651 spares aside) |
-| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending | 16.97 mW | 17.48 mW (1.4 goal 17.82) |
-| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | 11.21, 8.48 mW | 11.65, 8.85 mW |
-| Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps | 281.4 ps | 292.9 ps |
-| Spare area (own) | 0.8% to 2% of cell area | \- | \- | \- | 198.8 um2, 1.35% | 191.9 um2, 1.21% |
-| Spare reach (own) | every cell within 30 um of a group, every flop of a spare flop of its clock | \- | \- | \- | pass, 28.1 and 27.3 um at most | pass, 28.4 and 27.1 um at most |
-| Cell area, spares aside (own) | <= 1% above the same netlist without spares (1.3: 14,716.2 um2 from 1.2; 1.4: 15,816.0 um2) | \- | \- | \- | 14,532.8 um2 (-0.26%) | 15,650.5 um2 (-0.06% against the layout without spares, limit 15,816.0) |
-| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, 11.21, 8.48 mW | 17.48, 11.65, 8.85 mW |
-| Spare power (own) | <= 40 uW at each load | \- | \- | \- | 5.50, 5.90, 5.89 uW | 5.21, 5.60, 5.59 uW |
-| Hold at FF (goal) | >= +5.6 ps | \- | \- | \- | +8.4 ps | +10.3 ps |
-| Die area (goal) | <= 54,483 um2 | \- | \- | \- | 54,482 um2 | 55,241 um2 (1.4 goal: at most 55,241) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 025) | Release 1.3 (run 028) | Release 1.4 (run 030) | Release 1.5 (run 031) |
+|---|---|---|---|---|---|---|---|
+| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
+| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds |
+| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0; 8 at 4 to 8 queues, six seeds each | 8, spread 0; 9 after some backlogs of pad rows (`pad_tail_random`, 11 of 30 runs) |
+| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 |
+| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.8%, 98.8% | 99.7%, 98.8% |
+| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | 26 of 30, 16 of 20 |
+| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps | +46.8 / +232.2 / +296.6 ps | +42.1 / +268.2 / +314.7 ps | +38.1 / +220.5 / +284.4 ps |
+| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps | +169.0 / +281.9 / +339.7 ps | +248.3 / +349.0 / +396.9 ps | +95.4 / +235.7 / +308.0 ps |
+| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps | +19.8 / +18.6 / +8.4 ps | +31.5 / +20.1 / +10.3 ps | +35.6 / +19.4 / +9.4 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass |
+| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 44.7 ps | 36.5 ps | 49.1 ps | 51.1 ps |
+| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 281.8 ps SS, 184.6 ps FF | 281.4 ps SS, 186.2 ps FF | 292.9 ps SS, 196.2 ps FF | 307.2 ps SS, 205.8 ps FF |
+| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 42.1 ps SS, 30.5 ps FF | 46.7 ps SS, 33.5 ps FF | 47.6 ps SS, 40.7 ps FF | 63.0 ps SS, 44.3 ps FF |
+| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -73.8 / -50.1 ps | -79.3 / -55.2 ps (pins to -133.7 / -98.1) | every pin within 20 ps; mean -71.1 / -49.6 ps, worst pin -81.1 / -57.6 ps | every pin within 20 ps; mean -73.5 / -50.7 ps, worst pin -82.8 / -56.2 ps |
+| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -49.4 / -32.9 ps | -46.7 / -29.2 ps | every pin within 20 ps; mean -51.4 / -33.2 ps, worst pin -65.3 / -40.9 ps | every pin within 20 ps; mean -54.5 / -34.5 ps, worst pin -58.0 / -39.4 ps |
+| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 2.62% | 2.34% | 2.30% | 3.06% |
+| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 7.4% of 87,653 | 6.7% of 89,759 | 6.3% of 97,552 | 6.5% of 100,560 |
+| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 51.9% (outline of run 022) | 51.4%, 51.8% with the spares | 52.6%, 52.9% with the spares (outline fixed inside the die limit) | 52.7%, 53.1% with the spares (1.4 outline) |
+| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um | 468.18 x 116.37 um | 468.18 x 117.99 um | 468.18 x 117.99 um |
+| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.30% VDD, 1.15% VSS | 1.34% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS |
+| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 87.9 mW | 88.1 mW | 88.6 mW | 88.7 mW |
+| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows |
+| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- | \- | \- | \- |
+| Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- | \- | \- | \- |
+| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers | pass, 41 registers | pass, 74 registers | pass, 74 registers |
+| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 73,214 synthesized, 87,653 placed | 73,214 synthesized, 89,759 placed (1,714 spares) | 79,913 synthesized, 97,552 placed (1,654 spares) | 81,248 synthesized, 100,560 placed (1,594 spares) |
+| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS | pass, 23.7 ps at SS | pass, 17.7 ps at SS | pass, 29.7 ps at SS |
+| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) | 14,732 um2 (14,533 spares aside) | 15,842 um2 (15,651 spares aside) | 16,117 um2 (15,932 spares aside) |
+| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending | 16.97 mW | 17.48 mW (1.4 goal 17.82) | 17.55 mW (goal 17.82) |
+| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | 11.21, 8.48 mW | 11.65, 8.85 mW | 11.64, 8.84 mW |
+| Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps | 281.4 ps | 292.9 ps | 307.2 ps |
+| Spare area (own) | 0.8% to 2% of cell area | \- | \- | \- | 198.8 um2, 1.35% | 191.9 um2, 1.21% | 185.0 um2, 1.15% |
+| Spare reach (own) | every cell within 30 um of a group, every flop of a spare flop of its clock | \- | \- | \- | pass, 28.1 and 27.3 um at most | pass, 28.4 and 27.1 um at most | pass, 28.9 and 26.9 um at most |
+| Cell area, spares aside (own) | <= 1% above the same netlist without spares (1.3: 14,716.2 um2 from 1.2; 1.4: 15,816.0 um2) | \- | \- | \- | 14,532.8 um2 (-0.26%) | 15,650.5 um2 (-0.06% against the layout without spares, limit 15,816.0) | 15,932.0 um2 (+0.55% against the layout without spares, limit 16,003.5) |
+| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, 11.21, 8.48 mW | 17.48, 11.65, 8.85 mW | 17.55, 11.64, 8.84 mW |
+| Spare power (own) | <= 40 uW at each load | \- | \- | \- | 5.50, 5.90, 5.89 uW | 5.21, 5.60, 5.59 uW | 5.32, 5.68, 5.67 uW |
+| Hold at FF (goal) | >= +5.6 ps | \- | \- | \- | +8.4 ps | +10.3 ps | +9.4 ps |
+| Die area (goal) | <= 54,483 um2 | \- | \- | \- | 54,482 um2 | 55,241 um2 (1.4 goal: at most 55,241) | 55,241 um2 (goal at most 55,241) |
 
 The cell count is given against the requirements' estimate and the plan
 corrected to the clock-gated synthesis (specification, section 12). The ECO
@@ -118,8 +128,70 @@ adds 509 cells against 479 in the changed cones of the patched synthesis
 | Measured, routed, release 1.3 (run 028) | 89,759, of which 1,714 spare cells |
 | Measured, synthesized, release 1.4 (run 030) | 79,913 (79,622 logic cells) |
 | Measured, routed, release 1.4 (run 030) | 97,552, of which 1,654 spare cells |
+| Measured, synthesized, release 1.5 (run 031) | 81,248 (80,987 logic cells) |
+| Measured, routed, release 1.5 (run 031) | 100,560, of which 1,594 spare cells |
 
 ## Status
+
+### Release 1.5
+
+Release 1.5 repairs four faults of release 1.4 and lays the design out again
+on its outline, pins and floorplan (specification, section 18;
+integration notes, section 12). In run 031 its flow reached GDS in about 17
+minutes at four threads, and the sign-off took 62 minutes at four jobs.
+Each repair has a test that fails on the release 1.4 RTL (run 031, section
+1).
+
+Closed in release 1.5 (run 031):
+- `SIGNOFF PASS` with the release bench: setup (+38.1 ps at SS), hold
+  (+9.4 ps at FF), electrical, clocks (port skew 29.7 ps), crossings,
+  equivalence and RTL match, gatesim, power (logic 17.55 mW against the
+  goal of 17.82 mW), IR, DRC, LVS, routing, bench, coverage (99.7%,
+  98.8%), mutants (26 of 30, 16 of 20) and the die and hold goals.
+- A core reset of any width ends a waiting clk_core access within four
+  clk_reg cycles, and a request raised before the port saw the reset is
+  never performed (`short_core_reset`, 32 pulses of 2 to 8 ns).
+- Of two headers in consecutive cycles, the first gives up its table
+  access to a register access and the second is filtered and counted as
+  usual (`table_share_read`, `table_share_write`).
+- A frame whose last row a removed frame's pad completes leaves at 8
+  cycles when its queue can keep its tail (`pad_tail`).
+- Full rate from a start at reset at every queue count from 4 to 8 with a
+  switch that passes over a class short of credit, one that starts the
+  class holding the most credits and one that keeps strict class order
+  (`rate_from_reset`, `rate_reset_most`, `rate_reset_strict`, 511.49 Gb/s
+  in each of 90 runs of `bench-queue-counts`).
+- Own checks 11 of 12 (the twelfth below): every O1 and O2 pin within its
+  window at SS and FF, scan shift of every chain, four-state reset, the
+  write-port reset check, the spare checks against the limit from the
+  release netlist laid out without spares (15,932.0 against 16,003.5
+  um2), and `bench-queues8`; spare power 5.32, 5.68 and 5.67 uW at full,
+  partial and idle load. Hand-off views checked in the run's clone (25
+  checks, 0 failed).
+- `pad_keep`, a backlog of six pad rows in each queue in turn, catches the
+  mutants 28, 92 and 104 that the first sign-off of the run left.
+
+Open:
+- `pad_tail_random` fails in 11 of its 30 runs of `bench-queue-counts`, so
+  that own check fails: after a drained backlog with more rows completed by
+  pads than the queues can keep as tails, an uncontended frame leaves at
+  E + 9 (specification, section 4.6; interface specification, section
+  6.4). Each queue keeps one tail, and the reader has no spare read slot
+  to make up a pad row.
+- Mutant 94 (a removed frame of another queue ends a residue capture wait)
+  has no test that catches it; 108 (`waiting[0]` held low, 104 of run 030)
+  and 3, 9 and 21 as before.
+- Logic power at partial load and idle, 11.64 and 8.84 mW, above the 1.3 targets of
+  11.14 and 8.36 mW (in `signoff/pending` since run 028).
+- The register port's hold of 31 clk_core cycles after a core reset relies
+  on the clock periods of the specification (clk_reg of about 8.3 to 14.5
+  ns at a clk_core of 1 ns, specification, section 10.3).
+- A switch that sends only the higher classes after reset waits up to 449
+  cycles for their first credits at eight queues (integration notes,
+  section 12.1).
+- The layout without spares, which only sets the cell-area baseline, goes
+  on past a global-route overflow; the drc check judges 113 of 564
+  windows.
 
 ### Release 1.4
 
@@ -456,7 +528,9 @@ the spare stages, whose planner needs NumPy (`.ci/run` installs it where it
 is missing). A rehearsal of `.ci/run` from a clean clone of `9e0e91f` with
 no HOME passed in 456 seconds, and one of `3b21cdc` (the release 1.3
 floorplan) in 520 seconds while run 028 shared the machine. Rehearsals of
-`082acf2` (release 1.4) and `0237282` passed in 694 and 682 seconds.
+`082acf2` (release 1.4) and `0237282` passed in 694 and 682 seconds. A
+rehearsal of `6597fb1` (release 1.5) passed in 617 seconds while the
+sign-off of run 031 shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
@@ -513,8 +587,8 @@ run like a failing check. The output of each call is kept in
 | `own-targets` | starting utilization, clock tree (every O1 and O2 endpoint within 20 ps of its plan at SS and FF), hold buffers and SLVT share |
 | `own-write-port` | the core reset reaches no register of the stream table write port but its write enable |
 | `own-spares` | spare share and cell area, complete groups, reach, ties, open outputs, spare gates and clocks, chains |
-| `bench-queues8` | the transmit tests at `NUM_QUEUES` 8 in a bench build of their own: rate from credits back and from reset, latency and priority |
-| `bench-queue-counts` | the same tests and `rate_from_reset` at `NUM_QUEUES` 4 to 8, a build for each, seeds 1 to 5 and 18 |
+| `bench-queues8` | the transmit tests at `NUM_QUEUES` 8 in a bench build of their own: rate from credits back and from reset with three switch kinds, latency (also after removed frames) and priority |
+| `bench-queue-counts` | the same tests at `NUM_QUEUES` 4 to 8, a build for each, seeds 1 to 5 and 18 |
 | `own-spare-power` | spare power at full, partial and idle load, at most 40 uW each (after the power runs of `make signoff`) |
 
 The write-port check reads `OWN_WRITE_PORT_NETLIST`, the synthesis
