@@ -2,9 +2,9 @@
 .. 031_release_1_5.rst    Release 1.5 run with four RTL repairs
 .. ===========================================================================
 
-=============================================
+==============================================
 Run 031: release 1.5 run with four RTL repairs
-=============================================
+==============================================
 
 1 Repairs and their tests
 =========================
@@ -178,7 +178,8 @@ Cell area, spares aside                15,650.5 um2          15,932.0 um2
 Spare groups, area                     110, 191.9 um2        106, 185.0 um2
 Setup func, SS / TT / FF (ps)          +42.1 / +268.2 /      +38.1 / +220.5 /
                                        +314.7                +284.4
-Hold, SS / TT / FF (ps)                +31.5 / +20.1 / +10.3 +35.6 / +19.4 / +9.4
+Hold, SS / TT / FF (ps)                +31.5 / +20.1 /       +35.6 / +19.4 /
+                                       +10.3                 +9.4
 clk_core insertion, SS / FF (ps)       292.9 / 196.2         307.2 / 205.8
 clk_core skew, SS / FF (ps)            47.6 / 40.7           63.0 / 44.3
 O1 worst pin, SS / FF (ps)             -81.1 / -57.6         -82.8 / -56.2
