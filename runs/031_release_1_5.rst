@@ -161,7 +161,28 @@ the sign-off's mutated design it fails with each of the three
 clone was moved forward to ``8033fcf`` and the sign-off run again on the
 same layout (``signoff run signoff/harmonium_tsb.toml -j 4 --record``):
 
-@@SIGNOFF2@@
+::
+
+    PASS  bench        17 of 17 items passed, 1345 s
+    PASS  mutants      2 of 2 items passed, 4386 s
+          note: survivor 3 (all): rtl/time_servo.sv:145: '!rst_n' stuck at 0
+          note: survivor 9 (all): rtl/tod_port.sv:72: '!tod_rst_n' stuck at 1
+          note: survivor 21 (all): rtl/queue_ctrl.sv:492: bit 0 of a constant
+          inverted in 'if (!rst_n) begin'
+          note: survivor 94 (control): rtl/hold_buffer.sv:424:
+          'res_clear_queue == 3'(q)' inverted
+          note: survivor 108 (control): rtl/gate_scheduler.sv:212:
+          u_transmit_path.u_gate_scheduler.waiting[0] stuck at 0
+    SIGNOFF PASS harmonium_tsb: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every figure but the mutants' is that of the first sign-off. Mutants are
+27 of 30 and 18 of 20 (26 of 30 and 16 of 20 before), and
+``runs/signoff.csv`` is this sign-off's record. Mutant 94 makes a removed
+frame of another queue end a queue's residue capture wait, so that queue's
+next frame reads its first row again; no traffic was found that shows the
+lost read at the ports. Mutant 108 is mutant 104 of run 030, which cannot
+change an output (run 030, section 1).
 
 4 Figures
 =========
@@ -189,7 +210,7 @@ IR drop, VDD / VSS                     1.33% / 1.25%         1.33% / 1.25%
 Logic power, full load (mW)            17.48                 17.55
 Logic power, partial / idle (mW)       11.65 / 8.85          11.64 / 8.84
 Spare power, full / partial / idle     5.21 / 5.60 / 5.59    5.32 / 5.68 / 5.67
-Mutants, all / control                 27 of 30, 18 of 20    26 of 30, 16 of 20
+Mutants, all / control                 27 of 30, 18 of 20    27 of 30, 18 of 20
 =====================================  ====================  ====================
 
 The kept tails take most of the 1,335 added cells, among them a 512-bit
@@ -209,8 +230,7 @@ the credit logic splits its counts, and the filter loses a flop.
   yet known at the frame's selection and 3 on tails refused because their
   frame starts from a residue. A pool of kept tails, or a reader that uses
   a free write slot to read ahead, was considered and not built.
-- Mutants 28, 92, 94 and 104 of this draw survive, all in the kept-tail and
-  residue logic, and have no test that catches them yet. 108 is the
+- Mutant 94 of this draw survives with no test that catches it. 108 is the
   ``waiting[0]`` mutant of run 030 (104 there), and 3, 9 and 21 are as in
   earlier releases.
 - Logic power at partial load and idle stays above the 1.3 targets

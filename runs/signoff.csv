@@ -3,6 +3,11 @@ harmonium_tsb,bench_interleaved_tx_gbps,511.5
 harmonium_tsb,bench_latency_list_latency_cycles,8
 harmonium_tsb,bench_latency_random_latency_cycles,8
 harmonium_tsb,bench_long_frames_tx_gbps,511.5
+harmonium_tsb,bench_pad_keep_q0_latency_cycles,8
+harmonium_tsb,bench_pad_keep_q1_latency_cycles,8
+harmonium_tsb,bench_pad_keep_q2_latency_cycles,8
+harmonium_tsb,bench_pad_keep_q3_latency_cycles,8
+harmonium_tsb,bench_pad_tail_latency_cycles,8
 harmonium_tsb,bench_priority_inversions,0
 harmonium_tsb,bench_rx_gbps,511.5
 harmonium_tsb,bench_rx_latency_cycles,7
@@ -13,22 +18,22 @@ harmonium_tsb,bench_trim_gates_tx_latency_cycles,8
 harmonium_tsb,bench_trim_gates_tx_misses,0
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,15842.4
+harmonium_tsb,cell_area_um2,16116.9
 harmonium_tsb,core_area_um2,52727
 harmonium_tsb,die_area_um2,55240.6
 harmonium_tsb,excepted_endpoints,728
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.01026
-harmonium_tsb,logic_power_mw,17.4792
+harmonium_tsb,hold_slack_ns,0.009366
+harmonium_tsb,logic_power_mw,17.5538
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,88.5799
+harmonium_tsb,power_mw,88.688
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.042117
-harmonium_tsb,synth_cells,79913
-harmonium_tsb,timed_endpoints,111301
+harmonium_tsb,setup_slack_ns,0.038103
+harmonium_tsb,synth_cells,81248
+harmonium_tsb,timed_endpoints,111591
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,937828
+harmonium_tsb,wire_length_um,971132
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5

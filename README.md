@@ -55,8 +55,12 @@ from commit `b5c4dbd` in run 031 (`runs/031_release_1_5.rst`): `make signoff
 PNR_THREADS=4 THREADS=4 SIGNOFF_ARGS=--record` in a clean clone, which was
 moved forward to `6597fb1` (the spare check's cell-area limit from the
 release netlist laid out without spares) while its sign-off ran, before its
-own checks. It ended `SIGNOFF PASS harmonium_tsb: 28 passed`. The commits
-after `6597fb1` change documents and run records only.
+own checks. It ended `SIGNOFF PASS harmonium_tsb: 28 passed`. The clone was
+then moved forward to `8033fcf` (the bench test `pad_keep` for three
+surviving mutants) and signed off again on the same layout, again `SIGNOFF
+PASS harmonium_tsb: 28 passed`. The commits after `8033fcf` change
+documents and run records only. The figures of the 1.5 column come from
+run 031.
 
 ## Targets and results
 
@@ -73,7 +77,7 @@ rebuilt release 1.1 with the same layout as run 019.
 | Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0; 8 at 4 to 8 queues, six seeds each | 8, spread 0; 9 after some backlogs of pad rows (`pad_tail_random`, 11 of 30 runs) |
 | Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 |
 | Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.8%, 98.8% | 99.7%, 98.8% |
-| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | 26 of 30, 16 of 20 |
+| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
 | Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps | +46.8 / +232.2 / +296.6 ps | +42.1 / +268.2 / +314.7 ps | +38.1 / +220.5 / +284.4 ps |
 | Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps | +169.0 / +281.9 / +339.7 ps | +248.3 / +349.0 / +396.9 ps | +95.4 / +235.7 / +308.0 ps |
 | Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps | +19.8 / +18.6 / +8.4 ps | +31.5 / +20.1 / +10.3 ps | +35.6 / +19.4 / +9.4 ps |
@@ -143,11 +147,13 @@ Each repair has a test that fails on the release 1.4 RTL (run 031, section
 1).
 
 Closed in release 1.5 (run 031):
-- `SIGNOFF PASS` with the release bench: setup (+38.1 ps at SS), hold
+- `SIGNOFF PASS` with the release bench of `8033fcf`, and before it with
+  that of `b5c4dbd`, on the same layout: setup (+38.1 ps at SS), hold
   (+9.4 ps at FF), electrical, clocks (port skew 29.7 ps), crossings,
   equivalence and RTL match, gatesim, power (logic 17.55 mW against the
   goal of 17.82 mW), IR, DRC, LVS, routing, bench, coverage (99.7%,
-  98.8%), mutants (26 of 30, 16 of 20) and the die and hold goals.
+  98.8%), mutants (27 of 30 and 18 of 20; 26 and 16 with the earlier
+  bench) and the die and hold goals.
 - A core reset of any width ends a waiting clk_core access within four
   clk_reg cycles, and a request raised before the port saw the reset is
   never performed (`short_core_reset`, 32 pulses of 2 to 8 ns).
@@ -169,7 +175,8 @@ Closed in release 1.5 (run 031):
   partial and idle load. Hand-off views checked in the run's clone (25
   checks, 0 failed).
 - `pad_keep`, a backlog of six pad rows in each queue in turn, catches the
-  mutants 28, 92 and 104 that the first sign-off of the run left.
+  mutants 28, 92 and 104 that the first sign-off of the run left, and the
+  second sign-off counts them caught.
 
 Open:
 - `pad_tail_random` fails in 11 of its 30 runs of `bench-queue-counts`, so
@@ -529,8 +536,9 @@ is missing). A rehearsal of `.ci/run` from a clean clone of `9e0e91f` with
 no HOME passed in 456 seconds, and one of `3b21cdc` (the release 1.3
 floorplan) in 520 seconds while run 028 shared the machine. Rehearsals of
 `082acf2` (release 1.4) and `0237282` passed in 694 and 682 seconds. A
-rehearsal of `6597fb1` (release 1.5) passed in 617 seconds while the
-sign-off of run 031 shared the machine.
+rehearsal of `6597fb1` (release 1.5) passed in 617 seconds, and one of
+`b4f68c2` (with `pad_keep`) in 767 seconds, each while a sign-off of run
+031 shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
