@@ -174,9 +174,15 @@ module gate_scheduler #(
     // must be free of earlier frames. A residue still to be pushed is free
     // by the commit once every earlier read of the queue has passed. A tail
     // kept in the residue for a pad row is copied the same way and has no
-    // pair to capture.
-    assign staged = ((tail_open[q] && head_last[q] && residue_free[q]) || tail_kept[q])
-                    && tail_room && (kind != 2'(KIND_RESIDUE));
+    // pair to capture. A frame that starts from its residue and ends in a
+    // staged tail takes the copy too when a row lies between them; the
+    // residue is its own, so the pair is not captured and the next frame
+    // reads its row again.
+    assign staged = (((tail_open[q] && head_last[q] && residue_free[q]) || tail_kept[q])
+                     && (kind != 2'(KIND_RESIDUE))
+                     || (tail_open[q] && head_last[q] && (kind == 2'(KIND_RESIDUE))
+                         && (count >= 5'd4)))
+                    && tail_room;
     assign reads  = rows - 5'(staged);
 
     // Slot offset k of the first flit beyond V+8, past a sync flit
@@ -229,7 +235,7 @@ module gate_scheduler #(
       cand_first[q] <= cycle + 6'd5 + 6'(read_at);
       cand_start[q] <= cycle + 6'd11 + 6'(slot);
       cand_tail[q]  <= staged;
-      cand_kept[q]  <= tail_kept[q];
+      cand_kept[q]  <= tail_kept[q] && (kind != 2'(KIND_RESIDUE));
     end
   end
 

@@ -24,6 +24,7 @@ module hold_buffer #(
   input  logic [NUM_QUEUES-1:0][7:0]           wr_row,
   input  logic [NUM_QUEUES-1:0]                wr_half,
   input  logic [NUM_QUEUES-1:0]                tail_open,
+  input  logic [NUM_QUEUES-1:0]                tail_back,
 
   // Segment stored at the coming edge
   input  logic                                 store_valid,
@@ -50,6 +51,8 @@ module hold_buffer #(
   input  logic [2:0]                           commit_queue,
   input  logic                                 commit_tail,
   input  logic                                 commit_kept,
+  input  logic                                 commit_pair,
+  input  logic [NUM_QUEUES-1:0]                pair_arm,
   output logic                                 tail_room,
 
   // Residue use
@@ -344,6 +347,7 @@ module hold_buffer #(
   logic [NUM_QUEUES-1:0][7:0]   capture_row;
   logic [NUM_QUEUES-1:0]        capture_hit;
   logic [NUM_QUEUES-1:0]        tail_wait;
+  logic [NUM_QUEUES-1:0]        arm_wait;
   logic [NUM_QUEUES-1:0]        tail_hit;
   logic [NUM_QUEUES-1:0]        tail_capture;
   logic                         row_load;
@@ -370,9 +374,22 @@ module hold_buffer #(
     // The pair of a staged tail that is not read is captured as it is
     // stored, from the commit on. A pair stored before the commit is lost,
     // and the next frame then reads its row again. A kept tail's pair is a
-    // pad, and a tail open at its commit belongs to a later frame.
-    assign pair        = store_valid && store_half && (store_queue == 3'(q)) && tail_open[q];
-    assign arm         = commit_fire && commit_tail && !commit_kept && (commit_queue == 3'(q));
+    // pad, and a tail open at its commit belongs to a later frame. A
+    // rollback to the second half of the tail's row opens the tail again at
+    // its edge.
+    logic open_now;
+
+    assign open_now    = tail_open[q] || tail_back[q];
+    assign pair        = store_valid && store_half && (store_queue == 3'(q)) && open_now;
+    assign arm         = commit_fire && commit_tail && !commit_kept && commit_pair
+                         && (commit_queue == 3'(q));
+
+    // A frame that starts from its residue arms the capture of its tail's
+    // pair only once that residue has left, and only if the pair has not
+    // been stored since its commit
+    logic arm_late;
+
+    assign arm_late = commit_fire && commit_tail && !commit_pair && (commit_queue == 3'(q));
     assign tail_hit[q] = pair && (tail_wait[q] || arm);
 
     assign decided        = s1_valid && s1_keep_h1 && (s1_queue == 3'(q));
@@ -403,7 +420,13 @@ module hold_buffer #(
         capture_wait[q]  <= 1'b0;
         tail_wait[q]     <= 1'b0;
         tail_captured[q] <= 1'b0;
+        arm_wait[q]      <= 1'b0;
       end else begin
+        if (arm_late && open_now && !pair) begin
+          arm_wait[q] <= 1'b1;
+        end else if (pair || pair_arm[q]) begin
+          arm_wait[q] <= 1'b0;
+        end
         if (residue_loaded[q]) begin
           tail_captured[q] <= 1'b0;
         end else if (len_push && (len_queue == 3'(q))) begin
@@ -414,7 +437,7 @@ module hold_buffer #(
         end else if (settle || capture_hit[q]) begin
           residue_valid[q] <= 1'b1;
         end
-        if (arm && tail_open[q] && !pair) begin
+        if ((arm || (pair_arm[q] && arm_wait[q])) && open_now && !pair) begin
           tail_wait[q] <= 1'b1;
         end else if (pair || (res_clear && (res_clear_queue == 3'(q)))) begin
           tail_wait[q] <= 1'b0;
@@ -632,10 +655,12 @@ module hold_buffer #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // Captures rely on the store position of a second half
+  // Captures rely on the store position of a second half, apart from a new
+  // frame that completes the row of a rollback of its queue at the same edge
   a_store_position : assert property (@(posedge clk) disable iff (!rst_n)
-    store_valid && store_half |-> wr_half[store_queue[QW-1:0]]
-                                  && (wr_row[store_queue[QW-1:0]] == store_row));
+    store_valid && store_half |-> (wr_half[store_queue[QW-1:0]]
+                                   && (wr_row[store_queue[QW-1:0]] == store_row))
+                                  || tail_back[store_queue[QW-1:0]]);
 
   // A staged half only ever supplies a tail
   a_stage_tail : assert property (@(posedge clk) disable iff (!rst_n)

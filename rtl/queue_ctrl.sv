@@ -69,7 +69,11 @@ module queue_ctrl #(
   input  logic [NUM_QUEUES-1:0]         residue_coming,
   output logic [NUM_QUEUES-1:0]         tail_keep,
   output logic [NUM_QUEUES-1:0]         tail_kept,
-  output logic [NUM_QUEUES-1:0]         residue_quiet
+  output logic [NUM_QUEUES-1:0]         residue_quiet,
+
+  // Pair captures for staged tails of frames that start from their residue,
+  // armed at the edge that pushes that residue
+  output logic [NUM_QUEUES-1:0]         pair_arm
 );
 
   localparam int QUEUE_ROWS  = 256 / NUM_QUEUES;
@@ -214,6 +218,9 @@ module queue_ctrl #(
   // because that tail leaves the residue by the edge after its commit.
   logic [NUM_QUEUES-1:0][2:0] outstanding;
   logic [NUM_QUEUES-1:0]      last_tail;
+  logic [NUM_QUEUES-1:0]      res_own;
+  logic [NUM_QUEUES-1:0]      res_taken;
+  logic [NUM_QUEUES-1:0]      res_pushing;
   logic [NUM_QUEUES-1:0]      residue_busy;
   logic [NUM_QUEUES-1:0]      lone;
   logic                       commit_whole_rows;
@@ -252,7 +259,20 @@ module queue_ctrl #(
       end
     end
 
-    assign residue_ready[q] = ((outstanding[q] != 3'd0) && !last_tail[q]) || residue_valid[q];
+    // A frame selected from its residue with a staged tail owns the residue
+    // until its job takes it, and no pair is captured behind it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        res_own[q] <= 1'b0;
+      end else if (selected) begin
+        res_own[q] <= commit_tail && (commit_kind == 2'(KIND_RESIDUE));
+      end else if (res_taken[q]) begin
+        res_own[q] <= 1'b0;
+      end
+    end
+
+    assign residue_ready[q] = ((outstanding[q] != 3'd0) && !last_tail[q])
+                              || (residue_valid[q] && !res_own[q]);
     assign residue_free[q]  = !residue_busy[q] && !residue_valid[q];
   end
 
@@ -459,7 +479,7 @@ module queue_ctrl #(
       at_half = 1'b0;
     end
     if (job_take && (head_kind == 2'(KIND_RESIDUE))) begin
-      left = head_segments - 5'd1;
+      left = head_segments - 5'd1 - 5'(head_tail);
     end
   end
 
@@ -603,8 +623,17 @@ module queue_ctrl #(
       res_push        <= 1'b0;
       res_push_queue  <= '0;
       pad_free        <= '0;
+      res_taken       <= '0;
+      res_pushing     <= '0;
+      pair_arm        <= '0;
     end else begin
+      res_pushing        <= res_taken;
+      pair_arm           <= res_pushing;
       res_clear          <= (skip && !(head_skip_pad && head_quiet)) || lone_found;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        res_taken[q] <= job_take && head_tail && (head_kind == 2'(KIND_RESIDUE))
+                        && (head_queue == 3'(q));
+      end
       res_clear_queue    <= skip ? head_queue : lone_queue;
       res_stage[0]       <= job_take && (head_kind == 2'(KIND_RESIDUE));
       res_stage_queue[0] <= head_queue;
@@ -659,7 +688,7 @@ module queue_ctrl #(
   end
 
   a_tail_kind : assert property (@(posedge clk) disable iff (!rst_n)
-    job_take && head_tail |-> head_kind != 2'(KIND_RESIDUE));
+    job_take && head_tail && head_kind == 2'(KIND_RESIDUE) |-> head_segments >= 5'd4);
 
   a_residue_kind : assert property (@(posedge clk) disable iff (!rst_n)
     job_take && !head_skip_pad && !head_tail && head_kind != 2'(KIND_NORMAL)

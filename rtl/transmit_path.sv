@@ -88,6 +88,8 @@ module transmit_path #(
   logic [NUM_QUEUES-1:0][7:0]     wr_row;
   logic [NUM_QUEUES-1:0]          wr_half;
   logic [NUM_QUEUES-1:0]          tail_open;
+  logic [NUM_QUEUES-1:0]          tail_back;
+  logic [NUM_QUEUES-1:0]          head_valid;
   logic                           store_valid;
   logic [2:0]                     store_queue;
   logic [7:0]                     store_row;
@@ -142,6 +144,8 @@ module transmit_path #(
     .pad_free            (pad_free),
     .pad_skip            (pad_skip),
     .pad_wait            (pad_wait),
+    .head_whole          (head_valid),
+    .tail_back           (tail_back),
     .cnt_tx_drop         (cnt_tx_drop),
     .cnt_tx_length_error (cnt_tx_length_error)
   );
@@ -150,7 +154,6 @@ module transmit_path #(
   // Queue control
   // --------------------------------------------------------------------------
 
-  logic [NUM_QUEUES-1:0]          head_valid;
   logic [NUM_QUEUES-1:0][4:0]     head_count;
   logic [NUM_QUEUES-1:0]          head_pad;
   logic [NUM_QUEUES-1:0]          head_half;
@@ -177,6 +180,7 @@ module transmit_path #(
   logic [NUM_QUEUES-1:0]          residue_loaded;
   logic [NUM_QUEUES-1:0]          residue_coming;
   logic [NUM_QUEUES-1:0]          residue_quiet;
+  logic [NUM_QUEUES-1:0]          pair_arm;
 
   logic                           rd_valid;
   logic [2:0]                     rd_queue;
@@ -243,7 +247,8 @@ module transmit_path #(
     .residue_coming  (residue_coming),
     .tail_keep       (tail_keep),
     .tail_kept       (tail_kept),
-    .residue_quiet   (residue_quiet)
+    .residue_quiet   (residue_quiet),
+    .pair_arm        (pair_arm)
   );
 
   // --------------------------------------------------------------------------
@@ -289,6 +294,11 @@ module transmit_path #(
   // Hold buffer
   // --------------------------------------------------------------------------
 
+  // A selected frame that starts from its residue takes no pair capture
+  logic         commit_pair;
+
+  assign commit_pair = commit_kind != 2'd1;
+
   logic [1:0]   push_count;
   logic [511:0] push_first;
   logic [511:0] push_second;
@@ -313,6 +323,7 @@ module transmit_path #(
     .wr_row          (wr_row),
     .wr_half         (wr_half),
     .tail_open       (tail_open),
+    .tail_back       (tail_back),
     .store_valid     (store_valid),
     .store_queue     (store_queue),
     .store_row       (store_row),
@@ -337,6 +348,8 @@ module transmit_path #(
     .commit_queue    (commit_queue),
     .commit_tail     (commit_tail),
     .commit_kept     (commit_kept),
+    .commit_pair     (commit_pair),
+    .pair_arm        (pair_arm),
     .tail_room       (tail_room),
     .residue_valid   (residue_valid),
     .last_read       (last_read),

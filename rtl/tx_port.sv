@@ -55,6 +55,11 @@ module tx_port #(
   input  logic [NUM_QUEUES-1:0]                pad_skip,
   output logic [NUM_QUEUES-1:0]                pad_wait,
 
+  // Queues whose last whole frame is still unselected, and rollbacks that go
+  // back to the second half of the row that holds its tail
+  input  logic [NUM_QUEUES-1:0]                head_whole,
+  output logic [NUM_QUEUES-1:0]                tail_back,
+
   output logic                                 cnt_tx_drop,
   output logic                                 cnt_tx_length_error
 );
@@ -212,6 +217,9 @@ module tx_port #(
   logic       end_good;
   logic       end_bad;
   logic       rollback;
+  logic       rewind;
+  logic       staging_clash;
+  logic       use_saved;
   logic [4:0] back_count;
   logic [7:0] back_row;
 
@@ -241,11 +249,20 @@ module tx_port #(
   // A malformed frame leaves its queue at once. The write position goes back
   // to its first segment and its credits are returned, so the length FIFOs
   // only ever hold whole frames. A frame that started in the second half of
-  // a row leaves that half as a pad, whose credit comes back when the reader
-  // skips it.
-  assign rollback   = old_bad || over || cut || end_bad;
-  assign back_count = end_bad ? open_count + 5'd1 : open_count;
-  assign back_row   = open_half ? next_row(open_row, open_queue) : open_row;
+  // a row goes back to that half while its queue's last whole frame, whose
+  // tail fills the first half, is not yet selected: the tail returns to the
+  // staging register from the copy saved at the frame's first segment, and
+  // the next frame completes the row. Otherwise, and when the restore would
+  // meet a new first segment of another queue that loads its own staging
+  // register, the half stays behind as a pad, whose credit comes back when
+  // the reader skips it.
+  assign rollback      = old_bad || over || cut || end_bad;
+  assign staging_clash = old_bad && new_store && (hdr_queue != open_queue)
+                         && !wr_half[hdr_queue[QW-1:0]];
+  assign rewind        = rollback && open_half && head_whole[open_queue[QW-1:0]] && !staging_clash;
+  assign use_saved     = old_bad && new_store && (hdr_queue == open_queue) && rewind;
+  assign back_count    = end_bad ? open_count + 5'd1 : open_count;
+  assign back_row      = open_half ? next_row(open_row, open_queue) : open_row;
 
   // --------------------------------------------------------------------------
   // Store position
@@ -261,14 +278,16 @@ module tx_port #(
     put_row   = wr_row[put_queue[QW-1:0]];
     put_half  = wr_half[put_queue[QW-1:0]];
     if (new_store && old_bad && (open_queue == hdr_queue)) begin
-      put_row  = back_row;
-      put_half = 1'b0;
+      put_row  = rewind ? open_row : back_row;
+      put_half = rewind;
     end
   end
 
   assign put = new_store || more;
 
-  assign store_valid = put;
+  // The last segment of a frame that ends malformed is never stored, so that
+  // it completes no row
+  assign store_valid = put && !end_bad;
   assign store_queue = put_queue;
   assign store_row   = put_row;
   assign store_half  = put_half;
@@ -335,6 +354,42 @@ module tx_port #(
   // --------------------------------------------------------------------------
 
   logic [NUM_QUEUES-1:0][511:0] staging;
+  logic [511:0]                 saved_tail;
+  logic [511:0]                 pair_first;
+  logic [511:0]                 stage_in;
+
+  // First half of a row that a second half completes: the staging register,
+  // or the saved tail when a new frame of the same queue completes the row
+  // of a rollback at the same edge
+  assign pair_first = use_saved ? saved_tail : staging[put_queue[QW-1:0]];
+
+  // A restore is the one staging load of its edge
+  assign stage_in = rewind ? saved_tail : in_data;
+
+  // Tail saved when a first segment is stored in a second half, one gate per
+  // 64-bit slice. Only one frame is open at a time, so one copy serves every
+  // queue.
+  logic save_load;
+
+  assign save_load = (new_store && put_half) || !rst_n;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_saved_slice
+    logic        gclk;
+    logic [63:0] data;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (save_load),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= pair_first[64*s +: 64];
+    end
+
+    assign saved_tail[64*s +: 64] = data;
+  end
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     logic       mine_back;
@@ -345,8 +400,12 @@ module tx_port #(
     logic       position_half;
     logic       stage_load;
 
-    assign mine_back = rollback && (open_queue == 3'(q));
-    assign mine_put  = put && (put_queue == 3'(q)) && !end_bad;
+    logic       mine_rewind;
+
+    assign mine_back   = rollback && (open_queue == 3'(q));
+    assign mine_rewind = rewind && (open_queue == 3'(q));
+    assign mine_put    = put && (put_queue == 3'(q)) && !end_bad;
+    assign tail_back[q] = mine_rewind;
 
     // Last stored segment is the first-half tail of a whole frame
     always_ff @(posedge clk) begin
@@ -355,14 +414,26 @@ module tx_port #(
       end else if (mine_put) begin
         tail_open[q] <= end_good && !put_half;
       end else if (mine_back) begin
-        tail_open[q] <= 1'b0;
+        tail_open[q] <= mine_rewind;
+      end
+    end
+
+    // Write position on a rewound second half, whose old row may still wait
+    // in the write queue
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rewound[q] <= 1'b0;
+      end else if (mine_put) begin
+        rewound[q] <= 1'b0;
+      end else if (mine_back) begin
+        rewound[q] <= mine_rewind;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pad_pending[q] <= 1'b0;
-      end else if (mine_back && open_half) begin
+      end else if (mine_back && open_half && !mine_rewind) begin
         pad_pending[q] <= 1'b1;
       end else if ((end_good && (open_queue == 3'(q))) || pad_skip[q]) begin
         pad_pending[q] <= 1'b0;
@@ -386,6 +457,9 @@ module tx_port #(
       end else if (mine_put) begin
         position_row  <= put_half ? next_row(put_row, 3'(q)) : put_row;
         position_half <= !put_half;
+      end else if (mine_rewind) begin
+        position_row  <= open_row;
+        position_half <= 1'b1;
       end else begin
         position_row  <= back_row;
         position_half <= 1'b0;
@@ -396,7 +470,7 @@ module tx_port #(
     assign wr_half[q] = position_half;
 
     // First half of a row, one gate per 64-bit slice
-    assign stage_load = (put && (put_queue == 3'(q)) && !put_half) || !rst_n;
+    assign stage_load = (store_valid && (put_queue == 3'(q)) && !put_half) || mine_rewind || !rst_n;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_stage_slice
       logic        gclk;
@@ -410,7 +484,7 @@ module tx_port #(
       );
 
       always_ff @(posedge gclk) begin
-        data <= in_data[64*s +: 64];
+        data <= stage_in[64*s +: 64];
       end
 
       assign staging[q][64*s +: 64] = data;
@@ -498,7 +572,7 @@ module tx_port #(
     assign pick[q]    = pick_found && (pick_queue == 3'(q));
     assign consume[q] = (new_store || new_single || more || drop_paid) && (put_queue == 3'(q));
     assign back_add   = (rollback && (open_queue == 3'(q)))
-                        ? 8'(back_count) - 8'(open_half) : 8'd0;
+                        ? 8'(back_count) - 8'(open_half && !rewind) : 8'd0;
     assign held_next  = held[q] + 8'(pick[q]) - 8'(consume[q]);
 
     always_ff @(posedge clk) begin
@@ -546,11 +620,21 @@ module tx_port #(
   logic                        push;
   logic [$clog2(WQ_DEPTH+1)-1:0] push_index;
   logic [1023:0]               push_data;
+  logic                        refill;
+  logic [WQ_DEPTH-1:0]         merge_here;
+  logic                        merge;
+  logic [NUM_QUEUES-1:0]       rewound;
 
+  // The second half that completes a rewound row replaces the old one in
+  // place while the old row still waits in the write queue, so that frames
+  // cut one after the other in one queue never complete rows faster than
+  // the writes. The old row's first half is the same tail.
+  assign refill     = store_valid && put_half && (rewound[put_queue[QW-1:0]] || use_saved);
+  assign merge      = |merge_here;
   assign pop        = write_next && slot_valid[0];
-  assign push       = put && put_half;
+  assign push       = store_valid && put_half && !merge;
   assign push_index = slot_count - $bits(slot_count)'(pop);
-  assign push_data  = {in_data, staging[put_queue[QW-1:0]]};
+  assign push_data  = {in_data, pair_first};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -583,11 +667,13 @@ module tx_port #(
       assign from_row   = slot_row[i];
     end
 
-    assign take_push = push_index == $bits(push_index)'(i);
-    assign load      = push && take_push;
-    assign slot_load = load || move || !rst_n;
+    assign take_push     = push_index == $bits(push_index)'(i);
+    assign load          = push && take_push;
+    assign slot_load     = load || move || !rst_n;
+    assign merge_here[i] = refill && from_valid && from_live && (from_row == put_row);
 
-    assign wq_push_slot[i] = take_push;
+    // A pair read from the slot that its row enters at this edge
+    assign wq_push_slot[i] = merge ? merge_here[i] : take_push;
 
     // A newer row at the same address hides an older one from the readers
     always_ff @(posedge clk) begin
@@ -625,20 +711,31 @@ module tx_port #(
     // so that its 1024 pins hang on registers only and not on the late store
     // decision. Without a push, the slot at push_index is empty after the
     // edge, and what it takes then is never read.
+    // A merge loads the second half alone.
     for (genvar s = 0; s < 2 * SLICES; s++) begin : g_data_slice
       logic        gclk;
       logic [63:0] data;
+      logic        take;
+      logic        data_load;
+
+      if (s < SLICES) begin : g_first_half
+        assign take      = take_push;
+        assign data_load = slot_load;
+      end else begin : g_second_half
+        assign take      = take_push || merge_here[i];
+        assign data_load = slot_load || merge_here[i];
+      end
 
       clock_gate u_gate (
         .clk     (clk),
-        .en      (slot_load),
+        .en      (data_load),
         .test_en (scan_en),
         .gclk    (gclk)
       );
 
       if (i + 1 < WQ_DEPTH) begin : g_data_shift
         always_ff @(posedge gclk) begin
-          data <= take_push ? push_data[64*s +: 64] : slot_data[i+1][64*s +: 64];
+          data <= take ? push_data[64*s +: 64] : slot_data[i+1][64*s +: 64];
         end
       end else begin : g_data_last
         always_ff @(posedge gclk) begin
@@ -700,6 +797,10 @@ module tx_port #(
 
   a_write_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     push |-> push_index < $bits(push_index)'(WQ_DEPTH));
+
+  // A rewound row has at most one live copy in the write queue
+  a_merge_single : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(merge_here));
 
   // Valid slots sit at the head, as many as slot_count
   a_write_queue_order : assert property (@(posedge clk) disable iff (!rst_n)
