@@ -75,6 +75,8 @@ initial begin
       "pad_tail": test_pad_tail();
       "pad_tail_random": test_pad_tail_random();
       "pad_keep": test_pad_keep();
+      "pad_clash": test_pad_clash();
+      "chain_tail": test_chain_tail();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -156,6 +158,8 @@ function automatic longint run_cycles(input string name);
     "pad_tail": return 8000;
     "pad_tail_random": return 80000;
     "pad_keep": return 20000;
+    "pad_clash": return 20000;
+    "chain_tail": return 20000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

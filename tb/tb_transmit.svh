@@ -1131,3 +1131,96 @@ task automatic test_pad_keep();
   check_counter(A_TX_DROPS, 0, 0);
   check_counter(A_TX_FRAMES, script_sent, 0);
 endtask
+
+// One queue's backlog behind closed gates as in pad_keep, but each removed
+// frame is cut after its first segment by the first segment of a 2-segment
+// frame of the next queue, which loads that queue's staging register in the
+// same cycle. Each cut frame's first segment stays behind as the pad of its
+// row, and the first of the six keeps its tail.
+task automatic pad_clash_queue(input int q);
+  int    first_frame;
+  int    sent_before;
+  int    seen_before;
+  int    other;
+  string name;
+  name = $sformatf("pad_clash_q%0d", q);
+  other = (q + 1) % nq;
+  close_gates(32'd0);
+  clear_script_lines();
+  sent_before = script_sent;
+  add_frame(q, 1400, 22, 8, 1);
+  for (int i = 0; i < 6; i++) begin
+    add_frame(q, 172, 3, 20, 1);
+    add_frame(q, 172, 1, 0, 0, 1);
+    add_frame(other, 100, 2, 28, 1);
+  end
+  add_frame(q, 100, 2, 28, 1);
+
+  first_frame = frames.size();
+  seen_before = tx_frames_seen;
+  play_script(name, 2000);
+  wait_cycles(16);
+  if (tx_frames_seen != seen_before) begin
+    fail($sformatf("%s: %0d frames sent while every gate was closed", name,
+                   tx_frames_seen - seen_before));
+  end
+
+  // Gates open
+  start_logs();
+  reg_write_ok(A_CTRL, 32'd0);
+  wait_drained(2000);
+  tx_log_on = 0;
+  check_drain_order(name, 0);
+  check_first_flits(name, first_frame, script_sent - sent_before - 1, 1);
+  check_credits_back(name, 2000);
+endtask
+
+task automatic test_pad_clash();
+  fresh_core("pad_clash");
+  sync_off();
+  closed_schedule();
+  script_sent = 0;
+  script_removed = 0;
+  for (int q = 0; q < nq; q++) pad_clash_queue(q);
+  check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_FRAMES, script_sent, 0);
+endtask
+
+// Every queue holds a 5-segment frame and a 4-segment frame behind closed
+// gates, so each queue's last frame starts from its residue and ends in a
+// staged tail. The drain sends every frame after the first at the fixed
+// latency only when such a tail leaves through the tail copy, since each
+// tail row read costs the reader an edge. The queue count is read from
+// STATUS, and the test is run at four to eight queues.
+task automatic test_chain_tail();
+  int first_frame;
+  int seen_before;
+  fresh_core("chain_tail");
+  sync_off();
+  closed_schedule();
+  close_gates(32'd0);
+  script_sent = 0;
+  script_removed = 0;
+  clear_script_lines();
+  for (int q = 0; q < nq; q++) begin
+    add_frame(q, 300, 5, 20, 1);
+    add_frame(q, 250, 4, 6, 1);
+  end
+  first_frame = frames.size();
+  seen_before = tx_frames_seen;
+  play_script("chain_tail", 2000);
+  wait_cycles(16);
+  if (tx_frames_seen != seen_before) begin
+    fail($sformatf("chain_tail: %0d frames sent while every gate was closed",
+                   tx_frames_seen - seen_before));
+  end
+  start_logs();
+  reg_write_ok(A_CTRL, 32'd0);
+  wait_drained(2000);
+  tx_log_on = 0;
+  check_drain_order("chain_tail", 0);
+  check_first_flits("chain_tail", first_frame, script_sent - 1, 1);
+  check_credits_back("chain_tail", 2000);
+  check_counter(A_TX_FRAMES, script_sent, 0);
+endtask
