@@ -355,23 +355,26 @@ module tx_port #(
 
   logic [NUM_QUEUES-1:0][511:0] staging;
   logic [511:0]                 saved_tail;
+  logic [511:0]                 staged_first;
   logic [511:0]                 pair_first;
   logic [511:0]                 stage_in;
 
   // First half of a row that a second half completes: the staging register,
   // or the saved tail when a new frame of the same queue completes the row
   // of a rollback at the same edge
-  assign pair_first = use_saved ? saved_tail : staging[put_queue[QW-1:0]];
+  assign staged_first = staging[put_queue[QW-1:0]];
+  assign pair_first   = use_saved ? saved_tail : staged_first;
 
   // A restore is the one staging load of its edge
   assign stage_in = rewind ? saved_tail : in_data;
 
   // Tail saved when a first segment is stored in a second half, one gate per
   // 64-bit slice. Only one frame is open at a time, so one copy serves every
-  // queue.
+  // queue. A new frame that completes the row of a rollback at the same edge
+  // keeps the copy, so the register has no hold path behind its gate.
   logic save_load;
 
-  assign save_load = (new_store && put_half) || !rst_n;
+  assign save_load = (new_store && put_half && !use_saved) || !rst_n;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_saved_slice
     logic        gclk;
@@ -385,7 +388,7 @@ module tx_port #(
     );
 
     always_ff @(posedge gclk) begin
-      data <= pair_first[64*s +: 64];
+      data <= staged_first[64*s +: 64];
     end
 
     assign saved_tail[64*s +: 64] = data;
