@@ -564,7 +564,63 @@ later, inside their 10 ns cycle. The chip's port timing must take up these
 changes. The views were built and checked in the clone of run 031 (25
 checks, 0 failed).
 
-13 Verification status
+13 Release 1.6
+==============
+
+Release 1.6 is a new layout of RTL whose transmit path is repaired again, on
+the outline, pins and floorplan of release 1.5, handed off as a complete new
+view set. It adds no port, clock, mode or register address. No view of
+release 1.5 may be used with it. The clk_core chains hold 1,484 or 1,485
+flops each, chain 18 (clk_reg) 106 and chain 19 (clk_tod) 94, spare flops
+included, in 114 spare groups (run 032).
+
+13.1 Behaviour at the ports
+---------------------------
+
+The repair changes what is seen at the ports in the cases below (interface
+specification, sections named).
+
+==============================  ===============================================
+Case                            Release 1.6
+==============================  ===============================================
+removed frame whose first       every credit of the frame returns at once,
+segment shares a row with the   unless the frame before it was already
+tail of the frame before it     selected or a first segment of another queue
+                                starts a new row in the cycle of the removal;
+                                then the shared slot's credit returns when the
+                                row is read, as in release 1.5 (6.1)
+uncontended frame after a       first flit 8 cycles after E (6.4), where
+backlog with removed frames     release 1.5 could send it at E + 9
+==============================  ===============================================
+
+13.2 Changes against release 1.5
+--------------------------------
+
+The figures below are measured as in section 9.2 (ps unless named). The
+release 1.5 column repeats section 12.2.
+
+==================================  ==================  ==================
+Figure                              Release 1.5         Release 1.6
+==================================  ==================  ==================
+``sw_`` inputs, setup / hold, SS    140.3 / 150.8       141.7 / 150.3
+``sw_`` inputs, setup / hold, FF    48.4 / 129.4        49.5 / 125.6
+``sw_`` outputs, SS                 352.8 to 556.0      340.2 to 482.8
+``sw_`` outputs, FF                 217.5 to 329.5      203.9 to 277.5
+``phy_`` inputs, setup / hold, SS   132.4 / 178.3       174.1 / 162.8
+``phy_`` inputs, setup / hold, FF   16.2 / 141.9        35.0 / 126.4
+``phy_`` outputs, SS                365.3 to 554.6      338.1 to 526.4
+``phy_`` outputs, FF                225.2 to 314.1      202.4 to 290.1
+``reg_`` inputs, setup / hold, SS   459.9 / 62.2        308.1 / 73.3
+``reg_`` outputs, SS                238.3 to 396.8      237.3 to 283.1
+``tod_`` inputs, setup / hold, SS   130.3 / 46.4        148.2 / 41.4
+==================================  ==================  ==================
+
+The ``phy_`` inputs ask for 41.7 ps more setup at SS and the ``tod_``
+inputs 18.0 ps more; every output leaves earlier or as early. The chip's
+port timing must take up these changes. The views were built and checked
+in the clone of run 032 (25 checks, 0 failed).
+
+14 Verification status
 ======================
 
 The README gives the targets against the measured results with their runs,

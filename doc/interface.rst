@@ -434,8 +434,11 @@ sop while a frame is open                  the open frame ends and is removed
 A frame that is not well formed (section 3.1) is removed when its end is
 detected: its segments are never sent, its credits are returned at once and
 ``TX_LENGTH_ERRORS`` is incremented. A removed frame whose first segment
-shares a hold-buffer row with the last segment of the frame before it leaves
-that slot as a pad, and the pad's credit returns when the row is read. A segment dropped inside a frame uses a
+shares a hold-buffer row with the last segment of the frame before it
+returns that slot to the next frame of its queue, unless the frame before it
+was already selected, or a first segment of another queue accepted in the
+cycle of the removal starts a new hold-buffer row of that queue. The slot
+then stays as a pad, and the pad's credit returns when the row is read. A segment dropped inside a frame uses a
 credit if the switch holds one, and that credit is returned at once. A
 segment can use only the credits returned before the cycle in which it is
 driven. A frame cut short for lack of
@@ -484,10 +487,7 @@ and no sync flit falls at E + 8. Its first flit is then driven from edge
 E + 8. A frame is whole from the fourth edge after the edge that accepts its
 end of frame.
 
-The transmit latency is 8 cycles for every uncontended frame. Release 1.5
-misses this by one cycle after a backlog in which more rows are completed by
-the pads of removed frames than its tails can keep (block specification,
-section 4.6).
+The transmit latency is 8 cycles for every uncontended frame.
 
 A data segment of a frame that is passed on the receive side and captured
 from ``phy_rx`` at edge E is driven on ``sw_rx`` from edge E + 7. The

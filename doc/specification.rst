@@ -133,8 +133,12 @@ end of frame. A tail that is still staged, because its pair is the next frame
 of the same queue and has not arrived, takes no row read: it is copied at the
 commit into a two-entry, 512-bit tail copy shared by all queues, and enters
 the flit FIFO at the even edge after the frame's last row. The frame must be
-its queue's last whole frame and must not start from a residue, and its pair
-is then captured as the next frame's residue. Earlier frames of the queue
+its queue's last whole frame, and its pair is then captured as the next
+frame's residue. A frame that starts from its residue takes the copy when a
+row lies between its residue and its tail (four segments or more). Its
+residue stays its own until its job takes it, so the pair is captured only
+from the edge that pushes that residue on; a pair stored earlier is lost,
+and the next frame reads its first row again. Earlier frames of the queue
 that still wait for their reads do not hold the tail copy back when each of
 them starts and ends a row and is not a pad, because such a frame never
 loads or clears the residue. A half row left over after a read waits in
@@ -156,7 +160,10 @@ than the even cycles can write them for a while. Completed rows then wait in a
 shared row write queue of ceil(``NUM_QUEUES``/2) + 1 rows (section 13.3). Each
 row read is compared with the rows in the write queue and with a write in
 flight, and a matching row is read from there. A read cannot return a row that
-has not reached the SRAM yet.
+has not reached the SRAM yet. A row completed again after a rollback to its
+second half (section 4.4) takes the new second half in place while its old
+copy still waits in the write queue, and the last segment of a malformed
+frame is not stored.
 
 4.4 Credits and malformed frames
 --------------------------------
@@ -164,10 +171,25 @@ has not reached the SRAM yet.
 The switch pipeline sends each segment against one credit of its queue, one
 credit being one segment of space. After reset each queue returns its full
 size in credits, and afterwards one credit for each segment that leaves it.
-``tx_port`` counts the segments of each frame and writes the true count to the
-length FIFO with a flag for a malformed frame. The reader skips a malformed
-frame at the head of its queue and returns its credits. The accepted and
-dropped cases are tabled in the interface specification, section 6.1.
+``tx_port`` counts the segments of each frame and writes the count of each
+whole frame to its queue's length FIFO, with a flag when a pad lies before
+it. A malformed frame is rolled back when its
+end is detected: the write position returns to its first segment and its
+credits return at once, so the length FIFOs hold whole frames only. The
+accepted and dropped cases are tabled in the interface specification,
+section 6.1.
+
+A malformed frame whose first segment was stored in a second half completed
+the row whose first half holds the tail of its queue's last whole frame.
+While that frame is not yet selected, the rollback returns the tail to the
+staging register from a 512-bit copy taken when the malformed frame's first
+segment was stored, and the next frame of the queue completes the row again.
+One copy serves every queue, since one frame is open at a time. Otherwise
+the half stays behind as a pad, which the reader skips at the next frame and
+whose credit returns then: when the frame ahead was selected before the
+rollback, and when a first segment of another queue loads that queue's
+staging register in the rollback's cycle, which the one staging input
+cannot serve together with the restore.
 
 4.5 Selection and look-ahead
 ----------------------------
@@ -217,24 +239,28 @@ edge later than the FIFO alone would allow (``gate_scheduler``). That edge is
 needed when the reader falls behind.
 
 A frame of n segments costs the reader n/2 row reads, rounded down when it
-starts from a residue or ends in a staged or kept tail, and rounded up
-otherwise. A frame that starts a row and ends in a first half whose pair has
+starts from a residue or ends in a staged or kept tail, one less when it does
+both, and rounded up otherwise. A frame that starts a row and ends in a first half whose pair has
 not arrived therefore costs one read less than its slots. A queue whose next
 frame has already arrived when its frame is read pays the extra half row,
 and that next frame starts from the residue and gives the edge back.
 
-A row whose second half is the pad of a removed frame gives nothing back, so
-its read costs the reader one edge unless the tail in its first half is
-kept. A whole frame's tail stored in a first half is also written into its
-queue's idle residue. When the frame behind it is removed and leaves the
-pad, the tail is kept there and enters the tail copy at its frame's commit,
-so the row is never read. Each queue keeps one tail at a time, and a tail is
-not kept while the residue holds another half, when its frame starts from a
-residue, or when the pad is not yet known at its frame's selection. A
-drained backlog with more uncompensated pad rows than the reader's lead
-therefore still sends an uncontended frame at E + 9 (section 18). The bench
-runs that check the 8-cycle latency at four and at eight queues are listed in
-section 12.
+A queue's frames read back to back thus cost at most the slots of their
+segments, as long as the last one's tail is staged or the queue's next frame
+follows in the same row. Rolled-back frames leave no gap in that packing
+(section 4.4). A row whose second half is a pad gives nothing back, so its
+read costs the reader one edge unless the tail in its first half is kept. A
+whole frame's tail stored in a first half is also written into its queue's
+idle residue. When the frame behind it leaves a pad, the tail is kept there
+and enters the tail copy at its frame's commit, so the row is never read.
+Each queue keeps one tail at a time, and a tail is not kept while the
+residue holds another half or when its frame starts from a residue. A pad
+left after its frame ahead was selected is not kept: when that frame reads
+its tail row, the read costs the reader one edge that nothing gives back.
+No bench run shows a latency miss from it (section 19), but the design does
+not exclude one after enough such pads while the link stays busy. The bench
+runs that check the 8-cycle latency at four and at eight queues are listed
+in section 12.
 
 5 Receive path
 ==============
@@ -651,10 +677,11 @@ The requirements estimate the block at about 48,000 cells as placed.
 The transmit latency is 8 cycles and the rate at full load one segment per
 cycle less sync flits, at every queue count from 4 to 8. The bench checks
 them at four queues in the sign-off runs (``latency_list``,
-``latency_random``, ``priority``, ``pad_tail``, ``pad_keep``) and at four
-to eight queues in builds of their own (``rate_in_turn``,
-``rate_from_reset``, ``rate_reset_most``, ``rate_reset_strict``,
-``latency_random``, ``priority_long``, ``pad_tail_random``; ``make
+``latency_random``, ``priority``, ``pad_tail``, ``pad_keep``,
+``pad_clash``) and at four to eight queues in builds of their own
+(``rate_in_turn``, ``rate_from_reset``, ``rate_reset_most``,
+``rate_reset_strict``, ``latency_random``, ``priority_long``,
+``pad_tail_random``, ``chain_tail``; ``make
 bench-queues8`` at eight, ``make bench-queue-counts`` at every count). The scripted bench cases expect four queues and run at that value
 only.
 
@@ -773,6 +800,14 @@ taken. The queue has ceil(``NUM_QUEUES``/2) + 1 rows, which is
 reached with a tail staged in each queue and 3-segment frames sent to each
 queue in turn, which at eight queues completes 16 rows in 24 cycles against 12
 write cycles.
+
+A rollback to a second half (section 4.4) stages a tail again without an
+accepted segment. The segment that completes its row again takes the old
+row's place while that row still waits, and the last segment of a malformed
+frame is not stored, so that the cycle of an end-of-frame rollback completes
+no row. The bound is not derived again for these two rules. It is checked by
+the write queue's assertion in every bench run, ``pad_tail_random`` at four
+to eight queues and 40 seeds included (section 19).
 
 13.4 Look-ahead length
 ----------------------
@@ -1444,7 +1479,52 @@ target is met by ``pad_tail`` and ``pad_keep`` and missed in 11 of the 30
 runs of ``pad_tail_random``, after backlogs with more pad rows than kept
 tails (section 4.6), and stays open.
 
-19 References
+19 Release 1.6, latency after removed frames
+============================================
+
+Release 1.6 keeps the ports, clocks, modes, memories, constraints, outline,
+floorplan and spare planning of release 1.5, and is laid out again from
+RTL whose transmit path is repaired as listed below.
+
+====================  ==========================================================
+Unit                  Repair
+====================  ==========================================================
+``tx_port``           a malformed frame whose first segment completed the row
+                      of an unselected frame's tail goes back to that second
+                      half, the tail returns to the staging register and the
+                      next frame completes the row (sections 4.3, 4.4)
+``gate_scheduler``,   a frame that starts from its residue and ends in a staged
+``queue_ctrl``,       tail leaves the tail through the tail copy, and its pair
+``hold_buffer``,      is captured once its residue has been pushed (section 4.2)
+``transmit_path``
+====================  ==========================================================
+
+Release 1.5 left pads in every backlog with removed frames, and its reader
+paid one edge for each tail row that its single kept tail per queue could
+not cover, and one at the end of each queue whose last frame started from
+its residue. A drained backlog then sent an uncontended frame at E + 9.
+
+19.1 Targets of release 1.6
+---------------------------
+
+The targets are those of section 18.1, with the changes below.
+
+.. list-table:: Release 1.6 targets
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Judged by
+   * - Transmit latency after removed frames
+     - 8 cycles for every uncontended frame
+     - bench ``pad_tail``, ``pad_keep`` and ``pad_clash``, ``make
+       bench-queue-counts`` (``pad_tail_random``, ``chain_tail``)
+   * - Standard-cell area, spares aside
+     - at most 16,338.4 um2, 1% above the same netlist laid out without
+       spares (16,176.6 um2, ``make spare-baseline``, run 032)
+     - ``own-spares``
+
+20 References
 ==============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard

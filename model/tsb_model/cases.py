@@ -650,8 +650,10 @@ def tx_errors_case():
     case.send(Frame(tag(), 1600, 7, 1, segments=25, empty=0), sent=False)
     case.send(Frame(tag(), 90, 7, 1))
     # The 256-byte and 384-byte frames each start in the second half of a row
-    # whose first half holds the tail before them, so each leaves a pad whose
-    # credit returns only when the gate opens and that row is read.
+    # whose first half holds the tail before them. The frame before is not
+    # selected while its gate is closed, so the half goes back to the next
+    # frame with every credit of the removed frame. The wait leaves room for
+    # two pads, whose credits would return only when the gate opens.
     case.tx_credit_wait(queue_of_class(7, QUEUES), full - 36 - 2, 25 + CREDIT_SLACK)
     case.drain(3000)
 
