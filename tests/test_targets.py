@@ -123,8 +123,19 @@ def one_offset_pin_on_plain_leaf(group):
     def edit(text):
         start, end = section(text, "NETS")
         nets = text[start:end]
-        leaf = re.search(r"^    - clknet_leaf_\S+_clk_core \( \S+ Y \)", nets, re.M)
-        assert leaf, "no clk_core leaf net"
+        # A leaf net that drives flop clock pins alone: the tree also names
+        # some of its inner nets leaf nets, whose arrival lies ahead of the
+        # flops' and can fall inside the offset window
+        comp_start, comp_end = section(text, "COMPONENTS")
+        masters = dict(re.findall(r"^    - (\S+) (\S+) ", text[comp_start:comp_end], re.M))
+        leaf = None
+        for found in re.finditer(r"^    - (clknet_leaf_\S+_clk_core) (\( \S+ Y \))(.*?);", nets, re.M | re.S):
+            sinks = re.findall(r"\( (\S+) (\S+) \)", found.group(3))
+            if sinks and all(pin == "CLK" and re.match(r"S?DFF|SDF", masters.get(inst, ""))
+                             for inst, pin in sinks):
+                leaf = re.search(r"^    - " + re.escape(found.group(1)) + r" \( \S+ Y \)", nets, re.M)
+                break
+        assert leaf, "no clk_core leaf net that drives flops alone"
         taps = re.findall(r"^    - " + group + r"_tap_\S+ \( " + group + r"_tap_\S+ Y \)(.*?);", nets, re.M | re.S)
         tokens = [found for body in taps for found in re.findall(OFFSET_PINS[group], body)]
         assert tokens, f"no {group} pin on an {group} tap"
