@@ -3,6 +3,10 @@ harmonium_tsb,bench_interleaved_tx_gbps,511.5
 harmonium_tsb,bench_latency_list_latency_cycles,8
 harmonium_tsb,bench_latency_random_latency_cycles,8
 harmonium_tsb,bench_long_frames_tx_gbps,511.5
+harmonium_tsb,bench_pad_clash_q0_latency_cycles,8
+harmonium_tsb,bench_pad_clash_q1_latency_cycles,8
+harmonium_tsb,bench_pad_clash_q2_latency_cycles,8
+harmonium_tsb,bench_pad_clash_q3_latency_cycles,8
 harmonium_tsb,bench_pad_keep_q0_latency_cycles,8
 harmonium_tsb,bench_pad_keep_q1_latency_cycles,8
 harmonium_tsb,bench_pad_keep_q2_latency_cycles,8
@@ -13,27 +17,27 @@ harmonium_tsb,bench_rx_gbps,511.5
 harmonium_tsb,bench_rx_latency_cycles,7
 harmonium_tsb,bench_short_entries_tx_gbps,511.5
 harmonium_tsb,bench_short_frames_tx_gbps,511.5
-harmonium_tsb,bench_trim_gates_frames,4688
+harmonium_tsb,bench_trim_gates_frames,4704
 harmonium_tsb,bench_trim_gates_tx_latency_cycles,8
 harmonium_tsb,bench_trim_gates_tx_misses,0
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,16116.9
+harmonium_tsb,cell_area_um2,16382.4
 harmonium_tsb,core_area_um2,52727
 harmonium_tsb,die_area_um2,55240.6
 harmonium_tsb,excepted_endpoints,728
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.009366
-harmonium_tsb,logic_power_mw,17.5538
+harmonium_tsb,hold_slack_ns,0.009409
+harmonium_tsb,logic_power_mw,18.0236
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,88.688
+harmonium_tsb,power_mw,89.1522
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.038103
-harmonium_tsb,synth_cells,81248
-harmonium_tsb,timed_endpoints,111591
+harmonium_tsb,setup_slack_ns,0.04253
+harmonium_tsb,synth_cells,83227
+harmonium_tsb,timed_endpoints,113783
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,971132
+harmonium_tsb,wire_length_um,1.00844e+06
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5
