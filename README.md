@@ -616,7 +616,10 @@ floorplan) in 520 seconds while run 028 shared the machine. Rehearsals of
 `082acf2` (release 1.4) and `0237282` passed in 694 and 682 seconds. A
 rehearsal of `6597fb1` (release 1.5) passed in 617 seconds, and one of
 `b4f68c2` (with `pad_keep`) in 767 seconds, each while a sign-off of run
-031 shared the machine.
+031 shared the machine. A rehearsal of `294e265` (release 1.6 with the
+pending list of run 032) passed in 735 seconds while power runs of run 032
+shared the machine; the later commits change documents and run records
+only.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
