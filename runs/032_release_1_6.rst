@@ -76,6 +76,11 @@ the testbench's switch still stood in the first one; its latency check
 passed on both. No bench traffic was found that shows the pad left after a
 selected frame (section 5).
 
+Further runs on ``ca8193e`` after the release run passed: every test of
+``bench-queue-counts`` with seeds 6 to 25 at four and at eight queues (320
+runs), and the bench groups with the transmit, error and filter tests
+with seeds 2 to 6 (20 runs).
+
 2 Runs
 ======
 
