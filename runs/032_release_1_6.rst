@@ -227,6 +227,16 @@ same run on an unchanged copy gave 89.152 mW, as the sign-off did. A
 measure needs the swap as an ECO stage that routes the changed nets
 again.
 
+A trial of that ECO on a copy of the release layout, with the patch
+``runs/032_gate_leaf_trial.patch`` applied to ``flow/eco.tcl`` in a scratch
+clone, gave the 33 clk_core leaves that drive clock gates alone a BUFx8 in
+LVT. Setup fell from 29.4 to 14.5 ps and hold to 0.2 ps in the stage, and
+the stage stopped with 30 offset pins outside their windows (the stream
+table's write clock at -94.0 ps against -70 ps at SS): the gated flops,
+nine in ten, came later while the offset taps stayed where the tree stage
+had tuned them. The choice of those leaves therefore belongs in the tree
+stage, ahead of the offset tuning, and its power saving was not measured.
+
 5 Misses, not run or unchecked
 ==============================
 

@@ -193,7 +193,9 @@ Open:
   signed off; the goal stands in `signoff/pending` after one attempt. The
   clock tree draws 0.33 mW more than in run 031, 0.30 mW of it in the
   leaf buffers that drive clock gates (64 SLVT BUFx16f against 40), and
-  the new logic about 0.17 mW (run 032, section 4).
+  the new logic about 0.17 mW (run 032, section 4). A trial that gave 33
+  of those leaves a BUFx8 in the ECO stage moved 30 offset pins out of
+  their windows, so the leaf choice belongs in the tree stage.
 - A pad still remains when the frame ahead of the removed one was selected
   before the removal, or when a first segment of another queue starts a
   row in the same cycle. The first kind is not kept as a tail, and a
