@@ -182,8 +182,8 @@ Closed in release 1.6 (run 032):
   with the test of `6400fd9` on the same layout; cell area with the spares
   aside 16,183.5 um2 against the new limit of 16,338.4 um2 (the release
   netlist without spares, 16,176.6 um2); spare power 5.40, 5.79 and 5.78
-  uW at full, partial and idle load. Hand-off views checked in the run's clone (25
-  checks, 0 failed).
+  uW at full, partial and idle load. Hand-off views checked in the run's
+  clone (25 checks, 0 failed).
 - `pad_clash` keeps pads behind a cut frame whose next frame starts a row
   of another queue, and fails with tail keeping disabled.
 
@@ -198,9 +198,9 @@ Open:
   their windows, so the leaf choice belongs in the tree stage.
 - A pad still remains when the frame ahead of the removed one was selected
   before the removal, or when a first segment of another queue starts a
-  row in the same cycle. The first kind is not kept as a tail, and a
-  reader kept busy by enough of them can still be an edge late; no bench
-  run shows it (specification, section 4.6).
+  row in the same cycle. The first kind is not kept as a tail; by
+  reasoning, a reader kept busy by enough of them could be an edge late,
+  and no bench run shows it (specification, section 4.6).
 - The row write queue's depth is checked by its assertion in every run,
   not derived again for rewound rows (specification, section 13.3).
 - Mutant 94 (a removed frame of another queue ends a residue capture wait)
