@@ -129,6 +129,35 @@ if {[llength $gate_sta_pins]} { unset_clock_latency $gate_sta_pins }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf buffers of clk_core that drive clock gates alone take the leaf
+# buffer of the flop clusters in place of the trunk buffer that the tree
+# builder gives them. Such a leaf carries about seven gate clock pins; in
+# the release 1.6 layout the leaves that drive gates drew 1.58 mW at full
+# load (run 032). On that layout's placement this swapped 33 leaves, took
+# the skew at this stage from 51.7 to 71.2 ps and the logic power at full
+# load from 18.02 to 17.80 mW, with setup and hold at +42.9 and +8.6 ps in
+# the sign-off's timing check (run 033). The offsets and late leaves below
+# are tuned on the tree with them.
+set gate_leaves_swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_tree_buffer} continue
+    if {![string match clkbuf_leaf_*_clk_core [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks 0
+    set gates 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        incr sinks
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gates }
+    }
+    if {$sinks == 0 || $gates != $sinks} continue
+    $inst swapMaster [$db findMaster $clock_leaf_buffer]
+    incr gate_leaves_swapped
+}
+puts "Gate leaves: $gate_leaves_swapped from $clock_tree_buffer to $clock_leaf_buffer"
+if {$gate_leaves_swapped} { estimate_parasitics -placement }
+
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
