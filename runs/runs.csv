@@ -30,3 +30,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 030,2e9aeca,signoff,42.1,0.0,10.3,0,0,15842,97552,030_release_1_4.rst
 031,b5c4dbd,signoff,38.1,0.0,9.4,0,0,16117,100560,031_release_1_5.rst
 032,ca8193e,signoff,42.5,0.0,9.4,0,0,16382,101880,032_release_1_6.rst
+033,0eb9cc9,trial (sign-off slack),42.9,0.0,8.6,0,0,,,033_gate_leaf_tree.rst
