@@ -71,8 +71,11 @@ out without spares) while its sign-off ran and to `6400fd9` (a test of the
 target check) after its own checks. It ended `SIGNOFF FAIL harmonium_tsb
 (not signed off): 27 passed; failed: goals`, the logic power at full load
 being 18.02 mW against the goal of 17.82 mW, which now stands in
-`signoff/pending`. The later commits change documents, run records and the
-pending list only. The figures of the 1.6 column come from run 032.
+`signoff/pending`. Of the later commits, `0eb9cc9` changes the tree stage
+(the leaves that drive clock gates take the leaf buffer, trial run 033),
+which the 1.6 layout does not have; the others change documents, run
+records and the pending list. The figures of the 1.6 column come from run
+032.
 
 ## Targets and results
 
@@ -195,7 +198,9 @@ Open:
   leaf buffers that drive clock gates (64 SLVT BUFx16f against 40), and
   the new logic about 0.17 mW (run 032, section 4). A trial that gave 33
   of those leaves a BUFx8 in the ECO stage moved 30 offset pins out of
-  their windows, so the leaf choice belongs in the tree stage.
+  their windows. Made in the tree stage instead (`0eb9cc9`, trial run
+  033), the same choice took the logic power to 17.80 mW with setup at
+  +42.9 ps and hold at +8.6 ps; it awaits a layout and a full sign-off.
 - A pad still remains when the frame ahead of the removed one was selected
   before the removal, or when a first segment of another queue starts a
   row in the same cycle. The first kind is not kept as a tail; by
