@@ -625,8 +625,8 @@ rehearsal of `6597fb1` (release 1.5) passed in 617 seconds, and one of
 `b4f68c2` (with `pad_keep`) in 767 seconds, each while a sign-off of run
 031 shared the machine. A rehearsal of `294e265` (release 1.6 with the
 pending list of run 032) passed in 735 seconds while power runs of run 032
-shared the machine; the later commits change documents and run records
-only.
+shared the machine, and one of `40563a7` (with the tree-stage change of
+`0eb9cc9`, which the CI flow does not reach) in 784 seconds.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
