@@ -77,6 +77,7 @@ initial begin
       "pad_keep": test_pad_keep();
       "pad_clash": test_pad_clash();
       "chain_tail": test_chain_tail();
+      "pad_selected": test_pad_selected();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -160,6 +161,7 @@ function automatic longint run_cycles(input string name);
     "pad_keep": return 20000;
     "pad_clash": return 20000;
     "chain_tail": return 20000;
+    "pad_selected": return 20000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

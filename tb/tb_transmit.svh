@@ -1224,3 +1224,184 @@ task automatic test_chain_tail();
   check_credits_back("chain_tail", 2000);
   check_counter(A_TX_FRAMES, script_sent, 0);
 endtask
+
+// ----------------------------------------------------------------------------
+// pad_selected
+// ----------------------------------------------------------------------------
+
+// Line at which the script holds while the gates open
+int          script_hold = -1;
+logic [31:0] opening_ctrl = '0;
+bit          opening_done = 0;
+
+task automatic add_script_hold();
+  logic [127:0] op;
+  op = '0;
+  op[127:120] = T_WAIT_K;
+  op[39:0] = '1;
+  script_hold = script_end;
+  tx_ops[script_end] = op;
+  script_end++;
+endtask
+
+// The lines up to the hold are played behind closed gates. The gates then
+// open with `ctrl`, and the lines after the hold follow from `offset` edges
+// after D, the edge of the first flit.
+task automatic play_through_opening(input string name, input logic [31:0] ctrl,
+                                    input int offset, input int limit, output longint first_k);
+  longint start;
+  int     seen_before;
+  first_k = -1;
+  seen_before = tx_frames_seen;
+  tx_ptr = 0;
+  script_frame = -1;
+  tx_script_done = 0;
+  start = k_now;
+  while (!(tx_ptr == script_hold || k_now > start + limit)) @(negedge clk_core);
+  if (tx_ptr != script_hold) begin
+    fail($sformatf("%s: transmit script stopped at line %0d before the hold at %0d", name,
+                   tx_ptr, script_hold));
+    return;
+  end
+  wait_cycles(16);
+  if (tx_frames_seen != seen_before) begin
+    fail($sformatf("%s: %0d frames sent while every gate was closed", name,
+                   tx_frames_seen - seen_before));
+  end
+
+  // Gates open. The first flit can come before the register access ends, so
+  // the write runs beside the wait for it.
+  start_logs();
+  opening_ctrl = ctrl;
+  opening_done = 0;
+  fork
+    begin
+      reg_write_ok(A_CTRL, opening_ctrl);
+      opening_done = 1;
+    end
+  join_none
+  start = k_now;
+  while (!(tx_sop_log.size() != 0 || k_now > start + limit)) @(negedge clk_core);
+  if (tx_sop_log.size() == 0) begin
+    fail($sformatf("%s: no frame sent after the gates opened", name));
+    return;
+  end
+  first_k = tx_sop_log[0];
+  tx_ops[script_hold][39:0] = 40'(first_k + offset);
+  $display("NOTE %s: first flit after the opening (D) at k=%0d", name, first_k);
+  if (k_now + 1 > first_k + offset) begin
+    fail($sformatf("%s: first flit seen at k=%0d, after D + %0d", name, k_now, offset));
+  end
+  while (!opening_done) @(negedge clk_core);
+  start = k_now;
+  while (!(tx_script_done || k_now > start + limit)) @(negedge clk_core);
+  if (!tx_script_done) begin
+    fail($sformatf("%s: transmit script stopped at line %0d of %0d", name, tx_ptr, script_end));
+  end
+endtask
+
+// Frames of each queue sent in arrival order, and every one of them sent
+task automatic check_queue_order(input string name);
+  int position[8];
+  int q;
+  int misses;
+  misses = 0;
+  foreach (position[i]) position[i] = 0;
+  foreach (tx_sop_frame[i]) begin
+    q = queue_of(int'(frames[tx_sop_frame[i]].traffic_class));
+    if (position[q] >= script_order[q].size()
+        || frames[tx_sop_frame[i]].tag != script_order[q][position[q]]) begin
+      misses++;
+      if (misses <= 4) begin
+        fail($sformatf("%s: frame %h is number %0d sent from queue %0d, not the one expected",
+                       name, frames[tx_sop_frame[i]].tag, position[q] + 1, q));
+      end
+    end
+    position[q]++;
+  end
+  for (int i = 0; i < nq; i++) begin
+    if (position[i] != script_order[i].size()) begin
+      fail($sformatf("%s: %0d frames sent from queue %0d, %0d expected", name, position[i], i,
+                     script_order[i].size()));
+    end
+  end
+endtask
+
+// A frame whole before the frame ahead of it has ended follows that frame
+// with no idle flit between them. Sync flits may stand between.
+task automatic check_no_gaps(input string name);
+  int idle;
+  int slots;
+  idle = 0;
+  foreach (tx_sop_log[i]) begin
+    if (i == 0 || i - 1 >= tx_eop_log.size()) continue;
+    if (frames[tx_sop_frame[i]].whole_k < 0
+        || frames[tx_sop_frame[i]].whole_k > tx_eop_log[i - 1] - 7) begin
+      continue;
+    end
+    slots = 0;
+    for (longint k = tx_eop_log[i - 1] + 1; k < tx_sop_log[i]; k++) begin
+      if (!tx_sync_log.exists(k)) slots++;
+    end
+    if (slots != 0) begin
+      idle += slots;
+      fail($sformatf("%s: %0d idle flits from k=%0d before frame %h of queue %0d", name, slots,
+                     tx_eop_log[i - 1] + 1, frames[tx_sop_frame[i]].tag,
+                     queue_of(int'(frames[tx_sop_frame[i]].traffic_class))));
+    end
+  end
+  $display("FIGURE %s_idle_flits %0d", name, idle);
+endtask
+
+task automatic check_transmit_counters(input string name);
+  check_credits_back(name, 4000);
+  check_counter(A_TX_LENGTH_ERRORS, script_removed, 0);
+  check_counter(A_TX_DROPS, 0, 0);
+  check_counter(A_TX_FRAMES, script_sent, 0);
+endtask
+
+// Every queue below the top one holds two-segment frames for all its credits
+// behind closed gates. From D + 43, while they drain, the top queue receives
+// a three-segment frame and then a frame removed at an early eop on its sixth
+// segment, forty times in a row. Each three-segment frame is selected before
+// the removal behind it, so its second row keeps the removed frame's first
+// segment as a pad.
+task automatic test_pad_selected();
+  int     first_frame;
+  int     top;
+  longint first_k;
+  fresh_core("pad_selected");
+  sync_off();
+  closed_schedule();
+  close_gates(32'd0);
+  top = nq - 1;
+  $display("NOTE pad_selected: %0d queues, removed frames in queue %0d", nq, top);
+
+  // Script
+  script_sent = 0;
+  script_removed = 0;
+  clear_script_lines();
+  for (int q = 0; q < top; q++) begin
+    for (int i = 0; i < queue_segments / 2; i++) add_frame(q, 100, 2, 28, 1);
+  end
+  add_script_hold();
+  for (int i = 0; i < 40; i++) begin
+    add_frame(top, 150, 3, 42, 1);
+    add_frame(top, 900, 6, 0, 0);
+  end
+
+  first_frame = frames.size();
+  play_through_opening("pad_selected", 32'd0, 43, 4000, first_k);
+  wait_drained(4000);
+  tx_log_on = 0;
+  foreach (tx_sop_log[i]) begin
+    if (queue_of(int'(frames[tx_sop_frame[i]].traffic_class)) != top) continue;
+    $display("NOTE pad_selected: frame %h of queue %0d whole at D + %0d, from D + %0d",
+             frames[tx_sop_frame[i]].tag, top, frames[tx_sop_frame[i]].whole_k - first_k,
+             tx_sop_log[i] - first_k);
+  end
+  check_queue_order("pad_selected");
+  check_first_flits("pad_selected", first_frame, script_sent - 1, 1);
+  check_no_gaps("pad_selected");
+  check_transmit_counters("pad_selected");
+endtask
