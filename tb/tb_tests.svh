@@ -78,6 +78,7 @@ initial begin
       "pad_clash": test_pad_clash();
       "chain_tail": test_chain_tail();
       "pad_selected": test_pad_selected();
+      "pad_clash_rows": test_pad_clash_rows();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -162,6 +163,7 @@ function automatic longint run_cycles(input string name);
     "pad_clash": return 20000;
     "chain_tail": return 20000;
     "pad_selected": return 20000;
+    "pad_clash_rows": return 20000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

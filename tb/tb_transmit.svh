@@ -1226,7 +1226,7 @@ task automatic test_chain_tail();
 endtask
 
 // ----------------------------------------------------------------------------
-// pad_selected
+// pad_selected and pad_clash_rows
 // ----------------------------------------------------------------------------
 
 // Line at which the script holds while the gates open
@@ -1404,4 +1404,47 @@ task automatic test_pad_selected();
   check_first_flits("pad_selected", first_frame, script_sent - 1, 1);
   check_no_gaps("pad_selected");
   check_transmit_counters("pad_selected");
+endtask
+
+// Behind closed gates the top queue receives a three-segment frame and five
+// segments of a frame without eop, sixteen times, each time followed by a
+// two-segment frame of the queue below. That frame's sop removes the open
+// frame and starts a row of its own queue in the same cycle, so each
+// three-segment frame's second row keeps a pad.
+task automatic test_pad_clash_rows();
+  int     first_frame;
+  int     top;
+  longint first_k;
+  fresh_core("pad_clash_rows");
+  sync_off();
+  closed_schedule();
+  close_gates(32'd0);
+  top = nq - 1;
+  $display("NOTE pad_clash_rows: %0d queues, removed frames in queue %0d", nq, top);
+
+  // Script
+  script_sent = 0;
+  script_removed = 0;
+  clear_script_lines();
+  for (int i = 0; i < 16; i++) begin
+    add_frame(top, 150, 3, 42, 1);
+    add_frame(top, 900, 5, 0, 0, 1);
+    add_frame(top - 1, 100, 2, 28, 1);
+  end
+  add_script_hold();
+
+  first_frame = frames.size();
+  play_through_opening("pad_clash_rows", 32'd0, 2, 4000, first_k);
+  wait_drained(4000);
+  tx_log_on = 0;
+  foreach (tx_sop_log[i]) begin
+    $display("NOTE pad_clash_rows: frame %h of queue %0d from D + %0d to D + %0d",
+             frames[tx_sop_frame[i]].tag, queue_of(int'(frames[tx_sop_frame[i]].traffic_class)),
+             tx_sop_log[i] - first_k,
+             (i < tx_eop_log.size()) ? tx_eop_log[i] - first_k : -1);
+  end
+  check_drain_order("pad_clash_rows", 0);
+  check_first_flits("pad_clash_rows", first_frame, script_sent - 1, 1);
+  check_no_gaps("pad_clash_rows");
+  check_transmit_counters("pad_clash_rows");
 endtask
