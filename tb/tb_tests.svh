@@ -79,6 +79,7 @@ initial begin
       "chain_tail": test_chain_tail();
       "pad_selected": test_pad_selected();
       "pad_clash_rows": test_pad_clash_rows();
+      "pad_removed_random": test_pad_removed_random();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -164,6 +165,7 @@ function automatic longint run_cycles(input string name);
     "chain_tail": return 20000;
     "pad_selected": return 20000;
     "pad_clash_rows": return 20000;
+    "pad_removed_random": return 120000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

@@ -1226,7 +1226,7 @@ task automatic test_chain_tail();
 endtask
 
 // ----------------------------------------------------------------------------
-// pad_selected and pad_clash_rows
+// pad_selected, pad_clash_rows and pad_removed_random
 // ----------------------------------------------------------------------------
 
 // Line at which the script holds while the gates open
@@ -1447,4 +1447,139 @@ task automatic test_pad_clash_rows();
   check_first_flits("pad_clash_rows", first_frame, script_sent - 1, 1);
   check_no_gaps("pad_clash_rows");
   check_transmit_counters("pad_clash_rows");
+endtask
+
+// A frame that is sent, mostly of two to five segments, so that many end in
+// a first half
+function automatic script_frame_t random_sent_frame(input int queue);
+  script_frame_t f;
+  f.queue = queue;
+  f.sent = 1;
+  f.cut = 0;
+  f.length = (random32() % 8 < 5) ? random_range(80, 320) : random_length(80, 1538);
+  f.segments = segment_count(f.length);
+  f.empty = 64 * f.segments - f.length;
+  return f;
+endfunction
+
+// A frame removed at its end: eop early, eop late, a wrong empty, or cut by
+// the next sop
+function automatic script_frame_t random_removed_frame(input int queue);
+  script_frame_t f;
+  int            n;
+  f.queue = queue;
+  f.sent = 0;
+  f.cut = 0;
+  f.length = (random32() % 2 == 0) ? random_range(80, 900) : random_length(80, 1538);
+  n = segment_count(f.length);
+  f.segments = n;
+  f.empty = 64 * n - f.length;
+  case (random32() % 4)
+    0: f.segments = random_range(1, n - 1);
+    1: begin
+      if (n < 25) f.segments = random_range(n + 1, (n + 4 < 25) ? n + 4 : 25);
+      else f.empty = (f.empty + random_range(1, 63)) % 64;
+    end
+    2: f.empty = (f.empty + random_range(1, 63)) % 64;
+    default: begin
+      f.cut = 1;
+      f.segments = random_range(1, n);
+    end
+  endcase
+  return f;
+endfunction
+
+// Frames of `queues` (one bit a queue), each followed by a removed frame of
+// the same queue at `percent` percent. After a cut, the next sop is of any
+// queue as often as of the same one. With `budget` the segments of each queue
+// stay within its credits.
+task automatic add_removal_mix(input logic [7:0] queues, input int segments, input int percent,
+                               input bit budget);
+  script_frame_t f;
+  script_frame_t removed;
+  int            used[8];
+  int            q;
+  int            start;
+  bit            cut_open;
+  int            cut_queue;
+  foreach (used[i]) used[i] = 0;
+  start = script_end;
+  cut_open = 0;
+  cut_queue = 0;
+  for (int attempt = 0; attempt < 2000 && script_end - start < segments; attempt++) begin
+    q = int'(random32() % 32'(nq));
+    if (cut_open && random32() % 2 == 0) q = cut_queue;
+    else if (!cut_open && !queues[q]) continue;
+    f = random_sent_frame(q);
+    removed = random_removed_frame(q);
+    if (budget && used[q] + f.segments + removed.segments > queue_segments - 2) continue;
+    used[q] += f.segments;
+    add_script_frame(f);
+    cut_open = 0;
+    if (random_range(1, 100) <= percent) begin
+      used[q] += removed.segments;
+      add_script_frame(removed);
+      cut_open = removed.cut;
+      cut_queue = q;
+    end
+  end
+
+  // The last cut frame ends at a sop of its own queue
+  if (cut_open) add_frame(cut_queue, 100, 2, 28, 1);
+endtask
+
+// Random backlogs with removed frames behind closed gates in the queues below
+// one or two top queues. After the gates open the switch goes on with frames
+// of the top queues, most of them followed by a removed frame, while the
+// backlog keeps the link busy. Removals come before and after the frame ahead
+// is selected, and a cut frame's sop is often of another queue.
+task automatic removal_batch(input int batch, inout int judged);
+  logic [7:0] backlog;
+  logic [7:0] live;
+  int         lowest_live;
+  int         first_frame;
+  int         errors_before;
+  longint     first_k;
+  string      name;
+  name = $sformatf("pad_removed_random batch %0d", batch);
+  errors_before = errors;
+  check_credits_back(name, 4000);
+  close_gates(CTRL_RESET);
+  clear_script_lines();
+
+  // Queues
+  lowest_live = nq - random_range(1, 2);
+  live = '0;
+  backlog = '0;
+  for (int q = 0; q < nq; q++) begin
+    live[q] = (q >= lowest_live);
+    backlog[q] = (q < lowest_live) && (q == lowest_live - 1 || random32() % 4 != 0);
+  end
+  add_removal_mix(backlog, nq * queue_segments, random_range(0, 2) * 25, 1);
+  add_script_hold();
+  add_removal_mix(live, 1200, random_range(3, 4) * 25, 0);
+
+  first_frame = frames.size();
+  play_through_opening(name, CTRL_RESET, random_range(2, 80), 20000, first_k);
+  wait_drained(8000);
+  tx_log_on = 0;
+  check_queue_order(name);
+  check_first_flits(name, first_frame, 1, 1);
+  judged += (tx_sop_log.size() > 0) ? tx_sop_log.size() - 1 : 0;
+  $display("NOTE %s: backlog %b, live %b, %0d segments, %0d frames sent, %0d errors", name,
+           backlog, live, script_end - 1, tx_sop_log.size(), errors - errors_before);
+endtask
+
+task automatic test_pad_removed_random();
+  int judged;
+  judged = 0;
+  fresh_core("pad_removed_random");
+  closed_schedule();
+  script_sent = 0;
+  script_removed = 0;
+  for (int batch = 0; batch < 8; batch++) removal_batch(batch, judged);
+  check_transmit_counters("pad_removed_random");
+  $display("NOTE pad_removed_random: %0d frames sent, %0d removed, %0d judged", script_sent,
+           script_removed, judged);
+  if (judged == 0) fail("pad_removed_random: no frame judged");
 endtask
