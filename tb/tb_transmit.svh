@@ -1407,13 +1407,15 @@ task automatic test_pad_selected();
 endtask
 
 // Behind closed gates the top queue receives a three-segment frame and five
-// segments of a frame without eop, sixteen times, each time followed by a
-// two-segment frame of the queue below. That frame's sop removes the open
-// frame and starts a row of its own queue in the same cycle, so each
-// three-segment frame's second row keeps a pad.
+// segments of a frame without eop, each time followed by a two-segment frame
+// of the queue below. That frame's sop removes the open frame and starts a
+// row of its own queue in the same cycle, so each three-segment frame's
+// second row keeps a pad. Each round keeps four credits of the top queue and
+// needs four more until the removal, so eight queues take 15 rounds, not 16.
 task automatic test_pad_clash_rows();
   int     first_frame;
   int     top;
+  int     rounds;
   longint first_k;
   fresh_core("pad_clash_rows");
   sync_off();
@@ -1426,7 +1428,8 @@ task automatic test_pad_clash_rows();
   script_sent = 0;
   script_removed = 0;
   clear_script_lines();
-  for (int i = 0; i < 16; i++) begin
+  rounds = (queue_segments / 4 - 1 < 16) ? queue_segments / 4 - 1 : 16;
+  for (int i = 0; i < rounds; i++) begin
     add_frame(top, 150, 3, 42, 1);
     add_frame(top, 900, 5, 0, 0, 1);
     add_frame(top - 1, 100, 2, 28, 1);
