@@ -26,7 +26,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 # The scripted cases hold expectations for four queues, so only the tests
 # that read the queue count from STATUS run here
 runs=(rate_in_turn rate_from_reset latency_random priority_long rate_reset_most rate_reset_strict
-      pad_tail_random chain_tail)
+      pad_tail_random chain_tail pad_selected pad_clash_rows pad_removed_random)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
