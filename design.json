@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload,back_to_back,back_to_back_four,residue_wait,read_again",
-      "+test=odd_frames,latency_list,latency_random,priority,residue_clear,pad_tail,pad_keep,pad_clash,pad_selected,pad_clash_rows",
+      "+test=odd_frames,latency_list,latency_random,priority,residue_clear,pad_tail,pad_keep,pad_clash,pad_clash_rows,pad_selected",
       "+test=schedule",
       "+test=swap",
       "+test=filter",

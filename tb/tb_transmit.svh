@@ -1328,11 +1328,19 @@ task automatic check_queue_order(input string name);
 endtask
 
 // A frame whole before the frame ahead of it has ended follows that frame
-// with no idle flit between them. Sync flits may stand between.
+// with no idle flit between them. Sync flits may stand between. One line
+// reports every gap of a test, so that a later test of the same run keeps
+// its own lines within the bench's limit.
 task automatic check_no_gaps(input string name);
-  int idle;
-  int slots;
+  int     idle;
+  int     gaps;
+  int     slots;
+  longint first_k;
+  int     first_frame;
   idle = 0;
+  gaps = 0;
+  first_k = -1;
+  first_frame = -1;
   foreach (tx_sop_log[i]) begin
     if (i == 0 || i - 1 >= tx_eop_log.size()) continue;
     if (frames[tx_sop_frame[i]].whole_k < 0
@@ -1343,12 +1351,17 @@ task automatic check_no_gaps(input string name);
     for (longint k = tx_eop_log[i - 1] + 1; k < tx_sop_log[i]; k++) begin
       if (!tx_sync_log.exists(k)) slots++;
     end
-    if (slots != 0) begin
-      idle += slots;
-      fail($sformatf("%s: %0d idle flits from k=%0d before frame %h of queue %0d", name, slots,
-                     tx_eop_log[i - 1] + 1, frames[tx_sop_frame[i]].tag,
-                     queue_of(int'(frames[tx_sop_frame[i]].traffic_class))));
+    if (slots != 0 && gaps == 0) begin
+      first_k = tx_eop_log[i - 1] + 1;
+      first_frame = tx_sop_frame[i];
     end
+    if (slots != 0) gaps++;
+    idle += slots;
+  end
+  if (gaps != 0) begin
+    fail($sformatf("%s: %0d idle flits in %0d gaps between back-to-back frames, the first at k=%0d before frame %h of queue %0d",
+                   name, idle, gaps, first_k, frames[first_frame].tag,
+                   queue_of(int'(frames[first_frame].traffic_class))));
   end
   $display("FIGURE %s_idle_flits %0d", name, idle);
 endtask
