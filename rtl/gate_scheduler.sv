@@ -18,13 +18,11 @@ module gate_scheduler #(
   // Head frames and read state
   input  logic [NUM_QUEUES-1:0]         head_valid,
   input  logic [NUM_QUEUES-1:0][4:0]    head_count,
-  input  logic [NUM_QUEUES-1:0]         head_pad,
   input  logic [NUM_QUEUES-1:0]         head_half,
   input  logic [NUM_QUEUES-1:0]         residue_ready,
   input  logic [NUM_QUEUES-1:0]         head_last,
   input  logic [NUM_QUEUES-1:0]         residue_free,
   input  logic [NUM_QUEUES-1:0]         tail_open,
-  input  logic [NUM_QUEUES-1:0]         tail_kept,
   input  logic                          tail_room,
 
   // Edges from the next one to the next sync flit, 63 for none in sight
@@ -34,12 +32,10 @@ module gate_scheduler #(
   output logic                          commit_fire,
   output logic [2:0]                    commit_queue,
   output logic [4:0]                    commit_count,
-  output logic                          commit_pad,
   output logic [1:0]                    commit_kind,
   output logic [5:0]                    commit_first,
   output logic [5:0]                    commit_start,
-  output logic                          commit_tail,
-  output logic                          commit_kept
+  output logic                          commit_tail
 );
 
   localparam int CLASS_BASE  = 8 - NUM_QUEUES;
@@ -123,13 +119,11 @@ module gate_scheduler #(
   logic [NUM_QUEUES-1:0]      waiting;
   logic [NUM_QUEUES-1:0][1:0] cand_kind;
   logic [NUM_QUEUES-1:0][4:0] cand_count;
-  logic [NUM_QUEUES-1:0]      cand_pad;
   logic [NUM_QUEUES-1:0][5:0] cand_out;
   logic [NUM_QUEUES-1:0][5:0] cand_read;
   logic [NUM_QUEUES-1:0][5:0] cand_first;
   logic [NUM_QUEUES-1:0][5:0] cand_start;
   logic [NUM_QUEUES-1:0]      cand_tail;
-  logic [NUM_QUEUES-1:0]      cand_kept;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_select
     logic [1:0]        kind;
@@ -153,7 +147,7 @@ module gate_scheduler #(
 
     // Kind of first read
     always_comb begin
-      if (head_pad[q] || !head_half[q]) begin
+      if (!head_half[q]) begin
         kind  = 2'(KIND_NORMAL);
         delta = 3'd2;
         rows  = (count + 5'd1) >> 1;
@@ -172,16 +166,13 @@ module gate_scheduler #(
     // flit FIFO from a copy taken at the commit, without a row read. The
     // tail's pair is captured as the next residue, so the queue's residue
     // must be free of earlier frames. A residue still to be pushed is free
-    // by the commit once every earlier read of the queue has passed. A tail
-    // kept in the residue for a pad row is copied the same way and has no
-    // pair to capture. A frame that starts from its residue and ends in a
-    // staged tail takes the copy too when a row lies between them; the
-    // residue is its own, so the pair is not captured and the next frame
-    // reads its row again.
-    assign staged = (((tail_open[q] && head_last[q] && residue_free[q]) || tail_kept[q])
-                     && (kind != 2'(KIND_RESIDUE))
-                     || (tail_open[q] && head_last[q] && (kind == 2'(KIND_RESIDUE))
-                         && (count >= 5'd4)))
+    // by the commit once every earlier read of the queue has passed. A frame
+    // that starts from its residue and ends in a staged tail takes the copy
+    // too when a row lies between them. The residue is its own, so the pair
+    // is not captured and the next frame reads its row again.
+    assign staged = tail_open[q] && head_last[q]
+                    && (((kind != 2'(KIND_RESIDUE)) && residue_free[q])
+                        || ((kind == 2'(KIND_RESIDUE)) && (count >= 5'd4)))
                     && tail_room;
     assign reads  = rows - 5'(staged);
 
@@ -229,13 +220,11 @@ module gate_scheduler #(
     always_ff @(posedge clk) begin
       cand_kind[q]  <= kind;
       cand_count[q] <= count;
-      cand_pad[q]   <= head_pad[q];
       cand_out[q]   <= 6'(slot) + 6'(count) + 6'(sync_inside) - 6'd2;
       cand_read[q]  <= (read_end > 8'd2) ? 6'(read_end - 8'd2) : 6'd0;
       cand_first[q] <= cycle + 6'd5 + 6'(read_at);
       cand_start[q] <= cycle + 6'd11 + 6'(slot);
       cand_tail[q]  <= staged;
-      cand_kept[q]  <= tail_kept[q] && (kind != 2'(KIND_RESIDUE));
     end
   end
 
@@ -266,12 +255,10 @@ module gate_scheduler #(
   assign commit_fire  = pick_found && pick_ready && !fired;
   assign commit_queue = pick;
   assign commit_count = cand_count[pick[QW-1:0]];
-  assign commit_pad   = cand_pad[pick[QW-1:0]];
   assign commit_kind  = cand_kind[pick[QW-1:0]];
   assign commit_first = cand_first[pick[QW-1:0]];
   assign commit_start = cand_start[pick[QW-1:0]];
   assign commit_tail  = cand_tail[pick[QW-1:0]];
-  assign commit_kept  = cand_tail[pick[QW-1:0]] && cand_kept[pick[QW-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

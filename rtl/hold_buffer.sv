@@ -25,6 +25,7 @@ module hold_buffer #(
   input  logic [NUM_QUEUES-1:0]                wr_half,
   input  logic [NUM_QUEUES-1:0]                tail_open,
   input  logic [NUM_QUEUES-1:0]                tail_back,
+  input  logic [7:0]                           back_tail_row,
 
   // Segment stored at the coming edge
   input  logic                                 store_valid,
@@ -32,8 +33,6 @@ module hold_buffer #(
   input  logic [7:0]                           store_row,
   input  logic                                 store_half,
   input  logic [511:0]                         in_seg,
-  input  logic                                 len_push,
-  input  logic [2:0]                           len_queue,
 
   // Row reads, two edges ahead of the macros
   input  logic                                 rd_valid,
@@ -50,9 +49,10 @@ module hold_buffer #(
   input  logic                                 commit_fire,
   input  logic [2:0]                           commit_queue,
   input  logic                                 commit_tail,
-  input  logic                                 commit_kept,
   input  logic                                 commit_pair,
   input  logic [NUM_QUEUES-1:0]                pair_arm,
+  input  logic [NUM_QUEUES-1:0]                tail_last,
+  input  logic [NUM_QUEUES-1:0]                residue_owned,
   output logic                                 tail_room,
 
   // Residue use
@@ -62,15 +62,9 @@ module hold_buffer #(
   input  logic [2:0]                           res_push_queue,
 
   output logic [NUM_QUEUES-1:0]                residue_valid,
+  output logic [NUM_QUEUES-1:0]                row_skip,
   output logic                                 last_read,
   output logic [2:0]                           last_read_queue,
-
-  // Tails kept in the residue registers
-  input  logic [NUM_QUEUES-1:0]                tail_keep,
-  input  logic [NUM_QUEUES-1:0]                residue_quiet,
-  output logic [NUM_QUEUES-1:0]                tail_captured,
-  output logic [NUM_QUEUES-1:0]                residue_loaded,
-  output logic [NUM_QUEUES-1:0]                residue_coming,
 
   // Flit FIFO
   output logic [1:0]                           push_count,
@@ -176,13 +170,17 @@ module hold_buffer #(
   // The first read of a frame that starts from its residue cannot capture a
   // pair stored in that cycle, because the old residue leaves one edge later.
   // The second half is then taken from the write queue slot that the row
-  // enters at that edge and loaded like the residue of a complete row.
+  // enters at that edge and loaded like the residue of a complete row. The
+  // same holds for a row whose second half a rollback returns at that edge
+  // to a new frame of the queue, which the saved tail completes again.
   logic [WQ_DEPTH-1:0] hit_queue;
   logic                hit_stage;
   logic                pair_seen;
   logic                complete;
   logic                late_pair;
+  logic                late_back;
   logic                keep_ready;
+  logic                s1_back;
 
   for (genvar k = 0; k < WQ_DEPTH; k++) begin : g_hit
     assign hit_queue[k] = wq_live[k] && (wq_row[k] == s1_row);
@@ -194,6 +192,7 @@ module hold_buffer #(
   assign pair_seen  = store_valid && store_half && (store_queue == s1_queue)
                       && (store_row == s1_row);
   assign late_pair  = pair_seen && s1_res_first;
+  assign late_back  = pair_seen && s1_back;
   assign keep_ready = complete || late_pair;
 
   assign last_read       = s1_valid && s1_last;
@@ -206,8 +205,9 @@ module hold_buffer #(
 
   for (genvar i = 0; i < SLICES; i++) begin : g_select
     always_ff @(posedge clk) begin
-      sel_sram[i]  <= complete && (hit_queue == '0);
-      sel_queue[i] <= complete ? hit_queue : (late_pair ? wq_push_slot : '0);
+      sel_sram[i]  <= complete && !late_back && (hit_queue == '0);
+      sel_queue[i] <= late_back ? wq_push_slot
+                      : (complete ? hit_queue : (late_pair ? wq_push_slot : '0));
       for (int q = 0; q < NUM_QUEUES; q++) begin
         sel_stage[i][q] <= hit_stage && (s1_queue == 3'(q));
       end
@@ -220,6 +220,7 @@ module hold_buffer #(
   logic       s2_push_h1;
   logic       s2_keep;
   logic       s2_tail;
+  logic [7:0] s2_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,8 +234,9 @@ module hold_buffer #(
     s2_queue   <= s1_queue;
     s2_push_h0 <= s1_push_h0;
     s2_push_h1 <= s1_push_h1;
-    s2_keep    <= s1_keep_h1 && keep_ready;
+    s2_keep    <= s1_keep_h1 && keep_ready && !(s1_back && !pair_seen);
     s2_tail    <= s1_tail;
+    s2_row     <= s1_row;
   end
 
   // --------------------------------------------------------------------------
@@ -304,6 +306,9 @@ module hold_buffer #(
   logic       s3_push_h1;
   logic       s3_keep;
   logic       s3_tail;
+  logic [7:0] s3_row;
+  logic       s2_back;
+  logic       s3_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,7 +316,7 @@ module hold_buffer #(
       s3_keep  <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s3_keep  <= s2_valid && s2_keep;
+      s3_keep  <= s2_valid && s2_keep && !s2_back;
     end
   end
 
@@ -320,6 +325,7 @@ module hold_buffer #(
     s3_push_h0 <= s2_push_h0;
     s3_push_h1 <= s2_push_h1;
     s3_tail    <= s2_tail;
+    s3_row     <= s2_row;
   end
 
   // --------------------------------------------------------------------------
@@ -339,9 +345,13 @@ module hold_buffer #(
   // rather than the store row, and each queue repeats the staged-half match on
   // its own registers. Both keep the residue gates' enable short.
   //
-  // A whole frame's tail stored in a first half is also taken into an idle
-  // residue, without marking it valid, in case a pad completes its row. Any
-  // later load replaces it.
+  // A rollback to the second half of a row whose residue is already held, or
+  // on its way from a read, takes the residue back: the half is awaited again
+  // and captured from the next frame's first segment, or at once when that
+  // segment completes the row at the rollback's edge. A row taken back that
+  // way has been read for good, so the capture that completes it again is
+  // not written, which keeps the writes of rolled-back rows within the write
+  // slots.
   logic [NUM_QUEUES-1:0][511:0] residue;
   logic [NUM_QUEUES-1:0]        capture_wait;
   logic [NUM_QUEUES-1:0][7:0]   capture_row;
@@ -349,12 +359,18 @@ module hold_buffer #(
   logic [NUM_QUEUES-1:0]        tail_wait;
   logic [NUM_QUEUES-1:0]        arm_wait;
   logic [NUM_QUEUES-1:0]        tail_hit;
-  logic [NUM_QUEUES-1:0]        tail_capture;
+  logic [NUM_QUEUES-1:0][7:0]   residue_row;
+  logic [NUM_QUEUES-1:0]        revert_hit;
   logic                         row_load;
   logic [NUM_QUEUES-1:0]        row_here;
   logic                         capture;
 
   assign row_load = s3_keep;
+
+  // Reads on their way whose residue a rollback takes back
+  assign s1_back = tail_back[s1_queue[QW-1:0]] && (s1_row == back_tail_row);
+  assign s2_back = tail_back[s2_queue[QW-1:0]] && (s2_row == back_tail_row);
+  assign s3_back = tail_back[s3_queue[QW-1:0]] && (s3_row == back_tail_row);
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_residue
     logic       settle;
@@ -369,20 +385,18 @@ module hold_buffer #(
     logic       residue_load;
     logic       pair;
     logic       arm;
-    logic       idle;
+    logic       back_here;
 
     // The pair of a staged tail that is not read is captured as it is
     // stored, from the commit on. A pair stored before the commit is lost,
-    // and the next frame then reads its row again. A kept tail's pair is a
-    // pad, and a tail open at its commit belongs to a later frame. A
-    // rollback to the second half of the tail's row opens the tail again at
-    // its edge.
+    // and the next frame then reads its row again. A tail open at its commit
+    // belongs to a later frame. A rollback to the second half of the tail's
+    // row opens the tail again at its edge.
     logic open_now;
 
     assign open_now    = tail_open[q] || tail_back[q];
     assign pair        = store_valid && store_half && (store_queue == 3'(q)) && open_now;
-    assign arm         = commit_fire && commit_tail && !commit_kept && commit_pair
-                         && (commit_queue == 3'(q));
+    assign arm         = commit_fire && commit_tail && commit_pair && (commit_queue == 3'(q));
 
     // A frame that starts from its residue arms the capture of its tail's
     // pair only once that residue has left, and only if the pair has not
@@ -390,59 +404,73 @@ module hold_buffer #(
     logic arm_late;
 
     assign arm_late = commit_fire && commit_tail && !commit_pair && (commit_queue == 3'(q));
-    assign tail_hit[q] = pair && (tail_wait[q] || arm);
+
+    // A rollback to the second half of a selected staged tail's row arms the
+    // capture again when the pair was stored before its commit and lost, so
+    // that the next frame starts from its residue instead of reading the row
+    logic rearm;
+    logic rearm_now;
+    logic rearm_late;
+
+    assign rearm       = tail_back[q] && tail_last[q] && !back_here && !residue_valid[q]
+                         && !capture_wait[q] && !tail_wait[q];
+    assign rearm_now   = rearm && !residue_owned[q];
+    assign rearm_late  = rearm && residue_owned[q];
+    assign tail_hit[q] = pair && (tail_wait[q] || arm || rearm_now);
 
     assign decided        = s1_valid && s1_keep_h1 && (s1_queue == 3'(q));
     assign settle         = decided && keep_ready;
     assign start_wait     = decided && !complete && !pair_seen;
     assign staged         = s1_push_h0 && wr_half[q] && (wr_row[q] == s1_row);
     assign wait_match     = capture_wait[q] && (wr_row[q] == capture_row[q]);
+
+    // Rollback over a held or coming residue
+    assign back_here      = tail_back[q]
+                            && ((residue_valid[q] && (residue_row[q] == back_tail_row))
+                                || (settle && s1_back && !pair_seen)
+                                || (s2_valid && s2_keep && (s2_queue == 3'(q)) && s2_back)
+                                || (row_load && (s3_queue == 3'(q)) && s3_back));
+    assign revert_hit[q]  = back_here && store_valid && store_half && (store_queue == 3'(q));
+
     assign capture_hit[q] = (store_valid && store_half && (store_queue == 3'(q))
                              && (wait_match || (decided && staged && !s1_res_first)))
-                            || tail_hit[q];
-    assign row_here[q]    = row_load && (s3_queue == 3'(q));
-    assign loaded         = row_here[q] || capture_hit[q] || tail_capture[q];
-
-    // Idle residue: nothing held, awaited or still to be pushed
-    assign idle              = !residue_valid[q] && !capture_wait[q] && !tail_wait[q]
-                               && !tail_captured[q] && !tail_keep[q] && !row_here[q]
-                               && residue_quiet[q];
-    assign tail_capture[q]   = len_push && (len_queue == 3'(q)) && !store_half && idle;
-    assign residue_loaded[q] = row_here[q] || capture_hit[q];
-
-    // A load within two edges, whose residue a frame can take at once
-    assign residue_coming[q] = (s2_valid && s2_keep && (s2_queue == 3'(q)))
-                               || (s3_keep && (s3_queue == 3'(q))) || capture_wait[q];
+                            || tail_hit[q] || revert_hit[q];
+    assign row_here[q]    = row_load && (s3_queue == 3'(q)) && !revert_hit[q];
+    assign loaded         = row_here[q] || capture_hit[q];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         residue_valid[q] <= 1'b0;
         capture_wait[q]  <= 1'b0;
         tail_wait[q]     <= 1'b0;
-        tail_captured[q] <= 1'b0;
         arm_wait[q]      <= 1'b0;
+        row_skip[q]      <= 1'b0;
       end else begin
-        if (arm_late && open_now && !pair) begin
+        if ((back_here && !revert_hit[q]) || (rearm_now && !pair)) begin
+          row_skip[q] <= 1'b1;
+        end else if (store_valid && (store_queue == 3'(q))) begin
+          row_skip[q] <= 1'b0;
+        end
+        if ((arm_late || rearm_late) && open_now && !pair) begin
           arm_wait[q] <= 1'b1;
         end else if (pair || pair_arm[q]) begin
           arm_wait[q] <= 1'b0;
         end
-        if (residue_loaded[q]) begin
-          tail_captured[q] <= 1'b0;
-        end else if (len_push && (len_queue == 3'(q))) begin
-          tail_captured[q] <= tail_capture[q];
-        end
         if (res_clear && (res_clear_queue == 3'(q))) begin
           residue_valid[q] <= 1'b0;
+        end else if (back_here) begin
+          residue_valid[q] <= revert_hit[q];
         end else if (settle || capture_hit[q]) begin
           residue_valid[q] <= 1'b1;
         end
-        if ((arm || (pair_arm[q] && arm_wait[q])) && open_now && !pair) begin
+        if ((arm || rearm_now || (pair_arm[q] && arm_wait[q])) && open_now && !pair) begin
           tail_wait[q] <= 1'b1;
         end else if (pair || (res_clear && (res_clear_queue == 3'(q)))) begin
           tail_wait[q] <= 1'b0;
         end
-        if (start_wait) begin
+        if (back_here) begin
+          capture_wait[q] <= !revert_hit[q];
+        end else if (start_wait) begin
           capture_wait[q] <= 1'b1;
         end else if (capture_hit[q] || (res_clear && (res_clear_queue == 3'(q)))) begin
           capture_wait[q] <= 1'b0;
@@ -451,7 +479,7 @@ module hold_buffer #(
     end
 
     // Row of a waiting capture
-    assign wait_load = start_wait || !rst_n;
+    assign wait_load = start_wait || back_here || !rst_n;
 
     clock_gate u_wait_gate (
       .clk     (clk),
@@ -464,11 +492,18 @@ module hold_buffer #(
       if (!rst_n) begin
         wait_row <= '0;
       end else begin
-        wait_row <= s1_row;
+        wait_row <= back_here ? back_tail_row : s1_row;
       end
     end
 
     assign capture_row[q] = wait_row;
+
+    // Row of the held residue
+    always_ff @(posedge clk) begin
+      if (loaded) begin
+        residue_row[q] <= row_here[q] ? s3_row : store_row;
+      end
+    end
 
     // Residue data, one gate per 64-bit slice
     assign residue_load = loaded || !rst_n;
@@ -503,10 +538,6 @@ module hold_buffer #(
   // therefore taken at the commit, at most two edges after the selection saw
   // the tail staged, and it enters the flit FIFO at the even edge after the
   // job's last row.
-  //
-  // A kept tail is copied from its residue through the residue select. A
-  // residue push owns that select in its cycle, so a commit in that cycle
-  // copies at the next edge, at which no commit falls and no push is due.
   localparam int TW = (TAIL_DEPTH > 1) ? $clog2(TAIL_DEPTH) : 1;
 
   logic [TAIL_DEPTH-1:0][511:0] tail_data;
@@ -518,16 +549,9 @@ module hold_buffer #(
   logic [2:0]                   tail_push_queue;
   logic [511:0]                 tail_copy;
   logic [511:0]                 tail_out;
-  logic                         kept_take;
-  logic                         fill_late;
-  logic [2:0]                   fill_queue;
-  logic [TW-1:0]                fill_entry;
-  logic [2:0]                   res_select;
   logic [511:0]                 res_out;
-  logic [511:0]                 tail_in;
 
   assign tail_take = commit_fire && commit_tail;
-  assign kept_take = tail_take && commit_kept;
 
   always_comb begin
     tail_copy = '0;
@@ -540,28 +564,18 @@ module hold_buffer #(
 
   // Residue select
   always_comb begin
-    if (res_push) begin
-      res_select = res_push_queue;
-    end else if (fill_late) begin
-      res_select = fill_queue;
-    end else begin
-      res_select = commit_queue;
-    end
     res_out = residue[0];
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (res_select == 3'(q)) begin
+      if (res_push_queue == 3'(q)) begin
         res_out = residue[q];
       end
     end
   end
 
-  assign tail_in = (kept_take || fill_late) ? res_out : tail_copy;
-
   for (genvar e = 0; e < TAIL_DEPTH; e++) begin : g_tail
     logic tail_load;
 
-    assign tail_load = (tail_take && (tail_write == TW'(e))) || (fill_late && (fill_entry == TW'(e)))
-                       || !rst_n;
+    assign tail_load = (tail_take && (tail_write == TW'(e))) || !rst_n;
 
     for (genvar i = 0; i < SLICES; i++) begin : g_slice
       logic        gclk;
@@ -575,7 +589,7 @@ module hold_buffer #(
       );
 
       always_ff @(posedge gclk) begin
-        data <= tail_in[64*i +: 64];
+        data <= tail_copy[64*i +: 64];
       end
 
       assign tail_data[e][64*i +: 64] = data;
@@ -598,9 +612,6 @@ module hold_buffer #(
       tail_stored     <= '0;
       tail_push       <= 1'b0;
       tail_push_queue <= '0;
-      fill_late       <= 1'b0;
-      fill_queue      <= '0;
-      fill_entry      <= '0;
     end else begin
       if (tail_take) begin
         tail_write <= (int'(tail_write) == TAIL_DEPTH - 1) ? '0 : tail_write + 1'b1;
@@ -611,9 +622,6 @@ module hold_buffer #(
       tail_stored     <= tail_stored + (TW+1)'(tail_take) - (TW+1)'(tail_push);
       tail_push       <= s3_valid && s3_tail;
       tail_push_queue <= s3_queue;
-      fill_late       <= kept_take && res_push;
-      fill_queue      <= commit_queue;
-      fill_entry      <= tail_write;
     end
   end
 
@@ -675,17 +683,6 @@ module hold_buffer #(
   a_tail_held : assert property (@(posedge clk) disable iff (!rst_n)
     tail_push |-> tail_stored != '0);
 
-  // A late copy of a kept tail has the residue select and the tail copy alone
-  a_fill_alone : assert property (@(posedge clk) disable iff (!rst_n)
-    fill_late |-> !res_push && !tail_take);
-
-  // A kept tail is still in its residue when it is copied
-  a_kept_held : assert property (@(posedge clk) disable iff (!rst_n)
-    kept_take |-> tail_keep[commit_queue[QW-1:0]]);
-
-  a_fill_residue : assert property (@(posedge clk) disable iff (!rst_n)
-    kept_take && res_push |-> !residue_loaded[commit_queue[QW-1:0]]);
-
   // A tail's pair finds the residue free
   a_tail_capture : assert property (@(posedge clk) disable iff (!rst_n)
     (tail_hit & (residue_valid | capture_wait)) == '0);
@@ -701,6 +698,10 @@ module hold_buffer #(
   // A capture waits for exactly one row of its queue
   a_capture_single : assert property (@(posedge clk) disable iff (!rst_n)
     capture |-> $onehot(capture_hit));
+
+  // A row that is not written again is captured
+  a_skip_capture : assert property (@(posedge clk) disable iff (!rst_n)
+    store_valid && row_skip[store_queue[QW-1:0]] |-> store_half && capture_hit[store_queue[QW-1:0]]);
 
   // A residue has one source at a time
   a_residue_source : assert property (@(posedge clk) disable iff (!rst_n)

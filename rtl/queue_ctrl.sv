@@ -15,12 +15,10 @@ module queue_ctrl #(
   input  logic                          len_push,
   input  logic [2:0]                    len_queue,
   input  logic [4:0]                    len_count,
-  input  logic                          len_pad,
 
   // Head frames and read state, to the scheduler
   output logic [NUM_QUEUES-1:0]         head_valid,
   output logic [NUM_QUEUES-1:0][4:0]    head_count,
-  output logic [NUM_QUEUES-1:0]         head_pad,
   output logic [NUM_QUEUES-1:0]         head_half,
   output logic [NUM_QUEUES-1:0]         residue_ready,
   output logic [NUM_QUEUES-1:0]         head_last,
@@ -30,11 +28,9 @@ module queue_ctrl #(
   input  logic                          commit_fire,
   input  logic [2:0]                    commit_queue,
   input  logic [4:0]                    commit_count,
-  input  logic                          commit_pad,
   input  logic [1:0]                    commit_kind,
   input  logic [5:0]                    commit_first,
   input  logic                          commit_tail,
-  input  logic                          commit_kept,
 
   // Residue state from the hold buffer
   input  logic [NUM_QUEUES-1:0]         residue_valid,
@@ -58,22 +54,14 @@ module queue_ctrl #(
   output logic                          res_push,
   output logic [2:0]                    res_push_queue,
 
-  // Pads left by malformed frames
-  input  logic [NUM_QUEUES-1:0]         pad_wait,
-  output logic [NUM_QUEUES-1:0]         pad_free,
-  output logic [NUM_QUEUES-1:0]         pad_skip,
-
-  // Tails kept in the residue registers
-  input  logic [NUM_QUEUES-1:0]         tail_captured,
-  input  logic [NUM_QUEUES-1:0]         residue_loaded,
-  input  logic [NUM_QUEUES-1:0]         residue_coming,
-  output logic [NUM_QUEUES-1:0]         tail_keep,
-  output logic [NUM_QUEUES-1:0]         tail_kept,
-  output logic [NUM_QUEUES-1:0]         residue_quiet,
-
   // Pair captures for staged tails of frames that start from their residue,
   // armed at the edge that pushes that residue
-  output logic [NUM_QUEUES-1:0]         pair_arm
+  output logic [NUM_QUEUES-1:0]         pair_arm,
+
+  // Queues whose last frame is selected with a staged tail, and residues
+  // still owned by their frame until they are pushed
+  output logic [NUM_QUEUES-1:0]         tail_last,
+  output logic [NUM_QUEUES-1:0]         residue_owned
 );
 
   localparam int QUEUE_ROWS  = 256 / NUM_QUEUES;
@@ -104,42 +92,40 @@ module queue_ctrl #(
 
   // Only well-formed frames get an entry, each of two segments or more, so a
   // queue holds at most QUEUE_ROWS of them. The head sits in its own register.
-  // An entry has only six bits, so one gate serves a group of eight entries
+  // An entry has only five bits, so one gate serves a group of eight entries
   // and the entries inside a group keep their own write select.
   logic [NUM_QUEUES-1:0] len_full;
   logic [NUM_QUEUES-1:0] pop_empty;
-  logic [NUM_QUEUES-1:0][LEN_COUNT_W-1:0] behind_head;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_length
-    logic [5:0]             entry [LEN_STORE];
+    logic [4:0]             entry [LEN_STORE];
     logic [LEN_WIDTH-1:0]   write_ptr;
     logic [LEN_WIDTH-1:0]   read_ptr;
     logic [LEN_COUNT_W-1:0] stored;
     logic                   push_here;
     logic                   pop_here;
     logic                   to_store;
-    logic [5:0]             incoming;
-    logic [5:0]             oldest;
+    logic [4:0]             incoming;
+    logic [4:0]             oldest;
 
     assign push_here = len_push && (len_queue == 3'(q));
     assign pop_here  = commit_fire && (commit_queue == 3'(q));
-    assign incoming  = {len_pad, len_count};
+    assign incoming  = len_count;
     assign to_store  = push_here && head_valid[q] && !(pop_here && (stored == '0));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid[q] <= 1'b0;
         head_count[q] <= '0;
-        head_pad[q]   <= 1'b0;
         write_ptr     <= '0;
         read_ptr      <= '0;
         stored        <= '0;
       end else begin
         if (pop_here && (stored != '0)) begin
-          {head_pad[q], head_count[q]} <= oldest;
+          head_count[q] <= oldest;
           read_ptr <= (int'(read_ptr) == LEN_STORE - 1) ? '0 : read_ptr + 1'b1;
         end else if (push_here && (!head_valid[q] || pop_here)) begin
-          {head_pad[q], head_count[q]} <= incoming;
+          head_count[q] <= incoming;
         end
         if (pop_here && (stored == '0) && !push_here) begin
           head_valid[q] <= 1'b0;
@@ -180,7 +166,7 @@ module queue_ctrl #(
       );
 
       for (genvar i = FIRST; i < LAST; i++) begin : g_entry
-        logic [5:0] value;
+        logic [4:0] value;
 
         always_ff @(posedge gclk) begin
           if (to_store && (write_ptr == LEN_WIDTH'(i))) begin
@@ -193,7 +179,6 @@ module queue_ctrl #(
     end
 
     assign head_last[q]   = (stored == '0);
-    assign behind_head[q] = stored;
     assign len_full[q]    = to_store && !pop_here && (int'(stored) == LEN_STORE);
     assign pop_empty[q]   = pop_here && !head_valid[q];
   end
@@ -211,22 +196,18 @@ module queue_ctrl #(
   // residue_valid.
   //
   // The residue is free for a staged tail's pair while every frame still to
-  // be read starts and ends a row and is not a pad, since such a frame never
-  // loads, pushes or clears the residue. Waiting for those reads to pass
-  // would charge the tail a row read and put a reader busy at line rate one
-  // edge behind. A row-starting frame with a kept tail counts as such,
-  // because that tail leaves the residue by the edge after its commit.
+  // be read starts and ends a row, since such a frame never loads, pushes or
+  // clears the residue. Waiting for those reads to pass would charge the tail
+  // a row read and put a reader busy at line rate one edge behind.
   logic [NUM_QUEUES-1:0][2:0] outstanding;
   logic [NUM_QUEUES-1:0]      last_tail;
   logic [NUM_QUEUES-1:0]      res_own;
   logic [NUM_QUEUES-1:0]      res_taken;
   logic [NUM_QUEUES-1:0]      res_pushing;
   logic [NUM_QUEUES-1:0]      residue_busy;
-  logic [NUM_QUEUES-1:0]      lone;
   logic                       commit_whole_rows;
 
-  assign commit_whole_rows = (commit_kind == 2'(KIND_NORMAL)) && !commit_pad
-                             && (!commit_count[0] || commit_kept);
+  assign commit_whole_rows = (commit_kind == 2'(KIND_NORMAL)) && !commit_count[0];
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_state
     logic selected;
@@ -245,10 +226,8 @@ module queue_ctrl #(
         residue_busy[q] <= 1'b0;
       end else begin
         if (selected) begin
-          head_half[q] <= (head_half[q] && !commit_pad) ^ commit_count[0];
+          head_half[q] <= head_half[q] ^ commit_count[0];
           last_tail[q] <= commit_tail;
-        end else if (lone[q]) begin
-          head_half[q] <= 1'b0;
         end
         if (selected) begin
           residue_busy[q] <= (residue_busy[q] && !drained) || !commit_whole_rows;
@@ -274,84 +253,17 @@ module queue_ctrl #(
     assign residue_ready[q] = ((outstanding[q] != 3'd0) && !last_tail[q])
                               || (residue_valid[q] && !res_own[q]);
     assign residue_free[q]  = !residue_busy[q] && !residue_valid[q];
-  end
-
-  // --------------------------------------------------------------------------
-  // Tails kept for pad rows
-  // --------------------------------------------------------------------------
-
-  // A tail stored in a first half while its queue's residue was idle is also
-  // captured into the residue. When the next frame is removed and leaves the
-  // second half of that row as a pad, the tail is kept there for its frame,
-  // which takes it through the tail copy instead of reading the row. A row of
-  // one segment and a pad costs a read slot for one flit, which a reader busy
-  // at line rate never makes up. The count of whole frames ahead of the
-  // tail's frame tells its commit, and any other load of the residue drops
-  // the tail. Earlier frames may still be read, because the copy leaves
-  // before any load that is not already on its way.
-  logic [NUM_QUEUES-1:0]                  pad_seen;
-  logic [NUM_QUEUES-1:0]                  kept_head;
-  logic [NUM_QUEUES-1:0][LEN_COUNT_W-1:0] kept_ahead;
-  logic [NUM_QUEUES-1:0]                  kept_last;
-
-  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_kept
-    logic                   popped;
-    logic                   keep_set;
-    logic                   keep_next;
-    logic [LEN_COUNT_W-1:0] ahead_next;
-
-    assign popped   = commit_fire && (commit_queue == 3'(q));
-    assign keep_set = pad_wait[q] && !pad_seen[q] && tail_captured[q] && !residue_loaded[q]
-                      && head_valid[q] && !(popped && head_last[q]);
-
-    always_comb begin
-      keep_next  = tail_keep[q];
-      ahead_next = kept_ahead[q];
-      if (keep_set) begin
-        keep_next  = 1'b1;
-        ahead_next = behind_head[q] - LEN_COUNT_W'(popped);
-      end else if (popped && (kept_ahead[q] == '0)) begin
-        keep_next = 1'b0;
-      end else if (popped) begin
-        ahead_next = kept_ahead[q] - 1'b1;
-      end
-      if (residue_loaded[q]) begin
-        keep_next = 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pad_seen[q]   <= 1'b0;
-        tail_keep[q]  <= 1'b0;
-        kept_head[q]  <= 1'b0;
-        kept_ahead[q] <= '0;
-        kept_last[q]  <= 1'b0;
-      end else begin
-        pad_seen[q]   <= pad_wait[q];
-        tail_keep[q]  <= keep_next;
-        kept_head[q]  <= keep_next && (ahead_next == '0);
-        kept_ahead[q] <= ahead_next;
-        if (popped) begin
-          kept_last[q] <= commit_kept;
-        end
-      end
-    end
-
-    assign tail_kept[q]     = kept_head[q] && !residue_valid[q] && !residue_coming[q];
-    assign residue_quiet[q] = !(res_stage[0] && (res_stage_queue[0] == 3'(q)))
-                              && !(res_stage[1] && (res_stage_queue[1] == 3'(q)));
+    assign tail_last[q]     = last_tail[q] && !head_valid[q];
+    assign residue_owned[q] = res_own[q] || res_taken[q] || res_pushing[q];
   end
 
   // --------------------------------------------------------------------------
   // Read jobs
   // --------------------------------------------------------------------------
 
-  // Job fields: pad left behind a kept tail, staged tail, queue, segment
-  // count, pad, kind and the edge of its first read. A kept tail's row was
-  // never read, so its pad is not in the residue, and the skip of that pad
-  // leaves the residue alone.
-  localparam int JOB_BITS = 19;
+  // Job fields: staged tail, queue, segment count, kind and the edge of its
+  // first read
+  localparam int JOB_BITS = 17;
 
   logic [JOB_BITS-1:0]  job_entry [JOB_DEPTH];
   logic [JOB_DEPTH-1:0] job_first_due;
@@ -360,22 +272,19 @@ module queue_ctrl #(
   logic [JOB_WIDTH:0]   job_stored;
   logic                 job_take;
 
-  logic       head_quiet;
   logic       head_tail;
   logic [2:0] head_queue;
   logic [4:0] head_segments;
-  logic       head_skip_pad;
   logic [1:0] head_kind;
   logic [5:0] head_first;
   logic       head_due;
 
   always_comb begin
-    {head_quiet, head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first} = '0;
+    {head_tail, head_queue, head_segments, head_kind, head_first} = '0;
     head_due = 1'b0;
     for (int i = 0; i < JOB_DEPTH; i++) begin
       if (job_read == JOB_WIDTH'(i)) begin
-        {head_quiet, head_tail, head_queue, head_segments, head_skip_pad, head_kind, head_first}
-          = job_entry[i];
+        {head_tail, head_queue, head_segments, head_kind, head_first} = job_entry[i];
         head_due = job_first_due[i];
       end
     end
@@ -427,8 +336,7 @@ module queue_ctrl #(
     );
 
     always_ff @(posedge gclk) begin
-      value <= {kept_last[commit_queue[QW-1:0]], commit_tail, commit_queue, commit_count, commit_pad,
-                commit_kind, commit_first};
+      value <= {commit_tail, commit_queue, commit_count, commit_kind, commit_first};
     end
 
     assign job_entry[i] = value;
@@ -468,7 +376,7 @@ module queue_ctrl #(
   assign job_take   = job_due && !active;
   assign issue      = job_take || (issue_slot && active);
   assign issue_queue = active ? active_queue : head_queue;
-  assign skip       = job_take && (head_skip_pad || (head_kind == 2'(KIND_RESIDUE)));
+  assign skip       = job_take && (head_kind == 2'(KIND_RESIDUE));
 
   always_comb begin
     at_row  = read_row[issue_queue[QW-1:0]];
@@ -547,7 +455,7 @@ module queue_ctrl #(
     logic       half;
 
     assign mine_issue    = issue && (issue_queue == 3'(q));
-    assign position_load = lone[q] || mine_issue || !rst_n;
+    assign position_load = mine_issue || !rst_n;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -559,9 +467,6 @@ module queue_ctrl #(
     always_ff @(posedge gclk) begin
       if (!rst_n) begin
         row  <= 8'(q * QUEUE_ROWS);
-        half <= 1'b0;
-      end else if (lone[q]) begin
-        row  <= next_row(row, 3'(q));
         half <= 1'b0;
       end else if (at_half || both) begin
         row  <= next_row(at_row, 3'(q));
@@ -577,36 +482,7 @@ module queue_ctrl #(
   end
 
   // --------------------------------------------------------------------------
-  // Lone pads
-  // --------------------------------------------------------------------------
-
-  // A pad that no whole frame follows yet is skipped as soon as its queue has
-  // nothing else to read, so that its credit comes back. The reader then
-  // stands on the pad. An entry pushed at the same edge takes the pad along
-  // instead, and a job start owns the residue clear of that edge.
-  logic       lone_found;
-  logic [2:0] lone_queue;
-
-  always_comb begin
-    lone_found = 1'b0;
-    lone_queue = '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (!lone_found && pad_wait[q] && !head_valid[q] && (outstanding[q] == 3'd0)
-          && !(len_push && (len_queue == 3'(q))) && !job_take) begin
-        lone_found = 1'b1;
-        lone_queue = 3'(q);
-      end
-    end
-  end
-
-  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_lone
-    assign lone[q] = lone_found && (lone_queue == 3'(q));
-  end
-
-  assign pad_skip = lone;
-
-  // --------------------------------------------------------------------------
-  // Residue use and pad credits
+  // Residue use
   // --------------------------------------------------------------------------
 
   // A residue segment enters the flit FIFO at the even edge just before the
@@ -622,37 +498,30 @@ module queue_ctrl #(
       res_stage_queue <= '0;
       res_push        <= 1'b0;
       res_push_queue  <= '0;
-      pad_free        <= '0;
       res_taken       <= '0;
       res_pushing     <= '0;
       pair_arm        <= '0;
     end else begin
       res_pushing        <= res_taken;
       pair_arm           <= res_pushing;
-      res_clear          <= (skip && !(head_skip_pad && head_quiet)) || lone_found;
+      res_clear          <= skip;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         res_taken[q] <= job_take && head_tail && (head_kind == 2'(KIND_RESIDUE))
                         && (head_queue == 3'(q));
       end
-      res_clear_queue    <= skip ? head_queue : lone_queue;
+      res_clear_queue    <= head_queue;
       res_stage[0]       <= job_take && (head_kind == 2'(KIND_RESIDUE));
       res_stage_queue[0] <= head_queue;
       res_stage[1]       <= res_stage[0];
       res_stage_queue[1] <= res_stage_queue[0];
       res_push           <= res_stage[1];
       res_push_queue     <= res_stage_queue[1];
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        pad_free[q] <= (job_take && head_skip_pad && (head_queue == 3'(q))) || lone[q];
-      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-
-  a_lone_pad : assert property (@(posedge clk) disable iff (!rst_n)
-    lone_found |-> read_half[lone_queue[QW-1:0]]);
 
   a_length_room : assert property (@(posedge clk) disable iff (!rst_n) len_full == '0);
 
@@ -674,8 +543,7 @@ module queue_ctrl #(
 
   // The job's first row starts in the half the scheduler planned for
   a_start_half : assert property (@(posedge clk) disable iff (!rst_n)
-    job_take |-> read_half[head_queue[QW-1:0]]
-                 == (head_skip_pad || (head_kind != 2'(KIND_NORMAL))));
+    job_take |-> read_half[head_queue[QW-1:0]] == (head_kind != 2'(KIND_NORMAL)));
 
   // A residue job finds its residue, possibly set at this very edge by the
   // last read of the previous frame, and a job that reads again finds none.
@@ -691,7 +559,7 @@ module queue_ctrl #(
     job_take && head_tail && head_kind == 2'(KIND_RESIDUE) |-> head_segments >= 5'd4);
 
   a_residue_kind : assert property (@(posedge clk) disable iff (!rst_n)
-    job_take && !head_skip_pad && !head_tail && head_kind != 2'(KIND_NORMAL)
+    job_take && !head_tail && head_kind != 2'(KIND_NORMAL)
       |-> (head_kind == 2'(KIND_RESIDUE))
           == (residue_valid[head_queue[QW-1:0]]
               || (last_read && !tail_read && last_read_queue == head_queue)));

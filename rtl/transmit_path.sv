@@ -89,6 +89,7 @@ module transmit_path #(
   logic [NUM_QUEUES-1:0]          wr_half;
   logic [NUM_QUEUES-1:0]          tail_open;
   logic [NUM_QUEUES-1:0]          tail_back;
+  logic [7:0]                     back_tail_row;
   logic [NUM_QUEUES-1:0]          head_valid;
   logic                           store_valid;
   logic [2:0]                     store_queue;
@@ -98,11 +99,8 @@ module transmit_path #(
   logic                           len_push;
   logic [2:0]                     len_queue;
   logic [4:0]                     len_count;
-  logic                           len_pad;
   logic [NUM_QUEUES-1:0][1:0]     free_count;
-  logic [NUM_QUEUES-1:0]          pad_free;
-  logic [NUM_QUEUES-1:0]          pad_skip;
-  logic [NUM_QUEUES-1:0]          pad_wait;
+  logic [NUM_QUEUES-1:0]          row_skip;
 
   tx_port #(
     .NUM_QUEUES (NUM_QUEUES),
@@ -139,13 +137,10 @@ module transmit_path #(
     .len_push            (len_push),
     .len_queue           (len_queue),
     .len_count           (len_count),
-    .len_pad             (len_pad),
     .free_count          (free_count),
-    .pad_free            (pad_free),
-    .pad_skip            (pad_skip),
-    .pad_wait            (pad_wait),
-    .head_whole          (head_valid),
+    .row_skip            (row_skip),
     .tail_back           (tail_back),
+    .back_tail_row       (back_tail_row),
     .cnt_tx_drop         (cnt_tx_drop),
     .cnt_tx_length_error (cnt_tx_length_error)
   );
@@ -155,7 +150,6 @@ module transmit_path #(
   // --------------------------------------------------------------------------
 
   logic [NUM_QUEUES-1:0][4:0]     head_count;
-  logic [NUM_QUEUES-1:0]          head_pad;
   logic [NUM_QUEUES-1:0]          head_half;
   logic [NUM_QUEUES-1:0]          residue_ready;
   logic [NUM_QUEUES-1:0]          residue_valid;
@@ -168,19 +162,13 @@ module transmit_path #(
   logic                           commit_fire;
   logic [2:0]                     commit_queue;
   logic [4:0]                     commit_count;
-  logic                           commit_pad;
   logic [1:0]                     commit_kind;
   logic [5:0]                     commit_first;
   logic [5:0]                     commit_start;
   logic                           commit_tail;
-  logic                           commit_kept;
-  logic [NUM_QUEUES-1:0]          tail_keep;
-  logic [NUM_QUEUES-1:0]          tail_kept;
-  logic [NUM_QUEUES-1:0]          tail_captured;
-  logic [NUM_QUEUES-1:0]          residue_loaded;
-  logic [NUM_QUEUES-1:0]          residue_coming;
-  logic [NUM_QUEUES-1:0]          residue_quiet;
   logic [NUM_QUEUES-1:0]          pair_arm;
+  logic [NUM_QUEUES-1:0]          tail_last;
+  logic [NUM_QUEUES-1:0]          residue_owned;
 
   logic                           rd_valid;
   logic [2:0]                     rd_queue;
@@ -207,10 +195,8 @@ module transmit_path #(
     .len_push        (len_push),
     .len_queue       (len_queue),
     .len_count       (len_count),
-    .len_pad         (len_pad),
     .head_valid      (head_valid),
     .head_count      (head_count),
-    .head_pad        (head_pad),
     .head_half       (head_half),
     .residue_ready   (residue_ready),
     .head_last       (head_last),
@@ -218,11 +204,9 @@ module transmit_path #(
     .commit_fire     (commit_fire),
     .commit_queue    (commit_queue),
     .commit_count    (commit_count),
-    .commit_pad      (commit_pad),
     .commit_kind     (commit_kind),
     .commit_first    (commit_first),
     .commit_tail     (commit_tail),
-    .commit_kept     (commit_kept),
     .residue_valid   (residue_valid),
     .last_read       (last_read),
     .last_read_queue (last_read_queue),
@@ -239,16 +223,9 @@ module transmit_path #(
     .res_clear_queue (res_clear_queue),
     .res_push        (res_push),
     .res_push_queue  (res_push_queue),
-    .pad_wait        (pad_wait),
-    .pad_free        (pad_free),
-    .pad_skip        (pad_skip),
-    .tail_captured   (tail_captured),
-    .residue_loaded  (residue_loaded),
-    .residue_coming  (residue_coming),
-    .tail_keep       (tail_keep),
-    .tail_kept       (tail_kept),
-    .residue_quiet   (residue_quiet),
-    .pair_arm        (pair_arm)
+    .pair_arm        (pair_arm),
+    .tail_last       (tail_last),
+    .residue_owned   (residue_owned)
   );
 
   // --------------------------------------------------------------------------
@@ -270,24 +247,20 @@ module transmit_path #(
     .gates_flush   (gates_flush),
     .head_valid    (head_valid),
     .head_count    (head_count),
-    .head_pad      (head_pad),
     .head_half     (head_half),
     .residue_ready (residue_ready),
     .head_last     (head_last),
     .residue_free  (residue_free),
     .tail_open     (tail_open),
-    .tail_kept     (tail_kept),
     .tail_room     (tail_room),
     .sync_dist     (sync_dist),
     .commit_fire   (commit_fire),
     .commit_queue  (commit_queue),
     .commit_count  (commit_count),
-    .commit_pad    (commit_pad),
     .commit_kind   (commit_kind),
     .commit_first  (commit_first),
     .commit_start  (commit_start),
-    .commit_tail   (commit_tail),
-    .commit_kept   (commit_kept)
+    .commit_tail   (commit_tail)
   );
 
   // --------------------------------------------------------------------------
@@ -324,13 +297,12 @@ module transmit_path #(
     .wr_half         (wr_half),
     .tail_open       (tail_open),
     .tail_back       (tail_back),
+    .back_tail_row   (back_tail_row),
     .store_valid     (store_valid),
     .store_queue     (store_queue),
     .store_row       (store_row),
     .store_half      (store_half),
     .in_seg          (in_seg),
-    .len_push        (len_push),
-    .len_queue       (len_queue),
     .rd_valid        (rd_valid),
     .rd_queue        (rd_queue),
     .rd_row          (rd_row),
@@ -347,18 +319,15 @@ module transmit_path #(
     .commit_fire     (commit_fire),
     .commit_queue    (commit_queue),
     .commit_tail     (commit_tail),
-    .commit_kept     (commit_kept),
     .commit_pair     (commit_pair),
     .pair_arm        (pair_arm),
+    .tail_last       (tail_last),
+    .residue_owned   (residue_owned),
     .tail_room       (tail_room),
     .residue_valid   (residue_valid),
+    .row_skip        (row_skip),
     .last_read       (last_read),
     .last_read_queue (last_read_queue),
-    .tail_keep       (tail_keep),
-    .residue_quiet   (residue_quiet),
-    .tail_captured   (tail_captured),
-    .residue_loaded  (residue_loaded),
-    .residue_coming  (residue_coming),
     .push_count      (push_count),
     .push_first      (push_first),
     .push_second     (push_second),

@@ -47,18 +47,14 @@ module tx_port #(
   output logic                                 len_push,
   output logic [2:0]                           len_queue,
   output logic [4:0]                           len_count,
-  output logic                                 len_pad,
 
-  // Segments that left the queues, and pads that wait for a skip
+  // Segments that left the queues, and second halves that need no write
   input  logic [NUM_QUEUES-1:0][1:0]           free_count,
-  input  logic [NUM_QUEUES-1:0]                pad_free,
-  input  logic [NUM_QUEUES-1:0]                pad_skip,
-  output logic [NUM_QUEUES-1:0]                pad_wait,
+  input  logic [NUM_QUEUES-1:0]                row_skip,
 
-  // Queues whose last whole frame is still unselected, and rollbacks that go
-  // back to the second half of the row that holds its tail
-  input  logic [NUM_QUEUES-1:0]                head_whole,
+  // Rollbacks to the second half of the row that holds a tail
   output logic [NUM_QUEUES-1:0]                tail_back,
+  output logic [7:0]                           back_tail_row,
 
   output logic                                 cnt_tx_drop,
   output logic                                 cnt_tx_length_error
@@ -198,7 +194,6 @@ module tx_port #(
   logic [NUM_QUEUES-1:0][7:0] held;
   logic [NUM_QUEUES-1:0][7:0] freed;
   logic [NUM_QUEUES-1:0]      credit_ok;
-  logic [NUM_QUEUES-1:0]      pad_pending;
 
   logic       first;
   logic       later;
@@ -220,6 +215,9 @@ module tx_port #(
   logic       rewind;
   logic       staging_clash;
   logic       use_saved;
+  logic       restore_wait;
+  logic [2:0] restore_queue;
+  logic       restore_now;
   logic [4:0] back_count;
   logic [7:0] back_row;
 
@@ -248,19 +246,19 @@ module tx_port #(
 
   // A malformed frame leaves its queue at once. The write position goes back
   // to its first segment and its credits are returned, so the length FIFOs
-  // only ever hold whole frames. A frame that started in the second half of
-  // a row goes back to that half while its queue's last whole frame, whose
-  // tail fills the first half, is not yet selected: the tail returns to the
-  // staging register from the copy saved at the frame's first segment, and
-  // the next frame completes the row. Otherwise, and when the restore would
-  // meet a new first segment of another queue that loads its own staging
-  // register, the half stays behind as a pad, whose credit comes back when
-  // the reader skips it.
+  // only ever hold whole frames and no row holds a pad. A frame that started
+  // in the second half of a row goes back to that half. The tail in the
+  // first half returns to the staging register from the copy saved at the
+  // frame's first segment, and the next frame completes the row. A new first
+  // segment of another queue that loads its own staging register at the
+  // same edge owns the staging input, so the restore then waits for the
+  // next edge without a first-half store, and until then the saved copy
+  // stands in for the staging register.
   assign rollback      = old_bad || over || cut || end_bad;
-  assign staging_clash = old_bad && new_store && (hdr_queue != open_queue)
-                         && !wr_half[hdr_queue[QW-1:0]];
-  assign rewind        = rollback && open_half && head_whole[open_queue[QW-1:0]] && !staging_clash;
+  assign rewind        = rollback && open_half;
+  assign staging_clash = rewind && store_valid && !put_half;
   assign use_saved     = old_bad && new_store && (hdr_queue == open_queue) && rewind;
+  assign back_tail_row = open_row;
   assign back_count    = end_bad ? open_count + 5'd1 : open_count;
   assign back_row      = open_half ? next_row(open_row, open_queue) : open_row;
 
@@ -362,19 +360,35 @@ module tx_port #(
   // First half of a row that a second half completes: the staging register,
   // or the saved tail when a new frame of the same queue completes the row
   // of a rollback at the same edge
-  assign staged_first = staging[put_queue[QW-1:0]];
+  assign staged_first = stage_data[put_queue[QW-1:0]];
   assign pair_first   = use_saved ? saved_tail : staged_first;
 
   // A restore is the one staging load of its edge
-  assign stage_in = rewind ? saved_tail : in_data;
+  assign restore_now = restore_wait && !(store_valid && !put_half);
+  assign stage_in    = ((rewind && !staging_clash) || restore_now) ? saved_tail : in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_wait  <= 1'b0;
+      restore_queue <= '0;
+    end else if (staging_clash) begin
+      restore_wait  <= 1'b1;
+      restore_queue <= open_queue;
+    end else if (restore_now) begin
+      restore_wait  <= 1'b0;
+    end
+  end
 
   // Tail saved when a first segment is stored in a second half, one gate per
   // 64-bit slice. Only one frame is open at a time, so one copy serves every
-  // queue. A new frame that completes the row of a rollback at the same edge
-  // keeps the copy, so the register has no hold path behind its gate.
+  // queue. A new frame that completes the row of a rollback keeps the copy,
+  // so the register has no hold path behind its gate. A waiting restore
+  // leaves the copy at the same edge.
   logic save_load;
+  logic keep_saved;
 
-  assign save_load = (new_store && put_half && !use_saved) || !rst_n;
+  assign keep_saved = use_saved || (restore_wait && (restore_queue == put_queue));
+  assign save_load  = (new_store && put_half && !keep_saved) || !rst_n;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_saved_slice
     logic        gclk;
@@ -402,11 +416,13 @@ module tx_port #(
     logic [7:0] position_row;
     logic       position_half;
     logic       stage_load;
-
     logic       mine_rewind;
+    logic       mine_restore;
 
     assign mine_back   = rollback && (open_queue == 3'(q));
-    assign mine_rewind = rewind && (open_queue == 3'(q));
+    assign mine_rewind  = rewind && (open_queue == 3'(q));
+    assign mine_restore = (mine_rewind && !staging_clash)
+                          || (restore_now && (restore_queue == 3'(q)));
     assign mine_put    = put && (put_queue == 3'(q)) && !end_bad;
     assign tail_back[q] = mine_rewind;
 
@@ -430,16 +446,6 @@ module tx_port #(
         rewound[q] <= 1'b0;
       end else if (mine_back) begin
         rewound[q] <= mine_rewind;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pad_pending[q] <= 1'b0;
-      end else if (mine_back && open_half && !mine_rewind) begin
-        pad_pending[q] <= 1'b1;
-      end else if ((end_good && (open_queue == 3'(q))) || pad_skip[q]) begin
-        pad_pending[q] <= 1'b0;
       end
     end
 
@@ -473,7 +479,7 @@ module tx_port #(
     assign wr_half[q] = position_half;
 
     // First half of a row, one gate per 64-bit slice
-    assign stage_load = (store_valid && (put_queue == 3'(q)) && !put_half) || mine_rewind || !rst_n;
+    assign stage_load = (store_valid && (put_queue == 3'(q)) && !put_half) || mine_restore || !rst_n;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_stage_slice
       logic        gclk;
@@ -492,10 +498,9 @@ module tx_port #(
 
       assign staging[q][64*s +: 64] = data;
     end
-  end
 
-  assign stage_data = staging;
-  assign pad_wait   = pad_pending;
+    assign stage_data[q] = (restore_wait && (restore_queue == 3'(q))) ? saved_tail : staging[q];
+  end
 
   // --------------------------------------------------------------------------
   // Whole frames
@@ -504,7 +509,6 @@ module tx_port #(
   assign len_push  = end_good;
   assign len_queue = open_queue;
   assign len_count = open_count + 5'd1;
-  assign len_pad   = pad_pending[open_queue[QW-1:0]];
 
   // --------------------------------------------------------------------------
   // Credits
@@ -574,8 +578,7 @@ module tx_port #(
 
     assign pick[q]    = pick_found && (pick_queue == 3'(q));
     assign consume[q] = (new_store || new_single || more || drop_paid) && (put_queue == 3'(q));
-    assign back_add   = (rollback && (open_queue == 3'(q)))
-                        ? 8'(back_count) - 8'(open_half && !rewind) : 8'd0;
+    assign back_add   = (rollback && (open_queue == 3'(q))) ? 8'(back_count) : 8'd0;
     assign held_next  = held[q] + 8'(pick[q]) - 8'(consume[q]);
 
     always_ff @(posedge clk) begin
@@ -588,7 +591,7 @@ module tx_port #(
         credit_ok[q] <= held_next > 8'(pick[q]) + 8'(sw_tx_credit_valid && (sw_tx_credit_queue == 3'(q)));
         freed[q]     <= freed[q] - 8'(freed_found && (freed_queue == 3'(q))) + back_add
                         + 8'((new_single || drop_paid) && (put_queue == 3'(q)))
-                        + 8'(free_count[q]) + 8'(pad_free[q]);
+                        + 8'(free_count[q]);
       end
     end
   end
@@ -635,7 +638,7 @@ module tx_port #(
   assign refill     = store_valid && put_half && (rewound[put_queue[QW-1:0]] || use_saved);
   assign merge      = |merge_here;
   assign pop        = write_next && slot_valid[0];
-  assign push       = store_valid && put_half && !merge;
+  assign push       = store_valid && put_half && !merge && !row_skip[put_queue[QW-1:0]];
   assign push_index = slot_count - $bits(slot_count)'(pop);
   assign push_data  = {in_data, pair_first};
 
@@ -797,6 +800,11 @@ module tx_port #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+
+  // A restore waits only while first halves are stored, so no new rollback
+  // needs the saved copy in the meantime
+  a_restore_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    restore_wait |-> !rewind);
 
   a_write_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     push |-> push_index < $bits(push_index)'(WQ_DEPTH));
