@@ -384,9 +384,14 @@ the operational list, and 0 while it is disabled or waits for a restart.
 ``TX_SCHED_RUNNING`` rises 40 cycles before it, because the egress list is
 walked 40 cycles ahead of the gate state (section 6.2).
 
-From the request until the swap, ``*_SWAP_PENDING`` is 1, and writes to that
-schedule's admin list, ``ADMIN_BASE``, ``ADMIN_CYCLE``, ``ADMIN_LENGTH`` and
-``SWAP_TIME`` complete with ``reg_err`` and do nothing. The former operational
+From the request until the list walker takes the swap, ``*_SWAP_PENDING`` is
+1, and writes to that schedule's admin list, ``ADMIN_BASE``, ``ADMIN_CYCLE``,
+``ADMIN_LENGTH`` and ``SWAP_TIME`` complete with ``reg_err`` and do nothing.
+With the schedule running, the walker takes the swap ahead of T_b, and
+``*_SWAP_PENDING`` reads 0 from the edge 43 cycles before the edge whose time
+is T_b for the egress schedule, whose list is walked 40 cycles ahead, and 3
+cycles before it for the stream schedule. The walker has left the old list
+by then, so a later write to the admin list does not change the gates. The former operational
 list becomes the admin list, and the ``ADMIN_*`` registers keep their values.
 
 6 Transmit path
@@ -435,10 +440,7 @@ A frame that is not well formed (section 3.1) is removed when its end is
 detected: its segments are never sent, its credits are returned at once and
 ``TX_LENGTH_ERRORS`` is incremented. A removed frame whose first segment
 shares a hold-buffer row with the last segment of the frame before it
-returns that slot to the next frame of its queue, unless the frame before it
-was already selected, or a first segment of another queue accepted in the
-cycle of the removal starts a new hold-buffer row of that queue. The slot
-then stays as a pad, and the pad's credit returns when the row is read. A segment dropped inside a frame uses a
+returns that slot to the next frame of its queue. A segment dropped inside a frame uses a
 credit if the switch holds one, and that credit is returned at once. A
 segment can use only the credits returned before the cycle in which it is
 driven. A frame cut short for lack of
@@ -487,7 +489,10 @@ and no sync flit falls at E + 8. Its first flit is then driven from edge
 E + 8. A frame is whole from the fourth edge after the edge that accepts its
 end of frame.
 
-The transmit latency is 8 cycles for every uncontended frame.
+The transmit latency is 8 cycles for every uncontended frame. At five to
+eight queues, with removed frames, a frame can start one or two edges late
+when odd frames of five or more queues all wait for their queue's next frame
+(specification, section 4.6; release 1.7, run 034).
 
 A data segment of a frame that is passed on the receive side and captured
 from ``phy_rx`` at edge E is driven on ``sw_rx`` from edge E + 7. The

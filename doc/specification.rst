@@ -140,8 +140,8 @@ residue stays its own until its job takes it, so the pair is captured only
 from the edge that pushes that residue on; a pair stored earlier is lost,
 and the next frame reads its first row again. Earlier frames of the queue
 that still wait for their reads do not hold the tail copy back when each of
-them starts and ends a row and is not a pad, because such a frame never
-loads or clears the residue. A half row left over after a read waits in
+them starts and ends a row, because such a frame never loads or clears the
+residue. A half row left over after a read waits in
 the queue's 512-bit read residue register. When that half was not yet written,
 the residue is captured from the input as the segment is stored. Each residue
 register selects its own input, so a capture and a row residue of another
@@ -163,7 +163,8 @@ flight, and a matching row is read from there. A read cannot return a row that
 has not reached the SRAM yet. A row completed again after a rollback to its
 second half (section 4.4) takes the new second half in place while its old
 copy still waits in the write queue, and the last segment of a malformed
-frame is not stored.
+frame is not stored. A row whose residue a rollback took back (section 4.6)
+has been read for good and is not written again.
 
 4.4 Credits and malformed frames
 --------------------------------
@@ -172,24 +173,22 @@ The switch pipeline sends each segment against one credit of its queue, one
 credit being one segment of space. After reset each queue returns its full
 size in credits, and afterwards one credit for each segment that leaves it.
 ``tx_port`` counts the segments of each frame and writes the count of each
-whole frame to its queue's length FIFO, with a flag when a pad lies before
-it. A malformed frame is rolled back when its
+whole frame to its queue's length FIFO. A malformed frame is rolled back when its
 end is detected: the write position returns to its first segment and its
 credits return at once, so the length FIFOs hold whole frames only. The
 accepted and dropped cases are tabled in the interface specification,
 section 6.1.
 
 A malformed frame whose first segment was stored in a second half completed
-the row whose first half holds the tail of its queue's last whole frame.
-While that frame is not yet selected, the rollback returns the tail to the
-staging register from a 512-bit copy taken when the malformed frame's first
-segment was stored, and the next frame of the queue completes the row again.
-One copy serves every queue, since one frame is open at a time. Otherwise
-the half stays behind as a pad, which the reader skips at the next frame and
-whose credit returns then: when the frame ahead was selected before the
-rollback, and when a first segment of another queue loads that queue's
-staging register in the rollback's cycle, which the one staging input
-cannot serve together with the restore.
+the row whose first half holds the tail of its queue's last whole frame. The
+rollback returns the write position to that second half, and the tail
+returns to the staging register from a 512-bit copy taken when the malformed
+frame's first segment was stored, so the next frame of the queue completes
+the row again and no row holds a pad. One copy serves every queue, since one
+frame is open at a time. A first segment of another queue that loads its own
+staging register in the cycle of the rollback owns the one staging input.
+The restore then waits for the next edge without a first-half store, and
+until then the copy stands in for the staging register.
 
 4.5 Selection and look-ahead
 ----------------------------
@@ -239,8 +238,8 @@ edge later than the FIFO alone would allow (``gate_scheduler``). That edge is
 needed when the reader falls behind.
 
 A frame of n segments costs the reader n/2 row reads, rounded down when it
-starts from a residue or ends in a staged or kept tail, one less when it does
-both, and rounded up otherwise. A frame that starts a row and ends in a first half whose pair has
+starts from a residue or ends in a staged tail, one less when it does both,
+and rounded up otherwise. A frame that starts a row and ends in a first half whose pair has
 not arrived therefore costs one read less than its slots. A queue whose next
 frame has already arrived when its frame is read pays the extra half row,
 and that next frame starts from the residue and gives the edge back.
@@ -248,19 +247,22 @@ and that next frame starts from the residue and gives the edge back.
 A queue's frames read back to back thus cost at most the slots of their
 segments, as long as the last one's tail is staged or the queue's next frame
 follows in the same row. Rolled-back frames leave no gap in that packing
-(section 4.4). A row whose second half is a pad gives nothing back, so its
-read costs the reader one edge unless the tail in its first half is kept. A
-whole frame's tail stored in a first half is also written into its queue's
-idle residue. When the frame behind it leaves a pad, the tail is kept there
-and enters the tail copy at its frame's commit, so the row is never read.
-Each queue keeps one tail at a time, and a tail is not kept while the
-residue holds another half or when its frame starts from a residue. A pad
-left after its frame ahead was selected is not kept: when that frame reads
-its tail row, the read costs the reader one edge that nothing gives back.
-No bench run shows a latency miss from it (section 19), but the design does
-not exclude one after enough such pads while the link stays busy. The bench
-runs that check the 8-cycle latency at four and at eight queues are listed
-in section 12.
+(section 4.4). When the frame ahead has already read its tail row, or has
+that read on its way, the rollback takes the residue of that row back. The
+half is awaited again and captured from the next frame's first segment,
+which then starts from its residue and gives the edge back. When the frame
+ahead left with a staged tail whose pair was stored before its commit and
+lost, the rollback arms the capture of the pair again, once the frame's own
+residue has been pushed.
+
+Each queue can owe the reader one half row at a time, which its next frame
+gives back. The first flit of an uncontended frame is met while the reader
+runs no more than four edges behind the flits already committed. At four
+queues the owed half rows never exceed that. At five to eight queues, odd
+frames of five or more queues that all wait for their next frames behind
+removed frames can put the reader further behind, and a frame then starts
+one or two edges late (section 20). The bench runs that check the 8-cycle
+latency at four and at eight queues are listed in section 12.
 
 5 Receive path
 ==============
@@ -678,12 +680,15 @@ The transmit latency is 8 cycles and the rate at full load one segment per
 cycle less sync flits, at every queue count from 4 to 8. The bench checks
 them at four queues in the sign-off runs (``latency_list``,
 ``latency_random``, ``priority``, ``pad_tail``, ``pad_keep``,
-``pad_clash``) and at four to eight queues in builds of their own
+``pad_clash``, ``pad_clash_rows``, ``pad_selected``, ``pad_removed_random``,
+``pad_tail_random``) and at four to eight queues in builds of their own
 (``rate_in_turn``, ``rate_from_reset``, ``rate_reset_most``,
 ``rate_reset_strict``, ``latency_random``, ``priority_long``,
-``pad_tail_random``, ``chain_tail``; ``make
-bench-queues8`` at eight, ``make bench-queue-counts`` at every count). The scripted bench cases expect four queues and run at that value
-only.
+``pad_tail_random``, ``chain_tail``, ``pad_selected``, ``pad_clash_rows``,
+``pad_removed_random``; ``make bench-queues8`` at eight, ``make
+bench-queue-counts`` at every count). The scripted bench cases expect four
+queues and run at that value only. The latency after removed frames at five
+to eight queues has the exception of section 4.6.
 
 The planned size is corrected to the count of the clock-gated synthesis of run
 010, which is derived below, and the measured counts are given in the README
@@ -805,9 +810,12 @@ A rollback to a second half (section 4.4) stages a tail again without an
 accepted segment. The segment that completes its row again takes the old
 row's place while that row still waits, and the last segment of a malformed
 frame is not stored, so that the cycle of an end-of-frame rollback completes
-no row. The bound is not derived again for these two rules. It is checked by
-the write queue's assertion in every bench run, ``pad_tail_random`` at four
-to eight queues and 40 seeds included (section 19).
+no row. A row whose residue the rollback took back is not written again,
+which keeps the rows of frames rolled back behind a frame already read from
+adding writes. The bound is not derived again for these rules. It is checked
+by the write queue's assertion in every bench run, ``pad_tail_random`` and
+``pad_removed_random`` at four to eight queues and 40 seeds included
+(section 20).
 
 13.4 Look-ahead length
 ----------------------
@@ -1524,7 +1532,60 @@ The targets are those of section 18.1, with the changes below.
        spares (16,176.6 um2, ``make spare-baseline``, run 032)
      - ``own-spares``
 
-20 References
+20 Release 1.7, rollbacks without pads
+======================================
+
+Release 1.7 keeps the ports, clocks, modes, memories, constraints, outline,
+floorplan and spare planning of release 1.6, and is laid out again from RTL
+whose transmit path is repaired as listed below. The clock tree stage gives
+the clk_core leaves that drive clock gates alone the leaf buffer of the flop
+clusters.
+
+====================  ==========================================================
+Unit                  Repair
+====================  ==========================================================
+``tx_port``           every rollback of a frame that started in a second half
+                      goes back to that half, also when the frame ahead was
+                      selected or another queue's first segment owns the
+                      staging input, so no row holds a pad (section 4.4)
+``hold_buffer``,      a rollback over a residue already read takes it back and
+``queue_ctrl``,       captures the next frame's first segment, which is not
+``transmit_path``     written again, and arms a lost pair capture again
+                      (sections 4.3, 4.6)
+``queue_ctrl``,       the pad flag, pad skips and the tails kept for pad rows
+``gate_scheduler``,   are removed
+``hold_buffer``
+====================  ==========================================================
+
+Release 1.6 left a pad when the frame ahead was selected before the removal
+or when another queue's first segment started a row in the cycle of the
+removal. Each such pad row cost the reader an edge that nothing gave back,
+and a busy link then sent an uncontended frame at E + 9.
+
+20.1 Targets of release 1.7
+---------------------------
+
+The targets are those of section 19.1, with the changes below.
+
+.. list-table:: Release 1.7 targets
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Judged by
+   * - Transmit latency after removed frames
+     - 8 cycles for every uncontended frame
+     - bench ``pad_tail``, ``pad_keep``, ``pad_clash``,
+       ``pad_clash_rows``, ``pad_selected``, ``pad_removed_random``,
+       ``make bench-queue-counts`` (``pad_tail_random``, ``chain_tail``,
+       ``pad_selected``, ``pad_clash_rows``, ``pad_removed_random``)
+
+Of 2,200 bench runs of the transmit tests at four to eight queues, seeds 1
+to 40, all pass but ``pad_removed_random`` at seven queues with seeds 1 and
+3 and at eight queues with seed 31, where one frame starts one or two edges
+late (section 4.6). At four queues every run passes.
+
+21 References
 ==============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
