@@ -1579,6 +1579,10 @@ The targets are those of section 19.1, with the changes below.
        ``pad_clash_rows``, ``pad_selected``, ``pad_removed_random``,
        ``make bench-queue-counts`` (``pad_tail_random``, ``chain_tail``,
        ``pad_selected``, ``pad_clash_rows``, ``pad_removed_random``)
+   * - Standard-cell area, spares aside
+     - at most 16,248.9 um2, 1% above the same netlist laid out without
+       spares (16,088.0 um2, ``make spare-baseline``, run 034)
+     - ``own-spares``
 
 Of 2,200 bench runs of the transmit tests at four to eight queues, seeds 1
 to 40, all pass but ``pad_removed_random`` at seven queues with seeds 1 and
