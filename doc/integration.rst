@@ -620,7 +620,62 @@ inputs 18.0 ps more; every output leaves earlier or as early. The chip's
 port timing must take up these changes. The views were built and checked
 in the clone of run 032 (25 checks, 0 failed).
 
-14 Verification status
+14 Release 1.7
+==============
+
+Release 1.7 is a new layout of RTL whose transmit path is repaired again, on
+the outline, pins and floorplan of release 1.6, handed off as a complete new
+view set. It adds no port, clock, mode or register address. No view of
+release 1.6 may be used with it (run 034).
+
+14.1 Behaviour at the ports
+---------------------------
+
+The repair changes what is seen at the ports in the cases below (interface
+specification, sections named).
+
+==============================  ===============================================
+Case                            Release 1.7
+==============================  ===============================================
+removed frame whose first       every credit of the frame returns at once, also
+segment shares a row with the   when the frame before it was already selected
+tail of the frame before it     or a first segment of another queue starts a
+                                new row in the cycle of the removal (6.1)
+uncontended frame after such    first flit 8 cycles after E at four queues
+removals on a busy link         (6.4), where release 1.6 could send it at E + 9
+``*_SWAP_PENDING`` of a         reads 0 from 43 (egress) or 3 (stream) cycles
+running schedule                before T_b, as in release 1.6, now stated (5.2)
+==============================  ===============================================
+
+14.2 Changes against release 1.6
+--------------------------------
+
+The figures below are measured as in section 9.2 (ps unless named). The
+release 1.6 column repeats section 13.2.
+
+==================================  ==================  ==================
+Figure                              Release 1.6         Release 1.7
+==================================  ==================  ==================
+``sw_`` inputs, setup / hold, SS    141.7 / 150.3       93.2 / 169.8
+``sw_`` inputs, setup / hold, FF    49.5 / 125.6        27.6 / 128.1
+``sw_`` outputs, SS                 340.2 to 482.8      346.0 to 484.9
+``sw_`` outputs, FF                 203.9 to 277.5      206.3 to 271.6
+``phy_`` inputs, setup / hold, SS   174.1 / 162.8       173.8 / 188.4
+``phy_`` inputs, setup / hold, FF   35.0 / 126.4        20.5 / 131.9
+``phy_`` outputs, SS                338.1 to 526.4      345.2 to 644.4
+``phy_`` outputs, FF                202.4 to 290.1      208.9 to 366.5
+``reg_`` inputs, setup / hold, SS   308.1 / 73.3        358.8 / 64.2
+``reg_`` outputs, SS                237.3 to 283.1      228.8 to 287.9
+``tod_`` inputs, setup / hold, SS   148.2 / 41.4        201.0 / 42.6
+==================================  ==================  ==================
+
+The latest ``phy_`` output leaves 117.9 ps later at SS and 76.4 ps later
+at FF, the ``sw_`` and ``phy_`` inputs ask for up to 25.7 ps more hold at
+SS, and the ``reg_`` and ``tod_`` inputs 50.7 and 52.8 ps more setup. The
+chip's port timing must take up these changes. The views were built and
+checked in the clone of run 034 (25 checks, 0 failed).
+
+15 Verification status
 ======================
 
 The README gives the targets against the measured results with their runs,
