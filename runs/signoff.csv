@@ -7,11 +7,33 @@ harmonium_tsb,bench_pad_clash_q0_latency_cycles,8
 harmonium_tsb,bench_pad_clash_q1_latency_cycles,8
 harmonium_tsb,bench_pad_clash_q2_latency_cycles,8
 harmonium_tsb,bench_pad_clash_q3_latency_cycles,8
+harmonium_tsb,bench_pad_clash_rows_idle_flits,0
+harmonium_tsb,bench_pad_clash_rows_latency_cycles,8
 harmonium_tsb,bench_pad_keep_q0_latency_cycles,8
 harmonium_tsb,bench_pad_keep_q1_latency_cycles,8
 harmonium_tsb,bench_pad_keep_q2_latency_cycles,8
 harmonium_tsb,bench_pad_keep_q3_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch0_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch1_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch2_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch3_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch4_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch5_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch6_latency_cycles,8
+harmonium_tsb,bench_pad_removed_random_batch7_latency_cycles,8
+harmonium_tsb,bench_pad_selected_idle_flits,0
+harmonium_tsb,bench_pad_selected_latency_cycles,8
 harmonium_tsb,bench_pad_tail_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch0_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch1_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch2_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch3_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch4_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch5_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch6_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_batch7_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_flow0_latency_cycles,8
+harmonium_tsb,bench_pad_tail_random_flow1_latency_cycles,8
 harmonium_tsb,bench_priority_inversions,0
 harmonium_tsb,bench_rx_gbps,511.5
 harmonium_tsb,bench_rx_latency_cycles,7
@@ -22,22 +44,22 @@ harmonium_tsb,bench_trim_gates_tx_latency_cycles,8
 harmonium_tsb,bench_trim_gates_tx_misses,0
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,16382.4
+harmonium_tsb,cell_area_um2,16495.9
 harmonium_tsb,core_area_um2,52727
 harmonium_tsb,die_area_um2,55240.6
 harmonium_tsb,excepted_endpoints,728
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.009409
-harmonium_tsb,logic_power_mw,18.0236
+harmonium_tsb,hold_slack_ns,0.008192
+harmonium_tsb,logic_power_mw,17.7645
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,89.1522
+harmonium_tsb,power_mw,88.8698
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.04253
-harmonium_tsb,synth_cells,83227
-harmonium_tsb,timed_endpoints,113783
+harmonium_tsb,setup_slack_ns,0.02975
+harmonium_tsb,synth_cells,83353
+harmonium_tsb,timed_endpoints,112685
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,1.00844e+06
+harmonium_tsb,wire_length_um,1.02123e+06
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5
