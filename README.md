@@ -710,7 +710,9 @@ rehearsal of `6597fb1` (release 1.5) passed in 617 seconds, and one of
 031 shared the machine. A rehearsal of `294e265` (release 1.6 with the
 pending list of run 032) passed in 735 seconds while power runs of run 032
 shared the machine, and one of `40563a7` (with the tree-stage change of
-`0eb9cc9`, which the CI flow does not reach) in 784 seconds.
+`0eb9cc9`, which the CI flow does not reach) in 784 seconds. A rehearsal
+of `c0b2b9f` (release 1.7) passed in 834 seconds while a sign-off of run 034
+shared the machine, and one of `92df113` (its run record) in 750 seconds.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
