@@ -35,7 +35,8 @@ module gate_scheduler #(
   output logic [1:0]                    commit_kind,
   output logic [5:0]                    commit_first,
   output logic [5:0]                    commit_start,
-  output logic                          commit_tail
+  output logic                          commit_tail,
+  output logic                          commit_late
 );
 
   localparam int CLASS_BASE  = 8 - NUM_QUEUES;
@@ -124,6 +125,7 @@ module gate_scheduler #(
   logic [NUM_QUEUES-1:0][5:0] cand_first;
   logic [NUM_QUEUES-1:0][5:0] cand_start;
   logic [NUM_QUEUES-1:0]      cand_tail;
+  logic [NUM_QUEUES-1:0]      cand_late;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_select
     logic [1:0]        kind;
@@ -164,15 +166,17 @@ module gate_scheduler #(
 
     // A tail that still waits in the write staging for its pair goes to the
     // flit FIFO from a copy taken at the commit, without a row read. The
-    // tail's pair is captured as the next residue, so the queue's residue
-    // must be free of earlier frames. A residue still to be pushed is free
-    // by the commit once every earlier read of the queue has passed. A frame
-    // that starts from its residue and ends in a staged tail takes the copy
-    // too when a row lies between them. The residue is its own, so the pair
-    // is not captured and the next frame reads its row again.
+    // tail's pair is captured as the next residue. When the queue's residue
+    // is free of earlier frames, the capture is armed from the commit. A
+    // frame that starts from its residue, or whose queue still holds the
+    // residue of an earlier frame that waits for its reads, arms the capture
+    // only once its own job has started, since by then every earlier residue
+    // of the queue has been taken. A pair stored before then is lost and the
+    // next frame reads its first row again, which costs no more than the
+    // tail row read that the copy saves. A frame that starts from its
+    // residue takes the copy when a row lies between them.
     assign staged = tail_open[q] && head_last[q]
-                    && (((kind != 2'(KIND_RESIDUE)) && residue_free[q])
-                        || ((kind == 2'(KIND_RESIDUE)) && (count >= 5'd4)))
+                    && ((kind != 2'(KIND_RESIDUE)) || (count >= 5'd4))
                     && tail_room;
     assign reads  = rows - 5'(staged);
 
@@ -225,6 +229,7 @@ module gate_scheduler #(
       cand_first[q] <= cycle + 6'd5 + 6'(read_at);
       cand_start[q] <= cycle + 6'd11 + 6'(slot);
       cand_tail[q]  <= staged;
+      cand_late[q]  <= staged && (kind != 2'(KIND_RESIDUE)) && !residue_free[q];
     end
   end
 
@@ -259,6 +264,7 @@ module gate_scheduler #(
   assign commit_first = cand_first[pick[QW-1:0]];
   assign commit_start = cand_start[pick[QW-1:0]];
   assign commit_tail  = cand_tail[pick[QW-1:0]];
+  assign commit_late  = cand_late[pick[QW-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -424,9 +424,16 @@ module hold_buffer #(
     assign staged         = s1_push_h0 && wr_half[q] && (wr_row[q] == s1_row);
     assign wait_match     = capture_wait[q] && (wr_row[q] == capture_row[q]);
 
-    // Rollback over a held or coming residue
+    // Rollback over a held or coming residue. A kept half is valid from
+    // the edge after its read decision, but its row is loaded with the data
+    // two edges later, so the held row is compared only with no load on its
+    // way.
+    logic load_coming;
+
+    assign load_coming    = (s2_valid && s2_keep && (s2_queue == 3'(q)))
+                            || (row_load && (s3_queue == 3'(q)));
     assign back_here      = tail_back[q]
-                            && ((residue_valid[q] && (residue_row[q] == back_tail_row))
+                            && ((residue_valid[q] && !load_coming && (residue_row[q] == back_tail_row))
                                 || (settle && s1_back && !pair_seen)
                                 || (s2_valid && s2_keep && (s2_queue == 3'(q)) && s2_back)
                                 || (row_load && (s3_queue == 3'(q)) && s3_back));

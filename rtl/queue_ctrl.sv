@@ -31,6 +31,7 @@ module queue_ctrl #(
   input  logic [1:0]                    commit_kind,
   input  logic [5:0]                    commit_first,
   input  logic                          commit_tail,
+  input  logic                          commit_late,
 
   // Residue state from the hold buffer
   input  logic [NUM_QUEUES-1:0]         residue_valid,
@@ -238,13 +239,14 @@ module queue_ctrl #(
       end
     end
 
-    // A frame selected from its residue with a staged tail owns the residue
-    // until its job takes it, and no pair is captured behind it
+    // A frame selected with a staged tail from its residue, or while the
+    // residue waits for an earlier frame, owns the residue until its job
+    // takes it, and no pair is captured behind it
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         res_own[q] <= 1'b0;
       end else if (selected) begin
-        res_own[q] <= commit_tail && (commit_kind == 2'(KIND_RESIDUE));
+        res_own[q] <= commit_tail && ((commit_kind == 2'(KIND_RESIDUE)) || commit_late);
       end else if (res_taken[q]) begin
         res_own[q] <= 1'b0;
       end
@@ -261,9 +263,9 @@ module queue_ctrl #(
   // Read jobs
   // --------------------------------------------------------------------------
 
-  // Job fields: staged tail, queue, segment count, kind and the edge of its
-  // first read
-  localparam int JOB_BITS = 17;
+  // Job fields: late pair capture, staged tail, queue, segment count, kind
+  // and the edge of its first read
+  localparam int JOB_BITS = 18;
 
   logic [JOB_BITS-1:0]  job_entry [JOB_DEPTH];
   logic [JOB_DEPTH-1:0] job_first_due;
@@ -272,6 +274,7 @@ module queue_ctrl #(
   logic [JOB_WIDTH:0]   job_stored;
   logic                 job_take;
 
+  logic       head_late;
   logic       head_tail;
   logic [2:0] head_queue;
   logic [4:0] head_segments;
@@ -280,11 +283,11 @@ module queue_ctrl #(
   logic       head_due;
 
   always_comb begin
-    {head_tail, head_queue, head_segments, head_kind, head_first} = '0;
+    {head_late, head_tail, head_queue, head_segments, head_kind, head_first} = '0;
     head_due = 1'b0;
     for (int i = 0; i < JOB_DEPTH; i++) begin
       if (job_read == JOB_WIDTH'(i)) begin
-        {head_tail, head_queue, head_segments, head_kind, head_first} = job_entry[i];
+        {head_late, head_tail, head_queue, head_segments, head_kind, head_first} = job_entry[i];
         head_due = job_first_due[i];
       end
     end
@@ -336,7 +339,7 @@ module queue_ctrl #(
     );
 
     always_ff @(posedge gclk) begin
-      value <= {commit_tail, commit_queue, commit_count, commit_kind, commit_first};
+      value <= {commit_late, commit_tail, commit_queue, commit_count, commit_kind, commit_first};
     end
 
     assign job_entry[i] = value;
@@ -506,7 +509,8 @@ module queue_ctrl #(
       pair_arm           <= res_pushing;
       res_clear          <= skip;
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        res_taken[q] <= job_take && head_tail && (head_kind == 2'(KIND_RESIDUE))
+        res_taken[q] <= job_take && head_tail
+                        && ((head_kind == 2'(KIND_RESIDUE)) || head_late)
                         && (head_queue == 3'(q));
       end
       res_clear_queue    <= head_queue;

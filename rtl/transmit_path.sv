@@ -166,6 +166,7 @@ module transmit_path #(
   logic [5:0]                     commit_first;
   logic [5:0]                     commit_start;
   logic                           commit_tail;
+  logic                           commit_late;
   logic [NUM_QUEUES-1:0]          pair_arm;
   logic [NUM_QUEUES-1:0]          tail_last;
   logic [NUM_QUEUES-1:0]          residue_owned;
@@ -207,6 +208,7 @@ module transmit_path #(
     .commit_kind     (commit_kind),
     .commit_first    (commit_first),
     .commit_tail     (commit_tail),
+    .commit_late     (commit_late),
     .residue_valid   (residue_valid),
     .last_read       (last_read),
     .last_read_queue (last_read_queue),
@@ -260,17 +262,19 @@ module transmit_path #(
     .commit_kind   (commit_kind),
     .commit_first  (commit_first),
     .commit_start  (commit_start),
-    .commit_tail   (commit_tail)
+    .commit_tail   (commit_tail),
+    .commit_late   (commit_late)
   );
 
   // --------------------------------------------------------------------------
   // Hold buffer
   // --------------------------------------------------------------------------
 
-  // A selected frame that starts from its residue takes no pair capture
+  // A selected frame that starts from its residue, or whose queue's residue
+  // still waits for an earlier frame, arms no pair capture at its commit
   logic         commit_pair;
 
-  assign commit_pair = commit_kind != 2'd1;
+  assign commit_pair = (commit_kind != 2'd1) && !commit_late;
 
   logic [1:0]   push_count;
   logic [511:0] push_first;
