@@ -253,6 +253,49 @@ proc nearest_pin {net x y} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare clock gates
+# ----------------------------------------------------------------------------
+
+# The router takes a clock net with a gate or register pin on it for a leaf
+# net and routes it on the signal layers, M2 and M3 included. The tree
+# builder hangs the spare clock gates on trunk nets among buffers, so each
+# spare gate there gets a buffer of its own beside it, and the trunk stays on
+# the clock layers.
+proc leaf_net {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+        incr loads
+    }
+    expr {$loads > 0}
+}
+
+set spare_gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match spare_cg_* [$inst getName]]} continue
+    set input [$inst findITerm CLK]
+    set trunk [$input getNet]
+    if {$trunk eq "NULL" || [leaf_net $trunk]} continue
+    set name clkbuf_[$inst getName]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_tree_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    lassign [iterm_location $input] x y
+    set x [expr {round($x * $dbu) - [[$buffer getMaster] getWidth] / 2}]
+    set y [expr {round($y * $dbu) - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Spare gate [$inst getName]: buffered from trunk [$trunk getName]"
+    incr spare_gate_buffers
+}
+if {$spare_gate_buffers} { estimate_parasitics -placement }
+
+# ----------------------------------------------------------------------------
 # Offset taps
 # ----------------------------------------------------------------------------
 
