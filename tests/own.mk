@@ -246,10 +246,20 @@ bench-queues8:
 # Five seeds at every count from 4 to 8, and seed 18, whose traffic stores a
 # pair in the cycle of the first read of a frame that starts from its residue
 QUEUE_SEEDS ?= 1 2 3 4 5 18
+# Further runs as count:test:seed. At five queues seed 132 fills the row
+# write queue to its bound, and at eight queues seed 31 owes the reader half
+# rows of many queues and seed 23 rolls back over a residue whose row load is
+# on its way.
+QUEUE_CASES ?= 5:pad_tail_random:132 8:pad_removed_random:31 8:pad_removed_random:23
 bench-queue-counts:
 	status=0; \
 	for queues in 4 5 6 7 8; do \
 	  echo "NUM_QUEUES $$queues"; \
 	  QUEUES=$$queues SEEDS='$(QUEUE_SEEDS)' tests/queue_counts/run_queues.sh || status=1; \
+	  for case in $(QUEUE_CASES); do \
+	    IFS=: read count test seed <<< "$$case"; \
+	    [ "$$count" = "$$queues" ] || continue; \
+	    QUEUES=$$queues SEEDS=$$seed tests/queue_counts/run_queues.sh $$test || status=1; \
+	  done; \
 	done; \
 	exit $$status
