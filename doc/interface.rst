@@ -489,10 +489,9 @@ and no sync flit falls at E + 8. Its first flit is then driven from edge
 E + 8. A frame is whole from the fourth edge after the edge that accepts its
 end of frame.
 
-The transmit latency is 8 cycles for every uncontended frame. At five to
-eight queues, with removed frames, a frame can start one or two edges late
-when odd frames of five or more queues all wait for their queue's next frame
-(specification, section 4.6; release 1.7, run 034).
+The transmit latency is 8 cycles for every uncontended frame, at every
+queue count from 4 to 8 and with removed frames among the traffic
+(specification, sections 4.6 and 21; release 1.8, run 035).
 
 A data segment of a frame that is passed on the receive side and captured
 from ``phy_rx`` at edge E is driven on ``sw_rx`` from edge E + 7. The

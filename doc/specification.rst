@@ -134,14 +134,14 @@ of the same queue and has not arrived, takes no row read: it is copied at the
 commit into a two-entry, 512-bit tail copy shared by all queues, and enters
 the flit FIFO at the even edge after the frame's last row. The frame must be
 its queue's last whole frame, and its pair is then captured as the next
-frame's residue. A frame that starts from its residue takes the copy when a
-row lies between its residue and its tail (four segments or more). Its
-residue stays its own until its job takes it, so the pair is captured only
-from the edge that pushes that residue on; a pair stored earlier is lost,
-and the next frame reads its first row again. Earlier frames of the queue
-that still wait for their reads do not hold the tail copy back when each of
-them starts and ends a row, because such a frame never loads or clears the
-residue. A half row left over after a read waits in
+frame's residue. When the queue's residue register is free, the capture is
+armed from the commit. A frame that starts from its residue takes the copy
+when a row lies between its residue and its tail (four segments or more).
+Such a frame, and a frame whose queue's residue still belongs to an earlier
+frame waiting for its reads, arms the capture only two edges after its own
+job starts, by which time every earlier residue of the queue has left. A pair stored before then is lost, and the next frame reads
+its first row again. That read costs no more than the tail row read that
+the copy saved. A half row left over after a read waits in
 the queue's 512-bit read residue register. When that half was not yet written,
 the residue is captured from the input as the segment is stored. Each residue
 register selects its own input, so a capture and a row residue of another
@@ -258,11 +258,12 @@ residue has been pushed.
 Each queue can owe the reader one half row at a time, which its next frame
 gives back. The first flit of an uncontended frame is met while the reader
 runs no more than four edges behind the flits already committed. At four
-queues the owed half rows never exceed that. At five to eight queues, odd
-frames of five or more queues that all wait for their next frames behind
-removed frames can put the reader further behind, and a frame then starts
-one or two edges late (section 20). The bench runs that check the 8-cycle
-latency at four and at eight queues are listed in section 12.
+queues the owed half rows never exceed that. A queue whose last whole frame
+waits for its pair owes nothing, since that frame takes the tail copy
+whatever its queue's residue holds (section 4.2). At five to eight queues
+the bound is not derived for every mix of frames. The bench runs of section
+12, random mixes of removed frames among them, start every uncontended frame
+at E + 8 at every queue count (section 21).
 
 5 Receive path
 ==============
@@ -687,8 +688,7 @@ them at four queues in the sign-off runs (``latency_list``,
 ``pad_tail_random``, ``chain_tail``, ``pad_selected``, ``pad_clash_rows``,
 ``pad_removed_random``; ``make bench-queues8`` at eight, ``make
 bench-queue-counts`` at every count). The scripted bench cases expect four
-queues and run at that value only. The latency after removed frames at five
-to eight queues has the exception of section 4.6.
+queues and run at that value only.
 
 The planned size is corrected to the count of the clock-gated synthesis of run
 010, which is derived below, and the measured counts are given in the README
@@ -814,8 +814,8 @@ no row. A row whose residue the rollback took back is not written again,
 which keeps the rows of frames rolled back behind a frame already read from
 adding writes. The bound is not derived again for these rules. It is checked
 by the write queue's assertion in every bench run, ``pad_tail_random`` and
-``pad_removed_random`` at four to eight queues and 40 seeds included
-(section 20).
+``pad_removed_random`` at four to eight queues and 160 seeds included
+(section 21).
 
 13.4 Look-ahead length
 ----------------------
@@ -1589,7 +1589,46 @@ to 40, all pass but ``pad_removed_random`` at seven queues with seeds 1 and
 3 and at eight queues with seed 31, where one frame starts one or two edges
 late (section 4.6). At four queues every run passes.
 
-21 References
+21 Release 1.8, tail copies behind a held residue
+=================================================
+
+Release 1.8 keeps the ports, clocks, modes, memories, constraints, outline,
+floorplan and spare planning of release 1.7, and is laid out again from RTL
+whose transmit path is repaired as listed below. The clock tree stage gives
+each spare clock gate that it hangs on a trunk net a buffer of its own, so
+that no trunk carries a gate pin and every trunk is routed on the clock
+layers.
+
+====================  ==========================================================
+Unit                  Repair
+====================  ==========================================================
+``gate_scheduler``,   a queue's last whole frame whose tail waits for its pair
+``queue_ctrl``,       takes the tail copy also while the queue's residue
+``transmit_path``     belongs to an earlier frame, and arms the pair capture
+                      once its own job has started (sections 4.2, 4.6)
+``hold_buffer``       a rollback compares the held residue's row only when no
+                      row load of the queue is on its way (section 4.6)
+``transmit_path``     the row write queue holds ceil(``NUM_QUEUES``/2) + 1 rows
+                      at odd queue counts too (section 13.3)
+====================  ==========================================================
+
+Release 1.7 read the tail row of such a frame, an edge that nothing gave
+back. With the reader behind, residues were seldom free, and at seven and
+eight queues the owed edges of five or more queues sent uncontended frames
+at E + 9 and E + 10. The other two repairs mend faults that random runs at
+five and eight queues showed on the way. The built count of four queues
+keeps its three-row write queue.
+
+21.1 Targets of release 1.8
+---------------------------
+
+The targets are those of section 20.1. Of BENCHRUNS bench runs of the
+transmit tests at four to eight queues (the eleven tests of section 12 with
+seeds 1 to 40, and ``pad_removed_random``, ``pad_tail_random``,
+``latency_random`` and ``chain_tail`` with seeds 41 to 160), every run
+passes and every uncontended frame starts at E + 8 (run 035).
+
+22 References
 ==============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard
