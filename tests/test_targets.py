@@ -80,10 +80,13 @@ def flop_on_clock_port(text):
 # leaf buffer, so the long wire makes it the latest sink by far.
 def flop_far_from_leaf(text):
     start, end = section(text, "NETS")
-    leaf = re.search(r"^    - clknet_leaf_\S+_clk_core \( (\S+) Y \)(.*?);", text[start:end], re.M | re.S)
-    assert leaf, "no clk_core leaf net"
-    flop = re.search(r"\( (\S+) CLK \)", leaf.group(2))
-    assert flop, "no flop on the first clk_core leaf net"
+    leaf = flop = None
+    for net in re.finditer(r"^    - clknet_leaf_\S+_clk_core \( (\S+) Y \)(.*?);", text[start:end], re.M | re.S):
+        flop = re.search(r"\( (\S+) CLK \)", net.group(2))
+        if flop:
+            leaf = net
+            break
+    assert leaf, "no clk_core leaf net with a flop"
     area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
     buffer = re.search(r"^    - " + re.escape(leaf.group(1)) + r" \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)
     assert area and buffer, "no die area or leaf buffer location"
