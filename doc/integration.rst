@@ -675,7 +675,58 @@ SS, and the ``reg_`` and ``tod_`` inputs 50.7 and 52.8 ps more setup. The
 chip's port timing must take up these changes. The views were built and
 checked in the clone of run 034 (25 checks, 0 failed).
 
-15 Verification status
+15 Release 1.8
+==============
+
+Release 1.8 is a new layout of RTL whose transmit path is repaired again, on
+the outline, pins and floorplan of release 1.7, handed off as a complete new
+view set. It adds no port, clock, mode or register address. No view of
+release 1.7 may be used with it (run 035).
+
+15.1 Behaviour at the ports
+---------------------------
+
+The repair changes what is seen at the ports in the case below (interface
+specification, section named). At the built count of four queues the
+change is one of timing only.
+
+==============================  ===============================================
+Case                            Release 1.8
+==============================  ===============================================
+uncontended frame after         first flit 8 cycles after E at every queue
+removed frames on a busy link   count from 4 to 8 (6.4), where release 1.7 could
+                                send it at E + 9 or E + 10 at seven and eight
+==============================  ===============================================
+
+15.2 Changes against release 1.7
+--------------------------------
+
+The figures below are measured as in section 9.2 (ps unless named). The
+release 1.7 column repeats section 14.2.
+
+==================================  ==================  ==================
+Figure                              Release 1.7         Release 1.8
+==================================  ==================  ==================
+``sw_`` inputs, setup / hold, SS    93.2 / 169.8        126.0 / 156.2
+``sw_`` inputs, setup / hold, FF    27.6 / 128.1        42.2 / 125.7
+``sw_`` outputs, SS                 346.0 to 484.9      345.7 to 551.0
+``sw_`` outputs, FF                 206.3 to 271.6      208.0 to 316.1
+``phy_`` inputs, setup / hold, SS   173.8 / 188.4       166.7 / 176.8
+``phy_`` inputs, setup / hold, FF   20.5 / 131.9        33.5 / 134.9
+``phy_`` outputs, SS                345.2 to 644.4      347.1 to 571.1
+``phy_`` outputs, FF                208.9 to 366.5      210.7 to 326.8
+``reg_`` inputs, setup / hold, SS   358.8 / 64.2        311.7 / 40.9
+``reg_`` outputs, SS                228.8 to 287.9      216.1 to 274.6
+``tod_`` inputs, setup / hold, SS   201.0 / 42.6        239.4 / 47.6
+==================================  ==================  ==================
+
+The latest ``sw_`` output leaves 66.1 ps later at SS and 44.5 ps later at
+FF, the ``sw_`` inputs ask for 32.8 ps more setup at SS and the ``tod_``
+inputs 38.4 ps more. The chip's port timing must take up these changes.
+The views were built and checked in the clone of run 035 (25 checks, 0
+failed).
+
+16 Verification status
 ======================
 
 The README gives the targets against the measured results with their runs,

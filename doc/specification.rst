@@ -1622,11 +1622,14 @@ keeps its three-row write queue.
 21.1 Targets of release 1.8
 ---------------------------
 
-The targets are those of section 20.1. Of BENCHRUNS bench runs of the
-transmit tests at four to eight queues (the eleven tests of section 12 with
-seeds 1 to 40, and ``pad_removed_random``, ``pad_tail_random``,
-``latency_random`` and ``chain_tail`` with seeds 41 to 160), every run
-passes and every uncontended frame starts at E + 8 (run 035).
+The targets are those of section 20.1, with the cell-area limit of the
+spare check at 16,329.5 um2, 1% above the same netlist laid out without
+spares (16,167.8 um2, ``make spare-baseline``, run 035). All 4,600 bench
+runs of the transmit tests at four to eight queues on the release RTL pass,
+and every uncontended frame in them starts at E + 8 (run 035). They are the
+eleven tests of section 12 with seeds 1 to 40, and ``pad_removed_random``,
+``pad_tail_random``, ``latency_random`` and ``chain_tail`` with seeds 41 to
+160.
 
 22 References
 ==============
