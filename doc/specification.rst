@@ -687,8 +687,9 @@ them at four queues in the sign-off runs (``latency_list``,
 ``rate_reset_strict``, ``latency_random``, ``priority_long``,
 ``pad_tail_random``, ``chain_tail``, ``pad_selected``, ``pad_clash_rows``,
 ``pad_removed_random``; ``make bench-queues8`` at eight, ``make
-bench-queue-counts`` at every count). The scripted bench cases expect four
-queues and run at that value only.
+bench-queue-counts`` at every count). Every run of them passes on release
+1.8 (run 035, section 21.1). The scripted bench cases expect four queues
+and run at that value only.
 
 The planned size is corrected to the count of the clock-gated synthesis of run
 010, which is derived below, and the measured counts are given in the README
