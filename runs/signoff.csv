@@ -39,27 +39,27 @@ harmonium_tsb,bench_rx_gbps,511.5
 harmonium_tsb,bench_rx_latency_cycles,7
 harmonium_tsb,bench_short_entries_tx_gbps,511.5
 harmonium_tsb,bench_short_frames_tx_gbps,511.5
-harmonium_tsb,bench_trim_gates_frames,4704
+harmonium_tsb,bench_trim_gates_frames,4656
 harmonium_tsb,bench_trim_gates_tx_latency_cycles,8
 harmonium_tsb,bench_trim_gates_tx_misses,0
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,16495.9
+harmonium_tsb,cell_area_um2,16359.4
 harmonium_tsb,core_area_um2,52727
 harmonium_tsb,die_area_um2,55240.6
 harmonium_tsb,excepted_endpoints,728
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.008192
-harmonium_tsb,logic_power_mw,17.7645
+harmonium_tsb,hold_slack_ns,0.009156
+harmonium_tsb,logic_power_mw,17.6443
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,88.8698
+harmonium_tsb,power_mw,88.747
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.02975
-harmonium_tsb,synth_cells,83353
-harmonium_tsb,timed_endpoints,112685
+harmonium_tsb,setup_slack_ns,0.040061
+harmonium_tsb,synth_cells,83581
+harmonium_tsb,timed_endpoints,112709
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,1.02123e+06
+harmonium_tsb,wire_length_um,1.00122e+06
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5

@@ -26,10 +26,13 @@ after removed frames where release 1.5 left it open and lays the design out
 again on the same outline; its sign-off misses the logic-power goal by
 0.20 mW. Release 1.7 removes the pads that release 1.6 still left behind
 removed frames, so that no row read goes unpaid at four queues, and lays the
-design out again with a lighter clock tree on the same outline (section
-Status).
+design out again with a lighter clock tree on the same outline. Release 1.8
+lets a queue's last frame take the tail copy while the queue's residue still
+waits for an earlier frame, so that the transmit latency after removed
+frames holds at every queue count from 4 to 8, and lays the design out again
+with the spare clock gates buffered off the clock trunks (section Status).
 
-![Routed layout of release 1.7, run 034, spare cells in green](runs/pictures/final_034.png)
+![Routed layout of release 1.8, run 035, spare cells in green](runs/pictures/final_035.png)
 
 Releases are identified by commit, since the repository carries no tag.
 Release 1.0 is commit `8f32b11`, with the figures of run 015 (the release
@@ -90,7 +93,18 @@ names of the random bench tests). The clone was moved forward to `ff9ec9a`
 `c0b2b9f` (the logic-power goal's pending row removed, since the goal is
 met) for a second full sign-off on the same layout after its first ended
 `SIGNOFF FAIL` on that stale row alone. The figures of the 1.7 column come
-from run 034.
+from run 034. Release 1.8 is laid out from commit `844f795` in run 035
+(`runs/035_release_1_8.rst`): `make build/pnr/final.gds PNR_THREADS=4
+THREADS=4` in a clean clone, first of `301daba` (the transmit repair alone)
+and then, in the same folder, of `844f795` (the write queue depth and the
+tree stage), which redid the tree stage and the later ones. `make signoff
+PNR_THREADS=4 THREADS=4 SIGNOFF_ARGS=--record` followed at `9c434c9` and
+redid no layout stage. The clone was moved forward to `e4bca82` (the spare
+check's cell-area limit) while the sign-off ran and to `c19dd2c` (a test of
+the target check, whose broken copy the new tree stage had defeated) before
+the target check's tests ran again. It ended `SIGNOFF PASS harmonium_tsb: 28
+passed`. The later commits change documents, run records and the pending
+list. The figures of the 1.8 column come from run 035.
 
 ## Targets and results
 
@@ -100,46 +114,46 @@ the extracted final layout; the others are the sign-off command's. Run 019
 rebuilt release 1.0 and gave every figure of its column again, and run 020
 rebuilt release 1.1 with the same layout as run 019.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 025) | Release 1.3 (run 028) | Release 1.4 (run 030) | Release 1.5 (run 031) | Release 1.6 (run 032) | Release 1.7 (run 034) |
-|---|---|---|---|---|---|---|---|---|---|
-| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
-| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds |
-| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0; 8 at 4 to 8 queues, six seeds each | 8, spread 0; 9 after some backlogs of pad rows (`pad_tail_random`, 11 of 30 runs) | 8, spread 0; 8 after removed frames at 4 to 8 queues (`pad_tail_random`, `chain_tail`, 40 seeds each) | 8, spread 0; 8 after removed frames at 4 queues (`pad_selected`, `pad_clash_rows`, `pad_removed_random`, 40 seeds); 9 or 10 in 3 of 1,760 runs at 5 to 8 queues |
-| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 |
-| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.8%, 98.8% | 99.7%, 98.8% | 99.2%, 98.3% | 99.8%, 98.8% |
-| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps | +46.8 / +232.2 / +296.6 ps | +42.1 / +268.2 / +314.7 ps | +38.1 / +220.5 / +284.4 ps | +42.5 / +230.5 / +296.6 ps | +29.8 / +256.9 / +314.1 ps |
-| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps | +169.0 / +281.9 / +339.7 ps | +248.3 / +349.0 / +396.9 ps | +95.4 / +235.7 / +308.0 ps | +220.0 / +327.6 / +381.0 ps | +159.9 / +280.6 / +345.3 ps |
-| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps | +19.8 / +18.6 / +8.4 ps | +31.5 / +20.1 / +10.3 ps | +35.6 / +19.4 / +9.4 ps | +27.3 / +16.6 / +9.4 ps | +29.8 / +16.2 / +8.2 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass | pass | pass |
-| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 44.7 ps | 36.5 ps | 49.1 ps | 51.1 ps | 39.2 ps | 36.9 ps |
-| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 281.8 ps SS, 184.6 ps FF | 281.4 ps SS, 186.2 ps FF | 292.9 ps SS, 196.2 ps FF | 307.2 ps SS, 205.8 ps FF | 282.4 ps SS, 194.1 ps FF | 304.7 ps SS, 192.7 ps FF |
-| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 42.1 ps SS, 30.5 ps FF | 46.7 ps SS, 33.5 ps FF | 47.6 ps SS, 40.7 ps FF | 63.0 ps SS, 44.3 ps FF | 50.5 ps SS, 47.9 ps FF | 65.6 ps SS, 44.6 ps FF |
-| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -73.8 / -50.1 ps | -79.3 / -55.2 ps (pins to -133.7 / -98.1) | every pin within 20 ps; mean -71.1 / -49.6 ps, worst pin -81.1 / -57.6 ps | every pin within 20 ps; mean -73.5 / -50.7 ps, worst pin -82.8 / -56.2 ps | every pin within 20 ps; mean -72.5 / -46.9 ps, worst pin -80.4 / -51.2 ps | every pin within 20 ps; mean -71.8 / -48.5 ps, worst pin -81.9 / -52.0 ps |
-| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -49.4 / -32.9 ps | -46.7 / -29.2 ps | every pin within 20 ps; mean -51.4 / -33.2 ps, worst pin -65.3 / -40.9 ps | every pin within 20 ps; mean -54.5 / -34.5 ps, worst pin -58.0 / -39.4 ps | every pin within 20 ps; mean -52.8 / -33.2 ps, worst pin -57.7 / -38.8 ps | every pin within 20 ps; mean -46.9 / -26.9 ps, worst pin -42.6 / -22.7 ps |
-| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 2.62% | 2.34% | 2.30% | 3.06% | 2.35% | 2.97% |
-| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 7.4% of 87,653 | 6.7% of 89,759 | 6.3% of 97,552 | 6.5% of 100,560 | 6.9% of 101,880 | 7.0% of 103,700 |
-| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 51.9% (outline of run 022) | 51.4%, 51.8% with the spares | 52.6%, 52.9% with the spares (outline fixed inside the die limit) | 52.7%, 53.1% with the spares (1.4 outline) | 53.4%, 53.8% with the spares (1.4 outline) | 53.3%, 53.7% with the spares (1.4 outline) |
-| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um | 468.18 x 116.37 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um |
-| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.30% VDD, 1.15% VSS | 1.34% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS |
-| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 87.9 mW | 88.1 mW | 88.6 mW | 88.7 mW | 89.2 mW | 88.9 mW |
-| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows |
-| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- | \- | \- | \- | \- | \- |
-| Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- | \- | \- | \- | \- | \- |
-| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers | pass, 41 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers |
-| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 73,214 synthesized, 87,653 placed | 73,214 synthesized, 89,759 placed (1,714 spares) | 79,913 synthesized, 97,552 placed (1,654 spares) | 81,248 synthesized, 100,560 placed (1,594 spares) | 83,227 synthesized, 101,880 placed (1,714 spares) | 83,353 synthesized, 103,700 placed (1,654 spares) |
-| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS | pass, 23.7 ps at SS | pass, 17.7 ps at SS | pass, 29.7 ps at SS | pass, 20.3 ps at SS | pass, 26.5 ps at SS |
-| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) | 14,732 um2 (14,533 spares aside) | 15,842 um2 (15,651 spares aside) | 16,117 um2 (15,932 spares aside) | 16,382 um2 (16,184 spares aside) | 16,496 um2 (16,304 spares aside) |
-| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending | 16.97 mW | 17.48 mW (1.4 goal 17.82) | 17.55 mW (goal 17.82) | 18.02 mW (goal 17.82), missed, pending | 17.76 mW (goal 17.82) |
-| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | 11.21, 8.48 mW | 11.65, 8.85 mW | 11.64, 8.84 mW | 12.01, 9.10 mW | 11.67, 8.72 mW |
-| Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps | 281.4 ps | 292.9 ps | 307.2 ps | 282.4 ps | 304.7 ps |
-| Spare area (own) | 0.8% to 2% of cell area | \- | \- | \- | 198.8 um2, 1.35% | 191.9 um2, 1.21% | 185.0 um2, 1.15% | 198.8 um2, 1.21% | 191.9 um2, 1.16% |
-| Spare reach (own) | every cell within 30 um of a group, every flop of a spare flop of its clock | \- | \- | \- | pass, 28.1 and 27.3 um at most | pass, 28.4 and 27.1 um at most | pass, 28.9 and 26.9 um at most | pass, 27.6 and 26.8 um at most | pass, 28.6 and 26.8 um at most |
-| Cell area, spares aside (own) | <= 1% above the same netlist without spares (1.3: 14,716.2 um2 from 1.2; 1.4: 15,816.0 um2; 1.5: 16,003.5 um2; 1.6: 16,338.4 um2; 1.7: 16,248.9 um2) | \- | \- | \- | 14,532.8 um2 (-0.26%) | 15,650.5 um2 (-0.06% against the layout without spares, limit 15,816.0) | 15,932.0 um2 (+0.55% against the layout without spares, limit 16,003.5) | 16,183.5 um2 (+0.04% against the layout without spares, limit 16,338.4) | 16,304.0 um2 (+1.34% against the layout without spares, limit 16,248.9), fails, pending |
-| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, 11.21, 8.48 mW | 17.48, 11.65, 8.85 mW | 17.55, 11.64, 8.84 mW | 18.02, 12.01, 9.10 mW | 17.76, 11.67, 8.72 mW |
-| Spare power (own) | <= 40 uW at each load | \- | \- | \- | 5.50, 5.90, 5.89 uW | 5.21, 5.60, 5.59 uW | 5.32, 5.68, 5.67 uW | 5.40, 5.79, 5.78 uW | 5.46, 5.84, 5.83 uW |
-| Hold at FF (goal) | >= +5.6 ps | \- | \- | \- | +8.4 ps | +10.3 ps | +9.4 ps | +9.4 ps | +8.2 ps |
-| Die area (goal) | <= 54,483 um2 | \- | \- | \- | 54,482 um2 | 55,241 um2 (1.4 goal: at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 025) | Release 1.3 (run 028) | Release 1.4 (run 030) | Release 1.5 (run 031) | Release 1.6 (run 032) | Release 1.7 (run 034) | Release 1.8 (run 035) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
+| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; the rate tests pass at 4 to 8 queues, seeds 1 to 40 |
+| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0; 8 at 4 to 8 queues, six seeds each | 8, spread 0; 9 after some backlogs of pad rows (`pad_tail_random`, 11 of 30 runs) | 8, spread 0; 8 after removed frames at 4 to 8 queues (`pad_tail_random`, `chain_tail`, 40 seeds each) | 8, spread 0; 8 after removed frames at 4 queues (`pad_selected`, `pad_clash_rows`, `pad_removed_random`, 40 seeds); 9 or 10 in 3 of 1,760 runs at 5 to 8 queues | 8, spread 0; 8 after removed frames at 4 to 8 queues (4,600 runs of the transmit tests, seeds 1 to 160) |
+| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 |
+| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.8%, 98.8% | 99.7%, 98.8% | 99.2%, 98.3% | 99.8%, 98.8% | 99.8%, 99.0% |
+| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps | +46.8 / +232.2 / +296.6 ps | +42.1 / +268.2 / +314.7 ps | +38.1 / +220.5 / +284.4 ps | +42.5 / +230.5 / +296.6 ps | +29.8 / +256.9 / +314.1 ps | +40.1 / +233.4 / +294.7 ps |
+| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps | +169.0 / +281.9 / +339.7 ps | +248.3 / +349.0 / +396.9 ps | +95.4 / +235.7 / +308.0 ps | +220.0 / +327.6 / +381.0 ps | +159.9 / +280.6 / +345.3 ps | +95.1 / +233.4 / +305.0 ps |
+| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps | +19.8 / +18.6 / +8.4 ps | +31.5 / +20.1 / +10.3 ps | +35.6 / +19.4 / +9.4 ps | +27.3 / +16.6 / +9.4 ps | +29.8 / +16.2 / +8.2 ps | +27.3 / +18.0 / +9.2 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass | pass | pass | pass |
+| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 44.7 ps | 36.5 ps | 49.1 ps | 51.1 ps | 39.2 ps | 36.9 ps | 45.0 ps |
+| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 281.8 ps SS, 184.6 ps FF | 281.4 ps SS, 186.2 ps FF | 292.9 ps SS, 196.2 ps FF | 307.2 ps SS, 205.8 ps FF | 282.4 ps SS, 194.1 ps FF | 304.7 ps SS, 192.7 ps FF | 300.3 ps SS, 192.4 ps FF |
+| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 42.1 ps SS, 30.5 ps FF | 46.7 ps SS, 33.5 ps FF | 47.6 ps SS, 40.7 ps FF | 63.0 ps SS, 44.3 ps FF | 50.5 ps SS, 47.9 ps FF | 65.6 ps SS, 44.6 ps FF | 57.0 ps SS, 37.7 ps FF |
+| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -73.8 / -50.1 ps | -79.3 / -55.2 ps (pins to -133.7 / -98.1) | every pin within 20 ps; mean -71.1 / -49.6 ps, worst pin -81.1 / -57.6 ps | every pin within 20 ps; mean -73.5 / -50.7 ps, worst pin -82.8 / -56.2 ps | every pin within 20 ps; mean -72.5 / -46.9 ps, worst pin -80.4 / -51.2 ps | every pin within 20 ps; mean -71.8 / -48.5 ps, worst pin -81.9 / -52.0 ps | every pin within 20 ps; mean -75.5 / -48.7 ps, worst pin -88.6 / -55.6 ps |
+| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -49.4 / -32.9 ps | -46.7 / -29.2 ps | every pin within 20 ps; mean -51.4 / -33.2 ps, worst pin -65.3 / -40.9 ps | every pin within 20 ps; mean -54.5 / -34.5 ps, worst pin -58.0 / -39.4 ps | every pin within 20 ps; mean -52.8 / -33.2 ps, worst pin -57.7 / -38.8 ps | every pin within 20 ps; mean -46.9 / -26.9 ps, worst pin -42.6 / -22.7 ps | every pin within 20 ps; mean -55.9 / -29.3 ps, worst pin -65.4 / -18.8 ps |
+| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 2.62% | 2.34% | 2.30% | 3.06% | 2.35% | 2.97% | 2.16% |
+| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 7.4% of 87,653 | 6.7% of 89,759 | 6.3% of 97,552 | 6.5% of 100,560 | 6.9% of 101,880 | 7.0% of 103,700 | 8.0% of 101,400 |
+| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 51.9% (outline of run 022) | 51.4%, 51.8% with the spares | 52.6%, 52.9% with the spares (outline fixed inside the die limit) | 52.7%, 53.1% with the spares (1.4 outline) | 53.4%, 53.8% with the spares (1.4 outline) | 53.3%, 53.7% with the spares (1.4 outline) | 53.4%, 53.7% with the spares (1.4 outline) |
+| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um | 468.18 x 116.37 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um |
+| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.30% VDD, 1.15% VSS | 1.34% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.24% VSS |
+| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 87.9 mW | 88.1 mW | 88.6 mW | 88.7 mW | 89.2 mW | 88.9 mW | 88.7 mW |
+| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows |
+| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- | \- | \- | \- | \- | \- | \- |
+| Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- | \- | \- | \- | \- | \- | \- |
+| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers | pass, 41 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers |
+| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 73,214 synthesized, 87,653 placed | 73,214 synthesized, 89,759 placed (1,714 spares) | 79,913 synthesized, 97,552 placed (1,654 spares) | 81,248 synthesized, 100,560 placed (1,594 spares) | 83,227 synthesized, 101,880 placed (1,714 spares) | 83,353 synthesized, 103,700 placed (1,654 spares) | 83,581 synthesized, 101,400 placed (1,609 spares) |
+| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS | pass, 23.7 ps at SS | pass, 17.7 ps at SS | pass, 29.7 ps at SS | pass, 20.3 ps at SS | pass, 26.5 ps at SS | pass, 25.7 ps at SS |
+| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) | 14,732 um2 (14,533 spares aside) | 15,842 um2 (15,651 spares aside) | 16,117 um2 (15,932 spares aside) | 16,382 um2 (16,184 spares aside) | 16,496 um2 (16,304 spares aside) | 16,359 um2 (16,173 spares aside) |
+| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending | 16.97 mW | 17.48 mW (1.4 goal 17.82) | 17.55 mW (goal 17.82) | 18.02 mW (goal 17.82), missed, pending | 17.76 mW (goal 17.82) | 17.64 mW (goal 17.82) |
+| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | 11.21, 8.48 mW | 11.65, 8.85 mW | 11.64, 8.84 mW | 12.01, 9.10 mW | 11.67, 8.72 mW | 11.64, 8.75 mW |
+| Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps | 281.4 ps | 292.9 ps | 307.2 ps | 282.4 ps | 304.7 ps | 300.3 ps |
+| Spare area (own) | 0.8% to 2% of cell area | \- | \- | \- | 198.8 um2, 1.35% | 191.9 um2, 1.21% | 185.0 um2, 1.15% | 198.8 um2, 1.21% | 191.9 um2, 1.16% | 186.7 um2, 1.14% |
+| Spare reach (own) | every cell within 30 um of a group, every flop of a spare flop of its clock | \- | \- | \- | pass, 28.1 and 27.3 um at most | pass, 28.4 and 27.1 um at most | pass, 28.9 and 26.9 um at most | pass, 27.6 and 26.8 um at most | pass, 28.6 and 26.8 um at most | pass, 27.8 and 26.7 um at most |
+| Cell area, spares aside (own) | <= 1% above the same netlist without spares (1.3: 14,716.2 um2 from 1.2; 1.4: 15,816.0 um2; 1.5: 16,003.5 um2; 1.6: 16,338.4 um2; 1.7: 16,248.9 um2; 1.8: 16,329.5 um2) | \- | \- | \- | 14,532.8 um2 (-0.26%) | 15,650.5 um2 (-0.06% against the layout without spares, limit 15,816.0) | 15,932.0 um2 (+0.55% against the layout without spares, limit 16,003.5) | 16,183.5 um2 (+0.04% against the layout without spares, limit 16,338.4) | 16,304.0 um2 (+1.34% against the layout without spares, limit 16,248.9), fails, pending | 16,172.7 um2 (+0.03% against the layout without spares, limit 16,329.5) |
+| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, 11.21, 8.48 mW | 17.48, 11.65, 8.85 mW | 17.55, 11.64, 8.84 mW | 18.02, 12.01, 9.10 mW | 17.76, 11.67, 8.72 mW | 17.64, 11.64, 8.75 mW |
+| Spare power (own) | <= 40 uW at each load | \- | \- | \- | 5.50, 5.90, 5.89 uW | 5.21, 5.60, 5.59 uW | 5.32, 5.68, 5.67 uW | 5.40, 5.79, 5.78 uW | 5.46, 5.84, 5.83 uW | 3.96, 4.34, 4.33 uW |
+| Hold at FF (goal) | >= +5.6 ps | \- | \- | \- | +8.4 ps | +10.3 ps | +9.4 ps | +9.4 ps | +8.2 ps | +9.2 ps |
+| Die area (goal) | <= 54,483 um2 | \- | \- | \- | 54,482 um2 | 55,241 um2 (1.4 goal: at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) |
 
 The cell count is given against the requirements' estimate and the plan
 corrected to the clock-gated synthesis (specification, section 12). The ECO
@@ -168,8 +182,74 @@ adds 509 cells against 479 in the changed cones of the patched synthesis
 | Measured, routed, release 1.6 (run 032) | 101,880, of which 1,714 spare cells |
 | Measured, synthesized, release 1.7 (run 034) | 83,353 (82,981 logic cells) |
 | Measured, routed, release 1.7 (run 034) | 103,700, of which 1,654 spare cells |
+| Measured, synthesized, release 1.8 (run 035) | 83,581 (83,183 logic cells) |
+| Measured, routed, release 1.8 (run 035) | 101,400, of which 1,609 spare cells |
 
 ## Status
+
+### Release 1.8
+
+Release 1.8 lets a queue's last whole frame take the tail copy while the
+queue's residue still belongs to an earlier frame, mends a rollback check
+and the write queue depth at odd queue counts, and lays the design out
+again on the 1.7 outline, pins and floorplan with the spare clock gates
+buffered off the clock trunks (specification, section 21; integration
+notes, section 15). In run 035 the flow redid the tree stage and the later
+ones in 20 minutes at four threads, and a sign-off took 68 minutes at four
+jobs. `pad_removed_random` at seven queues with seeds 1 and 3 and at eight
+with seed 31 fails on the release 1.7 RTL and passes on 1.8 (run 035,
+section 1).
+
+Closed in release 1.8 (run 035):
+- `SIGNOFF PASS` on the release layout: setup (+40.1 ps at SS), hold (+9.2
+  ps at FF), electrical, clocks (port skew 25.7 ps), crossings,
+  equivalence and RTL match, gatesim, power, IR, DRC, LVS, routing, bench,
+  coverage (99.8%, 99.0%), mutants (27 of 30 and 18 of 20) and every goal,
+  the logic power at full load among them: 17.64 mW against 17.82 mW.
+- The 8-cycle transmit latency after removed frames at every queue count
+  from 4 to 8: 4,600 runs of the transmit tests in builds with trace
+  prints (the eleven tests of `bench-queue-counts` with seeds 1 to 40, and
+  `pad_removed_random`, `pad_tail_random`, `latency_random` and
+  `chain_tail` with seeds 41 to 160) pass, and `bench-queue-counts` passes
+  with three further runs of the faults found (specification, section 4.6;
+  interface specification, section 6.4).
+- The row write queue holds ceil(NUM_QUEUES/2) + 1 rows at odd queue
+  counts too. At five queues it overflowed on release 1.7 with
+  `pad_tail_random` seed 132. Four queues, the built count, keep three
+  rows.
+- `own-spares` passes: 16,172.7 um2 of standard cells with the spares
+  aside against the limit of 16,329.5 um2, 1% above the same netlist laid
+  out without spares (16,167.8 um2). Buffering the spare clock gates off the
+  trunks keeps the trunks on the clock layers, and the global route stage
+  inserted 2,642 hold buffers against 2,531 in the layout without spares
+  (4,040 against 2,298 in run 034). Its 48 tests pass.
+- Own checks: scan shift of every chain, four-state reset, every O1 and O2
+  pin within its window at SS and FF, the write-port reset check,
+  `own-spares`, `bench-queues8` and `bench-queue-counts` pass with their
+  tests (the target check's tests at `c19dd2c`); spare power 3.96, 4.34
+  and 4.33 uW at full, partial and idle load.
+- Hand-off views checked in the run's clone (25 checks, 0 failed).
+
+Open:
+- Mutant 106 (`tail_last` held low, which disables the rearmed capture)
+  has no test that catches it at four queues, the count that the
+  sign-off's benches build. 104 (`waiting[0]` held low) and 4, 9 and 21
+  (3, 9 and 21 of run 034) as before.
+- At five to eight queues the reader's lag behind the committed flits is
+  not bounded by a derivation for every mix of frames (specification,
+  section 4.6). The 4,600 runs above are the evidence.
+- The row write queue's depth is checked by its assertion in every run,
+  not derived again for rewound rows (specification, section 13.3).
+- Logic power at partial load and idle, 11.64 and 8.75 mW, above the 1.3
+  targets of 11.14 and 8.36 mW (in `signoff/pending` since run 028).
+- The register port's hold of 31 clk_core cycles after a core reset relies
+  on the clock periods of the specification (specification, section 10.3),
+  and a switch that sends only the higher classes after reset waits up to
+  449 cycles for their first credits at eight queues (integration notes,
+  section 12.1).
+- The drc check judges 113 of 564 windows.
+- The flow repairs hold towards a 10 ps margin, and the sign-off reads
+  +9.2 ps at FF, above the goal of 5.6 ps.
 
 ### Release 1.7
 
@@ -712,7 +792,9 @@ pending list of run 032) passed in 735 seconds while power runs of run 032
 shared the machine, and one of `40563a7` (with the tree-stage change of
 `0eb9cc9`, which the CI flow does not reach) in 784 seconds. A rehearsal
 of `c0b2b9f` (release 1.7) passed in 834 seconds while a sign-off of run 034
-shared the machine, and one of `92df113` (its run record) in 750 seconds.
+shared the machine, and one of `92df113` (its run record) in 750 seconds. A
+rehearsal of `a2ca8f9` (release 1.8 before its run record) passed in 830
+seconds while power runs of run 035 shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
@@ -770,7 +852,7 @@ run like a failing check. The output of each call is kept in
 | `own-write-port` | the core reset reaches no register of the stream table write port but its write enable |
 | `own-spares` | spare share and cell area, complete groups, reach, ties, open outputs, spare gates and clocks, chains |
 | `bench-queues8` | the transmit tests at `NUM_QUEUES` 8 in a bench build of their own: rate from credits back and from reset with three switch kinds, latency (also after removed frames) and priority |
-| `bench-queue-counts` | the same tests at `NUM_QUEUES` 4 to 8, a build for each, seeds 1 to 5 and 18 |
+| `bench-queue-counts` | the same tests at `NUM_QUEUES` 4 to 8, a build for each, seeds 1 to 5 and 18, and three further runs at five and eight queues |
 | `own-spare-power` | spare power at full, partial and idle load, at most 40 uW each (after the power runs of `make signoff`) |
 
 The write-port check reads `OWN_WRITE_PORT_NETLIST`, the synthesis
