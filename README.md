@@ -794,7 +794,8 @@ shared the machine, and one of `40563a7` (with the tree-stage change of
 of `c0b2b9f` (release 1.7) passed in 834 seconds while a sign-off of run 034
 shared the machine, and one of `92df113` (its run record) in 750 seconds. A
 rehearsal of `a2ca8f9` (release 1.8 before its run record) passed in 830
-seconds while power runs of run 035 shared the machine.
+seconds while power runs of run 035 shared the machine, and one of
+`893fa2c` (its run record) in 791 seconds.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
