@@ -172,7 +172,10 @@ module hold_buffer #(
   // The second half is then taken from the write queue slot that the row
   // enters at that edge and loaded like the residue of a complete row. The
   // same holds for a row whose second half a rollback returns at that edge
-  // to a new frame of the queue, which the saved tail completes again.
+  // to a new frame of the queue, which the saved tail completes again. A
+  // rollback that returns the second half of the row being read takes the
+  // row out of the write queue, so such a read takes its first half, the
+  // tail staged again, from the staging register.
   logic [WQ_DEPTH-1:0] hit_queue;
   logic                hit_stage;
   logic                pair_seen;
@@ -205,11 +208,11 @@ module hold_buffer #(
 
   for (genvar i = 0; i < SLICES; i++) begin : g_select
     always_ff @(posedge clk) begin
-      sel_sram[i]  <= complete && !late_back && (hit_queue == '0);
+      sel_sram[i]  <= complete && !s1_back && (hit_queue == '0);
       sel_queue[i] <= late_back ? wq_push_slot
-                      : (complete ? hit_queue : (late_pair ? wq_push_slot : '0));
+                      : ((complete && !s1_back) ? hit_queue : (late_pair ? wq_push_slot : '0));
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        sel_stage[i][q] <= hit_stage && (s1_queue == 3'(q));
+        sel_stage[i][q] <= (hit_stage || (s1_back && !late_back)) && (s1_queue == 3'(q));
       end
     end
   end

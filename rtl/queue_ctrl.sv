@@ -205,6 +205,9 @@ module queue_ctrl #(
   logic [NUM_QUEUES-1:0]      res_own;
   logic [NUM_QUEUES-1:0]      res_taken;
   logic [NUM_QUEUES-1:0]      res_pushing;
+  logic [NUM_QUEUES-1:0][3:0] take_jobs;
+  logic [NUM_QUEUES-1:0][3:0] arm_jobs;
+  logic [NUM_QUEUES-1:0]      arm_last;
   logic [NUM_QUEUES-1:0]      residue_busy;
   logic                       commit_whole_rows;
 
@@ -241,16 +244,31 @@ module queue_ctrl #(
 
     // A frame selected with a staged tail from its residue, or while the
     // residue waits for an earlier frame, owns the residue until its job
-    // takes it, and no pair is captured behind it
+    // takes it, and no pair is captured behind it. Several such frames can
+    // wait at once, so the residue is free again only when the job of the
+    // last one takes it, and only that job arms a late capture.
+    logic owner;
+
+    assign owner = selected && commit_tail
+                   && ((commit_kind == 2'(KIND_RESIDUE)) || commit_late);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        res_own[q] <= 1'b0;
-      end else if (selected) begin
-        res_own[q] <= commit_tail && ((commit_kind == 2'(KIND_RESIDUE)) || commit_late);
-      end else if (res_taken[q]) begin
-        res_own[q] <= 1'b0;
+        res_own[q]   <= 1'b0;
+        take_jobs[q] <= '0;
+        arm_jobs[q]  <= '0;
+      end else begin
+        if (selected) begin
+          res_own[q] <= owner;
+        end else if (res_taken[q] && (take_jobs[q] == 4'd1)) begin
+          res_own[q] <= 1'b0;
+        end
+        take_jobs[q] <= take_jobs[q] + 4'(owner) - 4'(res_taken[q]);
+        arm_jobs[q]  <= arm_jobs[q] + 4'(owner) - 4'(res_pushing[q]);
       end
     end
+
+    assign arm_last[q] = res_pushing[q] && (arm_jobs[q] == 4'd1) && !owner;
 
     assign residue_ready[q] = ((outstanding[q] != 3'd0) && !last_tail[q])
                               || (residue_valid[q] && !res_own[q]);
@@ -506,7 +524,7 @@ module queue_ctrl #(
       pair_arm        <= '0;
     end else begin
       res_pushing        <= res_taken;
-      pair_arm           <= res_pushing;
+      pair_arm           <= arm_last;
       res_clear          <= skip;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         res_taken[q] <= job_take && head_tail
@@ -526,6 +544,13 @@ module queue_ctrl #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+
+  // Every job that takes a residue was counted at its commit
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_owner_check
+    a_owner_count : assert property (@(posedge clk) disable iff (!rst_n)
+      (!res_taken[q] || take_jobs[q] != '0) && (!res_pushing[q] || arm_jobs[q] != '0)
+      && take_jobs[q] != 4'hf && arm_jobs[q] != 4'hf);
+  end
 
   a_length_room : assert property (@(posedge clk) disable iff (!rst_n) len_full == '0);
 

@@ -48,8 +48,9 @@ module transmit_path #(
   // reader may run BANK edges ahead of need, which absorbs the half rows that
   // odd frames of several queues leave unread for a while. More queues leave
   // more of them at once. The flit FIFO holds what the reader can run ahead,
-  // plus four. The row write queue holds ceil(NUM_QUEUES/2) + 1 rows.
-  localparam int WQ_DEPTH   = (NUM_QUEUES + 1) / 2 + 1;
+  // plus four. The row write queue holds NUM_QUEUES/2 + 1 rows, since a
+  // rollback takes the rows of a removed frame out of it.
+  localparam int WQ_DEPTH   = NUM_QUEUES / 2 + 1;
   localparam int K_MAX      = (NUM_QUEUES <= 4) ? 2 : 4;
   localparam int BANK       = (NUM_QUEUES <= 4) ? 4 : 6;
   localparam int FIFO_DEPTH = BANK + 4;

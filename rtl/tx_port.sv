@@ -437,18 +437,6 @@ module tx_port #(
       end
     end
 
-    // Write position on a rewound second half, whose old row may still wait
-    // in the write queue
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        rewound[q] <= 1'b0;
-      end else if (mine_put) begin
-        rewound[q] <= 1'b0;
-      end else if (mine_back) begin
-        rewound[q] <= mine_rewind;
-      end
-    end
-
     // Write position
     assign position_load = mine_put || mine_back || !rst_n;
 
@@ -616,42 +604,49 @@ module tx_port #(
 
   // Slot 0 is the head and drives the macros' write data directly. It is
   // written at the even edge that pops it.
+  //
+  // The rows that the open frame completed are the newest ones, from slot
+  // keep_count up. A rollback takes them out at once, so that a removed
+  // frame's rows never wait for a write slot. A tail in the first half of
+  // such a row is staged again by the rollback and read from the staging
+  // register until its row completes again.
+  localparam int CW = $clog2(WQ_DEPTH + 1);
+
   logic [WQ_DEPTH-1:0]         slot_valid;
   logic [WQ_DEPTH-1:0]         slot_live;
   logic [WQ_DEPTH-1:0][7:0]    slot_row;
   logic [WQ_DEPTH-1:0][1023:0] slot_data;
-  logic [$clog2(WQ_DEPTH+1)-1:0] slot_count;
+  logic [CW-1:0]               slot_count;
+  logic [CW-1:0]               keep_count;
 
   logic                        pop;
   logic                        push;
-  logic [$clog2(WQ_DEPTH+1)-1:0] push_index;
+  logic [CW-1:0]               count_popped;
+  logic [CW-1:0]               keep_popped;
+  logic [CW-1:0]               push_index;
+  logic [CW-1:0]               count_next;
   logic [1023:0]               push_data;
-  logic                        refill;
-  logic [WQ_DEPTH-1:0]         merge_here;
-  logic                        merge;
-  logic [NUM_QUEUES-1:0]       rewound;
 
-  // The second half that completes a rewound row replaces the old one in
-  // place while the old row still waits in the write queue, so that frames
-  // cut one after the other in one queue never complete rows faster than
-  // the writes. The old row's first half is the same tail.
-  assign refill     = store_valid && put_half && (rewound[put_queue[QW-1:0]] || use_saved);
-  assign merge      = |merge_here;
-  assign pop        = write_next && slot_valid[0];
-  assign push       = store_valid && put_half && !merge && !row_skip[put_queue[QW-1:0]];
-  assign push_index = slot_count - $bits(slot_count)'(pop);
-  assign push_data  = {in_data, pair_first};
+  assign pop          = write_next && slot_valid[0];
+  assign push         = store_valid && put_half && !row_skip[put_queue[QW-1:0]];
+  assign count_popped = slot_count - CW'(pop);
+  assign keep_popped  = keep_count - CW'(pop && (keep_count != '0));
+  assign push_index   = rollback ? keep_popped : count_popped;
+  assign count_next   = push_index + CW'(push);
+  assign push_data    = {in_data, pair_first};
 
+  // Rows of a frame that ends whole are kept from its last segment on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_count <= '0;
+      keep_count <= '0;
     end else begin
-      slot_count <= slot_count - $bits(slot_count)'(pop) + $bits(slot_count)'(push);
+      slot_count <= count_next;
+      keep_count <= end_good ? count_next : keep_popped;
     end
   end
 
   for (genvar i = 0; i < WQ_DEPTH; i++) begin : g_slot
-    logic       from_valid;
     logic       from_live;
     logic [7:0] from_row;
     logic       load;
@@ -660,26 +655,24 @@ module tx_port #(
     logic       slot_load;
     logic       row_gclk;
     logic [7:0] row;
+    logic       stays;
 
     if (i + 1 < WQ_DEPTH) begin : g_shift
-      assign move       = pop;
-      assign from_valid = pop ? slot_valid[i+1] : slot_valid[i];
-      assign from_live  = pop ? slot_live[i+1] : slot_live[i];
-      assign from_row   = pop ? slot_row[i+1] : slot_row[i];
+      assign move      = pop;
+      assign from_live = pop ? slot_live[i+1] : slot_live[i];
+      assign from_row  = pop ? slot_row[i+1] : slot_row[i];
     end else begin : g_last
-      assign move       = 1'b0;
-      assign from_valid = !pop && slot_valid[i];
-      assign from_live  = slot_live[i];
-      assign from_row   = slot_row[i];
+      assign move      = 1'b0;
+      assign from_live = slot_live[i];
+      assign from_row  = slot_row[i];
     end
 
-    assign take_push     = push_index == $bits(push_index)'(i);
-    assign load          = push && take_push;
-    assign slot_load     = load || move || !rst_n;
-    assign merge_here[i] = refill && from_valid && from_live && (from_row == put_row);
+    assign take_push = push_index == CW'(i);
+    assign load      = push && take_push;
+    assign slot_load = load || move || !rst_n;
+    assign stays     = push_index > CW'(i);
 
-    // A pair read from the slot that its row enters at this edge
-    assign wq_push_slot[i] = merge ? merge_here[i] : take_push;
+    assign wq_push_slot[i] = take_push;
 
     // A newer row at the same address hides an older one from the readers
     always_ff @(posedge clk) begin
@@ -690,8 +683,8 @@ module tx_port #(
         slot_valid[i] <= 1'b1;
         slot_live[i]  <= 1'b1;
       end else begin
-        slot_valid[i] <= from_valid;
-        slot_live[i]  <= from_valid && from_live && !(push && (from_row == put_row));
+        slot_valid[i] <= stays;
+        slot_live[i]  <= stays && from_live && !(push && (from_row == put_row));
       end
     end
 
@@ -717,31 +710,20 @@ module tx_port #(
     // so that its 1024 pins hang on registers only and not on the late store
     // decision. Without a push, the slot at push_index is empty after the
     // edge, and what it takes then is never read.
-    // A merge loads the second half alone.
     for (genvar s = 0; s < 2 * SLICES; s++) begin : g_data_slice
       logic        gclk;
       logic [63:0] data;
-      logic        take;
-      logic        data_load;
-
-      if (s < SLICES) begin : g_first_half
-        assign take      = take_push;
-        assign data_load = slot_load;
-      end else begin : g_second_half
-        assign take      = take_push || merge_here[i];
-        assign data_load = slot_load || merge_here[i];
-      end
 
       clock_gate u_gate (
         .clk     (clk),
-        .en      (data_load),
+        .en      (slot_load),
         .test_en (scan_en),
         .gclk    (gclk)
       );
 
       if (i + 1 < WQ_DEPTH) begin : g_data_shift
         always_ff @(posedge gclk) begin
-          data <= take ? push_data[64*s +: 64] : slot_data[i+1][64*s +: 64];
+          data <= take_push ? push_data[64*s +: 64] : slot_data[i+1][64*s +: 64];
         end
       end else begin : g_data_last
         always_ff @(posedge gclk) begin
@@ -760,17 +742,9 @@ module tx_port #(
 
   // Head after the coming edge, for the write address beside the macros
   always_comb begin
-    if (pop) begin
-      wq_next_valid = (WQ_DEPTH > 1) && slot_valid[1 % WQ_DEPTH];
-      wq_next_row   = slot_row[1 % WQ_DEPTH];
-    end else begin
-      wq_next_valid = slot_valid[0];
-      wq_next_row   = slot_row[0];
-    end
-    if (!wq_next_valid && push) begin
-      wq_next_valid = 1'b1;
-      wq_next_row   = put_row;
-    end
+    wq_next_valid = (push_index != '0) || push;
+    wq_next_row   = (push_index == '0) ? put_row
+                    : (pop ? slot_row[1 % WQ_DEPTH] : slot_row[0]);
   end
 
   // --------------------------------------------------------------------------
@@ -809,13 +783,14 @@ module tx_port #(
   a_write_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     push |-> push_index < $bits(push_index)'(WQ_DEPTH));
 
-  // A rewound row has at most one live copy in the write queue
-  a_merge_single : assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0(merge_here));
-
-  // Valid slots sit at the head, as many as slot_count
+  // Valid slots sit at the head, as many as slot_count, and the open frame's
+  // rows follow the kept ones
   a_write_queue_order : assert property (@(posedge clk) disable iff (!rst_n)
-    {1'b0, slot_valid} == (WQ_DEPTH+1)'((1 << slot_count) - 1));
+    {1'b0, slot_valid} == (WQ_DEPTH+1)'((1 << slot_count) - 1) && keep_count <= slot_count);
+
+  // Only the open frame has rows to take back
+  a_write_queue_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    !open || open_drop |-> keep_count == slot_count);
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_check
     // Credits never negative
