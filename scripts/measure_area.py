@@ -24,11 +24,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import measure_cells as mc  # noqa: E402
 
-# Spare targets, against the release 1.8 netlist laid out without spares
-# (make spare-baseline, run 035)
+# Spare targets, against the release 1.9 netlist laid out without spares
+# (make spare-baseline, run 036)
 SPARE_SHARE_LOW = 0.008
 SPARE_SHARE_HIGH = 0.020
-BASELINE_CELL_AREA = 16167.8
+BASELINE_CELL_AREA = 16189.0
 CELL_AREA_GROWTH = 0.01
 
 

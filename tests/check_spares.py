@@ -22,7 +22,7 @@ ROOT = Path(__file__).resolve().parent.parent
 REACH = 30.0
 SHARE_LOW = 0.008
 SHARE_HIGH = 0.020
-CELL_AREA_MAX = 16329.5
+CELL_AREA_MAX = 16350.9
 CORE_CLOCK = "clk_core"
 
 SET_ASIDE = ("TAPCELL", "FILLER", "DECAP")

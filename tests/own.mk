@@ -205,10 +205,10 @@ own-write-port-tests: $(OWN_WRITE_PORT_FAILING)
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The cell-area limit is 1% above the 16,167.8 um2 of the same netlist laid
-# out without spares (make spare-baseline, run 035).
+# The cell-area limit is 1% above the 16,189.0 um2 of the same netlist laid
+# out without spares (make spare-baseline, run 036).
 OWN_SPARE_DEF       ?= $(PNR_DIR)/final.def
-OWN_SPARE_AREA_MAX  ?= 16329.5
+OWN_SPARE_AREA_MAX  ?= 16350.9
 OWN_SPARE_POWER_MAX ?= 40
 OWN_SPARE_POWER     ?= full=$(SIGNOFF_OUT)/power/instances.tsv \
                        idle=$(MEASURE_DIR)/power_idle/groups.json \
