@@ -80,6 +80,8 @@ initial begin
       "pad_selected": test_pad_selected();
       "pad_clash_rows": test_pad_clash_rows();
       "pad_removed_random": test_pad_removed_random();
+      "cut_chain_rows": test_cut_chain_rows();
+      "late_pair_order": test_late_pair_order();
       "trim_gates": test_trim_gates();
       default: begin
         if (scripted(names[i])) begin
@@ -166,6 +168,8 @@ function automatic longint run_cycles(input string name);
     "pad_selected": return 20000;
     "pad_clash_rows": return 20000;
     "pad_removed_random": return 120000;
+    "cut_chain_rows": return 12000;
+    "late_pair_order": return 6000;
     "trim_gates": return 90000;
     default:      return 40000 + TABLE_INIT_CYCLES;
   endcase

@@ -1246,9 +1246,11 @@ endtask
 
 // The lines up to the hold are played behind closed gates. The gates then
 // open with `ctrl`, and the lines after the hold follow from `offset` edges
-// after D, the edge of the first flit.
+// after D, the edge of the first flit, or one edge later where that edge's
+// number is not of the given `parity`.
 task automatic play_through_opening(input string name, input logic [31:0] ctrl,
-                                    input int offset, input int limit, output longint first_k);
+                                    input int offset, input int limit, output longint first_k,
+                                    input int parity = -1);
   longint start;
   int     seen_before;
   first_k = -1;
@@ -1287,6 +1289,7 @@ task automatic play_through_opening(input string name, input logic [31:0] ctrl,
     return;
   end
   first_k = tx_sop_log[0];
+  if (parity >= 0 && (first_k + offset) % 2 != parity) offset++;
   tx_ops[script_hold][39:0] = 40'(first_k + offset);
   $display("NOTE %s: first flit after the opening (D) at k=%0d", name, first_k);
   if (k_now + 1 > first_k + offset) begin
@@ -1598,4 +1601,186 @@ task automatic test_pad_removed_random();
   $display("NOTE pad_removed_random: %0d frames sent, %0d removed, %0d judged", script_sent,
            script_removed, judged);
   if (judged == 0) fail("pad_removed_random: no frame judged");
+endtask
+
+// ----------------------------------------------------------------------------
+// cut_chain_rows and late_pair_order
+// ----------------------------------------------------------------------------
+
+// Frame of a given traffic class, which picks its queue
+task automatic add_class_frame(input int traffic_class, input int length, input int segments,
+                               input int empty, input bit sent, input bit cut = 0);
+  int first_line;
+  first_line = script_end;
+  add_frame(queue_of(traffic_class), length, segments, empty, sent, cut);
+  for (int i = first_line; i < script_end; i++) tx_ops[i][66:64] = 3'(traffic_class);
+endtask
+
+task automatic add_long_frames(input int queue, input int count);
+  for (int i = 0; i < count; i++) add_frame(queue, 1536, 24, 0, 1);
+endtask
+
+// A frame cut by the next sop right after a first segment stored in a second
+// half completes a row, and its rollback stages that half again without an
+// accepted segment. Such frames of different queues in a row complete a row
+// in every cycle, while the row write queue is written on every other edge.
+//
+// At four queues frame A of queue 3 ends in the first half of row R, frame B
+// completes R and R+1 and is cut, single-segment frames C and D of queues 0
+// and 1 are cut in turn, and frame E of queue 0 and frame F of queue 3, which
+// completes R again, follow. Cut single-segment frames of queues 2, 0, 1 and
+// 2 ahead of A leave three rows waiting, so the push of D's row finds the
+// write queue full. A lost push leaves F to be sent with B's first segment.
+//
+// At five to eight queues the two frames of the top queue are followed by
+// cut frames of queues 0 to NUM_QUEUES-2 in turn, of one and three segments
+// alternately. The second row of a 3-segment cut frame is never merged with
+// an older copy, so the chain outruns the writes before the merges of
+// rewound rows can hold it back. Two cut frames for each row of the write
+// queue and two more overflow it at either phase of the write edges.
+task automatic add_cut_chain();
+  int top;
+  int rows;
+  top = nq - 1;
+  rows = (nq + 1) / 2 + 1;
+  if (nq == 4) begin
+    add_class_frame(6, 900, 1, 0, 0, 1);
+    add_class_frame(3, 900, 1, 0, 0, 1);
+    add_class_frame(5, 900, 1, 0, 0, 1);
+    add_class_frame(6, 900, 1, 0, 0, 1);
+  end
+  add_class_frame(7, 308, 5, 12, 1);
+  add_class_frame(7, 900, 3, 0, 0, 1);
+  if (nq == 4) begin
+    add_class_frame(2, 900, 1, 0, 0, 1);
+    add_class_frame(5, 900, 1, 0, 0, 1);
+  end else begin
+    for (int i = 0; i < 2 * rows + 2; i++) begin
+      add_frame(i % top, 900, (i % 2 == 0) ? 1 : 3, 0, 0, 1);
+    end
+  end
+  add_class_frame(0, 148, 3, 44, 1);
+  add_class_frame(7, 283, 5, 37, 1);
+endtask
+
+// Behind closed gates the top two queues receive two 24-segment frames each,
+// which keep the link busy through the chain, and every lower queue a
+// 3-segment frame whose tail stays staged. The chain follows from D + 8 with
+// every gate open, its first segment accepted at an edge of the given parity.
+// A row lost from the write queue leaves an older row in the hold buffer, so
+// a frame is sent with another frame's segments, often a removed one's.
+task automatic cut_chain_round(input int parity);
+  string  name;
+  int     first_frame;
+  int     top;
+  longint first_k;
+  name = $sformatf("cut_chain_rows_phase%0d", parity);
+  top = nq - 1;
+  fresh_core(name);
+  sync_off();
+  closed_schedule();
+  close_gates(32'd0);
+  if (nq == 4) $display("NOTE %s: 4 queues, frames A to F", name);
+  else $display("NOTE %s: %0d queues, cut frames of queues 0 to %0d", name, nq, top - 1);
+
+  // Script
+  script_sent = 0;
+  script_removed = 0;
+  clear_script_lines();
+  add_long_frames(top, 2);
+  add_long_frames(top - 1, 2);
+  for (int q = 0; q < top; q++) add_frame(q, 150, 3, 42, 1);
+  add_script_hold();
+  add_cut_chain();
+
+  first_frame = frames.size();
+  play_through_opening(name, 32'd0, 8, 4000, first_k, parity);
+  wait_drained(4000);
+  tx_log_on = 0;
+  foreach (tx_sop_log[i]) begin
+    $display("NOTE %s: frame %h of queue %0d from D + %0d to D + %0d", name,
+             frames[tx_sop_frame[i]].tag, queue_of(int'(frames[tx_sop_frame[i]].traffic_class)),
+             tx_sop_log[i] - first_k,
+             (i < tx_eop_log.size()) ? tx_eop_log[i] - first_k : -1);
+  end
+  check_queue_order(name);
+  check_first_flits(name, first_frame, script_sent - 1, 1);
+  check_transmit_counters(name);
+endtask
+
+// The chain overflows the write queue at one phase of the write edges, and
+// the other phase is played as well
+task automatic test_cut_chain_rows();
+  for (int parity = 0; parity < 2; parity++) cut_chain_round(parity);
+endtask
+
+// Queue 3 starts at a row boundary. Its frames P1 to P5 are each selected as
+// soon as they are whole, while the frames ahead still hold the reader. P1
+// and P3 end in staged tails and take the late pair capture, since queue 3's
+// residue is busy at their commits. Cut frames of queue 3 complete those tail
+// rows and are rolled back, and cut frames of queue 0 space the later frames.
+// The arm that P1's job raises comes one edge after P3's commit, and it must
+// not start the capture of P3's pair (P4's first segment) before P3's own job
+// starts. P5 must follow P4 with its own first segment.
+task automatic add_late_pairs();
+  add_class_frame(7, 147, 3, 45, 1);
+  add_class_frame(7, 900, 1, 0, 0, 1);
+  add_class_frame(7, 191, 3, 1, 1);
+  add_class_frame(7, 182, 3, 10, 1);
+  add_class_frame(7, 900, 1, 0, 0, 1);
+  add_class_frame(3, 900, 1, 0, 0, 1);
+  add_class_frame(1, 900, 1, 0, 0, 1);
+  add_class_frame(1, 900, 1, 0, 0, 1);
+  add_class_frame(7, 126, 2, 2, 1);
+  add_class_frame(7, 287, 5, 33, 1);
+  add_class_frame(7, 900, 3, 0, 0, 1);
+  add_class_frame(2, 900, 1, 0, 0, 1);
+  add_class_frame(2, 79, 2, 49, 0);
+  add_class_frame(7, 174, 3, 18, 1);
+endtask
+
+// Two 24-segment frames of queue 3 wait behind closed gates. From D + 38,
+// while they are sent, a 3-segment and a 5-segment frame of queue 3 come
+// ahead of P1. The 3-segment frame is selected with its tail staged after
+// the pair was stored, so the 5-segment frame reads its first row again. That
+// leaves the reader two edges behind and queue 3's residue busy when P1 is
+// selected. The first segment is accepted at an even edge, because one edge
+// later the same frames are sent correctly by release 1.8.
+task automatic test_late_pair_order();
+  string  name;
+  int     first_frame;
+  longint first_k;
+  name = "late_pair_order";
+  fresh_core(name);
+  if (nq != 4) begin
+    fail($sformatf("%s: scripted for 4 queues, the bridge has %0d", name, nq));
+    return;
+  end
+  sync_off();
+  closed_schedule();
+  close_gates(32'd0);
+
+  // Script
+  script_sent = 0;
+  script_removed = 0;
+  clear_script_lines();
+  add_long_frames(3, 2);
+  add_script_hold();
+  add_frame(3, 182, 3, 10, 1);
+  add_frame(3, 310, 5, 10, 1);
+  add_late_pairs();
+
+  first_frame = frames.size();
+  play_through_opening(name, 32'd0, 38, 4000, first_k, 0);
+  wait_drained(4000);
+  tx_log_on = 0;
+  foreach (tx_sop_log[i]) begin
+    $display("NOTE %s: frame %h of queue %0d from D + %0d to D + %0d", name,
+             frames[tx_sop_frame[i]].tag, queue_of(int'(frames[tx_sop_frame[i]].traffic_class)),
+             tx_sop_log[i] - first_k,
+             (i < tx_eop_log.size()) ? tx_eop_log[i] - first_k : -1);
+  end
+  check_queue_order(name);
+  check_first_flits(name, first_frame, script_sent - 1, 1);
+  check_transmit_counters(name);
 endtask

@@ -249,8 +249,10 @@ QUEUE_SEEDS ?= 1 2 3 4 5 18
 # Further runs as count:test:seed. At five queues seed 132 fills the row
 # write queue to its bound, and at eight queues seed 31 owes the reader half
 # rows of many queues and seed 23 rolls back over a residue whose row load is
-# on its way.
-QUEUE_CASES ?= 5:pad_tail_random:132 8:pad_removed_random:31 8:pad_removed_random:23
+# on its way. At seven queues cut_chain_rows completes rows of frames cut by
+# the next sop faster than the write queue of five rows is written.
+QUEUE_CASES ?= 5:pad_tail_random:132 8:pad_removed_random:31 8:pad_removed_random:23 \
+               7:cut_chain_rows:1
 bench-queue-counts:
 	status=0; \
 	for queues in 4 5 6 7 8; do \
