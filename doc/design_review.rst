@@ -51,7 +51,8 @@ argument. The findings are listed below.
        queue in turn complete 16 rows in 24 cycles against 12 write cycles.
        Staging is overwritten while ``sw_tx_ready`` stays high.
      - serious
-     - A shared row write queue of ceil(``NUM_QUEUES``/2) + 1 rows.
+     - A shared row write queue of ``NUM_QUEUES``/2 + 1 rows, rounded
+       down, which a rollback empties of the removed frame's rows.
      - ``odd_frames``, ``workload``
    * - R3
      - Minimum-length frames of one class arrive back to back. The next

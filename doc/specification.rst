@@ -138,9 +138,12 @@ frame's residue. When the queue's residue register is free, the capture is
 armed from the commit. A frame that starts from its residue takes the copy
 when a row lies between its residue and its tail (four segments or more).
 Such a frame, and a frame whose queue's residue still belongs to an earlier
-frame waiting for its reads, arms the capture only two edges after its own
-job starts, by which time every earlier residue of the queue has left. A pair stored before then is lost, and the next frame reads
-its first row again. That read costs no more than the tail row read that
+frame waiting for its reads, owns the residue until its job starts, and arms
+the capture two edges after that, by which time every earlier residue of the
+queue has left. Several frames of a queue can own its residue at once, so
+each queue counts them, and only the job of the last one frees the residue
+and arms the capture. A pair stored before then is lost, and the next frame
+reads its first row again. That read costs no more than the tail row read that
 the copy saved. A half row left over after a read waits in
 the queue's 512-bit read residue register. When that half was not yet written,
 the residue is captured from the input as the segment is stored. Each residue
@@ -157,14 +160,19 @@ read slot that a reader busy at line rate cannot make up.
 
 When odd-length frames of several classes interleave, rows complete faster
 than the even cycles can write them for a while. Completed rows then wait in a
-shared row write queue of ceil(``NUM_QUEUES``/2) + 1 rows (section 13.3). Each
-row read is compared with the rows in the write queue and with a write in
-flight, and a matching row is read from there. A read cannot return a row that
-has not reached the SRAM yet. A row completed again after a rollback to its
-second half (section 4.4) takes the new second half in place while its old
-copy still waits in the write queue, and the last segment of a malformed
-frame is not stored. A row whose residue a rollback took back (section 4.6)
-has been read for good and is not written again.
+shared row write queue of ``NUM_QUEUES``/2 + 1 rows, rounded down (section
+13.3). Each row read is compared with the rows in the write queue and with a
+write in flight, and a matching row is read from there. A read cannot return
+a row that has not reached the SRAM yet.
+
+The rows that the open frame has completed are the newest in the write
+queue. The rollback that removes the frame (section 4.4) takes them out at
+its edge, so no row of a removed frame waits for a write. A tail in the first
+half of such a row is staged again by the rollback, and a read of it takes
+the staging register until the row completes again, also when the read was
+decided in the cycle of the rollback. The last segment of a malformed frame
+is not stored. A row whose residue a rollback took back (section 4.6) has
+been read for good and is not written again.
 
 4.4 Credits and malformed frames
 --------------------------------
@@ -791,32 +799,36 @@ queues the margin is larger.
 13.3 Row write queue
 --------------------
 
-Each queue holds at most one staged half row. Every accepted segment either
-completes a row with the staged half of its queue or becomes the staged half.
-Over any window of w cycles that starts with the write queue empty, with S0
-halves staged at the start and S1 at the end::
+At most one segment is stored per cycle, each queue holds at most one staged
+half, and a row is written at every even edge while the write queue holds
+one. Let O be the number of rows in the write queue, S the number of queues
+with a staged half, and P = 2 O + S. A stored segment raises P by one at
+most, since a first half adds a staged half and a completed row adds a row
+and uses its queue's staged half. A row written lowers P by two.
 
-    rows completed  <= (w + S0 - S1) / 2 <= (w + NUM_QUEUES) / 2
-    rows written    >= floor(w / 2)
-    rows waiting    <= ceil(NUM_QUEUES / 2)
+A removed frame raised P by one for each of its stored segments. Its
+rollback takes its rows still waiting out of the write queue and returns its
+queue's staged half to what it was before the frame, which undoes those
+stores apart from the rows already written. The rollback can raise P only by
+returning a staged half after every row of the frame was written. These
+rows are the newest, so the write queue then holds no row before the store
+of that edge.
 
-One more entry holds the row that completes in the cycle whose write slot is
-taken. The queue has ceil(``NUM_QUEUES``/2) + 1 rows, which is
-``NUM_QUEUES``/2 + 1 for an even count (5 rows at eight queues). The bound is
-reached with a tail staged in each queue and 3-segment frames sent to each
-queue in turn, which at eight queues completes 16 rows in 24 cycles against 12
-write cycles.
+Take the last edge at which the write queue holds no row after its write and
+rollback. A row that its store completes uses its queue's staged half, so
+afterwards O <= 1 and P <= ``NUM_QUEUES`` + 1. At every later edge the write
+queue holds a row before the store, so each even edge writes one, and no
+rollback raises P. P then grows by at most one at an odd edge and falls by
+at least one at an even edge::
 
-A rollback to a second half (section 4.4) stages a tail again without an
-accepted segment. The segment that completes its row again takes the old
-row's place while that row still waits, and the last segment of a malformed
-frame is not stored, so that the cycle of an end-of-frame rollback completes
-no row. A row whose residue the rollback took back is not written again,
-which keeps the rows of frames rolled back behind a frame already read from
-adding writes. The bound is not derived again for these rules. It is checked
-by the write queue's assertion in every bench run, ``pad_tail_random`` and
-``pad_removed_random`` at four to eight queues and 160 seeds included
-(section 21).
+    P               <= NUM_QUEUES + 2
+    rows waiting  O <= floor(NUM_QUEUES / 2) + 1
+
+The write queue has ``NUM_QUEUES``/2 + 1 rows, rounded down: 3 at four
+queues and 5 at eight. The bound is reached with a tail staged in each queue
+and 3-segment frames sent to each queue in turn, which at eight queues
+completes 16 rows in 24 cycles against 12 write cycles. The write queue's
+assertion checks it in every bench run.
 
 13.4 Look-ahead length
 ----------------------
@@ -1632,7 +1644,38 @@ eleven tests of section 12 with seeds 1 to 40, and ``pad_removed_random``,
 ``pad_tail_random``, ``latency_random`` and ``chain_tail`` with seeds 41 to
 160.
 
-22 References
+22 Release 1.9, rows of removed frames and late captures
+=========================================================
+
+Release 1.9 keeps the ports, clocks, modes, memories, constraints, outline,
+floorplan, clock tree stage and spare planning of release 1.8, and is laid
+out again from RTL whose transmit path is repaired as listed below.
+
+====================  ==========================================================
+Unit                  Repair
+====================  ==========================================================
+``tx_port``,          a rollback takes the rows that the removed frame
+``hold_buffer``       completed out of the row write queue, and a read of a
+                      tail row decided in the cycle of the rollback takes the
+                      tail from the staging register. The in-place refill of
+                      a row completed again is removed (sections 4.3, 13.3)
+``transmit_path``     the row write queue holds ``NUM_QUEUES``/2 + 1 rows,
+                      rounded down (section 13.3)
+``queue_ctrl``        each queue counts the frames that own its residue, and
+                      only the job of the last one frees the residue and arms
+                      a late capture (section 4.2)
+====================  ==========================================================
+
+Release 1.8 kept the rows of removed frames until their write slots. Frames
+cut by the next sop right after a first segment stored in a second half
+could then complete a row of another queue in every cycle, and the write
+queue overflowed at four and seven queues. Its late capture could also be
+armed by the job of an earlier frame of the queue, so that a frame's first
+segment was captured as a residue that the frame could not use, and a later
+frame started from it. The built count of four queues keeps its three-row
+write queue.
+
+23 References
 ==============
 
 - *Time Aware Shaper Options*, sections "Timing analysis assumptions" (guard

@@ -250,7 +250,7 @@ QUEUE_SEEDS ?= 1 2 3 4 5 18
 # write queue to its bound, and at eight queues seed 31 owes the reader half
 # rows of many queues and seed 23 rolls back over a residue whose row load is
 # on its way. At seven queues cut_chain_rows completes rows of frames cut by
-# the next sop faster than the write queue of five rows is written.
+# the next sop faster than the write edges can take them.
 QUEUE_CASES ?= 5:pad_tail_random:132 8:pad_removed_random:31 8:pad_removed_random:23 \
                7:cut_chain_rows:1
 bench-queue-counts:
