@@ -76,8 +76,7 @@
       "+test=schedule",
       "+test=swap",
       "+test=filter",
-      "+test=tx_errors,pad_removed_random,pad_tail_random",
-      "+test=late_pair_order,cut_chain_rows",
+      "+test=tx_errors,pad_removed_random,pad_tail_random,late_pair_order,cut_chain_rows",
       "+test=rx_errors,blocking",
       "+test=reset_core,step_gate,block_reset_core,ready_at_reset,idle_at_reset,short_core_reset",
       "+test=reset_reg,length_fifo,block_reset_reg,table_flood,table_share_read,table_share_write",
