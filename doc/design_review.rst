@@ -53,7 +53,7 @@ argument. The findings are listed below.
      - serious
      - A shared row write queue of ``NUM_QUEUES``/2 + 1 rows, rounded
        down, which a rollback empties of the removed frame's rows.
-     - ``odd_frames``, ``workload``
+     - ``odd_frames``, ``workload``, ``cut_chain_rows``
    * - R3
      - Minimum-length frames of one class arrive back to back. The next
        frame's length is read from its own row, so the queue sends two flits

@@ -726,7 +726,61 @@ inputs 38.4 ps more. The chip's port timing must take up these changes.
 The views were built and checked in the clone of run 035 (25 checks, 0
 failed).
 
-16 Verification status
+16 Release 1.9
+==============
+
+Release 1.9 is a new layout of RTL whose transmit path is repaired again, on
+the outline, pins and floorplan of release 1.8, handed off as a complete new
+view set. It adds no port, clock, mode or register address. No view of
+release 1.8 may be used with it (run 036).
+
+16.1 Behaviour at the ports
+---------------------------
+
+The repairs change what is seen at the ports in the cases below (interface
+specification, sections named).
+
+==============================  ===============================================
+Case                            Release 1.9
+==============================  ===============================================
+frames cut by the next sop      every whole frame is sent with its own data and
+right after a first segment     nothing of a removed frame is sent (6.1), where
+stored in a second half, in     release 1.8 could lose rows and send a removed
+turn over several queues        frame's header in place of a whole frame
+a queue's frames selected with  each frame starts with its own first segment
+a late pair capture, with       (6.1), where release 1.8 could start a frame
+removed frames between them     with the first segment of the frame before it
+==============================  ===============================================
+
+16.2 Changes against release 1.8
+--------------------------------
+
+The figures below are measured as in section 9.2 (ps unless named). The
+release 1.8 column repeats section 15.2.
+
+==================================  ==================  ==================
+Figure                              Release 1.8         Release 1.9
+==================================  ==================  ==================
+``sw_`` inputs, setup / hold, SS    126.0 / 156.2       90.3 / 141.5
+``sw_`` inputs, setup / hold, FF    42.2 / 125.7        36.0 / 118.5
+``sw_`` outputs, SS                 345.7 to 551.0      340.2 to 559.5
+``sw_`` outputs, FF                 208.0 to 316.1      205.3 to 316.1
+``phy_`` inputs, setup / hold, SS   166.7 / 176.8       137.0 / 190.5
+``phy_`` inputs, setup / hold, FF   33.5 / 134.9        33.2 / 137.7
+``phy_`` outputs, SS                347.1 to 571.1      337.6 to 583.2
+``phy_`` outputs, FF                210.7 to 326.8      202.2 to 317.2
+``reg_`` inputs, setup / hold, SS   311.7 / 40.9        353.2 / 55.5
+``reg_`` outputs, SS                216.1 to 274.6      229.0 to 296.6
+``tod_`` inputs, setup / hold, SS   239.4 / 47.6        134.7 / 41.7
+==================================  ==================  ==================
+
+At SS the ``reg_`` inputs ask for 41.5 ps more setup and 14.6 ps more hold,
+the ``phy_`` inputs 13.7 ps more hold, and the latest ``phy_``, ``sw_`` and
+``reg_`` outputs leave 12.1, 8.5 and 22.0 ps later. The chip's port timing
+must take up these changes. The views were built and checked in the clone
+of run 036 (25 checks, 0 failed).
+
+17 Verification status
 ======================
 
 The README gives the targets against the measured results with their runs,

@@ -295,9 +295,10 @@ The spares count in the standard-cell total of ``measure_area.py``. The
 script also prints the standard-cell area with the spares aside, and the spare area with its share of the standard-cell
 area (spares included). ``area.json`` gives them as ``spare_cells``,
 ``spare_area_um2``, ``spare_share``, ``standard_cells_without_spares`` and
-``standard_cell_area_without_spares_um2``. The targets of release 1.8 are
+``standard_cell_area_without_spares_um2``. The targets of release 1.9 are
 listed in the following table. The baseline is the same netlist laid out
-without spares (``make spare-baseline``, run 035). Release 1.7 took its own
+without spares (``make spare-baseline``, run 036). Release 1.8 took its own
+netlist's 16,167.8 um2 (run 035), release 1.7 its own
 netlist's 16,088.0 um2 (run 034), release 1.6 its own
 netlist's 16,176.6 um2 (run 032), release 1.5 its own
 netlist's 15,845.1 um2 (run 031), release 1.4 its own 15,659.4 um2 (run
@@ -307,8 +308,8 @@ netlist's 15,845.1 um2 (run 031), release 1.4 its own 15,659.4 um2 (run
 Figure                                      Target
 ==========================================  ==========================
 Spare share                                 0.8% to 2.0%
-Standard-cell area with the spares aside,   at most 16,329.5 um2
-after routing                               (the baseline's 16,167.8 um2
+Standard-cell area with the spares aside,   at most 16,350.9 um2
+after routing                               (the baseline's 16,189.0 um2
                                             plus 1%)
 ==========================================  ==========================
 

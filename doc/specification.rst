@@ -271,7 +271,7 @@ waits for its pair owes nothing, since that frame takes the tail copy
 whatever its queue's residue holds (section 4.2). At five to eight queues
 the bound is not derived for every mix of frames. The bench runs of section
 12, random mixes of removed frames among them, start every uncontended frame
-at E + 8 at every queue count (section 21).
+at E + 8 at every queue count (sections 21.1 and 22.1).
 
 5 Receive path
 ==============
@@ -690,14 +690,16 @@ cycle less sync flits, at every queue count from 4 to 8. The bench checks
 them at four queues in the sign-off runs (``latency_list``,
 ``latency_random``, ``priority``, ``pad_tail``, ``pad_keep``,
 ``pad_clash``, ``pad_clash_rows``, ``pad_selected``, ``pad_removed_random``,
-``pad_tail_random``) and at four to eight queues in builds of their own
-(``rate_in_turn``, ``rate_from_reset``, ``rate_reset_most``,
-``rate_reset_strict``, ``latency_random``, ``priority_long``,
-``pad_tail_random``, ``chain_tail``, ``pad_selected``, ``pad_clash_rows``,
-``pad_removed_random``; ``make bench-queues8`` at eight, ``make
+``pad_tail_random``, ``cut_chain_rows``, ``late_pair_order``) and at four
+to eight queues in builds of their own (``rate_in_turn``,
+``rate_from_reset``, ``rate_reset_most``, ``rate_reset_strict``,
+``latency_random``, ``priority_long``, ``pad_tail_random``, ``chain_tail``,
+``pad_selected``, ``pad_clash_rows``, ``pad_removed_random``, and
+``cut_chain_rows`` at seven; ``make bench-queues8`` at eight, ``make
 bench-queue-counts`` at every count). Every run of them passes on release
-1.8 (run 035, section 21.1). The scripted bench cases expect four queues
-and run at that value only.
+1.9 (run 036, section 22.1). The scripted bench cases expect four queues
+and run at that value only, apart from ``cut_chain_rows``, which plays a
+chain of its own at five to eight queues.
 
 The planned size is corrected to the count of the clock-gated synthesis of run
 010, which is derived below, and the measured counts are given in the README
@@ -1674,6 +1676,20 @@ armed by the job of an earlier frame of the queue, so that a frame's first
 segment was captured as a residue that the frame could not use, and a later
 frame started from it. The built count of four queues keeps its three-row
 write queue.
+
+22.1 Targets of release 1.9
+---------------------------
+
+The targets are those of section 21.1, with the cell-area limit of the
+spare check at 16,350.9 um2, 1% above the same netlist laid out without
+spares (16,189.0 um2, ``make spare-baseline``, run 036). The sign-off bench
+runs ``cut_chain_rows`` and ``late_pair_order`` at four queues, and ``make
+bench-queue-counts`` runs ``cut_chain_rows`` at seven as well. All 4,659
+bench runs of the transmit tests at four to eight queues on the release RTL
+pass, and every uncontended frame in them starts at E + 8 (run 036). They
+are the runs of ``make bench-queue-counts``, its eleven tests with seeds 6
+to 40, and ``pad_removed_random``, ``pad_tail_random``, ``latency_random``
+and ``chain_tail`` with seeds 41 to 160.
 
 23 References
 ==============
