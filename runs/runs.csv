@@ -33,3 +33,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,record
 033,0eb9cc9,trial (sign-off slack),42.9,0.0,8.6,0,0,,,033_gate_leaf_tree.rst
 034,32d223c,signoff,29.8,0.0,8.2,0,0,16496,103700,034_release_1_7.rst
 035,844f795,signoff,40.1,0.0,9.2,0,0,16359,101400,035_release_1_8.rst
+036,2de36bd,signoff,39.4,0.0,9.8,0,0,16439,102062,036_release_1_9.rst

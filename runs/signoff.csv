@@ -1,5 +1,8 @@
 name,figure,value
+harmonium_tsb,bench_cut_chain_rows_phase0_latency_cycles,8
+harmonium_tsb,bench_cut_chain_rows_phase1_latency_cycles,8
 harmonium_tsb,bench_interleaved_tx_gbps,511.5
+harmonium_tsb,bench_late_pair_order_latency_cycles,8
 harmonium_tsb,bench_latency_list_latency_cycles,8
 harmonium_tsb,bench_latency_random_latency_cycles,8
 harmonium_tsb,bench_long_frames_tx_gbps,511.5
@@ -44,22 +47,22 @@ harmonium_tsb,bench_trim_gates_tx_latency_cycles,8
 harmonium_tsb,bench_trim_gates_tx_misses,0
 harmonium_tsb,bench_tx_gbps,511.5
 harmonium_tsb,bench_tx_latency_cycles,8
-harmonium_tsb,cell_area_um2,16359.4
+harmonium_tsb,cell_area_um2,16439.1
 harmonium_tsb,core_area_um2,52727
 harmonium_tsb,die_area_um2,55240.6
 harmonium_tsb,excepted_endpoints,728
 harmonium_tsb,exceptions,16
-harmonium_tsb,hold_slack_ns,0.009156
-harmonium_tsb,logic_power_mw,17.6443
+harmonium_tsb,hold_slack_ns,0.009756
+harmonium_tsb,logic_power_mw,17.6667
 harmonium_tsb,max_delays_ns,1
 harmonium_tsb,period_ns,1
-harmonium_tsb,power_mw,88.747
+harmonium_tsb,power_mw,88.7694
 harmonium_tsb,rx_latency_spread_cycles,0
-harmonium_tsb,setup_slack_ns,0.040061
-harmonium_tsb,synth_cells,83581
-harmonium_tsb,timed_endpoints,112709
+harmonium_tsb,setup_slack_ns,0.039429
+harmonium_tsb,synth_cells,83493
+harmonium_tsb,timed_endpoints,112845
 harmonium_tsb,tx_latency_spread_cycles,0
-harmonium_tsb,wire_length_um,1.00122e+06
+harmonium_tsb,wire_length_um,1.004e+06
 harmonium_tsb-oversize,bench_interleaved_tx_gbps,511.5
 harmonium_tsb-oversize,bench_long_frames_tx_gbps,511.5
 harmonium_tsb-oversize,bench_rx_gbps,511.5
