@@ -30,9 +30,13 @@ design out again with a lighter clock tree on the same outline. Release 1.8
 lets a queue's last frame take the tail copy while the queue's residue still
 waits for an earlier frame, so that the transmit latency after removed
 frames holds at every queue count from 4 to 8, and lays the design out again
-with the spare clock gates buffered off the clock trunks (section Status).
+with the spare clock gates buffered off the clock trunks. Release 1.9 takes
+the rows of a removed frame out of the row write queue at the rollback, so
+that the queue never loses a row, lets only the job of the last frame that
+owns a queue's residue arm a late pair capture, and lays the design out
+again on the same outline (section Status).
 
-![Routed layout of release 1.8, run 035, spare cells in green](runs/pictures/final_035.png)
+![Routed layout of release 1.9, run 036, spare cells in green](runs/pictures/final_036.png)
 
 Releases are identified by commit, since the repository carries no tag.
 Release 1.0 is commit `8f32b11`, with the figures of run 015 (the release
@@ -104,7 +108,22 @@ check's cell-area limit) while the sign-off ran and to `c19dd2c` (a test of
 the target check, whose broken copy the new tree stage had defeated) before
 the target check's tests ran again. It ended `SIGNOFF PASS harmonium_tsb: 28
 passed`. The later commits change documents, run records and the pending
-list. The figures of the 1.8 column come from run 035.
+list. The figures of the 1.8 column come from run 035. Release 1.9 is laid
+out from commit `2de36bd` in run 036 (`runs/036_release_1_9.rst`): `make
+build/pnr/final.gds PNR_THREADS=4 THREADS=4` in a clean clone. The clone
+was moved forward to `cf9704e` (the spare check's cell-area limit from the
+release netlist laid out without spares), where the own checks on the
+layout and the power runs of partial and idle load ran, and then to
+`ff53b82` (the bench tests of the two faults), where the steps of `make
+signoff PNR_THREADS=4 THREADS=4 SIGNOFF_ARGS=--record` that were still to
+run ran one by one: the sign-off command, the two bench own checks (at
+`9001c19`, whose testbench is the same) and the spare power check. A first
+start of the sign-off at `9001c19` was stopped after three minutes, since
+the new tests stood on a bench line of their own beyond the sign-off's 12
+runs. The sign-off at `ff53b82` ended `SIGNOFF PASS harmonium_tsb: 28
+passed`, and the hand-off views were built and checked there. The later
+commits change documents, run records and the pending list. The figures of
+the 1.9 column come from run 036.
 
 ## Targets and results
 
@@ -114,46 +133,46 @@ the extracted final layout; the others are the sign-off command's. Run 019
 rebuilt release 1.0 and gave every figure of its column again, and run 020
 rebuilt release 1.1 with the same layout as run 019.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 025) | Release 1.3 (run 028) | Release 1.4 (run 030) | Release 1.5 (run 031) | Release 1.6 (run 032) | Release 1.7 (run 034) | Release 1.8 (run 035) |
-|---|---|---|---|---|---|---|---|---|---|---|
-| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
-| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; the rate tests pass at 4 to 8 queues, seeds 1 to 40 |
-| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0; 8 at 4 to 8 queues, six seeds each | 8, spread 0; 9 after some backlogs of pad rows (`pad_tail_random`, 11 of 30 runs) | 8, spread 0; 8 after removed frames at 4 to 8 queues (`pad_tail_random`, `chain_tail`, 40 seeds each) | 8, spread 0; 8 after removed frames at 4 queues (`pad_selected`, `pad_clash_rows`, `pad_removed_random`, 40 seeds); 9 or 10 in 3 of 1,760 runs at 5 to 8 queues | 8, spread 0; 8 after removed frames at 4 to 8 queues (4,600 runs of the transmit tests, seeds 1 to 160) |
-| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 |
-| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.8%, 98.8% | 99.7%, 98.8% | 99.2%, 98.3% | 99.8%, 98.8% | 99.8%, 99.0% |
-| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps | +46.8 / +232.2 / +296.6 ps | +42.1 / +268.2 / +314.7 ps | +38.1 / +220.5 / +284.4 ps | +42.5 / +230.5 / +296.6 ps | +29.8 / +256.9 / +314.1 ps | +40.1 / +233.4 / +294.7 ps |
-| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps | +169.0 / +281.9 / +339.7 ps | +248.3 / +349.0 / +396.9 ps | +95.4 / +235.7 / +308.0 ps | +220.0 / +327.6 / +381.0 ps | +159.9 / +280.6 / +345.3 ps | +95.1 / +233.4 / +305.0 ps |
-| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps | +19.8 / +18.6 / +8.4 ps | +31.5 / +20.1 / +10.3 ps | +35.6 / +19.4 / +9.4 ps | +27.3 / +16.6 / +9.4 ps | +29.8 / +16.2 / +8.2 ps | +27.3 / +18.0 / +9.2 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass | pass | pass | pass |
-| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 44.7 ps | 36.5 ps | 49.1 ps | 51.1 ps | 39.2 ps | 36.9 ps | 45.0 ps |
-| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 281.8 ps SS, 184.6 ps FF | 281.4 ps SS, 186.2 ps FF | 292.9 ps SS, 196.2 ps FF | 307.2 ps SS, 205.8 ps FF | 282.4 ps SS, 194.1 ps FF | 304.7 ps SS, 192.7 ps FF | 300.3 ps SS, 192.4 ps FF |
-| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 42.1 ps SS, 30.5 ps FF | 46.7 ps SS, 33.5 ps FF | 47.6 ps SS, 40.7 ps FF | 63.0 ps SS, 44.3 ps FF | 50.5 ps SS, 47.9 ps FF | 65.6 ps SS, 44.6 ps FF | 57.0 ps SS, 37.7 ps FF |
-| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -73.8 / -50.1 ps | -79.3 / -55.2 ps (pins to -133.7 / -98.1) | every pin within 20 ps; mean -71.1 / -49.6 ps, worst pin -81.1 / -57.6 ps | every pin within 20 ps; mean -73.5 / -50.7 ps, worst pin -82.8 / -56.2 ps | every pin within 20 ps; mean -72.5 / -46.9 ps, worst pin -80.4 / -51.2 ps | every pin within 20 ps; mean -71.8 / -48.5 ps, worst pin -81.9 / -52.0 ps | every pin within 20 ps; mean -75.5 / -48.7 ps, worst pin -88.6 / -55.6 ps |
-| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -49.4 / -32.9 ps | -46.7 / -29.2 ps | every pin within 20 ps; mean -51.4 / -33.2 ps, worst pin -65.3 / -40.9 ps | every pin within 20 ps; mean -54.5 / -34.5 ps, worst pin -58.0 / -39.4 ps | every pin within 20 ps; mean -52.8 / -33.2 ps, worst pin -57.7 / -38.8 ps | every pin within 20 ps; mean -46.9 / -26.9 ps, worst pin -42.6 / -22.7 ps | every pin within 20 ps; mean -55.9 / -29.3 ps, worst pin -65.4 / -18.8 ps |
-| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 2.62% | 2.34% | 2.30% | 3.06% | 2.35% | 2.97% | 2.16% |
-| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 7.4% of 87,653 | 6.7% of 89,759 | 6.3% of 97,552 | 6.5% of 100,560 | 6.9% of 101,880 | 7.0% of 103,700 | 8.0% of 101,400 |
-| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 51.9% (outline of run 022) | 51.4%, 51.8% with the spares | 52.6%, 52.9% with the spares (outline fixed inside the die limit) | 52.7%, 53.1% with the spares (1.4 outline) | 53.4%, 53.8% with the spares (1.4 outline) | 53.3%, 53.7% with the spares (1.4 outline) | 53.4%, 53.7% with the spares (1.4 outline) |
-| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um | 468.18 x 116.37 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um |
-| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.30% VDD, 1.15% VSS | 1.34% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.24% VSS |
-| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 87.9 mW | 88.1 mW | 88.6 mW | 88.7 mW | 89.2 mW | 88.9 mW | 88.7 mW |
-| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows |
-| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- | \- | \- | \- | \- | \- | \- |
-| Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- | \- | \- | \- | \- | \- | \- |
-| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers | pass, 41 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers |
-| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 73,214 synthesized, 87,653 placed | 73,214 synthesized, 89,759 placed (1,714 spares) | 79,913 synthesized, 97,552 placed (1,654 spares) | 81,248 synthesized, 100,560 placed (1,594 spares) | 83,227 synthesized, 101,880 placed (1,714 spares) | 83,353 synthesized, 103,700 placed (1,654 spares) | 83,581 synthesized, 101,400 placed (1,609 spares) |
-| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS | pass, 23.7 ps at SS | pass, 17.7 ps at SS | pass, 29.7 ps at SS | pass, 20.3 ps at SS | pass, 26.5 ps at SS | pass, 25.7 ps at SS |
-| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) | 14,732 um2 (14,533 spares aside) | 15,842 um2 (15,651 spares aside) | 16,117 um2 (15,932 spares aside) | 16,382 um2 (16,184 spares aside) | 16,496 um2 (16,304 spares aside) | 16,359 um2 (16,173 spares aside) |
-| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending | 16.97 mW | 17.48 mW (1.4 goal 17.82) | 17.55 mW (goal 17.82) | 18.02 mW (goal 17.82), missed, pending | 17.76 mW (goal 17.82) | 17.64 mW (goal 17.82) |
-| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | 11.21, 8.48 mW | 11.65, 8.85 mW | 11.64, 8.84 mW | 12.01, 9.10 mW | 11.67, 8.72 mW | 11.64, 8.75 mW |
-| Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps | 281.4 ps | 292.9 ps | 307.2 ps | 282.4 ps | 304.7 ps | 300.3 ps |
-| Spare area (own) | 0.8% to 2% of cell area | \- | \- | \- | 198.8 um2, 1.35% | 191.9 um2, 1.21% | 185.0 um2, 1.15% | 198.8 um2, 1.21% | 191.9 um2, 1.16% | 186.7 um2, 1.14% |
-| Spare reach (own) | every cell within 30 um of a group, every flop of a spare flop of its clock | \- | \- | \- | pass, 28.1 and 27.3 um at most | pass, 28.4 and 27.1 um at most | pass, 28.9 and 26.9 um at most | pass, 27.6 and 26.8 um at most | pass, 28.6 and 26.8 um at most | pass, 27.8 and 26.7 um at most |
-| Cell area, spares aside (own) | <= 1% above the same netlist without spares (1.3: 14,716.2 um2 from 1.2; 1.4: 15,816.0 um2; 1.5: 16,003.5 um2; 1.6: 16,338.4 um2; 1.7: 16,248.9 um2; 1.8: 16,329.5 um2) | \- | \- | \- | 14,532.8 um2 (-0.26%) | 15,650.5 um2 (-0.06% against the layout without spares, limit 15,816.0) | 15,932.0 um2 (+0.55% against the layout without spares, limit 16,003.5) | 16,183.5 um2 (+0.04% against the layout without spares, limit 16,338.4) | 16,304.0 um2 (+1.34% against the layout without spares, limit 16,248.9), fails, pending | 16,172.7 um2 (+0.03% against the layout without spares, limit 16,329.5) |
-| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, 11.21, 8.48 mW | 17.48, 11.65, 8.85 mW | 17.55, 11.64, 8.84 mW | 18.02, 12.01, 9.10 mW | 17.76, 11.67, 8.72 mW | 17.64, 11.64, 8.75 mW |
-| Spare power (own) | <= 40 uW at each load | \- | \- | \- | 5.50, 5.90, 5.89 uW | 5.21, 5.60, 5.59 uW | 5.32, 5.68, 5.67 uW | 5.40, 5.79, 5.78 uW | 5.46, 5.84, 5.83 uW | 3.96, 4.34, 4.33 uW |
-| Hold at FF (goal) | >= +5.6 ps | \- | \- | \- | +8.4 ps | +10.3 ps | +9.4 ps | +9.4 ps | +8.2 ps | +9.2 ps |
-| Die area (goal) | <= 54,483 um2 | \- | \- | \- | 54,482 um2 | 55,241 um2 (1.4 goal: at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) | Release 1.2 (run 025) | Release 1.3 (run 028) | Release 1.4 (run 030) | Release 1.5 (run 031) | Release 1.6 (run 032) | Release 1.7 (run 034) | Release 1.8 (run 035) | Release 1.9 (run 036) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_core period | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns |
+| Transmit and receive throughput (bench) | >= 511.0 Gb/s | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; 511.49 to 511.51 Gb/s at 4 to 8 queues, 511.49 Gb/s from reset with three switch kinds | 511.5 Gb/s each; the rate tests pass at 4 to 8 queues, seeds 1 to 40 | 511.5 Gb/s each; the rate tests pass at 4 to 8 queues, seeds 1 to 40 |
+| Transmit latency, uncontended | <= 8 cycles, fixed | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0 | 8, spread 0; 8 at 4 to 8 queues, six seeds each | 8, spread 0; 9 after some backlogs of pad rows (`pad_tail_random`, 11 of 30 runs) | 8, spread 0; 8 after removed frames at 4 to 8 queues (`pad_tail_random`, `chain_tail`, 40 seeds each) | 8, spread 0; 8 after removed frames at 4 queues (`pad_selected`, `pad_clash_rows`, `pad_removed_random`, 40 seeds); 9 or 10 in 3 of 1,760 runs at 5 to 8 queues | 8, spread 0; 8 after removed frames at 4 to 8 queues (4,600 runs of the transmit tests, seeds 1 to 160) | 8, spread 0; 8 after removed frames at 4 to 8 queues (4,659 runs of the transmit tests, seeds 1 to 160) |
+| Receive latency | <= 7 cycles, fixed | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 | 7, spread 0 |
+| Coverage of lines and branches | >= 90% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.4%, 98.6% | 99.8%, 98.8% | 99.7%, 98.8% | 99.2%, 98.3% | 99.8%, 98.8% | 99.8%, 99.0% | 99.8%, 99.0% |
+| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+| Setup, func, SS / TT / FF | >= 0 | +45.5 / +229.6 / +290.6 ps | +45.5 / +230.9 / +290.8 ps | +54.7 / +234.9 / +302.3 ps | +46.8 / +232.2 / +296.6 ps | +42.1 / +268.2 / +314.7 ps | +38.1 / +220.5 / +284.4 ps | +42.5 / +230.5 / +296.6 ps | +29.8 / +256.9 / +314.1 ps | +40.1 / +233.4 / +294.7 ps | +39.4 / +209.3 / +280.4 ps |
+| Setup, scan_shift, SS / TT / FF | >= 0 | +100.9 / +248.2 / +325.9 ps | +101.7 / +249.3 / +326.0 ps | +105.2 / +234.9 / +302.3 ps | +169.0 / +281.9 / +339.7 ps | +248.3 / +349.0 / +396.9 ps | +95.4 / +235.7 / +308.0 ps | +220.0 / +327.6 / +381.0 ps | +159.9 / +280.6 / +345.3 ps | +95.1 / +233.4 / +305.0 ps | +69.8 / +209.3 / +280.4 ps |
+| Hold, both modes, SS / TT / FF | >= 0 | +29.1 / +13.3 / +5.6 ps | +29.1 / +13.3 / +5.6 ps | +34.1 / +16.7 / +9.0 ps | +19.8 / +18.6 / +8.4 ps | +31.5 / +20.1 / +10.3 ps | +35.6 / +19.4 / +9.4 ps | +27.3 / +16.6 / +9.4 ps | +29.8 / +16.2 / +8.2 ps | +27.3 / +18.0 / +9.2 ps | +31.3 / +18.1 / +9.8 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass | pass | pass | pass | pass |
+| Clock-pin slew at TT | <= 60 ps | 39.4 ps | 39.4 ps | 44.7 ps | 36.5 ps | 49.1 ps | 51.1 ps | 39.2 ps | 36.9 ps | 45.0 ps | 51.1 ps |
+| Insertion delay outside offsets, clk_core (own) | <= 350 ps | 345.6 ps SS, 209.2 ps FF | 345.6 ps SS, 209.2 ps FF | 281.8 ps SS, 184.6 ps FF | 281.4 ps SS, 186.2 ps FF | 292.9 ps SS, 196.2 ps FF | 307.2 ps SS, 205.8 ps FF | 282.4 ps SS, 194.1 ps FF | 304.7 ps SS, 192.7 ps FF | 300.3 ps SS, 192.4 ps FF | 299.1 ps SS, 189.7 ps FF |
+| Skew outside offsets, clk_core (own) | <= 80 ps | 61.1 ps SS, 44.2 ps FF | 61.2 ps SS, 44.2 ps FF | 42.1 ps SS, 30.5 ps FF | 46.7 ps SS, 33.5 ps FF | 47.6 ps SS, 40.7 ps FF | 63.0 ps SS, 44.3 ps FF | 50.5 ps SS, 47.9 ps FF | 65.6 ps SS, 44.6 ps FF | 57.0 ps SS, 37.7 ps FF | 62.6 ps SS, 37.1 ps FF |
+| Offset O1, SRAM clock pins (own) | -70 / -41 ps at SS / FF, +- 20, <= 150 | -75.4 / -45.3 ps | -75.5 / -45.3 ps | -73.8 / -50.1 ps | -79.3 / -55.2 ps (pins to -133.7 / -98.1) | every pin within 20 ps; mean -71.1 / -49.6 ps, worst pin -81.1 / -57.6 ps | every pin within 20 ps; mean -73.5 / -50.7 ps, worst pin -82.8 / -56.2 ps | every pin within 20 ps; mean -72.5 / -46.9 ps, worst pin -80.4 / -51.2 ps | every pin within 20 ps; mean -71.8 / -48.5 ps, worst pin -81.9 / -52.0 ps | every pin within 20 ps; mean -75.5 / -48.7 ps, worst pin -88.6 / -55.6 ps | every pin within 20 ps; mean -70.5 / -45.6 ps, worst pin -77.1 / -49.0 ps |
+| Offset O2, time counter and rate word (own) | -50 / -29 ps at SS / FF, +- 20, <= 150 | -47.7 / -24.8 ps | -47.7 / -24.7 ps | -49.4 / -32.9 ps | -46.7 / -29.2 ps | every pin within 20 ps; mean -51.4 / -33.2 ps, worst pin -65.3 / -40.9 ps | every pin within 20 ps; mean -54.5 / -34.5 ps, worst pin -58.0 / -39.4 ps | every pin within 20 ps; mean -52.8 / -33.2 ps, worst pin -57.7 / -38.8 ps | every pin within 20 ps; mean -46.9 / -26.9 ps, worst pin -42.6 / -22.7 ps | every pin within 20 ps; mean -55.9 / -29.3 ps, worst pin -65.4 / -18.8 ps | every pin within 20 ps; mean -49.2 / -30.2 ps, worst pin -44.5 / -33.4 ps |
+| Hold-fix buffers at FF (own) | < 10% of cell area | 3.23% | 3.23% | 2.62% | 2.34% | 2.30% | 3.06% | 2.35% | 2.97% | 2.16% | 2.35% |
+| SLVT share (own) | <= 25% of cells | 3.2% of 95,858 | 3.3% of 95,959 | 7.4% of 87,653 | 6.7% of 89,759 | 6.3% of 97,552 | 6.5% of 100,560 | 6.9% of 101,880 | 7.0% of 103,700 | 8.0% of 101,400 | 7.1% of 102,062 |
+| Starting utilization (own) | 52% | 52.5% | 52.5% (1.0 floorplan) | 51.9% (outline of run 022) | 51.4%, 51.8% with the spares | 52.6%, 52.9% with the spares (outline fixed inside the die limit) | 52.7%, 53.1% with the spares (1.4 outline) | 53.4%, 53.8% with the spares (1.4 outline) | 53.3%, 53.7% with the spares (1.4 outline) | 53.4%, 53.7% with the spares (1.4 outline) | 53.4%, 53.8% with the spares (1.4 outline) |
+| Die area | <= 55,432 um2 (locked) | 470.88 x 117.72 um | 470.88 x 117.72 um | 464.40 x 116.10 um | 468.18 x 116.37 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um | 468.18 x 117.99 um |
+| Static IR drop | <= 3% per rail | 1.48% VDD, 1.37% VSS | 1.47% VDD, 1.37% VSS | 1.30% VDD, 1.15% VSS | 1.34% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.25% VSS | 1.33% VDD, 1.24% VSS | 1.34% VDD, 1.25% VSS |
+| Power, workload at TT | none | 102.6 mW | 89.0 mW (longer workload) | 87.9 mW | 88.1 mW | 88.6 mW | 88.7 mW | 89.2 mW | 88.9 mW | 88.7 mW | 88.8 mW |
+| DRC, LVS, routing | no error | pass, 116 of 576 drc windows | pass, 116 of 576 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows | pass, 113 of 564 drc windows |
+| Frozen against the 1.0 database | ports, pins, outline, tree, placement | \- | pass, 509 cells added, 408 removed, 0 moved | \- | \- | \- | \- | \- | \- | \- | \- |
+| Nets routed again (goal) | <= 5,000 | \- | 1,535 | \- | \- | \- | \- | \- | \- | \- | \- |
+| Write-port reset, R21 (own) | no register but the enable | fails (the fault of 1.0) | pass, 41 registers | pass, 41 registers | pass, 41 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers | pass, 74 registers |
+| Cells | about 48,000 (requirements); locked limit 96,000 | 76,719 synthesized, 95,858 placed | 76,865 synthesized, 95,959 placed | 73,214 synthesized, 87,653 placed | 73,214 synthesized, 89,759 placed (1,714 spares) | 79,913 synthesized, 97,552 placed (1,654 spares) | 81,248 synthesized, 100,560 placed (1,594 spares) | 83,227 synthesized, 101,880 placed (1,714 spares) | 83,353 synthesized, 103,700 placed (1,654 spares) | 83,581 synthesized, 101,400 placed (1,609 spares) | 83,493 synthesized, 102,062 placed (1,699 spares) |
+| Port registers near the mean arrival | <= 50 ps at every corner | pass | pass | pass, 18.3 ps at SS | pass, 23.7 ps at SS | pass, 17.7 ps at SS | pass, 29.7 ps at SS | pass, 20.3 ps at SS | pass, 26.5 ps at SS | pass, 25.7 ps at SS | pass, 30.6 ps at SS |
+| Standard-cell area after routing (goal) | <= 14,651 um2, 8% below 1.1 | 15,913 um2 | 15,925 um2 | 14,570 um2 (-8.5%) | 14,732 um2 (14,533 spares aside) | 15,842 um2 (15,651 spares aside) | 16,117 um2 (15,932 spares aside) | 16,382 um2 (16,184 spares aside) | 16,496 um2 (16,304 spares aside) | 16,359 um2 (16,173 spares aside) | 16,439 um2 (16,242 spares aside) |
+| Logic power, full load (goal) | <= 16.08 mW, 10% below 1.1 | \- | 17.87 mW | 16.83 mW (-5.8%), pending | 16.97 mW | 17.48 mW (1.4 goal 17.82) | 17.55 mW (goal 17.82) | 18.02 mW (goal 17.82), missed, pending | 17.76 mW (goal 17.82) | 17.64 mW (goal 17.82) | 17.67 mW (goal 17.82) |
+| Logic power, partial and idle load (own) | no more than 1.1 | \- | 11.71, 8.87 mW | 11.03, 8.28 mW | 11.21, 8.48 mW | 11.65, 8.85 mW | 11.64, 8.84 mW | 12.01, 9.10 mW | 11.67, 8.72 mW | 11.64, 8.75 mW | 11.73, 8.86 mW |
+| Insertion at SS (goal) | <= 335 ps | \- | \- | 281.8 ps | 281.4 ps | 292.9 ps | 307.2 ps | 282.4 ps | 304.7 ps | 300.3 ps | 299.1 ps |
+| Spare area (own) | 0.8% to 2% of cell area | \- | \- | \- | 198.8 um2, 1.35% | 191.9 um2, 1.21% | 185.0 um2, 1.15% | 198.8 um2, 1.21% | 191.9 um2, 1.16% | 186.7 um2, 1.14% | 197.1 um2, 1.20% |
+| Spare reach (own) | every cell within 30 um of a group, every flop of a spare flop of its clock | \- | \- | \- | pass, 28.1 and 27.3 um at most | pass, 28.4 and 27.1 um at most | pass, 28.9 and 26.9 um at most | pass, 27.6 and 26.8 um at most | pass, 28.6 and 26.8 um at most | pass, 27.8 and 26.7 um at most | pass, 27.6 and 26.8 um at most |
+| Cell area, spares aside (own) | <= 1% above the same netlist without spares (1.3: 14,716.2 um2 from 1.2; 1.4: 15,816.0 um2; 1.5: 16,003.5 um2; 1.6: 16,338.4 um2; 1.7: 16,248.9 um2; 1.8: 16,329.5 um2; 1.9: 16,350.9 um2) | \- | \- | \- | 14,532.8 um2 (-0.26%) | 15,650.5 um2 (-0.06% against the layout without spares, limit 15,816.0) | 15,932.0 um2 (+0.55% against the layout without spares, limit 16,003.5) | 16,183.5 um2 (+0.04% against the layout without spares, limit 16,338.4) | 16,304.0 um2 (+1.34% against the layout without spares, limit 16,248.9), fails, pending | 16,172.7 um2 (+0.03% against the layout without spares, limit 16,329.5) | 16,242.0 um2 (+0.33% against the layout without spares, limit 16,350.9) |
+| Logic power, three loads (1.3 target) | <= 1% above 1.2 (16.99, 11.14, 8.36 mW) | \- | \- | \- | 16.97, 11.21, 8.48 mW | 17.48, 11.65, 8.85 mW | 17.55, 11.64, 8.84 mW | 18.02, 12.01, 9.10 mW | 17.76, 11.67, 8.72 mW | 17.64, 11.64, 8.75 mW | 17.67, 11.73, 8.86 mW |
+| Spare power (own) | <= 40 uW at each load | \- | \- | \- | 5.50, 5.90, 5.89 uW | 5.21, 5.60, 5.59 uW | 5.32, 5.68, 5.67 uW | 5.40, 5.79, 5.78 uW | 5.46, 5.84, 5.83 uW | 3.96, 4.34, 4.33 uW | 4.33, 4.72, 4.71 uW |
+| Hold at FF (goal) | >= +5.6 ps | \- | \- | \- | +8.4 ps | +10.3 ps | +9.4 ps | +9.4 ps | +8.2 ps | +9.2 ps | +9.8 ps |
+| Die area (goal) | <= 54,483 um2 | \- | \- | \- | 54,482 um2 | 55,241 um2 (1.4 goal: at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) | 55,241 um2 (goal at most 55,241) |
 
 The cell count is given against the requirements' estimate and the plan
 corrected to the clock-gated synthesis (specification, section 12). The ECO
@@ -184,8 +203,89 @@ adds 509 cells against 479 in the changed cones of the patched synthesis
 | Measured, routed, release 1.7 (run 034) | 103,700, of which 1,654 spare cells |
 | Measured, synthesized, release 1.8 (run 035) | 83,581 (83,183 logic cells) |
 | Measured, routed, release 1.8 (run 035) | 101,400, of which 1,609 spare cells |
+| Measured, synthesized, release 1.9 (run 036) | 83,493 (83,076 logic cells) |
+| Measured, routed, release 1.9 (run 036) | 102,062, of which 1,699 spare cells |
 
 ## Status
+
+### Release 1.9
+
+Release 1.9 takes the rows of a removed frame out of the row write queue at
+the rollback, so that the queue never loses a row, and lets only the job of
+the last frame that owns a queue's residue arm a late pair capture. It lays
+the design out again on the 1.8 outline, pins, floorplan and tree stage
+(specification, section 22; integration notes, section 16). In run 036 the
+flow reached GDS in 18 minutes at four threads, and the sign-off took 96
+minutes at four jobs. `cut_chain_rows` fails on the release 1.8 RTL at
+four and at seven queues (a row write queue overflow) and
+`late_pair_order` at four (a frame sent with the first segment of the frame
+before it); both pass on 1.9 (run 036, section 1).
+
+Closed in release 1.9 (run 036):
+- `SIGNOFF PASS` on the release layout: setup (+39.4 ps at SS), hold (+9.8
+  ps at FF), electrical, clocks (port skew 30.6 ps), crossings,
+  equivalence and RTL match, gatesim, power, IR, DRC, LVS, routing, bench,
+  coverage (99.8%, 99.0%), mutants (27 of 30 and 17 of 20) and every goal,
+  the logic power at full load among them: 17.67 mW against 17.82 mW.
+- The row write queue never loses a row on legal input. A rollback takes
+  the rows that the removed frame completed out of the queue, and
+  specification 13.3 derives the bound of floor(NUM_QUEUES/2) + 1 rows,
+  which the queue now holds: 3 at four queues as before, one fewer at five
+  and seven. In builds with an 8-row queue and a print of its peak, the
+  random transmit tests reached the bound and no more: 3 rows at four and
+  five queues, 4 at seven (640 runs).
+- A late pair capture is armed only by the job of the last frame that owns
+  its queue's residue, so a residue captured for a frame is not left for a
+  later one.
+- The 8-cycle transmit latency after removed frames at every queue count
+  from 4 to 8: 4,659 runs of the transmit tests on the release RTL pass
+  (the 334 runs of `bench-queue-counts`, `cut_chain_rows` at seven queues
+  among them, its eleven tests with seeds 6 to 40, and four random tests
+  with seeds 41 to 160), and the sign-off bench runs `cut_chain_rows` and
+  `late_pair_order` at four.
+- Own checks: scan shift of every chain, four-state reset, every O1 and O2
+  pin within its window at SS and FF, the write-port reset check,
+  `own-spares` (16,242.0 um2 of standard cells with the spares aside
+  against the limit of 16,350.9 um2, 1% above the same netlist laid out
+  without spares, 16,189.0 um2), `bench-queues8` and `bench-queue-counts`
+  pass with their tests; spare power 4.33, 4.72 and 4.71 uW at full,
+  partial and idle load.
+- Hand-off views checked in the run's clone (25 checks, 0 failed). Port
+  timing against 1.8 is in integration notes, section 16.2.
+
+Open:
+- The residue-owner count also keeps `res_own` until the last owner's job
+  takes the residue, which the same reasoning asks for. No test fails
+  without that part: 200 random and scripted runs at four queues pass with
+  it taken back (run 036, section 1).
+- `cut_chain_rows` plays the reported cases at one backlog each; on the
+  release 1.9 RTL it fills the write queue to 2 rows, below its bound, so
+  the bound itself rests on the derivation and the random runs above.
+- Mutant 107 (`tail_last` held low, which disables the rearmed capture)
+  has no test that catches it at four queues, the count that the
+  sign-off's benches build. 105 (`waiting[0]` held low) and 4, 9 and 22
+  (106, 104, 4, 9 and 21 of run 035) as before.
+- Mutant 93 of this draw, `keep_count` reset to 2, survives and has no
+  test. The write queue's assertions catch it at the first edge, but the
+  sign-off judges mutants at the ports. By reasoning it only adds writes of
+  stale rows before the first frame after a reset ends whole, rows that are
+  written again before any read, and the queue cannot overflow then, since
+  no queue holds a staged half. 84 runs of 28 bench tests at four queues on
+  a copy with that reset value and those two assertions taken out pass
+  (run 036, section 3).
+- At five to eight queues the reader's lag behind the committed flits is
+  not bounded by a derivation for every mix of frames (specification,
+  section 4.6). The bench runs at every count are the evidence.
+- Logic power at partial load and idle, 11.73 and 8.86 mW, above the 1.3
+  targets of 11.14 and 8.36 mW (in `signoff/pending` since run 028).
+- The register port's hold of 31 clk_core cycles after a core reset relies
+  on the clock periods of the specification (specification, section 10.3),
+  and a switch that sends only the higher classes after reset waits up to
+  449 cycles for their first credits at eight queues (integration notes,
+  section 12.1).
+- The drc check judges 113 of 564 windows.
+- The flow repairs hold towards a 10 ps margin, and the sign-off reads
+  +9.8 ps at FF, above the goal of 5.6 ps.
 
 ### Release 1.8
 
