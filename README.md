@@ -895,7 +895,8 @@ of `c0b2b9f` (release 1.7) passed in 834 seconds while a sign-off of run 034
 shared the machine, and one of `92df113` (its run record) in 750 seconds. A
 rehearsal of `a2ca8f9` (release 1.8 before its run record) passed in 830
 seconds while power runs of run 035 shared the machine, and one of
-`893fa2c` (its run record) in 791 seconds.
+`893fa2c` (its run record) in 791 seconds. A rehearsal of `58b57ee`
+(release 1.9 with its run record) passed in 1,043 seconds on a new machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make gds`, `make pictures`, `make equiv`, `make early`,
